@@ -1,0 +1,458 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : task engine specification and implementation plan
+.. ---------------------------------------------------------------------------
+
+========================================
+Heideite-ITE SAS initiator task engine
+========================================
+
+1. Design
+=========
+
+The task engine binds host I/O requests to SAS initiator tags, sends them as SSP COMMAND
+frames or STP Register Host-to-Device FISes on eight 3 Gb/s phys, and returns one
+completion for each. It is hardened in IHP SG13G2 at 140 MHz as two levels. The top level
+``ite_top`` holds the host interface, dispatch, tag allocation, connection arbitration,
+completion and four SRAMs. The partition ``ite_slice`` serves one phy pair, holds two SRAMs,
+and is placed four times as ``u_slice_0`` to ``u_slice_3``. Slices 0 and 1 (phys 0 to 3)
+are on VDD. Slices 2 and 3 (phys 4 to 7) are on VDD_SW, which the board regulator can turn
+off for a 4-phy part or to park those phys.
+
+Ports, frame formats, registers and the behaviour seen at them are specified in the
+document *Heideite-ITE ports, formats and registers*. This document gives the structure,
+budgets, clocking, test, power, floorplan and verification of the implementation.
+
+1.1 Fixed names
+---------------
+
+Table 1-1 lists the names that the sign-off configuration and the flow depend on.
+
+.. table:: Table 1-1. Fixed names
+
+   ========  ===================================================================================
+   Item      Names
+   ========  ===================================================================================
+   levels    ``ite_top``, ``ite_slice``
+   clocks    ``clk`` 140 MHz (7.142 ns), ``ring_clk`` 50 MHz (20 ns), asynchronous to each other
+   modes     ``func`` (both rails on), ``func_sw_off`` (top only, slices 2 and 3 clamped),
+             ``scan_shift`` (both clocks at 40 ns), ``mbist`` (``clk`` at 7.142 ns)
+   resets    ``rst_n`` (core), ``ring_rst_n`` (ring), active low
+   supplies  ``VDD``, ``VDD_SW``, ``VSS``; a slice's own pins are ``VDD`` and ``VSS``
+   ========  ===================================================================================
+
+2. Units and memories
+=====================
+
+Table 2-1 lists the top level's units in data-flow order.
+
+.. table:: Table 2-1. Units of ite_top
+
+   ================  ==========================================================================
+   Unit              Function
+   ================  ==========================================================================
+   host interface    two-entry skid buffer on ``host_desc``; completion FIFO of 16 x 64 bits
+   dispatch          one descriptor every 4 cycles: target lookup, NCQ tag allocation by
+                     read-modify-write of the target attributes, entry into the arbiter;
+                     retries enter ahead of descriptors
+   arbiter           8 request registers with their wide-port masks; one grant a cycle to a
+                     phy whose slice has an OPEN-slot credit and a free slice tag, both
+                     counted down by the grant itself; prefers a phy with an open connection
+                     to the request's target
+   tag allocator     ITT = {slice, slot}; four 64-bit free masks; allocation in the cycle after
+                     the grant; pending-free table of 8 NCQ entries merged by target
+   request sender    writes the I/O context and sends the 5-beat request on ``req_*``
+   response matcher  256-bit awaiting-response mask; validates SSP records and frees their
+                     ITTs at once; broadcasts STP records on four lanes and frees the slots
+                     and NCQ tags that the slices return
+   completion        builds each completion from context A and the record; re-dispatches a
+                     retryable failure; quarantine of ITTs and NCQ tags
+   power control     POWER register in the clk domain, reset by ``rst_n`` only; isolation abort
+   clamps            instantiated AND and OR cells on every output of slices 2 and 3
+   ring node         top registers, node-field restore, bypass of slices 2 and 3
+   MBIST             March C- controller for the four top SRAMs; combines the slices' results
+   ================  ==========================================================================
+
+Table 2-2 lists the slice's units.
+
+.. table:: Table 2-2. Units of ite_slice
+
+   ======================  ==================================================================
+   Unit                    Function
+   ======================  ==================================================================
+   request receiver        stores a request in a free OPEN slot and returns its credit
+   OPEN slots              ``OPEN_SLOTS`` requests (default 8, range 4 to 12): destination
+                           address, protocol, ITT, NCQ tag, command fields, retry counts
+   connection manager (2)  OPEN, accept, reject and retry, time-out; SSP frames back to back;
+                           one STP FIS at a time with the BSY wait
+   frame builder (2)       OPEN address frame, SSP COMMAND frame, Register H2D FIS; CRC-32 at
+                           32 bits a cycle
+   receive path (2)        inbound OPEN and frames of either phy, CRC check, field capture,
+                           sense entry writes
+   matcher                 records to the top; (target, NCQ tag) table matched against the
+                           four broadcast lanes; retire
+   per-tag state           64 x 64 SRAM, one entry a slice tag
+   sense buffer            256 x 32 SRAM, 8 entries of 32 dwords held until released
+   ring registers, MBIST   slice ring node with node-field countdown; March C- for both SRAMs
+   ======================  ==================================================================
+
+Table 2-3 lists the SRAMs. All are ``RM_IHPSG13_1P_*_c2_bm_bist`` macros behind one wrapper
+per size, with ``A_DLY`` tied high and the bit mask tied to ones.
+
+.. table:: Table 2-3. SRAMs
+
+   =====  =====  ======  ==================  ========================================
+   Level  Count  Size    Macro outline (um)  Use
+   =====  =====  ======  ==================  ========================================
+   top    2      256x64  784.48 x 118.78     I/O context A and B, by ITT
+   top    1      256x64  784.48 x 118.78     target SAS addresses, by target index
+   top    1      256x64  784.48 x 118.78     target attributes with the NCQ free mask
+   slice  1      64x64   784.48 x 64.36      per-tag connection and retry state
+   slice  1      256x32  416.64 x 118.78     sense buffer
+   =====  =====  ======  ==================  ========================================
+
+The words of the top SRAMs are given in Table 2-4.
+
+.. table:: Table 2-4. Top SRAM words
+
+   =================  ========================================================================
+   SRAM               Word
+   =================  ========================================================================
+   context A          {13'b0, stp[50], write[49], retry[48:45], ncq_tag[44:40], target[39:32],
+                      handle[31:0]}
+   context B          {LUN[63:56], opcode[55:48], length[47:32], LBA[31:0]}
+   target address     SAS address[63:0]
+   target attributes  word of the TGT_ATTR register, given in the ports document
+   =================  ========================================================================
+
+3. Pipelines and cycle budgets
+==============================
+
+3.1 SRAM reads
+--------------
+
+The macros' clock-to-output is 5.15 to 5.3 ns at the slow corner against a 7.142 ns
+period. Every ``A_DOUT`` bit is therefore captured by a register placed at the macro's pin
+edge with no logic in front of it, and address and control come straight from registers.
+A read costs two cycles.
+
+3.2 Dispatch frame
+------------------
+
+The target attribute SRAM is single-ported and is used in a fixed 4-cycle frame, shown in
+Table 3-1. Every modify works on the newest mask of its target. The cycle 3 write is built
+from the cycle 2 write data when the targets match, and a read that follows a write of the
+same target takes the written value. Freed NCQ tags wait in a pending-free table of 8
+entries, merged by target. A dispatch ORs its target's entry, if any, into the mask and
+clears the entry, and one entry drains a frame through the cycle 1 and 3 slots. When 5 or more entries are in
+use the top raises ``req_rec_hold``, so no free is ever dropped. Ring writes to the target
+tables take a frame with no dispatch.
+
+.. table:: Table 3-1. Dispatch frame on the target attribute SRAM
+
+   =====  ==========================  ====================================================
+   Cycle  SRAM access                 Use
+   =====  ==========================  ====================================================
+   0      read, dispatch target       attributes and NCQ free mask of the next I/O
+   1      read, pending-free target   mask of the table entry that drains in this frame
+   2      write, dispatch target      mask with the allocated tag cleared
+   3      write, pending-free target  mask with the freed tags set, forwarded from cycle 2
+   =====  ==========================  ====================================================
+
+3.3 Arbiter grant
+-----------------
+
+The grant takes one cycle from the arbiter's request registers to its grant registers. The
+arbiter, the OPEN-slot credit counters, the free-tag counters and the allocator are placed
+together, and the grant feeds only registers. Credits and free-tag counts are counted down
+by the grant itself, so two grants on back-to-back cycles never share the last credit or
+the last free tag of a slice. The ITT is taken in the next cycle from a free mask that the
+count guarantees is not empty.
+
+3.4 Response to grantable
+-------------------------
+
+A target may answer on any phy of its wide port, so a response can reach a slice that did
+not send the command. The receiving slice checks the CRC and sends a record to the top,
+which validates SSP records against its awaiting-response mask and broadcasts STP records
+to all four slices. Table 3-2 gives the budget from the last dword of a matched response at
+the slice's phy port to its tags being grantable, which holds with all eight phys finishing
+in the same cycle. The limit is 10 cycles.
+
+.. table:: Table 3-2. Response-to-grantable budget (clk cycles)
+
+   =====  ==============================================  ==============================================
+   Cycle  SSP RESPONSE                                    STP status FIS
+   =====  ==============================================  ==============================================
+   0      last dword at ``phy_rx_*``                      last dword at ``phy_rx_*``
+   1      slice input register                            slice input register
+   2      CRC result, record built                        CRC result, record built
+   3      ``ret_*`` register (other phy of the slice: 4)  ``ret_*`` register (other phy of the slice: 4)
+   4      top record register after the clamp; ITT freed  top record register after the clamp; broadcast
+   5      ITT grantable                                   slices' broadcast register
+   6                                                      slices' freed-slot mask register
+   7                                                      top register; ITTs and NCQ tags freed
+   8                                                      grantable
+   =====  ==============================================  ==============================================
+
+A freed ITT whose completion has not yet read context A, and context B for a record that
+may be retried, is marked pending, and a new dispatch's context write to it waits for those
+reads. A retried I/O is therefore always sent with its own LUN, length and command.
+
+3.5 Frame rate and line rate
+----------------------------
+
+The engine's rates are one dispatch every 4 cycles and, on each phy with an open SSP
+connection, one command frame after another with no idle cycle while the link layer
+accepts a dword a cycle, as the testbench's link model does. The sign-off goals are at
+most 4.0 cycles per I/O and a command gap of 0 cycles in the sustained run.
+
+The 3 Gb/s line rate is a separate figure. It carries 75 million dwords a second, 0.536
+dwords a ``clk`` cycle. A connection that carries one command frame costs at least 26
+dwords (the OPEN address frame with SOAF and EOAF, the 14-dword frame with SOF and EOF):
+48.5 cycles on one phy, or 6.1 cycles an I/O over eight phys. When a connection carries
+several frames, each further frame costs 16 dwords, 29.9 cycles on one phy, or 3.7 cycles
+an I/O over eight phys. These are computed figures that leave out ALIGN, credit and CLOSE
+primitives; the arbiter's preference for open connections is what lets several frames
+share one OPEN.
+
+4. Clocks, resets and crossings
+===============================
+
+``clk`` enters at the west end of the notch edge, beside the host ports. One top tree
+drives the top's registers, its SRAMs and the four slice clock pins, and allows for the
+slice's insertion delay from its timing view. ``ring_clk`` enters on the west edge and has
+its own tree.
+
+Configuration crosses from ``ring_clk`` to ``clk`` as held data qualified by a
+synchronized toggle (``ite_cdc_word``), and status crosses back the same way; single
+control bits use the two-stage ``ite_sync``. The isolate bit is synchronized into the ring
+domain for the ring clamps and bypass. Both resets are asserted asynchronously and released
+through ``ite_reset_sync`` in each level. When either reset ends, the clk side reloads
+every held configuration word. The power-control register is in the clk domain and reset
+by ``rst_n`` only; its reset value isolates slices 2 and 3 and holds them in reset, so a
+4-phy part needs no setup. The effect of each reset alone and the port behaviour around a
+reset are given in the ports document.
+
+5. Test
+=======
+
+Scan, clock gating and MBIST are written in the RTL. Every register except synchronizer
+first stages is on a scan chain through a scan mux in its always block, and an asynchronous
+reset still takes priority. Chains are stitched in the RTL, one per clock domain per
+level and ten at the top, passing the units in placement order; their port bits are listed
+in the ports document.
+
+``test_mode`` passes the port resets straight to the flops, holds the clamps open, and
+with ``scan_en`` opens every clock gate. Clock gates are ``sg13g2_slgcp_1`` cells behind
+``ite_clock_gate`` on wide register banks with a common enable: OPEN slots, context and
+descriptor registers, sense staging. Each level has a March C- controller for its own
+SRAMs, running through the macros' BIST ports at the core clock. The top starts the slices'
+controllers with its own and combines their results, clamped for slices 2 and 3. Scan
+shift and MBIST are separate sign-off modes.
+
+6. Power intent
+===============
+
+6.1 Domains and isolation
+-------------------------
+
+The UPF describes two domains: PD_AON on VDD (the top and slices 0 and 1) and PD_SW on
+VDD_SW (slices 2 and 3), with VSS shared and joined in metal. The design has no power
+switch. Every output of slices 2 and 3, the phy, ``ret_*``, ring, scan and MBIST outputs
+included, passes an AND cell (clamp to 0) or, for ``mbist_done``, an OR cell (clamp to 1),
+instantiated in the top next to the slice's pins. One isolate bit drives the clamps and the
+ring bypass, and the ring node applies it only while no ring frame is in the switched
+segment. The power-down and power-up sequences, and the isolation abort with its
+quarantine, are given in the ports document.
+
+6.2 IR drop and current density
+-------------------------------
+
+Static IR drop must stay within 2% of the supply at 1.25 times the sustained workload's
+power. Drop is linear in current, so at the workload's own power the two levels together
+must stay within 2% / 1.25 = 1.6%. Table 6-1 divides it.
+
+.. table:: Table 6-1. Static IR-drop budget at workload power
+
+   =====  ==========================================  =====  ========
+   Level  Path                                        Share  At 1.2 V
+   =====  ==========================================  =====  ========
+   top    TopMetal2 taps to slice pins and top cells  1.1%   13.2 mV
+   slice  TopMetal1 pins to cells                     0.5%   6.0 mV
+   total                                              1.6%   19.2 mV
+   =====  ==========================================  =====  ========
+
+Supply current density is checked on both levels against 70% of the technology LEF's
+DCCURRENTDENSITY at 1.25 times the workload current, by a project script.
+
+7. Floorplan
+============
+
+7.1 Slice outline
+-----------------
+
+The slice is a rectangle of width 1 to height 1.3, sized at RTL freeze for 53% utilization
+(standard-cell area plus macro area over core area, on the routed slice without fill). The
+first estimate uses 20 um\ :sup:`2` a cell:
+
+* cells: 16,000 x 20 um\ :sup:`2` = 320,000 um\ :sup:`2`;
+* macros: 784.48 x 64.36 + 416.64 x 118.78 = 50,489 + 49,488 = 99,977 um\ :sup:`2`;
+* core: (320,000 + 99,977) / 0.53 = 792,400 um\ :sup:`2`;
+* width: (792,400 / 1.3)\ :sup:`1/2` = 781 um, height 1.3 x 781 = 1015 um.
+
+The first-estimate outline is 780 x 1015 um. The 64x64 macro (784.48 um wide) does not fit
+across the slice, so both SRAMs stand rotated along the west and east edges with their pins
+facing the logic, and the north-south data flow crosses no macro. Signals route on Metal1
+to Metal5. The grid is Metal5 (horizontal) and TopMetal1 (vertical), with the supply pins
+on TopMetal1. Rotated, the SRAMs' Metal4 supply bars run east-west, parallel to Metal5, so a
+macro grid joins them to the TopMetal1 stripes.
+
+Phy pins are on the south edge, phy 2i west of phy 2i+1. ``req_*``, ``ret_*``, clocks,
+resets, ring and test pins are on the north edge, ring input west of ring output, and all
+within the west 280 um of the edge so that slice 2's bus stays west of x = 0.6 W at the top.
+
+7.2 Top outline
+---------------
+
+The top is an L: a rectangle W x H with its northeast corner removed, 0.4 W by 0.45 H, for
+the PCIe controller. The four slices stand in a row along the south edge in phy order,
+slice 0 at the west end. The width follows from the row:
+
+  W = 4 x 780 (slices) + 2 x 25 (channels inside a domain) + 80 (channel at the domain
+  boundary) + 2 x 20 (edge margins) = 3290 um.
+
+The channel between slices 1 and 2 is wider to separate the VDD and VDD_SW regions.
+A 40 um strip along the south edge holds the phy port buffers and the clamps of phys 4 to
+7. A bus strip above the slices, under the notch edge, carries the host wires and the
+north-edge buses of slices 2 and 3 westward past x = 0.6 W and holds their clamps. Top
+wires never cross a slice, so this strip is the only path.
+
+The strip is sized from the count of wires crossing x = 0.6 W = 1974 um, at no more than
+60% of the Metal3 and Metal5 tracks (both horizontal, pitch 0.42 um). Slice 2 spans
+1685 to 2465 um, and its bus pins lie west of 1974 um, so the crossing wires are the host
+ports and slice 3's bus (clocks excluded):
+
+* host: 1 + 1 + 128 (descriptors) + 1 + 1 + 64 (completions) = 196;
+* slice 3: ``req_*`` 215, ``ret_*`` 210, test, MBIST and resets 11, ring return 18 = 454;
+* total 650 wires;
+* capacity: 2 layers / 0.42 um x 0.6 = 2.86 wires a micrometre;
+* height: 650 / 2.86 = 227 um, taken as 230 um for the first estimate.
+
+H follows from the bottom arm, whose height 0.55 H must hold the south strip, the slice,
+the bus strip and margins: 40 + 1015 + 230 = 1285 um, so H is at least 2336 um. The first
+estimate is H = 2360 um, which leaves 13 um of margin in the 1298 um arm.
+
+The central logic (host interface, dispatch, arbiter, allocator, completion) sits in the
+southeast part of the west arm, centred near x = 1400 um, midway between the bus pins of
+slices 0 (near x = 160 um) and 3 (near x = 2630 um). The longest slice-to-arbiter wires,
+those of slices 0 and 3, are then about equal at 1.5 mm (1240 um across and about 300 um
+up). Host ports and ``clk``
+are at the west end of the notch's south edge, next to that logic. The four top SRAMs stand
+in the west arm, west of the central logic, in two facing pairs with a shared pin channel
+of at least 40 um (a pair is 784.48 x 277.6 um). Ring and test ports, the ring node and the
+MBIST controller are on the west edge. The top routes signals on Metal1 to Metal5, never
+over a slice, and adds TopMetal2 straps for power, split into a VDD region and a VDD_SW
+region over slices 2 and 3. VDD enters through five TopMetal2 taps spread over the
+always-on area and VDD_SW through five over slices 2 and 3, each with a VSS tap beside it.
+
+.. code-block:: text
+
+   y=H   +--------------------------------+
+         | ring/test  top SRAMs   central |     notch (PCIe controller)
+         | ports      (2 pairs)   logic   |
+   0.55H +-----------------------------[host, clk]----------------------+
+         |  bus strip: buses westward, clamps of slices 2 and 3           |
+         | [ slice 0 ] [ slice 1 ] || [ slice 2 ] [ slice 3 ]              |
+         |    VDD         VDD      ||   VDD_SW      VDD_SW                 |
+         |  phy port buffers, clamps of phys 4 to 7                       |
+   y=0   +---phy0-1-----phy2-3--------phy4-5-------phy6-7------------------+
+         x=0                                                            x=W
+
+Table 7-1 gives the pin sides of the top.
+
+.. table:: Table 7-1. Top pin sides
+
+   ========================================  ==========================================
+   Ports                                     Side
+   ========================================  ==========================================
+   ``phy_*``                                 south, phy 0 at the west end, in phy order
+   ``host_*``, ``clk``, ``rst_n``            west end of the notch's south edge
+   ``ring_*``, ``ring_clk``, ``ring_rst_n``  west
+   ``test_mode``, ``scan_*``, ``mbist_*``    west
+   ========================================  ==========================================
+
+8. Timing budgets
+=================
+
+Table 8-1 gives the budgets at the top's ports. Delays count from the mean clock arrival at
+the registers.
+
+.. table:: Table 8-1. Top port budgets
+
+   ===========================  ===========  ============  ======================================
+   Ports                        Input delay  Output delay  Clock and modes
+   ===========================  ===========  ============  ======================================
+   ``host_*``                   2.9 ns       2.9 ns        ``clk``; func, func_sw_off, mbist
+   ``phy_*``                    3.6 ns       3.6 ns        ``clk``; func, func_sw_off, mbist
+   ``ring_in*``, ``ring_out*``  9 ns         9 ns          ``ring_clk``; func, func_sw_off, mbist
+   ===========================  ===========  ============  ======================================
+
+Slice ports are registered on both sides with no logic between a port and its register.
+The slice's own constraints give the top 55% of the period on ``req_*``, ``ret_*`` and the
+MBIST and scan pins (3.93 ns at 7.142 ns), which leaves the slice 3.21 ns less 0.21 ns of
+uncertainty. The slice's phy pins carry the top's 3.6 ns, because the top adds only the
+south strip's wire and, for phys 4 to 7, one clamp cell; flat timing across both levels,
+a project script, covers that delay. Setup is checked at the slow corner (1.08 V, 125 C)
+with 5% OCV, hold at the slow and fast corners, with 0.21 ns setup and 50 ps hold
+uncertainty.
+
+9. Size
+=======
+
+The estimate is 16,000 cells for each slice and 13,000 for the top's own logic; the
+sign-off ceiling is twice each. ``OPEN_SLOTS`` sets most of a slice's size: each slot holds
+a whole connection request (destination address, protocol, ITT, NCQ tag, command fields and
+counters, about 160 bits). It is set at the first synthesis within 4 to 12 to bring the
+slice nearest 16,000 cells, and if the count is still off, this section records the
+corrected size. No synthesis result is recorded here yet.
+
+10. Verification
+================
+
+The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
+The self-checking top-level testbench is written from the specification by an engineer
+other than the RTL's author, and is self-checking against the reference model. A slice is
+tested where it stands in the top's testbench. Table 10-1 lists its runs. Their results are recorded with the
+runs and in the README, not here.
+
+.. table:: Table 10-1. Testbench runs
+
+   ============  =============================================================================
+   Run           Covers
+   ============  =============================================================================
+   workload      all eight phys at full command and response rate; prints
+                 ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
+                 ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
+   wide_port     wide-port targets answering on another phy or slice, SSP and STP
+   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask, the 10-cycle
+                 budget asserted on every matched response
+   ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
+   resets        each reset alone in mid-traffic, after odd and even write counts, with an
+                 access in the first cycle after each reset ends
+   power_cycle   power-down with drain and with a forced abort, release, power-up and resume,
+                 through ring accesses alone with every ring response checked
+   tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries
+   stp_bsy       queued commands to one STP target with the link model enforcing BSY
+   errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
+                 held and released, dropped records
+   scan_mbist    scan shift through every chain and MBIST with done and fail
+   ============  =============================================================================
+
+Two Murphi models are run by ``make model``: the connection and tag protocol at message
+level, and the dispatch and return pipeline cycle by cycle. Their sizes, what they leave out
+and their results are in the model-checking document.
+
+Each level has a sign-off configuration. Besides the sign-off command's checks, project
+scripts cover scan shift through every chain, a four-state reset simulation, a four-state
+power-off simulation of the netlist with slices 2 and 3 forced unknown, flat timing,
+utilization and current density. Sign-off status is recorded in the README.

@@ -1,0 +1,42 @@
+// ---------------------------------------------------------------------------
+// ite_sram_256x32.v : single-port 256x32 SRAM with BIST port
+// ---------------------------------------------------------------------------
+
+module ite_sram_256x32 (
+    input  wire          clk,
+    input  wire          en,
+    input  wire          we,
+    input  wire [7:0]    addr,
+    input  wire [31:0]   wdata,
+    output wire [31:0]   rdata,
+
+    input  wire          bist_en,
+    input  wire          bist_men,
+    input  wire          bist_we,
+    input  wire          bist_re,
+    input  wire [7:0]    bist_addr,
+    input  wire [31:0]   bist_wdata
+);
+
+    // A_DLY is tied high as the macro datasheet asks
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (en & we),
+        .A_REN       (en & ~we),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_we),
+        .A_BIST_REN  (bist_re),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   ({32{1'b1}})
+    );
+
+endmodule
