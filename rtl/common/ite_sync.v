@@ -17,7 +17,9 @@ module ite_sync #(
 
     reg  [WIDTH-1:0] stage1;
     reg  [WIDTH-1:0] stage2;
-    wire [WIDTH:0]   shifted = {stage2, scan_in};
+    localparam [WIDTH-1:0] LSB = 1;
+
+    wire [WIDTH-1:0] shifted = (stage2 << 1) | (LSB & {WIDTH{scan_in}});
 
     // First stage stays off the scan chain
     always @(posedge clk or negedge rst_n) begin
@@ -31,7 +33,7 @@ module ite_sync #(
         if (!rst_n)
             stage2 <= RESET_VALUE[WIDTH-1:0];
         else if (scan_en)
-            stage2 <= shifted[WIDTH-1:0];
+            stage2 <= shifted;
         else
             stage2 <= stage1;
     end

@@ -1,0 +1,516 @@
+// ---------------------------------------------------------------------------
+// ite_top.v : task engine top level with four phy-pair slices
+// ---------------------------------------------------------------------------
+
+module ite_top (
+    // Clocks and resets
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         ring_clk,
+    input  wire         ring_rst_n,
+
+    // Host descriptors
+    input  wire         host_desc_valid,
+    output wire         host_desc_ready,
+    input  wire [127:0] host_desc_data,
+
+    // Host completions
+    output wire         host_cpl_valid,
+    input  wire         host_cpl_ready,
+    output wire [63:0]  host_cpl_data,
+
+    // Phy transmit
+    output wire [7:0]   phy_tx_valid,
+    input  wire [7:0]   phy_tx_ready,
+    output wire [255:0] phy_tx_data,
+    output wire [7:0]   phy_tx_sof,
+    output wire [7:0]   phy_tx_eof,
+    output wire [15:0]  phy_tx_type,
+    output wire [7:0]   phy_close,
+
+    // Phy receive
+    input  wire [7:0]   phy_rx_valid,
+    output wire [7:0]   phy_rx_ready,
+    input  wire [255:0] phy_rx_data,
+    input  wire [7:0]   phy_rx_sof,
+    input  wire [7:0]   phy_rx_eof,
+    input  wire [15:0]  phy_rx_type,
+
+    // Phy link events
+    input  wire [7:0]   phy_ev_valid,
+    input  wire [23:0]  phy_ev_code,
+
+    // Register ring
+    input  wire         ring_in_valid,
+    input  wire         ring_in_first,
+    input  wire [15:0]  ring_in_data,
+    output wire         ring_out_valid,
+    output wire         ring_out_first,
+    output wire [15:0]  ring_out_data,
+
+    // Test
+    input  wire         test_mode,
+    input  wire         scan_en,
+    input  wire [9:0]   scan_in,
+    output wire [9:0]   scan_out,
+    input  wire         mbist_start,
+    output wire         mbist_done,
+    output wire         mbist_fail
+);
+
+    // =======================================================================
+    // Resets
+    // =======================================================================
+
+    wire         core_rst_n;
+    wire         ring_sync_rst_n;
+
+    ite_reset_sync u_rst_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .sync_rst_n (core_rst_n)
+    );
+
+    ite_reset_sync u_ring_rst_sync (
+        .clk        (ring_clk),
+        .rst_n      (ring_rst_n),
+        .test_mode  (test_mode),
+        .sync_rst_n (ring_sync_rst_n)
+    );
+
+    // =======================================================================
+    // Top scan chains
+    // =======================================================================
+
+    wire [3:0]   clk_chain;
+    wire [1:0]   ring_chain;
+
+    // =======================================================================
+    // Power control
+    // =======================================================================
+
+    wire         power_wr_valid;
+    wire [9:0]   power_wr_data;
+    wire [9:0]   power_state;
+    wire         isolate;
+    wire [7:0]   phy_enable;
+    wire [3:0]   slice_rst_n;
+    wire         ring_bypass;
+
+    wire [2:0]   slice_ring_valid;
+    wire [2:0]   slice_ring_first;
+    wire [47:0]  slice_ring_data;
+
+    ite_power_ctrl u_power_ctrl (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_sync_rst_n),
+        .test_mode      (test_mode),
+        .power_wr_valid (power_wr_valid),
+        .power_wr_data  (power_wr_data),
+        .power_state    (power_state),
+        .isolate        (isolate),
+        .phy_enable     (phy_enable),
+        .slice_rst_n    (slice_rst_n),
+        .segment_valid  (slice_ring_valid[1]),
+        .segment_first  (slice_ring_first[1]),
+        .ring_bypass    (ring_bypass),
+        .scan_en        (scan_en),
+        .scan_in        (clk_chain[0]),
+        .scan_out       (clk_chain[1]),
+        .ring_scan_in   (ring_chain[0]),
+        .ring_scan_out  (ring_chain[1])
+    );
+
+    // Clamps close on isolate, in the domain of the signals they hold
+    wire         clamp_clk  = isolate & ~test_mode;
+    wire         clamp_ring = ring_bypass & ~test_mode;
+
+    // =======================================================================
+    // Ring node, top registers and return path
+    // =======================================================================
+
+    wire [3:0]   cfg_retry_limit;
+    wire         quarantine_release;
+    wire         tbl_wr_valid;
+    wire         tbl_wr_ready;
+    wire         tbl_wr_sel;
+    wire [7:0]   tbl_wr_index;
+    wire [63:0]  tbl_wr_data;
+    wire [8:0]   stat_outstanding_sw;
+    wire [7:0]   stat_dropped;
+    wire         stat_abort_seen;
+    wire         stat_quarantine_busy;
+    wire         top_mbist_done;
+    wire         top_mbist_fail;
+
+    wire         node_out_valid;
+    wire         node_out_first;
+    wire [15:0]  node_out_data;
+    wire         return_valid;
+    wire         return_first;
+    wire [15:0]  return_data;
+
+    ite_top_ring u_top_ring (
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .ring_clk             (ring_clk),
+        .ring_rst_n           (ring_sync_rst_n),
+        .ring_in_valid        (ring_in_valid),
+        .ring_in_first        (ring_in_first),
+        .ring_in_data         (ring_in_data),
+        .node_out_valid       (node_out_valid),
+        .node_out_first       (node_out_first),
+        .node_out_data        (node_out_data),
+        .ring_bypass          (ring_bypass),
+        .bypass_valid         (slice_ring_valid[1]),
+        .bypass_first         (slice_ring_first[1]),
+        .bypass_data          (slice_ring_data[31:16]),
+        .return_valid         (return_valid),
+        .return_first         (return_first),
+        .return_data          (return_data),
+        .ring_out_valid       (ring_out_valid),
+        .ring_out_first       (ring_out_first),
+        .ring_out_data        (ring_out_data),
+        .cfg_retry_limit      (cfg_retry_limit),
+        .power_wr_valid       (power_wr_valid),
+        .power_wr_data        (power_wr_data),
+        .quarantine_release   (quarantine_release),
+        .tbl_wr_valid         (tbl_wr_valid),
+        .tbl_wr_ready         (tbl_wr_ready),
+        .tbl_wr_sel           (tbl_wr_sel),
+        .tbl_wr_index         (tbl_wr_index),
+        .tbl_wr_data          (tbl_wr_data),
+        .power_state          (power_state),
+        .stat_outstanding_sw  (stat_outstanding_sw),
+        .stat_dropped         (stat_dropped),
+        .stat_abort_seen      (stat_abort_seen),
+        .stat_quarantine_busy (stat_quarantine_busy),
+        .mbist_done           (top_mbist_done),
+        .mbist_fail           (top_mbist_fail),
+        .scan_en              (scan_en),
+        .scan_in              (scan_in[0]),
+        .scan_out             (clk_chain[0]),
+        .ring_scan_in         (scan_in[1]),
+        .ring_scan_out        (ring_chain[0])
+    );
+
+    assign scan_out[1] = ring_chain[1];
+
+    // =======================================================================
+    // Memory BIST
+    // =======================================================================
+
+    wire         mbist_active;
+    wire [3:0]   mbist_bist_en;
+    wire         mbist_men;
+    wire         mbist_we;
+    wire         mbist_re;
+    wire [7:0]   mbist_addr;
+    wire [63:0]  mbist_wdata;
+    wire [255:0] mbist_rdata;
+    wire         slice_mbist_start;
+    wire [3:0]   slice_mbist_done;
+    wire [3:0]   slice_mbist_fail;
+
+    ite_top_mbist u_top_mbist (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .mbist_start   (mbist_start),
+        .mbist_done    (top_mbist_done),
+        .mbist_fail    (top_mbist_fail),
+        .mbist_active  (mbist_active),
+        .mbist_bist_en (mbist_bist_en),
+        .mbist_men     (mbist_men),
+        .mbist_we      (mbist_we),
+        .mbist_re      (mbist_re),
+        .mbist_addr    (mbist_addr),
+        .mbist_wdata   (mbist_wdata),
+        .mbist_rdata   (mbist_rdata),
+        .slice_start   (slice_mbist_start),
+        .slice_done    (slice_mbist_done),
+        .slice_fail    (slice_mbist_fail),
+        .scan_en       (scan_en),
+        .scan_in       (clk_chain[1]),
+        .scan_out      (clk_chain[2])
+    );
+
+    assign mbist_done = top_mbist_done;
+    assign mbist_fail = top_mbist_fail;
+
+    // =======================================================================
+    // Core
+    // =======================================================================
+
+    wire [3:0]   req_valid;
+    wire [3:0]   req_first;
+    wire [127:0] req_data;
+    wire [3:0]   req_retire_valid;
+    wire [23:0]  req_retire_slot;
+    wire [3:0]   req_bcast_valid;
+    wire [31:0]  req_bcast_target;
+    wire [127:0] req_bcast_sactive;
+    wire [7:0]   req_bcast_flags;
+    wire         req_rec_hold;
+    wire [3:0]   req_abort;
+
+    wire [7:0]   ret_credit;
+    wire [7:0]   ret_sent_valid;
+    wire [47:0]  ret_sent_slot;
+    wire [3:0]   ret_rec_valid;
+    wire [255:0] ret_rec_data;
+    wire [3:0]   ret_freed_valid;
+    wire [255:0] ret_freed_mask;
+    wire [255:0] ret_failed_mask;
+
+    ite_top_core u_core (
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .test_mode            (test_mode),
+        .scan_en              (scan_en),
+        .scan_in              (clk_chain[2]),
+        .scan_out             (clk_chain[3]),
+        .host_desc_valid      (host_desc_valid),
+        .host_desc_ready      (host_desc_ready),
+        .host_desc_data       (host_desc_data),
+        .host_cpl_valid       (host_cpl_valid),
+        .host_cpl_ready       (host_cpl_ready),
+        .host_cpl_data        (host_cpl_data),
+        .req_valid            (req_valid),
+        .req_first            (req_first),
+        .req_data             (req_data),
+        .req_retire_valid     (req_retire_valid),
+        .req_retire_slot      (req_retire_slot),
+        .req_bcast_valid      (req_bcast_valid),
+        .req_bcast_target     (req_bcast_target),
+        .req_bcast_sactive    (req_bcast_sactive),
+        .req_bcast_flags      (req_bcast_flags),
+        .req_rec_hold         (req_rec_hold),
+        .req_abort            (req_abort),
+        .ret_credit           (ret_credit),
+        .ret_sent_valid       (ret_sent_valid),
+        .ret_sent_slot        (ret_sent_slot),
+        .ret_rec_valid        (ret_rec_valid),
+        .ret_rec_data         (ret_rec_data),
+        .ret_freed_valid      (ret_freed_valid),
+        .ret_freed_mask       (ret_freed_mask),
+        .ret_failed_mask      (ret_failed_mask),
+        .cfg_retry_limit      (cfg_retry_limit),
+        .pwr_isolate          (isolate),
+        .pwr_phy_enable       (phy_enable),
+        .tbl_wr_valid         (tbl_wr_valid),
+        .tbl_wr_ready         (tbl_wr_ready),
+        .tbl_wr_sel           (tbl_wr_sel),
+        .tbl_wr_index         (tbl_wr_index),
+        .tbl_wr_data          (tbl_wr_data),
+        .quarantine_release   (quarantine_release),
+        .stat_outstanding_sw  (stat_outstanding_sw),
+        .stat_dropped         (stat_dropped),
+        .stat_abort_seen      (stat_abort_seen),
+        .stat_quarantine_busy (stat_quarantine_busy),
+        .mbist_active         (mbist_active),
+        .mbist_bist_en        (mbist_bist_en),
+        .mbist_men            (mbist_men),
+        .mbist_we             (mbist_we),
+        .mbist_re             (mbist_re),
+        .mbist_addr           (mbist_addr),
+        .mbist_wdata          (mbist_wdata),
+        .mbist_rdata          (mbist_rdata)
+    );
+
+    assign scan_out[0] = clk_chain[3];
+
+    // =======================================================================
+    // Slices
+    // =======================================================================
+
+    // While bypassed, slice 2 gets no beats, so a frame that returns
+    // unclaimed has changed nothing in slices 2 and 3.
+    wire [3:0]   slice_in_valid = {slice_ring_valid[2], slice_ring_valid[1] & ~ring_bypass,
+                                   slice_ring_valid[0], node_out_valid};
+    wire [3:0]   slice_in_first = {slice_ring_first[2:0], node_out_first};
+    wire [63:0]  slice_in_data  = {slice_ring_data[47:0], node_out_data};
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_slice
+            wire [1:0]   tx_valid;
+            wire [63:0]  tx_data;
+            wire [1:0]   tx_sof;
+            wire [1:0]   tx_eof;
+            wire [3:0]   tx_type;
+            wire [1:0]   close;
+            wire [1:0]   rx_ready;
+            wire [1:0]   credit;
+            wire [1:0]   sent_valid;
+            wire [11:0]  sent_slot;
+            wire         rec_valid;
+            wire [63:0]  rec_data;
+            wire         freed_valid;
+            wire [63:0]  freed_mask;
+            wire [63:0]  failed_mask;
+            wire         out_valid;
+            wire         out_first;
+            wire [15:0]  out_data;
+            wire [1:0]   chain_out;
+            wire         done;
+            wire         fail;
+
+            ite_slice u_slice (
+                .clk               (clk),
+                .rst_n             (slice_rst_n[i]),
+                .ring_clk          (ring_clk),
+                .ring_rst_n        (ring_sync_rst_n),
+                .phy_tx_valid      (tx_valid),
+                .phy_tx_ready      (phy_tx_ready[2*i +: 2]),
+                .phy_tx_data       (tx_data),
+                .phy_tx_sof        (tx_sof),
+                .phy_tx_eof        (tx_eof),
+                .phy_tx_type       (tx_type),
+                .phy_close         (close),
+                .phy_rx_valid      (phy_rx_valid[2*i +: 2]),
+                .phy_rx_ready      (rx_ready),
+                .phy_rx_data       (phy_rx_data[64*i +: 64]),
+                .phy_rx_sof        (phy_rx_sof[2*i +: 2]),
+                .phy_rx_eof        (phy_rx_eof[2*i +: 2]),
+                .phy_rx_type       (phy_rx_type[4*i +: 4]),
+                .phy_ev_valid      (phy_ev_valid[2*i +: 2]),
+                .phy_ev_code       (phy_ev_code[6*i +: 6]),
+                .req_valid         (req_valid[i]),
+                .req_first         (req_first[i]),
+                .req_data          (req_data[32*i +: 32]),
+                .req_retire_valid  (req_retire_valid[i]),
+                .req_retire_slot   (req_retire_slot[6*i +: 6]),
+                .req_bcast_valid   (req_bcast_valid),
+                .req_bcast_target  (req_bcast_target),
+                .req_bcast_sactive (req_bcast_sactive),
+                .req_bcast_flags   (req_bcast_flags),
+                .req_rec_hold      (req_rec_hold),
+                .req_abort         (req_abort[i]),
+                .ret_credit        (credit),
+                .ret_sent_valid    (sent_valid),
+                .ret_sent_slot     (sent_slot),
+                .ret_rec_valid     (rec_valid),
+                .ret_rec_data      (rec_data),
+                .ret_freed_valid   (freed_valid),
+                .ret_freed_mask    (freed_mask),
+                .ret_failed_mask   (failed_mask),
+                .ring_in_valid     (slice_in_valid[i]),
+                .ring_in_first     (slice_in_first[i]),
+                .ring_in_data      (slice_in_data[16*i +: 16]),
+                .ring_out_valid    (out_valid),
+                .ring_out_first    (out_first),
+                .ring_out_data     (out_data),
+                .test_mode         (test_mode),
+                .scan_en           (scan_en),
+                .scan_in           (scan_in[2+2*i +: 2]),
+                .scan_out          (chain_out),
+                .mbist_start       (slice_mbist_start),
+                .mbist_done        (done),
+                .mbist_fail        (fail)
+            );
+
+            // Slice outputs by destination: phy ports, core, test ports
+            wire [77:0]  phy_raw  = {tx_valid, tx_sof, tx_eof, tx_type, tx_data, close, rx_ready};
+            wire [209:0] ret_raw  = {credit, sent_valid, sent_slot, rec_valid, rec_data,
+                                     freed_valid, freed_mask, failed_mask};
+            wire [3:0]   test_raw = {done, fail, chain_out[0], chain_out[1]};
+            wire [77:0]  phy_out;
+            wire [209:0] ret_out;
+            wire [3:0]   test_out;
+
+            if (i < 2) begin : g_on
+                assign phy_out  = phy_raw;
+                assign ret_out  = ret_raw;
+                assign test_out = test_raw;
+            end else begin : g_switched
+                // Phy port clamps stand in the south strip, the others in
+                // the bus strip, so each group is its own instance.
+                ite_clamp #(
+                    .WIDTH (78),
+                    .HIGH  (78'd0)
+                ) u_phy_clamp (
+                    .clamp    (clamp_clk),
+                    .data_in  (phy_raw),
+                    .data_out (phy_out)
+                );
+
+                ite_clamp #(
+                    .WIDTH (210),
+                    .HIGH  (210'd0)
+                ) u_ret_clamp (
+                    .clamp    (clamp_clk),
+                    .data_in  (ret_raw),
+                    .data_out (ret_out)
+                );
+
+                // An isolated slice counts as done and not failed
+                ite_clamp #(
+                    .WIDTH (3),
+                    .HIGH  (3'b100)
+                ) u_test_clamp (
+                    .clamp    (clamp_clk),
+                    .data_in  (test_raw[3:1]),
+                    .data_out (test_out[3:1])
+                );
+
+                ite_clamp #(
+                    .WIDTH (1),
+                    .HIGH  (1'b0)
+                ) u_ring_scan_clamp (
+                    .clamp    (clamp_ring),
+                    .data_in  (test_raw[0]),
+                    .data_out (test_out[0])
+                );
+            end
+
+            assign phy_tx_valid[2*i +: 2]      = phy_out[77:76];
+            assign phy_tx_sof[2*i +: 2]        = phy_out[75:74];
+            assign phy_tx_eof[2*i +: 2]        = phy_out[73:72];
+            assign phy_tx_type[4*i +: 4]       = phy_out[71:68];
+            assign phy_tx_data[64*i +: 64]     = phy_out[67:4];
+            assign phy_close[2*i +: 2]         = phy_out[3:2];
+            assign phy_rx_ready[2*i +: 2]      = phy_out[1:0];
+
+            assign ret_credit[2*i +: 2]        = ret_out[209:208];
+            assign ret_sent_valid[2*i +: 2]    = ret_out[207:206];
+            assign ret_sent_slot[12*i +: 12]   = ret_out[205:194];
+            assign ret_rec_valid[i]            = ret_out[193];
+            assign ret_rec_data[64*i +: 64]    = ret_out[192:129];
+            assign ret_freed_valid[i]          = ret_out[128];
+            assign ret_freed_mask[64*i +: 64]  = ret_out[127:64];
+            assign ret_failed_mask[64*i +: 64] = ret_out[63:0];
+
+            assign slice_mbist_done[i]         = test_out[3];
+            assign slice_mbist_fail[i]         = test_out[2];
+            assign scan_out[2+2*i]             = test_out[1];
+            assign scan_out[3+2*i]             = test_out[0];
+
+            // Only slice 3's ring output leaves the switched domain
+            if (i == 3) begin : g_return
+                wire [17:0] ring_raw = {out_valid, out_first, out_data};
+                wire [17:0] ring_out;
+
+                ite_clamp #(
+                    .WIDTH (18),
+                    .HIGH  (18'd0)
+                ) u_ring_clamp (
+                    .clamp    (clamp_ring),
+                    .data_in  (ring_raw),
+                    .data_out (ring_out)
+                );
+
+                assign return_valid = ring_out[17];
+                assign return_first = ring_out[16];
+                assign return_data  = ring_out[15:0];
+            end else begin : g_pass
+                assign slice_ring_valid[i]         = out_valid;
+                assign slice_ring_first[i]         = out_first;
+                assign slice_ring_data[16*i +: 16] = out_data;
+            end
+        end
+    endgenerate
+
+endmodule
