@@ -1,0 +1,69 @@
+// ---------------------------------------------------------------------------
+// ite_slice_records.v : return record selection and hold
+// ---------------------------------------------------------------------------
+
+module ite_slice_records (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        scan_in,
+    output wire        scan_out,
+
+    // Hold from the top
+    input  wire        req_rec_hold,
+
+    // Record queue heads of both receive paths
+    input  wire [1:0]  path_valid,
+    input  wire [127:0] path_data,
+    output wire [1:0]  path_pop,
+
+    // Delivery failures from the transmit side
+    input  wire        fail_valid,
+    input  wire [5:0]  fail_slot,
+    input  wire [7:0]  fail_reason,
+    output wire        fail_ready,
+
+    // Record port
+    output wire        ret_rec_valid,
+    output wire [63:0] ret_rec_data
+);
+
+    localparam [1:0] KIND_FAILURE = 2'd2;
+
+    reg        hold;
+    reg        record_valid;
+    reg [63:0] record_data;
+
+    // Phy 0 goes first, phy 1 waits a cycle, failures take any free cycle.
+    // The slice field of a failure record is left zero for the top to fill.
+    wire        take0        = ~hold & path_valid[0];
+    wire        take1        = ~hold & ~path_valid[0] & path_valid[1];
+    wire        failure_slot = ~hold & ~path_valid[0] & ~path_valid[1];
+    wire        take_failure = failure_slot & fail_valid;
+    wire [63:0] failure      = {32'd0, 6'd0, 8'd0, fail_reason, 2'b00, fail_slot, KIND_FAILURE};
+    wire [63:0] chosen       = take0 ? path_data[63:0] : (take1 ? path_data[127:64] : failure);
+
+    // Hold is sampled straight from the port, so at most two records leave
+    // after it rises: the one in the port register and the one being chosen.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold         <= 1'b0;
+            record_valid <= 1'b0;
+            record_data  <= 64'd0;
+        end else if (scan_en) begin
+            {hold, record_valid, record_data} <= {record_valid, record_data, scan_in};
+        end else begin
+            hold         <= req_rec_hold;
+            record_valid <= take0 | take1 | take_failure;
+            if (take0 | take1 | take_failure)
+                record_data <= chosen;
+        end
+    end
+
+    assign path_pop      = {take1, take0};
+    assign fail_ready    = failure_slot;
+    assign ret_rec_valid = record_valid;
+    assign ret_rec_data  = record_data;
+    assign scan_out      = hold;
+
+endmodule
