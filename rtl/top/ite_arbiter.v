@@ -1,0 +1,370 @@
+// ---------------------------------------------------------------------------
+// ite_arbiter.v : connection grant across the eight phys
+// ---------------------------------------------------------------------------
+
+module ite_arbiter #(
+    parameter OPEN_SLOTS = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    // Request entry from dispatch
+    input  wire         push_valid,
+    input  wire [114:0] push_io,
+    input  wire [7:0]   push_wide,
+    output wire         room,
+
+    // Slice state
+    input  wire [7:0]   ret_credit,
+    input  wire [3:0]   tag_any,
+    input  wire [3:0]   lane_busy,
+    input  wire [7:0]   phy_enable,
+    input  wire         isolate,
+    input  wire         credit_reset,
+    input  wire         hold,
+
+    // Grant registers
+    output reg          grant_valid,
+    output reg  [2:0]   grant_phy,
+    output wire [1:0]   grant_slice,
+    output wire [114:0] grant_io,
+
+    // No-path drain to the completion unit
+    output wire         drain_valid,
+    output wire [114:0] drain_io,
+    input  wire         drain_ready
+);
+
+    // The I/O word holds stp 114, NCQ tag 113:109, retry 108:105, write 104, target 103:96,
+    // LUN 95:88, opcode 87:80, length 79:64, LBA 63:32 and handle 31:0
+
+    reg  [7:0]   req_valid;
+    reg  [63:0]  req_wide;
+    reg  [63:0]  req_eligible;
+    wire [919:0] req_io;
+    reg  [63:0]  hint;
+    reg  [7:0]   last_valid;
+    reg  [63:0]  last_target;
+    reg  [2:0]   grant_index;
+    reg  [15:0]  credit;
+    reg  [7:0]   credit_in;
+
+    assign grant_slice = grant_phy[2:1];
+    assign grant_io    = req_io[grant_index*115 +: 115];
+
+    // -----------------------------------------------------------------------
+    // Eligible phys: STP goes only to the lowest enabled phy of its mask
+    // -----------------------------------------------------------------------
+
+    function [7:0] eligible;
+        input [7:0] wide;
+        input       stp;
+        input [7:0] enable;
+        reg   [7:0] usable;
+        begin
+            usable = wide & enable;
+            if (stp) begin
+                eligible = usable & (~usable + 8'd1);
+            end else begin
+                eligible = usable;
+            end
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Grant
+    // -----------------------------------------------------------------------
+
+    // Slice conditions are kept in registers. The slice granted last cycle is excluded
+    // until its credit and tag counts have taken the grant.
+    reg  [3:0] slice_ready;
+    reg  [3:0] slice_granted;
+    wire [3:0] slice_ok = slice_ready & tag_any & ~lane_busy & ~slice_granted;
+    wire [7:0] phy_ok   = {{2{slice_ok[3]}}, {2{slice_ok[2]}}, {2{slice_ok[1]}}, {2{slice_ok[0]}}};
+
+    wire [63:0] candidate;
+    wire [63:0] preferred;
+    wire [7:0]  has_candidate;
+    wire [7:0]  has_preferred;
+    wire [63:0] request_phy;
+
+    genvar i;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_request
+            assign candidate[i*8 +: 8] = req_eligible[i*8 +: 8] & phy_ok & {8{req_valid[i]}};
+            assign preferred[i*8 +: 8] = candidate[i*8 +: 8] & hint[i*8 +: 8];
+            assign has_candidate[i]    = |candidate[i*8 +: 8];
+            assign has_preferred[i]    = |preferred[i*8 +: 8];
+
+            // Each request's phy is chosen in parallel with the request itself
+            ite_first_set #(
+                .WIDTH       (8),
+                .INDEX_WIDTH (3)
+            ) u_pick_phy (
+                .vector (has_preferred[i] ? preferred[i*8 +: 8] : candidate[i*8 +: 8]),
+                .onehot (request_phy[i*8 +: 8]),
+                .index  (),
+                .any    ()
+            );
+        end
+    endgenerate
+
+    // Requests that can reuse an open connection go first, each class in turn from the pointer
+    reg  [7:0]  rr_mask;
+    wire [31:0] rank = {has_candidate & ~rr_mask, has_candidate & rr_mask,
+                        has_preferred & ~rr_mask, has_preferred & rr_mask};
+
+    wire [31:0] rank_onehot;
+    wire        pick_any;
+
+    ite_first_set #(
+        .WIDTH       (32),
+        .INDEX_WIDTH (5)
+    ) u_pick_request (
+        .vector (rank),
+        .onehot (rank_onehot),
+        .index  (),
+        .any    (pick_any)
+    );
+
+    wire [7:0] pick_onehot = rank_onehot[7:0] | rank_onehot[15:8] | rank_onehot[23:16] | rank_onehot[31:24];
+
+    reg [7:0] phy_onehot;
+    reg [7:0] pick_target;
+    reg [2:0] pick_index;
+    reg [7:0] rr_mask_next;
+    integer   o;
+
+    always @* begin
+        phy_onehot   = 8'd0;
+        pick_target  = 8'd0;
+        pick_index   = 3'd0;
+        rr_mask_next = 8'd0;
+        for (o = 0; o < 8; o = o + 1) begin
+            phy_onehot  = phy_onehot | (request_phy[o*8 +: 8] & {8{pick_onehot[o]}});
+            pick_target = pick_target | (req_io[o*115+96 +: 8] & {8{pick_onehot[o]}});
+            pick_index  = pick_index | (o[2:0] & {3{pick_onehot[o]}});
+            if (o > 0) begin
+                rr_mask_next[o] = rr_mask_next[o-1] | pick_onehot[o-1];
+            end
+        end
+    end
+
+    wire [2:0] phy_index = {|(phy_onehot & 8'hf0), |(phy_onehot & 8'hcc), |(phy_onehot & 8'haa)};
+    wire       phy_any   = |phy_onehot;
+
+    // -----------------------------------------------------------------------
+    // Entry and drain
+    // -----------------------------------------------------------------------
+
+    wire [7:0] free_onehot;
+    wire       free_any;
+
+    ite_first_set #(
+        .WIDTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_free (
+        .vector (~req_valid),
+        .onehot (free_onehot),
+        .index  (),
+        .any    (free_any)
+    );
+
+    // Room for one more behind a push in this cycle
+    wire free_two = |(~req_valid & ~free_onehot);
+
+    assign room = push_valid ? free_two : free_any;
+
+    wire [7:0] no_path;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_no_path
+            assign no_path[i] = req_valid[i] & (req_eligible[i*8 +: 8] == 8'd0);
+        end
+    endgenerate
+
+    // The drain choice is registered and checked again when taken, since a phy enable
+    // can return in between
+    reg        drain_pick_valid;
+    reg  [2:0] drain_pick_index;
+    wire [7:0] drain_pick_onehot = {7'd0, 1'b1} << drain_pick_index;
+
+    assign drain_valid = drain_pick_valid & no_path[drain_pick_index];
+    assign drain_io    = req_io[drain_pick_index*115 +: 115];
+
+    wire       drain_load  = drain_valid & drain_ready;
+    wire [7:0] drain_clear = drain_pick_onehot & {8{drain_load}};
+
+    wire [2:0] drain_index;
+    wire       drain_any;
+
+    ite_first_set #(
+        .WIDTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_drain (
+        .vector (no_path & ~drain_clear),
+        .onehot (),
+        .index  (drain_index),
+        .any    (drain_any)
+    );
+
+    wire [7:0] grant_clear = pick_onehot & {8{pick_any}};
+    wire [7:0] push_set    = free_onehot & {8{push_valid}};
+
+    // -----------------------------------------------------------------------
+    // Control registers
+    // -----------------------------------------------------------------------
+
+    reg [63:0] eligible_next;
+    reg [63:0] wide_next;
+    reg [63:0] hint_next;
+    reg [63:0] last_target_next;
+    integer n;
+    integer p;
+
+    always @* begin
+        wide_next        = req_wide;
+        last_target_next = last_target;
+        for (n = 0; n < 8; n = n + 1) begin
+            if (push_set[n]) begin
+                wide_next[n*8 +: 8] = push_wide;
+            end
+            eligible_next[n*8 +: 8] = eligible(wide_next[n*8 +: 8],
+                                               push_set[n] ? push_io[114] : req_io[n*115+114],
+                                               phy_enable);
+            for (p = 0; p < 8; p = p + 1) begin
+                hint_next[n*8+p] = last_valid[p] & (last_target[p*8 +: 8] == req_io[n*115+96 +: 8]);
+            end
+        end
+        for (p = 0; p < 8; p = p + 1) begin
+            if (phy_onehot[p]) begin
+                last_target_next[p*8 +: 8] = pick_target;
+            end
+        end
+    end
+
+    reg [15:0] credit_next;
+    reg [3:0]  slice_ready_next;
+    integer c;
+
+    always @* begin
+        for (c = 0; c < 4; c = c + 1) begin
+            credit_next[c*4 +: 4] = credit[c*4 +: 4]
+                                  - {3'd0, grant_valid & (grant_slice == c[1:0])}
+                                  + {2'd0, credit_in[c*2 +: 2]};
+            if (credit_reset && c >= 2) begin
+                credit_next[c*4 +: 4] = 4'd0;
+            end
+            slice_ready_next[c] = (credit_next[c*4 +: 4] != 4'd0) & ~hold & ~(isolate & (c >= 2));
+        end
+    end
+
+    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 4 + 4;
+
+    wire [CTRL-1:0] ctrl_chain = {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
+                                  rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
+                                  slice_ready, slice_granted, drain_pick_valid, drain_pick_index};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_valid     <= 8'd0;
+            req_wide      <= 64'd0;
+            req_eligible  <= 64'd0;
+            hint          <= 64'd0;
+            last_valid    <= 8'd0;
+            last_target   <= 64'd0;
+            rr_mask       <= 8'd0;
+            grant_index   <= 3'd0;
+            credit        <= 16'd0;
+            credit_in     <= 8'd0;
+            grant_valid   <= 1'b0;
+            grant_phy     <= 3'd0;
+            slice_ready   <= 4'd0;
+            slice_granted <= 4'd0;
+            drain_pick_valid <= 1'b0;
+            drain_pick_index <= 3'd0;
+        end else if (scan_en) begin
+            {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
+             rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
+             slice_ready, slice_granted, drain_pick_valid, drain_pick_index} <= {ctrl_chain[CTRL-2:0], scan_in};
+        end else begin
+            req_valid     <= (req_valid & ~grant_clear & ~drain_clear) | push_set;
+            req_wide      <= wide_next;
+            req_eligible  <= eligible_next;
+            hint          <= hint_next;
+            last_target   <= last_target_next;
+            credit        <= credit_next;
+            credit_in     <= ret_credit;
+            grant_valid   <= pick_any;
+            last_valid    <= last_valid | phy_onehot;
+            slice_ready   <= slice_ready_next;
+            slice_granted <= {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
+            drain_pick_valid <= drain_any;
+            drain_pick_index <= drain_index;
+            if (pick_any) begin
+                rr_mask     <= rr_mask_next;
+                grant_index <= pick_index;
+                grant_phy   <= phy_index;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Payload banks
+    // -----------------------------------------------------------------------
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_payload
+            wire        payload_clk;
+            wire        payload_scan_in;
+            reg [114:0] payload;
+
+            if (i == 0) begin : g_first
+                assign payload_scan_in = ctrl_chain[CTRL-1];
+            end else begin : g_next
+                assign payload_scan_in = req_io[i*115-1];
+            end
+
+            ite_clock_gate u_payload_gate (
+                .clk       (clk),
+                .enable    (push_set[i]),
+                .scan_en   (scan_en),
+                .gated_clk (payload_clk)
+            );
+
+            always @(posedge payload_clk) begin
+                if (scan_en) begin
+                    payload <= {payload[113:0], payload_scan_in};
+                end else begin
+                    payload <= push_io;
+                end
+            end
+
+            assign req_io[i*115 +: 115] = payload;
+        end
+    endgenerate
+
+    assign scan_out = req_io[919];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            // The grant goes to a valid request on an eligible phy with credit and a free tag
+            assert (!pick_any || (req_valid[pick_index] && req_eligible[pick_index*8 + phy_index]
+                                  && slice_ok[phy_index[2:1]]));
+            assert (!pick_any || (phy_any && (phy_onehot & (phy_onehot - 8'd1)) == 8'd0));
+            // Credits never underflow
+            assert (!grant_valid || credit[grant_slice*4 +: 4] != 4'd0);
+            assert (!grant_valid || tag_any[grant_slice]);
+            assert (!push_valid || free_any);
+        end
+    end
+
+endmodule

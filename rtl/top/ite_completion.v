@@ -1,0 +1,652 @@
+// ---------------------------------------------------------------------------
+// ite_completion.v : completions, retries, isolation abort and quarantine
+// ---------------------------------------------------------------------------
+
+module ite_completion (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    input  wire [3:0]   cfg_retry_limit,
+    input  wire         isolate,
+    input  wire         quarantine_release,
+    input  wire         hold,
+
+    // Records and answers from the response matcher
+    input  wire [3:0]   rec_push,
+    input  wire [83:0]  rec_entry,
+    input  wire [3:0]   halt_push,
+    input  wire [31:0]  halt_target,
+    input  wire [7:0]   fail_status,
+    input  wire [255:0] owed_good_set,
+    input  wire [255:0] owed_fail_set,
+
+    // Completions without an initiator tag
+    input  wire         dsp_valid,
+    input  wire [114:0] dsp_io,
+    input  wire [3:0]   dsp_code,
+    output wire         dsp_ready,
+    input  wire         drain_valid,
+    input  wire [114:0] drain_io,
+    output wire         drain_ready,
+
+    // Host completion FIFO
+    input  wire         cpl_room,
+    output wire         cpl_push,
+    output wire [63:0]  cpl_data,
+
+    // Re-dispatch
+    input  wire         retry_busy,
+    output wire         retry_push,
+    output wire [114:0] retry_io,
+
+    // Pending-free table
+    input  wire         pf_room,
+    output wire         pf_push,
+    output wire [7:0]   pf_target,
+    output wire [31:0]  pf_mask,
+    output wire         pf_halt,
+
+    // Context reads
+    output reg          ctx_read_request,
+    output reg  [7:0]   ctx_read_itt,
+    input  wire         ctx_read_ack,
+    input  wire [63:0]  ctx_a_rdata,
+    input  wire [63:0]  ctx_b_rdata,
+
+    // Tag state
+    input  wire [127:0] free_mask_sw,
+    input  wire [255:0] quarantine_mask,
+    input  wire [255:0] pending_mask,
+    input  wire [127:0] awaiting_sw,
+    input  wire         quarantine_busy,
+    input  wire         lanes_sw_idle,
+
+    // Tag updates
+    output wire [255:0] free_set,
+    output wire [255:0] quar_set,
+    output wire [255:0] pending_set,
+    output wire         quar_clear_valid,
+    output wire [7:0]   quar_clear_itt,
+    output wire         pending_clear_valid,
+    output wire [7:0]   pending_clear_itt,
+    output wire         abort_clear,
+
+    // Retire of the per-tag state in the owning slice
+    output reg  [3:0]   req_retire_valid,
+    output reg  [23:0]  req_retire_slot,
+
+    output reg          rec_fifo_high,
+    output reg          stat_abort_seen
+);
+
+    localparam KIND_SSP     = 3'd0;
+    localparam KIND_FAILURE = 3'd1;
+    localparam KIND_GOOD    = 3'd2;
+    localparam KIND_ERROR   = 3'd3;
+    localparam KIND_ABORT   = 3'd4;
+    localparam KIND_RELEASE = 3'd5;
+    localparam KIND_HALT    = 3'd6;
+
+    // Item fields are kind 29:27, tag or target 26:19, status 18:11, sense held 10,
+    // sense entry 9:7, lane 6:5, quarantined 4, context read 3, may retry 2 and spare 1:0
+    localparam ITEM = 30;
+
+    reg [ITEM-1:0] rq_item;
+    reg            rq_valid;
+    reg [ITEM-1:0] p1_item;
+    reg            p1_valid;
+    reg [ITEM-1:0] p2_item;
+    reg            p2_valid;
+    reg [ITEM-1:0] p3_item;
+    reg            p3_valid;
+
+    reg [50:0]  ctx_a_q;
+    reg [63:0]  ctx_b_q;
+
+    reg [255:0] owed;
+    reg [127:0] owed_abort;
+    reg [15:0]  group_any;
+    reg         releasing;
+    reg         isolate_q;
+    reg         abort_wait;
+    reg [3:0]   halt_valid;
+    reg [31:0]  halt_targets;
+    reg [1:0]   lane_pointer;
+    reg [11:0]  fifo_write_ptr;
+    reg [11:0]  fifo_read_ptr;
+    reg [15:0]  fifo_count;
+
+    wire [671:0] fifo_data;
+
+    // -----------------------------------------------------------------------
+    // Record FIFOs, one per lane
+    // -----------------------------------------------------------------------
+
+    wire [83:0] fifo_head;
+    wire [3:0]  fifo_nonempty;
+    wire [3:0]  head_retryable;
+
+    genvar l;
+    genvar e;
+
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : g_fifo
+            wire [167:0] lane_data = fifo_data[l*168 +: 168];
+            wire [20:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*21 +: 21];
+
+            assign fifo_head[l*21 +: 21] = head;
+            assign fifo_nonempty[l]      = (fifo_count[l*4 +: 4] != 4'd0);
+
+            // Delivery failures with reason 2 to 4, and BUSY or TASK SET FULL, may be retried
+            assign head_retryable[l] = head[20] ? ((head[11:4] >= 8'd2) & (head[11:4] <= 8'd4))
+                                                : ((head[11:4] == 8'h08) | (head[11:4] == 8'h28));
+
+            for (e = 0; e < 8; e = e + 1) begin : g_entry
+                wire       entry_clk;
+                wire       entry_scan_in;
+                reg [20:0] entry;
+
+                if (l == 0 && e == 0) begin : g_first
+                    assign entry_scan_in = scan_in;
+                end else begin : g_next
+                    assign entry_scan_in = fifo_data[(l*8+e)*21-1];
+                end
+
+                ite_clock_gate u_entry_gate (
+                    .clk       (clk),
+                    .enable    (rec_push[l] & (fifo_write_ptr[l*3 +: 3] == e)),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    if (scan_en) begin
+                        entry <= {entry[19:0], entry_scan_in};
+                    end else begin
+                        entry <= rec_entry[l*21 +: 21];
+                    end
+                end
+
+                assign fifo_data[(l*8+e)*21 +: 21] = entry;
+            end
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Item selection
+    // -----------------------------------------------------------------------
+
+    wire rq_move  = rq_valid & (~rq_item[3] | ctx_read_ack);
+    wire rq_free  = ~rq_valid | rq_move;
+    wire can_take = rq_free & ~hold & cpl_room & pf_room;
+
+    wire retry_inflight = (rq_valid & rq_item[2]) | (p1_valid & p1_item[2])
+                        | (p2_valid & p2_item[2]) | (p3_valid & p3_item[2]);
+    wire retry_free     = ~retry_busy & ~retry_inflight;
+
+    // Halts
+    wire [3:0] halt_onehot;
+    wire [1:0] halt_lane;
+    wire       halt_any;
+
+    ite_first_set #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_halt (
+        .vector (halt_valid),
+        .onehot (halt_onehot),
+        .index  (halt_lane),
+        .any    (halt_any)
+    );
+
+    // Record lanes in turn from the pointer
+    wire [3:0] lane_eligible = fifo_nonempty & (~head_retryable | {4{retry_free}});
+    wire [7:0] lane_doubled  = {lane_eligible, lane_eligible};
+    wire [3:0] lane_rotated  = lane_doubled[{1'b0, lane_pointer} +: 4];
+
+    wire [1:0] lane_rot_index;
+    wire       lane_any;
+
+    ite_first_set #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_lane (
+        .vector (lane_rotated),
+        .onehot (),
+        .index  (lane_rot_index),
+        .any    (lane_any)
+    );
+
+    wire [1:0]  lane_pick = lane_rot_index + lane_pointer;
+    wire [20:0] lane_head = fifo_head[lane_pick*21 +: 21];
+
+    // Owed tags, found from a group summary one cycle old
+    // An owed tag in quarantine failed by an NCQ error unless the abort owes it
+    wire [255:0] owed_abort_all     = {owed_abort, 128'd0};
+    // Releases pause while an abort waits, since a tag in release is neither free nor quarantined
+    wire [255:0] release_candidates = quarantine_mask & ~owed & ~owed_abort_all & ~pending_mask
+                                    & {256{releasing & ~abort_wait}};
+    wire [255:0] owed_any = owed | owed_abort_all | release_candidates;
+
+    wire [3:0]  group_index;
+    wire        group_found;
+
+    ite_first_set #(
+        .WIDTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_group (
+        .vector (group_any),
+        .onehot (),
+        .index  (group_index),
+        .any    (group_found)
+    );
+
+    // The candidate register holds the tag chosen last cycle, which the search leaves out
+    reg         cand_valid;
+    reg  [7:0]  cand_itt;
+    reg  [2:0]  cand_kind;
+    reg         cand_quar;
+    wire [15:0] cand_bits = {15'd0, cand_valid & (cand_itt[7:4] == group_index)} << cand_itt[3:0];
+    wire [15:0] group_bits = owed_any[group_index*16 +: 16] & ~cand_bits;
+
+    wire [15:0] bit_onehot;
+    wire [3:0]  bit_index;
+    wire        bit_found;
+
+    ite_first_set #(
+        .WIDTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_bit (
+        .vector (group_bits),
+        .onehot (bit_onehot),
+        .index  (bit_index),
+        .any    (bit_found)
+    );
+
+    wire [7:0] owed_itt   = {group_index, bit_index};
+    wire       owed_found = group_found & bit_found;
+    wire       is_owed    = |(owed[group_index*16 +: 16] & bit_onehot);
+    wire       is_abort   = |(owed_abort_all[group_index*16 +: 16] & bit_onehot);
+    wire       is_quar    = |(quarantine_mask[group_index*16 +: 16] & bit_onehot);
+
+    wire [2:0] owed_kind = is_abort ? KIND_ABORT : (is_owed ? (is_quar ? KIND_ERROR : KIND_GOOD) : KIND_RELEASE);
+
+    // Priority: halts, records, owed tags
+    wire cand_ready  = cand_valid & ~((cand_kind == KIND_RELEASE) & abort_wait);
+    // A halt owes no completion, so host back-pressure does not hold it
+    wire take_halt   = rq_free & ~hold & pf_room & halt_any;
+    wire take_record = can_take & ~halt_any & lane_any;
+    wire take_owed   = can_take & ~halt_any & ~lane_any & cand_ready;
+    wire take_any    = take_halt | take_record | take_owed;
+    wire cand_load   = ~cand_valid | take_owed;
+
+    reg [ITEM-1:0] new_item;
+
+    always @* begin
+        if (halt_any) begin
+            new_item = {KIND_HALT, halt_targets[halt_lane*8 +: 8], 8'd0, 1'b0, 3'd0, halt_lane, 1'b0,
+                        1'b0, 1'b0, 2'd0};
+        end else if (lane_any) begin
+            new_item = {lane_head[20] ? KIND_FAILURE : KIND_SSP, lane_head[19:12], lane_head[11:4],
+                        lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, head_retryable[lane_pick], 2'd0};
+        end else begin
+            new_item = {cand_kind, cand_itt, (cand_kind == KIND_ERROR) ? fail_status : 8'd0, 1'b0, 3'd0,
+                        2'd0, cand_quar, 1'b1, 1'b0, 2'd0};
+        end
+    end
+
+    wire [3:0]   halt_clear   = halt_onehot & {4{take_halt}};
+    wire [3:0]   fifo_pop     = ({3'd0, take_record} << lane_pick);
+    wire [255:0] owed_clear;
+
+    ite_decoder #(
+        .INDEX_WIDTH (8)
+    ) u_owed_clear (
+        .enable (take_owed),
+        .index  (cand_itt),
+        .onehot (owed_clear)
+    );
+
+    // The retire goes out before the tag's pending bit clears, so ahead of any new request on it
+    wire       retire_now  = take_record & ~lane_head[20];
+    wire [3:0] retire_next = {3'd0, retire_now} << lane_head[19:18];
+
+    reg [23:0] retire_slot_next;
+    integer    r;
+
+    always @* begin
+        for (r = 0; r < 4; r = r + 1) begin
+            retire_slot_next[r*6 +: 6] = retire_next[r] ? lane_head[17:12] : req_retire_slot[r*6 +: 6];
+        end
+    end
+
+    assign quar_clear_valid = take_owed & (cand_kind == KIND_RELEASE);
+    assign quar_clear_itt   = cand_itt;
+
+    // -----------------------------------------------------------------------
+    // Completion build (p3)
+    // -----------------------------------------------------------------------
+
+    wire [2:0] kind        = p3_item[29:27];
+    wire [7:0] itt         = p3_item[26:19];
+    wire [7:0] status      = p3_item[18:11];
+    wire       quarantined = p3_item[4];
+
+    wire [31:0] ctx_handle = ctx_a_q[31:0];
+    wire [7:0]  ctx_target = ctx_a_q[39:32];
+    wire [4:0]  ctx_ncq    = ctx_a_q[44:40];
+    wire [3:0]  ctx_retry  = ctx_a_q[48:45];
+    wire        ctx_write  = ctx_a_q[49];
+    wire        ctx_stp    = ctx_a_q[50];
+
+    wire retry_allowed = (ctx_retry < cfg_retry_limit);
+    wire retry_now     = p3_valid & p3_item[2] & retry_allowed;
+
+    reg [3:0] code;
+    reg       completes;
+    reg       frees_ncq;
+
+    always @* begin
+        code      = 4'd0;
+        completes = 1'b1;
+        frees_ncq = 1'b0;
+        case (kind)
+            KIND_SSP: begin
+                code = (status == 8'd0) ? 4'd0 : 4'd1;
+            end
+            KIND_FAILURE: begin
+                code      = (status == 8'd5) ? 4'd3 : 4'd5;
+                frees_ncq = 1'b1;
+            end
+            KIND_GOOD: begin
+                code      = 4'd0;
+                frees_ncq = 1'b1;
+            end
+            KIND_ERROR: begin
+                code = 4'd2;
+            end
+            KIND_ABORT: begin
+                code      = 4'd3;
+                frees_ncq = ~quarantined;
+            end
+            KIND_RELEASE: begin
+                completes = 1'b0;
+                frees_ncq = 1'b1;
+            end
+            default: begin
+                completes = 1'b0;
+            end
+        endcase
+        if (retry_now) begin
+            completes = 1'b0;
+        end
+    end
+
+    wire sense_fields = (kind == KIND_SSP);
+    wire [7:0] cpl_status = (code >= 4'd3) ? 8'd0 : status;
+
+    wire [63:0] p3_cpl = {2'd0, ctx_retry, sense_fields ? p3_item[6:5] : 2'd0,
+                          sense_fields ? p3_item[9:7] : 3'd0, sense_fields & p3_item[10],
+                          cpl_status, code, itt, ctx_handle};
+
+    wire p3_pf_ncq  = p3_valid & frees_ncq & ctx_stp;
+    wire p3_pf_halt = p3_valid & (kind == KIND_HALT);
+
+    // Completions without a tag go when p3 is empty
+    assign dsp_ready   = ~p3_valid & cpl_room & ~hold;
+    assign drain_ready = ~p3_valid & cpl_room & pf_room & ~hold & ~dsp_valid;
+
+    wire dsp_take   = dsp_valid & dsp_ready;
+    wire drain_take = drain_valid & drain_ready;
+
+    wire [3:0]  direct_retry  = dsp_take ? dsp_io[108:105] : drain_io[108:105];
+    wire [31:0] direct_handle = dsp_take ? dsp_io[31:0] : drain_io[31:0];
+    wire [3:0]  direct_code   = dsp_take ? dsp_code : 4'd4;
+
+    wire [63:0] direct_cpl = {2'd0, direct_retry, 2'd0, 3'd0, 1'b0, 8'd0, direct_code, 8'd0, direct_handle};
+
+    assign cpl_push = (p3_valid & completes) | dsp_take | drain_take;
+    assign cpl_data = p3_valid ? p3_cpl : direct_cpl;
+
+    assign retry_push = retry_now;
+    assign retry_io   = {1'b0, 5'd0, ctx_retry + 4'd1, ctx_write, ctx_target, ctx_b_q[63:56],
+                         ctx_b_q[55:48], ctx_b_q[47:32], ctx_b_q[31:0], ctx_handle};
+
+    wire drain_ncq = drain_take & drain_io[114];
+
+    assign pf_push   = p3_pf_ncq | p3_pf_halt | drain_ncq;
+    assign pf_target = p3_valid ? (p3_pf_halt ? itt : ctx_target) : drain_io[103:96];
+    assign pf_mask   = p3_valid ? (p3_pf_halt ? 32'd0 : (32'd1 << ctx_ncq)) : (32'd1 << drain_io[113:109]);
+    assign pf_halt   = p3_pf_halt;
+
+    assign pending_clear_valid = p1_valid & p1_item[3];
+    assign pending_clear_itt   = p1_item[26:19];
+
+    // -----------------------------------------------------------------------
+    // Isolation abort of slices 2 and 3
+    // -----------------------------------------------------------------------
+
+    // Taken once no release and no request of those slices is in flight
+    wire release_inflight = (rq_valid & (rq_item[29:27] == KIND_RELEASE))
+                          | (p1_valid & (p1_item[29:27] == KIND_RELEASE))
+                          | (p2_valid & (p2_item[29:27] == KIND_RELEASE))
+                          | (p3_valid & (p3_item[29:27] == KIND_RELEASE));
+    wire abort_now = abort_wait & ~release_inflight & lanes_sw_idle;
+
+    wire [127:0] abort_set  = ~free_mask_sw & ~quarantine_mask[255:128] & ~pending_mask[255:128]
+                            & {128{abort_now}};
+    wire [127:0] abort_quar = abort_set & awaiting_sw;
+    wire [127:0] abort_free = abort_set & ~awaiting_sw;
+
+    wire [255:0] release_free;
+
+    ite_decoder #(
+        .INDEX_WIDTH (8)
+    ) u_release_free (
+        .enable (p3_valid & (kind == KIND_RELEASE)),
+        .index  (itt),
+        .onehot (release_free)
+    );
+
+    assign free_set    = {abort_free, 128'd0} | release_free;
+    assign quar_set    = {abort_quar, 128'd0};
+    assign pending_set = {abort_set, 128'd0};
+    assign abort_clear = abort_now;
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    reg [15:0] fifo_count_next;
+    reg        fifo_high_next;
+    integer    c;
+
+    always @* begin
+        fifo_high_next = 1'b0;
+        for (c = 0; c < 4; c = c + 1) begin
+            fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} - {3'd0, fifo_pop[c]};
+            // Four more records can arrive on a lane after the hold is seen
+            if (fifo_count_next[c*4 +: 4] >= 4'd4) begin
+                fifo_high_next = 1'b1;
+            end
+        end
+    end
+
+    reg [3:0]  halt_valid_next;
+    reg [31:0] halt_targets_next;
+    integer    h;
+
+    always @* begin
+        for (h = 0; h < 4; h = h + 1) begin
+            halt_valid_next[h]          = (halt_valid[h] & ~halt_clear[h]) | halt_push[h];
+            halt_targets_next[h*8 +: 8] = halt_push[h] ? halt_target[h*8 +: 8] : halt_targets[h*8 +: 8];
+        end
+    end
+
+    reg [15:0] group_any_next;
+    integer    g;
+
+    always @* begin
+        for (g = 0; g < 16; g = g + 1) begin
+            group_any_next[g] = |owed_any[g*16 +: 16];
+        end
+    end
+
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 13 + 1 + 1 + 1 + 4 + 32
+                    + 2 + 12 + 12 + 16 + 4 + 24 + 1 + 1;
+
+    wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
+                                  ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
+                                  cand_valid, cand_itt, cand_kind, cand_quar,
+                                  releasing, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+                                  fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
+                                  rec_fifo_high, stat_abort_seen};
+
+    reg [11:0] write_ptr_next;
+    reg [11:0] read_ptr_next;
+    integer    w;
+
+    always @* begin
+        for (w = 0; w < 4; w = w + 1) begin
+            write_ptr_next[w*3 +: 3] = fifo_write_ptr[w*3 +: 3] + {2'd0, rec_push[w]};
+            read_ptr_next[w*3 +: 3]  = fifo_read_ptr[w*3 +: 3] + {2'd0, fifo_pop[w]};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rq_valid         <= 1'b0;
+            rq_item          <= {ITEM{1'b0}};
+            p1_valid         <= 1'b0;
+            p1_item          <= {ITEM{1'b0}};
+            p2_valid         <= 1'b0;
+            p2_item          <= {ITEM{1'b0}};
+            p3_valid         <= 1'b0;
+            p3_item          <= {ITEM{1'b0}};
+            ctx_read_request <= 1'b0;
+            ctx_read_itt     <= 8'd0;
+            owed             <= 256'd0;
+            owed_abort       <= 128'd0;
+            group_any        <= 16'd0;
+            cand_valid       <= 1'b0;
+            cand_itt         <= 8'd0;
+            cand_kind        <= 3'd0;
+            cand_quar        <= 1'b0;
+            releasing        <= 1'b0;
+            isolate_q        <= 1'b0;
+            abort_wait       <= 1'b0;
+            halt_valid       <= 4'd0;
+            halt_targets     <= 32'd0;
+            lane_pointer     <= 2'd0;
+            fifo_write_ptr   <= 12'd0;
+            fifo_read_ptr    <= 12'd0;
+            fifo_count       <= 16'd0;
+            req_retire_valid <= 4'd0;
+            req_retire_slot  <= 24'd0;
+            rec_fifo_high    <= 1'b0;
+            stat_abort_seen  <= 1'b0;
+        end else if (scan_en) begin
+            {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
+             ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
+             cand_valid, cand_itt, cand_kind, cand_quar,
+             releasing, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+             fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
+             rec_fifo_high, stat_abort_seen} <= {ctrl_chain[CTRL-2:0], fifo_data[671]};
+        end else begin
+            // Pipeline
+            if (rq_free) begin
+                rq_valid <= take_any;
+                if (take_any) begin
+                    rq_item          <= new_item;
+                    ctx_read_itt     <= new_item[26:19];
+                end
+                ctx_read_request <= take_any & new_item[3];
+            end
+            p1_valid <= rq_move;
+            p1_item  <= rq_item;
+            p2_valid <= p1_valid;
+            p2_item  <= p1_item;
+            p3_valid <= p2_valid;
+            p3_item  <= p2_item;
+
+            // Owed tags
+            owed       <= (owed | owed_good_set | owed_fail_set) & ~owed_clear;
+            owed_abort <= (owed_abort | abort_set) & ~owed_clear[255:128];
+            group_any  <= group_any_next;
+            if (cand_load) begin
+                cand_valid <= owed_found;
+                cand_itt   <= owed_itt;
+                cand_kind  <= owed_kind;
+                cand_quar  <= is_quar;
+            end
+
+            if (quarantine_release) begin
+                releasing <= 1'b1;
+            end else if (!quarantine_busy) begin
+                releasing <= 1'b0;
+            end
+
+            // Abort sequence
+            isolate_q <= isolate;
+            if (isolate && !isolate_q) begin
+                abort_wait <= 1'b1;
+            end else if (abort_now) begin
+                abort_wait <= 1'b0;
+            end
+            if (abort_now && (abort_set != 128'd0)) begin
+                stat_abort_seen <= 1'b1;
+            end else if (!isolate) begin
+                stat_abort_seen <= 1'b0;
+            end
+
+            // Halts and record lanes
+            halt_valid     <= halt_valid_next;
+            halt_targets   <= halt_targets_next;
+            if (take_record) begin
+                lane_pointer <= lane_pick + 2'd1;
+            end
+            fifo_write_ptr <= write_ptr_next;
+            fifo_read_ptr  <= read_ptr_next;
+            fifo_count     <= fifo_count_next;
+            rec_fifo_high  <= fifo_high_next;
+
+            req_retire_valid <= retire_next;
+            req_retire_slot  <= retire_slot_next;
+        end
+    end
+
+    // SRAM output registers, nothing in front of them
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctx_a_q <= 51'd0;
+            ctx_b_q <= 64'd0;
+        end else if (scan_en) begin
+            {ctx_a_q, ctx_b_q} <= {ctx_a_q[49:0], ctx_b_q, ctrl_chain[CTRL-1]};
+        end else begin
+            ctx_a_q <= ctx_a_rdata[50:0];
+            ctx_b_q <= ctx_b_rdata;
+        end
+    end
+
+    assign scan_out = ctx_a_q[50];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            // Record lanes never overflow, and no halt is lost
+            assert ((fifo_count[3:0] <= 4'd8) && (fifo_count[7:4] <= 4'd8)
+                    && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));
+            assert ((halt_push & halt_valid & ~halt_clear) == 4'd0);
+            assert (!(retry_push && retry_busy));
+            // Tags owed a completion are owed once
+            assert (((owed_good_set | owed_fail_set) & (owed | owed_abort_all)) == 256'd0);
+        end
+    end
+
+endmodule

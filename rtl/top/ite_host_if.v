@@ -1,0 +1,221 @@
+// ---------------------------------------------------------------------------
+// ite_host_if.v : descriptor skid buffer and completion FIFO
+// ---------------------------------------------------------------------------
+
+module ite_host_if (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    // Host descriptors
+    input  wire         host_desc_valid,
+    output wire         host_desc_ready,
+    input  wire [127:0] host_desc_data,
+
+    // Descriptor head to dispatch
+    output wire         desc_valid,
+    output wire [127:0] desc_data,
+    input  wire         desc_take,
+
+    // Host completions
+    output wire         host_cpl_valid,
+    input  wire         host_cpl_ready,
+    output wire [63:0]  host_cpl_data,
+
+    // Completion writes from the completion unit
+    input  wire         cpl_push,
+    input  wire [63:0]  cpl_data,
+    output wire         cpl_room
+);
+
+    // -----------------------------------------------------------------------
+    // Descriptor skid buffer
+    // -----------------------------------------------------------------------
+
+    reg  [1:0]   skid_count;
+    reg          skid_ready;
+    reg  [127:0] skid_head;
+    reg  [127:0] skid_tail;
+
+    wire desc_accept = host_desc_valid & skid_ready;
+    wire desc_pop    = desc_take & (skid_count != 2'd0);
+
+    wire head_load = (desc_accept & ((skid_count == 2'd0) | ((skid_count == 2'd1) & desc_pop)))
+                   | (desc_pop & (skid_count == 2'd2));
+    wire tail_load = desc_accept & (skid_count == 2'd1) & ~desc_pop;
+
+    wire [1:0] skid_count_next = skid_count + {1'b0, desc_accept} - {1'b0, desc_pop};
+
+    assign host_desc_ready = skid_ready;
+    assign desc_valid      = (skid_count != 2'd0);
+    assign desc_data       = skid_head;
+
+    wire [2:0] skid_chain = {skid_count, skid_ready};
+    wire       skid_scan_in;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_count <= 2'd0;
+            skid_ready <= 1'b0;
+        end else if (scan_en) begin
+            {skid_count, skid_ready} <= {skid_chain[1:0], scan_in};
+        end else begin
+            skid_count <= skid_count_next;
+            skid_ready <= (skid_count_next != 2'd2);
+        end
+    end
+
+    assign skid_scan_in = skid_chain[2];
+
+    // Entry banks
+    wire head_clk;
+    wire tail_clk;
+
+    ite_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (head_load),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+    );
+
+    ite_clock_gate u_tail_gate (
+        .clk       (clk),
+        .enable    (tail_load),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (scan_en) begin
+            skid_head <= {skid_head[126:0], skid_scan_in};
+        end else if (skid_count == 2'd2) begin
+            skid_head <= skid_tail;
+        end else begin
+            skid_head <= host_desc_data;
+        end
+    end
+
+    always @(posedge tail_clk) begin
+        if (scan_en) begin
+            skid_tail <= {skid_tail[126:0], skid_head[127]};
+        end else begin
+            skid_tail <= host_desc_data;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Completion FIFO
+    // -----------------------------------------------------------------------
+
+    wire [1023:0] fifo_data;
+    reg  [3:0]    fifo_write_ptr;
+    reg  [3:0]    fifo_read_ptr;
+    reg  [4:0]    fifo_count;
+    reg           fifo_room;
+    reg           out_valid;
+    reg  [63:0]   out_data;
+
+    wire out_free   = ~out_valid | host_cpl_ready;
+    wire fifo_pop   = out_free & (fifo_count != 5'd0);
+    wire bypass     = out_free & (fifo_count == 5'd0) & cpl_push;
+    wire fifo_write = cpl_push & ~bypass;
+    wire out_load   = fifo_pop | bypass;
+
+    wire [4:0] fifo_count_next = fifo_count + {4'd0, fifo_write} - {4'd0, fifo_pop};
+
+    assign host_cpl_valid = out_valid;
+    assign host_cpl_data  = out_data;
+    assign cpl_room       = fifo_room;
+
+    wire [14:0] cpl_chain = {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_write_ptr <= 4'd0;
+            fifo_read_ptr  <= 4'd0;
+            fifo_count     <= 5'd0;
+            fifo_room      <= 1'b0;
+            out_valid      <= 1'b0;
+        end else if (scan_en) begin
+            {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_tail[127]};
+        end else begin
+            fifo_write_ptr <= fifo_write_ptr + {3'd0, fifo_write};
+            fifo_read_ptr  <= fifo_read_ptr + {3'd0, fifo_pop};
+            fifo_count     <= fifo_count_next;
+            // Room for the five completions that can be in flight behind it
+            fifo_room      <= (fifo_count_next <= 5'd11);
+            if (out_free) begin
+                out_valid <= out_load;
+            end
+        end
+    end
+
+    // Output register
+    wire out_clk;
+
+    ite_clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (out_load),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (scan_en) begin
+            out_data <= {out_data[62:0], cpl_chain[14]};
+        end else if (bypass) begin
+            out_data <= cpl_data;
+        end else begin
+            out_data <= fifo_data[fifo_read_ptr*64 +: 64];
+        end
+    end
+
+    // Storage entries, one clock gate each
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+            wire       entry_clk;
+            wire       entry_scan_in;
+            reg [63:0] entry_data;
+
+            if (entry == 0) begin : g_first
+                assign entry_scan_in = out_data[63];
+            end else begin : g_next
+                assign entry_scan_in = fifo_data[entry*64-1];
+            end
+
+            ite_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (fifo_write & (fifo_write_ptr == entry)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (scan_en) begin
+                    entry_data <= {entry_data[62:0], entry_scan_in};
+                end else begin
+                    entry_data <= cpl_data;
+                end
+            end
+
+            assign fifo_data[entry*64 +: 64] = entry_data;
+        end
+    endgenerate
+
+    assign scan_out = fifo_data[1023];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            assert (!(fifo_write && fifo_count == 5'd16));
+        end
+    end
+
+endmodule

@@ -1,0 +1,404 @@
+// ---------------------------------------------------------------------------
+// ite_req_sender.v : context write and request beats to the slices
+// ---------------------------------------------------------------------------
+
+module ite_req_sender (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    // Grant registers and allocation
+    input  wire         grant_valid,
+    input  wire [2:0]   grant_phy,
+    input  wire [114:0] grant_io,
+    input  wire [7:0]   alloc_itt,
+    input  wire [255:0] pending_mask,
+    output reg  [3:0]   lane_busy,
+    output wire [3:0]   lane_idle,
+
+    // Context interlock
+    input  wire         pending_clear_valid,
+    input  wire [7:0]   pending_clear_itt,
+
+    // Context reads of the completion unit
+    input  wire         ctx_read_request,
+    input  wire [7:0]   ctx_read_itt,
+    output wire         ctx_read_ack,
+
+    // Target SAS address writes
+    input  wire         sas_wr_valid,
+    input  wire [7:0]   sas_wr_index,
+    input  wire [63:0]  sas_wr_data,
+    output wire         sas_wr_ready,
+
+    input  wire         hold,
+
+    // Context SRAMs (A and B share address and control)
+    output reg          ctx_en,
+    output reg          ctx_we,
+    output reg  [7:0]   ctx_addr,
+    output wire [63:0]  ctx_a_wdata,
+    output reg  [63:0]  ctx_b_wdata,
+
+    // Target SAS address SRAM
+    output reg          sas_en,
+    output reg          sas_we,
+    output reg  [7:0]   sas_addr,
+    output reg  [63:0]  sas_wdata,
+    input  wire [63:0]  sas_rdata,
+
+    // Request beats
+    output wire [3:0]   req_valid,
+    output wire [3:0]   req_first,
+    output wire [127:0] req_data
+);
+
+    localparam STATE_IDLE  = 3'd0;
+    localparam STATE_WAIT  = 3'd1;
+    localparam STATE_READ  = 3'd2;
+    localparam STATE_BEAT0 = 3'd3;
+    localparam STATE_BEAT1 = 3'd4;
+    localparam STATE_BEAT2 = 3'd5;
+    localparam STATE_BEAT3 = 3'd6;
+    localparam STATE_BEAT4 = 3'd7;
+
+    reg  [11:0]  lane_state;
+    reg  [3:0]   lane_phy;
+    reg          check_valid;
+    reg  [1:0]   check_lane;
+    reg  [31:0]  lane_itt;
+    reg  [3:0]   lane_pending;
+    wire [459:0] lane_io;
+    reg  [63:0]  sas_q;
+    reg  [31:0]  sas_low;
+    reg  [50:0]  ctx_a_bits;
+
+    assign ctx_a_wdata = {13'd0, ctx_a_bits};
+
+    wire [3:0] lane_chain_out;
+
+    wire [1:0] grant_slice = grant_phy[2:1];
+    wire [3:0] lane_load   = {3'd0, grant_valid} << grant_slice;
+
+    // -----------------------------------------------------------------------
+    // Context write selection: one lane a cycle
+    // -----------------------------------------------------------------------
+
+    wire [3:0] lane_ready;
+
+    genvar s;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_ready
+            assign lane_idle[s]  = (lane_state[s*3 +: 3] == STATE_IDLE);
+            assign lane_ready[s] = (lane_state[s*3 +: 3] == STATE_WAIT) & ~lane_pending[s] & ~hold;
+        end
+    endgenerate
+
+    wire [3:0] write_onehot;
+    wire [1:0] write_lane;
+    wire       write_any;
+
+    ite_first_set #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_write (
+        .vector (lane_ready),
+        .onehot (write_onehot),
+        .index  (write_lane),
+        .any    (write_any)
+    );
+
+    wire [114:0] write_io  = lane_io[write_lane*115 +: 115];
+    wire [7:0]   write_itt = lane_itt[write_lane*8 +: 8];
+
+    assign ctx_read_ack = ctx_read_request & ~write_any & ~hold;
+    assign sas_wr_ready = ~write_any & ~hold;
+
+    // -----------------------------------------------------------------------
+    // Context interlock: a lane loaded last cycle looks up its tag's pending bit
+    // -----------------------------------------------------------------------
+
+    wire [7:0] check_itt     = lane_itt[check_lane*8 +: 8];
+    wire       check_pending = pending_mask[check_itt]
+                             & ~(pending_clear_valid & (pending_clear_itt == check_itt));
+
+    // -----------------------------------------------------------------------
+    // Lane state
+    // -----------------------------------------------------------------------
+
+    reg [11:0] lane_state_next;
+    reg [3:0]  lane_pending_next;
+    reg [3:0]  lane_busy_next;
+    integer n;
+
+    always @* begin
+        for (n = 0; n < 4; n = n + 1) begin
+            lane_state_next[n*3 +: 3] = lane_state[n*3 +: 3];
+            lane_pending_next[n]      = lane_pending[n]
+                                      & ~(pending_clear_valid & (pending_clear_itt == lane_itt[n*8 +: 8]))
+                                      & ~(check_valid & (check_lane == n[1:0]) & ~check_pending);
+            case (lane_state[n*3 +: 3])
+                STATE_IDLE: begin
+                    if (lane_load[n]) begin
+                        lane_state_next[n*3 +: 3] = STATE_WAIT;
+                        lane_pending_next[n]      = 1'b1;
+                    end
+                end
+                STATE_WAIT: begin
+                    if (write_onehot[n]) begin
+                        lane_state_next[n*3 +: 3] = STATE_READ;
+                    end
+                end
+                STATE_READ: begin
+                    lane_state_next[n*3 +: 3] = STATE_BEAT0;
+                end
+                STATE_BEAT0: begin
+                    lane_state_next[n*3 +: 3] = STATE_BEAT1;
+                end
+                STATE_BEAT1: begin
+                    lane_state_next[n*3 +: 3] = STATE_BEAT2;
+                end
+                STATE_BEAT2: begin
+                    lane_state_next[n*3 +: 3] = STATE_BEAT3;
+                end
+                STATE_BEAT3: begin
+                    lane_state_next[n*3 +: 3] = STATE_BEAT4;
+                end
+                default: begin
+                    lane_state_next[n*3 +: 3] = STATE_IDLE;
+                end
+            endcase
+            // A new grant may come once the last beat is on its way
+            lane_busy_next[n] = (lane_state_next[n*3 +: 3] != STATE_IDLE)
+                              & (lane_state_next[n*3 +: 3] != STATE_BEAT4);
+        end
+    end
+
+    reg [3:0]  lane_phy_next;
+    reg [31:0] lane_itt_next;
+    integer    r;
+
+    always @* begin
+        for (r = 0; r < 4; r = r + 1) begin
+            lane_phy_next[r]        = lane_load[r] ? grant_phy[0] : lane_phy[r];
+            lane_itt_next[r*8 +: 8] = lane_load[r] ? alloc_itt : lane_itt[r*8 +: 8];
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Control registers
+    // -----------------------------------------------------------------------
+
+    localparam CTRL = 12 + 4 + 32 + 4 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2;
+
+    wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
+                                  ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_state   <= 12'd0;
+            lane_phy     <= 4'd0;
+            lane_itt     <= 32'd0;
+            lane_pending <= 4'd0;
+            lane_busy    <= 4'd0;
+            ctx_en       <= 1'b0;
+            ctx_we       <= 1'b0;
+            ctx_addr     <= 8'd0;
+            sas_en       <= 1'b0;
+            sas_we       <= 1'b0;
+            sas_addr     <= 8'd0;
+            check_valid  <= 1'b0;
+            check_lane   <= 2'd0;
+        end else if (scan_en) begin
+            {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
+             ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane} <= {ctrl_chain[CTRL-2:0], scan_in};
+        end else begin
+            lane_state   <= lane_state_next;
+            lane_pending <= lane_pending_next;
+            lane_busy    <= lane_busy_next;
+            lane_phy     <= lane_phy_next;
+            lane_itt     <= lane_itt_next;
+            check_valid  <= grant_valid;
+            check_lane   <= grant_slice;
+
+            // Context port: lane write first, then a completion read
+            ctx_en   <= write_any | ctx_read_ack;
+            ctx_we   <= write_any;
+            ctx_addr <= write_any ? write_itt : ctx_read_itt;
+
+            // SAS address port: lane read first, then a table write
+            sas_en   <= write_any | (sas_wr_valid & ~hold);
+            sas_we   <= ~write_any;
+            sas_addr <= write_any ? write_io[103:96] : sas_wr_index;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Write data banks
+    // -----------------------------------------------------------------------
+
+    wire write_clk;
+
+    ite_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_any),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    // Context words
+    always @(posedge write_clk) begin
+        if (scan_en) begin
+            {ctx_a_bits, ctx_b_wdata} <= {ctx_a_bits[49:0], ctx_b_wdata, ctrl_chain[CTRL-1]};
+        end else begin
+            ctx_a_bits  <= {write_io[114], write_io[104], write_io[108:105], write_io[113:109],
+                            write_io[103:96], write_io[31:0]};
+            ctx_b_wdata <= {write_io[95:88], write_io[87:80], write_io[79:64], write_io[63:32]};
+        end
+    end
+
+    wire sas_clk;
+
+    ite_clock_gate u_sas_gate (
+        .clk       (clk),
+        .enable    (sas_wr_valid & sas_wr_ready),
+        .scan_en   (scan_en),
+        .gated_clk (sas_clk)
+    );
+
+    always @(posedge sas_clk) begin
+        if (scan_en) begin
+            sas_wdata <= {sas_wdata[62:0], ctx_a_bits[50]};
+        end else begin
+            sas_wdata <= sas_wr_data;
+        end
+    end
+
+    // SRAM output register, nothing in front of it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sas_q <= 64'd0;
+        end else if (scan_en) begin
+            sas_q <= {sas_q[62:0], sas_wdata[63]};
+        end else begin
+            sas_q <= sas_rdata;
+        end
+    end
+
+    // Low address word for beat 2, shared because only one lane at a time is in beat 1
+    wire [3:0] lane_in_beat1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sas_low <= 32'd0;
+        end else if (scan_en) begin
+            sas_low <= {sas_low[30:0], sas_q[63]};
+        end else if (|lane_in_beat1) begin
+            sas_low <= sas_q[31:0];
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Lanes
+    // -----------------------------------------------------------------------
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_lane
+            wire        io_clk;
+            wire        beat_clk;
+            wire        lane_scan_in;
+            reg [114:0] io;
+            reg         beat_valid;
+            reg         beat_first;
+            reg [31:0]  beat_data;
+
+            wire [2:0] state = lane_state[s*3 +: 3];
+
+            if (s == 0) begin : g_first
+                assign lane_scan_in = sas_low[31];
+            end else begin : g_next
+                assign lane_scan_in = lane_chain_out[s-1];
+            end
+
+            ite_clock_gate u_io_gate (
+                .clk       (clk),
+                .enable    (lane_load[s]),
+                .scan_en   (scan_en),
+                .gated_clk (io_clk)
+            );
+
+            always @(posedge io_clk) begin
+                if (scan_en) begin
+                    io <= {io[113:0], lane_scan_in};
+                end else begin
+                    io <= grant_io;
+                end
+            end
+
+            assign lane_io[s*115 +: 115] = io;
+
+            // Beat 0: slice, write, retry, NCQ tag, target, slot, stp, local phy
+            wire [31:0] beat0 = {4'd0, lane_itt[s*8 + 6 +: 2], io[104], io[108:105], io[113:109], io[103:96],
+                                 lane_itt[s*8 +: 6], io[114], lane_phy[s]};
+
+            wire beat_load = (state == STATE_BEAT0) | (state == STATE_BEAT1) | (state == STATE_BEAT2)
+                           | (state == STATE_BEAT3) | (state == STATE_BEAT4);
+
+            ite_clock_gate u_beat_gate (
+                .clk       (clk),
+                .enable    (beat_load),
+                .scan_en   (scan_en),
+                .gated_clk (beat_clk)
+            );
+
+            always @(posedge beat_clk) begin
+                if (scan_en) begin
+                    beat_data <= {beat_data[30:0], beat_valid};
+                end else begin
+                    case (state)
+                        STATE_BEAT0: beat_data <= beat0;
+                        STATE_BEAT1: beat_data <= sas_q[63:32];
+                        STATE_BEAT2: beat_data <= sas_low;
+                        STATE_BEAT3: beat_data <= io[63:32];
+                        default:     beat_data <= {io[95:88], io[87:80], io[79:64]};
+                    endcase
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    beat_valid <= 1'b0;
+                    beat_first <= 1'b0;
+                end else if (scan_en) begin
+                    {beat_valid, beat_first} <= {beat_first, io[114]};
+                end else begin
+                    beat_valid <= beat_load;
+                    beat_first <= (state == STATE_BEAT0);
+                end
+            end
+
+            assign lane_in_beat1[s]     = (state == STATE_BEAT1);
+            assign lane_chain_out[s]    = beat_data[31];
+            assign req_valid[s]         = beat_valid;
+            assign req_first[s]         = beat_first;
+            assign req_data[s*32 +: 32] = beat_data;
+        end
+    endgenerate
+
+    assign scan_out = lane_chain_out[3];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            // A grant finds its lane idle
+            assert (!grant_valid || lane_state[grant_slice*3 +: 3] == STATE_IDLE);
+        end
+    end
+
+endmodule

@@ -1,0 +1,259 @@
+// ---------------------------------------------------------------------------
+// ite_resp_match.v : response records, broadcasts and tag frees
+// ---------------------------------------------------------------------------
+
+module ite_resp_match (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    // Slice returns (after the clamps)
+    input  wire [7:0]   ret_sent_valid,
+    input  wire [47:0]  ret_sent_slot,
+    input  wire [3:0]   ret_rec_valid,
+    input  wire [255:0] ret_rec_data,
+    input  wire [3:0]   ret_freed_valid,
+    input  wire [255:0] ret_freed_mask,
+    input  wire [255:0] ret_failed_mask,
+
+    // Isolation abort of slices 2 and 3
+    input  wire         abort_clear,
+
+    // Tag updates
+    output wire [255:0] free_set,
+    output wire [255:0] pending_set,
+    output wire [255:0] quar_set,
+    output wire [255:0] owed_good_set,
+    output wire [255:0] owed_fail_set,
+    output wire [127:0] awaiting_sw,
+
+    // Records owing a completion, one lane per slice record port
+    output wire [3:0]   rec_push,
+    output wire [83:0]  rec_entry,
+    output wire [3:0]   halt_push,
+    output wire [31:0]  halt_target,
+    output reg  [7:0]   fail_status,
+
+    // Broadcasts to the slices
+    output reg  [3:0]   req_bcast_valid,
+    output reg  [31:0]  req_bcast_target,
+    output reg  [127:0] req_bcast_sactive,
+    output reg  [7:0]   req_bcast_flags,
+
+    output reg  [7:0]   stat_dropped
+);
+
+    // Input registers
+    reg [7:0]   sent_valid;
+    reg [47:0]  sent_slot;
+    reg [3:0]   rec_valid;
+    reg [255:0] rec_data;
+    reg [3:0]   freed_valid;
+    reg [255:0] freed_mask;
+    reg [255:0] failed_mask;
+
+    reg [255:0] awaiting_q;
+
+    assign awaiting_sw = awaiting_q[255:128];
+
+    // -----------------------------------------------------------------------
+    // Record checks
+    // -----------------------------------------------------------------------
+
+    reg [3:0]  ssp_ok;
+    reg [3:0]  delivery_fail;
+    reg [3:0]  stp_record;
+    reg [3:0]  dropped;
+    reg [3:0]  error_lane;
+    reg [83:0] entries;
+    reg [31:0] targets;
+    integer j;
+    integer q;
+
+    always @* begin
+        for (j = 0; j < 4; j = j + 1) begin
+            ssp_ok[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd0) & awaiting_q[rec_data[j*64+2 +: 8]];
+            // A second record of one tag in the same cycle is dropped
+            for (q = 0; q < j; q = q + 1) begin
+                if (rec_valid[q] && rec_data[q*64 +: 2] == 2'd0 && rec_data[q*64+2 +: 8] == rec_data[j*64+2 +: 8]) begin
+                    ssp_ok[j] = 1'b0;
+                end
+            end
+            delivery_fail[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd2);
+            stp_record[j]    = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd1);
+            error_lane[j]    = stp_record[j] & rec_data[j*64+31];
+            dropped[j]       = rec_valid[j] & ((rec_data[j*64 +: 2] == 2'd0) | (rec_data[j*64 +: 2] == 2'd3)) & ~ssp_ok[j];
+            entries[j*21 +: 21] = {delivery_fail[j], rec_data[j*64+2 +: 8], rec_data[j*64+10 +: 8],
+                                   rec_data[j*64+26], rec_data[j*64+27 +: 3]};
+            targets[j*8 +: 8]   = rec_data[j*64+2 +: 8];
+        end
+    end
+
+    wire [1023:0] record_vec;
+
+    genvar d;
+
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : g_record_decode
+            ite_decoder #(
+                .INDEX_WIDTH (8)
+            ) u_decode (
+                .enable (ssp_ok[d] | delivery_fail[d]),
+                .index  (rec_data[d*64+2 +: 8]),
+                .onehot (record_vec[d*256 +: 256])
+            );
+        end
+    endgenerate
+
+    wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
+
+    assign rec_push    = ssp_ok | delivery_fail;
+    assign rec_entry   = entries;
+    assign halt_push   = error_lane;
+    assign halt_target = targets;
+
+    // -----------------------------------------------------------------------
+    // Mask updates
+    // -----------------------------------------------------------------------
+
+    reg [255:0] freed_gated;
+    reg [255:0] failed_gated;
+    reg [31:0]  bcast_target_next;
+    reg [127:0] bcast_sactive_next;
+    reg [7:0]   bcast_flags_next;
+    integer k;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            freed_gated[k*64 +: 64]        = freed_mask[k*64 +: 64] & {64{freed_valid[k]}};
+            failed_gated[k*64 +: 64]       = failed_mask[k*64 +: 64] & {64{freed_valid[k]}};
+            bcast_target_next[k*8 +: 8]    = rec_data[k*64+2 +: 8];
+            bcast_sactive_next[k*32 +: 32] = rec_data[k*64+32 +: 32];
+            // Flags: bit 0 ERR, bit 1 BSY clear
+            bcast_flags_next[k*2 +: 2]     = {rec_data[k*64+30], rec_data[k*64+31]};
+        end
+    end
+
+    // Sent reports of the two phys of a slice land in that slice's tags
+    wire [511:0] sent_vec;
+    wire [255:0] sent_set;
+
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : g_sent_decode
+            ite_decoder #(
+                .INDEX_WIDTH (6)
+            ) u_decode (
+                .enable (sent_valid[d]),
+                .index  (sent_slot[d*6 +: 6]),
+                .onehot (sent_vec[d*64 +: 64])
+            );
+        end
+        for (d = 0; d < 4; d = d + 1) begin : g_sent_slice
+            assign sent_set[d*64 +: 64] = sent_vec[d*128 +: 64] | sent_vec[d*128+64 +: 64];
+        end
+    endgenerate
+
+    assign free_set      = record_free | freed_gated;
+    assign pending_set   = free_set | failed_gated;
+    assign quar_set      = failed_gated;
+    assign owed_good_set = freed_gated;
+    assign owed_fail_set = failed_gated;
+
+    wire [255:0] abort_mask    = {{128{abort_clear}}, 128'd0};
+    wire [255:0] awaiting_next = (awaiting_q | sent_set) & ~pending_set & ~abort_mask;
+
+    // Saturating drop count
+    wire [2:0] drop_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
+    wire [8:0] drop_sum   = {1'b0, stat_dropped} + {6'd0, drop_count};
+
+    reg [7:0] fail_status_next;
+    integer f;
+
+    always @* begin
+        fail_status_next = fail_status;
+        for (f = 3; f >= 0; f = f - 1) begin
+            if (error_lane[f]) begin
+                fail_status_next = rec_data[f*64+10 +: 8];
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    localparam INPUTS = 8 + 48 + 4 + 256 + 4 + 256 + 256;
+
+    wire [INPUTS-1:0] input_chain = {sent_valid, sent_slot, rec_valid, rec_data, freed_valid, freed_mask,
+                                     failed_mask};
+
+    // Port registers, nothing in front of them
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sent_valid  <= 8'd0;
+            sent_slot   <= 48'd0;
+            rec_valid   <= 4'd0;
+            rec_data    <= 256'd0;
+            freed_valid <= 4'd0;
+            freed_mask  <= 256'd0;
+            failed_mask <= 256'd0;
+        end else if (scan_en) begin
+            {sent_valid, sent_slot, rec_valid, rec_data, freed_valid, freed_mask,
+             failed_mask} <= {input_chain[INPUTS-2:0], scan_in};
+        end else begin
+            sent_valid  <= ret_sent_valid;
+            sent_slot   <= ret_sent_slot;
+            rec_valid   <= ret_rec_valid;
+            rec_data    <= ret_rec_data;
+            freed_valid <= ret_freed_valid;
+            freed_mask  <= ret_freed_mask;
+            failed_mask <= ret_failed_mask;
+        end
+    end
+
+    localparam STATE = 256 + 8 + 4 + 32 + 128 + 8 + 8;
+
+    wire [STATE-1:0] state_chain = {awaiting_q, fail_status, req_bcast_valid, req_bcast_target,
+                                    req_bcast_sactive, req_bcast_flags, stat_dropped};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            awaiting_q        <= 256'd0;
+            fail_status       <= 8'd0;
+            req_bcast_valid   <= 4'd0;
+            req_bcast_target  <= 32'd0;
+            req_bcast_sactive <= 128'd0;
+            req_bcast_flags   <= 8'd0;
+            stat_dropped      <= 8'd0;
+        end else if (scan_en) begin
+            {awaiting_q, fail_status, req_bcast_valid, req_bcast_target,
+             req_bcast_sactive, req_bcast_flags, stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
+        end else begin
+            awaiting_q       <= awaiting_next;
+            fail_status      <= fail_status_next;
+            req_bcast_valid  <= stp_record;
+            stat_dropped     <= drop_sum[8] ? 8'hff : drop_sum[7:0];
+            req_bcast_target  <= bcast_target_next;
+            req_bcast_sactive <= bcast_sactive_next;
+            req_bcast_flags   <= bcast_flags_next;
+        end
+    end
+
+    assign scan_out = state_chain[STATE-1];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            // No slot is reported both freed and failed in one answer
+            assert ((freed_gated & failed_gated) == 256'd0);
+            // Records and answers never free the same tag twice in one cycle
+            assert ((record_free & freed_gated) == 256'd0);
+        end
+    end
+
+endmodule

@@ -1,0 +1,241 @@
+// ---------------------------------------------------------------------------
+// ite_tag_alloc.v : initiator tag free, quarantine and pending masks
+// ---------------------------------------------------------------------------
+
+module ite_tag_alloc (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_in,
+    output wire         scan_out,
+
+    // Grant registers of the arbiter
+    input  wire         grant_valid,
+    input  wire [1:0]   grant_slice,
+
+    // Allocation in the cycle after the grant
+    output wire [7:0]   alloc_itt,
+
+    // Mask updates
+    input  wire [255:0] free_set,
+    input  wire [255:0] quar_set,
+    input  wire         quar_clear_valid,
+    input  wire [7:0]   quar_clear_itt,
+    input  wire [255:0] pending_set,
+    input  wire         pending_clear_valid,
+    input  wire [7:0]   pending_clear_itt,
+
+    // State
+    output reg  [3:0]   tag_any,
+    output wire [127:0] free_mask_sw,
+    output wire [255:0] quarantine_mask,
+    output wire [255:0] pending_mask,
+    output reg          quarantine_busy,
+    output reg  [8:0]   outstanding_sw
+);
+
+    reg [255:0] free_q;
+    reg [255:0] quar_q;
+    reg [255:0] pend_q;
+
+    assign free_mask_sw    = free_q[255:128];
+    assign quarantine_mask = quar_q;
+    assign pending_mask    = pend_q;
+
+    // -----------------------------------------------------------------------
+    // Allocation
+    // -----------------------------------------------------------------------
+
+    wire [63:0] slice_free    = free_q[grant_slice*64 +: 64];
+    wire [63:0] slice_pending = pend_q[grant_slice*64 +: 64];
+
+    // A free tag whose completion is still owed is taken only when no other is free. Both
+    // searches run side by side, so the choice between them is the last step.
+    wire [63:0] ready_free = slice_free & ~slice_pending;
+
+    wire [63:0] ready_onehot;
+    wire [5:0]  ready_slot;
+    wire        ready_any;
+    wire [63:0] free_onehot;
+    wire [5:0]  free_slot;
+    wire        pick_any;
+
+    ite_first_set #(
+        .WIDTH       (64),
+        .INDEX_WIDTH (6)
+    ) u_pick_ready (
+        .vector (ready_free),
+        .onehot (ready_onehot),
+        .index  (ready_slot),
+        .any    (ready_any)
+    );
+
+    ite_first_set #(
+        .WIDTH       (64),
+        .INDEX_WIDTH (6)
+    ) u_pick_free (
+        .vector (slice_free),
+        .onehot (free_onehot),
+        .index  (free_slot),
+        .any    (pick_any)
+    );
+
+    wire [63:0] pick_onehot = ready_any ? ready_onehot : free_onehot;
+    wire [5:0]  pick_slot   = ready_any ? ready_slot : free_slot;
+
+    wire [255:0] pending_clear_vec;
+    wire [255:0] quar_clear_vec;
+    wire [255:0] alloc_vec;
+
+    ite_decoder #(
+        .INDEX_WIDTH (8)
+    ) u_pending_clear (
+        .enable (pending_clear_valid),
+        .index  (pending_clear_itt),
+        .onehot (pending_clear_vec)
+    );
+
+    ite_decoder #(
+        .INDEX_WIDTH (8)
+    ) u_quar_clear (
+        .enable (quar_clear_valid),
+        .index  (quar_clear_itt),
+        .onehot (quar_clear_vec)
+    );
+
+    genvar a;
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_alloc
+            assign alloc_vec[a*64 +: 64] = pick_onehot & {64{grant_valid & (grant_slice == a)}};
+        end
+    endgenerate
+
+    assign alloc_itt = {grant_slice, pick_slot};
+
+    // -----------------------------------------------------------------------
+    // Masks
+    // -----------------------------------------------------------------------
+
+    wire [255:0] free_next    = (free_q & ~alloc_vec) | free_set;
+    wire [255:0] quar_next    = (quar_q | quar_set) & ~quar_clear_vec;
+    wire [255:0] pending_next = (pend_q | pending_set) & ~pending_clear_vec;
+
+    // A slice keeps a free tag after an allocation if it held two. This is found from
+    // the registered mask in parallel with the allocation itself.
+    wire [3:0] tag_any_next;
+
+    genvar s;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_slice
+            reg [63:0] any_level;
+            reg [63:0] two_level;
+            integer    w;
+            integer    x;
+
+            always @* begin
+                any_level = free_q[s*64 +: 64];
+                two_level = 64'd0;
+                for (w = 1; w < 64; w = w * 2) begin
+                    for (x = 0; x < 64; x = x + 2 * w) begin
+                        two_level[x] = two_level[x] | two_level[x+w] | (any_level[x] & any_level[x+w]);
+                        any_level[x] = any_level[x] | any_level[x+w];
+                    end
+                end
+            end
+
+            wire allocating = grant_valid & (grant_slice == s);
+            wire kept       = allocating ? two_level[0] : any_level[0];
+
+            assign tag_any_next[s] = kept | (|free_set[s*64 +: 64]);
+        end
+    endgenerate
+
+    // Outstanding count of slices 2 and 3, three register stages
+    wire [127:0] busy_sw = ~free_q[255:128] & ~quar_q[255:128];
+
+    reg [63:0] group_count;
+    reg [23:0] quarter_count;
+
+    reg [63:0] group_count_next;
+    integer g;
+    integer k;
+
+    always @* begin
+        group_count_next = 64'd0;
+        for (g = 0; g < 16; g = g + 1) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                group_count_next[g*4 +: 4] = group_count_next[g*4 +: 4] + {3'd0, busy_sw[g*8+k]};
+            end
+        end
+    end
+
+    wire [23:0] quarter_count_next;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_quarter
+            assign quarter_count_next[s*6 +: 6] = {2'd0, group_count[s*16 +: 4]}
+                                                + {2'd0, group_count[s*16+4 +: 4]}
+                                                + {2'd0, group_count[s*16+8 +: 4]}
+                                                + {2'd0, group_count[s*16+12 +: 4]};
+        end
+    endgenerate
+
+    wire [8:0] outstanding_next = {3'd0, quarter_count[5:0]}
+                                + {3'd0, quarter_count[11:6]}
+                                + {3'd0, quarter_count[17:12]}
+                                + {3'd0, quarter_count[23:18]};
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    localparam CHAIN = 256 * 3 + 4 + 1 + 9 + 64 + 24;
+
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, tag_any, quarantine_busy, outstanding_sw,
+                              group_count, quarter_count};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_q          <= {256{1'b1}};
+            quar_q          <= 256'd0;
+            pend_q          <= 256'd0;
+            tag_any         <= 4'hf;
+            quarantine_busy <= 1'b0;
+            outstanding_sw  <= 9'd0;
+            group_count     <= 64'd0;
+            quarter_count   <= 24'd0;
+        end else if (scan_en) begin
+            {free_q, quar_q, pend_q, tag_any, quarantine_busy, outstanding_sw,
+             group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
+        end else begin
+            free_q          <= free_next;
+            quar_q          <= quar_next;
+            pend_q          <= pending_next;
+            tag_any         <= tag_any_next;
+            quarantine_busy <= |quar_next;
+            outstanding_sw  <= outstanding_next;
+            group_count     <= group_count_next;
+            quarter_count   <= quarter_count_next;
+        end
+    end
+
+    assign scan_out = chain[CHAIN-1];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            // The grant's slice always holds a free tag
+            assert (!grant_valid || pick_any);
+            // No tag is freed while it is free, or allocated twice
+            assert ((free_set & free_q) == 256'd0);
+            assert ((free_set & alloc_vec) == 256'd0);
+            assert ((quar_set & free_q) == 256'd0);
+        end
+    end
+
+endmodule
