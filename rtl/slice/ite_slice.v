@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module ite_slice #(
-    parameter OPEN_SLOTS = 8
+    parameter OPEN_SLOTS = 10
 ) (
     // Clocks and resets
     input  wire         clk,
@@ -103,6 +103,8 @@ module ite_slice #(
     // =======================================================================
 
     wire         mbist_active;
+    wire         abort_level;
+    wire         rx_block = mbist_active | abort_level;
     wire [1:0]   reserve_valid;
     wire [5:0]   reserve_entry;
     wire [1:0]   reserve_take;
@@ -141,7 +143,7 @@ module ite_slice #(
                 .phy_ev_valid  (phy_ev_valid[p]),
                 .phy_ev_code   (phy_ev_code[3*p +: 3]),
                 .open_reject   (open_reject[p]),
-                .block         (mbist_active),
+                .block         (rx_block),
                 .reserve_valid (reserve_valid[p]),
                 .reserve_entry (reserve_entry[3*p +: 3]),
                 .reserve_take  (reserve_take[p]),
@@ -218,6 +220,7 @@ module ite_slice #(
         .scan_in       (chain[2]),
         .scan_out      (chain[3]),
         .req_rec_hold  (req_rec_hold),
+        .abort         (abort_level),
         .path_valid    (record_valid),
         .path_data     (record_data),
         .path_pop      (record_pop),
@@ -269,7 +272,8 @@ module ite_slice #(
         .tag_clear_mask    (tag_clear_mask),
         .ret_freed_valid   (ret_freed_valid),
         .ret_freed_mask    (ret_freed_mask),
-        .ret_failed_mask   (ret_failed_mask)
+        .ret_failed_mask   (ret_failed_mask),
+        .abort_level       (abort_level)
     );
 
     // =======================================================================

@@ -37,7 +37,10 @@ module ite_slice_matcher (
     // Freed and failed slots to the top
     output wire         ret_freed_valid,
     output wire [63:0]  ret_freed_mask,
-    output wire [63:0]  ret_failed_mask
+    output wire [63:0]  ret_failed_mask,
+
+    // Registered abort level for the receive side
+    output wire         abort_level
 );
 
     // -----------------------------------------------------------------------
@@ -75,11 +78,12 @@ module ite_slice_matcher (
         end
     end
 
-    // Lane decode
-    wire [3:0] lane_error = lane_valid & {lane_flags[6], lane_flags[4], lane_flags[2], lane_flags[0]};
-    wire [3:0] lane_good  = lane_valid & ~lane_error;
+    // Lane decode, with broadcasts ignored during an abort
+    wire [3:0] lane_live  = lane_valid & {4{~abort}};
+    wire [3:0] lane_error = lane_live & {lane_flags[6], lane_flags[4], lane_flags[2], lane_flags[0]};
+    wire [3:0] lane_good  = lane_live & ~lane_error;
 
-    assign bsy_clear_valid  = lane_valid & {lane_flags[7], lane_flags[5], lane_flags[3], lane_flags[1]};
+    assign bsy_clear_valid  = lane_live & {lane_flags[7], lane_flags[5], lane_flags[3], lane_flags[1]};
     assign err_valid        = lane_error;
     assign bsy_clear_target = lane_target;
 
@@ -197,7 +201,7 @@ module ite_slice_matcher (
             {entry_valid, freed_valid, freed_mask, failed_mask} <= {entry_valid[62:0], freed_valid, freed_mask, failed_mask, table_chain[64]};
         end else begin
             entry_valid <= (entry_valid & ~cleared) | filled;
-            freed_valid <= |lane_valid;
+            freed_valid <= |lane_live;
             freed_mask  <= freed;
             failed_mask <= failed | err_failed_mask;
         end
@@ -207,6 +211,7 @@ module ite_slice_matcher (
     assign ret_freed_mask  = freed_mask;
     assign ret_failed_mask = failed_mask;
     assign tag_clear_mask  = freed_mask | failed_mask;
+    assign abort_level     = abort;
     assign scan_out        = entry_valid[63];
 
 endmodule

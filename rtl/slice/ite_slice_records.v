@@ -9,8 +9,9 @@ module ite_slice_records (
     input  wire        scan_in,
     output wire        scan_out,
 
-    // Hold from the top
+    // Hold from the top, abort level
     input  wire        req_rec_hold,
+    input  wire        abort,
 
     // Record queue heads of both receive paths
     input  wire [1:0]  path_valid,
@@ -36,9 +37,10 @@ module ite_slice_records (
 
     // Phy 0 goes first, phy 1 waits a cycle, failures take any free cycle.
     // The slice field of a failure record is left zero for the top to fill.
-    wire        take0        = ~hold & path_valid[0];
-    wire        take1        = ~hold & ~path_valid[0] & path_valid[1];
-    wire        failure_slot = ~hold & ~path_valid[0] & ~path_valid[1];
+    wire        stop         = hold | abort;
+    wire        take0        = ~stop & path_valid[0];
+    wire        take1        = ~stop & ~path_valid[0] & path_valid[1];
+    wire        failure_slot = ~stop & ~path_valid[0] & ~path_valid[1];
     wire        take_failure = failure_slot & fail_valid;
     wire [63:0] failure      = {32'd0, 6'd0, 8'd0, fail_reason, 2'b00, fail_slot, KIND_FAILURE};
     wire [63:0] chosen       = take0 ? path_data[63:0] : (take1 ? path_data[127:64] : failure);

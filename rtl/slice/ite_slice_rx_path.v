@@ -166,11 +166,13 @@ module ite_slice_rx_path (
 
     wire       ssp_body           = body & is_ssp;
     wire       stp_body           = body & is_stp;
-    wire       sense_length_long  = |in_data[31:7];
+    // Entry words 0 and 1 are the two length dwords, then up to 30 sense dwords
+    wire       sense_length_long  = |in_data[31:7] | (in_data[6:0] > 7'd120);
     wire [5:0] sense_length_quads = {1'b0, in_data[6:2]} + {5'd0, |in_data[1:0]};
-    wire [5:0] sense_length_words = sense_length_long ? 6'd32 : sense_length_quads;
-    wire [5:0] sense_offset       = index - 6'd12;
-    wire       sense_push_want    = ssp_body & sense_frame & (index >= 6'd12) & (sense_offset < sense_words);
+    wire [5:0] sense_length_words = sense_length_long ? 6'd32 : sense_length_quads + 6'd2;
+    wire [5:0] sense_offset       = index - 6'd10;
+    wire       sense_push_want    = ssp_body & sense_frame & (index >= 6'd10) &
+                                    ((index == 6'd10) | (sense_offset < sense_words));
     wire       sense_full;
 
     // Record conditions at the CRC dword
@@ -292,10 +294,11 @@ module ite_slice_rx_path (
     // Status pulses and receive credit
     // -----------------------------------------------------------------------
 
-    // The credit is granted only with no frame in flight, no record queued
-    // and an empty sense buffer. Two frames can then still arrive (one already
-    // on the port, one in the cycle the credit is seen), which the two-entry
-    // record queue holds, and the sense buffer never holds two frames' words.
+    // The credit counts the frame in flight against the two-entry record
+    // queue, so a frame may follow the last dword of the one before. A frame
+    // that starts while the credit is being computed is seen one cycle late,
+    // but it keeps the link busy until then. The sense buffer must be empty,
+    // so it never holds two frames' words.
     reg         take_pulse;
     reg         crc_error_pulse;
     reg         dropped_pulse;
@@ -303,9 +306,10 @@ module ite_slice_rx_path (
     reg  [1:0]  record_count;
     reg  [4:0]  sense_count;
 
-    wire        frame_open = in_frame | first;
-    wire        ready_next = ~block & reserve_valid & ~take_pulse & ~sense_frame & ~frame_open &
-                             (record_count == 2'd0) & (sense_count == 5'd0);
+    wire        frame_open  = in_frame | first;
+    wire        record_room = (record_count == 2'd0) | ((record_count == 2'd1) & ~frame_open);
+    wire        ready_next  = ~block & reserve_valid & ~take_pulse & ~sense_frame & record_room &
+                              (sense_count == 5'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

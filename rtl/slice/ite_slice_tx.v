@@ -93,6 +93,8 @@ module ite_slice_tx #(
     wire [N-1:0] slot_free;
     wire [N-1:0] slot_freed_by_write;
     wire [N-1:0] slot_freed_by_retire;
+    wire [N-1:0] slot_freed_by_ack;
+    wire [1:0]   ack_freed;
 
     wire         request_scan_out;
 
@@ -123,7 +125,8 @@ module ite_slice_tx #(
         .abort_rise       (abort_rise),
         .slot_free        (slot_free),
         .freed_by_write   (|slot_freed_by_write),
-        .freed_by_retire  (|slot_freed_by_retire)
+        .freed_by_retire  (|slot_freed_by_retire),
+        .freed_by_ack     (ack_freed)
     );
 
     // -----------------------------------------------------------------------
@@ -232,10 +235,15 @@ module ite_slice_tx #(
                 .reason          (slot_reason[s*3 +: 3]),
                 .entry           (slot_entry[s*29 +: 29]),
                 .freed_by_write  (slot_freed_by_write[s]),
-                .freed_by_retire (slot_freed_by_retire[s])
+                .freed_by_retire (slot_freed_by_retire[s]),
+                .freed_by_ack    (slot_freed_by_ack[s])
             );
         end
     endgenerate
+
+    // Slots returned by an ACK, one a phy at most
+    assign ack_freed[0] = |(slot_freed_by_ack & ack[0]);
+    assign ack_freed[1] = |(slot_freed_by_ack & ack[1]);
 
     // -----------------------------------------------------------------------
     // BSY holds and lane matches
@@ -314,6 +322,7 @@ module ite_slice_tx #(
                 .phy_rx_type    (phy_rx_type[p*2 +: 2]),
                 .phy_close      (phy_close[p]),
                 .slot_queued    (slot_queued),
+                .slot_arriving  (recv_done),
                 .slot_phy       (slot_phy),
                 .slot_stp       (slot_stp),
                 .slot_held      (slot_held),

@@ -23,6 +23,7 @@ module ite_slice_tx_conn #(
 
     // Slot status and fields
     input  wire [OPEN_SLOTS-1:0]   slot_queued,
+    input  wire [OPEN_SLOTS-1:0]   slot_arriving,
     input  wire [OPEN_SLOTS-1:0]   slot_phy,
     input  wire [OPEN_SLOTS-1:0]   slot_stp,
     input  wire [OPEN_SLOTS-1:0]   slot_held,
@@ -123,6 +124,9 @@ module ite_slice_tx_conn #(
     wire ev_closed   = ev_valid_q & (ev_code_q == EV_CLOSED);
     wire ev_refused  = ev_retry | ev_no_retry | ev_time_out;
 
+    // An inbound connection counts as closed from its close event on
+    wire inbound_open = inbound_q & ~ev_closed;
+
     // -----------------------------------------------------------------------
     // Candidate slots
     // -----------------------------------------------------------------------
@@ -139,7 +143,8 @@ module ite_slice_tx_conn #(
 
     wire [OPEN_SLOTS-1:0] open_candidates   = slot_queued & mine &
                                               ~(slot_stp & (slot_held | {OPEN_SLOTS{~busy_free}}));
-    wire [OPEN_SLOTS-1:0] stream_candidates = slot_queued & mine & ~slot_stp & target_match;
+    // A request whose last beat is being stored may follow at once
+    wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & mine & ~slot_stp & target_match;
 
     reg [OPEN_SLOTS-1:0] open_lowest;
     reg [OPEN_SLOTS-1:0] stream_lowest;
@@ -187,6 +192,9 @@ module ite_slice_tx_conn #(
         for (i = 0; i < OPEN_SLOTS; i = i + 1)
             head[i] = head_index == i[3:0];
     end
+
+    // Every frame is answered once the last one pops
+    wire answered = (count_q == 4'd0) | ((count_q == 4'd1) & pop);
 
     assign ack = head & {OPEN_SLOTS{pop & ev_ack}};
     assign nak = head & {OPEN_SLOTS{pop & ev_nak}};
@@ -246,7 +254,7 @@ module ite_slice_tx_conn #(
         case (state_q)
             IDLE: begin
                 // No OPEN starts while an ERR lane may drop its command
-                if (open_any & frame_drained & ~abort_all & ~inbound_q & ~rx_open_q & ~lane_err) begin
+                if (open_any & frame_drained & ~abort_all & ~inbound_open & ~rx_open_q & ~lane_err) begin
                     frame_start  = 1'b1;
                     frame_type   = TYPE_OPEN;
                     frame_slot   = open_select;
@@ -310,7 +318,7 @@ module ite_slice_tx_conn #(
                         frame_slot    = stream_select;
                         frame_started = stream_select;
                         current_next  = stream_select;
-                    end else if (~frame_busy & frame_drained & (count_q == 4'd0)) begin
+                    end else if (~frame_busy & frame_drained & answered) begin
                         close_next = 1'b1;
                         state_next = CLOSE_WAIT;
                     end
@@ -481,7 +489,7 @@ module ite_slice_tx_conn #(
 
     assign phy_close      = close_q;
     assign busy_target    = conn_target_q;
-    assign frame_open_stp = conn_stp_q;
+    assign frame_open_stp = target_load ? |(open_select & slot_stp) : conn_stp_q;
 
     assign sent_valid     = sent_valid_q;
     assign sent_slot      = sent_slot_q;

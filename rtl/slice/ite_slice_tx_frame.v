@@ -90,6 +90,14 @@ module ite_slice_tx_frame #(
     wire word_step  = active_q & stage_load;
     wire word_last  = word_q == last_word;
 
+    // A frame started from idle loads its first dword straight into the
+    // stage, which saves a cycle at every OPEN and after every idle gap
+    wire direct     = start & ~active_q & stage_load & ~flush;
+
+    wire [1:0]            select_type = direct ? start_type : type_q;
+    wire [3:0]            select_word = direct ? 4'd0 : word_q;
+    wire [OPEN_SLOTS-1:0] select_slot = direct ? start_slot : slot_q;
+
     assign last     = word_step & word_last;
     assign busy     = active_q;
     assign drained  = ~active_q & ~stage_valid_q & ~skid_valid_q & ~out_valid_q;
@@ -120,15 +128,15 @@ module ite_slice_tx_frame #(
         opcode = 8'd0;
         length = 16'd0;
         for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
-            itt    = itt    | ({8{slot_q[i]}}  & slot_itt[i*8 +: 8]);
-            write  = write  | (slot_q[i]       & slot_write[i]);
-            target = target | ({8{slot_q[i]}}  & slot_target[i*8 +: 8]);
-            ncq    = ncq    | ({5{slot_q[i]}}  & slot_ncq[i*5 +: 5]);
-            dest   = dest   | ({64{slot_q[i]}} & slot_dest[i*64 +: 64]);
-            lba    = lba    | ({32{slot_q[i]}} & slot_lba[i*32 +: 32]);
-            lun    = lun    | ({8{slot_q[i]}}  & slot_lun[i*8 +: 8]);
-            opcode = opcode | ({8{slot_q[i]}}  & slot_opcode[i*8 +: 8]);
-            length = length | ({16{slot_q[i]}} & slot_length[i*16 +: 16]);
+            itt    = itt    | ({8{select_slot[i]}}  & slot_itt[i*8 +: 8]);
+            write  = write  | (select_slot[i]       & slot_write[i]);
+            target = target | ({8{select_slot[i]}}  & slot_target[i*8 +: 8]);
+            ncq    = ncq    | ({5{select_slot[i]}}  & slot_ncq[i*5 +: 5]);
+            dest   = dest   | ({64{select_slot[i]}} & slot_dest[i*64 +: 64]);
+            lba    = lba    | ({32{select_slot[i]}} & slot_lba[i*32 +: 32]);
+            lun    = lun    | ({8{select_slot[i]}}  & slot_lun[i*8 +: 8]);
+            opcode = opcode | ({8{select_slot[i]}}  & slot_opcode[i*8 +: 8]);
+            length = length | ({16{select_slot[i]}} & slot_length[i*16 +: 16]);
         end
     end
 
@@ -146,9 +154,9 @@ module ite_slice_tx_frame #(
 
     always @* begin
         dword = 32'd0;
-        case (type_q)
+        case (select_type)
             TYPE_OPEN: begin
-                case (word_q)
+                case (select_word)
                     4'd0:    dword = {open_byte0, 8'h00, 8'h00, target};
                     4'd1:    dword = dest[63:32];
                     4'd2:    dword = dest[31:0];
@@ -158,7 +166,7 @@ module ite_slice_tx_frame #(
                 endcase
             end
             TYPE_SSP: begin
-                case (word_q)
+                case (select_word)
                     4'd0:    dword = {8'h06, dest[23:0]};
                     4'd1:    dword = {8'h00, sas_addr[23:0]};
                     4'd4:    dword = {8'h00, itt, 16'hFFFF};
@@ -171,7 +179,7 @@ module ite_slice_tx_frame #(
                 endcase
             end
             default: begin
-                case (word_q)
+                case (select_word)
                     4'd0:    dword = {length[7:0], fis_command, 8'h80, 8'h27};
                     4'd1:    dword = {8'h40, lba[23:0]};
                     4'd2:    dword = {length[15:8], 16'h0000, lba[31:24]};
@@ -210,7 +218,7 @@ module ite_slice_tx_frame #(
             end else if (start_now) begin
                 active_q <= 1'b1;
                 type_q   <= start_type;
-                word_q   <= 4'd0;
+                word_q   <= {3'd0, direct};
                 slot_q   <= start_slot;
             end else if (last) begin
                 active_q <= 1'b0;
@@ -221,7 +229,7 @@ module ite_slice_tx_frame #(
             if (flush)
                 stage_valid_q <= 1'b0;
             else if (stage_load)
-                stage_valid_q <= word_step;
+                stage_valid_q <= word_step | direct;
         end
     end
 
@@ -236,9 +244,9 @@ module ite_slice_tx_frame #(
                 {stage_data_q[30:0], stage_sof_q, stage_crc_q, stage_type_q, active_q};
         end else if (stage_load) begin
             stage_data_q <= dword;
-            stage_sof_q  <= word_q == 4'd0;
-            stage_crc_q  <= word_last;
-            stage_type_q <= type_q;
+            stage_sof_q  <= select_word == 4'd0;
+            stage_crc_q  <= word_last & ~direct;
+            stage_type_q <= select_type;
         end
     end
 

@@ -35,7 +35,8 @@ module ite_slice_tx_request #(
     // Slot status
     input  wire [OPEN_SLOTS-1:0] slot_free,
     input  wire                  freed_by_write,
-    input  wire                  freed_by_retire
+    input  wire                  freed_by_retire,
+    input  wire [1:0]            freed_by_ack
 );
 
     // -----------------------------------------------------------------------
@@ -84,6 +85,7 @@ module ite_slice_tx_request #(
     reg [1:0]            credit_q;
     reg [3:0]            announce_q;
     reg                  abort_seen_q;
+    reg [3:0]            owed_q;
 
     localparam [3:0] SLOT_COUNT = OPEN_SLOTS[3:0];
 
@@ -97,6 +99,13 @@ module ite_slice_tx_request #(
                 lowest_free = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
         end
     end
+
+    // Up to four slots are freed in a cycle and two credits leave, so the
+    // rest is owed and returned in the following cycles
+    wire [2:0] freed_now  = {2'd0, freed_by_write} + {2'd0, freed_by_retire} +
+                            {2'd0, freed_by_ack[0]} + {2'd0, freed_by_ack[1]};
+    wire [3:0] owed_total = owed_q + {1'b0, freed_now};
+    wire [1:0] owed_pay   = (owed_total >= 4'd2) ? 2'd2 : owed_total[1:0];
 
     wire first_beat = valid_q & first_q;
     wire next_beat  = valid_q & ~first_q & active_q;
@@ -118,9 +127,10 @@ module ite_slice_tx_request #(
             credit_q     <= 2'd0;
             announce_q   <= SLOT_COUNT;
             abort_seen_q <= 1'b0;
+            owed_q       <= 4'd0;
         end else if (scan_en) begin
-            {active_q, count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q} <=
-                {count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, valid_q};
+            {active_q, count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q} <=
+                {count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
         end else begin
             next_free_q  <= lowest_free;
             abort_seen_q <= abort_q;
@@ -129,16 +139,21 @@ module ite_slice_tx_request #(
             if (abort_q) begin
                 credit_q   <= 2'd0;
                 announce_q <= SLOT_COUNT;
+                owed_q     <= 4'd0;
             end else if (abort_seen_q) begin
                 credit_q <= 2'd0;
+                owed_q   <= owed_total;
             end else if (announce_q >= 4'd2) begin
                 credit_q   <= 2'd2;
                 announce_q <= announce_q - 4'd2;
+                owed_q     <= owed_total;
             end else if (announce_q == 4'd1) begin
                 credit_q   <= 2'd1;
                 announce_q <= 4'd0;
+                owed_q     <= owed_total;
             end else begin
-                credit_q <= {freed_by_write & freed_by_retire, freed_by_write ^ freed_by_retire};
+                credit_q <= owed_pay;
+                owed_q   <= owed_total - {2'd0, owed_pay};
             end
 
             if (abort_q) begin

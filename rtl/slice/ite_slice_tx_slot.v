@@ -64,7 +64,8 @@ module ite_slice_tx_slot (
     output wire [2:0]   reason,
     output wire [28:0]  entry,
     output wire         freed_by_write,
-    output wire         freed_by_retire
+    output wire         freed_by_retire,
+    output wire         freed_by_ack
 );
 
     localparam [2:0] FREE    = 3'd0;
@@ -171,6 +172,7 @@ module ite_slice_tx_slot (
     reg [1:0] held_entry_next;
     reg       dirty_next;
     reg       clear_next;
+    reg       ack_free;
 
     wire retire_hit = retire_valid & (retire_slot == beat0_q[7:2]) & (state_q == DONE);
     wire exhausted  = reject_q >= reject_limit;
@@ -183,6 +185,7 @@ module ite_slice_tx_slot (
         held_entry_next = held_entry_q;
         dirty_next      = dirty_q;
         clear_next      = clear_q;
+        ack_free        = 1'b0;
 
         // Writer takes the entry as it stands this cycle
         if (write_pick) begin
@@ -198,7 +201,7 @@ module ite_slice_tx_slot (
             dirty_next  = 1'b0;
             clear_next  = 1'b0;
         end else if (recv_done) begin
-            state_next = QUEUED;
+            state_next = frame_start ? SENDING : QUEUED;
             dirty_next = 1'b1;
         end else if (open_start) begin
             state_next = OPENING;
@@ -234,8 +237,10 @@ module ite_slice_tx_slot (
             state_next = SENT;
             dirty_next = 1'b1;
         end else if (ack) begin
-            state_next = DONE;
+            // The OPEN slot is returned at the ACK itself
+            state_next = FREE;
             dirty_next = 1'b1;
+            ack_free   = 1'b1;
         end else if (nak | (close_fail & (state_q == SENT))) begin
             state_next  = FAILED;
             reason_next = REASON_NAK;
@@ -309,6 +314,7 @@ module ite_slice_tx_slot (
     assign reason          = reason_q;
     assign freed_by_write  = write_pick & (state_q == DONE);
     assign freed_by_retire = retire_hit;
+    assign freed_by_ack    = ack_free;
 
     // A failed or dropped command leaves its entry cleared
     assign entry = clear_q ? 29'd0 : {phy, stp, ncq, target, beat0_q[24:21], reject_q, reason_q, state_q};
