@@ -311,8 +311,8 @@ gets exactly one completion, except I/O lost to ``rst_n`` (section 10).
    39:32  ITT of the last attempt that was granted; zero when the I/O completes
           in dispatch (codes 4 and 6)
    43:40  code (Table 5-3)
-   51:44  SCSI STATUS (SSP) or ATA status (STP) of the record that completed
-          the I/O; zero for codes 3 to 6
+   51:44  SCSI STATUS of the RESPONSE (SSP), ATA status of the ERR record
+          (code 2); zero for a good STP completion and for codes 3 to 6
    52     sense data held
    55:53  sense entry
    57:56  slice that holds the sense data

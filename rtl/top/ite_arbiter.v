@@ -2,11 +2,10 @@
 // ite_arbiter.v : connection grant across the eight phys
 // ---------------------------------------------------------------------------
 
-module ite_arbiter #(
-    parameter OPEN_SLOTS = 8
-) (
+module ite_arbiter (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -354,8 +353,9 @@ module ite_arbiter #(
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // The grant goes to a valid request on an eligible phy with credit and a free tag
             assert (!pick_any || (req_valid[pick_index] && req_eligible[pick_index*8 + phy_index]
                                   && slice_ok[phy_index[2:1]]));

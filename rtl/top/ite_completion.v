@@ -5,6 +5,7 @@
 module ite_completion (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -16,7 +17,7 @@ module ite_completion (
 
     // Records and answers from the response matcher
     input  wire [3:0]   rec_push,
-    input  wire [83:0]  rec_entry,
+    input  wire [87:0]  rec_entry,
     input  wire [3:0]   halt_push,
     input  wire [31:0]  halt_target,
     input  wire [7:0]   fail_status,
@@ -79,7 +80,8 @@ module ite_completion (
     output reg  [23:0]  req_retire_slot,
 
     output reg          rec_fifo_high,
-    output reg          stat_abort_seen
+    output reg          stat_abort_seen,
+    output reg          stat_quarantine
 );
 
     localparam KIND_SSP     = 3'd0;
@@ -109,7 +111,7 @@ module ite_completion (
     reg [255:0] owed;
     reg [127:0] owed_abort;
     reg [15:0]  group_any;
-    reg         releasing;
+    reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
     reg [3:0]   halt_valid;
@@ -119,13 +121,13 @@ module ite_completion (
     reg [11:0]  fifo_read_ptr;
     reg [15:0]  fifo_count;
 
-    wire [671:0] fifo_data;
+    wire [703:0] fifo_data;
 
     // -----------------------------------------------------------------------
     // Record FIFOs, one per lane
     // -----------------------------------------------------------------------
 
-    wire [83:0] fifo_head;
+    wire [87:0] fifo_head;
     wire [3:0]  fifo_nonempty;
     wire [3:0]  head_retryable;
 
@@ -134,10 +136,10 @@ module ite_completion (
 
     generate
         for (l = 0; l < 4; l = l + 1) begin : g_fifo
-            wire [167:0] lane_data = fifo_data[l*168 +: 168];
-            wire [20:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*21 +: 21];
+            wire [175:0] lane_data = fifo_data[l*176 +: 176];
+            wire [21:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*22 +: 22];
 
-            assign fifo_head[l*21 +: 21] = head;
+            assign fifo_head[l*22 +: 22] = head;
             assign fifo_nonempty[l]      = (fifo_count[l*4 +: 4] != 4'd0);
 
             // Delivery failures with reason 2 to 4, and BUSY or TASK SET FULL, may be retried
@@ -147,12 +149,12 @@ module ite_completion (
             for (e = 0; e < 8; e = e + 1) begin : g_entry
                 wire       entry_clk;
                 wire       entry_scan_in;
-                reg [20:0] entry;
+                reg [21:0] entry;
 
                 if (l == 0 && e == 0) begin : g_first
                     assign entry_scan_in = scan_in;
                 end else begin : g_next
-                    assign entry_scan_in = fifo_data[(l*8+e)*21-1];
+                    assign entry_scan_in = fifo_data[(l*8+e)*22-1];
                 end
 
                 ite_clock_gate u_entry_gate (
@@ -164,13 +166,13 @@ module ite_completion (
 
                 always @(posedge entry_clk) begin
                     if (scan_en) begin
-                        entry <= {entry[19:0], entry_scan_in};
+                        entry <= {entry[20:0], entry_scan_in};
                     end else begin
-                        entry <= rec_entry[l*21 +: 21];
+                        entry <= rec_entry[l*22 +: 22];
                     end
                 end
 
-                assign fifo_data[(l*8+e)*21 +: 21] = entry;
+                assign fifo_data[(l*8+e)*22 +: 22] = entry;
             end
         end
     endgenerate
@@ -221,14 +223,14 @@ module ite_completion (
     );
 
     wire [1:0]  lane_pick = lane_rot_index + lane_pointer;
-    wire [20:0] lane_head = fifo_head[lane_pick*21 +: 21];
+    wire [21:0] lane_head = fifo_head[lane_pick*22 +: 22];
 
     // Owed tags, found from a group summary one cycle old
     // An owed tag in quarantine failed by an NCQ error unless the abort owes it
     wire [255:0] owed_abort_all     = {owed_abort, 128'd0};
     // Releases pause while an abort waits, since a tag in release is neither free nor quarantined
-    wire [255:0] release_candidates = quarantine_mask & ~owed & ~owed_abort_all & ~pending_mask
-                                    & {256{releasing & ~abort_wait}};
+    wire [255:0] release_candidates = quarantine_mask & release_set & ~owed & ~owed_abort_all & ~pending_mask
+                                    & {256{~abort_wait}};
     wire [255:0] owed_any = owed | owed_abort_all | release_candidates;
 
     wire [3:0]  group_index;
@@ -291,7 +293,8 @@ module ite_completion (
                         1'b0, 1'b0, 2'd0};
         end else if (lane_any) begin
             new_item = {lane_head[20] ? KIND_FAILURE : KIND_SSP, lane_head[19:12], lane_head[11:4],
-                        lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, head_retryable[lane_pick], 2'd0};
+                        lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, head_retryable[lane_pick], 1'b0,
+                        lane_head[21]};
         end else begin
             new_item = {cand_kind, cand_itt, (cand_kind == KIND_ERROR) ? fail_status : 8'd0, 1'b0, 3'd0,
                         2'd0, cand_quar, 1'b1, 1'b0, 2'd0};
@@ -312,7 +315,16 @@ module ite_completion (
 
     // The retire goes out before the tag's pending bit clears, so ahead of any new request on it
     wire       retire_now  = take_record & ~lane_head[20];
-    wire [3:0] retire_next = {3'd0, retire_now} << lane_head[19:18];
+    wire [3:0] retire_next;
+
+    // Decoded by comparison, so that an unwritten FIFO entry gives no unknown retire after reset
+    genvar q;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_retire
+            assign retire_next[q] = retire_now & (lane_head[19:18] == q);
+        end
+    endgenerate
 
     reg [23:0] retire_slot_next;
     integer    r;
@@ -330,10 +342,11 @@ module ite_completion (
     // Completion build (p3)
     // -----------------------------------------------------------------------
 
-    wire [2:0] kind        = p3_item[29:27];
-    wire [7:0] itt         = p3_item[26:19];
-    wire [7:0] status      = p3_item[18:11];
-    wire       quarantined = p3_item[4];
+    wire [2:0] kind            = p3_item[29:27];
+    wire [7:0] itt             = p3_item[26:19];
+    wire [7:0] status          = p3_item[18:11];
+    wire       quarantined     = p3_item[4];
+    wire       response_failed = p3_item[0];
 
     wire [31:0] ctx_handle = ctx_a_q[31:0];
     wire [7:0]  ctx_target = ctx_a_q[39:32];
@@ -355,7 +368,7 @@ module ite_completion (
         frees_ncq = 1'b0;
         case (kind)
             KIND_SSP: begin
-                code = (status == 8'd0) ? 4'd0 : 4'd1;
+                code = ((status == 8'd0) & ~response_failed) ? 4'd0 : 4'd1;
             end
             KIND_FAILURE: begin
                 code      = (status == 8'd5) ? 4'd3 : 4'd5;
@@ -452,6 +465,8 @@ module ite_completion (
     );
 
     assign free_set    = {abort_free, 128'd0} | release_free;
+
+    wire [255:0] release_set_next = (release_set | (quarantine_mask & {256{quarantine_release}})) & ~release_free;
     assign quar_set    = {abort_quar, 128'd0};
     assign pending_set = {abort_set, 128'd0};
     assign abort_clear = abort_now;
@@ -496,14 +511,14 @@ module ite_completion (
     end
 
     localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 13 + 1 + 1 + 1 + 4 + 32
-                    + 2 + 12 + 12 + 16 + 4 + 24 + 1 + 1;
+                    + 2 + 12 + 12 + 16 + 4 + 24 + 1 + 1 + 256;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
                                   cand_valid, cand_itt, cand_kind, cand_quar,
-                                  releasing, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+                                  release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
                                   fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
-                                  rec_fifo_high, stat_abort_seen};
+                                  rec_fifo_high, stat_abort_seen, stat_quarantine};
 
     reg [11:0] write_ptr_next;
     reg [11:0] read_ptr_next;
@@ -535,7 +550,7 @@ module ite_completion (
             cand_itt         <= 8'd0;
             cand_kind        <= 3'd0;
             cand_quar        <= 1'b0;
-            releasing        <= 1'b0;
+            release_set      <= 256'd0;
             isolate_q        <= 1'b0;
             abort_wait       <= 1'b0;
             halt_valid       <= 4'd0;
@@ -548,13 +563,14 @@ module ite_completion (
             req_retire_slot  <= 24'd0;
             rec_fifo_high    <= 1'b0;
             stat_abort_seen  <= 1'b0;
+            stat_quarantine  <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
              cand_valid, cand_itt, cand_kind, cand_quar,
-             releasing, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+             release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
              fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen} <= {ctrl_chain[CTRL-2:0], fifo_data[671]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine} <= {ctrl_chain[CTRL-2:0], fifo_data[703]};
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -583,11 +599,9 @@ module ite_completion (
                 cand_quar  <= is_quar;
             end
 
-            if (quarantine_release) begin
-                releasing <= 1'b1;
-            end else if (!quarantine_busy) begin
-                releasing <= 1'b0;
-            end
+            // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
+            release_set     <= release_set_next;
+            stat_quarantine <= quarantine_busy & (|(quarantine_mask & ~release_set_next));
 
             // Abort sequence
             isolate_q <= isolate;
@@ -598,7 +612,7 @@ module ite_completion (
             end
             if (abort_now && (abort_set != 128'd0)) begin
                 stat_abort_seen <= 1'b1;
-            end else if (!isolate) begin
+            end else if (quarantine_release) begin
                 stat_abort_seen <= 1'b0;
             end
 
@@ -637,8 +651,9 @@ module ite_completion (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // Record lanes never overflow, and no halt is lost
             assert ((fifo_count[3:0] <= 4'd8) && (fifo_count[7:4] <= 4'd8)
                     && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));

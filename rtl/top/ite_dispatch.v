@@ -5,6 +5,7 @@
 module ite_dispatch (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -591,8 +592,9 @@ module ite_dispatch (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // No free is lost: a table entry is always found
             assert (!pf_push || match_any || empty_any);
             assert (!(retry_push && retry_valid));

@@ -5,9 +5,11 @@
 module ite_host_if (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
+    input  wire         hold,
 
     // Host descriptors
     input  wire         host_desc_valid,
@@ -63,7 +65,7 @@ module ite_host_if (
             {skid_count, skid_ready} <= {skid_chain[1:0], scan_in};
         end else begin
             skid_count <= skid_count_next;
-            skid_ready <= (skid_count_next != 2'd2);
+            skid_ready <= (skid_count_next != 2'd2) & ~hold;
         end
     end
 
@@ -212,8 +214,9 @@ module ite_host_if (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             assert (!(fifo_write && fifo_count == 5'd16));
         end
     end

@@ -5,6 +5,7 @@
 module ite_req_sender (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -394,8 +395,9 @@ module ite_req_sender (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // A grant finds its lane idle
             assert (!grant_valid || lane_state[grant_slice*3 +: 3] == STATE_IDLE);
         end

@@ -5,6 +5,7 @@
 module ite_resp_match (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -31,7 +32,7 @@ module ite_resp_match (
 
     // Records owing a completion, one lane per slice record port
     output wire [3:0]   rec_push,
-    output wire [83:0]  rec_entry,
+    output wire [87:0]  rec_entry,
     output wire [3:0]   halt_push,
     output wire [31:0]  halt_target,
     output reg  [7:0]   fail_status,
@@ -67,13 +68,21 @@ module ite_resp_match (
     reg [3:0]  stp_record;
     reg [3:0]  dropped;
     reg [3:0]  error_lane;
-    reg [83:0] entries;
+    reg [87:0] entries;
+    reg [3:0]  response_failed;
     reg [31:0] targets;
+    reg [31:0] record_itt;
     integer j;
     integer q;
 
     always @* begin
         for (j = 0; j < 4; j = j + 1) begin
+            // A delivery failure names only its slot, so the slice comes from the port
+            if (rec_data[j*64 +: 2] == 2'd2) begin
+                record_itt[j*8 +: 8] = {j[1:0], rec_data[j*64+2 +: 6]};
+            end else begin
+                record_itt[j*8 +: 8] = rec_data[j*64+2 +: 8];
+            end
             ssp_ok[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd0) & awaiting_q[rec_data[j*64+2 +: 8]];
             // A second record of one tag in the same cycle is dropped
             for (q = 0; q < j; q = q + 1) begin
@@ -85,8 +94,11 @@ module ite_resp_match (
             stp_record[j]    = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd1);
             error_lane[j]    = stp_record[j] & rec_data[j*64+31];
             dropped[j]       = rec_valid[j] & ((rec_data[j*64 +: 2] == 2'd0) | (rec_data[j*64 +: 2] == 2'd3)) & ~ssp_ok[j];
-            entries[j*21 +: 21] = {delivery_fail[j], rec_data[j*64+2 +: 8], rec_data[j*64+10 +: 8],
-                                   rec_data[j*64+26], rec_data[j*64+27 +: 3]};
+            // Response data with a code other than 00h or 08h fails a GOOD status
+            response_failed[j] = (rec_data[j*64+18 +: 2] == 2'b01) & (rec_data[j*64+20 +: 6] != 6'h00)
+                               & (rec_data[j*64+20 +: 6] != 6'h08);
+            entries[j*22 +: 22] = {response_failed[j], delivery_fail[j], record_itt[j*8 +: 8],
+                                   rec_data[j*64+10 +: 8], rec_data[j*64+26], rec_data[j*64+27 +: 3]};
             targets[j*8 +: 8]   = rec_data[j*64+2 +: 8];
         end
     end
@@ -101,7 +113,7 @@ module ite_resp_match (
                 .INDEX_WIDTH (8)
             ) u_decode (
                 .enable (ssp_ok[d] | delivery_fail[d]),
-                .index  (rec_data[d*64+2 +: 8]),
+                .index  (record_itt[d*8 +: 8]),
                 .onehot (record_vec[d*256 +: 256])
             );
         end
@@ -247,8 +259,9 @@ module ite_resp_match (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // No slot is reported both freed and failed in one answer
             assert ((freed_gated & failed_gated) == 256'd0);
             // Records and answers never free the same tag twice in one cycle

@@ -5,6 +5,7 @@
 module ite_tag_alloc (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -227,8 +228,9 @@ module ite_tag_alloc (
     // Checks
     // -----------------------------------------------------------------------
 
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only
     always @(posedge clk) begin
-        if (!scan_en) begin
+        if (!scan_en && !test_mode) begin
             // The grant's slice always holds a free tag
             assert (!grant_valid || pick_any);
             // No tag is freed while it is free, or allocated twice

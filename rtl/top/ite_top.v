@@ -333,84 +333,270 @@ module ite_top (
     wire [3:0]   slice_in_first = {slice_ring_first[2:0], node_out_first};
     wire [63:0]  slice_in_data  = {slice_ring_data[47:0], node_out_data};
 
+    // Slice outputs before the clamps
+    wire [7:0]   raw_tx_valid;
+    wire [255:0] raw_tx_data;
+    wire [7:0]   raw_tx_sof;
+    wire [7:0]   raw_tx_eof;
+    wire [15:0]  raw_tx_type;
+    wire [7:0]   raw_close;
+    wire [7:0]   raw_rx_ready;
+    wire [7:0]   raw_credit;
+    wire [7:0]   raw_sent_valid;
+    wire [47:0]  raw_sent_slot;
+    wire [3:0]   raw_rec_valid;
+    wire [255:0] raw_rec_data;
+    wire [3:0]   raw_freed_valid;
+    wire [255:0] raw_freed_mask;
+    wire [255:0] raw_failed_mask;
+    wire [3:0]   raw_ring_valid;
+    wire [3:0]   raw_ring_first;
+    wire [63:0]  raw_ring_data;
+    wire [7:0]   raw_scan_out;
+    wire [3:0]   raw_mbist_done;
+    wire [3:0]   raw_mbist_fail;
+
+    ite_slice u_slice_0 (
+        .clk               (clk),
+        .rst_n             (slice_rst_n[0]),
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_sync_rst_n),
+        .phy_tx_valid      (raw_tx_valid[1:0]),
+        .phy_tx_ready      (phy_tx_ready[1:0]),
+        .phy_tx_data       (raw_tx_data[63:0]),
+        .phy_tx_sof        (raw_tx_sof[1:0]),
+        .phy_tx_eof        (raw_tx_eof[1:0]),
+        .phy_tx_type       (raw_tx_type[3:0]),
+        .phy_close         (raw_close[1:0]),
+        .phy_rx_valid      (phy_rx_valid[1:0]),
+        .phy_rx_ready      (raw_rx_ready[1:0]),
+        .phy_rx_data       (phy_rx_data[63:0]),
+        .phy_rx_sof        (phy_rx_sof[1:0]),
+        .phy_rx_eof        (phy_rx_eof[1:0]),
+        .phy_rx_type       (phy_rx_type[3:0]),
+        .phy_ev_valid      (phy_ev_valid[1:0]),
+        .phy_ev_code       (phy_ev_code[5:0]),
+        .req_valid         (req_valid[0]),
+        .req_first         (req_first[0]),
+        .req_data          (req_data[31:0]),
+        .req_retire_valid  (req_retire_valid[0]),
+        .req_retire_slot   (req_retire_slot[5:0]),
+        .req_bcast_valid   (req_bcast_valid),
+        .req_bcast_target  (req_bcast_target),
+        .req_bcast_sactive (req_bcast_sactive),
+        .req_bcast_flags   (req_bcast_flags),
+        .req_rec_hold      (req_rec_hold),
+        .req_abort         (req_abort[0]),
+        .ret_credit        (raw_credit[1:0]),
+        .ret_sent_valid    (raw_sent_valid[1:0]),
+        .ret_sent_slot     (raw_sent_slot[11:0]),
+        .ret_rec_valid     (raw_rec_valid[0]),
+        .ret_rec_data      (raw_rec_data[63:0]),
+        .ret_freed_valid   (raw_freed_valid[0]),
+        .ret_freed_mask    (raw_freed_mask[63:0]),
+        .ret_failed_mask   (raw_failed_mask[63:0]),
+        .ring_in_valid     (slice_in_valid[0]),
+        .ring_in_first     (slice_in_first[0]),
+        .ring_in_data      (slice_in_data[15:0]),
+        .ring_out_valid    (raw_ring_valid[0]),
+        .ring_out_first    (raw_ring_first[0]),
+        .ring_out_data     (raw_ring_data[15:0]),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in[3:2]),
+        .scan_out          (raw_scan_out[1:0]),
+        .mbist_start       (slice_mbist_start),
+        .mbist_done        (raw_mbist_done[0]),
+        .mbist_fail        (raw_mbist_fail[0])
+    );
+
+    ite_slice u_slice_1 (
+        .clk               (clk),
+        .rst_n             (slice_rst_n[1]),
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_sync_rst_n),
+        .phy_tx_valid      (raw_tx_valid[3:2]),
+        .phy_tx_ready      (phy_tx_ready[3:2]),
+        .phy_tx_data       (raw_tx_data[127:64]),
+        .phy_tx_sof        (raw_tx_sof[3:2]),
+        .phy_tx_eof        (raw_tx_eof[3:2]),
+        .phy_tx_type       (raw_tx_type[7:4]),
+        .phy_close         (raw_close[3:2]),
+        .phy_rx_valid      (phy_rx_valid[3:2]),
+        .phy_rx_ready      (raw_rx_ready[3:2]),
+        .phy_rx_data       (phy_rx_data[127:64]),
+        .phy_rx_sof        (phy_rx_sof[3:2]),
+        .phy_rx_eof        (phy_rx_eof[3:2]),
+        .phy_rx_type       (phy_rx_type[7:4]),
+        .phy_ev_valid      (phy_ev_valid[3:2]),
+        .phy_ev_code       (phy_ev_code[11:6]),
+        .req_valid         (req_valid[1]),
+        .req_first         (req_first[1]),
+        .req_data          (req_data[63:32]),
+        .req_retire_valid  (req_retire_valid[1]),
+        .req_retire_slot   (req_retire_slot[11:6]),
+        .req_bcast_valid   (req_bcast_valid),
+        .req_bcast_target  (req_bcast_target),
+        .req_bcast_sactive (req_bcast_sactive),
+        .req_bcast_flags   (req_bcast_flags),
+        .req_rec_hold      (req_rec_hold),
+        .req_abort         (req_abort[1]),
+        .ret_credit        (raw_credit[3:2]),
+        .ret_sent_valid    (raw_sent_valid[3:2]),
+        .ret_sent_slot     (raw_sent_slot[23:12]),
+        .ret_rec_valid     (raw_rec_valid[1]),
+        .ret_rec_data      (raw_rec_data[127:64]),
+        .ret_freed_valid   (raw_freed_valid[1]),
+        .ret_freed_mask    (raw_freed_mask[127:64]),
+        .ret_failed_mask   (raw_failed_mask[127:64]),
+        .ring_in_valid     (slice_in_valid[1]),
+        .ring_in_first     (slice_in_first[1]),
+        .ring_in_data      (slice_in_data[31:16]),
+        .ring_out_valid    (raw_ring_valid[1]),
+        .ring_out_first    (raw_ring_first[1]),
+        .ring_out_data     (raw_ring_data[31:16]),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in[5:4]),
+        .scan_out          (raw_scan_out[3:2]),
+        .mbist_start       (slice_mbist_start),
+        .mbist_done        (raw_mbist_done[1]),
+        .mbist_fail        (raw_mbist_fail[1])
+    );
+
+    ite_slice u_slice_2 (
+        .clk               (clk),
+        .rst_n             (slice_rst_n[2]),
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_sync_rst_n),
+        .phy_tx_valid      (raw_tx_valid[5:4]),
+        .phy_tx_ready      (phy_tx_ready[5:4]),
+        .phy_tx_data       (raw_tx_data[191:128]),
+        .phy_tx_sof        (raw_tx_sof[5:4]),
+        .phy_tx_eof        (raw_tx_eof[5:4]),
+        .phy_tx_type       (raw_tx_type[11:8]),
+        .phy_close         (raw_close[5:4]),
+        .phy_rx_valid      (phy_rx_valid[5:4]),
+        .phy_rx_ready      (raw_rx_ready[5:4]),
+        .phy_rx_data       (phy_rx_data[191:128]),
+        .phy_rx_sof        (phy_rx_sof[5:4]),
+        .phy_rx_eof        (phy_rx_eof[5:4]),
+        .phy_rx_type       (phy_rx_type[11:8]),
+        .phy_ev_valid      (phy_ev_valid[5:4]),
+        .phy_ev_code       (phy_ev_code[17:12]),
+        .req_valid         (req_valid[2]),
+        .req_first         (req_first[2]),
+        .req_data          (req_data[95:64]),
+        .req_retire_valid  (req_retire_valid[2]),
+        .req_retire_slot   (req_retire_slot[17:12]),
+        .req_bcast_valid   (req_bcast_valid),
+        .req_bcast_target  (req_bcast_target),
+        .req_bcast_sactive (req_bcast_sactive),
+        .req_bcast_flags   (req_bcast_flags),
+        .req_rec_hold      (req_rec_hold),
+        .req_abort         (req_abort[2]),
+        .ret_credit        (raw_credit[5:4]),
+        .ret_sent_valid    (raw_sent_valid[5:4]),
+        .ret_sent_slot     (raw_sent_slot[35:24]),
+        .ret_rec_valid     (raw_rec_valid[2]),
+        .ret_rec_data      (raw_rec_data[191:128]),
+        .ret_freed_valid   (raw_freed_valid[2]),
+        .ret_freed_mask    (raw_freed_mask[191:128]),
+        .ret_failed_mask   (raw_failed_mask[191:128]),
+        .ring_in_valid     (slice_in_valid[2]),
+        .ring_in_first     (slice_in_first[2]),
+        .ring_in_data      (slice_in_data[47:32]),
+        .ring_out_valid    (raw_ring_valid[2]),
+        .ring_out_first    (raw_ring_first[2]),
+        .ring_out_data     (raw_ring_data[47:32]),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in[7:6]),
+        .scan_out          (raw_scan_out[5:4]),
+        .mbist_start       (slice_mbist_start),
+        .mbist_done        (raw_mbist_done[2]),
+        .mbist_fail        (raw_mbist_fail[2])
+    );
+
+    ite_slice u_slice_3 (
+        .clk               (clk),
+        .rst_n             (slice_rst_n[3]),
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_sync_rst_n),
+        .phy_tx_valid      (raw_tx_valid[7:6]),
+        .phy_tx_ready      (phy_tx_ready[7:6]),
+        .phy_tx_data       (raw_tx_data[255:192]),
+        .phy_tx_sof        (raw_tx_sof[7:6]),
+        .phy_tx_eof        (raw_tx_eof[7:6]),
+        .phy_tx_type       (raw_tx_type[15:12]),
+        .phy_close         (raw_close[7:6]),
+        .phy_rx_valid      (phy_rx_valid[7:6]),
+        .phy_rx_ready      (raw_rx_ready[7:6]),
+        .phy_rx_data       (phy_rx_data[255:192]),
+        .phy_rx_sof        (phy_rx_sof[7:6]),
+        .phy_rx_eof        (phy_rx_eof[7:6]),
+        .phy_rx_type       (phy_rx_type[15:12]),
+        .phy_ev_valid      (phy_ev_valid[7:6]),
+        .phy_ev_code       (phy_ev_code[23:18]),
+        .req_valid         (req_valid[3]),
+        .req_first         (req_first[3]),
+        .req_data          (req_data[127:96]),
+        .req_retire_valid  (req_retire_valid[3]),
+        .req_retire_slot   (req_retire_slot[23:18]),
+        .req_bcast_valid   (req_bcast_valid),
+        .req_bcast_target  (req_bcast_target),
+        .req_bcast_sactive (req_bcast_sactive),
+        .req_bcast_flags   (req_bcast_flags),
+        .req_rec_hold      (req_rec_hold),
+        .req_abort         (req_abort[3]),
+        .ret_credit        (raw_credit[7:6]),
+        .ret_sent_valid    (raw_sent_valid[7:6]),
+        .ret_sent_slot     (raw_sent_slot[47:36]),
+        .ret_rec_valid     (raw_rec_valid[3]),
+        .ret_rec_data      (raw_rec_data[255:192]),
+        .ret_freed_valid   (raw_freed_valid[3]),
+        .ret_freed_mask    (raw_freed_mask[255:192]),
+        .ret_failed_mask   (raw_failed_mask[255:192]),
+        .ring_in_valid     (slice_in_valid[3]),
+        .ring_in_first     (slice_in_first[3]),
+        .ring_in_data      (slice_in_data[63:48]),
+        .ring_out_valid    (raw_ring_valid[3]),
+        .ring_out_first    (raw_ring_first[3]),
+        .ring_out_data     (raw_ring_data[63:48]),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in[9:8]),
+        .scan_out          (raw_scan_out[7:6]),
+        .mbist_start       (slice_mbist_start),
+        .mbist_done        (raw_mbist_done[3]),
+        .mbist_fail        (raw_mbist_fail[3])
+    );
+
+    // Clamps and port assignments of each slice
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_slice
-            wire [1:0]   tx_valid;
-            wire [63:0]  tx_data;
-            wire [1:0]   tx_sof;
-            wire [1:0]   tx_eof;
-            wire [3:0]   tx_type;
-            wire [1:0]   close;
-            wire [1:0]   rx_ready;
-            wire [1:0]   credit;
-            wire [1:0]   sent_valid;
-            wire [11:0]  sent_slot;
-            wire         rec_valid;
-            wire [63:0]  rec_data;
-            wire         freed_valid;
-            wire [63:0]  freed_mask;
-            wire [63:0]  failed_mask;
-            wire         out_valid;
-            wire         out_first;
-            wire [15:0]  out_data;
-            wire [1:0]   chain_out;
-            wire         done;
-            wire         fail;
-
-            ite_slice u_slice (
-                .clk               (clk),
-                .rst_n             (slice_rst_n[i]),
-                .ring_clk          (ring_clk),
-                .ring_rst_n        (ring_sync_rst_n),
-                .phy_tx_valid      (tx_valid),
-                .phy_tx_ready      (phy_tx_ready[2*i +: 2]),
-                .phy_tx_data       (tx_data),
-                .phy_tx_sof        (tx_sof),
-                .phy_tx_eof        (tx_eof),
-                .phy_tx_type       (tx_type),
-                .phy_close         (close),
-                .phy_rx_valid      (phy_rx_valid[2*i +: 2]),
-                .phy_rx_ready      (rx_ready),
-                .phy_rx_data       (phy_rx_data[64*i +: 64]),
-                .phy_rx_sof        (phy_rx_sof[2*i +: 2]),
-                .phy_rx_eof        (phy_rx_eof[2*i +: 2]),
-                .phy_rx_type       (phy_rx_type[4*i +: 4]),
-                .phy_ev_valid      (phy_ev_valid[2*i +: 2]),
-                .phy_ev_code       (phy_ev_code[6*i +: 6]),
-                .req_valid         (req_valid[i]),
-                .req_first         (req_first[i]),
-                .req_data          (req_data[32*i +: 32]),
-                .req_retire_valid  (req_retire_valid[i]),
-                .req_retire_slot   (req_retire_slot[6*i +: 6]),
-                .req_bcast_valid   (req_bcast_valid),
-                .req_bcast_target  (req_bcast_target),
-                .req_bcast_sactive (req_bcast_sactive),
-                .req_bcast_flags   (req_bcast_flags),
-                .req_rec_hold      (req_rec_hold),
-                .req_abort         (req_abort[i]),
-                .ret_credit        (credit),
-                .ret_sent_valid    (sent_valid),
-                .ret_sent_slot     (sent_slot),
-                .ret_rec_valid     (rec_valid),
-                .ret_rec_data      (rec_data),
-                .ret_freed_valid   (freed_valid),
-                .ret_freed_mask    (freed_mask),
-                .ret_failed_mask   (failed_mask),
-                .ring_in_valid     (slice_in_valid[i]),
-                .ring_in_first     (slice_in_first[i]),
-                .ring_in_data      (slice_in_data[16*i +: 16]),
-                .ring_out_valid    (out_valid),
-                .ring_out_first    (out_first),
-                .ring_out_data     (out_data),
-                .test_mode         (test_mode),
-                .scan_en           (scan_en),
-                .scan_in           (scan_in[2+2*i +: 2]),
-                .scan_out          (chain_out),
-                .mbist_start       (slice_mbist_start),
-                .mbist_done        (done),
-                .mbist_fail        (fail)
-            );
+            wire [1:0]   tx_valid    = raw_tx_valid[2*i +: 2];
+            wire [63:0]  tx_data     = raw_tx_data[64*i +: 64];
+            wire [1:0]   tx_sof      = raw_tx_sof[2*i +: 2];
+            wire [1:0]   tx_eof      = raw_tx_eof[2*i +: 2];
+            wire [3:0]   tx_type     = raw_tx_type[4*i +: 4];
+            wire [1:0]   close       = raw_close[2*i +: 2];
+            wire [1:0]   rx_ready    = raw_rx_ready[2*i +: 2];
+            wire [1:0]   credit      = raw_credit[2*i +: 2];
+            wire [1:0]   sent_valid  = raw_sent_valid[2*i +: 2];
+            wire [11:0]  sent_slot   = raw_sent_slot[12*i +: 12];
+            wire         rec_valid   = raw_rec_valid[i];
+            wire [63:0]  rec_data    = raw_rec_data[64*i +: 64];
+            wire         freed_valid = raw_freed_valid[i];
+            wire [63:0]  freed_mask  = raw_freed_mask[64*i +: 64];
+            wire [63:0]  failed_mask = raw_failed_mask[64*i +: 64];
+            wire         out_valid   = raw_ring_valid[i];
+            wire         out_first   = raw_ring_first[i];
+            wire [15:0]  out_data    = raw_ring_data[16*i +: 16];
+            wire [1:0]   chain_out   = raw_scan_out[2*i +: 2];
+            wire         done        = raw_mbist_done[i];
+            wire         fail        = raw_mbist_fail[i];
 
             // Slice outputs by destination: phy ports, core, test ports
             wire [77:0]  phy_raw  = {tx_valid, tx_sof, tx_eof, tx_type, tx_data, close, rx_ready};

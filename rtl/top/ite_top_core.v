@@ -195,7 +195,7 @@ module ite_top_core (
     wire [255:0] owed_fail_set;
 
     wire [3:0]   rec_push;
-    wire [83:0]  rec_entry;
+    wire [87:0]  rec_entry;
     wire [3:0]   halt_push;
     wire [31:0]  halt_target;
     wire [7:0]   fail_status;
@@ -229,9 +229,11 @@ module ite_top_core (
     ite_host_if u_host_if (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in),
         .scan_out        (chain_host),
+        .hold            (hold),
         .host_desc_valid (host_desc_valid),
         .host_desc_ready (host_desc_ready),
         .host_desc_data  (host_desc_data),
@@ -249,6 +251,7 @@ module ite_top_core (
     ite_dispatch u_dispatch (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (chain_host),
         .scan_out     (chain_dispatch),
@@ -293,6 +296,7 @@ module ite_top_core (
     ite_arbiter u_arbiter (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (chain_dispatch),
         .scan_out     (chain_arbiter),
@@ -319,6 +323,7 @@ module ite_top_core (
     ite_tag_alloc u_tag_alloc (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_mode           (test_mode),
         .scan_en             (scan_en),
         .scan_in             (chain_arbiter),
         .scan_out            (chain_tags),
@@ -343,6 +348,7 @@ module ite_top_core (
     ite_req_sender u_req_sender (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_mode           (test_mode),
         .scan_en             (scan_en),
         .scan_in             (chain_tags),
         .scan_out            (chain_sender),
@@ -381,6 +387,7 @@ module ite_top_core (
     ite_resp_match u_resp_match (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (chain_sender),
         .scan_out          (chain_match),
@@ -413,6 +420,7 @@ module ite_top_core (
     ite_completion u_completion (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_mode           (test_mode),
         .scan_en             (scan_en),
         .scan_in             (chain_match),
         .scan_out            (chain_core),
@@ -467,10 +475,9 @@ module ite_top_core (
         .req_retire_valid    (req_retire_valid),
         .req_retire_slot     (req_retire_slot),
         .rec_fifo_high       (rec_fifo_high),
-        .stat_abort_seen     (stat_abort_seen)
+        .stat_abort_seen     (stat_abort_seen),
+        .stat_quarantine     (stat_quarantine_busy)
     );
-
-    assign stat_quarantine_busy = quarantine_busy;
 
     // -----------------------------------------------------------------------
     // SRAMs: context A, context B, target SAS address, target attributes

@@ -88,6 +88,8 @@ module ite_top_ring (
     reg  [31:0] reg_rdata;
     wire        reg_claim;
 
+    wire [15:0] node_beat;
+
     ite_ring_node #(
         .NODE (3'd0),
         .STEP (3'd0)
@@ -99,7 +101,7 @@ module ite_top_ring (
         .ring_in_data   (ring_in_data),
         .ring_out_valid (node_out_valid),
         .ring_out_first (node_out_first),
-        .ring_out_data  (node_out_data),
+        .ring_out_data  (node_beat),
         .reg_rd         (reg_rd),
         .reg_wr         (reg_wr),
         .reg_addr       (reg_addr),
@@ -110,6 +112,12 @@ module ite_top_ring (
         .ring_scan_in   (ring_scan_in),
         .ring_scan_out  (ring_chain[0])
     );
+
+    // Slices see node field zero in frames for the top or for no node
+    wire        node_header = node_out_valid & node_out_first;
+    wire        slice_node  = (node_beat[13:11] != 3'd0) & (node_beat[13:11] <= 3'd4);
+
+    assign node_out_data = (node_header & ~slice_node) ? {node_beat[15:14], 3'd0, node_beat[10:0]} : node_beat;
 
     // =======================================================================
     // Register decode
@@ -189,12 +197,16 @@ module ite_top_ring (
             core_up <= 1'b1;
     end
 
+    // The core reset also clears the synchronizer at once, so that no clk-domain register is
+    // claimed in the ring cycles after rst_n falls. It is released while core_up is still low.
+    wire        alive_rst_n = ring_rst_n & rst_n;
+
     ite_sync #(
         .WIDTH       (1),
         .RESET_VALUE (0)
     ) u_core_alive (
         .clk      (ring_clk),
-        .rst_n    (ring_rst_n),
+        .rst_n    (alive_rst_n),
         .scan_en  (scan_en),
         .scan_in  (ring_chain[0]),
         .scan_out (ring_chain[1]),
@@ -470,15 +482,25 @@ module ite_top_ring (
     wire        back_first = ring_bypass ? bypass_first : return_first;
     wire [15:0] back_data  = ring_bypass ? bypass_data : return_data;
 
-    // Each slice node took one from the node field, so the hops are added back
-    wire [2:0]  hops       = ring_bypass ? 3'd2 : 3'd4;
-    wire [2:0]  back_node  = back_data[13:11] + hops;
+    // Node fields as sent, one stage for each slice node on the way back
+    reg  [11:0] sent_node;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            sent_node <= 12'd0;
+        else if (scan_en)
+            sent_node <= {sent_node[10:0], ring_chain[8]};
+        else
+            sent_node <= {sent_node[8:0], node_beat[13:11]};
+    end
+
+    wire [2:0]  back_node  = ring_bypass ? sent_node[5:3] : sent_node[11:9];
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n)
             out_valid <= 1'b0;
         else if (scan_en)
-            out_valid <= ring_chain[8];
+            out_valid <= sent_node[11];
         else
             out_valid <= back_valid;
     end
