@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------------------
+# config.mk : ORFS settings of the hardened slice
+# ---------------------------------------------------------------------------
+
+ITE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ITE_FLOW  := $(ITE_ROOT)/flow
+SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = ite_slice
+export DESIGN_NICKNAME = ite_slice
+export PLATFORM        = ihp-sg13g2
+
+export WORK_HOME    ?= $(ITE_ROOT)/build/flow_slice
+export FLOW_VARIANT ?= base
+
+# ---------------------------------------------------------------------------
+# Sources and views
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard $(ITE_ROOT)/rtl/slice/*.v)) \
+                        $(sort $(wildcard $(ITE_ROOT)/rtl/common/*.v))
+export SDC_FILE      = $(ITE_ROOT)/constraints/ite_slice.sdc
+
+SLICE_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SLICE_SRAMS),$(SRAM_HOME)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SLICE_SRAMS),$(SRAM_HOME)/gds/$(m).gds)
+export ADDITIONAL_LIBS      = $(foreach m,$(SLICE_SRAMS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SLICE_SRAMS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SLICE_SRAMS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export CORNERS = slow fast
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The SDC computes its periods per mode, so the platform cannot scrape one
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# 1:1.3 outline for 53% utilization: synthesized cell area without ABC's
+# buffers, 15% for the tree and repair, plus both SRAMs, over 0.53
+export DIE_AREA  ?= 0 0 1215.0 1579.5
+export CORE_AREA ?= 4.8 3.78 1210.2 1572.48
+
+export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl
+
+export MACRO_PLACEMENT_TCL = $(ITE_FLOW)/ite_slice/macros.tcl
+export IO_CONSTRAINTS      = $(ITE_FLOW)/ite_slice/pins.tcl
+export PDN_TCL             = $(ITE_FLOW)/ite_slice/pdn.tcl
+export TAPCELL_TCL         = $(ITE_FLOW)/ite_slice/rows.tcl
+
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves too
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+
+# Port budgets follow the tree, so the SDC is read again after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
+export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
+export ITE_SDC                = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN  = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+export SKIP_REPORT_METRICS ?= 0

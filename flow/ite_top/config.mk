@@ -1,0 +1,102 @@
+# ---------------------------------------------------------------------------
+# config.mk : ORFS settings of the top level
+# ---------------------------------------------------------------------------
+
+ITE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ITE_FLOW  := $(ITE_ROOT)/flow
+SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = ite_top
+export DESIGN_NICKNAME = ite_top
+export PLATFORM        = ihp-sg13g2
+
+export WORK_HOME    ?= $(ITE_ROOT)/build/flow_top
+export FLOW_VARIANT ?= base
+
+# ---------------------------------------------------------------------------
+# Sources and views
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard $(ITE_ROOT)/rtl/top/*.v)) \
+                        $(sort $(wildcard $(ITE_ROOT)/rtl/common/*.v))
+export SDC_FILE      = $(ITE_ROOT)/constraints/ite_top.sdc
+
+# The slice is hardened alone and enters as a macro with its own views
+SLICE_VARIANT ?= base
+SLICE_RESULTS ?= $(ITE_ROOT)/build/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_VARIANT)
+TOP_SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(TOP_SRAM).lef $(SLICE_RESULTS)/ite_slice.lef
+export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_HOME)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_RESULTS)/ite_slice_typ.lib
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_RESULTS)/ite_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(SLICE_RESULTS)/ite_slice_fast.lib
+
+export CORNERS = slow fast
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# L outline: W x H with the northeast corner (0.4 W by 0.45 H) removed, as a
+# polygon die. W holds four 1215 um slices with their channels and margins.
+# The bottom arm (0.55 H) holds the 11.3 um core edge, the 40 um south
+# strip, a 1579.5 um slice, the bus strip and 10 um below the notch. The
+# bus strip carries the 1192 nets that cross x = 0.6 W (994 of slices 2 and
+# 3, 198 host) at 60% of the Metal3 and Metal5 tracks (2.86 a um): 417 um.
+export TOP_WIDTH  ?= 5010.0
+export TOP_HEIGHT ?= 3742.0
+TOP_NOTCH_X := $(shell echo "$(TOP_WIDTH) * 0.6" | bc -l)
+TOP_NOTCH_Y := $(shell echo "$(TOP_HEIGHT) * 0.55" | bc -l)
+CORE_EDGE    = 10.0
+export DIE_AREA  = 0 0 $(TOP_WIDTH) 0 $(TOP_WIDTH) $(TOP_NOTCH_Y) $(TOP_NOTCH_X) $(TOP_NOTCH_Y) $(TOP_NOTCH_X) $(TOP_HEIGHT) 0 $(TOP_HEIGHT)
+export CORE_AREA = $(shell echo "$(CORE_EDGE) $(CORE_EDGE) $(TOP_WIDTH) $(TOP_NOTCH_Y) $(TOP_NOTCH_X) $(TOP_HEIGHT)" | \
+                     awk '{e=$$1; w=$$3-e; y=$$4-e; x=$$5-e; h=$$6-e; printf "%g %g %g %g %g %g %g %g %g %g %g %g", e, e, w, e, w, y, x, y, x, h, e, h}')
+
+export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl
+
+export MACRO_PLACEMENT_TCL = $(ITE_FLOW)/ite_top/macros.tcl
+export IO_CONSTRAINTS      = $(ITE_FLOW)/ite_top/pins.tcl
+export TAPCELL_TCL         = $(ITE_FLOW)/ite_top/rows.tcl
+export PDN_TCL             = $(ITE_FLOW)/ite_top/pdn.tcl
+export POST_PDN_TCL        = $(ITE_FLOW)/ite_top/taps.tcl
+
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
+export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
+export ITE_SDC                = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN  = 0.03
+export SETUP_SLACK_MARGIN = 0.0
