@@ -1,0 +1,1280 @@
+// ---------------------------------------------------------------------------
+// ite_tb_tests.svh : directed runs of the task engine testbench
+// ---------------------------------------------------------------------------
+
+    // =======================================================================
+    // Traffic helpers
+    // =======================================================================
+
+    function automatic int issue(int target);
+        int id;
+        id = new_io(target, $urandom_range(0, 255));
+        submit(id);
+        return id;
+    endfunction
+
+    function automatic int in_flight();
+        return io_submitted - io_completed_count - ios_lost;
+    endfunction
+
+    function automatic int outstanding_count();
+        int count;
+        count = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++)
+            if (io_outstanding[i] && io_state[i] == IO_ACCEPTED)
+                count++;
+        return count;
+    endfunction
+
+    bit traffic_running = 0;
+    bit traffic_stop    = 0;
+
+    task automatic run_traffic(input int target_list[$], input int total, input int window);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < total && !traffic_stop; i++) begin
+            while (in_flight() >= window)
+                wait_cycles(4);
+            if (!traffic_stop)
+                void'(issue(target_list[$urandom_range(0, target_list.size() - 1)]));
+        end
+    endtask
+
+    task automatic start_traffic(input int target_list[$], input int total, input int window);
+        traffic_running = 1;
+        traffic_stop    = 0;
+        fork
+            begin
+                run_traffic(target_list, total, window);
+                traffic_running = 0;
+            end
+        join_none
+    endtask
+
+    task automatic wait_traffic();
+        while (traffic_running)
+            wait_cycles(8);
+    endtask
+
+    task automatic wait_io(input int id, input int limit);
+        longint start;
+        start = cycle;
+        while (io_state[id] != IO_COMPLETED) begin
+            if (cycle - start > limit)
+                fail($sformatf("I/O %0d to target %0d not completed in %0d cycles (frames %0d)", id,
+                               io_desc[id].target, limit, io_frames[id]));
+            wait_cycles(8);
+        end
+    endtask
+
+    task automatic wait_outstanding(input int count, input int limit);
+        longint start;
+        start = cycle;
+        while (outstanding_count() < count) begin
+            if (cycle - start > limit)
+                fail($sformatf("only %0d of %0d commands outstanding", outstanding_count(), count));
+            wait_cycles(16);
+        end
+    endtask
+
+    task automatic read_status(output logic [31:0] value);
+        ring_read(0, TOP_STATUS, value);
+    endtask
+
+    // STATUS is a mirror that the clk side refreshes, so it is read after a pause
+    task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask);
+        wait_ring(24);
+        ring_read_expect(0, TOP_STATUS, expected, mask);
+    endtask
+
+    task automatic drop_held(input int target);
+        InboundFrame keep[$];
+        foreach (held_frames[i])
+            if (held_frames[i].target != target)
+                keep.push_back(held_frames[i]);
+        held_frames = keep;
+        keep = {};
+        foreach (pending_frames[i])
+            if (pending_frames[i].target != target)
+                keep.push_back(pending_frames[i]);
+        pending_frames = keep;
+    endtask
+
+    function automatic InboundFrame make_frame(int target, int kind, int phy);
+        InboundFrame frame;
+        frame             = new();
+        frame.target      = target;
+        frame.kind        = kind;
+        frame.io          = -1;
+        frame.command_phy = phy;
+        frame.itt         = 0;
+        frame.busy        = 0;
+        frame.status      = ATA_STATUS_GOOD;
+        frame.error       = 8'h00;
+        frame.corrupt     = 0;
+        frame.burst       = 0;
+        frame.sactive     = 0;
+        frame.frame_type  = -1;
+        return frame;
+    endfunction
+
+    // =======================================================================
+    // workload: all eight phys at full command and response rate
+    // =======================================================================
+
+    task automatic test_workload();
+        longint start_cycle;
+        longint start_accepts;
+        watchdog_limit = 60000;
+        response_delay = 12;
+        basic_setup(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            define_target(p, 0, 8'(1 << p), 1);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2000; i++)
+            void'(issue((i * 5) % 8));
+
+        while (desc_accepts < 300)
+            wait_cycles(4);
+        start_cycle   = cycle;
+        start_accepts = desc_accepts;
+        wait_cycles(4000);
+        $display("FIGURE sustained_cycles %0d", cycle - start_cycle);
+        $display("FIGURE sustained_ios %0d", desc_accepts - start_accepts);
+        wait_all_done(20000);
+        $display("FIGURE command_gap_cycles %0d", gap_max);
+        if (commands_sent != io_next)
+            fail($sformatf("%0d command frames for %0d I/Os", commands_sent, io_next));
+    endtask
+
+    // =======================================================================
+    // wide_port: answers on another phy of the wide port, SSP and STP
+    // =======================================================================
+
+    task automatic test_wide_port();
+        int list[$];
+        watchdog_limit = 60000;
+        response_delay = 20;
+        basic_setup(1);
+        define_target(0, 0, 8'h0F, 1);
+        define_target(1, 0, 8'hF0, 1);
+        define_target(2, 0, 8'h18, 1);
+        define_target(3, 1, 8'h06, 8);
+        define_target(4, 1, 8'hC0, 32);
+        define_target(5, 1, 8'h81, 4);
+        define_target(6, 0, 8'h81, 1);
+        define_target(7, 1, 8'h30, 2);
+        target_answer_mode[0] = ANSWER_OTHER;
+        target_answer_mode[1] = ANSWER_ANY;
+        target_answer_mode[2] = ANSWER_OTHER;
+        target_answer_mode[3] = ANSWER_OTHER;
+        target_answer_mode[4] = ANSWER_ANY;
+        target_answer_mode[5] = ANSWER_OTHER;
+        target_answer_mode[6] = ANSWER_OTHER;
+        target_answer_mode[7] = ANSWER_OTHER;
+        list = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 6};
+        run_traffic(list, 360, 40);
+        wait_all_done(20000);
+        if (answers_elsewhere_ssp < 20 || answers_elsewhere_stp < 20)
+            fail($sformatf("only %0d SSP and %0d STP answers on another phy", answers_elsewhere_ssp,
+                           answers_elsewhere_stp));
+        $display("ite_tb: answers on another phy: SSP %0d, STP %0d", answers_elsewhere_ssp,
+                 answers_elsewhere_stp);
+    endtask
+
+    // =======================================================================
+    // burst_return: eight phys finish in one cycle with every ITT in use
+    // =======================================================================
+
+    // frames_per_phy: 1 releases one held RESPONSE of that phy's command, 2 merges
+    // every held SDB of that phy's commands into one
+    task automatic release_burst(input int frames_per_phy[8]);
+        InboundFrame keep[$];
+        bit          taken[8];
+        InboundFrame sdb[8];
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            taken[p] = 0;
+            sdb[p]   = null;
+        end
+        foreach (held_frames[i]) begin
+            InboundFrame frame;
+            int          phy;
+            frame = held_frames[i];
+            phy   = frame.command_phy;
+            if (frame.kind == KIND_SDB && frames_per_phy[phy] == 2) begin
+                if (sdb[phy] == null)
+                    sdb[phy] = frame;
+                else
+                    sdb[phy].sactive |= frame.sactive;
+                continue;
+            end
+            if (frame.kind == KIND_RESPONSE && frames_per_phy[phy] == 1 && !taken[phy]) begin
+                taken[phy]  = 1;
+                frame.burst = 1;
+                frame.due   = cycle;
+                pending_frames.push_back(frame);
+                continue;
+            end
+            keep.push_back(frame);
+        end
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            if (sdb[p] != null) begin
+                sdb[p].burst = 1;
+                sdb[p].due   = cycle;
+                pending_frames.push_back(sdb[p]);
+            end
+        end
+        held_frames = keep;
+    endtask
+
+    task automatic fire_burst(input int phys_expected, input bit watch);
+        longint start;
+        start = cycle;
+        while (burst_waiting < phys_expected) begin
+            if (cycle - start > 2000)
+                fail($sformatf("only %0d phys ready for the burst", burst_waiting));
+            wait_cycles(1);
+        end
+        reuse_count   = 0;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            slice_reuse[s]       = 0;
+            slice_watch[s]       = watch;
+            slice_freed_cycle[s] = cycle + 1;
+        end
+        burst_phys    = 8'h00;
+        budget_watch  = watch;
+        burst_release = 1;
+        wait_cycles(2);
+        burst_release = 0;
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            if (burst_phys[p] && burst_last_cycle[p] != burst_last_cycle[burst_first_phy])
+                fail("burst dwords not in one cycle");
+        if ($countones(burst_phys) != phys_expected)
+            fail($sformatf("burst on %0d phys, expected %0d", $countones(burst_phys), phys_expected));
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            slice_freed_cycle[s] = burst_last_cycle[burst_first_phy];
+    endtask
+
+    task automatic test_burst_return();
+        int per_phy[PHYS];
+        watchdog_limit = 80000;
+        response_delay = 8;
+        budget_bound   = BUDGET_CYCLES;
+        basic_setup(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            define_target(p, 0, 8'(1 << p), 1);
+            target_hold[p] = 1;
+        end
+        define_target(8, 1, 8'h04, 32);
+        target_hold[8] = 1;
+
+        // 64 ITTs a slice: slice 1 holds 32 STP commands and 32 SSP
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 32; k++) begin
+            void'(issue(0));
+            void'(issue(1));
+            void'(issue(8));
+            void'(issue(4));
+            void'(issue(5));
+            void'(issue(6));
+            void'(issue(7));
+            if (k < 16) begin
+                void'(issue(2));
+                void'(issue(3));
+            end
+        end
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 2; k++)
+            for (int p = 0; p < phy_count; p++)
+                void'(issue(p));
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 8; k++) begin
+            void'(issue(2));
+            void'(issue(3));
+        end
+        wait_outstanding(256, 30000);
+        wait_cycles(300);
+        if (outstanding_count() != 256)
+            fail($sformatf("%0d commands outstanding, expected 256", outstanding_count()));
+        expect_status(32'd128, 32'h0000_01FF);
+
+        // every phy finishes one SSP response in the same cycle
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            per_phy[p] = 1;
+        release_burst(per_phy);
+        fire_burst(8, 1);
+        wait_outstanding(256, 4000);
+        wait_cycles(100);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            if (slice_watch[s])
+                fail($sformatf("no command on slice %0d after the burst", s));
+
+        // seven SSP responses and a 32-bit SActive SDB in the same cycle
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            per_phy[p] = (p == 2) ? 2 : 1;
+        release_burst(per_phy);
+        fire_burst(8, 1);
+        wait_cycles(400);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            if (slice_watch[s])
+                fail($sformatf("no command on slice %0d after the burst", s));
+        budget_watch = 0;
+
+        /*verilator unroll_disable*/
+        for (int p = 0; p <= 8; p++)
+            target_hold[p] = 0;
+        release_held(-1);
+        wait_all_done(20000);
+        $display("ite_tb: freed-tag to OPEN worst %0d cycles, bound %0d", budget_worst, budget_bound);
+    endtask
+
+    // =======================================================================
+    // ncq_frame: back-to-back dispatches and frees to one SATA target
+    // =======================================================================
+
+    // every NCQ tag of targets 0 and 1 held by a command at the drive
+    task automatic fill_queues(input int depth_0, input int depth_1);
+        longint start;
+        target_hold[0] = 1;
+        target_hold[1] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < depth_0; i++)
+            void'(issue(0));
+        /*verilator unroll_disable*/
+        for (int i = 0; i < depth_1; i++)
+            void'(issue(1));
+        start = cycle;
+        while (target_ncq_out[0] != 32'((1 << depth_0) - 1) || target_ncq_out[1] != 32'((1 << depth_1) - 1)) begin
+            if (cycle - start > 4000)
+                fail($sformatf("drives hold NCQ tags %h and %h, expected full queues", target_ncq_out[0],
+                               target_ncq_out[1]));
+            wait_cycles(8);
+        end
+    endtask
+
+    task automatic test_ncq_frame();
+        int per_phy[8];
+        watchdog_limit = 80000;
+        response_delay = 4;
+        basic_setup(0);
+        define_target(0, 1, 8'h03, 4);
+        define_target(1, 1, 8'h0C, 2);
+        define_target(2, 1, 8'h01, 3);
+        target_answer_mode[0] = ANSWER_ANY;
+        target_answer_mode[1] = ANSWER_OTHER;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 180; i++)
+            void'(issue((i % 9 == 4) ? 1 : (i % 9 == 7) ? 2 : 0));
+        wait_all_done(40000);
+        $display("ite_tb: SDB frames merged %0d", sdb_merged);
+
+        // two SATA targets of different slices finish in the same cycle
+        fill_queues(4, 2);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            per_phy[p] = (p == 0 || p == 2) ? 2 : 0;
+        release_burst(per_phy);
+        fire_burst(2, 0);
+        fill_queues(4, 2);
+        target_hold[0] = 0;
+        target_hold[1] = 0;
+        release_held(-1);
+        wait_all_done(20000);
+    endtask
+
+    // =======================================================================
+    // resets: each reset alone in mid-traffic
+    // =======================================================================
+
+    task automatic lose_in_flight();
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++) begin
+            if (io_state[i] == IO_ACCEPTED) begin
+                io_state[i] = IO_LOST;
+                ios_lost++;
+            end
+            else if (io_state[i] == IO_QUEUED) begin
+                io_state[i] = IO_LOST;
+                ios_lost++;
+            end
+        end
+        host_queue     = {};
+        host_presented = -1;
+        host_desc_valid <= 1'b0;
+        reset_link_model();
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            for (int e = 0; e < 8; e++)
+                sense_entry_held[s][e] = 0;
+    endtask
+
+    task automatic ring_send_discarded(input int node, input int address);
+        ring_in_valid <= 1'b1;
+        ring_in_first <= 1'b1;
+        ring_in_data  <= {2'd1, 3'(node), 1'b0, 10'(address)};
+        @(negedge ring_clk);
+        ring_in_first <= 1'b0;
+        ring_in_data  <= 16'h1234;
+        @(negedge ring_clk);
+        ring_in_data  <= 16'h5678;
+        @(negedge ring_clk);
+        ring_in_valid <= 1'b0;
+        ring_in_data  <= 16'h0;
+        wait_ring(24);
+        if (ring_returns.size() != 0)
+            fail("ring frame sent in ring reset or its first 8 cycles came back");
+    endtask
+
+    // The header of a POWER read enters the ring in the first ring cycle after
+    // rst_n is released, when the clk side is still in reset: not claimed.
+    task automatic release_with_power_read();
+        ring_frame_t frame;
+        @(negedge ring_clk);
+        #0.3;
+        rst_n = 1'b1;
+        reset_release_cycle = cycle;
+        ring_in_valid = 1'b1;
+        ring_in_first = 1'b1;
+        ring_in_data  = {2'd1, 3'd0, 1'b0, 10'(TOP_POWER)};
+        @(negedge ring_clk);
+        ring_in_first = 1'b0;
+        ring_in_data  = 16'h1234;
+        @(negedge ring_clk);
+        ring_in_data  = 16'h5678;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data  = 16'h0;
+        wait_ring(10);
+        if (ring_returns.size() != 1)
+            fail("POWER read after rst_n release did not return");
+        frame = ring_returns.pop_front();
+        if (frame.header !== {2'd1, 3'd0, 1'b0, 10'(TOP_POWER)} || frame.data !== 32'h1234_5678)
+            fail($sformatf("POWER read in the first ring cycle after rst_n: header %h data %h, expected unclaimed",
+                           frame.header, frame.data));
+    endtask
+
+    task automatic test_resets();
+        int          list[$];
+        int          probe;
+        logic [31:0] value;
+        watchdog_limit = 80000;
+        response_delay = 16;
+        basic_setup(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            define_target(p, 0, 8'(1 << p), 1);
+        define_target(8, 1, 8'h02, 8);
+        list = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+
+        // ring reset alone after an odd count of held-word writes
+        ring_write(0, TOP_CONFIG, 32'd5);
+        ring_write(0, TOP_CONFIG, 32'd6);
+        ring_write(0, TOP_CONFIG, 32'd2);
+        top_config_ring = 32'd2;
+        ring_write(1, SLICE_CONFIG, 32'd4);
+        slice_config_ring[0] = 32'd4;
+        start_traffic(list, 150, 24);
+        while (io_completed_count < 50)
+            wait_cycles(8);
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        top_config_ring = TOP_CONFIG_RESET;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            slice_address_previous[s] = slice_address[s];
+            slice_address[s]          = 64'h0;
+            slice_config_ring[s]      = SLICE_CONFIG_RESET;
+        end
+        address_settle_cycle = cycle + 300;
+        ring_send_discarded(0, TOP_ID_ADDR);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_send_discarded(0, TOP_ID_ADDR);
+        ring_read_expect(0, TOP_ID_ADDR, TOP_ID, 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_CONFIG, TOP_CONFIG_RESET, 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_POWER, 32'h0000_FF00, 32'hFFFF_FFFF);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            ring_read_expect(1 + s, SLICE_CONFIG, SLICE_CONFIG_RESET, 32'hFFFF_FFFF);
+            ring_read_expect(1 + s, SLICE_SAS_LO, 32'h0, 32'hFFFF_FFFF);
+            ring_read_expect(1 + s, SLICE_SAS_HI, 32'h0, 32'hFFFF_FFFF);
+        end
+        wait_traffic();
+        wait_all_done(20000);
+
+        // retry limit back at its reset value in the clk domain
+        probe = new_io(1, 3);
+        io_naks_left[probe] = 9;
+        submit(probe);
+        wait_io(probe, 8000);
+
+        // core reset alone after an even count of held-word writes
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            write_slice_address(s, {8'h52, 8'(s), 16'($urandom), 32'($urandom)});
+            write_slice_address(s, {8'h53, 8'(s), 16'($urandom), 32'($urandom)});
+        end
+        ring_write(0, TOP_CONFIG, 32'd7);
+        ring_write(0, TOP_CONFIG, 32'd5);
+        top_config_ring = 32'd5;
+        wait_cycles(100);
+        address_settle_cycle = 0;
+        start_traffic(list, 120, 24);
+        while (io_completed_count < 200)
+            wait_cycles(8);
+        traffic_stop = 1;
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        lose_in_flight();
+        power_word     = TOP_POWER_RESET;
+        power_word_old = TOP_POWER_RESET;
+        wait_cycles(24);
+
+        // a descriptor offered through the reset and in the first cycle after it
+        probe = new_io(0, 9);
+        submit(probe);
+        ring_read_unclaimed(0, TOP_POWER);
+        ring_read_unclaimed(0, TOP_STATUS);
+        ring_read_expect(0, TOP_CONFIG, 32'd5, 32'hFFFF_FFFF);
+        ring_read_expect(1, SLICE_SAS_LO, slice_address[0][31:0], 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_ID_ADDR, TOP_ID, 32'hFFFF_FFFF);
+        release_with_power_read();
+        wait_ring(8);
+        ring_read_expect(0, TOP_POWER, TOP_POWER_RESET, 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_STATUS, 32'h0, 32'hFFFF_FFFF);
+        wait_io(probe, 4000);
+
+        // firmware rewrites the STP target; the retry limit reloaded from the ring
+        write_target(8);
+        probe = new_io(1, 4);
+        io_naks_left[probe] = 5;
+        submit(probe);
+        wait_io(probe, 8000);
+        probe = new_io(2, 5);
+        io_naks_left[probe] = 6;
+        submit(probe);
+        wait_io(probe, 8000);
+
+        // slices 2 and 3 come back with the addresses held on their ring side
+        power_up_all();
+        run_traffic(list, 90, 24);
+        wait_all_done(20000);
+    endtask
+
+    // =======================================================================
+    // power_cycle: drain, forced abort, release and power-up over the ring
+    // =======================================================================
+
+    bit background_on = 0;
+    int background_targets[$];
+
+    task automatic background_traffic();
+        while (background_on) begin
+            if (in_flight() < 16)
+                void'(issue(background_targets[$urandom_range(0, background_targets.size() - 1)]));
+            wait_cycles(6);
+        end
+    endtask
+
+    task automatic power_up_switched();
+        write_power(32'h0000_0F01);
+        write_power(32'h0000_0F00);
+        /*verilator unroll_disable*/
+        for (int s = 2; s < 4; s++) begin
+            ring_write(1 + s, SLICE_CONFIG, SLICE_CONFIG_RESET);
+            slice_config_ring[s] = SLICE_CONFIG_RESET;
+            write_slice_address(s, {8'h54, 8'(s), 16'($urandom), 32'($urandom)});
+        end
+        wait_ring(8);
+        address_settle_cycle = 0;
+        write_power(32'h0000_FF00);
+    endtask
+
+    // entries held by dropped records are released by firmware
+    task automatic release_unnamed_entries(input int slice);
+        /*verilator unroll_disable*/
+        for (int e = 0; e < 8; e++)
+            if (!sense_entry_held[slice][e])
+                ring_write(1 + slice, SLICE_SENSE_FREE, 32'(e));
+    endtask
+
+    task automatic test_power_cycle();
+        int          sense_ids[$];
+        int          silent_ids[$];
+        int          on_phy4;
+        int          ids[$];
+        int          list[$];
+        logic [31:0] status;
+        int          reads;
+        watchdog_limit = 120000;
+        response_delay = 20;
+        basic_setup(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 4; p++)
+            define_target(p, 0, 8'(1 << p), 1);
+        define_target(4, 0, 8'h11, 1);
+        define_target(5, 0, 8'h20, 1);
+        define_target(6, 1, 8'h40, 8);
+        define_target(7, 0, 8'h80, 1);
+        define_target(9, 0, 8'h18, 1);
+        target_answer_mode[9] = ANSWER_OTHER;
+        define_target(10, 0, 8'hF0, 1);
+        target_policy[10] = POLICY_SILENT;
+        background_targets = '{0, 1, 2, 3, 4, 9};
+        background_on = 1;
+        fork
+            background_traffic();
+        join_none
+
+        // power-down with drain
+        list = '{5, 6, 7, 5, 6, 7, 4};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 40; i++)
+            ids.push_back(issue(list[i % list.size()]));
+        foreach (ids[i])
+            while (!io_outstanding[ids[i]] && io_state[ids[i]] != IO_COMPLETED)
+                wait_cycles(4);
+        write_power(32'h0000_0F00);
+        reads = 0;
+        do begin
+            read_status(status);
+            reads++;
+            if (reads > 300)
+                fail($sformatf("drain of slices 2 and 3 did not finish: STATUS %h", status));
+        end while (status[8:0] != 9'd0);
+        if (status[25:24] != 2'b00)
+            fail($sformatf("STATUS %h after a clean drain", status));
+        write_power(32'h0000_0F01);
+        ring_read_unclaimed(3, SLICE_ID_ADDR);
+        ring_read_unclaimed(4, SLICE_ID_ADDR);
+        ring_read_expect(2, SLICE_ID_ADDR, SLICE_ID, 32'hFFFF_FFFF);
+        write_power(32'h0000_0F03);
+
+        // isolated: targets behind phys 4 to 7 alone have no path
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++) begin
+            ids.push_back(issue(5));
+            ids.push_back(issue(6));
+            ids.push_back(issue(7));
+        end
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+
+        // power-up
+        power_up_switched();
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 30; i++)
+            ids.push_back(issue(5 + i % 3));
+        foreach (ids[i])
+            wait_io(ids[i], 8000);
+
+        // forced abort of commands sent and unanswered
+        background_targets = '{0, 1, 2, 3};
+        wait_cycles(400);
+        ids = {};
+        target_hold[5] = 1;
+        target_hold[6] = 1;
+        target_hold[7] = 1;
+        target_hold[9] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 12; i++)
+            ids.push_back(issue(5 + i % 3));
+        foreach (ids[i]) begin
+            while (!io_outstanding[ids[i]] && io_state[ids[i]] != IO_COMPLETED)
+                wait_cycles(8);
+        end
+
+        // CHECK CONDITION answers for a wide port over phys 3 and 4, held
+        sense_ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) begin
+            int id;
+            id = new_io(9, 2);
+            io_status[id]      = SCSI_CHECK_CONDITION;
+            io_sense_words[id] = 3 + i;
+            submit(id);
+            sense_ids.push_back(id);
+        end
+        foreach (sense_ids[i])
+            while (!io_outstanding[sense_ids[i]])
+                wait_cycles(8);
+        wait_cycles(50);
+        on_phy4 = 0;
+        foreach (sense_ids[i])
+            if (io_last_phy[sense_ids[i]] == 4)
+                on_phy4++;
+        expect_status(32'(12 + on_phy4), 32'h0000_01FF);
+
+        // requests that can use only phys 4 to 7 fill the OPEN slots and wait
+        silent_ids = {};
+        opens_to[10] = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 24; i++) begin
+            int id;
+            id = issue(10);
+            io_abort_or_no_path[id] = 1;
+            silent_ids.push_back(id);
+        end
+        while (opens_to[10] < 1)
+            wait_cycles(8);
+        wait_cycles(300);
+
+        // isolate at once
+        foreach (ids[i])
+            io_aborted[ids[i]] = 1;
+        foreach (sense_ids[i])
+            if (io_last_phy[sense_ids[i]] == 4)
+                io_aborted[sense_ids[i]] = 1;
+        aborted_count = 0;
+        write_power(32'h0000_0F01);
+        /*verilator unroll_disable*/
+        for (int t = 5; t <= 7; t++) begin
+            drop_held(t);
+            target_hold[t] = 0;
+        end
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+        foreach (silent_ids[i])
+            wait_io(silent_ids[i], 4000);
+        if (aborted_count > 16)
+            fail($sformatf("%0d requests to phys 4 to 7 aborted, only 16 OPEN slots exist", aborted_count));
+        foreach (sense_ids[i])
+            if (io_aborted[sense_ids[i]])
+                wait_io(sense_ids[i], 4000);
+        expect_status(32'h0300_0000, 32'h0300_0000);
+
+        // the answers come back on phy 3: dropped for the aborted ones
+        target_hold[9] = 0;
+        release_held(9);
+        foreach (sense_ids[i])
+            if (!io_aborted[sense_ids[i]])
+                wait_io(sense_ids[i], 6000);
+        wait_cycles(400);
+        expect_status({8'h00, 8'(dropped_records_sent), 16'h0000}, 32'h00FF_0000);
+        check_sense_entries();
+        release_unnamed_entries(1);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++)
+            void'(issue(9));
+        write_power(32'h0000_0F03);
+        ring_write(0, TOP_RELEASE, $urandom);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++) begin
+            if (io_aborted[i]) begin
+                if (io_last_itt[i] >= 0 && itt_owner[io_last_itt[i]] == i)
+                    itt_owner[io_last_itt[i]] = -1;
+                io_outstanding[i] = 0;
+            end
+        end
+        target_busy[6]    = 0;
+        target_ncq_out[6] = 0;
+        expect_status(32'h0, 32'h0300_0000);
+
+        // power-up again; the quarantined tags are usable
+        power_up_switched();
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 45; i++)
+            ids.push_back(issue(5 + i % 3));
+        foreach (ids[i])
+            wait_io(ids[i], 8000);
+        background_on = 0;
+        wait_all_done(20000);
+    endtask
+
+    // =======================================================================
+    // tags_full: all 256 ITTs in use
+    // =======================================================================
+
+    // release the oldest held answer of one target, optionally as BUSY
+    task automatic release_one(input int target, input bit busy);
+        foreach (held_frames[i]) begin
+            if (held_frames[i].target == target && held_frames[i].kind == KIND_RESPONSE) begin
+                InboundFrame frame;
+                frame = held_frames[i];
+                held_frames.delete(i);
+                if (busy) begin
+                    frame.busy = 1;
+                    io_busy_planned[frame.io]++;
+                end
+                frame.due = cycle;
+                pending_frames.push_back(frame);
+                return;
+            end
+        end
+        fail($sformatf("no held answer of target %0d", target));
+    endtask
+
+    task automatic test_tags_full();
+        longint sent_before;
+        watchdog_limit = 60000;
+        response_delay = 8;
+        basic_setup(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            define_target(p, 0, 8'(1 << p), 1);
+            target_hold[p] = 1;
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 300; i++)
+            void'(issue(i % 8));
+        wait_outstanding(256, 20000);
+        sent_before = commands_sent;
+        wait_cycles(300);
+        if (commands_sent != sent_before || outstanding_count() != 256)
+            fail($sformatf("commands sent with every ITT in use (%0d outstanding)", outstanding_count()));
+        expect_status(32'd128, 32'h0000_01FF);
+
+        // one freed ITT of slice 0: exactly one command, the next after another response
+        release_one(0, 0);
+        wait_cycles(300);
+        if (commands_sent != sent_before + 1)
+            fail($sformatf("%0d commands after one ITT was freed", commands_sent - sent_before));
+        release_one(1, 0);
+        wait_cycles(300);
+        if (commands_sent != sent_before + 2)
+            fail($sformatf("%0d commands after two ITTs were freed", commands_sent - sent_before));
+
+        // a BUSY answer retried while its ITT goes to a waiting request
+        release_one(0, 1);
+        wait_cycles(300);
+        if (commands_sent != sent_before + 3)
+            fail($sformatf("%0d commands after three ITTs were freed", commands_sent - sent_before));
+        release_one(1, 0);
+        wait_cycles(300);
+
+        // responses in random order, a few at a time
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            target_hold[p] = 0;
+        while (held_frames.size() > 0) begin
+            int pick;
+            pick = $urandom_range(0, held_frames.size() - 1);
+            held_frames[pick].due = cycle;
+            pending_frames.push_back(held_frames[pick]);
+            held_frames.delete(pick);
+            wait_cycles($urandom_range(0, 6));
+        end
+        wait_all_done(20000);
+        wait_ring(32);
+        expect_status(32'd0, 32'h0000_01FF);
+    endtask
+
+    // =======================================================================
+    // stp_bsy: queued STP commands with the drive enforcing BSY
+    // =======================================================================
+
+    task automatic test_stp_bsy();
+        int list[$];
+        watchdog_limit = 80000;
+        response_delay = 30;
+        rx_gap_percent = 15;
+        basic_setup(1);
+        define_target(0, 1, 8'h03, 16);
+        define_target(1, 1, 8'h30, 8);
+        define_target(2, 1, 8'h0C, 32);
+        define_target(3, 1, 8'hC1, 5);
+        define_target(4, 1, 8'h18, 8);
+        target_answer_mode[4] = ANSWER_OTHER;
+        target_answer_mode[0] = ANSWER_OTHER;
+        target_answer_mode[1] = ANSWER_ANY;
+        target_answer_mode[2] = ANSWER_SAME;
+        target_answer_mode[3] = ANSWER_OTHER;
+        target_delay[1] = 6;
+        target_delay[2] = 60;
+        list = '{0, 1, 2, 3, 4};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 200; i++) begin
+            int id;
+            while (in_flight() >= 40)
+                wait_cycles(4);
+            id = new_io(list[$urandom_range(0, 4)], 0);
+            if (i % 23 == 5)
+                io_naks_left[id] = 1;
+            submit(id);
+        end
+        wait_all_done(30000);
+        if (d2h_elsewhere < 10)
+            fail($sformatf("only %0d BSY clears on another phy", d2h_elsewhere));
+    endtask
+
+    // =======================================================================
+    // errors: link failures, retries, sense, NCQ error, back-pressure
+    // =======================================================================
+
+    task automatic one_io(input int target, input int naks, input int busy, input logic [7:0] status,
+                          input int sense_words, input logic [7:0] response_code);
+        int id;
+        id = new_io(target, $urandom_range(0, 255));
+        io_naks_left[id]     = naks;
+        io_busy_left[id]     = busy;
+        io_sense_words[id]   = sense_words;
+        io_response_code[id] = response_code;
+        if (status != 8'hFF)
+            io_status[id] = status;
+        submit(id);
+        wait_io(id, 10000);
+    endtask
+
+    task automatic inject_frame(input int target, input int phy, input logic [31:0] words[$],
+                                input int frame_type, input int kind);
+        InboundFrame frame;
+        frame            = make_frame(target, kind, phy);
+        frame.words      = words;
+        frame.frame_type = frame_type;
+        frame.due        = cycle;
+        pending_frames.push_back(frame);
+        while (pending_frames.size() > 0 || rx_active[phy])
+            wait_cycles(4);
+    endtask
+
+    task automatic test_errors();
+        int          ids[$];
+        int          list[$];
+        logic [31:0] words[$];
+        logic [31:0] sense[$];
+        logic [31:0] value;
+        watchdog_limit = 150000;
+        response_delay = 16;
+        basic_setup(1);
+        define_target(0, 0, 8'h01, 1);
+        define_target(1, 0, 8'h02, 1);
+        define_target(2, 0, 8'h0C, 1);
+        define_target(10, 0, 8'h01, 1);
+        define_target(11, 0, 8'h02, 1);
+        define_target(12, 0, 8'h04, 1);
+        define_target(13, 0, 8'h08, 1);
+        define_target(20, 1, 8'h20, 8);
+        define_target(21, 1, 8'h40, 4);
+        target_policy[10] = POLICY_REJECT_ABSENT;
+        target_policy[11] = POLICY_REJECT_RETRY;
+        target_policy[12] = POLICY_REJECT_FIRST;
+        target_policy[13] = POLICY_TIMEOUT;
+        ring_write(0, TOP_CONFIG, 32'd2);
+        top_config_ring = 32'd2;
+        ring_write(1, SLICE_CONFIG, 32'd2);
+        slice_config_ring[0] = 32'd2;
+
+        // OPEN outcomes
+        one_io(10, 0, 0, 8'hFF, 0, 8'h00);
+        one_io(10, 0, 0, 8'hFF, 0, 8'h00);
+        opens_to[11] = 0;
+        one_io(11, 0, 0, 8'hFF, 0, 8'h00);
+        if (opens_to[11] != 3 * 3)
+            fail($sformatf("%0d OPENs for a request rejected every time, expected 9", opens_to[11]));
+        target_reject_left[12] = 3;
+        one_io(12, 0, 0, 8'hFF, 0, 8'h00);
+        target_reject_left[12] = 10;
+        one_io(12, 0, 0, 8'hFF, 0, 8'h00);
+        one_io(13, 0, 0, 8'hFF, 0, 8'h00);
+
+        // NAK and retry, the ITT taken again at once by the next I/O
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+            int id;
+            id = new_io(i % 2, $urandom_range(0, 255));
+            io_naks_left[id] = (i == 0) ? 1 : (i == 2) ? 2 : 0;
+            submit(id);
+            ids.push_back(id);
+        end
+        foreach (ids[i])
+            wait_io(ids[i], 8000);
+        one_io(0, 3, 0, 8'hFF, 0, 8'h00);
+
+        // SCSI status, retried statuses and response codes
+        one_io(1, 0, 1, 8'hFF, 0, 8'h00);
+        one_io(1, 0, 3, 8'hFF, 0, 8'h00);
+        one_io(2, 0, 0, SCSI_TASK_SET_FULL, 0, 8'h00);
+        one_io(2, 0, 0, 8'h18, 0, 8'h00);
+        one_io(0, 0, 0, SCSI_GOOD, 0, 8'h04);
+        one_io(0, 0, 0, SCSI_GOOD, 0, 8'h08);
+        one_io(0, 0, 0, SCSI_CHECK_CONDITION, 0, 8'h00);
+
+        // CHECK CONDITION with sense data, read and released over the ring
+        one_io(0, 0, 0, SCSI_CHECK_CONDITION, 5, 8'h00);
+        one_io(2, 0, 0, SCSI_CHECK_CONDITION, 40, 8'h00);
+        one_io(1, 0, 0, SCSI_CHECK_CONDITION, 18, 8'h00);
+        check_sense_entries();
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 12; i++) begin
+            int id;
+            id = new_io(i % 3, 1);
+            io_status[id]      = SCSI_CHECK_CONDITION;
+            io_sense_words[id] = 1 + i;
+            submit(id);
+            ids.push_back(id);
+        end
+        foreach (ids[i])
+            wait_io(ids[i], 12000);
+        check_sense_entries();
+
+        // nine sense answers on one slice: the ninth waits for a release
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 9; i++) begin
+            int id;
+            id = new_io(0, 3);
+            io_status[id]      = SCSI_CHECK_CONDITION;
+            io_sense_words[id] = 2 + i;
+            submit(id);
+            ids.push_back(id);
+        end
+        begin
+            int done;
+            int last;
+            int still;
+            last  = -1;
+            still = 0;
+            done  = 0;
+            while (still < 600) begin
+                done = 0;
+                foreach (ids[i])
+                    if (io_state[ids[i]] == IO_COMPLETED)
+                        done++;
+                still = (done == last) ? still + 8 : 0;
+                last  = done;
+                wait_cycles(8);
+            end
+            if (done > 8 || done < 7)
+                fail($sformatf("%0d of 9 sense answers completed with no entry released", done));
+            if (phy_rx_ready[0])
+                fail("phy 0 ready with every sense entry held");
+        end
+        check_sense_entries();
+        foreach (ids[i])
+            wait_io(ids[i], 6000);
+        check_sense_entries();
+
+        // CRC errors on inbound frames: dropped, counted, answered again
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++) begin
+            int id;
+            id = new_io(i % 2, 2);
+            io_corrupt_first[id] = 1;
+            submit(id);
+            wait_io(id, 8000);
+        end
+        begin
+            int id;
+            id = new_io(20, 0);
+            io_corrupt_first[id] = 1;
+            submit(id);
+            wait_io(id, 8000);
+        end
+
+        // frames the slice drops: DATA frame, type 3 frame, RESPONSE with a wide TAG
+        words = {32'h0100_0000 | slice_address[0][23:0], 32'h0, 32'h0, 32'h0, 32'h0012_FFFF, 32'h0,
+                 32'hDEAD_BEEF};
+        words.push_back(frame_crc(words));
+        inject_frame(0, 0, words, TYPE_SSP, KIND_OTHER);
+        words = {32'h1234_5678, 32'h9ABC_DEF0};
+        words.push_back(frame_crc(words));
+        inject_frame(1, 1, words, 3, KIND_OTHER);
+        sense = {};
+        response_frame(words, 8'h21, SCSI_GOOD, sense, 8'h00, slice_address[1], targets[2].address);
+        words[4][31:24] = 8'h01;
+        words[$] = frame_crc(words[0:words.size() - 2]);
+        inject_frame(2, 2, words, TYPE_SSP, KIND_OTHER);
+
+        // RESPONSE for an ITT nobody awaits: dropped and counted by the top
+        response_frame(words, 8'h3E, SCSI_GOOD, sense, 8'h00, slice_address[0], targets[0].address);
+        inject_frame(0, 0, words, TYPE_SSP, KIND_STRAY);
+        dropped_records_sent++;
+        wait_cycles(40);
+
+        // NCQ error: commands of the target failed, target halted, then released
+        ids = {};
+        target_hold[20] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++)
+            ids.push_back(issue(20));
+        foreach (ids[i])
+            while (!io_outstanding[ids[i]])
+                wait_cycles(8);
+        wait_cycles(40);
+        drop_held(20);
+        foreach (ids[i]) begin
+            io_ncq_error[ids[i]]  = 1;
+            io_ncq_status[ids[i]] = ATA_STATUS_ERROR;
+        end
+        begin
+            InboundFrame frame;
+            frame         = make_frame(20, KIND_SDB, 5);
+            frame.status  = ATA_STATUS_ERROR;
+            frame.error   = ATA_ERROR_ABORT;
+            frame.sactive = 32'h0;
+            frame.due     = cycle;
+            pending_frames.push_back(frame);
+        end
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+        target_hold[20]       = 0;
+        targets[20].halted    = 1;
+        target_ncq_out[20]    = 0;
+        target_busy[20]       = 0;
+        expect_status(32'h0200_0000, 32'h0200_0000);
+        one_io(20, 0, 0, 8'hFF, 0, 8'h00);
+        ring_write(0, TOP_RELEASE, 32'h0);
+        expect_status(32'h0, 32'h0200_0000);
+        write_target(20);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++)
+            one_io(20, 0, 0, 8'hFF, 0, 8'h00);
+
+        // host back-pressure
+        cpl_ready_percent = 20;
+        list = '{0, 1, 2, 20, 21};
+        run_traffic(list, 150, 40);
+        wait_all_done(30000);
+        cpl_ready_percent = 100;
+
+        // counters
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            ring_read_expect(1 + s, SLICE_COUNTERS,
+                             {8'h00, 8'(open_rejects_sent[s]), 8'(dropped_frames_sent[s]),
+                              8'(crc_errors_sent[s])}, 32'hFFFF_FFFF);
+        expect_status({8'h00, 8'(dropped_records_sent), 16'h0000}, 32'h00FF_0000);
+    endtask
+
+    // =======================================================================
+    // scan_mbist: every scan chain, then memory BIST
+    // =======================================================================
+
+    task automatic run_mbist(input string what);
+        longint start;
+        @(negedge clk);
+        mbist_start = 1'b1;
+        start = cycle;
+        wait_cycles(4);
+        while (!mbist_done) begin
+            if (host_desc_ready)
+                fail("host_desc_ready high while MBIST runs");
+            if (cycle - start > 40000)
+                fail($sformatf("MBIST (%s) not done", what));
+            wait_cycles(1);
+        end
+        $display("ite_tb: MBIST (%s) done after %0d cycles", what, cycle - start);
+        if (mbist_fail)
+            fail($sformatf("MBIST (%s) reports a fault", what));
+        wait_ring(32);
+        ring_read_expect(0, TOP_MBIST, 32'h1, 32'hFFFF_FFFF);
+        ring_read_expect(1, SLICE_MBIST, 32'h1, 32'hFFFF_FFFF);
+        wait_cycles(20);
+        if (!mbist_done || mbist_fail)
+            fail("MBIST done did not stay high");
+        mbist_start = 1'b0;
+        wait_cycles(8);
+        if (mbist_done || mbist_fail)
+            fail("MBIST done did not clear after start fell");
+    endtask
+
+    // Chain state is kept per chain in the module: the two domains shift at once
+    bit scan_pattern[10][32768];
+    int scan_count[10];
+    int scan_found[10];
+    int scan_bad[10];
+    int scan_length[10];
+
+    task automatic shift_chains(input bit ring_domain);
+        localparam int FLUSH   = 12288;
+        localparam int PATTERN = 256;
+        int t;
+        int done;
+        /*verilator unroll_disable*/
+        for (int c = ring_domain; c < 10; c += 2) begin
+            scan_found[c]  = -1;
+            scan_bad[c]    = -1;
+            scan_length[c] = -1;
+            scan_count[c]  = 0;
+        end
+        /*verilator unroll_disable*/
+        for (t = 0; t < FLUSH; t++) begin
+            if (ring_domain) @(negedge ring_clk); else @(negedge clk);
+            /*verilator unroll_disable*/
+            for (int c = ring_domain; c < 10; c += 2)
+                scan_in[c] = 1'b0;
+        end
+        done = 0;
+        /*verilator unroll_disable*/
+        for (t = 0; t < 2 * FLUSH && done < 5; t++) begin
+            if (ring_domain) @(negedge ring_clk); else @(negedge clk);
+            /*verilator unroll_disable*/
+            for (int c = ring_domain; c < 10; c += 2) begin
+                bit out;
+                bit next;
+                out = scan_out[c];
+                if (scan_found[c] < 0 && out) begin
+                    scan_found[c]  = t;
+                    scan_length[c] = t;
+                end
+                if (scan_found[c] >= 0) begin
+                    int position;
+                    position = t - scan_found[c];
+                    if (position < scan_count[c] && out !== scan_pattern[c][position] && scan_bad[c] < 0)
+                        scan_bad[c] = position;
+                    if (position == PATTERN)
+                        done++;
+                end
+                next = (scan_count[c] == 0) ? 1'b1 : 1'($urandom);
+                scan_pattern[c][scan_count[c]] = next;
+                scan_count[c]++;
+                scan_in[c] = next;
+            end
+        end
+        /*verilator unroll_disable*/
+        for (int c = ring_domain; c < 10; c += 2) begin
+            $display("ite_tb: scan chain %0d length %0d", c, scan_length[c]);
+            if (scan_found[c] < 0 || scan_length[c] < 1)
+                scan_faults.push_back($sformatf("chain %0d: marker never seen", c));
+            else if (scan_bad[c] >= 0)
+                scan_faults.push_back($sformatf("chain %0d (length %0d): pattern bit %0d wrong", c,
+                                                scan_length[c], scan_bad[c]));
+        end
+    endtask
+
+    string scan_faults[$];
+
+    task automatic test_scan_mbist();
+        watchdog_limit = 200000;
+
+        // BIST of every SRAM with all four slices powered
+        power_up_all();
+        run_mbist("all slices");
+
+        // scan shift at 25 MHz on both clocks
+        @(negedge clk);
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        clk_half  = 20.0;
+        ring_half = 20.0;
+        fork
+            shift_chains(0);
+            shift_chains(1);
+        join
+        foreach (scan_faults[i])
+            $display("ite_tb: scan fault: %s", scan_faults[i]);
+        if (scan_faults.size() > 0)
+            fail($sformatf("%0d scan chains fail the flush, first: %s", scan_faults.size(), scan_faults[0]));
+        /*verilator unroll_disable*/
+        for (int c = 4; c < 10; c++)
+            if (scan_length[c] != scan_length[c - 2])
+                fail("slice scan chains differ in length");
+    endtask
