@@ -362,7 +362,9 @@ Which of several eligible requests and phys is chosen is otherwise free. A reque
 mask loses its last enabled phy (phy enable change or isolation) is completed with code 4,
 and a request whose target becomes halted is completed with code 6. In both cases its NCQ
 tag is returned. The ITT of a granted request is {slice[1:0], slot[5:0]} where
-slot is the lowest-numbered free slice tag of the granted phy's slice.
+slot is the lowest-numbered free slice tag of the granted phy's slice. While no request
+waits for an OPEN-slot credit or a slice tag, the last beat of a descriptor's request is at
+its slice's ``req_*`` port at most 32 cycles after the descriptor is taken.
 
 5.5 Retry
 ---------
@@ -664,7 +666,10 @@ dword is at ``phy_rx_*``, for every response, with all eight phys finishing in o
 The pipeline gives 5 cycles for an SSP RESPONSE and 8 for an STP status FIS, plus one when
 the other phy of the same slice finished in the same cycle (the cycle-by-cycle budget is
 in the specification's section on pipelines). Grantable means that a grant in that cycle
-may use the ITT, and a dispatch frame starting in that cycle may use the NCQ tag.
+may use the ITT, and a dispatch frame starting in that cycle may use the NCQ tag. A request
+granted to a phy with no connection open or being opened has the first dword of its OPEN
+address frame offered at most 20 cycles after the grant, plus 5 cycles for every request
+sent to the same slice ahead of it.
 
 8. Register ring
 ================
@@ -715,7 +720,11 @@ side refreshes continuously. When either reset of a level ends, its clk side rel
 held word from the ring side. A write takes effect in the clk domain, and a read of a
 clk-domain value shows it, for any frame whose header enters ``ring_in`` at least 16
 ring_clk cycles after the write's header did. The same spacing applies from a SENSE_ADDR
-write to the SENSE_DATA read that returns the fetched dword. A master that waits for each
+write to the SENSE_DATA read that returns the fetched dword. A clk-domain change that no ring
+write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enters ``ring_in`` at
+least 16 ring_clk cycles after the change, and the words reloaded when a reset ends are in
+force for every frame and retry decision that starts at least 32 ring_clk cycles after the
+release at the top's port. A master that waits for each
 frame to return before it sends the next needs only to add that spacing after writes.
 
 8.3 Top registers
@@ -793,10 +802,17 @@ Table 8-4 gives the registers of node 1+i for slice i.
                                              rejects (events 2 and 3); saturating, cleared by the
                                              slice's clk reset
    008h  MBIST          RO clk               [0] done, [1] fail of the slice
+   009h  TAG_ADDR       WO clk               [5:0] slot: fetch the per-tag state word of the slot
+   00Ah  TAG_DATA_LO    RO clk               [31:0] of the last fetched per-tag state word
+   00Bh  TAG_DATA_HI    RO clk               [63:32] of the last fetched per-tag state word
    ====  =============  =======  ==========  ======================================================
 
 A SENSE_RELEASE of an entry that is not held has no effect. A fetch from an entry that is
-not held returns its stale contents.
+not held returns its stale contents. TAG_DATA_LO and TAG_DATA_HI return, with the spacing
+of a SENSE_ADDR fetch, the per-tag state word {35'b0, local phy[28], stp[27], NCQ tag[26:22],
+target[21:14], retry[13:10], OPEN rejects[9:6], reject reason[5:3], state[2:0]} of the slot
+(state 0 delivered, 1 receiving, 2 queued, 3 opening, 4 sending, 5 sent, 6 failed), which is
+zero after a retire, a failure record, a broadcast match and the slice's clk reset.
 
 9. Reading sense data
 =====================

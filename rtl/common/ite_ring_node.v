@@ -4,8 +4,10 @@
 
 // The four slices are one hardened block, so a slice node cannot carry its
 // own number. Every slice node matches node field 1 and subtracts STEP from
-// the node field of each header it passes. The top return path adds the
-// hop count back, so frames leave the ring with their header unchanged.
+// a non-zero node field of each header it passes. The top hands the slices
+// node field zero for frames that no slice claims, and restores every node
+// field on the return path, so frames leave the ring with their header
+// unchanged.
 module ite_ring_node #(
     parameter [2:0] NODE = 3'd1,
     parameter [2:0] STEP = 3'd1
@@ -59,7 +61,7 @@ module ite_ring_node #(
     wire        read_match  = node_match & (op == OP_READ);
     wire        write_match = node_match & (op == OP_WRITE);
     wire        claimed     = (read_match | write_match) & reg_claim;
-    wire [2:0]  next_node   = ring_in_data[13:11] - STEP;
+    wire [2:0]  next_node   = (ring_in_data[13:11] == 3'd0) ? 3'd0 : ring_in_data[13:11] - STEP;
 
     // The address is passed through in the header cycle so that the claim
     // can reach the ack bit of the same beat.

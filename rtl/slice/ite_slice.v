@@ -136,10 +136,6 @@ module ite_slice #(
                 .phy_rx_type   (phy_rx_type[2*p +: 2]),
                 .phy_rx_data   (phy_rx_data[32*p +: 32]),
                 .phy_rx_ready  (phy_rx_ready[p]),
-                .tx_valid      (phy_tx_valid[p]),
-                .tx_sof        (phy_tx_sof[p]),
-                .tx_type       (phy_tx_type[2*p +: 2]),
-                .tx_target     (phy_tx_data[32*p +: 8]),
                 .phy_ev_valid  (phy_ev_valid[p]),
                 .phy_ev_code   (phy_ev_code[3*p +: 3]),
                 .open_reject   (open_reject[p]),
@@ -282,6 +278,7 @@ module ite_slice #(
 
     wire [3:0]  reject_retry_limit;
     wire [63:0] sas_addr;
+    wire        config_loaded;
     wire        tag_bist_en;
     wire        tag_bist_men;
     wire        tag_bist_we;
@@ -289,6 +286,9 @@ module ite_slice #(
     wire [5:0]  tag_bist_addr;
     wire [63:0] tag_bist_wdata;
     wire [63:0] tag_bist_rdata;
+    wire        tag_read_valid;
+    wire [5:0]  tag_read_slot;
+    wire [63:0] tag_read_data;
 
     ite_slice_tx #(
         .OPEN_SLOTS (OPEN_SLOTS)
@@ -335,6 +335,10 @@ module ite_slice #(
         .tag_clear_mask         (tag_clear_mask),
         .cfg_reject_retry_limit (reject_retry_limit),
         .cfg_sas_addr           (sas_addr),
+        .cfg_loaded             (config_loaded),
+        .tag_read_valid         (tag_read_valid),
+        .tag_read_slot          (tag_read_slot),
+        .tag_read_data          (tag_read_data),
         .bist_en                (tag_bist_en),
         .bist_men               (tag_bist_men),
         .bist_we                (tag_bist_we),
@@ -369,11 +373,15 @@ module ite_slice #(
         .ring_out_data      (ring_out_data),
         .reject_retry_limit (reject_retry_limit),
         .sas_addr           (sas_addr),
+        .config_loaded      (config_loaded),
         .fetch_valid        (fetch_valid),
         .fetch_addr         (fetch_addr),
         .fetch_data         (fetch_data),
         .release_valid      (release_valid),
         .release_entry      (release_entry),
+        .tag_read_valid     (tag_read_valid),
+        .tag_read_slot      (tag_read_slot),
+        .tag_read_data      (tag_read_data),
         .crc_error          (crc_error),
         .frame_dropped      (frame_dropped),
         .open_reject        (open_reject),

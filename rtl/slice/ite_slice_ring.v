@@ -24,6 +24,7 @@ module ite_slice_ring (
     // Configuration in the clk domain
     output wire [3:0]  reject_retry_limit,
     output wire [63:0] sas_addr,
+    output wire        config_loaded,
 
     // Sense buffer access in the clk domain
     output wire        fetch_valid,
@@ -31,6 +32,11 @@ module ite_slice_ring (
     input  wire [31:0] fetch_data,
     output wire        release_valid,
     output wire [2:0]  release_entry,
+
+    // Per-tag state access in the clk domain
+    output wire        tag_read_valid,
+    output wire [5:0]  tag_read_slot,
+    input  wire [63:0] tag_read_data,
 
     // Counter events and memory test state in the clk domain
     input  wire [1:0]  crc_error,
@@ -50,11 +56,15 @@ module ite_slice_ring (
     localparam [9:0]  ADDR_RELEASE    = 10'h006;
     localparam [9:0]  ADDR_COUNTERS   = 10'h007;
     localparam [9:0]  ADDR_MBIST      = 10'h008;
+    localparam [9:0]  ADDR_TAG_ADDR   = 10'h009;
+    localparam [9:0]  ADDR_TAG_LO     = 10'h00A;
+    localparam [9:0]  ADDR_TAG_HI     = 10'h00B;
+    localparam [1:0]  OP_READ         = 2'd1;
 
     // Ring chain: node, read data, clk-alive sync, then the crossings.
     // Clk chain: counters, then the crossings.
-    wire [9:0] ring_chain;
-    wire [7:0] clk_chain;
+    wire [11:0] ring_chain;
+    wire [9:0]  clk_chain;
 
     // =======================================================================
     // Ring node and register decode
@@ -90,12 +100,17 @@ module ite_slice_ring (
         .ring_scan_out  (ring_chain[0])
     );
 
-    // Registers of the clk domain are not claimed while its side is in reset
+    // Registers of the clk domain are not claimed while its side is in reset.
+    // The op is taken from the header beat, where the claim is decided.
     wire        clk_alive;
     reg         clk_running;
-    wire        ring_word = (reg_addr == ADDR_ID) | (reg_addr == ADDR_CONFIG) |
-                            (reg_addr == ADDR_SAS_LO) | (reg_addr == ADDR_SAS_HI);
-    wire        clk_word  = (reg_addr >= ADDR_SENSE_ADDR) & (reg_addr <= ADDR_MBIST);
+    wire        op_read    = (ring_in_data[15:14] == OP_READ);
+    wire        held_word  = (reg_addr == ADDR_CONFIG) | (reg_addr == ADDR_SAS_LO) | (reg_addr == ADDR_SAS_HI);
+    wire        ring_word  = held_word | ((reg_addr == ADDR_ID) & op_read);
+    wire        clk_read   = (reg_addr == ADDR_SENSE_DATA) | (reg_addr == ADDR_COUNTERS) | (reg_addr == ADDR_MBIST) |
+                             (reg_addr == ADDR_TAG_LO) | (reg_addr == ADDR_TAG_HI);
+    wire        clk_write  = (reg_addr == ADDR_SENSE_ADDR) | (reg_addr == ADDR_RELEASE) | (reg_addr == ADDR_TAG_ADDR);
+    wire        clk_word   = op_read ? clk_read : clk_write;
 
     assign reg_claim = ring_word | (clk_word & clk_alive);
 
@@ -104,6 +119,7 @@ module ite_slice_ring (
     wire        write_sas_hi  = reg_wr & (reg_addr == ADDR_SAS_HI);
     wire        write_fetch   = reg_wr & (reg_addr == ADDR_SENSE_ADDR);
     wire        write_release = reg_wr & (reg_addr == ADDR_RELEASE);
+    wire        write_tag     = reg_wr & (reg_addr == ADDR_TAG_ADDR);
 
     // Ring side copies
     wire [3:0]  config_word;
@@ -111,6 +127,7 @@ module ite_slice_ring (
     wire [31:0] sas_hi_word;
     wire [31:0] sense_mirror;
     wire [25:0] status_mirror;
+    wire [63:0] tag_mirror;
 
     reg  [31:0] read_select;
 
@@ -123,6 +140,8 @@ module ite_slice_ring (
             ADDR_SENSE_DATA: read_select = sense_mirror;
             ADDR_COUNTERS:   read_select = {8'd0, status_mirror[23:0]};
             ADDR_MBIST:      read_select = {30'd0, status_mirror[25:24]};
+            ADDR_TAG_LO:     read_select = tag_mirror[31:0];
+            ADDR_TAG_HI:     read_select = tag_mirror[63:32];
             default:         read_select = 32'd0;
         endcase
     end
@@ -139,12 +158,16 @@ module ite_slice_ring (
 
     assign ring_chain[1] = read_data[31];
 
+    // The clk reset also clears the synchronizer at once, so that no clk-domain
+    // register is claimed in the ring cycles after it asserts
+    wire        alive_rst_n = ring_rst_n & rst_n;
+
     ite_sync #(
         .WIDTH       (1),
         .RESET_VALUE (0)
     ) u_clk_alive (
         .clk      (ring_clk),
-        .rst_n    (ring_rst_n),
+        .rst_n    (alive_rst_n),
         .scan_en  (scan_en),
         .scan_in  (ring_chain[1]),
         .scan_out (ring_chain[2]),
@@ -164,10 +187,13 @@ module ite_slice_ring (
     wire        release_pending;
     wire [7:0]  fetch_word;
     wire [2:0]  release_word;
+    wire        tag_addr_pending;
+    wire [5:0]  tag_addr_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire        config_update;
     wire        sas_lo_update;
     wire        sas_hi_update;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     ite_cdc_word #(
         .WIDTH       (4),
@@ -293,6 +319,30 @@ module ite_slice_ring (
         .dst_scan_out (clk_chain[5])
     );
 
+    ite_cdc_word #(
+        .WIDTH       (6),
+        .RESET_VALUE (6'd0),
+        .RESEND      (0)
+    ) u_tag_addr (
+        .src_clk      (ring_clk),
+        .src_rst_n    (ring_rst_n),
+        .src_load     (write_tag),
+        .src_data     (reg_wdata[5:0]),
+        .src_word     (tag_addr_word),
+        .src_pending  (tag_addr_pending),
+        .dst_clk      (clk),
+        .dst_rst_n    (rst_n),
+        .dst_reload   (1'b0),
+        .dst_hold     (1'b0),
+        .dst_word     (tag_read_slot),
+        .dst_update   (tag_read_valid),
+        .scan_en      (scan_en),
+        .src_scan_in  (ring_chain[9]),
+        .src_scan_out (ring_chain[10]),
+        .dst_scan_in  (clk_chain[7]),
+        .dst_scan_out (clk_chain[8])
+    );
+
     // =======================================================================
     // Counters in the clk domain
     // =======================================================================
@@ -300,6 +350,7 @@ module ite_slice_ring (
     reg  [7:0] crc_errors;
     reg  [7:0] dropped_frames;
     reg  [7:0] open_rejects;
+    reg  [2:0] loaded;
 
     wire [8:0] crc_sum     = {1'b0, crc_errors} + {8'd0, crc_error[0]} + {8'd0, crc_error[1]};
     wire [8:0] dropped_sum = {1'b0, dropped_frames} + {8'd0, frame_dropped[0]} + {8'd0, frame_dropped[1]};
@@ -311,17 +362,22 @@ module ite_slice_ring (
             dropped_frames <= 8'd0;
             open_rejects   <= 8'd0;
             clk_running    <= 1'b0;
+            loaded         <= 3'd0;
         end else if (scan_en) begin
-            {crc_errors, dropped_frames, open_rejects, clk_running} <= {crc_errors[6:0], dropped_frames, open_rejects, clk_running, scan_in};
+            {crc_errors, dropped_frames, open_rejects, clk_running, loaded} <= {crc_errors[6:0], dropped_frames, open_rejects, clk_running, loaded, scan_in};
         end else begin
             clk_running    <= 1'b1;
+            loaded         <= loaded | {config_update, sas_lo_update, sas_hi_update};
             crc_errors     <= crc_sum[8] ? 8'hFF : crc_sum[7:0];
             dropped_frames <= dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
             open_rejects   <= reject_sum[8] ? 8'hFF : reject_sum[7:0];
         end
     end
 
-    assign clk_chain[0] = crc_errors[7];
+    // The slice takes no request before every held word has been reloaded,
+    // so that no OPEN carries a source address from before the reset
+    assign config_loaded = &loaded;
+    assign clk_chain[0]  = crc_errors[7];
 
     // =======================================================================
     // Mirrors, clk to ring
@@ -336,6 +392,9 @@ module ite_slice_ring (
     wire        sense_pending;
     wire        status_update;
     wire        sense_update;
+    wire [63:0] tag_held;
+    wire        tag_pending;
+    wire        tag_update;
     /* verilator lint_on UNUSEDSIGNAL */
 
     ite_cdc_word #(
@@ -386,7 +445,33 @@ module ite_slice_ring (
         .dst_scan_out (ring_chain[9])
     );
 
-    assign scan_out      = clk_chain[7];
-    assign ring_scan_out = ring_chain[9];
+    // The captured tag word is a register, so it is mirrored without a copy
+    ite_cdc_word #(
+        .WIDTH       (64),
+        .RESET_VALUE (64'd0),
+        .RESEND      (1),
+        .MIRROR      (1)
+    ) u_tag (
+        .src_clk      (clk),
+        .src_rst_n    (rst_n),
+        .src_load     (1'b1),
+        .src_data     (tag_read_data),
+        .src_word     (tag_held),
+        .src_pending  (tag_pending),
+        .dst_clk      (ring_clk),
+        .dst_rst_n    (ring_rst_n),
+        .dst_reload   (1'b0),
+        .dst_hold     (1'b0),
+        .dst_word     (tag_mirror),
+        .dst_update   (tag_update),
+        .scan_en      (scan_en),
+        .src_scan_in  (clk_chain[8]),
+        .src_scan_out (clk_chain[9]),
+        .dst_scan_in  (ring_chain[10]),
+        .dst_scan_out (ring_chain[11])
+    );
+
+    assign scan_out      = clk_chain[9];
+    assign ring_scan_out = ring_chain[11];
 
 endmodule

@@ -17,12 +17,6 @@ module ite_slice_rx_path (
     input  wire [31:0] phy_rx_data,
     output wire        phy_rx_ready,
 
-    // Outbound OPEN as sent by the transmit side
-    input  wire        tx_valid,
-    input  wire        tx_sof,
-    input  wire [1:0]  tx_type,
-    input  wire [7:0]  tx_target,
-
     // Link events
     input  wire        phy_ev_valid,
     input  wire [2:0]  phy_ev_code,
@@ -61,7 +55,6 @@ module ite_slice_rx_path (
     localparam [1:0]  DATAPRES_RESPONSE     = 2'd1;
     localparam [1:0]  DATAPRES_SENSE        = 2'd2;
     localparam [31:0] CRC_SEED              = 32'hFFFF_FFFF;
-    localparam [2:0]  EVENT_ACCEPT          = 3'd1;
     localparam [2:0]  EVENT_REJECT_RETRY    = 3'd2;
     localparam [2:0]  EVENT_REJECT_NO_RETRY = 3'd3;
 
@@ -160,7 +153,6 @@ module ite_slice_rx_path (
     reg        overflow;
     reg [7:0]  connection_target;
     reg        connection_valid;
-    reg [7:0]  outbound_target;
     reg        event_valid;
     reg [2:0]  event_code;
 
@@ -203,16 +195,15 @@ module ite_slice_rx_path (
             overflow          <= 1'b0;
             connection_target <= 8'd0;
             connection_valid  <= 1'b0;
-            outbound_target   <= 8'd0;
             event_valid       <= 1'b0;
             event_code        <= 3'd0;
         end else if (scan_en) begin
             {response, fis_d2h, fis_sdb, tag_field, status_field, error_field, datapres, response_code,
              sense_words, sactive, sense_frame, overflow, connection_target, connection_valid,
-             outbound_target, event_valid, event_code} <=
+             event_valid, event_code} <=
             {fis_d2h, fis_sdb, tag_field, status_field, error_field, datapres, response_code,
              sense_words, sactive, sense_frame, overflow, connection_target, connection_valid,
-             outbound_target, event_valid, event_code, field_scan_in};
+             event_valid, event_code, field_scan_in};
         end else begin
             // Frame header
             if (first) begin
@@ -229,9 +220,11 @@ module ite_slice_rx_path (
             if (first & is_open)
                 tag_field <= in_data[7:0];
 
-            // SSP RESPONSE fields
-            if (ssp_body & (index == 6'd4))
+            // SSP RESPONSE fields, a TAG above FFh drops the frame
+            if (ssp_body & (index == 6'd4)) begin
                 tag_field <= in_data[23:16];
+                response  <= response & (in_data[31:24] == 8'h00);
+            end
             if (ssp_body & (index == 6'd8)) begin
                 datapres     <= in_data[9:8];
                 status_field <= in_data[7:0];
@@ -256,17 +249,12 @@ module ite_slice_rx_path (
             if (last)
                 sense_frame <= 1'b0;
 
-            // Link events and the target of our own OPEN
+            // Link events
             event_valid <= phy_ev_valid;
             event_code  <= phy_ev_code;
-            if (tx_valid & tx_sof & (tx_type == TYPE_OPEN))
-                outbound_target <= tx_target;
 
-            // Connection target, from an accepted outbound OPEN or an inbound one
-            if (event_valid & (event_code == EVENT_ACCEPT)) begin
-                connection_target <= outbound_target;
-                connection_valid  <= 1'b1;
-            end else if (last & is_open) begin
+            // Connection target from the inbound OPEN
+            if (last & is_open) begin
                 connection_target <= tag_field;
                 connection_valid  <= crc_ok & open_good;
             end

@@ -62,6 +62,12 @@ module ite_slice_tx #(
     input  wire [63:0]  tag_clear_mask,
     input  wire [3:0]   cfg_reject_retry_limit,
     input  wire [63:0]  cfg_sas_addr,
+    input  wire         cfg_loaded,
+
+    // Per-tag state read from the ring
+    input  wire         tag_read_valid,
+    input  wire [5:0]   tag_read_slot,
+    output wire [63:0]  tag_read_data,
 
     // Per-tag state SRAM test port
     input  wire         bist_en,
@@ -112,6 +118,7 @@ module ite_slice_tx #(
         .req_retire_valid (req_retire_valid),
         .req_retire_slot  (req_retire_slot),
         .req_abort        (req_abort),
+        .cfg_loaded       (cfg_loaded),
         .ret_credit       (ret_credit),
         .data             (req_data_q),
         .beat             (req_beat),
@@ -443,6 +450,9 @@ module ite_slice_tx #(
         .clear_mask    (tag_clear_mask),
         .abort_all     (abort_all),
         .abort_rise    (abort_rise),
+        .read_valid    (tag_read_valid),
+        .read_slot     (tag_read_slot),
+        .read_data     (tag_read_data),
         .bist_en       (bist_en),
         .bist_men      (bist_men),
         .bist_we       (bist_we),

@@ -18,6 +18,7 @@ module ite_slice_tx_request #(
     input  wire                  req_retire_valid,
     input  wire [5:0]            req_retire_slot,
     input  wire                  req_abort,
+    input  wire                  cfg_loaded,
     output wire [1:0]            ret_credit,
 
     // Registered request
@@ -135,12 +136,13 @@ module ite_slice_tx_request #(
             next_free_q  <= lowest_free;
             abort_seen_q <= abort_q;
 
-            // Every slot is announced after reset and after an abort ends
+            // Every slot is announced after reset and after an abort ends,
+            // and not before the held configuration words have arrived
             if (abort_q) begin
                 credit_q   <= 2'd0;
                 announce_q <= SLOT_COUNT;
                 owed_q     <= 4'd0;
-            end else if (abort_seen_q) begin
+            end else if (abort_seen_q | ~cfg_loaded) begin
                 credit_q <= 2'd0;
                 owed_q   <= owed_total;
             end else if (announce_q >= 4'd2) begin

@@ -25,6 +25,11 @@ module ite_slice_tx_tag_state #(
     input  wire                     abort_all,
     input  wire                     abort_rise,
 
+    // Ring read of one tag, already in the clk domain
+    input  wire                     read_valid,
+    input  wire [5:0]               read_slot,
+    output wire [63:0]              read_data,
+
     // Memory test port
     input  wire                     bist_en,
     input  wire                     bist_men,
@@ -39,19 +44,23 @@ module ite_slice_tx_tag_state #(
     // Write choice
     // -----------------------------------------------------------------------
 
-    // Order: retire, clearing sweep, final slot entries, broadcast clears,
-    // other slot entries. A final entry of a tag is always written before a
-    // broadcast clear of that tag, and the clear before the tag's next request.
-    // The slot to write is chosen a cycle ahead, which keeps the priority
-    // logic off the SRAM input path. A choice that a retire or the sweep
-    // holds off is simply chosen again.
+    // Order: retire, ring read, clearing sweep, final slot entries, broadcast
+    // clears, other slot entries. A final entry of a tag is always written
+    // before a broadcast clear of that tag, and the clear before the tag's
+    // next request. The slot to write is chosen a cycle ahead, which keeps the
+    // priority logic off the SRAM input path. A choice that a retire, a read
+    // or the sweep holds off is simply chosen again.
     reg                  sweep_q;
     reg [5:0]            sweep_addr_q;
     reg [63:0]           pending_q;
     reg [OPEN_SLOTS-1:0] pick_q;
     reg                  pending_pick_q;
+    reg                  read_pending_q;
+    reg [5:0]            read_slot_q;
 
-    wire                  slot_turn      = ~retire_valid & ~sweep_q;
+    wire                  read_turn      = read_pending_q & ~retire_valid;
+    wire                  sweep_turn     = sweep_q & ~retire_valid & ~read_pending_q;
+    wire                  slot_turn      = ~retire_valid & ~sweep_q & ~read_pending_q;
     wire [OPEN_SLOTS-1:0] picked         = pick_q & slot_dirty & {OPEN_SLOTS{slot_turn & ~pending_pick_q}};
     wire                  pending_turn   = slot_turn & pending_pick_q & (|pending_q);
     wire [OPEN_SLOTS-1:0] waiting        = slot_dirty & ~picked;
@@ -105,78 +114,120 @@ module ite_slice_tx_tag_state #(
     assign write_pick = picked;
 
     // -----------------------------------------------------------------------
-    // SRAM write registers
+    // Choice registers
     // -----------------------------------------------------------------------
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_q        <= 1'b1;
+            sweep_addr_q   <= 6'd0;
+            pending_q      <= 64'd0;
+            pick_q         <= {OPEN_SLOTS{1'b0}};
+            pending_pick_q <= 1'b0;
+            read_pending_q <= 1'b0;
+            read_slot_q    <= 6'd0;
+        end else if (scan_en) begin
+            {sweep_q, sweep_addr_q, pending_q, pick_q, pending_pick_q, read_pending_q, read_slot_q} <=
+                {sweep_addr_q, pending_q, pick_q, pending_pick_q, read_pending_q, read_slot_q, scan_in};
+        end else begin
+            if (read_valid) begin
+                read_pending_q <= 1'b1;
+                read_slot_q    <= read_slot;
+            end else if (read_turn) begin
+                read_pending_q <= 1'b0;
+            end
+
+            if (abort_rise) begin
+                sweep_q        <= 1'b1;
+                sweep_addr_q   <= 6'd0;
+                pending_q      <= 64'd0;
+                pick_q         <= {OPEN_SLOTS{1'b0}};
+                pending_pick_q <= 1'b0;
+            end else begin
+                pick_q         <= lowest;
+                pending_pick_q <= pending_next;
+
+                if (sweep_turn) begin
+                    sweep_addr_q <= sweep_addr_q + 6'd1;
+                    if (sweep_addr_q == 6'd63)
+                        sweep_q <= 1'b0;
+                end
+
+                pending_q <= (pending_q & ~(pending_lowest & {64{pending_turn}})) | (clear_mask & {64{~abort_all}});
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // SRAM port registers
+    // -----------------------------------------------------------------------
+
+    reg        enable_q;
     reg        write_q;
     reg [5:0]  addr_q;
     reg [28:0] data_q;
+    reg        read_stage1;
+    reg        read_stage2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sweep_q        <= 1'b1;
-            sweep_addr_q   <= 6'd0;
-            pending_q      <= 64'd0;
-            pick_q         <= {OPEN_SLOTS{1'b0}};
-            pending_pick_q <= 1'b0;
+            enable_q    <= 1'b0;
+            write_q     <= 1'b0;
+            addr_q      <= 6'd0;
+            data_q      <= 29'd0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
         end else if (scan_en) begin
-            {sweep_q, sweep_addr_q, pending_q, pick_q, pending_pick_q} <=
-                {sweep_addr_q, pending_q, pick_q, pending_pick_q, scan_in};
-        end else if (abort_rise) begin
-            sweep_q        <= 1'b1;
-            sweep_addr_q   <= 6'd0;
-            pending_q      <= 64'd0;
-            pick_q         <= {OPEN_SLOTS{1'b0}};
-            pending_pick_q <= 1'b0;
+            {enable_q, write_q, addr_q, data_q, read_stage1, read_stage2} <=
+                {write_q, addr_q, data_q, read_stage1, read_stage2, sweep_q};
         end else begin
-            pick_q         <= lowest;
-            pending_pick_q <= pending_next;
+            read_stage1 <= read_turn;
+            read_stage2 <= read_stage1;
 
-            if (sweep_q & ~retire_valid) begin
-                sweep_addr_q <= sweep_addr_q + 6'd1;
-                if (sweep_addr_q == 6'd63)
-                    sweep_q <= 1'b0;
+            if (retire_valid) begin
+                enable_q <= 1'b1;
+                write_q  <= 1'b1;
+                addr_q   <= retire_slot;
+                data_q   <= 29'd0;
+            end else if (read_pending_q) begin
+                enable_q <= 1'b1;
+                write_q  <= 1'b0;
+                addr_q   <= read_slot_q;
+                data_q   <= 29'd0;
+            end else if (sweep_q) begin
+                enable_q <= 1'b1;
+                write_q  <= 1'b1;
+                addr_q   <= sweep_addr_q;
+                data_q   <= 29'd0;
+            end else if (pending_turn) begin
+                enable_q <= 1'b1;
+                write_q  <= 1'b1;
+                addr_q   <= pending_addr;
+                data_q   <= 29'd0;
+            end else begin
+                enable_q <= |picked;
+                write_q  <= 1'b1;
+                addr_q   <= picked_addr;
+                data_q   <= picked_entry;
             end
-
-            pending_q <= (pending_q & ~(pending_lowest & {64{pending_turn}})) | (clear_mask & {64{~abort_all}});
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_q <= 1'b0;
-            addr_q  <= 6'd0;
-            data_q  <= 29'd0;
-        end else if (scan_en) begin
-            {write_q, addr_q, data_q} <= {addr_q, data_q, sweep_q};
-        end else if (retire_valid) begin
-            write_q <= 1'b1;
-            addr_q  <= retire_slot;
-            data_q  <= 29'd0;
-        end else if (sweep_q) begin
-            write_q <= 1'b1;
-            addr_q  <= sweep_addr_q;
-            data_q  <= 29'd0;
-        end else if (pending_turn) begin
-            write_q <= 1'b1;
-            addr_q  <= pending_addr;
-            data_q  <= 29'd0;
-        end else begin
-            write_q <= |picked;
-            addr_q  <= picked_addr;
-            data_q  <= picked_entry;
-        end
-    end
+    // -----------------------------------------------------------------------
+    // Memory and read capture
+    // -----------------------------------------------------------------------
 
-    assign scan_out = write_q;
+    wire [63:0] sram_rdata;
+    wire        capture_clk;
+    reg  [63:0] captured;
 
     ite_sram_64x64 u_sram (
         .clk        (clk),
-        .en         (write_q),
-        .we         (1'b1),
+        .en         (enable_q),
+        .we         (write_q),
         .addr       (addr_q),
         .wdata      ({35'd0, data_q}),
-        .rdata      (bist_rdata),
+        .rdata      (sram_rdata),
         .bist_en    (bist_en),
         .bist_men   (bist_men),
         .bist_we    (bist_we),
@@ -184,5 +235,24 @@ module ite_slice_tx_tag_state #(
         .bist_addr  (bist_addr),
         .bist_wdata (bist_wdata)
     );
+
+    // Capture register sits at the macro edge with no logic but the scan mux
+    ite_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (read_stage2),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        if (scan_en)
+            captured <= {captured[62:0], enable_q};
+        else
+            captured <= sram_rdata;
+    end
+
+    assign read_data  = captured;
+    assign bist_rdata = sram_rdata;
+    assign scan_out   = captured[63];
 
 endmodule
