@@ -187,12 +187,15 @@ in the same cycle. The limit is 10 cycles.
    1      slice input register                            slice input register
    2      CRC result, record built                        CRC result, record built
    3      ``ret_*`` register (other phy of the slice: 4)  ``ret_*`` register (other phy of the slice: 4)
-   4      top record register after the clamp; ITT freed  top record register after the clamp; broadcast
-   5      ITT grantable                                   slices' broadcast register
-   6                                                      slices' freed-slot mask register
+   4      top record register after the clamp; checked    top record register after the clamp; broadcast
+   5      top free register; ITT freed                    slices' broadcast register
+   6      ITT grantable                                   slices' freed-slot mask register
    7                                                      top register; ITTs and NCQ tags freed
    8                                                      grantable
    =====  ==============================================  ==============================================
+
+The SSP record is checked against the awaiting-response mask in cycle 4 and its ITT is
+freed from a register in cycle 5, so that the 256-bit mask updates start from a register.
 
 A freed ITT whose completion has not yet read context A, and context B for a record that
 may be retried, is marked pending, and a new dispatch's context write to it waits for those
@@ -205,6 +208,17 @@ The engine's rates are one dispatch every 4 cycles and, on each phy with an open
 connection, one command frame after another with no idle cycle while the link layer
 accepts a dword a cycle, as the testbench's link model does. The sign-off goals are at
 most 4.0 cycles per I/O and a command gap of 0 cycles in the sustained run.
+
+The command gap is the most cycles, between two command frames of one open SSP connection,
+in which the link layer was ready, no dword was offered and the second frame was already
+queued in the slice when the first one ended. A slice builds a frame only from a request
+that has passed its registered inputs, so the last beat of that request reached the slice at
+least 2 cycles before the frame's first dword. The testbench, which does not see the request
+port, therefore counts the idle cycles of a gap only when the second frame's first dword
+follows the first frame's last dword within 2 cycles, or, in a part of the run where no
+request waits for a credit or a tag, when the second frame's descriptor was taken at least
+32 cycles before that last dword (the latency bound of the ports document). It prints the
+longest other gap as an upper bound.
 
 The 3 Gb/s line rate is a separate figure. It carries 75 million dwords a second, 0.536
 dwords a ``clk`` cycle. A connection that carries one command frame costs at least 26

@@ -209,8 +209,11 @@ package ite_ref_model;
             case (fate.outcome[i])
                 ATTEMPT_RESPONSE: begin
                     result.status = fate.status;
+                    // a good STP completion carries no ATA status
                     if (target.stp) begin
                         result.code = 4'(fate.status[0] ? CODE_ATA : CODE_GOOD);
+                        if (!fate.status[0])
+                            result.status = 8'h00;
                         return result;
                     end
                     if (fate.status == SCSI_GOOD && (fate.response_code == 8'h00

@@ -872,15 +872,32 @@ module ite_tb;
     int          response_delay;
 
     // command gap measure
+    // The request port of a slice is not visible here. A slice builds a frame
+    // only from a request that has passed its registered inputs, so the last
+    // beat of a frame's request reached the slice at least GAP_CERTAIN cycles
+    // before its first dword, and at most QUEUE_LATENCY cycles after its
+    // descriptor was taken while no request waits for a credit or a tag. A gap
+    // is counted only when the next frame was certainly queued at the last
+    // dword by one of these; every other gap is an upper bound, printed apart.
+    localparam int GAP_CERTAIN   = 2;
+    localparam int QUEUE_LATENCY = 32;
     bit          gap_armed[PHYS];
     int          gap_count[PHYS];
+    longint      gap_eof_cycle[PHYS];
+    bit          gap_pending[PHYS];
+    int          gap_pending_count[PHYS];
+    longint      gap_pending_eof[PHYS];
+    bit          gap_probe;
     int          gap_max;
+    int          gap_idle_max;
+    int          gap_pairs;
+    int          gap_pairs_idle;
     longint      commands_sent;
 
     // budget measure
-    // The specification gives 10 cycles to grantable (one more for the second
-    // phy of a slice) but states no grant-to-OPEN latency, so the bench
-    // allows GRANT_TO_OPEN cycles for it and one cycle for each earlier grant.
+    // 10 cycles to grantable, one more for the second phy of a slice, then one
+    // cycle for each earlier grant and the stated grant-to-OPEN latency, with
+    // 5 cycles for each request sent to the same slice ahead
     localparam int GRANT_TO_OPEN = 20;
     localparam int REQUEST_BEATS = 5;
     localparam int BUDGET_CYCLES = 11 + GRANT_TO_OPEN;
@@ -910,6 +927,7 @@ module ite_tb;
             tx_words[p]      = {};
             tx_in_frame[p]   = 0;
             gap_armed[p]     = 0;
+            gap_pending[p]   = 0;
         end
         pending_frames = {};
         held_frames    = {};
@@ -1072,6 +1090,21 @@ module ite_tb;
             fail($sformatf("phy %0d command with ITT %h of another slice", phy, itt));
         if (itt_owner[itt] >= 0)
             fail($sformatf("ITT %h sent for I/O %0d while I/O %0d holds it", itt, id, itt_owner[itt]));
+
+        // gap before this frame, once its I/O is known
+        if (gap_pending[phy]) begin
+            bit certain;
+            certain = (tx_sof_cycle[phy] - gap_pending_eof[phy] <= GAP_CERTAIN)
+                   || (gap_probe && gap_pending_eof[phy] >= io_accept_cycle[id] + QUEUE_LATENCY);
+            gap_pairs++;
+            if (certain && gap_pending_count[phy] > 0)
+                gap_pairs_idle++;
+            if (certain && gap_pending_count[phy] > gap_max)
+                gap_max = gap_pending_count[phy];
+            if (gap_pending_count[phy] > gap_idle_max)
+                gap_idle_max = gap_pending_count[phy];
+            gap_pending[phy] = 0;
+        end
 
         // freed-tag budget: a command on a slice whose ITTs were freed by the burst;
         // a command that travels in a connection opened after the free shows at its OPEN
@@ -1274,9 +1307,10 @@ module ite_tb;
                         tx_type[p]      = int'(phy_tx_type[p * 2 +: 2]);
                         tx_words[p]     = {};
                         tx_sof_cycle[p] = cycle;
-                        if (gap_armed[p] && gap_count[p] > gap_max)
-                            gap_max = gap_count[p];
-                        gap_armed[p] = 0;
+                        gap_pending[p]       = gap_armed[p];
+                        gap_pending_count[p] = gap_count[p];
+                        gap_pending_eof[p]   = gap_eof_cycle[p];
+                        gap_armed[p]         = 0;
                     end
                     else if (!tx_in_frame[p]) begin
                         fail($sformatf("phy %0d dword outside a frame", p));
@@ -1301,7 +1335,8 @@ module ite_tb;
                         endcase
                         if (tx_type[p] == TYPE_SSP)
                             gap_armed[p] = 1;
-                        gap_count[p] = 0;
+                        gap_count[p]     = 0;
+                        gap_eof_cycle[p] = cycle;
                     end
                 end
                 else if (gap_armed[p] && phy_tx_ready[p] && !phy_tx_valid[p]) begin
@@ -1884,6 +1919,10 @@ module ite_tb;
         ack_delay          = 2;
         response_delay     = 24;
         gap_max            = 0;
+        gap_probe          = 0;
+        gap_idle_max       = 0;
+        gap_pairs          = 0;
+        gap_pairs_idle     = 0;
         budget_worst       = 0;
         budget_watch       = 0;
         budget_bound       = 1000;

@@ -81,7 +81,7 @@
         ring_read(0, TOP_STATUS, value);
     endtask
 
-    // STATUS is a mirror that the clk side refreshes, so it is read after a pause
+    // STATUS is a mirror: a change shows 16 ring_clk cycles after it is made
     task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask);
         wait_ring(24);
         ring_read_expect(0, TOP_STATUS, expected, mask);
@@ -122,6 +122,30 @@
     // workload: all eight phys at full command and response rate
     // =======================================================================
 
+    // Three commands to one target wait in the slice while their OPEN is
+    // accepted late, so every frame after the first is certainly queued.
+    task automatic gap_probe_run(input int target);
+        int     ids[$];
+        longint start;
+        accept_delay = 3 * QUEUE_LATENCY;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++)
+            ids.push_back(issue(target));
+        start = cycle;
+        while (io_state[ids[2]] != IO_ACCEPTED) begin
+            if (cycle - start > 200)
+                fail("gap probe descriptors not taken");
+            wait_cycles(1);
+        end
+        gap_probe = 1;
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+        gap_probe    = 0;
+        accept_delay = 2;
+        if (io_frames[ids[0]] + io_frames[ids[1]] + io_frames[ids[2]] != 3)
+            fail("gap probe commands not sent once each");
+    endtask
+
     task automatic test_workload();
         longint start_cycle;
         longint start_accepts;
@@ -143,7 +167,12 @@
         $display("FIGURE sustained_cycles %0d", cycle - start_cycle);
         $display("FIGURE sustained_ios %0d", desc_accepts - start_accepts);
         wait_all_done(20000);
+        gap_probe_run(0);
         $display("FIGURE command_gap_cycles %0d", gap_max);
+        $display("ite_tb: most idle cycles between two frames of a connection %0d (upper bound)",
+                 gap_idle_max);
+        $display("ite_tb: %0d of %0d frames followed a frame of their connection after a counted gap",
+                 gap_pairs_idle, gap_pairs);
         if (commands_sent != io_next)
             fail($sformatf("%0d command frames for %0d I/Os", commands_sent, io_next));
     endtask
@@ -497,10 +526,17 @@
             slice_address[s]          = 64'h0;
             slice_config_ring[s]      = SLICE_CONFIG_RESET;
         end
-        address_settle_cycle = cycle + 300;
+        address_settle_cycle = cycle + 100000;
         ring_send_discarded(0, TOP_ID_ADDR);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
+
+        // reloaded words are in force 32 ring_clk cycles after the release;
+        // a frame started before may still be ending
+        address_settle_cycle = cycle + longint'($ceil(64.0 * ring_half / period_ns)) + 14;
+        if (trace_link)
+            $display("ite_tb: %0d ring reset released, old slice addresses allowed until %0d", cycle,
+                     address_settle_cycle);
         ring_send_discarded(0, TOP_ID_ADDR);
         ring_read_expect(0, TOP_ID_ADDR, TOP_ID, 32'hFFFF_FFFF);
         ring_read_expect(0, TOP_CONFIG, TOP_CONFIG_RESET, 32'hFFFF_FFFF);
@@ -581,6 +617,11 @@
     bit background_on = 0;
     int background_targets[$];
 
+    // OPEN slots of a slice, parameter range of the slice
+    localparam int OPEN_SLOTS_MIN  = 4;
+    localparam int OPEN_SLOTS_MAX  = 12;
+    localparam int SILENT_REQUESTS = 2 * OPEN_SLOTS_MAX + 4;
+
     task automatic background_traffic();
         while (background_on) begin
             if (in_flight() < 16)
@@ -619,6 +660,7 @@
         int          list[$];
         logic [31:0] status;
         int          reads;
+        int          granted_silent;
         watchdog_limit = 120000;
         response_delay = 20;
         basic_setup(1);
@@ -724,7 +766,7 @@
         silent_ids = {};
         opens_to[10] = 0;
         /*verilator unroll_disable*/
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < SILENT_REQUESTS; i++) begin
             int id;
             id = issue(10);
             io_abort_or_no_path[id] = 1;
@@ -733,6 +775,15 @@
         while (opens_to[10] < 1)
             wait_cycles(8);
         wait_cycles(300);
+
+        // STATUS[8:0] counts the granted ITTs of slices 2 and 3, so the silent
+        // requests that hold OPEN slots are known from the ports
+        wait_ring(24);
+        read_status(status);
+        granted_silent = int'(status[8:0]) - (12 + on_phy4);
+        if (granted_silent < 2 * OPEN_SLOTS_MIN || granted_silent > 2 * OPEN_SLOTS_MAX)
+            fail($sformatf("%0d silent requests granted to slices 2 and 3 (STATUS %h), OPEN slots allow %0d to %0d",
+                           granted_silent, status, 2 * OPEN_SLOTS_MIN, 2 * OPEN_SLOTS_MAX));
 
         // isolate at once
         foreach (ids[i])
@@ -751,8 +802,9 @@
             wait_io(ids[i], 4000);
         foreach (silent_ids[i])
             wait_io(silent_ids[i], 4000);
-        if (aborted_count > 16)
-            fail($sformatf("%0d requests to phys 4 to 7 aborted, only 16 OPEN slots exist", aborted_count));
+        if (aborted_count != granted_silent)
+            fail($sformatf("%0d requests to phys 4 to 7 aborted, %0d were granted", aborted_count,
+                           granted_silent));
         foreach (sense_ids[i])
             if (io_aborted[sense_ids[i]])
                 wait_io(sense_ids[i], 4000);
