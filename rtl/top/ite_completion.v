@@ -62,7 +62,6 @@ module ite_completion (
     input  wire [255:0] quarantine_mask,
     input  wire [255:0] pending_mask,
     input  wire [127:0] awaiting_sw,
-    input  wire         quarantine_busy,
     input  wire         lanes_sw_idle,
 
     // Tag updates
@@ -111,6 +110,17 @@ module ite_completion (
     reg [255:0] owed;
     reg [127:0] owed_abort;
     reg [15:0]  group_any;
+    reg [3:0]   group_pick;
+    reg         group_pick_valid;
+    reg [15:0]  word_owed;
+    reg [15:0]  word_abort;
+    reg [15:0]  word_quar;
+    reg [15:0]  word_release;
+    reg         taken_valid;
+    reg [7:0]   taken_itt;
+    reg         taken_release;
+    reg         taken_prev_valid;
+    reg [7:0]   taken_prev_itt;
     reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
@@ -121,7 +131,7 @@ module ite_completion (
     reg [11:0]  fifo_read_ptr;
     reg [15:0]  fifo_count;
 
-    wire [703:0] fifo_data;
+    wire [735:0] fifo_data;
 
     // -----------------------------------------------------------------------
     // Record FIFOs, one per lane
@@ -136,25 +146,29 @@ module ite_completion (
 
     generate
         for (l = 0; l < 4; l = l + 1) begin : g_fifo
-            wire [175:0] lane_data = fifo_data[l*176 +: 176];
-            wire [21:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*22 +: 22];
+            wire [183:0] lane_data = fifo_data[l*184 +: 184];
+            wire [22:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*23 +: 23];
 
-            assign fifo_head[l*22 +: 22] = head;
+            assign fifo_head[l*22 +: 22] = head[21:0];
             assign fifo_nonempty[l]      = (fifo_count[l*4 +: 4] != 4'd0);
 
             // Delivery failures with reason 2 to 4, and BUSY or TASK SET FULL, may be retried
-            assign head_retryable[l] = head[20] ? ((head[11:4] >= 8'd2) & (head[11:4] <= 8'd4))
-                                                : ((head[11:4] == 8'h08) | (head[11:4] == 8'h28));
+            // decided as the record is written, to keep the compare off the read path
+            wire [21:0] written   = rec_entry[l*22 +: 22];
+            wire        retryable = written[20] ? ((written[11:4] >= 8'd2) & (written[11:4] <= 8'd4))
+                                                : ((written[11:4] == 8'h08) | (written[11:4] == 8'h28));
+
+            assign head_retryable[l] = head[22];
 
             for (e = 0; e < 8; e = e + 1) begin : g_entry
                 wire       entry_clk;
                 wire       entry_scan_in;
-                reg [21:0] entry;
+                reg [22:0] entry;
 
                 if (l == 0 && e == 0) begin : g_first
                     assign entry_scan_in = scan_in;
                 end else begin : g_next
-                    assign entry_scan_in = fifo_data[(l*8+e)*22-1];
+                    assign entry_scan_in = fifo_data[(l*8+e)*23-1];
                 end
 
                 ite_clock_gate u_entry_gate (
@@ -166,13 +180,13 @@ module ite_completion (
 
                 always @(posedge entry_clk) begin
                     if (scan_en) begin
-                        entry <= {entry[20:0], entry_scan_in};
+                        entry <= {entry[21:0], entry_scan_in};
                     end else begin
-                        entry <= rec_entry[l*22 +: 22];
+                        entry <= {retryable, written};
                     end
                 end
 
-                assign fifo_data[(l*8+e)*22 +: 22] = entry;
+                assign fifo_data[(l*8+e)*23 +: 23] = entry;
             end
         end
     endgenerate
@@ -225,7 +239,6 @@ module ite_completion (
     wire [1:0]  lane_pick = lane_rot_index + lane_pointer;
     wire [21:0] lane_head = fifo_head[lane_pick*22 +: 22];
 
-    // Owed tags, found from a group summary one cycle old
     // An owed tag in quarantine failed by an NCQ error unless the abort owes it
     wire [255:0] owed_abort_all     = {owed_abort, 128'd0};
     // Releases pause while an abort waits, since a tag in release is neither free nor quarantined
@@ -233,26 +246,64 @@ module ite_completion (
                                     & {256{~abort_wait}};
     wire [255:0] owed_any = owed | owed_abort_all | release_candidates;
 
-    wire [3:0]  group_index;
-    wire        group_found;
+    // Owed tags are found in two register stages. The first picks a group of 16 from a
+    // summary one cycle old and registers that group's words, and the second searches the
+    // registered words. A tag taken in the last two cycles may still show in the words, since
+    // its owed or quarantine bit clears one cycle after the take, so the search leaves out
+    // those tags and the one in the candidate register.
+    reg [15:0] group_any_next;
+    integer    g;
+
+    always @* begin
+        for (g = 0; g < 16; g = g + 1) begin
+            group_any_next[g] = |owed_any[g*16 +: 16];
+        end
+    end
+
+    wire [15:0] group_onehot;
+    wire [3:0]  group_next;
+    wire        group_found_next;
 
     ite_first_set #(
         .WIDTH       (16),
         .INDEX_WIDTH (4)
     ) u_group (
         .vector (group_any),
-        .onehot (),
-        .index  (group_index),
-        .any    (group_found)
+        .onehot (group_onehot),
+        .index  (group_next),
+        .any    (group_found_next)
     );
 
-    // The candidate register holds the tag chosen last cycle, which the search leaves out
+    reg [15:0] owed_word_next;
+    reg [15:0] abort_word_next;
+    reg [15:0] quar_word_next;
+    reg [15:0] release_word_next;
+    integer    u;
+
+    always @* begin
+        owed_word_next    = 16'd0;
+        abort_word_next   = 16'd0;
+        quar_word_next    = 16'd0;
+        release_word_next = 16'd0;
+        for (u = 0; u < 16; u = u + 1) begin
+            owed_word_next    = owed_word_next | (owed[u*16 +: 16] & {16{group_onehot[u]}});
+            abort_word_next   = abort_word_next | (owed_abort_all[u*16 +: 16] & {16{group_onehot[u]}});
+            quar_word_next    = quar_word_next | (quarantine_mask[u*16 +: 16] & {16{group_onehot[u]}});
+            release_word_next = release_word_next | (release_candidates[u*16 +: 16] & {16{group_onehot[u]}});
+        end
+    end
+
+    wire [3:0] group_index = group_pick;
+    wire       group_found = group_pick_valid;
+
     reg         cand_valid;
     reg  [7:0]  cand_itt;
     reg  [2:0]  cand_kind;
     reg         cand_quar;
-    wire [15:0] cand_bits = {15'd0, cand_valid & (cand_itt[7:4] == group_index)} << cand_itt[3:0];
-    wire [15:0] group_bits = owed_any[group_index*16 +: 16] & ~cand_bits;
+    wire [15:0] cand_bits  = {15'd0, cand_valid & (cand_itt[7:4] == group_index)} << cand_itt[3:0];
+    wire [15:0] taken_bits = {15'd0, taken_valid & (taken_itt[7:4] == group_index)} << taken_itt[3:0];
+    wire [15:0] prev_bits  = {15'd0, taken_prev_valid & (taken_prev_itt[7:4] == group_index)} << taken_prev_itt[3:0];
+    wire [15:0] group_bits = (word_owed | word_abort | word_release) & ~cand_bits & ~taken_bits & ~prev_bits;
 
     wire [15:0] bit_onehot;
     wire [3:0]  bit_index;
@@ -270,9 +321,9 @@ module ite_completion (
 
     wire [7:0] owed_itt   = {group_index, bit_index};
     wire       owed_found = group_found & bit_found;
-    wire       is_owed    = |(owed[group_index*16 +: 16] & bit_onehot);
-    wire       is_abort   = |(owed_abort_all[group_index*16 +: 16] & bit_onehot);
-    wire       is_quar    = |(quarantine_mask[group_index*16 +: 16] & bit_onehot);
+    wire       is_owed    = |(word_owed & bit_onehot);
+    wire       is_abort   = |(word_abort & bit_onehot);
+    wire       is_quar    = |(word_quar & bit_onehot);
 
     wire [2:0] owed_kind = is_abort ? KIND_ABORT : (is_owed ? (is_quar ? KIND_ERROR : KIND_GOOD) : KIND_RELEASE);
 
@@ -308,8 +359,8 @@ module ite_completion (
     ite_decoder #(
         .INDEX_WIDTH (8)
     ) u_owed_clear (
-        .enable (take_owed),
-        .index  (cand_itt),
+        .enable (taken_valid),
+        .index  (taken_itt),
         .onehot (owed_clear)
     );
 
@@ -335,8 +386,8 @@ module ite_completion (
         end
     end
 
-    assign quar_clear_valid = take_owed & (cand_kind == KIND_RELEASE);
-    assign quar_clear_itt   = cand_itt;
+    assign quar_clear_valid = taken_valid & taken_release;
+    assign quar_clear_itt   = taken_itt;
 
     // -----------------------------------------------------------------------
     // Completion build (p3)
@@ -483,8 +534,9 @@ module ite_completion (
         fifo_high_next = 1'b0;
         for (c = 0; c < 4; c = c + 1) begin
             fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} - {3'd0, fifo_pop[c]};
-            // Four more records can arrive on a lane after the hold is seen
-            if (fifo_count_next[c*4 +: 4] >= 4'd4) begin
+            // Four more records can arrive on a lane after the hold is seen. Pops are left out,
+            // so the hold may rise a cycle early but never late.
+            if (fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} >= 4'd4) begin
                 fifo_high_next = 1'b1;
             end
         end
@@ -501,21 +553,13 @@ module ite_completion (
         end
     end
 
-    reg [15:0] group_any_next;
-    integer    g;
-
-    always @* begin
-        for (g = 0; g < 16; g = g + 1) begin
-            group_any_next[g] = |owed_any[g*16 +: 16];
-        end
-    end
-
-    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 13 + 1 + 1 + 1 + 4 + 32
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 9 + 13 + 1 + 1 + 1 + 4 + 32
                     + 2 + 12 + 12 + 16 + 4 + 24 + 1 + 1 + 256;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-                                  ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
-                                  cand_valid, cand_itt, cand_kind, cand_quar,
+                                  ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+                                  word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
+                                  taken_release, taken_prev_valid, taken_prev_itt, cand_valid, cand_itt, cand_kind, cand_quar,
                                   release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
                                   fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
                                   rec_fifo_high, stat_abort_seen, stat_quarantine};
@@ -546,6 +590,17 @@ module ite_completion (
             owed             <= 256'd0;
             owed_abort       <= 128'd0;
             group_any        <= 16'd0;
+            group_pick       <= 4'd0;
+            group_pick_valid <= 1'b0;
+            word_owed        <= 16'd0;
+            word_abort       <= 16'd0;
+            word_quar        <= 16'd0;
+            word_release     <= 16'd0;
+            taken_valid      <= 1'b0;
+            taken_itt        <= 8'd0;
+            taken_release    <= 1'b0;
+            taken_prev_valid <= 1'b0;
+            taken_prev_itt   <= 8'd0;
             cand_valid       <= 1'b0;
             cand_itt         <= 8'd0;
             cand_kind        <= 3'd0;
@@ -566,11 +621,12 @@ module ite_completion (
             stat_quarantine  <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-             ctx_read_request, ctx_read_itt, owed, owed_abort, group_any,
-             cand_valid, cand_itt, cand_kind, cand_quar,
+             ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+             word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
+             taken_release, taken_prev_valid, taken_prev_itt, cand_valid, cand_itt, cand_kind, cand_quar,
              release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
              fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen, stat_quarantine} <= {ctrl_chain[CTRL-2:0], fifo_data[703]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -591,7 +647,18 @@ module ite_completion (
             // Owed tags
             owed       <= (owed | owed_good_set | owed_fail_set) & ~owed_clear;
             owed_abort <= (owed_abort | abort_set) & ~owed_clear[255:128];
-            group_any  <= group_any_next;
+            group_any        <= group_any_next;
+            group_pick       <= group_next;
+            group_pick_valid <= group_found_next;
+            word_owed        <= owed_word_next;
+            word_abort       <= abort_word_next;
+            word_quar        <= quar_word_next;
+            word_release     <= release_word_next;
+            taken_valid      <= take_owed;
+            taken_itt        <= cand_itt;
+            taken_release    <= cand_kind == KIND_RELEASE;
+            taken_prev_valid <= taken_valid;
+            taken_prev_itt   <= taken_itt;
             if (cand_load) begin
                 cand_valid <= owed_found;
                 cand_itt   <= owed_itt;
@@ -601,7 +668,7 @@ module ite_completion (
 
             // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
             release_set     <= release_set_next;
-            stat_quarantine <= quarantine_busy & (|(quarantine_mask & ~release_set_next));
+            stat_quarantine <= |(quarantine_mask & ~release_set_next);
 
             // Abort sequence
             isolate_q <= isolate;

@@ -97,6 +97,11 @@ module ite_dispatch (
     reg  [63:0]  pf_targets;
     reg  [255:0] pf_masks;
     reg  [7:0]   pf_halts;
+    reg          forward_hit;
+    reg  [49:0]  forward_word;
+    reg  [31:0]  pf_hits_q;
+    reg  [7:0]   alloc_clear_q;
+    reg  [31:0]  alloc_onehot_q;
 
     wire phase_select = (phase == 2'd3);
     wire phase_drain  = (phase == 2'd0);
@@ -131,8 +136,20 @@ module ite_dispatch (
     // Dispatch modify (phase 2)
     // -----------------------------------------------------------------------
 
+    // The target, the result history and the table entries of the frame's I/O are settled
+    // in phase 1, so its forwarded word and table hits are registered there. A free that
+    // enters the table in phase 1 stays in the table for a later frame.
     wire [7:0]  op_target = op_io[103:96];
-    wire [49:0] op_word   = forward(op_target, hist_valid, hist_target, hist_word, attr_q);
+    wire [2:0]  history_hit;
+
+    assign history_hit[0] = hist_valid[0] & (hist_target[7:0] == op_target);
+    assign history_hit[1] = hist_valid[1] & (hist_target[15:8] == op_target);
+    assign history_hit[2] = hist_valid[2] & (hist_target[23:16] == op_target);
+
+    wire [49:0] forward_word_next = history_hit[0] ? hist_word[49:0]
+                                  : (history_hit[1] ? hist_word[99:50] : hist_word[149:100]);
+
+    wire [49:0] op_word = forward_hit ? forward_word : attr_q;
 
     reg [31:0] pf_hits;
     reg [7:0]  pf_match_op;
@@ -148,21 +165,38 @@ module ite_dispatch (
         end
     end
 
-    wire [31:0] ncq_available = op_word[49:18] | pf_hits;
-
-    wire [31:0] ncq_onehot;
-    wire [4:0]  ncq_index;
-    wire        ncq_any;
+    // NCQ tag searches of the read and the forwarded word run side by side, so the
+    // forwarding choice comes after them
+    wire [31:0] ncq_read_onehot;
+    wire [4:0]  ncq_read_index;
+    wire        ncq_read_any;
+    wire [31:0] ncq_forward_onehot;
+    wire [4:0]  ncq_forward_index;
+    wire        ncq_forward_any;
 
     ite_first_set #(
         .WIDTH       (32),
         .INDEX_WIDTH (5)
-    ) u_ncq (
-        .vector (ncq_available),
-        .onehot (ncq_onehot),
-        .index  (ncq_index),
-        .any    (ncq_any)
+    ) u_ncq_read (
+        .vector (attr_q[49:18] | pf_hits_q),
+        .onehot (ncq_read_onehot),
+        .index  (ncq_read_index),
+        .any    (ncq_read_any)
     );
+
+    ite_first_set #(
+        .WIDTH       (32),
+        .INDEX_WIDTH (5)
+    ) u_ncq_forward (
+        .vector (forward_word[49:18] | pf_hits_q),
+        .onehot (ncq_forward_onehot),
+        .index  (ncq_forward_index),
+        .any    (ncq_forward_any)
+    );
+
+    wire [31:0] ncq_onehot = forward_hit ? ncq_forward_onehot : ncq_read_onehot;
+    wire [4:0]  ncq_index  = forward_hit ? ncq_forward_index : ncq_read_index;
+    wire        ncq_any    = forward_hit ? ncq_forward_any : ncq_read_any;
 
     wire op_stp     = op_word[1];
     wire op_no_path = ~op_word[0] | ((op_word[9:2] & phy_enable) == 8'd0);
@@ -307,6 +341,7 @@ module ite_dispatch (
 
     wire [7:0] insert_merge = match_onehot & {8{pf_push & match_any}};
     wire [7:0] insert_new   = empty_onehot & {8{pf_push & ~match_any}};
+    // The allocated tag leaves its table entry in phase 3, before the next drain in phase 0
     wire [7:0] alloc_clear  = pf_match_op & {8{phase_modify & ncq_taken}};
 
     reg [7:0]   pf_valid_next;
@@ -323,9 +358,9 @@ module ite_dispatch (
             if (insert_new[t]) begin
                 pf_masks_next[t*32 +: 32] = pf_mask;
             end else if (insert_merge[t]) begin
-                pf_masks_next[t*32 +: 32] = (pf_masks[t*32 +: 32] | pf_mask) & ~(ncq_onehot & {32{alloc_clear[t]}});
+                pf_masks_next[t*32 +: 32] = (pf_masks[t*32 +: 32] | pf_mask) & ~(alloc_onehot_q & {32{alloc_clear_q[t]}});
             end else begin
-                pf_masks_next[t*32 +: 32] = pf_masks[t*32 +: 32] & ~(ncq_onehot & {32{alloc_clear[t]}});
+                pf_masks_next[t*32 +: 32] = pf_masks[t*32 +: 32] & ~(alloc_onehot_q & {32{alloc_clear_q[t]}});
             end
         end
     end
@@ -344,13 +379,14 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 185;
+    localparam CTRL = 185 + 1 + 50 + 32 + 8 + 32;
 
     wire [CTRL-1:0] ctrl_chain = {phase, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_ncq, verdict_stp, verdict_wide, hist_valid,
                                   hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
                                   attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
-                                  free_op_target, table_sel, free_op_mask};
+                                  free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
+                                  alloc_clear_q, alloc_onehot_q};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -379,14 +415,29 @@ module ite_dispatch (
             free_op_target <= 8'd0;
             table_sel      <= 1'b0;
             free_op_mask   <= 32'd0;
+            forward_hit    <= 1'b0;
+            forward_word   <= 50'd0;
+            pf_hits_q      <= 32'd0;
+            alloc_clear_q  <= 8'd0;
+            alloc_onehot_q <= 32'd0;
         end else if (scan_en) begin
             {phase, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_ncq, verdict_stp, verdict_wide, hist_valid,
              hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
              attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
-             free_op_target, table_sel, free_op_mask} <= {ctrl_chain[CTRL-2:0], scan_in};
+             free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
+             alloc_clear_q, alloc_onehot_q} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             phase <= phase + 2'd1;
+
+            // Modify inputs settled in phase 1, table clear of the allocated tag
+            if (phase_dwrite) begin
+                forward_hit  <= |history_hit;
+                forward_word <= forward_word_next;
+                pf_hits_q    <= pf_hits;
+            end
+            alloc_clear_q  <= alloc_clear;
+            alloc_onehot_q <= ncq_onehot;
 
             // Frame operation
             op_valid <= op_valid_next;
@@ -599,7 +650,7 @@ module ite_dispatch (
             assert (!pf_push || match_any || empty_any);
             assert (!(retry_push && retry_valid));
             // An allocated NCQ tag is never waiting in the table as well as in memory
-            assert (!(phase_modify && ncq_taken) || ((op_word[49:18] & pf_hits) == 32'd0));
+            assert (!(phase_modify && ncq_taken) || ((op_word[49:18] & pf_hits_q) == 32'd0));
         end
     end
 

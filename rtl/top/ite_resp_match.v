@@ -57,6 +57,10 @@ module ite_resp_match (
 
     reg [255:0] awaiting_q;
 
+    // Records whose tags are freed in this cycle
+    reg [3:0]   free_valid;
+    reg [31:0]  free_itt;
+
     assign awaiting_sw = awaiting_q[255:128];
 
     // -----------------------------------------------------------------------
@@ -90,6 +94,12 @@ module ite_resp_match (
                     ssp_ok[j] = 1'b0;
                 end
             end
+            // The awaiting bit of a tag freed in this cycle is still set
+            for (q = 0; q < 4; q = q + 1) begin
+                if (free_valid[q] && free_itt[q*8 +: 8] == rec_data[j*64+2 +: 8]) begin
+                    ssp_ok[j] = 1'b0;
+                end
+            end
             delivery_fail[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd2);
             stp_record[j]    = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd1);
             error_lane[j]    = stp_record[j] & rec_data[j*64+31];
@@ -103,6 +113,7 @@ module ite_resp_match (
         end
     end
 
+    // Tags of records are freed one cycle after the checks, from the free registers
     wire [1023:0] record_vec;
 
     genvar d;
@@ -112,8 +123,8 @@ module ite_resp_match (
             ite_decoder #(
                 .INDEX_WIDTH (8)
             ) u_decode (
-                .enable (ssp_ok[d] | delivery_fail[d]),
-                .index  (record_itt[d*8 +: 8]),
+                .enable (free_valid[d]),
+                .index  (free_itt[d*8 +: 8]),
                 .onehot (record_vec[d*256 +: 256])
             );
         end
@@ -177,7 +188,10 @@ module ite_resp_match (
     wire [255:0] awaiting_next = (awaiting_q | sent_set) & ~pending_set & ~abort_mask;
 
     // Saturating drop count
-    wire [2:0] drop_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
+    // Counted a cycle after the checks
+    reg [3:0] dropped_q;
+
+    wire [2:0] drop_count = {2'd0, dropped_q[0]} + {2'd0, dropped_q[1]} + {2'd0, dropped_q[2]} + {2'd0, dropped_q[3]};
     wire [8:0] drop_sum   = {1'b0, stat_dropped} + {6'd0, drop_count};
 
     reg [7:0] fail_status_next;
@@ -225,14 +239,17 @@ module ite_resp_match (
         end
     end
 
-    localparam STATE = 256 + 8 + 4 + 32 + 128 + 8 + 8;
+    localparam STATE = 256 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
 
-    wire [STATE-1:0] state_chain = {awaiting_q, fail_status, req_bcast_valid, req_bcast_target,
-                                    req_bcast_sactive, req_bcast_flags, stat_dropped};
+    wire [STATE-1:0] state_chain = {awaiting_q, free_valid, free_itt, dropped_q, fail_status, req_bcast_valid,
+                                    req_bcast_target, req_bcast_sactive, req_bcast_flags, stat_dropped};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             awaiting_q        <= 256'd0;
+            free_valid        <= 4'd0;
+            free_itt          <= 32'd0;
+            dropped_q         <= 4'd0;
             fail_status       <= 8'd0;
             req_bcast_valid   <= 4'd0;
             req_bcast_target  <= 32'd0;
@@ -240,10 +257,13 @@ module ite_resp_match (
             req_bcast_flags   <= 8'd0;
             stat_dropped      <= 8'd0;
         end else if (scan_en) begin
-            {awaiting_q, fail_status, req_bcast_valid, req_bcast_target,
+            {awaiting_q, free_valid, free_itt, dropped_q, fail_status, req_bcast_valid, req_bcast_target,
              req_bcast_sactive, req_bcast_flags, stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
         end else begin
             awaiting_q       <= awaiting_next;
+            free_valid       <= ssp_ok | delivery_fail;
+            free_itt         <= record_itt;
+            dropped_q        <= dropped;
             fail_status      <= fail_status_next;
             req_bcast_valid  <= stp_record;
             stat_dropped     <= drop_sum[8] ? 8'hff : drop_sum[7:0];

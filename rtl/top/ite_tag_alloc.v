@@ -31,7 +31,6 @@ module ite_tag_alloc (
     output wire [127:0] free_mask_sw,
     output wire [255:0] quarantine_mask,
     output wire [255:0] pending_mask,
-    output reg          quarantine_busy,
     output reg  [8:0]   outstanding_sw
 );
 
@@ -47,46 +46,81 @@ module ite_tag_alloc (
     // Allocation
     // -----------------------------------------------------------------------
 
-    wire [63:0] slice_free    = free_q[grant_slice*64 +: 64];
-    wire [63:0] slice_pending = pend_q[grant_slice*64 +: 64];
+    // Each slice's pick is chosen a cycle ahead from the registered masks. The search runs
+    // with and without the slice's own pick, and an allocation in the cycle selects the
+    // search without it. A tag freed in that cycle is not missed, since it reaches a grant
+    // register no earlier than one cycle after the free.
+    reg  [23:0] pick_q;
+    wire [5:0]  pick_slot = pick_q[grant_slice*6 +: 6];
 
-    // A free tag whose completion is still owed is taken only when no other is free. Both
-    // searches run side by side, so the choice between them is the last step.
-    wire [63:0] ready_free = slice_free & ~slice_pending;
+    wire [63:0]  pick_onehot;
+    wire [255:0] alloc_vec;
+    wire [23:0]  pick_next;
+    wire [3:0]   pick_any;
 
-    wire [63:0] ready_onehot;
-    wire [5:0]  ready_slot;
-    wire        ready_any;
-    wire [63:0] free_onehot;
-    wire [5:0]  free_slot;
-    wire        pick_any;
-
-    ite_first_set #(
-        .WIDTH       (64),
+    ite_decoder #(
         .INDEX_WIDTH (6)
-    ) u_pick_ready (
-        .vector (ready_free),
-        .onehot (ready_onehot),
-        .index  (ready_slot),
-        .any    (ready_any)
+    ) u_alloc (
+        .enable (grant_valid),
+        .index  (pick_slot),
+        .onehot (pick_onehot)
     );
 
-    ite_first_set #(
-        .WIDTH       (64),
-        .INDEX_WIDTH (6)
-    ) u_pick_free (
-        .vector (slice_free),
-        .onehot (free_onehot),
-        .index  (free_slot),
-        .any    (pick_any)
-    );
+    genvar a;
+    genvar v;
 
-    wire [63:0] pick_onehot = ready_any ? ready_onehot : free_onehot;
-    wire [5:0]  pick_slot   = ready_any ? ready_slot : free_slot;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_pick
+            wire allocating = grant_valid & (grant_slice == a);
+
+            assign alloc_vec[a*64 +: 64] = pick_onehot & {64{grant_slice == a}};
+
+            wire [63:0] own_pick;
+
+            ite_decoder #(
+                .INDEX_WIDTH (6)
+            ) u_own (
+                .enable (1'b1),
+                .index  (pick_q[a*6 +: 6]),
+                .onehot (own_pick)
+            );
+
+            // Searches: 0 free and ready, 1 free; 2 and 3 the same without the own pick.
+            // A free tag whose completion is still owed is taken only when no other is free.
+            wire [255:0] search_in;
+            wire [23:0]  search_slot;
+            wire [3:0]   search_any;
+
+            assign search_in[63:0]    = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64];
+            assign search_in[127:64]  = free_q[a*64 +: 64];
+            assign search_in[191:128] = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64] & ~own_pick;
+            assign search_in[255:192] = free_q[a*64 +: 64] & ~own_pick;
+
+            for (v = 0; v < 4; v = v + 1) begin : g_search
+                ite_first_set #(
+                    .WIDTH       (64),
+                    .INDEX_WIDTH (6)
+                ) u_search (
+                    .vector (search_in[v*64 +: 64]),
+                    .onehot (),
+                    .index  (search_slot[v*6 +: 6]),
+                    .any    (search_any[v])
+                );
+            end
+
+            wire [5:0] kept_slot  = search_any[0] ? search_slot[5:0] : search_slot[11:6];
+            wire [5:0] moved_slot = search_any[2] ? search_slot[17:12] : search_slot[23:18];
+
+            assign pick_next[a*6 +: 6] = allocating ? moved_slot : kept_slot;
+            assign pick_any[a]         = allocating ? search_any[3] : search_any[1];
+        end
+    endgenerate
+
+    // The granted slice held a free tag when its pick was made
+    reg [3:0] pick_valid;
 
     wire [255:0] pending_clear_vec;
     wire [255:0] quar_clear_vec;
-    wire [255:0] alloc_vec;
 
     ite_decoder #(
         .INDEX_WIDTH (8)
@@ -103,14 +137,6 @@ module ite_tag_alloc (
         .index  (quar_clear_itt),
         .onehot (quar_clear_vec)
     );
-
-    genvar a;
-
-    generate
-        for (a = 0; a < 4; a = a + 1) begin : g_alloc
-            assign alloc_vec[a*64 +: 64] = pick_onehot & {64{grant_valid & (grant_slice == a)}};
-        end
-    endgenerate
 
     assign alloc_itt = {grant_slice, pick_slot};
 
@@ -192,9 +218,9 @@ module ite_tag_alloc (
     // Registers
     // -----------------------------------------------------------------------
 
-    localparam CHAIN = 256 * 3 + 4 + 1 + 9 + 64 + 24;
+    localparam CHAIN = 256 * 3 + 24 + 4 + 4 + 9 + 64 + 24;
 
-    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, tag_any, quarantine_busy, outstanding_sw,
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_q, pick_valid, tag_any, outstanding_sw,
                               group_count, quarter_count};
 
     always @(posedge clk or negedge rst_n) begin
@@ -202,20 +228,22 @@ module ite_tag_alloc (
             free_q          <= {256{1'b1}};
             quar_q          <= 256'd0;
             pend_q          <= 256'd0;
+            pick_q          <= 24'd0;
+            pick_valid      <= 4'hf;
             tag_any         <= 4'hf;
-            quarantine_busy <= 1'b0;
             outstanding_sw  <= 9'd0;
             group_count     <= 64'd0;
             quarter_count   <= 24'd0;
         end else if (scan_en) begin
-            {free_q, quar_q, pend_q, tag_any, quarantine_busy, outstanding_sw,
+            {free_q, quar_q, pend_q, pick_q, pick_valid, tag_any, outstanding_sw,
              group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
         end else begin
             free_q          <= free_next;
             quar_q          <= quar_next;
             pend_q          <= pending_next;
+            pick_q          <= pick_next;
+            pick_valid      <= pick_any;
             tag_any         <= tag_any_next;
-            quarantine_busy <= |quar_next;
             outstanding_sw  <= outstanding_next;
             group_count     <= group_count_next;
             quarter_count   <= quarter_count_next;
@@ -232,7 +260,7 @@ module ite_tag_alloc (
     always @(posedge clk) begin
         if (!scan_en && !test_mode) begin
             // The grant's slice always holds a free tag
-            assert (!grant_valid || pick_any);
+            assert (!grant_valid || pick_valid[grant_slice]);
             // No tag is freed while it is free, or allocated twice
             assert ((free_set & free_q) == 256'd0);
             assert ((free_set & alloc_vec) == 256'd0);

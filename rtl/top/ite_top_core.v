@@ -217,8 +217,6 @@ module ite_top_core (
     wire [63:0]  sas_wdata;
     wire [63:0]  sas_rdata;
 
-    wire         quarantine_busy;
-
     // No request of slices 2 and 3 between grant and last beat
     wire lanes_sw_idle = lane_idle[2] & lane_idle[3] & ~(grant_valid & grant_phy[2]);
 
@@ -341,7 +339,6 @@ module ite_top_core (
         .free_mask_sw        (free_mask_sw),
         .quarantine_mask     (quarantine_mask),
         .pending_mask        (pending_mask),
-        .quarantine_busy     (quarantine_busy),
         .outstanding_sw      (stat_outstanding_sw)
     );
 
@@ -462,7 +459,6 @@ module ite_top_core (
         .quarantine_mask     (quarantine_mask),
         .pending_mask        (pending_mask),
         .awaiting_sw         (awaiting_sw),
-        .quarantine_busy     (quarantine_busy),
         .lanes_sw_idle       (lanes_sw_idle),
         .free_set            (cpl_free_set),
         .quar_set            (cpl_quar_set),
