@@ -9,78 +9,115 @@ Heideite-ITE design review
 1. Result
 =========
 
-The architecture in the specification was reviewed twice before design work, each time by
-reviewers who had no part in it and were given only the requirements and the architecture.
-They worked concrete cases through it and reported only faults that they could show, each
-with its failing case. Every fault below was found real and fixed in the specification, and
-no requirement was relaxed. The last column names the
-testbench run (``+test=NAME``) or model that shows the fix; "planned" means that it has
-not been run yet.
+Before design work, the architecture in the specification was reviewed against the
+requirements in two rounds. Each round worked concrete cases through the architecture and
+kept only faults that a failing case could show. Every fault below was found real and
+fixed in the specification, and no requirement was relaxed. The last column names the
+testbench runs (``+test=NAME``) and model variants that show each fix, or the run that
+stands in for it.
 
-1.1 First review
+All ten testbench runs pass on the RTL (run r04): workload, wide_port, burst_return,
+ncq_frame, resets, power_cycle, tags_full, stp_bsy, errors and scan_mbist. Both Murphi
+models pass, the protocol model with 2.8 million states and the pipeline model with
+80 thousand, and each of their fixes, switched off, is caught (model-checking document).
+
+1.1 First round
+---------------
+
+Table 1-1 lists the faults of the first round.
+
+.. table:: Table 1-1. First round
+
+   =====  ============================================  ========  ============================================  ========================================
+   Id     Failing case                                  Severity  Fix                                           Covered by
+   =====  ============================================  ========  ============================================  ========================================
+   DR-1   A wide-port target answers on phy 0 for a     high      OPENs carry the target index as connection    wide_port; protocol model
+          command sent on phy 3, or one SDB FIS                   tag; the receiving slice sends a record; SSP
+          completes NCQ tags sent from two slices;                is validated at the top against a 256-bit
+          with match state per slice the response is              awaiting mask, STP status is broadcast to
+          dropped or completes the wrong I/O, and tags            all slices
+          leak
+   DR-2   Four slices return at once while a dispatch   high      ITTs are freed as records reach the top, all  burst_return (ITTs); pipeline model,
+          write is due, or an SDB completes 32                    ITTs of an SDB in one cycle; a freed ITT      FIX_CONTEXT_B
+          commands; freeing at the context A read took            holds off a new context write until its
+          10 to 15 cycles, and about 47 for the 32nd              completion has read the context; NCQ tags
+          tag                                                     changed later (section 2)
+   DR-3   A free's cycle 3 write, built from stale      high      the cycle 3 write is built from the cycle 2   ncq_frame; pipeline model, FIX_FORWARD
+          data, frees the NCQ tag that the cycle 2                write when targets match; later reads take
+          dispatch just allocated; the next dispatch              written values; pending frees are read by
+          gets the same tag                                       the next dispatch
+   DR-4   ``ring_rst_n`` alone reset the power-control  high      power control in the clk domain, reset by     resets, power_cycle
+          bits, isolating slices 2 and 3 in                       ``rst_n`` only; drain before isolation; an
+          mid-traffic and freeing NCQ tags still held             abort quarantines sent ITTs and NCQ tags
+          by a drive                                              until released over the ring
+   DR-5   Clamp and ring bypass were separate ring      medium    one isolate bit drives clamps and bypass,     power_cycle
+          writes; between them the ring carries slice             applied only while no ring frame is in
+          3's clamped output and the ring fails                   slices 2 and 3
+   DR-6   After one domain's reset alone, the clk copy  medium    when either reset ends, the clk side reloads  resets
+          of a held word took reset or old values                 every held word
+          depending on the count of earlier writes
+   DR-7   With one free ITT in slice 0, grants in two   medium    per-slice free-tag counts are counted down    tags_full; pipeline model,
+          successive cycles both see a has-free bit               by the grant itself, like the OPEN-slot       FIX_GRANT_COUNT
+          and the second finds no ITT                             credits
+   DR-8   Two commands to one SATA drive in one STP     medium    one command FIS at a time; the next waits     stp_bsy; protocol model, FIX_HOME_PHY
+          connection: the second FIS goes out while               for R_OK and the BSY-clearing D2H FIS
+          the drive is busy
+   DR-9   With H = 2120 um the bottom arm (1166 um) is  medium    bus strip sized from the wires crossing x =   top floorplan run r03 (bus strip 417 um
+          shorter than south strip, slice and bus                 0.6 W at 60% of the Metal3 and Metal5         for 1,192 crossing nets); routing not
+          strip (1175 um)                                         tracks; H follows (first estimate 2360 um)    done; the VDD_SW and VSS grid check
+                                                                                                                failed in r03 and is open
+   DR-10  Rotated slice SRAMs have Metal4 supply bars   medium    a macro grid joins the SRAMs' Metal4 bars to  slice run r02 (grid and placement);
+          parallel to the Metal5 stripes, so the grid             the TopMetal1 stripes                         routing not done, so the sign-off grid
+          reaches none of them                                                                                  and macros checks have not run
+   DR-11  At the 3 Gb/s line rate one frame a           medium    the engine's rates are stated for a link      workload, 4.00 cycles per I/O and a
+          connection costs about 6 cycles an I/O over             model that takes a dword a cycle; the line-   command gap of 1 cycle against the goal
+          eight phys, so the 4-cycle rate rests on the            rate figure is stated separately              of 0 (a listed miss); line rate in the
+          link model                                                                                            specification, section 3.5
+   =====  ============================================  ========  ============================================  ========================================
+
+1.2 Second round
 ----------------
 
-Table 1-1 lists the faults of the first review.
+Table 1-2 lists the faults of the second round.
 
-.. table:: Table 1-1. First review
+.. table:: Table 1-2. Second round
 
-   =====  =================================================================  ========  =================================================================  =====================================================================
-   Id     Failing case                                                       Severity  Fix                                                                Covered by
-   =====  =================================================================  ========  =================================================================  =====================================================================
-   DR-1   A wide-port target answers on phy 0 for a command sent on phy 3,   high      OPENs carry the target index as connection tag; the receiving      planned: wide_port, protocol model
-          or one SDB FIS completes NCQ tags sent from two slices; with                 slice sends a record; SSP is validated at the top against a
-          match state per slice the response is dropped or completes the               256-bit awaiting mask, STP status is broadcast to all slices
-          wrong I/O, and tags leak
-   DR-2   Four slices return at once while a dispatch write is due, or an    high      ITTs are freed as records reach the top; an SDB frees all its      planned: burst_return, pipeline model
-          SDB completes 32 commands; freeing at the context A read took 10             ITTs and NCQ tags in one cycle; a freed ITT holds off a new
-          to 15 cycles, and about 47 for the 32nd tag                                  context write until its completion has read the context
-   DR-3   A free's cycle 3 write, built from stale data, frees the NCQ tag   high      the cycle 3 write is built from the cycle 2 write when targets     planned: ncq_frame, pipeline model
-          that the cycle 2 dispatch just allocated; the next dispatch gets             match; later reads take written values; pending frees are
-          the same tag                                                                 read by the next dispatch
-   DR-4   ``ring_rst_n`` alone reset the power-control bits, isolating       high      power control in the clk domain, reset by ``rst_n`` only;          planned: resets, power_cycle
-          slices 2 and 3 in mid-traffic and freeing NCQ tags still held by             drain before isolation; an abort quarantines sent ITTs and NCQ
-          a drive                                                                      tags until released over the ring
-   DR-5   Clamp and ring bypass were separate ring writes; between them the  medium    one isolate bit drives clamps and bypass, applied only while no    planned: power_cycle
-          ring carries slice 3's clamped output and the ring fails                     ring frame is in slices 2 and 3
-   DR-6   After one domain's reset alone, the clk copy of a held word took   medium    when either reset ends, the clk side reloads every held word       planned: resets
-          reset or old values depending on the count of earlier writes
-   DR-7   With one free ITT in slice 0, grants in two successive cycles      medium    per-slice free-tag counts are counted down by the grant itself,    planned: tags_full, pipeline model
-          both see a has-free bit and the second finds no ITT                          like the OPEN-slot credits
-   DR-8   Two commands to one SATA drive in one STP connection: the second   medium    one command FIS at a time; the next waits for R_OK and the         planned: stp_bsy
-          FIS goes out while the drive is busy                                         BSY-clearing D2H FIS
-   DR-9   With H = 2120 um the bottom arm (1166 um) is shorter than south    medium    bus strip sized from the wires crossing x = 0.6 W at 60% of the    planned: top floorplan run
-          strip, slice and bus strip (1175 um)                                         Metal3 and Metal5 tracks; H follows (first estimate 2360 um)
-   DR-10  Rotated slice SRAMs have Metal4 supply bars parallel to the        medium    a macro grid joins the SRAMs' Metal4 bars to the TopMetal1         planned: slice power-grid run and sign-off grid checks
-          Metal5 stripes, so the grid reaches none of them                             stripes
-   DR-11  At the 3 Gb/s line rate one frame a connection costs about 6       medium    the engine's rates are stated for a link model that takes a dword  planned: workload; the line rate is in the specification, section 3.5
-          cycles an I/O over eight phys, so the 4-cycle rate rests on the              a cycle; the line-rate figure is stated separately
-          link model
-   =====  =================================================================  ========  =================================================================  =====================================================================
+   =====  ============================================  ========  ============================================  ========================================
+   Id     Failing case                                  Severity  Fix                                           Covered by
+   =====  ============================================  ========  ============================================  ========================================
+   R2-1   A retried I/O is sent with another I/O's      high      the ITT stays pending until the completion    tags_full, errors; pipeline model,
+          LUN, length and command after its ITT was               has read context A and, for a record that     FIX_CONTEXT_B
+          reused                                                  may be retried, context B; a retry re-enters
+                                                                  dispatch with its own context fields
+   R2-2   An NCQ error FIS with ERR and no SActive bit  high      an ERR record is broadcast with the ERR       errors; protocol model, FIX_NCQ_ERROR
+          completes nothing, and the target's tags                flag; every slice fails all entries of that
+          stay allocated until dispatch stops                     target; the top completes them with code 2,
+                                                                  quarantines their tags and halts the target
+                                                                  until firmware releases it
+   R2-3   With VDD_SW off, eight requests for phys 4    high      an I/O with no enabled phy in its wide-port   power_cycle; protocol model, FIX_NO_PATH
+          to 7 fill the request registers and stop                mask completes at once with code 4, in
+          phys 0 to 3                                             dispatch and in the arbiter
+   R2-4   SATA BSY is tracked per phy, although         medium    each STP target has a home phy; its           stp_bsy, wide_port; protocol model,
+          commands and replies use several slices                 connection manager waits for a BSY clear      FIX_HOME_PHY
+                                                                  from any slice, carried on the broadcast
+                                                                  lanes
+   R2-5   Simultaneous SATA completions lose NCQ tags   high      four broadcast lanes, one for each slice's    burst_return, ncq_frame; pipeline model,
+          and miss the 10-cycle budget                            record; freed NCQ tags enter a pending-free   FIX_FREE_TABLE
+                                                                  table merged by target, and records are held
+                                                                  when 5 of its 8 entries are used
+   R2-6   The response buffer loses sense data before   medium    sense entries are held until firmware         errors; protocol model, FIX_SENSE_HOLD
+          the host can read it                                    releases them; a phy receives no frame while
+                                                                  no entry is free for it
+   =====  ============================================  ========  ============================================  ========================================
 
-1.2 Second review
------------------
+2. Changes after review
+=======================
 
-Table 1-2 lists the faults of the second review.
-
-.. table:: Table 1-2. Second review
-
-   ====  =================================================================  ========  =================================================================  ================================================
-   Id    Failing case                                                       Severity  Fix                                                                Covered by
-   ====  =================================================================  ========  =================================================================  ================================================
-   R2-1  A retried I/O is sent with another I/O's LUN, length and command   high      the ITT stays pending until the completion has read context A      planned: tags_full, errors
-         after its ITT was reused                                                     and, for a record that may be retried, context B; a retry
-                                                                                      re-enters dispatch with its own context fields
-   R2-2  An NCQ error FIS with ERR and no SActive bit completes nothing,    high      an ERR record is broadcast with the ERR flag; every slice fails    planned: errors, protocol model
-         and the target's tags stay allocated until dispatch stops                    all entries of that target; the top completes them with code 2,
-                                                                                      quarantines their tags and halts the target until firmware
-                                                                                      releases it
-   R2-3  With VDD_SW off, eight requests for phys 4 to 7 fill the request   high      an I/O with no enabled phy in its wide-port mask completes at      planned: power_cycle, protocol model
-         registers and stop phys 0 to 3                                               once with code 4, in dispatch and in the arbiter
-   R2-4  SATA BSY is tracked per phy, although commands and replies use     medium    each STP target has a home phy; its connection manager waits for   planned: stp_bsy, wide_port, protocol model
-         several slices                                                               a BSY clear from any slice, carried on the broadcast lanes
-   R2-5  Simultaneous SATA completions lose NCQ tags and miss the 10-cycle  high      four broadcast lanes, one for each slice's record; freed NCQ tags  planned: burst_return, ncq_frame, pipeline model
-         budget                                                                       enter a pending-free table merged by target, and records are
-                                                                                      held when 5 of its 8 entries are used
-   R2-6  The response buffer loses sense data before the host can read it   medium    sense entries are held until firmware releases them; a phy         planned: errors, protocol model
-                                                                                      receives no frame while no entry is free for it
-   ====  =================================================================  ========  =================================================================  ================================================
+One fix was changed during bring-up and has not been reviewed again. The NCQ tags of a
+good SDB FIS are no longer freed from its SActive bits in one cycle (DR-2, R2-5). Each
+returns to the pending-free table when the completion unit has read the I/O's context A,
+one I/O a cycle, as the specification's section on the response budget states. The ITTs
+keep the budget of DR-2, which burst_return asserts. The NCQ tags are back to the kind of
+latency that DR-2 found (the review estimated about 47 cycles for the 32nd tag of one SDB
+FIS), and longer while the host holds completions back. No run or model checks a bound on
+it, and this is a listed weakness.

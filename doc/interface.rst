@@ -86,7 +86,7 @@ Table 2-1 lists the ports of ``ite_top``.
 ==============
 
 Table 3-1 lists the ports of ``ite_slice``. The slice has one parameter, ``OPEN_SLOTS``
-(default 8, range 4 to 12), which the top does not override. Its phy ports carry two phys
+(default 10, range 4 to 12), which the top does not override. Its phy ports carry two phys
 with the same meaning as at the top. The clock, reset and test ports are connected by the
 top as described in sections 10 and 12.
 
@@ -254,13 +254,14 @@ arbitration counts as a reject. Every OPEN slot freed by a failure is also retur
 4.4 STP commands
 ----------------
 
-STP commands to a target are granted only on its home phy, the lowest-numbered enabled
-phy of its wide-port mask (section 5.4). That phy's connection manager sends one Register
+STP commands to a target are granted only on its home phy, the lowest-numbered enabled phy
+of its wide-port mask (section 5.4). That phy's connection manager sends one Register
 Host-to-Device FIS, waits for its R_OK, and holds further commands to the same target until
-a BSY clear for that target arrives on a broadcast lane (``req_bcast_flags`` bit 1, from any
-slice). The BSY clear and the R_OK may arrive in either order; a BSY clear counts when it
-reaches the slice after the last dword of the FIS was sent. SSP and STP traffic to
-different targets is independent.
+a BSY clear for that target arrives on a broadcast lane (``req_bcast_flags`` bit 1, from
+any slice). An ERR lane does not clear the hold; only a D2H FIS with BSY = 0 does. The BSY
+clear and the R_OK may arrive in either order; a BSY clear counts when it reaches the slice
+after the last dword of the FIS was sent. SSP and STP traffic to different targets is
+independent.
 
 5. Host interface
 =================
@@ -360,21 +361,24 @@ at most one request a cycle, to a phy that satisfies every one of these rules:
 
 Which of several eligible requests and phys is chosen is otherwise free. A request whose
 mask loses its last enabled phy (phy enable change or isolation) is completed with code 4,
-and a request whose target becomes halted is completed with code 6. In both cases its NCQ
-tag is returned. The ITT of a granted request is {slice[1:0], slot[5:0]} where
-slot is the lowest-numbered free slice tag of the granted phy's slice. While no request
-waits for an OPEN-slot credit or a slice tag, the last beat of a descriptor's request is at
-its slice's ``req_*`` port at most 32 cycles after the descriptor is taken.
+and its NCQ tag is returned. A request that is already in the request registers when its
+target becomes halted is granted and sent like any other (Table 13-1). The ITT of a granted
+request is {slice[1:0], slot[5:0]} where slot is the lowest-numbered free slice tag of the
+granted phy's slice. While no request waits for an OPEN-slot credit or a slice tag, the
+last beat of a descriptor's request is at its slice's ``req_*`` port at most 32 cycles
+after the descriptor is taken.
 
 5.5 Retry
 ---------
 
-A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08h) or
-TASK SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the
-top. A retry re-enters dispatch with the I/O's own context fields and the count plus one,
-and gets a new ITT. A retry that is not allowed completes with code 5 for a delivery
-failure and code 1 for a SCSI status. Reject without retry (reason 1) is never retried.
-The engine has no time-out of its own for an I/O whose response never arrives.
+A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08h) or TASK
+SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the top. A
+retry re-enters dispatch with the I/O's own context fields and the count plus one. The
+failed attempt's ITT is freed when its record arrives, and its NCQ tag when the completion
+has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. A retry that
+is not allowed completes with code 5 for a delivery failure and code 1 for a SCSI status.
+Reject without retry (reason 1) is never retried. The engine has no time-out of its own for
+an I/O whose response never arrives.
 
 6. Frames
 =========
@@ -501,8 +505,8 @@ For example, a write with NCQ tag 3, LBA 01234567h and length 0008h gives 086180
 
 The receive path checks the CRC of every inbound frame. A frame with a bad CRC is dropped
 and counted in COUNTERS[7:0]; one of a type or kind not listed below is dropped and counted
-in COUNTERS[15:8]. Dwords that arrive without a preceding ``phy_rx_sof`` (after a reset, for
-example) are discarded. Table 6-4 lists the fields used.
+in COUNTERS[15:8]. Dwords that arrive without a preceding ``phy_rx_sof`` (after a reset,
+for example) are discarded. Table 6-4 lists the fields used.
 
 .. table:: Table 6-4. Inbound frames and the fields used
 
@@ -547,15 +551,17 @@ A request is 5 beats on consecutive cycles, with ``req_valid`` high on each and
 ``req_first`` on beat 0. Requests may follow each other without a gap. The top sends a
 request to a slice only against an OPEN-slot credit, so the slice never refuses one. The
 slot is the slice tag, ITT[5:0]; the slice's OPEN slots are a separate, smaller resource.
-Table 7-1 gives the beats.
+A slice has no input that gives its position, so beat 0 also carries the slice number,
+ITT[7:6], which the slice places in the TAG of the SSP COMMAND frame. Table 7-1 gives the
+beats.
 
 .. table:: Table 7-1. Request beats, req_data
 
    ====  ================================================================================
    Beat  Content
    ====  ================================================================================
-   0     {6'b0, write[25], retry[24:21], ncq_tag[20:16], target[15:8], slot[7:2], stp[1],
-         phy[0]}, where phy is the local phy granted
+   0     {4'b0, slice[27:26], write[25], retry[24:21], ncq_tag[20:16], target[15:8],
+         slot[7:2], stp[1], phy[0]}, where phy is the local phy granted
    1     destination SAS address [63:32]
    2     destination SAS address [31:0]
    3     LBA[31:0]
@@ -585,21 +591,23 @@ Table 7-2 gives the flags.
    1    BSY clear: a D2H FIS with BSY = 0 arrived for that target
    ===  ===================================================================================
 
-Each slice matches every valid lane against its STP commands (target, NCQ tag). On a
-lane without ERR, a command whose FIS was answered by R_OK and whose NCQ tag bit is set in
-SActive is freed. On a lane with ERR, every STP command of the lane's target that the
-slice holds fails, whether sent or still in an OPEN slot; the OPEN slots of unsent ones are
-freed and returned as credits. The slice ORs the results of all lanes into
-``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). When any bit of
-``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is high in
-cycle c+2 with the masks, which may be zero. It is low in every other cycle.
+Each slice matches every valid lane against its STP commands (target, NCQ tag). On a lane
+without ERR, a command whose FIS was answered by R_OK and whose NCQ tag bit is set in
+SActive is freed. On a lane with ERR, every STP command of the lane's target that the slice
+holds fails, whether sent or still in an OPEN slot; the OPEN slots of unsent ones are freed
+and returned as credits. A command that reached the drive after the drive had entered its
+error state, and that the drive dropped, fails in the same way. The slice ORs the results
+of all lanes into ``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). When any
+bit of ``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is
+high in cycle c+2 with the masks, which may be zero. It is low in every other cycle.
 
-``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the
-cycle in which ``req_rec_hold`` rises and in the next one; from the second cycle after
-the rise no record appears until ``req_rec_hold`` has been low for one cycle. The top
-raises it when 5 or more of its 8 pending-free entries are in use and while its completion
-path cannot take more records. Records wait in the slice and, when its buffers fill, the
-slice lowers ``phy_rx_ready``.
+``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the cycle
+in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise
+no record appears until ``req_rec_hold`` has been low for one cycle. The top keeps a record
+queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
+entries are in use, or when a slice's queue holds 4 or more records (counting the record
+arriving in that cycle). Records wait in the slice and, when its buffers fill, the slice
+lowers ``phy_rx_ready``.
 
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
@@ -612,10 +620,13 @@ announces its OPEN slots again (section 7.3).
 -------------------------------------
 
 The top's OPEN-slot credit count of each slice is zero after reset and while the slice is
-isolated or held in reset. After its clk-side reset ends, and after ``req_abort`` falls,
-the slice returns ``OPEN_SLOTS`` credits on ``ret_credit``, two a cycle, before it returns
-any other credit. It then returns one credit for every OPEN slot freed. A credit and a
-grant in one cycle both apply to the count.
+isolated or held in reset. The slice announces its slots: after its clk-side reset ends,
+once its held words CONFIG, SAS_ADDR_LO and SAS_ADDR_HI have been reloaded into the clk
+side, and after ``req_abort`` falls, it returns ``OPEN_SLOTS`` credits on ``ret_credit``,
+two a cycle, before it returns any other credit. The wait for the held words keeps the
+first OPEN after a reset from carrying a source address of reset value. It then returns one
+credit for every OPEN slot freed. A credit and a grant in one cycle both apply to the
+count.
 
 ``ret_sent_valid[p]`` with ``ret_sent_slot[6p +: 6]`` reports that the command of that slot
 on local phy p was answered by ACK or R_OK. It appears two cycles after event 5 at
@@ -650,23 +661,29 @@ for it.
 ------------------------------
 
 The top takes the records of all four slices in one cycle. An SSP record is validated
-against the awaiting-response mask: if the ITT is awaited, the ITT is freed in that cycle
-and a retire goes to the owning slice (ITT[7:6]); otherwise the record is dropped and
-counted in STATUS[23:16]. A record that reaches the top in the same cycle as the sent
-report of its ITT is validated. The link layer delivers the last dword of a response no
-earlier than the event 5 of its command, so this order always holds.
+against the awaiting-response mask in the cycle it arrives: if the ITT is awaited, the ITT
+is freed from a register in the next cycle and a retire goes to the owning slice
+(ITT[7:6]); otherwise the record is dropped and counted in STATUS[23:16]. A record that
+reaches the top in the same cycle as the sent report of its ITT is validated. The link
+layer delivers the last dword of a response no earlier than the event 5 of its command, so
+this order always holds.
 
 An STP record is broadcast (section 7.2). With ERR, the slots in the failed masks are
 completed with code 2, their ITTs and NCQ tags are quarantined, and the target's halted bit
-is set. Without ERR, the slots in the freed masks are completed good and their ITTs freed,
-and the record's SActive bits are entered into the pending-free table as freed NCQ tags.
+is set. Without ERR, the ITTs of the slots in the freed masks are freed in the cycle the
+masks arrive, and their I/Os are owed a good completion. The NCQ tags are not taken from
+the record's SActive bits: the completion unit returns each I/O's NCQ tag to the
+pending-free table when it reads the I/O's context A, one I/O a cycle while the completion
+FIFO has room. A delivery failure (record kind 2) frees its ITT like an SSP record, and its
+NCQ tag returns the same way.
 
-The tags of a matched response are grantable again at most 10 clk cycles after its last
-dword is at ``phy_rx_*``, for every response, with all eight phys finishing in one cycle.
-The pipeline gives 5 cycles for an SSP RESPONSE and 8 for an STP status FIS, plus one when
-the other phy of the same slice finished in the same cycle (the cycle-by-cycle budget is
-in the specification's section on pipelines). Grantable means that a grant in that cycle
-may use the ITT, and a dispatch frame starting in that cycle may use the NCQ tag. A request
+The ITT of a matched response is grantable again at most 10 clk cycles after the
+response's last dword is at ``phy_rx_*``, for every response, with all eight phys
+finishing in one cycle. The pipeline gives 6 cycles for an SSP RESPONSE and 8 for an STP
+status FIS, plus one when the other phy of the same slice finished in the same cycle (the
+cycle-by-cycle budget is in the specification's section on pipelines). Grantable means
+that a grant in that cycle may use the ITT. An NCQ tag has no such bound: it may be used
+by a dispatch from the frame after it has entered the pending-free table. A request
 granted to a phy with no connection open or being opened has the first dword of its OPEN
 address frame offered at most 20 cycles after the grant, plus 5 cycles for every request
 sent to the same slice ahead of it.
@@ -705,11 +722,13 @@ claims returns with ack = 0: an unknown node or address, a write to a read-only 
 a read of a write-only one, and a clk-domain register while that level's clk side is in
 reset (section 10).
 
-A slice has no position input. The top therefore hands slice 0 the frame with the node
-field unchanged, and each slice performs a frame whose node field at its ``ring_in`` is 1
-and passes on a non-zero node field decreased by one. The top restores the node field as
-sent before ``ring_out``, and hands slices a frame for node 0 or 5 to 7 with the node field
-zero.
+A slice has no position input. The top hands slice 0 a frame for node 1 to 4 with the
+node field unchanged, and a frame for node 0 or 5 to 7 with the node field zero. Each slice
+performs a frame whose node field at its ``ring_in`` is 1, passes on a non-zero node field
+decreased by one and a zero node field unchanged, so no slice claims a frame for another
+node. The top keeps the node field of every header that it hands to slice 0 and puts it
+back into the header before ``ring_out``, so a frame returns with the node field as sent,
+whether or not slices 2 and 3 are bypassed.
 
 8.2 Crossings and access rules
 ------------------------------
@@ -720,12 +739,12 @@ side refreshes continuously. When either reset of a level ends, its clk side rel
 held word from the ring side. A write takes effect in the clk domain, and a read of a
 clk-domain value shows it, for any frame whose header enters ``ring_in`` at least 16
 ring_clk cycles after the write's header did. The same spacing applies from a SENSE_ADDR
-write to the SENSE_DATA read that returns the fetched dword. A clk-domain change that no ring
-write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enters ``ring_in`` at
-least 16 ring_clk cycles after the change, and the words reloaded when a reset ends are in
-force for every frame and retry decision that starts at least 32 ring_clk cycles after the
-release at the top's port. A master that waits for each
-frame to return before it sends the next needs only to add that spacing after writes.
+write to the SENSE_DATA read that returns the fetched dword. A clk-domain change that no
+ring write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enters
+``ring_in`` at least 16 ring_clk cycles after the change, and the words reloaded when a
+reset ends are in force for every frame and retry decision that starts at least 32 ring_clk
+cycles after the release at the top's port. A master that waits for each frame to return
+before it sends the next needs only to add that spacing after writes.
 
 8.3 Top registers
 -----------------
@@ -764,7 +783,8 @@ their contents through both resets and are undefined after power-up and after MB
 firmware writes every target's attributes (``valid`` = 0 for an unused index) before the
 first descriptor, and again for every STP target after ``rst_n``, whose NCQ tags in use at
 the reset would stay allocated otherwise. Firmware writes the attributes of a target only
-while it has no I/O outstanding, and after an NCQ error writes RELEASE before TGT_ATTR.
+while it has no I/O outstanding, and after an NCQ error writes RELEASE before TGT_ATTR,
+because the reload makes every tag below the depth free, quarantined tags included.
 
 .. table:: Table 8-3. Target attribute word
 
@@ -809,10 +829,11 @@ Table 8-4 gives the registers of node 1+i for slice i.
 
 A SENSE_RELEASE of an entry that is not held has no effect. A fetch from an entry that is
 not held returns its stale contents. TAG_DATA_LO and TAG_DATA_HI return, with the spacing
-of a SENSE_ADDR fetch, the per-tag state word {35'b0, local phy[28], stp[27], NCQ tag[26:22],
-target[21:14], retry[13:10], OPEN rejects[9:6], reject reason[5:3], state[2:0]} of the slot
-(state 0 delivered, 1 receiving, 2 queued, 3 opening, 4 sending, 5 sent, 6 failed), which is
-zero after a retire, a failure record, a broadcast match and the slice's clk reset.
+of a SENSE_ADDR fetch, the per-tag state word {35'b0, local phy[28], stp[27], NCQ
+tag[26:22], target[21:14], retry[13:10], OPEN rejects[9:6], reject reason[5:3], state[2:0]}
+of the slot (state 0 delivered, 1 receiving, 2 queued, 3 opening, 4 sending, 5 sent, 6
+failed), which is zero after a retire, a failure record, a broadcast match and the slice's
+clk reset.
 
 9. Reading sense data
 =====================
@@ -915,7 +936,18 @@ granted but not reported sent are completed with code 3 and their ITTs and NCQ t
 freed. Commands reported sent without a response are completed with code 3 and their ITTs
 and NCQ tags are quarantined, STATUS[24] is set, and STATUS[25] shows the quarantine. A
 late response to a quarantined ITT is dropped and counted. Once firmware has cleared the
-affected targets' task sets, it writes RELEASE.
+affected targets' task sets, so that no response to an aborted command can still arrive,
+it writes RELEASE. A response that arrives after RELEASE could otherwise be taken for the
+answer of a new I/O that has been given the released ITT.
+
+The isolation takes the records of slices 2 and 3 away at the clamps, and a disabled phy
+still takes inbound frames. A response that reaches phys 4 to 7 for an I/O of slices 0
+and 1 (a target on a wide port) is lost if its record is still in slices 2 and 3 when
+POWER[0] is set, and that I/O is never completed, because the isolation abort covers only
+slices 2 and 3 and the engine has no I/O time-out. Sense entries held in slices 2 and 3 are
+lost as well. Before step 3 firmware therefore waits until no I/O is outstanding to a
+target whose wide-port mask includes one of phys 4 to 7, and reads and releases every
+sense entry of slices 2 and 3 that a completion names.
 
 11.2 Power-up
 -------------
@@ -928,7 +960,8 @@ affected targets' task sets, it writes RELEASE.
 4. Write CONFIG, SAS_ADDR_LO and SAS_ADDR_HI of slices 2 and 3.
 5. Set POWER[15:12] to enable phys 4 to 7.
 
-Steps 2 and 3 may be one write. Sense entries held in slices 2 and 3 at power-down are lost.
+Steps 2 and 3 may be one write. Sense entries held in slices 2 and 3 at power-down are
+lost.
 
 12. Test
 ========
@@ -949,9 +982,9 @@ and every clock gate is open.
    3 + 2i  ``ring_clk``  slice i ring domain (slice ``scan_in[1]``)
    ======  ============  ==========================================
 
-A rising edge on ``mbist_start`` starts March C- on every SRAM of the engine: the top's four
-one after another, and each slice's two one after another, all slices together with the
-top. Functional access to the SRAMs is blocked while MBIST runs, and their contents are
+A rising edge on ``mbist_start`` starts March C- on every SRAM of the engine: the top's
+four one after another, and each slice's two one after another, all slices together with
+the top. Functional access to the SRAMs is blocked while MBIST runs, and their contents are
 lost. ``mbist_done`` is the AND of all levels' done bits and ``mbist_fail`` the OR of their
 fail bits; both stay until ``mbist_start`` falls, and then clear. The run takes about
 10,300 clk cycles (estimate, four 256-word SRAMs at 10 operations a word). MBIST is run
@@ -998,8 +1031,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    isolation with a ring frame in slices 2, 3   the bypass waits until the frame has left slice 3; the frame is
                                                 performed and returned normally
    isolation during request beats to slice 2/3  the request is aborted and completed with code 3
-   ERR broadcast and a request on its way       a request of that target already granted may still be sent;
-                                                the drive's answer completes it
+   ERR broadcast and a request on its way       a request of that target in the request registers or already
+                                                granted is still sent; the drive's answer completes it
    CONFIG written while a retry is decided      the decision uses the limit in force in its cycle; order free
    ``ring_rst_n`` during a held-word write      the write may or may not take effect
    ===========================================  =================================================================

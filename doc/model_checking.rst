@@ -184,6 +184,46 @@ differ on it.
     be retried is released by the context B read, not by the context A
     read.
 
+The following table gives where each rule is stated and how the RTL answers it. Where the
+RTL took another answer than the model, the last column says so.
+
+.. table:: Rules and where they are stated
+
+   ====  ======================================  ==================================================
+   Rule  Stated in                               RTL
+   ====  ======================================  ==================================================
+   1     ports document, section 9               differs: the engine keeps the entry held, and
+                                                 firmware releases it with SENSE_RELEASE from the
+                                                 dropped-record count
+   2     ports document, section 11.1            differs: a disabled phy still takes inbound
+                                                 frames, and the isolation does not wait for
+                                                 records, so firmware drains the targets on
+                                                 phys 4 to 7 before it isolates
+   3     ports document, section 7.4             as the model
+   4     ports document, sections 4.4, 5.4, 7.2  differs: the ERR lane fails every command of the
+         and Table 13-1                          target in the slices, but request registers of a
+                                                 halted target are sent, not completed with code
+                                                 6, and an ERR lane does not clear the BSY hold
+   5     ports document, section 7.2             as the model
+   6     ports document, sections 8.3 and 11.1   TGT_ATTR frees quarantined tags, so firmware
+                                                 writes RELEASE first
+   7     ports document, section 5.5             as the model
+   8     specification, section 3.2              the dispatch writes nothing and keeps its I/O
+   9     specification, section 3.2              the dispatch clears only the allocated tag from
+                                                 the entry, which stays until it drains
+   10    specification, section 3.2              a dispatch sees the table as it stands in cycle 1
+                                                 of its frame
+   11    specification, section 3.4              as the model
+   12    specification, section 3.4              contexts A and B are read together
+   ====  ======================================  ==================================================
+
+The answers of rules 8, 9 and 10 give the same protection as the model's. The differences
+in rules 1, 2 and 4 are not in the models, which therefore do not check the RTL's answers
+there. Under rule 4, an ERR record whose FIS does not also clear BSY (an SDB FIS with ERR
+that arrives while the home phy waits for a BSY clear) leaves that wait set, so the next
+command to the target, after firmware has cleared the halt, waits until the drive sends a
+D2H FIS with BSY = 0. This is a listed weakness of the slice.
+
 7. Tests for the testbench
 ==========================
 

@@ -13,10 +13,10 @@ The task engine binds host I/O requests to SAS initiator tags, sends them as SSP
 frames or STP Register Host-to-Device FISes on eight 3 Gb/s phys, and returns one
 completion for each. It is hardened in IHP SG13G2 at 140 MHz as two levels. The top level
 ``ite_top`` holds the host interface, dispatch, tag allocation, connection arbitration,
-completion and four SRAMs. The partition ``ite_slice`` serves one phy pair, holds two SRAMs,
-and is placed four times as ``u_slice_0`` to ``u_slice_3``. Slices 0 and 1 (phys 0 to 3)
-are on VDD. Slices 2 and 3 (phys 4 to 7) are on VDD_SW, which the board regulator can turn
-off for a 4-phy part or to park those phys.
+completion and four SRAMs. The partition ``ite_slice`` serves one phy pair, holds two
+SRAMs, and is placed four times as ``u_slice_0`` to ``u_slice_3``. Slices 0 and 1 (phys 0
+to 3) are on VDD. Slices 2 and 3 (phys 4 to 7) are on VDD_SW, which the board regulator can
+turn off for a 4-phy part or to park those phys.
 
 Ports, frame formats, registers and the behaviour seen at them are specified in the
 document *Heideite-ITE ports, formats and registers*. This document gives the structure,
@@ -53,19 +53,19 @@ Table 2-1 lists the top level's units in data-flow order.
    host interface    two-entry skid buffer on ``host_desc``; completion FIFO of 16 x 64 bits
    dispatch          one descriptor every 4 cycles: target lookup, NCQ tag allocation by
                      read-modify-write of the target attributes, entry into the arbiter;
-                     retries enter ahead of descriptors
+                     retries enter ahead of descriptors; pending-free table of 8 entries
    arbiter           8 request registers with their wide-port masks; one grant a cycle to a
                      phy whose slice has an OPEN-slot credit and a free slice tag, both
                      counted down by the grant itself; prefers a phy with an open connection
                      to the request's target
    tag allocator     ITT = {slice, slot}; four 64-bit free masks; allocation in the cycle after
-                     the grant; pending-free table of 8 NCQ entries merged by target
+                     the grant
    request sender    writes the I/O context and sends the 5-beat request on ``req_*``
    response matcher  256-bit awaiting-response mask; validates SSP records and frees their
                      ITTs at once; broadcasts STP records on four lanes and frees the slots
                      and NCQ tags that the slices return
-   completion        builds each completion from context A and the record; re-dispatches a
-                     retryable failure; quarantine of ITTs and NCQ tags
+   completion        builds each completion from context A and the record; returns the I/O's
+                     NCQ tag; re-dispatches a retryable failure; quarantine of ITTs and NCQ tags
    power control     POWER register in the clk domain, reset by ``rst_n`` only; isolation abort
    clamps            instantiated AND and OR cells on every output of slices 2 and 3
    ring node         top registers, node-field restore, bypass of slices 2 and 3
@@ -80,7 +80,7 @@ Table 2-2 lists the slice's units.
    Unit                    Function
    ======================  ==================================================================
    request receiver        stores a request in a free OPEN slot and returns its credit
-   OPEN slots              ``OPEN_SLOTS`` requests (default 8, range 4 to 12): destination
+   OPEN slots              ``OPEN_SLOTS`` requests (default 10, range 4 to 12): destination
                            address, protocol, ITT, NCQ tag, command fields, retry counts
    connection manager (2)  OPEN, accept, reject and retry, time-out; SSP frames back to back;
                            one STP FIS at a time with the BSY wait
@@ -139,13 +139,30 @@ A read costs two cycles.
 ------------------
 
 The target attribute SRAM is single-ported and is used in a fixed 4-cycle frame, shown in
-Table 3-1. Every modify works on the newest mask of its target. The cycle 3 write is built
-from the cycle 2 write data when the targets match, and a read that follows a write of the
-same target takes the written value. Freed NCQ tags wait in a pending-free table of 8
-entries, merged by target. A dispatch ORs its target's entry, if any, into the mask and
-clears the entry, and one entry drains a frame through the cycle 1 and 3 slots. When 5 or more entries are in
-use the top raises ``req_rec_hold``, so no free is ever dropped. Ring writes to the target
-tables take a frame with no dispatch.
+Table 3-1. Read data arrive registered, so the dispatch and the free of a frame are
+modified in its cycles 2 and 3 and written in the matching write slots of the next frame.
+Every modify works on the newest word of its target: the newest of the three results not
+yet written is taken in place of the read word when its target matches. A free that follows
+a dispatch to the same target is therefore built from the dispatch's result, and a later
+read of that target takes the written value. Ring writes to the target tables take a frame
+with no dispatch.
+
+Freed NCQ tags wait in a pending-free table of 8 entries, merged by target: a free to a
+target that already has an entry ORs its tag into that entry. The completion unit enters
+one tag for each I/O that gives its NCQ tag back, once it has read the I/O's context A:
+a good STP completion, an STP delivery failure (retried or not), the abort of a request
+that was never sent, and the release of a quarantined tag. The arbiter's completion of a
+request that has lost its path enters that request's tag, and an ERR record enters its
+target with an empty mask and a halt mark, so that the halted bit is also set through the
+table. One entry drains a frame through the cycle 1 and 3 slots.
+
+A dispatch searches its target's free mask ORed with the target's table entry as it stands
+in cycle 1. The allocated tag is cleared from the written word and, when it came from the
+entry, from the entry, which stays until it drains. A dispatch that finds no free tag
+writes nothing and is tried again in the next frame; a retry that waits behind it is taken
+first, because the completions that free the tag may be queued behind that retry. The
+completion unit takes a new item only while at most 2 entries are in use, and the top
+raises ``req_rec_hold`` when 5 or more are in use, so no free is ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 
@@ -154,8 +171,8 @@ tables take a frame with no dispatch.
    =====  ==========================  ====================================================
    0      read, dispatch target       attributes and NCQ free mask of the next I/O
    1      read, pending-free target   mask of the table entry that drains in this frame
-   2      write, dispatch target      mask with the allocated tag cleared
-   3      write, pending-free target  mask with the freed tags set, forwarded from cycle 2
+   2      write, dispatch target      dispatch result of the previous frame (tag cleared)
+   3      write, pending-free target  free result of the previous frame (freed tags set)
    =====  ==========================  ====================================================
 
 3.3 Arbiter grant
@@ -175,7 +192,7 @@ A target may answer on any phy of its wide port, so a response can reach a slice
 not send the command. The receiving slice checks the CRC and sends a record to the top,
 which validates SSP records against its awaiting-response mask and broadcasts STP records
 to all four slices. Table 3-2 gives the budget from the last dword of a matched response at
-the slice's phy port to its tags being grantable, which holds with all eight phys finishing
+the slice's phy port to its ITT being grantable, which holds with all eight phys finishing
 in the same cycle. The limit is 10 cycles.
 
 .. table:: Table 3-2. Response-to-grantable budget (clk cycles)
@@ -190,16 +207,26 @@ in the same cycle. The limit is 10 cycles.
    4      top record register after the clamp; checked    top record register after the clamp; broadcast
    5      top free register; ITT freed                    slices' broadcast register
    6      ITT grantable                                   slices' freed-slot mask register
-   7                                                      top register; ITTs and NCQ tags freed
-   8                                                      grantable
+   7                                                      top register; ITTs freed
+   8                                                      ITTs grantable
    =====  ==============================================  ==============================================
 
 The SSP record is checked against the awaiting-response mask in cycle 4 and its ITT is
 freed from a register in cycle 5, so that the 256-bit mask updates start from a register.
 
+The NCQ tags of a good SDB FIS are not freed from its SActive bits. The freed-slot masks
+mark each matched I/O as owed a completion, and the completion unit enters the I/O's NCQ
+tag into the pending-free table when it has read the I/O's context A, one I/O a cycle
+while the host completion FIFO has room. An NCQ tag is therefore allocatable later than its
+ITT, by the completion pipeline's latency and one cycle for every I/O ahead of it, and the
+10-cycle limit applies to the ITT alone.
+
 A freed ITT whose completion has not yet read context A, and context B for a record that
 may be retried, is marked pending, and a new dispatch's context write to it waits for those
 reads. A retried I/O is therefore always sent with its own LUN, length and command.
+The free-tag counts include pending ITTs, so the allocator may pick one, and the request
+sender's context write to it then waits. The request sender's context writes take priority
+over the completion's context reads, which read contexts A and B together.
 
 3.5 Frame rate and line rate
 ----------------------------
@@ -212,13 +239,13 @@ most 4.0 cycles per I/O and a command gap of 0 cycles in the sustained run.
 The command gap is the most cycles, between two command frames of one open SSP connection,
 in which the link layer was ready, no dword was offered and the second frame was already
 queued in the slice when the first one ended. A slice builds a frame only from a request
-that has passed its registered inputs, so the last beat of that request reached the slice at
-least 2 cycles before the frame's first dword. The testbench, which does not see the request
-port, therefore counts the idle cycles of a gap only when the second frame's first dword
-follows the first frame's last dword within 2 cycles, or, in a part of the run where no
-request waits for a credit or a tag, when the second frame's descriptor was taken at least
-32 cycles before that last dword (the latency bound of the ports document). It prints the
-longest other gap as an upper bound.
+that has passed its registered inputs, so the last beat of that request reached the slice
+at least 2 cycles before the frame's first dword. The testbench, which does not see the
+request port, therefore counts the idle cycles of a gap only when the second frame's first
+dword follows the first frame's last dword within 2 cycles, or, in a part of the run where
+no request waits for a credit or a tag, when the second frame's descriptor was taken at
+least 32 cycles before that last dword (the latency bound of the ports document). It prints
+the longest other gap as an upper bound.
 
 The 3 Gb/s line rate is a separate figure. It carries 75 million dwords a second, 0.536
 dwords a ``clk`` cycle. A connection that carries one command frame costs at least 26
@@ -318,12 +345,13 @@ The first-estimate outline is 780 x 1015 um. The 64x64 macro (784.48 um wide) do
 across the slice, so both SRAMs stand rotated along the west and east edges with their pins
 facing the logic, and the north-south data flow crosses no macro. Signals route on Metal1
 to Metal5. The grid is Metal5 (horizontal) and TopMetal1 (vertical), with the supply pins
-on TopMetal1. Rotated, the SRAMs' Metal4 supply bars run east-west, parallel to Metal5, so a
-macro grid joins them to the TopMetal1 stripes.
+on TopMetal1. Rotated, the SRAMs' Metal4 supply bars run east-west, parallel to Metal5, so
+a macro grid joins them to the TopMetal1 stripes.
 
 Phy pins are on the south edge, phy 2i west of phy 2i+1. ``req_*``, ``ret_*``, clocks,
 resets, ring and test pins are on the north edge, ring input west of ring output, and all
-within the west 280 um of the edge so that slice 2's bus stays west of x = 0.6 W at the top.
+within the west 280 um of the edge so that slice 2's bus stays west of x = 0.6 W at the
+top.
 
 7.2 Top outline
 ---------------
@@ -423,12 +451,45 @@ uncertainty.
 9. Size
 =======
 
-The estimate is 16,000 cells for each slice and 13,000 for the top's own logic; the
-sign-off ceiling is twice each. ``OPEN_SLOTS`` sets most of a slice's size: each slot holds
-a whole connection request (destination address, protocol, ITT, NCQ tag, command fields and
-counters, about 160 bits). It is set at the first synthesis within 4 to 12 to bring the
-slice nearest 16,000 cells, and if the count is still off, this section records the
-corrected size. No synthesis result is recorded here yet.
+The hand-off estimate is 16,000 cells for each slice and 13,000 for the top's own logic.
+The sign-off configuration plans twice each, 32,000 and 26,000 logic cells, and its size
+check allows synthesis 1.5 times that, 48,000 and 39,000 cells. ``OPEN_SLOTS`` was to be
+set within 4 to 12 to bring the slice nearest its estimate. No slot count does so (the
+slice's transmit unit alone is 9,272 cells at 4 slots and 18,371 at 12, run r01), so
+``OPEN_SLOTS`` is set to 10, the smallest count at which the workload run meets 4.0 cycles
+per I/O. With 8 slots it gave 4.06, with 10 and 12 slots 4.00 (run r01).
+
+Table 9-1 gives the corrected sizes. Unit synthesis (Yosys, slow library) counts each SRAM
+as one cell and each scan mux as a cell of its own, without buffers. The flow's synthesis
+includes buffers.
+
+.. table:: Table 9-1. Synthesized size
+
+   ====================  ======  ==========  ===========================================
+   Block                 Cells   Flip-flops  Source
+   ====================  ======  ==========  ===========================================
+   slice, 10 slots       43,504  6,784       unit synthesis of the present RTL
+   slice, 8 slots        70,398  6,164       flow synthesis with buffers, run r01
+   top core, pipelined   47,144  8,749       unit synthesis of the present RTL
+   top shell             4,788               unit synthesis, run r01 (602 clamp cells)
+   top own logic         51,932              top core and top shell
+   ====================  ======  ==========  ===========================================
+
+The two unit counts of the present RTL are not yet in a run record.
+
+The estimates do not hold because the architecture needs wide parallel logic that they did
+not allow for. Each slice's matcher compares its 64 (target, NCQ tag) entries against four
+broadcast lanes in one cycle, which the 10-cycle budget requires, and the top keeps its
+tag state in 256-bit masks (free, pending, awaiting response, owed, quarantine) with wide
+searches over them. Every register also carries its own scan mux in the RTL, which the flow
+does not fold into a scan flip-flop.
+
+The top misses its ceiling, with 51,932 cells against 39,000. The slice is within its
+ceiling in unit synthesis (43,504 against 48,000), but the flow's synthesis adds buffers
+and gave 70,398 cells at 8 slots, so the slice is at risk. Both stand as misses of the
+sign-off size check. The outlines of runs r02 (slice, 1215 x 1579.5 um) and r03 (top,
+5010 x 3742 um) are sized from the synthesized areas, not from the first estimates of
+section 7.
 
 10. Verification
 ================
@@ -436,8 +497,8 @@ corrected size. No synthesis result is recorded here yet.
 The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
 The self-checking top-level testbench is written from the specification by an engineer
 other than the RTL's author, and is self-checking against the reference model. A slice is
-tested where it stands in the top's testbench. Table 10-1 lists its runs. Their results are recorded with the
-runs and in the README, not here.
+tested where it stands in the top's testbench. Table 10-1 lists its runs. Their results are
+recorded with the runs and in the README, not here.
 
 .. table:: Table 10-1. Testbench runs
 
@@ -463,8 +524,8 @@ runs and in the README, not here.
    ============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message
-level, and the dispatch and return pipeline cycle by cycle. Their sizes, what they leave out
-and their results are in the model-checking document.
+level, and the dispatch and return pipeline cycle by cycle. Their sizes, what they leave
+out and their results are in the model-checking document.
 
 Each level has a sign-off configuration. Besides the sign-off command's checks, project
 scripts cover scan shift through every chain, a four-state reset simulation, a four-state
