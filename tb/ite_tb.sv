@@ -192,6 +192,7 @@ module ite_tb;
     logic [31:0] top_config_ring;
     logic [31:0] power_word;
     logic [31:0] power_word_old;
+    longint      phy_disabled_cycle[PHYS];
     logic [63:0] slice_address[4];
     logic [31:0] slice_config_ring[4];
     logic [63:0] slice_address_previous[4];
@@ -990,7 +991,8 @@ module ite_tb;
         opens_to[target]++;
         if (!targets[target].wide_mask[phy])
             fail($sformatf("phy %0d OPEN to target %0d outside its wide port", phy, target));
-        if (!enabled_phys()[phy] && !enabled_in(power_word_old)[phy])
+        if (!enabled_phys()[phy] && !enabled_in(power_word_old)[phy]
+            && !granted_before_disable(target, phy))
             fail($sformatf("OPEN on disabled phy %0d", phy));
         if (stp && home_phy(target) != phy && home_phy_in(target, power_word_old) != phy)
             fail($sformatf("STP OPEN to target %0d on phy %0d, home phy %0d", target, phy,
@@ -1720,8 +1722,23 @@ module ite_tb;
         address_settle_cycle = cycle + 64;
     endtask
 
+    // A grant made while the enable change lands may use the old mask, and the OPEN of
+    // such a request can wait behind inbound connections for any time afterwards.
+    function automatic bit granted_before_disable(int target, int phy);
+        if (phy_disabled_cycle[phy] < 0)
+            return 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++)
+            if (io_desc[i].target == target && io_state[i] == IO_ACCEPTED && io_frames[i] == 0
+                && io_accept_cycle[i] <= phy_disabled_cycle[phy])
+                return 1;
+        return 0;
+    endfunction
+
     // isolation drops the link state of phys 4 to 7: their outputs are clamped
     task automatic write_power(input logic [31:0] value);
+        logic [7:0] disabled;
+        disabled       = enabled_in(power_word) & ~enabled_in(value);
         power_word_old = power_word;
         if ((enabled_in(value) & ~enabled_in(power_word)) != 0)
             power_word = value;
@@ -1744,6 +1761,10 @@ module ite_tb;
         power_word = value;
         wait_ring(16);
         power_word_old = value;
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PHYS; p++)
+            if (disabled[p])
+                phy_disabled_cycle[p] = cycle;
     endtask
 
     task automatic wait_ring(input int count);
@@ -1935,6 +1956,7 @@ module ite_tb;
         burst_release      = 0;
         power_word         = TOP_POWER_RESET;
         power_word_old     = TOP_POWER_RESET;
+        phy_disabled_cycle = '{default: -1};
         top_config_ring    = TOP_CONFIG_RESET;
         address_settle_cycle = 0;
         /*verilator unroll_disable*/

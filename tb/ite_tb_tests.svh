@@ -644,6 +644,42 @@
         write_power(32'h0000_FF00);
     endtask
 
+    // Before the isolate write no I/O may be open to a target that spans both sides of the
+    // clamps: its record can sit in slice 2 or 3 while the I/O belongs to slice 0 or 1, and
+    // the isolation would remove it with nothing left to complete the I/O.
+    function automatic bit spans_switched(int target);
+        return targets[target].wide_mask[7:4] != 0 && targets[target].wide_mask[3:0] != 0;
+    endfunction
+
+    function automatic int spanning_in_flight();
+        int count;
+        count = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++)
+            if (spans_switched(io_desc[i].target) && (io_state[i] == IO_QUEUED || io_state[i] == IO_ACCEPTED))
+                count++;
+        return count;
+    endfunction
+
+    // firmware before isolation: stop the spanning targets, let them finish, read and
+    // release every named sense entry
+    task automatic quiesce_spanning_targets(input int limit);
+        int     keep[$];
+        longint start;
+        foreach (background_targets[i])
+            if (!spans_switched(background_targets[i]))
+                keep.push_back(background_targets[i]);
+        background_targets = keep;
+        start = cycle;
+        while (spanning_in_flight() > 0) begin
+            if (cycle - start > limit)
+                fail($sformatf("%0d I/Os to targets spanning phys 0 to 3 and 4 to 7 still open before the isolation",
+                               spanning_in_flight()));
+            wait_cycles(8);
+        end
+        check_sense_entries();
+    endtask
+
     // entries held by dropped records are released by firmware
     task automatic release_unnamed_entries(input int slice);
         /*verilator unroll_disable*/
@@ -661,6 +697,9 @@
         logic [31:0] status;
         int          reads;
         int          granted_silent;
+        int          late_answers;
+        int          dropped_before;
+        int          polls;
         watchdog_limit = 120000;
         response_delay = 20;
         basic_setup(1);
@@ -690,6 +729,7 @@
             while (!io_outstanding[ids[i]] && io_state[ids[i]] != IO_COMPLETED)
                 wait_cycles(4);
         write_power(32'h0000_0F00);
+        quiesce_spanning_targets(8000);
         reads = 0;
         do begin
             read_status(status);
@@ -718,6 +758,7 @@
 
         // power-up
         power_up_switched();
+        background_targets = '{0, 1, 2, 3, 4, 9};
         ids = {};
         /*verilator unroll_disable*/
         for (int i = 0; i < 30; i++)
@@ -762,6 +803,14 @@
                 on_phy4++;
         expect_status(32'(12 + on_phy4), 32'h0000_01FF);
 
+        // the wide port's answers return before the isolation, some through slice 2
+        target_hold[9] = 0;
+        release_held(9);
+        foreach (sense_ids[i])
+            wait_io(sense_ids[i], 6000);
+        quiesce_spanning_targets(8000);
+        expect_status(32'd12, 32'h0000_01FF);
+
         // requests that can use only phys 4 to 7 fill the OPEN slots and wait
         silent_ids = {};
         opens_to[10] = 0;
@@ -780,24 +829,20 @@
         // requests that hold OPEN slots are known from the ports
         wait_ring(24);
         read_status(status);
-        granted_silent = int'(status[8:0]) - (12 + on_phy4);
+        granted_silent = int'(status[8:0]) - 12;
         if (granted_silent < 2 * OPEN_SLOTS_MIN || granted_silent > 2 * OPEN_SLOTS_MAX)
             fail($sformatf("%0d silent requests granted to slices 2 and 3 (STATUS %h), OPEN slots allow %0d to %0d",
                            granted_silent, status, 2 * OPEN_SLOTS_MIN, 2 * OPEN_SLOTS_MAX));
 
         // isolate at once
+        if (spanning_in_flight() != 0)
+            fail("I/O to a target spanning both sides open at the isolate write");
         foreach (ids[i])
             io_aborted[ids[i]] = 1;
-        foreach (sense_ids[i])
-            if (io_last_phy[sense_ids[i]] == 4)
-                io_aborted[sense_ids[i]] = 1;
         aborted_count = 0;
         write_power(32'h0000_0F01);
-        /*verilator unroll_disable*/
-        for (int t = 5; t <= 7; t++) begin
-            drop_held(t);
-            target_hold[t] = 0;
-        end
+        drop_held(6);
+        target_hold[6] = 0;
         foreach (ids[i])
             wait_io(ids[i], 4000);
         foreach (silent_ids[i])
@@ -805,17 +850,7 @@
         if (aborted_count != granted_silent)
             fail($sformatf("%0d requests to phys 4 to 7 aborted, %0d were granted", aborted_count,
                            granted_silent));
-        foreach (sense_ids[i])
-            if (io_aborted[sense_ids[i]])
-                wait_io(sense_ids[i], 4000);
         expect_status(32'h0300_0000, 32'h0300_0000);
-
-        // the answers come back on phy 3: dropped for the aborted ones
-        target_hold[9] = 0;
-        release_held(9);
-        foreach (sense_ids[i])
-            if (!io_aborted[sense_ids[i]])
-                wait_io(sense_ids[i], 6000);
         wait_cycles(400);
         expect_status({8'h00, 8'(dropped_records_sent), 16'h0000}, 32'h00FF_0000);
         check_sense_entries();
@@ -824,6 +859,29 @@
         for (int i = 0; i < 6; i++)
             void'(issue(9));
         write_power(32'h0000_0F03);
+
+        // power-up before RELEASE: the SSP targets' late answers to quarantined ITTs are dropped
+        power_up_switched();
+        late_answers = 0;
+        foreach (held_frames[i])
+            if (held_frames[i].target == 5 || held_frames[i].target == 7)
+                late_answers++;
+        if (late_answers == 0)
+            fail("no answer to an aborted command held for the late delivery");
+        dropped_before = dropped_records_sent;
+        target_hold[5] = 0;
+        target_hold[7] = 0;
+        release_held(5);
+        release_held(7);
+        polls = 0;
+        while (dropped_records_sent < dropped_before + late_answers) begin
+            if (polls++ > 1000)
+                fail($sformatf("%0d of %0d late answers delivered", dropped_records_sent - dropped_before,
+                               late_answers));
+            wait_cycles(8);
+        end
+        wait_cycles(400);
+        expect_status({8'h03, 8'(dropped_records_sent), 16'h0000}, 32'h03FF_0000);
         ring_write(0, TOP_RELEASE, $urandom);
         /*verilator unroll_disable*/
         for (int i = 0; i < io_next; i++) begin
@@ -837,8 +895,7 @@
         target_ncq_out[6] = 0;
         expect_status(32'h0, 32'h0300_0000);
 
-        // power-up again; the quarantined tags are usable
-        power_up_switched();
+        // the released tags are usable
         ids = {};
         /*verilator unroll_disable*/
         for (int i = 0; i < 45; i++)

@@ -1,0 +1,25 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : table of runs
+.. ---------------------------------------------------------------------------
+
+==============
+Heideite runs
+==============
+
+Each run that decided something has a record beside this table. Figures are at the slow
+corner (1.08 V, 125 C) in func mode with 5% derates and 0.21 ns setup uncertainty, unless a
+record says otherwise. A dash means that the stage was not reached.
+
+.. table:: Table 1. Runs
+
+   ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
+   Run   Level      Stage reached                WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
+   ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
+   r01   both       synthesis, workload sweep    \-        \-         \-         \-        \-     \-
+   r02   ite_slice  clock tree (unrouted)        +0.048    0.000      +0.071     0         \-     1215 x 1579.5
+   r03   ite_top    detailed placement           -7.40     -5652      -0.71      \-        \-     L, 5010 x 3742
+   r04   both       RTL bench, sign-off check    \-        \-         \-         \-        \-     \-
+   r05   both       coverage and mutants         \-        \-         \-         \-        \-     \-
+   ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
+
+The pictures of the placed levels are in ``pictures/``.

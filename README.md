@@ -23,7 +23,24 @@ open item stands in `signoff/pending` with its figure and reason.
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
-STATUS_TABLE
+| target (hand-off sheet) | goal | measured | run |
+|---|---|---|---|
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r04 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r04 |
+| testbench runs on the RTL | all pass | 10 of 10 | r04 |
+| coverage, top | 90% lines and branches | 98.0% lines, 97.3% branches | r05 |
+| mutants | 26 of 30 and 14 of 20 caught | not measured (tool fault, listed) | r05 |
+| Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | model |
+| slice size | about 16,000 cells | 43,504 cells (unit synthesis, 10 slots) | r01 |
+| top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
+| slice utilization | 53% | 52.9% placed | r02 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | +0.048 ns after the clock tree (unrouted) | r02 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -7.40 ns placed, before the RTL pipelining | r03 |
+| hold, slow and fast | slack at least 0 | not measured on a routed design | |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | not measured | |
+| current density | under 70% of the limit | not measured | |
+| power-off four-state simulation | no X past the clamps | not run on a netlist (RTL run in progress) | |
+| DRC and LVS | clean | not run: no GDS | |
 
 ## Tools
 
