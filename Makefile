@@ -12,7 +12,7 @@ RTL_SLICE  := $(sort $(wildcard rtl/slice/*.v))
 RTL_TOP    := $(sort $(wildcard rtl/top/*.v))
 RTL        := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 
-.PHONY: help lint model ci test signoff
+.PHONY: help lint model ci ci-flow test signoff
 
 help:
 	@echo "make ci        continuous-integration checks (the README's test command)"
@@ -49,27 +49,42 @@ include scripts/sim/checks.mk
 ORFS          = TMPDIR=/tmp TERM=xterm $(MAKE) -f $(FLOW_HOME)/Makefile
 SLICE_VARIANT ?= base
 TOP_VARIANT   ?= base
+SLICE_VIEWS   ?= $(BUILD)/views
 SLICE_FLOW    = cd $(BUILD)/flow_slice && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_slice/config.mk \
                 FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(THREADS)
 TOP_FLOW      = cd $(BUILD)/flow_top && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_top/config.mk \
-                FLOW_VARIANT=$(TOP_VARIANT) SLICE_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(THREADS)
+                FLOW_VARIANT=$(TOP_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(THREADS)
 SLICE_RESULTS = $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_VARIANT)
 TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
+VIEW_SOURCE  ?= 4_cts
 
-.PHONY: slice-place slice-cts slice-views top-place floorplan-check
+.PHONY: slice-place slice-cts slice-views slice-view-files top-synth top-place floorplan-check
 
 slice-place:
 	mkdir -p $(BUILD)/flow_slice
 	$(SLICE_FLOW) SKIP_REPORT_METRICS=1 place
 
+# The tree step reads 3_place.odb, and timing repair follows the tree in
+# post_cts.tcl, so no repair step runs between them
 slice-cts: slice-place
-	$(SLICE_FLOW) SKIP_REPORT_METRICS=1 do-3_6_place_repair_timing cts
+	$(SLICE_FLOW) SKIP_REPORT_METRICS=1 cts
 
-# One corner a session, so that the fast view keeps its own clock-to-output
 slice-views: slice-cts
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typ
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
+	$(MAKE) slice-view-files
+
+# Slice LEF and Liberty for the top, one corner a session (several corners
+# in one session give the fast view the slow clock-to-output)
+slice-view-files:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEW_ODB=$(SLICE_RESULTS)/$(VIEW_SOURCE).odb VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) \
+	    VIEW_SDC=$(ROOT)/constraints/ite_slice.sdc \
+	        openroad -no_init -exit flow/ite_slice/views.tcl > $(SLICE_VIEWS)/ite_slice_$$corner.log 2>&1 || exit 1; \
+	done
+
+top-synth:
+	mkdir -p $(BUILD)/flow_top
+	$(TOP_FLOW) SKIP_REPORT_METRICS=1 synth
 
 top-place: slice-views
 	mkdir -p $(BUILD)/flow_top
@@ -85,18 +100,29 @@ floorplan-check:
 
 CI_OUT = $(BUILD)/ci
 
+# Benches run beside the flow; the flow part alone is ci-flow
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
 	signoff lock
-	signoff run signoff/ite_slice.toml --only lock,design,bench -j 4 --out $(CI_OUT)/slice_bench \
+	signoff run signoff/ite_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/slice_bench \
 	    > $(CI_OUT)/slice_bench.log 2>&1 & slice_job=$$!; \
-	signoff run signoff/ite_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_bench \
+	signoff run signoff/ite_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_bench \
 	    > $(CI_OUT)/top_bench.log 2>&1 & top_job=$$!; \
-	$(MAKE) slice-place SLICE_VARIANT=ci THREADS=6 > $(CI_OUT)/slice_place.log 2>&1; place=$$?; \
+	$(MAKE) ci-flow THREADS=6 > $(CI_OUT)/flow.log 2>&1; flow=$$?; \
 	wait $$slice_job; slice=$$?; wait $$top_job; top=$$?; \
-	tail -25 $(CI_OUT)/slice_bench.log; tail -25 $(CI_OUT)/top_bench.log; tail -5 $(CI_OUT)/slice_place.log; \
-	test $$place -eq 0 -a $$slice -eq 0 -a $$top -eq 0
-	$(MAKE) floorplan-check SLICE_VARIANT=ci
-	signoff run signoff/ite_slice.toml --early $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/ci/3_place.odb
-	signoff run signoff/ite_top.toml --early $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/ci/1_2_yosys.v
+	tail -25 $(CI_OUT)/slice_bench.log; tail -25 $(CI_OUT)/top_bench.log; tail -40 $(CI_OUT)/flow.log; \
+	test $$flow -eq 0 -a $$slice -eq 0 -a $$top -eq 0
+
+# Slice through global placement, quick slice views from the placed slice,
+# top synthesis on them, then the floorplan check and both early runs
+ci-flow:
+	mkdir -p $(CI_OUT)
+	$(MAKE) slice-place SLICE_VARIANT=ci
+	$(MAKE) slice-view-files SLICE_VARIANT=ci VIEW_SOURCE=3_place SLICE_VIEWS=$(CI_OUT)/views
+	$(MAKE) top-synth TOP_VARIANT=ci SLICE_VIEWS=$(CI_OUT)/views THREADS=1 > $(CI_OUT)/top_synth.log 2>&1 & synth_job=$$!; \
+	$(MAKE) floorplan-check SLICE_VARIANT=ci; check=$$?; \
+	signoff run signoff/ite_slice.toml --early $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/ci/3_place.odb; early=$$?; \
+	wait $$synth_job; synth=$$?; tail -5 $(CI_OUT)/top_synth.log; \
+	test $$check -eq 0 -a $$early -eq 0 -a $$synth -eq 0
+	signoff run signoff/ite_top.toml -D views=$(CI_OUT)/views --early $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/ci/1_2_yosys.v

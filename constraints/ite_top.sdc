@@ -72,9 +72,12 @@ if {$mode eq "func_sw_off"} {
     set_case_analysis 0 [get_pins -of_objects $clamp_and -filter "lib_pin_name == B"]
     # Every OR clamp's enable is high with slices 2 and 3 isolated
     set_case_analysis 1 [get_pins -of_objects $clamp_or -filter "lib_pin_name == B"]
+    # The reset pins stay out of the list and keep their func timing, so
+    # that the core reset's crossing into a slice's ring domain keeps its
+    # bound in this mode too
     set switched_inputs {}
     foreach pin [get_pins -of_objects $switched_slices -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ni {clk ring_clk}} {
+        if {[get_property $pin lib_pin_name] ni {clk ring_clk rst_n ring_rst_n}} {
             lappend switched_inputs $pin
         }
     }

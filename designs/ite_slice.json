@@ -96,7 +96,8 @@
  "model": "model/ite_ref_model.sv",
  "macros": [
   "RM_IHPSG13_1P_64x64_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

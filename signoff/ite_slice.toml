@@ -21,6 +21,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's SRAM, for the top's RTL around the slice in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------

@@ -6,6 +6,10 @@ include = "signoff/ite_top.limits.toml"
 design  = "design.json"
 patience = 8
 
+# Folder of the slice's views; CI points it at the quick views of its placed slice
+[vars]
+views = "build/views"
+
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/ite_top/base/1_2_yosys.v"
 odb   = "build/flow_top/results/ihp-sg13g2/ite_top/base/6_final.odb"
@@ -26,9 +30,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ite_slice"
-lef  = "build/views/ite_slice.lef"
-gds  = "build/views/ite_slice.gds"
-lib  = { slow = "build/views/ite_slice_slow.lib", typical = "build/views/ite_slice_typ.lib", fast = "build/views/ite_slice_fast.lib" }
+lef  = "$views/ite_slice.lef"
+gds  = "$views/ite_slice.gds"
+lib  = { slow = "$views/ite_slice_slow.lib", typical = "$views/ite_slice_typ.lib", fast = "$views/ite_slice_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -46,10 +46,21 @@ export SYNTH_HIERARCHICAL     = 1
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# 1:1.3 outline for 53% utilization: synthesized cell area without ABC's
-# buffers, 15% for the tree and repair, plus both SRAMs, over 0.53
-export DIE_AREA  ?= 0 0 1215.0 1579.5
-export CORE_AREA ?= 4.8 3.78 1210.2 1572.48
+# 1:1.3 outline for 53% utilization. The core holds the synthesized cell
+# area without ABC's buffers (844,309 um2), 15% more for the tree and
+# repair, and both SRAMs (99,978 um2), at 0.53: 2,020,628 um2, so a core of
+# 1246.7 x 1620.7 um. The die adds the 4.8 um and 3.78 um core margins on
+# each side, is rounded up to 5 um in width, and is 1.3 times as high.
+SLICE_CELL_AREA = 844309
+SLICE_SRAM_AREA = 99978
+SLICE_GROWTH    = 1.15
+SLICE_UTIL      = 0.53
+SLICE_ASPECT    = 1.3
+SLICE_CORE_W   := $(shell echo "sqrt(($(SLICE_CELL_AREA) * $(SLICE_GROWTH) + $(SLICE_SRAM_AREA)) / $(SLICE_UTIL) / $(SLICE_ASPECT))" | bc -l)
+SLICE_DIE_W    := $(shell echo "$(SLICE_CORE_W) 9.6" | awk '{w = $$1 + $$2; printf "%.1f", 5 * int((w + 4.999) / 5)}')
+SLICE_DIE_H    := $(shell echo "$(SLICE_DIE_W) * $(SLICE_ASPECT)" | bc -l | awk '{printf "%.2f", $$1}')
+export DIE_AREA  ?= 0 0 $(SLICE_DIE_W) $(SLICE_DIE_H)
+export CORE_AREA ?= 4.8 3.78 $(shell echo "$(SLICE_DIE_W) $(SLICE_DIE_H)" | awk '{printf "%.2f %.2f", $$1 - 4.8, $$2 - 3.78}')
 
 export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl

@@ -22,16 +22,15 @@ export VERILOG_FILES ?= $(sort $(wildcard $(ITE_ROOT)/rtl/top/*.v)) \
 export SDC_FILE      = $(ITE_ROOT)/constraints/ite_top.sdc
 
 # The slice is hardened alone and enters as a macro with its own views
-SLICE_VARIANT ?= base
-SLICE_RESULTS ?= $(ITE_ROOT)/build/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_VARIANT)
-TOP_SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
+SLICE_VIEWS ?= $(ITE_ROOT)/build/views
+TOP_SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
 
-export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(TOP_SRAM).lef $(SLICE_RESULTS)/ite_slice.lef
+export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(TOP_SRAM).lef $(SLICE_VIEWS)/ite_slice.lef
 export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds
-export ADDITIONAL_LIBS      = $(SRAM_HOME)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_RESULTS)/ite_slice_typ.lib
+export ADDITIONAL_LIBS      = $(SRAM_HOME)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/ite_slice_typ.lib
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_RESULTS)/ite_slice_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(SLICE_RESULTS)/ite_slice_fast.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/ite_slice_fast.lib
 
 export CORNERS = slow fast
 
@@ -49,13 +48,17 @@ export SYNTH_HIERARCHICAL     = 1
 # ---------------------------------------------------------------------------
 
 # L outline: W x H with the northeast corner (0.4 W by 0.45 H) removed, as a
-# polygon die. W holds four 1215 um slices with their channels and margins.
-# The bottom arm (0.55 H) holds the 11.3 um core edge, the 40 um south
-# strip, a 1579.5 um slice, the bus strip and 10 um below the notch. The
-# bus strip carries the 1192 nets that cross x = 0.6 W (994 of slices 2 and
-# 3, 198 host) at 60% of the Metal3 and Metal5 tracks (2.86 a um): 417 um.
-export TOP_WIDTH  ?= 5010.0
-export TOP_HEIGHT ?= 3742.0
+# polygon die. W holds four slices, two 25 um channels, the 60 um domain
+# channel, a 10 um margin at each end and the 10 um core edges. The bottom
+# arm (0.55 H) holds the 11.3 um core edge, the 40 um south strip, a slice,
+# the bus strip and 10 um below the notch. The bus strip carries the 1192
+# nets that cross x = 0.6 W (994 of slices 2 and 3, 198 host) at 60% of the
+# Metal3 and Metal5 tracks (2.86 a um): 417 um. The slice's size is read
+# from its abstract.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/ite_slice.lef 2>/dev/null)
+BUS_NETS    = 1192
+export TOP_WIDTH  ?= $(shell echo "$(SLICE_SIZE)" | awk '{printf "%.1f", 4 * $$1 + 2 * 25 + 60 + 2 * 10 + 2 * 10}')
+export TOP_HEIGHT ?= $(shell echo "$(SLICE_SIZE) $(BUS_NETS)" | awk '{h = 11.3 + 40 + $$2 + $$3 / 2.86 + 10; printf "%.1f", int(h / 0.55 + 0.999)}')
 TOP_NOTCH_X := $(shell echo "$(TOP_WIDTH) * 0.6" | bc -l)
 TOP_NOTCH_Y := $(shell echo "$(TOP_HEIGHT) * 0.55" | bc -l)
 CORE_EDGE    = 10.0

@@ -69,12 +69,24 @@ foreach inst $always_on {
 define_pdn_grid -macro -name slices_on -instances $patterns -halo 2.0 -voltage_domains CORE
 add_pdn_connect -grid slices_on -layers {TopMetal1 TopMetal2}
 
+# A macro grid with straps clears the core grid's straps on that layer over
+# its area, so slices 2 and 3 carry VDD_SW and VSS straps of their own, in
+# line with the core grid's VDD and VSS straps. pdngen leaves them apart from
+# each other and from the core grid; joins.tcl bridges them on TopMetal2.
+# The macro grid's offset counts from the slice's edge less its halo, the
+# core grid's from the core's edge
+set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+set core_ly     [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set switched_ly [expr {[[[lindex $switched 0] getBBox] yMin] / double($dbu) - 2.0}]
+set switched_offset [expr {fmod($core_ly + 20.0 - $switched_ly + 1000.0, 100.0)}]
+
 set patterns {}
 foreach inst $switched {
     lappend patterns [exact_pattern $inst]
 }
 define_pdn_grid -macro -name slices_switched -instances $patterns -halo 2.0 -voltage_domains CORE
-add_pdn_stripe  -grid slices_switched -layer TopMetal2 -width 10.00 -pitch 100.0 -offset 20.0 -spacing 40.0 -nets {VDD_SW VSS}
+add_pdn_stripe  -grid slices_switched -layer TopMetal2 -width 10.00 -pitch 100.0 -offset $switched_offset -spacing 40.0 \
+    -nets {VDD_SW VSS}
 add_pdn_connect -grid slices_switched -layers {TopMetal1 TopMetal2}
 
 # SRAMs: their Metal4 supply bars run north-south, so Metal5 straps cross
