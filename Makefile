@@ -18,7 +18,7 @@ help:
 	@echo "make ci        continuous-integration checks (the README's test command)"
 	@echo "make lint      verilator lint of the whole RTL"
 	@echo "make model     Murphi models of the tag protocol and the dispatch pipeline"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off (not yet run through)"
 
 # ---------------------------------------------------------------------------
 # RTL
@@ -126,3 +126,35 @@ ci-flow:
 	wait $$synth_job; synth=$$?; tail -5 $(CI_OUT)/top_synth.log; \
 	test $$check -eq 0 -a $$early -eq 0 -a $$synth -eq 0
 	signoff run signoff/ite_top.toml -D views=$(CI_OUT)/views --early $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/ci/1_2_yosys.v
+
+# ---------------------------------------------------------------------------
+# Whole run: both levels to GDS, then sign-off and own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: slice-final top-final signoff
+
+slice-final: slice-cts
+	$(SLICE_FLOW) finish
+	$(MAKE) slice-view-files VIEW_SOURCE=6_final
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/ite_slice.gds
+
+top-final: slice-final
+	mkdir -p $(BUILD)/flow_top
+	$(TOP_FLOW) finish
+
+signoff: top-final
+	signoff run signoff/ite_slice.toml -j $(THREADS)
+	signoff run signoff/ite_top.toml -j $(THREADS)
+	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v
+
+# Hand-off views of both levels, collected from the final runs
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: top-final
+	mkdir -p $(HANDOFF)/ite_slice $(HANDOFF)/ite_top
+	cp $(SLICE_VIEWS)/ite_slice.lef $(SLICE_VIEWS)/ite_slice_*.lib $(SLICE_VIEWS)/ite_slice.gds $(HANDOFF)/ite_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/ite_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/ite_top/
+	cp upf/ite_top.upf $(HANDOFF)/ite_top/

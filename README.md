@@ -16,9 +16,13 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow through placement
-exist for both levels; routing, extraction and the full sign-off run are not done. Every
-open item stands in `signoff/pending` with its figure and reason.
+The design is **not signed off**. RTL, testbench, reference model, Murphi models,
+constraints of every mode and the flow through placement exist for both levels, and all ten
+testbench runs pass on the RTL. Routing, extraction, GDS and the whole sign-off run are not
+done, the top misses setup at placement, and both levels are far above the hand-off
+sheet's size estimates. Every open item stands in `signoff/pending` with its figure and
+reason. Two items there start with 'tool:' because the sign-off command's mutant check
+fails on its own rewrite of the RTL; no own check stands in for them yet.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
@@ -27,20 +31,25 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r04 |
 | command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r04 |
-| testbench runs on the RTL | all pass | 10 of 10 | r04 |
-| coverage, top | 90% lines and branches | 98.0% lines, 97.3% branches | r05 |
-| mutants | 26 of 30 and 14 of 20 caught | not measured (tool fault, listed) | r05 |
-| Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | model |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r04 |
+| coverage | 90% of lines and branches | top 98.0% and 97.3%, slice 96.7% and 96.1% | r05 |
+| mutants | 26 of 30 and 14 of 20 caught | not measured: the check fails on its rewrite of the RTL | r05 |
+| Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
+| four-state reset simulation (own) | no control output unknown | 25 passed, 0 failed | r05 |
+| scan shift through every chain (own, RTL) | pattern out unchanged | 22 passed, 0 failed | r05 |
+| power-off four-state simulation (own) | no unknown past the clamps | fails on RTL (open, see r05) | r05 |
 | slice size | about 16,000 cells | 43,504 cells (unit synthesis, 10 slots) | r01 |
 | top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
-| slice utilization | 53% | 52.9% placed | r02 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | +0.048 ns after the clock tree (unrouted) | r02 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -7.40 ns placed, before the RTL pipelining | r03 |
+| slice utilization | 53% | 54.1% placed, 60.5% after the tree | r06 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.900 ns after the tree (unrouted) | r06 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | TOP_WNS | TOP_RUN |
 | hold, slow and fast | slack at least 0 | not measured on a routed design | |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | not measured | |
 | current density | under 70% of the limit | not measured | |
-| power-off four-state simulation | no X past the clamps | not run on a netlist (RTL run in progress) | |
 | DRC and LVS | clean | not run: no GDS | |
+
+RTL freeze has not been declared, and the slice outline (1260 x 1638 um) and the top's
+L-shaped die (5190 x 3848 um, notch 0.4 W by 0.45 H) are first estimates from run r06.
 
 ## Tools
 
@@ -51,9 +60,11 @@ Verilog, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` needs the 
 
 ## Test command
 
-`.ci/run` calls `make ci`, which runs, for both levels, `signoff run --only lock,design,bench`,
-the flow of the slice through global placement with its own floorplan check, and
-`signoff run --early` on the slice's placed database and on the top's synthesized netlist.
+`.ci/run` installs what it needs, and calls `make ci`. For both levels it runs
+`signoff run --only lock,design,bench,mutants`, and beside them the flow of the slice
+through global placement, quick slice views from the placed slice, the top's synthesis,
+`scripts/check_floorplan.tcl` on the placed slice, and `signoff run --early` on the slice's
+placed database and the top's synthesized netlist. It takes about 35 minutes on 15 cores.
 
 ## Make targets
 
@@ -62,9 +73,12 @@ the flow of the slice through global placement with its own floorplan check, and
 | `make ci` | the continuous-integration checks above |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | the two Murphi models (outside CI) |
-| `make slice-place`, `make top-place` | the flow of each level through detailed placement |
+| `make slice-place`, `make slice-cts` | the slice through placement, or through the clock tree |
+| `make slice-views` | the slice's LEF and its Liberty at each corner, one corner a session |
+| `make top-place` | the top through detailed placement on the slice's views |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | every level from a clean checkout, then the sign-off command and own checks |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (not yet run through) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF collected from the final runs (not yet run) |
 
 ## Layout of the repository
 
