@@ -495,8 +495,8 @@ section 7.
 ================
 
 The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
-The self-checking top-level testbench is written from the specification by an engineer
-other than the RTL's author, and is self-checking against the reference model. A slice is
+The top-level testbench is written from the specification, not from the RTL, and checks
+every completion against the reference model. A slice is
 tested where it stands in the top's testbench. Table 10-1 lists its runs. Their results are
 recorded with the runs and in the README, not here.
 

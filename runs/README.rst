@@ -20,6 +20,8 @@ record says otherwise. A dash means that the stage was not reached.
    r03   ite_top    detailed placement           -7.40     -5652      -0.71      \-        \-     L, 5010 x 3742
    r04   both       RTL bench, sign-off check    \-        \-         \-         \-        \-     \-
    r05   both       coverage and mutants         \-        \-         \-         \-        \-     \-
+   r06   ite_slice  clock tree and repair        -0.900    -49.6      +0.030     \-        \-     1260 x 1638
+   r07   ite_top    detailed placement           -2.81     -868.5     -0.70      \-        \-     L, 5190 x 3848
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 The pictures of the placed levels are in ``pictures/``.

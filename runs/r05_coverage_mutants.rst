@@ -57,8 +57,10 @@ Table 4-1 gives the own checks on the RTL.
 
 In the power-off simulation 97 top signals were already unknown before the force, among
 them the arbiter's request payload registers, which have no reset, and the request
-eligibility computed from them. The check therefore cannot yet tell an unknown that passed
-a clamp from the four-state pessimism of those registers. This is open.
+eligibility computed from them. A probe added to a scratch copy of the check printed the
+clamped returns two cycles after the force: the raw slice outputs read unknown in the bits
+of slices 2 and 3, and the top core's inputs read zero in every bit. The unknowns that
+stop phys 0 to 3 therefore enter by another path, which was not found. This is open.
 
 5. Not checked
 ==============

@@ -10,7 +10,7 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![placed top level](runs/pictures/ite_top_placed.png)
+![placed top level, from the placement before the top core was pipelined](runs/pictures/ite_top_placed.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
@@ -42,7 +42,7 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
 | slice utilization | 53% | 54.1% placed, 60.5% after the tree | r06 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -0.900 ns after the tree (unrouted) | r06 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | TOP_WNS | TOP_RUN |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -2.81 ns placed, before timing repair (r03 before the pipelining: -7.40 ns) | r07 |
 | hold, slow and fast | slack at least 0 | not measured on a routed design | |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | not measured | |
 | current density | under 70% of the limit | not measured | |
