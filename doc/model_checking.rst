@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. model_checking.rst : Murphi models of the protocol and pipeline
+.. ---------------------------------------------------------------------------
+
 ==========================================
 Heideite-ITE protocol and pipeline models
 ==========================================
