@@ -35,7 +35,14 @@ included).
    top core                    39,438     unit synthesis, 8,151 flip-flops
    top shell                    4,788     unit synthesis, 602 clamp cells
    top own logic               69,800     flow synthesis
+   slice, 10 slots, later      43,504     unit synthesis after bring-up, 6,784
+                                          flip-flops
+   top core, pipelined         47,144     unit synthesis after run r07's RTL change
+   top own, pipelined          51,932     top core plus the shell's 4,788
    ==========================  =========  ========================================
+
+The last three rows were taken with the same unit synthesis script after the bring-up and
+the top core's pipelining, and are the counts that the specification's size section uses.
 
 The matcher holds 64 (target, NCQ tag) entries matched against four broadcast lanes in one
 cycle: 256 target compares and 256 selects of one SActive bit out of 32. The four lanes
