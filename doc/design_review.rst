@@ -121,3 +121,30 @@ keep the budget of DR-2, which burst_return asserts. The NCQ tags are back to th
 latency that DR-2 found (the review estimated about 47 cycles for the 32nd tag of one SDB
 FIS), and longer while the host holds completions back. No run or model checks a bound on
 it, and this is a listed weakness.
+
+3. Known weaknesses
+===================
+
+Bring-up, the models and reading the RTL against the specification found the weaknesses
+in Table 3-1. None is fixed yet, and each is a listed open point of the design.
+
+.. table:: Table 3-1. Known weaknesses
+
+   ===  ==========================================================================  =========================
+   Id   Weakness                                                                    Where it shows
+   ===  ==========================================================================  =========================
+   W-1  NCQ tags of a good SDB return only after the completion reads context A     section 2 above
+   W-2  a request of a halted target already in the arbiter is still sent, and is   model rule 4
+        completed only by the drive's answer
+   W-3  an ERR lane does not clear the slice's BSY hold for that target              model rule 4
+   W-4  a response for an I/O of slices 0 and 1 that arrives on phys 4 to 7 while    power-down sequence,
+        isolation is applied is lost; firmware must drain such targets first        interface section 11.1
+   W-5  a dropped record keeps its sense entry until firmware releases it           model rule 1
+   W-6  a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
+        before TGT_ATTR
+   W-7  the record carries bits 5:0 of RESPONSE CODE only                           record format
+   W-8  the command gap is 1 cycle when a request reaches the slice one cycle       run r04
+        before the previous frame's last dword (goal 0)
+   W-9  the power-off four-state simulation on RTL fails: unknowns reach the top    run r05
+        core although the clamped returns read zero; the path is not found
+   ===  ==========================================================================  =========================
