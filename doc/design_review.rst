@@ -137,8 +137,8 @@ in Table 3-1. None is fixed yet, and each is a listed open point of the design.
    W-2  a request of a halted target already in the arbiter is still sent, and is   model rule 4
         completed only by the drive's answer
    W-3  an ERR lane does not clear the slice's BSY hold for that target              model rule 4
-   W-4  a response for an I/O of slices 0 and 1 that arrives on phys 4 to 7 while    power-down sequence,
-        isolation is applied is lost; firmware must drain such targets first        interface section 11.1
+   W-4  a response for an I/O of slices 0 and 1 that arrives on phys 4 to 7 while    interface, power-down
+        isolation is applied is lost; firmware must drain such targets first
    W-5  a dropped record keeps its sense entry until firmware releases it           model rule 1
    W-6  a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
         before TGT_ATTR
