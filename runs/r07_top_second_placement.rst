@@ -56,5 +56,14 @@ floorplan intends.
 4. Next
 =======
 
-Not done yet: timing repair at placement, a placement region for the central logic, and a
+Timing repair at placement (``do-3_6_place_repair_timing``, 12 threads) was started on this
+database and stopped after about 20 minutes without finishing its first iteration over
+3169 violating endpoints:
+
+::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -2.807 | -538.2 | -2219.9 | 3169 | u_core/u_tag_alloc/tag_any[3]
+
+Repair cannot close a gap of this size; the RTL and the floorplan must. Not done yet: a
+placement region for the central logic at the southeast corner of the west arm, and a
 register between the free flag and the grant path in the allocator.
