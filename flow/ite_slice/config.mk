@@ -47,13 +47,13 @@ export SYNTH_HIERARCHICAL     = 1
 # ---------------------------------------------------------------------------
 
 # 1:1.3 outline for 53% utilization. The core holds the synthesized cell
-# area without ABC's buffers (844,309 um2), 15% more for the tree and
-# repair, and both SRAMs (99,978 um2), at 0.53: 2,020,628 um2, so a core of
-# 1246.7 x 1620.7 um. The die adds the 4.8 um and 3.78 um core margins on
+# area without ABC's buffers (844,309 um2), 36% more for the tree, repair
+# and hold buffers (34% was measured after the tree in run r06), and both
+# SRAMs (99,978 um2), at 0.53: 2,355,224 um2, so a core of 1346 x 1750 um. The die adds the 4.8 um and 3.78 um core margins on
 # each side, is rounded up to 5 um in width, and is 1.3 times as high.
 SLICE_CELL_AREA = 844309
 SLICE_SRAM_AREA = 99978
-SLICE_GROWTH    = 1.15
+SLICE_GROWTH    = 1.36
 SLICE_UTIL      = 0.53
 SLICE_ASPECT    = 1.3
 SLICE_CORE_W   := $(shell echo "sqrt(($(SLICE_CELL_AREA) * $(SLICE_GROWTH) + $(SLICE_SRAM_AREA)) / $(SLICE_UTIL) / $(SLICE_ASPECT))" | bc -l)
@@ -98,7 +98,19 @@ export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
 export ITE_SDC                = $(SDC_FILE)
 
-export HOLD_SLACK_MARGIN  = 0.03
+# A margin of 0.03 ns left nothing at sign-off on this kit
+export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
+
+# Repair at global route is slow at this size; the last misses are mended
+# by ECO on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+
+# Decap cells break the kit's rule M1.b, so fill uses filler cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS ?= 0

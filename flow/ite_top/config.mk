@@ -26,7 +26,7 @@ SLICE_VIEWS ?= $(ITE_ROOT)/build/views
 TOP_SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(TOP_SRAM).lef $(SLICE_VIEWS)/ite_slice.lef
-export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds
+export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds $(SLICE_VIEWS)/ite_slice.gds
 export ADDITIONAL_LIBS      = $(SRAM_HOME)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/ite_slice_typ.lib
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib
@@ -101,5 +101,22 @@ export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
 export ITE_SDC                = $(SDC_FILE)
 
-export HOLD_SLACK_MARGIN  = 0.03
+# A margin of 0.03 ns left nothing at sign-off on this kit
+export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
+
+# Repair after the tree works on the worst fifth of the endpoints and skips
+# the last-gasp pass, which stalled for 20 minutes on this die (run r07)
+export TNS_END_PERCENT = 20
+export SKIP_LAST_GASP  = 1
+
+# Repair at global route is slow at this size; the last misses are mended
+# by ECO on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+
+# Decap cells break the kit's rule M1.b, so fill uses filler cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
