@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(ITE_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup repair is capped: on a path that logic depth decides, it otherwise
+# ran for over a thousand iterations without gaining a picosecond (run r08)
+repair_timing_helper -setup -max_iterations $::env(ITE_SETUP_ITERATIONS)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

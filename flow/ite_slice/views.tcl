@@ -55,8 +55,18 @@ if {$stage >= 4} {
 set ::env(ITE_VIEW) 1
 read_sdc $::env(VIEW_SDC)
 
+# The routed slice is timed on its extracted parasitics, earlier stages on
+# placement estimates
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $odb].spef
+if {$stage == 6} {
+    if {![file exists $spef]} {
+        error "views.tcl: no parasitics beside the routed database ($spef)"
+    }
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 if {$stage >= 4} {
     set_propagated_clock [all_clocks]
 }

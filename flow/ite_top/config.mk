@@ -100,6 +100,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
 export ITE_SDC                = $(SDC_FILE)
+export ITE_SETUP_ITERATIONS   = 300
 
 # A margin of 0.03 ns left nothing at sign-off on this kit
 export HOLD_SLACK_MARGIN  = 0.06
