@@ -66,6 +66,7 @@ module ite_completion (
 
     // Tag updates
     output wire [255:0] free_set,
+    output wire [3:0]   free_any,
     output wire [255:0] quar_set,
     output wire [255:0] pending_set,
     output wire         quar_clear_valid,
@@ -516,6 +517,13 @@ module ite_completion (
     );
 
     assign free_set    = {abort_free, 128'd0} | release_free;
+
+    // Slices that get a tag back in this cycle, found without the release decoder
+    wire       release_now   = p3_valid & (kind == KIND_RELEASE);
+    wire [3:0] release_slice = {release_now & (itt[7:6] == 2'd3), release_now & (itt[7:6] == 2'd2),
+                                release_now & (itt[7:6] == 2'd1), release_now & (itt[7:6] == 2'd0)};
+
+    assign free_any = release_slice | {|abort_free[127:64], |abort_free[63:0], 2'b00};
 
     wire [255:0] release_set_next = (release_set | (quarantine_mask & {256{quarantine_release}})) & ~release_free;
     assign quar_set    = {abort_quar, 128'd0};

@@ -24,6 +24,7 @@ module ite_resp_match (
 
     // Tag updates
     output wire [255:0] free_set,
+    output wire [3:0]   free_any,
     output wire [255:0] pending_set,
     output wire [255:0] quar_set,
     output wire [255:0] owed_good_set,
@@ -179,6 +180,25 @@ module ite_resp_match (
     endgenerate
 
     assign free_set      = record_free | freed_gated;
+
+    // Slices that get a tag back in this cycle, found without the decoded vectors
+    reg [3:0] free_any_next;
+    integer   y;
+    integer   z;
+
+    always @* begin
+        for (y = 0; y < 4; y = y + 1) begin
+            free_any_next[y] = freed_valid[y] & (|freed_mask[y*64 +: 64]);
+            for (z = 0; z < 4; z = z + 1) begin
+                if (free_valid[z] && free_itt[z*8+6 +: 2] == y[1:0]) begin
+                    free_any_next[y] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign free_any = free_any_next;
+
     assign pending_set   = free_set | failed_gated;
     assign quar_set      = failed_gated;
     assign owed_good_set = freed_gated;

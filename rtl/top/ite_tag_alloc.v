@@ -19,6 +19,7 @@ module ite_tag_alloc (
 
     // Mask updates
     input  wire [255:0] free_set,
+    input  wire [3:0]   free_any,
     input  wire [255:0] quar_set,
     input  wire         quar_clear_valid,
     input  wire [7:0]   quar_clear_itt,
@@ -46,75 +47,79 @@ module ite_tag_alloc (
     // Allocation
     // -----------------------------------------------------------------------
 
-    // Each slice's pick is chosen a cycle ahead from the registered masks. The search runs
-    // with and without the slice's own pick, and an allocation in the cycle selects the
-    // search without it. A tag freed in that cycle is not missed, since it reaches a grant
-    // register no earlier than one cycle after the free.
-    reg  [23:0] pick_q;
-    wire [5:0]  pick_slot = pick_q[grant_slice*6 +: 6];
+    // Each slice's pick is chosen a cycle ahead from the registered masks and held one-hot.
+    // The search runs with and without the slice's own pick, and an allocation in the cycle
+    // selects the search without it. A tag freed in that cycle is not missed, since it
+    // reaches a grant register no earlier than one cycle after the free. The slot number is
+    // encoded only for the granted slice, in the allocation cycle.
+    reg  [255:0] pick_onehot_q;
 
-    wire [63:0]  pick_onehot;
     wire [255:0] alloc_vec;
-    wire [23:0]  pick_next;
+    wire [255:0] pick_onehot_next;
     wire [3:0]   pick_any;
 
-    ite_decoder #(
-        .INDEX_WIDTH (6)
-    ) u_alloc (
-        .enable (grant_valid),
-        .index  (pick_slot),
-        .onehot (pick_onehot)
-    );
-
     genvar a;
-    genvar v;
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pick
             wire allocating = grant_valid & (grant_slice == a);
 
-            assign alloc_vec[a*64 +: 64] = pick_onehot & {64{grant_slice == a}};
+            wire [63:0] own_pick = pick_onehot_q[a*64 +: 64];
+            wire [63:0] ready    = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64];
 
-            wire [63:0] own_pick;
+            assign alloc_vec[a*64 +: 64] = own_pick & {64{allocating}};
 
-            ite_decoder #(
-                .INDEX_WIDTH (6)
-            ) u_own (
-                .enable (1'b1),
-                .index  (pick_q[a*6 +: 6]),
-                .onehot (own_pick)
+            // A free tag whose completion is still owed is taken only when no other is free,
+            // so ready tags sit below the other free tags in each search
+            wire [127:0] kept_in  = {free_q[a*64 +: 64], ready};
+            wire [127:0] moved_in = {free_q[a*64 +: 64] & ~own_pick, ready & ~own_pick};
+            wire [127:0] kept_onehot;
+            wire [127:0] moved_onehot;
+            wire         kept_any;
+            wire         moved_any;
+
+            ite_first_set #(
+                .WIDTH       (128),
+                .INDEX_WIDTH (7)
+            ) u_kept (
+                .vector (kept_in),
+                .onehot (kept_onehot),
+                .index  (),
+                .any    (kept_any)
             );
 
-            // Searches: 0 free and ready, 1 free; 2 and 3 the same without the own pick.
-            // A free tag whose completion is still owed is taken only when no other is free.
-            wire [255:0] search_in;
-            wire [23:0]  search_slot;
-            wire [3:0]   search_any;
+            ite_first_set #(
+                .WIDTH       (128),
+                .INDEX_WIDTH (7)
+            ) u_moved (
+                .vector (moved_in),
+                .onehot (moved_onehot),
+                .index  (),
+                .any    (moved_any)
+            );
 
-            assign search_in[63:0]    = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64];
-            assign search_in[127:64]  = free_q[a*64 +: 64];
-            assign search_in[191:128] = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64] & ~own_pick;
-            assign search_in[255:192] = free_q[a*64 +: 64] & ~own_pick;
+            wire [63:0] kept_pick  = kept_onehot[127:64] | kept_onehot[63:0];
+            wire [63:0] moved_pick = moved_onehot[127:64] | moved_onehot[63:0];
 
-            for (v = 0; v < 4; v = v + 1) begin : g_search
-                ite_first_set #(
-                    .WIDTH       (64),
-                    .INDEX_WIDTH (6)
-                ) u_search (
-                    .vector (search_in[v*64 +: 64]),
-                    .onehot (),
-                    .index  (search_slot[v*6 +: 6]),
-                    .any    (search_any[v])
-                );
-            end
-
-            wire [5:0] kept_slot  = search_any[0] ? search_slot[5:0] : search_slot[11:6];
-            wire [5:0] moved_slot = search_any[2] ? search_slot[17:12] : search_slot[23:18];
-
-            assign pick_next[a*6 +: 6] = allocating ? moved_slot : kept_slot;
-            assign pick_any[a]         = allocating ? search_any[3] : search_any[1];
+            assign pick_onehot_next[a*64 +: 64] = allocating ? moved_pick : kept_pick;
+            assign pick_any[a]                  = allocating ? moved_any : kept_any;
         end
     endgenerate
+
+    // Slot of the granted slice's pick
+    wire [63:0] grant_pick = pick_onehot_q[grant_slice*64 +: 64];
+
+    reg [5:0] pick_slot;
+    integer   slot;
+
+    always @* begin
+        pick_slot = 6'd0;
+        for (slot = 0; slot < 64; slot = slot + 1) begin
+            if (grant_pick[slot]) begin
+                pick_slot = pick_slot | slot[5:0];
+            end
+        end
+    end
 
     // The granted slice held a free tag when its pick was made
     reg [3:0] pick_valid;
@@ -149,7 +154,9 @@ module ite_tag_alloc (
     wire [255:0] pending_next = (pend_q | pending_set) & ~pending_clear_vec;
 
     // A slice keeps a free tag after an allocation if it held two. This is found from
-    // the registered mask in parallel with the allocation itself.
+    // the registered mask in parallel with the allocation itself. Tags freed in the cycle
+    // come in as one bit a slice from their sources, which keeps the wide OR of the
+    // decoded free vectors off this path.
     wire [3:0] tag_any_next;
 
     genvar s;
@@ -175,7 +182,7 @@ module ite_tag_alloc (
             wire allocating = grant_valid & (grant_slice == s);
             wire kept       = allocating ? two_level[0] : any_level[0];
 
-            assign tag_any_next[s] = kept | (|free_set[s*64 +: 64]);
+            assign tag_any_next[s] = kept | free_any[s];
         end
     endgenerate
 
@@ -218,9 +225,9 @@ module ite_tag_alloc (
     // Registers
     // -----------------------------------------------------------------------
 
-    localparam CHAIN = 256 * 3 + 24 + 4 + 4 + 9 + 64 + 24;
+    localparam CHAIN = 256 * 3 + 256 + 4 + 4 + 9 + 64 + 24;
 
-    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_q, pick_valid, tag_any, outstanding_sw,
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
                               group_count, quarter_count};
 
     always @(posedge clk or negedge rst_n) begin
@@ -228,20 +235,20 @@ module ite_tag_alloc (
             free_q          <= {256{1'b1}};
             quar_q          <= 256'd0;
             pend_q          <= 256'd0;
-            pick_q          <= 24'd0;
+            pick_onehot_q   <= {4{64'd1}};
             pick_valid      <= 4'hf;
             tag_any         <= 4'hf;
             outstanding_sw  <= 9'd0;
             group_count     <= 64'd0;
             quarter_count   <= 24'd0;
         end else if (scan_en) begin
-            {free_q, quar_q, pend_q, pick_q, pick_valid, tag_any, outstanding_sw,
+            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
              group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
         end else begin
             free_q          <= free_next;
             quar_q          <= quar_next;
             pend_q          <= pending_next;
-            pick_q          <= pick_next;
+            pick_onehot_q   <= pick_onehot_next;
             pick_valid      <= pick_any;
             tag_any         <= tag_any_next;
             outstanding_sw  <= outstanding_next;
@@ -265,6 +272,8 @@ module ite_tag_alloc (
             assert ((free_set & free_q) == 256'd0);
             assert ((free_set & alloc_vec) == 256'd0);
             assert ((quar_set & free_q) == 256'd0);
+            // The per-slice free bits agree with the free vector
+            assert (free_any == {|free_set[255:192], |free_set[191:128], |free_set[127:64], |free_set[63:0]});
         end
     end
 

@@ -177,9 +177,11 @@ module ite_top_core (
     wire [7:0]   alloc_itt;
 
     wire [255:0] match_free_set;
+    wire [3:0]   match_free_any;
     wire [255:0] match_pending_set;
     wire [255:0] match_quar_set;
     wire [255:0] cpl_free_set;
+    wire [3:0]   cpl_free_any;
     wire [255:0] cpl_quar_set;
     wire [255:0] cpl_pending_set;
     wire         quar_clear_valid;
@@ -329,6 +331,7 @@ module ite_top_core (
         .grant_slice         (grant_slice),
         .alloc_itt           (alloc_itt),
         .free_set            (match_free_set | cpl_free_set),
+        .free_any            (match_free_any | cpl_free_any),
         .quar_set            (match_quar_set | cpl_quar_set),
         .quar_clear_valid    (quar_clear_valid),
         .quar_clear_itt      (quar_clear_itt),
@@ -397,6 +400,7 @@ module ite_top_core (
         .ret_failed_mask   (ret_failed_mask),
         .abort_clear       (credit_reset),
         .free_set          (match_free_set),
+        .free_any          (match_free_any),
         .pending_set       (match_pending_set),
         .quar_set          (match_quar_set),
         .owed_good_set     (owed_good_set),
@@ -461,6 +465,7 @@ module ite_top_core (
         .awaiting_sw         (awaiting_sw),
         .lanes_sw_idle       (lanes_sw_idle),
         .free_set            (cpl_free_set),
+        .free_any            (cpl_free_any),
         .quar_set            (cpl_quar_set),
         .pending_set         (cpl_pending_set),
         .quar_clear_valid    (quar_clear_valid),
