@@ -96,6 +96,7 @@ module ite_slice_tx_conn #(
     reg [7:0]              conn_target_q;
     reg                    conn_stp_q;
     reg [OPEN_SLOTS-1:0]   open_pick_q;
+    reg [OPEN_SLOTS-1:0]   stream_pick_q;
     reg [4*OPEN_SLOTS-1:0] fifo_q;
     reg [3:0]              write_ptr_q;
     reg [3:0]              read_ptr_q;
@@ -143,28 +144,36 @@ module ite_slice_tx_conn #(
 
     wire [OPEN_SLOTS-1:0] open_candidates   = slot_queued & mine &
                                               ~(slot_stp & (slot_held | {OPEN_SLOTS{~busy_free}}));
-    // A request whose last beat is being stored may follow at once
-    wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & mine & ~slot_stp & target_match;
+    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & target_match;
+    wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
+
+    // The stream pick is made a cycle ahead, and a request whose last beat is
+    // being stored joins it in its own cycle, so a command queued until the
+    // CRC dword is built still follows without a gap. Within a connection a
+    // slot becomes queued only by arriving, so the held pick, while it stays
+    // queued, is still the lowest candidate.
+    wire [OPEN_SLOTS-1:0] stream_pending = (stream_pick_q & slot_queued) | (slot_arriving & stream_eligible);
 
     reg [OPEN_SLOTS-1:0] open_lowest;
     reg [OPEN_SLOTS-1:0] stream_lowest;
+    reg [OPEN_SLOTS-1:0] stream_select;
 
     always @* begin
         open_lowest   = {OPEN_SLOTS{1'b0}};
         stream_lowest = {OPEN_SLOTS{1'b0}};
+        stream_select = {OPEN_SLOTS{1'b0}};
         for (i = OPEN_SLOTS - 1; i >= 0; i = i - 1) begin
             if (open_candidates[i])
                 open_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
             if (stream_candidates[i])
                 stream_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
+            if (stream_pending[i])
+                stream_select = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
         end
     end
 
-    // The OPEN pick is one cycle old, so it is checked against the slot state
-    // again. The stream pick is taken in the same cycle, so a command queued
-    // until the CRC dword of a frame is built still follows it without a gap.
+    // The OPEN pick is one cycle old, so it is checked against the slot state again
     wire [OPEN_SLOTS-1:0] open_select   = open_pick_q & slot_queued;
-    wire [OPEN_SLOTS-1:0] stream_select = stream_lowest;
     wire                  open_any      = |open_select;
     wire                  stream_any    = |stream_select;
 
@@ -397,22 +406,24 @@ module ite_slice_tx_conn #(
             conn_target_q <= 8'd0;
             conn_stp_q    <= 1'b0;
             open_pick_q   <= {OPEN_SLOTS{1'b0}};
+            stream_pick_q <= {OPEN_SLOTS{1'b0}};
             ev_valid_q    <= 1'b0;
             ev_code_q     <= 3'd0;
             rx_open_q     <= 1'b0;
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, conn_stp_q, open_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
-                {state_q[1:0], current_q, conn_target_q, conn_stp_q, open_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
+            {state_q, current_q, conn_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
+                {state_q[1:0], current_q, conn_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
         end else begin
-            state_q     <= state_next;
-            current_q   <= current_next;
-            open_pick_q <= open_lowest;
-            ev_valid_q  <= phy_ev_valid;
-            ev_code_q   <= phy_ev_code;
-            rx_open_q   <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
-            close_q     <= close_next;
+            state_q       <= state_next;
+            current_q     <= current_next;
+            open_pick_q   <= open_lowest;
+            stream_pick_q <= stream_lowest;
+            ev_valid_q    <= phy_ev_valid;
+            ev_code_q     <= phy_ev_code;
+            rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
+            close_q       <= close_next;
 
             // Inbound and outbound connections never overlap, so a close
             // event while an inbound one is open ends the inbound one
@@ -429,10 +440,15 @@ module ite_slice_tx_conn #(
     end
 
     reg [4*OPEN_SLOTS-1:0] fifo_written;
+    integer                entry;
 
+    // The write is spelled out per entry: the sign-off mutant check's
+    // simulator reads a variable part-select write as zero beyond entry 0
     always @* begin
-        fifo_written                     = fifo_q;
-        fifo_written[write_ptr_q*4 +: 4] = current_index;
+        fifo_written = fifo_q;
+        for (entry = 0; entry < OPEN_SLOTS; entry = entry + 1)
+            if (write_ptr_q == entry[3:0])
+                fifo_written[entry*4 +: 4] = current_index;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -94,9 +94,7 @@ module ite_slice_tx_frame #(
     // stage, which saves a cycle at every OPEN and after every idle gap
     wire direct     = start & ~active_q & stage_load & ~flush;
 
-    wire [1:0]            select_type = direct ? start_type : type_q;
-    wire [3:0]            select_word = direct ? 4'd0 : word_q;
-    wire [OPEN_SLOTS-1:0] select_slot = direct ? start_slot : slot_q;
+    wire [1:0] select_type = direct ? start_type : type_q;
 
     assign last     = word_step & word_last;
     assign busy     = active_q;
@@ -106,6 +104,13 @@ module ite_slice_tx_frame #(
     // Field select
     // -----------------------------------------------------------------------
 
+    // Only the first dword of a direct start selects from the start slot. All
+    // later dwords select from the slot register, which keeps the connection
+    // manager's pick off the wide field multiplexer.
+    reg [7:0]  first_target;
+    reg        first_write;
+    reg [23:0] first_dest;
+    reg [7:0]  first_length;
     reg [7:0]  itt;
     reg        write;
     reg [7:0]  target;
@@ -118,6 +123,19 @@ module ite_slice_tx_frame #(
     integer    i;
 
     always @* begin
+        first_target = 8'd0;
+        first_write  = 1'b0;
+        first_dest   = 24'd0;
+        first_length = 8'd0;
+        for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
+            first_target = first_target | ({8{start_slot[i]}}  & slot_target[i*8 +: 8]);
+            first_write  = first_write  | (start_slot[i]       & slot_write[i]);
+            first_dest   = first_dest   | ({24{start_slot[i]}} & slot_dest[i*64 +: 24]);
+            first_length = first_length | ({8{start_slot[i]}}  & slot_length[i*16 +: 8]);
+        end
+    end
+
+    always @* begin
         itt    = 8'd0;
         write  = 1'b0;
         target = 8'd0;
@@ -128,15 +146,15 @@ module ite_slice_tx_frame #(
         opcode = 8'd0;
         length = 16'd0;
         for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
-            itt    = itt    | ({8{select_slot[i]}}  & slot_itt[i*8 +: 8]);
-            write  = write  | (select_slot[i]       & slot_write[i]);
-            target = target | ({8{select_slot[i]}}  & slot_target[i*8 +: 8]);
-            ncq    = ncq    | ({5{select_slot[i]}}  & slot_ncq[i*5 +: 5]);
-            dest   = dest   | ({64{select_slot[i]}} & slot_dest[i*64 +: 64]);
-            lba    = lba    | ({32{select_slot[i]}} & slot_lba[i*32 +: 32]);
-            lun    = lun    | ({8{select_slot[i]}}  & slot_lun[i*8 +: 8]);
-            opcode = opcode | ({8{select_slot[i]}}  & slot_opcode[i*8 +: 8]);
-            length = length | ({16{select_slot[i]}} & slot_length[i*16 +: 16]);
+            itt    = itt    | ({8{slot_q[i]}}  & slot_itt[i*8 +: 8]);
+            write  = write  | (slot_q[i]       & slot_write[i]);
+            target = target | ({8{slot_q[i]}}  & slot_target[i*8 +: 8]);
+            ncq    = ncq    | ({5{slot_q[i]}}  & slot_ncq[i*5 +: 5]);
+            dest   = dest   | ({64{slot_q[i]}} & slot_dest[i*64 +: 64]);
+            lba    = lba    | ({32{slot_q[i]}} & slot_lba[i*32 +: 32]);
+            lun    = lun    | ({8{slot_q[i]}}  & slot_lun[i*8 +: 8]);
+            opcode = opcode | ({8{slot_q[i]}}  & slot_opcode[i*8 +: 8]);
+            length = length | ({16{slot_q[i]}} & slot_length[i*16 +: 16]);
         end
     end
 
@@ -148,43 +166,54 @@ module ite_slice_tx_frame #(
     wire [7:0] open_byte0 = {3'b100, open_stp, 4'h1};
 
     // SATA FIS dwords carry byte 0 in bits 7:0
-    wire [7:0] fis_command = write ? 8'h61 : 8'h60;
+    wire [7:0] fis_command       = write ? 8'h61 : 8'h60;
+    wire [7:0] first_fis_command = first_write ? 8'h61 : 8'h60;
 
-    reg [31:0] dword;
+    reg [31:0] first_dword;
 
     always @* begin
-        dword = 32'd0;
-        case (select_type)
+        case (start_type)
+            TYPE_OPEN: first_dword = {open_byte0, 8'h00, 8'h00, first_target};
+            TYPE_SSP:  first_dword = {8'h06, first_dest};
+            default:   first_dword = {first_length, first_fis_command, 8'h80, 8'h27};
+        endcase
+    end
+
+    reg [31:0] next_dword;
+
+    always @* begin
+        next_dword = 32'd0;
+        case (type_q)
             TYPE_OPEN: begin
-                case (select_word)
-                    4'd0:    dword = {open_byte0, 8'h00, 8'h00, target};
-                    4'd1:    dword = dest[63:32];
-                    4'd2:    dword = dest[31:0];
-                    4'd3:    dword = sas_addr[63:32];
-                    4'd4:    dword = sas_addr[31:0];
-                    default: dword = 32'd0;
+                case (word_q)
+                    4'd0:    next_dword = {open_byte0, 8'h00, 8'h00, target};
+                    4'd1:    next_dword = dest[63:32];
+                    4'd2:    next_dword = dest[31:0];
+                    4'd3:    next_dword = sas_addr[63:32];
+                    4'd4:    next_dword = sas_addr[31:0];
+                    default: next_dword = 32'd0;
                 endcase
             end
             TYPE_SSP: begin
-                case (select_word)
-                    4'd0:    dword = {8'h06, dest[23:0]};
-                    4'd1:    dword = {8'h00, sas_addr[23:0]};
-                    4'd4:    dword = {8'h00, itt, 16'hFFFF};
-                    4'd6:    dword = {8'h00, lun, 16'h0000};
-                    4'd9:    dword = {opcode, 24'h000000};
-                    4'd10:   dword = {16'h0000, lba[31:16]};
-                    4'd11:   dword = {lba[15:0], 16'h0000};
-                    4'd12:   dword = {length, 16'h0000};
-                    default: dword = 32'd0;
+                case (word_q)
+                    4'd0:    next_dword = {8'h06, dest[23:0]};
+                    4'd1:    next_dword = {8'h00, sas_addr[23:0]};
+                    4'd4:    next_dword = {8'h00, itt, 16'hFFFF};
+                    4'd6:    next_dword = {8'h00, lun, 16'h0000};
+                    4'd9:    next_dword = {opcode, 24'h000000};
+                    4'd10:   next_dword = {16'h0000, lba[31:16]};
+                    4'd11:   next_dword = {lba[15:0], 16'h0000};
+                    4'd12:   next_dword = {length, 16'h0000};
+                    default: next_dword = 32'd0;
                 endcase
             end
             default: begin
-                case (select_word)
-                    4'd0:    dword = {length[7:0], fis_command, 8'h80, 8'h27};
-                    4'd1:    dword = {8'h40, lba[23:0]};
-                    4'd2:    dword = {length[15:8], 16'h0000, lba[31:24]};
-                    4'd3:    dword = {24'h000000, ncq, 3'b000};
-                    default: dword = 32'd0;
+                case (word_q)
+                    4'd0:    next_dword = {length[7:0], fis_command, 8'h80, 8'h27};
+                    4'd1:    next_dword = {8'h40, lba[23:0]};
+                    4'd2:    next_dword = {length[15:8], 16'h0000, lba[31:24]};
+                    4'd3:    next_dword = {24'h000000, ncq, 3'b000};
+                    default: next_dword = 32'd0;
                 endcase
             end
         endcase
@@ -243,8 +272,8 @@ module ite_slice_tx_frame #(
             {stage_data_q, stage_sof_q, stage_crc_q, stage_type_q} <=
                 {stage_data_q[30:0], stage_sof_q, stage_crc_q, stage_type_q, active_q};
         end else if (stage_load) begin
-            stage_data_q <= dword;
-            stage_sof_q  <= select_word == 4'd0;
+            stage_data_q <= direct ? first_dword : next_dword;
+            stage_sof_q  <= direct | (word_q == 4'd0);
             stage_crc_q  <= word_last & ~direct;
             stage_type_q <= select_type;
         end

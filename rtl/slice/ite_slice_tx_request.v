@@ -80,6 +80,7 @@ module ite_slice_tx_request #(
 
     reg                  active_q;
     reg [2:0]            count_q;
+    reg                  final_q;
     reg [OPEN_SLOTS-1:0] next_free_q;
     reg [OPEN_SLOTS-1:0] fill_q;
     reg [7:0]            target_q;
@@ -110,7 +111,9 @@ module ite_slice_tx_request #(
 
     wire first_beat = valid_q & first_q;
     wire next_beat  = valid_q & ~first_q & active_q;
-    wire last_beat  = next_beat & (count_q == 3'd4);
+    // The last beat has a flag register of its own, which keeps the count
+    // decode off the connection managers' stream pick
+    wire last_beat  = next_beat & final_q;
 
     assign beat[0] = first_beat;
     assign beat[1] = next_beat & (count_q == 3'd1);
@@ -122,6 +125,7 @@ module ite_slice_tx_request #(
         if (!rst_n) begin
             active_q     <= 1'b0;
             count_q      <= 3'd0;
+            final_q      <= 1'b0;
             next_free_q  <= {OPEN_SLOTS{1'b0}};
             fill_q       <= {OPEN_SLOTS{1'b0}};
             target_q     <= 8'd0;
@@ -130,8 +134,8 @@ module ite_slice_tx_request #(
             abort_seen_q <= 1'b0;
             owed_q       <= 4'd0;
         end else if (scan_en) begin
-            {active_q, count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q} <=
-                {count_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
+            {active_q, count_q, final_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q} <=
+                {count_q, final_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
         end else begin
             next_free_q  <= lowest_free;
             abort_seen_q <= abort_q;
@@ -163,12 +167,14 @@ module ite_slice_tx_request #(
             end else if (first_beat) begin
                 active_q <= 1'b1;
                 count_q  <= 3'd1;
+                final_q  <= 1'b0;
                 fill_q   <= next_free_q;
                 target_q <= data_q[15:8];
             end else if (last_beat) begin
                 active_q <= 1'b0;
             end else if (next_beat) begin
                 count_q <= count_q + 3'd1;
+                final_q <= count_q == 3'd3;
             end
         end
     end
