@@ -131,21 +131,113 @@ ci-flow:
 # Whole run: both levels to GDS, then sign-off and own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: slice-final top-final signoff
+.PHONY: slice-final top-final signoff signoff-runs
 
 slice-final: slice-cts
 	$(SLICE_FLOW) finish
 	$(MAKE) slice-view-files VIEW_SOURCE=6_final
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/ite_slice.gds
 
 top-final: slice-final
 	mkdir -p $(BUILD)/flow_top
 	$(TOP_FLOW) finish
 
+# The slice is judged first, since the top's levels check reads its run.
+# A failed run does not stop the next; the target fails at the end.
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff-runs:
+	status=0; \
+	signoff run signoff/ite_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ite_top.toml -j $(THREADS) || status=1; \
+	exit $$status
+
 signoff: top-final
-	signoff run signoff/ite_slice.toml -j $(THREADS)
-	signoff run signoff/ite_top.toml -j $(THREADS)
-	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) pictures || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Own checks on the routed levels
+# ---------------------------------------------------------------------------
+
+OWN = $(BUILD)/own
+
+.PHONY: own-checks own-checks-bad flat-timing current-density slice-utilization ir-sum clock-report
+.PHONY: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
+
+own-checks:
+	status=0; \
+	for check in flat-timing current-density slice-utilization ir-sum clock-report; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
+
+flat-timing:
+	FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
+
+# The slice runs first: the top's run reads the slice's power from its summary
+current-density:
+	CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json \
+	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
+	CD_LEVEL=ite_top CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_top/report.json \
+	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
+
+# Utilization as the specification defines it, against 53% +- 1
+slice-utilization:
+	UTIL_BAND="52 54" openroad -no_init -exit scripts/slice_utilization.tcl
+
+ir-sum:
+	python3 scripts/ir_sum.py --top $(SIGNOFF_OUT)/ite_top/report.json --slice $(SIGNOFF_OUT)/ite_slice/report.json
+
+SLOW_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+clock-report:
+	mkdir -p $(OWN)
+	REPORT_ODB=$(SLICE_RESULTS)/6_final.odb REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	REPORT_SDC=$(ROOT)/constraints/ite_slice.sdc REPORT_OUT=$(OWN)/clock_ite_slice.txt \
+	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	    openroad -no_init -exit scripts/clock_report.tcl
+	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	REPORT_SDC=$(ROOT)/constraints/ite_top.sdc REPORT_OUT=$(OWN)/clock_ite_top.txt \
+	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib" \
+	    openroad -no_init -exit scripts/clock_report.tcl
+
+flat-timing-bad:
+	! FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_OUT=$(OWN)/cases/flat_timing_no_nets \
+	    sta -no_init -exit scripts/flat_timing.tcl
+	grep -q "drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
+
+current-density-bad:
+	! CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
+	    CD_OUT=$(OWN)/cases/current_density_hot openroad -no_init -threads 2 -exit scripts/current_density.tcl
+	grep -q "^FAIL VDD Metal1:" $(OWN)/cases/current_density_hot/summary.txt
+
+slice-utilization-bad:
+	! UTIL_BAND="52 54" UTIL_DEF=tests/cases/slice_utilization_overfull.def \
+	    UTIL_SUMMARY=$(OWN)/cases/slice_utilization_overfull.txt openroad -no_init -exit scripts/slice_utilization.tcl
+	grep -q "utilization 58.00 % outside" $(OWN)/cases/slice_utilization_overfull.txt
+
+ir-sum-bad:
+	! python3 scripts/ir_sum.py --top tests/cases/ir_sum_over_budget_top.json \
+	    --slice tests/cases/ir_sum_over_budget_slice.json --summary $(OWN)/cases/ir_sum_over_budget.txt
+	grep -q "^FAIL VDD " $(OWN)/cases/ir_sum_over_budget.txt
+
+# ---------------------------------------------------------------------------
+# Layout pictures for runs/
+# ---------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures:
+	mkdir -p runs/pictures
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=runs/pictures/ite_slice_final.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/pictures/ite_top_final.png
 
 # Hand-off views of both levels, collected from the final runs
 HANDOFF = $(BUILD)/handoff
