@@ -6,6 +6,7 @@ set -u
 source "$(dirname "$0")/sim_common.sh"
 
 setup_sources "reset_x${CHECK_CASE:+_$CHECK_CASE}"
+icarus_models
 for index in 0 1 2 3; do
     scope=$(slice_scope $index) || cannot_run "no scope for slice $index: $scope"
     DEFINES+=("-DSLICE_SCOPE_$index=$scope")

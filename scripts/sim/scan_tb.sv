@@ -12,10 +12,25 @@ module scan_tb;
     localparam int EXTRA  = 128;
 
     int max_length;
+    int flush;
+    int expected [CHAINS];
+    string expect_text;
 
+    // Optional lengths to match, for a netlist against its RTL
     initial begin
         if (!$value$plusargs("max_length=%d", max_length))
             max_length = 16384;
+        if (!$value$plusargs("flush=%d", flush))
+            flush = 0;
+        for (int c = 0; c < CHAINS; c++)
+            expected[c] = -1;
+        if ($value$plusargs("expect=%s", expect_text))
+            if ($sscanf(expect_text, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", expected[0], expected[1], expected[2],
+                        expected[3], expected[4], expected[5], expected[6], expected[7], expected[8],
+                        expected[9]) != CHAINS) begin
+                $display("ERROR +expect needs %0d lengths: %s", CHAINS, expect_text);
+                failed++;
+            end
     end
 
     // =======================================================================
@@ -73,6 +88,12 @@ module scan_tb;
             first_mismatch[c] = -1;
 
         repeat (4) @(negedge clk);
+
+        // A two-state simulator starts the registers at arbitrary values,
+        // so zeros are shifted in first and the marker follows them
+        scan_in = '0;
+        repeat (flush) @(negedge clk);
+
         pending = CHAINS;
         for (int t = 0; t <= 2 * max_length + EXTRA && pending > 0; t++) begin
             for (int c = 0; c < CHAINS; c++)
@@ -116,6 +137,11 @@ module scan_tb;
                                           c, mismatches[c], compared[c], length[c], first_mismatch[c]));
             end
         end
+
+        for (int c = 0; c < CHAINS; c++)
+            if (expected[c] >= 0)
+                check(found[c] && length[c] == expected[c],
+                      $sformatf("chain %0d: length %0d as in the RTL (%0d)", c, found[c] ? length[c] : -1, expected[c]));
 
         // The four slices are one block, so their chains match
         check(length[2] == length[4] && length[4] == length[6] && length[6] == length[8],
