@@ -235,8 +235,11 @@ module ite_arbiter (
             eligible_next[n*8 +: 8] = eligible(wide_next[n*8 +: 8],
                                                push_set[n] ? push_io[114] : req_io[n*115+114],
                                                phy_enable);
+            // A pushed slot's hint compares the new request's target, as its
+            // eligibility does; the old payload may never have been written
             for (p = 0; p < 8; p = p + 1) begin
-                hint_next[n*8+p] = last_valid[p] & (last_target[p*8 +: 8] == req_io[n*115+96 +: 8]);
+                hint_next[n*8+p] = last_valid[p] &
+                                   (last_target[p*8 +: 8] == (push_set[n] ? push_io[96 +: 8] : req_io[n*115+96 +: 8]));
             end
         end
         for (p = 0; p < 8; p = p + 1) begin
