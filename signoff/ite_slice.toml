@@ -6,10 +6,14 @@ include = "signoff/ite_slice.limits.toml"
 design  = "designs/ite_slice.json"
 patience = 4
 
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow_slice/results/ihp-sg13g2/ite_slice/base/1_2_yosys.v"
-odb   = "build/flow_slice/results/ihp-sg13g2/ite_slice/base/6_final.odb"
-gds   = "build/flow_slice/results/ihp-sg13g2/ite_slice/base/6_final.gds"
+synth = "build/flow_slice/results/ihp-sg13g2/ite_slice/$variant/1_2_yosys.v"
+odb   = "build/flow_slice/results/ihp-sg13g2/ite_slice/$variant/6_final.odb"
+gds   = "build/flow_slice/results/ihp-sg13g2/ite_slice/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Memories

@@ -8,12 +8,13 @@ patience = 8
 
 # Folder of the slice's views; CI points it at the quick views of its placed slice
 [vars]
-views = "build/views"
+views   = "build/views"
+variant = "base"
 
 [files]
-synth = "build/flow_top/results/ihp-sg13g2/ite_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/ihp-sg13g2/ite_top/base/6_final.odb"
-gds   = "build/flow_top/results/ihp-sg13g2/ite_top/base/6_final.gds"
+synth = "build/flow_top/results/ihp-sg13g2/ite_top/$variant/1_2_yosys.v"
+odb   = "build/flow_top/results/ihp-sg13g2/ite_top/$variant/6_final.odb"
+gds   = "build/flow_top/results/ihp-sg13g2/ite_top/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Memories and the hardened slice

@@ -93,8 +93,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+# Leaves obey Liberty's fanout limit of 8. Across the 5.6 mm die, buffers
+# every 100 um gave a 5.8 ns tree of about 30 buf_16 stages in series, each
+# 0.11 ns of intrinsic delay against 3 ps of wire; 400 um cuts the stages
+# fourfold (run r10)
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+export CTS_BUF_DISTANCE  = 400
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
