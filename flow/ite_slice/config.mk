@@ -114,4 +114,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Global routing left 39 single-track overflows, scattered, after 30 rounds
+# and 84 minutes (run r10); the detailed router takes them, so ten rounds
+# are run and the routing goes on
+export ALLOW_CONGESTION   = 1
+export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+
 export SKIP_REPORT_METRICS ?= 0
