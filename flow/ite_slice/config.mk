@@ -64,6 +64,7 @@ export CORE_AREA ?= 4.8 3.78 $(shell echo "$(SLICE_DIE_W) $(SLICE_DIE_H)" | awk 
 
 export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/pre_grt.tcl
 
 export MACRO_PLACEMENT_TCL = $(ITE_FLOW)/ite_slice/macros.tcl
 export IO_CONSTRAINTS      = $(ITE_FLOW)/ite_slice/pins.tcl

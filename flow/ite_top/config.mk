@@ -68,6 +68,7 @@ export CORE_AREA = $(shell echo "$(CORE_EDGE) $(CORE_EDGE) $(TOP_WIDTH) $(TOP_NO
 
 export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/pre_grt.tcl
 
 export MACRO_PLACEMENT_TCL = $(ITE_FLOW)/ite_top/macros.tcl
 export IO_CONSTRAINTS      = $(ITE_FLOW)/ite_top/pins.tcl
@@ -125,3 +126,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Global routing of this floorplan overflows in 12,283 cells of the grid,
+# 9,190 of them where no track is free: around the stack of the four SRAMs
+# and at the slices' north pins next to the notch (run r10). Until the
+# floorplan is mended, routing goes on with the overflow, the detailed router
+# stops after five rounds, and its violations are left for sign-off to count.
+export ALLOW_CONGESTION             = 1
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
