@@ -141,13 +141,18 @@ module ite_top_ring (
     wire        hit_attribute = (reg_addr == ADDR_TGT_ATTR);
     wire        hit_mbist     = (reg_addr == ADDR_MBIST);
 
-    wire        ring_word     = hit_id | hit_config | hit_index | hit_low;
-    wire        clk_word      = hit_power | hit_status | hit_release | hit_high | hit_attribute | hit_mbist;
+    // The op is taken from the header beat, where the claim is decided, so a
+    // write to a read-only word or a read of a write-only one is not claimed
+    wire        op_read       = (ring_in_data[15:14] == 2'd1);
+    wire        ring_word     = hit_config | hit_index | hit_low | (hit_id & op_read);
+    wire        clk_read      = hit_power | hit_status | hit_mbist;
+    wire        clk_write     = hit_power | hit_release | hit_high | hit_attribute;
+    wire        clk_word      = op_read ? clk_read : clk_write;
 
     // A command already waiting behind one in flight refuses a further
     // write (ack 0) instead of merging with it.
-    wire        clk_busy      = (hit_power & power_pending) | (hit_release & release_pending)
-                              | (hit_high & address_pending) | (hit_attribute & attribute_pending);
+    wire        clk_busy      = ~op_read & ((hit_power & power_pending) | (hit_release & release_pending)
+                              | (hit_high & address_pending) | (hit_attribute & attribute_pending));
 
     assign reg_claim = ring_word | (clk_word & core_alive & mirror_valid & ~clk_busy);
 
