@@ -64,6 +64,9 @@ package ite_ref_model;
     localparam int SLICE_SENSE_FREE  = 10'h006;
     localparam int SLICE_COUNTERS    = 10'h007;
     localparam int SLICE_MBIST       = 10'h008;
+    localparam int SLICE_TAG_ADDR    = 10'h009;
+    localparam int SLICE_TAG_LO      = 10'h00A;
+    localparam int SLICE_TAG_HI      = 10'h00B;
 
     localparam logic [31:0] TOP_CONFIG_RESET   = 32'h0000_0003;
     localparam logic [31:0] TOP_POWER_RESET    = 32'h0000_0F03;
@@ -148,6 +151,34 @@ package ite_ref_model;
         word[11:10] = t.rate;
         word[16:12] = 5'(t.ncq_depth - 1);
         word[17]    = set_halted;
+        return word;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Per-tag state word of a slice, as TAG_DATA_LO returns it
+    // -----------------------------------------------------------------------
+
+    localparam int TAG_DELIVERED = 0;
+    localparam int TAG_RECEIVING = 1;
+    localparam int TAG_QUEUED    = 2;
+    localparam int TAG_OPENING   = 3;
+    localparam int TAG_SENDING   = 4;
+    localparam int TAG_SENT      = 5;
+    localparam int TAG_FAILED    = 6;
+
+    function automatic logic [31:0] tag_state_word(int local_phy, bit stp, int ncq_tag, int target,
+                                                   int retry, int rejects, int reason, int state);
+        /*verilator no_inline_task*/
+        logic [31:0] word;
+        word        = 32'h0;
+        word[28]    = 1'(local_phy);
+        word[27]    = stp;
+        word[26:22] = 5'(ncq_tag);
+        word[21:14] = 8'(target);
+        word[13:10] = 4'(retry);
+        word[9:6]   = 4'(rejects);
+        word[5:3]   = 3'(reason);
+        word[2:0]   = 3'(state);
         return word;
     endfunction
 

@@ -172,6 +172,7 @@ module ite_tb;
     int          target_policy[TARGETS];
     int          target_reject_left[TARGETS];
     int          target_delay[TARGETS];
+    int          target_bsy_delay[TARGETS];
     int          target_answer_mode[TARGETS];
     bit          target_hold[TARGETS];
     bit          target_busy[TARGETS];
@@ -278,6 +279,7 @@ module ite_tb;
     logic [7:0]  io_ncq_status[MAX_IO];
     int          io_frames[MAX_IO];
     int          io_last_itt[MAX_IO];
+    int          io_cpl_itt[MAX_IO];
     bit          io_itt_current[MAX_IO];
     int          io_last_phy[MAX_IO];
     int          io_answer_phy[MAX_IO];
@@ -550,7 +552,8 @@ module ite_tb;
             sense_checks.push_back('{slice: int'(expected.sense_slice),
                                      entry: int'(expected.sense_entry), io: id});
         end
-        io_state[id] = IO_COMPLETED;
+        io_state[id]   = IO_COMPLETED;
+        io_cpl_itt[id] = int'(got.itt);
         io_completed_count++;
         last_cpl_cycle = cycle;
     endtask
@@ -1227,7 +1230,7 @@ module ite_tb;
         frame.error       = 8'h00;
         frame.sactive     = 0;
         d2h_fis(frame.words, ATA_STATUS_GOOD, 8'h00);
-        frame.due         = cycle + 4;
+        frame.due         = cycle + target_bsy_delay[target];
         pending_frames.push_back(frame);
 
         frame             = new();
@@ -1555,18 +1558,23 @@ module ite_tb;
     end
 
     // One process performs every ring access, so that the access sequence
-    // exists once in the compiled bench.
+    // exists once in the compiled bench. A paired request sends a second write
+    // frame to the same node in the cycle after the first one's last beat.
     typedef struct {
         int          op;
         int          node;
         int          address;
         logic [31:0] data;
+        bit          paired;
+        int          address2;
+        logic [31:0] data2;
     } ring_request_t;
 
     ring_request_t ring_requests[$];
     int            ring_tickets;
     int            ring_served;
     bit            ring_result_ack;
+    bit            ring_result_ack2;
     logic [31:0]   ring_result_data;
 
     initial begin : ring_server
@@ -1574,59 +1582,79 @@ module ite_tb;
             @(negedge ring_clk);
             if (ring_requests.size() > 0) begin
                 ring_request_t request;
-                logic [15:0]   header;
-                logic [31:0]   sent_data;
-                longint        start;
+                logic [15:0]   header[2];
+                logic [31:0]   sent_data[2];
+                longint        start[2];
+                int            frames;
                 int            latency;
+                bit            ack[2];
                 ring_frame_t   frame;
-                request   = ring_requests.pop_front();
-                header    = {2'(request.op), 3'(request.node), 1'b0, 10'(request.address)};
-                sent_data = (request.op == 2) ? request.data : $urandom;
+                request      = ring_requests.pop_front();
+                frames       = request.paired ? 2 : 1;
+                header[0]    = {2'(request.op), 3'(request.node), 1'b0, 10'(request.address)};
+                sent_data[0] = (request.op == 2) ? request.data : $urandom;
+                header[1]    = {2'(request.op), 3'(request.node), 1'b0, 10'(request.address2)};
+                sent_data[1] = request.data2;
                 while (ring_cycle < last_write_start + 16)
                     @(negedge ring_clk);
-                start = ring_cycle;
-                ring_in_valid = 1'b1;
-                ring_in_first = 1'b1;
-                ring_in_data  = header;
-                @(negedge ring_clk);
-                ring_in_first = 1'b0;
-                ring_in_data  = sent_data[31:16];
-                @(negedge ring_clk);
-                ring_in_data  = sent_data[15:0];
-                @(negedge ring_clk);
-                ring_in_valid = 1'b0;
-                ring_in_data  = 16'h0;
-                while (ring_returns.size() == 0) begin
-                    if (ring_cycle - start > RING_TIMEOUT)
-                        fail($sformatf("ring access node %0d address %h got no return", request.node,
-                                       request.address));
+
+                // frames back to back
+                /*verilator unroll_disable*/
+                for (int f = 0; f < frames; f++) begin
+                    start[f] = ring_cycle;
+                    ring_in_valid = 1'b1;
+                    ring_in_first = 1'b1;
+                    ring_in_data  = header[f];
+                    @(negedge ring_clk);
+                    ring_in_first = 1'b0;
+                    ring_in_data  = sent_data[f][31:16];
+                    @(negedge ring_clk);
+                    ring_in_data  = sent_data[f][15:0];
                     @(negedge ring_clk);
                 end
-                frame = ring_returns.pop_front();
-                ring_accesses++;
-                if (frame.header[15:14] != header[15:14] || frame.header[13:11] != header[13:11]
-                    || frame.header[9:0] != header[9:0])
-                    fail($sformatf("ring return header %h for sent %h", frame.header, header));
-                if (request.op == 2 && frame.data !== sent_data)
-                    fail($sformatf("ring write data changed in flight: %h sent %h", frame.data, sent_data));
-                if (request.op == 1 && !frame.header[10] && frame.data !== sent_data)
-                    fail($sformatf("unclaimed ring read changed its data: %h sent %h", frame.data,
-                                   sent_data));
+                ring_in_valid = 1'b0;
+                ring_in_data  = 16'h0;
 
-                // six ring nodes, four while slices 2 and 3 are bypassed
-                latency = int'(frame.arrival - start);
-                if (trace_ring)
-                    $display("ite_tb: ring %0d node %0d address %h data %h -> header %h data %h after %0d",
-                             request.op, request.node, request.address, sent_data, frame.header,
-                             frame.data, latency);
-                if (latency != (power_word[0] ? 4 : 6)
-                    && !(power_word[0] != power_word_old[0] && latency == (power_word_old[0] ? 4 : 6)))
-                    fail($sformatf("ring frame node %0d address %h returned after %0d cycles (isolate %0d)",
-                                   request.node, request.address, latency, power_word[0]));
-                if (request.op == 2)
-                    last_write_start = start;
-                ring_result_ack  = frame.header[10];
-                ring_result_data = frame.data;
+                // returns in order
+                /*verilator unroll_disable*/
+                for (int f = 0; f < frames; f++) begin
+                    while (ring_returns.size() == 0) begin
+                        if (ring_cycle - start[f] > RING_TIMEOUT)
+                            fail($sformatf("ring access node %0d address %h got no return", request.node,
+                                           f == 0 ? request.address : request.address2));
+                        @(negedge ring_clk);
+                    end
+                    frame = ring_returns.pop_front();
+                    ring_accesses++;
+                    if (frame.header[15:14] != header[f][15:14] || frame.header[13:11] != header[f][13:11]
+                        || frame.header[9:0] != header[f][9:0])
+                        fail($sformatf("ring return header %h for sent %h", frame.header, header[f]));
+                    if (request.op == 2 && frame.data !== sent_data[f])
+                        fail($sformatf("ring write data changed in flight: %h sent %h", frame.data, sent_data[f]));
+                    if (request.op == 1 && !frame.header[10] && frame.data !== sent_data[f])
+                        fail($sformatf("unclaimed ring read changed its data: %h sent %h", frame.data,
+                                       sent_data[f]));
+
+                    // six ring nodes, four while slices 2 and 3 are bypassed
+                    latency = int'(frame.arrival - start[f]);
+                    if (trace_ring)
+                        $display("ite_tb: ring %0d node %0d address %h data %h -> header %h data %h after %0d",
+                                 request.op, request.node, header[f][9:0], sent_data[f], frame.header,
+                                 frame.data, latency);
+                    if (latency != (power_word[0] ? 4 : 6)
+                        && !(power_word[0] != power_word_old[0] && latency == (power_word_old[0] ? 4 : 6)))
+                        fail($sformatf("ring frame node %0d address %h returned after %0d cycles (isolate %0d)",
+                                       request.node, header[f][9:0], latency, power_word[0]));
+
+                    // an unclaimed write has no effect to wait for
+                    if (request.op == 2 && frame.header[10])
+                        last_write_start = start[f];
+                    ack[f] = frame.header[10];
+                    if (f == 0)
+                        ring_result_data = frame.data;
+                end
+                ring_result_ack  = ack[0];
+                ring_result_ack2 = (frames == 2) ? ack[1] : 1'b0;
                 ring_served++;
             end
         end
@@ -1638,11 +1666,27 @@ module ite_tb;
         int ticket;
         ticket = ring_tickets;
         ring_tickets++;
-        ring_requests.push_back('{op: op, node: node, address: address, data: write_data});
+        ring_requests.push_back('{op: op, node: node, address: address, data: write_data,
+                                  paired: 1'b0, address2: 0, data2: 32'h0});
         while (ring_served <= ticket)
             @(negedge ring_clk);
         ack       = ring_result_ack;
         read_data = ring_result_data;
+    endtask
+
+    // two writes to one node on consecutive frames, both claimed
+    task automatic ring_write_pair(input int node, input int address, input logic [31:0] data,
+                                   input int address2, input logic [31:0] data2);
+        int ticket;
+        ticket = ring_tickets;
+        ring_tickets++;
+        ring_requests.push_back('{op: 2, node: node, address: address, data: data,
+                                  paired: 1'b1, address2: address2, data2: data2});
+        while (ring_served <= ticket)
+            @(negedge ring_clk);
+        if (!ring_result_ack || !ring_result_ack2)
+            fail($sformatf("paired ring write node %0d addresses %h and %h: claimed %0d and %0d", node,
+                           address, address2, ring_result_ack, ring_result_ack2));
     endtask
 
     task automatic ring_write(input int node, input int address, input logic [31:0] data);
@@ -1709,6 +1753,7 @@ module ite_tb;
         target_policy[index]      = POLICY_ACCEPT;
         target_reject_left[index] = 0;
         target_delay[index]       = response_delay;
+        target_bsy_delay[index]   = 4;
         target_answer_mode[index] = ANSWER_SAME;
         target_hold[index]        = 0;
         write_target(index);
@@ -1845,23 +1890,27 @@ module ite_tb;
     // Sense reads over the ring
     // -----------------------------------------------------------------------
 
+    task automatic read_sense_entry(input sense_check_t check, input int first_word, input int last_word);
+        logic [31:0] sense[$];
+        logic [31:0] expected[$];
+        logic [31:0] data;
+        sense_data(sense, check.io, io_sense_words[check.io]);
+        sense_entry_image(expected, sense);
+        /*verilator unroll_disable*/
+        for (int w = first_word; w < expected.size() && w <= last_word; w++) begin
+            ring_write(1 + check.slice, SLICE_SENSE_ADDR, {24'h0, 3'(check.entry), 5'(w)});
+            ring_read(1 + check.slice, SLICE_SENSE_DATA, data);
+            if (data !== expected[w])
+                fail($sformatf("sense slice %0d entry %0d word %0d: %h expected %h (I/O %0d)",
+                               check.slice, check.entry, w, data, expected[w], check.io));
+        end
+    endtask
+
     task automatic check_sense_entries();
         while (sense_checks.size() > 0) begin
             sense_check_t check;
-            logic [31:0]  sense[$];
-            logic [31:0]  expected[$];
-            logic [31:0]  data;
             check = sense_checks.pop_front();
-            sense_data(sense, check.io, io_sense_words[check.io]);
-            sense_entry_image(expected, sense);
-            /*verilator unroll_disable*/
-            for (int w = 0; w < expected.size(); w++) begin
-                ring_write(1 + check.slice, SLICE_SENSE_ADDR, {24'h0, 3'(check.entry), 5'(w)});
-                ring_read(1 + check.slice, SLICE_SENSE_DATA, data);
-                if (data !== expected[w])
-                    fail($sformatf("sense slice %0d entry %0d word %0d: %h expected %h (I/O %0d)",
-                                   check.slice, check.entry, w, data, expected[w], check.io));
-            end
+            read_sense_entry(check, 0, 31);
             ring_write(1 + check.slice, SLICE_SENSE_FREE, 32'(check.entry));
             sense_entry_held[check.slice][check.entry] = 0;
         end
@@ -1979,6 +2028,7 @@ module ite_tb;
             target_hold[t]        = 0;
             target_answer_mode[t] = ANSWER_SAME;
             target_delay[t]       = 24;
+            target_bsy_delay[t]   = 4;
         end
         /*verilator unroll_disable*/
         for (int i = 0; i < 256; i++) begin

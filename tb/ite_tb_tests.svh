@@ -119,6 +119,76 @@
     endfunction
 
     // =======================================================================
+    // Register helpers
+    // =======================================================================
+
+    task automatic expect_tag_state(input int slice, input int slot, input logic [31:0] expected);
+        ring_write(1 + slice, SLICE_TAG_ADDR, 32'(slot));
+        ring_read_expect(1 + slice, SLICE_TAG_LO, expected, 32'hFFFF_FFFF);
+    endtask
+
+    // state word of a delivered SSP command, taken from the I/O that holds the ITT
+    function automatic logic [31:0] delivered_word(int itt);
+        int id;
+        id = itt_owner[itt];
+        return tag_state_word(io_last_phy[id] % 2, 1'b0, 0, int'(io_desc[id].target), io_frames[id] - 1, 0, 0,
+                              TAG_DELIVERED);
+    endfunction
+
+    // Held words get distinct values and are read back once all are written, so a
+    // write that lands on another address shows. Writes to read-only addresses,
+    // reads of write-only ones and unknown addresses must pass unclaimed; the four
+    // slices share one design, so the slice addresses are spread over them.
+    task automatic register_sweep();
+        logic [31:0] slice_config[4];
+        ring_write(0, TOP_CONFIG, 32'hA5A5_A5A4);
+        top_config_ring = 32'd4;
+        ring_write(0, TOP_TGT_INDEX, 32'h1234_56C3);
+        ring_write(0, TOP_TGT_ADDR_LO, 32'h9E37_79B9);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            slice_config[s] = 32'(3 + s);
+            ring_write(1 + s, SLICE_CONFIG, slice_config[s]);
+            slice_config_ring[s] = slice_config[s];
+            write_slice_address(s, {8'h55, 8'(s), 16'($urandom), 32'($urandom)});
+        end
+        ring_read_expect(0, TOP_CONFIG, 32'd4, 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_TGT_INDEX, 32'h0000_00C3, 32'hFFFF_FFFF);
+        ring_read_expect(0, TOP_TGT_ADDR_LO, 32'h9E37_79B9, 32'hFFFF_FFFF);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            ring_read_expect(1 + s, SLICE_CONFIG, slice_config[s], 32'hFFFF_FFFF);
+            ring_read_expect(1 + s, SLICE_SAS_LO, slice_address[s][31:0], 32'hFFFF_FFFF);
+            ring_read_expect(1 + s, SLICE_SAS_HI, slice_address[s][63:32], 32'hFFFF_FFFF);
+        end
+        address_settle_cycle = 0;
+
+        // top: unknown addresses, writes to read-only words, reads of write-only ones
+        ring_write_unclaimed(0, 10'h00A, 32'h0BAD_000A);
+        ring_read_unclaimed(0, 10'h3FF);
+        ring_write_unclaimed(0, TOP_ID_ADDR, 32'h0BAD_0000);
+        ring_write_unclaimed(0, TOP_STATUS, 32'h0BAD_0003);
+        ring_write_unclaimed(0, TOP_MBIST, 32'h0BAD_0009);
+        ring_read_unclaimed(0, TOP_RELEASE);
+        ring_read_unclaimed(0, TOP_TGT_ADDR_HI);
+        ring_read_unclaimed(0, TOP_TGT_ATTR);
+
+        // slices
+        ring_write_unclaimed(1, SLICE_ID_ADDR, 32'h0BAD_0100);
+        ring_write_unclaimed(1, SLICE_COUNTERS, 32'h0BAD_0107);
+        ring_read_unclaimed(1, SLICE_TAG_ADDR);
+        ring_write_unclaimed(2, SLICE_SENSE_DATA, 32'h0BAD_0205);
+        ring_write_unclaimed(2, SLICE_TAG_LO, 32'h0BAD_020A);
+        ring_read_unclaimed(2, SLICE_SENSE_ADDR);
+        ring_write_unclaimed(3, SLICE_MBIST, 32'h0BAD_0308);
+        ring_write_unclaimed(3, SLICE_TAG_HI, 32'h0BAD_030B);
+        ring_read_unclaimed(3, SLICE_SENSE_FREE);
+        ring_write_unclaimed(4, 10'h00C, 32'h0BAD_040C);
+        ring_read_unclaimed(4, 10'h00C);
+        ring_write_unclaimed(4, 10'h3FF, 32'h0BAD_07FF);
+    endtask
+
+    // =======================================================================
     // workload: all eight phys at full command and response rate
     // =======================================================================
 
@@ -186,6 +256,7 @@
         watchdog_limit = 60000;
         response_delay = 20;
         basic_setup(1);
+        register_sweep();
         define_target(0, 0, 8'h0F, 1);
         define_target(1, 0, 8'hF0, 1);
         define_target(2, 0, 8'h18, 1);
@@ -506,6 +577,14 @@
         define_target(8, 1, 8'h02, 8);
         list = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
 
+        // a sense dword fetched in slice 1 before the ring reset
+        probe = new_io(2, 1);
+        io_status[probe]      = SCSI_CHECK_CONDITION;
+        io_sense_words[probe] = 3;
+        submit(probe);
+        wait_io(probe, 4000);
+        read_sense_entry(sense_checks[0], 0, 0);
+
         // ring reset alone after an odd count of held-word writes
         ring_write(0, TOP_CONFIG, 32'd5);
         ring_write(0, TOP_CONFIG, 32'd6);
@@ -547,6 +626,10 @@
             ring_read_expect(1 + s, SLICE_SAS_LO, 32'h0, 32'hFFFF_FFFF);
             ring_read_expect(1 + s, SLICE_SAS_HI, 32'h0, 32'hFFFF_FFFF);
         end
+
+        // the clk side keeps the last fetched dword through the ring reset
+        ring_read_expect(2, SLICE_SENSE_DATA, 32'd12, 32'hFFFF_FFFF);
+        check_sense_entries();
         wait_traffic();
         wait_all_done(20000);
 
@@ -608,6 +691,59 @@
         power_up_all();
         run_traffic(list, 90, 24);
         wait_all_done(20000);
+
+        // A short core reset while both phys of slice 0 write long sense frames, so
+        // that their write buffers hold words: entries filled before keep their words.
+        begin
+            sense_check_t known[$];
+            int           ids[$];
+            longint       start;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 3; i++) begin
+                probe = new_io(0, 6);
+                io_status[probe]      = SCSI_CHECK_CONDITION;
+                io_sense_words[probe] = 3 + 2 * i;
+                submit(probe);
+                wait_io(probe, 4000);
+            end
+            known        = sense_checks;
+            sense_checks = {};
+            target_hold[0] = 1;
+            target_hold[1] = 1;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 2; i++) begin
+                probe = new_io(i, 7);
+                io_status[probe]      = SCSI_CHECK_CONDITION;
+                io_sense_words[probe] = 30;
+                submit(probe);
+                ids.push_back(probe);
+            end
+            foreach (ids[i])
+                while (!io_outstanding[ids[i]])
+                    wait_cycles(8);
+            target_hold[0] = 0;
+            target_hold[1] = 0;
+            release_held(0);
+            release_held(1);
+            start = cycle;
+            while (!(rx_active[0] && rx_queue[0].size() > 0 && rx_queue[0].size() <= 12)) begin
+                if (cycle - start > 4000)
+                    fail("no sense frame on phy 0 to cut by the reset");
+                wait_cycles(1);
+            end
+            @(posedge clk);
+            #1;
+            rst_n = 1'b0;
+            lose_in_flight();
+            power_word     = TOP_POWER_RESET;
+            power_word_old = TOP_POWER_RESET;
+            @(negedge clk);
+            rst_n = 1'b1;
+            wait_cycles(10);
+            wait_ring(12);
+            foreach (known[i])
+                read_sense_entry(known[i], 0, 1);
+        end
     endtask
 
     // =======================================================================
@@ -929,16 +1065,55 @@
         fail($sformatf("no held answer of target %0d", target));
     endtask
 
+    // Seven requests of slice 0 wait behind one OPEN on phy 1 while the eighth
+    // opens phy 0, all with the accept delayed: slice tags 0 to 7 in use.
+    task automatic opening_states();
+        int     ids[$];
+        longint start;
+        accept_delay = 320;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 7; i++)
+            ids.push_back(issue(1));
+        start = cycle;
+        while (io_state[ids[6]] != IO_ACCEPTED) begin
+            if (cycle - start > 400)
+                fail("opening-state descriptors not taken");
+            wait_cycles(1);
+        end
+        wait_cycles(QUEUE_LATENCY + 8);
+        ids.push_back(issue(0));
+        while (opens_to[0] == 0) begin
+            if (cycle - start > 800)
+                fail("no OPEN on phy 0 for the eighth request");
+            wait_cycles(1);
+        end
+        accept_delay = 2;
+        expect_tag_state(0, 0, tag_state_word(1, 1'b0, 0, 1, 0, 0, 0, TAG_OPENING));
+        expect_tag_state(0, 3, tag_state_word(1, 1'b0, 0, 1, 0, 0, 0, TAG_QUEUED));
+        expect_tag_state(0, 7, tag_state_word(0, 1'b0, 0, 0, 0, 0, 0, TAG_OPENING));
+        ring_read_expect(1, SLICE_TAG_HI, 32'h0, 32'hFFFF_FFFF);
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+    endtask
+
+    bit tag_fetch_on   = 0;
+    bit tag_fetch_busy = 0;
+    int reserved_itt[2];
+
     task automatic test_tags_full();
-        longint sent_before;
+        longint      sent_before;
+        int          reserved[$];
+        InboundFrame kept[$];
         watchdog_limit = 60000;
         response_delay = 8;
         basic_setup(1);
         /*verilator unroll_disable*/
-        for (int p = 0; p < phy_count; p++) begin
+        for (int p = 0; p < phy_count; p++)
             define_target(p, 0, 8'(1 << p), 1);
+        opening_states();
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
             target_hold[p] = 1;
-        end
         /*verilator unroll_disable*/
         for (int i = 0; i < 300; i++)
             void'(issue(i % 8));
@@ -948,6 +1123,23 @@
         if (commands_sent != sent_before || outstanding_count() != 256)
             fail($sformatf("commands sent with every ITT in use (%0d outstanding)", outstanding_count()));
         expect_status(32'd128, 32'h0000_01FF);
+
+        // per-tag state of delivered commands, on both phys of every slice
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            int picked;
+            picked = 0;
+            /*verilator unroll_disable*/
+            for (int slot = 5 + 9 * s; slot < 64 && picked < 2; slot += 13) begin
+                int itt;
+                itt = 64 * s + slot;
+                if (itt_owner[itt] >= 0 && delivered_word(itt) != 32'h0) begin
+                    expect_tag_state(s, slot, delivered_word(itt));
+                    picked++;
+                end
+            end
+            ring_read_expect(1 + s, SLICE_TAG_HI, 32'h0, 32'hFFFF_FFFF);
+        end
 
         // one freed ITT of slice 0: exactly one command, the next after another response
         release_one(0, 0);
@@ -967,10 +1159,81 @@
         release_one(1, 0);
         wait_cycles(300);
 
-        // responses in random order, a few at a time
+        // slice 3 gets back two ITTs from its two phys in one cycle: two waiting
+        // requests are granted, the second from the last free ITT
+        begin
+            InboundFrame pair[2];
+            longint      sent;
+            pair[0] = null;
+            pair[1] = null;
+            foreach (held_frames[i]) begin
+                int phy;
+                int slot;
+                phy  = held_frames[i].command_phy;
+                slot = held_frames[i].itt - 192;
+                if (held_frames[i].kind == KIND_RESPONSE && phy >= 6 && slot >= 40 && slot < 44
+                    && pair[phy - 6] == null && (pair[7 - phy] == null || (pair[7 - phy].itt - 192) / 2 != slot / 2))
+                    pair[phy - 6] = held_frames[i];
+            end
+            if (pair[0] == null || pair[1] == null)
+                fail("no held answers of slice 3 on ITTs 40 to 43 of both phys");
+            foreach (pair[k])
+                foreach (held_frames[j])
+                    if (held_frames[j] == pair[k]) begin
+                        held_frames.delete(j);
+                        break;
+                    end
+            sent = commands_sent;
+            foreach (pair[k]) begin
+                pair[k].burst = 1;
+                pair[k].due   = cycle;
+                pending_frames.push_back(pair[k]);
+            end
+            fire_burst(2, 0);
+            wait_cycles(300);
+            if (commands_sent != sent + 2)
+                fail($sformatf("%0d commands after two ITTs of slice 3 were freed together", commands_sent - sent));
+        end
+
+        // two answers of slice 0, one a phy, stay held while the rest return
+        foreach (held_frames[i]) begin
+            int phy;
+            phy = held_frames[i].command_phy;
+            if (held_frames[i].kind == KIND_RESPONSE && phy < 2 && reserved.size() == phy
+                && io_frames[held_frames[i].io] == 1) begin
+                reserved.push_back(held_frames[i].io);
+                reserved_itt[phy] = held_frames[i].itt;
+            end
+        end
+        if (reserved.size() != 2)
+            fail("no held answers on both phys of slice 0");
+        foreach (held_frames[i]) begin
+            if (held_frames[i].io == reserved[0] || held_frames[i].io == reserved[1])
+                kept.push_back(held_frames[i]);
+        end
+        foreach (kept[i])
+            foreach (held_frames[j])
+                if (held_frames[j] == kept[i]) begin
+                    held_frames.delete(j);
+                    break;
+                end
+
+        // responses in random order, a few at a time, while the two held tags are
+        // fetched in turn: a fetch that a retire crowds out would show the other one
         /*verilator unroll_disable*/
         for (int p = 0; p < phy_count; p++)
             target_hold[p] = 0;
+        tag_fetch_on   = 1;
+        tag_fetch_busy = 1;
+        fork
+            begin
+                while (tag_fetch_on) begin
+                    expect_tag_state(0, reserved_itt[0] % 64, delivered_word(reserved_itt[0]));
+                    expect_tag_state(0, reserved_itt[1] % 64, delivered_word(reserved_itt[1]));
+                end
+                tag_fetch_busy = 0;
+            end
+        join_none
         while (held_frames.size() > 0) begin
             int pick;
             pick = $urandom_range(0, held_frames.size() - 1);
@@ -979,7 +1242,20 @@
             held_frames.delete(pick);
             wait_cycles($urandom_range(0, 6));
         end
+        while (in_flight() > 2)
+            wait_cycles(16);
+        tag_fetch_on = 0;
+        while (tag_fetch_busy)
+            wait_ring(1);
+        foreach (kept[i]) begin
+            kept[i].due = cycle;
+            pending_frames.push_back(kept[i]);
+        end
         wait_all_done(20000);
+
+        // retired tags read zero
+        expect_tag_state(0, reserved_itt[0] % 64, 32'h0);
+        expect_tag_state(0, reserved_itt[1] % 64, 32'h0);
         wait_ring(32);
         expect_status(32'd0, 32'h0000_01FF);
     endtask
@@ -1020,6 +1296,38 @@
         wait_all_done(30000);
         if (d2h_elsewhere < 10)
             fail($sformatf("only %0d BSY clears on another phy", d2h_elsewhere));
+
+        // Two drives homed on phy 3 are busy at once while both have commands
+        // queued, and eight commands to one drive on phy 6 fill the OPEN slots
+        // of slice 3. The drives clear BSY late, so a command released early is
+        // sent to a busy drive.
+        define_target(5, 1, 8'h88, 8);
+        define_target(6, 1, 8'h40, 32);
+        target_answer_mode[5] = ANSWER_OTHER;
+        /*verilator unroll_disable*/
+        for (int t = 4; t <= 6; t++) begin
+            target_bsy_delay[t] = 40;
+            target_delay[t]     = 60;
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++) begin
+            if (i < 6)
+                void'(issue(4 + i % 2));
+            void'(issue(6));
+        end
+        wait_all_done(30000);
+
+        // every STP command has been matched, so the tags it used read zero
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) begin
+            /*verilator unroll_disable*/
+            for (int i = io_next - 1; i >= 0; i--) begin
+                if (io_state[i] == IO_COMPLETED && io_cpl_itt[i] / 64 == s) begin
+                    expect_tag_state(s, io_cpl_itt[i] % 64, 32'h0);
+                    break;
+                end
+            end
+        end
     endtask
 
     // =======================================================================
@@ -1064,20 +1372,27 @@
         define_target(0, 0, 8'h01, 1);
         define_target(1, 0, 8'h02, 1);
         define_target(2, 0, 8'h0C, 1);
+        define_target(3, 0, 8'h08, 1);
         define_target(10, 0, 8'h01, 1);
         define_target(11, 0, 8'h02, 1);
         define_target(12, 0, 8'h04, 1);
         define_target(13, 0, 8'h08, 1);
+        define_target(14, 0, 8'h40, 1);
+        define_target(15, 0, 8'h10, 1);
         define_target(20, 1, 8'h20, 8);
         define_target(21, 1, 8'h40, 4);
         target_policy[10] = POLICY_REJECT_ABSENT;
         target_policy[11] = POLICY_REJECT_RETRY;
         target_policy[12] = POLICY_REJECT_FIRST;
         target_policy[13] = POLICY_TIMEOUT;
+        target_policy[14] = POLICY_REJECT_ABSENT;
+        target_policy[15] = POLICY_REJECT_RETRY;
         ring_write(0, TOP_CONFIG, 32'd2);
         top_config_ring = 32'd2;
         ring_write(1, SLICE_CONFIG, 32'd2);
         slice_config_ring[0] = 32'd2;
+        ring_write(3, SLICE_CONFIG, 32'd2);
+        slice_config_ring[2] = 32'd2;
 
         // OPEN outcomes
         one_io(10, 0, 0, 8'hFF, 0, 8'h00);
@@ -1091,6 +1406,19 @@
         target_reject_left[12] = 10;
         one_io(12, 0, 0, 8'hFF, 0, 8'h00);
         one_io(13, 0, 0, 8'hFF, 0, 8'h00);
+
+        // several OPEN slots of one slice fail at once, and two requests count their own rejects
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++)
+            ids.push_back(issue(14));
+        opens_to[15] = 0;
+        ids.push_back(issue(15));
+        ids.push_back(issue(15));
+        foreach (ids[i])
+            wait_io(ids[i], 8000);
+        if (opens_to[15] != 2 * 3 * 3)
+            fail($sformatf("%0d OPENs for two requests rejected every time, expected 18", opens_to[15]));
 
         // NAK and retry, the ITT taken again at once by the next I/O
         ids = {};
@@ -1134,6 +1462,42 @@
             wait_io(ids[i], 12000);
         check_sense_entries();
 
+        // one entry read while long sense frames are written on both phys of its slice
+        begin
+            sense_check_t kept;
+            one_io(0, 0, 0, SCSI_CHECK_CONDITION, 30, 8'h00);
+            kept = sense_checks.pop_front();
+            ids  = {};
+            target_hold[0] = 1;
+            target_hold[1] = 1;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++) begin
+                int id;
+                id = new_io(i % 2, 4);
+                io_status[id]      = SCSI_CHECK_CONDITION;
+                io_sense_words[id] = 20;
+                submit(id);
+                ids.push_back(id);
+            end
+            foreach (ids[i])
+                while (!io_outstanding[ids[i]])
+                    wait_cycles(8);
+            target_hold[0] = 0;
+            target_hold[1] = 0;
+            release_held(0);
+            release_held(1);
+            read_sense_entry(kept, 2, 5);
+            foreach (ids[i])
+                wait_io(ids[i], 6000);
+            sense_checks.push_front(kept);
+            while (sense_checks.size() > 0) begin
+                sense_check_t check;
+                check = sense_checks.pop_front();
+                ring_write(1 + check.slice, SLICE_SENSE_FREE, 32'(check.entry));
+                sense_entry_held[check.slice][check.entry] = 0;
+            end
+        end
+
         // nine sense answers on one slice: the ninth waits for a release
         ids = {};
         /*verilator unroll_disable*/
@@ -1165,6 +1529,45 @@
                 fail($sformatf("%0d of 9 sense answers completed with no entry released", done));
             if (phy_rx_ready[0])
                 fail("phy 0 ready with every sense entry held");
+        end
+
+        // a tenth waits too; two entries released by frames back to back let two answers in
+        begin
+            int           id;
+            int           done;
+            int           done_before;
+            longint       start;
+            sense_check_t first;
+            sense_check_t second;
+            id = new_io(0, 3);
+            io_status[id]      = SCSI_CHECK_CONDITION;
+            io_sense_words[id] = 2;
+            submit(id);
+            ids.push_back(id);
+            wait_cycles(100);
+            done_before = 0;
+            foreach (ids[i])
+                if (io_state[ids[i]] == IO_COMPLETED)
+                    done_before++;
+            first  = sense_checks.pop_front();
+            second = sense_checks.pop_front();
+            read_sense_entry(first, 0, 31);
+            read_sense_entry(second, 0, 31);
+            ring_write_pair(1 + first.slice, SLICE_SENSE_FREE, 32'(first.entry), SLICE_SENSE_FREE,
+                            32'(second.entry));
+            sense_entry_held[first.slice][first.entry]   = 0;
+            sense_entry_held[second.slice][second.entry] = 0;
+            start = cycle;
+            do begin
+                if (cycle - start > 1500)
+                    fail($sformatf("%0d sense answers completed after two entries were released, expected 2",
+                                   done - done_before));
+                wait_cycles(8);
+                done = 0;
+                foreach (ids[i])
+                    if (io_state[ids[i]] == IO_COMPLETED)
+                        done++;
+            end while (done < done_before + 2);
         end
         check_sense_entries();
         foreach (ids[i])
@@ -1254,6 +1657,15 @@
         wait_all_done(30000);
         cpl_ready_percent = 100;
 
+        // completions held off while answers arrive on local phy 1 of two slices:
+        // the records wait in the slices and none is lost
+        cpl_ready_percent = 0;
+        list = '{1, 3};
+        run_traffic(list, 40, 40);
+        wait_cycles(600);
+        cpl_ready_percent = 100;
+        wait_all_done(20000);
+
         // counters
         /*verilator unroll_disable*/
         for (int s = 0; s < 4; s++)
@@ -1303,7 +1715,8 @@
     int scan_length[10];
 
     task automatic shift_chains(input bit ring_domain);
-        localparam int FLUSH   = 12288;
+        // the flush must outlast the longest chain, which is checked below
+        localparam int FLUSH   = 10240;
         localparam int PATTERN = 256;
         int t;
         int done;
@@ -1353,6 +1766,9 @@
             $display("ite_tb: scan chain %0d length %0d", c, scan_length[c]);
             if (scan_found[c] < 0 || scan_length[c] < 1)
                 scan_faults.push_back($sformatf("chain %0d: marker never seen", c));
+            else if (scan_length[c] >= FLUSH)
+                scan_faults.push_back($sformatf("chain %0d (length %0d): longer than the flush of %0d", c,
+                                                scan_length[c], FLUSH));
             else if (scan_bad[c] >= 0)
                 scan_faults.push_back($sformatf("chain %0d (length %0d): pattern bit %0d wrong", c,
                                                 scan_length[c], scan_bad[c]));
