@@ -90,3 +90,173 @@ input_ns = [0.0, 9.0]
 name      = "ring_out*"
 modes     = ["scan_shift"]
 output_ns = [0.0, 9.0]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+# Only the top's own registers are listed here. The slices are macros at this
+# level, and their crossings are listed and checked with the slice.
+
+# Scan shift, where the tester drives clk and ring_clk in phase from one
+# source. These entries come first in that mode.
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "test_mode passes the port resets straight to the flops past their synchronizers. The tester holds them inactive during shift, and the constraints bound them to one shift period."
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = ["scan_en"]
+reason = "scan_en is timed on clk and also reaches the ring_clk flops, which the tester clocks in phase with clk. It changes only between shift and capture, and naming it here takes its loads in both domains on this reason."
+
+# In shift the second stage of each synchronizer takes the scan chain
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = [
+    "u_power_ctrl.power[0]",
+    "u_top_ring.core_up",
+    "u_top_ring.u_config.request",
+    "u_top_ring.u_config.seen",
+    "u_top_ring.u_config.g_reload.wanted",
+    "u_top_ring.u_power.request",
+    "u_top_ring.u_power.seen",
+    "u_top_ring.u_release.request",
+    "u_top_ring.u_release.seen",
+    "u_top_ring.u_address.request",
+    "u_top_ring.u_address.seen",
+    "u_top_ring.u_attribute.request",
+    "u_top_ring.u_attribute.seen",
+    "u_top_ring.u_mirror.request",
+    "u_top_ring.u_mirror.seen",
+    "u_top_ring.u_mirror.g_reload.wanted",
+]
+reason = "the second stage of each level synchronizer shifts through a plain scan mux, and the synchronizer structure is checked in the other modes"
+
+# The held words then rest on those synchronizers, so they go with them
+[[crossing]]
+scheme = "other"
+modes  = ["scan_shift"]
+from   = [
+    "u_top_ring.u_config.transfer",
+    "u_top_ring.u_power.transfer",
+    "u_top_ring.u_release.transfer",
+    "u_top_ring.u_address.transfer",
+    "u_top_ring.u_attribute.transfer",
+    "u_top_ring.u_mirror.transfer",
+]
+reason = "held words load on the synchronized request, which is checked as qualified in the other modes"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "core reset, asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+reason = "ring reset, asserted at once and released through its own two-stage synchronizer"
+
+# The core reset also clears the ring-side core-alive synchronizer. It is
+# released while core_up is still low, so the chain only sees its own reset
+# value at that edge.
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["u_rst_sync.stage2"]
+to     = ["u_top_ring.u_core_alive.stage1", "u_top_ring.u_core_alive.stage2"]
+reason = "core reset into the core-alive synchronizer, so that no clk register is claimed by the ring once the core reset asserts"
+
+# A slice's rst_n pin is no flip-flop, so the reset scheme cannot follow it
+# into the macro. In these modes it reaches only the slice's own reset
+# synchronizer, which the slice's crossings check judges. The slice's timing
+# view relates rst_n to ring_clk as well, from the test-mode bypass inside.
+[[crossing]]
+scheme = "other"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["u_rst_sync.stage2"]
+to     = ["u_slice_*.rst_n"]
+reason = "core reset of every slice, released inside each slice through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["u_power_ctrl.power[1]"]
+to     = ["u_slice_2.rst_n", "u_slice_3.rst_n"]
+reason = "POWER hold-in-reset bit, gated into the core reset of slices 2 and 3 and released inside each slice through its own reset synchronizer"
+
+# Isolate bit, core-alive, and the request, acknowledge and reload levels of
+# the held words
+[[crossing]]
+scheme   = "synchroniser"
+from     = [
+    "u_power_ctrl.power[0]",
+    "u_top_ring.core_up",
+    "u_top_ring.u_config.request",
+    "u_top_ring.u_config.seen",
+    "u_top_ring.u_config.g_reload.wanted",
+    "u_top_ring.u_power.request",
+    "u_top_ring.u_power.seen",
+    "u_top_ring.u_release.request",
+    "u_top_ring.u_release.seen",
+    "u_top_ring.u_address.request",
+    "u_top_ring.u_address.seen",
+    "u_top_ring.u_attribute.request",
+    "u_top_ring.u_attribute.seen",
+    "u_top_ring.u_mirror.request",
+    "u_top_ring.u_mirror.seen",
+    "u_top_ring.u_mirror.g_reload.wanted",
+]
+reason   = "level bits through two-stage synchronizers"
+
+# Held words, taken while the synchronized request is high and the
+# transfer register holds its value
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_config.transfer"]
+to       = ["u_top_ring.u_config.word"]
+gated_by = ["u_top_ring.u_config.u_request_sync.stage2"]
+reason   = "retry limit, ring to clk, loaded on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_power.transfer"]
+to       = ["u_top_ring.u_power.word"]
+gated_by = ["u_top_ring.u_power.u_request_sync.stage2"]
+reason   = "POWER write, ring to clk, loaded on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_release.transfer"]
+to       = ["u_top_ring.u_release.word"]
+gated_by = ["u_top_ring.u_release.u_request_sync.stage2"]
+reason   = "quarantine release, ring to clk, loaded on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_address.transfer"]
+to       = ["u_top_ring.u_address.word"]
+gated_by = ["u_top_ring.u_address.u_request_sync.stage2"]
+reason   = "target address table write, ring to clk, loaded on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_attribute.transfer"]
+to       = ["u_top_ring.u_attribute.word"]
+gated_by = ["u_top_ring.u_attribute.u_request_sync.stage2"]
+reason   = "target attribute table write, ring to clk, loaded on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_top_ring.u_mirror.transfer"]
+to       = ["u_top_ring.u_mirror.word"]
+gated_by = ["u_top_ring.u_mirror.u_request_sync.stage2"]
+reason   = "status and POWER mirror, clk to ring, loaded on the synchronized request"
