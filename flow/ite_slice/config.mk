@@ -104,9 +104,9 @@ export ITE_SETUP_ITERATIONS   = 300
 export HOLD_SLACK_MARGIN  = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
-# Repair at global route is slow at this size; the last misses are mended
-# by ECO on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route stays on: without it the routed trial slice kept
+# 5 ns slews on long nets and read -7.4 ns at sign-off (run r10)
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ---------------------------------------------------------------------------
 # Routing and fill
@@ -118,7 +118,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Global routing left 39 single-track overflows, scattered, after 30 rounds
 # and 84 minutes (run r10); the detailed router takes them, so ten rounds
 # are run and the routing goes on
-export ALLOW_CONGESTION   = 1
-export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 export SKIP_REPORT_METRICS ?= 0

@@ -132,7 +132,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # and at the slices' north pins next to the notch (run r10). Until the
 # floorplan is mended, routing goes on with the overflow, the detailed router
 # stops after five rounds, and its violations are left for sign-off to count.
-export ALLOW_CONGESTION             = 1
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
