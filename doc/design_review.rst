@@ -126,25 +126,37 @@ it, and this is a listed weakness.
 ===================
 
 Bring-up, the models and reading the RTL against the specification found the weaknesses
-in Table 3-1. None is fixed yet, and each is a listed open point of the design.
+in Table 3-1. Each is a listed open point of the design unless its row says it is fixed.
 
 .. table:: Table 3-1. Known weaknesses
 
-   ===  ==========================================================================  =========================
-   Id   Weakness                                                                    Where it shows
-   ===  ==========================================================================  =========================
-   W-1  NCQ tags of a good SDB return only after the completion reads context A     section 2 above
-   W-2  a request of a halted target already in the arbiter is still sent, and is   model rule 4
-        completed only by the drive's answer
-   W-3  an ERR lane does not clear the slice's BSY hold for that target              model rule 4
-   W-4  a response for an I/O of slices 0 and 1 that arrives on phys 4 to 7 while    interface, power-down
-        isolation is applied is lost; firmware must drain such targets first
-   W-5  a dropped record keeps its sense entry until firmware releases it           model rule 1
-   W-6  a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
-        before TGT_ATTR
-   W-7  the record carries bits 5:0 of RESPONSE CODE only                           record format
-   W-8  the command gap is 1 cycle when a request reaches the slice one cycle       run r04
-        before the previous frame's last dword (goal 0)
-   W-9  the power-off four-state simulation on RTL fails: unknowns reach the top    run r05
-        core although the clamped returns read zero; the path is not found
-   ===  ==========================================================================  =========================
+   ====  ==========================================================================  =========================
+   Id    Weakness                                                                    Where it shows
+   ====  ==========================================================================  =========================
+   W-1   NCQ tags of a good SDB return only after the completion reads context A     section 2 above
+   W-2   a request of a halted target already in the arbiter is still sent, and is   model rule 4
+         completed only by the drive's answer
+   W-3   an ERR lane does not clear the slice's BSY hold for that target             model rule 4
+   W-4   a response for an I/O of slices 0 and 1 that arrives on phys 4 to 7 while   interface, power-down
+         isolation is applied is lost; firmware must drain such targets first
+   W-5   a dropped record keeps its sense entry until firmware releases it           model rule 1
+   W-6   a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
+         before TGT_ATTR
+   W-7   the record carries bits 5:0 of RESPONSE CODE only                           record format
+   W-8   the command gap is 1 cycle when a request reaches the slice one cycle       run r04
+         before the previous frame's last dword (goal 0)
+   W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
+         which has no reset; the power-off simulation on RTL now passes 14 of 14
+   W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe
+         sense data at a dword a cycle during a ring fetch, one completion returns
+         with its sense bit clear; the bench's sense runs use 80-byte frames
+   W-11  a write to a clk-domain register of the top while its previous write is     RTL reading
+         still crossing returns unclaimed, which the interface does not state
+   W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading
+         granted in the previous cycle, where the plan counts free tags per slice
+   W-13  stage 2 of each reset synchronizer is on no scan chain                      crossings run
+   W-14  the top's invariant assertions are not armed by the reset, so they fire     sign-off gatesim
+         on the first clock edge from a random power-up state (seeds 2, 3, ones)
+   W-15  the connection manager's held pick is right only while a slot becomes       RTL reading
+         queued only by arriving during a connection; no assertion checks it
+   ====  ==========================================================================  =========================

@@ -22,6 +22,9 @@ record says otherwise. A dash means that the stage was not reached.
    r05   both       coverage and mutants         \-        \-         \-         \-        \-     \-
    r06   ite_slice  clock tree and repair        -0.900    -49.6      +0.030     \-        \-     1260 x 1638
    r07   ite_top    detailed placement           -2.81     -868.5     -0.70      \-        \-     L, 5190 x 3848
+   r08   ite_slice  routed, GDS, sign-off run    -7.40     -481.6     -0.083     0         0      1360 x 1768
+   r09   ite_slice  detailed placement           -0.45     -1.7       \-         \-        \-     1360 x 1768
+   r10   ite_top    clock tree and repair        -3.92     -1087      -0.51      21,423    \-     L, 5590 x 4084
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 The pictures of the placed levels are in ``pictures/``.

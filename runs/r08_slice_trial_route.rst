@@ -47,3 +47,36 @@ Global routing of this outline had no overflow on any layer. Table 3-1 gives the
    ======  ========  ========  =========
 
 Antenna repair at global route found 268 violations and ended with none after seven passes.
+
+4. Sign-off of the trial slice
+==============================
+
+The routed trial slice was judged by ``signoff run signoff/ite_slice.toml -D variant=trial``
+in every mode at every corner (about 64 minutes at three threads). Its RTL is older than
+the repository's, so the checks that compare with the RTL (rtl, and gatesim through the top's
+RTL) do not judge the current design. Table 4-1 gives the outcome.
+
+.. table:: Table 4-1. Sign-off of the trial slice
+
+   ===============================  ==========================================================
+   Checks                           Outcome
+   ===============================  ==========================================================
+   placement, macros, grid, ir      pass (only the stale pending rows failed)
+   routing, antenna, parasitics     pass
+   structure, equiv, power          pass
+   coverage, bench                  pass
+   crossings                        238 crossings unlisted; entries written since (pass)
+   size                             67,056 cells against 48,000
+   slack                            setup -7.40 ns (slow), hold -0.083 ns (fast, func),
+                                    scan_shift hold -1.04 ns (slow)
+   electrical                       143 pins over slew (worst 5.0 ns), 83 over capacitance,
+                                    3 clock buffers with fanout 16
+   clocks                           clock-pin slew 462 ps at typical (limit 150 ps), 55 pins
+   gatesim                          the top's RTL assertions fire on the first edge from a
+                                    random power-up state (seeds 2, 3 and ones)
+   rtl                              differs by the RTL changes of run r09, as expected
+   drc, lvs                         not judged: the GDS was written after the run started
+   ===============================  ==========================================================
+
+The setup miss and the slews come from long nets that no repair after global routing
+buffered (the trial ran without it). The slice now repairs at global route.

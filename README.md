@@ -16,40 +16,41 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model, Murphi models,
-constraints of every mode and the flow through placement exist for both levels, and all ten
-testbench runs pass on the RTL. Routing, extraction, GDS and the whole sign-off run are not
-done, the top misses setup at placement, and both levels are far above the hand-off
-sheet's size estimates. Every open item stands in `signoff/pending` with its figure and
-reason. Two items there start with 'tool:' because the sign-off command's mutant check
-fails on its own rewrite of the RTL; no own check stands in for them yet.
+The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
+models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
+RTL at both levels. The first whole run (runs r08 to r11) routed a trial slice and judged it
+with the sign-off command in every mode; the slice and top of the current RTL were still in
+routing when these figures were taken. The top misses setup by several nanoseconds after its
+clock tree, its floorplan overflows global routing around the SRAM stack and the slices' north
+pins, and both levels are far above the hand-off sheet's size estimates. Every open item
+stands in `signoff/pending` with its figure and reason.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r04 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r04 |
-| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r04 |
-| coverage | 90% of lines and branches | top 98.0% and 97.3%, slice 96.7% and 96.1% | r05 |
-| mutants | 26 of 30 and 14 of 20 caught | not measured: the check fails on its rewrite of the RTL | r05 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r09 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r09 |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r09 |
+| coverage | 90% of lines and branches | slice level passes (trial sign-off); top 98.0% and 97.3% | r08, r05 |
+| mutants, slice | 85% of all, 70% of control | 28 of 30, 18 of 20 | r09 |
+| mutants, top | 85% of all, 70% of control | 22 of 30 (listed miss), 19 of 20 | r09 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | 25 passed, 0 failed | r05 |
-| scan shift through every chain (own, RTL) | pattern out unchanged | 22 passed, 0 failed | r05 |
-| power-off four-state simulation (own) | no unknown past the clamps | fails on RTL (open, see r05) | r05 |
-| slice size | about 16,000 cells | 43,504 cells (unit synthesis, 10 slots) | r01 |
+| four-state reset simulation (own) | no control output unknown | 25 passed, 0 failed (RTL and gates) | r10 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; gates 32/0, every chain as long as the RTL's | r10 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14 passed, 0 failed | r10 |
+| slice size | about 16,000 cells | 67,056 cells in the flow (10 slots) | r08 |
 | top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
-| slice utilization | 53% | 54.1% placed, 60.5% after the tree | r06 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.900 ns after the tree (unrouted) | r06 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -2.81 ns placed, before timing repair (r03 before the pipelining: -7.40 ns) | r07 |
-| hold, slow and fast | slack at least 0 | not measured on a routed design | |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | not measured | |
-| current density | under 70% of the limit | not measured | |
-| DRC and LVS | clean | not run: no GDS | |
+| slice utilization | 53% | 42% placed on the 1360 x 1768 um outline | r09 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.45 ns placed, -0.47 ns after the tree | r09 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -3.92 ns after the tree and repair | r10 |
+| hold, slow and fast | slack at least 0 | trial slice -0.083 ns (fast, func) | r08 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | trial slice passes its share | r08 |
+| current density | under 70% of the limit | not measured on a routed level | |
+| DRC and LVS | clean | not judged yet | |
 
-RTL freeze has not been declared, and the slice outline (1260 x 1638 um) and the top's
-L-shaped die (5190 x 3848 um, notch 0.4 W by 0.45 H) are first estimates from run r06.
+RTL freeze has not been declared.
 
 ## Tools
 
@@ -64,7 +65,8 @@ Verilog, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` needs the 
 `signoff run --only lock,design,bench,mutants`, and beside them the flow of the slice
 through global placement, quick slice views from the placed slice, the top's synthesis,
 `scripts/check_floorplan.tcl` on the placed slice, and `signoff run --early` on the slice's
-placed database and the top's synthesized netlist. It takes about 35 minutes on 15 cores.
+placed database and the top's synthesized netlist. The mutant checks make it take about
+75 minutes on 15 cores.
 
 ## Make targets
 
@@ -77,7 +79,8 @@ placed database and the top's synthesized netlist. It takes about 35 minutes on 
 | `make slice-views` | the slice's LEF and its Liberty at each corner, one corner a session |
 | `make top-place` | the top through detailed placement on the slice's views |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (not yet run through) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures (not yet run through in one go) |
+| `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF collected from the final runs (not yet run) |
 
 ## Layout of the repository
@@ -90,6 +93,6 @@ placed database and the top's synthesized netlist. It takes about 35 minutes on 
 | `flow/` | ORFS settings and Tcl hooks of each level |
 | `upf/` | power intent of the top |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | own checks (floorplan, simulations) |
+| `scripts/` | own checks (floorplan, simulations, flat timing, current density, utilization, IR sum, clock report) and the layout picture |
 | `doc/` | specification, interface, integration notes, review table, models |
 | `runs/` | table of runs, run records and layout pictures |
