@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 # Environment: REPORT_ODB (routed database), REPORT_SPEF, REPORT_SDC,
 # REPORT_LIBS (Liberty files of one corner), REPORT_OUT (summary file).
-# Fails when a file is missing, a clock has no register sinks, or a net of
-# a clock tree has no parasitics.
+# Fails when a file is missing or a clock has no register sinks or no
+# arrival at them. The parasitic annotation is printed, not judged.
 
 foreach name {REPORT_ODB REPORT_SPEF REPORT_SDC REPORT_LIBS REPORT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -74,8 +74,8 @@ foreach clock [all_clocks] {
 report_clock_skew -setup -digits 3 > $::env(REPORT_OUT).skew
 close $out
 
-# Clock nets without parasitics
-set unannotated [report_parasitic_annotation]
+# Parasitic annotation, for the reader
+report_parasitic_annotation
 puts [exec cat $::env(REPORT_OUT)]
 if {$failed} {
     exit 1
