@@ -32,10 +32,13 @@ proc um {value} {
 # ---------------------------------------------------------------------------
 
 # aspect: height over width of the die; utilization: cells and macros over
-# the core, in percent at placement; keepout: free margin around macros (um)
+# the core, in percent at placement; keepout: free margin around macros (um).
+# The slice's outline gives 53% once routed; the tree, repair and hold
+# buffers that come after placement added 6 points in run r08 (46% placed,
+# 52.1% routed), so the placed band sits below 53%.
 set targets(ite_slice) {
     aspect       1.3
-    utilization  {48.0 56.0}
+    utilization  {43.0 50.0}
     keepout      9.9
     supply_layer TopMetal1
     macros       {RM_IHPSG13_1P_64x64_c2_bm_bist R90 west RM_IHPSG13_1P_256x32_c2_bm_bist R270 east}
