@@ -42,12 +42,12 @@ run that made each figure (records in `runs/`).
 | power-off four-state simulation (own) | no unknown past the clamps | RTL 14 passed, 0 failed | r10 |
 | slice size | about 16,000 cells | 67,056 cells in the flow (10 slots) | r08 |
 | top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
-| slice utilization | 53% | 42% placed on the 1360 x 1768 um outline | r09 |
+| slice utilization | 53% | 52.14% on the routed trial slice (1360 x 1768 um) | r11 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -0.45 ns placed, -0.47 ns after the tree | r09 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -3.92 ns after the tree and repair | r10 |
 | hold, slow and fast | slack at least 0 | trial slice -0.083 ns (fast, func) | r08 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | trial slice passes its share | r08 |
-| current density | under 70% of the limit | not measured on a routed level | |
+| current density | under 70% of the limit | trial slice 17.4% (Metal1 rail); top not routed | r11 |
 | DRC and LVS | clean | not judged yet | |
 
 RTL freeze has not been declared.
