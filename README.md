@@ -23,7 +23,10 @@ with the sign-off command in every mode; the slice and top of the current RTL we
 routing when these figures were taken. The top misses setup by several nanoseconds after its
 clock tree, its floorplan overflows global routing around the SRAM stack and the slices' north
 pins, and both levels are far above the hand-off sheet's size estimates. Every open item
-stands in `signoff/pending` with its figure and reason.
+stands in `signoff/pending` with its figure and reason. The sign-off mutant check's simulator
+reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
+entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
+that the check runs (run r09).
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
