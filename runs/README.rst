@@ -25,7 +25,7 @@ record says otherwise. A dash means that the stage was not reached.
    r08   ite_slice  routed, GDS, sign-off run    -7.40     -481.6     -0.083     0         0      1360 x 1768
    r09   ite_slice  detailed placement           -0.45     -1.7       \-         \-        \-     1360 x 1768
    r10   ite_top    clock tree and repair        -3.92     -1087      -0.51      21,423    \-     L, 5590 x 4084
-   r11   both       own checks on r08; unrouted  \-        \-         \-         \-        \-     \-
+   r11   ite_slice  global route and repair      -0.877    -80.1      +0.061     116       \-     1360 x 1768
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 The pictures of the placed levels and of the routed trial slice are in ``pictures/``,

@@ -47,3 +47,21 @@ a slice, the 417 um bus strip and margins in 0.55 of the height), the L-shaped t
 5541.6 x 4056 um with the notch of 0.4 W by 0.45 H, 18.43 mm2. These figures rest on the
 trial slice's RTL; the slice of the current RTL read 51.33% after its tree, before the repair
 at global route.
+
+4. Current RTL at global route
+==============================
+
+The slice of the current RTL (variant ``base``) reached global routing with repair on. Its
+first global route left 116 overflows (at most 4 in one grid cell) after ten rounds, and the
+repair at global route ended as below, with global-route parasitics (which read about 0.6 ns
+worse than extracted ones on this kit). Detailed routing had not finished when this record was
+written.
+
+::
+
+   repair_timing    final | ... | -0.877 | StTNS -80.1 | EnTNS -11.8 | 38 | u_tx/g_phy[1].u_frame/stage_data_q[9]
+   hold repair      final | ... | +0.061 | 0.000
+
+The top of the current RTL reached global routing with 21,423 overflows after five rounds
+(at most 20 horizontal and 16 vertical in one grid cell), and antenna repair inserted 908
+diodes; it did not reach detailed routing before the stop.

@@ -46,7 +46,7 @@ run that made each figure (records in `runs/`).
 | slice size | about 16,000 cells | 67,056 cells in the flow (10 slots) | r08 |
 | top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
 | slice utilization | 53% | 52.14% on the routed trial slice (1360 x 1768 um) | r11 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.45 ns placed, -0.47 ns after the tree | r09 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.45 ns placed, -0.47 ns after the tree, -0.877 ns at global route (38 endpoints) | r09, r11 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -3.92 ns after the tree and repair | r10 |
 | hold, slow and fast | slack at least 0 | trial slice -0.083 ns (fast, func) | r08 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | trial slice passes its share | r08 |
