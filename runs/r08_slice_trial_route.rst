@@ -80,3 +80,7 @@ RTL) do not judge the current design. Table 4-1 gives the outcome.
 
 The setup miss and the slews come from long nets that no repair after global routing
 buffered (the trial ran without it). The slice now repairs at global route.
+
+The decks were rerun on the trial slice's GDS once it was written: LVS is clean (only its
+stale pending row failed), and the DRC deck had not ended after 80 minutes when this record
+was written.

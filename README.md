@@ -51,7 +51,7 @@ run that made each figure (records in `runs/`).
 | hold, slow and fast | slack at least 0 | trial slice -0.083 ns (fast, func) | r08 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | trial slice passes its share | r08 |
 | current density | under 70% of the limit | trial slice 17.4% (Metal1 rail); top not routed | r11 |
-| DRC and LVS | clean | not judged yet | |
+| DRC and LVS | clean | LVS clean on the routed trial slice; DRC not finished; no top GDS | r08 |
 
 RTL freeze has not been declared.
 
@@ -69,7 +69,7 @@ Verilog, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` needs the 
 through global placement, quick slice views from the placed slice, the top's synthesis,
 `scripts/check_floorplan.tcl` on the placed slice, and `signoff run --early` on the slice's
 placed database and the top's synthesized netlist. The mutant checks make it take about
-75 minutes on 15 cores.
+40 minutes on 15 cores.
 
 ## Make targets
 
