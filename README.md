@@ -76,7 +76,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | target | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make lint` | Verilator lint of the whole RTL |
+| `make lint` | Verilator lint of the whole RTL; it stops as written on 24 errors in the kit's standard-cell models, which it reads for the clamp and clock-gate cells |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-cts` | the slice through placement, or through the clock tree |
 | `make slice-views` | the slice's LEF and its Liberty at each corner, one corner a session |
