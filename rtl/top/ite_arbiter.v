@@ -29,6 +29,7 @@ module ite_arbiter (
     output reg          grant_valid,
     output reg  [2:0]   grant_phy,
     output wire [1:0]   grant_slice,
+    output reg  [3:0]   grant_slices,
     output wire [114:0] grant_io,
 
     // No-path drain to the completion unit
@@ -133,19 +134,16 @@ module ite_arbiter (
     wire [7:0] pick_onehot = rank_onehot[7:0] | rank_onehot[15:8] | rank_onehot[23:16] | rank_onehot[31:24];
 
     reg [7:0] phy_onehot;
-    reg [7:0] pick_target;
     reg [2:0] pick_index;
     reg [7:0] rr_mask_next;
     integer   o;
 
     always @* begin
         phy_onehot   = 8'd0;
-        pick_target  = 8'd0;
         pick_index   = 3'd0;
         rr_mask_next = 8'd0;
         for (o = 0; o < 8; o = o + 1) begin
             phy_onehot  = phy_onehot | (request_phy[o*8 +: 8] & {8{pick_onehot[o]}});
-            pick_target = pick_target | (req_io[o*115+96 +: 8] & {8{pick_onehot[o]}});
             pick_index  = pick_index | (o[2:0] & {3{pick_onehot[o]}});
             if (o > 0) begin
                 rr_mask_next[o] = rr_mask_next[o-1] | pick_onehot[o-1];
@@ -173,10 +171,13 @@ module ite_arbiter (
         .any    (free_any)
     );
 
-    // Room for one more behind a push in this cycle
-    wire free_two = |(~req_valid & ~free_onehot);
+    // Room for one more behind a push in this cycle. Both counts are registered from the
+    // requests held after last cycle's push, before that cycle's grants cleared any, so room
+    // may show a cycle late but never early.
+    reg room_one;
+    reg room_two;
 
-    assign room = push_valid ? free_two : free_any;
+    assign room = push_valid ? room_two : room_one;
 
     wire [7:0] no_path;
 
@@ -186,18 +187,19 @@ module ite_arbiter (
         end
     endgenerate
 
-    // The drain choice is registered and checked again when taken, since a phy enable
-    // can return in between
+    // A phy enable can return between the drain choice and its take, so the choice is
+    // registered together with the path check of the eligibility that the next cycle holds
     reg        drain_pick_valid;
     reg  [2:0] drain_pick_index;
     wire [7:0] drain_pick_onehot = {7'd0, 1'b1} << drain_pick_index;
 
-    assign drain_valid = drain_pick_valid & no_path[drain_pick_index];
+    assign drain_valid = drain_pick_valid;
     assign drain_io    = req_io[drain_pick_index*115 +: 115];
 
     wire       drain_load  = drain_valid & drain_ready;
     wire [7:0] drain_clear = drain_pick_onehot & {8{drain_load}};
 
+    wire [7:0] drain_onehot;
     wire [2:0] drain_index;
     wire       drain_any;
 
@@ -206,13 +208,19 @@ module ite_arbiter (
         .INDEX_WIDTH (3)
     ) u_drain (
         .vector (no_path & ~drain_clear),
-        .onehot (),
+        .onehot (drain_onehot),
         .index  (drain_index),
         .any    (drain_any)
     );
 
     wire [7:0] grant_clear = pick_onehot & {8{pick_any}};
     wire [7:0] push_set    = free_onehot & {8{push_valid}};
+
+    wire [7:0] held_next     = req_valid | push_set;
+    wire [7:0] open_next     = ~held_next;
+    wire [7:0] open_lowest   = open_next & (~open_next + 8'd1);
+    wire       room_one_next = |open_next;
+    wire       room_two_next = |(open_next & ~open_lowest);
 
     // -----------------------------------------------------------------------
     // Control registers
@@ -222,6 +230,7 @@ module ite_arbiter (
     reg [63:0] wide_next;
     reg [63:0] hint_next;
     reg [63:0] last_target_next;
+    reg [7:0]  path_lost_next;
     integer n;
     integer p;
 
@@ -235,6 +244,7 @@ module ite_arbiter (
             eligible_next[n*8 +: 8] = eligible(wide_next[n*8 +: 8],
                                                push_set[n] ? push_io[114] : req_io[n*115+114],
                                                phy_enable);
+            path_lost_next[n]       = ((wide_next[n*8 +: 8] & phy_enable) == 8'd0);
             // A pushed slot's hint compares the new request's target, as its
             // eligibility does; the old payload may never have been written
             for (p = 0; p < 8; p = p + 1) begin
@@ -242,12 +252,15 @@ module ite_arbiter (
                                    (last_target[p*8 +: 8] == (push_set[n] ? push_io[96 +: 8] : req_io[n*115+96 +: 8]));
             end
         end
+        // Open connections are learnt from the grant registers, a cycle after the grant
         for (p = 0; p < 8; p = p + 1) begin
-            if (phy_onehot[p]) begin
-                last_target_next[p*8 +: 8] = pick_target;
+            if (grant_valid && grant_phy == p) begin
+                last_target_next[p*8 +: 8] = grant_io[103:96];
             end
         end
     end
+
+    wire [7:0] grant_phy_onehot = {7'd0, grant_valid} << grant_phy;
 
     reg [15:0] credit_next;
     reg [3:0]  slice_ready_next;
@@ -265,11 +278,12 @@ module ite_arbiter (
         end
     end
 
-    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 4 + 4;
+    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 4 + 4 + 4 + 2;
 
     wire [CTRL-1:0] ctrl_chain = {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
                                   rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
-                                  slice_ready, slice_granted, drain_pick_valid, drain_pick_index};
+                                  grant_slices, slice_ready, slice_granted, drain_pick_valid, drain_pick_index,
+                                  room_one, room_two};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -285,14 +299,18 @@ module ite_arbiter (
             credit_in     <= 8'd0;
             grant_valid   <= 1'b0;
             grant_phy     <= 3'd0;
+            grant_slices  <= 4'd0;
             slice_ready   <= 4'd0;
             slice_granted <= 4'd0;
             drain_pick_valid <= 1'b0;
             drain_pick_index <= 3'd0;
+            room_one      <= 1'b1;
+            room_two      <= 1'b1;
         end else if (scan_en) begin
             {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
              rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
-             slice_ready, slice_granted, drain_pick_valid, drain_pick_index} <= {ctrl_chain[CTRL-2:0], scan_in};
+             grant_slices, slice_ready, slice_granted, drain_pick_valid, drain_pick_index,
+             room_one, room_two} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             req_valid     <= (req_valid & ~grant_clear & ~drain_clear) | push_set;
             req_wide      <= wide_next;
@@ -302,11 +320,15 @@ module ite_arbiter (
             credit        <= credit_next;
             credit_in     <= ret_credit;
             grant_valid   <= pick_any;
-            last_valid    <= last_valid | phy_onehot;
+            last_valid    <= last_valid | grant_phy_onehot;
             slice_ready   <= slice_ready_next;
             slice_granted <= {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
-            drain_pick_valid <= drain_any;
+            // A copy of the granted slice for the allocator, kept off the grant's own path
+            grant_slices  <= {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
+            drain_pick_valid <= drain_any & |(drain_onehot & path_lost_next);
             drain_pick_index <= drain_index;
+            room_one      <= room_one_next;
+            room_two      <= room_two_next;
             if (pick_any) begin
                 rr_mask     <= rr_mask_next;
                 grant_index <= pick_index;

@@ -16,6 +16,7 @@ module ite_completion (
     input  wire         hold,
 
     // Records and answers from the response matcher
+    input  wire [3:0]   rec_arriving,
     input  wire [3:0]   rec_push,
     input  wire [87:0]  rec_entry,
     input  wire [3:0]   halt_push,
@@ -542,9 +543,10 @@ module ite_completion (
         fifo_high_next = 1'b0;
         for (c = 0; c < 4; c = c + 1) begin
             fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} - {3'd0, fifo_pop[c]};
-            // Four more records can arrive on a lane after the hold is seen. Pops are left out,
-            // so the hold may rise a cycle early but never late.
-            if (fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} >= 4'd4) begin
+            // Four more records can arrive on a lane after the hold is seen. A record still in
+            // the matcher's checks counts as pushed and pops are left out, so the hold may rise
+            // early but never late.
+            if (fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} + {3'd0, rec_arriving[c]} >= 4'd4) begin
                 fifo_high_next = 1'b1;
             end
         end

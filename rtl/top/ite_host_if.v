@@ -189,9 +189,11 @@ module ite_host_if (
                 assign entry_scan_in = fifo_data[entry*64-1];
             end
 
+            // The entry under the write pointer also takes a bypassed completion, which leaves
+            // it unused, so the enable waits for neither the output register nor host_cpl_ready
             ite_clock_gate u_entry_gate (
                 .clk       (clk),
-                .enable    (fifo_write & (fifo_write_ptr == entry)),
+                .enable    (cpl_push & (fifo_write_ptr == entry)),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clk)
             );

@@ -21,6 +21,7 @@ module ite_resp_match (
 
     // Isolation abort of slices 2 and 3
     input  wire         abort_clear,
+    output wire [3:0]   rec_arriving,
 
     // Tag updates
     output wire [255:0] free_set,
@@ -133,10 +134,18 @@ module ite_resp_match (
 
     wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
 
-    assign rec_push    = ssp_ok | delivery_fail;
-    assign rec_entry   = entries;
-    assign halt_push   = error_lane;
-    assign halt_target = targets;
+    // Records reach the completion unit from registers, a cycle after the checks, so that
+    // its entry clock gates and FIFO counts see no record decode. Halts wait the same cycle
+    // to keep their order with records.
+    reg [87:0] push_entry;
+    reg [3:0]  push_halt;
+    reg [31:0] push_target;
+
+    assign rec_arriving = rec_valid;
+    assign rec_push     = free_valid;
+    assign rec_entry    = push_entry;
+    assign halt_push    = push_halt;
+    assign halt_target  = push_target;
 
     // -----------------------------------------------------------------------
     // Mask updates
@@ -259,16 +268,20 @@ module ite_resp_match (
         end
     end
 
-    localparam STATE = 256 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
+    localparam STATE = 256 + 4 + 32 + 88 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
 
-    wire [STATE-1:0] state_chain = {awaiting_q, free_valid, free_itt, dropped_q, fail_status, req_bcast_valid,
-                                    req_bcast_target, req_bcast_sactive, req_bcast_flags, stat_dropped};
+    wire [STATE-1:0] state_chain = {awaiting_q, free_valid, free_itt, push_entry, push_halt, push_target,
+                                    dropped_q, fail_status, req_bcast_valid, req_bcast_target,
+                                    req_bcast_sactive, req_bcast_flags, stat_dropped};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             awaiting_q        <= 256'd0;
             free_valid        <= 4'd0;
             free_itt          <= 32'd0;
+            push_entry        <= 88'd0;
+            push_halt         <= 4'd0;
+            push_target       <= 32'd0;
             dropped_q         <= 4'd0;
             fail_status       <= 8'd0;
             req_bcast_valid   <= 4'd0;
@@ -277,12 +290,16 @@ module ite_resp_match (
             req_bcast_flags   <= 8'd0;
             stat_dropped      <= 8'd0;
         end else if (scan_en) begin
-            {awaiting_q, free_valid, free_itt, dropped_q, fail_status, req_bcast_valid, req_bcast_target,
-             req_bcast_sactive, req_bcast_flags, stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
+            {awaiting_q, free_valid, free_itt, push_entry, push_halt, push_target, dropped_q, fail_status,
+             req_bcast_valid, req_bcast_target, req_bcast_sactive, req_bcast_flags,
+             stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
         end else begin
             awaiting_q       <= awaiting_next;
             free_valid       <= ssp_ok | delivery_fail;
             free_itt         <= record_itt;
+            push_entry       <= entries;
+            push_halt        <= error_lane;
+            push_target      <= targets;
             dropped_q        <= dropped;
             fail_status      <= fail_status_next;
             req_bcast_valid  <= stp_record;

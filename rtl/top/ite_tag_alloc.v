@@ -13,6 +13,7 @@ module ite_tag_alloc (
     // Grant registers of the arbiter
     input  wire         grant_valid,
     input  wire [1:0]   grant_slice,
+    input  wire [3:0]   grant_slices,
 
     // Allocation in the cycle after the grant
     output wire [7:0]   alloc_itt,
@@ -62,7 +63,7 @@ module ite_tag_alloc (
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pick
-            wire allocating = grant_valid & (grant_slice == a);
+            wire allocating = grant_slices[a];
 
             wire [63:0] own_pick = pick_onehot_q[a*64 +: 64];
             wire [63:0] ready    = free_q[a*64 +: 64] & ~pend_q[a*64 +: 64];
@@ -179,7 +180,7 @@ module ite_tag_alloc (
                 end
             end
 
-            wire allocating = grant_valid & (grant_slice == s);
+            wire allocating = grant_slices[s];
             wire kept       = allocating ? two_level[0] : any_level[0];
 
             assign tag_any_next[s] = kept | free_any[s];
@@ -268,6 +269,8 @@ module ite_tag_alloc (
         if (!scan_en && !test_mode) begin
             // The grant's slice always holds a free tag
             assert (!grant_valid || pick_valid[grant_slice]);
+            // The allocator's copy of the granted slice agrees with the grant registers
+            assert (grant_slices == ({3'd0, grant_valid} << grant_slice));
             // No tag is freed while it is free, or allocated twice
             assert ((free_set & free_q) == 256'd0);
             assert ((free_set & alloc_vec) == 256'd0);

@@ -168,6 +168,7 @@ module ite_top_core (
     wire         grant_valid;
     wire [2:0]   grant_phy;
     wire [1:0]   grant_slice;
+    wire [3:0]   grant_slices;
     wire [114:0] grant_io;
 
     wire         drain_valid;
@@ -196,6 +197,7 @@ module ite_top_core (
     wire [255:0] owed_good_set;
     wire [255:0] owed_fail_set;
 
+    wire [3:0]   rec_arriving;
     wire [3:0]   rec_push;
     wire [87:0]  rec_entry;
     wire [3:0]   halt_push;
@@ -314,6 +316,7 @@ module ite_top_core (
         .grant_valid  (grant_valid),
         .grant_phy    (grant_phy),
         .grant_slice  (grant_slice),
+        .grant_slices (grant_slices),
         .grant_io     (grant_io),
         .drain_valid  (drain_valid),
         .drain_io     (drain_io),
@@ -329,6 +332,7 @@ module ite_top_core (
         .scan_out            (chain_tags),
         .grant_valid         (grant_valid),
         .grant_slice         (grant_slice),
+        .grant_slices        (grant_slices),
         .alloc_itt           (alloc_itt),
         .free_set            (match_free_set | cpl_free_set),
         .free_any            (match_free_any | cpl_free_any),
@@ -399,6 +403,7 @@ module ite_top_core (
         .ret_freed_mask    (ret_freed_mask),
         .ret_failed_mask   (ret_failed_mask),
         .abort_clear       (credit_reset),
+        .rec_arriving      (rec_arriving),
         .free_set          (match_free_set),
         .free_any          (match_free_any),
         .pending_set       (match_pending_set),
@@ -429,6 +434,7 @@ module ite_top_core (
         .isolate             (isolate),
         .quarantine_release  (quarantine_release),
         .hold                (hold),
+        .rec_arriving        (rec_arriving),
         .rec_push            (rec_push),
         .rec_entry           (rec_entry),
         .halt_push           (halt_push),
