@@ -299,23 +299,40 @@ if {$level eq "ite_top"} {
     verdict slice_row [expr {[llength $faults] == 0}] \
         [expr {[llength $faults] ? [join $faults "; "] : "four slices in phy order along the south strip, channels $gaps um"}]
 
+    # Pairs from the west, each with its pin edges facing across a channel
     set srams {}
     foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
         lappend srams [sta::sta_to_db_inst $cell]
     }
-    set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
+    set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
     set faults {}
-    foreach {lower upper} $srams {
-        set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-        if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0" || $channel < 39.9} {
-            lappend faults "[$lower getName] [$lower getOrient] / [$upper getName] [$upper getOrient], channel [format %.1f $channel] um"
+    set channels {}
+    foreach {west east} $srams {
+        set pin_sides {}
+        foreach inst [list $west $east] {
+            set sum 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    set pin_box [$iterm getBBox]
+                    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+                    incr count
+                }
+            }
+            set box [$inst getBBox]
+            lappend pin_sides [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+            if {[$box yMin] < round(0.55 * [[$block getDieArea] yMax]) || [$box xMax] > round(0.6 * [[$block getDieArea] xMax])} {
+                lappend faults "[$inst getName] outside the west arm"
+            }
         }
-        if {[[$lower getBBox] yMin] < round(0.55 * [[$block getDieArea] yMax])} {
-            lappend faults "[$lower getName] below the west arm"
+        set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        lappend channels [format %.1f $channel]
+        if {$pin_sides ne {east west} || $channel < 39.9} {
+            lappend faults "[$west getName] pins [lindex $pin_sides 0] / [$east getName] pins [lindex $pin_sides 1], channel [format %.1f $channel] um"
         }
     }
     verdict sram_pairs [expr {[llength $srams] == 4 && [llength $faults] == 0}] \
-        [expr {[llength $faults] ? [join $faults "; "] : "[llength $srams] SRAMs in facing pairs in the west arm, 40 um pin channels"}]
+        [expr {[llength $faults] ? [join $faults "; "] : "[llength $srams] SRAMs in facing pairs in the west arm, pin channels $channels um"}]
 
     # The 25 um channels carry wires only
     set crowded {}

@@ -127,11 +127,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Global routing of this floorplan overflows in 12,283 cells of the grid,
-# 9,190 of them where no track is free: around the stack of the four SRAMs
-# and at the slices' north pins next to the notch (run r10). Until the
-# floorplan is mended, routing goes on with the overflow, the detailed router
-# stops after five rounds, and its violations are left for sign-off to count.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The unturned SRAM stack of run r10 left global routing with 21,423
+# overflows after five rounds. Routing goes on with what fifteen rounds
+# leave, the detailed router stops after its fifth round, and its
+# violations are left for sign-off to count.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -57,28 +57,34 @@ foreach slice $slices {
 # Top SRAMs
 # ---------------------------------------------------------------------------
 
-# Two facing pairs west of the central logic, which sits at the southeast
-# corner of the west arm. In a pair the lower macro is mirrored so that both
-# pin edges face a 40 um channel; the pairs stand back to back.
-set sram_w        784.48
-set sram_h        118.78
-set pin_channel   40.0
-set pair_gap      20.0
-set arm_y         [expr {0.55 * $die_h}]
-set central_width 1000.0
+# Two facing pairs at the north edge of the west arm, west of the central
+# logic: context A and B, then SAS addresses and attributes nearest to it.
+# Each macro stands turned so that its pin edge runs north-south, R90 (pins
+# east) on the west side of a pair and R270 (pins west) on the east side,
+# and both pin edges face a 140 um channel that opens south to the logic.
+# Stacked unturned in the middle of the arm (run r10), the SRAMs split the
+# arm's logic, and 9,190 grid cells overflowed where no track was free.
+set sram_w        118.78
+set sram_h        784.48
+set pin_channel   140.0
+set pair_gap      200.0
+set central_width 900.0
 
-set srams {}
+set srams [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
-    lappend srams [list [get_full_name $cell] [sta::sta_to_db_inst $cell]]
+    regexp {u_(ctx_a|ctx_b|sas|attr)/} [get_full_name $cell] -> table
+    dict set srams $table [sta::sta_to_db_inst $cell]
 }
-set srams [lsort -index 0 $srams]
 
-set sram_x [expr {floor((0.6 * $die_w - 10.0 - $central_width - $sram_w) / 0.48) * 0.48}]
-set sram_y [expr {ceil(($arm_y + 30.0) / 0.42) * 0.42}]
-foreach {lower upper} $srams {
-    place_fixed [lindex $lower 1] MX $sram_x $sram_y
-    place_fixed [lindex $upper 1] R0 $sram_x [expr {$sram_y + $sram_h + $pin_channel}]
-    set sram_y [expr {$sram_y + 2 * $sram_h + $pin_channel + $pair_gap}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set sram_y  [expr {floor(($core_uy - $sram_h) / 0.42) * 0.42}]
+set pair_x  [expr {0.6 * $die_w - 10.0 - $central_width}]
+
+foreach {west east} {sas attr ctx_a ctx_b} {
+    set pair_x [expr {floor(($pair_x - 2 * $sram_w - $pin_channel) / 0.48) * 0.48}]
+    place_fixed [dict get $srams $west] R90  $pair_x $sram_y
+    place_fixed [dict get $srams $east] R270 [expr {$pair_x + $sram_w + $pin_channel}] $sram_y
+    set pair_x [expr {$pair_x - $pair_gap}]
 }
 
 # The flow runs its automatic macro placer after this script; every macro

@@ -89,10 +89,7 @@ add_pdn_stripe  -grid slices_switched -layer TopMetal2 -width 10.00 -pitch 100.0
     -nets {VDD_SW VSS}
 add_pdn_connect -grid slices_switched -layers {TopMetal1 TopMetal2}
 
-# SRAMs: their Metal4 supply bars run north-south, so Metal5 straps cross
-# them every 20 um (both supply bands of each macro get straps of both
-# nets) and meet the TopMetal1 straps overhead
+# SRAMs: turned a quarter, their Metal4 supply bars run east-west under the
+# TopMetal1 straps, which join them through the via stack
 define_pdn_grid -macro -name srams -cells RM_IHPSG13_1P_256x64_c2_bm_bist -halo 2.0 -voltage_domains CORE
-add_pdn_stripe  -grid srams -layer Metal5 -width 2.00 -pitch 20.0 -offset 4.0 -spacing 8.0
-add_pdn_connect -grid srams -layers {Metal4 Metal5}
-add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}

@@ -93,4 +93,6 @@ place_along [port_names {test_mode scan_en scan_* mbist_*}] west [expr {$arm_y +
 
 set ::notch_y [expr {0.55 * $die_h}]
 set notch_x   [expr {0.6 * $die_w}]
-place_along [concat {clk rst_n} [port_names {host_*}]] notch [expr {$notch_x + 10.0}] 1.92
+# On every fourth track (1.92 um) the host pins' wires crowded the edge next
+# to the notch's corner (run r10); every eighth spreads them over 0.77 mm
+place_along [concat {clk rst_n} [port_names {host_*}]] notch [expr {$notch_x + 10.0}] 3.84
