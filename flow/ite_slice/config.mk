@@ -120,4 +120,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # are run and the routing goes on
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Antenna repair after global routing reroutes the diodes' nets through the
+# overflow that the router left, and that reroute ran for over 45 minutes
+# without end (run r12). Antennas are repaired after detailed routing, where
+# each round costs an incremental detailed route, so two rounds are allowed.
+export SKIP_ANTENNA_REPAIR          = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 export SKIP_REPORT_METRICS ?= 0
