@@ -133,4 +133,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # violations are left for sign-off to count.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 5
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Antenna repair after global routing reroutes the diodes' nets through the
+# overflow left, and that reroute ran for 25 minutes without end (run r13).
+# Antennas are repaired once after detailed routing instead.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
