@@ -605,9 +605,10 @@ high in cycle c+2 with the masks, which may be zero. It is low in every other cy
 in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise
 no record appears until ``req_rec_hold`` has been low for one cycle. The top keeps a record
 queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
-entries are in use, or when a slice's queue holds 4 or more records (counting every
-record of that slice that has reached the top and is not yet in the queue). Records wait
-in the slice and, when its buffers fill, the slice lowers ``phy_rx_ready``.
+entries are in use (a free in the table's entry register counts as one), or when a slice's
+queue holds 4 or more records (counting every record of that slice that has reached the top
+and is not yet in the queue). Records wait in the slice and, when its buffers fill, the
+slice lowers ``phy_rx_ready``.
 
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires

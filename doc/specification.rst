@@ -160,9 +160,11 @@ A dispatch searches its target's free mask ORed with the target's table entry as
 in cycle 1. The allocated tag is cleared from the written word and, when it came from the
 entry, from the entry, which stays until it drains. A dispatch that finds no free tag
 writes nothing and is tried again in the next frame; a retry that waits behind it is taken
-first, because the completions that free the tag may be queued behind that retry. The
-completion unit takes a new item only while at most 2 entries are in use, and the top
-raises ``req_rec_hold`` when 5 or more are in use, so no free is ever dropped.
+first, because the completions that free the tag may be queued behind that retry. A free
+enters the table one cycle after the completion unit presents it, through an entry
+register that is searched and checked for a halt like a table entry and counts as an entry
+in use. The completion unit takes a new item only while at most 2 entries are in use, and
+the top raises ``req_rec_hold`` when 5 or more are in use, so no free is ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 
@@ -205,14 +207,16 @@ in the same cycle. The limit is 10 cycles.
    2      CRC result, record built                        CRC result, record built
    3      ``ret_*`` register (other phy of the slice: 4)  ``ret_*`` register (other phy of the slice: 4)
    4      top record register after the clamp; checked    top record register after the clamp; broadcast
-   5      top free register; ITT freed                    slices' broadcast register
+   5      top check register; ITT freed                   slices' broadcast register
    6      ITT grantable                                   slices' freed-slot mask register
    7                                                      top register; ITTs freed
    8                                                      ITTs grantable
    =====  ==============================================  ==============================================
 
-The SSP record is checked against the awaiting-response mask in cycle 4 and its ITT is
-freed from a register in cycle 5, so that the 256-bit mask updates start from a register.
+The parts of an SSP record's check (its awaiting bit, another record of the same ITT in
+that cycle, and a free of that ITT in that cycle) are registered separately at the end of
+cycle 4 and combined in cycle 5, where the ITT is freed. The 256-bit lookup and the 256-bit
+mask updates therefore fall in different cycles.
 
 The NCQ tags of a good SDB FIS are not freed from its SActive bits. The freed-slot masks
 mark each matched I/O as owed a completion, and the completion unit enters the I/O's NCQ
@@ -391,7 +395,13 @@ those of slices 0 and 3, are then about equal at 1.5 mm (1240 um across and abou
 up). Host ports and ``clk``
 are at the west end of the notch's south edge, next to that logic. The four top SRAMs stand
 in the west arm, west of the central logic, in two facing pairs with a shared pin channel
-of at least 40 um (a pair is 784.48 x 277.6 um). Ring and test ports, the ring node and the
+of at least 40 um. Each macro is turned a quarter, so that its pin edge runs north-south,
+and the pairs (SAS addresses with attributes nearest the central logic, then context A with
+context B) stand near the arm's north edge. Each pair's 240 um channel is open at both ends,
+the south end toward the logic and the north end into a 60 um corridor below the core's
+edge, so that no logic lies beyond the macros and no wire has to cross them (a pair is
+477.6 x 784.48 um). Their Metal4 supply bars then run east-west under the TopMetal1 straps,
+which join them through the via stack. Ring and test ports, the ring node and the
 MBIST controller are on the west edge. The top routes signals on Metal1 to Metal5, never
 over a slice, and adds TopMetal2 straps for power, split into a VDD region and a VDD_SW
 region over slices 2 and 3. VDD enters through five TopMetal2 taps spread over the
@@ -508,7 +518,9 @@ recorded with the runs and in the README, not here.
    workload      all eight phys at full command and response rate; prints
                  ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
                  ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
-   wide_port     wide-port targets answering on another phy or slice, SSP and STP
+   wide_port     wide-port targets answering on another phy or slice, SSP and STP; under
+                 steady load to one wide-port target, no I/O is sent while one accepted
+                 more than 32 I/Os before it still waits
    burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask, the 10-cycle
                  budget asserted on every matched response
    ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
@@ -519,8 +531,10 @@ recorded with the runs and in the README, not here.
    tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries
    stp_bsy       queued commands to one STP target with the link model enforcing BSY
    errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
-                 held and released, dropped records
-   scan_mbist    scan shift through every chain and MBIST with done and fail
+                 held and released, dropped records; a reject in the last OPEN slot of a
+                 full slice; an NCQ error on the upper slice tags of slice 3
+   scan_mbist    scan shift of a random pattern through every chain, and MBIST with done
+                 and fail
    ============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message

@@ -90,6 +90,7 @@ module ite_arbiter (
     wire [7:0]  has_candidate;
     wire [7:0]  has_preferred;
     wire [63:0] request_phy;
+    wire [23:0] request_phy_index;
 
     genvar i;
 
@@ -107,52 +108,61 @@ module ite_arbiter (
             ) u_pick_phy (
                 .vector (has_preferred[i] ? preferred[i*8 +: 8] : candidate[i*8 +: 8]),
                 .onehot (request_phy[i*8 +: 8]),
-                .index  (),
+                .index  (request_phy_index[i*3 +: 3]),
                 .any    ()
             );
         end
     endgenerate
 
-    // Requests that can reuse an open connection go first, each class in turn from the pointer
+    // Requests that can reuse an open connection go first, each class in turn from the pointer.
+    // The four classes are searched side by side and the first class with a request is taken.
     reg  [7:0]  rr_mask;
     wire [31:0] rank = {has_candidate & ~rr_mask, has_candidate & rr_mask,
                         has_preferred & ~rr_mask, has_preferred & rr_mask};
 
-    wire [31:0] rank_onehot;
-    wire        pick_any;
+    wire [31:0] class_onehot;
+    wire [3:0]  class_any;
 
-    ite_first_set #(
-        .WIDTH       (32),
-        .INDEX_WIDTH (5)
-    ) u_pick_request (
-        .vector (rank),
-        .onehot (rank_onehot),
-        .index  (),
-        .any    (pick_any)
-    );
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_class
+            ite_first_set #(
+                .WIDTH       (8),
+                .INDEX_WIDTH (3)
+            ) u_pick_request (
+                .vector (rank[i*8 +: 8]),
+                .onehot (class_onehot[i*8 +: 8]),
+                .index  (),
+                .any    (class_any[i])
+            );
+        end
+    endgenerate
 
-    wire [7:0] pick_onehot = rank_onehot[7:0] | rank_onehot[15:8] | rank_onehot[23:16] | rank_onehot[31:24];
+    wire       pick_any    = |has_candidate;
+    wire [7:0] pick_onehot = class_any[0] ? class_onehot[7:0]
+                           : (class_any[1] ? class_onehot[15:8]
+                           : (class_any[2] ? class_onehot[23:16] : class_onehot[31:24]));
 
+    // The granted phy's number is taken from each request's own search, not encoded after the pick
     reg [7:0] phy_onehot;
+    reg [2:0] phy_index;
     reg [2:0] pick_index;
     reg [7:0] rr_mask_next;
     integer   o;
 
     always @* begin
         phy_onehot   = 8'd0;
+        phy_index    = 3'd0;
         pick_index   = 3'd0;
         rr_mask_next = 8'd0;
         for (o = 0; o < 8; o = o + 1) begin
-            phy_onehot  = phy_onehot | (request_phy[o*8 +: 8] & {8{pick_onehot[o]}});
-            pick_index  = pick_index | (o[2:0] & {3{pick_onehot[o]}});
-            if (o > 0) begin
-                rr_mask_next[o] = rr_mask_next[o-1] | pick_onehot[o-1];
-            end
+            phy_onehot      = phy_onehot | (request_phy[o*8 +: 8] & {8{pick_onehot[o]}});
+            phy_index       = phy_index | (request_phy_index[o*3 +: 3] & {3{pick_onehot[o]}});
+            pick_index      = pick_index | (o[2:0] & {3{pick_onehot[o]}});
+            rr_mask_next[o] = |(pick_onehot & ((8'd1 << o) - 8'd1));
         end
     end
 
-    wire [2:0] phy_index = {|(phy_onehot & 8'hf0), |(phy_onehot & 8'hcc), |(phy_onehot & 8'haa)};
-    wire       phy_any   = |phy_onehot;
+    wire phy_any = |phy_onehot;
 
     // -----------------------------------------------------------------------
     // Entry and drain

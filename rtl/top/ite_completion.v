@@ -121,8 +121,7 @@ module ite_completion (
     reg         taken_valid;
     reg [7:0]   taken_itt;
     reg         taken_release;
-    reg         taken_prev_valid;
-    reg [7:0]   taken_prev_itt;
+    reg [15:0]  word_skip;
     reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
@@ -130,7 +129,7 @@ module ite_completion (
     reg [31:0]  halt_targets;
     reg [1:0]   lane_pointer;
     reg [11:0]  fifo_write_ptr;
-    reg [11:0]  fifo_read_ptr;
+    reg [31:0]  fifo_read_sel;
     reg [15:0]  fifo_count;
 
     wire [735:0] fifo_data;
@@ -149,7 +148,17 @@ module ite_completion (
     generate
         for (l = 0; l < 4; l = l + 1) begin : g_fifo
             wire [183:0] lane_data = fifo_data[l*184 +: 184];
-            wire [22:0]  head      = lane_data[fifo_read_ptr[l*3 +: 3]*23 +: 23];
+            wire [7:0]   read_sel  = fifo_read_sel[l*8 +: 8];
+            reg  [22:0]  head;
+            integer      slot;
+
+            // The read pointer is one-hot, so the head is an AND-OR of the entries
+            always @* begin
+                head = 23'd0;
+                for (slot = 0; slot < 8; slot = slot + 1) begin
+                    head = head | (lane_data[slot*23 +: 23] & {23{read_sel[slot]}});
+                end
+            end
 
             assign fifo_head[l*22 +: 22] = head[21:0];
             assign fifo_nonempty[l]      = (fifo_count[l*4 +: 4] != 4'd0);
@@ -220,26 +229,38 @@ module ite_completion (
         .any    (halt_any)
     );
 
-    // Record lanes in turn from the pointer
+    // Record lanes in turn from the pointer. A lane is picked one-hot when it is eligible and
+    // no eligible lane lies between the pointer and it, so the head is an AND-OR of the lanes
+    // and no index is added to the pointer on the way to it.
     wire [3:0] lane_eligible = fifo_nonempty & (~head_retryable | {4{retry_free}});
-    wire [7:0] lane_doubled  = {lane_eligible, lane_eligible};
-    wire [3:0] lane_rotated  = lane_doubled[{1'b0, lane_pointer} +: 4];
 
-    wire [1:0] lane_rot_index;
-    wire       lane_any;
+    reg [15:0] lane_ahead;
+    reg [3:0]  lane_onehot;
+    integer    la;
+    integer    lb;
 
-    ite_first_set #(
-        .WIDTH       (4),
-        .INDEX_WIDTH (2)
-    ) u_lane (
-        .vector (lane_rotated),
-        .onehot (),
-        .index  (lane_rot_index),
-        .any    (lane_any)
-    );
+    always @* begin
+        for (la = 0; la < 4; la = la + 1) begin
+            for (lb = 0; lb < 4; lb = lb + 1) begin
+                lane_ahead[la*4+lb] = ((lb[1:0] - lane_pointer) < (la[1:0] - lane_pointer));
+            end
+            lane_onehot[la] = lane_eligible[la] & ~|(lane_eligible & lane_ahead[la*4 +: 4]);
+        end
+    end
 
-    wire [1:0]  lane_pick = lane_rot_index + lane_pointer;
-    wire [21:0] lane_head = fifo_head[lane_pick*22 +: 22];
+    wire       lane_any       = |lane_eligible;
+    wire [1:0] lane_pick      = {lane_onehot[3] | lane_onehot[2], lane_onehot[3] | lane_onehot[1]};
+    wire       lane_retryable = |(head_retryable & lane_onehot);
+
+    reg [21:0] lane_head;
+    integer    lh;
+
+    always @* begin
+        lane_head = 22'd0;
+        for (lh = 0; lh < 4; lh = lh + 1) begin
+            lane_head = lane_head | (fifo_head[lh*22 +: 22] & {22{lane_onehot[lh]}});
+        end
+    end
 
     // An owed tag in quarantine failed by an NCQ error unless the abort owes it
     wire [255:0] owed_abort_all     = {owed_abort, 128'd0};
@@ -251,8 +272,8 @@ module ite_completion (
     // Owed tags are found in two register stages. The first picks a group of 16 from a
     // summary one cycle old and registers that group's words, and the second searches the
     // registered words. A tag taken in the last two cycles may still show in the words, since
-    // its owed or quarantine bit clears one cycle after the take, so the search leaves out
-    // those tags and the one in the candidate register.
+    // its owed or quarantine bit clears one cycle after the take, so those tags and the one in
+    // the candidate register are left out through a skip mask registered with the words.
     reg [15:0] group_any_next;
     integer    g;
 
@@ -302,10 +323,7 @@ module ite_completion (
     reg  [7:0]  cand_itt;
     reg  [2:0]  cand_kind;
     reg         cand_quar;
-    wire [15:0] cand_bits  = {15'd0, cand_valid & (cand_itt[7:4] == group_index)} << cand_itt[3:0];
-    wire [15:0] taken_bits = {15'd0, taken_valid & (taken_itt[7:4] == group_index)} << taken_itt[3:0];
-    wire [15:0] prev_bits  = {15'd0, taken_prev_valid & (taken_prev_itt[7:4] == group_index)} << taken_prev_itt[3:0];
-    wire [15:0] group_bits = (word_owed | word_abort | word_release) & ~cand_bits & ~taken_bits & ~prev_bits;
+    wire [15:0] group_bits = (word_owed | word_abort | word_release) & ~word_skip;
 
     wire [15:0] bit_onehot;
     wire [3:0]  bit_index;
@@ -338,6 +356,13 @@ module ite_completion (
     wire take_any    = take_halt | take_record | take_owed;
     wire cand_load   = ~cand_valid | take_owed;
 
+    // Skip mask for the next cycle's words: the tag loaded into the candidate register, the
+    // present candidate (taken now or kept) and the tag taken last cycle
+    wire [15:0] skip_loaded = bit_onehot & {16{cand_load & owed_found & (group_index == group_next)}};
+    wire [15:0] skip_cand   = {15'd0, cand_valid & (cand_itt[7:4] == group_next)} << cand_itt[3:0];
+    wire [15:0] skip_taken  = {15'd0, taken_valid & (taken_itt[7:4] == group_next)} << taken_itt[3:0];
+    wire [15:0] skip_next   = skip_loaded | skip_cand | skip_taken;
+
     reg [ITEM-1:0] new_item;
 
     always @* begin
@@ -346,7 +371,7 @@ module ite_completion (
                         1'b0, 1'b0, 2'd0};
         end else if (lane_any) begin
             new_item = {lane_head[20] ? KIND_FAILURE : KIND_SSP, lane_head[19:12], lane_head[11:4],
-                        lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, head_retryable[lane_pick], 1'b0,
+                        lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, lane_retryable, 1'b0,
                         lane_head[21]};
         end else begin
             new_item = {cand_kind, cand_itt, (cand_kind == KIND_ERROR) ? fail_status : 8'd0, 1'b0, 3'd0,
@@ -355,7 +380,7 @@ module ite_completion (
     end
 
     wire [3:0]   halt_clear   = halt_onehot & {4{take_halt}};
-    wire [3:0]   fifo_pop     = ({3'd0, take_record} << lane_pick);
+    wire [3:0]   fifo_pop     = lane_onehot & {4{take_record}};
     wire [255:0] owed_clear;
 
     ite_decoder #(
@@ -563,25 +588,26 @@ module ite_completion (
         end
     end
 
-    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 9 + 13 + 1 + 1 + 1 + 4 + 32
-                    + 2 + 12 + 12 + 16 + 4 + 24 + 1 + 1 + 256;
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1 + 4 + 32
+                    + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
                                   word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
-                                  taken_release, taken_prev_valid, taken_prev_itt, cand_valid, cand_itt, cand_kind, cand_quar,
+                                  taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
                                   release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
-                                  fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
+                                  fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
                                   rec_fifo_high, stat_abort_seen, stat_quarantine};
 
     reg [11:0] write_ptr_next;
-    reg [11:0] read_ptr_next;
+    reg [31:0] read_sel_next;
     integer    w;
 
     always @* begin
         for (w = 0; w < 4; w = w + 1) begin
             write_ptr_next[w*3 +: 3] = fifo_write_ptr[w*3 +: 3] + {2'd0, rec_push[w]};
-            read_ptr_next[w*3 +: 3]  = fifo_read_ptr[w*3 +: 3] + {2'd0, fifo_pop[w]};
+            read_sel_next[w*8 +: 8]  = fifo_pop[w] ? {fifo_read_sel[w*8 +: 7], fifo_read_sel[w*8+7]}
+                                                   : fifo_read_sel[w*8 +: 8];
         end
     end
 
@@ -609,8 +635,7 @@ module ite_completion (
             taken_valid      <= 1'b0;
             taken_itt        <= 8'd0;
             taken_release    <= 1'b0;
-            taken_prev_valid <= 1'b0;
-            taken_prev_itt   <= 8'd0;
+            word_skip        <= 16'd0;
             cand_valid       <= 1'b0;
             cand_itt         <= 8'd0;
             cand_kind        <= 3'd0;
@@ -622,7 +647,7 @@ module ite_completion (
             halt_targets     <= 32'd0;
             lane_pointer     <= 2'd0;
             fifo_write_ptr   <= 12'd0;
-            fifo_read_ptr    <= 12'd0;
+            fifo_read_sel    <= {4{8'd1}};
             fifo_count       <= 16'd0;
             req_retire_valid <= 4'd0;
             req_retire_slot  <= 24'd0;
@@ -633,9 +658,9 @@ module ite_completion (
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
-             taken_release, taken_prev_valid, taken_prev_itt, cand_valid, cand_itt, cand_kind, cand_quar,
+             taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
              release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
-             fifo_write_ptr, fifo_read_ptr, fifo_count, req_retire_valid, req_retire_slot,
+             fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
              rec_fifo_high, stat_abort_seen, stat_quarantine} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
             // Pipeline
@@ -667,8 +692,7 @@ module ite_completion (
             taken_valid      <= take_owed;
             taken_itt        <= cand_itt;
             taken_release    <= cand_kind == KIND_RELEASE;
-            taken_prev_valid <= taken_valid;
-            taken_prev_itt   <= taken_itt;
+            word_skip        <= skip_next;
             if (cand_load) begin
                 cand_valid <= owed_found;
                 cand_itt   <= owed_itt;
@@ -700,7 +724,7 @@ module ite_completion (
                 lane_pointer <= lane_pick + 2'd1;
             end
             fifo_write_ptr <= write_ptr_next;
-            fifo_read_ptr  <= read_ptr_next;
+            fifo_read_sel  <= read_sel_next;
             fifo_count     <= fifo_count_next;
             rec_fifo_high  <= fifo_high_next;
 

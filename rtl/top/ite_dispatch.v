@@ -87,16 +87,20 @@ module ite_dispatch (
     reg  [2:0]   hist_valid;
     reg  [23:0]  hist_target;
     reg  [149:0] hist_word;
+    reg  [31:0]  hist_clear;
     reg  [49:0]  attr_q;
     reg  [1:0]   verdict;
     reg          verdict_halted;
-    reg  [4:0]   verdict_ncq;
     reg          verdict_stp;
     reg  [7:0]   verdict_wide;
     reg  [7:0]   pf_valid;
     reg  [63:0]  pf_targets;
     reg  [255:0] pf_masks;
     reg  [7:0]   pf_halts;
+    reg          pf_in_valid;
+    reg  [7:0]   pf_in_target;
+    reg  [31:0]  pf_in_mask;
+    reg          pf_in_halt;
     reg          forward_hit;
     reg  [49:0]  forward_word;
     reg  [31:0]  pf_hits_q;
@@ -136,6 +140,12 @@ module ite_dispatch (
     // Dispatch modify (phase 2)
     // -----------------------------------------------------------------------
 
+    // The dispatch's NCQ tag is cleared from its result word a cycle late, in phase 3, when
+    // the word is forwarded to the free and moves on in the history. The search in phase 2
+    // then feeds only registers.
+    wire [49:0]  hist_newest = {hist_word[49:18] & ~(hist_clear & {32{phase_free}}), hist_word[17:0]};
+    wire [149:0] history     = {hist_word[149:50], hist_newest};
+
     // The target, the result history and the table entries of the frame's I/O are settled
     // in phase 1, so its forwarded word and table hits are registered there. A free that
     // enters the table in phase 1 stays in the table for a later frame.
@@ -146,8 +156,8 @@ module ite_dispatch (
     assign history_hit[1] = hist_valid[1] & (hist_target[15:8] == op_target);
     assign history_hit[2] = hist_valid[2] & (hist_target[23:16] == op_target);
 
-    wire [49:0] forward_word_next = history_hit[0] ? hist_word[49:0]
-                                  : (history_hit[1] ? hist_word[99:50] : hist_word[149:100]);
+    wire [49:0] forward_word_next = history_hit[0] ? history[49:0]
+                                  : (history_hit[1] ? history[99:50] : history[149:100]);
 
     wire [49:0] op_word = forward_hit ? forward_word : attr_q;
 
@@ -155,8 +165,11 @@ module ite_dispatch (
     reg [7:0]  pf_match_op;
     integer e;
 
+    // A free in the entry register is searched as if it stood in the table
+    wire pf_in_match_op = pf_in_valid & (pf_in_target == op_target);
+
     always @* begin
-        pf_hits = 32'd0;
+        pf_hits = pf_in_mask & {32{pf_in_match_op}};
         for (e = 0; e < 8; e = e + 1) begin
             pf_match_op[e] = pf_valid[e] & (pf_targets[e*8 +: 8] == op_target);
             if (pf_match_op[e]) begin
@@ -168,10 +181,8 @@ module ite_dispatch (
     // NCQ tag searches of the read and the forwarded word run side by side, so the
     // forwarding choice comes after them
     wire [31:0] ncq_read_onehot;
-    wire [4:0]  ncq_read_index;
     wire        ncq_read_any;
     wire [31:0] ncq_forward_onehot;
-    wire [4:0]  ncq_forward_index;
     wire        ncq_forward_any;
 
     ite_first_set #(
@@ -180,7 +191,7 @@ module ite_dispatch (
     ) u_ncq_read (
         .vector (attr_q[49:18] | pf_hits_q),
         .onehot (ncq_read_onehot),
-        .index  (ncq_read_index),
+        .index  (),
         .any    (ncq_read_any)
     );
 
@@ -190,19 +201,19 @@ module ite_dispatch (
     ) u_ncq_forward (
         .vector (forward_word[49:18] | pf_hits_q),
         .onehot (ncq_forward_onehot),
-        .index  (ncq_forward_index),
+        .index  (),
         .any    (ncq_forward_any)
     );
 
     wire [31:0] ncq_onehot = forward_hit ? ncq_forward_onehot : ncq_read_onehot;
-    wire [4:0]  ncq_index  = forward_hit ? ncq_forward_index : ncq_read_index;
     wire        ncq_any    = forward_hit ? ncq_forward_any : ncq_read_any;
 
     wire op_stp     = op_word[1];
     wire op_no_path = ~op_word[0] | ((op_word[9:2] & phy_enable) == 8'd0);
-    // A halt still waiting in the table or in the free operation counts already
+    // A halt still waiting in the table, its entry register or the free operation counts already
     wire op_halted  = op_word[17]
                     | (|(pf_match_op & pf_halts))
+                    | (pf_in_match_op & pf_in_halt)
                     | (free_op_valid & free_op_halt & (free_op_target == op_target));
 
     reg [1:0] verdict_next;
@@ -226,14 +237,14 @@ module ite_dispatch (
     wire [49:0] table_word = {depth_ones[31:0], op_io[17:0]};
 
     wire        dispatch_result_valid = op_valid & (op_table | ncq_taken);
-    wire [49:0] dispatch_result_word  = op_table ? table_word
-                                                 : {op_word[49:18] & ~ncq_onehot, op_word[17:0]};
+    wire [49:0] dispatch_result_word  = op_table ? table_word : op_word;
+    wire [31:0] dispatch_result_clear = ncq_onehot & {32{~op_table}};
 
     // -----------------------------------------------------------------------
     // Free modify (phase 3)
     // -----------------------------------------------------------------------
 
-    wire [49:0] free_word = forward(free_op_target, hist_valid, hist_target, hist_word, attr_q);
+    wire [49:0] free_word = forward(free_op_target, hist_valid, hist_target, history, attr_q);
 
     wire [49:0] free_result_word = {free_word[49:18] | free_op_mask,
                                     free_word[17] | free_op_halt,
@@ -269,7 +280,18 @@ module ite_dispatch (
 
     assign desc_take = take_desc;
 
-    // Outputs of the verdict (phase 3)
+    // Outputs of the verdict (phase 3). The NCQ tag number is encoded here from the registered
+    // one-hot search result, which keeps the encoder off the search in phase 2.
+    reg [4:0] verdict_ncq;
+    integer   b;
+
+    always @* begin
+        verdict_ncq = 5'd0;
+        for (b = 0; b < 32; b = b + 1) begin
+            verdict_ncq = verdict_ncq | (b[4:0] & {5{alloc_onehot_q[b]}});
+        end
+    end
+
     assign push_valid = phase_select & op_valid & (verdict == VERDICT_GO);
     assign push_io    = {verdict_stp, verdict_ncq, op_io[108:0]};
     assign push_wide  = verdict_wide;
@@ -310,7 +332,7 @@ module ite_dispatch (
 
     always @* begin
         for (m = 0; m < 8; m = m + 1) begin
-            insert_match[m] = pf_valid[m] & ~drain_clear[m] & (pf_targets[m*8 +: 8] == pf_target);
+            insert_match[m] = pf_valid[m] & ~drain_clear[m] & (pf_targets[m*8 +: 8] == pf_in_target);
         end
     end
 
@@ -339,8 +361,8 @@ module ite_dispatch (
         .any    (empty_any)
     );
 
-    wire [7:0] insert_merge = match_onehot & {8{pf_push & match_any}};
-    wire [7:0] insert_new   = empty_onehot & {8{pf_push & ~match_any}};
+    wire [7:0] insert_merge = match_onehot & {8{pf_in_valid & match_any}};
+    wire [7:0] insert_new   = empty_onehot & {8{pf_in_valid & ~match_any}};
     // The allocated tag leaves its table entry in phase 3, before the next drain in phase 0
     wire [7:0] alloc_clear  = pf_match_op & {8{phase_modify & ncq_taken}};
 
@@ -353,23 +375,24 @@ module ite_dispatch (
     always @* begin
         for (t = 0; t < 8; t = t + 1) begin
             pf_valid_next[t]          = (pf_valid[t] & ~drain_clear[t]) | insert_new[t];
-            pf_targets_next[t*8 +: 8] = insert_new[t] ? pf_target : pf_targets[t*8 +: 8];
-            pf_halts_next[t]          = insert_new[t] ? pf_halt : (pf_halts[t] | (insert_merge[t] & pf_halt));
+            pf_targets_next[t*8 +: 8] = insert_new[t] ? pf_in_target : pf_targets[t*8 +: 8];
+            pf_halts_next[t]          = insert_new[t] ? pf_in_halt : (pf_halts[t] | (insert_merge[t] & pf_in_halt));
             if (insert_new[t]) begin
-                pf_masks_next[t*32 +: 32] = pf_mask;
+                pf_masks_next[t*32 +: 32] = pf_in_mask;
             end else if (insert_merge[t]) begin
-                pf_masks_next[t*32 +: 32] = (pf_masks[t*32 +: 32] | pf_mask) & ~(alloc_onehot_q & {32{alloc_clear_q[t]}});
+                pf_masks_next[t*32 +: 32] = (pf_masks[t*32 +: 32] | pf_in_mask) & ~(alloc_onehot_q & {32{alloc_clear_q[t]}});
             end else begin
                 pf_masks_next[t*32 +: 32] = pf_masks[t*32 +: 32] & ~(alloc_onehot_q & {32{alloc_clear_q[t]}});
             end
         end
     end
 
+    // A free in the entry register counts as an entry in use
     reg [3:0] pf_used;
     integer u;
 
     always @* begin
-        pf_used = 4'd0;
+        pf_used = {3'd0, pf_in_valid};
         for (u = 0; u < 8; u = u + 1) begin
             pf_used = pf_used + {3'd0, pf_valid[u]};
         end
@@ -379,14 +402,15 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 185 + 1 + 50 + 32 + 8 + 32;
+    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42;
 
     wire [CTRL-1:0] ctrl_chain = {phase, op_valid, op_table, retry_valid, table_valid, verdict,
-                                  verdict_halted, verdict_ncq, verdict_stp, verdict_wide, hist_valid,
+                                  verdict_halted, verdict_stp, verdict_wide, hist_valid,
                                   hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
                                   attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
                                   free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
-                                  alloc_clear_q, alloc_onehot_q};
+                                  alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
+                                  pf_in_halt};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -397,7 +421,6 @@ module ite_dispatch (
             table_valid    <= 1'b0;
             verdict        <= VERDICT_NONE;
             verdict_halted <= 1'b0;
-            verdict_ncq    <= 5'd0;
             verdict_stp    <= 1'b0;
             verdict_wide   <= 8'd0;
             hist_valid     <= 3'd0;
@@ -420,13 +443,18 @@ module ite_dispatch (
             pf_hits_q      <= 32'd0;
             alloc_clear_q  <= 8'd0;
             alloc_onehot_q <= 32'd0;
+            pf_in_valid    <= 1'b0;
+            pf_in_target   <= 8'd0;
+            pf_in_mask     <= 32'd0;
+            pf_in_halt     <= 1'b0;
         end else if (scan_en) begin
             {phase, op_valid, op_table, retry_valid, table_valid, verdict,
-             verdict_halted, verdict_ncq, verdict_stp, verdict_wide, hist_valid,
+             verdict_halted, verdict_stp, verdict_wide, hist_valid,
              hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
              attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
              free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
-             alloc_clear_q, alloc_onehot_q} <= {ctrl_chain[CTRL-2:0], scan_in};
+             alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
+             pf_in_halt} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             phase <= phase + 2'd1;
 
@@ -462,7 +490,6 @@ module ite_dispatch (
             if (phase_modify) begin
                 verdict        <= verdict_next;
                 verdict_halted <= ~op_no_path;
-                verdict_ncq    <= ncq_index;
                 verdict_stp    <= op_stp;
                 verdict_wide   <= op_word[9:2];
                 hist_valid     <= {hist_valid[1:0], dispatch_result_valid};
@@ -480,10 +507,16 @@ module ite_dispatch (
                 free_op_halt   <= pf_halts[drain_index];
             end
 
+            // Frees enter the table a cycle after the completion unit presents them
+            pf_in_valid  <= pf_push;
+            pf_in_target <= pf_target;
+            pf_in_mask   <= pf_mask;
+            pf_in_halt   <= pf_halt;
+
             pf_valid   <= pf_valid_next;
             pf_targets <= pf_targets_next;
             pf_halts   <= pf_halts_next;
-            // Five completions can be in flight towards the table, and the count is a cycle old
+            // Five completions can be in flight towards the entry register, and the count is a cycle old
             pf_room    <= (pf_used <= 4'd2);
             table_high <= (pf_used >= 4'd5);
 
@@ -544,13 +577,15 @@ module ite_dispatch (
 
     always @(posedge hist_clk) begin
         if (scan_en) begin
-            hist_word <= {hist_word[148:0], attr_q[49]};
+            hist_word  <= {hist_word[148:0], attr_q[49]};
+            hist_clear <= {hist_clear[30:0], hist_word[149]};
         end else begin
-            hist_word <= {hist_word[99:0], hist_push_word};
+            hist_word  <= {history[99:0], hist_push_word};
+            hist_clear <= dispatch_result_clear;
         end
     end
 
-    wire [49:0] write_word = phase_dwrite ? hist_word[99:50] : hist_word[49:0];
+    wire [49:0] write_word = phase_dwrite ? history[99:50] : history[49:0];
     wire        write_load = phase_dwrite | phase_modify;
 
     reg  [49:0] write_bits;
@@ -567,7 +602,7 @@ module ite_dispatch (
 
     always @(posedge write_clk) begin
         if (scan_en) begin
-            write_bits <= {write_bits[48:0], hist_word[149]};
+            write_bits <= {write_bits[48:0], hist_clear[31]};
         end else begin
             write_bits <= write_word;
         end
@@ -647,7 +682,7 @@ module ite_dispatch (
     always @(posedge clk) begin
         if (!scan_en && !test_mode) begin
             // No free is lost: a table entry is always found
-            assert (!pf_push || match_any || empty_any);
+            assert (!pf_in_valid || match_any || empty_any);
             assert (!(retry_push && retry_valid));
             // An allocated NCQ tag is never waiting in the table as well as in memory
             assert (!(phase_modify && ncq_taken) || ((op_word[49:18] & pf_hits_q) == 32'd0));

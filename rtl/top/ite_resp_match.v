@@ -59,9 +59,17 @@ module ite_resp_match (
 
     reg [255:0] awaiting_q;
 
+    // Parts of the record checks, registered at the end of the check cycle
+    reg [3:0]   check_ssp;
+    reg [3:0]   check_awaited;
+    reg [3:0]   check_clash;
+    reg [3:0]   check_failure;
+    reg [3:0]   check_droppable;
+
     // Records whose tags are freed in this cycle
-    reg [3:0]   free_valid;
-    reg [31:0]  free_itt;
+    wire [3:0]  ssp_ok_now = check_ssp & check_awaited & ~check_clash;
+    wire [3:0]  free_valid = ssp_ok_now | check_failure;
+    reg  [31:0] free_itt;
 
     assign awaiting_sw = awaiting_q[255:128];
 
@@ -69,10 +77,12 @@ module ite_resp_match (
     // Record checks
     // -----------------------------------------------------------------------
 
-    reg [3:0]  ssp_ok;
+    reg [3:0]  ssp_record;
+    reg [3:0]  awaited;
+    reg [3:0]  clash;
     reg [3:0]  delivery_fail;
     reg [3:0]  stp_record;
-    reg [3:0]  dropped;
+    reg [3:0]  droppable;
     reg [3:0]  error_lane;
     reg [87:0] entries;
     reg [3:0]  response_failed;
@@ -89,23 +99,25 @@ module ite_resp_match (
             end else begin
                 record_itt[j*8 +: 8] = rec_data[j*64+2 +: 8];
             end
-            ssp_ok[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd0) & awaiting_q[rec_data[j*64+2 +: 8]];
+            ssp_record[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd0);
+            awaited[j]    = awaiting_q[rec_data[j*64+2 +: 8]];
+            clash[j]      = 1'b0;
             // A second record of one tag in the same cycle is dropped
             for (q = 0; q < j; q = q + 1) begin
                 if (rec_valid[q] && rec_data[q*64 +: 2] == 2'd0 && rec_data[q*64+2 +: 8] == rec_data[j*64+2 +: 8]) begin
-                    ssp_ok[j] = 1'b0;
+                    clash[j] = 1'b1;
                 end
             end
             // The awaiting bit of a tag freed in this cycle is still set
             for (q = 0; q < 4; q = q + 1) begin
                 if (free_valid[q] && free_itt[q*8 +: 8] == rec_data[j*64+2 +: 8]) begin
-                    ssp_ok[j] = 1'b0;
+                    clash[j] = 1'b1;
                 end
             end
             delivery_fail[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd2);
             stp_record[j]    = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd1);
             error_lane[j]    = stp_record[j] & rec_data[j*64+31];
-            dropped[j]       = rec_valid[j] & ((rec_data[j*64 +: 2] == 2'd0) | (rec_data[j*64 +: 2] == 2'd3)) & ~ssp_ok[j];
+            droppable[j]     = rec_valid[j] & ((rec_data[j*64 +: 2] == 2'd0) | (rec_data[j*64 +: 2] == 2'd3));
             // Response data with a code other than 00h or 08h fails a GOOD status
             response_failed[j] = (rec_data[j*64+18 +: 2] == 2'b01) & (rec_data[j*64+20 +: 6] != 6'h00)
                                & (rec_data[j*64+20 +: 6] != 6'h08);
@@ -115,7 +127,7 @@ module ite_resp_match (
         end
     end
 
-    // Tags of records are freed one cycle after the checks, from the free registers
+    // Tags of records are freed one cycle after the checks, from the registered check parts
     wire [1023:0] record_vec;
 
     genvar d;
@@ -134,9 +146,9 @@ module ite_resp_match (
 
     wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
 
-    // Records reach the completion unit from registers, a cycle after the checks, so that
-    // its entry clock gates and FIFO counts see no record decode. Halts wait the same cycle
-    // to keep their order with records.
+    // Records reach the completion unit a cycle after the checks, pushed by the AND of the
+    // registered check parts, so that its entry clock gates and FIFO counts see no record
+    // decode. Halts wait the same cycle to keep their order with records.
     reg [87:0] push_entry;
     reg [3:0]  push_halt;
     reg [31:0] push_target;
@@ -216,8 +228,7 @@ module ite_resp_match (
     wire [255:0] abort_mask    = {{128{abort_clear}}, 128'd0};
     wire [255:0] awaiting_next = (awaiting_q | sent_set) & ~pending_set & ~abort_mask;
 
-    // Saturating drop count
-    // Counted a cycle after the checks
+    // Saturating drop count, counted two cycles after the checks
     reg [3:0] dropped_q;
 
     wire [2:0] drop_count = {2'd0, dropped_q[0]} + {2'd0, dropped_q[1]} + {2'd0, dropped_q[2]} + {2'd0, dropped_q[3]};
@@ -268,16 +279,21 @@ module ite_resp_match (
         end
     end
 
-    localparam STATE = 256 + 4 + 32 + 88 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
+    localparam STATE = 256 + 20 + 32 + 88 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
 
-    wire [STATE-1:0] state_chain = {awaiting_q, free_valid, free_itt, push_entry, push_halt, push_target,
+    wire [STATE-1:0] state_chain = {awaiting_q, check_ssp, check_awaited, check_clash, check_failure,
+                                    check_droppable, free_itt, push_entry, push_halt, push_target,
                                     dropped_q, fail_status, req_bcast_valid, req_bcast_target,
                                     req_bcast_sactive, req_bcast_flags, stat_dropped};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             awaiting_q        <= 256'd0;
-            free_valid        <= 4'd0;
+            check_ssp         <= 4'd0;
+            check_awaited     <= 4'd0;
+            check_clash       <= 4'd0;
+            check_failure     <= 4'd0;
+            check_droppable   <= 4'd0;
             free_itt          <= 32'd0;
             push_entry        <= 88'd0;
             push_halt         <= 4'd0;
@@ -290,17 +306,22 @@ module ite_resp_match (
             req_bcast_flags   <= 8'd0;
             stat_dropped      <= 8'd0;
         end else if (scan_en) begin
-            {awaiting_q, free_valid, free_itt, push_entry, push_halt, push_target, dropped_q, fail_status,
-             req_bcast_valid, req_bcast_target, req_bcast_sactive, req_bcast_flags,
-             stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
+            {awaiting_q, check_ssp, check_awaited, check_clash, check_failure,
+             check_droppable, free_itt, push_entry, push_halt, push_target,
+             dropped_q, fail_status, req_bcast_valid, req_bcast_target,
+             req_bcast_sactive, req_bcast_flags, stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
         end else begin
             awaiting_q       <= awaiting_next;
-            free_valid       <= ssp_ok | delivery_fail;
+            check_ssp        <= ssp_record;
+            check_awaited    <= awaited;
+            check_clash      <= clash;
+            check_failure    <= delivery_fail;
+            check_droppable  <= droppable;
             free_itt         <= record_itt;
             push_entry       <= entries;
             push_halt        <= error_lane;
             push_target      <= targets;
-            dropped_q        <= dropped;
+            dropped_q        <= check_droppable & ~ssp_ok_now;
             fail_status      <= fail_status_next;
             req_bcast_valid  <= stp_record;
             stat_dropped     <= drop_sum[8] ? 8'hff : drop_sum[7:0];

@@ -76,7 +76,13 @@ module ite_top_core (
     // Core registers
     // -----------------------------------------------------------------------
 
-    reg       hold;
+    // Every unit takes its own copy of the hold, placed beside it, because the hold
+    // fans out into deep logic in each unit
+    reg       hold_host;
+    reg       hold_dispatch;
+    reg       hold_arbiter;
+    reg       hold_sender;
+    reg       hold_completion;
     reg       isolate;
     reg [7:0] phy_enable;
     reg       rec_hold;
@@ -89,28 +95,38 @@ module ite_top_core (
     assign req_rec_hold = rec_hold;
     assign req_abort    = {abort_sw, 2'b00};
 
-    wire [12:0] core_chain = {hold, isolate, phy_enable, rec_hold, abort_sw};
+    wire [16:0] core_chain = {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_completion,
+                              isolate, phy_enable, rec_hold, abort_sw};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold       <= 1'b0;
-            isolate    <= 1'b0;
-            phy_enable <= 8'd0;
-            rec_hold   <= 1'b0;
-            abort_sw   <= 2'b00;
+            hold_host       <= 1'b0;
+            hold_dispatch   <= 1'b0;
+            hold_arbiter    <= 1'b0;
+            hold_sender     <= 1'b0;
+            hold_completion <= 1'b0;
+            isolate         <= 1'b0;
+            phy_enable      <= 8'd0;
+            rec_hold        <= 1'b0;
+            abort_sw        <= 2'b00;
         end else if (scan_en) begin
-            {hold, isolate, phy_enable, rec_hold, abort_sw} <= {core_chain[11:0], chain_core};
+            {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_completion,
+             isolate, phy_enable, rec_hold, abort_sw} <= {core_chain[15:0], chain_core};
         end else begin
-            hold       <= mbist_active;
-            isolate    <= pwr_isolate;
+            hold_host       <= mbist_active;
+            hold_dispatch   <= mbist_active;
+            hold_arbiter    <= mbist_active;
+            hold_sender     <= mbist_active;
+            hold_completion <= mbist_active;
+            isolate         <= pwr_isolate;
             // Phys of isolated slices count as disabled
-            phy_enable <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
-            rec_hold   <= table_high | rec_fifo_high;
-            abort_sw   <= {2{pwr_isolate}};
+            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
+            rec_hold        <= table_high | rec_fifo_high;
+            abort_sw        <= {2{pwr_isolate}};
         end
     end
 
-    assign scan_out = core_chain[12];
+    assign scan_out = core_chain[16];
 
     // -----------------------------------------------------------------------
     // Interconnect
@@ -235,7 +251,7 @@ module ite_top_core (
         .scan_en         (scan_en),
         .scan_in         (scan_in),
         .scan_out        (chain_host),
-        .hold            (hold),
+        .hold            (hold_host),
         .host_desc_valid (host_desc_valid),
         .host_desc_ready (host_desc_ready),
         .host_desc_data  (host_desc_data),
@@ -273,7 +289,7 @@ module ite_top_core (
         .sas_wr_data  (sas_wr_data),
         .sas_wr_ready (sas_wr_ready),
         .phy_enable   (phy_enable),
-        .hold         (hold),
+        .hold         (hold_dispatch),
         .attr_en      (attr_en),
         .attr_we      (attr_we),
         .attr_addr    (attr_addr),
@@ -312,7 +328,7 @@ module ite_top_core (
         .phy_enable   (phy_enable),
         .isolate      (isolate),
         .credit_reset (credit_reset),
-        .hold         (hold),
+        .hold         (hold_arbiter),
         .grant_valid  (grant_valid),
         .grant_phy    (grant_phy),
         .grant_slice  (grant_slice),
@@ -372,7 +388,7 @@ module ite_top_core (
         .sas_wr_index        (sas_wr_index),
         .sas_wr_data         (sas_wr_data),
         .sas_wr_ready        (sas_wr_ready),
-        .hold                (hold),
+        .hold                (hold_sender),
         .ctx_en              (ctx_en),
         .ctx_we              (ctx_we),
         .ctx_addr            (ctx_addr),
@@ -433,7 +449,7 @@ module ite_top_core (
         .cfg_retry_limit     (cfg_retry_limit),
         .isolate             (isolate),
         .quarantine_release  (quarantine_release),
-        .hold                (hold),
+        .hold                (hold_completion),
         .rec_arriving        (rec_arriving),
         .rec_push            (rec_push),
         .rec_entry           (rec_entry),
