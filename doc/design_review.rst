@@ -159,4 +159,11 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          on the first clock edge from a random power-up state (seeds 2, 3, ones)
    W-15  the connection manager's held pick is right only while a slot becomes       RTL reading
          queued only by arriving during a connection; no assertion checks it
+   W-16  a slice always streams its lowest queued OPEN slot first; under steady      bench probe
+         load to one wide-port target, 14 I/Os waited about 1,040 cycles while 153
+         later ones were sent, and the specification bounds waiting only in the
+         arbiter
+   W-17  the arbiter prefers a phy whose last granted target matches and never      RTL reading
+         clears that flag, where the plan prefers a phy that holds an open
+         connection
    ====  ==========================================================================  =========================

@@ -908,6 +908,16 @@ module ite_tb;
 
     longint      budget_worst;
     int          budget_bound;
+
+    // request order measure
+    // A request may be overtaken, but not without bound: while it is on, no I/O of
+    // order_target is sent while one accepted more than order_bound I/Os before it
+    // is still unsent.
+    bit          order_on;
+    int          order_target;
+    int          order_oldest;
+    int          order_bound;
+    int          order_worst;
     bit          budget_watch;
     bit          slice_watch[4];
     longint      slice_freed_cycle[4];
@@ -1124,6 +1134,18 @@ module ite_tb;
         io_itt_current[id] = 1;
         io_last_phy[id] = phy;
         commands_sent++;
+
+        // lag behind the oldest unsent request of the watched target
+        if (order_on && target == order_target) begin
+            while (order_oldest < io_next
+                   && (io_frames[order_oldest] > 0 || io_desc[order_oldest].target != order_target))
+                order_oldest++;
+            if (id - order_oldest > order_worst)
+                order_worst = id - order_oldest;
+            if (id - order_oldest > order_bound)
+                fail($sformatf("I/O %0d sent while I/O %0d, accepted %0d I/Os earlier, still waits (bound %0d)",
+                               id, order_oldest, id - order_oldest, order_bound));
+        end
 
         if (io_naks_left[id] > 0) begin
             io_naks_left[id]--;
@@ -1996,6 +2018,11 @@ module ite_tb;
         budget_worst       = 0;
         budget_watch       = 0;
         budget_bound       = 1000;
+        order_on           = 0;
+        order_target       = -1;
+        order_oldest       = 0;
+        order_bound        = 0;
+        order_worst        = 0;
         ring_beat          = 0;
         last_write_start   = -100;
         reset_release_cycle = -100;

@@ -251,6 +251,10 @@
     // wide_port: answers on another phy of the wide port, SSP and STP
     // =======================================================================
 
+    // The arbiter's 8 request registers and the OPEN slots of two slices at the
+    // largest slot count
+    localparam int ORDER_BOUND = 8 + 2 * 12;
+
     task automatic test_wide_port();
         int list[$];
         watchdog_limit = 60000;
@@ -281,6 +285,32 @@
                            answers_elsewhere_stp));
         $display("ite_tb: answers on another phy: SSP %0d, STP %0d", answers_elsewhere_ssp,
                  answers_elsewhere_stp);
+
+        // More requests to one wide-port target than its slice tags allow, with the
+        // answers late, so the request registers stay full of requests that can use an
+        // open connection. The tags are first taken at a pace that one phy of each
+        // slice carries, so the answers free them at that pace and a slice seldom
+        // holds more than one queued command.
+        define_target(8, 0, 8'h0F, 1);
+        target_answer_mode[8] = ANSWER_OTHER;
+        target_delay[8]       = 1280;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 128; i++) begin
+            void'(issue(8));
+            wait_cycles(10);
+        end
+        order_target = 8;
+        order_oldest = io_next;
+        order_bound  = ORDER_BOUND;
+        order_worst  = 0;
+        order_on     = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 72; i++)
+            void'(issue(8));
+        wait_all_done(20000);
+        order_on = 0;
+        $display("ite_tb: most I/Os accepted between the oldest waiting request and one sent %0d, bound %0d",
+                 order_worst, order_bound);
     endtask
 
     // =======================================================================
@@ -1650,6 +1680,93 @@
         for (int i = 0; i < 3; i++)
             one_io(20, 0, 0, 8'hFF, 0, 8'h00);
 
+        // A request rejected from the last OPEN slot of slice 3: nine requests on phy 7
+        // wait for a late accept in the slots below it
+        define_target(16, 0, 8'h80, 1);
+        define_target(17, 1, 8'h40, 4);
+        ids = {};
+        accept_delay = 200;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 9; i++)
+            ids.push_back(issue(16));
+        begin
+            longint start;
+            int     opens_before;
+            start = cycle;
+            while (io_state[ids[8]] != IO_ACCEPTED) begin
+                if (cycle - start > 400)
+                    fail("descriptors for the OPEN slots of slice 3 not taken");
+                wait_cycles(1);
+            end
+            wait_cycles(QUEUE_LATENCY + 8);
+            opens_before = opens_to[14];
+            ids.push_back(issue(14));
+            while (opens_to[14] == opens_before) begin
+                if (cycle - start > 1200)
+                    fail("no OPEN on phy 6 for the request in the last OPEN slot");
+                wait_cycles(1);
+            end
+        end
+        accept_delay = 2;
+        foreach (ids[i])
+            wait_io(ids[i], 4000);
+
+        // NCQ error of an STP target on phy 6 while SSP commands on phy 7 hold slice
+        // tags 0 to 58 of slice 3, so the failed commands hold ITTs FBh to FEh
+        begin
+            int stp_ids[$];
+            int itt_seen;
+            target_hold[16] = 1;
+            target_hold[17] = 1;
+            ids = {};
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 59; i++)
+                ids.push_back(issue(16));
+            foreach (ids[i])
+                while (!io_outstanding[ids[i]])
+                    wait_cycles(8);
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++)
+                stp_ids.push_back(issue(17));
+            foreach (stp_ids[i])
+                while (!io_outstanding[stp_ids[i]])
+                    wait_cycles(8);
+            wait_cycles(40);
+            drop_held(17);
+            foreach (stp_ids[i]) begin
+                io_ncq_error[stp_ids[i]]  = 1;
+                io_ncq_status[stp_ids[i]] = ATA_STATUS_ERROR;
+            end
+            begin
+                InboundFrame frame;
+                frame         = make_frame(17, KIND_SDB, 6);
+                frame.status  = ATA_STATUS_ERROR;
+                frame.error   = ATA_ERROR_ABORT;
+                frame.sactive = 32'h0;
+                frame.due     = cycle;
+                pending_frames.push_back(frame);
+            end
+            itt_seen = 0;
+            foreach (stp_ids[i]) begin
+                wait_io(stp_ids[i], 4000);
+                if (io_cpl_itt[stp_ids[i]] < 8'hFB || io_cpl_itt[stp_ids[i]] > 8'hFE)
+                    fail($sformatf("STP I/O %0d failed with ITT %h, expected FBh to FEh", stp_ids[i],
+                                   io_cpl_itt[stp_ids[i]]));
+                itt_seen |= 1 << (io_cpl_itt[stp_ids[i]] - 8'hFB);
+            end
+            if (itt_seen != 4'hF)
+                fail("the four failed STP commands did not hold four different ITTs");
+            target_hold[17]    = 0;
+            targets[17].halted = 1;
+            target_ncq_out[17] = 0;
+            target_busy[17]    = 0;
+            ring_write(0, TOP_RELEASE, 32'h0);
+            target_hold[16] = 0;
+            release_held(16);
+            foreach (ids[i])
+                wait_io(ids[i], 4000);
+        end
+
         // host back-pressure
         cpl_ready_percent = 20;
         list = '{0, 1, 2, 20, 21};
@@ -1708,70 +1825,49 @@
     endtask
 
     // Chain state is kept per chain in the module: the two domains shift at once
-    bit scan_pattern[10][32768];
-    int scan_count[10];
-    int scan_found[10];
-    int scan_bad[10];
-    int scan_length[10];
+    localparam int SCAN_PATTERN = 256;
 
+    logic [SCAN_PATTERN-1:0] scan_pattern[10];
+    logic [SCAN_PATTERN-1:0] scan_window[10];
+    int                      scan_length[10];
+
+    // A random pattern, its first bit set, is shifted in from the first cycle, and the
+    // chain length is the delay after which the last SCAN_PATTERN bits out equal it.
+    // The chain's earlier content comes out first and matches only by chance, with a
+    // probability of 2^-255, so no flush is needed.
     task automatic shift_chains(input bit ring_domain);
-        // the flush must outlast the longest chain, which is checked below
-        localparam int FLUSH   = 10240;
-        localparam int PATTERN = 256;
-        int t;
+        // a chain is reported when its pattern has not returned within this length
+        localparam int LIMIT = 10240;
         int done;
         /*verilator unroll_disable*/
         for (int c = ring_domain; c < 10; c += 2) begin
-            scan_found[c]  = -1;
-            scan_bad[c]    = -1;
             scan_length[c] = -1;
-            scan_count[c]  = 0;
-        end
-        /*verilator unroll_disable*/
-        for (t = 0; t < FLUSH; t++) begin
-            if (ring_domain) @(negedge ring_clk); else @(negedge clk);
+            scan_window[c] = '0;
             /*verilator unroll_disable*/
-            for (int c = ring_domain; c < 10; c += 2)
-                scan_in[c] = 1'b0;
+            for (int w = 0; w < SCAN_PATTERN; w += 32)
+                scan_pattern[c][w +: 32] = $urandom;
+            scan_pattern[c][SCAN_PATTERN-1] = 1'b1;
         end
         done = 0;
         /*verilator unroll_disable*/
-        for (t = 0; t < 2 * FLUSH && done < 5; t++) begin
+        for (int t = 0; t < LIMIT + SCAN_PATTERN && done < 5; t++) begin
             if (ring_domain) @(negedge ring_clk); else @(negedge clk);
             /*verilator unroll_disable*/
             for (int c = ring_domain; c < 10; c += 2) begin
-                bit out;
-                bit next;
-                out = scan_out[c];
-                if (scan_found[c] < 0 && out) begin
-                    scan_found[c]  = t;
-                    scan_length[c] = t;
+                scan_window[c] = {scan_window[c][SCAN_PATTERN-2:0], scan_out[c]};
+                if (scan_length[c] < 0 && t >= SCAN_PATTERN - 1 && scan_window[c] == scan_pattern[c]) begin
+                    scan_length[c] = t - (SCAN_PATTERN - 1);
+                    done++;
                 end
-                if (scan_found[c] >= 0) begin
-                    int position;
-                    position = t - scan_found[c];
-                    if (position < scan_count[c] && out !== scan_pattern[c][position] && scan_bad[c] < 0)
-                        scan_bad[c] = position;
-                    if (position == PATTERN)
-                        done++;
-                end
-                next = (scan_count[c] == 0) ? 1'b1 : 1'($urandom);
-                scan_pattern[c][scan_count[c]] = next;
-                scan_count[c]++;
-                scan_in[c] = next;
+                scan_in[c] = (t < SCAN_PATTERN) ? scan_pattern[c][SCAN_PATTERN - 1 - t] : 1'($urandom);
             end
         end
         /*verilator unroll_disable*/
         for (int c = ring_domain; c < 10; c += 2) begin
             $display("ite_tb: scan chain %0d length %0d", c, scan_length[c]);
-            if (scan_found[c] < 0 || scan_length[c] < 1)
-                scan_faults.push_back($sformatf("chain %0d: marker never seen", c));
-            else if (scan_length[c] >= FLUSH)
-                scan_faults.push_back($sformatf("chain %0d (length %0d): longer than the flush of %0d", c,
-                                                scan_length[c], FLUSH));
-            else if (scan_bad[c] >= 0)
-                scan_faults.push_back($sformatf("chain %0d (length %0d): pattern bit %0d wrong", c,
-                                                scan_length[c], scan_bad[c]));
+            if (scan_length[c] < 1)
+                scan_faults.push_back($sformatf("chain %0d: pattern of %0d bits not returned intact within %0d cycles",
+                                                c, SCAN_PATTERN, LIMIT));
         end
     endtask
 
