@@ -397,10 +397,9 @@ are at the west end of the notch's south edge, next to that logic. The four top 
 in the west arm, west of the central logic, in two facing pairs with a shared pin channel
 of at least 40 um. Each macro is turned a quarter, so that its pin edge runs north-south,
 and the pairs (SAS addresses with attributes nearest the central logic, then context A with
-context B) stand near the arm's north edge. Each pair's 240 um channel is open at both ends,
-the south end toward the logic and the north end into a 60 um corridor below the core's
-edge, so that no logic lies beyond the macros and no wire has to cross them (a pair is
-477.6 x 784.48 um). Their Metal4 supply bars then run east-west under the TopMetal1 straps,
+context B) stand at the arm's north edge. Each pair's 140 um channel opens south toward the
+logic, so that no logic lies beyond the macros and no wire has to cross them (a pair is
+377.6 x 784.48 um). Their Metal4 supply bars then run east-west under the TopMetal1 straps,
 which join them through the via stack. Ring and test ports, the ring node and the
 MBIST controller are on the west edge. The top routes signals on Metal1 to Metal5, never
 over a slice, and adds TopMetal2 straps for power, split into a VDD region and a VDD_SW

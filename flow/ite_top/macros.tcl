@@ -57,22 +57,21 @@ foreach slice $slices {
 # Top SRAMs
 # ---------------------------------------------------------------------------
 
-# Two facing pairs near the north edge of the west arm, west of the central
+# Two facing pairs at the north edge of the west arm, west of the central
 # logic: context A and B, then SAS addresses and attributes nearest to it.
 # Each macro stands turned so that its pin edge runs north-south, R90 (pins
-# east) on the west side of a pair and R270 (pins west) on the east side.
+# east) on the west side of a pair and R270 (pins west) on the east side,
+# and both pin edges face a 140 um channel that opens south to the logic.
 # Stacked unturned in the middle of the arm (run r10), the SRAMs split the
 # arm's logic, and 9,190 grid cells overflowed where no track was free.
-# With 140 um channels closed at the north edge (run r13), the pairs' 360
-# nets each overflowed the channel's south mouth and were pushed east over
-# the macros, so the channels are 240 um wide and open at both ends, with a
-# 60 um corridor between the macros and the core's north edge.
-set sram_w         118.78
-set sram_h         784.48
-set pin_channel    240.0
-set north_corridor 60.0
-set pair_gap       200.0
-set central_width  900.0
+# Here global routing left 2,993 overflows, most over the east macro of
+# each pair, where the channel's nets leave eastward (run r13). Channels of
+# 240 um open at both ends failed legalization east of the pairs (run r14).
+set sram_w        118.78
+set sram_h        784.48
+set pin_channel   140.0
+set pair_gap      200.0
+set central_width 900.0
 
 set srams [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
@@ -81,7 +80,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_
 }
 
 set core_uy [expr {[$core yMax] / double($dbu)}]
-set sram_y  [expr {floor(($core_uy - $north_corridor - $sram_h) / 0.42) * 0.42}]
+set sram_y  [expr {floor(($core_uy - $sram_h) / 0.42) * 0.42}]
 set pair_x  [expr {0.6 * $die_w - 10.0 - $central_width}]
 
 foreach {west east} {sas attr ctx_a ctx_b} {
