@@ -128,15 +128,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The unturned SRAM stack of run r10 left global routing with 21,423
-# overflows after five rounds. Routing goes on with what fifteen rounds
-# leave, the detailed router stops after its fifth round, and its
-# violations are left for sign-off to count.
+# overflows after five rounds, and the turned pairs of run r13 2,993.
+# Routing goes on with what fifteen rounds leave. The detailed router's
+# first round took over 100 minutes at four threads with about 24,000
+# violations (run r13), so it stops after its second round and leaves the
+# violations for sign-off to count.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # Antenna repair after global routing reroutes the diodes' nets through the
 # overflow left, and that reroute ran for 25 minutes without end (run r13).
-# Antennas are repaired once after detailed routing instead.
+# Repair after detailed routing would rerun the router's first passes on a
+# layout that is not clean, so the top has no antenna repair yet.
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
