@@ -127,6 +127,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
+
 # The unturned SRAM stack of run r10 left global routing with 21,423
 # overflows after five rounds, and the turned pairs of run r13 2,993.
 # Routing goes on with what fifteen rounds leave. The detailed router's
