@@ -26,7 +26,15 @@ record says otherwise. A dash means that the stage was not reached.
    r09   ite_slice  detailed placement           -0.45     -1.7       \-         \-        \-     1360 x 1768
    r10   ite_top    clock tree and repair        -3.92     -1087      -0.51      21,423    \-     L, 5590 x 4084
    r11   ite_slice  global route and repair      -0.877    -80.1      +0.061     116       \-     1360 x 1768
+   r12   ite_slice  routed, GDS, sign-off run    -3.501    -234       -0.027     116       0      1360 x 1768
+   r13   ite_top    routed, GDS, sign-off run    -4.007    -998.7     -0.475     2,993     3,123  L, 5590 x 4084
+   r14   ite_top    global placement             -3.68     -3306      \-         \-        \-     L, 5590 x 4084
+   r15   ite_top    RTL cuts, unplaced           \-        \-         \-         \-        \-     \-
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-The pictures of the placed levels and of the routed trial slice are in ``pictures/``,
-written by ``scripts/layout_picture.py`` from each level's GDS or taken from the flow.
+Runs r12 and r13 give the sign-off figures where the sign-off command judged them (r12) and
+the flow's figures after the tree (r13, TNS of the worst fifth of the endpoints); the overflow
+is global routing's, and the DRC column counts the detailed router's violations. The
+pictures of the routed levels (runs r12 and r13), of the placed slice and of the routed trial
+slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each level's GDS or
+taken from the flow.

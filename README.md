@@ -10,7 +10,7 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![placed top level, from the placement before the top core was pipelined](runs/pictures/ite_top_placed.png)
+![routed top level with its four slices (run r13)](runs/pictures/ite_top_final.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
@@ -18,42 +18,45 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
 models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. The first whole run (runs r08 to r11) routed a trial slice and judged it
-with the sign-off command in every mode; the slice and top of the current RTL were still in
-routing when these figures were taken. The top misses setup by several nanoseconds after its
-clock tree, its floorplan overflows global routing around the SRAM stack and the slices' north
-pins, and both levels are far above the hand-off sheet's size estimates. Every open item
-stands in `signoff/pending` with its figure and reason. The sign-off mutant check's simulator
-reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
-entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
-that the check runs (run r09).
+RTL at both levels. Both levels have now been routed to GDS and judged by the sign-off command
+in every mode at every corner: the slice of the current slice RTL (run r12, routing clean) and
+the top of the top RTL before its latest timing cuts (run r13, 3,123 routing violations left).
+The slice misses setup by 3.5 ns at sign-off on two long nets that no repair buffered after
+routing; the top misses setup by about 4 ns and its floorplan still overflows global routing
+over the east SRAM of each pair; both levels are far above the hand-off sheet's size
+estimates. Two rounds of top RTL cuts (run r15) are in the RTL but were not routed. Every open
+item stands in `signoff/pending` with its figure and reason. The sign-off mutant check's
+simulator reads a variable part-select write, as the check rewrites the RTL, as zero beyond
+its first entry; the connection manager's ACK-queue write is spelled out per entry, the same
+logic, so that the check runs (run r09).
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r09 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r09 |
-| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r09 |
-| coverage | 90% of lines and branches | slice level passes (trial sign-off); top 98.0% and 97.3% | r08, r05 |
-| mutants, slice | 85% of all, 70% of control | 28 of 30, 18 of 20 | r09 |
-| mutants, top | 85% of all, 70% of control | 22 of 30 (listed miss), 19 of 20 | r09 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r15 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r15 |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r15 |
+| coverage | 90% of lines and branches | passes at both levels | r12, r13 |
+| mutants, slice | 85% of all, 70% of control | passes (CI rehearsal on the current RTL) | r15 |
+| mutants, top | 85% of all, 70% of control | 24 of 30 (80%, listed miss), control passes | r15 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | 25 passed, 0 failed (RTL and gates) | r10 |
-| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; gates 32/0, every chain as long as the RTL's | r10 |
-| power-off four-state simulation (own) | no unknown past the clamps | RTL 14 passed, 0 failed | r10 |
-| slice size | about 16,000 cells | 67,056 cells in the flow (10 slots) | r08 |
-| top own size | about 13,000 cells | 51,932 cells (unit synthesis) | r01 |
-| slice utilization | 53% | 52.14% on the routed trial slice (1360 x 1768 um) | r11 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.45 ns placed, -0.47 ns after the tree, -0.877 ns at global route (38 endpoints) | r09, r11 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -3.92 ns after the tree and repair | r10 |
-| hold, slow and fast | slack at least 0 | trial slice -0.083 ns (fast, func) | r08 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | trial slice passes its share | r08 |
-| current density | under 70% of the limit | trial slice 17.4% (Metal1 rail); top not routed | r11 |
-| DRC and LVS | clean | LVS clean on the routed trial slice; DRC not finished; no top GDS | r08 |
+| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists: see r13 | r15, r13 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists pass on every chain | r15, r13 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists: see r13 | r15, r13 |
+| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r12 |
+| top own size | about 13,000 cells | 74,654 cells in the routed top (sign-off count) | r13 |
+| slice utilization | 53% | 51.80% on the routed slice (1360 x 1768 um) | r12 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -3.50 ns at sign-off (430 endpoints) | r12 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -4.007 ns after the tree; flat -6.54 ns | r13 |
+| hold, slow and fast | slack at least 0 | slice -0.027 ns fast, -1.09 ns scan shift; flat -5.40 ns | r12, r13 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | see r12 and r13 | r12, r13 |
+| current density | under 70% of the limit | see r12 and r13 | r12, r13 |
+| DRC and LVS | clean | slice LVS clean, routing clean; top 3,123 routing violations | r12, r13 |
 
-RTL freeze has not been declared.
+RTL freeze has not been declared: the routed top carries neither round of the top RTL cuts,
+and both levels miss timing by nanoseconds.
 
 ## Tools
 
