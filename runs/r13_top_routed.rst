@@ -85,4 +85,16 @@ Table 4-1 gives the project's own checks on the routed top.
    ==============  ============================================================================
    clock report    clk: 9,583 sinks (registers, SRAMs and slice pins), 2.245 to 6.495 ns
                    (mean 6.137); ring_clk: 451 sinks, 2.245 to 5.240 ns
+   flat timing     both routed netlists with their SPEF, four slices: setup -6.54 ns (func,
+                   slow), -5.48 ns (func_sw_off); hold -5.40 ns slow and -2.52 ns fast in every
+                   mode; 4,993 drivers without parasitics, most of them the tree's load cells;
+                   fail
+   reset-X         routed top and slice netlists, four-state: 25 passed, 0 failed
+   scan shift      routed netlists: 32 passed, 0 failed; chains of 9,558 and 432 registers in
+                   the top, 6,340 and 436 in each slice, as long as the RTL's
+   power-off       routed netlists, slices 2 and 3 forced unknown: 14 passed, 0 failed
    ==============  ============================================================================
+
+The simulation checks read the RTL of the commit that the top was built from, since the
+current top RTL holds the cuts of run r15. Current density and the summed IR drop need the
+whole sign-off runs' figures and were not run.

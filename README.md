@@ -42,15 +42,15 @@ run that made each figure (records in `runs/`).
 | mutants, slice | 85% of all, 70% of control | passes (CI rehearsal on the current RTL) | r15 |
 | mutants, top | 85% of all, 70% of control | 24 of 30 (80%, listed miss), control passes | r15 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists: see r13 | r15, r13 |
-| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists pass on every chain | r15, r13 |
-| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists: see r13 | r15, r13 |
+| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r15, r13 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r15, r13 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r15, r13 |
 | slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r12 |
 | top own size | about 13,000 cells | 74,654 cells in the routed top (sign-off count) | r13 |
 | slice utilization | 53% | 51.80% on the routed slice (1360 x 1768 um) | r12 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -3.50 ns at sign-off (430 endpoints) | r12 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -4.007 ns after the tree; flat -6.54 ns | r13 |
-| hold, slow and fast | slack at least 0 | slice -0.027 ns fast, -1.09 ns scan shift; flat -5.40 ns | r12, r13 |
+| hold, slow and fast | slack at least 0 | slice -0.027 ns fast, -1.09 ns scan shift; flat -5.40 ns slow, -2.52 ns fast | r12, r13 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | see r12 and r13 | r12, r13 |
 | current density | under 70% of the limit | see r12 and r13 | r12, r13 |
 | DRC and LVS | clean | slice LVS clean, routing clean; top 3,123 routing violations | r12, r13 |
