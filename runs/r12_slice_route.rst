@@ -53,3 +53,51 @@ routing, in at most two rounds.
    ==================  ==============================================================  =======
 
 At 53% this slice would need a die of 1343.5 x 1746.5 um (core 1333.9 x 1739.0 um), 1:1.3.
+
+4. Sign-off
+===========
+
+``signoff run signoff/ite_slice.toml`` judged variant ``base`` in func, scan_shift and mbist
+at the slow, typical and fast corners. Table 4-1 gives the verdicts that the run had reached
+when this record was written; the DRC deck and the mutant check were still running.
+
+.. table:: Table 4-1. Slice sign-off verdicts
+
+   ===========  =======  ==========================================================================
+   Check        Verdict  Figure
+   ===========  =======  ==========================================================================
+   size         open     67,435 cells against 48,000 (buffers and ties aside)
+   structure    pass     6 of 6
+   placement    pass     3 of 3
+   rtl          pass     every item but the pending row, which is now removed
+   grid         pass     7 of 7
+   crossings    pass     23 of 23
+   coverage     pass     3 of 3
+   equiv        pass     6 of 6
+   bench        pass     14 of 14
+   lvs          pass     clean; the SRAMs are the kit's black boxes
+   parasitics   pass     3 of 3
+   corners      pass     15 of 15
+   macros       pass     11 of 11
+   routing      pass     6 of 6
+   sdc          pass     30 of 30
+   exceptions   pass     3 of 3
+   power        pass     4 of 4
+   ir           pass     worst drop 0.05% on VDD and 0.06% on VSS, static, over the TopMetal1 pins
+   slack        open     setup -3.501 ns in func and mbist (430 of 7,149 endpoints, TNS -234 ns);
+                         hold -0.027 ns fast; scan_shift hold -1.09 ns slow at the ring status
+                         synchronizer; output hold -0.033 ns on ``ret_freed_mask``
+   electrical   open     154 pins over slew (worst 4.3 ns), 95 over capacitance, one clock buffer
+                         with a fanout of 16
+   clocks       open     clock-pin slew 611 ps at typical against 150 ps on 57 gated-clock pins
+   antenna      fail     3 nets over the ratio (219 to 309 against 200); row added
+   gatesim      open     every run fails from the seed 2, seed 3 and all-ones starts on the top
+                         RTL's request-sender assertion (weakness W-14)
+   ===========  =======  ==========================================================================
+
+The worst setup path runs from a slot's beat register through the connection manager's pick
+into the frame builder. Two cells on it drive long routed nets unbuffered: a nand3_1 with
+157 fF (2.1 ns slew, 1.7 ns) and a nand4_1 with 178 fF (3.2 ns slew, 2.6 ns). Global-route
+parasitics had read -0.877 ns on the same design, and no repair runs after detailed routing,
+so the next step is an ECO stage on the routed database (slew and capacitance repair, then
+setup repair) before the RTL is touched again.
