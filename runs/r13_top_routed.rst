@@ -98,3 +98,32 @@ Table 4-1 gives the project's own checks on the routed top.
 The simulation checks read the RTL of the commit that the top was built from, since the
 current top RTL holds the cuts of run r15. Current density and the summed IR drop need the
 whole sign-off runs' figures and were not run.
+
+5. Sign-off
+===========
+
+``signoff run signoff/ite_top.toml -D variant=fp2 -D views=build/views_final`` judged the
+routed top with the views of the routed slice of run r12, in func, func_sw_off, scan_shift
+and mbist at every corner. Table 5-1 gives the verdicts that the run had reached when this
+record was written; timing, power, DRC, LVS and the checks after them were still running and
+were stopped with the session.
+
+.. table:: Table 5-1. Top sign-off verdicts
+
+   ===========  =======  ==========================================================================
+   Check        Verdict  Figure
+   ===========  =======  ==========================================================================
+   size         open     74,654 cells against 39,000 (buffers and ties aside, slices not counted)
+   equiv        pass     every item but the pending row, which is now removed
+   structure    pass     every item but the pending row, which is now removed
+   bench        pass     14 of 14
+   coverage     pass     3 of 3
+   antenna      open     1,076 nets over the ratio (worst 404 against 200); the slice's inputs
+                         carry no gate area in its abstract and were not checked
+   gatesim      open     every run fails at cycle 0 from the all-ones start: ring output valid in
+                         ring reset
+   crossings    pass     every item but the pending row, which is now removed
+   placement    pass     every item but the pending row, which is now removed
+   rtl          open     4,322 of 9,978 registers differ from the RTL, which holds the cuts of run
+                         r15 that this top does not carry
+   ===========  =======  ==========================================================================
