@@ -56,7 +56,16 @@ cycle 3, makes the completion unit's FIFO pointers and lane pick one-hot, keeps 
 skip mask in a register, searches the arbiter's request classes side by side, and gives each
 unit its own hold register. The top's clk chain grew from 9,558 to 9,804 registers.
 
-4. Open
+4. Mutants
+==========
+
+The CI rehearsal on a clean clone of the commit with both rounds and the new bench phases ran
+the sign-off mutant check at both levels. The slice's check passed. The top's caught 24 of 30
+(80%, at least 85%) and 18 of 20 control mutants (70% needed); on the RTL before the cuts, the
+new phases had raised it from 22 to 25 of 30. The draw follows the RTL, so the survivors
+differ from those of run r09.
+
+5. Open
 =======
 
 The dispatch's NCQ search in frame cycle 2 is now the deepest path; the four-cycle frame
