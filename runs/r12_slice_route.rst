@@ -59,7 +59,8 @@ At 53% this slice would need a die of 1343.5 x 1746.5 um (core 1333.9 x 1739.0 u
 
 ``signoff run signoff/ite_slice.toml`` judged variant ``base`` in func, scan_shift and mbist
 at the slow, typical and fast corners. Table 4-1 gives the verdicts that the run had reached
-when this record was written; the DRC deck and the mutant check were still running.
+when this record was written; the DRC deck was still running, and the checks after it
+(levels, goals, faults and the record) had not been reached.
 
 .. table:: Table 4-1. Slice sign-off verdicts
 
@@ -91,6 +92,7 @@ when this record was written; the DRC deck and the mutant check were still runni
                          with a fanout of 16
    clocks       open     clock-pin slew 611 ps at typical against 150 ps on 57 gated-clock pins
    antenna      fail     3 nets over the ratio (219 to 309 against 200); row added
+   mutants      pass     2 of 2
    gatesim      open     every run fails from the seed 2, seed 3 and all-ones starts on the top
                          RTL's request-sender assertion (weakness W-14)
    ===========  =======  ==========================================================================
