@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 ROOT    := $(abspath .)
 BUILD   := $(ROOT)/build
-THREADS ?= 8
+THREADS ?= 11
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
 RTL_SLICE  := $(sort $(wildcard rtl/slice/*.v))
@@ -18,7 +18,7 @@ help:
 	@echo "make ci        continuous-integration checks (the README's test command)"
 	@echo "make lint      verilator lint of the whole RTL"
 	@echo "make model     Murphi models of the tag protocol and the dispatch pipeline"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off (not yet run through)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 # ---------------------------------------------------------------------------
 # RTL
@@ -151,9 +151,19 @@ signoff-runs:
 	signoff run signoff/ite_top.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-signoff: top-final
+# The slice is routed first. The top's flow and the slice's sign-off run then
+# go side by side (the top's flow reads only the slice's views), and the top
+# is judged last, since its levels check reads the slice's run.
+signoff:
+	$(MAKE) slice-final
+	mkdir -p $(BUILD)/flow_top $(BUILD)/logs
 	status=0; \
-	$(MAKE) signoff-runs || status=1; \
+	$(TOP_FLOW) finish > $(BUILD)/logs/top_final.log 2>&1 & top_job=$$!; \
+	signoff run signoff/ite_slice.toml -j 4 > $(BUILD)/logs/signoff_ite_slice.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
+	wait $$top_job || { tail -40 $(BUILD)/logs/top_final.log; exit 1; }; \
+	signoff run signoff/ite_top.toml -j $(THREADS) > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pictures || status=1; \

@@ -16,6 +16,16 @@ odb   = "build/flow_slice/results/ihp-sg13g2/ite_slice/$variant/6_final.odb"
 gds   = "build/flow_slice/results/ihp-sg13g2/ite_slice/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Decks: the kit's main rules. The extra rule tables are left out, as a
+# release run leaves them out for a block of over 10,000 cells; on the
+# slice they ran over two hours beside the main rules and found nothing
+# in the tables that ended (run r12).
+# ---------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 

@@ -47,13 +47,15 @@ export SYNTH_HIERARCHICAL     = 1
 # ---------------------------------------------------------------------------
 
 # 1:1.3 outline for 53% utilization. The core holds the synthesized cell
-# area without ABC's buffers (844,309 um2), 36% more for the tree, repair
-# and hold buffers (34% was measured after the tree in run r06), and both
-# SRAMs (99,978 um2), at 0.53: 2,355,224 um2, so a core of 1346 x 1750 um. The die adds the 4.8 um and 3.78 um core margins on
-# each side, is rounded up to 5 um in width, and is 1.3 times as high.
+# area without ABC's buffers (844,309 um2), 34% more for the tree, repair,
+# hold buffers and antenna diodes, and both SRAMs (99,978 um2), at 0.53:
+# 2,323,306 um2, so a core of 1337 x 1738 um. The 34% is the growth that
+# run r12 measured after routing (51.80% on an outline sized with 36%).
+# The die adds the 4.8 um and 3.78 um core margins on each side, is
+# rounded up to 5 um in width, and is 1.3 times as high: 1350 x 1755 um.
 SLICE_CELL_AREA = 844309
 SLICE_SRAM_AREA = 99978
-SLICE_GROWTH    = 1.36
+SLICE_GROWTH    = 1.34
 SLICE_UTIL      = 0.53
 SLICE_ASPECT    = 1.3
 SLICE_CORE_W   := $(shell echo "sqrt(($(SLICE_CELL_AREA) * $(SLICE_GROWTH) + $(SLICE_SRAM_AREA)) / $(SLICE_UTIL) / $(SLICE_ASPECT))" | bc -l)
