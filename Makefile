@@ -50,15 +50,17 @@ ORFS          = TMPDIR=/tmp TERM=xterm $(MAKE) -f $(FLOW_HOME)/Makefile
 SLICE_VARIANT ?= base
 TOP_VARIANT   ?= base
 SLICE_VIEWS   ?= $(BUILD)/views
+TOP_VIEWS     ?= $(BUILD)/views_early
 SLICE_FLOW    = cd $(BUILD)/flow_slice && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_slice/config.mk \
                 FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(THREADS)
 TOP_FLOW      = cd $(BUILD)/flow_top && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_top/config.mk \
-                FLOW_VARIANT=$(TOP_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(THREADS)
+                FLOW_VARIANT=$(TOP_VARIANT) SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds \
+                NUM_CORES=$(THREADS)
 SLICE_RESULTS = $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_VARIANT)
 TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
 VIEW_SOURCE  ?= 4_cts
 
-.PHONY: slice-place slice-cts slice-views slice-view-files top-synth top-place floorplan-check
+.PHONY: slice-place slice-cts slice-views slice-view-files slice-early-views top-synth top-place top-route floorplan-check
 
 slice-place:
 	mkdir -p $(BUILD)/flow_slice
@@ -82,13 +84,26 @@ slice-view-files:
 	        openroad -no_init -exit flow/ite_slice/views.tcl > $(SLICE_VIEWS)/ite_slice_$$corner.log 2>&1 || exit 1; \
 	done
 
+# The top's flow reads views of the slice after its tree. Their outline,
+# pins and obstructions are those of the routed slice, so the top can be
+# placed and routed while the slice routes. Only the GDS merge needs the
+# routed slice, and sign-off reads the routed slice's views.
+slice-early-views: $(TOP_VIEWS)/ite_slice.lef
+
+$(TOP_VIEWS)/ite_slice.lef: $(SLICE_RESULTS)/4_cts.odb
+	$(MAKE) slice-view-files VIEW_SOURCE=4_cts SLICE_VIEWS=$(TOP_VIEWS)
+
 top-synth:
 	mkdir -p $(BUILD)/flow_top
 	$(TOP_FLOW) SKIP_REPORT_METRICS=1 synth
 
-top-place: slice-views
+top-place: slice-early-views
 	mkdir -p $(BUILD)/flow_top
 	$(TOP_FLOW) SKIP_REPORT_METRICS=1 place
+
+top-route: slice-early-views
+	mkdir -p $(BUILD)/flow_top
+	$(TOP_FLOW) route
 
 floorplan-check:
 	CHECK_LEVEL=ite_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb \
@@ -120,7 +135,7 @@ ci-flow:
 	mkdir -p $(CI_OUT)
 	$(MAKE) slice-place SLICE_VARIANT=ci
 	$(MAKE) slice-view-files SLICE_VARIANT=ci VIEW_SOURCE=3_place SLICE_VIEWS=$(CI_OUT)/views
-	$(MAKE) top-synth TOP_VARIANT=ci SLICE_VIEWS=$(CI_OUT)/views THREADS=1 > $(CI_OUT)/top_synth.log 2>&1 & synth_job=$$!; \
+	$(MAKE) top-synth TOP_VARIANT=ci TOP_VIEWS=$(CI_OUT)/views THREADS=1 > $(CI_OUT)/top_synth.log 2>&1 & synth_job=$$!; \
 	$(MAKE) floorplan-check SLICE_VARIANT=ci; check=$$?; \
 	signoff run signoff/ite_slice.toml --early $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/ci/3_place.odb; early=$$?; \
 	wait $$synth_job; synth=$$?; tail -5 $(CI_OUT)/top_synth.log; \
@@ -137,8 +152,9 @@ slice-final: slice-cts
 	$(SLICE_FLOW) finish
 	$(MAKE) slice-view-files VIEW_SOURCE=6_final
 
-top-final: slice-final
-	mkdir -p $(BUILD)/flow_top
+# The GDS merge reads the routed slice's GDS
+top-final:
+	test -f $(SLICE_VIEWS)/ite_slice.gds
 	$(TOP_FLOW) finish
 
 # The slice is judged first, since the top's levels check reads its run.
@@ -151,17 +167,21 @@ signoff-runs:
 	signoff run signoff/ite_top.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-# The slice is routed first. The top's flow and the slice's sign-off run then
-# go side by side (the top's flow reads only the slice's views), and the top
-# is judged last, since its levels check reads the slice's run.
+# After the slice's tree, the top is placed and routed on the slice's early
+# views while the slice routes and is judged. The top's GDS merge then takes
+# the routed slice, and the top is judged last, since its levels check reads
+# the slice's run.
 signoff:
-	$(MAKE) slice-final
-	mkdir -p $(BUILD)/flow_top $(BUILD)/logs
+	$(MAKE) slice-cts
+	$(MAKE) slice-early-views
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(TOP_FLOW) finish > $(BUILD)/logs/top_final.log 2>&1 & top_job=$$!; \
+	$(MAKE) top-route > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
+	$(MAKE) slice-final > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
 	signoff run signoff/ite_slice.toml -j 4 > $(BUILD)/logs/signoff_ite_slice.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
-	wait $$top_job || { tail -40 $(BUILD)/logs/top_final.log; exit 1; }; \
+	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; exit 1; }; \
+	$(MAKE) top-final > $(BUILD)/logs/top_final.log 2>&1 || { tail -40 $(BUILD)/logs/top_final.log; exit 1; }; \
 	signoff run signoff/ite_top.toml -j $(THREADS) > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \

@@ -23,10 +23,11 @@ export SDC_FILE      = $(ITE_ROOT)/constraints/ite_top.sdc
 
 # The slice is hardened alone and enters as a macro with its own views
 SLICE_VIEWS ?= $(ITE_ROOT)/build/views
+SLICE_GDS   ?= $(SLICE_VIEWS)/ite_slice.gds
 TOP_SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(TOP_SRAM).lef $(SLICE_VIEWS)/ite_slice.lef
-export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds $(SLICE_VIEWS)/ite_slice.gds
+export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TOP_SRAM).gds $(SLICE_GDS)
 export ADDITIONAL_LIBS      = $(SRAM_HOME)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/ite_slice_typ.lib
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib
