@@ -155,8 +155,12 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading
          granted in the previous cycle, where the plan counts free tags per slice
    W-13  stage 2 of each reset synchronizer is on no scan chain                      crossings run
-   W-14  the top's invariant assertions are not armed by the reset, so they fire     sign-off gatesim
-         on the first clock edge from a random power-up state (seeds 2, 3, ones)
+   W-14  fixed after run r16: the top's invariant assertions fired at the first      sign-off gatesim
+         clock edge from a random power-up state, before a reset held low from
+         power-up had acted (seed 2), and the bench's ring monitor sampled at
+         time 0, where a clock set from its power-up value gave an edge (seed 3,
+         ones); assertions now hold only out of reset, and the bench's clocks and
+         resets start at their idle values
    W-15  the connection manager's held pick is right only while a slot becomes       RTL reading
          queued only by arriving during a connection; no assertion checks it
    W-16  a slice always streams its lowest queued OPEN slot first; under steady      bench probe

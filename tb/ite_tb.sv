@@ -56,20 +56,22 @@ module ite_tb;
     // Clocks and resets
     // =======================================================================
 
-    logic clk;
-    logic ring_clk;
-    logic rst_n;
-    logic ring_rst_n;
+    // Start values are set at the declarations, ahead of every process. A clock
+    // that changed from its power-up value at time 0 would give an edge before
+    // any reset has acted, and a reset low from time 0 would give the flops no
+    // edge to clear on.
+    logic clk        = 1'b0;
+    logic ring_clk   = 1'b0;
+    logic rst_n      = 1'b1;
+    logic ring_rst_n = 1'b1;
 
     initial begin
-        clk = 1'b0;
         #1;
         forever #(clk_half) clk = ~clk;
     end
 
     // ring clock starts at an unrelated phase
     initial begin
-        ring_clk = 1'b0;
         #3.3;
         forever #(ring_half) ring_clk = ~ring_clk;
     end

@@ -388,9 +388,11 @@ module ite_arbiter (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             // The grant goes to a valid request on an eligible phy with credit and a free tag
             assert (!pick_any || (req_valid[pick_index] && req_eligible[pick_index*8 + phy_index]
                                   && slice_ok[phy_index[2:1]]));

@@ -752,9 +752,11 @@ module ite_completion (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             // Record lanes never overflow, and no halt is lost
             assert ((fifo_count[3:0] <= 4'd8) && (fifo_count[7:4] <= 4'd8)
                     && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));

@@ -216,9 +216,11 @@ module ite_host_if (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             assert (!(fifo_write && fifo_count == 5'd16));
         end
     end

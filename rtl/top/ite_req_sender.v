@@ -395,9 +395,11 @@ module ite_req_sender (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             // A grant finds its lane idle
             assert (!grant_valid || lane_state[grant_slice*3 +: 3] == STATE_IDLE);
         end

@@ -337,9 +337,11 @@ module ite_resp_match (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             // No slot is reported both freed and failed in one answer
             assert ((freed_gated & failed_gated) == 256'd0);
             // Records and answers never free the same tag twice in one cycle

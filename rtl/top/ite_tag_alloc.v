@@ -264,9 +264,11 @@ module ite_tag_alloc (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test mode only
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset alone, because a register whose reset is low
+    // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
-        if (!scan_en && !test_mode) begin
+        if (rst_n && !scan_en && !test_mode) begin
             // The grant's slice always holds a free tag
             assert (!grant_valid || pick_valid[grant_slice]);
             // The allocator's copy of the granted slice agrees with the grant registers
