@@ -524,16 +524,21 @@ recorded with the runs and in the README, not here.
                  budget asserted on every matched response
    ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
    resets        each reset alone in mid-traffic, after odd and even write counts, with an
-                 access in the first cycle after each reset ends
+                 access in the first cycle after each reset ends; repeated ring resets at
+                 different phases, each followed by a sense-data read of reloaded words
    power_cycle   power-down with drain and with a forced abort, release, power-up and resume,
                  through ring accesses alone with every ring response checked
-   tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries
+   tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries; the
+                 last free ITT of slice 2 taken by a waiting request while its completion is
+                 still owed
    stp_bsy       queued commands to one STP target with the link model enforcing BSY
    errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
                  held and released, dropped records; a reject in the last OPEN slot of a
-                 full slice; an NCQ error on the upper slice tags of slice 3
-   scan_mbist    scan shift of a random pattern through every chain, and MBIST with done
-                 and fail
+                 full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
+                 slot of slice 2 rejected, with the OPEN count checked
+   scan_mbist    scan shift of a random pattern through every chain, the ring chains of
+                 all four slices unloaded alike after both resets, and MBIST with done and
+                 fail
    ============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message

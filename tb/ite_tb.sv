@@ -899,6 +899,8 @@ module ite_tb;
     int          gap_pairs;
     int          gap_pairs_idle;
     longint      commands_sent;
+    int          slice_commands[4];
+    int          slice_last_itt[4];
 
     // budget measure
     // 10 cycles to grantable, one more for the second phy of a slice, then one
@@ -1136,6 +1138,8 @@ module ite_tb;
         io_itt_current[id] = 1;
         io_last_phy[id] = phy;
         commands_sent++;
+        slice_commands[phy / 2]++;
+        slice_last_itt[phy / 2] = itt;
 
         // lag behind the oldest unsent request of the watched target
         if (order_on && target == order_target) begin
@@ -1988,6 +1992,8 @@ module ite_tb;
             slice_watch[s]       = 0;
             slice_reuse[s]       = 0;
             slice_freed_cycle[s] = 0;
+            slice_commands[s]    = 0;
+            slice_last_itt[s]    = -1;
         end
         /*verilator unroll_disable*/
         for (int p = 0; p < phy_count; p++) begin

@@ -659,6 +659,19 @@
 
         // the clk side keeps the last fetched dword through the ring reset
         ring_read_expect(2, SLICE_SENSE_DATA, 32'd12, 32'hFFFF_FFFF);
+
+        // Short ring resets at other phases of the mirror's handshake. The mirror must
+        // show the dword again once the reloaded words are in force, 32 ring_clk cycles
+        // after the release.
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) begin
+            wait_cycles(3 + 5 * i);
+            ring_rst_n = 1'b0;
+            wait_ring(2 + i % 3);
+            ring_rst_n = 1'b1;
+            wait_ring(40);
+            ring_read_expect(2, SLICE_SENSE_DATA, 32'd12, 32'hFFFF_FFFF);
+        end
         check_sense_entries();
         wait_traffic();
         wait_all_done(20000);
@@ -1095,6 +1108,21 @@
         fail($sformatf("no held answer of target %0d", target));
     endtask
 
+    // release the held answer to the command that carries one ITT
+    task automatic release_itt(input int itt);
+        foreach (held_frames[i]) begin
+            if (held_frames[i].kind == KIND_RESPONSE && held_frames[i].itt == itt) begin
+                InboundFrame frame;
+                frame = held_frames[i];
+                held_frames.delete(i);
+                frame.due = cycle;
+                pending_frames.push_back(frame);
+                return;
+            end
+        end
+        fail($sformatf("no held answer on ITT %h", itt));
+    endtask
+
     // Seven requests of slice 0 wait behind one OPEN on phy 1 while the eighth
     // opens phy 0, all with the accept delayed: slice tags 0 to 7 in use.
     task automatic opening_states();
@@ -1223,6 +1251,47 @@
             wait_cycles(300);
             if (commands_sent != sent + 2)
                 fail($sformatf("%0d commands after two ITTs of slice 3 were freed together", commands_sent - sent));
+        end
+
+        // The host takes no completion and the completion FIFO fills, so the one ITT
+        // freed in slice 2, its highest held, stays owed its completion while a request
+        // of the slice takes it. The request must carry that ITT, the only free one.
+        // Eighteen answers of three slices fill the FIFO and leave at most two records
+        // of a slice waiting, below the level at which the top holds every record back.
+        begin
+            int     fill[$];
+            int     upper;
+            int     commands_before;
+            longint start;
+            fill = '{0, 1, 2, 3, 6, 7};
+            cpl_ready_percent = 0;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 18; i++)
+                release_one(fill[i % fill.size()], 0);
+            wait_cycles(200);
+            if (!host_cpl_valid)
+                fail("no completion waits while the host takes none");
+            upper = -1;
+            foreach (held_frames[i])
+                if (held_frames[i].kind == KIND_RESPONSE && held_frames[i].itt / 64 == 2
+                    && held_frames[i].itt > upper)
+                    upper = held_frames[i].itt;
+            if (upper < 128 + 48)
+                fail("no held answer on the upper ITTs of slice 2");
+            commands_before = slice_commands[2];
+            release_itt(upper);
+            wait_cycles(100);
+            cpl_ready_percent = 100;
+            start = cycle;
+            while (slice_commands[2] == commands_before) begin
+                if (cycle - start > 2000)
+                    fail($sformatf("no command on slice 2 after its ITT %h was freed", upper));
+                wait_cycles(4);
+            end
+            wait_cycles(100);
+            if (slice_commands[2] != commands_before + 1 || slice_last_itt[2] != upper)
+                fail($sformatf("%0d commands on slice 2, the last with ITT %h, after only ITT %h was freed",
+                               slice_commands[2] - commands_before, slice_last_itt[2], upper));
         end
 
         // two answers of slice 0, one a phy, stay held while the rest return
@@ -1449,6 +1518,20 @@
             wait_io(ids[i], 8000);
         if (opens_to[15] != 2 * 3 * 3)
             fail($sformatf("%0d OPENs for two requests rejected every time, expected 18", opens_to[15]));
+
+        // Twelve requests rejected every time pass through every OPEN slot of slice 2,
+        // and each still counts its own rejects
+        define_target(18, 0, 8'h30, 1);
+        target_policy[18] = POLICY_REJECT_RETRY;
+        opens_to[18] = 0;
+        ids = {};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 12; i++)
+            ids.push_back(issue(18));
+        foreach (ids[i])
+            wait_io(ids[i], 8000);
+        if (opens_to[18] != 12 * 3 * 3)
+            fail($sformatf("%0d OPENs for twelve requests rejected every time, expected 108", opens_to[18]));
 
         // NAK and retry, the ITT taken again at once by the next I/O
         ids = {};
@@ -1873,6 +1956,53 @@
 
     string scan_faults[$];
 
+    // The four slices are one design, so both resets leave their ring-domain chains
+    // holding the same bits. Ones are shifted in first, so a register that the resets
+    // miss in one slice unloads a one there. The reset pulse falls between two ring_clk
+    // edges, since a missed register would otherwise shift in its neighbour's reset
+    // value. The core clock runs slow meanwhile, because only the ring domain is unloaded.
+    task automatic compare_slice_resets();
+        localparam int MOST = 2048;
+        logic [MOST-1:0] unload[4];
+        int              length;
+        length = scan_length[3];
+        if (length < 1 || length > MOST)
+            fail($sformatf("slice ring chain of %0d bits", length));
+        clk_half  = 200.0;
+        ring_half = 20.0;
+        /*verilator unroll_disable*/
+        for (int t = 0; t < length + 8; t++) begin
+            @(negedge ring_clk);
+            /*verilator unroll_disable*/
+            for (int c = 3; c < 10; c += 2)
+                scan_in[c] = 1'b1;
+        end
+        @(negedge ring_clk);
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        #(ring_half / 2.0);
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+        /*verilator unroll_disable*/
+        for (int t = 0; t < length; t++) begin
+            /*verilator unroll_disable*/
+            for (int k = 0; k < 4; k++) begin
+                unload[k][t]       = scan_out[3 + 2 * k];
+                scan_in[3 + 2 * k] = 1'b0;
+            end
+            @(negedge ring_clk);
+        end
+        /*verilator unroll_disable*/
+        for (int k = 1; k < 4; k++) begin
+            /*verilator unroll_disable*/
+            for (int t = 0; t < length; t++)
+                if (unload[k][t] !== unload[0][t])
+                    fail($sformatf("slice %0d ring chain after reset: bit %0d from the output is %b, slice 0 has %b",
+                                   k, t, unload[k][t], unload[0][t]));
+        end
+        clk_half = 20.0;
+    endtask
+
     task automatic test_scan_mbist();
         watchdog_limit = 200000;
 
@@ -1888,7 +2018,12 @@
         ring_half = 20.0;
         fork
             shift_chains(0);
-            shift_chains(1);
+            begin
+                // Once the ring chains are measured, their clock runs slow to save
+                // simulation time. Nothing uses the ring domain until the reset comparison.
+                shift_chains(1);
+                ring_half = 200.0;
+            end
         join
         foreach (scan_faults[i])
             $display("ite_tb: scan fault: %s", scan_faults[i]);
@@ -1898,4 +2033,5 @@
         for (int c = 4; c < 10; c++)
             if (scan_length[c] != scan_length[c - 2])
                 fail("slice scan chains differ in length");
+        compare_slice_resets();
     endtask
