@@ -109,6 +109,9 @@ floorplan-check:
 	CHECK_LEVEL=ite_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
+# ECO stage on the routed slice (not part of the whole run)
+include flow/ite_slice/eco.mk
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
