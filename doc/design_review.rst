@@ -170,4 +170,11 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-17  the arbiter prefers a phy whose last granted target matches and never      RTL reading
          clears that flag, where the plan prefers a phy that holds an open
          connection
+   W-18  the record hold to the slices is one signal, so one slice's full record     bench probe
+         queue holds back the records of all four slices; the interface's record
+         section does not state it
+   W-19  the bench's ten runs take about 38 to 40 s of CPU against the 40 s         sign-off bench note
+         budget, and load alone can pass it; the check of the tag pick in tags_full
+         relies on the completion FIFO's depth, and would pass without testing the
+         owed-ITT case if more pipeline stages absorbed the held answers
    ====  ==========================================================================  =========================

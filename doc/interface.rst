@@ -911,9 +911,11 @@ top's port.
 
 Slices 2 and 3 (phys 4 to 7) are on VDD_SW; the top and slices 0 and 1 are on VDD. Every
 output of slices 2 and 3 passes a clamp cell in the top: an OR to 1 for ``mbist_done`` and
-an AND to 0 for every other output. The isolate bit POWER[0] drives, from one register
-edge in the clk domain, the clk-domain clamps, ``req_abort`` of slices 2 and 3, and the
-removal of their phys from the enabled set. In the ring domain it drives the clamps of the
+an AND to 0 for every other output. The isolate bit POWER[0] is copied into a register
+beside each clk-domain clamp group (phy, return and test outputs of each slice) and into
+the core. All copies load on the clk edge after the write of POWER[0], so the clk-domain
+clamps, ``req_abort`` of slices 2 and 3, and the removal of their phys from the enabled set
+switch together one cycle after POWER[0]. In the ring domain POWER[0] drives the clamps of the
 slices' ring outputs, the bypass multiplexer and a gate that holds slice 2's
 ``ring_in_valid`` low; these switch together, and only while no ring frame is in slices 2
 and 3. An isolated slice counts as MBIST done and not failed. ``test_mode`` holds every
@@ -928,7 +930,9 @@ The power-down of slices 2 and 3 is done over the ring in this order:
    phys complete with code 4. Frames are still received on phys 4 to 7.
 2. Read STATUS until bits [8:0] read zero, or until firmware's drain time runs out.
    Responses may arrive on any phy of a wide port.
-3. Set POWER[0] (isolate). POWER[1] may be set in the same write.
+3. Set POWER[0] (isolate). POWER[1] may be set in the same write. The slices then enter
+   reset one cycle before their clamps close, and in that cycle their clk-side outputs
+   hold their reset values.
 4. Set POWER[1] (hold in reset).
 5. Have the board regulator turn VDD_SW off.
 

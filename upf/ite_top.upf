@@ -58,23 +58,62 @@ add_pst_state sw_off   -pst ite_top_pst -state {ON OFF GND}
 # describe them; no tool may insert isolation cells of its own. Every
 # strategy sits on the parent side, in PD_AON, supplied by VDD and VSS.
 
-# clk-domain outputs (phy_*, ret_*, mbist_fail, the clk scan chain) clamp to
-# 0 while clamp_clk (isolate and not test_mode) is high
-set_isolation iso_sw_clk -domain PD_SW \
-    -applies_to outputs -sink PD_AON \
-    -exclude_elements {u_slice_2/mbist_done u_slice_3/mbist_done
-                       u_slice_2/scan_out[1] u_slice_3/scan_out[1]
-                       u_slice_2/ring_out_valid u_slice_2/ring_out_first u_slice_2/ring_out_data
-                       u_slice_3/ring_out_valid u_slice_3/ring_out_first u_slice_3/ring_out_data} \
+# clk-domain outputs clamp to 0, and mbist_done to 1, while the clamp group's
+# own copy of the isolate bit is high (clamp_phy, clamp_ret and clamp_test from
+# u_power_ctrl, bit 0 for slice 2 and bit 1 for slice 3; each is low in test
+# mode)
+set_isolation iso_sw2_phy -domain PD_SW \
+    -elements {u_slice_2/phy_tx_valid u_slice_2/phy_tx_data u_slice_2/phy_tx_sof u_slice_2/phy_tx_eof
+               u_slice_2/phy_tx_type u_slice_2/phy_close u_slice_2/phy_rx_ready} \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal clamp_clk -isolation_sense high \
+    -isolation_signal clamp_phy[0] -isolation_sense high \
+    -clamp_value 0 -location parent
+
+set_isolation iso_sw2_ret -domain PD_SW \
+    -elements {u_slice_2/ret_credit u_slice_2/ret_sent_valid u_slice_2/ret_sent_slot u_slice_2/ret_rec_valid
+               u_slice_2/ret_rec_data u_slice_2/ret_freed_valid u_slice_2/ret_freed_mask u_slice_2/ret_failed_mask} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_ret[0] -isolation_sense high \
+    -clamp_value 0 -location parent
+
+set_isolation iso_sw2_test -domain PD_SW \
+    -elements {u_slice_2/mbist_fail u_slice_2/scan_out[0]} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_test[0] -isolation_sense high \
     -clamp_value 0 -location parent
 
 # An isolated slice counts as done: mbist_done clamps to 1
-set_isolation iso_sw_done -domain PD_SW \
-    -elements {u_slice_2/mbist_done u_slice_3/mbist_done} \
+set_isolation iso_sw2_done -domain PD_SW \
+    -elements {u_slice_2/mbist_done} \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal clamp_clk -isolation_sense high \
+    -isolation_signal clamp_test[0] -isolation_sense high \
+    -clamp_value 1 -location parent
+
+set_isolation iso_sw3_phy -domain PD_SW \
+    -elements {u_slice_3/phy_tx_valid u_slice_3/phy_tx_data u_slice_3/phy_tx_sof u_slice_3/phy_tx_eof
+               u_slice_3/phy_tx_type u_slice_3/phy_close u_slice_3/phy_rx_ready} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_phy[1] -isolation_sense high \
+    -clamp_value 0 -location parent
+
+set_isolation iso_sw3_ret -domain PD_SW \
+    -elements {u_slice_3/ret_credit u_slice_3/ret_sent_valid u_slice_3/ret_sent_slot u_slice_3/ret_rec_valid
+               u_slice_3/ret_rec_data u_slice_3/ret_freed_valid u_slice_3/ret_freed_mask u_slice_3/ret_failed_mask} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_ret[1] -isolation_sense high \
+    -clamp_value 0 -location parent
+
+set_isolation iso_sw3_test -domain PD_SW \
+    -elements {u_slice_3/mbist_fail u_slice_3/scan_out[0]} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_test[1] -isolation_sense high \
+    -clamp_value 0 -location parent
+
+# An isolated slice counts as done: mbist_done clamps to 1
+set_isolation iso_sw3_done -domain PD_SW \
+    -elements {u_slice_3/mbist_done} \
+    -isolation_power_net VDD -isolation_ground_net VSS \
+    -isolation_signal clamp_test[1] -isolation_sense high \
     -clamp_value 1 -location parent
 
 # ring_clk-domain outputs (the ring return of slice 3, the ring scan chains)

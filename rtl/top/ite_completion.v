@@ -264,10 +264,11 @@ module ite_completion (
 
     // An owed tag in quarantine failed by an NCQ error unless the abort owes it
     wire [255:0] owed_abort_all     = {owed_abort, 128'd0};
-    // Releases pause while an abort waits, since a tag in release is neither free nor quarantined
-    wire [255:0] release_candidates = quarantine_mask & release_set & ~owed & ~owed_abort_all & ~pending_mask
-                                    & {256{~abort_wait}};
-    wire [255:0] owed_any = owed | owed_abort_all | release_candidates;
+    // Releases pause while an abort waits, since a tag in release is neither free nor
+    // quarantined. The pause is applied to the group summaries and the registered words,
+    // which keeps abort_wait off the 256-bit masks.
+    wire [255:0] release_candidates = quarantine_mask & release_set & ~owed & ~owed_abort_all & ~pending_mask;
+    wire [255:0] owed_due           = owed | owed_abort_all;
 
     // Owed tags are found in two register stages. The first picks a group of 16 from a
     // summary one cycle old and registers that group's words, and the second searches the
@@ -279,7 +280,7 @@ module ite_completion (
 
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
-            group_any_next[g] = |owed_any[g*16 +: 16];
+            group_any_next[g] = (|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait);
         end
     end
 
@@ -493,9 +494,10 @@ module ite_completion (
     wire dsp_take   = dsp_valid & dsp_ready;
     wire drain_take = drain_valid & drain_ready;
 
-    wire [3:0]  direct_retry  = dsp_take ? dsp_io[108:105] : drain_io[108:105];
-    wire [31:0] direct_handle = dsp_take ? dsp_io[31:0] : drain_io[31:0];
-    wire [3:0]  direct_code   = dsp_take ? dsp_code : 4'd4;
+    // A drain is taken only without a dispatch completion, so dsp_valid alone selects
+    wire [3:0]  direct_retry  = dsp_valid ? dsp_io[108:105] : drain_io[108:105];
+    wire [31:0] direct_handle = dsp_valid ? dsp_io[31:0] : drain_io[31:0];
+    wire [3:0]  direct_code   = dsp_valid ? dsp_code : 4'd4;
 
     wire [63:0] direct_cpl = {2'd0, direct_retry, 2'd0, 3'd0, 1'b0, 8'd0, direct_code, 8'd0, direct_handle};
 
@@ -527,10 +529,12 @@ module ite_completion (
                           | (p3_valid & (p3_item[29:27] == KIND_RELEASE));
     wire abort_now = abort_wait & ~release_inflight & lanes_sw_idle;
 
-    wire [127:0] abort_set  = ~free_mask_sw & ~quarantine_mask[255:128] & ~pending_mask[255:128]
-                            & {128{abort_now}};
+    // The tags that an abort would take are found without abort_now, which comes late
+    wire [127:0] abort_held = ~free_mask_sw & ~quarantine_mask[255:128] & ~pending_mask[255:128];
+    wire [127:0] abort_set  = abort_held & {128{abort_now}};
     wire [127:0] abort_quar = abort_set & awaiting_sw;
     wire [127:0] abort_free = abort_set & ~awaiting_sw;
+    wire [127:0] held_free  = abort_held & ~awaiting_sw;
 
     wire [255:0] release_free;
 
@@ -549,9 +553,14 @@ module ite_completion (
     wire [3:0] release_slice = {release_now & (itt[7:6] == 2'd3), release_now & (itt[7:6] == 2'd2),
                                 release_now & (itt[7:6] == 2'd1), release_now & (itt[7:6] == 2'd0)};
 
-    assign free_any = release_slice | {|abort_free[127:64], |abort_free[63:0], 2'b00};
+    assign free_any = release_slice | {abort_now & (|held_free[127:64]), abort_now & (|held_free[63:0]), 2'b00};
 
     wire [255:0] release_set_next = (release_set | (quarantine_mask & {256{quarantine_release}})) & ~release_free;
+
+    // Equal to |(quarantine_mask & ~release_set_next), with the released tag looked up by
+    // its index rather than through the release decoder
+    wire quarantine_left = (~quarantine_release & (|(quarantine_mask & ~release_set)))
+                         | (release_now & quarantine_mask[itt]);
     assign quar_set    = {abort_quar, 128'd0};
     assign pending_set = {abort_set, 128'd0};
     assign abort_clear = abort_now;
@@ -688,7 +697,7 @@ module ite_completion (
             word_owed        <= owed_word_next;
             word_abort       <= abort_word_next;
             word_quar        <= quar_word_next;
-            word_release     <= release_word_next;
+            word_release     <= release_word_next & {16{~abort_wait}};
             taken_valid      <= take_owed;
             taken_itt        <= cand_itt;
             taken_release    <= cand_kind == KIND_RELEASE;
@@ -702,7 +711,7 @@ module ite_completion (
 
             // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
             release_set     <= release_set_next;
-            stat_quarantine <= |(quarantine_mask & ~release_set_next);
+            stat_quarantine <= quarantine_left;
 
             // Abort sequence
             isolate_q <= isolate;
@@ -711,7 +720,7 @@ module ite_completion (
             end else if (abort_now) begin
                 abort_wait <= 1'b0;
             end
-            if (abort_now && (abort_set != 128'd0)) begin
+            if (abort_now && (abort_held != 128'd0)) begin
                 stat_abort_seen <= 1'b1;
             end else if (quarantine_release) begin
                 stat_abort_seen <= 1'b0;

@@ -119,13 +119,16 @@ module ite_host_if (
     reg           out_valid;
     reg  [63:0]   out_data;
 
+    // Every completion is written to the entry under the write pointer. When the FIFO is
+    // empty the output register takes it from cpl_data as well, and the entry is read out at
+    // once. host_cpl_ready therefore reaches only the enables below, never a data select.
+    wire fifo_empty = (fifo_count == 5'd0);
+    wire out_avail  = ~fifo_empty | cpl_push;
     wire out_free   = ~out_valid | host_cpl_ready;
-    wire fifo_pop   = out_free & (fifo_count != 5'd0);
-    wire bypass     = out_free & (fifo_count == 5'd0) & cpl_push;
-    wire fifo_write = cpl_push & ~bypass;
-    wire out_load   = fifo_pop | bypass;
+    wire out_load   = out_free & out_avail;
 
-    wire [4:0] fifo_count_next = fifo_count + {4'd0, fifo_write} - {4'd0, fifo_pop};
+    wire [4:0] count_held   = fifo_count + {4'd0, cpl_push};
+    wire [4:0] count_popped = count_held - 5'd1;
 
     assign host_cpl_valid = out_valid;
     assign host_cpl_data  = out_data;
@@ -143,13 +146,18 @@ module ite_host_if (
         end else if (scan_en) begin
             {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_tail[127]};
         end else begin
-            fifo_write_ptr <= fifo_write_ptr + {3'd0, fifo_write};
-            fifo_read_ptr  <= fifo_read_ptr + {3'd0, fifo_pop};
-            fifo_count     <= fifo_count_next;
+            fifo_write_ptr <= fifo_write_ptr + {3'd0, cpl_push};
             // Room for the five completions that can be in flight behind it
-            fifo_room      <= (fifo_count_next <= 5'd11);
+            if (out_load) begin
+                fifo_read_ptr <= fifo_read_ptr + 4'd1;
+                fifo_count    <= count_popped;
+                fifo_room     <= (count_popped <= 5'd11);
+            end else begin
+                fifo_count    <= count_held;
+                fifo_room     <= (count_held <= 5'd11);
+            end
             if (out_free) begin
-                out_valid <= out_load;
+                out_valid <= out_avail;
             end
         end
     end
@@ -167,7 +175,7 @@ module ite_host_if (
     always @(posedge out_clk) begin
         if (scan_en) begin
             out_data <= {out_data[62:0], cpl_chain[14]};
-        end else if (bypass) begin
+        end else if (fifo_empty) begin
             out_data <= cpl_data;
         end else begin
             out_data <= fifo_data[fifo_read_ptr*64 +: 64];
@@ -189,8 +197,7 @@ module ite_host_if (
                 assign entry_scan_in = fifo_data[entry*64-1];
             end
 
-            // The entry under the write pointer also takes a bypassed completion, which leaves
-            // it unused, so the enable waits for neither the output register nor host_cpl_ready
+            // The enable waits for neither the output register nor host_cpl_ready
             ite_clock_gate u_entry_gate (
                 .clk       (clk),
                 .enable    (cpl_push & (fifo_write_ptr == entry)),
@@ -221,7 +228,7 @@ module ite_host_if (
     // from power-up keeps its start value until the first clock edge.
     always @(posedge clk) begin
         if (rst_n && !scan_en && !test_mode) begin
-            assert (!(fifo_write && fifo_count == 5'd16));
+            assert (!(cpl_push && !out_load && fifo_count == 5'd16));
         end
     end
 

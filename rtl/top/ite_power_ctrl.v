@@ -17,6 +17,11 @@ module ite_power_ctrl (
     output wire [7:0]  phy_enable,
     output wire [3:0]  slice_rst_n,
 
+    // Clamp enables of slices 2 and 3, one register per clamp group
+    output wire [1:0]  clamp_phy,
+    output wire [1:0]  clamp_ret,
+    output wire [1:0]  clamp_test,
+
     // Ring beats entering slice 2, and the bypass
     input  wire        segment_valid,
     input  wire        segment_first,
@@ -54,11 +59,41 @@ module ite_power_ctrl (
     assign power_state = power;
     assign isolate     = power[0];
     assign phy_enable  = power[9:2];
-    assign scan_out    = power[9];
 
     // Test mode hands the reset of slices 2 and 3 back to the port
     assign slice_rst_n[1:0] = {2{rst_n}};
     assign slice_rst_n[3:2] = {2{rst_n & (test_mode | ~power[1])}};
+
+    // =======================================================================
+    // Clamp enables
+    // =======================================================================
+
+    // One copy of the isolate bit per clamp group, placed beside its clamps, so that the
+    // enable tree starts there. The copies load at the edge of the core's copy, one cycle
+    // after POWER[0]. Their separate scan inputs keep synthesis from merging them.
+    reg  [1:0] isolate_phy;
+    reg  [1:0] isolate_ret;
+    reg  [1:0] isolate_test;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            isolate_phy  <= 2'b11;
+            isolate_ret  <= 2'b11;
+            isolate_test <= 2'b11;
+        end else if (scan_en) begin
+            {isolate_test, isolate_ret, isolate_phy} <= {isolate_test[0], isolate_ret, isolate_phy, power[9]};
+        end else begin
+            isolate_phy  <= {2{power[0]}};
+            isolate_ret  <= {2{power[0]}};
+            isolate_test <= {2{power[0]}};
+        end
+    end
+
+    // Test mode holds every clamp open
+    assign clamp_phy  = isolate_phy & ~{2{test_mode}};
+    assign clamp_ret  = isolate_ret & ~{2{test_mode}};
+    assign clamp_test = isolate_test & ~{2{test_mode}};
+    assign scan_out   = isolate_test[1];
 
     // =======================================================================
     // Ring bypass

@@ -69,6 +69,7 @@ module ite_req_sender (
     reg  [3:0]   lane_phy;
     reg          check_valid;
     reg  [1:0]   check_lane;
+    reg  [7:0]   check_itt;
     reg  [31:0]  lane_itt;
     reg  [3:0]   lane_pending;
     wire [459:0] lane_io;
@@ -122,7 +123,6 @@ module ite_req_sender (
     // Context interlock: a lane loaded last cycle looks up its tag's pending bit
     // -----------------------------------------------------------------------
 
-    wire [7:0] check_itt     = lane_itt[check_lane*8 +: 8];
     wire       check_pending = pending_mask[check_itt]
                              & ~(pending_clear_valid & (pending_clear_itt == check_itt));
 
@@ -193,10 +193,11 @@ module ite_req_sender (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 12 + 4 + 32 + 4 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2;
+    localparam CTRL = 12 + 4 + 32 + 4 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8;
 
     wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
-                                  ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane};
+                                  ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
+                                  check_itt};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,9 +214,11 @@ module ite_req_sender (
             sas_addr     <= 8'd0;
             check_valid  <= 1'b0;
             check_lane   <= 2'd0;
+            check_itt    <= 8'd0;
         end else if (scan_en) begin
             {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
-             ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane} <= {ctrl_chain[CTRL-2:0], scan_in};
+             ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
+             check_itt} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             lane_state   <= lane_state_next;
             lane_pending <= lane_pending_next;
@@ -224,6 +227,8 @@ module ite_req_sender (
             lane_itt     <= lane_itt_next;
             check_valid  <= grant_valid;
             check_lane   <= grant_slice;
+            // The tag that lane check_lane takes with the grant, kept off the lane mux
+            check_itt    <= alloc_itt;
 
             // Context port: lane write first, then a completion read
             ctx_en   <= write_any | ctx_read_ack;

@@ -96,6 +96,9 @@ module ite_top (
     wire         isolate;
     wire [7:0]   phy_enable;
     wire [3:0]   slice_rst_n;
+    wire [1:0]   clamp_phy;
+    wire [1:0]   clamp_ret;
+    wire [1:0]   clamp_test;
     wire         ring_bypass;
 
     wire [2:0]   slice_ring_valid;
@@ -114,6 +117,9 @@ module ite_top (
         .isolate        (isolate),
         .phy_enable     (phy_enable),
         .slice_rst_n    (slice_rst_n),
+        .clamp_phy      (clamp_phy),
+        .clamp_ret      (clamp_ret),
+        .clamp_test     (clamp_test),
         .segment_valid  (slice_ring_valid[1]),
         .segment_first  (slice_ring_first[1]),
         .ring_bypass    (ring_bypass),
@@ -124,8 +130,7 @@ module ite_top (
         .ring_scan_out  (ring_chain[1])
     );
 
-    // Clamps close on isolate, in the domain of the signals they hold
-    wire         clamp_clk  = isolate & ~test_mode;
+    // Ring clamps close with the bypass, in the domain of the signals they hold
     wire         clamp_ring = ring_bypass & ~test_mode;
 
     // =======================================================================
@@ -618,7 +623,7 @@ module ite_top (
                     .WIDTH (78),
                     .HIGH  (78'd0)
                 ) u_phy_clamp (
-                    .clamp    (clamp_clk),
+                    .clamp    (clamp_phy[i-2]),
                     .data_in  (phy_raw),
                     .data_out (phy_out)
                 );
@@ -627,7 +632,7 @@ module ite_top (
                     .WIDTH (210),
                     .HIGH  (210'd0)
                 ) u_ret_clamp (
-                    .clamp    (clamp_clk),
+                    .clamp    (clamp_ret[i-2]),
                     .data_in  (ret_raw),
                     .data_out (ret_out)
                 );
@@ -637,7 +642,7 @@ module ite_top (
                     .WIDTH (3),
                     .HIGH  (3'b100)
                 ) u_test_clamp (
-                    .clamp    (clamp_clk),
+                    .clamp    (clamp_test[i-2]),
                     .data_in  (test_raw[3:1]),
                     .data_out (test_out[3:1])
                 );
