@@ -173,7 +173,8 @@ signoff-runs:
 # After the slice's tree, the top is placed and routed on the slice's early
 # views while the slice routes and is judged. The top's GDS merge then takes
 # the routed slice, and the top is judged last, since its levels check reads
-# the slice's run.
+# the slice's run. Both runs write their figures to runs/signoff.csv, which
+# is committed with the run's record.
 signoff:
 	$(MAKE) slice-cts
 	$(MAKE) slice-early-views
@@ -181,11 +182,11 @@ signoff:
 	status=0; \
 	$(MAKE) top-route > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
 	$(MAKE) slice-final > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
-	signoff run signoff/ite_slice.toml -j 4 > $(BUILD)/logs/signoff_ite_slice.log 2>&1 || status=1; \
+	signoff run signoff/ite_slice.toml -j 4 --record > $(BUILD)/logs/signoff_ite_slice.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
 	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; exit 1; }; \
 	$(MAKE) top-final > $(BUILD)/logs/top_final.log 2>&1 || { tail -40 $(BUILD)/logs/top_final.log; exit 1; }; \
-	signoff run signoff/ite_top.toml -j $(THREADS) > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
+	signoff run signoff/ite_top.toml -j $(THREADS) --record > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -83,9 +83,11 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-cts` | the slice through placement, or through the clock tree |
 | `make slice-views` | the slice's LEF and its Liberty at each corner, one corner a session |
-| `make top-place` | the top through detailed placement on the slice's views |
+| `make slice-early-views` | the same views from the slice after its tree, which the top's flow reads |
+| `make top-place`, `make top-route` | the top through detailed placement, or through detailed routing, on the slice's early views |
+| `make slice-eco` | the ECO stage on the routed slice (repair on extracted parasitics, incremental routing); not part of the whole run |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures (not yet run through in one go) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice (11 threads) |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF collected from the final runs (not yet run) |
 
