@@ -354,6 +354,13 @@ to Metal5. The grid is Metal5 (horizontal) and TopMetal1 (vertical), with the su
 on TopMetal1. Rotated, the SRAMs' Metal4 supply bars run east-west, parallel to Metal5, so
 a macro grid joins them to the TopMetal1 stripes.
 
+At RTL freeze the routed slice of run r16 holds 1,130,667 um\ :sup:`2` of standard cells
+and 99,978 um\ :sup:`2` of SRAM. At 53% this gives a core of 1334.6 x 1739.9 um and a die
+of 1344.2 x 1747.4 um. The top's floorplan adds to four such slices two 25 um channels, a
+60 um channel at the domain boundary, 10 um margins and 10 um core edges, and the bus strip
+of section 7.2 above them. The top's die is then an L of 5526.8 x 4047 um, its notch
+starting at x = 3316.1 um and y = 2225.9 um, with an area of 18.34 mm\ :sup:`2`.
+
 Phy pins are on the south edge, phy 2i west of phy 2i+1. ``req_*``, ``ret_*``, clocks,
 resets, ring and test pins are on the north edge, ring input west of ring output, and all
 within the west 280 um of the edge so that slice 2's bus stays west of x = 0.6 W at the

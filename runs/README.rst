@@ -30,11 +30,34 @@ record says otherwise. A dash means that the stage was not reached.
    r13   ite_top    routed, GDS, sign-off run    -4.007    -998.7     -0.475     2,993     3,123  L, 5590 x 4084
    r14   ite_top    global placement             -3.68     -3306      \-         \-        \-     L, 5590 x 4084
    r15   ite_top    RTL cuts, unplaced           \-        \-         \-         \-        \-     \-
+   r16   ite_slice  routed, GDS, sign-off run    -4.153    -321       -0.059     2         0      1350 x 1755
+   r16   ite_top    routed, GDS, sign-off run    -9.06     -2494      -0.49      3,325     3,146  L, 5550 x 4061
+   r17   ite_top    detailed placement           -2.35     -451       \-         \-        \-     L, 5590 x 4084
+   r18   ite_slice  ECO on the routed r12        -3.746    -243       +0.043     \-        0      1360 x 1768
+   r19   ite_top    detailed placement           -2.08     -206       \-         \-        \-     L, 5590 x 4084
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12 and r13 give the sign-off figures where the sign-off command judged them (r12) and
-the flow's figures after the tree (r13, TNS of the worst fifth of the endpoints); the overflow
-is global routing's, and the DRC column counts the detailed router's violations. The
-pictures of the routed levels (runs r12 and r13), of the placed slice and of the routed trial
+Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's
+figures after the tree (r13 as TNS of the worst fifth of the endpoints); r17 and r19 give
+OpenSTA's reading of the placed database in the sign-off func mode with ideal clocks. The
+overflow is global routing's, and the DRC column counts the detailed router's violations. The
+pictures of the routed levels (run r16), of the placed slice and of the routed trial
 slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each level's GDS or
 taken from the flow.
+
+RTL freeze
+==========
+
+The RTL of run r16 (commit 51e3e08) is frozen. Table 2 lists each later change with the report,
+review or failing test that called for it.
+
+.. table:: Table 2. RTL changes after the freeze
+
+   ========  ==============================================================  ======================
+   Commit    Change                                                          Reason
+   ========  ==============================================================  ======================
+   ad99485   the top's invariant assertions hold only out of reset; no       gatesim fails (r16,
+             logic changes                                                   W-14)
+   8e3323c   host completion output stage, a clamp-control copy per clamp    placed timing report
+             group, completion and request-sender cuts                       of run r17
+   ========  ==============================================================  ======================

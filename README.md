@@ -10,7 +10,7 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![routed top level with its four slices (run r13)](runs/pictures/ite_top_final.png)
+![routed top level with its four slices (run r16)](runs/pictures/ite_top_final.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
@@ -18,45 +18,53 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
 models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. Both levels have now been routed to GDS and judged by the sign-off command
-in every mode at every corner: the slice of the current slice RTL (run r12, routing clean) and
-the top of the top RTL before its latest timing cuts (run r13, 3,123 routing violations left).
-The slice misses setup by 3.5 ns at sign-off on two long nets that no repair buffered after
-routing; the top misses setup by about 4 ns and its floorplan still overflows global routing
-over the east SRAM of each pair; both levels are far above the hand-off sheet's size
-estimates. Two rounds of top RTL cuts (run r15) are in the RTL but were not routed. Every open
-item stands in `signoff/pending` with its figure and reason. The sign-off mutant check's
-simulator reads a variable part-select write, as the check rewrites the RTL, as zero beyond
-its first entry; the connection manager's ACK-queue write is spelled out per entry, the same
-logic, so that the check runs (run r09).
+RTL at both levels. Run r16 took both levels from a clean clone to GDS with the recipe of
+`make signoff` (its steps after the slice's tree were run in the recipe's order by a
+script, see the record). The sign-off command judged the slice in every mode at every corner
+to the end: structure, crossings, equivalence, RTL match, LVS, DRC (the kit's main rules),
+antennas, grid, IR drop, power, coverage, bench and mutants pass, and setup (-4.15 ns),
+hold, slew, capacitance, clock-pin slew, size, the command-gap goal and gate-level
+simulation (fixed after the run) are open. The top was routed with 3,146 violations left,
+its flow's final report stopped because two top SRAMs' array supply pins are not joined to
+the grid, and its sign-off run had not ended when this page was written. The top's clock
+tree, balanced against the slices' insertion delay with chains of delay buffers, leads its
+timing (-9.06 ns after the tree). Both levels are far above the hand-off sheet's size
+estimates. Every open item stands in `signoff/pending` with its figure and reason. The
+sign-off mutant check's simulator reads a variable part-select write, as the check rewrites
+the RTL, as zero beyond its first entry; the connection manager's ACK-queue write is spelled
+out per entry, the same logic, so that the check runs (run r09).
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r15 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r15 |
-| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r15 |
-| coverage | 90% of lines and branches | passes at both levels | r12, r13 |
-| mutants, slice | 85% of all, 70% of control | passes (CI rehearsal on the current RTL) | r15 |
-| mutants, top | 85% of all, 70% of control | 24 of 30 (80%, listed miss), control passes | r15 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r16, r19 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r16 |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r16, r19 |
+| coverage | 90% of lines and branches | passes at both levels | r16, r13 |
+| mutants, slice | 85% of all, 70% of control | passes (27 of 30 caught) | r16 |
+| mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20, on the current RTL | r19 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r15, r13 |
-| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r15, r13 |
-| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r15, r13 |
-| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r12 |
-| top own size | about 13,000 cells | 74,654 cells in the routed top (sign-off count) | r13 |
-| slice utilization | 53% | 51.80% on the routed slice (1360 x 1768 um) | r12 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -3.50 ns at sign-off (430 endpoints) | r12 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -4.007 ns after the tree; flat -6.54 ns | r13 |
-| hold, slow and fast | slack at least 0 | slice -0.027 ns fast, -1.09 ns scan shift; flat -5.40 ns slow, -2.52 ns fast | r12, r13 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | see r12 and r13 | r12, r13 |
-| current density | under 70% of the limit | see r12 and r13 | r12, r13 |
-| DRC and LVS | clean | slice LVS clean, routing clean; top 3,123 routing violations | r12, r13 |
+| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r13 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r13 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r13 |
+| gate-level simulation (sign-off) | every run from every start | slice fails from seed 2, 3 and ones (W-14); after the fix 10 of 10 from all starts on the slice's netlists | r16 |
+| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r16 |
+| top own size | about 13,000 cells | 74,421 cells in the routed top (sign-off count) | r16 |
+| slice utilization | 53% | 52.58% on the routed slice (1350 x 1755 um) | r16 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -4.153 ns at sign-off (464 endpoints) | r16 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | placed -2.08 ns (current RTL); -9.06 ns after the tree | r19, r16 |
+| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.49 ns after the tree | r16 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.10% VDD, 0.06% VSS (sign-off); top not judged | r16 |
+| current density | under 70% of the limit | not run on the routed levels | \- |
+| DRC and LVS | clean | slice DRC (main rules) and LVS clean; top 3,146 routing violations | r16 |
 
-RTL freeze has not been declared: the routed top carries neither round of the top RTL cuts,
-and both levels miss timing by nanoseconds.
+RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Two changes came after it, each
+with its reason: the top's assertions hold only out of reset (a failing gate-level
+simulation, W-14; no logic changes) and the top's third round of cuts (run r17's placed
+timing report; run r19). Later RTL changes need a reason from a report, a review or a
+failing test, and are listed in `runs/README.rst`.
 
 ## Tools
 
