@@ -117,9 +117,22 @@ reported; ``signoff/pending`` says which.
 5. Own checks
 =============
 
-Slice utilization 52.58% (pass). The simulation checks on both routed netlists, flat
-timing and the clock report were started on the routed levels; section 4's note on time
-holds for them too, and ``signoff/pending`` gives what had ended.
+Run on the routed netlists and parasitics of both levels of this run:
+
+::
+
+   slice utilization       52.58% (band 52 to 54%)                        pass
+   reset-X                 25 of 25                                        pass
+   scan shift              32 of 32, every chain as long as the RTL's      pass
+   flat timing, slow       func setup -7.73 ns (TNS -2,436), hold -5.39 ns fail
+   flat timing, fast       func hold -2.47 ns                              fail
+   clock report, slice     clk 3.427 to 4.277 ns (skew 0.849), ring_clk 2.548 to 3.638 ns
+   clock report, top       clk 2.233 to 6.575 ns (skew 4.342), ring_clk 2.233 to 5.266 ns
+
+Flat timing also fails because 4,931 drivers lack full parasitics (first of all the tree's
+load cells, whose outputs drive no net). The power-off simulation had not ended when this
+record was written. Current density and the summed IR drop need the top's sign-off run,
+which had not ended.
 
 6. RTL freeze and outlines
 ==========================
