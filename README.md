@@ -46,16 +46,16 @@ run that made each figure (records in `runs/`).
 | mutants, slice | 85% of all, 70% of control | passes (27 of 30 caught) | r16 |
 | mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20, on the current RTL | r19 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r13 |
-| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r13 |
+| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r16 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r16 |
 | power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r13 |
 | gate-level simulation (sign-off) | every run from every start | slice fails from seed 2, 3 and ones (W-14); after the fix 10 of 10 from all starts on the slice's netlists | r16 |
 | slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r16 |
 | top own size | about 13,000 cells | 74,421 cells in the routed top (sign-off count) | r16 |
 | slice utilization | 53% | 52.58% on the routed slice (1350 x 1755 um) | r16 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -4.153 ns at sign-off (464 endpoints) | r16 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | placed -2.08 ns (current RTL); -9.06 ns after the tree | r19, r16 |
-| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.49 ns after the tree | r16 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | placed -2.08 ns (current RTL); -9.06 ns after the tree; flat -7.73 ns | r19, r16 |
+| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.49 ns after the tree; flat -5.39 ns slow, -2.47 ns fast | r16 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.10% VDD, 0.06% VSS (sign-off); top not judged | r16 |
 | current density | under 70% of the limit | not run on the routed levels | \- |
 | DRC and LVS | clean | slice DRC (main rules) and LVS clean; top 3,146 routing violations | r16 |
