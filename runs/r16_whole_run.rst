@@ -110,9 +110,10 @@ The top's sign-off run started at 11 threads once the slice's run had ended and 
 streamed. When this record was last written it had judged: design pass, structure pass,
 equivalence pass, bench pass, coverage pass, RTL match pass (the routed top matches the
 frozen RTL; the pending row of the older top had nothing left under it), size open (74,421
-cells against 39,000), and gatesim open (every run from the seed 3 and all-ones starts fails
-at cycle 0 on the bench's ring monitor, W-14, fixed after the run). The other checks had not
-reported; ``signoff/pending`` says which.
+cells against 39,000), gatesim open (every run from the seed 3 and all-ones starts fails
+at cycle 0 on the bench's ring monitor, W-14, fixed after the run), mutants open (24 of 30
+with the bench of this run; 27 of 30 with the bench after it, run r19) and crossings pass
+(24 of 24). The other checks had not reported; ``signoff/pending`` says which.
 
 5. Own checks
 =============
@@ -124,15 +125,15 @@ Run on the routed netlists and parasitics of both levels of this run:
    slice utilization       52.58% (band 52 to 54%)                        pass
    reset-X                 25 of 25                                        pass
    scan shift              32 of 32, every chain as long as the RTL's      pass
+   power-off               14 of 14                                        pass
    flat timing, slow       func setup -7.73 ns (TNS -2,436), hold -5.39 ns fail
    flat timing, fast       func hold -2.47 ns                              fail
    clock report, slice     clk 3.427 to 4.277 ns (skew 0.849), ring_clk 2.548 to 3.638 ns
    clock report, top       clk 2.233 to 6.575 ns (skew 4.342), ring_clk 2.233 to 5.266 ns
 
 Flat timing also fails because 4,931 drivers lack full parasitics (first of all the tree's
-load cells, whose outputs drive no net). The power-off simulation had not ended when this
-record was written. Current density and the summed IR drop need the top's sign-off run,
-which had not ended.
+load cells, whose outputs drive no net). Current density and the summed IR drop need the
+top's sign-off run, which had not ended.
 
 6. RTL freeze and outlines
 ==========================

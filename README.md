@@ -48,7 +48,7 @@ run that made each figure (records in `runs/`).
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r16 |
 | scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r16 |
-| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r13 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r16 |
 | gate-level simulation (sign-off) | every run from every start | slice fails from seed 2, 3 and ones (W-14); after the fix 10 of 10 from all starts on the slice's netlists | r16 |
 | slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r16 |
 | top own size | about 13,000 cells | 74,421 cells in the routed top (sign-off count) | r16 |
