@@ -171,22 +171,33 @@ signoff-runs:
 	exit $$status
 
 # After the slice's tree, the top is placed and routed on the slice's early
-# views while the slice routes and is judged. The top's GDS merge then takes
-# the routed slice, and the top is judged last, since its levels check reads
-# the slice's run. Both runs write their figures to runs/signoff.csv, which
-# is committed with the run's record.
+# views while the slice routes. Once the slice is routed, its sign-off runs
+# beside the top's last stage (the GDS merge reads the routed slice). The
+# top is judged last, since its levels check reads the slice's run. Both
+# runs write their figures to runs/signoff.csv, which is committed with the
+# run's record. Thread counts are pinned for each step so that a run
+# repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
+# and 8 + 7 while the slice is judged beside the top's last stage. A failed
+# top-final still goes on to sign-off, which then fails on what is missing.
+SLICE_EARLY_THREADS = 15
+SLICE_ROUTE_THREADS = 8
+TOP_ROUTE_THREADS   = 7
+SLICE_JUDGE_THREADS = 8
+TOP_JUDGE_THREADS   = 15
+
 signoff:
-	$(MAKE) slice-cts
+	$(MAKE) slice-cts THREADS=$(SLICE_EARLY_THREADS)
 	$(MAKE) slice-early-views
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(MAKE) top-route > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
-	$(MAKE) slice-final > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
-	signoff run signoff/ite_slice.toml -j 4 --record > $(BUILD)/logs/signoff_ite_slice.log 2>&1 || status=1; \
+	$(MAKE) top-route THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
+	$(MAKE) slice-final THREADS=$(SLICE_ROUTE_THREADS) > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
+	signoff run signoff/ite_slice.toml -j $(SLICE_JUDGE_THREADS) --record > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
+	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; wait $$slice_judge; exit 1; }; \
+	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
+	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
-	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; exit 1; }; \
-	$(MAKE) top-final > $(BUILD)/logs/top_final.log 2>&1 || { tail -40 $(BUILD)/logs/top_final.log; exit 1; }; \
-	signoff run signoff/ite_top.toml -j $(THREADS) --record > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
+	signoff run signoff/ite_top.toml -j $(TOP_JUDGE_THREADS) --record > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) own-checks || status=1; \
