@@ -680,7 +680,7 @@ NCQ tag returns the same way.
 
 The ITT of a matched response is grantable again at most 10 clk cycles after the
 response's last dword is at ``phy_rx_*``, for every response, with all eight phys
-finishing in one cycle. The pipeline gives 6 cycles for an SSP RESPONSE and 8 for an STP
+finishing in one cycle. The pipeline gives 6 cycles for an SSP RESPONSE and 9 for an STP
 status FIS, plus one when the other phy of the same slice finished in the same cycle (the
 cycle-by-cycle budget is in the specification's section on pipelines). Grantable means
 that a grant in that cycle may use the ITT. An NCQ tag has no such bound: it may be used

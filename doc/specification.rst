@@ -210,13 +210,17 @@ in the same cycle. The limit is 10 cycles.
    5      top check register; ITT freed                   slices' broadcast register
    6      ITT grantable                                   slices' freed-slot mask register
    7                                                      top register; ITTs freed
-   8                                                      ITTs grantable
+   8                                                      ITTs in the allocator's free mask
+   9                                                      ITTs grantable
    =====  ==============================================  ==============================================
 
 The parts of an SSP record's check (its awaiting bit, another record of the same ITT in
 that cycle, and a free of that ITT in that cycle) are registered separately at the end of
 cycle 4 and combined in cycle 5, where the ITT is freed. The 256-bit lookup and the 256-bit
-mask updates therefore fall in different cycles.
+mask updates therefore fall in different cycles. The allocator's per-slice free flag takes
+a record's ITT in the cycle that it is freed, but takes the ITTs of a freed-slot mask only
+from its registered free mask, one cycle later, so that no 64-bit OR of a mask lies on the
+path from the return registers to that flag.
 
 The NCQ tags of a good SDB FIS are not freed from its SActive bits. The freed-slot masks
 mark each matched I/O as owed a completion, and the completion unit enters the I/O's NCQ

@@ -106,6 +106,10 @@ module ite_completion (
     reg [ITEM-1:0] p3_item;
     reg            p3_valid;
 
+    // RELEASE items in rq, p1, p2 and p3, kept beside the stages so that the abort's
+    // in-flight check reads four flags and not the loaded stage valids
+    reg [3:0]      release_stage;
+
     reg [50:0]  ctx_a_q;
     reg [63:0]  ctx_b_q;
 
@@ -523,10 +527,7 @@ module ite_completion (
     // -----------------------------------------------------------------------
 
     // Taken once no release and no request of those slices is in flight
-    wire release_inflight = (rq_valid & (rq_item[29:27] == KIND_RELEASE))
-                          | (p1_valid & (p1_item[29:27] == KIND_RELEASE))
-                          | (p2_valid & (p2_item[29:27] == KIND_RELEASE))
-                          | (p3_valid & (p3_item[29:27] == KIND_RELEASE));
+    wire release_inflight = |release_stage;
     wire abort_now = abort_wait & ~release_inflight & lanes_sw_idle;
 
     // The tags that an abort would take are found without abort_now, which comes late
@@ -541,7 +542,7 @@ module ite_completion (
     ite_decoder #(
         .INDEX_WIDTH (8)
     ) u_release_free (
-        .enable (p3_valid & (kind == KIND_RELEASE)),
+        .enable (release_stage[3]),
         .index  (itt),
         .onehot (release_free)
     );
@@ -549,7 +550,7 @@ module ite_completion (
     assign free_set    = {abort_free, 128'd0} | release_free;
 
     // Slices that get a tag back in this cycle, found without the release decoder
-    wire       release_now   = p3_valid & (kind == KIND_RELEASE);
+    wire       release_now   = release_stage[3];
     wire [3:0] release_slice = {release_now & (itt[7:6] == 2'd3), release_now & (itt[7:6] == 2'd2),
                                 release_now & (itt[7:6] == 2'd1), release_now & (itt[7:6] == 2'd0)};
 
@@ -597,11 +598,11 @@ module ite_completion (
         end
     end
 
-    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1 + 4 + 32
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1 + 4 + 32
                     + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-                                  ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+                                  release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
                                   word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
                                   release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
@@ -630,6 +631,7 @@ module ite_completion (
             p2_item          <= {ITEM{1'b0}};
             p3_valid         <= 1'b0;
             p3_item          <= {ITEM{1'b0}};
+            release_stage    <= 4'd0;
             ctx_read_request <= 1'b0;
             ctx_read_itt     <= 8'd0;
             owed             <= 256'd0;
@@ -665,7 +667,7 @@ module ite_completion (
             stat_quarantine  <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-             ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+             release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
              release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
@@ -675,6 +677,7 @@ module ite_completion (
             // Pipeline
             if (rq_free) begin
                 rq_valid <= take_any;
+                release_stage[0] <= take_owed & (cand_kind == KIND_RELEASE);
                 if (take_any) begin
                     rq_item          <= new_item;
                     ctx_read_itt     <= new_item[26:19];
@@ -687,6 +690,7 @@ module ite_completion (
             p2_item  <= p1_item;
             p3_valid <= p2_valid;
             p3_item  <= p2_item;
+            release_stage[3:1] <= {release_stage[2:1], rq_move & release_stage[0]};
 
             // Owed tags
             owed       <= (owed | owed_good_set | owed_fail_set) & ~owed_clear;
@@ -773,6 +777,11 @@ module ite_completion (
             assert (!(retry_push && retry_busy));
             // Tags owed a completion are owed once
             assert (((owed_good_set | owed_fail_set) & (owed | owed_abort_all)) == 256'd0);
+            // The release flags follow the items in the stages
+            assert (release_stage == {p3_valid & (p3_item[29:27] == KIND_RELEASE),
+                                      p2_valid & (p2_item[29:27] == KIND_RELEASE),
+                                      p1_valid & (p1_item[29:27] == KIND_RELEASE),
+                                      rq_valid & (rq_item[29:27] == KIND_RELEASE)});
         end
     end
 

@@ -71,6 +71,7 @@ module ite_dispatch (
     // bits in 17:0 (halted 17, NCQ depth minus one 16:12, rate 11:10, wide mask 9:2, stp 1, valid 0)
 
     reg  [1:0]   phase;
+    reg  [3:0]   phase_onehot;
     reg          op_valid;
     reg          op_table;
     reg  [114:0] op_io;
@@ -107,11 +108,13 @@ module ite_dispatch (
     reg  [7:0]   alloc_clear_q;
     reg  [31:0]  alloc_onehot_q;
 
-    wire phase_select = (phase == 2'd3);
-    wire phase_drain  = (phase == 2'd0);
-    wire phase_dwrite = (phase == 2'd1);
-    wire phase_modify = (phase == 2'd2);
-    wire phase_free   = (phase == 2'd3);
+    // Frame cycles from a one-hot copy of the phase, which spares the decode on the paths
+    // that every cycle's enables start
+    wire phase_select = phase_onehot[3];
+    wire phase_drain  = phase_onehot[0];
+    wire phase_dwrite = phase_onehot[1];
+    wire phase_modify = phase_onehot[2];
+    wire phase_free   = phase_onehot[3];
 
     // -----------------------------------------------------------------------
     // Forwarding from unwritten results, newest first
@@ -402,9 +405,9 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42;
+    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4;
 
-    wire [CTRL-1:0] ctrl_chain = {phase, op_valid, op_table, retry_valid, table_valid, verdict,
+    wire [CTRL-1:0] ctrl_chain = {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_stp, verdict_wide, hist_valid,
                                   hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
                                   attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
@@ -415,6 +418,7 @@ module ite_dispatch (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase          <= 2'd0;
+            phase_onehot   <= 4'b0001;
             op_valid       <= 1'b0;
             op_table       <= 1'b0;
             retry_valid    <= 1'b0;
@@ -448,7 +452,7 @@ module ite_dispatch (
             pf_in_mask     <= 32'd0;
             pf_in_halt     <= 1'b0;
         end else if (scan_en) begin
-            {phase, op_valid, op_table, retry_valid, table_valid, verdict,
+            {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_stp, verdict_wide, hist_valid,
              hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
              attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
@@ -456,7 +460,8 @@ module ite_dispatch (
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
              pf_in_halt} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
-            phase <= phase + 2'd1;
+            phase        <= phase + 2'd1;
+            phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
 
             // Modify inputs settled in phase 1, table clear of the allocated tag
             if (phase_dwrite) begin
@@ -688,6 +693,8 @@ module ite_dispatch (
             assert (!(retry_push && retry_valid));
             // An allocated NCQ tag is never waiting in the table as well as in memory
             assert (!(phase_modify && ncq_taken) || ((op_word[49:18] & pf_hits_q) == 32'd0));
+            // The one-hot phase agrees with the phase count
+            assert (phase_onehot == (4'd1 << phase));
         end
     end
 

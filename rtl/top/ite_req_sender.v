@@ -35,6 +35,7 @@ module ite_req_sender (
     output wire         sas_wr_ready,
 
     input  wire         hold,
+    input  wire         hold_read,
 
     // Context SRAMs (A and B share address and control)
     output reg          ctx_en,
@@ -88,14 +89,16 @@ module ite_req_sender (
     // Context write selection: one lane a cycle
     // -----------------------------------------------------------------------
 
+    wire [3:0] lane_waiting;
     wire [3:0] lane_ready;
 
     genvar s;
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_ready
-            assign lane_idle[s]  = (lane_state[s*3 +: 3] == STATE_IDLE);
-            assign lane_ready[s] = (lane_state[s*3 +: 3] == STATE_WAIT) & ~lane_pending[s] & ~hold;
+            assign lane_idle[s]    = (lane_state[s*3 +: 3] == STATE_IDLE);
+            assign lane_waiting[s] = (lane_state[s*3 +: 3] == STATE_WAIT) & ~lane_pending[s];
+            assign lane_ready[s]   = lane_waiting[s] & ~hold;
         end
     endgenerate
 
@@ -116,7 +119,10 @@ module ite_req_sender (
     wire [114:0] write_io  = lane_io[write_lane*115 +: 115];
     wire [7:0]   write_itt = lane_itt[write_lane*8 +: 8];
 
-    assign ctx_read_ack = ctx_read_request & ~write_any & ~hold;
+    // The context read grant equals ~write_any & ~hold, since hold_read and hold are copies
+    // of one bit. It is built from the waiting lanes and hold_read alone, so that the hold
+    // of the lanes is not on the completion unit's path.
+    assign ctx_read_ack = ctx_read_request & ~(|lane_waiting) & ~hold_read;
     assign sas_wr_ready = ~write_any & ~hold;
 
     // -----------------------------------------------------------------------
@@ -407,6 +413,8 @@ module ite_req_sender (
         if (rst_n && !scan_en && !test_mode) begin
             // A grant finds its lane idle
             assert (!grant_valid || lane_state[grant_slice*3 +: 3] == STATE_IDLE);
+            // Both copies of the hold agree
+            assert (hold_read == hold);
         end
     end
 

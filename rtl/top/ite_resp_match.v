@@ -202,14 +202,17 @@ module ite_resp_match (
 
     assign free_set      = record_free | freed_gated;
 
-    // Slices that get a tag back in this cycle, found without the decoded vectors
+    // Slices that get a record's tag back in this cycle, found without the decoded vectors.
+    // Tags of the freed-slot masks are left out: the allocator sees them one cycle later in
+    // its registered free mask, which keeps the 64-bit OR of each mask, spread along the
+    // return registers, off the path to tag_any.
     reg [3:0] free_any_next;
     integer   y;
     integer   z;
 
     always @* begin
         for (y = 0; y < 4; y = y + 1) begin
-            free_any_next[y] = freed_valid[y] & (|freed_mask[y*64 +: 64]);
+            free_any_next[y] = 1'b0;
             for (z = 0; z < 4; z = z + 1) begin
                 if (free_valid[z] && free_itt[z*8+6 +: 2] == y[1:0]) begin
                     free_any_next[y] = 1'b1;

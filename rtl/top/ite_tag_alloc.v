@@ -155,9 +155,10 @@ module ite_tag_alloc (
     wire [255:0] pending_next = (pend_q | pending_set) & ~pending_clear_vec;
 
     // A slice keeps a free tag after an allocation if it held two. This is found from
-    // the registered mask in parallel with the allocation itself. Tags freed in the cycle
-    // come in as one bit a slice from their sources, which keeps the wide OR of the
-    // decoded free vectors off this path.
+    // the registered mask in parallel with the allocation itself. Tags that records and
+    // completions free in the cycle come in as one bit a slice from their sources, which
+    // keeps the wide OR of the decoded free vectors off this path. Tags of the slices'
+    // freed-slot masks are counted a cycle later, from the free mask.
     wire [3:0] tag_any_next;
 
     genvar s;
@@ -277,8 +278,8 @@ module ite_tag_alloc (
             assert ((free_set & free_q) == 256'd0);
             assert ((free_set & alloc_vec) == 256'd0);
             assert ((quar_set & free_q) == 256'd0);
-            // The per-slice free bits agree with the free vector
-            assert (free_any == {|free_set[255:192], |free_set[191:128], |free_set[127:64], |free_set[63:0]});
+            // A per-slice free bit names only a slice that gets a tag back
+            assert ((free_any & ~{|free_set[255:192], |free_set[191:128], |free_set[127:64], |free_set[63:0]}) == 4'd0);
         end
     end
 

@@ -77,11 +77,13 @@ module ite_top_core (
     // -----------------------------------------------------------------------
 
     // Every unit takes its own copy of the hold, placed beside it, because the hold
-    // fans out into deep logic in each unit
+    // fans out into deep logic in each unit. The sender's context read grant has a copy
+    // of its own, since that grant starts the completion unit's longest path.
     reg       hold_host;
     reg       hold_dispatch;
     reg       hold_arbiter;
     reg       hold_sender;
+    reg       hold_read;
     reg       hold_completion;
     reg       isolate;
     reg [7:0] phy_enable;
@@ -95,7 +97,7 @@ module ite_top_core (
     assign req_rec_hold = rec_hold;
     assign req_abort    = {abort_sw, 2'b00};
 
-    wire [16:0] core_chain = {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_completion,
+    wire [17:0] core_chain = {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
                               isolate, phy_enable, rec_hold, abort_sw};
 
     always @(posedge clk or negedge rst_n) begin
@@ -104,19 +106,21 @@ module ite_top_core (
             hold_dispatch   <= 1'b0;
             hold_arbiter    <= 1'b0;
             hold_sender     <= 1'b0;
+            hold_read       <= 1'b0;
             hold_completion <= 1'b0;
             isolate         <= 1'b0;
             phy_enable      <= 8'd0;
             rec_hold        <= 1'b0;
             abort_sw        <= 2'b00;
         end else if (scan_en) begin
-            {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_completion,
-             isolate, phy_enable, rec_hold, abort_sw} <= {core_chain[15:0], chain_core};
+            {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
+             isolate, phy_enable, rec_hold, abort_sw} <= {core_chain[16:0], chain_core};
         end else begin
             hold_host       <= mbist_active;
             hold_dispatch   <= mbist_active;
             hold_arbiter    <= mbist_active;
             hold_sender     <= mbist_active;
+            hold_read       <= mbist_active;
             hold_completion <= mbist_active;
             isolate         <= pwr_isolate;
             // Phys of isolated slices count as disabled
@@ -126,7 +130,7 @@ module ite_top_core (
         end
     end
 
-    assign scan_out = core_chain[16];
+    assign scan_out = core_chain[17];
 
     // -----------------------------------------------------------------------
     // Interconnect
@@ -389,6 +393,7 @@ module ite_top_core (
         .sas_wr_data         (sas_wr_data),
         .sas_wr_ready        (sas_wr_ready),
         .hold                (hold_sender),
+        .hold_read           (hold_read),
         .ctx_en              (ctx_en),
         .ctx_we              (ctx_we),
         .ctx_addr            (ctx_addr),
