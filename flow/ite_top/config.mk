@@ -91,6 +91,11 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clamp enables of slices 2 and 3 and the SRAM read registers are placed
+# first and held through global placement
+export PRE_GLOBAL_PLACE_TCL  = $(ITE_FLOW)/ite_top/preplace.tcl
+export POST_GLOBAL_PLACE_TCL = $(ITE_FLOW)/ite_top/release.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------

@@ -1,0 +1,233 @@
+# ---------------------------------------------------------------------------
+# preplace.tcl : clamp enables and SRAM read registers placed first
+# ---------------------------------------------------------------------------
+
+# The cells below are placed here and held FIRM through global placement,
+# which places the rest around them; release.tcl frees them afterwards for
+# legalization and repair. Fences (dbRegion and dbGroup) were tried first:
+# the global placer charged each region with fixed area from outside it on
+# this cut-row die, read a negative utilization and diverged (GPL-0304).
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set site_w 0.48
+set row_h  3.78
+
+# Row orientation by row origin, shared with place_run (the flow sources
+# this file inside a procedure)
+set ::row_orient [dict create]
+foreach row [$block getRows] {
+    dict set ::row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Cells in a row from x, eastward (step 1) or westward (step -1); returns
+# the x where the next cell would go
+proc place_run {insts x y step} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set y_dbu [expr {round($y * $dbu)}]
+    if {![dict exists $::row_orient $y_dbu]} {
+        error "preplace.tcl: no row at y = $y"
+    }
+    foreach inst $insts {
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set left  [expr {$step > 0 ? $x : $x - $width}]
+        $inst setOrient [dict get $::row_orient $y_dbu]
+        $inst setLocation [expr {round($left * $dbu)}] $y_dbu
+        $inst setPlacementStatus FIRM
+        set x [expr {$step > 0 ? $x + $width : $x - $width}]
+    }
+    return $x
+}
+
+proc is_register {inst} {
+    expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# ===========================================================================
+# Clamp enables of the phy ports of slices 2 and 3
+# ===========================================================================
+# Each phy clamp group has its own copy of the isolate bit, whose enable
+# reaches 78 clamp cells along the slice's phy ports within the port budget.
+# Left to the placer, the copy and its test-mode gate stayed beside the
+# power control, 2 mm away, and the enable tree took 3.5 ns (run r19). The
+# copy, the gate and the clamp group's inverter go into the south strip
+# under the middle of the group's ports.
+
+set clamp_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_slice\\?\[([0-9])\\?\]\.g_switched\.u_phy_clamp/g_bit} [$inst getName] -> slice]} {
+        dict lappend clamp_groups $slice $inst
+    }
+}
+
+foreach slice [lsort [dict keys $clamp_groups]] {
+    set clamps [dict get $clamp_groups $slice]
+
+    # Enable cone, back from the clamps' B pin to the isolate copy: every
+    # gate whose output serves only the cone, and the register that ends it
+    set start [net_driver [[[lindex $clamps 0] findITerm B] getNet]]
+    set members [list $start]
+    set front   [list $start]
+    while {[llength $front] > 0} {
+        set inst  [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[is_register $inst]} continue
+        foreach net [input_nets $inst] {
+            set driver [net_driver $net]
+            if {$driver eq "" || $driver in $members} continue
+            set served 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getInst] ni $members} {
+                    set served 0
+                }
+            }
+            if {$served || [is_register $driver]} {
+                lappend members $driver
+                lappend front $driver
+            }
+        }
+    }
+
+    # Middle of the ports that the group drives
+    set port_x {}
+    foreach clamp $clamps {
+        foreach bterm [[output_net $clamp] getBTerms] {
+            set box [$bterm getBBox]
+            lappend port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    set middle [expr {[tcl::mathop::+ {*}$port_x] / [llength $port_x]}]
+
+    # Register first, then the gates toward the clamps, in the strip's
+    # second row
+    set x [expr {floor($middle / $site_w) * $site_w}]
+    set y [expr {[$core yMin] / double($dbu) + $row_h}]
+    place_run [lreverse $members] $x $y 1
+    puts [format "preplace.tcl: clamp enable of slice %s, %d cells at (%.2f %.2f)" $slice [llength $members] $x $y]
+}
+
+# ===========================================================================
+# SRAM read registers
+# ===========================================================================
+# Every A_DOUT bit has 1.3 ns after the macro's clock-to-output, so its
+# first registers (the reader's and the MBIST capture) must stand at the pin
+# edge. Placed freely they sat up to five wire buffers away (run r19). Each
+# bit's cells go into the row nearest to its pin, just outside the rows'
+# keep-out along the pin edge, or into the nearest row with room.
+
+# Loads of a net up to the first registers, through at most depth gates
+proc read_cone {net members depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst in $members} continue
+        if {[is_register $inst]} {
+            lappend members $inst
+        } elseif {$depth > 0} {
+            lappend members $inst
+            set members [read_cone [output_net $inst] $members [expr {$depth - 1}]]
+        } else {
+            error "preplace.tcl: no register within reach of [$net getName]"
+        }
+    }
+    return $members
+}
+
+set keepout   12.5
+set row_limit 42.0
+
+foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
+    set macro [sta::sta_to_db_inst $cell]
+    set name  [get_full_name $cell]
+    set box   [$macro getBBox]
+
+    # Read data pins by height, and the edge that they are on
+    set pins {}
+    set pin_x 0.0
+    foreach iterm [$macro getITerms] {
+        if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}] $iterm]
+        set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    }
+    set pin_x [expr {$pin_x / [llength $pins]}]
+    set west  [expr {[$box xMin] / double($dbu)}]
+    set east  [expr {[$box xMax] / double($dbu)}]
+    if {abs($pin_x - $east) < abs($pin_x - $west)} {
+        set step  1
+        set start [expr {ceil(($east + $keepout) / $site_w) * $site_w}]
+    } else {
+        set step  -1
+        set start [expr {floor(($west - $keepout) / $site_w) * $site_w}]
+    }
+
+    # Used width of each row along the edge
+    set used  [dict create]
+    set count 0
+    set core_y0 [expr {[$core yMin] / double($dbu)}]
+    set rows    [expr {int(([$core yMax] - [$core yMin]) / double($dbu) / $row_h)}]
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin pin_y iterm
+        set cells [read_cone [$iterm getNet] {} 3]
+        set width 0.0
+        foreach inst $cells {
+            set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+        }
+
+        # Nearest row with room, searching outward from the pin's row
+        set home [expr {int(round(($pin_y - $core_y0 - $row_h / 2) / $row_h))}]
+        set row  ""
+        for {set offset 0} {$offset < 20 && $row eq ""} {incr offset} {
+            foreach candidate [list [expr {$home + $offset}] [expr {$home - $offset}]] {
+                if {$candidate < 0 || $candidate >= $rows} continue
+                set y [expr {$core_y0 + $candidate * $row_h}]
+                if {![dict exists $::row_orient [expr {round($y * $dbu)}]]} continue
+                set filled [expr {[dict exists $used $candidate] ? [dict get $used $candidate] : 0.0}]
+                if {$filled + $width <= $row_limit} {
+                    set row $candidate
+                    break
+                }
+            }
+        }
+        if {$row eq ""} {
+            error "preplace.tcl: no room beside [$iterm getName]"
+        }
+
+        set filled [expr {[dict exists $used $row] ? [dict get $used $row] : 0.0}]
+        place_run $cells [expr {$start + $step * $filled}] [expr {$core_y0 + $row * $row_h}] $step
+        dict set used $row [expr {$filled + $width}]
+        incr count [llength $cells]
+    }
+    puts [format "preplace.tcl: %-24s %3d read cells beside %d pins" $name $count [llength $pins]]
+}
