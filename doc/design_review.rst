@@ -177,4 +177,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          budget, and load alone can pass it; the check of the tag pick in tags_full
          relies on the completion FIFO's depth, and would pass without testing the
          owed-ITT case if more pipeline stages absorbed the held answers
+   W-20  the tag allocator's per-slice free flag takes a freed-slot mask's ITTs     RTL reading
+         one cycle late, so its assertion now checks the flag against a subset of
+         the freed ITTs only; the pipeline model states no cycle at which an STP
+         ITT becomes grantable, so the model does not check the 9-cycle figure
    ====  ==========================================================================  =========================
