@@ -35,10 +35,11 @@ record says otherwise. A dash means that the stage was not reached.
    r17   ite_top    detailed placement           -2.35     -451       \-         \-        \-     L, 5590 x 4084
    r18   ite_slice  ECO on the routed r12        -3.746    -243       +0.043     \-        0      1360 x 1768
    r19   ite_top    detailed placement           -2.08     -206       \-         \-        \-     L, 5590 x 4084
+   r21   ite_top    detailed placement           -1.03     -15.1      \-         \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's
-figures after the tree (r13 as TNS of the worst fifth of the endpoints); r17 and r19 give
+figures after the tree (r13 as TNS of the worst fifth of the endpoints); r17, r19 and r21 give
 OpenSTA's reading of the placed database in the sign-off func mode with ideal clocks. The
 overflow is global routing's, and the DRC column counts the detailed router's violations. The
 pictures of the routed levels (run r16), of the placed slice and of the routed trial
@@ -60,4 +61,7 @@ review or failing test that called for it.
              logic changes                                                   W-14)
    8e3323c   host completion output stage, a clamp-control copy per clamp    placed timing report
              group, completion and request-sender cuts                       of run r17
+   543d248   allocator flag without the freed-mask OR, completion release    placed timing report
+             flags, own hold copy for the context read, one-hot dispatch     of run r19
+             phase
    ========  ==============================================================  ======================
