@@ -36,6 +36,7 @@ record says otherwise. A dash means that the stage was not reached.
    r18   ite_slice  ECO on the routed r12        -3.746    -243       +0.043     \-        0      1360 x 1768
    r19   ite_top    detailed placement           -2.08     -206       \-         \-        \-     L, 5590 x 4084
    r21   ite_top    detailed placement           -1.03     -15.1      \-         \-        \-     L, 5550 x 4061
+   r22   ite_slice  global route and repair      -1.667    -44.4      \-         \-        \-     1350 x 1755
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_grt.tcl : clock nets routed at default spacing
+# pre_grt.tcl : clock nets at default spacing, repair margins
 # ---------------------------------------------------------------------------
 
 # The tree builder gives every clock net a double-spacing rule. Where global
@@ -27,4 +27,13 @@ if {[string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)] && [info comm
         }
         uplevel 1 [list ::ite_global_route {*}$args]
     }
+}
+
+# Slew and capacitance are repaired to 80% of their limits from global
+# routing on. Where the level's wires are calibrated to sign-off, the
+# estimate of a net above 100 fF is within 18% of the extraction (run r16).
+# Earlier stages estimate from placement and keep no margin.
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    set ::env(SLEW_MARGIN) 20
+    set ::env(CAP_MARGIN)  20
 }

@@ -110,6 +110,16 @@ export SETUP_SLACK_MARGIN = 0.0
 # 5 ns slews on long nets and read -7.4 ns at sign-off (run r10)
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# The platform's wire capacitance put the global-route estimate of the long
+# nets at 0.58 of sign-off's extraction, so repair left 2.5 to 3.4 ns slews
+# on them (run r16). The calibrated values hold the estimate within 18% of
+# the extraction on nets above 100 fF, and pre_grt.tcl gives the repairs
+# from global routing on a margin that covers that error. Slew and
+# capacitance are repaired again after the last incremental route, which
+# can detour a net that timing repair has already passed.
+export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/post_grt.tcl
+
 # ---------------------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------------------

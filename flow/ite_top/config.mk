@@ -126,6 +126,12 @@ export SKIP_LAST_GASP  = 1
 # by ECO on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Wire parasitics calibrated to sign-off's extraction, as for the slice. On
+# run r16's routes the platform's values put the 200 largest nets of the top
+# at 0.59 of their extracted capacitance, and these at 1.02. The top repairs
+# nothing at global route, so only its reports there change.
+export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
+
 # ---------------------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------------------
