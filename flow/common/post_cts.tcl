@@ -2,6 +2,9 @@
 # post_cts.tcl : port budgets on the built tree, then repair
 # ---------------------------------------------------------------------------
 
+# Roots, partition trunks, SRAM clocks and wide leaves
+source [file join [file dirname [info script]] clock_tree.tcl]
+
 # The port budgets count from the mean register arrival, which exists only
 # once the tree is built, so the SDC is read again here
 set ::clock_tree_built 1

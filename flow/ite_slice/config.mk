@@ -91,9 +91,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree's leaves too
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Liberty's fanout limit of 8 binds the tree's leaves and the macro tree,
+# which holds the SRAMs and the 152 clock gates. With the macro tree's stock
+# clusters of four across up to 1.6 mm and a buffer every 100 um, the gated
+# branches reached 15 levels and the register tree was delayed by seven
+# buffers to match them (run r16). Local clusters of eight and a buffer
+# every 300 um cut the tree's slow-corner latency from 2.9 to 2.2 ns at
+# placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 300 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100
+
+# Root buffers, SRAM clocks and wide leaves after the tree (clock_tree.tcl).
+# The 830 um trunk to the macro tree's root stays one wire: two repeaters on
+# it put the register tree 0.37 ns ahead of the gated branches.
+export ITE_CLOCK_PORTS        = clk ring_clk
+export ITE_CLOCK_TRUNK_LEG    = 1000
+export ITE_CLOCK_EARLY_MACROS = RM_IHPSG13_*
+export ITE_CLOCK_LEAF_SPAN    = 300
 
 # Port budgets follow the tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1

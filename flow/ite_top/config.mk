@@ -107,6 +107,15 @@ export POST_GLOBAL_PLACE_TCL = $(ITE_FLOW)/ite_top/release.tcl
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 400
 
+# The slices' clock pins are held out of the tree builder and get their own
+# trunks (pre_cts.tcl, clock_tree.tcl)
+export PRE_CTS_TCL            = $(ITE_FLOW)/common/pre_cts.tcl
+export ITE_CLOCK_PORTS        = clk ring_clk
+export ITE_CLOCK_PARTITIONS   = ite_slice
+export ITE_CLOCK_TRUNK_LEG    = 400
+export ITE_CLOCK_EARLY_MACROS = RM_IHPSG13_*
+export ITE_CLOCK_LEAF_SPAN    = 300
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl

@@ -1,0 +1,427 @@
+# ---------------------------------------------------------------------------
+# clock_tree.tcl : clock roots, partitions, SRAM clocks and leaves after CTS
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set clock_buffer sg13g2_buf_16
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_tree_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "clock_tree.tcl: no clock arrival at $pin"
+    }
+    return $arrival
+}
+
+proc clock_tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------------------
+# Root buffer and trunk
+# ---------------------------------------------------------------------------
+
+# The tree builder puts each root buffer at the centre of its sinks and
+# leaves the wire from the clock pin to it unbuffered, which gave the slice's
+# clk port 398 fF and 1.26 ns of slew behind the outside driver (run r16).
+# A root buffer is placed at the pin, and repeaters split every trunk wire
+# into legs of at most ITE_CLOCK_TRUNK_LEG um. The register tree's delay
+# buffers were sized against the slow port net, so the arrivals at both
+# roots are taken before and after.
+set trunk_leg [expr {double($::env(ITE_CLOCK_TRUNK_LEG))}]
+set rebalance {}
+
+foreach port $::env(ITE_CLOCK_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "clock_tree.tcl: no port $port"
+    }
+    set macro_root "clkbuf_0_$port"
+    set register_root "clkbuf_regs_0_$port"
+    set before {}
+    foreach root [list $macro_root $register_root] {
+        if {[$block findInst $root] ne "NULL"} {
+            dict set before $root [clock_tree_arrival $root/A]
+        }
+    }
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 10)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, [$core yMin] / double($dbu) + 2), [$core yMax] / double($dbu) - 6)}]
+    insert_buffer -net $port -buffer_cell $clock_buffer -location [list $x $y] \
+        -buffer_name ${port}_root_buffer -net_name ${port}_trunk
+    set root_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set trunk [[$root_buffer findITerm X] getNet]
+    puts "clock_tree.tcl: [$root_buffer getName] at [format {%.1f %.1f} $x $y] drives [$trunk getName]"
+    if {[info exists ::ite_partition_clocks]} {
+        foreach held $::ite_partition_clocks {
+            lassign $held inst_name pin_name port_name
+            if {$port_name eq $port} {
+                [[$block findInst $inst_name] findITerm $pin_name] connect $trunk
+            }
+        }
+    }
+
+    foreach load [$trunk getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        set dx [expr {$load_x / double($dbu) - $x}]
+        set dy [expr {$load_y / double($dbu) - $y}]
+        set length [expr {abs($dx) + abs($dy)}]
+        set repeaters [expr {int(ceil($length / $trunk_leg)) - 1}]
+        set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+
+        # Repeaters follow the vertical leg, then the horizontal one
+        for {set i 1} {$i <= $repeaters} {incr i} {
+            set along [expr {$length * $i / ($repeaters + 1)}]
+            if {$along <= abs($dy)} {
+                set repeater_x $x
+                set repeater_y [expr {$y + ($dy < 0 ? -$along : $along)}]
+            } else {
+                set repeater_x [expr {$x + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
+                set repeater_y [expr {$y + $dy}]
+            }
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_buffer \
+                -location [list $repeater_x $repeater_y] -buffer_name ${port}_trunk_buffer -net_name ${port}_trunk
+        }
+        if {$repeaters > 0} {
+            puts "clock_tree.tcl: $repeaters trunk repeaters ahead of $pin ([format %.0f $length] um)"
+        }
+    }
+
+    if {[dict size $before] == 2} {
+        estimate_parasitics -placement
+        set macro_gain    [expr {[dict get $before $macro_root] - [clock_tree_arrival $macro_root/A]}]
+        set register_gain [expr {[dict get $before $register_root] - [clock_tree_arrival $register_root/A]}]
+        dict set rebalance $port [expr {$macro_gain - $register_gain}]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Register tree against the macro tree
+# ---------------------------------------------------------------------------
+
+# The trunk changes both roots' arrivals by different amounts. Where it sped
+# the macro tree more, delay buffers ahead of the register tree's root are
+# taken out, and where it sped the register tree more, buffers are added
+# there, so both trees keep the balance that the tree builder gave them.
+dict for {port lead} $rebalance {
+    set chain {}
+    set net [[[$block findInst clkbuf_regs_0_$port] findITerm A] getNet]
+    while {1} {
+        set driver [clock_tree_driver $net]
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+        set chain [linsert $chain 0 [$driver getName]]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $chain] > 0} {
+        set first [clock_tree_arrival [lindex $chain 0]/A]
+        set last  [clock_tree_arrival clkbuf_regs_0_$port/A]
+        set step  [expr {($last - $first) / [llength $chain]}]
+    } else {
+        set step 0.12
+    }
+    set count [expr {min([llength $chain], int(round($lead / $step)))}]
+    puts "clock_tree.tcl: $port macro tree gained [format %.3f $lead] ns over the register tree,\
+          which has [llength $chain] delay buffers of [format %.3f $step] ns; [expr {abs($count)}]\
+          [expr {$count >= 0 ? "removed" : "added"}]"
+    if {$count > 0} {
+        remove_buffers {*}[get_cells [lrange $chain 0 [expr {$count - 1}]]]
+    }
+    set head [expr {[llength $chain] > 0 ? "[lindex $chain 0]/A" : "clkbuf_regs_0_$port/A"}]
+    for {set i $count} {$i < 0} {incr i} {
+        set iterm [[$block findInst [lindex [split $head /] 0]] findITerm A]
+        lassign [$iterm getAvgXY] found head_x head_y
+        insert_buffer -load_pins [get_pins $head] -buffer_cell $clock_buffer \
+            -location [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}]] \
+            -buffer_name delaybuf_root_$port -net_name delaynet_root_$port
+        set head "[[clock_tree_driver [$iterm getNet]] getName]/A"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Partitions against the registers
+# ---------------------------------------------------------------------------
+
+# A partition's registers see its clock pin's arrival plus the insertion
+# delay that its slow timing view gives, taken midway between the view's
+# shortest and longest clock tree path. The registers' mean arrival is
+# matched by delay buffers right at each partition's clock pin, and where a
+# partition is already later, by one chain common to both of the tree
+# builder's roots, so that no register pair sees it as skew.
+proc clock_tree_view_latency {master pin} {
+    foreach file $::env(SLOW_LIB_FILES) {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp [format {cell *\("?%s"?\)} $master] $text]} continue
+        set start [string first "pin(\"$pin\")" $text]
+        if {$start < 0} continue
+        set body [string range $text $start [expr {$start + 2000}]]
+        set found {}
+        foreach side {min max} {
+            if {[regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side] $body -> value]} {
+                lappend found $value
+            }
+        }
+        if {[llength $found] == 2} {
+            return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+        }
+    }
+    error "clock_tree.tcl: no clock tree path for $master/$pin in SLOW_LIB_FILES"
+}
+
+proc clock_tree_register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            error "clock_tree.tcl: no clock arrival at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock_tree.tcl: clock $clock reaches no register"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc clock_tree_partition_needs {port mean} {
+    set block [ord::get_db_block]
+    set needs {}
+    foreach held $::ite_partition_clocks {
+        lassign $held inst_name pin_name port_name
+        if {$port_name ne $port} continue
+        set latency [clock_tree_view_latency [[[$block findInst $inst_name] getMaster] getName] $pin_name]
+        dict set needs $inst_name/$pin_name [expr {$mean - [clock_tree_arrival $inst_name/$pin_name] - $latency}]
+    }
+    return $needs
+}
+
+if {[info exists ::ite_partition_clocks] && [llength $::ite_partition_clocks] > 0} {
+    set delay_step 0.1
+    foreach port $::env(ITE_CLOCK_PORTS) {
+        # Both roots are followed up to their load on the root buffer's net
+        set root_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+        set roots {}
+        foreach root [list clkbuf_0_$port clkbuf_regs_0_$port] {
+            set inst [$block findInst $root]
+            if {$inst eq "NULL"} continue
+            while {1} {
+                set driver [clock_tree_driver [[$inst findITerm A] getNet]]
+                if {$driver eq "" || $driver eq $root_buffer} break
+                set inst $driver
+            }
+            if {$driver eq $root_buffer} {
+                lappend roots [$inst getName]/A
+            }
+        }
+        set roots [lsort -unique $roots]
+        lassign [$root_buffer getLocation] root_x root_y
+
+        # The common chain grows until no partition is later than the registers
+        set common 0
+        for {set round 0} {$round < 4} {incr round} {
+            estimate_parasitics -placement
+            set mean [clock_tree_register_mean $port]
+            set needs [clock_tree_partition_needs $port $mean]
+            if {[dict size $needs] == 0} break
+            set lead [expr {-[tcl::mathfunc::min {*}[dict values $needs]]}]
+            set count [expr {int(round($lead / $delay_step))}]
+            if {$count <= 0 || [llength $roots] == 0} break
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -load_pins [get_pins $roots] -buffer_cell $clock_buffer \
+                    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+                    -buffer_name delaybuf_common_$port -net_name delaynet_common_$port
+            }
+            incr common $count
+        }
+        if {[dict size $needs] == 0} continue
+        puts "clock_tree.tcl: $port registers at [format %.3f $mean] ns after $common common delay buffers\
+              ahead of [join $roots { and }]"
+
+        foreach pin [dict keys $needs] {
+            set need [dict get $needs $pin]
+            set count [expr {max(0, int(round($need / $delay_step)))}]
+            lassign [split $pin /] inst_name pin_name
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_buffer \
+                    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+                    -buffer_name delaybuf_$inst_name -net_name delaynet_$inst_name
+            }
+            puts "clock_tree.tcl: $pin needs [format %.3f $need] ns, $count delay buffers"
+        }
+        estimate_parasitics -placement
+        foreach {pin need} [clock_tree_partition_needs $port [clock_tree_register_mean $port]] {
+            puts "clock_tree.tcl: $pin registers [format %.3f [expr {-$need}]] ns from the top's registers' mean"
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clocks
+# ---------------------------------------------------------------------------
+
+# The tree builder delays the SRAMs' clock pins to the registers' mean. The
+# SRAMs' hold time on their inputs (0.85 ns at the slow corner) and their
+# 5.2 ns clock-to-output both gain from an early clock, and their address
+# and data inputs have setup to spare, so the delay buffers that serve one
+# SRAM alone are taken out.
+set early {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $::env(ITE_CLOCK_EARLY_MACROS) {
+        if {[string match $pattern $master]} { set listed 1 }
+    }
+    if {!$listed} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set below $inst
+        while {1} {
+            set driver ""
+            set others 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                    continue
+                }
+                set load [$other getInst]
+                if {$load ne $inst && $load ne $below && ![string match clkload* [$load getName]]} {
+                    incr others
+                }
+            }
+            if {$driver eq "" || $others > 0 || [$driver isBlock] || [$driver findITerm A] eq "NULL"} break
+            if {[string match *delaybuf_* [$driver getName]]} {
+                lappend early [$driver getName]
+            }
+            set below $driver
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+set early [lsort -unique $early]
+puts "clock_tree.tcl: [llength $early] delay buffers taken from SRAM clocks"
+if {[llength $early] > 0} {
+    remove_buffers {*}[get_cells $early]
+}
+
+# ---------------------------------------------------------------------------
+# Wide leaves
+# ---------------------------------------------------------------------------
+
+# Behind a clock gate the tree builder clusters no sinks, so a leaf buffer
+# of a slot's beat registers drove up to seven of them across 500 um, and
+# their clock pins saw 440 ps of slew at typical once routed (run r16). A
+# leaf whose sinks span more than ITE_CLOCK_LEAF_SPAN um is cut along its
+# longer side into groups of about that span, each behind a buffer of its
+# own, so every sink of the leaf gains the same level. A register or clock
+# gate that hangs on a branch net further than that from its buffer gets a
+# copy of that buffer of its own, placed next to it.
+
+# A buffer like the driver's, fed from the net given, takes over the group
+proc clock_tree_buffer {net driver group name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $copy_net
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    clock_tree_center $copy $group
+    return $copy_net
+}
+
+# The buffer goes to the sink nearest the group's centre, since the centre
+# itself can fall on an SRAM or between distant sinks
+proc clock_tree_center {inst group} {
+    set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+    set nearest [lindex $group 0]
+    foreach sink $group {
+        if {abs([lindex $sink 1] - $center_x) + abs([lindex $sink 2] - $center_y) <
+            abs([lindex $nearest 1] - $center_x) + abs([lindex $nearest 2] - $center_y)} {
+            set nearest $sink
+        }
+    }
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+}
+
+set leaf_span [expr {double($::env(ITE_CLOCK_LEAF_SPAN))}]
+set split 0
+set moved 0
+set queue {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend queue $net
+    }
+}
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [clock_tree_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} continue
+    set sinks {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            incr branches
+            continue
+        }
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend sinks [list $iterm $sink_x $sink_y]
+    }
+
+    if {$branches > 0} {
+        lassign [$driver getLocation] driver_x driver_y
+        foreach sink $sinks {
+            if {[[[lindex $sink 0] getInst] isBlock]} continue
+            if {(abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)) / double($dbu) > $leaf_span} {
+                clock_tree_buffer [[$driver findITerm A] getNet] $driver [list $sink] clkbuf_stray_$moved
+                incr moved
+            }
+        }
+        continue
+    }
+
+    if {[llength $sinks] < 3} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$width + $height <= $leaf_span} continue
+
+    # Every group gets a buffer, so all sinks of the leaf stay one level apart
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $leaf_span)))}]
+    for {set i 0} {$i < $groups} {incr i} {
+        set group [lrange $sinks [expr {$i * [llength $sinks] / $groups}] [expr {($i + 1) * [llength $sinks] / $groups - 1}]]
+        clock_tree_buffer $net $driver $group clkbuf_split_${split}_$i
+    }
+    incr split
+}
+puts "clock_tree.tcl: $split wide clock leaves split, $moved distant sinks moved to copies of their buffer"
