@@ -269,8 +269,12 @@ share one OPEN.
 
 ``clk`` enters at the west end of the notch edge, beside the host ports. One top tree
 drives the top's registers, its SRAMs and the four slice clock pins, and allows for the
-slice's insertion delay from its timing view. ``ring_clk`` enters on the west edge and has
-its own tree.
+slice's insertion delay from its timing view: each slice clock pin has a trunk of its own
+from the root buffer, delayed so that its arrival plus the view's insertion delay meets the
+mean arrival at the top's registers. The SRAMs of both levels are clocked ahead of the
+registers that they serve, since their clock-to-output binds their read paths and their
+inputs have time to spare. ``ring_clk`` enters on the west edge and has its own tree,
+built the same way.
 
 Configuration crosses from ``ring_clk`` to ``clk`` as held data qualified by a
 synchronized toggle (``ite_cdc_word``), and status crosses back the same way; single

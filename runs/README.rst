@@ -37,6 +37,8 @@ record says otherwise. A dash means that the stage was not reached.
    r19   ite_top    detailed placement           -2.08     -206       \-         \-        \-     L, 5590 x 4084
    r21   ite_top    detailed placement           -1.03     -15.1      \-         \-        \-     L, 5550 x 4061
    r22   ite_slice  global route and repair      -1.667    -44.4      \-         \-        \-     1350 x 1755
+   r23   ite_slice  clock tree and repair        +0.006    0.000      +0.060     \-        \-     1350 x 1755
+   r23   ite_top    clock tree and repair        -2.135    -2996      -0.001     \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's
