@@ -39,6 +39,8 @@ record says otherwise. A dash means that the stage was not reached.
    r22   ite_slice  global route and repair      -1.667    -44.4      \-         \-        \-     1350 x 1755
    r23   ite_slice  clock tree and repair        +0.006    0.000      +0.060     \-        \-     1350 x 1755
    r23   ite_top    clock tree and repair        -2.135    -2996      -0.001     \-        \-     L, 5550 x 4061
+   r24   ite_slice  global route and repair      -2.788    -112.0     +0.061     \-        \-     1350 x 1755
+   r24   ite_top    clock tree and repair        -1.22     -50.5      +0.060     \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's
