@@ -35,6 +35,8 @@ record says otherwise. A dash means that the stage was not reached.
    r17   ite_top    detailed placement           -2.35     -451       \-         \-        \-     L, 5590 x 4084
    r18   ite_slice  ECO on the routed r12        -3.746    -243       +0.043     \-        0      1360 x 1768
    r19   ite_top    detailed placement           -2.08     -206       \-         \-        \-     L, 5590 x 4084
+   r20   ite_slice  routed, GDS, sign-off run    -4.153    -321       -0.059     2         0      1350 x 1755
+   r20   ite_top    routed, GDS, sign-off run    -2.462    -308.5     -0.653     5,766     3,163  L, 5550 x 4061
    r21   ite_top    detailed placement           -1.03     -15.1      \-         \-        \-     L, 5550 x 4061
    r22   ite_slice  global route and repair      -1.667    -44.4      \-         \-        \-     1350 x 1755
    r23   ite_slice  clock tree and repair        +0.006    0.000      +0.060     \-        \-     1350 x 1755
@@ -43,13 +45,14 @@ record says otherwise. A dash means that the stage was not reached.
    r24   ite_top    clock tree and repair        -1.22     -50.5      +0.060     \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16 (slice) and r18 give the sign-off figures; r13 and r16 (top) give the flow's
-figures after the tree (r13 as TNS of the worst fifth of the endpoints); r17, r19 and r21 give
-OpenSTA's reading of the placed database in the sign-off func mode with ideal clocks. The
-overflow is global routing's, and the DRC column counts the detailed router's violations. The
-pictures of the routed levels (run r16), of the placed slice and of the routed trial
-slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each level's GDS or
-taken from the flow.
+Runs r12, r16, r18 and r20 give the sign-off figures (r20's top from its run so far); r13
+and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
+endpoints); r17, r19 and r21 give OpenSTA's reading of the placed database in the sign-off
+func mode with ideal clocks, and r24's top its reading after the tree with propagated
+clocks. The overflow is global routing's, and the DRC column counts the detailed router's
+violations. The pictures of the routed levels (run r20), of the placed slice and of the
+routed trial slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each
+level's GDS or taken from the flow.
 
 RTL freeze
 ==========

@@ -24,7 +24,7 @@ step ended without error, so the three changes work together in the flow.
    slice, tree stage after repair (flow)       -0.218 / -7.5     -0.102 / -1.0 (r16)
    slice, global route after repair and the    -2.788 / -112.0   -4.49 / -1,577 (r16's
    last slew and capacitance repair                              route on calibrated values)
-   top, tree stage after repair (flow, scan    -2.049 / -533.6   -4.97 / -23,721 (r20)
+   top, tree stage after repair (flow, scan    -2.049 / -533.6   -4.199 / -19,187 (r20)
    enable free)
    top, tree stage, sign-off func mode,        -1.22 / -50.5     \-
    propagated clocks, placement parasitics

@@ -10,7 +10,7 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![routed top level with its four slices (run r16)](runs/pictures/ite_top_final.png)
+![routed top level with its four slices (run r20)](runs/pictures/ite_top_final.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
@@ -18,53 +18,60 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
 models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. Run r16 took both levels from a clean clone to GDS with the recipe of
-`make signoff` (its steps after the slice's tree were run in the recipe's order by a
-script, see the record). The sign-off command judged the slice in every mode at every corner
-to the end: structure, crossings, equivalence, RTL match, LVS, DRC (the kit's main rules),
-antennas, grid, IR drop, power, coverage, bench and mutants pass, and setup (-4.15 ns),
-hold, slew, capacitance, clock-pin slew, size, the command-gap goal and gate-level
-simulation (fixed after the run) are open. The top was routed with 3,146 violations left,
-its flow's final report stopped because two top SRAMs' array supply pins are not joined to
-the grid, and its sign-off run had not ended when this page was written. The top's clock
-tree, balanced against the slices' insertion delay with chains of delay buffers, leads its
-timing (-9.06 ns after the tree). Both levels are far above the hand-off sheet's size
-estimates. Every open item stands in `signoff/pending` with its figure and reason. The
-sign-off mutant check's simulator reads a variable part-select write, as the check rewrites
-the RTL, as zero beyond its first entry; the connection manager's ACK-queue write is spelled
-out per entry, the same logic, so that the check runs (run r09).
+RTL at both levels. Run r20 was one unbroken `make signoff` from a clean clone: both levels
+reached GDS, and the sign-off command judged the slice in every mode at every corner to the
+end. At the slice, structure, crossings, equivalence, RTL match, gate-level simulation, LVS,
+DRC (the kit's main rules), antennas, grid, IR drop, power, coverage, bench and mutants pass,
+and setup (-4.15 ns), hold, slew, capacitance, clock-pin slew, size and the command-gap goal
+are open. The top's sign-off run had not ended when this page was written; of what it had
+judged, the bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
+crossings and power pass, and setup (-2.46 ns), hold, slew, capacitance, LVS (646 shorts
+from 3,163 routing violations), antennas (no repair at the top) and size are open.
+
+After run r20 the flow was changed where its reports pointed (runs r21 to r24, not yet
+routed): the top's fourth round of RTL cuts and preplaced clamp enables and SRAM read
+registers, wire parasitics calibrated to the sign-off extraction with a last slew and
+capacitance repair, and new clock trees that give each slice clock pin a trunk of its own
+in place of delay-buffer chains. On that flow the top's tree stage reads -2.05 ns in the
+flow (-4.20 ns in run r20) and -1.22 ns in the sign-off func mode, and the slice -2.79 ns at
+global route on the calibrated, pessimistic estimate. Both levels are far above the hand-off sheet's size estimates. Every open item
+stands in `signoff/pending` with its figure and reason. The sign-off mutant check's simulator
+reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
+entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
+that the check runs (run r09).
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r16, r19 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r16 |
-| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r16, r19 |
-| coverage | 90% of lines and branches | passes at both levels | r16, r13 |
-| mutants, slice | 85% of all, 70% of control | passes (27 of 30 caught) | r16 |
-| mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20, on the current RTL | r19 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r20, r21 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r20 |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r20, r21 |
+| coverage | 90% of lines and branches | slice 98.0% of lines, 97.2% of branches; top passes | r20 |
+| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r20 |
+| mutants, top | 85% of all, 70% of control | passes on the run's RTL; 27 of 30 (90%), control 19 of 20, on the current RTL | r20, r21 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r16 |
 | scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r16 |
 | power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r16 |
-| gate-level simulation (sign-off) | every run from every start | slice fails from seed 2, 3 and ones (W-14); after the fix 10 of 10 from all starts on the slice's netlists | r16 |
-| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r16 |
-| top own size | about 13,000 cells | 74,421 cells in the routed top (sign-off count) | r16 |
-| slice utilization | 53% | 52.58% on the routed slice (1350 x 1755 um) | r16 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -4.153 ns at sign-off (464 endpoints) | r16 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | placed -2.08 ns (current RTL); -9.06 ns after the tree; flat -7.73 ns | r19, r16 |
-| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.49 ns after the tree; flat -5.39 ns slow, -2.47 ns fast | r16 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.10% VDD, 0.06% VSS (sign-off); top not judged | r16 |
+| gate-level simulation (sign-off) | every run from every start | passes at both levels, synthesized and routed netlists | r20 |
+| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r20 |
+| top own size | about 13,000 cells | 75,071 cells in the routed top (sign-off count) | r20 |
+| slice utilization | 53% | 52.58% on the routed slice (1350 x 1755 um) | r20 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -4.153 ns at sign-off (464 endpoints); -2.79 ns at global route on the new flow | r20, r24 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -2.46 ns at sign-off (806 endpoints); placed -1.03 ns and -1.22 ns after the tree on the new flow | r20, r21, r24 |
+| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.65 ns slow, -1.94 ns scan shift | r20 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.10% VDD, 0.06% VSS (sign-off); top not reached | r20 |
 | current density | under 70% of the limit | not run on the routed levels | \- |
-| DRC and LVS | clean | slice DRC (main rules) and LVS clean; top 3,146 routing violations | r16 |
+| DRC and LVS | clean | slice DRC (main rules) and LVS clean; top LVS 646 shorts, 3,163 routing violations, DRC not reached | r20 |
 
-RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Two changes came after it, each
+RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Three changes came after it, each
 with its reason: the top's assertions hold only out of reset (a failing gate-level
-simulation, W-14; no logic changes) and the top's third round of cuts (run r17's placed
-timing report; run r19). Later RTL changes need a reason from a report, a review or a
-failing test, and are listed in `runs/README.rst`.
+simulation, W-14; no logic changes), and the top's third and fourth rounds of cuts (the
+placed timing reports of runs r17 and r19; runs r19 and r21). Run r20 holds the first two.
+Later RTL changes need a reason from a report, a review or a failing test, and are listed in
+`runs/README.rst`.
 
 ## Tools
 
@@ -95,7 +102,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make top-place`, `make top-route` | the top through detailed placement, or through detailed routing, on the slice's early views |
 | `make slice-eco` | the ECO stage on the routed slice (repair on extracted parasitics, incremental routing); not part of the whole run |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice (11 threads) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the thread count of each step is pinned in the Makefile |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF collected from the final runs (not yet run) |
 
