@@ -109,6 +109,7 @@ record was written it had run for 1 hour 45 minutes and judged:
    power        pass     4 of 4 (the same)
    corners      pass     18 of 18 (the same)
    parasitics   pass     3 of 3 (the same)
+   grid         pass     9 of 9, VDD, VDD_SW and VSS (the same)
    size         open     75,071 cells against 39,000
    lvs          open     646 shorts, VDD with VSS among them, from the routing violations
    antenna      open     1,375 nets over the ratio, worst 463 against 200 (no repair at the top)
@@ -122,7 +123,7 @@ record was written it had run for 1 hour 45 minutes and judged:
    ===========  =======  ==========================================================================
 
 The DRC decks (the well tables still in their connectivity setup after 50 minutes, where
-the slice's took 13), the grid of VDD_SW, IR drop, routing, macros, clocks, sdc,
+the slice's took 13), IR drop, routing, macros, clocks, sdc,
 constrained, exceptions, levels, goals and record had not reported. The setup path of the
 sign-off run is the one that the fourth round of cuts took out of the RTL after this run
 (run r21). The sign-off command read the top 1.3 ns better than the flow's final report.

@@ -25,7 +25,7 @@ DRC (the kit's main rules), antennas, grid, IR drop, power, coverage, bench and 
 and setup (-4.15 ns), hold, slew, capacitance, clock-pin slew, size and the command-gap goal
 are open. The top's sign-off run had not ended when this page was written; of what it had
 judged, the bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
-crossings and power pass, and setup (-2.46 ns), hold, slew, capacitance, LVS (646 shorts
+crossings, power and grid pass, and setup (-2.46 ns), hold, slew, capacitance, LVS (646 shorts
 from 3,163 routing violations), antennas (no repair at the top) and size are open.
 
 After run r20 the flow was changed where its reports pointed (runs r21 to r24, not yet
