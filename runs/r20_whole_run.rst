@@ -89,7 +89,7 @@ slice at 08:18, 3 hours 22 minutes after the start.
 ===============
 
 The top's sign-off run started at 15 threads once the slice's run had ended. When this
-record was written it had run for 1 hour 45 minutes and judged:
+record was written it had run for 1 hour 55 minutes and judged:
 
 .. table:: Table 4-1. Top sign-off, checks reported so far
 
@@ -111,6 +111,9 @@ record was written it had run for 1 hour 45 minutes and judged:
    parasitics   pass     3 of 3 (the same)
    grid         pass     9 of 9, VDD, VDD_SW and VSS (the same)
    size         open     75,071 cells against 39,000
+   macros       open     the slice LEF of the top's flow, written at the slice's tree stage, differs
+                         from the routed slice's in its obstructions on Metal1 to Metal5 and one
+                         more item
    lvs          open     646 shorts, VDD with VSS among them, from the routing violations
    antenna      open     1,375 nets over the ratio, worst 463 against 200 (no repair at the top)
    electrical   open     224 pins over slew (worst 5.15 ns at the SRAMs' BIST data inputs), 94
@@ -123,7 +126,7 @@ record was written it had run for 1 hour 45 minutes and judged:
    ===========  =======  ==========================================================================
 
 The DRC decks (the well tables still in their connectivity setup after 50 minutes, where
-the slice's took 13), IR drop, routing, macros, clocks, sdc,
+the slice's took 13), IR drop, routing, clocks, sdc,
 constrained, exceptions, levels, goals and record had not reported. The setup path of the
 sign-off run is the one that the fourth round of cuts took out of the RTL after this run
 (run r21). The sign-off command read the top 1.3 ns better than the flow's final report.

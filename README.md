@@ -26,7 +26,8 @@ and setup (-4.15 ns), hold, slew, capacitance, clock-pin slew, size and the comm
 are open. The top's sign-off run had not ended when this page was written; of what it had
 judged, the bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
 crossings, power and grid pass, and setup (-2.46 ns), hold, slew, capacitance, LVS (646 shorts
-from 3,163 routing violations), antennas (no repair at the top) and size are open.
+from 3,163 routing violations), antennas (no repair at the top), the slice view's obstructions (the top was built on the
+slice's tree-stage LEF) and size are open.
 
 After run r20 the flow was changed where its reports pointed (runs r21 to r24, not yet
 routed): the top's fourth round of RTL cuts and preplaced clamp enables and SRAM read
