@@ -177,13 +177,14 @@ signoff-runs:
 # runs write their figures to runs/signoff.csv, which is committed with the
 # run's record. Thread counts are pinned for each step so that a run
 # repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
-# and 8 + 7 while the slice is judged beside the top's last stage. A failed
-# top-final still goes on to sign-off, which then fails on what is missing.
+# and 8 + 7 while the slice is judged beside the top's last stage; the top's
+# sign-off parts take 8 + 3 + 2 + 1, beside the simulation checks on one. A
+# failed top-final still goes on to sign-off, which then fails on what is
+# missing.
 SLICE_EARLY_THREADS = 15
 SLICE_ROUTE_THREADS = 8
 TOP_ROUTE_THREADS   = 7
 SLICE_JUDGE_THREADS = 8
-TOP_JUDGE_THREADS   = 15
 
 signoff:
 	$(MAKE) slice-cts THREADS=$(SLICE_EARLY_THREADS)
@@ -197,11 +198,42 @@ signoff:
 	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
 	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
-	signoff run signoff/ite_top.toml -j $(TOP_JUDGE_THREADS) --record > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
-	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+	    > $(BUILD)/logs/checks.log 2>&1 & checks_job=$$!; \
+	$(MAKE) top-judge || status=1; \
+	wait $$checks_job || { status=1; tail -20 $(BUILD)/logs/checks.log; }; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pictures || status=1; \
+	exit $$status
+
+# The top's sign-off in four parts on one build, side by side, each with a
+# folder of its own: the DRC decks, LVS, and power with the IR drop each
+# read the whole layout for hours on one thread at the top (run r20), and
+# the rest is the fourth part. Together the parts hold every check of the
+# configuration; each part's verdict is PARTIAL, and each records its
+# checks' figures in runs/signoff.csv. The own checks read power and IR
+# from the third part's report.
+TOP_JUDGE_REST    = function,logic,placement,macros,grid,routing,antenna,timing,project
+TOP_JUDGE_PARTS   = drc:3 lvs:2 power,ir:1
+TOP_JUDGE_REST_THREADS = 8
+TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
+
+.PHONY: top-judge
+
+top-judge:
+	mkdir -p $(BUILD)/logs
+	status=0; jobs=""; \
+	for part in $(TOP_JUDGE_PARTS); do \
+	    checks=$${part%%:*}; threads=$${part##*:}; name=$${checks##*,}; \
+	    signoff run signoff/ite_top.toml --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
+	        > $(BUILD)/logs/signoff_ite_top_$$name.log 2>&1 & jobs="$$jobs $$!:$$name"; \
+	done; \
+	signoff run signoff/ite_top.toml --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
+	    > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
+	for job in $$jobs; do \
+	    wait $${job%%:*} || status=1; tail -3 $(BUILD)/logs/signoff_ite_top_$${job##*:}.log; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -229,7 +261,7 @@ flat-timing:
 current-density:
 	CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
-	CD_LEVEL=ite_top CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_top/report.json \
+	CD_LEVEL=ite_top CD_WORKLOAD_REPORT=$(TOP_IR_REPORT) \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
 
 # Utilization as the specification defines it, against 53% +- 1
@@ -237,7 +269,7 @@ slice-utilization:
 	UTIL_BAND="52 54" openroad -no_init -exit scripts/slice_utilization.tcl
 
 ir-sum:
-	python3 scripts/ir_sum.py --top $(SIGNOFF_OUT)/ite_top/report.json --slice $(SIGNOFF_OUT)/ite_slice/report.json
+	python3 scripts/ir_sum.py --top $(TOP_IR_REPORT) --slice $(SIGNOFF_OUT)/ite_slice/report.json
 
 SLOW_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

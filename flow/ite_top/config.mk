@@ -154,10 +154,13 @@ export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
 # overflows after five rounds, and the turned pairs of run r13 2,993.
 # Routing goes on with what fifteen rounds leave. The detailed router's
 # first round took over 100 minutes at four threads with about 24,000
-# violations (run r13), so it stops after its second round and leaves the
-# violations for sign-off to count.
+# violations (run r13). After two rounds run r20 left 3,163 violations and
+# 646 LVS shorts, 41 minutes in at seven threads, while the routed slice,
+# which the top's last stage waits for, came 30 minutes later: the router
+# now stops after its sixth round, the later rounds working only where
+# violations are left.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # Antenna repair after global routing reroutes the diodes' nets through the
 # overflow left, and that reroute ran for 25 minutes without end (run r13).
