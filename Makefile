@@ -151,9 +151,13 @@ ci-flow:
 
 .PHONY: slice-final top-final signoff signoff-runs
 
+# The routed slice's LEF is compared with the early one that the top was
+# built on; the differences are logged for the run's record
 slice-final: slice-cts
 	$(SLICE_FLOW) finish
 	$(MAKE) slice-view-files VIEW_SOURCE=6_final
+	mkdir -p $(BUILD)/logs
+	-diff $(TOP_VIEWS)/ite_slice.lef $(SLICE_VIEWS)/ite_slice.lef > $(BUILD)/logs/slice_lef_early_routed.diff
 
 # The GDS merge reads the routed slice's GDS
 top-final:
