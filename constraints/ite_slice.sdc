@@ -182,9 +182,12 @@ if {$mode ne "scan_shift"} {
     # Status words and acknowledges back to clk: the same bound
     set_max_delay -ignore_clock_latency 7.142 -from [get_clocks ring_clk] -to [get_clocks clk]
 
-    # The clocks are asynchronous, so a crossing has no hold relation
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-    # The clocks are asynchronous, so a crossing has no hold relation
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    # The clocks are asynchronous, so a crossing has no hold relation. The
+    # implementation mode keeps the hold checks: both clocks rise at time 0,
+    # so hold across a crossing is timed as in scan_shift, where the chains
+    # pass through the synchronizers, and the flow's hold repair covers it.
+    if {$mode ne "flow"} {
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+        set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    }
 }
