@@ -80,6 +80,16 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $out
 write_timing_model $out/ite_slice_$corner.lib
+
+# The abstract covers each occupied layer with its shapes' bounding box,
+# which routing widens toward the die edge (run r28), so an early view would
+# differ from the routed one. An obstruction over the whole die on every
+# layer up to TopMetal1, in this session only, gives both the same cover.
+set die  [$block getDieArea]
+set tech [ord::get_db_tech]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
 write_abstract_lef -bloat_occupied_layers $out/ite_slice.lef
 
 set gds [file rootname $odb].gds
