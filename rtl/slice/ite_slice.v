@@ -295,6 +295,7 @@ module ite_slice #(
     ) u_tx (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .test_mode              (test_mode),
         .scan_en                (scan_en),
         .scan_in                (chain[4]),
         .scan_out               (chain[5]),

@@ -8,6 +8,7 @@ module ite_slice_tx #(
     // Clock, reset and test
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -91,6 +92,7 @@ module ite_slice_tx #(
     wire [N-1:0] recv_start;
     wire [N-1:0] recv_done;
     wire [7:0]   fill_target;
+    wire [23:0]  fill_dest;
     wire         retire_valid;
     wire [5:0]   retire_slot;
     wire         abort_all;
@@ -126,6 +128,7 @@ module ite_slice_tx #(
         .recv_start       (recv_start),
         .recv_done        (recv_done),
         .fill_target      (fill_target),
+        .fill_dest        (fill_dest),
         .retire_valid     (retire_valid),
         .retire_slot      (retire_slot),
         .abort_all        (abort_all),
@@ -248,6 +251,9 @@ module ite_slice_tx #(
         end
     endgenerate
 
+    // Target loads of the slots, for the connection managers' same-target flags
+    wire [N-1:0] slot_target_load = fill_slot & {N{req_beat[0]}};
+
     // Slots returned by an ACK, one a phy at most
     assign ack_freed[0] = |(slot_freed_by_ack & ack[0]);
     assign ack_freed[1] = |(slot_freed_by_ack & ack[1]);
@@ -305,6 +311,8 @@ module ite_slice_tx #(
             wire         frame_start;
             wire [1:0]   frame_type;
             wire [N-1:0] frame_slot;
+            wire [N-1:0] frame_first_slot;
+            wire         frame_first_new;
             wire         frame_open_stp;
             wire         frame_flush;
             wire         frame_busy;
@@ -316,55 +324,60 @@ module ite_slice_tx #(
                 .OPEN_SLOTS (N),
                 .PHY        (p)
             ) u_conn (
-                .clk            (clk),
-                .rst_n          (rst_n),
-                .scan_en        (scan_en),
-                .scan_in        (phy_scan[p]),
-                .scan_out       (conn_scan_out),
-                .abort_all      (abort_all),
-                .phy_ev_valid   (phy_ev_valid[p]),
-                .phy_ev_code    (phy_ev_code[p*3 +: 3]),
-                .phy_rx_valid   (phy_rx_valid[p]),
-                .phy_rx_sof     (phy_rx_sof[p]),
-                .phy_rx_type    (phy_rx_type[p*2 +: 2]),
-                .phy_close      (phy_close[p]),
-                .slot_queued    (slot_queued),
-                .slot_arriving  (recv_done),
-                .slot_phy       (slot_phy),
-                .slot_stp       (slot_stp),
-                .slot_held      (slot_held),
-                .slot_target    (slot_target),
-                .slot_itt       (slot_itt),
-                .slot_ncq       (slot_ncq),
-                .busy_free      (busy_free[p]),
-                .lane_err       (|err_valid),
-                .busy_alloc     (busy_alloc[p]),
-                .busy_retract   (busy_retract[p]),
-                .busy_target    (busy_target[p*8 +: 8]),
-                .frame_start    (frame_start),
-                .frame_type     (frame_type),
-                .frame_slot     (frame_slot),
-                .frame_open_stp (frame_open_stp),
-                .frame_flush    (frame_flush),
-                .frame_busy     (frame_busy),
-                .frame_last     (frame_last),
-                .frame_drained  (frame_drained),
-                .open_start     (open_start[p]),
-                .open_retry     (open_retry[p]),
-                .open_noretry   (open_noretry[p]),
-                .open_timeout   (open_timeout[p]),
-                .frame_started  (frame_started[p]),
-                .frame_flushed  (frame_flushed[p]),
-                .frame_done     (frame_done[p]),
-                .ack            (ack[p]),
-                .nak            (nak[p]),
-                .close_fail     (close_fail[p]),
-                .hold_set       (hold_set[p]),
-                .sent_valid     (sent_valid[p]),
-                .sent_slot      (sent_slot[p*6 +: 6]),
-                .sent_stp       (sent_stp[p]),
-                .sent_target    (sent_target[p*8 +: 8]),
-                .sent_ncq       (sent_ncq[p*5 +: 5])
+                .clk              (clk),
+                .rst_n            (rst_n),
+                .test_mode        (test_mode),
+                .scan_en          (scan_en),
+                .scan_in          (phy_scan[p]),
+                .scan_out         (conn_scan_out),
+                .abort_all        (abort_all),
+                .phy_ev_valid     (phy_ev_valid[p]),
+                .phy_ev_code      (phy_ev_code[p*3 +: 3]),
+                .phy_rx_valid     (phy_rx_valid[p]),
+                .phy_rx_sof       (phy_rx_sof[p]),
+                .phy_rx_type      (phy_rx_type[p*2 +: 2]),
+                .phy_close        (phy_close[p]),
+                .slot_queued      (slot_queued),
+                .slot_arriving    (recv_done),
+                .slot_phy         (slot_phy),
+                .slot_stp         (slot_stp),
+                .slot_held        (slot_held),
+                .slot_target      (slot_target),
+                .slot_target_load (slot_target_load),
+                .slot_target_new  (req_data_q[15:8]),
+                .slot_itt         (slot_itt),
+                .slot_ncq         (slot_ncq),
+                .busy_free        (busy_free[p]),
+                .lane_err         (|err_valid),
+                .busy_alloc       (busy_alloc[p]),
+                .busy_retract     (busy_retract[p]),
+                .busy_target      (busy_target[p*8 +: 8]),
+                .frame_start      (frame_start),
+                .frame_type       (frame_type),
+                .frame_slot       (frame_slot),
+                .frame_first_slot (frame_first_slot),
+                .frame_first_new  (frame_first_new),
+                .frame_open_stp   (frame_open_stp),
+                .frame_flush      (frame_flush),
+                .frame_busy       (frame_busy),
+                .frame_last       (frame_last),
+                .frame_drained    (frame_drained),
+                .open_start       (open_start[p]),
+                .open_retry       (open_retry[p]),
+                .open_noretry     (open_noretry[p]),
+                .open_timeout     (open_timeout[p]),
+                .frame_started    (frame_started[p]),
+                .frame_flushed    (frame_flushed[p]),
+                .frame_done       (frame_done[p]),
+                .ack              (ack[p]),
+                .nak              (nak[p]),
+                .close_fail       (close_fail[p]),
+                .hold_set         (hold_set[p]),
+                .sent_valid       (sent_valid[p]),
+                .sent_slot        (sent_slot[p*6 +: 6]),
+                .sent_stp         (sent_stp[p]),
+                .sent_target      (sent_target[p*8 +: 8]),
+                .sent_ncq         (sent_ncq[p*5 +: 5])
             );
 
             ite_slice_tx_frame #(
@@ -378,6 +391,9 @@ module ite_slice_tx #(
                 .start        (frame_start),
                 .start_type   (frame_type),
                 .start_slot   (frame_slot),
+                .first_slot   (frame_first_slot),
+                .first_new    (frame_first_new),
+                .new_dest     (fill_dest),
                 .open_stp     (frame_open_stp),
                 .flush        (frame_flush),
                 .busy         (frame_busy),
@@ -461,5 +477,29 @@ module ite_slice_tx #(
         .bist_wdata    (bist_wdata),
         .bist_rdata    (bist_rdata)
     );
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    // Scan-loaded state breaks these invariants, so they hold outside test
+    // mode only, and out of reset
+    reg [23:0] arriving_dest;
+    integer    check;
+
+    always @* begin
+        arriving_dest = 24'd0;
+        for (check = 0; check < N; check = check + 1)
+            arriving_dest = arriving_dest | ({24{recv_done[check]}} & slot_dest[check*64 +: 24]);
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && !scan_en && !test_mode) begin
+            // The receiver's copy of the destination bits agrees with the arriving slot's
+            assert (recv_done == {N{1'b0}} || fill_dest == arriving_dest);
+            // No slot is started and acknowledged in one cycle
+            assert (((ack[0] | ack[1]) & (frame_started[0] | frame_started[1])) == {N{1'b0}});
+        end
+    end
 
 endmodule

@@ -8,6 +8,7 @@ module ite_slice_tx_conn #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    test_mode,
     input  wire                    scan_en,
     input  wire                    scan_in,
     output wire                    scan_out,
@@ -28,6 +29,8 @@ module ite_slice_tx_conn #(
     input  wire [OPEN_SLOTS-1:0]   slot_stp,
     input  wire [OPEN_SLOTS-1:0]   slot_held,
     input  wire [8*OPEN_SLOTS-1:0] slot_target,
+    input  wire [OPEN_SLOTS-1:0]   slot_target_load,
+    input  wire [7:0]              slot_target_new,
     input  wire [8*OPEN_SLOTS-1:0] slot_itt,
     input  wire [5*OPEN_SLOTS-1:0] slot_ncq,
 
@@ -42,6 +45,8 @@ module ite_slice_tx_conn #(
     output reg                     frame_start,
     output reg  [1:0]              frame_type,
     output reg  [OPEN_SLOTS-1:0]   frame_slot,
+    output wire [OPEN_SLOTS-1:0]   frame_first_slot,
+    output wire                    frame_first_new,
     output wire                    frame_open_stp,
     output reg                     frame_flush,
     input  wire                    frame_busy,
@@ -94,6 +99,7 @@ module ite_slice_tx_conn #(
     reg [2:0]              state_q;
     reg [OPEN_SLOTS-1:0]   current_q;
     reg [7:0]              conn_target_q;
+    reg [OPEN_SLOTS-1:0]   same_target_q;
     reg                    conn_stp_q;
     reg [OPEN_SLOTS-1:0]   open_pick_q;
     reg [OPEN_SLOTS-1:0]   stream_pick_q;
@@ -134,17 +140,25 @@ module ite_slice_tx_conn #(
 
     wire [OPEN_SLOTS-1:0] mine = (PHY != 0) ? slot_phy : ~slot_phy;
 
-    reg  [OPEN_SLOTS-1:0] target_match;
-    integer               i;
+    // Each slot's target is compared a cycle ahead with the values that both
+    // target registers take at the next edge, which keeps the compare off the
+    // stream pick. The flags hold from the first OPEN after reset on, because
+    // the beat registers have no reset, and they are read only outside IDLE.
+    reg [7:0]            conn_target_next;
+    reg [7:0]            slot_target_next;
+    reg [OPEN_SLOTS-1:0] same_target_next;
+    integer              i;
 
     always @* begin
-        for (i = 0; i < OPEN_SLOTS; i = i + 1)
-            target_match[i] = slot_target[i*8 +: 8] == conn_target_q;
+        for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
+            slot_target_next    = slot_target_load[i] ? slot_target_new : slot_target[i*8 +: 8];
+            same_target_next[i] = slot_target_next == conn_target_next;
+        end
     end
 
     wire [OPEN_SLOTS-1:0] open_candidates   = slot_queued & mine &
                                               ~(slot_stp & (slot_held | {OPEN_SLOTS{~busy_free}}));
-    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & target_match;
+    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & same_target_q;
     wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
 
     // The stream pick is made a cycle ahead, and a request whose last beat is
@@ -152,7 +166,9 @@ module ite_slice_tx_conn #(
     // CRC dword is built still follows without a gap. Within a connection a
     // slot becomes queued only by arriving, so the held pick, while it stays
     // queued, is still the lowest candidate.
-    wire [OPEN_SLOTS-1:0] stream_pending = (stream_pick_q & slot_queued) | (slot_arriving & stream_eligible);
+    wire [OPEN_SLOTS-1:0] stream_held    = stream_pick_q & slot_queued;
+    wire [OPEN_SLOTS-1:0] stream_new     = slot_arriving & stream_eligible;
+    wire [OPEN_SLOTS-1:0] stream_pending = stream_held | stream_new;
 
     reg [OPEN_SLOTS-1:0] open_lowest;
     reg [OPEN_SLOTS-1:0] stream_lowest;
@@ -176,6 +192,13 @@ module ite_slice_tx_conn #(
     wire [OPEN_SLOTS-1:0] open_select   = open_pick_q & slot_queued;
     wire                  open_any      = |open_select;
     wire                  stream_any    = |stream_select;
+
+    // The frame builder takes the first dword's fields from registered picks
+    // and is told apart only whether an arriving request won the stream pick,
+    // which keeps the late pick off its wide field multiplexer
+    assign frame_first_slot = (state_q == IDLE)   ? open_pick_q :
+                              (state_q == STREAM) ? stream_pick_q : current_q;
+    assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
 
     reg [7:0] open_target;
     reg [3:0] current_index;
@@ -350,7 +373,7 @@ module ite_slice_tx_conn #(
                     if (frame_last) begin
                         frame_done = current_q;
                         push       = 1'b1;
-                        hold_set   = mine & slot_stp & target_match;
+                        hold_set   = mine & slot_stp & same_target_q;
                         busy_alloc = 1'b1;
                     end
 
@@ -396,6 +419,10 @@ module ite_slice_tx_conn #(
     // Registers
     // -----------------------------------------------------------------------
 
+    always @* begin
+        conn_target_next = target_load ? open_target : conn_target_q;
+    end
+
     wire [3:0] write_ptr_step = (write_ptr_q == LAST_ENTRY) ? 4'd0 : write_ptr_q + 4'd1;
     wire [3:0] read_ptr_step  = (read_ptr_q == LAST_ENTRY) ? 4'd0 : read_ptr_q + 4'd1;
 
@@ -404,6 +431,7 @@ module ite_slice_tx_conn #(
             state_q       <= IDLE;
             current_q     <= {OPEN_SLOTS{1'b0}};
             conn_target_q <= 8'd0;
+            same_target_q <= {OPEN_SLOTS{1'b0}};
             conn_stp_q    <= 1'b0;
             open_pick_q   <= {OPEN_SLOTS{1'b0}};
             stream_pick_q <= {OPEN_SLOTS{1'b0}};
@@ -413,8 +441,8 @@ module ite_slice_tx_conn #(
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
-                {state_q[1:0], current_q, conn_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
@@ -424,6 +452,7 @@ module ite_slice_tx_conn #(
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
             close_q       <= close_next;
+            same_target_q <= same_target_next;
 
             // Inbound and outbound connections never overlap, so a close
             // event while an inbound one is open ends the inbound one
@@ -512,5 +541,26 @@ module ite_slice_tx_conn #(
     assign sent_stp       = sent_stp_q;
     assign sent_target    = sent_target_q;
     assign sent_ncq       = sent_ncq_q;
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    // Scan-loaded state breaks these invariants, so they hold outside test
+    // mode only, and out of reset. A slot whose target was never loaded reads
+    // unknown in simulation and is left out.
+    integer check;
+
+    always @(posedge clk) begin
+        if (rst_n && !scan_en && !test_mode) begin
+            // The same-target flags agree with the compare that they replace
+            for (check = 0; check < OPEN_SLOTS; check = check + 1)
+                if (state_q != IDLE && ^slot_target[check*8 +: 8] !== 1'bx)
+                    assert (same_target_q[check] == (slot_target[check*8 +: 8] == conn_target_q));
+            // A started frame's first dword is taken from the picked slot
+            assert (!frame_start || (frame_first_new ? (frame_slot & slot_arriving) == frame_slot
+                                                     : frame_slot == frame_first_slot));
+        end
+    end
 
 endmodule

@@ -15,6 +15,9 @@ module ite_slice_tx_frame #(
     input  wire                     start,
     input  wire [1:0]               start_type,
     input  wire [OPEN_SLOTS-1:0]    start_slot,
+    input  wire [OPEN_SLOTS-1:0]    first_slot,
+    input  wire                     first_new,
+    input  wire [23:0]              new_dest,
     input  wire                     open_stp,
     input  wire                     flush,
     output wire                     busy,
@@ -104,9 +107,10 @@ module ite_slice_tx_frame #(
     // Field select
     // -----------------------------------------------------------------------
 
-    // Only the first dword of a direct start selects from the start slot. All
-    // later dwords select from the slot register, which keeps the connection
-    // manager's pick off the wide field multiplexer.
+    // The first dword of a direct start selects from the connection manager's
+    // registered pick, or takes the arriving request's own destination bits.
+    // All later dwords select from the slot register, so the late stream pick
+    // reaches only the last two-way choice.
     reg [7:0]  first_target;
     reg        first_write;
     reg [23:0] first_dest;
@@ -128,10 +132,10 @@ module ite_slice_tx_frame #(
         first_dest   = 24'd0;
         first_length = 8'd0;
         for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
-            first_target = first_target | ({8{start_slot[i]}}  & slot_target[i*8 +: 8]);
-            first_write  = first_write  | (start_slot[i]       & slot_write[i]);
-            first_dest   = first_dest   | ({24{start_slot[i]}} & slot_dest[i*64 +: 24]);
-            first_length = first_length | ({8{start_slot[i]}}  & slot_length[i*16 +: 8]);
+            first_target = first_target | ({8{first_slot[i]}}  & slot_target[i*8 +: 8]);
+            first_write  = first_write  | (first_slot[i]       & slot_write[i]);
+            first_dest   = first_dest   | ({24{first_slot[i]}} & slot_dest[i*64 +: 24]);
+            first_length = first_length | ({8{first_slot[i]}}  & slot_length[i*16 +: 8]);
         end
     end
 
@@ -178,6 +182,8 @@ module ite_slice_tx_frame #(
             default:   first_dword = {first_length, first_fis_command, 8'h80, 8'h27};
         endcase
     end
+
+    wire [31:0] direct_dword = first_new ? {8'h06, new_dest} : first_dword;
 
     reg [31:0] next_dword;
 
@@ -272,7 +278,7 @@ module ite_slice_tx_frame #(
             {stage_data_q, stage_sof_q, stage_crc_q, stage_type_q} <=
                 {stage_data_q[30:0], stage_sof_q, stage_crc_q, stage_type_q, active_q};
         end else if (stage_load) begin
-            stage_data_q <= direct ? first_dword : next_dword;
+            stage_data_q <= direct ? direct_dword : next_dword;
             stage_sof_q  <= direct | (word_q == 4'd0);
             stage_crc_q  <= word_last & ~direct;
             stage_type_q <= select_type;

@@ -28,6 +28,7 @@ module ite_slice_tx_request #(
     output wire [OPEN_SLOTS-1:0] recv_start,
     output wire [OPEN_SLOTS-1:0] recv_done,
     output wire [7:0]            fill_target,
+    output wire [23:0]           fill_dest,
     output wire                  retire_valid,
     output wire [5:0]            retire_slot,
     output wire                  abort_all,
@@ -84,6 +85,7 @@ module ite_slice_tx_request #(
     reg [OPEN_SLOTS-1:0] next_free_q;
     reg [OPEN_SLOTS-1:0] fill_q;
     reg [7:0]            target_q;
+    reg [23:0]           dest_q;
     reg [1:0]            credit_q;
     reg [3:0]            announce_q;
     reg                  abort_seen_q;
@@ -129,13 +131,14 @@ module ite_slice_tx_request #(
             next_free_q  <= {OPEN_SLOTS{1'b0}};
             fill_q       <= {OPEN_SLOTS{1'b0}};
             target_q     <= 8'd0;
+            dest_q       <= 24'd0;
             credit_q     <= 2'd0;
             announce_q   <= SLOT_COUNT;
             abort_seen_q <= 1'b0;
             owed_q       <= 4'd0;
         end else if (scan_en) begin
-            {active_q, count_q, final_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q} <=
-                {count_q, final_q, next_free_q, fill_q, target_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
+            {active_q, count_q, final_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q} <=
+                {count_q, final_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
         end else begin
             next_free_q  <= lowest_free;
             abort_seen_q <= abort_q;
@@ -176,6 +179,11 @@ module ite_slice_tx_request #(
                 count_q <= count_q + 3'd1;
                 final_q <= count_q == 3'd3;
             end
+
+            // Low destination bits of the request being stored, the first
+            // dword of its frame when it starts as it arrives
+            if (beat[2])
+                dest_q <= data_q[23:0];
         end
     end
 
@@ -186,6 +194,7 @@ module ite_slice_tx_request #(
     assign recv_start   = {OPEN_SLOTS{first_beat & ~abort_q}} & next_free_q;
     assign recv_done    = {OPEN_SLOTS{last_beat & ~abort_q}} & fill_q;
     assign fill_target  = target_q;
+    assign fill_dest    = dest_q;
     assign retire_valid = retire_valid_q & ~abort_q;
     assign retire_slot  = retire_slot_q;
     assign abort_all        = abort_q;

@@ -172,10 +172,15 @@ module ite_slice_tx_slot (
     reg [1:0] held_entry_next;
     reg       dirty_next;
     reg       clear_next;
-    reg       ack_free;
 
     wire retire_hit = retire_valid & (retire_slot == beat0_q[7:2]) & (state_q == DONE);
     wire exhausted  = reject_q >= reject_limit;
+
+    // The ACK's free leaves the frame start out of its conditions, because a
+    // slot is never started and acknowledged in one cycle and the start comes
+    // late from the stream pick (checked in the transmit side)
+    wire ack_free = ack & ~(recv_start | recv_done | open_start | err_drop | open_retry | open_noretry |
+                            open_timeout | frame_flush | frame_done);
 
     always @* begin
         state_next      = state_q;
@@ -185,7 +190,6 @@ module ite_slice_tx_slot (
         held_entry_next = held_entry_q;
         dirty_next      = dirty_q;
         clear_next      = clear_q;
-        ack_free        = 1'b0;
 
         // Writer takes the entry as it stands this cycle
         if (write_pick) begin
@@ -240,7 +244,6 @@ module ite_slice_tx_slot (
             // The OPEN slot is returned at the ACK itself
             state_next = FREE;
             dirty_next = 1'b1;
-            ack_free   = 1'b1;
         end else if (nak | (close_fail & (state_q == SENT))) begin
             state_next  = FAILED;
             reason_next = REASON_NAK;
