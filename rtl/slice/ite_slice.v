@@ -246,6 +246,7 @@ module ite_slice #(
     ite_slice_matcher u_matcher (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[3]),
         .scan_out          (chain[4]),

@@ -5,6 +5,7 @@
 module ite_slice_matcher (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
     output wire         scan_out,
@@ -55,6 +56,13 @@ module ite_slice_matcher (
     reg  [5:0]   retire_slot;
     reg          abort;
 
+    // The transmit side reads its own copy of the lane registers, which
+    // keeps the command table's compare fanout off its ERR-lane drops
+    reg  [3:0]   copy_valid;
+    reg  [31:0]  copy_target;
+    reg  [7:0]   copy_flags;
+    reg          copy_abort;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_valid   <= 4'd0;
@@ -64,9 +72,13 @@ module ite_slice_matcher (
             retire_valid <= 1'b0;
             retire_slot  <= 6'd0;
             abort        <= 1'b0;
+            copy_valid   <= 4'd0;
+            copy_target  <= 32'd0;
+            copy_flags   <= 8'd0;
+            copy_abort   <= 1'b0;
         end else if (scan_en) begin
-            {lane_valid, lane_target, lane_sactive, lane_flags, retire_valid, retire_slot, abort} <=
-            {lane_valid[2:0], lane_target, lane_sactive, lane_flags, retire_valid, retire_slot, abort, scan_in};
+            {lane_valid, lane_target, lane_sactive, lane_flags, retire_valid, retire_slot, abort, copy_valid, copy_target, copy_flags, copy_abort} <=
+            {lane_valid[2:0], lane_target, lane_sactive, lane_flags, retire_valid, retire_slot, abort, copy_valid, copy_target, copy_flags, copy_abort, scan_in};
         end else begin
             lane_valid   <= req_bcast_valid;
             lane_target  <= req_bcast_target;
@@ -75,6 +87,10 @@ module ite_slice_matcher (
             retire_valid <= req_retire_valid;
             retire_slot  <= req_retire_slot;
             abort        <= req_abort;
+            copy_valid   <= req_bcast_valid;
+            copy_target  <= req_bcast_target;
+            copy_flags   <= req_bcast_flags;
+            copy_abort   <= req_abort;
         end
     end
 
@@ -83,9 +99,12 @@ module ite_slice_matcher (
     wire [3:0] lane_error = lane_live & {lane_flags[6], lane_flags[4], lane_flags[2], lane_flags[0]};
     wire [3:0] lane_good  = lane_live & ~lane_error;
 
-    assign bsy_clear_valid  = lane_live & {lane_flags[7], lane_flags[5], lane_flags[3], lane_flags[1]};
-    assign err_valid        = lane_error;
-    assign bsy_clear_target = lane_target;
+    // The same decode on the copy, for the transmit side
+    wire [3:0] copy_live = copy_valid & {4{~copy_abort}};
+
+    assign bsy_clear_valid  = copy_live & {copy_flags[7], copy_flags[5], copy_flags[3], copy_flags[1]};
+    assign err_valid        = copy_live & {copy_flags[6], copy_flags[4], copy_flags[2], copy_flags[0]};
+    assign bsy_clear_target = copy_target;
 
     // -----------------------------------------------------------------------
     // Table fill
@@ -213,5 +232,18 @@ module ite_slice_matcher (
     assign tag_clear_mask  = freed_mask | failed_mask;
     assign abort_level     = abort;
     assign scan_out        = entry_valid[63];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    // Scan-loaded state breaks this, so it holds outside test mode only, and
+    // out of reset
+    always @(posedge clk) begin
+        if (rst_n && !scan_en && !test_mode) begin
+            // The transmit side's copy agrees with the lane registers
+            assert ({copy_valid, copy_target, copy_flags, copy_abort} == {lane_valid, lane_target, lane_flags, abort});
+        end
+    end
 
 endmodule

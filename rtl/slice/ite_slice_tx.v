@@ -497,8 +497,12 @@ module ite_slice_tx #(
         if (rst_n && !scan_en && !test_mode) begin
             // The receiver's copy of the destination bits agrees with the arriving slot's
             assert (recv_done == {N{1'b0}} || fill_dest == arriving_dest);
-            // No slot is started and acknowledged in one cycle
-            assert (((ack[0] | ack[1]) & (frame_started[0] | frame_started[1])) == {N{1'b0}});
+            // An ACK meets no other event of its slot
+            assert (((ack[0] | ack[1]) & (recv_start | recv_done | err_drop |
+                                           open_start[0] | open_start[1] | open_retry[0] | open_retry[1] |
+                                           open_noretry[0] | open_noretry[1] | open_timeout[0] | open_timeout[1] |
+                                           frame_started[0] | frame_started[1] | frame_flushed[0] | frame_flushed[1] |
+                                           frame_done[0] | frame_done[1])) == {N{1'b0}});
         end
     end
 

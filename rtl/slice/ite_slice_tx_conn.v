@@ -194,8 +194,10 @@ module ite_slice_tx_conn #(
     wire                  stream_any    = |stream_select;
 
     // The frame builder takes the first dword's fields from registered picks
-    // and is told apart only whether an arriving request won the stream pick,
-    // which keeps the late pick off its wide field multiplexer
+    // and is told only whether an arriving request won the stream pick, which
+    // keeps the late pick off its wide field multiplexer. The frame type and
+    // the OPEN's protocol follow the state alone for the same reason, since
+    // the builder reads them only with frame_start.
     assign frame_first_slot = (state_q == IDLE)   ? open_pick_q :
                               (state_q == STREAM) ? stream_pick_q : current_q;
     assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
@@ -270,7 +272,7 @@ module ite_slice_tx_conn #(
         busy_alloc    = 1'b0;
         busy_retract  = 1'b0;
         frame_start   = 1'b0;
-        frame_type    = TYPE_SSP;
+        frame_type    = (state_q == IDLE) ? TYPE_OPEN : conn_stp_q ? TYPE_STP : TYPE_SSP;
         frame_slot    = current_q;
         frame_flush   = 1'b0;
         open_start    = {OPEN_SLOTS{1'b0}};
@@ -288,7 +290,6 @@ module ite_slice_tx_conn #(
                 // No OPEN starts while an ERR lane may drop its command
                 if (open_any & frame_drained & ~abort_all & ~inbound_open & ~rx_open_q & ~lane_err) begin
                     frame_start  = 1'b1;
-                    frame_type   = TYPE_OPEN;
                     frame_slot   = open_select;
                     open_start   = open_select;
                     current_next = open_select;
@@ -306,7 +307,6 @@ module ite_slice_tx_conn #(
                     state_next = ev_accept ? CLOSING : ev_refused ? IDLE : ABORT_OPEN;
                 end else if (ev_accept) begin
                     frame_start   = 1'b1;
-                    frame_type    = conn_stp_q ? TYPE_STP : TYPE_SSP;
                     frame_started = current_q;
                     state_next    = conn_stp_q ? STP_SEND : STREAM;
                 end else if (ev_retry) begin
@@ -534,7 +534,7 @@ module ite_slice_tx_conn #(
 
     assign phy_close      = close_q;
     assign busy_target    = conn_target_q;
-    assign frame_open_stp = target_load ? |(open_select & slot_stp) : conn_stp_q;
+    assign frame_open_stp = (state_q == IDLE) ? |(open_pick_q & slot_stp) : conn_stp_q;
 
     assign sent_valid     = sent_valid_q;
     assign sent_slot      = sent_slot_q;
@@ -560,6 +560,8 @@ module ite_slice_tx_conn #(
             // A started frame's first dword is taken from the picked slot
             assert (!frame_start || (frame_first_new ? (frame_slot & slot_arriving) == frame_slot
                                                      : frame_slot == frame_first_slot));
+            // Frames of a stream are SSP frames
+            assert (!frame_start || state_q != STREAM || frame_type == TYPE_SSP);
         end
     end
 

@@ -176,11 +176,6 @@ module ite_slice_tx_slot (
     wire retire_hit = retire_valid & (retire_slot == beat0_q[7:2]) & (state_q == DONE);
     wire exhausted  = reject_q >= reject_limit;
 
-    // The ACK's free leaves the frame start out of its conditions, because a
-    // slot is never started and acknowledged in one cycle and the start comes
-    // late from the stream pick (checked in the transmit side)
-    wire ack_free = ack & ~(recv_start | recv_done | open_start | err_drop | open_retry | open_noretry |
-                            open_timeout | frame_flush | frame_done);
 
     always @* begin
         state_next      = state_q;
@@ -317,7 +312,10 @@ module ite_slice_tx_slot (
     assign reason          = reason_q;
     assign freed_by_write  = write_pick & (state_q == DONE);
     assign freed_by_retire = retire_hit;
-    assign freed_by_ack    = ack_free;
+    // An ACK meets none of the events ahead of it above, so its free is taken
+    // from the ACK alone, which keeps the OPEN and stream picks off the credit
+    // return (checked in the transmit side)
+    assign freed_by_ack    = ack;
 
     // A failed or dropped command leaves its entry cleared
     assign entry = clear_q ? 29'd0 : {phy, stp, ncq, target, beat0_q[24:21], reject_q, reason_q, state_q};
