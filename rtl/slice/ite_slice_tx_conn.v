@@ -560,8 +560,9 @@ module ite_slice_tx_conn #(
             // A started frame's first dword is taken from the picked slot
             assert (!frame_start || (frame_first_new ? (frame_slot & slot_arriving) == frame_slot
                                                      : frame_slot == frame_first_slot));
-            // Frames of a stream are SSP frames
+            // Frames of a stream are SSP frames, and an OPEN carries its slot's protocol
             assert (!frame_start || state_q != STREAM || frame_type == TYPE_SSP);
+            assert (!frame_start || state_q != IDLE || frame_open_stp == |(open_select & slot_stp));
         end
     end
 
