@@ -167,18 +167,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          load to one wide-port target, 14 I/Os waited about 1,040 cycles while 153
          later ones were sent, and the specification bounds waiting only in the
          arbiter
-   W-17  the arbiter prefers a phy whose last granted target matches and never      RTL reading
+   W-17  the arbiter prefers a phy whose last granted target matches and never       RTL reading
          clears that flag, where the plan prefers a phy that holds an open
          connection
    W-18  the record hold to the slices is one signal, so one slice's full record     bench probe
          queue holds back the records of all four slices; the interface's record
          section does not state it
-   W-19  the bench's ten runs take about 38 to 40 s of CPU against the 40 s         sign-off bench note
+   W-19  the bench's ten runs take about 38 to 40 s of CPU against the 40 s          sign-off bench note
          budget, and load alone can pass it; the check of the tag pick in tags_full
          relies on the completion FIFO's depth, and would pass without testing the
          owed-ITT case if more pipeline stages absorbed the held answers
-   W-20  the tag allocator's per-slice free flag takes a freed-slot mask's ITTs     RTL reading
+   W-20  the tag allocator's per-slice free flag takes a freed-slot mask's ITTs      RTL reading
          one cycle late, so its assertion now checks the flag against a subset of
          the freed ITTs only; the pipeline model states no cycle at which an STP
          ITT becomes grantable, so the model does not check the 9-cycle figure
+   W-21  the sign-off bench builds the RTL without assertions, so its runs check     run r26
+         none of the RTL's immediate assertions; the own checks evaluate them in
+         short runs only, and the ten bench runs with assertions on were run
+         outside the sign-off command in run r26
    ====  ==========================================================================  =========================
