@@ -176,7 +176,6 @@ module ite_slice_tx_slot (
     wire retire_hit = retire_valid & (retire_slot == beat0_q[7:2]) & (state_q == DONE);
     wire exhausted  = reject_q >= reject_limit;
 
-
     always @* begin
         state_next      = state_q;
         reject_next     = reject_q;
