@@ -172,7 +172,6 @@ module ite_slice_tx_slot (
     reg [1:0] held_entry_next;
     reg       dirty_next;
     reg       clear_next;
-    reg       ack_free;
 
     wire retire_hit = retire_valid & (retire_slot == beat0_q[7:2]) & (state_q == DONE);
     wire exhausted  = reject_q >= reject_limit;
@@ -185,7 +184,6 @@ module ite_slice_tx_slot (
         held_entry_next = held_entry_q;
         dirty_next      = dirty_q;
         clear_next      = clear_q;
-        ack_free        = 1'b0;
 
         // Writer takes the entry as it stands this cycle
         if (write_pick) begin
@@ -240,7 +238,6 @@ module ite_slice_tx_slot (
             // The OPEN slot is returned at the ACK itself
             state_next = FREE;
             dirty_next = 1'b1;
-            ack_free   = 1'b1;
         end else if (nak | (close_fail & (state_q == SENT))) begin
             state_next  = FAILED;
             reason_next = REASON_NAK;
@@ -314,7 +311,10 @@ module ite_slice_tx_slot (
     assign reason          = reason_q;
     assign freed_by_write  = write_pick & (state_q == DONE);
     assign freed_by_retire = retire_hit;
-    assign freed_by_ack    = ack_free;
+    // An ACK meets none of the events ahead of it above, so its free is taken
+    // from the ACK alone, which keeps the OPEN and stream picks off the credit
+    // return (checked in the transmit side)
+    assign freed_by_ack    = ack;
 
     // A failed or dropped command leaves its entry cleared
     assign entry = clear_q ? 29'd0 : {phy, stp, ncq, target, beat0_q[24:21], reject_q, reason_q, state_q};
