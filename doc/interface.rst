@@ -375,8 +375,11 @@ A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08
 SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the top. A
 retry re-enters dispatch with the I/O's own context fields and the count plus one. The
 failed attempt's ITT is freed when its record arrives, and its NCQ tag when the completion
-has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. A retry that
-is not allowed completes with code 5 for a delivery failure and code 1 for a SCSI status.
+has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. Dispatch
+holds one retry at a time, so a record that may be retried waits in the completion unit
+while another retry is on its way to dispatch or waits there, and for one cycle after
+dispatch takes it. A retry that is not allowed completes with code 5 for a delivery failure
+and code 1 for a SCSI status.
 Reject without retry (reason 1) is never retried. The engine has no time-out of its own for
 an I/O whose response never arrives.
 

@@ -185,7 +185,10 @@ arbiter, the OPEN-slot credit counters, the free-tag counters and the allocator 
 together, and the grant feeds only registers. Credits and free-tag counts are counted down
 by the grant itself, so two grants on back-to-back cycles never share the last credit or
 the last free tag of a slice. The ITT is taken in the next cycle from a free mask that the
-count guarantees is not empty.
+count guarantees is not empty. A slice's credit, its free-tag flag and its request lane
+are combined into one register for each phy, beside the grant logic, from the values that
+their sources will hold in the next cycle. The grant therefore starts from registers of
+its own, and no condition comes from another unit in that cycle.
 
 3.4 Response to grantable
 -------------------------
@@ -220,7 +223,8 @@ cycle 4 and combined in cycle 5, where the ITT is freed. The 256-bit lookup and 
 mask updates therefore fall in different cycles. The allocator's per-slice free flag takes
 a record's ITT in the cycle that it is freed, but takes the ITTs of a freed-slot mask only
 from its registered free mask, one cycle later, so that no 64-bit OR of a mask lies on the
-path from the return registers to that flag.
+path from the return registers to that flag. The ITTs that an isolation abort frees are
+taken the same way, one cycle later, since their slices are isolated and take no grant.
 
 The NCQ tags of a good SDB FIS are not freed from its SActive bits. The freed-slot masks
 mark each matched I/O as owed a completion, and the completion unit enters the I/O's NCQ
@@ -300,8 +304,11 @@ with ``scan_en`` opens every clock gate. Clock gates are ``sg13g2_slgcp_1`` cell
 ``ite_clock_gate`` on wide register banks with a common enable: OPEN slots, context and
 descriptor registers, sense staging. Each level has a March C- controller for its own
 SRAMs, running through the macros' BIST ports at the core clock. The top starts the slices'
-controllers with its own and combines their results, clamped for slices 2 and 3. Scan
-shift and MBIST are separate sign-off modes.
+controllers with its own and combines their results, clamped for slices 2 and 3. The top's
+four SRAMs stand apart, so its controller compares each SRAM's read word in a register
+beside that SRAM and sets its fail bit from these a cycle later, in the cycle that sets its
+done bit. Its write word, whose backgrounds all repeat every two bits, comes from two
+registers. Scan shift and MBIST are separate sign-off modes.
 
 6. Power intent
 ===============

@@ -6,7 +6,10 @@ module ite_mbist #(
     parameter ADDR_WIDTH = 8,
     parameter DATA_WIDTH = 64,
     parameter MEMORIES   = 1,
-    parameter READ_STAGES = 0
+    parameter READ_STAGES = 0,
+    // Memories far apart: the write word comes from two registers, and each memory's
+    // read word is compared in a register of its own before the fail flag
+    parameter SPREAD      = 0
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -52,7 +55,7 @@ module ite_mbist #(
     reg                   issue_we;
     reg                   issue_re;
     reg  [ADDR_WIDTH-1:0] issue_addr;
-    reg  [DATA_WIDTH-1:0] issue_wdata;
+    wire [DATA_WIDTH-1:0] issue_wdata;
     reg  [2:0]            issue_expect;
 
     reg                   read_1;
@@ -98,9 +101,9 @@ module ite_mbist #(
     wire [MEMORIES:0]     select_2_shift = {select_2, expect_2[2]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [DATA_WIDTH-1:0] captured;
+    wire                  mismatch;
     wire                  capture_scan;
-    wire                  mismatch     = |(captured ^ expect_word);
+    wire                  write_scan;
 
     // =======================================================================
     // Run control
@@ -152,7 +155,7 @@ module ite_mbist #(
             fail_flag <= done_flag;
         else if (launch)
             fail_flag <= 1'b0;
-        else if (read_2 & mismatch)
+        else if (mismatch)
             fail_flag <= 1'b1;
     end
 
@@ -269,20 +272,46 @@ module ite_mbist #(
             issue_addr <= address;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            issue_wdata <= {DATA_WIDTH{1'b0}};
-        else if (scan_en)
-            issue_wdata <= {issue_wdata[DATA_WIDTH-2:0], issue_addr[ADDR_WIDTH-1]};
-        else if (running)
-            issue_wdata <= write_word;
-    end
+    generate
+        if (SPREAD == 0) begin : g_word
+            reg [DATA_WIDTH-1:0] word;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    word <= {DATA_WIDTH{1'b0}};
+                else if (scan_en)
+                    word <= {word[DATA_WIDTH-2:0], issue_addr[ADDR_WIDTH-1]};
+                else if (running)
+                    word <= write_word;
+            end
+
+            assign issue_wdata = word;
+            assign write_scan  = word[DATA_WIDTH-1];
+        end else begin : g_pair
+            // Every background repeats every two bits, so one register holds the even bits
+            // and one the odd bits. Both load in every cycle: the word matters only while
+            // running, and then it equals the one-register form.
+            reg [1:0] pair;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    pair <= 2'd0;
+                else if (scan_en)
+                    pair <= {pair[0], issue_addr[ADDR_WIDTH-1]};
+                else
+                    pair <= write_word[1:0];
+            end
+
+            assign issue_wdata = {(DATA_WIDTH/2){pair}};
+            assign write_scan  = pair[1];
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             issue_expect <= 3'd0;
         else if (scan_en)
-            issue_expect <= {issue_expect[1:0], issue_wdata[DATA_WIDTH-1]};
+            issue_expect <= {issue_expect[1:0], write_scan};
         else if (running)
             issue_expect <= {background, op_value};
     end
@@ -390,8 +419,8 @@ module ite_mbist #(
             select_2 <= late[MEMORIES-1:0];
     end
 
-    // One capture register per memory, selected after the register
-    wire [MEMORIES*DATA_WIDTH-1:0] selected;
+    // One capture register per memory
+    wire [MEMORIES*DATA_WIDTH-1:0] captures;
     wire [MEMORIES:0]              capture_chain;
 
     assign capture_chain[0] = select_2[MEMORIES-1];
@@ -410,19 +439,53 @@ module ite_mbist #(
                     capture <= bist_rdata[m*DATA_WIDTH +: DATA_WIDTH];
             end
 
-            assign capture_chain[m+1] = capture[DATA_WIDTH-1];
+            assign capture_chain[m+1]                   = capture[DATA_WIDTH-1];
+            assign captures[m*DATA_WIDTH +: DATA_WIDTH] = capture;
+        end
 
-            if (m == 0) begin : g_first
-                assign selected[DATA_WIDTH-1:0] = capture & {DATA_WIDTH{select_2[0]}};
-            end else begin : g_next
-                assign selected[m*DATA_WIDTH +: DATA_WIDTH] = selected[(m-1)*DATA_WIDTH +: DATA_WIDTH]
-                                                             | (capture & {DATA_WIDTH{select_2[m]}});
+        if (SPREAD == 0) begin : g_check
+            // The memory under test is selected after the capture registers
+            wire [MEMORIES*DATA_WIDTH-1:0] selected;
+
+            for (m = 0; m < MEMORIES; m = m + 1) begin : g_select
+                if (m == 0) begin : g_first
+                    assign selected[DATA_WIDTH-1:0] = captures[DATA_WIDTH-1:0] & {DATA_WIDTH{select_2[0]}};
+                end else begin : g_next
+                    assign selected[m*DATA_WIDTH +: DATA_WIDTH] = selected[(m-1)*DATA_WIDTH +: DATA_WIDTH]
+                                                                 | (captures[m*DATA_WIDTH +: DATA_WIDTH]
+                                                                    & {DATA_WIDTH{select_2[m]}});
+                end
             end
+
+            assign mismatch     = read_2 & (|(selected[(MEMORIES-1)*DATA_WIDTH +: DATA_WIDTH] ^ expect_word));
+            assign capture_scan = capture_chain[MEMORIES];
+        end else begin : g_split_check
+            // Each memory's word is compared beside its capture register, and the fail flag
+            // takes the results a cycle later, together with the done flag
+            wire [MEMORIES-1:0] differs;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [MEMORIES:0]   differs_shift = {differs, capture_chain[MEMORIES]};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            for (m = 0; m < MEMORIES; m = m + 1) begin : g_compare
+                reg differ;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        differ <= 1'b0;
+                    else if (scan_en)
+                        differ <= differs_shift[m];
+                    else
+                        differ <= read_2 & select_2[m] & (|(captures[m*DATA_WIDTH +: DATA_WIDTH] ^ expect_word));
+                end
+
+                assign differs[m] = differ;
+            end
+
+            assign mismatch     = |differs;
+            assign capture_scan = differs[MEMORIES-1];
         end
     endgenerate
-
-    assign captured     = selected[(MEMORIES-1)*DATA_WIDTH +: DATA_WIDTH];
-    assign capture_scan = capture_chain[MEMORIES];
 
     // =======================================================================
     // Outputs

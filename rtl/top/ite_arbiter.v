@@ -18,8 +18,8 @@ module ite_arbiter (
 
     // Slice state
     input  wire [7:0]   ret_credit,
-    input  wire [3:0]   tag_any,
-    input  wire [3:0]   lane_busy,
+    input  wire [3:0]   tag_any_next,
+    input  wire [3:0]   lane_busy_next,
     input  wire [7:0]   phy_enable,
     input  wire         isolate,
     input  wire         credit_reset,
@@ -78,12 +78,13 @@ module ite_arbiter (
     // Grant
     // -----------------------------------------------------------------------
 
-    // Slice conditions are kept in registers. The slice granted last cycle is excluded
-    // until its credit and tag counts have taken the grant.
-    reg  [3:0] slice_ready;
-    reg  [3:0] slice_granted;
-    wire [3:0] slice_ok = slice_ready & tag_any & ~lane_busy & ~slice_granted;
-    wire [7:0] phy_ok   = {{2{slice_ok[3]}}, {2{slice_ok[2]}}, {2{slice_ok[1]}}, {2{slice_ok[0]}}};
+    // A slice's credit, free-tag flag and request lane are combined into one register a
+    // phy, here beside the grant logic, from the next-cycle values of their sources. The
+    // slice granted last cycle is excluded until its credit and tag counts have taken the
+    // grant. Both registers hold one copy a phy, so each bit drives only that phy's column.
+    reg  [7:0] phy_open;
+    reg  [7:0] phy_granted;
+    wire [7:0] phy_ok = phy_open & ~phy_granted;
 
     wire [63:0] candidate;
     wire [63:0] preferred;
@@ -288,11 +289,14 @@ module ite_arbiter (
         end
     end
 
-    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 4 + 4 + 4 + 2;
+    wire [3:0] slice_open_next    = slice_ready_next & tag_any_next & ~lane_busy_next;
+    wire [3:0] slice_granted_next = {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
+
+    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 8 + 8 + 4 + 2;
 
     wire [CTRL-1:0] ctrl_chain = {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
                                   rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
-                                  grant_slices, slice_ready, slice_granted, drain_pick_valid, drain_pick_index,
+                                  grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index,
                                   room_one, room_two};
 
     always @(posedge clk or negedge rst_n) begin
@@ -310,8 +314,8 @@ module ite_arbiter (
             grant_valid   <= 1'b0;
             grant_phy     <= 3'd0;
             grant_slices  <= 4'd0;
-            slice_ready   <= 4'd0;
-            slice_granted <= 4'd0;
+            phy_open      <= 8'd0;
+            phy_granted   <= 8'd0;
             drain_pick_valid <= 1'b0;
             drain_pick_index <= 3'd0;
             room_one      <= 1'b1;
@@ -319,7 +323,7 @@ module ite_arbiter (
         end else if (scan_en) begin
             {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
              rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
-             grant_slices, slice_ready, slice_granted, drain_pick_valid, drain_pick_index,
+             grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index,
              room_one, room_two} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             req_valid     <= (req_valid & ~grant_clear & ~drain_clear) | push_set;
@@ -331,10 +335,12 @@ module ite_arbiter (
             credit_in     <= ret_credit;
             grant_valid   <= pick_any;
             last_valid    <= last_valid | grant_phy_onehot;
-            slice_ready   <= slice_ready_next;
-            slice_granted <= {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
+            phy_open      <= {{2{slice_open_next[3]}}, {2{slice_open_next[2]}},
+                              {2{slice_open_next[1]}}, {2{slice_open_next[0]}}};
+            phy_granted   <= {{2{slice_granted_next[3]}}, {2{slice_granted_next[2]}},
+                              {2{slice_granted_next[1]}}, {2{slice_granted_next[0]}}};
             // A copy of the granted slice for the allocator, kept off the grant's own path
-            grant_slices  <= {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
+            grant_slices  <= slice_granted_next;
             drain_pick_valid <= drain_any & |(drain_onehot & path_lost_next);
             drain_pick_index <= drain_index;
             room_one      <= room_one_next;
@@ -395,11 +401,14 @@ module ite_arbiter (
         if (rst_n && !scan_en && !test_mode) begin
             // The grant goes to a valid request on an eligible phy with credit and a free tag
             assert (!pick_any || (req_valid[pick_index] && req_eligible[pick_index*8 + phy_index]
-                                  && slice_ok[phy_index[2:1]]));
+                                  && phy_ok[phy_index]));
             assert (!pick_any || (phy_any && (phy_onehot & (phy_onehot - 8'd1)) == 8'd0));
             // Credits never underflow
             assert (!grant_valid || credit[grant_slice*4 +: 4] != 4'd0);
-            assert (!grant_valid || tag_any[grant_slice]);
+            // The phys of a slice hold equal copies, and the granted copies equal the allocator's
+            assert ((phy_open[7:1] & 7'h55) == (phy_open[6:0] & 7'h55));
+            assert ((phy_granted[7:1] & 7'h55) == (phy_granted[6:0] & 7'h55));
+            assert ({phy_granted[6], phy_granted[4], phy_granted[2], phy_granted[0]} == grant_slices);
             assert (!push_valid || free_any);
         end
     end

@@ -135,6 +135,7 @@ module ite_completion (
     reg [11:0]  fifo_write_ptr;
     reg [31:0]  fifo_read_sel;
     reg [15:0]  fifo_count;
+    reg         retry_held;
 
     wire [735:0] fifo_data;
 
@@ -214,9 +215,13 @@ module ite_completion (
     wire rq_free  = ~rq_valid | rq_move;
     wire can_take = rq_free & ~hold & cpl_room & pf_room;
 
+    // Dispatch's retry register is read a cycle late through retry_held, which a push
+    // here also sets, so it is high whenever that register is. A retryable head therefore
+    // waits one cycle more after dispatch takes a retry, and the long wire from dispatch
+    // ends at a register.
     wire retry_inflight = (rq_valid & rq_item[2]) | (p1_valid & p1_item[2])
                         | (p2_valid & p2_item[2]) | (p3_valid & p3_item[2]);
-    wire retry_free     = ~retry_busy & ~retry_inflight;
+    wire retry_free     = ~retry_held & ~retry_inflight;
 
     // Halts
     wire [3:0] halt_onehot;
@@ -535,7 +540,6 @@ module ite_completion (
     wire [127:0] abort_set  = abort_held & {128{abort_now}};
     wire [127:0] abort_quar = abort_set & awaiting_sw;
     wire [127:0] abort_free = abort_set & ~awaiting_sw;
-    wire [127:0] held_free  = abort_held & ~awaiting_sw;
 
     wire [255:0] release_free;
 
@@ -549,12 +553,15 @@ module ite_completion (
 
     assign free_set    = {abort_free, 128'd0} | release_free;
 
-    // Slices that get a tag back in this cycle, found without the release decoder
+    // Slices that get a tag back in this cycle, found without the release decoder. Tags
+    // freed by the abort are left out: their slices are isolated and take no grant, and
+    // the allocator counts them a cycle later from its free mask, which keeps the pending
+    // mask and the 64-bit ORs off the path to its flag.
     wire       release_now   = release_stage[3];
     wire [3:0] release_slice = {release_now & (itt[7:6] == 2'd3), release_now & (itt[7:6] == 2'd2),
                                 release_now & (itt[7:6] == 2'd1), release_now & (itt[7:6] == 2'd0)};
 
-    assign free_any = release_slice | {abort_now & (|held_free[127:64]), abort_now & (|held_free[63:0]), 2'b00};
+    assign free_any = release_slice;
 
     wire [255:0] release_set_next = (release_set | (quarantine_mask & {256{quarantine_release}})) & ~release_free;
 
@@ -599,7 +606,7 @@ module ite_completion (
     end
 
     localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1 + 4 + 32
-                    + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256;
+                    + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
@@ -607,7 +614,7 @@ module ite_completion (
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
                                   release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-                                  rec_fifo_high, stat_abort_seen, stat_quarantine};
+                                  rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held};
 
     reg [11:0] write_ptr_next;
     reg [31:0] read_sel_next;
@@ -665,6 +672,7 @@ module ite_completion (
             rec_fifo_high    <= 1'b0;
             stat_abort_seen  <= 1'b0;
             stat_quarantine  <= 1'b0;
+            retry_held       <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
@@ -672,7 +680,7 @@ module ite_completion (
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
              release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen, stat_quarantine} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -743,6 +751,8 @@ module ite_completion (
 
             req_retire_valid <= retire_next;
             req_retire_slot  <= retire_slot_next;
+
+            retry_held <= retry_busy | retry_now;
         end
     end
 
@@ -775,6 +785,8 @@ module ite_completion (
                     && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));
             assert ((halt_push & halt_valid & ~halt_clear) == 4'd0);
             assert (!(retry_push && retry_busy));
+            // The late view of the retry register never misses it
+            assert (!retry_busy || retry_held);
             // Tags owed a completion are owed once
             assert (((owed_good_set | owed_fail_set) & (owed | owed_abort_all)) == 256'd0);
             // The release flags follow the items in the stages

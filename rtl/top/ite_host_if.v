@@ -44,9 +44,14 @@ module ite_host_if (
     wire desc_accept = host_desc_valid & skid_ready;
     wire desc_pop    = desc_take & (skid_count != 2'd0);
 
-    wire head_load = (desc_accept & ((skid_count == 2'd0) | ((skid_count == 2'd1) & desc_pop)))
-                   | (desc_pop & (skid_count == 2'd2));
-    wire tail_load = desc_accept & (skid_count == 2'd1) & ~desc_pop;
+    // The bank enables leave out desc_take, which comes late from dispatch through the
+    // completion unit, and the gate's enable is timed against the early clock at the gate.
+    // The head bank is enabled whenever it may change and keeps its word by a data select.
+    // The tail bank also takes a descriptor that goes straight to the head, when it holds
+    // nothing valid.
+    wire head_enable = desc_accept | (skid_count == 2'd2);
+    wire head_keep   = ~desc_pop & (skid_count != 2'd0);
+    wire tail_enable = desc_accept & (skid_count == 2'd1);
 
     wire [1:0] skid_count_next = skid_count + {1'b0, desc_accept} - {1'b0, desc_pop};
 
@@ -77,14 +82,14 @@ module ite_host_if (
 
     ite_clock_gate u_head_gate (
         .clk       (clk),
-        .enable    (head_load),
+        .enable    (head_enable),
         .scan_en   (scan_en),
         .gated_clk (head_clk)
     );
 
     ite_clock_gate u_tail_gate (
         .clk       (clk),
-        .enable    (tail_load),
+        .enable    (tail_enable),
         .scan_en   (scan_en),
         .gated_clk (tail_clk)
     );
@@ -92,6 +97,8 @@ module ite_host_if (
     always @(posedge head_clk) begin
         if (scan_en) begin
             skid_head <= {skid_head[126:0], skid_scan_in};
+        end else if (head_keep) begin
+            skid_head <= skid_head;
         end else if (skid_count == 2'd2) begin
             skid_head <= skid_tail;
         end else begin

@@ -16,7 +16,7 @@ module ite_req_sender (
     input  wire [114:0] grant_io,
     input  wire [7:0]   alloc_itt,
     input  wire [255:0] pending_mask,
-    output reg  [3:0]   lane_busy,
+    output reg  [3:0]   lane_busy_next,
     output wire [3:0]   lane_idle,
 
     // Context interlock
@@ -138,7 +138,6 @@ module ite_req_sender (
 
     reg [11:0] lane_state_next;
     reg [3:0]  lane_pending_next;
-    reg [3:0]  lane_busy_next;
     integer n;
 
     always @* begin
@@ -199,9 +198,9 @@ module ite_req_sender (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 12 + 4 + 32 + 4 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8;
+    localparam CTRL = 12 + 4 + 32 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8;
 
-    wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
+    wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending,
                                   ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
                                   check_itt};
 
@@ -211,7 +210,6 @@ module ite_req_sender (
             lane_phy     <= 4'd0;
             lane_itt     <= 32'd0;
             lane_pending <= 4'd0;
-            lane_busy    <= 4'd0;
             ctx_en       <= 1'b0;
             ctx_we       <= 1'b0;
             ctx_addr     <= 8'd0;
@@ -222,13 +220,12 @@ module ite_req_sender (
             check_lane   <= 2'd0;
             check_itt    <= 8'd0;
         end else if (scan_en) begin
-            {lane_state, lane_phy, lane_itt, lane_pending, lane_busy,
+            {lane_state, lane_phy, lane_itt, lane_pending,
              ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
              check_itt} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             lane_state   <= lane_state_next;
             lane_pending <= lane_pending_next;
-            lane_busy    <= lane_busy_next;
             lane_phy     <= lane_phy_next;
             lane_itt     <= lane_itt_next;
             check_valid  <= grant_valid;

@@ -205,7 +205,7 @@ module ite_resp_match (
     // Slices that get a record's tag back in this cycle, found without the decoded vectors.
     // Tags of the freed-slot masks are left out: the allocator sees them one cycle later in
     // its registered free mask, which keeps the 64-bit OR of each mask, spread along the
-    // return registers, off the path to tag_any.
+    // return registers, off the path to the allocator's free flag.
     reg [3:0] free_any_next;
     integer   y;
     integer   z;

@@ -28,8 +28,8 @@ module ite_tag_alloc (
     input  wire         pending_clear_valid,
     input  wire [7:0]   pending_clear_itt,
 
-    // State
-    output reg  [3:0]   tag_any,
+    // State; the free flags of the next cycle are registered in the arbiter
+    output wire [3:0]   tag_any_next,
     output wire [127:0] free_mask_sw,
     output wire [255:0] quarantine_mask,
     output wire [255:0] pending_mask,
@@ -159,7 +159,6 @@ module ite_tag_alloc (
     // completions free in the cycle come in as one bit a slice from their sources, which
     // keeps the wide OR of the decoded free vectors off this path. Tags of the slices'
     // freed-slot masks are counted a cycle later, from the free mask.
-    wire [3:0] tag_any_next;
 
     genvar s;
 
@@ -227,9 +226,9 @@ module ite_tag_alloc (
     // Registers
     // -----------------------------------------------------------------------
 
-    localparam CHAIN = 256 * 3 + 256 + 4 + 4 + 9 + 64 + 24;
+    localparam CHAIN = 256 * 3 + 256 + 4 + 9 + 64 + 24;
 
-    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
                               group_count, quarter_count};
 
     always @(posedge clk or negedge rst_n) begin
@@ -239,12 +238,11 @@ module ite_tag_alloc (
             pend_q          <= 256'd0;
             pick_onehot_q   <= {4{64'd1}};
             pick_valid      <= 4'hf;
-            tag_any         <= 4'hf;
             outstanding_sw  <= 9'd0;
             group_count     <= 64'd0;
             quarter_count   <= 24'd0;
         end else if (scan_en) begin
-            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
+            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
              group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
         end else begin
             free_q          <= free_next;
@@ -252,7 +250,6 @@ module ite_tag_alloc (
             pend_q          <= pending_next;
             pick_onehot_q   <= pick_onehot_next;
             pick_valid      <= pick_any;
-            tag_any         <= tag_any_next;
             outstanding_sw  <= outstanding_next;
             group_count     <= group_count_next;
             quarter_count   <= quarter_count_next;

@@ -180,8 +180,8 @@ module ite_top_core (
     wire         pf_halt;
     wire         pf_room;
 
-    wire [3:0]   tag_any;
-    wire [3:0]   lane_busy;
+    wire [3:0]   tag_any_next;
+    wire [3:0]   lane_busy_next;
     wire [3:0]   lane_idle;
     wire         credit_reset;
 
@@ -316,31 +316,31 @@ module ite_top_core (
     );
 
     ite_arbiter u_arbiter (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_mode    (test_mode),
-        .scan_en      (scan_en),
-        .scan_in      (chain_dispatch),
-        .scan_out     (chain_arbiter),
-        .push_valid   (push_valid),
-        .push_io      (push_io),
-        .push_wide    (push_wide),
-        .room         (room),
-        .ret_credit   (ret_credit),
-        .tag_any      (tag_any),
-        .lane_busy    (lane_busy),
-        .phy_enable   (phy_enable),
-        .isolate      (isolate),
-        .credit_reset (credit_reset),
-        .hold         (hold_arbiter),
-        .grant_valid  (grant_valid),
-        .grant_phy    (grant_phy),
-        .grant_slice  (grant_slice),
-        .grant_slices (grant_slices),
-        .grant_io     (grant_io),
-        .drain_valid  (drain_valid),
-        .drain_io     (drain_io),
-        .drain_ready  (drain_ready)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (chain_dispatch),
+        .scan_out       (chain_arbiter),
+        .push_valid     (push_valid),
+        .push_io        (push_io),
+        .push_wide      (push_wide),
+        .room           (room),
+        .ret_credit     (ret_credit),
+        .tag_any_next   (tag_any_next),
+        .lane_busy_next (lane_busy_next),
+        .phy_enable     (phy_enable),
+        .isolate        (isolate),
+        .credit_reset   (credit_reset),
+        .hold           (hold_arbiter),
+        .grant_valid    (grant_valid),
+        .grant_phy      (grant_phy),
+        .grant_slice    (grant_slice),
+        .grant_slices   (grant_slices),
+        .grant_io       (grant_io),
+        .drain_valid    (drain_valid),
+        .drain_io       (drain_io),
+        .drain_ready    (drain_ready)
     );
 
     ite_tag_alloc u_tag_alloc (
@@ -362,7 +362,7 @@ module ite_top_core (
         .pending_set         (match_pending_set | cpl_pending_set),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),
-        .tag_any             (tag_any),
+        .tag_any_next        (tag_any_next),
         .free_mask_sw        (free_mask_sw),
         .quarantine_mask     (quarantine_mask),
         .pending_mask        (pending_mask),
@@ -381,7 +381,7 @@ module ite_top_core (
         .grant_io            (grant_io),
         .alloc_itt           (alloc_itt),
         .pending_mask        (pending_mask),
-        .lane_busy           (lane_busy),
+        .lane_busy_next      (lane_busy_next),
         .lane_idle           (lane_idle),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),

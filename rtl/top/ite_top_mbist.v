@@ -52,7 +52,8 @@ module ite_top_mbist (
     ite_mbist #(
         .ADDR_WIDTH (8),
         .DATA_WIDTH (64),
-        .MEMORIES   (4)
+        .MEMORIES   (4),
+        .SPREAD     (1)
     ) u_engine (
         .clk        (clk),
         .rst_n      (rst_n),
