@@ -981,14 +981,15 @@ and every clock gate is open.
 
 .. table:: Table 12-1. Scan chains of ite_top
 
-   ======  ============  ==========================================
+   ======  ============  ====================================================
    Chain   Clock         Registers
-   ======  ============  ==========================================
+   ======  ============  ====================================================
    0       ``clk``       top clk domain
    1       ``ring_clk``  top ring domain
-   2 + 2i  ``clk``       slice i clk domain (slice ``scan_in[0]``)
+   2 + 2i  ``clk``       slice i clk domain (slice ``scan_in[0]``), then one
+                         top register at the chain's end
    3 + 2i  ``ring_clk``  slice i ring domain (slice ``scan_in[1]``)
-   ======  ============  ==========================================
+   ======  ============  ====================================================
 
 A rising edge on ``mbist_start`` starts March C- on every SRAM of the engine: the top's
 four one after another, and each slice's two one after another, all slices together with

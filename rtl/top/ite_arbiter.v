@@ -210,18 +210,34 @@ module ite_arbiter (
     wire       drain_load  = drain_valid & drain_ready;
     wire [7:0] drain_clear = drain_pick_onehot & {8{drain_load}};
 
-    wire [7:0] drain_onehot;
-    wire [2:0] drain_index;
-    wire       drain_any;
+    // The next choice is searched with and without the request on offer, and
+    // drain_ready, which comes from the completion unit late in the cycle, selects
+    // between the two results. Without an offer both searches are the same.
+    wire [7:0] kept_onehot;
+    wire [2:0] kept_index;
+    wire       kept_any;
+    wire [7:0] moved_onehot;
+    wire [2:0] moved_index;
+    wire       moved_any;
 
     ite_first_set #(
         .WIDTH       (8),
         .INDEX_WIDTH (3)
-    ) u_drain (
-        .vector (no_path & ~drain_clear),
-        .onehot (drain_onehot),
-        .index  (drain_index),
-        .any    (drain_any)
+    ) u_drain_kept (
+        .vector (no_path),
+        .onehot (kept_onehot),
+        .index  (kept_index),
+        .any    (kept_any)
+    );
+
+    ite_first_set #(
+        .WIDTH       (8),
+        .INDEX_WIDTH (3)
+    ) u_drain_moved (
+        .vector (no_path & ~(drain_pick_onehot & {8{drain_valid}})),
+        .onehot (moved_onehot),
+        .index  (moved_index),
+        .any    (moved_any)
     );
 
     wire [7:0] grant_clear = pick_onehot & {8{pick_any}};
@@ -270,6 +286,12 @@ module ite_arbiter (
             end
         end
     end
+
+    // Drain choice of the next cycle, with the path check of the eligibility it holds
+    wire       kept_lost             = kept_any & |(kept_onehot & path_lost_next);
+    wire       moved_lost            = moved_any & |(moved_onehot & path_lost_next);
+    wire       drain_pick_valid_next = drain_ready ? moved_lost : kept_lost;
+    wire [2:0] drain_pick_index_next = drain_ready ? moved_index : kept_index;
 
     wire [7:0] grant_phy_onehot = {7'd0, grant_valid} << grant_phy;
 
@@ -341,8 +363,8 @@ module ite_arbiter (
                               {2{slice_granted_next[1]}}, {2{slice_granted_next[0]}}};
             // A copy of the granted slice for the allocator, kept off the grant's own path
             grant_slices  <= slice_granted_next;
-            drain_pick_valid <= drain_any & |(drain_onehot & path_lost_next);
-            drain_pick_index <= drain_index;
+            drain_pick_valid <= drain_pick_valid_next;
+            drain_pick_index <= drain_pick_index_next;
             room_one      <= room_one_next;
             room_two      <= room_two_next;
             if (pick_any) begin

@@ -38,81 +38,74 @@ module ite_host_if (
 
     reg  [1:0]   skid_count;
     reg          skid_ready;
-    reg  [127:0] skid_head;
-    reg  [127:0] skid_tail;
+    reg          skid_write;
+    reg          skid_read;
+    wire [255:0] skid_data;
 
+    // Two entries in turn: a descriptor is written into the entry under the write pointer
+    // and read from the one under the read pointer. desc_take comes late from dispatch
+    // through the completion unit, so it moves only the read pointer and the count, and
+    // no entry clock gate or data select waits for it.
     wire desc_accept = host_desc_valid & skid_ready;
     wire desc_pop    = desc_take & (skid_count != 2'd0);
-
-    // The bank enables leave out desc_take, which comes late from dispatch through the
-    // completion unit, and the gate's enable is timed against the early clock at the gate.
-    // The head bank is enabled whenever it may change and keeps its word by a data select.
-    // The tail bank also takes a descriptor that goes straight to the head, when it holds
-    // nothing valid.
-    wire head_enable = desc_accept | (skid_count == 2'd2);
-    wire head_keep   = ~desc_pop & (skid_count != 2'd0);
-    wire tail_enable = desc_accept & (skid_count == 2'd1);
 
     wire [1:0] skid_count_next = skid_count + {1'b0, desc_accept} - {1'b0, desc_pop};
 
     assign host_desc_ready = skid_ready;
     assign desc_valid      = (skid_count != 2'd0);
-    assign desc_data       = skid_head;
+    assign desc_data       = skid_read ? skid_data[255:128] : skid_data[127:0];
 
-    wire [2:0] skid_chain = {skid_count, skid_ready};
-    wire       skid_scan_in;
+    wire [4:0] skid_chain = {skid_count, skid_ready, skid_write, skid_read};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_count <= 2'd0;
             skid_ready <= 1'b0;
+            skid_write <= 1'b0;
+            skid_read  <= 1'b0;
         end else if (scan_en) begin
-            {skid_count, skid_ready} <= {skid_chain[1:0], scan_in};
+            {skid_count, skid_ready, skid_write, skid_read} <= {skid_chain[3:0], scan_in};
         end else begin
             skid_count <= skid_count_next;
             skid_ready <= (skid_count_next != 2'd2) & ~hold;
+            skid_write <= skid_write ^ desc_accept;
+            skid_read  <= skid_read ^ desc_pop;
         end
     end
 
-    assign skid_scan_in = skid_chain[2];
+    // Entries, one clock gate each
+    genvar slot;
 
-    // Entry banks
-    wire head_clk;
-    wire tail_clk;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_skid
+            wire        slot_clk;
+            wire        slot_scan_in;
+            reg [127:0] slot_data;
 
-    ite_clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (head_enable),
-        .scan_en   (scan_en),
-        .gated_clk (head_clk)
-    );
+            if (slot == 0) begin : g_first
+                assign slot_scan_in = skid_chain[4];
+            end else begin : g_next
+                assign slot_scan_in = skid_data[127];
+            end
 
-    ite_clock_gate u_tail_gate (
-        .clk       (clk),
-        .enable    (tail_enable),
-        .scan_en   (scan_en),
-        .gated_clk (tail_clk)
-    );
+            ite_clock_gate u_slot_gate (
+                .clk       (clk),
+                .enable    (desc_accept & ((slot == 1) ? skid_write : ~skid_write)),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
 
-    always @(posedge head_clk) begin
-        if (scan_en) begin
-            skid_head <= {skid_head[126:0], skid_scan_in};
-        end else if (head_keep) begin
-            skid_head <= skid_head;
-        end else if (skid_count == 2'd2) begin
-            skid_head <= skid_tail;
-        end else begin
-            skid_head <= host_desc_data;
+            always @(posedge slot_clk) begin
+                if (scan_en) begin
+                    slot_data <= {slot_data[126:0], slot_scan_in};
+                end else begin
+                    slot_data <= host_desc_data;
+                end
+            end
+
+            assign skid_data[slot*128 +: 128] = slot_data;
         end
-    end
-
-    always @(posedge tail_clk) begin
-        if (scan_en) begin
-            skid_tail <= {skid_tail[126:0], skid_head[127]};
-        end else begin
-            skid_tail <= host_desc_data;
-        end
-    end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Completion FIFO
@@ -151,7 +144,7 @@ module ite_host_if (
             fifo_room      <= 1'b0;
             out_valid      <= 1'b0;
         end else if (scan_en) begin
-            {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_tail[127]};
+            {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_data[255]};
         end else begin
             fifo_write_ptr <= fifo_write_ptr + {3'd0, cpl_push};
             // Room for the five completions that can be in flight behind it
@@ -236,6 +229,9 @@ module ite_host_if (
     always @(posedge clk) begin
         if (rst_n && !scan_en && !test_mode) begin
             assert (!(cpl_push && !out_load && fifo_count == 5'd16));
+            // The skid pointers differ exactly when one descriptor is held
+            assert ((skid_write ^ skid_read) == (skid_count == 2'd1));
+            assert (skid_count != 2'd3);
         end
     end
 

@@ -107,20 +107,29 @@ module ite_tag_alloc (
         end
     endgenerate
 
-    // Slot of the granted slice's pick
-    wire [63:0] grant_pick = pick_onehot_q[grant_slice*64 +: 64];
+    // Slot of the granted slice's pick. Every slice's pick is encoded from its register
+    // while the grant's slice arrives, which then selects six bits and not 64.
+    wire [23:0] pick_slots;
 
-    reg [5:0] pick_slot;
-    integer   slot;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_slot
+            reg [5:0] encoded;
+            integer   slot;
 
-    always @* begin
-        pick_slot = 6'd0;
-        for (slot = 0; slot < 64; slot = slot + 1) begin
-            if (grant_pick[slot]) begin
-                pick_slot = pick_slot | slot[5:0];
+            always @* begin
+                encoded = 6'd0;
+                for (slot = 0; slot < 64; slot = slot + 1) begin
+                    if (pick_onehot_q[a*64 + slot]) begin
+                        encoded = encoded | slot[5:0];
+                    end
+                end
             end
+
+            assign pick_slots[a*6 +: 6] = encoded;
         end
-    end
+    endgenerate
+
+    wire [5:0] pick_slot = pick_slots[grant_slice*6 +: 6];
 
     // The granted slice held a free tag when its pick was made
     reg [3:0] pick_valid;

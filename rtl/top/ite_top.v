@@ -676,8 +676,20 @@ module ite_top (
 
             assign slice_mbist_done[i]         = test_out[3];
             assign slice_mbist_fail[i]         = test_out[2];
-            assign scan_out[2+2*i]             = test_out[1];
             assign scan_out[3+2*i]             = test_out[0];
+
+            // A slice's clk chain ends in one top register, because the slices' scan
+            // outputs are up to 4 mm from the test ports on the west edge
+            reg chain_end;
+
+            always @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    chain_end <= 1'b0;
+                else
+                    chain_end <= test_out[1];
+            end
+
+            assign scan_out[2+2*i] = chain_end;
 
             // Only slice 3's ring output leaves the switched domain
             if (i == 3) begin : g_return
