@@ -220,7 +220,9 @@ in the same cycle. The limit is 10 cycles.
 The parts of an SSP record's check (its awaiting bit, another record of the same ITT in
 that cycle, and a free of that ITT in that cycle) are registered separately at the end of
 cycle 4 and combined in cycle 5, where the ITT is freed. The 256-bit lookup and the 256-bit
-mask updates therefore fall in different cycles. The allocator's per-slice free flag takes
+mask updates therefore fall in different cycles. The allocator decodes the freed ITTs from
+these registers itself, beside its masks, and the matcher decodes them again for its
+awaiting-response mask, so no 256-bit vector of record frees crosses between the two. The allocator's per-slice free flag takes
 a record's ITT in the cycle that it is freed, but takes the ITTs of a freed-slot mask only
 from its registered free mask, one cycle later, so that no 64-bit OR of a mask lies on the
 path from the return registers to that flag. The ITTs that an isolation abort frees are

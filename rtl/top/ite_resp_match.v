@@ -23,7 +23,11 @@ module ite_resp_match (
     input  wire         abort_clear,
     output wire [3:0]   rec_arriving,
 
-    // Tag updates
+    // Tag updates. Records free their ITTs through record_free_valid and record_free_itt,
+    // which the allocator decodes beside its masks; free_set and pending_set carry the
+    // freed-slot masks alone.
+    output wire [3:0]   record_free_valid,
+    output wire [31:0]  record_free_itt,
     output wire [255:0] free_set,
     output wire [3:0]   free_any,
     output wire [255:0] pending_set,
@@ -200,7 +204,9 @@ module ite_resp_match (
         end
     endgenerate
 
-    assign free_set      = record_free | freed_gated;
+    assign record_free_valid = free_valid;
+    assign record_free_itt   = free_itt;
+    assign free_set          = freed_gated;
 
     // Slices that get a record's tag back in this cycle, found without the decoded vectors.
     // Tags of the freed-slot masks are left out: the allocator sees them one cycle later in
@@ -229,7 +235,7 @@ module ite_resp_match (
     assign owed_fail_set = failed_gated;
 
     wire [255:0] abort_mask    = {{128{abort_clear}}, 128'd0};
-    wire [255:0] awaiting_next = (awaiting_q | sent_set) & ~pending_set & ~abort_mask;
+    wire [255:0] awaiting_next = (awaiting_q | sent_set) & ~record_free & ~pending_set & ~abort_mask;
 
     // Saturating drop count, counted two cycles after the checks
     reg [3:0] dropped_q;

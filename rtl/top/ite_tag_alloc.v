@@ -18,7 +18,9 @@ module ite_tag_alloc (
     // Allocation in the cycle after the grant
     output wire [7:0]   alloc_itt,
 
-    // Mask updates
+    // Mask updates; a record's ITT comes as its index and is decoded here
+    input  wire [3:0]   record_free_valid,
+    input  wire [31:0]  record_free_itt,
     input  wire [255:0] free_set,
     input  wire [3:0]   free_any,
     input  wire [255:0] quar_set,
@@ -155,13 +157,32 @@ module ite_tag_alloc (
 
     assign alloc_itt = {grant_slice, pick_slot};
 
+    // Records' ITTs, decoded beside the masks from the matcher's registered checks, so that
+    // 36 wires and not two 256-bit vectors cross from the matcher. The matcher decodes
+    // them again for its own awaiting mask.
+    wire [1023:0] record_vec;
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_record_decode
+            ite_decoder #(
+                .INDEX_WIDTH (8)
+            ) u_decode (
+                .enable (record_free_valid[a]),
+                .index  (record_free_itt[a*8 +: 8]),
+                .onehot (record_vec[a*256 +: 256])
+            );
+        end
+    endgenerate
+
+    wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
+
     // -----------------------------------------------------------------------
     // Masks
     // -----------------------------------------------------------------------
 
-    wire [255:0] free_next    = (free_q & ~alloc_vec) | free_set;
+    wire [255:0] free_next    = (free_q & ~alloc_vec) | free_set | record_free;
     wire [255:0] quar_next    = (quar_q | quar_set) & ~quar_clear_vec;
-    wire [255:0] pending_next = (pend_q | pending_set) & ~pending_clear_vec;
+    wire [255:0] pending_next = (pend_q | pending_set | record_free) & ~pending_clear_vec;
 
     // A slice keeps a free tag after an allocation if it held two. This is found from
     // the registered mask in parallel with the allocation itself. Tags that records and
@@ -281,11 +302,13 @@ module ite_tag_alloc (
             // The allocator's copy of the granted slice agrees with the grant registers
             assert (grant_slices == ({3'd0, grant_valid} << grant_slice));
             // No tag is freed while it is free, or allocated twice
-            assert ((free_set & free_q) == 256'd0);
-            assert ((free_set & alloc_vec) == 256'd0);
+            assert (((free_set | record_free) & free_q) == 256'd0);
+            assert (((free_set | record_free) & alloc_vec) == 256'd0);
+            assert ((free_set & record_free) == 256'd0);
             assert ((quar_set & free_q) == 256'd0);
             // A per-slice free bit names only a slice that gets a tag back
-            assert ((free_any & ~{|free_set[255:192], |free_set[191:128], |free_set[127:64], |free_set[63:0]}) == 4'd0);
+            assert ((free_any & ~{|{free_set[255:192], record_free[255:192]}, |{free_set[191:128], record_free[191:128]},
+                                  |{free_set[127:64], record_free[127:64]}, |{free_set[63:0], record_free[63:0]}}) == 4'd0);
         end
     end
 

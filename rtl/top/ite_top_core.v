@@ -197,6 +197,8 @@ module ite_top_core (
 
     wire [7:0]   alloc_itt;
 
+    wire [3:0]   record_free_valid;
+    wire [31:0]  record_free_itt;
     wire [255:0] match_free_set;
     wire [3:0]   match_free_any;
     wire [255:0] match_pending_set;
@@ -354,6 +356,8 @@ module ite_top_core (
         .grant_slice         (grant_slice),
         .grant_slices        (grant_slices),
         .alloc_itt           (alloc_itt),
+        .record_free_valid   (record_free_valid),
+        .record_free_itt     (record_free_itt),
         .free_set            (match_free_set | cpl_free_set),
         .free_any            (match_free_any | cpl_free_any),
         .quar_set            (match_quar_set | cpl_quar_set),
@@ -425,6 +429,8 @@ module ite_top_core (
         .ret_failed_mask   (ret_failed_mask),
         .abort_clear       (credit_reset),
         .rec_arriving      (rec_arriving),
+        .record_free_valid (record_free_valid),
+        .record_free_itt   (record_free_itt),
         .free_set          (match_free_set),
         .free_any          (match_free_any),
         .pending_set       (match_pending_set),
