@@ -299,7 +299,8 @@ Scan, clock gating and MBIST are written in the RTL. Every register except synch
 first stages is on a scan chain through a scan mux in its always block, and an asynchronous
 reset still takes priority. Chains are stitched in the RTL, one per clock domain per
 level and ten at the top, passing the units in placement order; their port bits are listed
-in the ports document.
+in the ports document. Each slice's clk chain ends in one top register on its way to the
+test ports on the west edge, which stand up to 4 mm from the slices' scan outputs.
 
 ``test_mode`` passes the port resets straight to the flops, holds the clamps open, and
 with ``scan_en`` opens every clock gate. Clock gates are ``sg13g2_slgcp_1`` cells behind

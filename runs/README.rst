@@ -43,13 +43,14 @@ record says otherwise. A dash means that the stage was not reached.
    r23   ite_top    clock tree and repair        -2.135    -2996      -0.001     \-        \-     L, 5550 x 4061
    r24   ite_slice  global route and repair      -2.788    -112.0     +0.061     \-        \-     1350 x 1755
    r24   ite_top    clock tree and repair        -1.22     -50.5      +0.060     \-        \-     L, 5550 x 4061
+   r25   ite_top    detailed placement           -0.23     -1.3       \-         \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18 and r20 give the sign-off figures (r20's top from its run so far); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
-endpoints); r17, r19 and r21 give OpenSTA's reading of the placed database in the sign-off
-func mode with ideal clocks, and r24's top its reading after the tree with propagated
-clocks. The overflow is global routing's, and the DRC column counts the detailed router's
+endpoints); r17, r19, r21 and r25 give OpenSTA's reading of the placed database in the
+sign-off func mode with ideal clocks, and r24's top its reading after the tree with
+propagated clocks. The overflow is global routing's, and the DRC column counts the detailed router's
 violations. The pictures of the routed levels (run r20), of the placed slice and of the
 routed trial slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each
 level's GDS or taken from the flow.
@@ -72,4 +73,11 @@ review or failing test that called for it.
    543d248   allocator flag without the freed-mask OR, completion release    placed timing report
              flags, own hold copy for the context read, one-hot dispatch     of run r19
              phase
+   221d4ae   one grant register a phy, late view of the retry register,      placed report of run
+             abort frees out of the allocator flag, skid gate enables, top   r21, tree-stage
+             MBIST write pair and compare beside each SRAM                   report of run r24
+   c81f3ea   chain-end registers, skid entries with pointers, drain choice   placed report of run
+             searched both ways, pick slot encoded per slice                 r25 (first cut)
+   12c224e   record frees decoded in the allocator                           placed report of run
+                                                                             r25 (second cut)
    ========  ==============================================================  ======================

@@ -2003,6 +2003,32 @@
         clk_half = 20.0;
     endtask
 
+    // rst_n clears every clk chain's last register at once in test mode. Random bits
+    // shift on until all five clk chain outputs show a one, and rst_n then falls between
+    // two clock edges: each output must read zero before the next edge.
+    task automatic check_chain_ends_reset();
+        int waited;
+        waited = 0;
+        while (!(scan_out[0] && scan_out[2] && scan_out[4] && scan_out[6] && scan_out[8])) begin
+            @(negedge clk);
+            /*verilator unroll_disable*/
+            for (int c = 0; c < 10; c += 2)
+                scan_in[c] = 1'($urandom);
+            waited++;
+            if (waited > 4096)
+                fail("clk chain outputs never showed ones together");
+        end
+        #(clk_half / 2.0);
+        rst_n = 1'b0;
+        #(clk_half / 4.0);
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 10; c += 2)
+            if (scan_out[c] !== 1'b0)
+                fail($sformatf("clk chain %0d output %b while rst_n is low in test mode", c, scan_out[c]));
+        @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
     task automatic test_scan_mbist();
         watchdog_limit = 200000;
 
@@ -2033,5 +2059,6 @@
         for (int c = 4; c < 10; c++)
             if (scan_length[c] != scan_length[c - 2])
                 fail("slice scan chains differ in length");
+        check_chain_ends_reset();
         compare_slice_resets();
     endtask
