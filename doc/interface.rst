@@ -375,8 +375,11 @@ A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08
 SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the top. A
 retry re-enters dispatch with the I/O's own context fields and the count plus one. The
 failed attempt's ITT is freed when its record arrives, and its NCQ tag when the completion
-has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. A retry that
-is not allowed completes with code 5 for a delivery failure and code 1 for a SCSI status.
+has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. Dispatch
+holds one retry at a time, so a record that may be retried waits in the completion unit
+while another retry is on its way to dispatch or waits there, and for one cycle after
+dispatch takes it. A retry that is not allowed completes with code 5 for a delivery failure
+and code 1 for a SCSI status.
 Reject without retry (reason 1) is never retried. The engine has no time-out of its own for
 an I/O whose response never arrives.
 
@@ -978,14 +981,15 @@ and every clock gate is open.
 
 .. table:: Table 12-1. Scan chains of ite_top
 
-   ======  ============  ==========================================
+   ======  ============  ====================================================
    Chain   Clock         Registers
-   ======  ============  ==========================================
+   ======  ============  ====================================================
    0       ``clk``       top clk domain
    1       ``ring_clk``  top ring domain
-   2 + 2i  ``clk``       slice i clk domain (slice ``scan_in[0]``)
+   2 + 2i  ``clk``       slice i clk domain (slice ``scan_in[0]``), then one
+                         top register at the chain's end
    3 + 2i  ``ring_clk``  slice i ring domain (slice ``scan_in[1]``)
-   ======  ============  ==========================================
+   ======  ============  ====================================================
 
 A rising edge on ``mbist_start`` starts March C- on every SRAM of the engine: the top's
 four one after another, and each slice's two one after another, all slices together with

@@ -18,7 +18,9 @@ module ite_tag_alloc (
     // Allocation in the cycle after the grant
     output wire [7:0]   alloc_itt,
 
-    // Mask updates
+    // Mask updates; a record's ITT comes as its index and is decoded here
+    input  wire [3:0]   record_free_valid,
+    input  wire [31:0]  record_free_itt,
     input  wire [255:0] free_set,
     input  wire [3:0]   free_any,
     input  wire [255:0] quar_set,
@@ -28,8 +30,8 @@ module ite_tag_alloc (
     input  wire         pending_clear_valid,
     input  wire [7:0]   pending_clear_itt,
 
-    // State
-    output reg  [3:0]   tag_any,
+    // State; the free flags of the next cycle are registered in the arbiter
+    output wire [3:0]   tag_any_next,
     output wire [127:0] free_mask_sw,
     output wire [255:0] quarantine_mask,
     output wire [255:0] pending_mask,
@@ -107,20 +109,29 @@ module ite_tag_alloc (
         end
     endgenerate
 
-    // Slot of the granted slice's pick
-    wire [63:0] grant_pick = pick_onehot_q[grant_slice*64 +: 64];
+    // Slot of the granted slice's pick. Every slice's pick is encoded from its register
+    // while the grant's slice arrives, which then selects six bits and not 64.
+    wire [23:0] pick_slots;
 
-    reg [5:0] pick_slot;
-    integer   slot;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_slot
+            reg [5:0] encoded;
+            integer   slot;
 
-    always @* begin
-        pick_slot = 6'd0;
-        for (slot = 0; slot < 64; slot = slot + 1) begin
-            if (grant_pick[slot]) begin
-                pick_slot = pick_slot | slot[5:0];
+            always @* begin
+                encoded = 6'd0;
+                for (slot = 0; slot < 64; slot = slot + 1) begin
+                    if (pick_onehot_q[a*64 + slot]) begin
+                        encoded = encoded | slot[5:0];
+                    end
+                end
             end
+
+            assign pick_slots[a*6 +: 6] = encoded;
         end
-    end
+    endgenerate
+
+    wire [5:0] pick_slot = pick_slots[grant_slice*6 +: 6];
 
     // The granted slice held a free tag when its pick was made
     reg [3:0] pick_valid;
@@ -146,20 +157,38 @@ module ite_tag_alloc (
 
     assign alloc_itt = {grant_slice, pick_slot};
 
+    // Records' ITTs, decoded beside the masks from the matcher's registered checks, so that
+    // 36 wires and not two 256-bit vectors cross from the matcher. The matcher decodes
+    // them again for its own awaiting mask.
+    wire [1023:0] record_vec;
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_record_decode
+            ite_decoder #(
+                .INDEX_WIDTH (8)
+            ) u_decode (
+                .enable (record_free_valid[a]),
+                .index  (record_free_itt[a*8 +: 8]),
+                .onehot (record_vec[a*256 +: 256])
+            );
+        end
+    endgenerate
+
+    wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
+
     // -----------------------------------------------------------------------
     // Masks
     // -----------------------------------------------------------------------
 
-    wire [255:0] free_next    = (free_q & ~alloc_vec) | free_set;
+    wire [255:0] free_next    = (free_q & ~alloc_vec) | free_set | record_free;
     wire [255:0] quar_next    = (quar_q | quar_set) & ~quar_clear_vec;
-    wire [255:0] pending_next = (pend_q | pending_set) & ~pending_clear_vec;
+    wire [255:0] pending_next = (pend_q | pending_set | record_free) & ~pending_clear_vec;
 
     // A slice keeps a free tag after an allocation if it held two. This is found from
     // the registered mask in parallel with the allocation itself. Tags that records and
     // completions free in the cycle come in as one bit a slice from their sources, which
     // keeps the wide OR of the decoded free vectors off this path. Tags of the slices'
     // freed-slot masks are counted a cycle later, from the free mask.
-    wire [3:0] tag_any_next;
 
     genvar s;
 
@@ -227,9 +256,9 @@ module ite_tag_alloc (
     // Registers
     // -----------------------------------------------------------------------
 
-    localparam CHAIN = 256 * 3 + 256 + 4 + 4 + 9 + 64 + 24;
+    localparam CHAIN = 256 * 3 + 256 + 4 + 9 + 64 + 24;
 
-    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
                               group_count, quarter_count};
 
     always @(posedge clk or negedge rst_n) begin
@@ -239,12 +268,11 @@ module ite_tag_alloc (
             pend_q          <= 256'd0;
             pick_onehot_q   <= {4{64'd1}};
             pick_valid      <= 4'hf;
-            tag_any         <= 4'hf;
             outstanding_sw  <= 9'd0;
             group_count     <= 64'd0;
             quarter_count   <= 24'd0;
         end else if (scan_en) begin
-            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, tag_any, outstanding_sw,
+            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
              group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
         end else begin
             free_q          <= free_next;
@@ -252,7 +280,6 @@ module ite_tag_alloc (
             pend_q          <= pending_next;
             pick_onehot_q   <= pick_onehot_next;
             pick_valid      <= pick_any;
-            tag_any         <= tag_any_next;
             outstanding_sw  <= outstanding_next;
             group_count     <= group_count_next;
             quarter_count   <= quarter_count_next;
@@ -275,11 +302,13 @@ module ite_tag_alloc (
             // The allocator's copy of the granted slice agrees with the grant registers
             assert (grant_slices == ({3'd0, grant_valid} << grant_slice));
             // No tag is freed while it is free, or allocated twice
-            assert ((free_set & free_q) == 256'd0);
-            assert ((free_set & alloc_vec) == 256'd0);
+            assert (((free_set | record_free) & free_q) == 256'd0);
+            assert (((free_set | record_free) & alloc_vec) == 256'd0);
+            assert ((free_set & record_free) == 256'd0);
             assert ((quar_set & free_q) == 256'd0);
             // A per-slice free bit names only a slice that gets a tag back
-            assert ((free_any & ~{|free_set[255:192], |free_set[191:128], |free_set[127:64], |free_set[63:0]}) == 4'd0);
+            assert ((free_any & ~{|{free_set[255:192], record_free[255:192]}, |{free_set[191:128], record_free[191:128]},
+                                  |{free_set[127:64], record_free[127:64]}, |{free_set[63:0], record_free[63:0]}}) == 4'd0);
         end
     end
 

@@ -180,8 +180,8 @@ module ite_top_core (
     wire         pf_halt;
     wire         pf_room;
 
-    wire [3:0]   tag_any;
-    wire [3:0]   lane_busy;
+    wire [3:0]   tag_any_next;
+    wire [3:0]   lane_busy_next;
     wire [3:0]   lane_idle;
     wire         credit_reset;
 
@@ -197,6 +197,8 @@ module ite_top_core (
 
     wire [7:0]   alloc_itt;
 
+    wire [3:0]   record_free_valid;
+    wire [31:0]  record_free_itt;
     wire [255:0] match_free_set;
     wire [3:0]   match_free_any;
     wire [255:0] match_pending_set;
@@ -316,31 +318,31 @@ module ite_top_core (
     );
 
     ite_arbiter u_arbiter (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_mode    (test_mode),
-        .scan_en      (scan_en),
-        .scan_in      (chain_dispatch),
-        .scan_out     (chain_arbiter),
-        .push_valid   (push_valid),
-        .push_io      (push_io),
-        .push_wide    (push_wide),
-        .room         (room),
-        .ret_credit   (ret_credit),
-        .tag_any      (tag_any),
-        .lane_busy    (lane_busy),
-        .phy_enable   (phy_enable),
-        .isolate      (isolate),
-        .credit_reset (credit_reset),
-        .hold         (hold_arbiter),
-        .grant_valid  (grant_valid),
-        .grant_phy    (grant_phy),
-        .grant_slice  (grant_slice),
-        .grant_slices (grant_slices),
-        .grant_io     (grant_io),
-        .drain_valid  (drain_valid),
-        .drain_io     (drain_io),
-        .drain_ready  (drain_ready)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (chain_dispatch),
+        .scan_out       (chain_arbiter),
+        .push_valid     (push_valid),
+        .push_io        (push_io),
+        .push_wide      (push_wide),
+        .room           (room),
+        .ret_credit     (ret_credit),
+        .tag_any_next   (tag_any_next),
+        .lane_busy_next (lane_busy_next),
+        .phy_enable     (phy_enable),
+        .isolate        (isolate),
+        .credit_reset   (credit_reset),
+        .hold           (hold_arbiter),
+        .grant_valid    (grant_valid),
+        .grant_phy      (grant_phy),
+        .grant_slice    (grant_slice),
+        .grant_slices   (grant_slices),
+        .grant_io       (grant_io),
+        .drain_valid    (drain_valid),
+        .drain_io       (drain_io),
+        .drain_ready    (drain_ready)
     );
 
     ite_tag_alloc u_tag_alloc (
@@ -354,6 +356,8 @@ module ite_top_core (
         .grant_slice         (grant_slice),
         .grant_slices        (grant_slices),
         .alloc_itt           (alloc_itt),
+        .record_free_valid   (record_free_valid),
+        .record_free_itt     (record_free_itt),
         .free_set            (match_free_set | cpl_free_set),
         .free_any            (match_free_any | cpl_free_any),
         .quar_set            (match_quar_set | cpl_quar_set),
@@ -362,7 +366,7 @@ module ite_top_core (
         .pending_set         (match_pending_set | cpl_pending_set),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),
-        .tag_any             (tag_any),
+        .tag_any_next        (tag_any_next),
         .free_mask_sw        (free_mask_sw),
         .quarantine_mask     (quarantine_mask),
         .pending_mask        (pending_mask),
@@ -381,7 +385,7 @@ module ite_top_core (
         .grant_io            (grant_io),
         .alloc_itt           (alloc_itt),
         .pending_mask        (pending_mask),
-        .lane_busy           (lane_busy),
+        .lane_busy_next      (lane_busy_next),
         .lane_idle           (lane_idle),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),
@@ -425,6 +429,8 @@ module ite_top_core (
         .ret_failed_mask   (ret_failed_mask),
         .abort_clear       (credit_reset),
         .rec_arriving      (rec_arriving),
+        .record_free_valid (record_free_valid),
+        .record_free_itt   (record_free_itt),
         .free_set          (match_free_set),
         .free_any          (match_free_any),
         .pending_set       (match_pending_set),
