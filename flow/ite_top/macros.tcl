@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macros.tcl : slices along the south edge, SRAM pairs in the west arm
+# macros.tcl : slices along the south edge, SRAM row in the west arm
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -57,21 +57,19 @@ foreach slice $slices {
 # Top SRAMs
 # ---------------------------------------------------------------------------
 
-# Two facing pairs at the north edge of the west arm, west of the central
-# logic: context A and B, then SAS addresses and attributes nearest to it.
-# Each macro stands turned so that its pin edge runs north-south, R90 (pins
-# east) on the west side of a pair and R270 (pins west) on the east side,
-# and both pin edges face a 140 um channel that opens south to the logic.
-# Stacked unturned in the middle of the arm (run r10), the SRAMs split the
-# arm's logic, and 9,190 grid cells overflowed where no track was free.
-# Here global routing left 2,993 overflows, most over the east macro of
-# each pair, where the channel's nets leave eastward (run r13). Channels of
-# 240 um open at both ends failed legalization east of the pairs (run r14).
-set sram_w        118.78
-set sram_h        784.48
-set pin_channel   140.0
-set pair_gap      200.0
-set central_width 900.0
+# One row along the north edge of the west arm, unturned (R0), so that the
+# pin edge faces south into the logic and no macro wall stands across the
+# arm. From the west: context A and B, SAS addresses, then attributes
+# nearest to the central logic. Turned pairs standing 784 um tall across
+# the arm's upper band left global routing with 9,768 overflows, 3,165 of
+# the overflowing cells without a free track, since horizontal wires could
+# pass them only on Metal5, which the SRAM grid also takes (run r27).
+# Stacked unturned in the middle of the arm, they split the arm's logic
+# (run r10). The arm's width less the four macros is shared out as five equal gaps, at
+# both ends and between the macros.
+set sram_order {ctx_a ctx_b sas attr}
+set site_w     0.48
+set row_h      3.78
 
 set srams [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
@@ -79,15 +77,20 @@ foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_
     dict set srams $table [sta::sta_to_db_inst $cell]
 }
 
+set sram_master [[dict get $srams ctx_a] getMaster]
+set sram_w  [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_h  [expr {[$sram_master getHeight] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
-set sram_y  [expr {floor(($core_uy - $sram_h) / 0.42) * 0.42}]
-set pair_x  [expr {0.6 * $die_w - 10.0 - $central_width}]
+set arm_ux  [expr {0.6 * $die_w - 10.0}]
+set gap     [expr {($arm_ux - $core_lx - [llength $sram_order] * $sram_w) / ([llength $sram_order] + 1)}]
+set sram_y  [expr {$core_ly + floor(($core_uy - $sram_h - $core_ly) / $row_h) * $row_h}]
 
-foreach {west east} {sas attr ctx_a ctx_b} {
-    set pair_x [expr {floor(($pair_x - 2 * $sram_w - $pin_channel) / 0.48) * 0.48}]
-    place_fixed [dict get $srams $west] R90  $pair_x $sram_y
-    place_fixed [dict get $srams $east] R270 [expr {$pair_x + $sram_w + $pin_channel}] $sram_y
-    set pair_x [expr {$pair_x - $pair_gap}]
+set x [expr {$core_lx + $gap}]
+foreach table $sram_order {
+    set x [expr {floor($x / $site_w) * $site_w}]
+    place_fixed [dict get $srams $table] R0 $x $sram_y
+    puts [format "macros.tcl: %-6s R0 at (%.2f %.2f), gap %.2f" $table $x $sram_y $gap]
+    set x [expr {$x + $sram_w + $gap}]
 }
 
 # The flow runs its automatic macro placer after this script; every macro

@@ -89,12 +89,16 @@ add_pdn_stripe  -grid slices_switched -layer TopMetal2 -width 10.00 -pitch 100.0
     -nets {VDD_SW VSS}
 add_pdn_connect -grid slices_switched -layers {TopMetal1 TopMetal2}
 
-# SRAMs: turned a quarter, their Metal4 supply bars run east-west, 73 um
-# long. The core grid's TopMetal1 pitch (100 um) left the VDDARRAY! bars of
-# two SRAMs between VDD straps (run r16), so the SRAMs get TopMetal1 straps
-# of their own, 30 um apart, which cross every bar with both nets and meet
-# the TopMetal2 straps overhead
+# SRAMs: unturned, their Metal4 supply bars run north-south, parallel to
+# TopMetal1, so Metal5 stripes cross them and meet the TopMetal1 straps.
+# VDD! bars fill the lower third of the macro (to 38.8 um) and VDDARRAY!
+# bars the rest (from 45.5 um), so a pitch of 30 um from 3 um above the
+# macro's edge puts two VDD stripes across each kind and a VSS stripe
+# between each pair. The TopMetal1 straps stay 30 um apart, since the core
+# grid's 100 um pitch left bars between straps of their net (run r16).
 define_pdn_grid -macro -name srams -cells RM_IHPSG13_1P_256x64_c2_bm_bist -halo 2.0 -voltage_domains CORE
+add_pdn_stripe  -grid srams -layer Metal5    -width 4.00 -pitch 30.0 -offset 5.0 -spacing 11.0 -nets {VDD VSS}
 add_pdn_stripe  -grid srams -layer TopMetal1 -width 4.00 -pitch 30.0 -offset 5.0 -spacing 11.0 -nets {VDD VSS}
-add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid srams -layers {Metal4 Metal5}
+add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}
