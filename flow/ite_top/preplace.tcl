@@ -142,9 +142,12 @@ foreach slice [lsort [dict keys $clamp_groups]] {
 # ===========================================================================
 # Every A_DOUT bit has 1.3 ns after the macro's clock-to-output, so its
 # first registers (the reader's and the MBIST capture) must stand at the pin
-# edge. Placed freely they sat up to five wire buffers away (run r19). Each
-# bit's cells go into the row nearest to its pin, just outside the rows'
-# keep-out along the pin edge, or into the nearest row with room.
+# edge. Placed freely they sat up to five wire buffers away (run r19). On a
+# pin edge that runs north-south, each bit's cells go into the row nearest
+# to its pin, just outside the rows' keep-out, or into the nearest row with
+# room. On an edge that runs east-west, they go into the rows beyond the
+# keep-out, centred on the pin's x, in the first of those rows that has
+# room within reach of the pin.
 
 # Loads of a net up to the first registers, through at most depth gates
 proc read_cone {net members depth} {
@@ -164,70 +167,152 @@ proc read_cone {net members depth} {
     return $members
 }
 
-set keepout   12.5
-set row_limit 42.0
+proc cone_width {cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width 0.0
+    foreach inst $cells {
+        set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+    }
+    return $width
+}
+
+# Row spans by row origin, to keep a run inside one row
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+}
+
+proc in_row {spans y lx ux} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set y_dbu [expr {round($y * $dbu)}]
+    if {![dict exists $spans $y_dbu]} {
+        return 0
+    }
+    foreach span [dict get $spans $y_dbu] {
+        if {[lindex $span 0] <= round($lx * $dbu) && round($ux * $dbu) <= [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set keepout_x   12.5
+set keepout_y   5.0
+set row_limit   42.0
+set shift_limit 24.0
+set core_y0     [expr {[$core yMin] / double($dbu)}]
+set rows        [expr {int(([$core yMax] - [$core yMin]) / double($dbu) / $row_h)}]
 
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
     set macro [sta::sta_to_db_inst $cell]
     set name  [get_full_name $cell]
     set box   [$macro getBBox]
 
-    # Read data pins by height, and the edge that they are on
+    # Read data pins, and the macro edge nearest to their mean
     set pins {}
-    set pin_x 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm [$macro getITerms] {
         if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set pin [$iterm getBBox]
-        lappend pins [list [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}] $iterm]
-        set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        lappend pins [list $x $y $iterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-    set pin_x [expr {$pin_x / [llength $pins]}]
-    set west  [expr {[$box xMin] / double($dbu)}]
-    set east  [expr {[$box xMax] / double($dbu)}]
-    if {abs($pin_x - $east) < abs($pin_x - $west)} {
-        set step  1
-        set start [expr {ceil(($east + $keepout) / $site_w) * $site_w}]
-    } else {
-        set step  -1
-        set start [expr {floor(($west - $keepout) / $site_w) * $site_w}]
-    }
+    set mean_x [expr {$sum_x / [llength $pins]}]
+    set mean_y [expr {$sum_y / [llength $pins]}]
+    set west   [expr {[$box xMin] / double($dbu)}]
+    set east   [expr {[$box xMax] / double($dbu)}]
+    set south  [expr {[$box yMin] / double($dbu)}]
+    set north  [expr {[$box yMax] / double($dbu)}]
+    set edges  [list \
+        [list west  [expr {abs($mean_x - $west)}]] \
+        [list east  [expr {abs($mean_x - $east)}]] \
+        [list south [expr {abs($mean_y - $south)}]] \
+        [list north [expr {abs($mean_y - $north)}]]]
+    set edge   [lindex [lsort -real -index 1 $edges] 0 0]
+    set count  0
 
-    # Used width of each row along the edge
-    set used  [dict create]
-    set count 0
-    set core_y0 [expr {[$core yMin] / double($dbu)}]
-    set rows    [expr {int(([$core yMax] - [$core yMin]) / double($dbu) / $row_h)}]
-    foreach pin [lsort -real -index 0 $pins] {
-        lassign $pin pin_y iterm
-        set cells [read_cone [$iterm getNet] {} 3]
-        set width 0.0
-        foreach inst $cells {
-            set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+    if {$edge in {west east}} {
+
+        # North-south edge: rows by the pin's height, filled outward from
+        # the edge
+        if {$edge eq "east"} {
+            set step  1
+            set start [expr {ceil(($east + $keepout_x) / $site_w) * $site_w}]
+        } else {
+            set step  -1
+            set start [expr {floor(($west - $keepout_x) / $site_w) * $site_w}]
         }
+        set used [dict create]
+        foreach pin [lsort -real -index 1 $pins] {
+            lassign $pin pin_x pin_y iterm
+            set cells [read_cone [$iterm getNet] {} 3]
+            set width [cone_width $cells]
 
-        # Nearest row with room, searching outward from the pin's row
-        set home [expr {int(round(($pin_y - $core_y0 - $row_h / 2) / $row_h))}]
-        set row  ""
-        for {set offset 0} {$offset < 20 && $row eq ""} {incr offset} {
-            foreach candidate [list [expr {$home + $offset}] [expr {$home - $offset}]] {
-                if {$candidate < 0 || $candidate >= $rows} continue
-                set y [expr {$core_y0 + $candidate * $row_h}]
-                if {![dict exists $::row_orient [expr {round($y * $dbu)}]]} continue
-                set filled [expr {[dict exists $used $candidate] ? [dict get $used $candidate] : 0.0}]
-                if {$filled + $width <= $row_limit} {
-                    set row $candidate
-                    break
+            # Nearest row with room, searching outward from the pin's row
+            set home [expr {int(round(($pin_y - $core_y0 - $row_h / 2) / $row_h))}]
+            set row  ""
+            for {set offset 0} {$offset < 20 && $row eq ""} {incr offset} {
+                foreach candidate [list [expr {$home + $offset}] [expr {$home - $offset}]] {
+                    if {$candidate < 0 || $candidate >= $rows} continue
+                    set y [expr {$core_y0 + $candidate * $row_h}]
+                    if {![dict exists $::row_orient [expr {round($y * $dbu)}]]} continue
+                    set filled [expr {[dict exists $used $candidate] ? [dict get $used $candidate] : 0.0}]
+                    if {$filled + $width <= $row_limit} {
+                        set row $candidate
+                        break
+                    }
                 }
             }
-        }
-        if {$row eq ""} {
-            error "preplace.tcl: no room beside [$iterm getName]"
+            if {$row eq ""} {
+                error "preplace.tcl: no room beside [$iterm getName]"
+            }
+
+            set filled [expr {[dict exists $used $row] ? [dict get $used $row] : 0.0}]
+            place_run $cells [expr {$start + $step * $filled}] [expr {$core_y0 + $row * $row_h}] $step
+            dict set used $row [expr {$filled + $width}]
+            incr count [llength $cells]
         }
 
-        set filled [expr {[dict exists $used $row] ? [dict get $used $row] : 0.0}]
-        place_run $cells [expr {$start + $step * $filled}] [expr {$core_y0 + $row * $row_h}] $step
-        dict set used $row [expr {$filled + $width}]
-        incr count [llength $cells]
+    } else {
+
+        # East-west edge: the first row clear of the keep-out, then rows
+        # away from the macro. Pins go from west to east, so each row fills
+        # eastward, and a run may slide east of its centred place by up to
+        # shift_limit before it takes the next row.
+        if {$edge eq "south"} {
+            set first [expr {floor(($south - $keepout_y - $row_h - $core_y0) / $row_h + 1e-6)}]
+            set step  -1
+        } else {
+            set first [expr {ceil(($north + $keepout_y - $core_y0) / $row_h - 1e-6)}]
+            set step  1
+        }
+        set next_free [dict create]
+        foreach pin [lsort -real -index 0 $pins] {
+            lassign $pin pin_x pin_y iterm
+            set cells [read_cone [$iterm getNet] {} 3]
+            set width [cone_width $cells]
+            set left  [expr {floor(($pin_x - $width / 2.0) / $site_w) * $site_w}]
+
+            set placed 0
+            for {set depth 0} {$depth < 20 && !$placed} {incr depth} {
+                set row [expr {int($first + $step * $depth)}]
+                if {$row < 0 || $row >= $rows} break
+                set y [expr {$core_y0 + $row * $row_h}]
+                set x [expr {[dict exists $next_free $row] ? max($left, [dict get $next_free $row]) : $left}]
+                if {$x - $left > $shift_limit || ![in_row $row_spans $y $x [expr {$x + $width}]]} continue
+                dict set next_free $row [place_run $cells $x $y 1]
+                set placed 1
+            }
+            if {!$placed} {
+                error "preplace.tcl: no room beside [$iterm getName]"
+            }
+            incr count [llength $cells]
+        }
     }
-    puts [format "preplace.tcl: %-24s %3d read cells beside %d pins" $name $count [llength $pins]]
+    puts [format "preplace.tcl: %-24s %3d read cells beside %d pins on the %s edge" $name $count [llength $pins] $edge]
 }
