@@ -43,16 +43,19 @@ record says otherwise. A dash means that the stage was not reached.
    r23   ite_top    clock tree and repair        -2.135    -2996      -0.001     \-        \-     L, 5550 x 4061
    r24   ite_slice  global route and repair      -2.788    -112.0     +0.061     \-        \-     1350 x 1755
    r24   ite_top    clock tree and repair        -1.22     -50.5      +0.060     \-        \-     L, 5550 x 4061
+   r27   ite_top    global route (SRAM row)      -3.13     -1064      -0.225     37        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18 and r20 give the sign-off figures (r20's top from its run so far); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19 and r21 give OpenSTA's reading of the placed database in the sign-off
 func mode with ideal clocks, and r24's top its reading after the tree with propagated
-clocks. The overflow is global routing's, and the DRC column counts the detailed router's
-violations. The pictures of the routed levels (run r20), of the placed slice and of the
-routed trial slice are in ``pictures/``, written by ``scripts/layout_picture.py`` from each
-level's GDS or taken from the flow.
+clocks. r27 gives the flow's figures at global route, where the top repairs nothing, and
+the hold slack that the tree's repair left. The overflow is global routing's, and the DRC
+column counts the detailed router's violations. The pictures of the routed levels (run
+r20), of the placed slice and of the routed trial slice are in ``pictures/``, written by
+``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top
+of run r27 is drawn by ``scripts/placed_picture.py`` from its DEF.
 
 RTL freeze
 ==========

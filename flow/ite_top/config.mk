@@ -151,8 +151,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
 
 # The unturned SRAM stack of run r10 left global routing with 21,423
-# overflows after five rounds, and the turned pairs of run r13 2,993.
-# Routing goes on with what fifteen rounds leave. The detailed router's
+# overflows after five rounds, and the turned pairs 2,993 (run r13) and
+# later 9,768 after fifteen, where the SRAM row left 37 (run r27). Routing
+# goes on with what fifteen rounds leave. The detailed router's
 # first round took over 100 minutes at four threads with about 24,000
 # violations (run r13). After two rounds run r20 left 3,163 violations and
 # 646 LVS shorts, 41 minutes in at seven threads, while the routed slice,
