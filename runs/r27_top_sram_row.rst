@@ -20,7 +20,10 @@ but more failing endpoints, and hold repair ended at -0.225 ns instead of +0.060
 SRAM supply bar has vias of its net, and ``check_power_grid`` finds every supply net
 connected.
 
-The run was not routed further, and sign-off did not judge it.
+``signoff run --early`` on the placed database (``3_place.odb``, with the same slice views)
+passed its four checks (lock, sdc, constrained, exceptions), and found the tap rule not
+applicable on this kit. The run was not routed further, and the whole sign-off did not
+judge it.
 
 2. Floorplan
 ============
