@@ -45,16 +45,19 @@ record says otherwise. A dash means that the stage was not reached.
    r24   ite_top    clock tree and repair        -1.22     -50.5      +0.060     \-        \-     L, 5550 x 4061
    r25   ite_top    detailed placement           -0.23     -1.3       \-         \-        \-     L, 5550 x 4061
    r26   ite_slice  detailed placement           +0.134    0.000      \-         \-        \-     1350 x 1755
+   r27   ite_top    global route (SRAM row)      -3.13     -1064      -0.225     37        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18 and r20 give the sign-off figures (r20's top from its run so far); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with
-propagated clocks. The overflow is global routing's, and the DRC column counts the detailed
-router's violations. The pictures of the routed levels (run r20), of the placed slice and
-of the routed trial slice are in ``pictures/``, written by ``scripts/layout_picture.py``
-from each level's GDS or taken from the flow.
+propagated clocks. r27 gives the flow's figures at global route, where the top repairs
+nothing, and the hold slack that the tree's repair left. The overflow is global routing's,
+and the DRC column counts the detailed router's violations. The pictures of the routed
+levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
+``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top
+of run r27 is drawn by ``scripts/placed_picture.py`` from its DEF.
 
 RTL freeze
 ==========
