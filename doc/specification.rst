@@ -421,13 +421,13 @@ slices 0 (near x = 160 um) and 3 (near x = 2630 um). The longest slice-to-arbite
 those of slices 0 and 3, are then about equal at 1.5 mm (1240 um across and about 300 um
 up). Host ports and ``clk``
 are at the west end of the notch's south edge, next to that logic. The four top SRAMs stand
-in the west arm, west of the central logic, in two facing pairs with a shared pin channel
-of at least 40 um. Each macro is turned a quarter, so that its pin edge runs north-south,
-and the pairs (SAS addresses with attributes nearest the central logic, then context A with
-context B) stand at the arm's north edge. Each pair's 140 um channel opens south toward the
-logic, so that no logic lies beyond the macros and no wire has to cross them (a pair is
-377.6 x 784.48 um). Their Metal4 supply bars then run east-west under the TopMetal1 straps,
-which join them through the via stack. Ring and test ports, the ring node and the
+unturned in one row along the west arm's north edge (context A, context B, SAS addresses,
+attributes from west to east, with gaps of about 34 um), their pin edges facing south into
+the logic, so that no macro stands across the arm and no wire has to cross one. Turned
+pairs with a shared pin channel, 784 um tall, blocked every east-west track over them but
+Metal5 and left global routing with 9,768 overflows (runs r13 and r28); the row left 37
+(run r27). The macros' Metal4 supply bars then run north-south, and Metal5 stripes of
+their own macro grid cross them and join the TopMetal1 straps above. Ring and test ports, the ring node and the
 MBIST controller are on the west edge. The top routes signals on Metal1 to Metal5, never
 over a slice, and adds TopMetal2 straps for power, split into a VDD region and a VDD_SW
 region over slices 2 and 3. VDD enters through five TopMetal2 taps spread over the
@@ -436,8 +436,9 @@ always-on area and VDD_SW through five over slices 2 and 3, each with a VSS tap 
 .. code-block:: text
 
    y=H   +--------------------------------+
-         | ring/test  top SRAMs   central |     notch (PCIe controller)
-         | ports      (2 pairs)   logic   |
+         | [ctx A] [ctx B] [SAS] [attr]    |     notch (PCIe controller)
+         | ring/test          central     |
+         | ports              logic       |
    0.55H +-----------------------------[host, clk]----------------------+
          |  bus strip: buses westward, clamps of slices 2 and 3           |
          | [ slice 0 ] [ slice 1 ] || [ slice 2 ] [ slice 3 ]              |
