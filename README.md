@@ -18,25 +18,30 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
 models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. Run r20 was one unbroken `make signoff` from a clean clone: both levels
-reached GDS, and the sign-off command judged the slice in every mode at every corner to the
-end. At the slice, structure, crossings, equivalence, RTL match, gate-level simulation, LVS,
-DRC (the kit's main rules), antennas, grid, IR drop, power, coverage, bench and mutants pass,
-and setup (-4.15 ns), hold, slew, capacitance, clock-pin slew, size and the command-gap goal
-are open. The top's sign-off run had not ended when this page was written; of what it had
-judged, the bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
-crossings, power and grid pass, and setup (-2.46 ns), hold, slew, capacitance, LVS (646 shorts
-from 3,163 routing violations), antennas (no repair at the top), the slice view's obstructions (the top was built on the
-slice's tree-stage LEF) and size are open.
+RTL at both levels. Run r28 was one unbroken `make signoff` from a clean clone: both levels
+reached GDS in 3 hours 20 minutes, the sign-off command judged the slice in every mode at
+every corner to the end (OPEN, no failed check outside the pending list), and the top's
+sign-off ran as four parts side by side on the same build. At the slice, structure,
+crossings, equivalence, RTL match, gate-level simulation, LVS, DRC (the kit's main rules),
+routing, antennas, grid, IR drop, power, coverage, bench and mutants pass; setup
+(-2.35 ns, on a chain of 33 repair buffers), scan-shift hold (-0.83 ns), clock-pin slew,
+clock-gate fanout, size and the command-gap goal are open. At the top, the bench, coverage,
+mutants, gate-level simulation, equivalence, RTL match, structure, crossings, grid and power
+pass; setup (-5.88 ns from the MBIST compare, -1.72 ns from the allocator to the arbiter),
+hold, antennas (no repair at the top), the IR drop on VDD and VSS (1.40% and 1.14% against
+1.1%) and size are open, and the parts that had not ended when this page was written are
+listed in `signoff/pending`. The top's detailed routing now ends with 358 violations (3,163
+in run r20).
 
-After run r20 the flow was changed where its reports pointed (runs r21 to r24, not yet
-routed): the top's fourth round of RTL cuts and preplaced clamp enables and SRAM read
-registers, wire parasitics calibrated to the sign-off extraction with a last slew and
-capacitance repair, and new clock trees that give each slice clock pin a trunk of its own
-in place of delay-buffer chains. On that flow the top's tree stage reads -2.05 ns in the
-flow (-4.20 ns in run r20) and -1.22 ns in the sign-off func mode, and the slice -2.79 ns at
-global route on the calibrated, pessimistic estimate. Both levels are far above the hand-off sheet's size estimates. Every open item
-stands in `signoff/pending` with its figure and reason. The sign-off mutant check's simulator
+After run r28 the RTL and flow were changed where its reports pointed, and checked up to
+placement or global route (runs r25 to r27): the top's fifth round of RTL cuts (placed
+-1.17 to -0.23 ns), the slice's connection-manager cut (placed -0.77 to +0.13 ns), the
+top's SRAMs in one row along the north edge (global-route overflows 9,768 to 37), the
+removal of repair-buffer chains at the slice's global route (-1.71 to -0.01 ns on run
+r28's database), hold repair across the clock crossings in the flow's mode, and slice views
+whose early and routed LEFs are equal. None of these has been routed yet. Both levels are
+far above the hand-off sheet's size estimates. Every open item stands in `signoff/pending`
+with its figure and reason. The sign-off mutant check's simulator
 reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
 entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
 that the check runs (run r09).
@@ -46,24 +51,24 @@ run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r20, r21 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r20 |
-| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks | r20, r21 |
-| coverage | 90% of lines and branches | slice 98.0% of lines, 97.2% of branches; top passes | r20 |
-| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r20 |
-| mutants, top | 85% of all, 70% of control | passes on the run's RTL; 27 of 30 (90%), control 19 of 20, on the current RTL | r20, r21 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r28, r25, r26 |
+| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r28 |
+| testbench runs on the RTL | all pass | 10 of 10, both levels' bench checks, on the run's and the current RTL | r28, r25, r26 |
+| coverage | 90% of lines and branches | slice 98.0% of lines, 97.2% of branches; top passes | r28 |
+| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20, on the run's and the current RTL | r28, r26 |
+| mutants, top | 85% of all, 70% of control | passes on the run's RTL; 26 of 30 (87%), control 19 of 20, on the current RTL | r28, r25 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r19, r16 |
-| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r19, r16 |
-| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r19, r16 |
-| gate-level simulation (sign-off) | every run from every start | passes at both levels, synthesized and routed netlists | r20 |
-| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r20 |
+| four-state reset simulation (own) | no control output unknown | RTL 25/0; routed netlists 25/0 | r25, r28 |
+| scan shift through every chain (own) | pattern out unchanged | RTL 22/0; routed netlists 32/0, every chain as long as the RTL's | r25, r28 |
+| power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r25, r28 |
+| gate-level simulation (sign-off) | every run from every start | passes at both levels, synthesized and routed netlists | r28 |
+| slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r28 |
 | top own size | about 13,000 cells | 75,071 cells in the routed top (sign-off count) | r20 |
-| slice utilization | 53% | 52.58% on the routed slice (1350 x 1755 um) | r20 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -4.153 ns at sign-off (464 endpoints); -2.79 ns at global route on the new flow | r20, r24 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -2.46 ns at sign-off (806 endpoints); placed -1.03 ns and -1.22 ns after the tree on the new flow | r20, r21, r24 |
-| hold, slow and fast | slack at least 0 | slice -0.059 ns fast, -0.954 ns scan shift; top -0.65 ns slow, -1.94 ns scan shift | r20 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.10% VDD, 0.06% VSS (sign-off); top not reached | r20 |
+| slice utilization | 53% | 52.09% on the routed slice (1350 x 1755 um), own script and sign-off | r28 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -2.347 ns at sign-off (100 endpoints, a repair-buffer chain); placed +0.134 ns on the current RTL | r28, r26 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -5.883 ns at sign-off (MBIST compare), -1.72 ns next; placed -0.23 ns on the current RTL | r28, r25 |
+| hold, slow and fast | slack at least 0 | slice +0.012 ns fast in func, -0.834 ns scan shift; top -0.670 ns slow, -0.598 ns fast, -1.446 ns scan shift | r28 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.052% VDD, 0.061% VSS; top 1.40% VDD, 1.14% VSS (sign-off) | r28 |
 | current density | under 70% of the limit | not run on the routed levels | \- |
 | DRC and LVS | clean | slice DRC (main rules) and LVS clean; top LVS 646 shorts, 3,163 routing violations, DRC not reached | r20 |
 
