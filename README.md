@@ -63,21 +63,22 @@ run that made each figure (records in `runs/`).
 | power-off four-state simulation (own) | no unknown past the clamps | RTL 14/0; routed netlists 14/0 | r25, r28 |
 | gate-level simulation (sign-off) | every run from every start | passes at both levels, synthesized and routed netlists | r28 |
 | slice size | about 16,000 cells | 67,435 cells (sign-off count, 10 slots) | r28 |
-| top own size | about 13,000 cells | 75,071 cells in the routed top (sign-off count) | r20 |
+| top own size | about 13,000 cells | 75,071 cells in the routed top (sign-off count); open again in r28 | r20, r28 |
 | slice utilization | 53% | 52.09% on the routed slice (1350 x 1755 um), own script and sign-off | r28 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -2.347 ns at sign-off (100 endpoints, a repair-buffer chain); placed +0.134 ns on the current RTL | r28, r26 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -5.883 ns at sign-off (MBIST compare), -1.72 ns next; placed -0.23 ns on the current RTL | r28, r25 |
 | hold, slow and fast | slack at least 0 | slice +0.012 ns fast in func, -0.834 ns scan shift; top -0.670 ns slow, -0.598 ns fast, -1.446 ns scan shift | r28 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.052% VDD, 0.061% VSS; top 1.40% VDD, 1.14% VSS (sign-off) | r28 |
-| current density | under 70% of the limit | not run on the routed levels | \- |
-| DRC and LVS | clean | slice DRC (main rules) and LVS clean; top LVS 646 shorts, 3,163 routing violations, DRC not reached | r20 |
+| current density | under 70% of the limit | not ended on the routed levels | \- |
+| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top 358 routing violations (341 shorts), its DRC and LVS not ended | r28 |
 
-RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Three changes came after it, each
-with its reason: the top's assertions hold only out of reset (a failing gate-level
-simulation, W-14; no logic changes), and the top's third and fourth rounds of cuts (the
-placed timing reports of runs r17 and r19; runs r19 and r21). Run r20 holds the first two.
-Later RTL changes need a reason from a report, a review or a failing test, and are listed in
-`runs/README.rst`.
+RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
+reason from a report or a failing test: the top's assertions hold only out of reset (a
+failing gate-level simulation, W-14; no logic changes), the top's third, fourth and fifth
+rounds of cuts (the placed timing reports of runs r17, r19 and r21 and the tree-stage report
+of run r24; runs r19, r21 and r25), and the slice's connection-manager cut (the placed report
+of run r28's slice; run r26). Run r28 holds all but the last two. Later RTL changes need a
+reason from a report, a review or a failing test, and are listed in `runs/README.rst`.
 
 ## Tools
 
