@@ -185,4 +185,13 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          none of the RTL's immediate assertions; the own checks evaluate them in
          short runs only, and the ten bench runs with assertions on were run
          outside the sign-off command in run r26
+   W-22  timing repair on the global routes can string dozens of single-fanout     run r28
+         buffers on one net (33 on the slice's worst path, about 4 ns); the flow
+         now removes chains of three or more after that repair, not yet routed
+   W-23  the own flat-timing script counts the tree's load cells, whose outputs    run r28
+         drive no net, and the nets that cross a slice's edge, which each SPEF
+         covers in part, as drivers without parasitics (6,459), so it cannot
+         pass as written even on clean timing
+   W-24  the top's mutant score on the current RTL is 26 of 30 (87%), one         run r25
+         mutant above the 85% bar; three survivors have no bench test yet
    ====  ==========================================================================  =========================
