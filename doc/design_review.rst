@@ -193,5 +193,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          covers in part, as drivers without parasitics (6,459), so it cannot
          pass as written even on clean timing
    W-24  the top's mutant score on the current RTL is 26 of 30 (87%), one         run r25
-         mutant above the 85% bar; three survivors have no bench test yet
+         mutant above the 85% bar; the survivors (a dispatch forward-word bit,
+         an unreset connection event code, one allocator level bit, the sense
+         SRAM's reserve take, and a slot's receive-done among the control
+         draw) have no bench test yet
    ====  ==========================================================================  =========================
