@@ -120,7 +120,7 @@ to the response matcher. The own clock report reads clk 1.446 to 5.120 ns at the
 ===============
 
 The four parts started at 14:39. Table 4-1 gives each check's verdict as far as the parts
-had reported when this record was written (16:05); the record of the top's remaining checks
+had reported when this record was written (16:10); the record of the top's remaining checks
 is in ``signoff/pending``.
 
 .. table:: Table 4-1. Top sign-off, every mode at every corner, by part
@@ -138,7 +138,15 @@ is in ``signoff/pending``.
    crossings    rest        pass     24 of 24
    grid         rest        pass     9 of 9, VDD, VDD_SW and VSS (63 minutes)
    power        power, ir   pass     328.9 mW at the workload, SRAMs 205.9 mW of it
+   placement    rest        pass     3 of 3
+   parasitics   rest        pass     3 of 3
+   corners      rest        pass     18 of 18
    size         rest        open     over 39,000 cells
+   slack        rest        open     57 of 81 items; setup -5.883 ns in func (594 of 12,162
+                                     endpoints, TNS -201.6 ns), hold -0.670 ns slow, -0.598 ns
+                                     fast, -1.446 ns in scan shift
+   electrical   rest        open     231 pins over slew (SRAM pins beside the turned SRAMs), 107
+                                     over capacitance, 33 clock-gate roots over fanout
    antenna      rest        open     1,331 nets over the ratio (no repair at the top)
    ir           power, ir   open     1.40% on VDD (16.8 mV), 1.14% on VSS, against 1.1%, at clock
                                      buffers in the bus strip over slice 3, far from the VDD taps
@@ -191,9 +199,9 @@ drop were started from the power and IR part's report; see section 6.
 6. Not run or not ended
 =======================
 
-- The top's DRC and LVS parts had not ended, and the rest part had not reported placement,
-  macros, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-  exceptions, levels and goals, when this record was written; the session's stop ends them.
+- The top's DRC and LVS parts had not ended, and the rest part had not reported macros,
+  routing, clocks, sdc, constrained, exceptions, levels and goals, when this record was
+  written; the session's stop ends them.
 - The own current-density and summed-IR checks, started at 16:01, had not ended.
 - The recipe's pictures were drawn by hand from the run's GDS (``make pictures``) and are
   committed as this run's.
