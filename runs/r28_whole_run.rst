@@ -193,8 +193,15 @@ the four parts end:
 Of the 6,459 drivers, 4,008 are the tree's load cells, whose outputs drive no net, and 2,451
 drive nets that cross a slice's edge, which the top's and the slice's SPEF each cover in
 part; the script counts both as missing. The flat hold misses are at ports timed from their
-budgets (``ring_in_first``, ``phy_rx_data`` into slice 2). Current density and the summed IR
-drop were started from the power and IR part's report; see section 6.
+budgets (``ring_in_first``, ``phy_rx_data`` into slice 2).
+
+Current density passes at the slice (worst Metal1 at 14.8% of the limit) and fails at the
+top, where every layer that the script read stays under the limit (worst Metal1 at 54.8%)
+but 40 VDD and 14 VDD_SW segments with current match no wire or via of the net, which the
+script counts as a failure. The summed IR drop reads 1.401% (top) + 0.061% (slice) = 1.462%
+at the workload and 1.827% at 1.25 times it, against 2%, and passes; it was run after the
+script was made to read an open ir check's figure and the figure records of a run with
+``--only`` (it had stopped on both), and its bad input still fails.
 
 6. Not run or not ended
 =======================
@@ -202,7 +209,6 @@ drop were started from the power and IR part's report; see section 6.
 - The top's DRC and LVS parts had not ended, and the rest part had not reported macros,
   routing, clocks, sdc, constrained, exceptions, levels and goals, when this record was
   written; the session's stop ends them.
-- The own current-density and summed-IR checks, started at 16:01, had not ended.
 - The recipe's pictures were drawn by hand from the run's GDS (``make pictures``) and are
   committed as this run's.
 - The changes of runs r25 to r27 and commits e373f7f, 742c2e0 and 8a1c0a7 came after the run

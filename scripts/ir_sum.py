@@ -47,7 +47,8 @@ def read_report(path, level):
     check = report.get("checks", {}).get("ir")
     if check is None:
         die(f"{level}: {path} has no ir check (not run in that sign-off run)")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check failed and stands in the pending list; it still gives its figure
+    if check.get("status") not in ("pass", "fail", "open"):
         die(f"{level}: the ir check ended as {check.get('status')!r}, so it gave no figure")
     return report, check
 
@@ -56,6 +57,9 @@ def level_drops(report, check, level):
     """Worst drop of the level in percent, and each net's where the report names it."""
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
+    # A run with --only gives each figure as a record with its value
+    figures = {name: value.get("value") if isinstance(value, dict) else value
+               for name, value in figures.items()}
     if "ir_drop_pct" not in figures:
         die(f"{level}: the report has no ir_drop_pct figure")
     try:

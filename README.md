@@ -69,8 +69,8 @@ run that made each figure (records in `runs/`).
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -2.347 ns at sign-off (100 endpoints, a repair-buffer chain); placed +0.134 ns on the current RTL | r28, r26 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -5.883 ns at sign-off (MBIST compare), -1.72 ns next; placed -0.23 ns on the current RTL | r28, r25 |
 | hold, slow and fast | slack at least 0 | slice +0.012 ns fast in func, -0.834 ns scan shift; top -0.670 ns slow, -0.598 ns fast, -1.446 ns scan shift | r28 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.052% VDD, 0.061% VSS; top 1.40% VDD, 1.14% VSS (sign-off) | r28 |
-| current density | under 70% of the limit | not ended on the routed levels | \- |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.052% VDD, 0.061% VSS; top 1.40% VDD, 1.14% VSS (sign-off); summed 1.827% at 1.25 x (own, pass) | r28 |
+| current density | under 70% of the limit | slice 14.8% (pass); top 54.8% on the layers read, fails on 54 unmatched supply segments | r28 |
 | DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top 358 routing violations (341 shorts), its DRC and LVS not ended | r28 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
