@@ -12,7 +12,9 @@ Run r28: make signoff from a clean clone, the top judged in parts
 ``make signoff`` was started once on a clean clone of commit 83241c9 with an empty build
 folder; commit 102bc5b, which adds only a logged comparison of the slice's early and routed
 LEF after the slice's routing, was pulled into the clone six minutes in, before any step
-that it changes had started. The recipe is that of run r20 with two changes: the top's
+that it changes had started. That log shows the two LEFs differing only in the bounding
+boxes of six layers' obstructions, which the top's macros check reads as a changed LEF;
+commit 8a1c0a7 makes them equal. The recipe is that of run r20 with two changes: the top's
 detailed router goes on to its seventh round, and the top's sign-off runs as four parts
 side by side on one build (DRC; LVS; power with IR drop; every other check), each with its
 own folder, since the DRC decks, LVS and the command's reading of the routed shapes each
@@ -142,6 +144,8 @@ is in ``signoff/pending``.
    parasitics   rest        pass     3 of 3
    corners      rest        pass     18 of 18
    size         rest        open     over 39,000 cells
+   macros       rest        open     10 of 11; the slice LEF of the top's layout (tree stage)
+                                     differs from the routed one in six layers' obstructions
    slack        rest        open     57 of 81 items; setup -5.883 ns in func (594 of 12,162
                                      endpoints, TNS -201.6 ns), hold -0.670 ns slow, -0.598 ns
                                      fast, -1.446 ns in scan shift
@@ -206,9 +210,9 @@ script was made to read an open ir check's figure and the figure records of a ru
 6. Not run or not ended
 =======================
 
-- The top's DRC and LVS parts had not ended, and the rest part had not reported macros,
-  routing, clocks, sdc, constrained, exceptions, levels and goals, when this record was
-  written; the session's stop ends them.
+- The top's DRC and LVS parts had not ended, and the rest part had not reported routing,
+  clocks, sdc, constrained, exceptions, levels and goals, when this record was written; the
+  session's stop ends them.
 - The recipe's pictures were drawn by hand from the run's GDS (``make pictures``) and are
   committed as this run's.
 - The changes of runs r25 to r27 and commits e373f7f, 742c2e0 and 8a1c0a7 came after the run

@@ -29,9 +29,9 @@ clock-gate fanout, size and the command-gap goal are open. At the top, the bench
 mutants, gate-level simulation, equivalence, RTL match, structure, crossings, grid and power
 pass; setup (-5.88 ns from the MBIST compare, -1.72 ns from the allocator to the arbiter),
 hold, antennas (no repair at the top), the IR drop on VDD and VSS (1.40% and 1.14% against
-1.1%), slew, capacitance and clock-gate fanout (no repair after the top's global route)
-and size are open, and the checks that had not ended when this page was written (DRC, LVS,
-macros, routing, clocks and the SDC and project checks) are listed in `signoff/pending`. The top's detailed routing now ends with 358 violations (3,163
+1.1%), slew, capacitance and clock-gate fanout (no repair after the top's global route),
+the slice LEF's obstructions (the top was built on the tree-stage view) and size are open, and the checks that had not ended when this page was written (DRC, LVS,
+routing, clocks and the SDC and project checks) are listed in `signoff/pending`. The top's detailed routing now ends with 358 violations (3,163
 in run r20).
 
 After run r28 the RTL and flow were changed where its reports pointed, and checked up to
