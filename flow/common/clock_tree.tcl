@@ -334,7 +334,11 @@ if {[llength $early] > 0} {
 # longer side into groups of about that span, each behind a buffer of its
 # own, so every sink of the leaf gains the same level. A register or clock
 # gate that hangs on a branch net further than that from its buffer gets a
-# copy of that buffer of its own, placed next to it.
+# copy of that buffer of its own, placed next to it. Behind a clock gate the
+# tree builder also left root buffers driving 16 leaf buffers in the slice
+# and 32 registers at the top, over Liberty's fanout limit of 8 (run r28),
+# so the loads of any buffer driving more than eight are cut the same way
+# into groups of eight at most, each behind a buffer of its own.
 
 # A buffer like the driver's, fed from the net given, takes over the group
 proc clock_tree_buffer {net driver group name} {
@@ -369,7 +373,8 @@ proc clock_tree_center {inst group} {
     $inst setPlacementStatus PLACED
 }
 
-set leaf_span [expr {double($::env(ITE_CLOCK_LEAF_SPAN))}]
+set leaf_span   [expr {double($::env(ITE_CLOCK_LEAF_SPAN))}]
+set leaf_fanout 8
 set split 0
 set moved 0
 set queue {}
@@ -383,16 +388,37 @@ while {[llength $queue] > 0} {
     set queue [lrange $queue 1 end]
     set driver [clock_tree_driver $net]
     if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} continue
+    set loads {}
     set sinks {}
     set branches 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend loads [list $iterm $sink_x $sink_y]
         if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
             incr branches
             continue
         }
-        lassign [$iterm getAvgXY] found sink_x sink_y
         lappend sinks [list $iterm $sink_x $sink_y]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set axis   [expr {$width >= $height ? 1 : 2}]
+
+    if {[llength $loads] > $leaf_fanout} {
+        set groups [expr {int(ceil([llength $loads] / double($leaf_fanout)))}]
+        if {$branches == 0} {
+            set groups [expr {max($groups, int(ceil(($width + $height) / $leaf_span)))}]
+        }
+        set loads [lsort -integer -index $axis $loads]
+        for {set i 0} {$i < $groups} {incr i} {
+            set group [lrange $loads [expr {$i * [llength $loads] / $groups}] [expr {($i + 1) * [llength $loads] / $groups - 1}]]
+            clock_tree_buffer $net $driver $group clkbuf_split_${split}_$i
+        }
+        incr split
+        continue
     }
 
     if {$branches > 0} {
@@ -408,14 +434,9 @@ while {[llength $queue] > 0} {
     }
 
     if {[llength $sinks] < 3} continue
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
     if {$width + $height <= $leaf_span} continue
 
     # Every group gets a buffer, so all sinks of the leaf stay one level apart
-    set axis [expr {$width >= $height ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
     set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $leaf_span)))}]
     for {set i 0} {$i < $groups} {incr i} {
