@@ -334,11 +334,11 @@ if {[llength $early] > 0} {
 # longer side into groups of about that span, each behind a buffer of its
 # own, so every sink of the leaf gains the same level. A register or clock
 # gate that hangs on a branch net further than that from its buffer gets a
-# copy of that buffer of its own, placed next to it. Behind a clock gate the
-# tree builder also left root buffers driving 16 leaf buffers in the slice
-# and 32 registers at the top, over Liberty's fanout limit of 8 (run r28),
-# so the loads of any buffer driving more than eight are cut the same way
-# into groups of eight at most, each behind a buffer of its own.
+# copy of that buffer of its own, placed next to it. Where that copy stands
+# more than ITE_CLOCK_TRUNK_LEG um from the driver of its input, repeaters
+# split the wire as on the trunks: unsplit, the 2 mm wire to the host
+# interface's head clock gate added 0.96 ns to the skid registers' clock,
+# where hold repair stopped at -0.225 ns (run r27).
 
 # A buffer like the driver's, fed from the net given, takes over the group
 proc clock_tree_buffer {net driver group name} {
@@ -357,6 +357,37 @@ proc clock_tree_buffer {net driver group name} {
     return $copy_net
 }
 
+# Repeaters every leg along the wire from the net's driver to a buffer's input
+proc clock_tree_repeat {inst leg buffer_cell} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set driver [clock_tree_driver [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [$driver getLocation] x y
+    lassign [$inst getLocation] load_x load_y
+    set x  [expr {$x / double($dbu)}]
+    set y  [expr {$y / double($dbu)}]
+    set dx [expr {$load_x / double($dbu) - $x}]
+    set dy [expr {$load_y / double($dbu) - $y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set repeaters [expr {int(ceil($length / $leg)) - 1}]
+    for {set i 1} {$i <= $repeaters} {incr i} {
+        set along [expr {$length * $i / ($repeaters + 1)}]
+        if {$along <= abs($dy)} {
+            set repeater_x $x
+            set repeater_y [expr {$y + ($dy < 0 ? -$along : $along)}]
+        } else {
+            set repeater_x [expr {$x + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
+            set repeater_y [expr {$y + $dy}]
+        }
+        insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $buffer_cell \
+            -location [list $repeater_x $repeater_y] -buffer_name clkbuf_stray_repeater -net_name clkbuf_stray_leg
+    }
+    return [expr {max($repeaters, 0)}]
+}
+
 # The buffer goes to the sink nearest the group's centre, since the centre
 # itself can fall on an SRAM or between distant sinks
 proc clock_tree_center {inst group} {
@@ -373,10 +404,10 @@ proc clock_tree_center {inst group} {
     $inst setPlacementStatus PLACED
 }
 
-set leaf_span   [expr {double($::env(ITE_CLOCK_LEAF_SPAN))}]
-set leaf_fanout 8
+set leaf_span [expr {double($::env(ITE_CLOCK_LEAF_SPAN))}]
 set split 0
 set moved 0
+set repeated 0
 set queue {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -388,37 +419,16 @@ while {[llength $queue] > 0} {
     set queue [lrange $queue 1 end]
     set driver [clock_tree_driver $net]
     if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} continue
-    set loads {}
     set sinks {}
     set branches 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        lappend loads [list $iterm $sink_x $sink_y]
         if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
             incr branches
             continue
         }
+        lassign [$iterm getAvgXY] found sink_x sink_y
         lappend sinks [list $iterm $sink_x $sink_y]
-    }
-    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-    set axis   [expr {$width >= $height ? 1 : 2}]
-
-    if {[llength $loads] > $leaf_fanout} {
-        set groups [expr {int(ceil([llength $loads] / double($leaf_fanout)))}]
-        if {$branches == 0} {
-            set groups [expr {max($groups, int(ceil(($width + $height) / $leaf_span)))}]
-        }
-        set loads [lsort -integer -index $axis $loads]
-        for {set i 0} {$i < $groups} {incr i} {
-            set group [lrange $loads [expr {$i * [llength $loads] / $groups}] [expr {($i + 1) * [llength $loads] / $groups - 1}]]
-            clock_tree_buffer $net $driver $group clkbuf_split_${split}_$i
-        }
-        incr split
-        continue
     }
 
     if {$branches > 0} {
@@ -427,6 +437,7 @@ while {[llength $queue] > 0} {
             if {[[[lindex $sink 0] getInst] isBlock]} continue
             if {(abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)) / double($dbu) > $leaf_span} {
                 clock_tree_buffer [[$driver findITerm A] getNet] $driver [list $sink] clkbuf_stray_$moved
+                incr repeated [clock_tree_repeat [$block findInst clkbuf_stray_$moved] $trunk_leg $clock_buffer]
                 incr moved
             }
         }
@@ -434,9 +445,14 @@ while {[llength $queue] > 0} {
     }
 
     if {[llength $sinks] < 3} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
     if {$width + $height <= $leaf_span} continue
 
     # Every group gets a buffer, so all sinks of the leaf stay one level apart
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
     set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $leaf_span)))}]
     for {set i 0} {$i < $groups} {incr i} {
@@ -445,4 +461,39 @@ while {[llength $queue] > 0} {
     }
     incr split
 }
-puts "clock_tree.tcl: $split wide clock leaves split, $moved distant sinks moved to copies of their buffer"
+puts "clock_tree.tcl: $split wide clock leaves split, $moved distant sinks moved to copies of their buffer, $repeated repeaters ahead of the copies"
+
+# ---------------------------------------------------------------------------
+# Fanout
+# ---------------------------------------------------------------------------
+
+# Behind a clock gate the tree builder left root buffers driving 16 leaf
+# buffers in the slice and 32 registers at the top, over Liberty's fanout
+# limit of 8 (run r28). The loads of every clock buffer that drives more
+# than eight are cut along the longer side into groups of eight at most,
+# each behind a buffer of its own, so that all of them gain one level.
+set fanout_limit 8
+set fanned 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_tree_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend loads [list $iterm $load_x $load_y]
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    for {set i 0} {$i < $groups} {incr i} {
+        set group [lrange $loads [expr {$i * [llength $loads] / $groups}] [expr {($i + 1) * [llength $loads] / $groups - 1}]]
+        clock_tree_buffer $net $driver $group clkbuf_fanout_${fanned}_$i
+    }
+    incr fanned
+}
+puts "clock_tree.tcl: $fanned clock nets over a fanout of $fanout_limit split"
