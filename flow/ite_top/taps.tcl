@@ -19,9 +19,14 @@ set first [[lindex $slices 2 1] getBBox]
 set last  [[lindex $slices 3 1] getBBox]
 
 # Five TopMetal2 taps a rail, 20 um long on a strap of the net, with a VSS
-# tap on the nearest VSS strap beside each. VDD taps spread over the
-# always-on area (slices 0 and 1, the strips and the west arm), VDD_SW taps
-# evenly over slices 2 and 3.
+# tap on the nearest VSS strap beside each. VDD_SW taps spread evenly over
+# slices 2 and 3. Slices 0 and 1 keep a VDD tap each over their middle,
+# since their straps join the top's grid only at their edges. The other
+# three VDD taps serve the bus strip at each end and the SRAM row: with
+# three taps in the west arm alone, run r28's top dropped 1.40% on VDD in
+# the bus strip over slice 3 (16.8 mV), and with these positions the same
+# routed top and workload dropped 0.90% in a trial of OpenROAD's
+# analyze_power_grid.
 # The strap of the net nearest to a point; a tap then slides along it to
 # stay 10 um inside the strap's ends, which stop short of the slice edges
 proc strap_near {net_name x y} {
@@ -70,12 +75,14 @@ set die_h [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set slice_box [[lindex $slices 0 1] getBBox]
 set slice_mid [expr {([$slice_box yMin] + [$slice_box yMax]) / 2.0 / $dbu}]
 
+set bus_mid   [expr {([$slice_box yMax] / double($dbu) + 0.55 * $die_h) / 2.0}]
+
 set always_on [list \
     [list [expr {[[[lindex $slices 0 1] getBBox] xMin] / double($dbu) + 300.0}] $slice_mid] \
     [list [expr {[[[lindex $slices 1 1] getBBox] xMin] / double($dbu) + 600.0}] $slice_mid] \
-    [list [expr {0.10 * $die_w}] [expr {0.80 * $die_h}]] \
-    [list [expr {0.30 * $die_w}] [expr {0.90 * $die_h}]] \
-    [list [expr {0.50 * $die_w}] [expr {0.70 * $die_h}]]]
+    [list [expr {0.25 * $die_w}] $bus_mid] \
+    [list [expr {0.35 * $die_w}] [expr {0.92 * $die_h}]] \
+    [list [expr {0.80 * $die_w}] $bus_mid]]
 set sw_lx [expr {[$first xMin] / double($dbu)}]
 set sw_ux [expr {[$last xMax] / double($dbu)}]
 set switched_taps {}
