@@ -131,9 +131,14 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 20
 export SKIP_LAST_GASP  = 1
 
-# Repair at global route is slow at this size; the last misses are mended
-# by ECO on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route stays on. Without it run r28's routed top kept
+# 231 slew and 107 capacitance misses, and setup read -3.13 ns at global
+# route on the SRAM row of run r27 (1.79 ns slews on the allocator's
+# registers after repair from placement parasitics). On run r27's tree
+# database it took the TNS of the worst fifth from -254 to -25 ns and added
+# 560 hold buffers, in 36 minutes at four threads.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(ITE_FLOW)/common/post_grt.tcl
 
 # Wire parasitics calibrated to sign-off's extraction, as for the slice. On
 # run r16's routes the platform's values put the 200 largest nets of the top
@@ -163,9 +168,11 @@ export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 6
 
-# Antenna repair after global routing reroutes the diodes' nets through the
-# overflow left, and that reroute ran for 25 minutes without end (run r13).
-# Repair after detailed routing would rerun the router's first passes on a
-# layout that is not clean, so the top has no antenna repair yet.
-export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired after global routing, now that the SRAM row leaves
+# 37 overflows there (run r27); the turned pairs' 9,768 made the diodes'
+# reroute run for 25 minutes without end (run r13). Run r28's routed top
+# had 1,331 nets over the ratio without repair. On run r27's database the
+# repair met 1,148 violations with 713 jumpers and 710 diodes.
+export SKIP_ANTENNA_REPAIR           = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
