@@ -168,11 +168,11 @@ export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 6
 
-# Antennas are repaired after global routing, now that the SRAM row leaves
-# 37 overflows there (run r27); the turned pairs' 9,768 made the diodes'
-# reroute run for 25 minutes without end (run r13). Run r28's routed top
-# had 1,331 nets over the ratio without repair. On run r27's database the
-# repair met 1,148 violations with 713 jumpers and 710 diodes.
-export SKIP_ANTENNA_REPAIR           = 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
-export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+# Antenna repair after global routing inserted 713 jumpers and 710 diodes
+# on run r27's database, whose global route left 37 overflows, and the
+# reroute of the diodes' nets then ran for over 20 minutes without end at
+# four threads, as on the turned pairs' 9,768 (run r13). Repair after
+# detailed routing reruns the router's first passes on the whole top, so
+# the top has no antenna repair yet (1,331 nets over the ratio in run r28).
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
