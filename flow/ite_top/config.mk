@@ -170,8 +170,9 @@ export DETAILED_ROUTE_END_ITERATION = 6
 
 # Antenna repair after global routing inserted 713 jumpers and 710 diodes
 # on run r27's database, whose global route left 37 overflows, and the
-# reroute of the diodes' nets then ran for over 20 minutes without end at
-# four threads, as on the turned pairs' 9,768 (run r13). Repair after
+# reroute of the diodes' nets then stopped after 27 minutes at four threads
+# on GRT-0232 (congestion too high), as on the turned pairs' 9,768, where
+# it ran 25 minutes without end (run r13). Repair after
 # detailed routing reruns the router's first passes on the whole top, so
 # the top has no antenna repair yet (1,331 nets over the ratio in run r28).
 export SKIP_ANTENNA_REPAIR          = 1
