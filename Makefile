@@ -258,8 +258,11 @@ own-checks:
 
 own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
 
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+              FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+
 flat-timing:
-	FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
+	$(FLAT_INPUTS) FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 # The slice runs first: the top's run reads the slice's power from its summary
 current-density:

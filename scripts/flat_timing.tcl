@@ -5,7 +5,8 @@
 # Run from the repository root with OpenSTA:
 #   sta -no_init -exit scripts/flat_timing.tcl
 # FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_SPEF,
-# FLAT_OUT and FLAT_UNANNOTATED_MAX override the defaults below
+# FLAT_SLICE_SPEFS, FLAT_MODES, FLAT_CORNERS, FLAT_OUT and
+# FLAT_UNANNOTATED_MAX override the defaults below
 proc setting {name default} {
     if {[info exists ::env($name)]} {
         return $::env($name)
@@ -24,9 +25,20 @@ set out           [setting FLAT_OUT           build/own/flat_timing]
 # Drivers without parasitics that are accepted before the run fails
 set unannotated_max [setting FLAT_UNANNOTATED_MAX 0]
 
-set modes   {func func_sw_off scan_shift mbist}
-set corners {slow fast}
 set slices  {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
+
+# The slice SPEF read for each slice instance
+set slice_spefs {}
+foreach slice $slices {
+    lappend slice_spefs $slice $slice_spef
+}
+set slice_spefs [setting FLAT_SLICE_SPEFS $slice_spefs]
+
+# A run of fewer modes or corners serves bad inputs only and never passes
+set all_modes   {func func_sw_off scan_shift mbist}
+set all_corners {slow fast}
+set modes       [setting FLAT_MODES   $all_modes]
+set corners     [setting FLAT_CORNERS $all_corners]
 
 # ---------------------------------------------------------------------------
 # Session: one mode at one corner
@@ -55,13 +67,6 @@ if {[info exists ::env(FLAT_SESSION)]} {
         }
     }
 
-    if {$top_spef ne ""} {
-        read_spef $top_spef
-    }
-    foreach slice $slices {
-        read_spef -path $slice $slice_spef
-    }
-
     # The SDC names slice pins, which are hierarchical pins here and not
     # leaf pins as in sign-off's view; its warnings are kept and counted
     set ::env(SIGNOFF_MODE) $mode
@@ -79,23 +84,56 @@ if {[info exists ::env(FLAT_SESSION)]} {
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled      1
 
-    # The SDC's set_load on the ports is timed wrongly until the top's
-    # parasitics are read again after it
+    # Parasitics follow the SDC, whose set_load on the ports is timed wrongly
+    # until the SPEF is read after it. The top's SPEF comes first: each
+    # slice's SPEF then joins the inner part of every net that crosses the
+    # slice's edge to the top's part at the slice pin. Reading the top's SPEF
+    # again afterwards drops the inner parts (2,252 drivers in run r28).
     if {$top_spef ne ""} {
         read_spef $top_spef
     }
+    foreach {slice file} $slice_spefs {
+        read_spef -path $slice $file
+    }
 
+    # Outputs that drive no net (the tree's load cells) have nothing to
+    # annotate and are not counted. Every other driver without a network,
+    # and every driver whose network misses a load, is counted.
     with_output_to_variable annotation {
         report_parasitic_annotation -report_unannotated
     }
     set stream [open $out/$mode.$corner.annotation w]
     puts $stream $annotation
     close $stream
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-        puts $results "unannotated $count"
+    set section ""
+    set found {}
+    set counts {unannotated 0 partial 0 floating 0}
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+            set section unannotated
+            dict set found unannotated $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+            set section partial
+            dict set found partial $count
+        } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+                dict incr counts floating
+            } else {
+                dict incr counts unannotated
+            }
+        } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line]} {
+            dict incr counts partial
+        }
     }
-    if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count]} {
-        puts $results "partial $count"
+    if {[dict size $found] != 2} {
+        puts $results "ERROR the parasitic annotation report lacks a count of unannotated or partly annotated drivers"
+    } elseif {[dict get $found unannotated] != [dict get $counts unannotated] + [dict get $counts floating]
+            || [dict get $found partial] != [dict get $counts partial]} {
+        puts $results "ERROR the drivers listed in the parasitic annotation report differ from its counts"
+    }
+    dict for {kind count} $counts {
+        puts $results "$kind $count"
     }
 
     # Slow corner: setup and hold. Fast corner: hold.
@@ -121,7 +159,7 @@ file mkdir $out
 file delete $out/summary.txt
 set failed {}
 set missing 0
-foreach file [list $top_netlist $slice_netlist $slice_spef] {
+foreach file [lsort -unique [concat $top_netlist $slice_netlist [dict values $slice_spefs]]] {
     if {![file readable $file]} {
         lappend failed "missing $file"
         incr missing
@@ -135,6 +173,18 @@ if {$top_spef eq ""} {
 } elseif {![file readable $top_spef]} {
     lappend failed "missing $top_spef"
     incr missing
+}
+foreach slice [dict keys $slice_spefs] {
+    if {$slice ni $slices} {
+        lappend failed "FLAT_SLICE_SPEFS names $slice, which is no slice instance"
+        incr missing
+    }
+}
+foreach name [concat $modes $corners] {
+    if {$name ni [concat $all_modes $all_corners]} {
+        lappend failed "no mode or corner named $name"
+        incr missing
+    }
 }
 if {$missing} {
     set stream [open $out/summary.txt w]
@@ -192,7 +242,8 @@ puts "sessions took [expr {[clock seconds] - $start}] s"
 
 set lines {}
 set notes {}
-lappend lines [format "%-12s %-5s %-6s %10s %12s %12s" mode corner check "WNS (ns)" "TNS (ns)" unannotated]
+set row "%-12s %-5s %-6s %10s %12s %12s %8s"
+lappend lines [format $row mode corner check "WNS (ns)" "TNS (ns)" unannotated partial]
 foreach corner $corners {
     foreach mode $modes {
         set figures [dict create]
@@ -202,7 +253,7 @@ foreach corner $corners {
             foreach line [split [string trim [read $stream]] "\n"] {
                 if {[regexp {^(setup|hold) (\S+) (\S+)$} $line -> check worst total]} {
                     dict set figures $check [list $worst $total]
-                } elseif {[regexp {^(unannotated|partial|sdc_warnings) (\d+)$} $line -> kind count]} {
+                } elseif {[regexp {^(unannotated|partial|floating|sdc_warnings) (\d+)$} $line -> kind count]} {
                     dict set figures $kind $count
                 } elseif {[regexp {^ERROR (.*)$} $line -> message]} {
                     lappend failed "$mode $corner: $message"
@@ -221,20 +272,24 @@ foreach corner $corners {
             lappend notes "$mode $corner: [dict get $figures sdc_warnings] warnings on reading the SDC (see $out/$mode.$corner.sdc_log)"
         }
 
-        if {![dict exists $figures unannotated] || ![dict exists $figures partial]} {
+        if {![dict exists $figures unannotated] || ![dict exists $figures partial] || ![dict exists $figures floating]} {
             lappend failed "$mode $corner: no parasitic annotation figure"
             set unannotated "-"
+            set partial "-"
         } else {
-            set unannotated [expr {[dict get $figures unannotated] + [dict get $figures partial]}]
-            if {$unannotated > $unannotated_max} {
-                lappend failed "$mode $corner: $unannotated drivers without full parasitics (tolerance $unannotated_max)"
+            set unannotated [dict get $figures unannotated]
+            set partial [dict get $figures partial]
+            set count [expr {$unannotated + $partial}]
+            if {$count > $unannotated_max} {
+                lappend failed "$mode $corner: $count drivers without full parasitics, $unannotated without any and $partial with loads outside their network (tolerance $unannotated_max)"
             }
+            lappend notes "$mode $corner: [dict get $figures floating] outputs that drive no net are not counted"
         }
 
         foreach check [expr {$corner eq "slow" ? {setup hold} : {hold}}] {
             if {![dict exists $figures $check]} {
                 lappend failed "$mode $corner: no $check figure"
-                lappend lines [format "%-12s %-5s %-6s %10s %12s %12s" $mode $corner $check - - $unannotated]
+                lappend lines [format $row $mode $corner $check - - $unannotated $partial]
                 continue
             }
             lassign [dict get $figures $check] worst total
@@ -244,7 +299,7 @@ foreach corner $corners {
             } elseif {$worst < 0.0} {
                 lappend failed "$mode $corner: $check slack $worst ns"
             }
-            lappend lines [format "%-12s %-5s %-6s %10s %12s %12s" $mode $corner $check $worst $total $unannotated]
+            lappend lines [format $row $mode $corner $check $worst $total $unannotated $partial]
         }
     }
 }
@@ -253,8 +308,17 @@ lappend lines ""
 lappend lines "top netlist    $top_netlist"
 lappend lines "slice netlist  $slice_netlist"
 lappend lines "top SPEF       [expr {$top_spef eq "" ? "(not read)" : $top_spef}]"
-lappend lines "slice SPEF     $slice_spef, read for each of [join $slices {, }]"
+foreach slice $slices {
+    if {[dict exists $slice_spefs $slice]} {
+        lappend lines [format "%-14s %s" "$slice SPEF" [dict get $slice_spefs $slice]]
+    } else {
+        lappend lines [format "%-14s %s" "$slice SPEF" "(not read)"]
+    }
+}
 lappend lines "RC             as extracted into these files, at both corners"
+if {$modes ne $all_modes || $corners ne $all_corners} {
+    lappend failed "only [join $modes {, }] at [join $corners {, }] were timed"
+}
 foreach message $notes {
     lappend lines "NOTE $message"
 }
