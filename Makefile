@@ -265,10 +265,14 @@ flat-timing:
 	$(FLAT_INPUTS) FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 # The slice runs first: the top's run reads the slice's power from its summary
+CD_SLICE = CD_LEVEL=ite_slice CD_ODB=$(SLICE_RESULTS)/6_final.odb CD_SPEF=$(SLICE_RESULTS)/6_final.spef
+CD_TOP   = CD_LEVEL=ite_top CD_ODB=$(TOP_RESULTS)/6_final.odb CD_SPEF=$(TOP_RESULTS)/6_final.spef
+
 current-density:
-	CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json \
+	$(CD_SLICE) CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json CD_OUT=$(OWN)/current_density/ite_slice \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
-	CD_LEVEL=ite_top CD_WORKLOAD_REPORT=$(TOP_IR_REPORT) \
+	$(CD_TOP) CD_WORKLOAD_REPORT=$(TOP_IR_REPORT) CD_OUT=$(OWN)/current_density/ite_top \
+	    CD_SLICE_SUMMARY=$(OWN)/current_density/ite_slice/summary.txt \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
 
 # Utilization as the specification defines it, against 53% +- 1
@@ -298,7 +302,7 @@ flat-timing-bad:
 	grep -q "drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
 
 current-density-bad:
-	! CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
+	! $(CD_SLICE) CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
 	    CD_OUT=$(OWN)/cases/current_density_hot openroad -no_init -threads 2 -exit scripts/current_density.tcl
 	grep -q "^FAIL VDD Metal1:" $(OWN)/cases/current_density_hot/summary.txt
 

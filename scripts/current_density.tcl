@@ -237,23 +237,44 @@ proc collect_shapes {net} {
         }
     }
 
-    # SRAM supply bars carry grid current too. Standard cells are kept as
-    # outlines, to tell their own pin metal from the grid.
+    # SRAM and slice supply pins carry grid current too. Standard cells' own
+    # pins are kept apart, since their metal is judged by the pin's width.
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "BLOCK"} {
-            set box [$inst getBBox]
-            remember cell Metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
-            continue
-        }
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq "NULL"} continue
-                set rect [placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                remember wire [[$box getTechLayer] getName] {*}$rect 0
-            }
+        set kind [expr {[[$inst getMaster] getType] eq "BLOCK" ? "wire" : "pin"}]
+        foreach rect [pin_rects $inst [$iterm getMTerm]] {
+            remember $kind {*}$rect 0
         }
     }
+}
+
+# Pin rectangles of an instance in the design's coordinates, as
+# {layer x0 y0 x1 y1}; a master's shapes are placed once for each
+# orientation and then moved to each instance
+proc pin_rects {inst mterm} {
+    global placed_pins
+    set transform [$inst getTransform]
+    set key "[$mterm getConstName] [[$inst getMaster] getName] [$transform getOrient]"
+    if {![info exists placed_pins($key)]} {
+        lassign [$transform getOffset] offset_x offset_y
+        set rects {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL"} continue
+                lassign [placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xa ya xb yb
+                lappend rects [list [[$box getTechLayer] getName] \
+                    [expr {$xa - $offset_x}] [expr {$ya - $offset_y}] [expr {$xb - $offset_x}] [expr {$yb - $offset_y}]]
+            }
+        }
+        set placed_pins($key) $rects
+    }
+    lassign [$transform getOffset] offset_x offset_y
+    set rects {}
+    foreach rect $placed_pins($key) {
+        lassign $rect layer xa ya xb yb
+        lappend rects [list $layer [expr {$xa + $offset_x}] [expr {$ya + $offset_y}] [expr {$xb + $offset_x}] [expr {$yb + $offset_y}]]
+    }
+    return $rects
 }
 
 # Width of the widest wire on the layer under a segment's midpoint, across
@@ -277,23 +298,24 @@ proc wire_width {layer x0 y0 x1 y1} {
     return $best
 }
 
-# A Metal1 segment off the grid's wires that lies in a standard cell runs
-# in the cell's own supply pin, which is the cell's design, not the grid's
-proc inside_cell {x0 y0 x1 y1} {
+# A segment off the grid's wires that lies in a standard cell's supply pin
+# runs in the cell's own metal: the narrower side of the widest pin
+# rectangle under its midpoint
+proc pin_width {layer x0 y0 x1 y1} {
     global shapes bucket
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set key cell,Metal1,[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]
+    set key pin,$layer,[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]
     if {![info exists shapes($key)]} {
         return 0
     }
+    set best 0
     foreach shape $shapes($key) {
         lassign $shape xa ya xb yb
-        if {$x >= $xa && $x <= $xb && $y >= $ya && $y <= $yb} {
-            return 1
-        }
+        if {$x < $xa - 1 || $x > $xb + 1 || $y < $ya - 1 || $y > $yb + 1} continue
+        set best [expr {max($best, min($xb - $xa, $yb - $ya))}]
     }
-    return 0
+    return $best
 }
 
 # A via is found at the midpoint of its two nodes or at either node, since
@@ -315,6 +337,70 @@ proc via_cuts {cut_layer x0 y0 x1 y1} {
         }
     }
     return 0
+}
+
+# The solver can join a via's two layers at nodes a few microns off its
+# cuts: at the top SRAMs' macro grid and at the slices' TopMetal1 pins, the
+# TopVia2 segments of run r28 ran from a TopMetal1 node beside the via to a
+# TopMetal2 node up to 5 um away. Such a segment is taken as the via of the
+# net that overlaps both the wire under its first node and the wire under
+# its second, the one nearest its midpoint.
+proc shapes_under {layer x y} {
+    global shapes bucket
+    set found {}
+    foreach kind {wire pin} {
+        set key $kind,$layer,[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]
+        if {![info exists shapes($key)]} continue
+        foreach shape $shapes($key) {
+            lassign $shape xa ya xb yb
+            if {$x >= $xa - 1 && $x <= $xb + 1 && $y >= $ya - 1 && $y <= $yb + 1} {
+                lappend found $shape
+            }
+        }
+    }
+    return $found
+}
+
+proc overlaps {box shapes} {
+    lassign $box xa ya xb yb
+    foreach shape $shapes {
+        lassign $shape xc yc xd yd
+        if {$xa <= $xd && $xc <= $xb && $ya <= $yd && $yc <= $yb} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc via_joining {cut_layer layer0 x0 y0 layer1 x1 y1} {
+    global shapes bucket
+    set first  [shapes_under $layer0 $x0 $y0]
+    set second [shapes_under $layer1 $x1 $y1]
+    if {$first eq {} || $second eq {}} {
+        return 0
+    }
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set best_distance ""
+    set cuts 0
+    for {set i [expr {int(min($x0, $x1) / $bucket)}]} {$i <= int(max($x0, $x1) / $bucket)} {incr i} {
+        for {set j [expr {int(min($y0, $y1) / $bucket)}]} {$j <= int(max($y0, $y1) / $bucket)} {incr j} {
+            if {![info exists shapes(via,$cut_layer,$i,$j)]} continue
+            foreach shape $shapes(via,$cut_layer,$i,$j) {
+                lassign $shape xa ya xb yb count
+                if {![overlaps $shape $first] || ![overlaps $shape $second]} continue
+                set dx [expr {max($xa - $x, 0, $x - $xb)}]
+                set dy [expr {max($ya - $y, 0, $y - $yb)}]
+                set distance [expr {hypot($dx, $dy)}]
+                if {$best_distance eq "" || $distance < $best_distance
+                        || ($distance == $best_distance && $count < $cuts)} {
+                    set best_distance $distance
+                    set cuts $count
+                }
+            }
+        }
+    }
+    return $cuts
 }
 
 # ---------------------------------------------------------------------------
@@ -381,6 +467,7 @@ foreach {net_name taps tap_layer} $nets {
     array unset worst
     set unmatched_file [open $out/$net_name.unmatched.csv w]
     set unmatched 0
+    set off_node 0
     set unparsed 0
     set unlimited 0
     set segments 0
@@ -398,27 +485,36 @@ foreach {net_name taps tap_layer} $nets {
             set $name [expr {[set $name] * $micron}]
         }
         if {$layer0 eq $layer1} {
+            set name $layer0
             set width [wire_width $layer0 $x0 $y0 $x1 $y1]
-            if {$width == 0 && [inside_cell $x0 $y0 $x1 $y1]} {
-                incr in_pins
-                continue
+            if {$width == 0} {
+                set width [pin_width $layer0 $x0 $y0 $x1 $y1]
+                if {$width > 0} {
+                    incr in_pins
+                    set name "$layer0 pins"
+                }
             }
             if {$width == 0} {
                 incr unmatched
                 puts $unmatched_file $line
                 continue
             }
-            set name $layer0
-            if {![info exists limit($name)]} {
+            if {![info exists limit($layer0)]} {
                 incr unlimited
                 continue
             }
-            set capacity [expr {$limit($name) * $width / $micron}]
+            set capacity [expr {$limit($layer0) * $width / $micron}]
             set detail [format "%.3f um wide" [expr {$width / $micron}]]
         } else {
             set upper [expr {[[$tech findLayer $layer0] getRoutingLevel] > [[$tech findLayer $layer1] getRoutingLevel] ? $layer0 : $layer1}]
             set name [[[$tech findLayer $upper] getLowerLayer] getName]
             set cuts [via_cuts $name $x0 $y0 $x1 $y1]
+            if {$cuts == 0} {
+                set cuts [via_joining $name $layer0 $x0 $y0 $layer1 $x1 $y1]
+                if {$cuts} {
+                    incr off_node
+                }
+            }
             if {$cuts == 0} {
                 incr unmatched
                 puts $unmatched_file $line
@@ -453,15 +549,15 @@ foreach {net_name taps tap_layer} $nets {
         fail "$net_name: $unlimited segments with current lie on a layer without DCCURRENTDENSITY"
     }
 
-    lappend lines [format "%s: %.3f mW on the net in the analysis, drop %.3f %% unscaled; %d of %d segments inside cell pins, not judged" \
-        $net_name [expr {$net_watts * 1000.0}] [expr {100.0 * $drop_volts / $supply_volts}] $in_pins $segments]
+    lappend lines [format "%s: %.3f mW on the net in the analysis, drop %.3f %% unscaled; %d segments, %d of them in standard cells' own pins and %d vias joined off their nodes" \
+        $net_name [expr {$net_watts * 1000.0}] [expr {100.0 * $drop_volts / $supply_volts}] $segments $in_pins $off_node]
     foreach name [lsort [array names worst]] {
         lassign $worst($name) ratio milliamps detail where
         set ok [expr {$ratio <= $share}]
         if {!$ok} {
             fail [format "%s %s: %.1f %% of the limit at %s" $net_name $name [expr {100.0 * $ratio}] $where]
         }
-        lappend lines [format "  %-4s %-10s %6.1f %% of the limit (%.4f mA, %s, at %s)" \
+        lappend lines [format "  %-4s %-11s %6.1f %% of the limit (%.4f mA, %s, at %s)" \
             [expr {$ok ? "PASS" : "FAIL"}] $name [expr {100.0 * $ratio}] $milliamps $detail $where]
     }
 }
