@@ -296,10 +296,21 @@ clock-report:
 	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib" \
 	    openroad -no_init -exit scripts/clock_report.tcl
 
+# Both bad inputs are timed in func at the slow corner alone, side by side:
+# a slice SPEF without nets, and slice 2 left without its SPEF
+FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_RESULTS)/6_final.spef)
+
 flat-timing-bad:
-	! FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_OUT=$(OWN)/cases/flat_timing_no_nets \
-	    sta -no_init -exit scripts/flat_timing.tcl
-	grep -q "drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
+	mkdir -p $(OWN)/cases
+	$(FLAT_INPUTS) FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_OUT=$(OWN)/cases/flat_timing_no_nets sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(OWN)/cases/flat_timing_no_nets.log 2>&1 & no_nets=$$!; \
+	$(FLAT_INPUTS) FLAT_SLICE_SPEFS="$(FLAT_LEFT_OUT)" FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_OUT=$(OWN)/cases/flat_timing_slice_2_left_out sta -no_init -exit scripts/flat_timing.tcl; left_out=$$?; \
+	wait $$no_nets; no_nets=$$?; \
+	test $$no_nets -ne 0 -a $$left_out -ne 0
+	grep -q "^FAIL func slow: [0-9]* drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
+	grep -q "^FAIL func slow: [0-9]* drivers without full parasitics" $(OWN)/cases/flat_timing_slice_2_left_out/summary.txt
 
 current-density-bad:
 	! $(CD_SLICE) CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
