@@ -188,13 +188,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-22  timing repair on the global routes can string dozens of single-fanout     run r28
          buffers on one net (33 on the slice's worst path, about 4 ns); the flow
          now removes chains of three or more after that repair, not yet routed
-   W-23  the own flat-timing script counts the tree's load cells, whose outputs    run r28
-         drive no net, and the nets that cross a slice's edge, which each SPEF
-         covers in part, as drivers without parasitics (6,459), so it cannot
-         pass as written even on clean timing
+   W-23  fixed after run r28: the own flat-timing script counted 6,459 drivers       flat timing on run r28
+         without full parasitics and could not pass on clean timing. Of
+         them, 4,008 were the tree's load cells, whose outputs drive no net,
+         and 2,252 drove nets that cross a slice's edge, whose inner part was
+         lost because the top's SPEF was read again after the slices' SPEF.
+         The script now reads the SDC, the top's SPEF once and then each
+         slice's SPEF, so both parts of a crossing net form one network, and
+         leaves out outputs without a net. The other 199 remain (W-25).
    W-24  the top's mutant score on the current RTL is 26 of 30 (87%), one         run r25
          mutant above the 85% bar; the survivors (a dispatch forward-word bit,
          an unreset connection event code, one allocator level bit, the sense
          SRAM's reserve take, and a slot's receive-done among the control
          draw) have no bench test yet
+   W-25  the slice's final netlist leaves out the antenna diodes, while the          flat timing on run r28
+         slice's SPEF routes 50 nets through a diode's pin; flat timing drops
+         the resistors at that pin, so in each mode 199 drivers of the four
+         slices reach some of their loads without wire parasitics, and the
+         script fails on them
    ====  ==========================================================================  =========================
