@@ -258,14 +258,21 @@ own-checks:
 
 own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
 
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+              FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+
 flat-timing:
-	FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
+	$(FLAT_INPUTS) FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 # The slice runs first: the top's run reads the slice's power from its summary
+CD_SLICE = CD_LEVEL=ite_slice CD_ODB=$(SLICE_RESULTS)/6_final.odb CD_SPEF=$(SLICE_RESULTS)/6_final.spef
+CD_TOP   = CD_LEVEL=ite_top CD_ODB=$(TOP_RESULTS)/6_final.odb CD_SPEF=$(TOP_RESULTS)/6_final.spef
+
 current-density:
-	CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json \
+	$(CD_SLICE) CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json CD_OUT=$(OWN)/current_density/ite_slice \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
-	CD_LEVEL=ite_top CD_WORKLOAD_REPORT=$(TOP_IR_REPORT) \
+	$(CD_TOP) CD_WORKLOAD_REPORT=$(TOP_IR_REPORT) CD_OUT=$(OWN)/current_density/ite_top \
+	    CD_SLICE_SUMMARY=$(OWN)/current_density/ite_slice/summary.txt \
 	    openroad -no_init -threads 2 -exit scripts/current_density.tcl
 
 # Utilization as the specification defines it, against 53% +- 1
@@ -289,13 +296,24 @@ clock-report:
 	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib" \
 	    openroad -no_init -exit scripts/clock_report.tcl
 
+# Both bad inputs are timed in func at the slow corner alone, side by side:
+# a slice SPEF without nets, and slice 2 left without its SPEF
+FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_RESULTS)/6_final.spef)
+
 flat-timing-bad:
-	! FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_OUT=$(OWN)/cases/flat_timing_no_nets \
-	    sta -no_init -exit scripts/flat_timing.tcl
-	grep -q "drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
+	mkdir -p $(OWN)/cases
+	$(FLAT_INPUTS) FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_OUT=$(OWN)/cases/flat_timing_no_nets sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(OWN)/cases/flat_timing_no_nets.log 2>&1 & no_nets=$$!; \
+	$(FLAT_INPUTS) FLAT_SLICE_SPEFS="$(FLAT_LEFT_OUT)" FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_OUT=$(OWN)/cases/flat_timing_slice_2_left_out sta -no_init -exit scripts/flat_timing.tcl; left_out=$$?; \
+	wait $$no_nets; no_nets=$$?; \
+	test $$no_nets -ne 0 -a $$left_out -ne 0
+	grep -q "^FAIL func slow: [0-9]* drivers without full parasitics" $(OWN)/cases/flat_timing_no_nets/summary.txt
+	grep -q "^FAIL func slow: [0-9]* drivers without full parasitics" $(OWN)/cases/flat_timing_slice_2_left_out/summary.txt
 
 current-density-bad:
-	! CD_LEVEL=ite_slice CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
+	! $(CD_SLICE) CD_WORKLOAD_REPORT=tests/cases/current_density_hot_workload.json \
 	    CD_OUT=$(OWN)/cases/current_density_hot openroad -no_init -threads 2 -exit scripts/current_density.tcl
 	grep -q "^FAIL VDD Metal1:" $(OWN)/cases/current_density_hot/summary.txt
 
