@@ -185,7 +185,7 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          none of the RTL's immediate assertions; the own checks evaluate them in
          short runs only, and the ten bench runs with assertions on were run
          outside the sign-off command in run r26
-   W-22  timing repair on the global routes can string dozens of single-fanout     run r28
+   W-22  timing repair on the global routes can string dozens of single-fanout       run r28
          buffers on one net (33 on the slice's worst path, about 4 ns); the flow
          now removes chains of three or more after that repair, not yet routed
    W-23  fixed after run r28: the own flat-timing script counted 6,459 drivers       flat timing on run r28
