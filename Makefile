@@ -182,7 +182,7 @@ signoff-runs:
 # run's record. Thread counts are pinned for each step so that a run
 # repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
 # and 8 + 7 while the slice is judged beside the top's last stage; the top's
-# sign-off parts take 8 + 3 + 2 + 1, beside the simulation checks on one. A
+# sign-off parts take 8 + 3 + 2 + 1 + 1, beside the simulation checks on one. A
 # failed top-final still goes on to sign-off, which then fails on what is
 # missing.
 SLICE_EARLY_THREADS = 15
@@ -210,15 +210,16 @@ signoff:
 	$(MAKE) pictures || status=1; \
 	exit $$status
 
-# The top's sign-off in four parts on one build, side by side, each with a
+# The top's sign-off in five parts on one build, side by side, each with a
 # folder of its own: the DRC decks, LVS, and power with the IR drop each
-# read the whole layout for hours on one thread at the top (run r20), and
-# the rest is the fourth part. Together the parts hold every check of the
-# configuration; each part's verdict is PARTIAL, and each records its
-# checks' figures in runs/signoff.csv. The own checks read power and IR
-# from the third part's report.
-TOP_JUDGE_REST    = function,logic,placement,macros,grid,routing,antenna,timing,project
-TOP_JUDGE_PARTS   = drc:3 lvs:2 power,ir:1
+# read the whole layout for hours on one thread at the top (run r20), the
+# routing and grid checks took 69 and 63 minutes of the rest part's time
+# (run r28) and form the fourth part, and the rest is the fifth. Together
+# the parts hold every check of the configuration; each part's verdict is
+# PARTIAL, and each records its checks' figures in runs/signoff.csv. The
+# own checks read power and IR from the third part's report.
+TOP_JUDGE_REST    = function,logic,placement,macros,timing,project
+TOP_JUDGE_PARTS   = drc:3 lvs:1 power,ir:1 routing,antenna,grid:2
 TOP_JUDGE_REST_THREADS = 8
 TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
 
