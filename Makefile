@@ -258,10 +258,20 @@ own-checks:
 
 own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
 
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
-              FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+# Flat timing reads netlists written again from the final databases with
+# the antenna diodes kept, since each level's SPEF routes nets through them
+FLAT_NETLISTS = $(OWN)/flat_netlists
+FLAT_INPUTS   = FLAT_TOP_NETLIST=$(FLAT_NETLISTS)/ite_top.v FLAT_SLICE_NETLIST=$(FLAT_NETLISTS)/ite_slice.v \
+                FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
 
-flat-timing:
+$(FLAT_NETLISTS)/ite_top.v: $(TOP_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/ite_slice.v: $(SLICE_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/%.v:
+	mkdir -p $(@D)
+	NETLIST_ODB=$^ NETLIST_OUT=$@.part openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(@:.v=.log) 2>&1
+	mv $@.part $@
+
+flat-timing: $(FLAT_NETLISTS)/ite_top.v $(FLAT_NETLISTS)/ite_slice.v
 	$(FLAT_INPUTS) FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 # The slice runs first: the top's run reads the slice's power from its summary
@@ -300,7 +310,7 @@ clock-report:
 # a slice SPEF without nets, and slice 2 left without its SPEF
 FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_RESULTS)/6_final.spef)
 
-flat-timing-bad:
+flat-timing-bad: $(FLAT_NETLISTS)/ite_top.v $(FLAT_NETLISTS)/ite_slice.v
 	mkdir -p $(OWN)/cases
 	$(FLAT_INPUTS) FLAT_SLICE_SPEF=tests/cases/flat_timing_slice_no_nets.spef FLAT_MODES=func FLAT_CORNERS=slow \
 	    FLAT_OUT=$(OWN)/cases/flat_timing_no_nets sta -no_init -exit scripts/flat_timing.tcl \

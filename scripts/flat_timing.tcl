@@ -4,6 +4,8 @@
 
 # Run from the repository root with OpenSTA:
 #   sta -no_init -exit scripts/flat_timing.tcl
+# The netlists are those of flat_netlist.tcl, which keep the antenna diodes
+# whose pins the SPEF files route through (make flat-timing writes them).
 # FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_SPEF,
 # FLAT_SLICE_SPEFS, FLAT_MODES, FLAT_CORNERS, FLAT_OUT and
 # FLAT_UNANNOTATED_MAX override the defaults below
@@ -16,8 +18,8 @@ proc setting {name default} {
 
 set top_results   build/flow_top/results/ihp-sg13g2/ite_top/base
 set slice_results build/flow_slice/results/ihp-sg13g2/ite_slice/base
-set top_netlist   [setting FLAT_TOP_NETLIST   $top_results/6_final.v]
-set slice_netlist [setting FLAT_SLICE_NETLIST $slice_results/6_final.v]
+set top_netlist   [setting FLAT_TOP_NETLIST   build/own/flat_netlists/ite_top.v]
+set slice_netlist [setting FLAT_SLICE_NETLIST build/own/flat_netlists/ite_slice.v]
 set top_spef      [setting FLAT_TOP_SPEF      $top_results/6_final.spef]
 set slice_spef    [setting FLAT_SLICE_SPEF    $slice_results/6_final.spef]
 set out           [setting FLAT_OUT           build/own/flat_timing]
