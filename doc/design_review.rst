@@ -201,9 +201,12 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          an unreset connection event code, one allocator level bit, the sense
          SRAM's reserve take, and a slot's receive-done among the control
          draw) have no bench test yet
-   W-25  the slice's final netlist leaves out the antenna diodes, while the          flat timing on run r28
-         slice's SPEF routes 50 nets through a diode's pin; flat timing drops
-         the resistors at that pin, so in each mode 199 drivers of the four
-         slices reach some of their loads without wire parasitics, and the
-         script fails on them
+   W-25  fixed after run r28: the slice's final netlist leaves out the antenna       flat timing on run r28
+         diodes, while the slice's SPEF routes 50 nets through a diode's pin,
+         so flat timing dropped the resistors at that pin and 199 drivers
+         reached some loads without wire parasitics. Flat timing now reads
+         netlists written from each level's final database with the diodes
+         kept, and on run r28's routed levels no driver lacks parasitics; no
+         worst slack changed. The diodes count as loads, so 39 more drivers
+         per slice show a fanout above 8 in the flat session
    ====  ==========================================================================  =========================
