@@ -1917,7 +1917,8 @@
     // A random pattern, its first bit set, is shifted in from the first cycle, and the
     // chain length is the delay after which the last SCAN_PATTERN bits out equal it.
     // The chain's earlier content comes out first and matches only by chance, with a
-    // probability of 2^-255, so no flush is needed.
+    // probability of 2^-255, so no flush is needed. Ones follow the pattern, so every
+    // chain is full of ones when the last length is found.
     task automatic shift_chains(input bit ring_domain);
         // a chain is reported when its pattern has not returned within this length
         localparam int LIMIT = 10240;
@@ -1942,7 +1943,7 @@
                     scan_length[c] = t - (SCAN_PATTERN - 1);
                     done++;
                 end
-                scan_in[c] = (t < SCAN_PATTERN) ? scan_pattern[c][SCAN_PATTERN - 1 - t] : 1'($urandom);
+                scan_in[c] = (t < SCAN_PATTERN) ? scan_pattern[c][SCAN_PATTERN - 1 - t] : 1'b1;
             end
         end
         /*verilator unroll_disable*/
@@ -2003,6 +2004,55 @@
         clk_half = 20.0;
     endtask
 
+    // After both resets and some functional cycles with no traffic, every slice must hold
+    // the same state in its clk chain, since all leave reset alike and see the same inputs.
+    // Every chain is full of ones beforehand, so the registers without a reset agree as
+    // well. Slices 2 and 3 leave the reset isolated, with their requests aborted, so each
+    // slice is compared with the other slice of its domain. The functional cycles cover
+    // the reload of the held words and the announcement of the OPEN slots, and the ring
+    // clock runs slow for the unload.
+    task automatic compare_slice_idle();
+        localparam int MOST        = 8192;
+        localparam int IDLE_CYCLES = 64;
+        logic [MOST-1:0] unload[4];
+        int              length;
+        length = scan_length[2];
+        if (length < 1 || length > MOST)
+            fail($sformatf("slice clk chain of %0d bits", length));
+        ring_half = 10.0;
+        @(negedge clk);
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        #(clk_half / 2.0);
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+        @(negedge clk);
+        scan_en = 1'b0;
+        wait_cycles(IDLE_CYCLES);
+        scan_en   = 1'b1;
+        ring_half = 200.0;
+
+        // ones refill every clk chain behind the unload
+        /*verilator unroll_disable*/
+        for (int t = 0; t < length; t++) begin
+            /*verilator unroll_disable*/
+            for (int k = 0; k < 4; k++) begin
+                unload[k][t]       = scan_out[2 + 2 * k];
+                scan_in[2 + 2 * k] = 1'b1;
+            end
+            scan_in[0] = 1'b1;
+            @(negedge clk);
+        end
+        /*verilator unroll_disable*/
+        for (int k = 1; k < 4; k += 2) begin
+            /*verilator unroll_disable*/
+            for (int t = 0; t < length; t++)
+                if (unload[k][t] !== unload[k - 1][t])
+                    fail($sformatf("slice %0d clk chain %0d cycles after reset: bit %0d from the output is %b, slice %0d has %b",
+                                   k, IDLE_CYCLES, t, unload[k][t], k - 1, unload[k - 1][t]));
+        end
+    endtask
+
     // rst_n clears every clk chain's last register at once in test mode. Random bits
     // shift on until all five clk chain outputs show a one, and rst_n then falls between
     // two clock edges: each output must read zero before the next edge.
@@ -2059,6 +2109,7 @@
         for (int c = 4; c < 10; c++)
             if (scan_length[c] != scan_length[c - 2])
                 fail("slice scan chains differ in length");
+        compare_slice_idle();
         check_chain_ends_reset();
         compare_slice_resets();
     endtask
