@@ -185,16 +185,64 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          none of the RTL's immediate assertions; the own checks evaluate them in
          short runs only, and the ten bench runs with assertions on were run
          outside the sign-off command in run r26
-   W-22  timing repair on the global routes can string dozens of single-fanout     run r28
+   W-22  timing repair on the global routes can string dozens of single-fanout       run r28
          buffers on one net (33 on the slice's worst path, about 4 ns); the flow
          now removes chains of three or more after that repair, not yet routed
-   W-23  the own flat-timing script counts the tree's load cells, whose outputs    run r28
+   W-23  the own flat-timing script counts the tree's load cells, whose outputs      run r28
          drive no net, and the nets that cross a slice's edge, which each SPEF
          covers in part, as drivers without parasitics (6,459), so it cannot
          pass as written even on clean timing
-   W-24  the top's mutant score on the current RTL is 26 of 30 (87%), one         run r25
-         mutant above the 85% bar; the survivors (a dispatch forward-word bit,
-         an unreset connection event code, one allocator level bit, the sense
-         SRAM's reserve take, and a slot's receive-done among the control
-         draw) have no bench test yet
+   W-24  the top's mutant check on the current RTL caught 26 of 30 (87%, bar 85%)    mutant check, current RTL
+         and 19 of 20 control mutants. Of the five survivors (Table 3-2) the
+         scan_mbist run now catches one. Four change no port in functional
+         operation, and one of these, an unreset event code, shows only in a second
+         unload of the slices' clk chains, which the CPU budget of W-19 leaves out.
+         The check now catches 27 of 30 (90%) and 19 of 20, and the bench check's
+         ten runs took 35.0 s of CPU at the top and 36.6 s at the slice
    ====  ==========================================================================  =========================
+
+Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
+bench run that now catches it or the reason why none does. A mutant that is equivalent in
+function changes no port in any state that functional operation reaches. It can still
+change what the scan chains hold, which the specification does not map bit by bit, so no
+bench run reads it there except by comparing the four slices, which are one design.
+
+.. table:: Table 3-2. Surviving mutants of the top
+
+   ======  ============================================  ================================================================
+   Mutant  Change                                        Outcome
+   ======  ============================================  ================================================================
+   13      ite_dispatch.v, line 165: bit 11 of the       equivalent in function. Bit 11 is the upper rate bit, which the
+           forwarded attribute word inverted where the   engine records for firmware and never uses, and TGT_ATTR is
+           frame's I/O takes it (op_word)                write-only. The bit goes only into the result word that is
+                                                         written back to the attribute SRAM and forwarded to later
+                                                         frames; no verdict, NCQ search, wide mask or request field reads
+                                                         it
+   14      ite_slice_tx_conn.v, line 429: the event      equivalent in function. Every event decode ANDs the code with
+           code register (ev_code_q) of slice 0, phy 0   the event valid register, which is reset and loads with the code
+           left without reset                            in every cycle. It shows only in a scan unload right after rst_n
+                                                         with no functional cycle between. A comparison of the slices'
+                                                         clk chains there catches it (seen on a hand-mutated copy of the
+                                                         RTL), but that second unload of 6,430 cycles costs about 1.5 s
+                                                         of CPU, which the bench budget of W-19 does not have, so it is
+                                                         not in the bench
+   21      ite_tag_alloc.v, line 207: slice 3's          equivalent in function. The two-free result is read only in the
+           any_level[42] stuck at 0 in the pair term of  cycle in which the allocator's copy of the grant names slice 3.
+           the two-free search (two_level)               In that cycle the request sender loads slice 3's lane from the
+                                                         same grant registers and reports it busy, so the arbiter's open
+                                                         flag for slice 3 is low whatever the free flag says. Only a scan
+                                                         load of a grant copy without a grant, which no functional
+                                                         sequence reaches, shows it
+   22      ite_slice_sense.v, line 75: the take of       caught by scan_mbist, seen to fail on a hand-mutated copy of the
+           slice 2's receive path 0 inverted in the      RTL. The entry that path 0 claims reads as held from the claim
+           entry hold (taken)                            on, not from the record, so 64 cycles after both resets slice
+                                                         2's clk chain differs from slice 3's. In function it would free
+                                                         a sense entry that holds data only if a SENSE_RELEASE of that
+                                                         entry landed in the record's own cycle
+   104     ite_slice_tx_slot.v, line 201: receive-done   equivalent in function. The count can differ only if the slot's
+           of slice 3, slot 2 stuck at 0 in the          last request beat is stored in the cycle of an OPEN reject for
+           priority chain of the OPEN reject count       the same slot. A request is stored only in a slot that was free
+           (reject_next); control draw                   when it began, and a reject comes only for the slot that the
+                                                         connection manager opened, which is in the opening state, so the
+                                                         two never meet
+   ======  ============================================  ================================================================
