@@ -197,8 +197,9 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          scan_mbist run now catches one. Four change no port in functional
          operation, and one of these, an unreset event code, shows only in a second
          unload of the slices' clk chains, which the CPU budget of W-19 leaves out.
-         The check now catches 27 of 30 (90%) and 19 of 20, and the bench check's
-         ten runs took 35.0 s of CPU at the top and 36.6 s at the slice
+         The check now catches 27 of 30 (90%) and 19 of 20, and the slice's check
+         on the same bench stays at 28 of 30 and 20 of 20. The bench check's ten
+         runs took 35.0 s of CPU at the top and 36.6 s at the slice
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
