@@ -2,9 +2,9 @@
 .. r09_rtl_timing_cuts.rst : RTL cuts of the worst paths at both levels
 .. ---------------------------------------------------------------------------
 
-==================================================
+===================================================
 Run r09: RTL cuts of the worst paths at both levels
-==================================================
+===================================================
 
 1. Result
 =========

@@ -2,9 +2,9 @@
 .. r10_top_clock_tree.rst : top clock tree, gate moves and slice routing
 .. ---------------------------------------------------------------------------
 
-=======================================================
+========================================================
 Run r10: top clock tree, clock-gate moves, slice routing
-=======================================================
+========================================================
 
 1. Result
 =========

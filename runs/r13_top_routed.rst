@@ -2,9 +2,9 @@
 .. r13_top_routed.rst : top on turned SRAM pairs, routed to GDS and judged
 .. ---------------------------------------------------------------------------
 
-=========================================================
+===========================================================
 Run r13: top on turned SRAM pairs, routed to GDS and judged
-=========================================================
+===========================================================
 
 1. Result
 =========

@@ -2,9 +2,9 @@
 .. r14_top_wide_channels.rst : top with wider SRAM channels, placement failed
 .. ---------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run r14: top with 240 um SRAM channels, legalization failed
-==========================================================
+===========================================================
 
 1. Result
 =========

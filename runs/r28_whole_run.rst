@@ -28,19 +28,19 @@ top's parts as far as they had run when this record was written.
 
 .. table:: Table 1-1. Stages and times
 
-   =======================================  ===========  ============  ==================
-   Step                                     Start        Minutes       Threads
-   =======================================  ===========  ============  ==================
-   slice synthesis to the tree              11:04        23            15
-   slice global route with repair           11:27        47            8
-   slice detailed route, antennas, final    12:14        94            8
-   top synthesis to the tree                11:32        61            7
-   top global route                         12:33        29            7
-   top detailed route (7 rounds)            13:02        51            7
-   top final report and GDS merge           13:58        26            7
-   slice sign-off                           13:55        44            8
-   top sign-off, four parts                 14:39        see section 4 8 + 3 + 2 + 1
-   =======================================  ===========  ============  ==================
+   =======================================  ===========  =============  ==================
+   Step                                     Start        Minutes        Threads
+   =======================================  ===========  =============  ==================
+   slice synthesis to the tree              11:04        23             15
+   slice global route with repair           11:27        47             8
+   slice detailed route, antennas, final    12:14        94             8
+   top synthesis to the tree                11:32        61             7
+   top global route                         12:33        29             7
+   top detailed route (7 rounds)            13:02        51             7
+   top final report and GDS merge           13:58        26             7
+   slice sign-off                           13:55        44             8
+   top sign-off, four parts                 14:39        see section 4  8 + 3 + 2 + 1
+   =======================================  ===========  =============  ==================
 
 2. Slice
 ========
