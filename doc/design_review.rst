@@ -212,6 +212,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          kept, and on run r28's routed levels no driver lacks parasitics; no
          worst slack changed. The diodes count as loads, so 39 more drivers
          per slice show a fanout above 8 in the flat session
+   W-26  with every register started from random values (+verilator+rand+reset+2),   bench, current RTL
+         the slice matcher's lane-copy assertion fires at 5 ns, before the first
+         reset acts, since its guard reads the synchronized reset, which starts
+         random too. No sign-off setup starts so; the W-14 fix does not cover it
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

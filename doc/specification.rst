@@ -565,8 +565,9 @@ recorded with the runs and in the README, not here.
                  full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
                  slot of slice 2 rejected, with the OPEN count checked
    scan_mbist    scan shift of a random pattern through every chain, the ring chains of
-                 all four slices unloaded alike after both resets, and MBIST with done and
-                 fail
+                 all four slices unloaded alike after both resets, the slices' clk chains
+                 unloaded 64 idle cycles after both resets and compared in pairs (slice 0
+                 with 1, 2 with 3), and MBIST with done and fail
    ============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message
