@@ -217,3 +217,39 @@ script was made to read an open ir check's figure and the figure records of a ru
   committed as this run's.
 - The changes of runs r25 to r27 and commits e373f7f, 742c2e0 and 8a1c0a7 came after the run
   and have not been routed.
+
+7. Top sign-off, parts run again
+================================
+
+The parts that had not ended were started again on the same build in the next session,
+each with its own folder: DRC at 3 threads, LVS at 2, and routing, clocks, sdc,
+constrained, exceptions, levels and goals at 2. Table 7-1 gives their verdicts.
+
+.. table:: Table 7-1. Top sign-off, the parts run again
+
+   ===========  =======  ==========================================================================
+   Check        Verdict  Figure
+   ===========  =======  ==========================================================================
+   drc          open     14 markers of the kit's main rules: 12 of M5.b, one of M2.b, one of
+                         M5.e, at x = 1.72 to 2.09 mm, y = 3.40 to 3.51 mm (2 h 43 min)
+   routing      open     271 shorts; 338 Metal5 and 3 Metal2 short markers, 16 Metal5 and 1 Metal2
+                         spacing markers (69 minutes)
+   clocks       open     25 of 32 items; clock-pin slew 216 ps at typical on 18 pins of the
+                         dispatch's history registers; in scan shift 29 port registers up to
+                         2.01 ns from the mean arrival (slow corner) against 1.2 ns
+   sdc          pass     39 of 40 items, the 40th the stale pending row
+   constrained  pass     33 of 34 items, the 34th the stale pending row
+   exceptions   pass     3 of 4 items, the 4th the stale pending row
+   levels       open     the slice's run of r28 ended OPEN
+   goals        error    the part held no bench, so it measured no figure for either goal
+   lvs          \-       the comparison was stopped by the machine running out of memory, and
+                         was started again
+   ===========  =======  ==========================================================================
+
+The DRC deck marks only the spacing violations that detailed routing left in the turned
+SRAMs' band; the 271 shorts are between wires of different nets on one layer, which the
+deck's spacing rules do not mark and only LVS can find. The stale pending rows of sdc, constrained
+and exceptions were removed. The exceptions check notes that the false paths into slices 2
+and 3 in func_sw_off need the project's proof or assertion: the power-off simulation forces
+every output of those slices unknown while they are off, and after power-up and reset
+checks that phys 4 to 7 complete I/O again.

@@ -15,4 +15,9 @@ ite_slice,setup_slack_ns,-2.34675
 ite_slice,synth_cells,75893
 ite_slice,timed_endpoints,30938
 ite_slice,wire_length_um,6.22815e+06
+ite_top,excepted_endpoints,13386
+ite_top,exceptions,13
+ite_top,max_delays_ns,67.142
 ite_top,power_mw,328.947
+ite_top,timed_endpoints,72496
+ite_top,wire_length_um,1.27992e+07
