@@ -83,7 +83,9 @@ if {$mode eq "func_sw_off"} {
     }
     # With VDD_SW off, slices 2 and 3 capture nothing: paths into them are
     # false. Their outputs reach always-on logic only through the clamps,
-    # which the case analysis above holds constant.
+    # which the case analysis above holds constant. The power-off simulation
+    # forces every output of slices 2 and 3 unknown while they are off, and
+    # after power-up and reset checks that phys 4 to 7 complete I/O again.
     set_false_path -to $switched_inputs
 }
 
