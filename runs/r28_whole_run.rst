@@ -242,13 +242,15 @@ constrained, exceptions, levels and goals at 2. Table 7-1 gives their verdicts.
    exceptions   pass     3 of 4 items, the 4th the stale pending row
    levels       open     the slice's run of r28 ended OPEN
    goals        error    the part held no bench, so it measured no figure for either goal
-   lvs          \-       the comparison was stopped by the machine running out of memory, and
-                         was started again
+   lvs          open     10 of 11 items; 79 shorts, one of them VDD with VSS at the pins of
+                         top cell ``_2_`` over slice 2's north edge (70 minutes at 1 thread,
+                         after a first attempt was stopped by the machine running out of memory)
    ===========  =======  ==========================================================================
 
 The DRC deck marks only the spacing violations that detailed routing left in the turned
 SRAMs' band; the 271 shorts are between wires of different nets on one layer, which the
-deck's spacing rules do not mark and only LVS can find. The stale pending rows of sdc, constrained
+deck's spacing rules do not mark and only LVS can find: LVS reads 79 of them as separate
+shorts. The stale pending rows of sdc, constrained
 and exceptions were removed. The exceptions check notes that the false paths into slices 2
 and 3 in func_sw_off need the project's proof or assertion: the power-off simulation forces
 every output of those slices unknown while they are off, and after power-up and reset
