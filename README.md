@@ -28,10 +28,12 @@ and hold (-0.023 ns on three) missed by tens of picoseconds, three nets stayed o
 antenna ratio, and clock-pin slew (3 pins), size and the command-gap goal are open. The ECO
 stage of run r30 repairs the slice's timing and antennas on its routed database (its
 sign-off figures are in `runs/`). At the top, routing, the power grid, the IR drop (0.93% on
-VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, bench, coverage,
-mutants, equivalence, RTL match, structure, crossings and placement pass in run r29; antennas
-(no antenna repair at the top yet) and size are open, and the gate-level simulation fails on
-a slice assertion that fires before the first reset from a random start (W-26). The top's
+VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, slew, capacitance,
+fanout, bench, coverage, mutants, equivalence, RTL match, structure, crossings and placement
+pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
+by 0.114 ns at the slices' scan inputs at the fast corner; antennas (no antenna repair at
+the top yet) and size are open, and the gate-level simulation fails on a slice assertion
+that fires before the first reset from a random start (W-26). The top's
 DRC and LVS come from run r28, whose top sign-off ended in every check: 14 DRC markers and
 79 LVS shorts where its detailed routing left 358 violations. The top of run r29 has no DRC
 or LVS verdict yet, since the decks outlast a session with the other checks running beside
