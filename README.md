@@ -33,11 +33,11 @@ fanout, bench, coverage, mutants, equivalence, RTL match, structure, crossings a
 pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
 by 0.114 ns at the slices' scan inputs at the fast corner; antennas (no antenna repair at
 the top yet) and size are open, and the gate-level simulation fails on a slice assertion
-that fires before the first reset from a random start (W-26). The top's
-DRC and LVS come from run r28, whose top sign-off ended in every check: 14 DRC markers and
-79 LVS shorts where its detailed routing left 358 violations. The top of run r29 has no DRC
-or LVS verdict yet, since the decks outlast a session with the other checks running beside
-them. Every open item stands in `signoff/pending` with its figure and reason. Both levels are
+that fires before the first reset from a random start (W-26). The top's LVS
+passes in run r29. Its DRC comes from run r28, whose top sign-off ended in every check: 14
+DRC markers and 79 LVS shorts where its detailed routing left 358 violations. The DRC part
+of run r29's top was stopped at its start, since the decks (2 hours 43 minutes on run r28)
+would not have ended within the session with the other parts running beside them. Every open item stands in `signoff/pending` with its figure and reason. Both levels are
 far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
 variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
 the connection manager's ACK-queue write is spelled out per entry, the same logic, so that
@@ -67,7 +67,7 @@ run that made each figure (records in `runs/`).
 | hold, slow and fast | slack at least 0 | slice -0.023 ns fast and in scan shift (3 endpoints); top -0.114 ns fast at the slices' scan inputs from the scan_in ports (16 endpoints), met at the slow corner | r29 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.070%; top 0.930% VDD, 0.884% VSS, 0.117% VDD_SW (sign-off); summed 1.250% at 1.25 x (own, pass) | r29 |
 | current density | under 70% of the limit | pass on run r28's routed levels read again (top 54.8%, slice 15.4% of the limit); not run on r29, stopped for memory beside the top's LVS | r28 |
-| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top routing clean (r29), top DRC 14 markers and LVS 79 shorts (r28, before the SRAM row) | r29, r28 |
+| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean (r29); top DRC not judged on r29, 14 markers on r28's GDS (before the SRAM row) | r29, r28 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
