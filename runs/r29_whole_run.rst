@@ -116,6 +116,54 @@ beside their macro pins. Detailed routing ended with no violation:
 The flow's final report (flow mode, in which scan_en and test_mode stay free) read
 -0.97 ns with TNS -3.23 ns (run r28: -4.77 ns, TNS -797 ns) and no slew miss.
 
+5. Top sign-off
+===============
+
+The top's sign-off ran as five parts from 20:55 on the same build: the rest at 8 threads,
+routing with antenna and grid at 2, power with IR drop at 1, LVS at 1 and DRC at 3. The DRC
+part and the first LVS part were stopped at their start: the decks would not have ended
+within the session, and with every part running the machine's 47 GB would not have held
+them (a first attempt at run r28's top LVS had been stopped for memory). LVS was started
+again at 21:07, once run r28's LVS had ended. Table 5-1 gives each check's verdict.
+
+.. table:: Table 5-1. Top sign-off, every mode at every corner, by part
+
+   ===========  ==========  =======  ==================================================================
+   Check        Part        Verdict  Figure
+   ===========  ==========  =======  ==================================================================
+   design       rest        pass     14 of 14
+   bench        rest        pass     14 of 14, on the run's bench
+   coverage     rest        pass     3 of 3
+   mutants      rest        pass     on the run's bench
+   gatesim      rest        fail     0 of 20: every run stops at 5 ns on the slice matcher's
+                                     lane-copy assertion (seed 1 synthesized, seed 2 final), whose
+                                     guard reads the slice's synchronized reset, random before the
+                                     first clock edge (W-26)
+   equiv, rtl   rest        pass     6 of 6 each
+   structure    rest        pass     6 of 6
+   crossings    rest        pass     24 of 24
+   placement    rest        pass     3 of 3
+   parasitics   rest        pass     3 of 3
+   corners      rest        pass     18 of 18
+   size         rest        open     76,006 cells against 39,000
+   slack        rest        open     74 of 81 items; setup -0.217 ns in func (3 of 12,111
+                                     endpoints, TNS -0.44 ns), hold -0.114 ns fast at the slices'
+                                     scan inputs (16 endpoints); run r28: -5.883 and -0.670 ns
+   electrical   rest        pass     37 of 38 items, the 38th the stale pending row; no slew,
+                                     capacitance or fanout miss (run r28: 231, 107 and 33 pins)
+   routing      routing     pass     6 of 7 items, the 7th the stale pending row
+   grid         routing     pass     9 of 9, VDD, VDD_SW and VSS
+   antenna      routing     open     1,190 nets over the ratio (no antenna repair at the top)
+   power        power, ir   pass     327.2 mW at the workload; macros 209.7 mW of it, each slice
+                                     counted at the 51.7 mW of its own run
+   ir           power, ir   pass     VDD 0.930%, VSS 0.884%, VDD_SW 0.117% against 1.1%; the one
+                                     fail is the stale pending row (run r28: 1.40% on VDD)
+   lvs          lvs         pass     11 of 12 items, the 12th the stale pending row (65 minutes)
+   drc          drc         \-       stopped at the start
+   ===========  ==========  =======  ==================================================================
+
+REST_LATER
+
 6. Own checks
 =============
 

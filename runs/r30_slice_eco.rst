@@ -34,3 +34,39 @@ was not rebuilt, so its GDS holds the slice as run r29 routed it.
                                 route again, 32 minutes
    final report and GDS         7 minutes
    ===========================  =====================================================
+
+3. Sign-off
+===========
+
+The stage repaired what it was run for and broke setup elsewhere. Table 3-1 compares the
+sign-off figures of run r29's slice with the stage's result.
+
+.. table:: Table 3-1. Slice of run r29 before and after the ECO stage
+
+   ==========================  ===============================  ===================================
+   Figure                      r29                              after the stage (r30)
+   ==========================  ===============================  ===================================
+   setup, func and mbist       -0.032 ns, 2 endpoints           -1.145 ns, 107 endpoints, TNS
+                                                                -48.9 ns (matcher lane state to
+                                                                its entry-valid flags)
+   hold, fast and scan shift   -0.023 ns, 3 endpoints           met
+   slew, slow                  none over                        65 pins, worst 3.08 ns (matcher)
+   capacitance                 none over                        17 pins at slow, worst 478 fF
+                                                                on a fanout buffer
+   antenna                     3 nets                           none
+   LVS, grid, power            pass                             pass
+   ==========================  ===============================  ===================================
+
+The stage prices every net that repair touches from placement, and so read +0.040 ns of
+setup with no slew or capacitance miss before and after its routing. The misses that
+sign-off's extraction finds are on the matcher's fanout-buffer nets; whether they are
+among the 308 nets that the stage rerouted, or were detoured by the antenna round, was not
+traced. Run r18's stage also read setup 0.25 ns worse after routing than before. The result is not used: run r29's slice stays the one that the top
+holds and that the pending list describes, and the stage needs an extracted check of the
+rerouted nets, with a second repair, before it can close the slice.
+
+4. Not run
+==========
+
+- The stage's own extraction of the routed result was not read back before sign-off.
+- The top was not rebuilt on the changed slice.

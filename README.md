@@ -26,8 +26,8 @@ IR drop, power, structure, crossings, equivalence, RTL match, gate-level simulat
 coverage, bench, mutants, the SDC checks and fanout pass. Setup (-0.032 ns on two endpoints)
 and hold (-0.023 ns on three) missed by tens of picoseconds, three nets stayed over the
 antenna ratio, and clock-pin slew (3 pins), size and the command-gap goal are open. The ECO
-stage of run r30 repairs the slice's timing and antennas on its routed database (its
-sign-off figures are in `runs/`). At the top, routing, the power grid, the IR drop (0.93% on
+stage on that routed slice (run r30) met hold and the antenna rule but broke setup in the
+matcher (-1.145 ns at sign-off), so its result is not used. At the top, routing, the power grid, the IR drop (0.93% on
 VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, slew, capacitance,
 fanout, bench, coverage, mutants, equivalence, RTL match, structure, crossings and placement
 pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
