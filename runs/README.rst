@@ -48,10 +48,13 @@ record says otherwise. A dash means that the stage was not reached.
    r27   ite_top    global route (SRAM row)      -3.13     -1064      -0.225     37        \-     L, 5550 x 4061
    r28   ite_slice  routed, GDS, sign-off run    -2.347    -56.5      -0.834     6         0      1350 x 1755
    r28   ite_top    routed, GDS, sign-off parts  -5.883    \-         -1.446     9,768     358    L, 5550 x 4061
+   r29   ite_slice  routed, GDS, sign-off run    -0.032    -0.038     -0.023     9         0      1350 x 1755
+   r29   ite_top    routed, GDS, sign-off parts  -0.217    -0.442     -0.114     49        0      L, 5550 x 4061
+   r30   ite_slice  ECO on the routed r29        -1.145    -48.9      met        \-        \-     1350 x 1755
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20 and r28 give the sign-off figures (the tops of r20 and r28 from
-their runs so far); r13
+Runs r12, r16, r18, r20, r28, r29 and r30 give the sign-off figures (the top of r20 from
+its run so far, the tops of r28 and r29 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with

@@ -162,7 +162,12 @@ again at 21:07, once run r28's LVS had ended. Table 5-1 gives each check's verdi
    drc          drc         \-       stopped at the start
    ===========  ==========  =======  ==================================================================
 
-REST_LATER
+The remaining checks of the rest part (macros, clocks, sdc, constrained, exceptions, levels
+and goals) had not reported when this record was written; they run one after another on
+one thread after the timing sessions. Run r28's top passed sdc, constrained and exceptions
+on the same constraints. The top's setup misses are inside the completion block (its group
+flag into the owed-word update, 3 endpoints), and its hold misses are the scan-in ports
+into the slices' scan inputs at the fast corner.
 
 6. Own checks
 =============
@@ -190,3 +195,15 @@ isolation register to the ``phy_tx_data`` and ``phy_rx_ready`` outputs. The curr
 check was started on the top and stopped after 9 minutes, since with the top's LVS and the
 other parts beside it the machine had 6 GB of its 47 GB left (a first attempt at run r28's
 top LVS had been stopped by the machine running out of memory).
+
+7. Not run or not ended
+=======================
+
+- The top's DRC part was stopped at its start; the top of run r29 has no DRC verdict.
+- The current-density check of run r29 was stopped for memory; the scripts' reading of run
+  r28's routed levels passes.
+- The recipe's own checks and pictures after the parts were run by hand from the same
+  build, as listed in section 6.
+- Commits after 250315a (the scan_mbist bench run's new comparison, a comment in the top's
+  SDC, the pending list and documents) were not pulled into the run; both levels' bench and
+  mutant checks ran on the bench of commit 250315a.
