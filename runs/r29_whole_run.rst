@@ -159,11 +159,13 @@ again at 21:07, once run r28's LVS had ended. Table 5-1 gives each check's verdi
    ir           power, ir   pass     VDD 0.930%, VSS 0.884%, VDD_SW 0.117% against 1.1%; the one
                                      fail is the stale pending row (run r28: 1.40% on VDD)
    lvs          lvs         pass     11 of 12 items, the 12th the stale pending row (65 minutes)
+   macros       rest        pass     11 of 12 items, the 12th the stale pending row; the routed
+                                     slice's LEF equals the tree-stage one the top was built on
    drc          drc         \-       stopped at the start
    ===========  ==========  =======  ==================================================================
 
-The remaining checks of the rest part (macros, clocks, sdc, constrained, exceptions, levels
-and goals) had not reported when this record was written; they run one after another on
+The remaining checks of the rest part (clocks, sdc, constrained, exceptions, levels and
+goals) had not reported when this record was written; they run one after another on
 one thread after the timing sessions. Run r28's top passed sdc, constrained and exceptions
 on the same constraints. The top's setup misses are inside the completion block (its group
 flag into the owed-word update, 3 endpoints), and its hold misses are the scan-in ports
