@@ -54,7 +54,7 @@ sign-off figures of run r29's slice with the stage's result.
    capacitance                 none over                        17 pins at slow, worst 478 fF
                                                                 on a fanout buffer
    antenna                     3 nets                           none
-   LVS, grid, power            pass                             pass
+   DRC, LVS, grid, power, IR   pass                             pass
    ==========================  ===============================  ===================================
 
 The stage prices every net that repair touches from placement, and so read +0.040 ns of
