@@ -161,15 +161,23 @@ again at 21:07, once run r28's LVS had ended. Table 5-1 gives each check's verdi
    lvs          lvs         pass     11 of 12 items, the 12th the stale pending row (65 minutes)
    macros       rest        pass     11 of 12 items, the 12th the stale pending row; the routed
                                      slice's LEF equals the tree-stage one the top was built on
+   clocks       rest        pass     32 of 33 items, the 33rd the stale pending row (run r28:
+                                     clock-pin slew on 18 pins, scan-shift port skew 2.01 ns)
+   sdc          rest        pass     39 of 39
+   constrained  rest        pass     33 of 33
+   exceptions   rest        pass     3 of 3
+   levels       rest        open     the slice's run of r29 ended FAIL
+   goals        rest        open     cycles per I/O 4.00 passes (its pending row stale); command
+                                     gap 1 cycle against 0
    drc          drc         \-       stopped at the start
    ===========  ==========  =======  ==================================================================
 
-The remaining checks of the rest part (clocks, sdc, constrained, exceptions, levels and
-goals) had not reported when this record was written; they run one after another on
-one thread after the timing sessions. Run r28's top passed sdc, constrained and exceptions
-on the same constraints. The top's setup misses are inside the completion block (its group
-flag into the owed-word update, 3 endpoints), and its hold misses are the scan-in ports
-into the slices' scan inputs at the fast corner.
+The rest part ended at 22:37 with FAIL: gate-level simulation, and the stale pending rows
+of macros, clocks, electrical and the cycles-per-I/O goal, whose checks now pass. The
+top's setup misses are inside the completion block (its group flag into the owed-word
+update, 3 endpoints), and its hold misses are the scan-in ports into the slices' scan
+inputs at the fast corner.
+
 
 6. Own checks
 =============

@@ -29,8 +29,9 @@ antenna ratio, and clock-pin slew (3 pins), size and the command-gap goal are op
 stage on that routed slice (run r30) met hold and the antenna rule but broke setup in the
 matcher (-1.145 ns at sign-off), so its result is not used. At the top, routing, the power grid, the IR drop (0.93% on
 VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, slew, capacitance,
-fanout, the macros' views (the slice's early and routed LEFs are now equal), bench, coverage,
-mutants, equivalence, RTL match, structure, crossings and placement pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
+fanout, clocks, the SDC checks, the macros' views (the slice's early and routed LEFs are now
+equal), bench, coverage, mutants, equivalence, RTL match, structure, crossings and placement
+pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
 by 0.114 ns at the slices' scan inputs at the fast corner; antennas (no antenna repair at
 the top yet) and size are open, and the gate-level simulation fails on a slice assertion
 that fires before the first reset from a random start (W-26). The top's LVS
