@@ -221,7 +221,7 @@ script was made to read an open ir check's figure and the figure records of a ru
 7. Top sign-off, parts run again
 ================================
 
-The parts that had not ended were started again on the same build in the next session,
+The parts that had not ended were started again later on the same build,
 each with its own folder: DRC at 3 threads, LVS at 2, and routing, clocks, sdc,
 constrained, exceptions, levels and goals at 2. Table 7-1 gives their verdicts.
 

@@ -122,7 +122,7 @@ The flow's final report (flow mode, in which scan_en and test_mode stay free) re
 The top's sign-off ran as five parts from 20:55 on the same build: the rest at 8 threads,
 routing with antenna and grid at 2, power with IR drop at 1, LVS at 1 and DRC at 3. The DRC
 part and the first LVS part were stopped at their start: the decks would not have ended
-within the session, and with every part running the machine's 47 GB would not have held
+before the run's stop, and with every part running the machine's 47 GB would not have held
 them (a first attempt at run r28's top LVS had been stopped for memory). LVS was started
 again at 21:07, once run r28's LVS had ended. Table 5-1 gives each check's verdict.
 

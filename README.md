@@ -38,7 +38,7 @@ that fires before the first reset from a random start (W-26). The top's LVS
 passes in run r29. Its DRC comes from run r28, whose top sign-off ended in every check: 14
 DRC markers and 79 LVS shorts where its detailed routing left 358 violations. The DRC part
 of run r29's top was stopped at its start, since the decks (2 hours 43 minutes on run r28)
-would not have ended within the session with the other parts running beside them. Every open item stands in `signoff/pending` with its figure and reason. Both levels are
+would not have ended before the run was stopped, with the other parts running beside them. Every open item stands in `signoff/pending` with its figure and reason. Both levels are
 far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
 variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
 the connection manager's ACK-queue write is spelled out per entry, the same logic, so that
