@@ -212,7 +212,7 @@ script was made to read an open ir check's figure and the figure records of a ru
 
 - The top's DRC and LVS parts had not ended, and the rest part had not reported routing,
   clocks, sdc, constrained, exceptions, levels and goals, when this record was written; the
-  session's stop ends them.
+  stop of the run ends them.
 - The recipe's pictures were drawn by hand from the run's GDS (``make pictures``) and are
   committed as this run's.
 - The changes of runs r25 to r27 and commits e373f7f, 742c2e0 and 8a1c0a7 came after the run
