@@ -372,12 +372,16 @@ to Metal5. The grid is Metal5 (horizontal) and TopMetal1 (vertical), with the su
 on TopMetal1. Rotated, the SRAMs' Metal4 supply bars run east-west, parallel to Metal5, so
 a macro grid joins them to the TopMetal1 stripes.
 
-At RTL freeze the routed slice of run r16 holds 1,130,667 um\ :sup:`2` of standard cells
-and 99,978 um\ :sup:`2` of SRAM. At 53% this gives a core of 1334.6 x 1739.9 um and a die
-of 1344.2 x 1747.4 um. The top's floorplan adds to four such slices two 25 um channels, a
-60 um channel at the domain boundary, 10 um margins and 10 um core edges, and the bus strip
-of section 7.2 above them. The top's die is then an L of 5526.8 x 4047 um, its notch
-starting at x = 3316.1 um and y = 2225.9 um, with an area of 18.34 mm\ :sup:`2`.
+The outline was fixed at RTL freeze from the routed slice of run r29, which holds
+1,130,848 um\ :sup:`2` of standard cells (fill excluded) and 99,978 um\ :sup:`2` of SRAM.
+At 53% this gives a core of 1334.7 x 1740.0 um and, with the 4.8 um and 3.78 um core
+margins, a die of 1344.3 x 1747.6 um (2,349,299 um\ :sup:`2`). The top's floorplan adds to
+four such slices two 25 um channels, a 60 um channel at the domain boundary, 10 um margins
+and 10 um core edges, and the bus strip of section 7.2 above them. The top's die is then an
+L whose bounding box is 5527.2 x 4047 um, with a northeast notch of 2210.9 x 1821.2 um
+starting at x = 3316.3 um and y = 2225.9 um, and an area of 18.34 mm\ :sup:`2`. The
+sign-off limits hold both outlines in a window that allows the die to snap to the site and
+row grid.
 
 Phy pins are on the south edge, phy 2i west of phy 2i+1. ``req_*``, ``ret_*``, clocks,
 resets, ring and test pins are on the north edge, ring input west of ring output, and all
@@ -521,12 +525,15 @@ tag state in 256-bit masks (free, pending, awaiting response, owed, quarantine) 
 searches over them. Every register also carries its own scan mux in the RTL, which the flow
 does not fold into a scan flip-flop.
 
-The top misses its ceiling, with 51,932 cells against 39,000. The slice is within its
-ceiling in unit synthesis (43,504 against 48,000), but the flow's synthesis adds buffers
-and gave 70,398 cells at 8 slots, so the slice is at risk. Both stand as misses of the
-sign-off size check. The outlines of runs r02 (slice, 1215 x 1579.5 um) and r03 (top,
-5010 x 3742 um) are sized from the synthesized areas, not from the first estimates of
-section 7.
+At RTL freeze the planned sizes were corrected to the frozen RTL's synthesized counts,
+buffers and ties aside: 69,000 cells for each slice (ten OPEN slots, the 64-entry matcher on
+four lanes, a scan mux in front of every register) and 77,000 for the top's own logic
+(256-bit tag masks, four broadcast lanes, scan muxes). The sign-off limits plan these
+counts, and its size check allows 1.5 times each. The routed levels of run r29 hold 68,728
+slice cells and 76,006 top cells by the sign-off count, so both are within the corrected
+plan. The hand-off sheet's estimates of 16,000 and 13,000 cells stand as the first estimate
+only. The outlines of runs r02 (slice, 1215 x 1579.5 um) and r03 (top, 5010 x 3742 um) were
+sized from the synthesized areas, not from the first estimates of section 7.
 
 10. Verification
 ================

@@ -31,13 +31,16 @@ proc um {value} {
 # Targets
 # ---------------------------------------------------------------------------
 
-# aspect: height over width of the die; utilization: cells and macros over
+# aspect: height over width of the die; die: its width and height (um),
+# the bounding box of the top's L; notch: the L's northeast cut; utilization: cells and macros over
 # the core, in percent at placement; keepout: free margin around macros (um).
 # The slice's outline gives 53% once routed; the tree, repair and hold
 # buffers that come after placement added 6 points in run r08 (46% placed,
 # 52.1% routed), so the placed band sits below 53%.
 set targets(ite_slice) {
     aspect       1.3
+    die          {1344.3 1747.6}
+    notch        {}
     utilization  {43.0 50.0}
     keepout      9.9
     supply_layer TopMetal1
@@ -46,6 +49,8 @@ set targets(ite_slice) {
 }
 set targets(ite_top) {
     aspect       {}
+    die          {5527.2 4047.0}
+    notch        {2210.9 1821.2}
     utilization  {40.0 75.0}
     keepout      {}
     supply_layer TopMetal2
@@ -139,6 +144,30 @@ if {$target(aspect) ne ""} {
     set aspect [expr {$die_h / $die_w}]
     verdict outline [expr {abs($aspect - $target(aspect)) <= 0.01}] \
         [format "die %.2f x %.2f um, height/width %.3f (target %.2f)" $die_w $die_h $aspect $target(aspect)]
+}
+
+# Outlines fixed at RTL freeze; 1 um allows for the site and row grid
+lassign $target(die) want_w want_h
+verdict die [expr {abs($die_w - $want_w) <= 1.0 && abs($die_h - $want_h) <= 1.0}] \
+    [format "die %.2f x %.2f um (target %.1f x %.1f)" $die_w $die_h $want_w $want_h]
+if {$target(notch) ne ""} {
+    set corners {}
+    set points [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set point [$points get $index]
+        lappend corners [um [$point getX]] [um [$point getY]]
+    }
+    set notch_x [expr {$die_w}]
+    set notch_y [expr {$die_h}]
+    foreach {x y} $corners {
+        if {$x > 0 && $x < $die_w} { set notch_x $x }
+        if {$y > 0 && $y < $die_h} { set notch_y $y }
+    }
+    lassign $target(notch) want_nw want_nh
+    set notch_w [expr {$die_w - $notch_x}]
+    set notch_h [expr {$die_h - $notch_y}]
+    verdict notch [expr {abs($notch_w - $want_nw) <= 1.0 && abs($notch_h - $want_nh) <= 1.0}] \
+        [format "notch %.2f x %.2f um at (%.2f, %.2f) (target %.1f x %.1f)" $notch_w $notch_h $notch_x $notch_y $want_nw $want_nh]
 }
 
 set cell_area  0.0

@@ -46,21 +46,12 @@ export SYNTH_HIERARCHICAL     = 1
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# 1:1.3 outline for 53% utilization. The core holds the synthesized cell
-# area without ABC's buffers (844,309 um2), 34% more for the tree, repair,
-# hold buffers and antenna diodes, and both SRAMs (99,978 um2), at 0.53:
-# 2,323,306 um2, so a core of 1337 x 1738 um. The 34% is the growth that
-# run r12 measured after routing (51.80% on an outline sized with 36%).
-# The die adds the 4.8 um and 3.78 um core margins on each side, is
-# rounded up to 5 um in width, and is 1.3 times as high: 1350 x 1755 um.
-SLICE_CELL_AREA = 844309
-SLICE_SRAM_AREA = 99978
-SLICE_GROWTH    = 1.34
-SLICE_UTIL      = 0.53
-SLICE_ASPECT    = 1.3
-SLICE_CORE_W   := $(shell echo "sqrt(($(SLICE_CELL_AREA) * $(SLICE_GROWTH) + $(SLICE_SRAM_AREA)) / $(SLICE_UTIL) / $(SLICE_ASPECT))" | bc -l)
-SLICE_DIE_W    := $(shell echo "$(SLICE_CORE_W) 9.6" | awk '{w = $$1 + $$2; printf "%.1f", 5 * int((w + 4.999) / 5)}')
-SLICE_DIE_H    := $(shell echo "$(SLICE_DIE_W) * $(SLICE_ASPECT)" | bc -l | awk '{printf "%.2f", $$1}')
+# 1:1.3 outline for 53% utilization, fixed at RTL freeze (specification,
+# section 7.1): the routed slice's standard cells and both SRAMs at 0.53
+# give a core of 1334.7 x 1740.0 um. The die adds the 4.8 um and 3.78 um
+# core margins on each side: 1344.3 x 1747.6 um.
+SLICE_DIE_W = 1344.3
+SLICE_DIE_H = 1747.6
 export DIE_AREA  ?= 0 0 $(SLICE_DIE_W) $(SLICE_DIE_H)
 export CORE_AREA ?= 4.8 3.78 $(shell echo "$(SLICE_DIE_W) $(SLICE_DIE_H)" | awk '{printf "%.2f %.2f", $$1 - 4.8, $$2 - 3.78}')
 
