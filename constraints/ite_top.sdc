@@ -102,8 +102,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
-set clk_outside      [at_mean_arrival clk]
-set ring_clk_outside [at_mean_arrival ring_clk]
+
+# Flat timing across both levels names the top register nearest the mean
+# itself, because at_mean_arrival would average in the slices' registers,
+# which are no hardened blocks in that netlist
+if {[info exists ::flat_port_reference]} {
+    set clk_outside      [list -clock clk      -reference_pin [get_pins [dict get $::flat_port_reference clk]]]
+    set ring_clk_outside [list -clock ring_clk -reference_pin [get_pins [dict get $::flat_port_reference ring_clk]]]
+} else {
+    set clk_outside      [at_mean_arrival clk]
+    set ring_clk_outside [at_mean_arrival ring_clk]
+}
 
 # ---------------------------------------------------------------------------
 # clk: host interface

@@ -69,9 +69,18 @@ if {[info exists ::env(FLAT_SESSION)]} {
         }
     }
 
+    # Port budgets count from the top register nearest the mean arrival of
+    # the top's own registers, as in the specification's port timing; the
+    # reference session of this corner found it
+    if {$mode ne "reference"} {
+        set stream [open $out/reference.$corner]
+        set ::flat_port_reference [read $stream]
+        close $stream
+    }
+
     # The SDC names slice pins, which are hierarchical pins here and not
     # leaf pins as in sign-off's view; its warnings are kept and counted
-    set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_MODE) [expr {$mode eq "reference" ? "func" : $mode}]
     with_output_to_variable sdc_log {
         read_sdc constraints/ite_top.sdc
     }
@@ -136,6 +145,46 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
     dict for {kind count} $counts {
         puts $results "$kind $count"
+    }
+
+    # Reference session: mean clock arrival at the top's own registers (the
+    # slices' registers and the SRAMs left out, as in sign-off's view)
+    if {$mode eq "reference"} {
+        set reference {}
+        foreach clock {clk ring_clk} {
+            set arrivals {}
+            foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -edge_triggered] -filter "is_clock == 1"] {
+                set name [get_full_name $pin]
+                if {[string match u_slice_* $name] || [string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+                    continue
+                }
+                set early [get_property $pin arrival_min_rise]
+                set late  [get_property $pin arrival_max_rise]
+                if {![string is double -strict $early] || ![string is double -strict $late]} {
+                    continue
+                }
+                lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+            }
+            if {[llength $arrivals] == 0} {
+                puts $results "ERROR no register of the top is clocked by $clock"
+                continue
+            }
+            set sum 0.0
+            foreach entry $arrivals {
+                set sum [expr {$sum + [lindex $entry 1]}]
+            }
+            set mean [expr {$sum / [llength $arrivals]}]
+            set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {
+                list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+            }]] 0 0]
+            dict set reference $clock $nearest
+            puts $results "mean $clock [llength $arrivals] [format %.4f $mean] $nearest"
+        }
+        set stream [open $out/reference.$corner w]
+        puts -nonewline $stream $reference
+        close $stream
+        close $results
+        exit 0
     }
 
     # Slow corner: setup and hold. Fast corner: hold.
@@ -214,27 +263,35 @@ foreach corner $corners {
     }
 }
 
+# The reference sessions, one a corner, end before the others start
+set batches [list [lmap corner $corners {list reference $corner}] $sessions]
+
 set start [clock seconds]
-while {[llength $sessions]} {
-    set running {}
-    foreach session [lrange $sessions 0 1] {
-        lassign $session mode corner
-        file delete $out/$mode.$corner.result
-        set ::env(FLAT_SESSION) $session
-        set command "sta -no_init -threads 1 -exit [info script] > $out/$mode.$corner.log 2>&1; echo \$?"
-        lappend running [list $session [open "|[list sh -c $command]" r]]
-    }
-    unset ::env(FLAT_SESSION)
-    foreach entry $running {
-        lassign $entry session channel
-        set status [string trim [read $channel]]
-        catch {close $channel}
-        puts "session [join $session { }] ended with status $status"
-        if {$status ne "0"} {
-            lappend failed "[join $session { }]: the session ended with status $status"
+foreach sessions $batches {
+    while {[llength $sessions]} {
+        set running {}
+        foreach session [lrange $sessions 0 1] {
+            lassign $session mode corner
+            file delete $out/$mode.$corner.result
+            if {$mode eq "reference"} {
+                file delete $out/reference.$corner
+            }
+            set ::env(FLAT_SESSION) $session
+            set command "sta -no_init -threads 1 -exit [info script] > $out/$mode.$corner.log 2>&1; echo \$?"
+            lappend running [list $session [open "|[list sh -c $command]" r]]
         }
+        unset ::env(FLAT_SESSION)
+        foreach entry $running {
+            lassign $entry session channel
+            set status [string trim [read $channel]]
+            catch {close $channel}
+            puts "session [join $session { }] ended with status $status"
+            if {$status ne "0"} {
+                lappend failed "[join $session { }]: the session ended with status $status"
+            }
+        }
+        set sessions [lrange $sessions 2 end]
     }
-    set sessions [lrange $sessions 2 end]
 }
 puts "sessions took [expr {[clock seconds] - $start}] s"
 
@@ -246,6 +303,27 @@ set lines {}
 set notes {}
 set row "%-12s %-5s %-6s %10s %12s %12s %8s"
 lappend lines [format $row mode corner check "WNS (ns)" "TNS (ns)" unannotated partial]
+foreach corner $corners {
+    set result $out/reference.$corner.result
+    set means 0
+    if {[file exists $result]} {
+        set stream [open $result]
+        foreach line [split [string trim [read $stream]] "\n"] {
+            if {[regexp {^mean (\S+) (\d+) (\S+) (\S+)$} $line -> clock count mean pin]} {
+                lappend notes "$corner: $clock mean arrival $mean ns at $count registers of the top; port budgets count from $pin"
+                incr means
+            } elseif {[regexp {^ERROR (.*)$} $line -> message]} {
+                lappend failed "reference $corner: $message"
+            } else {
+                lappend failed "reference $corner: unparsed result line '$line'"
+            }
+        }
+        close $stream
+    }
+    if {$means != 2} {
+        lappend failed "reference $corner: no mean arrival of clk and ring_clk (see $out/reference.$corner.log)"
+    }
+}
 foreach corner $corners {
     foreach mode $modes {
         set figures [dict create]
