@@ -293,19 +293,36 @@ slice-utilization:
 ir-sum:
 	python3 scripts/ir_sum.py --top $(TOP_IR_REPORT) --slice $(SIGNOFF_OUT)/ite_slice/report.json
 
-SLOW_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# Clock arrival by group at each corner, one session a corner
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_fast = fast_1p32V_m55C
+SLICE_CLOCK_GROUPS = phy phy_* clk req req_* clk ret ret_* clk ring_in ring_in* ring_clk ring_out ring_out* ring_clk
+TOP_CLOCK_GROUPS   = host host_* clk phy phy_* clk ring_in ring_in* ring_clk ring_out ring_out* ring_clk
+TOP_SLICE_PINS     = req_* clk ret_* clk ring_in* ring_clk ring_out* ring_clk
 
 clock-report:
 	mkdir -p $(OWN)
-	REPORT_ODB=$(SLICE_RESULTS)/6_final.odb REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	REPORT_SDC=$(ROOT)/constraints/ite_slice.sdc REPORT_OUT=$(OWN)/clock_ite_slice.txt \
-	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
-	    openroad -no_init -exit scripts/clock_report.tcl
-	REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
-	REPORT_SDC=$(ROOT)/constraints/ite_top.sdc REPORT_OUT=$(OWN)/clock_ite_top.txt \
-	REPORT_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SLICE_VIEWS)/ite_slice_slow.lib" \
-	    openroad -no_init -exit scripts/clock_report.tcl
+	status=0; \
+	for corner in slow fast; do \
+	    case $$corner in slow) cells=$(CELL_CORNER_slow); srams=$(SRAM_CORNER_slow);; \
+	                     fast) cells=$(CELL_CORNER_fast); srams=$(SRAM_CORNER_fast);; esac; \
+	    REPORT_ODB=$(SLICE_RESULTS)/6_final.odb REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(ROOT)/constraints/ite_slice.sdc REPORT_CORNER=$$corner REPORT_OUT=$(OWN)/clock_ite_slice.$$corner.txt \
+	    REPORT_PORT_GROUPS="$(SLICE_CLOCK_GROUPS)" \
+	    REPORT_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$cells.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$$srams.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_$$srams.lib" \
+	        openroad -no_init -threads 1 -exit scripts/clock_report.tcl || status=1; \
+	    REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(ROOT)/constraints/ite_top.sdc REPORT_CORNER=$$corner REPORT_OUT=$(OWN)/clock_ite_top.$$corner.txt \
+	    REPORT_PORT_GROUPS="$(TOP_CLOCK_GROUPS)" REPORT_PARTITION_PINS="$(TOP_SLICE_PINS)" \
+	    REPORT_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$cells.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$srams.lib $(SLICE_VIEWS)/ite_slice_$$corner.lib" \
+	        openroad -no_init -threads 1 -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Both bad inputs are timed in func at the slow corner alone, side by side:
 # a slice SPEF without nets, and slice 2 left without its SPEF
