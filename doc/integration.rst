@@ -98,6 +98,25 @@ The port budgets are 2.9 ns for ``host_*``, 3.6 ns for ``phy_*`` and 9 ns for th
 input and output, counted from the mean clock arrival at the engine's registers. Every
 output comes from a register and every input goes to a register before any logic.
 
+That mean is taken over the top's own registers, and the chip's clock tree must allow for
+it as the insertion delay at the ``clk`` and ``ring_clk`` pins, so that the link layers
+and the queue manager are clocked at the same time as those registers. Table 4-2 gives it
+for run r29, from the flow's extraction (sign-off's own extraction read 3.008 and 1.345 ns
+for ``clk``).
+
+.. table:: Table 4-2. Insertion delay at the top's registers, run r29
+
+   ============  ==========  ==========
+   Clock         Slow        Fast
+   ============  ==========  ==========
+   ``clk``       2.923 ns    1.390 ns
+   ``ring_clk``  3.543 ns    1.658 ns
+   ============  ==========  ==========
+
+The registers that hold the ``phy_*`` ports are inside the slices, which are clocked 0.45 to
+0.64 ns (slow) and 0.34 to 0.39 ns (fast) after that mean in run r29, so the phy budgets
+are met by the slices' registers against the top's reference, not their own.
+
 5. Test
 =======
 
