@@ -72,7 +72,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
     # Port budgets count from the top register nearest the mean arrival of
     # the top's own registers, as in the specification's port timing; the
     # reference session of this corner found it
-    if {$mode ne "reference"} {
+    # The SDC sets its own variable mode, so the session's kind is kept apart
+    set reference_session [expr {$mode eq "reference"}]
+    if {!$reference_session} {
         set stream [open $out/reference.$corner]
         set ::flat_port_reference [read $stream]
         close $stream
@@ -149,7 +151,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
     # Reference session: mean clock arrival at the top's own registers (the
     # slices' registers and the SRAMs left out, as in sign-off's view)
-    if {$mode eq "reference"} {
+    if {$reference_session} {
         set reference {}
         foreach clock {clk ring_clk} {
             set arrivals {}
