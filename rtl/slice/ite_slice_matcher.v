@@ -237,13 +237,21 @@ module ite_slice_matcher (
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks this, so it holds outside test mode only, and
-    // out of reset
+    // Scan-loaded state breaks this, so it holds outside test mode only.
+    // It is judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // The transmit side's copy agrees with the lane registers
             assert ({copy_valid, copy_target, copy_flags, copy_abort} == {lane_valid, lane_target, lane_flags, abort});
         end
     end
+`endif
 
 endmodule

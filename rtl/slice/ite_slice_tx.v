@@ -482,8 +482,10 @@ module ite_slice_tx #(
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test
-    // mode only, and out of reset
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
     reg [23:0] arriving_dest;
     integer    check;
 
@@ -493,8 +495,13 @@ module ite_slice_tx #(
             arriving_dest = arriving_dest | ({24{recv_done[check]}} & slot_dest[check*64 +: 24]);
     end
 
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // The receiver's copy of the destination bits agrees with the arriving slot's
             assert (recv_done == {N{1'b0}} || fill_dest == arriving_dest);
             // An ACK meets no other event of its slot
@@ -505,5 +512,6 @@ module ite_slice_tx #(
                                            frame_done[0] | frame_done[1])) == {N{1'b0}});
         end
     end
+`endif
 
 endmodule

@@ -546,13 +546,20 @@ module ite_slice_tx_conn #(
     // Checks
     // -----------------------------------------------------------------------
 
-    // Scan-loaded state breaks these invariants, so they hold outside test
-    // mode only, and out of reset. A slot whose target was never loaded reads
-    // unknown in simulation and is left out.
+    // Scan-loaded state breaks these invariants, so they hold outside test mode only.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too. A slot whose target was never loaded
+    // reads unknown in simulation and is left out.
     integer check;
 
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // The same-target flags agree with the compare that they replace
             for (check = 0; check < OPEN_SLOTS; check = check + 1)
                 if (state_q != IDLE && ^slot_target[check*8 +: 8] !== 1'bx)
@@ -565,5 +572,6 @@ module ite_slice_tx_conn #(
             assert (!frame_start || state_q != IDLE || frame_open_stp == |(open_select & slot_stp));
         end
     end
+`endif
 
 endmodule

@@ -417,10 +417,16 @@ module ite_arbiter (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // The grant goes to a valid request on an eligible phy with credit and a free tag
             assert (!pick_any || (req_valid[pick_index] && req_eligible[pick_index*8 + phy_index]
                                   && phy_ok[phy_index]));
@@ -434,5 +440,6 @@ module ite_arbiter (
             assert (!push_valid || free_any);
         end
     end
+`endif
 
 endmodule

@@ -776,10 +776,16 @@ module ite_completion (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // Record lanes never overflow, and no halt is lost
             assert ((fifo_count[3:0] <= 4'd8) && (fifo_count[7:4] <= 4'd8)
                     && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));
@@ -796,5 +802,6 @@ module ite_completion (
                                       rq_valid & (rq_item[29:27] == KIND_RELEASE)});
         end
     end
+`endif
 
 endmodule

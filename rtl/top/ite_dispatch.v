@@ -684,10 +684,16 @@ module ite_dispatch (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // No free is lost: a table entry is always found
             assert (!pf_in_valid || match_any || empty_any);
             assert (!(retry_push && retry_valid));
@@ -697,5 +703,6 @@ module ite_dispatch (
             assert (phase_onehot == (4'd1 << phase));
         end
     end
+`endif
 
 endmodule

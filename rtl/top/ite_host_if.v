@@ -224,15 +224,22 @@ module ite_host_if (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             assert (!(cpl_push && !out_load && fifo_count == 5'd16));
             // The skid pointers differ exactly when one descriptor is held
             assert ((skid_write ^ skid_read) == (skid_count == 2'd1));
             assert (skid_count != 2'd3);
         end
     end
+`endif
 
 endmodule

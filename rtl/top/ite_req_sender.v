@@ -404,15 +404,22 @@ module ite_req_sender (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // A grant finds its lane idle
             assert (!grant_valid || lane_state[grant_slice*3 +: 3] == STATE_IDLE);
             // Both copies of the hold agree
             assert (hold_read == hold);
         end
     end
+`endif
 
 endmodule

@@ -347,15 +347,22 @@ module ite_resp_match (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // No slot is reported both freed and failed in one answer
             assert ((freed_gated & failed_gated) == 256'd0);
             // Records and answers never free the same tag twice in one cycle
             assert ((record_free & freed_gated) == 256'd0);
         end
     end
+`endif
 
 endmodule

@@ -293,10 +293,16 @@ module ite_tag_alloc (
     // -----------------------------------------------------------------------
 
     // Scan-loaded state breaks these invariants, so they hold outside test mode only.
-    // They are judged out of reset alone, because a register whose reset is low
-    // from power-up keeps its start value until the first clock edge.
+    // They are judged out of reset, and only once a reset has been seen at a clock
+    // edge, because in gate-level simulation every register starts from a random
+    // value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !scan_en && !test_mode) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // The grant's slice always holds a free tag
             assert (!grant_valid || pick_valid[grant_slice]);
             // The allocator's copy of the granted slice agrees with the grant registers
@@ -311,5 +317,6 @@ module ite_tag_alloc (
                                   |{free_set[127:64], record_free[127:64]}, |{free_set[63:0], record_free[63:0]}}) == 4'd0);
         end
     end
+`endif
 
 endmodule
