@@ -115,7 +115,7 @@ module ite_completion (
 
     reg [255:0] owed;
     reg [127:0] owed_abort;
-    reg [15:0]  group_any;
+    reg [15:0]  group_first;
     reg [3:0]   group_pick;
     reg         group_pick_valid;
     reg [15:0]  word_owed;
@@ -279,11 +279,13 @@ module ite_completion (
     wire [255:0] release_candidates = quarantine_mask & release_set & ~owed & ~owed_abort_all & ~pending_mask;
     wire [255:0] owed_due           = owed | owed_abort_all;
 
-    // Owed tags are found in two register stages. The first picks a group of 16 from a
-    // summary one cycle old and registers that group's words, and the second searches the
-    // registered words. A tag taken in the last two cycles may still show in the words, since
-    // its owed or quarantine bit clears one cycle after the take, so those tags and the one in
-    // the candidate register are left out through a skip mask registered with the words.
+    // Owed tags are found in two register stages. The first registers, as one-hot, the lowest
+    // group of 16 that the summary shows, and then that group's words, and the second searches
+    // the registered words. The group is picked ahead of its register, so the pick and the
+    // 16-way word select behind it fall in different cycles. A tag taken in the last two
+    // cycles may still show in the words, since its owed or quarantine bit clears one cycle
+    // after the take, so those tags and the one in the candidate register are left out
+    // through a skip mask registered with the words.
     reg [15:0] group_any_next;
     integer    g;
 
@@ -297,15 +299,23 @@ module ite_completion (
     wire [3:0]  group_next;
     wire        group_found_next;
 
+    wire [15:0] group_first_next;
+
     ite_first_set #(
         .WIDTH       (16),
         .INDEX_WIDTH (4)
     ) u_group (
-        .vector (group_any),
-        .onehot (group_onehot),
-        .index  (group_next),
-        .any    (group_found_next)
+        .vector (group_any_next),
+        .onehot (group_first_next),
+        .index  (),
+        .any    ()
     );
+
+    // Index of the registered group
+    assign group_onehot     = group_first;
+    assign group_next       = {|(group_first & 16'hff00), |(group_first & 16'hf0f0),
+                               |(group_first & 16'hcccc), |(group_first & 16'haaaa)};
+    assign group_found_next = |group_first;
 
     reg [15:0] owed_word_next;
     reg [15:0] abort_word_next;
@@ -609,7 +619,7 @@ module ite_completion (
                     + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-                                  release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+                                  release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
                                   word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
                                   release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
@@ -643,7 +653,7 @@ module ite_completion (
             ctx_read_itt     <= 8'd0;
             owed             <= 256'd0;
             owed_abort       <= 128'd0;
-            group_any        <= 16'd0;
+            group_first      <= 16'd0;
             group_pick       <= 4'd0;
             group_pick_valid <= 1'b0;
             word_owed        <= 16'd0;
@@ -675,7 +685,7 @@ module ite_completion (
             retry_held       <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
-             release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_any, group_pick, group_pick_valid,
+             release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
              release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
@@ -703,7 +713,7 @@ module ite_completion (
             // Owed tags
             owed       <= (owed | owed_good_set | owed_fail_set) & ~owed_clear;
             owed_abort <= (owed_abort | abort_set) & ~owed_clear[255:128];
-            group_any        <= group_any_next;
+            group_first      <= group_first_next;
             group_pick       <= group_next;
             group_pick_valid <= group_found_next;
             word_owed        <= owed_word_next;
