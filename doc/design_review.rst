@@ -212,12 +212,16 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          kept, and on run r28's routed levels no driver lacks parasitics; no
          worst slack changed. The diodes count as loads, so 39 more drivers
          per slice show a fanout above 8 in the flat session
-   W-26  with every register started from random values (+verilator+rand+reset+2),   run r29 gatesim
-         the slice matcher's lane-copy assertion fires at 5 ns, before the first
-         reset acts, since its guard reads the synchronized reset, which starts
-         random too. The top's gate-level simulation, which runs the slices as
-         RTL, stopped on it in every run of run r29 (seed 1 synthesized, seed 2
-         final); run r28's random starts passed. Not yet fixed
+   W-26  fixed after run r29: with every register started from random values         sign-off gatesim on run
+         (+verilator+rand+reset+2), the slice matcher's lane-copy assertion fired    r29's netlists
+         at 5 ns, before the first reset acted, since its guard read the
+         synchronized reset, which starts random too. The top's gate-level
+         simulation, which runs the slices as RTL, stopped on it in every run of
+         run r29. Every assertion block of the top and the slice now also waits
+         until its module's reset has been low at a clock edge, through a flag
+         that only simulation reads, so synthesis reads the same logic. On run
+         r29's top netlists with the current RTL, all 80 runs pass (ten tests,
+         synthesized and final netlist, three random starts and all ones)
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

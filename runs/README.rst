@@ -96,4 +96,8 @@ review or failing test that called for it.
    17f0646   slice frame type by state, ACK free from the ACK alone, the     placed timing report
              transmit side's own lane registers                              of run r26, round 1
    6c7fb33   slice assertion on the OPEN's protocol bit; no logic changes    run r26, round 2
+   290049a   every assertion of the top and the slice waits for a reset      gatesim fails (r29,
+             seen at a clock edge; no logic changes                          W-26)
+   ef56201   completion's owed-tag group picked ahead of its register,       timing report of run
+             which holds it one-hot; no cycle moves                          r29 (top setup)
    ========  ==============================================================  ======================
