@@ -91,6 +91,7 @@ module ite_slice_tx #(
     wire [N-1:0] fill_slot;
     wire [N-1:0] recv_start;
     wire [N-1:0] recv_done;
+    wire [N-1:0] recv_arriving;
     wire [7:0]   fill_target;
     wire [23:0]  fill_dest;
     wire         retire_valid;
@@ -127,6 +128,7 @@ module ite_slice_tx #(
         .fill_slot        (fill_slot),
         .recv_start       (recv_start),
         .recv_done        (recv_done),
+        .recv_arriving    (recv_arriving),
         .fill_target      (fill_target),
         .fill_dest        (fill_dest),
         .retire_valid     (retire_valid),
@@ -338,7 +340,7 @@ module ite_slice_tx #(
                 .phy_rx_type      (phy_rx_type[p*2 +: 2]),
                 .phy_close        (phy_close[p]),
                 .slot_queued      (slot_queued),
-                .slot_arriving    (recv_done),
+                .slot_arriving    (recv_arriving),
                 .slot_phy         (slot_phy),
                 .slot_stp         (slot_stp),
                 .slot_held        (slot_held),
@@ -490,13 +492,15 @@ module ite_slice_tx #(
     always @* begin
         arriving_dest = 24'd0;
         for (check = 0; check < N; check = check + 1)
-            arriving_dest = arriving_dest | ({24{recv_done[check]}} & slot_dest[check*64 +: 24]);
+            arriving_dest = arriving_dest | ({24{recv_arriving[check]}} & slot_dest[check*64 +: 24]);
     end
 
     always @(posedge clk) begin
         if (rst_n && !scan_en && !test_mode) begin
             // The receiver's copy of the destination bits agrees with the arriving slot's
-            assert (recv_done == {N{1'b0}} || fill_dest == arriving_dest);
+            assert (recv_arriving == {N{1'b0}} || fill_dest == arriving_dest);
+            // A request arriving a cycle early has its last beat at the port
+            assert (recv_arriving == {N{1'b0}} || recv_done != {N{1'b0}} || (req_valid && !req_first) || req_abort);
             // An ACK meets no other event of its slot
             assert (((ack[0] | ack[1]) & (recv_start | recv_done | err_drop |
                                            open_start[0] | open_start[1] | open_retry[0] | open_retry[1] |

@@ -103,6 +103,7 @@ module ite_slice_tx_conn #(
     reg                    conn_stp_q;
     reg [OPEN_SLOTS-1:0]   open_pick_q;
     reg [OPEN_SLOTS-1:0]   stream_pick_q;
+    reg [OPEN_SLOTS-1:0]   started_q;
     reg [4*OPEN_SLOTS-1:0] fifo_q;
     reg [3:0]              write_ptr_q;
     reg [3:0]              read_ptr_q;
@@ -158,14 +159,17 @@ module ite_slice_tx_conn #(
 
     wire [OPEN_SLOTS-1:0] open_candidates   = slot_queued & mine &
                                               ~(slot_stp & (slot_held | {OPEN_SLOTS{~busy_free}}));
-    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & same_target_q;
+    // A slot is arriving in the cycle before its last beat is stored and in
+    // that cycle, and one started in the first of them is not picked again
+    // in the second. The flags are registers, so the late pick gains no gate.
+    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & same_target_q & ~started_q;
     wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
 
-    // The stream pick is made a cycle ahead, and a request whose last beat is
-    // being stored joins it in its own cycle, so a command queued until the
-    // CRC dword is built still follows without a gap. Within a connection a
-    // slot becomes queued only by arriving, so the held pick, while it stays
-    // queued, is still the lowest candidate.
+    // The stream pick is made a cycle ahead, and an arriving request joins
+    // it in its own cycle, so a command whose last beat reaches the slice
+    // before the previous frame's CRC dword passes still follows without a
+    // gap. Within a connection a slot becomes queued only by arriving, so
+    // the held pick, while it stays queued, is still the lowest candidate.
     wire [OPEN_SLOTS-1:0] stream_held    = stream_pick_q & slot_queued;
     wire [OPEN_SLOTS-1:0] stream_new     = slot_arriving & stream_eligible;
     wire [OPEN_SLOTS-1:0] stream_pending = stream_held | stream_new;
@@ -435,19 +439,21 @@ module ite_slice_tx_conn #(
             conn_stp_q    <= 1'b0;
             open_pick_q   <= {OPEN_SLOTS{1'b0}};
             stream_pick_q <= {OPEN_SLOTS{1'b0}};
+            started_q     <= {OPEN_SLOTS{1'b0}};
             ev_valid_q    <= 1'b0;
             ev_code_q     <= 3'd0;
             rx_open_q     <= 1'b0;
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
             open_pick_q   <= open_lowest;
             stream_pick_q <= stream_lowest;
+            started_q     <= frame_started;
             ev_valid_q    <= phy_ev_valid;
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);

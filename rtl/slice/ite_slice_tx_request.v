@@ -27,6 +27,7 @@ module ite_slice_tx_request #(
     output wire [OPEN_SLOTS-1:0] fill_slot,
     output wire [OPEN_SLOTS-1:0] recv_start,
     output wire [OPEN_SLOTS-1:0] recv_done,
+    output wire [OPEN_SLOTS-1:0] recv_arriving,
     output wire [7:0]            fill_target,
     output wire [23:0]           fill_dest,
     output wire                  retire_valid,
@@ -82,6 +83,7 @@ module ite_slice_tx_request #(
     reg                  active_q;
     reg [2:0]            count_q;
     reg                  final_q;
+    reg                  near_q;
     reg [OPEN_SLOTS-1:0] next_free_q;
     reg [OPEN_SLOTS-1:0] fill_q;
     reg [7:0]            target_q;
@@ -117,6 +119,11 @@ module ite_slice_tx_request #(
     // decode off the connection managers' stream pick
     wire last_beat  = next_beat & final_q;
 
+    // Beats 3 and 4 share one too. Beats come on consecutive cycles, so from
+    // beat 3 on the request completes in the next cycle unless an abort
+    // intervenes, and the stream pick may take it a cycle early.
+    wire near_beat  = next_beat & near_q;
+
     assign beat[0] = first_beat;
     assign beat[1] = next_beat & (count_q == 3'd1);
     assign beat[2] = next_beat & (count_q == 3'd2);
@@ -128,6 +135,7 @@ module ite_slice_tx_request #(
             active_q     <= 1'b0;
             count_q      <= 3'd0;
             final_q      <= 1'b0;
+            near_q       <= 1'b0;
             next_free_q  <= {OPEN_SLOTS{1'b0}};
             fill_q       <= {OPEN_SLOTS{1'b0}};
             target_q     <= 8'd0;
@@ -137,8 +145,8 @@ module ite_slice_tx_request #(
             abort_seen_q <= 1'b0;
             owed_q       <= 4'd0;
         end else if (scan_en) begin
-            {active_q, count_q, final_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q} <=
-                {count_q, final_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
+            {active_q, count_q, final_q, near_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q} <=
+                {count_q, final_q, near_q, next_free_q, fill_q, target_q, dest_q, credit_q, announce_q, abort_seen_q, owed_q, valid_q};
         end else begin
             next_free_q  <= lowest_free;
             abort_seen_q <= abort_q;
@@ -171,6 +179,7 @@ module ite_slice_tx_request #(
                 active_q <= 1'b1;
                 count_q  <= 3'd1;
                 final_q  <= 1'b0;
+                near_q   <= 1'b0;
                 fill_q   <= next_free_q;
                 target_q <= data_q[15:8];
             end else if (last_beat) begin
@@ -178,6 +187,7 @@ module ite_slice_tx_request #(
             end else if (next_beat) begin
                 count_q <= count_q + 3'd1;
                 final_q <= count_q == 3'd3;
+                near_q  <= count_q >= 3'd2;
             end
 
             // Low destination bits of the request being stored, the first
@@ -193,6 +203,7 @@ module ite_slice_tx_request #(
     assign fill_slot    = first_beat ? next_free_q : fill_q;
     assign recv_start   = {OPEN_SLOTS{first_beat & ~abort_q}} & next_free_q;
     assign recv_done    = {OPEN_SLOTS{last_beat & ~abort_q}} & fill_q;
+    assign recv_arriving = {OPEN_SLOTS{near_beat & ~abort_q}} & fill_q;
     assign fill_target  = target_q;
     assign fill_dest    = dest_q;
     assign retire_valid = retire_valid_q & ~abort_q;

@@ -199,7 +199,11 @@ module ite_slice_tx_slot (
             dirty_next  = 1'b0;
             clear_next  = 1'b0;
         end else if (recv_done) begin
-            state_next = frame_start ? SENDING : QUEUED;
+            // A frame may start a cycle before the last beat is stored
+            if (frame_start | ((state_q == SENDING) & ~frame_flush))
+                state_next = SENDING;
+            else
+                state_next = QUEUED;
             dirty_next = 1'b1;
         end else if (open_start) begin
             state_next = OPENING;
