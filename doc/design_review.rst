@@ -143,8 +143,17 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-6   a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
          before TGT_ATTR
    W-7   the record carries bits 5:0 of RESPONSE CODE only                           record format
-   W-8   the command gap is 1 cycle when a request reaches the slice one cycle       run r04
-         before the previous frame's last dword (goal 0)
+   W-8   fixed after run r30 for the case that it names: a request whose last beat   run r04; sign-off bench
+         reached the slice one cycle before the previous frame's CRC dword passed    at commit c5f112e
+         left one idle cycle, because the stream pick saw it only after that beat
+         had passed the input register. The pick now takes a request from its
+         fourth beat on, and its first dword leaves 2 cycles after the last beat.
+         The workload still reads a gap of 1 against the goal of 0 (8 of 1730
+         frame pairs, both levels). Its phase follows the slice's latency, and
+         the counted pairs now have the last beat at the port in the cycle in
+         which the CRC dword passes, which the measure counts and which a 2-cycle
+         latency cannot serve without an idle cycle. With a 1-cycle latency the
+         same pairs return with the last beat one cycle after the CRC dword
    W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
          which has no reset; the power-off simulation on RTL now passes 14 of 14
    W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe
@@ -218,6 +227,12 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          random too. The top's gate-level simulation, which runs the slices as
          RTL, stopped on it in every run of run r29 (seed 1 synthesized, seed 2
          final); run r28's random starts passed. Not yet fixed
+   W-27  after a ring reset the clk side reloads SAS_ADDR_LO and SAS_ADDR_HI         resets, sign-off bench at
+         through separate crossings some cycles apart, so an OPEN built between      commit c5f112e
+         the two carries half of each address (phy 3, cycle 3266,
+         5101B555_00000000). The resets run expects the old or the new address
+         whole, and it fails since commit c5f112e moved the traffic by one cycle;
+         the interface does not state either. Not yet fixed
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -252,10 +252,13 @@ most 4.0 cycles per I/O and a command gap of 0 cycles in the sustained run.
 
 The command gap is the most cycles, between two command frames of one open SSP connection,
 in which the link layer was ready, no dword was offered and the second frame was already
-queued in the slice when the first one ended. A slice builds a frame only from a request
-that has passed its registered inputs, so the last beat of that request reached the slice
-at least 2 cycles before the frame's first dword. The testbench, which does not see the
-request port, therefore counts the idle cycles of a gap only when the second frame's first
+queued in the slice when the first one ended. Because request beats come on consecutive
+cycles, a slice may start a frame in the cycle in which the last beat of its request is at
+the ``req_*`` port, and the frame's first dword is offered 2 cycles after that beat at the
+earliest. A request whose last beat reaches the port before the cycle in which the previous
+frame's last dword passes therefore follows it with no idle cycle, and one whose last beat
+is at the port in that same cycle follows after one idle cycle. The testbench, which does
+not see the request port, counts the idle cycles of a gap only when the second frame's first
 dword follows the first frame's last dword within 2 cycles, or, in a part of the run where
 no request waits for a credit or a tag, when the second frame's descriptor was taken at
 least 32 cycles before that last dword (the latency bound of the ports document). It prints

@@ -96,4 +96,8 @@ review or failing test that called for it.
    17f0646   slice frame type by state, ACK free from the ACK alone, the     placed timing report
              transmit side's own lane registers                              of run r26, round 1
    6c7fb33   slice assertion on the OPEN's protocol bit; no logic changes    run r26, round 2
+   c5f112e   slice stream pick takes a request from its fourth beat on, a    W-8: the sheet's
+             registered flag of the slots started a cycle before, slot       frames back to back
+             stays sending when the last beat lands                          while a connection
+                                                                             is open
    ========  ==============================================================  ======================
