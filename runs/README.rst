@@ -100,4 +100,8 @@ review or failing test that called for it.
              seen at a clock edge; no logic changes                          W-26)
    ef56201   completion's owed-tag group picked ahead of its register,       timing report of run
              which holds it one-hot; no cycle moves                          r29 (top setup)
+   c5f112e   slice stream pick takes a request from its fourth beat on, a    W-8: the sheet's
+             registered flag of the slots started a cycle before, slot       frames back to back
+             stays sending when the last beat lands                          while a connection
+                                                                             is open
    ========  ==============================================================  ======================
