@@ -121,12 +121,9 @@ from   = [
     "u_ring.u_config.request",
     "u_ring.u_config.seen",
     "u_ring.u_config.g_reload.wanted",
-    "u_ring.u_sas_lo.request",
-    "u_ring.u_sas_lo.seen",
-    "u_ring.u_sas_lo.g_reload.wanted",
-    "u_ring.u_sas_hi.request",
-    "u_ring.u_sas_hi.seen",
-    "u_ring.u_sas_hi.g_reload.wanted",
+    "u_ring.u_sas_addr.request",
+    "u_ring.u_sas_addr.seen",
+    "u_ring.u_sas_addr.g_reload.wanted",
     "u_ring.u_fetch.request",
     "u_ring.u_fetch.seen",
     "u_ring.u_release.request",
@@ -152,8 +149,7 @@ scheme = "other"
 modes  = ["scan_shift"]
 from   = [
     "u_ring.u_config.transfer",
-    "u_ring.u_sas_lo.transfer",
-    "u_ring.u_sas_hi.transfer",
+    "u_ring.u_sas_addr.transfer",
     "u_ring.u_fetch.transfer",
     "u_ring.u_release.transfer",
     "u_ring.u_tag_addr.transfer",
@@ -195,12 +191,9 @@ from     = [
     "u_ring.u_config.request",
     "u_ring.u_config.seen",
     "u_ring.u_config.g_reload.wanted",
-    "u_ring.u_sas_lo.request",
-    "u_ring.u_sas_lo.seen",
-    "u_ring.u_sas_lo.g_reload.wanted",
-    "u_ring.u_sas_hi.request",
-    "u_ring.u_sas_hi.seen",
-    "u_ring.u_sas_hi.g_reload.wanted",
+    "u_ring.u_sas_addr.request",
+    "u_ring.u_sas_addr.seen",
+    "u_ring.u_sas_addr.g_reload.wanted",
     "u_ring.u_fetch.request",
     "u_ring.u_fetch.seen",
     "u_ring.u_release.request",
@@ -231,17 +224,10 @@ reason   = "retry limit, ring to clk, loaded on the synchronized request"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_ring.u_sas_lo.transfer"]
-to       = ["u_ring.u_sas_lo.word"]
-gated_by = ["u_ring.u_sas_lo.u_request_sync.stage2"]
-reason   = "low half of the SAS address, ring to clk, loaded on the synchronized request"
-
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_ring.u_sas_hi.transfer"]
-to       = ["u_ring.u_sas_hi.word"]
-gated_by = ["u_ring.u_sas_hi.u_request_sync.stage2"]
-reason   = "high half of the SAS address, ring to clk, loaded on the synchronized request"
+from     = ["u_ring.u_sas_addr.transfer"]
+to       = ["u_ring.u_sas_addr.word"]
+gated_by = ["u_ring.u_sas_addr.u_request_sync.stage2"]
+reason   = "SAS address, both halves in one word, ring to clk, loaded on the synchronized request"
 
 [[crossing]]
 scheme   = "qualified"

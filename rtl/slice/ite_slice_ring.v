@@ -63,8 +63,8 @@ module ite_slice_ring (
 
     // Ring chain: node, read data, clk-alive sync, then the crossings.
     // Clk chain: counters, then the crossings.
-    wire [11:0] ring_chain;
-    wire [9:0]  clk_chain;
+    wire [10:0] ring_chain;
+    wire [8:0]  clk_chain;
 
     // =======================================================================
     // Ring node and register decode
@@ -123,8 +123,7 @@ module ite_slice_ring (
 
     // Ring side copies
     wire [3:0]  config_word;
-    wire [31:0] sas_lo_word;
-    wire [31:0] sas_hi_word;
+    wire [63:0] sas_word;
     wire [31:0] sense_mirror;
     wire [25:0] status_mirror;
     wire [63:0] tag_mirror;
@@ -135,8 +134,8 @@ module ite_slice_ring (
         case (reg_addr)
             ADDR_ID:         read_select = ID_VALUE;
             ADDR_CONFIG:     read_select = {28'd0, config_word};
-            ADDR_SAS_LO:     read_select = sas_lo_word;
-            ADDR_SAS_HI:     read_select = sas_hi_word;
+            ADDR_SAS_LO:     read_select = sas_word[31:0];
+            ADDR_SAS_HI:     read_select = sas_word[63:32];
             ADDR_SENSE_DATA: read_select = sense_mirror;
             ADDR_COUNTERS:   read_select = {8'd0, status_mirror[23:0]};
             ADDR_MBIST:      read_select = {30'd0, status_mirror[25:24]};
@@ -181,8 +180,7 @@ module ite_slice_ring (
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire        config_pending;
-    wire        sas_lo_pending;
-    wire        sas_hi_pending;
+    wire        sas_pending;
     wire        fetch_pending;
     wire        release_pending;
     wire [7:0]  fetch_word;
@@ -192,8 +190,7 @@ module ite_slice_ring (
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire        config_update;
-    wire        sas_lo_update;
-    wire        sas_hi_update;
+    wire        sas_update;
 
     ite_cdc_word #(
         .WIDTH       (4),
@@ -219,52 +216,32 @@ module ite_slice_ring (
         .dst_scan_out (clk_chain[1])
     );
 
+    // Both address halves cross as one word, so that the clk side never holds
+    // half of an old address and half of a new one, after a reload included.
+    wire [63:0] sas_data = write_sas_hi ? {reg_wdata, sas_word[31:0]} : {sas_word[63:32], reg_wdata};
+
     ite_cdc_word #(
-        .WIDTH       (32),
-        .RESET_VALUE (32'd0),
+        .WIDTH       (64),
+        .RESET_VALUE (64'd0),
         .RESEND      (1)
-    ) u_sas_lo (
+    ) u_sas_addr (
         .src_clk      (ring_clk),
         .src_rst_n    (ring_rst_n),
-        .src_load     (write_sas_lo),
-        .src_data     (reg_wdata),
-        .src_word     (sas_lo_word),
-        .src_pending  (sas_lo_pending),
+        .src_load     (write_sas_lo | write_sas_hi),
+        .src_data     (sas_data),
+        .src_word     (sas_word),
+        .src_pending  (sas_pending),
         .dst_clk      (clk),
         .dst_rst_n    (rst_n),
         .dst_reload   (1'b0),
         .dst_hold     (1'b0),
-        .dst_word     (sas_addr[31:0]),
-        .dst_update   (sas_lo_update),
+        .dst_word     (sas_addr),
+        .dst_update   (sas_update),
         .scan_en      (scan_en),
         .src_scan_in  (ring_chain[3]),
         .src_scan_out (ring_chain[4]),
         .dst_scan_in  (clk_chain[1]),
         .dst_scan_out (clk_chain[2])
-    );
-
-    ite_cdc_word #(
-        .WIDTH       (32),
-        .RESET_VALUE (32'd0),
-        .RESEND      (1)
-    ) u_sas_hi (
-        .src_clk      (ring_clk),
-        .src_rst_n    (ring_rst_n),
-        .src_load     (write_sas_hi),
-        .src_data     (reg_wdata),
-        .src_word     (sas_hi_word),
-        .src_pending  (sas_hi_pending),
-        .dst_clk      (clk),
-        .dst_rst_n    (rst_n),
-        .dst_reload   (1'b0),
-        .dst_hold     (1'b0),
-        .dst_word     (sas_addr[63:32]),
-        .dst_update   (sas_hi_update),
-        .scan_en      (scan_en),
-        .src_scan_in  (ring_chain[4]),
-        .src_scan_out (ring_chain[5]),
-        .dst_scan_in  (clk_chain[2]),
-        .dst_scan_out (clk_chain[3])
     );
 
     // =======================================================================
@@ -289,10 +266,10 @@ module ite_slice_ring (
         .dst_word     (fetch_addr),
         .dst_update   (fetch_valid),
         .scan_en      (scan_en),
-        .src_scan_in  (ring_chain[5]),
-        .src_scan_out (ring_chain[6]),
-        .dst_scan_in  (clk_chain[3]),
-        .dst_scan_out (clk_chain[4])
+        .src_scan_in  (ring_chain[4]),
+        .src_scan_out (ring_chain[5]),
+        .dst_scan_in  (clk_chain[2]),
+        .dst_scan_out (clk_chain[3])
     );
 
     ite_cdc_word #(
@@ -313,10 +290,10 @@ module ite_slice_ring (
         .dst_word     (release_entry),
         .dst_update   (release_valid),
         .scan_en      (scan_en),
-        .src_scan_in  (ring_chain[6]),
-        .src_scan_out (ring_chain[7]),
-        .dst_scan_in  (clk_chain[4]),
-        .dst_scan_out (clk_chain[5])
+        .src_scan_in  (ring_chain[5]),
+        .src_scan_out (ring_chain[6]),
+        .dst_scan_in  (clk_chain[3]),
+        .dst_scan_out (clk_chain[4])
     );
 
     ite_cdc_word #(
@@ -337,10 +314,10 @@ module ite_slice_ring (
         .dst_word     (tag_read_slot),
         .dst_update   (tag_read_valid),
         .scan_en      (scan_en),
-        .src_scan_in  (ring_chain[9]),
-        .src_scan_out (ring_chain[10]),
-        .dst_scan_in  (clk_chain[7]),
-        .dst_scan_out (clk_chain[8])
+        .src_scan_in  (ring_chain[8]),
+        .src_scan_out (ring_chain[9]),
+        .dst_scan_in  (clk_chain[6]),
+        .dst_scan_out (clk_chain[7])
     );
 
     // =======================================================================
@@ -350,7 +327,7 @@ module ite_slice_ring (
     reg  [7:0] crc_errors;
     reg  [7:0] dropped_frames;
     reg  [7:0] open_rejects;
-    reg  [2:0] loaded;
+    reg  [1:0] loaded;
 
     wire [8:0] crc_sum     = {1'b0, crc_errors} + {8'd0, crc_error[0]} + {8'd0, crc_error[1]};
     wire [8:0] dropped_sum = {1'b0, dropped_frames} + {8'd0, frame_dropped[0]} + {8'd0, frame_dropped[1]};
@@ -362,12 +339,12 @@ module ite_slice_ring (
             dropped_frames <= 8'd0;
             open_rejects   <= 8'd0;
             clk_running    <= 1'b0;
-            loaded         <= 3'd0;
+            loaded         <= 2'd0;
         end else if (scan_en) begin
             {crc_errors, dropped_frames, open_rejects, clk_running, loaded} <= {crc_errors[6:0], dropped_frames, open_rejects, clk_running, loaded, scan_in};
         end else begin
             clk_running    <= 1'b1;
-            loaded         <= loaded | {config_update, sas_lo_update, sas_hi_update};
+            loaded         <= loaded | {config_update, sas_update};
             crc_errors     <= crc_sum[8] ? 8'hFF : crc_sum[7:0];
             dropped_frames <= dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
             open_rejects   <= reject_sum[8] ? 8'hFF : reject_sum[7:0];
@@ -415,10 +392,10 @@ module ite_slice_ring (
         .dst_word     (status_mirror),
         .dst_update   (status_update),
         .scan_en      (scan_en),
-        .src_scan_in  (clk_chain[5]),
-        .src_scan_out (clk_chain[6]),
-        .dst_scan_in  (ring_chain[7]),
-        .dst_scan_out (ring_chain[8])
+        .src_scan_in  (clk_chain[4]),
+        .src_scan_out (clk_chain[5]),
+        .dst_scan_in  (ring_chain[6]),
+        .dst_scan_out (ring_chain[7])
     );
 
     ite_cdc_word #(
@@ -439,10 +416,10 @@ module ite_slice_ring (
         .dst_word     (sense_mirror),
         .dst_update   (sense_update),
         .scan_en      (scan_en),
-        .src_scan_in  (clk_chain[6]),
-        .src_scan_out (clk_chain[7]),
-        .dst_scan_in  (ring_chain[8]),
-        .dst_scan_out (ring_chain[9])
+        .src_scan_in  (clk_chain[5]),
+        .src_scan_out (clk_chain[6]),
+        .dst_scan_in  (ring_chain[7]),
+        .dst_scan_out (ring_chain[8])
     );
 
     // The captured tag word is a register, so it is mirrored without a copy
@@ -465,13 +442,13 @@ module ite_slice_ring (
         .dst_word     (tag_mirror),
         .dst_update   (tag_update),
         .scan_en      (scan_en),
-        .src_scan_in  (clk_chain[8]),
-        .src_scan_out (clk_chain[9]),
-        .dst_scan_in  (ring_chain[10]),
-        .dst_scan_out (ring_chain[11])
+        .src_scan_in  (clk_chain[7]),
+        .src_scan_out (clk_chain[8]),
+        .dst_scan_in  (ring_chain[9]),
+        .dst_scan_out (ring_chain[10])
     );
 
-    assign scan_out      = clk_chain[9];
-    assign ring_scan_out = ring_chain[11];
+    assign scan_out      = clk_chain[8];
+    assign ring_scan_out = ring_chain[10];
 
 endmodule
