@@ -56,6 +56,7 @@ module ite_slice_tx_frame #(
     reg [1:0]            type_q;
     reg [3:0]            word_q;
     reg [OPEN_SLOTS-1:0] slot_q;
+    reg [31:0]           source_low_q;
 
     reg                  stage_valid_q;
     reg [31:0]           stage_data_q;
@@ -196,7 +197,7 @@ module ite_slice_tx_frame #(
                     4'd1:    next_dword = dest[63:32];
                     4'd2:    next_dword = dest[31:0];
                     4'd3:    next_dword = sas_addr[63:32];
-                    4'd4:    next_dword = sas_addr[31:0];
+                    4'd4:    next_dword = source_low_q;
                     default: next_dword = 32'd0;
                 endcase
             end
@@ -226,6 +227,25 @@ module ite_slice_tx_frame #(
     end
 
     // -----------------------------------------------------------------------
+    // Source address low half
+    // -----------------------------------------------------------------------
+
+    // The low half is copied in every cycle in which the high half may be
+    // staged, and so lastly in the cycle in which it is. Both halves of an OPEN
+    // then come from one value of the address, even when the address changes
+    // while the stage waits for the link layer.
+    wire source_high = (type_q == TYPE_OPEN) & (word_q == 4'd3);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            source_low_q <= 32'd0;
+        else if (scan_en)
+            source_low_q <= {source_low_q[30:0], scan_in};
+        else if (source_high)
+            source_low_q <= sas_addr[31:0];
+    end
+
+    // -----------------------------------------------------------------------
     // Sequencer and dword register
     // -----------------------------------------------------------------------
 
@@ -244,7 +264,7 @@ module ite_slice_tx_frame #(
             flush_q       <= 1'b0;
         end else if (scan_en) begin
             {active_q, type_q, word_q, slot_q, stage_valid_q, flush_q} <=
-                {type_q, word_q, slot_q, stage_valid_q, flush_q, scan_in};
+                {type_q, word_q, slot_q, stage_valid_q, flush_q, source_low_q[31]};
         end else begin
             flush_q <= flush;
 
