@@ -227,12 +227,16 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          random too. The top's gate-level simulation, which runs the slices as
          RTL, stopped on it in every run of run r29 (seed 1 synthesized, seed 2
          final); run r28's random starts passed. Not yet fixed
-   W-27  after a ring reset the clk side reloads SAS_ADDR_LO and SAS_ADDR_HI         resets, sign-off bench at
-         through separate crossings some cycles apart, so an OPEN built between      commit c5f112e
-         the two carries half of each address (phy 3, cycle 3266,
-         5101B555_00000000). The resets run expects the old or the new address
-         whole, and it fails since commit c5f112e moved the traffic by one cycle;
-         the interface does not state either. Not yet fixed
+   W-27  fixed after run r30: after a ring reset the clk side reloaded SAS_ADDR_LO   resets, sign-off bench at
+         and SAS_ADDR_HI through a crossing each, and an OPEN read the high and the  commit 2e78c5f, both
+         low half of its source address in two cycles, so an OPEN under way while    levels
+         the reload landed carried half of each (resets run, phy 3, cycle 3266,
+         5101B555_00000000). In simulation both halves landed in one cycle, between
+         the OPEN's dwords 3 and 4, while in silicon the two synchronizers may also
+         resolve a cycle apart. Both halves now cross as one 64-bit word, and the
+         frame builder copies the low half in the cycle in which it builds the high
+         half, so an OPEN carries the old or the new address whole. The interface
+         states the rule, and the resets run passes again
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -750,6 +750,16 @@ reset ends are in force for every frame and retry decision that starts at least 
 cycles after the release at the top's port. A master that waits for each frame to return
 before it sends the next needs only to add that spacing after writes.
 
+A slice's SAS_ADDR_HI and SAS_ADDR_LO cross as one 64-bit word. A write of either sends
+the whole address that the ring side then holds, and the reload when a reset ends brings
+both halves, so the clk side changes all 64 bits in one cycle. An OPEN takes both halves
+of its source address from the address in force when its dword 3 is built, and an SSP
+frame takes its hashed source address when its dword 1 is built. An OPEN under way while
+the address changes, by a write or by a reload, therefore carries the old or the new
+address whole. Between the write of one half and the write of the other, the slice sends
+the new half with the old one, so firmware writes the address only while the slice has
+no I/O outstanding.
+
 8.3 Top registers
 -----------------
 

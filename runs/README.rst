@@ -100,4 +100,9 @@ review or failing test that called for it.
              registered flag of the slots started a cycle before, slot       frames back to back
              stays sending when the last beat lands                          while a connection
                                                                              is open
+   69f9d03   slice SAS_ADDR_LO and SAS_ADDR_HI cross to clk as one 64-bit    W-27: two crossings
+             held word                                                       may land a cycle apart
+   2e78c5f   slice OPEN copies the low half of its source address in the     W-27: the resets run
+             cycle in which it builds the high half                          sent an OPEN with half
+                                                                             of each address
    ========  ==============================================================  ======================
