@@ -878,15 +878,19 @@ module ite_tb;
     int          response_delay;
 
     // command gap measure
-    // The request port of a slice is not visible here. A slice builds a frame
-    // only from a request that has passed its registered inputs, so the last
-    // beat of a frame's request reached the slice at least GAP_CERTAIN cycles
-    // before its first dword, and at most QUEUE_LATENCY cycles after its
-    // descriptor was taken while no request waits for a credit or a tag. A gap
-    // is counted only when the next frame was certainly queued at the last
-    // dword by one of these; every other gap is an upper bound, printed apart.
-    localparam int GAP_CERTAIN   = 2;
-    localparam int QUEUE_LATENCY = 32;
+    // The request port of a slice is not visible here. A frame counts as
+    // queued when the last beat of its request was at the port before the
+    // cycle of the previous frame's last dword. That beat comes at least
+    // FIRST_DWORD_LATENCY cycles before the frame's first dword, and at most
+    // QUEUE_LATENCY cycles after its descriptor was taken while no request
+    // waits for a credit or a tag. A gap is counted only when one of these
+    // proves the frame queued; every other gap is an upper bound, printed
+    // apart. With a 2-cycle latency the first bound proves it only for a
+    // frame that follows with no idle cycle, so idle cycles are counted
+    // through the descriptor's age alone.
+    localparam int FIRST_DWORD_LATENCY = 2;
+    localparam int GAP_CERTAIN         = FIRST_DWORD_LATENCY - 1;
+    localparam int QUEUE_LATENCY       = 32;
     bit          gap_armed[PHYS];
     int          gap_count[PHYS];
     longint      gap_eof_cycle[PHYS];
@@ -1114,7 +1118,7 @@ module ite_tb;
         if (gap_pending[phy]) begin
             bit certain;
             certain = (tx_sof_cycle[phy] - gap_pending_eof[phy] <= GAP_CERTAIN)
-                   || (gap_probe && gap_pending_eof[phy] >= io_accept_cycle[id] + QUEUE_LATENCY);
+                   || (gap_probe && gap_pending_eof[phy] > io_accept_cycle[id] + QUEUE_LATENCY);
             gap_pairs++;
             if (certain && gap_pending_count[phy] > 0)
                 gap_pairs_idle++;
