@@ -40,6 +40,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Testbench of the slice alone: command gap at each request phase, which
+# the top's testbench cannot place to the cycle
+# ---------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "ite_slice_gap_tb"
+files    = ["model/ite_ref_model.sv", "tb/ite_slice_gap_tb.sv"]
+plusargs = ["+test=command_gap"]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
