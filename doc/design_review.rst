@@ -70,9 +70,10 @@ Table 1-1 lists the faults of the first round.
           parallel to the Metal5 stripes, so the grid             the TopMetal1 stripes                         routing not done, so the sign-off grid
           reaches none of them                                                                                  and macros checks have not run
    DR-11  At the 3 Gb/s line rate one frame a           medium    the engine's rates are stated for a link      workload, 4.00 cycles per I/O and a
-          connection costs about 6 cycles an I/O over             model that takes a dword a cycle; the line-   command gap of 1 cycle against the goal
-          eight phys, so the 4-cycle rate rests on the            rate figure is stated separately              of 0 (a listed miss); line rate in the
-          link model                                                                                            specification, section 3.5
+          connection costs about 6 cycles an I/O over             model that takes a dword a cycle; the line-   command gap of 0 cycles (bench check
+          eight phys, so the 4-cycle rate rests on the            rate figure is stated separately              at commit 3aeecb8; 1 cycle in run r29);
+          link model                                                                                            slice testbench command_gap; line rate
+                                                                                                                in the specification, section 3.5
    =====  ============================================  ========  ============================================  ========================================
 
 1.2 Second round
@@ -143,17 +144,18 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-6   a TGT_ATTR write frees quarantined NCQ tags, so firmware writes RELEASE     model rule 6
          before TGT_ATTR
    W-7   the record carries bits 5:0 of RESPONSE CODE only                           record format
-   W-8   fixed after run r30 for the case that it names: a request whose last beat   run r04; sign-off bench
-         reached the slice one cycle before the previous frame's CRC dword passed    at commit c5f112e
-         left one idle cycle, because the stream pick saw it only after that beat
-         had passed the input register. The pick now takes a request from its
-         fourth beat on, and its first dword leaves 2 cycles after the last beat.
-         The workload still reads a gap of 1 against the goal of 0 (8 of 1730
-         frame pairs, both levels). Its phase follows the slice's latency, and
-         the counted pairs now have the last beat at the port in the cycle in
-         which the CRC dword passes, which the measure counts and which a 2-cycle
-         latency cannot serve without an idle cycle. With a 1-cycle latency the
-         same pairs return with the last beat one cycle after the CRC dword
+   W-8   fixed after run r30: a request whose last beat reached the slice one        run r04; workload in the
+         cycle before the previous frame's CRC dword passed left one idle cycle,     bench check, slice
+         because the stream pick saw it only after that beat had passed the input    testbench command_gap
+         register. The pick now takes a request from its fourth beat on, and its     in the coverage check's
+         first dword leaves 2 cycles after the last beat. The workload's gap of 1    runs, commit 3aeecb8
+         at commit c5f112e (8 of 1730 frame pairs, both levels) came from pairs
+         whose last beat is at the port in the cycle of the CRC dword, which the
+         specification allows one idle cycle. Its measure now follows the 2-cycle
+         latency and reads 0 at both levels, with no pair counted. The slice
+         testbench places every phase to the cycle. On the RTL of commit ef187c4
+         it fails at the last beat one cycle before the CRC dword, whose follower
+         starts one cycle late
    W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
          which has no reset; the power-off simulation on RTL now passes 14 of 14
    W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe

@@ -257,12 +257,16 @@ cycles, a slice may start a frame in the cycle in which the last beat of its req
 the ``req_*`` port, and the frame's first dword is offered 2 cycles after that beat at the
 earliest. A request whose last beat reaches the port before the cycle in which the previous
 frame's last dword passes therefore follows it with no idle cycle, and one whose last beat
-is at the port in that same cycle follows after one idle cycle. The testbench, which does
-not see the request port, counts the idle cycles of a gap only when the second frame's first
-dword follows the first frame's last dword within 2 cycles, or, in a part of the run where
-no request waits for a credit or a tag, when the second frame's descriptor was taken at
-least 32 cycles before that last dword (the latency bound of the ports document). It prints
-the longest other gap as an upper bound.
+is at the port in that same cycle follows after one idle cycle.
+
+The top-level testbench does not see the request port. It takes the second frame as queued
+only when its first dword follows the first frame's last dword in the next cycle, or, in a
+part of the run where no request waits for a credit or a tag, when its descriptor was taken
+more than 32 cycles before that last dword (the latency bound of the ports document).
+Because of the 2-cycle latency, the first rule holds only for a frame that follows with no
+idle cycle, so the workload counts idle cycles through the second rule alone. It prints the
+longest other gap as an upper bound. The slice's own testbench places the last beat of each
+request to the cycle and checks both cases above (Table 10-1).
 
 The 3 Gb/s line rate is a separate figure. It carries 75 million dwords a second, 0.536
 dwords a ``clk`` cycle. A connection that carries one command frame costs at least 26
@@ -536,9 +540,12 @@ section 7.
 
 The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
 The top-level testbench is written from the specification, not from the RTL, and checks
-every completion against the reference model. A slice is
-tested where it stands in the top's testbench. Table 10-1 lists its runs. Their results are
-recorded with the runs and in the README, not here.
+every completion against the reference model. A slice is tested where it stands in the
+top's testbench. The slice's own testbench (``ite_slice_gap_tb``) adds the command gap at
+request phases that the top cannot place to the cycle. It is an extra bench of the slice's
+sign-off configuration, so the sign-off coverage and mutant checks run it and the bench
+check does not. Table 10-1 lists the runs of both testbenches. Their results are recorded
+with the runs and in the README, not here.
 
 .. table:: Table 10-1. Testbench runs
 
@@ -571,6 +578,12 @@ recorded with the runs and in the README, not here.
                  all four slices unloaded alike after both resets, the slices' clk chains
                  unloaded 64 idle cycles after both resets and compared in pairs (slice 0
                  with 1, 2 with 3), and MBIST with done and fail
+   command_gap   slice testbench: one SSP connection with ``phy_tx_ready`` high and six
+                 command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
+                 cycles before the cycle of the previous frame's CRC dword, and the next SOF
+                 must come in the cycle after that dword, or one cycle later in the last
+                 case. OPEN and command frames are compared dword by dword with the
+                 reference model, with the sent reports and credits
    ============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message

@@ -50,7 +50,7 @@ run that made each figure (records in `runs/`).
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r29 |
-| command frames of one connection back to back | gap 0 cycles | 1 cycle (listed miss) | r29 |
+| command frames of one connection back to back | gap 0 cycles | 0 cycles at both levels; slice testbench command_gap passes (r29: 1 cycle) | commit 3aeecb8: bench check (workload), coverage check's runs (slice testbench) |
 | testbench runs on the RTL | all pass | 10 of 10 at both levels, with the run's bench and with the current one | r29, bench check on the current bench |
 | coverage | 90% of lines and branches | slice 98.1% of lines, 97.3% of branches; top passes | r29 |
 | mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r29 |
