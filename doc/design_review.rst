@@ -147,9 +147,14 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          before the previous frame's last dword (goal 0)
    W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
          which has no reset; the power-off simulation on RTL now passes 14 of 14
-   W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe
-         sense data at a dword a cycle during a ring fetch, one completion returns
-         with its sense bit clear; the bench's sense runs use 80-byte frames
+   W-10  fixed after run r30: when both phys of one slice received RESPONSE frames   bench probe
+         with 120 bytes of sense data at a dword a cycle, the 16-place write buffer
+         of one or both receive paths overflowed, and their completions returned
+         with the sense bit clear. No ring fetch was needed when the two frames'
+         sense words started within 17 cycles of each other, one fetch at 18 cycles
+         and two at 19. Each receive path now buffers 20 words (specification,
+         section 3.6). The bench's sense runs use 80-byte frames, which fit, so no
+         bench run covers it yet
    W-11  a write to a clk-domain register of the top while its previous write is     RTL reading
          still crossing returns unclaimed, which the interface does not state
    W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading

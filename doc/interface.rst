@@ -183,8 +183,8 @@ is high, and once a frame has started the slice takes every dword that the link 
 marks valid until ``phy_rx_eof``. Gaps with ``phy_rx_valid`` low are allowed inside a
 frame. ``phy_rx_ready`` of a phy is low while the slice's clk side is in reset or aborted,
 while no sense entry is claimed for that phy (section 6.5), and while the phy's write
-buffer to the response buffer is full. It is high at the latest 8 cycles after none of
-these holds.
+buffer to the response buffer still holds sense words of an earlier frame. It is high at
+the latest 8 cycles after none of these holds.
 
 4.2 Link events
 ---------------
@@ -1036,6 +1036,9 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
                                                 without a claimed entry holds ``phy_rx_ready`` low
    SENSE_ADDR to an entry being filled          data may be partial; firmware reads only entries that a
                                                 completion names
+   sense frames on both phys of a slice and     the fetch is served first; every sense word of both frames is
+   SENSE_ADDR fetches                           stored, at a dword a cycle on each phy and with any fetch spacing
+                                                that the ring allows
    RELEASE and a new quarantine in one cycle    the new entry stays quarantined
    isolation with a ring frame in slices 2, 3   the bypass waits until the frame has left slice 3; the frame is
                                                 performed and returned normally

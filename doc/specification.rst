@@ -270,6 +270,22 @@ an I/O over eight phys. These are computed figures that leave out ALIGN, credit 
 primitives; the arbiter's preference for open connections is what lets several frames
 share one OPEN.
 
+3.6 Sense writes
+----------------
+
+The sense buffer is single-ported and takes one access a cycle. A ring fetch (SENSE_ADDR)
+is served first, which bounds its latency, and the write buffers of the two receive paths
+share the other cycles in turn. A RESPONSE frame stores at most 32 words, one a cycle from
+dword 10, and both phys of a slice may store at once, so each receive path buffers up to
+20 words. From the cycle after its first word, a path that holds words is written in at
+least every other cycle that serves no fetch. A word therefore finds at most 16 words ahead
+of it, and one more for every two fetches served since the frame's first word. The
+SENSE_ADDR crossing is a four-phase handshake that takes at least six ``ring_clk`` cycles
+(16.8 clk cycles) for each fetch, so at most two fetches fall within one frame's words,
+and the 20 places leave room for six. Every stored word is therefore kept, whatever the
+timing of the other phy and of the ring. A phy's ``phy_rx_ready`` stays low until its write
+buffer is empty, so the buffer never holds words of two frames.
+
 4. Clocks, resets and crossings
 ===============================
 

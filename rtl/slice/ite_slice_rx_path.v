@@ -388,36 +388,43 @@ module ite_slice_rx_path (
     // Words are queued with a first-word flag only. The entry and word
     // address are rebuilt on the drain side, which is safe because a frame's
     // first sense word finds the buffer empty.
-    reg  [3:0]   sense_write;
-    reg  [3:0]   sense_read;
+    // The buffer has 20 places because both phys may store 32 words at a
+    // dword a cycle while the sense buffer takes one write a cycle. Each path
+    // is drained at least every other cycle, so a word finds at most 16 ahead
+    // of it, and one more for every two ring fetches during the frame.
+    localparam integer SENSE_DEPTH = 20;
+    localparam [4:0]   SENSE_LAST  = SENSE_DEPTH - 1;
+
+    reg  [4:0]   sense_write;
+    reg  [4:0]   sense_read;
     reg  [2:0]   frame_entry;
     reg  [4:0]   drain_word;
-    wire [527:0] sense_bank;
-    wire [16:0]  sense_chain;
+    wire [659:0] sense_bank;
+    wire [20:0]  sense_chain;
     wire         sense_push = sense_push_want & ~sense_full;
     wire         sense_pull = sense_pop & (sense_count != 5'd0);
     wire         sense_first = (sense_offset == 6'd0);
     wire [32:0]  sense_new  = {sense_first, in_data};
     wire [32:0]  sense_head = sense_bank[sense_read*33 +: 33];
 
-    assign sense_full     = (sense_count == 5'd16);
-    assign sense_chain[0] = sense_write[3];
+    assign sense_full     = (sense_count == SENSE_DEPTH);
+    assign sense_chain[0] = sense_write[4];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sense_write <= 4'd0;
-            sense_read  <= 4'd0;
+            sense_write <= 5'd0;
+            sense_read  <= 5'd0;
             sense_count <= 5'd0;
             frame_entry <= 3'd0;
             drain_word  <= 5'd0;
         end else if (scan_en) begin
             {sense_write, sense_read, sense_count, frame_entry, drain_word} <=
-            {sense_write[2:0], sense_read, sense_count, frame_entry, drain_word, record_write};
+            {sense_write[3:0], sense_read, sense_count, frame_entry, drain_word, record_write};
         end else begin
             if (sense_push)
-                sense_write <= sense_write + 4'd1;
+                sense_write <= (sense_write == SENSE_LAST) ? 5'd0 : sense_write + 5'd1;
             if (sense_pull)
-                sense_read <= sense_read + 4'd1;
+                sense_read <= (sense_read == SENSE_LAST) ? 5'd0 : sense_read + 5'd1;
             if (sense_push & ~sense_pull)
                 sense_count <= sense_count + 5'd1;
             else if (~sense_push & sense_pull)
@@ -431,8 +438,8 @@ module ite_slice_rx_path (
 
     genvar w;
     generate
-        for (w = 0; w < 16; w = w + 1) begin : g_sense
-            localparam [3:0] POSITION = w;
+        for (w = 0; w < SENSE_DEPTH; w = w + 1) begin : g_sense
+            localparam [4:0] POSITION = w;
             wire       gated_clk;
             reg [32:0] entry;
 
@@ -458,6 +465,6 @@ module ite_slice_rx_path (
     assign sense_valid = (sense_count != 5'd0);
     assign sense_addr  = {frame_entry, sense_head[32] ? 5'd0 : drain_word};
     assign sense_data  = sense_head[31:0];
-    assign scan_out    = sense_chain[16];
+    assign scan_out    = sense_chain[SENSE_DEPTH];
 
 endmodule
