@@ -96,4 +96,6 @@ review or failing test that called for it.
    17f0646   slice frame type by state, ACK free from the ACK alone, the     placed timing report
              transmit side's own lane registers                              of run r26, round 1
    6c7fb33   slice assertion on the OPEN's protocol bit; no logic changes    run r26, round 2
+   46854cc   slice sense write buffer of 20 places in each receive path, as  W-10, lost sense data
+             the specification now sizes it                                  in a bench probe
    ========  ==============================================================  ======================
