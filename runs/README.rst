@@ -109,4 +109,6 @@ review or failing test that called for it.
    2e78c5f   slice OPEN copies the low half of its source address in the     W-27: the resets run
              cycle in which it builds the high half                          sent an OPEN with half
                                                                              of each address
+   46854cc   slice sense write buffer of 20 places in each receive path, as  W-10, lost sense data
+             the specification now sizes it                                  in a bench probe
    ========  ==============================================================  ======================
