@@ -1873,6 +1873,39 @@
                              {8'h00, 8'(open_rejects_sent[s]), 8'(dropped_frames_sent[s]),
                               8'(crc_errors_sent[s])}, 32'hFFFF_FFFF);
         expect_status({8'h00, 8'(dropped_records_sent), 16'h0000}, 32'h00FF_0000);
+
+        // Sense data of the largest stored length (120 bytes) on both phys of slice 0 at a
+        // dword a cycle, while SENSE_ADDR fetches of another entry of that slice cross the ring
+        begin
+            sense_check_t kept;
+            one_io(0, 0, 0, SCSI_CHECK_CONDITION, 4, 8'h00);
+            kept = sense_checks.pop_front();
+            ids  = {};
+            target_hold[0] = 1;
+            target_hold[1] = 1;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++) begin
+                int id;
+                id = new_io(i % 2, 6);
+                io_status[id]      = SCSI_CHECK_CONDITION;
+                io_sense_words[id] = 30;
+                submit(id);
+                ids.push_back(id);
+            end
+            foreach (ids[i])
+                while (!io_outstanding[ids[i]])
+                    wait_cycles(8);
+            target_hold[0] = 0;
+            target_hold[1] = 0;
+            release_held(0);
+            release_held(1);
+            while (pending_frames.size() > 0 || rx_active[0] || rx_active[1])
+                read_sense_entry(kept, 0, 5);
+            foreach (ids[i])
+                wait_io(ids[i], 6000);
+            sense_checks.push_front(kept);
+            check_sense_entries();
+        end
     endtask
 
     // =======================================================================
