@@ -186,10 +186,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          one cycle late, so its assertion now checks the flag against a subset of
          the freed ITTs only; the pipeline model states no cycle at which an STP
          ITT becomes grantable, so the model does not check the 9-cycle figure
-   W-21  the sign-off bench builds the RTL without assertions, so its runs check     run r26
-         none of the RTL's immediate assertions; the own checks evaluate them in
-         short runs only, and the ten bench runs with assertions on were run
-         outside the sign-off command in run r26
+   W-21  partly fixed: the RTL's assertions are left out wherever the RTL is read    run r26; burst_return
+         by Yosys (the mutant check) or replaced by a netlist (gate-level runs),
+         so the bench itself now judges both rules from the ports. The sign-off
+         bench check does build the RTL with its immediate assertions (31 in the
+         top's units under Verilator 5.046), unlike what this row first said.
+         No NCQ tag lost: burst_return ends by queuing 32 commands to its SATA
+         target and requires the drive to hold all 32 NCQ tags; a scratch copy
+         of the RTL whose pending-free table dropped a tag merged into an
+         existing entry failed it (drive held 64170A65h). Tag budget: the first
+         command of each slice after a burst must be at its phy within 31 cycles
+         of the last dword (10-cycle budget, one for the second phy, 20 from
+         grant to OPEN); the worst today is 26. A scratch copy with every record
+         10 cycles late at the top failed it (slice 1, 32 cycles), one with 5
+         cycles (SSP grantable at cycle 11) passed. The grant cycle shows at no
+         port and the bench may not reach inside the design, so a budget
+         exceeded by up to 5 cycles is still not caught by the sign-off runs
    W-22  timing repair on the global routes can string dozens of single-fanout       run r28
          buffers on one net (33 on the slice's worst path, about 4 ns); the flow
          now removes chains of three or more after that repair, not yet routed

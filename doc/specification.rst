@@ -548,8 +548,10 @@ recorded with the runs and in the README, not here.
    wide_port     wide-port targets answering on another phy or slice, SSP and STP; under
                  steady load to one wide-port target, no I/O is sent while one accepted
                  more than 32 I/Os before it still waits
-   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask, the 10-cycle
-                 budget asserted on every matched response
+   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask; the first
+                 command of each slice within 31 cycles of the last dword (10-cycle budget,
+                 second phy, 20 cycles from grant to OPEN) and every reused ITT within its
+                 bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
    ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
    resets        each reset alone in mid-traffic, after odd and even write counts, with an
                  access in the first cycle after each reset ends; repeated ring resets at

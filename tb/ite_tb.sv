@@ -911,6 +911,7 @@ module ite_tb;
     localparam int BUDGET_CYCLES = 11 + GRANT_TO_OPEN;
 
     longint      budget_worst;
+    longint      budget_slice_worst;
     int          budget_bound;
 
     // request order measure
@@ -1058,6 +1059,8 @@ module ite_tb;
             delay = visible - slice_freed_cycle[slice];
             if (delay > budget_worst)
                 budget_worst = delay;
+            if (delay > budget_slice_worst)
+                budget_slice_worst = delay;
             if (delay > budget_bound)
                 fail($sformatf("slice %0d: first command after the burst at cycle %0d, %0d cycles after the last dword, bound %0d",
                                slice, visible, delay, budget_bound));
@@ -2024,6 +2027,7 @@ module ite_tb;
         gap_pairs          = 0;
         gap_pairs_idle     = 0;
         budget_worst       = 0;
+        budget_slice_worst = 0;
         budget_watch       = 0;
         budget_bound       = 1000;
         order_on           = 0;

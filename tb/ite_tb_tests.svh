@@ -466,7 +466,14 @@
             target_hold[p] = 0;
         release_held(-1);
         wait_all_done(20000);
-        $display("ite_tb: freed-tag to OPEN worst %0d cycles, bound %0d", budget_worst, budget_bound);
+        $display("ite_tb: freed-tag to OPEN worst %0d cycles, first command of a slice worst %0d, bound %0d",
+                 budget_worst, budget_slice_worst, budget_bound);
+
+        // no NCQ tag lost: the drive of target 8 holds all 32 tags again
+        fill_queue(8, 32);
+        target_hold[8] = 0;
+        release_held(8);
+        wait_all_done(20000);
     endtask
 
     // =======================================================================
@@ -489,6 +496,23 @@
             if (cycle - start > 4000)
                 fail($sformatf("drives hold NCQ tags %h and %h, expected full queues", target_ncq_out[0],
                                target_ncq_out[1]));
+            wait_cycles(8);
+        end
+    endtask
+
+    // Every NCQ tag below the depth must come back once its I/Os are done, so a full
+    // queue shows a tag that a free lost
+    task automatic fill_queue(input int target, input int depth);
+        longint start;
+        target_hold[target] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < depth; i++)
+            void'(issue(target));
+        start = cycle;
+        while (target_ncq_out[target] != 32'((64'd1 << depth) - 1)) begin
+            if (cycle - start > 4000)
+                fail($sformatf("drive of target %0d holds NCQ tags %h, expected all %0d", target,
+                               target_ncq_out[target], depth));
             wait_cycles(8);
         end
     endtask
