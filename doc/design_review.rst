@@ -158,14 +158,14 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts one cycle late
    W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
          which has no reset; the power-off simulation on RTL now passes 14 of 14
-   W-10  fixed after run r30: when both phys of one slice received RESPONSE frames   bench probe
-         with 120 bytes of sense data at a dword a cycle, the 16-place write buffer
-         of one or both receive paths overflowed, and their completions returned
-         with the sense bit clear. No ring fetch was needed when the two frames'
-         sense words started within 17 cycles of each other, one fetch at 18 cycles
-         and two at 19. Each receive path now buffers 20 words (specification,
-         section 3.6). The bench's sense runs use 80-byte frames, which fit, so no
-         bench run covers it yet
+   W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe; errors run,
+         sense data at a dword a cycle during a ring fetch, one completion returns   120-byte sense case
+         with its sense bit clear. The errors run ends with this case (two such
+         frames on each phy of slice 0 while SENSE_ADDR fetches of another entry
+         of slice 0 cross the ring, every completion and entry checked against
+         the reference model), and it fails on the current RTL: a completion
+         names sense entry 0 of slice 0 while that entry is still held. Not yet
+         fixed
    W-11  a write to a clk-domain register of the top while its previous write is     RTL reading
          still crossing returns unclaimed, which the interface does not state
    W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading
@@ -197,10 +197,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          one cycle late, so its assertion now checks the flag against a subset of
          the freed ITTs only; the pipeline model states no cycle at which an STP
          ITT becomes grantable, so the model does not check the 9-cycle figure
-   W-21  the sign-off bench builds the RTL without assertions, so its runs check     run r26
-         none of the RTL's immediate assertions; the own checks evaluate them in
-         short runs only, and the ten bench runs with assertions on were run
-         outside the sign-off command in run r26
+   W-21  partly fixed: the RTL's assertions are left out wherever the RTL is read    run r26; burst_return
+         by Yosys (the mutant check) or replaced by a netlist (gate-level runs),
+         so the bench itself now judges both rules from the ports. The sign-off
+         bench check does build the RTL with its immediate assertions (31 in the
+         top's units under Verilator 5.046), unlike what this row first said.
+         No NCQ tag lost: burst_return ends by queuing 32 commands to its SATA
+         target and requires the drive to hold all 32 NCQ tags; a scratch copy
+         of the RTL whose pending-free table dropped a tag merged into an
+         existing entry failed it (drive held 64170A65h). Tag budget: the first
+         command of each slice after a burst must be at its phy within 31 cycles
+         of the last dword (10-cycle budget, one for the second phy, 20 from
+         grant to OPEN); the worst today is 26. A scratch copy with every record
+         10 cycles late at the top failed it (slice 1, 32 cycles), one with 5
+         cycles (SSP grantable at cycle 11) passed. The grant cycle shows at no
+         port and the bench may not reach inside the design, so a budget
+         exceeded by up to 5 cycles is still not caught by the sign-off runs
    W-22  timing repair on the global routes can string dozens of single-fanout       run r28
          buffers on one net (33 on the slice's worst path, about 4 ns); the flow
          now removes chains of three or more after that repair, not yet routed

@@ -581,8 +581,10 @@ with the runs and in the README, not here.
    wide_port     wide-port targets answering on another phy or slice, SSP and STP; under
                  steady load to one wide-port target, no I/O is sent while one accepted
                  more than 32 I/Os before it still waits
-   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask, the 10-cycle
-                 budget asserted on every matched response
+   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask; the first
+                 command of each slice within 31 cycles of the last dword (10-cycle budget,
+                 second phy, 20 cycles from grant to OPEN) and every reused ITT within its
+                 bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
    ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
    resets        each reset alone in mid-traffic, after odd and even write counts, with an
                  access in the first cycle after each reset ends; repeated ring resets at
@@ -596,7 +598,8 @@ with the runs and in the README, not here.
    errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
                  held and released, dropped records; a reject in the last OPEN slot of a
                  full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
-                 slot of slice 2 rejected, with the OPEN count checked
+                 slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
+                 data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
    scan_mbist    scan shift of a random pattern through every chain, the ring chains of
                  all four slices unloaded alike after both resets, the slices' clk chains
                  unloaded 64 idle cycles after both resets and compared in pairs (slice 0

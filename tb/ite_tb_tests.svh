@@ -466,7 +466,14 @@
             target_hold[p] = 0;
         release_held(-1);
         wait_all_done(20000);
-        $display("ite_tb: freed-tag to OPEN worst %0d cycles, bound %0d", budget_worst, budget_bound);
+        $display("ite_tb: freed-tag to OPEN worst %0d cycles, first command of a slice worst %0d, bound %0d",
+                 budget_worst, budget_slice_worst, budget_bound);
+
+        // no NCQ tag lost: the drive of target 8 holds all 32 tags again
+        fill_queue(8, 32);
+        target_hold[8] = 0;
+        release_held(8);
+        wait_all_done(20000);
     endtask
 
     // =======================================================================
@@ -489,6 +496,23 @@
             if (cycle - start > 4000)
                 fail($sformatf("drives hold NCQ tags %h and %h, expected full queues", target_ncq_out[0],
                                target_ncq_out[1]));
+            wait_cycles(8);
+        end
+    endtask
+
+    // Every NCQ tag below the depth must come back once its I/Os are done, so a full
+    // queue shows a tag that a free lost
+    task automatic fill_queue(input int target, input int depth);
+        longint start;
+        target_hold[target] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < depth; i++)
+            void'(issue(target));
+        start = cycle;
+        while (target_ncq_out[target] != 32'((64'd1 << depth) - 1)) begin
+            if (cycle - start > 4000)
+                fail($sformatf("drive of target %0d holds NCQ tags %h, expected all %0d", target,
+                               target_ncq_out[target], depth));
             wait_cycles(8);
         end
     endtask
@@ -1873,6 +1897,39 @@
                              {8'h00, 8'(open_rejects_sent[s]), 8'(dropped_frames_sent[s]),
                               8'(crc_errors_sent[s])}, 32'hFFFF_FFFF);
         expect_status({8'h00, 8'(dropped_records_sent), 16'h0000}, 32'h00FF_0000);
+
+        // Sense data of the largest stored length (120 bytes) on both phys of slice 0 at a
+        // dword a cycle, while SENSE_ADDR fetches of another entry of that slice cross the ring
+        begin
+            sense_check_t kept;
+            one_io(0, 0, 0, SCSI_CHECK_CONDITION, 4, 8'h00);
+            kept = sense_checks.pop_front();
+            ids  = {};
+            target_hold[0] = 1;
+            target_hold[1] = 1;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++) begin
+                int id;
+                id = new_io(i % 2, 6);
+                io_status[id]      = SCSI_CHECK_CONDITION;
+                io_sense_words[id] = 30;
+                submit(id);
+                ids.push_back(id);
+            end
+            foreach (ids[i])
+                while (!io_outstanding[ids[i]])
+                    wait_cycles(8);
+            target_hold[0] = 0;
+            target_hold[1] = 0;
+            release_held(0);
+            release_held(1);
+            while (pending_frames.size() > 0 || rx_active[0] || rx_active[1])
+                read_sense_entry(kept, 0, 5);
+            foreach (ids[i])
+                wait_io(ids[i], 6000);
+            sense_checks.push_front(kept);
+            check_sense_entries();
+        end
     endtask
 
     // =======================================================================
