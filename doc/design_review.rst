@@ -158,14 +158,17 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts one cycle late
    W-9   fixed in run r10: the arbiter's hint read a pushed slot's old payload,      run r10
          which has no reset; the power-off simulation on RTL now passes 14 of 14
-   W-10  when both phys of one slice receive RESPONSE frames with 120 bytes of       bench probe; errors run,
-         sense data at a dword a cycle during a ring fetch, one completion returns   120-byte sense case
-         with its sense bit clear. The errors run ends with this case (two such
-         frames on each phy of slice 0 while SENSE_ADDR fetches of another entry
-         of slice 0 cross the ring, every completion and entry checked against
-         the reference model), and it fails on the current RTL: a completion
-         names sense entry 0 of slice 0 while that entry is still held. Not yet
-         fixed
+   W-10  fixed after run r30: when both phys of one slice received RESPONSE frames   errors run, 120-byte
+         with 120 bytes of sense data at a dword a cycle, the 16-place write buffer  sense case (bench check
+         of one or both receive paths overflowed, and their completions returned     at commit 818e328)
+         with the sense bit clear. No ring fetch was needed when the two frames'
+         sense words started within 17 cycles of each other, one fetch at 18 cycles
+         and two at 19. Each receive path now buffers 20 words (specification,
+         section 3.6). The errors run ends with this case (two such frames on each
+         phy of slice 0 while SENSE_ADDR fetches of another entry of slice 0 cross
+         the ring, every completion and entry checked against the reference
+         model). Before the fix it failed with a completion naming sense entry 0
+         of slice 0 while that entry was still held; it passes at both levels
    W-11  a write to a clk-domain register of the top while its previous write is     RTL reading
          still crossing returns unclaimed, which the interface does not state
    W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading
