@@ -78,6 +78,9 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# SRAM read registers beside the output pins (macro_capture.tcl)
+export POST_GLOBAL_PLACE_TCL = $(ITE_FLOW)/common/macro_capture.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
