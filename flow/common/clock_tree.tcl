@@ -330,15 +330,19 @@ if {[llength $early] > 0} {
 # Behind a clock gate the tree builder clusters no sinks, so a leaf buffer
 # of a slot's beat registers drove up to seven of them across 500 um, and
 # their clock pins saw 440 ps of slew at typical once routed (run r16). A
-# leaf whose sinks span more than ITE_CLOCK_LEAF_SPAN um is cut along its
-# longer side into groups of about that span, each behind a buffer of its
-# own, so every sink of the leaf gains the same level. A register or clock
-# gate that hangs on a branch net further than that from its buffer gets a
-# copy of that buffer of its own, placed next to it. Where that copy stands
-# more than ITE_CLOCK_TRUNK_LEG um from the driver of its input, repeaters
-# split the wire as on the trunks: unsplit, the 2 mm wire to the host
-# interface's head clock gate added 0.96 ns to the skid registers' clock,
-# where hold repair stopped at -0.225 ns (run r27).
+# leaf whose sinks span more than ITE_CLOCK_LEAF_SPAN um is cut at the
+# widest gap along the longer side of its sinks' box, and each part again,
+# until no group spans more than that. Each group goes behind a buffer of
+# its own, so every sink of the leaf gains the same level. Cut by count
+# along one side only, a group kept two beat registers 900 um apart in the
+# other direction, and the far one saw 243.5 ps at typical (run r29). A
+# register or clock gate that hangs on a branch net further than that from
+# its buffer gets a copy of that buffer of its own, placed next to it. Where
+# that copy or a group's buffer stands more than ITE_CLOCK_TRUNK_LEG um from
+# the driver of its input, repeaters split the wire as on the trunks:
+# unsplit, the 2 mm wire to the host interface's head clock gate added
+# 0.96 ns to the skid registers' clock, where hold repair stopped at
+# -0.225 ns (run r27).
 
 # A buffer like the driver's, fed from the net given, takes over the group
 proc clock_tree_buffer {net driver group name} {
@@ -386,6 +390,32 @@ proc clock_tree_repeat {inst leg buffer_cell} {
             -location [list $repeater_x $repeater_y] -buffer_name clkbuf_stray_repeater -net_name clkbuf_stray_leg
     }
     return [expr {max($repeaters, 0)}]
+}
+
+# Cuts at the widest gap along the longer side until no group spans more
+# than the limit
+proc clock_tree_cut {sinks span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {[llength $sinks] < 2 || $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [clock_tree_cut [lrange $sinks 0 [expr {$cut - 1}]] $span] \
+                   [clock_tree_cut [lrange $sinks $cut end] $span]]
 }
 
 # The buffer goes to the sink nearest the group's centre, since the centre
@@ -444,20 +474,15 @@ while {[llength $queue] > 0} {
         continue
     }
 
-    if {[llength $sinks] < 3} continue
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-    if {$width + $height <= $leaf_span} continue
+    set groups [clock_tree_cut $sinks $leaf_span]
+    if {[llength $groups] < 2} continue
 
     # Every group gets a buffer, so all sinks of the leaf stay one level apart
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set groups [expr {min([llength $sinks], int(ceil(($width + $height) / $leaf_span)))}]
-    for {set i 0} {$i < $groups} {incr i} {
-        set group [lrange $sinks [expr {$i * [llength $sinks] / $groups}] [expr {($i + 1) * [llength $sinks] / $groups - 1}]]
+    set i 0
+    foreach group $groups {
         clock_tree_buffer $net $driver $group clkbuf_split_${split}_$i
+        incr repeated [clock_tree_repeat [$block findInst clkbuf_split_${split}_$i] $trunk_leg $clock_buffer]
+        incr i
     }
     incr split
 }
