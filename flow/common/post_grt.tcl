@@ -127,9 +127,60 @@ if {[llength $chained] > 0} {
 # took the slice from -1.59 to -4.90 ns, so slew and capacitance are
 # repaired once more on these routes.
 repair_design_helper
+
+# The SRAM inputs' hold time at the fast corner (0.30 ns) grows with their
+# pins' slew, and hold at those pins read about 0.1 ns worse at sign-off
+# than here: run r29 left the sense SRAM's A_DIN[4] at +0.061 ns after repair
+# with the flow's margin and at -0.023 ns once extracted. Their setup has
+# over 5 ns to spare, so where the level sets ITE_MACRO_HOLD_MARGIN, every
+# macro input under it gets a delay cell at its pin, one a round, while its
+# setup keeps a nanosecond.
+if {[info exists ::env(ITE_MACRO_HOLD_MARGIN)]} {
+    set hold_margin [expr {double($::env(ITE_MACRO_HOLD_MARGIN))}]
+    set hold_cell sg13g2_dlygate4sd1_1
+    set padded 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -global_routing
+        set short {}
+        foreach macro [$block getInsts] {
+            if {![$macro isBlock]} {
+                continue
+            }
+            set cell [get_cells [$macro getName]]
+            if {[llength $cell] != 1} {
+                error "post_grt.tcl: macro [$macro getName] not found by the timer"
+            }
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+                    continue
+                }
+                set hold  [get_property $pin slack_min]
+                set setup [get_property $pin slack_max]
+                if {$hold eq "" || $hold eq "INF" || $hold >= $hold_margin || $setup < 1.0} {
+                    continue
+                }
+                lappend short $pin
+            }
+        }
+        if {[llength $short] == 0} {
+            break
+        }
+        foreach pin $short {
+            set iterm [$block findITerm [get_full_name $pin]]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+                -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+                -buffer_name macro_hold -net_name macro_hold_net
+            incr padded
+        }
+    }
+    puts "post_grt.tcl: $padded delay cells ahead of macro inputs for a hold margin of $hold_margin ns"
+}
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -no_line_splits

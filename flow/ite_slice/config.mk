@@ -111,8 +111,13 @@ export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
 export ITE_SDC                = $(SDC_FILE)
 export ITE_SETUP_ITERATIONS   = 300
 
-# A margin of 0.03 ns left nothing at sign-off on this kit
-export HOLD_SLACK_MARGIN  = 0.06
+# A margin of 0.03 ns left nothing at sign-off on this kit. SRAM inputs
+# get their own, larger margin after global routing (post_grt.tcl): with
+# 0.06 ns there, the sense SRAM's data input read -0.023 ns at sign-off
+# (run r29).
+export HOLD_SLACK_MARGIN     = 0.06
+export ITE_MACRO_HOLD_MARGIN = 0.20
+
 export SETUP_SLACK_MARGIN = 0.0
 
 # Repair at global route stays on: without it the routed trial slice kept
