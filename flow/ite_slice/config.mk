@@ -149,8 +149,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Antenna repair after global routing reroutes the diodes' nets through the
 # overflow that the router left, and that reroute ran for over 45 minutes
 # without end (run r12). Antennas are repaired after detailed routing, where
-# each round costs an incremental detailed route, so two rounds are allowed.
+# each round costs an incremental detailed route. Two rounds left three nets
+# over the limit (run r29), so three are allowed, each with a ratio margin
+# (pre_drt.tcl).
 export SKIP_ANTENNA_REPAIR          = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export ITE_ANTENNA_RATIO_MARGIN     = 20
+export PRE_DETAIL_ROUTE_TCL         = $(ITE_FLOW)/common/pre_drt.tcl
 
 export SKIP_REPORT_METRICS ?= 0
