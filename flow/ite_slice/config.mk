@@ -118,7 +118,9 @@ export ITE_SETUP_ITERATIONS   = 300
 export HOLD_SLACK_MARGIN     = 0.06
 export ITE_MACRO_HOLD_MARGIN = 0.20
 
-export SETUP_SLACK_MARGIN = 0.0
+# The flow's final report read +0.08 ns where sign-off read -0.032 ns on the
+# same SRAM read path (run r29), so setup is repaired to a margin
+export SETUP_SLACK_MARGIN = 0.10
 
 # Repair at global route stays on: without it the routed trial slice kept
 # 5 ns slews on long nets and read -7.4 ns at sign-off (run r10)
