@@ -78,6 +78,9 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# SRAM read registers beside the output pins (macro_capture.tcl)
+export POST_GLOBAL_PLACE_TCL = $(ITE_FLOW)/common/macro_capture.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
@@ -108,9 +111,16 @@ export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
 export ITE_SDC                = $(SDC_FILE)
 export ITE_SETUP_ITERATIONS   = 300
 
-# A margin of 0.03 ns left nothing at sign-off on this kit
-export HOLD_SLACK_MARGIN  = 0.06
-export SETUP_SLACK_MARGIN = 0.0
+# A margin of 0.03 ns left nothing at sign-off on this kit. SRAM inputs
+# get their own, larger margin after global routing (post_grt.tcl): with
+# 0.06 ns there, the sense SRAM's data input read -0.023 ns at sign-off
+# (run r29).
+export HOLD_SLACK_MARGIN     = 0.06
+export ITE_MACRO_HOLD_MARGIN = 0.20
+
+# The flow's final report read +0.08 ns where sign-off read -0.032 ns on the
+# same SRAM read path (run r29), so setup is repaired to a margin
+export SETUP_SLACK_MARGIN = 0.10
 
 # Repair at global route stays on: without it the routed trial slice kept
 # 5 ns slews on long nets and read -7.4 ns at sign-off (run r10)
@@ -141,8 +151,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Antenna repair after global routing reroutes the diodes' nets through the
 # overflow that the router left, and that reroute ran for over 45 minutes
 # without end (run r12). Antennas are repaired after detailed routing, where
-# each round costs an incremental detailed route, so two rounds are allowed.
+# each round costs an incremental detailed route. Two rounds left three nets
+# over the limit (run r29), so three are allowed, each with a ratio margin
+# (pre_drt.tcl).
 export SKIP_ANTENNA_REPAIR          = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export ITE_ANTENNA_RATIO_MARGIN     = 20
+export PRE_DETAIL_ROUTE_TCL         = $(ITE_FLOW)/common/pre_drt.tcl
 
 export SKIP_REPORT_METRICS ?= 0
