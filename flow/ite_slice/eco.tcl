@@ -18,6 +18,23 @@ proc pin_names {net} {
     }]
 }
 
+proc lock_placed_cells {} {
+    set locked {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[$instance getPlacementStatus] eq "PLACED"} {
+            $instance setPlacementStatus LOCKED
+            lappend locked $instance
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {cells} {
+    foreach instance $cells {
+        $instance setPlacementStatus PLACED
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Views, database and constraints
 # ---------------------------------------------------------------------------
@@ -58,11 +75,11 @@ global_route -start_incremental
 # extracted values (estimate_parasitics would replace them all). Without a
 # source, repair_timing cannot buffer at all (RSZ-0075). The global routes
 # cannot serve either: the antenna diodes added after detailed routing are
-# missing from them, so repair_design stops on such a net (RSZ-0074).
+# missing from them (RSZ-0074).
 est::set_parasitics_src placement
 
 # ---------------------------------------------------------------------------
-# Scan shift pass: hold of the crossings
+# Scan shift pass: antenna diodes, hold of the crossings
 # ---------------------------------------------------------------------------
 
 set block    [ord::get_db_block]
@@ -84,6 +101,14 @@ if {$mode eq "scan_shift"} {
     puts $handle [list $before $net_pins]
     close $handle
 
+    # Diodes on the nets that the source left over the antenna ratio. The
+    # source's cells are locked, so that only the diodes are legalized, and
+    # jumpers are not used, since they would reroute the net's other layers.
+    set locked [lock_placed_cells]
+    repair_antennas -diode_only
+    unlock_cells $locked
+    report_step antenna_diodes
+
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     report_step repair_hold_shift
 
@@ -93,30 +118,27 @@ if {$mode eq "scan_shift"} {
 }
 
 # ---------------------------------------------------------------------------
-# Flow pass: slew and capacitance, setup, hold
+# Flow pass: hold
 # ---------------------------------------------------------------------------
 
 set handle [open $snapshot]
 lassign [read $handle] before net_pins
 close $handle
 
-repair_design -verbose
-report_step repair_design
-
-# Removing a routed buffer merges its two global routes, which stops at a
-# diode pin that the routes do not hold (GRT-0703), so no buffer is removed
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
-    -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
-report_step repair_setup
-
+# Neither repair_design nor setup repair runs here. Run r30's repair_design
+# counted the antenna diodes as loads, found 68 nets over the fanout limit
+# of 8 that had eight loads or fewer, and put 95 fanout buffers on them,
+# mostly sg13g2_buf_1 sized on placement estimates. Extracted, one of them
+# drove 460 fF with a 2.9 ns slew in the matcher, and setup fell from
+# -0.032 to -1.145 ns.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_step repair_hold
 
 # ---------------------------------------------------------------------------
-# Legalization of new and resized cells
+# Legalization of new cells
 # ---------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move
+# Unchanged cells are locked, so that only new cells move
 set locked {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
@@ -128,9 +150,7 @@ foreach instance [$block getInsts] {
 }
 
 detailed_placement
-foreach instance $locked {
-    $instance setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -138,7 +158,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 # A net is rerouted when its pins changed, or when one of its cells is new,
-# resized or moved
+# resized or moved. Every other net keeps its wires.
 set changed_cells {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
@@ -185,25 +205,16 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report
 detailed_route {*}$route_args
 report_step detailed_route
 
-# Rerouted long nets can break the antenna rule again. Only those nets
-# call for a round of diodes, since three nets of the source stayed over
-# the ratio after its own two rounds, and each round reruns the whole
-# detailed route.
-set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas_routed.log
-set antenna_nets   {}
-if {[check_antennas -report_file $antenna_report] > 0} {
-    set handle [open $antenna_report]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^Net: (\S+)} $line -> name] && [dict exists $rerouted $name]} {
-            lappend antenna_nets $name
-        }
-    }
-    close $handle
-}
-puts "eco: [llength $antenna_nets] rerouted nets over the antenna ratio"
+# A rerouted net can break the antenna rule again. Any net over the ratio
+# gets diodes, with the cells locked as in the shift pass, and each round
+# reruns the whole detailed route.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_routed.log]
+puts "eco: $antenna_nets nets over the antenna ratio after routing"
 
-if {[llength $antenna_nets] > 0} {
-    repair_antennas
+if {$antenna_nets > 0} {
+    set locked [lock_placed_cells]
+    repair_antennas -diode_only
+    unlock_cells $locked
     detailed_route {*}$route_args
     report_step antenna_repair
 }
