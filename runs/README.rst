@@ -51,9 +51,10 @@ record says otherwise. A dash means that the stage was not reached.
    r29   ite_slice  routed, GDS, sign-off run    -0.032    -0.038     -0.023     9         0      1350 x 1755
    r29   ite_top    routed, GDS, sign-off parts  -0.217    -0.442     -0.114     49        0      L, 5550 x 4061
    r30   ite_slice  ECO on the routed r29        -1.145    -48.9      met        \-        \-     1350 x 1755
+   r31   ite_slice  hold and antenna ECO, r29    -0.031    -0.036     +0.048     \-        0      1350 x 1755
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29 and r30 give the sign-off figures (the top of r20 from
+Runs r12, r16, r18, r20, r28, r29, r30 and r31 give the sign-off figures (the top of r20 from
 its run so far, the tops of r28 and r29 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in

@@ -69,12 +69,13 @@ slice-eco-check:
 	awk -v margin=$(ECO_MARGIN) -v guard=$(ECO_GUARD) -v modes=$(words $(ECO_MODES)) ' \
 	    function floor(before) { return (before < guard ? before : guard) - margin } \
 	    FNR == 1 { side = FILENAME ~ /_source_/ ? "source" : "eco" } \
-	    NF == 4 { setup[side, $$1 " " $$2] = $$3; hold[side, $$1 " " $$2] = $$4; keys[$$1 " " $$2] = 1 } \
+	    NF == 4 { key = $$1 " " $$2; if (!(key in seen)) order[++count] = key; seen[key] = 1; \
+	              setup[side, key] = $$3; hold[side, key] = $$4 } \
 	    END { \
-	        status = 0; count = 0; \
+	        status = 0; \
 	        printf "%-16s %10s %10s %10s %10s  %s\n", "mode corner", "setup", "eco", "hold", "eco", "verdict"; \
-	        for (key in keys) { \
-	            count++; verdict = "pass"; \
+	        for (i = 1; i <= count; i++) { \
+	            key = order[i]; verdict = "pass"; \
 	            if (!(("source", key) in setup) || !(("eco", key) in setup)) verdict = "FAIL (missing)"; \
 	            else if (setup["eco", key] < floor(setup["source", key])) verdict = "FAIL (setup)"; \
 	            else if (hold["eco", key] < floor(hold["source", key])) verdict = "FAIL (hold)"; \

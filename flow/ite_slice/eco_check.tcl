@@ -25,7 +25,9 @@ foreach corner $::env(CORNERS) {
 
 set handle [open $::env(ECO_CHECK_TABLE) w]
 foreach corner $::env(CORNERS) {
-    puts $handle [format "%-10s %-5s %9.3f %9.3f" $::SIGNOFF_MODE $corner \
+    set line [format "%-10s %-5s %9.3f %9.3f" $::SIGNOFF_MODE $corner \
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    puts $line
+    puts $handle $line
 }
 close $handle
