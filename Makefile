@@ -57,6 +57,12 @@ TOP_FLOW      = cd $(BUILD)/flow_top && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_t
                 FLOW_VARIANT=$(TOP_VARIANT) SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds \
                 NUM_CORES=$(THREADS)
 SLICE_RESULTS = $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_VARIANT)
+
+# The routed slice that sign-off, the top and the own checks read: the ECO
+# stage's variant where it ran and passed its check, else the flow's
+SLICE_FINAL_FILE     = $(BUILD)/slice_variant
+SLICE_FINAL_VARIANT ?= $(shell cat $(SLICE_FINAL_FILE) 2>/dev/null || echo $(SLICE_VARIANT))
+SLICE_FINAL          = $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_FINAL_VARIANT)
 TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
 VIEW_SOURCE  ?= 4_cts
 
@@ -151,11 +157,16 @@ ci-flow:
 
 .PHONY: slice-final top-final signoff signoff-runs
 
-# The routed slice's LEF is compared with the early one that the top was
-# built on; the differences are logged for the run's record
+# The ECO stage follows the routed slice: hold buffers and antenna diodes
+# on extracted parasitics, kept only where its check against the flow's
+# result passes. The routed slice's LEF is compared with the early one that
+# the top was built on; the differences are logged for the run's record.
 slice-final: slice-cts
 	$(SLICE_FLOW) finish
-	$(MAKE) slice-view-files VIEW_SOURCE=6_final
+	mkdir -p $(BUILD)/logs
+	if $(MAKE) slice-eco > $(BUILD)/logs/slice_eco.log 2>&1; then echo eco; else echo $(SLICE_VARIANT); fi > $(SLICE_FINAL_FILE)
+	tail -12 $(BUILD)/logs/slice_eco.log
+	$(MAKE) slice-view-files VIEW_SOURCE=6_final SLICE_VARIANT=$$(cat $(SLICE_FINAL_FILE))
 	mkdir -p $(BUILD)/logs
 	-diff $(TOP_VIEWS)/ite_slice.lef $(SLICE_VIEWS)/ite_slice.lef > $(BUILD)/logs/slice_lef_early_routed.diff
 
@@ -197,12 +208,13 @@ signoff:
 	status=0; \
 	$(MAKE) top-route THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
 	$(MAKE) slice-final THREADS=$(SLICE_ROUTE_THREADS) > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
-	signoff run signoff/ite_slice.toml -j $(SLICE_JUDGE_THREADS) --record > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
+	signoff run signoff/ite_slice.toml -D variant=$$(cat $(SLICE_FINAL_FILE)) -j $(SLICE_JUDGE_THREADS) --record \
+	    > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
 	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; wait $$slice_judge; exit 1; }; \
 	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
 	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
-	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$$(cat $(SLICE_FINAL_FILE))/6_final.v \
 	    > $(BUILD)/logs/checks.log 2>&1 & checks_job=$$!; \
 	$(MAKE) top-judge || status=1; \
 	wait $$checks_job || { status=1; tail -20 $(BUILD)/logs/checks.log; }; \
@@ -263,10 +275,10 @@ own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum
 # the antenna diodes kept, since each level's SPEF routes nets through them
 FLAT_NETLISTS = $(OWN)/flat_netlists
 FLAT_INPUTS   = FLAT_TOP_NETLIST=$(FLAT_NETLISTS)/ite_top.v FLAT_SLICE_NETLIST=$(FLAT_NETLISTS)/ite_slice.v \
-                FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+                FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef
 
 $(FLAT_NETLISTS)/ite_top.v: $(TOP_RESULTS)/6_final.odb
-$(FLAT_NETLISTS)/ite_slice.v: $(SLICE_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/ite_slice.v: $(SLICE_FINAL)/6_final.odb
 $(FLAT_NETLISTS)/%.v:
 	mkdir -p $(@D)
 	NETLIST_ODB=$^ NETLIST_OUT=$@.part openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(@:.v=.log) 2>&1
@@ -276,7 +288,7 @@ flat-timing: $(FLAT_NETLISTS)/ite_top.v $(FLAT_NETLISTS)/ite_slice.v
 	$(FLAT_INPUTS) FLAT_OUT=$(OWN)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 # The slice runs first: the top's run reads the slice's power from its summary
-CD_SLICE = CD_LEVEL=ite_slice CD_ODB=$(SLICE_RESULTS)/6_final.odb CD_SPEF=$(SLICE_RESULTS)/6_final.spef
+CD_SLICE = CD_LEVEL=ite_slice CD_ODB=$(SLICE_FINAL)/6_final.odb CD_SPEF=$(SLICE_FINAL)/6_final.spef
 CD_TOP   = CD_LEVEL=ite_top CD_ODB=$(TOP_RESULTS)/6_final.odb CD_SPEF=$(TOP_RESULTS)/6_final.spef
 
 current-density:
@@ -288,7 +300,7 @@ current-density:
 
 # Utilization as the specification defines it, against 53% +- 1
 slice-utilization:
-	UTIL_BAND="52 54" openroad -no_init -exit scripts/slice_utilization.tcl
+	UTIL_BAND="52 54" UTIL_ODB=$(SLICE_FINAL)/6_final.odb openroad -no_init -exit scripts/slice_utilization.tcl
 
 ir-sum:
 	python3 scripts/ir_sum.py --top $(TOP_IR_REPORT) --slice $(SIGNOFF_OUT)/ite_slice/report.json
@@ -311,7 +323,7 @@ clock-report:
 	for corner in slow fast; do \
 	    case $$corner in slow) cells=$(CELL_CORNER_slow); srams=$(SRAM_CORNER_slow);; \
 	                     fast) cells=$(CELL_CORNER_fast); srams=$(SRAM_CORNER_fast);; esac; \
-	    REPORT_ODB=$(SLICE_RESULTS)/6_final.odb REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    REPORT_ODB=$(SLICE_FINAL)/6_final.odb REPORT_SPEF=$(SLICE_FINAL)/6_final.spef \
 	    REPORT_SDC=$(ROOT)/constraints/ite_slice.sdc REPORT_CORNER=$$corner REPORT_OUT=$(OWN)/clock_ite_slice.$$corner.txt \
 	    REPORT_PORT_GROUPS="$(SLICE_CLOCK_GROUPS)" \
 	    REPORT_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$cells.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$$srams.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_$$srams.lib" \
@@ -326,7 +338,7 @@ clock-report:
 
 # Both bad inputs are timed in func at the slow corner alone, side by side:
 # a slice SPEF without nets, and slice 2 left without its SPEF
-FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_RESULTS)/6_final.spef)
+FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_FINAL)/6_final.spef)
 
 flat-timing-bad: $(FLAT_NETLISTS)/ite_top.v $(FLAT_NETLISTS)/ite_slice.v
 	mkdir -p $(OWN)/cases
@@ -363,7 +375,7 @@ ir-sum-bad:
 
 pictures:
 	mkdir -p runs/pictures
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd png=runs/pictures/ite_slice_final.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SLICE_FINAL)/6_final.gds -rd png=runs/pictures/ite_slice_final.png
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/pictures/ite_top_final.png
 
 # Hand-off views of both levels, collected from the final runs
@@ -374,6 +386,6 @@ HANDOFF = $(BUILD)/handoff
 handoff: top-final
 	mkdir -p $(HANDOFF)/ite_slice $(HANDOFF)/ite_top
 	cp $(SLICE_VIEWS)/ite_slice.lef $(SLICE_VIEWS)/ite_slice_*.lib $(SLICE_VIEWS)/ite_slice.gds $(HANDOFF)/ite_slice/
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/ite_slice/
+	cp $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef $(SLICE_FINAL)/6_final.sdc $(HANDOFF)/ite_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/ite_top/
 	cp upf/ite_top.upf $(HANDOFF)/ite_top/
