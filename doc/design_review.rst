@@ -219,9 +219,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          simulation, which runs the slices as RTL, stopped on it in every run of
          run r29. Every assertion block of the top and the slice now also waits
          until its module's reset has been low at a clock edge, through a flag
-         that only simulation reads, so synthesis reads the same logic. On run
-         r29's top netlists with the current RTL, all 80 runs pass (ten tests,
-         synthesized and final netlist, three random starts and all ones)
+         that only simulation reads, so synthesis reads the same logic. With the
+         current RTL, all 80 gatesim runs pass on run r29's top netlists (ten
+         tests, synthesized and final netlist, three random starts and all ones),
+         and all 80 on its slice netlists, where the top runs as RTL
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
