@@ -250,9 +250,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          simulation, which runs the slices as RTL, stopped on it in every run of
          run r29. Every assertion block of the top and the slice now also waits
          until its module's reset has been low at a clock edge, through a flag
-         that only simulation reads, so synthesis reads the same logic. On run
-         r29's top netlists with the current RTL, all 80 runs pass (ten tests,
-         synthesized and final netlist, three random starts and all ones)
+         that only simulation reads, so synthesis reads the same logic. With the
+         current RTL, all 80 gatesim runs pass on run r29's top netlists (ten
+         tests, synthesized and final netlist, three random starts and all ones),
+         and all 80 on its slice netlists, where the top runs as RTL
    W-27  fixed after run r30: after a ring reset the clk side reloaded SAS_ADDR_LO   resets, sign-off bench at
          and SAS_ADDR_HI through a crossing each, and an OPEN read the high and the  commit 2e78c5f, both
          low half of its source address in two cycles, so an OPEN under way while    levels
