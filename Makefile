@@ -192,10 +192,10 @@ signoff-runs:
 # runs write their figures to runs/signoff.csv, which is committed with the
 # run's record. Thread counts are pinned for each step so that a run
 # repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
-# and 8 + 7 while the slice is judged beside the top's last stage; the top's
-# sign-off parts take 8 + 3 + 2 + 1 + 1, beside the simulation checks on one. A
-# failed top-final still goes on to sign-off, which then fails on what is
-# missing.
+# and 8 + 7 while the slice is judged beside the top's last stage; the
+# top's sign-off slots take 8 + 3 + 2 (then 1 for LVS) + 1, beside the
+# simulation checks on one. A failed top-final still goes on to sign-off,
+# which then fails on what is missing.
 SLICE_EARLY_THREADS = 15
 SLICE_ROUTE_THREADS = 8
 TOP_ROUTE_THREADS   = 7
@@ -222,16 +222,16 @@ signoff:
 	$(MAKE) pictures || status=1; \
 	exit $$status
 
-# The top's sign-off in five parts on one build, side by side, each with a
-# folder of its own: the DRC decks, LVS, and power with the IR drop each
-# read the whole layout for hours on one thread at the top (run r20), the
-# routing and grid checks took 69 and 63 minutes of the rest part's time
-# (run r28) and form the fourth part, and the rest is the fifth. Together
-# the parts hold every check of the configuration; each part's verdict is
+# The top's sign-off in five parts on one build, each with a folder of its
+# own, in four slots side by side: the DRC decks (2 h 43 min on one thread
+# at the top, run r28, and up to 20 GB), the routing and grid checks and
+# then LVS (13 GB, 70 min) in one slot so that LVS and the decks never meet
+# a third large job, power with the IR drop, and the rest. Together the
+# parts hold every check of the configuration; each part's verdict is
 # PARTIAL, and each records its checks' figures in runs/signoff.csv. The
-# own checks read power and IR from the third part's report.
+# own checks read power and IR from the power part's report.
 TOP_JUDGE_REST    = function,logic,placement,macros,timing,project
-TOP_JUDGE_PARTS   = drc:3 lvs:1 power,ir:1 routing,antenna,grid:2
+TOP_JUDGE_SLOTS   = drc:3 routing,antenna,grid:2+lvs:1 power,ir:1
 TOP_JUDGE_REST_THREADS = 8
 TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
 
@@ -240,16 +240,21 @@ TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
 top-judge:
 	mkdir -p $(BUILD)/logs
 	status=0; jobs=""; \
-	for part in $(TOP_JUDGE_PARTS); do \
-	    checks=$${part%%:*}; threads=$${part##*:}; name=$${checks##*,}; \
-	    signoff run signoff/ite_top.toml --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
-	        > $(BUILD)/logs/signoff_ite_top_$$name.log 2>&1 & jobs="$$jobs $$!:$$name"; \
+	for slot in $(TOP_JUDGE_SLOTS); do \
+	    ( slot_status=0; \
+	      for part in $${slot//+/ }; do \
+	          checks=$${part%%:*}; threads=$${part##*:}; name=$${checks##*,}; \
+	          signoff run signoff/ite_top.toml --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
+	              > $(BUILD)/logs/signoff_ite_top_$$name.log 2>&1 || slot_status=1; \
+	          tail -3 $(BUILD)/logs/signoff_ite_top_$$name.log; \
+	      done; \
+	      exit $$slot_status ) & jobs="$$jobs $$!"; \
 	done; \
 	signoff run signoff/ite_top.toml --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
 	    > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	for job in $$jobs; do \
-	    wait $${job%%:*} || status=1; tail -3 $(BUILD)/logs/signoff_ite_top_$${job##*:}.log; \
+	    wait $$job || status=1; \
 	done; \
 	exit $$status
 
