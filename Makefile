@@ -61,6 +61,7 @@ TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
 VIEW_SOURCE  ?= 4_cts
 
 .PHONY: slice-place slice-cts slice-views slice-view-files slice-early-views top-synth top-place top-route floorplan-check
+.PHONY: top-floorplan-check top-floorplan-check-bad
 
 slice-place:
 	mkdir -p $(BUILD)/flow_slice
@@ -108,6 +109,19 @@ top-route: slice-early-views
 floorplan-check:
 	CHECK_LEVEL=ite_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+top-floorplan-check:
+	CHECK_LEVEL=ite_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LIBS=$(TOP_VIEWS)/ite_slice_slow.lib \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Bad input: the placed top with two of its SRAMs swapped
+top-floorplan-check-bad:
+	mkdir -p $(OWN)/cases
+	CASE_ODB=$(TOP_RESULTS)/3_place.odb CASE_OUT=$(OWN)/cases/top_sram_row_swapped.odb \
+	    openroad -no_init -exit tests/cases/floorplan_sram_row_swapped.tcl
+	! CHECK_LEVEL=ite_top CHECK_ODB=$(OWN)/cases/top_sram_row_swapped.odb CHECK_LIBS=$(TOP_VIEWS)/ite_slice_slow.lib \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/cases/top_sram_row_swapped.log
+	grep -q "^FAIL sram_row: 4 SRAMs: order from the west ctx_a sas ctx_b attr" $(OWN)/cases/top_sram_row_swapped.log
 
 # ECO stage on the routed slice (not part of the whole run)
 include flow/ite_slice/eco.mk

@@ -290,7 +290,7 @@ if {$target(keepout) ne ""} {
 }
 
 # ---------------------------------------------------------------------------
-# Top: slice row, SRAM pairs, channels, switched supply
+# Top: slice row, SRAM row, channels, switched supply
 # ---------------------------------------------------------------------------
 
 if {$level eq "ite_top"} {
@@ -328,40 +328,62 @@ if {$level eq "ite_top"} {
     verdict slice_row [expr {[llength $faults] == 0}] \
         [expr {[llength $faults] ? [join $faults "; "] : "four slices in phy order along the south strip, channels $gaps um"}]
 
-    # Pairs from the west, each with its pin edges facing across a channel
+    # One unturned row along the west arm's north edge, pin edges facing
+    # south, tables in order from the west, with equal gaps at both ends of
+    # the arm and between the macros
+    set row_order {ctx_a ctx_b sas attr}
     set srams {}
     foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
-        lappend srams [sta::sta_to_db_inst $cell]
+        if {![regexp {u_(ctx_a|ctx_b|sas|attr)/} [get_full_name $cell] -> table]} {
+            set table [get_full_name $cell]
+        }
+        lappend srams [list $table [sta::sta_to_db_inst $cell]]
     }
-    set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
+    set srams [lsort -command {apply {{a b} {expr {[[[lindex $a 1] getBBox] xMin] - [[[lindex $b 1] getBBox] xMin]}}}} $srams]
     set faults {}
-    set channels {}
-    foreach {west east} $srams {
-        set pin_sides {}
-        foreach inst [list $west $east] {
-            set sum 0.0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-                    set pin_box [$iterm getBBox]
-                    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-                    incr count
-                }
-            }
-            set box [$inst getBBox]
-            lappend pin_sides [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
-            if {[$box yMin] < round(0.55 * [[$block getDieArea] yMax]) || [$box xMax] > round(0.6 * [[$block getDieArea] xMax])} {
-                lappend faults "[$inst getName] outside the west arm"
-            }
-        }
-        set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-        lappend channels [format %.1f $channel]
-        if {$pin_sides ne {east west} || $channel < 39.9} {
-            lappend faults "[$west getName] pins [lindex $pin_sides 0] / [$east getName] pins [lindex $pin_sides 1], channel [format %.1f $channel] um"
-        }
+    set arm_lx [um [$core xMin]]
+    set arm_ux [expr {0.6 * $die_w - 10.0}]
+    set row_h  3.78
+    set order  [lmap sram $srams {lindex $sram 0}]
+    if {$order ne $row_order} {
+        lappend faults "order from the west $order ($row_order expected)"
     }
-    verdict sram_pairs [expr {[llength $srams] == 4 && [llength $faults] == 0}] \
-        [expr {[llength $faults] ? [join $faults "; "] : "[llength $srams] SRAMs in facing pairs in the west arm, pin channels $channels um"}]
+    set edges [list $arm_lx]
+    set rows {}
+    foreach sram $srams {
+        lassign $sram table inst
+        set box [$inst getBBox]
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                set pin_box [$iterm getBBox]
+                set sum [expr {$sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        if {[$inst getOrient] ne "R0" || $sum / $count >= ([$box yMin] + [$box yMax]) / 2.0} {
+            lappend faults "$table [$inst getOrient], pins not facing south"
+        }
+        if {[um [$box yMin]] < 0.55 * $die_h || [um [$box xMax]] > $arm_ux} {
+            lappend faults "$table outside the west arm"
+        }
+        if {[um [expr {[$core yMax] - [$box yMax]}]] >= $row_h} {
+            lappend faults [format "%s %.1f um below the core's north edge" $table [um [expr {[$core yMax] - [$box yMax]}]]]
+        }
+        lappend rows [$box yMin]
+        lappend edges [um [$box xMin]] [um [$box xMax]]
+    }
+    lappend edges $arm_ux
+    if {[llength [lsort -unique $rows]] > 1} {
+        lappend faults "not in one row"
+    }
+    set gaps [lmap {from to} $edges {format %.1f [expr {$to - $from}]}]
+    if {[llength $srams] == 4 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 1.0} {
+        lappend faults "gaps $gaps um, not equal"
+    }
+    verdict sram_row [expr {[llength $srams] == 4 && [llength $faults] == 0}] \
+        [expr {[llength $faults] ? "[llength $srams] SRAMs: [join $faults "; "]" : "[llength $srams] SRAMs unturned in one row along the west arm's north edge, in table order, gaps $gaps um"}]
 
     # The 25 um channels carry wires only
     set crowded {}
