@@ -69,7 +69,6 @@ export CORE_AREA = $(shell echo "$(CORE_EDGE) $(CORE_EDGE) $(TOP_WIDTH) $(TOP_NO
 
 export MAKE_TRACKS   = $(ITE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ITE_FLOW)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/pre_grt.tcl
 
 export MACRO_PLACEMENT_TCL = $(ITE_FLOW)/ite_top/macros.tcl
 export IO_CONSTRAINTS      = $(ITE_FLOW)/ite_top/pins.tcl
@@ -168,12 +167,14 @@ export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 6
 
-# Antenna repair after global routing inserted 713 jumpers and 710 diodes
-# on run r27's database, whose global route left 37 overflows, and the
-# reroute of the diodes' nets then stopped after 27 minutes at four threads
-# on GRT-0232 (congestion too high), as on the turned pairs' 9,768, where
-# it ran 25 minutes without end (run r13). Repair after
-# detailed routing reruns the router's first passes on the whole top, so
-# the top has no antenna repair yet (1,331 nets over the ratio in run r28).
+# Antenna repair. The slice's abstract carries no antenna values, so
+# pre_grt.tcl places a diode beside every slice input and beside every gate
+# that a slice output drives before global routing (2,515 on run r29's top).
+# Repair at global route stays off: on run r27's database it inserted 713
+# jumpers and 710 diodes, and the reroute of their nets stopped after 27
+# minutes at four threads on GRT-0232 (congestion too high). Repair follows
+# detailed routing instead, each round rerunning the detailed router.
+export PRE_GLOBAL_ROUTE_TCL         = $(ITE_FLOW)/ite_top/pre_grt.tcl
+export ITE_DIODE_PARTITIONS         = ite_slice
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
