@@ -34,6 +34,21 @@ create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Implementation mode only: hold checks at the slices' clock pins carry
+# 0.15 ns more than the clock's 0.05. The top is repaired on the slice's
+# views from its tree, whose fast-corner hold times at the slice inputs lie
+# up to 0.09 ns below those of the routed slice that sign-off reads
+# (scan_in[1] 0.368 against 0.459 ns, run r29), and the port paths into the
+# slices lost up to 0.12 ns more from the global route to sign-off's
+# extraction. With 0.25 or 0.30 ns in all, repair at global route on run
+# r29's database stopped on GRT-0183 (heap underflow) in a new hold
+# buffer's net.
+if {$mode eq "flow"} {
+    set slice_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ite_slice"] \
+                              -filter "lib_pin_name == clk || lib_pin_name == ring_clk"]
+    set_clock_uncertainty -hold 0.20 $slice_clock_pins
+}
+
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------
