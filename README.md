@@ -32,8 +32,9 @@ VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, slew, ca
 fanout, clocks, the SDC checks, the macros' views (the slice's early and routed LEFs are now
 equal), bench, coverage, mutants, equivalence, RTL match, structure, crossings and placement
 pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
-by 0.114 ns at the slices' scan inputs at the fast corner; antennas (no antenna repair at
-the top yet) and size are open, and the gate-level simulation fails on a slice assertion
+by 0.114 ns at port inputs of the slices at the fast corner; antennas (run r29 had no
+antenna repair at the top, which the flow has since gained but no whole run has used) and
+size are open, and the gate-level simulation fails on a slice assertion
 that fires before the first reset from a random start (W-26). The top's LVS
 passes in run r29. Its DRC comes from run r28, whose top sign-off ended in every check: 14
 DRC markers and 79 LVS shorts where its detailed routing left 358 violations. The DRC part
