@@ -51,6 +51,7 @@ record says otherwise. A dash means that the stage was not reached.
    r29   ite_slice  routed, GDS, sign-off run    -0.032    -0.038     -0.023     9         0      1350 x 1755
    r29   ite_top    routed, GDS, sign-off parts  -0.217    -0.442     -0.114     49        0      L, 5550 x 4061
    r30   ite_slice  ECO on the routed r29        -1.145    -48.9      met        \-        \-     1350 x 1755
+   r31   ite_top    trials on r29's databases    \-        \-         \-         \-        \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29 and r30 give the sign-off figures (the top of r20 from
@@ -59,7 +60,8 @@ and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fi
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with
 propagated clocks. r27 gives the flow's figures at global route, where the top repairs
-nothing, and the hold slack that the tree's repair left. The overflow is global routing's,
+nothing, and the hold slack that the tree's repair left; r31 holds trials on run r29's
+databases and no figures of its own stage. The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
 ``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top
