@@ -178,3 +178,4 @@ export PRE_GLOBAL_ROUTE_TCL         = $(ITE_FLOW)/ite_top/pre_grt.tcl
 export ITE_DIODE_PARTITIONS         = ite_slice
 export SKIP_ANTENNA_REPAIR          = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export PRE_DETAIL_ROUTE_TCL         = $(ITE_FLOW)/ite_top/pre_drt.tcl
