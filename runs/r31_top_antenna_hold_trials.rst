@@ -28,15 +28,24 @@ steps.
                                                 gates; at most 34.6 um from their spot
    nets unrouted for the diodes                 2,272
    incremental global route of those nets       20 minutes
-   detailed route, round 0                      21,047 violations (run r29's full route:
-                                                26,292)
+   detailed route, six rounds                   38.8 minutes (pin access 14.6); 21,047,
+                                                1,493, 1,103, 219, 191, 156 and 136
+                                                violations (run r29's full route: 26,292
+                                                to 0)
+   ``check_antennas``                           846 nets over the ratio
+   ``repair_antennas``, round 1                 846 nets, 1,453 diodes, 66 s, no GRT-0232
    ===========================================  =========================================
 
 In the flow the diodes are placed before the first global route, so their nets cost no
 reroute. The detailed router did not take the rest of the routed top as fixed: its first
-round worked over the whole die, so a round after routing costs about a whole detailed
-route (35 minutes at seven threads in run r29). The later rounds and the repair rounds of
-the trial had not ended when this record was written (section 3).
+round worked over the whole die, and a round after routing costs about a whole detailed
+route (35 minutes at seven threads in run r29, 39 at three here). Its six rounds left 136
+violations where run r29's left none, since the unrouted nets lay in the busiest part of
+the die. The diodes at the driven gates also cleared nets that ``check_antennas`` sees,
+and with the reroute the count fell from 1,190 to 846 nets. The first repair round's
+reroute of its diodes' nets ran with the congestion switch set, as the top's global route
+has it, and did not stop. Its detailed route had not ended when this record was written
+(section 3).
 
 2. Hold at the slice inputs
 ===========================
@@ -88,9 +97,10 @@ global route.
 3. Not run or not ended
 =======================
 
-- The trial's detailed route of the diodes' nets, its antenna count and the repair rounds
-  after it (``repair_antennas`` and ``detailed_route``, up to three) were still running
-  in the build folder of this work when this record was written.
+- The detailed route of the trial's first repair round, and up to two more rounds, were
+  still running when this record was written; the count after them is not known.
+- Sign-off has not read the diodes at the slice pins: its antenna check sees only what
+  ``check_antennas`` sees, and the kit's stricter deck was not run.
 - No whole run has used the diode step, the repair after detailed routing or the new hold
   margin.
 - Setup was not repaired here. At global route the flow read -0.328 ns at the completion's
