@@ -173,9 +173,11 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # Repair at global route stays off: on run r27's database it inserted 713
 # jumpers and 710 diodes, and the reroute of their nets stopped after 27
 # minutes at four threads on GRT-0232 (congestion too high). Repair follows
-# detailed routing instead, each round rerunning the detailed router.
+# detailed routing instead, each round rerunning the detailed router. Its
+# reroute of the diodes' nets must run without the congestion switch: with
+# it, the detailed router then stopped on DRT-0352 (input route guides are
+# congested) on run r29's routed top, and without it the reroute passed.
 export PRE_GLOBAL_ROUTE_TCL         = $(ITE_FLOW)/ite_top/pre_grt.tcl
 export ITE_DIODE_PARTITIONS         = ite_slice
 export SKIP_ANTENNA_REPAIR          = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-export PRE_DETAIL_ROUTE_TCL         = $(ITE_FLOW)/ite_top/pre_drt.tcl
