@@ -34,6 +34,10 @@ steps.
                                                 to 0)
    ``check_antennas``                           846 nets over the ratio
    ``repair_antennas``, round 1                 846 nets, 1,453 diodes, 66 s, no GRT-0232
+   its detailed route, congestion switch set    stopped after 9.7 minutes of pin access on
+                                                DRT-0352 (input route guides are congested)
+   the same round in a fresh session            1,453 diodes in 58 s; detailed routing
+                                                started (section 3)
    ===========================================  =========================================
 
 In the flow the diodes are placed before the first global route, so their nets cost no
@@ -43,9 +47,11 @@ route (35 minutes at seven threads in run r29, 39 at three here). Its six rounds
 violations where run r29's left none, since the unrouted nets lay in the busiest part of
 the die. The diodes at the driven gates also cleared nets that ``check_antennas`` sees,
 and with the reroute the count fell from 1,190 to 846 nets. The first repair round's
-reroute of its diodes' nets ran with the congestion switch set, as the top's global route
-has it, and did not stop. Its detailed route had not ended when this record was written
-(section 3).
+reroute of its diodes' nets ran in the session whose global-route calls had set the
+congestion switch, and the detailed router then refused the guides (DRT-0352). Run again
+from the saved result in a fresh session, as the flow's detailed-route step runs it, the
+same round needed no switch, met no GRT-0232 and passed the guide check, so the flow
+repairs there without the switch.
 
 2. Hold at the slice inputs
 ===========================
@@ -97,8 +103,9 @@ global route.
 3. Not run or not ended
 =======================
 
-- The detailed route of the trial's first repair round, and up to two more rounds, were
-  still running when this record was written; the count after them is not known.
+- The detailed route of the fresh session's repair round was still running when this
+  record was written (log ``antenna_trial2.log`` of variant ``antenna`` in the top's flow
+  folder); the count after it, and whether its six rounds end clean, are not known.
 - Sign-off has not read the diodes at the slice pins: its antenna check sees only what
   ``check_antennas`` sees, and the kit's stricter deck was not run.
 - No whole run has used the diode step, the repair after detailed routing or the new hold
