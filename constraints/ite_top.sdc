@@ -93,7 +93,11 @@ if {$mode eq "func_sw_off"} {
 # Drivers, loads and derates
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The chip's timing views are written without drivers (ITE_VIEW), because
+# write_timing_model counts the clock port's driver into every arc
+if {![info exists ::env(ITE_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
