@@ -45,4 +45,9 @@ foreach name [lsort $kept_physical] {
     }
 }
 
-write_verilog -remove_cells $removed $::env(NETLIST_OUT)
+# NETLIST_SUPPLIES=1 adds each cell's supply pins, for the hand-off
+if {[info exists ::env(NETLIST_SUPPLIES)] && $::env(NETLIST_SUPPLIES)} {
+    write_verilog -include_pwr_gnd -remove_cells $removed $::env(NETLIST_OUT)
+} else {
+    write_verilog -remove_cells $removed $::env(NETLIST_OUT)
+}
