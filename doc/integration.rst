@@ -10,24 +10,49 @@ Heideite-ITE integration notes
 ===========
 
 The task engine is delivered as the hardened top level ``ite_top``, which contains four
-placed copies of the hardened partition ``ite_slice``. Table 1-1 lists the views. Every view
-is built by ``make`` from the repository and the installed tools; none is committed.
+placed copies of the hardened partition ``ite_slice``. ``make handoff`` collects the views of
+both levels from the build of one run into ``build/handoff``, with a manifest that names the
+run (``HANDOFF_RUN``) and the commit of the clone that built it, and gives each file's size
+and sha256. It runs no step of the flow and stops on a missing input. No view is committed.
+Each level's views are in a folder of its own, and the power summary, README and manifest
+beside them. Table 1-1 lists the files. LEVEL is ``ite_top`` or ``ite_slice``, CORNER is
+``slow``, ``typ`` or ``fast``.
 
-.. table:: Table 1-1. Views handed over
+.. table:: Table 1-1. Views handed over, for each level
 
-   =========  =========================================================================
-   View       Content
-   =========  =========================================================================
-   GDS        ``ite_top`` with the slices and SRAM macros placed
-   LEF        abstract of ``ite_top`` (and of ``ite_slice`` for reference)
-   Liberty    timing views of ``ite_top`` at the slow and fast corners, one corner a
-              file, written from constraints without the clock port's driving cell
-   netlist    Verilog netlists of both levels, with the clamp and clock-gate cells
-   SPEF       parasitics of both levels at each extraction corner
-   SDC        constraints by mode: ``func``, ``func_sw_off``, ``scan_shift``, ``mbist``
-   UPF        power intent of ``ite_top`` (section 2)
-   pin order  the top's pin sides and order (section 4)
-   =========  =========================================================================
+   =========  ========================  ===============================================================
+   View       File                      Content
+   =========  ========================  ===============================================================
+   GDS        ``LEVEL.gds``             the flow's final layout; the top's has the slices and SRAMs
+                                        merged in
+   LEF        ``LEVEL.lef``             abstract; the slice's as the top reads it, the top's from its
+                                        routed database with the notch free on every layer
+   Liberty    ``LEVEL_CORNER.lib``      timing of the func mode, one corner a session, from constraints
+                                        without input drivers; no power
+   netlist    ``LEVEL.v``,              final netlist without supply pins (the flow's), and with them
+              ``LEVEL_supplies.v``      (antenna diodes kept, fill left out)
+   SPEF       ``LEVEL_CORNER.spef``     the flow's extraction with the kit's rules as ``typ``; ``slow``
+                                        and ``fast`` scale its capacitance by 1.12 and 0.88
+   SDC        ``LEVEL_MODE.sdc``        each mode's constraints resolved on the routed level:
+                                        ``func``, ``scan_shift``, ``mbist``, and ``func_sw_off`` at the
+                                        top
+   UPF        ``ite_top.upf``           power intent of the top (section 2)
+   pin order  ``LEVEL_pins.csv``        every pin with its direction, edge, order, layer, centre and
+                                        func clock (section 4)
+   power      ``power.csv``             workload power of each rail in func mode, leakage of each
+                                        level, static drop, each with its sign-off source
+   README     ``README.txt``            corners, modes and the method of each view
+   manifest   ``MANIFEST.txt``          every file with its size and sha256, the run and the commit
+   =========  ========================  ===============================================================
+
+The hand-off's own README gives the corners and the method of each view. The Liberty views
+hold timing alone, with no leakage, internal power or power pins. Sign-off measures power
+on the sustained workload in func mode only, so the workload power of the other modes,
+including ``func_sw_off`` with slices 2 and 3 off, is not available. The leakage with slices
+2 and 3 off follows from the levels' own leakage. The slow and fast parasitics are scaled
+from the nominal extraction, because the kit qualifies only its nominal rule set. The SDC
+files are resolved at the typical corner, and sign-off picks each mode's reference register
+afresh at every corner.
 
 Sign-off status, including any target that is not yet met, is recorded in the README.
 
