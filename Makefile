@@ -378,14 +378,132 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(SLICE_FINAL)/6_final.gds -rd png=runs/pictures/ite_slice_final.png
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/pictures/ite_top_final.png
 
-# Hand-off views of both levels, collected from the final runs
-HANDOFF = $(BUILD)/handoff
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels, collected from one run's build
+# ---------------------------------------------------------------------------
 
-.PHONY: handoff
+# The run's build is BUILD (or the *_RESULTS, SLICE_VIEWS and SIGNOFF_OUT
+# variables), HANDOFF_REPO the clone that built it, and HANDOFF_RUN its
+# name. Nothing of the flow is run again: a missing input stops the target.
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(HANDOFF)_logs
+HANDOFF_REPO ?= $(ROOT)
+CORNERS       = slow typ fast
+CELL_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_typ = typ_1p20V_25C
 
-handoff: top-final
-	mkdir -p $(HANDOFF)/ite_slice $(HANDOFF)/ite_top
-	cp $(SLICE_VIEWS)/ite_slice.lef $(SLICE_VIEWS)/ite_slice_*.lib $(SLICE_VIEWS)/ite_slice.gds $(HANDOFF)/ite_slice/
-	cp $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef $(SLICE_FINAL)/6_final.sdc $(HANDOFF)/ite_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/ite_top/
+# Sign-off times the slow corner with maximum and the fast with minimum RC.
+# The kit qualifies one rule set, the nominal one that the flow extracts
+# with; its generated min and max sets read three times its capacitance on
+# the routed slice. The corners' parasitics are the flow's extraction with
+# the capacitance unit scaled, as sign-off's own extraction of run r29 is.
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_typ  = 1
+SPEF_SCALE_fast = 0.88
+
+cell_lib   = $(CELL_LIBS)/sg13g2_stdcell_$(CELL_CORNER_$1).lib
+sram_lib   = $(SRAM_LIBS)/RM_IHPSG13_1P_$2_c2_bm_bist_$(SRAM_CORNER_$1).lib
+slice_libs = $(call cell_lib,$1) $(call sram_lib,$1,64x64) $(call sram_lib,$1,256x32)
+top_libs   = $(call cell_lib,$1) $(call sram_lib,$1,256x64) $(SLICE_VIEWS)/ite_slice_$1.lib
+
+HANDOFF_INPUTS = $(SLICE_FINAL)/6_final.gds $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef \
+                 $(SLICE_VIEWS)/ite_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/ite_slice_$(corner).lib) \
+                 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+                 $(SIGNOFF_OUT)/ite_slice/report.json $(SIGNOFF_OUT)/ite_top/report.json $(TOP_IR_REPORT)
+
+.PHONY: handoff handoff-inputs handoff-view-check handoff-manifest
+
+handoff-inputs:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, HANDOFF_RUN=..."; exit 1; }
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	    test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
+	done; \
+	exit $$missing
+	git -C $(HANDOFF_REPO) rev-parse HEAD
+
+define top_view
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$1 VIEW_DIR=$(HANDOFF)/ite_top \
+	VIEW_SDC=$(ROOT)/constraints/ite_top.sdc VIEW_SPEF=$(HANDOFF)/ite_top/ite_top_$1.spef \
+	VIEW_LIBS="$(call top_libs,$1)" VIEW_ABSTRACT=$(if $(filter typ,$1),1,0) \
+	    openroad -no_init -threads 2 -exit flow/ite_top/views.tcl > $(HANDOFF_LOGS)/views_top_$1.log 2>&1
+
+endef
+
+handoff: handoff-inputs
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/ite_slice $(HANDOFF)/ite_top $(HANDOFF_LOGS)
 	cp upf/ite_top.upf $(HANDOFF)/ite_top/
+
+# GDS, abstracts, the slice's timing views and the flow's netlists
+	cp $(SLICE_FINAL)/6_final.gds $(HANDOFF)/ite_slice/ite_slice.gds
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ite_top/ite_top.gds
+	cp $(SLICE_VIEWS)/ite_slice.lef $(HANDOFF)/ite_slice/
+	for corner in $(CORNERS); do cp $(SLICE_VIEWS)/ite_slice_$$corner.lib $(HANDOFF)/ite_slice/; done
+	cp $(SLICE_FINAL)/6_final.v $(HANDOFF)/ite_slice/ite_slice.v
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ite_top/ite_top.v
+
+# Parasitics at each corner
+	for corner in $(foreach corner,$(CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
+	    scale=$${corner#*:}; \
+	    for level in slice:$(SLICE_FINAL) top:$(TOP_RESULTS); do \
+	        name=ite_$${level%%:*}; spef=$(HANDOFF)/$$name/$${name}_$${corner%%:*}.spef; \
+	        sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $${level#*:}/6_final.spef > $$spef; \
+	        grep -m1 -qx "\*C_UNIT $$scale PF" $$spef || { echo "handoff: no C_UNIT line in $$spef"; exit 1; }; \
+	    done; \
+	done
+
+# Netlists with supply pins, and pin orders
+	NETLIST_SUPPLIES=1 NETLIST_ODB=$(SLICE_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/ite_slice/ite_slice_supplies.v \
+	    openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(HANDOFF_LOGS)/netlist_slice.log 2>&1
+	NETLIST_SUPPLIES=1 NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF)/ite_top/ite_top_supplies.v \
+	    openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(HANDOFF_LOGS)/netlist_top.log 2>&1
+	PINS_ODB=$(SLICE_FINAL)/6_final.odb PINS_LIBS="$(call slice_libs,typ)" PINS_SDC=$(ROOT)/constraints/ite_slice.sdc \
+	    PINS_OUT=$(HANDOFF)/ite_slice/ite_slice_pins.csv \
+	    openroad -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_LOGS)/pins_slice.log 2>&1
+	PINS_ODB=$(TOP_RESULTS)/6_final.odb PINS_LIBS="$(call top_libs,typ)" PINS_SDC=$(ROOT)/constraints/ite_top.sdc \
+	    PINS_OUT=$(HANDOFF)/ite_top/ite_top_pins.csv \
+	    openroad -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_LOGS)/pins_top.log 2>&1
+
+# The top's abstract and timing views, one corner a session
+	$(foreach corner,$(CORNERS),$(call top_view,$(corner)))
+	$(MAKE) --no-print-directory handoff-view-check
+# Each mode's constraints, resolved on the typical corner's parasitics
+	for level in slice top; do \
+	    case $$level in slice) odb=$(SLICE_FINAL)/6_final.odb; libs="$(call slice_libs,typ)"; modes="func scan_shift mbist";; \
+	                    top) odb=$(TOP_RESULTS)/6_final.odb; libs="$(call top_libs,typ)"; modes="func func_sw_off scan_shift mbist";; esac; \
+	    for mode in $$modes; do \
+	        SDC_ODB=$$odb SDC_LIBS="$$libs" SDC_SPEF=$(HANDOFF)/ite_$$level/ite_$${level}_typ.spef \
+	        SDC_SOURCE=$(ROOT)/constraints/ite_$$level.sdc SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/ite_$$level/ite_$${level}_$$mode.sdc \
+	            openroad -no_init -threads 1 -exit scripts/mode_sdc.tcl > $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log 2>&1 || exit 1; \
+	    done; \
+	done
+
+	python3 scripts/power_summary.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/power.csv
+	cp doc/handoff_readme.txt $(HANDOFF)/README.txt
+	$(MAKE) --no-print-directory handoff-manifest
+
+# The top's views each need clock pins and checks, and the clock tree's
+# insertion delay must fall from the slow view to the fast one: a view
+# written with several corners loaded carries the slow corner's delays
+HANDOFF_VIEWS ?= $(foreach corner,$(CORNERS),$(HANDOFF)/ite_top/ite_top_$(corner).lib)
+
+handoff-view-check:
+	set -o pipefail; for lib in $(HANDOFF_VIEWS); do \
+	    clocks=$$(grep -c "clock : true" $$lib); checks=$$(grep -c "timing_type : setup_rising" $$lib); \
+	    latency=$$(awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $$lib); \
+	    echo "$$lib: $$clocks clock pins, $$checks setup checks, clock tree $$latency ns" >&2; \
+	    test $$clocks -ge 2 -a $$checks -gt 0 -a -n "$$latency" || exit 1; \
+	    echo $$latency; \
+	done | awk 'NR > 1 && $$1 >= last {print "handoff: a faster view has no shorter clock tree"; bad = 1} {last = $$1} END {exit bad + 0}'
+
+# Every file with its size and checksum, and the run and commit it came from
+handoff-manifest:
+	cd $(HANDOFF) && { \
+	    echo "# hand-off of ite_top and ite_slice, run $(HANDOFF_RUN), commit $$(git -C $(HANDOFF_REPO) rev-parse HEAD)"; \
+	    echo "# written by make handoff; size in bytes, sha256"; \
+	    find . -type f ! -name MANIFEST.txt | sort | while read -r file; do \
+	        printf '%s  %12d  %s\n' "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)" "$${file#./}"; \
+	    done; \
+	} > MANIFEST.txt
+	awk '!/^#/ {count++; bytes += $$2} END {printf "handoff: %d files, %.1f MB\n", count, bytes / 1e6}' $(HANDOFF)/MANIFEST.txt
