@@ -36,8 +36,15 @@ proc clock_tree_driver {net} {
 # A root buffer is placed at the pin, and repeaters split every trunk wire
 # into legs of at most ITE_CLOCK_TRUNK_LEG um. The register tree's delay
 # buffers were sized against the slow port net, so the arrivals at both
-# roots are taken before and after.
+# roots are taken before and after. A trunk to a partition's clock pin takes
+# legs of ITE_CLOCK_PARTITION_LEG um where the level sets it: at 400 um the
+# ring_clk trunk to u_slice_3 alone took 2.6 ns at the slow corner (run r29),
+# which the clk tree must match at that partition in scan shift.
 set trunk_leg [expr {double($::env(ITE_CLOCK_TRUNK_LEG))}]
+set partition_leg $trunk_leg
+if {[info exists ::env(ITE_CLOCK_PARTITION_LEG)]} {
+    set partition_leg [expr {double($::env(ITE_CLOCK_PARTITION_LEG))}]
+}
 set rebalance {}
 
 foreach port $::env(ITE_CLOCK_PORTS) {
@@ -77,7 +84,8 @@ foreach port $::env(ITE_CLOCK_PORTS) {
         set dx [expr {$load_x / double($dbu) - $x}]
         set dy [expr {$load_y / double($dbu) - $y}]
         set length [expr {abs($dx) + abs($dy)}]
-        set repeaters [expr {int(ceil($length / $trunk_leg)) - 1}]
+        set leg [expr {[[$load getInst] isBlock] ? $partition_leg : $trunk_leg}]
+        set repeaters [expr {int(ceil($length / $leg)) - 1}]
         set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
 
         # Repeaters follow the vertical leg, then the horizontal one
@@ -145,130 +153,6 @@ dict for {port lead} $rebalance {
             -location [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}]] \
             -buffer_name delaybuf_root_$port -net_name delaynet_root_$port
         set head "[[clock_tree_driver [$iterm getNet]] getName]/A"
-    }
-}
-
-# ---------------------------------------------------------------------------
-# Partitions against the registers
-# ---------------------------------------------------------------------------
-
-# A partition's registers see its clock pin's arrival plus the insertion
-# delay that its slow timing view gives, taken midway between the view's
-# shortest and longest clock tree path. The registers' mean arrival is
-# matched by delay buffers right at each partition's clock pin, and where a
-# partition is already later, by one chain common to both of the tree
-# builder's roots, so that no register pair sees it as skew.
-proc clock_tree_view_latency {master pin} {
-    foreach file $::env(SLOW_LIB_FILES) {
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        if {![regexp [format {cell *\("?%s"?\)} $master] $text]} continue
-        set start [string first "pin(\"$pin\")" $text]
-        if {$start < 0} continue
-        set body [string range $text $start [expr {$start + 2000}]]
-        set found {}
-        foreach side {min max} {
-            if {[regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side] $body -> value]} {
-                lappend found $value
-            }
-        }
-        if {[llength $found] == 2} {
-            return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-        }
-    }
-    error "clock_tree.tcl: no clock tree path for $master/$pin in SLOW_LIB_FILES"
-}
-
-proc clock_tree_register_mean {clock} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
-        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            error "clock_tree.tcl: no clock arrival at [get_full_name $pin]"
-        }
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    if {$count == 0} {
-        error "clock_tree.tcl: clock $clock reaches no register"
-    }
-    return [expr {$sum / $count}]
-}
-
-proc clock_tree_partition_needs {port mean} {
-    set block [ord::get_db_block]
-    set needs {}
-    foreach held $::ite_partition_clocks {
-        lassign $held inst_name pin_name port_name
-        if {$port_name ne $port} continue
-        set latency [clock_tree_view_latency [[[$block findInst $inst_name] getMaster] getName] $pin_name]
-        dict set needs $inst_name/$pin_name [expr {$mean - [clock_tree_arrival $inst_name/$pin_name] - $latency}]
-    }
-    return $needs
-}
-
-if {[info exists ::ite_partition_clocks] && [llength $::ite_partition_clocks] > 0} {
-    set delay_step 0.1
-    foreach port $::env(ITE_CLOCK_PORTS) {
-        # Both roots are followed up to their load on the root buffer's net
-        set root_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-        set roots {}
-        foreach root [list clkbuf_0_$port clkbuf_regs_0_$port] {
-            set inst [$block findInst $root]
-            if {$inst eq "NULL"} continue
-            while {1} {
-                set driver [clock_tree_driver [[$inst findITerm A] getNet]]
-                if {$driver eq "" || $driver eq $root_buffer} break
-                set inst $driver
-            }
-            if {$driver eq $root_buffer} {
-                lappend roots [$inst getName]/A
-            }
-        }
-        set roots [lsort -unique $roots]
-        lassign [$root_buffer getLocation] root_x root_y
-
-        # The common chain grows until no partition is later than the registers
-        set common 0
-        for {set round 0} {$round < 4} {incr round} {
-            estimate_parasitics -placement
-            set mean [clock_tree_register_mean $port]
-            set needs [clock_tree_partition_needs $port $mean]
-            if {[dict size $needs] == 0} break
-            set lead [expr {-[tcl::mathfunc::min {*}[dict values $needs]]}]
-            set count [expr {int(round($lead / $delay_step))}]
-            if {$count <= 0 || [llength $roots] == 0} break
-            for {set i 0} {$i < $count} {incr i} {
-                insert_buffer -load_pins [get_pins $roots] -buffer_cell $clock_buffer \
-                    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
-                    -buffer_name delaybuf_common_$port -net_name delaynet_common_$port
-            }
-            incr common $count
-        }
-        if {[dict size $needs] == 0} continue
-        puts "clock_tree.tcl: $port registers at [format %.3f $mean] ns after $common common delay buffers\
-              ahead of [join $roots { and }]"
-
-        foreach pin [dict keys $needs] {
-            set need [dict get $needs $pin]
-            set count [expr {max(0, int(round($need / $delay_step)))}]
-            lassign [split $pin /] inst_name pin_name
-            set iterm [[$block findInst $inst_name] findITerm $pin_name]
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            for {set i 0} {$i < $count} {incr i} {
-                insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_buffer \
-                    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-                    -buffer_name delaybuf_$inst_name -net_name delaynet_$inst_name
-            }
-            puts "clock_tree.tcl: $pin needs [format %.3f $need] ns, $count delay buffers"
-        }
-        estimate_parasitics -placement
-        foreach {pin need} [clock_tree_partition_needs $port [clock_tree_register_mean $port]] {
-            puts "clock_tree.tcl: $pin registers [format %.3f [expr {-$need}]] ns from the top's registers' mean"
-        }
     }
 }
 
@@ -522,3 +406,332 @@ foreach net [$block getNets] {
     incr fanned
 }
 puts "clock_tree.tcl: $fanned clock nets over a fanout of $fanout_limit split"
+
+# ---------------------------------------------------------------------------
+# Partitions against the registers
+# ---------------------------------------------------------------------------
+
+# Each partition's clock pin is delayed so that its registers (the pin's
+# arrival plus the insertion delay of its timing view, taken midway between
+# the view's shortest and longest clock tree path) lead the mean arrival at
+# the top's own registers by ITE_CLOCK_PARTITION_LEAD, given for the slow
+# and the fast corner. The partitions are balanced last, since the leaf and
+# fanout splits above moved the top's registers: balanced ahead of them and
+# on the platform's clock wire values, run r29 had the partitions within
+# 0.06 ns of a 3.480 ns mean, and sign-off's parasitics of the routed top
+# put them 0.40 to 0.56 ns after the mean at the slow corner and 0.37 to
+# 0.43 ns at the fast one.
+
+# With both corners loaded, the latest arrival is the slow corner's under
+# the SDC's late derate and the earliest the fast corner's under its early
+# derate. Both are taken back to their nominal value, which the view's
+# insertion delay and the port budgets' mean arrival use.
+proc clock_tree_nominal {pin} {
+    set pins [get_pins $pin]
+    set late  [get_property $pins arrival_max_rise]
+    set early [get_property $pins arrival_min_rise]
+    if {$late in {"" INF -INF} || $early in {"" INF -INF}} {
+        error "clock_tree.tcl: no clock arrival at $pin"
+    }
+    return [list [expr {$late / 1.05}] [expr {$early / 0.95}]]
+}
+
+proc clock_tree_view_latency {master pin} {
+    set latencies {}
+    foreach corner {SLOW FAST} {
+        foreach file $::env(${corner}_LIB_FILES) {
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            if {![regexp [format {cell *\("?%s"?\)} $master] $text]} continue
+            set start [string first "pin(\"$pin\")" $text]
+            if {$start < 0} continue
+            set body [string range $text $start [expr {$start + 2000}]]
+            set found {}
+            foreach side {min max} {
+                if {[regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side] $body -> value]} {
+                    lappend found $value
+                }
+            }
+            if {[llength $found] == 2} {
+                lappend latencies [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+                break
+            }
+        }
+    }
+    if {[llength $latencies] != 2} {
+        error "clock_tree.tcl: no clock tree path for $master/$pin in SLOW_LIB_FILES and FAST_LIB_FILES"
+    }
+    return $latencies
+}
+
+# Mean nominal arrival at the top's own registers, slow and fast
+proc clock_tree_register_mean {clock} {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+        lassign [clock_tree_nominal [get_full_name $pin]] late early
+        set slow [expr {$slow + $late}]
+        set fast [expr {$fast + $early}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock_tree.tcl: clock $clock reaches no register"
+    }
+    return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Partition clock pins of a port, as inst/pin
+proc clock_tree_partition_pins {port} {
+    set pins {}
+    foreach held $::ite_partition_clocks {
+        lassign $held inst_name pin_name port_name
+        if {$port_name eq $port} {
+            lappend pins $inst_name/$pin_name
+        }
+    }
+    return $pins
+}
+
+# Delay buffers ahead of the load pins, placed at the first of them
+proc clock_tree_delay {pins count name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [[$block findITerm [lindex $pins 0]] getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_16 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+
+# Delay buffers named by the prefix that drive the pin, nearest first
+proc clock_tree_chain {pin prefix} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[$block findITerm $pin] getNet]
+    while {1} {
+        set driver [clock_tree_driver $net]
+        if {$driver eq "" || ![string match $prefix* [$driver getName]] || [llength [$net getITerms]] != 2} break
+        lappend chain [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# A chain of buffers adds about this much at the slow and the fast corner;
+# each round measures it again on the chains built so far
+set delay_steps {0.12 0.06}
+proc clock_tree_measure_steps {pins prefix steps} {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach pin $pins {
+        set chain [clock_tree_chain $pin $prefix]
+        if {[llength $chain] == 0} continue
+        lassign [clock_tree_nominal $pin] pin_slow pin_fast
+        lassign [clock_tree_nominal [lindex $chain end]/A] head_slow head_fast
+        set slow [expr {$slow + $pin_slow - $head_slow}]
+        set fast [expr {$fast + $pin_fast - $head_fast}]
+        incr count [llength $chain]
+    }
+    if {$count == 0} {
+        return $steps
+    }
+    return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Buffers that bring a pin closest to its targets at both corners: the
+# count where the slow and the fast error are equal and opposite
+proc clock_tree_count {needs steps} {
+    lassign $needs slow fast
+    lassign $steps slow_step fast_step
+    return [expr {int(round(($slow + $fast) / ($slow_step + $fast_step)))}]
+}
+
+# Adds or removes delay buffers at each pin until every count is zero
+proc clock_tree_settle {pins prefix targets} {
+    upvar delay_steps delay_steps
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set delay_steps [clock_tree_measure_steps $pins $prefix $delay_steps]
+        set changed 0
+        foreach pin $pins {
+            lassign [clock_tree_nominal $pin] slow fast
+            lassign [dict get $targets $pin] target_slow target_fast
+            set count [clock_tree_count [list [expr {$target_slow - $slow}] [expr {$target_fast - $fast}]] $delay_steps]
+            if {$count > 0} {
+                clock_tree_delay [list $pin] $count $prefix[lindex [split $pin /] 0]
+                incr changed
+            } elseif {$count < 0} {
+                set chain [clock_tree_chain $pin $prefix]
+                set removed [lrange $chain 0 [expr {min(-$count, [llength $chain]) - 1}]]
+                if {[llength $removed] > 0} {
+                    remove_buffers {*}[get_cells $removed]
+                    incr changed
+                }
+            }
+        }
+        if {$changed == 0} break
+    }
+    estimate_parasitics -placement
+}
+
+proc clock_tree_report {port pins latencies mean} {
+    foreach pin $pins {
+        lassign [clock_tree_nominal $pin] slow fast
+        lassign [dict get $latencies $pin] latency_slow latency_fast
+        puts [format "clock_tree.tcl: %s at %.3f / %.3f ns, registers %+.3f / %+.3f ns from the top's %s mean (slow / fast), %d delay buffers" \
+            $pin $slow $fast [expr {$slow + $latency_slow - [lindex $mean 0]}] [expr {$fast + $latency_fast - [lindex $mean 1]}] \
+            $port [llength [clock_tree_chain $pin delaybuf_]]]
+    }
+}
+
+# The tree builder's roots of a port, up to their load on the root buffer's net
+proc clock_tree_roots {port} {
+    set block [ord::get_db_block]
+    set root_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set roots {}
+    foreach root [list clkbuf_0_$port clkbuf_regs_0_$port] {
+        set inst [$block findInst $root]
+        if {$inst eq "NULL"} continue
+        while {1} {
+            set driver [clock_tree_driver [[$inst findITerm A] getNet]]
+            if {$driver eq "" || $driver eq $root_buffer} break
+            set inst $driver
+        }
+        if {$driver eq $root_buffer} {
+            lappend roots [$inst getName]/A
+        }
+    }
+    return [lsort -unique $roots]
+}
+
+if {[info exists ::ite_partition_clocks] && [llength $::ite_partition_clocks] > 0} {
+    # Clock wires are estimated from here on with the calibrated layer
+    # values. On run r29's placement the partitions' offsets estimated so
+    # came within 0.04 ns of the global-route estimate, where the platform's
+    # values had put the top's registers 0.3 ns late.
+    foreach corner {slow fast} {
+        set_wire_rc -clock -layer $::env(ITE_CLOCK_WIRE_LAYER) -corner $corner
+    }
+
+    lassign $::env(ITE_CLOCK_PORTS) main_port ring_port
+    set lead [lrange $::env(ITE_CLOCK_PARTITION_LEAD) 0 1]
+    set main_pins [clock_tree_partition_pins $main_port]
+    set main_roots [clock_tree_roots $main_port]
+    set ring_roots [clock_tree_roots $ring_port]
+    set latencies {}
+    foreach pin $main_pins {
+        lassign [split $pin /] inst_name pin_name
+        dict set latencies $pin [clock_tree_view_latency [[[$block findInst $inst_name] getMaster] getName] $pin_name]
+    }
+
+    # A partition that is late even without delay buffers at its pin is met
+    # by one chain common to both of the tree builder's roots, so that no
+    # register pair sees it as skew
+    set common 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set mean [clock_tree_register_mean $main_port]
+        set count 0
+        foreach pin $main_pins {
+            lassign [clock_tree_nominal $pin] slow fast
+            lassign [dict get $latencies $pin] latency_slow latency_fast
+            set needs [list [expr {[lindex $mean 0] - [lindex $lead 0] - $slow - $latency_slow}] \
+                            [expr {[lindex $mean 1] - [lindex $lead 1] - $fast - $latency_fast}]]
+            set count [expr {min($count, [clock_tree_count $needs $delay_steps])}]
+        }
+        if {$count >= 0 || [llength $main_roots] == 0} break
+        clock_tree_delay $main_roots [expr {-$count}] delaybuf_common_$main_port
+        incr common [expr {-$count}]
+    }
+    puts "clock_tree.tcl: $common common delay buffers ahead of [join $main_roots { and }]"
+
+    estimate_parasitics -placement
+    set mean [clock_tree_register_mean $main_port]
+    set targets {}
+    foreach pin $main_pins {
+        lassign [dict get $latencies $pin] latency_slow latency_fast
+        dict set targets $pin [list [expr {[lindex $mean 0] - [lindex $lead 0] - $latency_slow}] \
+                                    [expr {[lindex $mean 1] - [lindex $lead 1] - $latency_fast}]]
+    }
+    clock_tree_settle $main_pins delaybuf_ $targets
+    set mean [clock_tree_register_mean $main_port]
+    puts [format "clock_tree.tcl: %s registers at %.3f / %.3f ns (slow / fast)" $main_port {*}$mean]
+    clock_tree_report $main_port $main_pins $latencies $mean
+
+    # In scan shift both clocks come in phase from one source, and each
+    # partition's own sign-off times its crossings with both clock pins in
+    # phase, so every partition's ring_clk pin is balanced against its clk
+    # pin, and the top's ring_clk registers against its clk registers. The
+    # ring_clk trunk to the far partitions is longer than the clk tree
+    # allows (run r29: 2.6 ns to u_slice_3 at the slow corner against 1.3),
+    # so where a partition's ring_clk pin, or the mean of the top's ring_clk
+    # registers, is later than clk, a chain ahead of the whole clk tree
+    # delays every clk sink alike. The port budgets count from the mean
+    # arrival and keep their margins.
+    if {$ring_port ne ""} {
+        set ring_pins {}
+        foreach pin [clock_tree_partition_pins $ring_port] {
+            set inst_name [lindex [split $pin /] 0]
+            set main_pin [lsearch -inline -glob $main_pins $inst_name/*]
+            if {$main_pin ne ""} {
+                lappend ring_pins $pin
+                dict set partners $pin $main_pin
+            }
+        }
+        set ring_mean [clock_tree_register_mean $ring_port]
+        set shortfall [list [expr {[lindex $ring_mean 0] - [lindex $mean 0]}] [expr {[lindex $ring_mean 1] - [lindex $mean 1]}]]
+        foreach pin $ring_pins {
+            set ring [clock_tree_nominal $pin]
+            set main [clock_tree_nominal [dict get $partners $pin]]
+            foreach i {0 1} {
+                lset shortfall $i [expr {max([lindex $shortfall $i], [lindex $ring $i] - [lindex $main $i])}]
+            }
+        }
+        set count [expr {max(0, int(ceil(max([lindex $shortfall 0] / [lindex $delay_steps 0], [lindex $shortfall 1] / [lindex $delay_steps 1]))))}]
+        set root_buffer [[lindex [[[$block findBTerm $main_port] getNet] getITerms] 0] getInst]
+        lassign [$root_buffer getLocation] root_x root_y
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -net [[[$root_buffer findITerm X] getNet] getName] -buffer_cell $clock_buffer \
+                -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+                -buffer_name delaybuf_source_$main_port -net_name delaynet_source_$main_port
+        }
+        puts [format "clock_tree.tcl: %s later than %s by %.3f / %.3f ns (slow / fast), %d delay buffers ahead of the whole %s tree" \
+            $ring_port $main_port {*}$shortfall $count $main_port]
+
+        # The top's ring_clk registers against its clk registers
+        estimate_parasitics -placement
+        set mean [clock_tree_register_mean $main_port]
+        set common 0
+        for {set round 0} {$round < 4} {incr round} {
+            set ring_mean [clock_tree_register_mean $ring_port]
+            set count [clock_tree_count [list [expr {[lindex $mean 0] - [lindex $ring_mean 0]}] \
+                                              [expr {[lindex $mean 1] - [lindex $ring_mean 1]}]] $delay_steps]
+            if {$count <= 0 || [llength $ring_roots] == 0} break
+            clock_tree_delay $ring_roots $count delaybuf_common_$ring_port
+            incr common $count
+            estimate_parasitics -placement
+        }
+        puts [format "clock_tree.tcl: %s registers at %.3f / %.3f ns against %s at %.3f / %.3f ns after %d common delay buffers" \
+            $ring_port {*}$ring_mean $main_port {*}$mean $common]
+
+        # Each partition's ring_clk pin against its clk pin
+        set targets {}
+        foreach pin $ring_pins {
+            dict set targets $pin [clock_tree_nominal [dict get $partners $pin]]
+        }
+        clock_tree_settle $ring_pins delaybuf_ $targets
+        foreach pin $ring_pins {
+            lassign [clock_tree_nominal $pin] slow fast
+            lassign [clock_tree_nominal [dict get $partners $pin]] main_slow main_fast
+            puts [format "clock_tree.tcl: %s %+.3f / %+.3f ns from %s (slow / fast), %d delay buffers" \
+                $pin [expr {$slow - $main_slow}] [expr {$fast - $main_fast}] [dict get $partners $pin] \
+                [llength [clock_tree_chain $pin delaybuf_]]]
+        }
+        clock_tree_report $main_port $main_pins $latencies $mean
+    }
+}

@@ -116,6 +116,23 @@ export ITE_CLOCK_TRUNK_LEG    = 400
 export ITE_CLOCK_EARLY_MACROS = RM_IHPSG13_*
 export ITE_CLOCK_LEAF_SPAN    = 300
 
+# The slices' registers are to lead the mean of the top's own registers by
+# about 0.1 ns at sign-off. Phy inputs, with no outside hold time, reach the
+# slices' first registers through their port buffers alone and missed hold
+# at the fast corner by up to 0.088 ns with the slices 0.37 to 0.43 ns late
+# (run r29), while no slice path was among the worst setup paths at the slow
+# corner. A larger lead would take the hold margin of ret_* and of the phy
+# outputs and the room under the port skew limit. The tree reads the early
+# views on placement estimates, so the lead given here, slow then fast, adds
+# what run r29's routed slice views added to the early ones (0.165 and
+# 0.080 ns) and what sign-off's parasitics added to the global-route
+# estimate (0.13 and 0.045 ns). One buffer chain cannot meet both corners,
+# since it adds about 0.45 of its slow delay at the fast corner, so each
+# partition ends with equal and opposite errors at the two corners.
+export ITE_CLOCK_PARTITION_LEAD = 0.40 0.22
+export ITE_CLOCK_PARTITION_LEG  = 1000
+export ITE_CLOCK_WIRE_LAYER     = Metal4
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
