@@ -208,7 +208,7 @@ signoff-runs:
 # repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
 # and 8 + 7 while the slice is judged beside the top's last stage; the
 # top's sign-off slots take 8 + 3 + 2 (then 1 for LVS) + 1, beside the
-# simulation checks on one. A failed top-final still goes on to sign-off,
+# simulation checks on one, the DRC slot from the GDS merge on. A failed top-final still goes on to sign-off,
 # which then fails on what is missing.
 SLICE_EARLY_THREADS = 15
 SLICE_ROUTE_THREADS = 8
@@ -226,11 +226,13 @@ signoff:
 	    > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
 	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; wait $$slice_judge; exit 1; }; \
 	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
+	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_EARLY)" TOP_JUDGE_REST= > $(BUILD)/logs/top_judge_early.log 2>&1 & early_judge=$$!; \
 	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$$(cat $(SLICE_FINAL_FILE))/6_final.v \
 	    > $(BUILD)/logs/checks.log 2>&1 & checks_job=$$!; \
-	$(MAKE) top-judge || status=1; \
+	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_LATE)" || status=1; \
+	wait $$early_judge || status=1; \
 	wait $$checks_job || { status=1; tail -20 $(BUILD)/logs/checks.log; }; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pictures || status=1; \
@@ -243,9 +245,14 @@ signoff:
 # a third large job, power with the IR drop, and the rest. Together the
 # parts hold every check of the configuration; each part's verdict is
 # PARTIAL, and each records its checks' figures in runs/signoff.csv. The
-# own checks read power and IR from the power part's report.
+# own checks read power and IR from the power part's report. The DRC part
+# is the longest and reads only the top's GDS, so the whole run starts it
+# as soon as the GDS is merged, while the slice is still being judged; the
+# other parts wait for the slice's run, which the levels check reads.
 TOP_JUDGE_REST    = function,logic,placement,macros,timing,project
-TOP_JUDGE_SLOTS   = drc:3 routing,antenna,grid:2+lvs:1 power,ir:1
+TOP_JUDGE_EARLY   = drc:3
+TOP_JUDGE_LATE    = routing,antenna,grid:2+lvs:1 power,ir:1
+TOP_JUDGE_SLOTS   = $(TOP_JUDGE_EARLY) $(TOP_JUDGE_LATE)
 TOP_JUDGE_REST_THREADS = 8
 TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
 
@@ -264,9 +271,11 @@ top-judge:
 	      done; \
 	      exit $$slot_status ) & jobs="$$jobs $$!"; \
 	done; \
-	signoff run signoff/ite_top.toml --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
-	    > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
+	if [ -n "$(TOP_JUDGE_REST)" ]; then \
+	    signoff run signoff/ite_top.toml --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
+	        > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
+	    tail -3 $(BUILD)/logs/signoff_ite_top.log; \
+	fi; \
 	for job in $$jobs; do \
 	    wait $$job || status=1; \
 	done; \
