@@ -307,68 +307,486 @@ the testbench's power_cycle run, which passed in the bench check of run r29. The
 power-off simulation of run r29's routed netlists, with every output of slices 2 and 3
 unknown while they are off, passed 14 of 14 with no unknown past the clamps.
 
-4. Clocks, resets and pins
-==========================
+4. Pins and port timing
+=======================
 
-``clk`` (140 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each other; both run at
-25 MHz in scan shift. ``clk`` enters at the west end of the notch's south edge, beside the
-host ports, and ``ring_clk`` on the west edge. Both resets are active low, may be asserted
-asynchronously, and are released inside the engine through synchronizers; no external
-release timing is needed. ``rst_n`` does not clear the target tables, so firmware rewrites
-the target attributes after it (see the ports document).
+4.1 Pin sides
+-------------
 
-Table 4-1 gives the pin sides.
+Every signal pin of the top is placed by the flow's pin script on the routing tracks, on
+Metal4 along the south and notch edges and on Metal3 along the west edge, each 0.30 x 0.60
+um. The pin order of each level gives every pin's centre (section 1). Table 4-1 gives the
+sides and, on the frozen outline, where each group starts.
 
 .. table:: Table 4-1. Pin sides of ite_top
 
-   ========================================  ============================================================
-   Ports                                     Side
-   ========================================  ============================================================
-   ``phy_*``                                 south edge, phy 0 at the west end, in the link layers' order
-   ``host_*``, ``clk``, ``rst_n``            west end of the south edge of the notch
-   ``ring_*``, ``ring_clk``, ``ring_rst_n``  west edge
-   ``test_mode``, ``scan_*``, ``mbist_*``    west edge
-   ========================================  ============================================================
+   ========================================  ==========================  ====================================
+   Ports                                     Edge and layer              Position
+   ========================================  ==========================  ====================================
+   ``phy_*``                                 south edge, Metal4          81 pins a phy at a 3.84 um pitch,
+                                                                         centred under the phy's half of its
+                                                                         slice, phy 0 at the west end (Table
+                                                                         4-2)
+   ``clk``, ``rst_n``, ``host_*``            south edge of the notch (y  in that order, host ports by name,
+                                             = 2225.85 um), Metal4,      at a 3.84 um pitch from x = 3326.40
+                                             facing the PCIe controller  to 4082.88 um
+   ``ring_clk``, ``ring_rst_n``              west edge, Metal3           northward from y = 3642.24 um at a
+                                                                         3.36 um pitch
+   ``ring_in_*``                             west edge, Metal3           northward from y = 3237.78 um
+   ``ring_out_*``                            west edge, Metal3           northward from y = 2832.90 um
+   ``test_mode``, ``scan_*``, ``mbist_*``    west edge, Metal3           northward from y = 2347.38 um
+   ``VDD``, ``VDD_SW``, ``VSS``              TopMetal2 taps              Table 2-1
+   ========================================  ==========================  ====================================
 
-The port budgets are 2.9 ns for ``host_*``, 3.6 ns for ``phy_*`` and 9 ns for the ring,
-input and output, counted from the mean clock arrival at the engine's registers. Every
-output comes from a register and every input goes to a register before any logic.
+Table 4-2 gives the span of each phy's pins along the south edge, from the centre of its
+first pin to that of its last.
 
-That mean is taken over the top's own registers, and the chip's clock tree must allow for
-it as the insertion delay at the ``clk`` and ``ring_clk`` pins, so that the link layers
-and the queue manager are clocked at the same time as those registers. Table 4-2 gives it
-for run r29, from the flow's extraction (sign-off's own extraction read 3.008 and 1.345 ns
-for ``clk``).
+.. table:: Table 4-2. Phy pin spans on the south edge (frozen outline)
 
-.. table:: Table 4-2. Insertion delay at the top's registers, run r29
+   ===  =====  ================  ===============
+   Phy  Slice  First pin x (um)  Last pin x (um)
+   ===  =====  ================  ===============
+   0    0      200.64            507.84
+   1    0      872.64            1179.84
+   2    1      1570.08           1877.28
+   3    1      2242.08           2549.28
+   4    2      2974.08           3281.28
+   5    2      3646.56           3953.76
+   6    3      4343.52           4650.72
+   7    3      5015.52           5322.72
+   ===  =====  ================  ===============
 
-   ============  ==========  ==========
-   Clock         Slow        Fast
-   ============  ==========  ==========
-   ``clk``       2.923 ns    1.390 ns
-   ``ring_clk``  3.543 ns    1.658 ns
-   ============  ==========  ==========
+4.2 Port budgets
+----------------
 
-The registers that hold the ``phy_*`` ports are inside the slices, which are clocked 0.45 to
-0.64 ns (slow) and 0.34 to 0.39 ns (fast) after that mean in run r29, so the phy budgets
-are met by the slices' registers against the top's reference, not their own.
+The port budgets count from the mean clock arrival at the top's own registers, which section
+5.1 gives for each corner. Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV
+and 0.21 ns of uncertainty, hold at the slow and fast corners with 50 ps. Table 4-3 gives
+the delays outside the engine that the chip must meet, as maximum and minimum.
 
-5. Test
+.. table:: Table 4-3. Port budgets of ite_top
+
+   ==============================  ============  ====================  ============  ======================
+   Ports                           Clock         Input delay           Output delay  Modes
+   ==============================  ============  ====================  ============  ======================
+   ``host_*``                      ``clk``       2.9 / 0 ns            2.9 / 0 ns    func, func_sw_off,
+                                                                                     mbist
+   ``phy_*``                       ``clk``       3.6 / 0 ns            3.6 / 0 ns    func, func_sw_off,
+                                                                                     mbist
+   ``ring_in_*``, ``ring_out_*``   ``ring_clk``  9.0 / 0 ns            9.0 / 0 ns    func, func_sw_off,
+                                                                                     mbist
+   ``mbist_*``                     ``clk``       2.857 / 0 ns, 16 / 0  the same      every mode
+                                                 ns in scan_shift
+   clk chains, even bits           ``clk``       2.857 / 0 ns, 16 / 0  the same      every mode
+                                                 ns in scan_shift
+   ring chains, odd bits           ``ring_clk``  8.0 / 0 ns, 16 / 0    the same      every mode
+                                                 ns in scan_shift
+   ``scan_en``                     ``clk``       16 / 0 ns                           scan_shift, held low
+                                                                                     in the others
+   ``test_mode``                   static                                            held high in
+                                                                                     scan_shift, low in the
+                                                                                     others
+   ``rst_n``, ``ring_rst_n``       async         0 ns, paths inside                  every mode
+                                                 held to one period,
+                                                 no hold check
+   ==============================  ============  ====================  ============  ======================
+
+The test ports get 40% of their clock's period outside, 2.857 ns at 7.142 ns, 8 ns at 20 ns
+and 16 ns at the 40 ns of scan shift. Both resets are asserted asynchronously and released
+inside the engine through two-stage synchronizers, so no release timing is needed outside.
+
+4.3 Port registers
+------------------
+
+Every output comes from a register and every input goes to a register before any logic.
+Table 4-4 gives where those registers sit.
+
+.. table:: Table 4-4. Registers at the ports of ite_top
+
+   ================================  ========================================================  ======
+   Ports                             First or last register                                    Level
+   ================================  ========================================================  ======
+   ``host_desc_*``                   the host interface's two-entry skid buffer, with          top
+                                     ``host_desc_ready`` from its own register
+   ``host_cpl_*``                    the completion FIFO's output stage                        top
+   ``phy_*`` inputs                  the first registers of the slice that serves the phy,     slice
+                                     reached through the top's port buffers in the south
+                                     strip
+   ``phy_*`` outputs                 the last registers of that slice, and for phys 4 to 7 an  slice
+                                     AND clamp after them in the south strip
+   ``ring_in_*``, ``ring_out_*``     the top's ring node and its return register               top
+   ``scan_out[0]``, ``scan_out[1]``  the last register of the top's clk and ring chains        top
+   ``scan_out[2+2i]``                one chain-end register of the top for slice i, because    top
+                                     the slices' scan outputs stand up to 4 mm from the west
+                                     edge
+   ``scan_out[3+2i]``                the last register of slice i's ring chain, through a      slice
+                                     clamp for slices 2 and 3
+   ``mbist_*``                       the start register and the done and fail registers of     top
+                                     the top's MBIST controller
+   ================================  ========================================================  ======
+
+The registers that hold the ``phy_*`` ports are in the slices, so the phy budgets are met by
+the slices' registers against the top's reference, not against their own. In run r29 those
+registers were clocked 0.45 to 0.64 ns (slow) and 0.34 to 0.39 ns (fast) after that
+reference (section 5.1).
+
+4.4 Slice boundary
+------------------
+
+The slice's ``req_*`` and ``ret_*`` ports are registered on both sides, with no logic
+between a port and its register. The slice's constraints share each period between the two
+levels, as Table 4-5 gives.
+
+.. table:: Table 4-5. Shares of the period at the slice's ports
+
+   ==================================  ======================  ==============  ==================================
+   Slice ports                         Top's share             Slice's share   Note
+   ==================================  ======================  ==============  ==================================
+   ``req_*``, ``ret_*``, ``mbist_*``   55%, 3.928 ns           45%, 3.214 ns   the top's share holds the wires to
+                                                                               the central logic and, for slices
+                                                                               2 and 3, the return clamps
+   clk chain, ``scan_*[0]``            55%, 3.928 ns, 22 ns    45%             leads to the top's chain-end
+                                       in scan_shift                           register
+   ring chain, ``scan_*[1]``           55% of ``ring_clk``,    45%
+                                       11 ns, 22 ns in
+                                       scan_shift
+   ``ring_in_*``, ``ring_out_*``       9 ns                    11 ns           the top's ring budget, carried
+                                                                               unchanged
+   ``phy_*``                           3.6 ns                  3.542 ns        the top's budget, carried
+                                                                               unchanged, since the top adds only
+                                                                               the south strip's wire and, for
+                                                                               phys 4 to 7, one clamp
+   ==================================  ======================  ==============  ==================================
+
+The slice's share is before the 0.21 ns setup uncertainty. Flat timing of both levels
+together, a project script, covers the wire and clamp that the top adds at the phy ports.
+
+4.5 Port timing measured
+------------------------
+
+Sign-off times the top with the slice's timing view. The project's flat timing times both
+levels' netlists together. In run r29 it counted the port budgets from the clock at the
+``clk`` port with no insertion delay (port ref.), where sign-off counts from the mean
+arrival at the top's registers. Timed again from the register that the top's sign-off chose
+as its reference (sign-off ref.), the same data give the second set of flat figures. Table
+4-6 gives the readings of run r29 that touch the ports.
+
+.. table:: Table 4-6. Port timing, run r29
+
+   =====================================  ========================  ========================================
+   Reading                                Figure                    Where
+   =====================================  ========================  ========================================
+   top sign-off, setup, func              -0.217 ns, 3 endpoints,   inside the completion unit, on no port
+                                          TNS -0.44 ns              path
+   top sign-off, hold, fast               -0.114 ns, 16 endpoints   ``scan_in[5]`` into slice 1, eleven phy
+                                                                    inputs into the slices' first registers
+                                                                    (up to -0.088 ns), four top SRAM write
+                                                                    inputs
+   flat, setup, func, port ref.           -2.386 ns                 isolation register copies to
+                                                                    ``phy_tx_data`` and ``phy_rx_ready`` of
+                                                                    phys 4 to 7
+   flat, hold, func, port ref.            -2.842 ns slow, -1.424    ``phy_tx_ready`` and ``phy_ev_valid``
+                                          ns fast                   into the slices' first registers
+   flat, hold, scan_shift, port ref.      -2.998 ns                 not located in the record
+   flat, setup, func, sign-off ref.       +0.080 ns                 met
+   flat, hold, func, sign-off ref.        -0.067 ns slow, -0.103    phy inputs into the slices, 23 endpoints
+                                          ns fast                   fast
+   flat, hold, scan_shift, sign-off ref.  -1.131 ns                 the slices' ``clk`` to ``ring_clk``
+                                                                    synchronizer first stages (section 5.2)
+   =====================================  ========================  ========================================
+
+The hold misses at the phy inputs come from the slices' registers being clocked after the
+top's reference while the inputs have a minimum delay of 0 ns. The flow now gives the
+slices' clock pins more hold margin and leads the slices' registers ahead of the top's mean,
+so the closing run will read these paths again. Until it does, hold at the phy inputs at the
+fast corner is met in no record.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+``clk`` (140 MHz, 7.142 ns) and ``ring_clk`` (50 MHz, 20 ns) are asynchronous to each other.
+``clk`` enters at the west end of the notch's south edge and ``ring_clk`` on the west edge.
+Each has one tree in the top, which drives the top's registers, its SRAMs and the four slice
+clock pins. Each slice clock pin has a trunk of its own, delayed so that its arrival plus
+the slice's insertion delay from its timing view meets the mean arrival at the top's
+registers. The SRAMs of both levels are clocked ahead of the registers that they serve.
+
+The port budgets count from the mean arrival at the top's own registers, so the chip's clock
+tree must allow for it as the insertion delay at the ``clk`` and ``ring_clk`` pins and clock
+the link layers and the queue manager at the same time as those registers. Table 5-1 gives
+the arrivals of run r29, midway between early and late arrival, on the flow's extraction
+unless the row says otherwise.
+
+.. table:: Table 5-1. Clock arrival in ns, run r29
+
+   ============================================  ===============  ===============  ===============  ===============
+   Figure                                        clk, slow        clk, fast        ring_clk, slow   ring_clk, fast
+   ============================================  ===============  ===============  ===============  ===============
+   insertion delay, mean of the top's registers  2.923            1.390            3.543            1.658
+   the same, sign-off's extraction               3.008            1.345            not measured     not measured
+                                                                                   (closing run)    (closing run)
+   slices' registers after that mean             +0.45 to +0.64   +0.34 to +0.39   not measured     not measured
+                                                                                   (closing run)    (closing run)
+   top's register sinks, late arrival            1.294 to 3.492   not measured     1.294 to 3.975   not measured
+                                                                  (closing run)                     (closing run)
+   slice alone, register sinks, late arrival     1.899 to 2.770   not measured     1.157 to 1.685   not measured
+                                                                  (closing run)                     (closing run)
+   ============================================  ===============  ===============  ===============  ===============
+
+The spreads of the last two rows take in every register sink of the level at the slow corner
+and are no launch-to-capture skew. Sign-off's clocks check, which judges the skew at the
+port registers, passed in run r29, and its figure is not in the run's record (not measured).
+The flow's tree has since been changed to balance the slice pins last, at both corners, and
+to bring ``ring_clk`` at each slice in phase with ``clk``, so every figure of Table 5-1 will
+change in the closing run.
+
+5.2 Scan-shift clocking
+-----------------------
+
+In scan shift both clocks run at 25 MHz (40 ns) from one tester source and reach the
+engine's pins in phase, so the two domains are timed as one and need no crossing exceptions.
+``test_mode`` is high and static throughout, ``scan_en`` is timed like a chain input, and
+every clock gate is open while ``scan_en`` is high. In run r29 ``ring_clk`` reached the
+slices up to 1.4 ns after ``clk``, and flat timing read -1.131 ns of hold in scan shift at
+the slices' ``clk`` to ``ring_clk`` synchronizer first stages, which the closing run's tree
+addresses. Memory BIST runs at the core clock (``clk`` at 7.142 ns).
+
+5.3 Resets
+----------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted asynchronously and
+released through a two-stage synchronizer in each level. In ``test_mode`` the port resets
+drive the flops directly. The top drives each slice's ``rst_n`` from its own synchronized
+core reset, and for slices 2 and 3 also from POWER[1]. Table 5-2 gives what each reset does
+alone and what firmware must do after it (ports document, section 10).
+
+.. table:: Table 5-2. Effect of each reset alone
+
+   ==============  ========================================================  ====================================
+   Reset           Effect                                                    Firmware afterwards
+   ==============  ========================================================  ====================================
+   ``rst_n``       Clears the core of the top and every slice, all ITTs,     Rewrite TGT_ATTR of every STP
+                   NCQ tags and the quarantine, the completion FIFO, OPEN    target, whose NCQ tags in use at the
+                   slots, per-tag state, sense entries and counters. POWER   reset would stay allocated. Clear
+                   returns to 0000_0F03h. I/O in flight and completions not  POWER[1:0] and set POWER[15:12]
+                   yet taken are lost without a completion, and a frame      again if phys 4 to 7 are to run.
+                   being sent is cut without its EOF. Ring-domain held
+                   words keep their values and are reloaded.
+   ``ring_rst_n``  Clears the ring nodes, every held word and the bypass     Rewrite CONFIG of the top and the
+                   state. Frames on the ring are lost, and a write whose     slices and the SAS address of every
+                   crossing is under way may or may not take effect. POWER   slice. OPENs sent before the rewrite
+                   and all traffic continue. On release the clk sides        carry a zero source address.
+                   reload the held words, so the retry limits return to 3
+                   and 7 and the slices' SAS addresses to zero.
+   POWER[1]        Resets the clk side of slices 2 and 3 as ``rst_n`` does.  Only as part of the sequences of
+                   Their ring side is untouched, and their clk side reloads  section 3.
+                   the held words when the bit clears.
+   ==============  ========================================================  ====================================
+
+No port takes a transfer while the logic behind it is in reset. ``host_desc_ready`` stays
+low for 2 ``clk`` cycles after ``rst_n`` is released, and ``phy_rx_ready`` for 4, and for
+phys 4 to 7 until POWER[1:0] are cleared. The top discards every beat at ``ring_in`` while
+``ring_rst_n`` is low and for 8 ``ring_clk`` cycles after its release, and such a frame
+never returns. A clk-domain register is not claimed (ack = 0) while its level's clk side is
+in reset, and is claimed from the 8th ``ring_clk`` cycle after ``rst_n`` is released. Words
+reloaded when a reset ends are in force for every frame that starts at least 32 ``ring_clk``
+cycles after the release at the top's port. The testbench's resets run, which applies each
+reset alone in mid-traffic with an access in the first cycle after it, passed in the bench
+check of run r29.
+
+6. Test
 =======
 
-Ten scan chains are accessible at the top: ``scan_in[0]`` and ``scan_out[0]`` for the
-top's ``clk`` domain, ``[1]`` for its ``ring_clk`` domain, and ``[2+2i]`` and ``[3+2i]``
-for the ``clk`` and ``ring_clk`` domains of slice i. Scan is run with ``test_mode`` high,
-which hands the resets to the ports and holds the clamps open, and with ``VDD_SW`` on.
-``scan_en`` opens every clock gate during shift.
+6.1 Scan chains
+---------------
 
-Memory BIST is started by a rising edge on ``mbist_start`` with the engine idle and both
-rails on. It runs March C- on all twelve SRAMs at the core clock and reports
-``mbist_done`` and ``mbist_fail``, which hold until ``mbist_start`` falls. An isolated
-slice counts as done and not failed. The run destroys the SRAM contents, so firmware
-rewrites the target tables afterwards.
+Full scan is written in the RTL. Every register is on a chain through a scan mux in its
+always block, except the first stage of every synchronizer and the second stage of every
+reset synchronizer (design review, W-13). The chains are stitched in the RTL, one for each
+clock domain of each level, and pass the units in placement order. Scan runs with
+``test_mode`` high, which hands the resets to the ports and holds every clamp open, with
+``scan_en`` high during shift, which opens every clock gate, and with ``VDD_SW`` on. Table
+6-1 gives the ten chains of the top, each with its bit of ``scan_in`` and ``scan_out``.
 
-6. Register ring
+.. table:: Table 6-1. Scan chains of ite_top
+
+   ==========  =================  ============  ==============================  ==============  ====================
+   Chain       Ports              Clock         Registers                       Length          Last recorded length
+   ==========  =================  ============  ==============================  ==============  ====================
+   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   not measured    9,772 (run r25, RTL)
+                                                clk side, power control, MBIST  (closing run)
+                                                controller, core
+   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   not measured    432 (run r13)
+                                                power control's ring side       (closing run)
+   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  not measured    6,429 (run r26, RTL)
+                                                top's chain-end register        (closing run)
+   3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  not measured    436 (run r13)
+                                                a clamp for slices 2 and 3      (closing run)
+   ==========  =================  ============  ==============================  ==============  ====================
+
+The scan check of run r29 shifted a random pattern through all ten chains of the routed
+netlists and found every chain as long as the RTL's (32 of 32), but its record gives no
+lengths. The last recorded lengths come from older RTL. The slices' clk chains are equal in
+length, as are their ring chains. Stage 2 of the reset synchronizers and the SRAM arrays are
+outside the chains, so a pattern generator must treat the former as non-scan cells, and
+MBIST covers the latter.
+
+In run r29 scan-shift timing missed hold by 0.114 ns at the fast corner from ``scan_in[5]``
+into slice 1 at the top, and by 0.023 ns in the slice at three bits of its sense SRAM's
+write data. The slice's hold and antenna ECO on run r29's slice (run r31) met hold at +0.048
+ns. The port budgets of the chains are given in Table 4-3.
+
+6.2 Memory BIST
+---------------
+
+Each level has a March C- controller for its own SRAMs, which runs through the macros' BIST
+ports at the core clock. The top's controller starts the slices' controllers with its own
+and combines their results, clamped for slices 2 and 3. Table 6-2 gives the ports.
+
+.. table:: Table 6-2. MBIST ports
+
+   ===============  ===  ======================================================================
+   Port             Dir  Meaning
+   ===============  ===  ======================================================================
+   ``mbist_start``  in   level, captured by the top's MBIST controller. A rising edge starts
+                         every controller.
+   ``mbist_done``   out  AND of all levels' done bits. An isolated slice counts as done.
+   ``mbist_fail``   out  OR of all levels' fail bits. An isolated slice counts as not failed.
+   ===============  ===  ======================================================================
+
+Table 6-3 gives the SRAMs that each controller covers.
+
+.. table:: Table 6-3. SRAMs under MBIST
+
+   ==========  ============================================================  =============
+   Controller  SRAMs                                                         Sizes
+   ==========  ============================================================  =============
+   top         context A, context B, target SAS addresses and target         4 x 256x64
+               attributes, one after another
+   each slice  per-tag state, then the sense buffer, all four slices         64x64, 256x32
+               together with the top
+   ==========  ============================================================  =============
+
+MBIST is run with no traffic. Slices 2 and 3 are tested only with ``VDD_SW`` on and
+POWER[1:0] clear. Functional access to the SRAMs is blocked while MBIST runs,
+``host_desc_ready`` is low, and the SRAM contents are lost, so firmware writes every
+target's address and attributes afterwards. ``mbist_done`` and ``mbist_fail`` stay until
+``mbist_start`` falls, and then clear. The MBIST register of node 0 (009h) shows the
+combined result and each slice's MBIST register (008h) its own. The run takes about 10,300
+``clk`` cycles by the estimate of the ports document (four 256-word SRAMs at 10 operations a
+word). Its length is not measured (closing run). The testbench's scan_mbist run, which
+shifts every chain and runs MBIST to done and fail, passed in the bench check of run r29.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The slice is a rectangle of 1344.3 x 1747.6 um (1:1.3), fixed at RTL freeze for 53%
+utilization, with core margins of 4.8 um east and west and 3.78 um north and south. The top
+is an L whose size follows from the slice and from the wires that must pass the notch:
+
+* width: W = 4 x 1344.3 (slices) + 2 x 25 (channels inside a domain) + 60 (channel at
+  the domain boundary) + 2 x 10 (margins) + 2 x 10 (core edges) = 5527.2 um;
+* bus strip: 1,192 nets cross x = 0.6 W (994 of slices 2 and 3, 198 of the host) at 60% of
+  the Metal3 and Metal5 tracks, 2.86 wires a micrometre, so 416.8 um;
+* height: the bottom arm, 0.55 H, holds the 11.3 um core edge, the 40 um south strip, a
+  slice, the bus strip and 10 um below the notch, so H = (11.3 + 40 + 1747.6 + 416.8 + 10)
+  / 0.55 = 4046.7 um, rounded up to 4047 um;
+* notch: 0.4 W by 0.45 H, 2210.88 x 1821.15 um, from x = 3316.32 um and y = 2225.85 um.
+
+The L's bounding box is 5527.2 x 4047 um and its area 18.34 mm\ :sup:`2`. The core lies 10
+um inside the die edge, rounded up to the 0.48 um site and the 3.78 um row, so it starts at
+(10.08, 11.34) um. Run r29 was built from the same formulas on a slice of 1350 x 1755 um,
+which gave an L of 5550 x 4061 um.
+
+7.2 Regions and slices
+----------------------
+
+The four slices stand unturned in one row along the south edge in phy order, slice 0 at the
+west end. Table 7-1 gives their positions on the frozen outline.
+
+.. table:: Table 7-1. Slice positions in um (frozen outline)
+
+   =============  ==========  ====  ==================  ================
+   Instance       Rail        Phys  x                   y
+   =============  ==========  ====  ==================  ================
+   ``u_slice_0``  ``VDD``     0, 1  20.08 to 1364.38    51.34 to 1798.94
+   ``u_slice_1``  ``VDD``     2, 3  1389.38 to 2733.68  51.34 to 1798.94
+   ``u_slice_2``  ``VDD_SW``  4, 5  2793.68 to 4137.98  51.34 to 1798.94
+   ``u_slice_3``  ``VDD_SW``  6, 7  4162.98 to 5507.28  51.34 to 1798.94
+   =============  ==========  ====  ==================  ================
+
+The channels between slices 0 and 1 and between slices 2 and 3 are 25 um wide, and the
+channel at the domain boundary, between slices 1 and 2, is 60 um wide. Table 7-2 gives the
+regions of the top around the slices.
+
+.. table:: Table 7-2. Regions of ite_top
+
+   ===========  ============================  ====================================================
+   Region       Extent                        Contents
+   ===========  ============================  ====================================================
+   south strip  y = 11.34 to 51.34 um across  phy port buffers, phy clamps of slices 2 and 3 with
+                the bottom arm                their enable copies placed first under the middle of
+                                              each clamp group
+   slice row    y = 51.34 to 1798.94 um       four slices and three channels
+   bus strip    y = 1798.94 um to the notch   host wires and the north-edge buses of slices 2 and
+                edge at 2225.85 um            3 westward past x = 0.6 W, their return and test
+                                              clamps, ``VDD`` taps 3 and 5
+   west arm     x up to 3316.32 um, y from    the rest of the top's logic, placed by the flow, and
+                2225.85 um                    the SRAM row along its north edge
+   notch        x from 3316.32 um, y from     free on every layer for the PCIe controller
+                2225.85 um
+   ===========  ============================  ====================================================
+
+The four top SRAMs (784.48 x 118.78 um each) stand unturned in one row along the west arm's
+north edge at y = 3912.30 um, with their pin edges facing south into the logic. From the
+west they are context A at x = 41.28 um, context B at 857.28 um, target SAS addresses at
+1673.28 um and target attributes at 2489.28 um, with gaps of 31.66 um. Turned pairs across
+the arm left global routing with 9,768 overflows (run r28), and the row left 37 (run r27)
+and 49 in run r29.
+
+7.3 Keep-outs and layers
+------------------------
+
+Rows are cut 12.5 um east and west and 5 um north and south of every slice and top SRAM, and
+a row piece narrower than 10 um is dropped. The keep-out closes the 25 um channels to cells,
+so they carry wires only, and leaves 35 um of rows in the 60 um channel. Inside the slice,
+rows are cut 10 um around its SRAMs, and pieces narrower than 41 um are dropped so that both
+supplies reach every row.
+
+Both levels route signals on Metal2 to Metal5 and never over a slice at the top. The slice's
+grid is Metal5 (east-west) and TopMetal1 (north-south), and its supply pins are on
+TopMetal1. The top adds TopMetal1 straps over its cells and SRAMs and TopMetal2 straps,
+split into a ``VDD`` region and a ``VDD_SW`` region over slices 2 and 3. The top's abstract
+obstructs Metal1 to Metal5 over the two arms of the L only, so the notch is free on every
+layer, and gives the TopMetal1 and TopMetal2 shapes inside the L as pins and obstructions.
+
+7.4 Slice pins
+--------------
+
+The slice's phy pins are on its south edge, local phy 0 on the west half and local phy 1 on
+the east half. Its other pins are on its north edge, in bands from west to east given in
+Table 7-3 as shares of the slice's width.
+
+.. table:: Table 7-3. North-edge pin bands of ite_slice
+
+   ================================================  ==============  =================================
+   Pins                                              Share of width  x from the slice's west edge (um)
+   ================================================  ==============  =================================
+   ``ring_in_*``                                     0 to 7%         0 to 94.1
+   ``test_mode``, ``scan_*``, ``mbist_*``            7 to 12%        94.1 to 161.3
+   ``req_*``                                         12 to 48%       161.3 to 645.3
+   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``  48 to 52%       645.3 to 699.0
+   ``ret_*``                                         52 to 93%       699.0 to 1250.2
+   ``ring_out_*``                                    93 to 100%      1250.2 to 1344.3
+   ================================================  ==============  =================================
+
+8. Register ring
 ================
 
 The register ring is 16 bits wide at ``ring_clk``. A ring master sends frames of three
@@ -378,13 +796,130 @@ names the node (0 for the top, 1 to 4 for slices 0 to 3) and a 10-bit word addre
 the ack bit of the returned header tells whether the access was performed. Node numbers
 follow the position in the ring, so no slice needs strapping. A frame sent while a node is
 bypassed, in reset or lacking the register returns with ack = 0, and the master should
-treat that as an error. The register maps are in the ports document.
+treat that as an error. A write of a clk-domain register of the top that returns unclaimed
+while an earlier write is still crossing is repeated (section 3, W-11). The register maps
+are in the ports document.
 
-7. Not covered
+9. Known risks
 ==============
 
-The engine moves commands and status only; data frames are carried outside it. It has no
-time-out for an I/O whose response never arrives: such an I/O holds its tag until
-``rst_n`` or an isolation abort. It does not read a SATA drive's NCQ error log; after an
+The hand-off sheet names four risks of the floorplan and the pipelines. Table 9-1 gives each
+with its design figure and the figures measured so far. Run r29 was built before the RTL
+changes that the table of runs lists after it (the completion's group pick, and the slice's
+stream pick, SAS address crossing and sense write buffer), which the closing run carries.
+
+.. table:: Table 9-1. Known risks of the hand-off sheet
+
+   ===============  ==========================================  ====================================================
+   Risk             Design figure                               Measured
+   ===============  ==========================================  ====================================================
+   return paths     Slices 2 and 3 to the allocator through     Met at sign-off in run r29, whose three failing
+                    the clamps. A ``ret_*`` register of the     endpoints (worst -0.217 ns) lie in the completion
+                    slice reaches the top's record register,    unit. The slack of these paths is not in the record:
+                    after the clamp, within one period. The     not measured (closing run). The power-off simulation
+                    top's share is 3.928 ns, and the ITT is     of run r29 passed 14 of 14 with no unknown past the
+                    freed in the next cycle.                    clamps.
+   one-cycle grant  The arbiter's request registers to its      Met at sign-off in run r29, with no grant register
+                    grant registers in one period, 7.142 ns     among the failing endpoints. The slack is not in the
+                    less 0.21 ns of uncertainty, over eight     record: not measured (closing run). Run r28 read
+                    phys and their wide-port masks.             -1.725 ns from the allocator's flag to the grant
+                                                                register, a path that was cut in the RTL before run
+                                                                r29.
+   tag return       Tags grantable within 10 cycles of the      The testbench's burst_return run, with all eight
+                    last dword. An SSP ITT is grantable at      phys finishing in one cycle and a 32-bit SActive
+                    cycle 6 and an STP ITT at cycle 9, one      mask, requires the first command of each slice at
+                    cycle later when the other phy of the same  its phy within 31 cycles of the last dword and
+                    slice finished in the same cycle            passed in run r29's bench check. The grant cycle
+                    (specification, Table 3-2).                 shows at no port, so it is not measured, and a
+                                                                budget exceeded by up to 5 cycles is not caught
+                                                                (W-21). NCQ tags have no such bound (W-1).
+   NCQ free mask    Read-modify-write under back-to-back        The testbench's ncq_frame run (back-to-back
+                    dispatch to one target, in a 4-cycle frame  dispatches and frees to one SATA target, a full
+                    on the attribute SRAM. A free's write is    pending-free table) passed in run r29's bench check.
+                    built from the dispatch's result when the   The sustained workload ran at 4.00 cycles per I/O in
+                    targets match, and freed tags wait in a     run r29. The dispatch rate to one SATA target alone
+                    pending-free table of 8 entries.            is not measured (closing run).
+   ===============  ==========================================  ====================================================
+
+The pipeline model of the protocol and pipeline models document checks the read-modify-write
+cycle by cycle, with its forwarding, and fails when the forwarding is taken out. It does not
+check the cycle at which an STP ITT becomes grantable (W-20).
+
+10. Known weaknesses
+====================
+
+The design review (*Heideite-ITE design review*), Table 3-1, lists the weaknesses that
+bring-up, the models and reading the RTL found. Table 10-1 gives those that remain, and what
+each asks of firmware or of the chip. The rows marked fixed there are left out.
+
+.. table:: Table 10-1. Remaining weaknesses
+
+   ====  ====================================================  ==============================================
+   Id    Weakness                                              Asks of firmware or the chip
+   ====  ====================================================  ==============================================
+   W-1   NCQ tags of a good SDB FIS return only when the       The queue manager takes completions promptly,
+         completion unit has read the I/O's context A, one     since the NCQ tags of STP targets come back
+         I/O a cycle while the completion FIFO has room. No    only as completions are written. Firmware
+         run or model bounds this.                             expects NCQ tags back later than ITTs.
+   W-2   A request of a halted target that is already in the   Firmware's recovery of an NCQ error allows for
+         arbiter's request registers is still sent, and is     commands to that target that were sent after
+         completed by the drive's answer.                      the error.
+   W-3   An ERR lane does not clear the slice's BSY hold for   After an NCQ error, the next command to the
+         that target.                                          target waits, once the halt is cleared, until
+                                                               the drive sends a Register D2H FIS with BSY
+                                                               clear.
+   W-4   A response on phys 4 to 7 for an I/O of slices 0 and  Firmware drains every target whose wide-port
+         1 is lost when isolation is applied before its        mask includes one of phys 4 to 7 before it
+         record has left slices 2 and 3.                       isolates (section 3.1).
+   W-5   A dropped record keeps its sense entry until          When STATUS[23:16] rises, firmware releases
+         firmware releases it.                                 every sense entry that no unreleased
+                                                               completion names. Otherwise the phy holds
+                                                               ``phy_rx_ready`` low once its entries are used
+                                                               up.
+   W-6   A TGT_ATTR write frees quarantined NCQ tags.          Firmware writes RELEASE before TGT_ATTR
+                                                               (section 3.1).
+   W-7   The record carries bits 5:0 of RESPONSE CODE only.    A reserved response code of 40h or above is
+                                                               judged by its low six bits and may complete as
+                                                               good.
+   W-11  A write of a clk-domain register of the top while     Firmware checks the ack of every such write
+         its previous write is still crossing returns          and repeats an unclaimed one, or spaces the
+         unclaimed.                                            writes by 16 ``ring_clk`` cycles.
+   W-12  The arbiter keeps one any-free flag per slice and     Nothing. A slice takes at most one grant in
+         holds off the slice that it granted in the previous   two cycles, and the workload still ran at 4.00
+         cycle.                                                cycles per I/O (run r29).
+   W-13  Stage 2 of each reset synchronizer is on no scan      The chip's test treats these cells as non-scan
+         chain.                                                (section 6.1).
+   W-15  The connection manager's held pick is right only      Nothing. It is a gap in verification.
+         while a slot becomes queued only by arriving during
+         a connection, and no assertion checks it.
+   W-16  A slice always streams its lowest queued OPEN slot    Host time-outs allow for an I/O that waits in
+         first, and the specification bounds waiting only in   a slice behind steady traffic to one wide-port
+         the arbiter.                                          target.
+   W-17  The arbiter prefers a phy whose last granted target   Nothing. It affects only which phy is chosen.
+         matches and never clears that flag.
+   W-18  The record hold to the slices is one signal, so one   Nothing beyond taking completions promptly, as
+         slice's full record queue holds back the records of   for W-1.
+         all four.
+   W-19  The bench's ten runs take nearly their whole CPU      Nothing. It is a gap in verification.
+         budget, and the check of the tag pick in tags_full
+         rests on the completion FIFO's depth.
+   W-20  The allocator's free-flag assertion checks a subset   Nothing. It is a gap in verification (section
+         of the freed ITTs, and the pipeline model states no   9).
+         cycle at which an STP ITT becomes grantable.
+   W-21  Partly fixed. A tag budget exceeded by up to 5        Nothing. It is a gap in verification (section
+         cycles is not caught by the sign-off runs.            9).
+   W-22  Timing repair on global routes can string             Nothing. It concerns the flow alone.
+         single-fanout buffers on one net, which the flow now
+         removes after that repair.
+   W-24  The top's mutant check leaves survivors that change   Nothing. It is a gap in verification.
+         no port in functional operation.
+   ====  ====================================================  ==============================================
+
+11. Not covered
+===============
+
+The engine moves commands and status only, and data frames are carried outside it. It has
+no time-out for an I/O whose response never arrives, so such an I/O holds its tag until
+``rst_n`` or an isolation abort. It does not read a SATA drive's NCQ error log. After an
 NCQ error firmware recovers the drive, writes RELEASE and then clears the target's halted
 bit with a TGT_ATTR write.
