@@ -87,8 +87,8 @@ point and is placed on the strap of its net nearest to that point.
 
 The target points follow from the floorplan of section 7. The slices span y = 51.34 to
 1798.94 um, so their middle is at 925.14 um, and the bus strip above them ends at the notch
-edge (y = 2225.85 um), so its middle is at 2012.40 um. A ``VDD`` tap stands over the middle
-of slice 0 (300 um east of its west edge) and of slice 1 (600 um east of its west edge),
+edge (y = 2225.85 um), so its middle is at 2012.40 um. A ``VDD`` tap stands at mid-height
+over slice 0 (300 um east of its west edge) and over slice 1 (600 um east of its west edge),
 because the straps of those slices join the top's grid only at their edges. Two ``VDD`` taps
 serve the bus strip at 0.25 W and 0.80 W, and the fifth stands at 0.35 W and 0.92 H, south
 of the SRAM row. The ``VDD_SW`` taps divide the span of slices 2 and 3 (x = 2793.68 to
@@ -509,10 +509,11 @@ fast corner is met in no record.
 
 ``clk`` (140 MHz, 7.142 ns) and ``ring_clk`` (50 MHz, 20 ns) are asynchronous to each other.
 ``clk`` enters at the west end of the notch's south edge and ``ring_clk`` on the west edge.
-Each has one tree in the top, which drives the top's registers, its SRAMs and the four slice
-clock pins. Each slice clock pin has a trunk of its own, delayed so that its arrival plus
-the slice's insertion delay from its timing view meets the mean arrival at the top's
-registers. The SRAMs of both levels are clocked ahead of the registers that they serve.
+Each has one tree in the top, which drives the top's registers and the four slice clock
+pins, and the ``clk`` tree also drives the top's SRAMs. Each slice clock pin has a trunk of
+its own, delayed so that its arrival plus the slice's insertion delay from its timing view
+meets the mean arrival at the top's registers. The SRAMs of both levels are clocked ahead of
+the registers that they serve.
 
 The port budgets count from the mean arrival at the top's own registers, so the chip's clock
 tree must allow for it as the insertion delay at the ``clk`` and ``ring_clk`` pins and clock
