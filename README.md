@@ -108,7 +108,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make top-place`, `make top-route` | the top through detailed placement, or through detailed routing, on the slice's early views |
 | `make slice-eco` | the ECO stage on the routed slice: hold buffers and antenna diodes on extracted parasitics, incremental routing, and a check that rejects a result whose setup or hold falls below the flow's; `make signoff` runs it after the slice's flow and uses its result where the check passes |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the thread count of each step is pinned in the Makefile |
+| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the top's DRC part starts as soon as its GDS is merged, and its other parts once the slice is judged; the thread count of each step is pinned in the Makefile |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, the resolved SDC of each mode, UPF, pin orders and the power summary of both levels, collected from one run's build into `build/handoff` with a manifest of sizes, checksums, run and commit (`make handoff HANDOFF_RUN=r29`; the run's build by `BUILD` or the results variables); it reruns no step of the flow and stops on a missing input |
 
