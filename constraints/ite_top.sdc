@@ -188,6 +188,15 @@ set_output_delay {*}$clk_outside -min 0.0         $test_outputs
 # functional period
 if {$mode eq "flow"} {
     set_input_delay {*}$clk_outside 0.0 [get_ports scan_en]
+
+    # Implementation mode only: scan_en moves only between shift and
+    # capture on the shift clock. Sign-off times it in scan_shift at 40 ns
+    # and holds it constant in every other mode, so its setup is not timed
+    # at the functional rate here, and its hold still is. At that rate the
+    # paths into the slices cannot be met, since the slice's view puts its
+    # own scan_en tree into a setup time of 4.6 ns, and the repair at run
+    # r33's global route spent its rounds on them at -2.76 ns.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 if {$mode eq "flow"} {
