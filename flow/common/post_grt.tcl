@@ -116,17 +116,11 @@ foreach name [dict keys $rebuffers] {
         }
     }
 }
-puts "post_grt.tcl: [llength $chained] rebuffer cells in chains of three or more removed"
-if {[llength $chained] > 0} {
+puts "post_grt.tcl: [llength $chained] rebuffer cells in chains of three or more"
+if {[llength $chained] > 0 && [info exists ::env(ITE_KEEP_REBUFFER_CHAINS)]} {
+    puts "post_grt.tcl: chains kept, as the level sets ITE_KEEP_REBUFFER_CHAINS"
+} elseif {[llength $chained] > 0} {
     remove_buffers {*}$chained
-
-    # A net that a removed buffer joined keeps the old routes of both parts,
-    # and the next parasitic update stopped on it (GRT-0267, disconnected
-    # segments, run r33's top after 15 removals), so the changed nets are
-    # routed again before repair
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
 }
 
 # The incremental route after timing repair reroutes every net whose cells

@@ -156,6 +156,12 @@ export SKIP_LAST_GASP  = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL   = $(ITE_FLOW)/common/post_grt.tcl
 
+# The removal of rebuffer chains in post_grt.tcl stops the top's global
+# route: after 15 removals the removal's own parasitic update met a joined
+# net with disconnected segments (GRT-0267, run r33). Run r29's top had
+# one chain of three, so the top keeps its chains.
+export ITE_KEEP_REBUFFER_CHAINS = 1
+
 # Wire parasitics calibrated to sign-off's extraction, as for the slice. On
 # run r16's routes the platform's values put the 200 largest nets of the top
 # at 0.59 of their extracted capacitance, and these at 1.02. The top repairs
