@@ -36,6 +36,16 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $
 export CORNERS = slow fast
 
 # ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+# The flow's metrics reports are left out at every stage. They took about
+# 5 minutes of run r33's top from floorplan to global route, and the tree
+# step's report reads the design before post_cts.tcl repairs it. Each
+# stage's own repair log and post_grt.tcl print the slack that is used.
+export SKIP_REPORT_METRICS ?= 1
+
+# ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
