@@ -179,7 +179,16 @@ export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
+export PRE_FINAL_REPORT_TCL  = $(ITE_FLOW)/ite_top/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_timing.tcl
+
+# The final report extracts the parasitics that the own checks and the
+# hand-off read. Its drop analysis of VDD and VSS is left out, since
+# sign-off's ir check and the current-density script analyse every rail,
+# VDD_SW included. On run r33's tree database the two nets took 78 s at
+# four threads.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # The unturned SRAM stack of run r10 left global routing with 21,423
 # overflows after five rounds, and the turned pairs 2,993 (run r13) and
