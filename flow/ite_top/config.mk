@@ -100,6 +100,14 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Routability rounds end once the placer's weighted congestion estimate is
+# down to 1.15. Run r33's top ran all 28 rounds, each from the same
+# snapshot, and after round 17 (1.147) gained only down to 1.114. Stopped
+# there on the same input (run r34), global placement took 9.1 minutes at
+# four threads against 13.0 at seven, and global routing ended with no
+# overflow (run r33: 8) and 3% less wire.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.15
+
 # Clamp enables of slices 2 and 3 and the SRAM read registers are placed
 # first and held through global placement
 export PRE_GLOBAL_PLACE_TCL  = $(ITE_FLOW)/ite_top/preplace.tcl
