@@ -67,11 +67,24 @@ TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
 VIEW_SOURCE  ?= 4_cts
 
 .PHONY: slice-place slice-cts slice-views slice-view-files slice-early-views top-synth top-place top-route floorplan-check
+.PHONY: slice-pins top-floorplan top-back
 .PHONY: top-floorplan-check top-floorplan-check-bad
 
 slice-place:
 	mkdir -p $(BUILD)/flow_slice
 	$(SLICE_FLOW) SKIP_REPORT_METRICS=1 place
+
+# The I/O placer (3_2_place_iop) fixes the slice's pins, and neither
+# placement nor the tree moves them: run r33's views of that database, of
+# the placed slice and of the tree carry the same LEF. The top's synthesis
+# and floorplan read only the slice's pins and outline, so they run on these
+# views beside the slice's placement and tree.
+SLICE_PIN_VIEWS = $(BUILD)/views_pins
+
+slice-pins:
+	mkdir -p $(BUILD)/flow_slice
+	$(SLICE_FLOW) SKIP_REPORT_METRICS=1 3_2_place_iop
+	$(MAKE) slice-view-files VIEW_SOURCE=3_2_place_iop SLICE_VIEWS=$(SLICE_PIN_VIEWS)
 
 # The tree step reads 3_place.odb, and timing repair follows the tree in
 # post_cts.tcl, so no repair step runs between them
@@ -111,6 +124,18 @@ top-place: slice-early-views
 top-route: slice-early-views
 	mkdir -p $(BUILD)/flow_top
 	$(TOP_FLOW) route
+
+top-floorplan:
+	mkdir -p $(BUILD)/flow_top
+	$(TOP_FLOW) SKIP_REPORT_METRICS=1 floorplan
+
+# Placement to routing on the tree-stage views, after a floorplan made on
+# the pin views. The steps are run by name, since make would otherwise
+# rebuild synthesis and floorplan for the newer views. Where the two LEFs
+# differ, synthesis and floorplan are run again on the tree-stage views.
+top-back: slice-early-views
+	cmp -s $(SLICE_PIN_VIEWS)/ite_slice.lef $(TOP_VIEWS)/ite_slice.lef || $(MAKE) top-floorplan
+	$(TOP_FLOW) do-place do-cts do-route
 
 floorplan-check:
 	CHECK_LEVEL=ite_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb \
@@ -187,7 +212,7 @@ slice-final: slice-cts
 # The GDS merge reads the routed slice's GDS
 top-final:
 	test -f $(SLICE_VIEWS)/ite_slice.gds
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) do-finish do-gds
 
 # The slice is judged first, since the top's levels check reads its run.
 # A failed run does not stop the next; the target fails at the end.
@@ -199,28 +224,34 @@ signoff-runs:
 	signoff run signoff/ite_top.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-# After the slice's tree, the top is placed and routed on the slice's early
-# views while the slice routes. Once the slice is routed, its sign-off runs
-# beside the top's last stage (the GDS merge reads the routed slice). The
-# top is judged last, since its levels check reads the slice's run. Both
-# runs write their figures to runs/signoff.csv, which is committed with the
-# run's record. Thread counts are pinned for each step so that a run
-# repeats exactly: the 15 cores are shared 8 + 7 while both levels route,
-# and 8 + 7 while the slice is judged beside the top's last stage; the
-# top's sign-off slots take 8 + 3 + 2 (then 1 for LVS) + 1, beside the
-# simulation checks on one. A failed top-final still goes on to sign-off,
-# which then fails on what is missing.
+# The top's synthesis and floorplan run on the slice's pin views beside the
+# slice's placement and tree (about 5 minutes earlier than after the tree,
+# run r33). After the slice's tree, the top is placed and routed on the
+# slice's early views while the slice routes. Once the slice is routed, its
+# sign-off runs beside the top's last stage (the GDS merge reads the routed
+# slice). The top is judged last, since its levels check reads the slice's
+# run. Both runs write their figures to runs/signoff.csv, which is committed
+# with the run's record. Thread counts are pinned for each step so that a
+# run repeats exactly: the slice's placement and tree take 15 threads beside
+# the top's synthesis and floorplan on 7, the 15 cores are shared 8 + 7
+# while both levels route, and 8 + 7 while the slice is judged beside the
+# top's last stage; the top's sign-off slots take 8 + 3 + 2 (then 1 for
+# LVS) + 1, beside the simulation checks on one. A failed top-final still
+# goes on to sign-off, which then fails on what is missing.
 SLICE_EARLY_THREADS = 15
 SLICE_ROUTE_THREADS = 8
 TOP_ROUTE_THREADS   = 7
 SLICE_JUDGE_THREADS = 8
 
 signoff:
-	$(MAKE) slice-cts THREADS=$(SLICE_EARLY_THREADS)
-	$(MAKE) slice-early-views
+	$(MAKE) slice-pins THREADS=$(SLICE_EARLY_THREADS)
 	mkdir -p $(BUILD)/logs
+	$(MAKE) top-floorplan TOP_VIEWS=$(SLICE_PIN_VIEWS) THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_floorplan.log 2>&1 & floorplan_job=$$!; \
+	$(MAKE) slice-cts THREADS=$(SLICE_EARLY_THREADS) && $(MAKE) slice-early-views; slice=$$?; \
+	wait $$floorplan_job || { tail -40 $(BUILD)/logs/top_floorplan.log; exit 1; }; \
+	test $$slice -eq 0
 	status=0; \
-	$(MAKE) top-route THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
+	$(MAKE) top-back THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_route.log 2>&1 & top_job=$$!; \
 	$(MAKE) slice-final THREADS=$(SLICE_ROUTE_THREADS) > $(BUILD)/logs/slice_final.log 2>&1 || { kill $$top_job; tail -40 $(BUILD)/logs/slice_final.log; exit 1; }; \
 	signoff run signoff/ite_slice.toml -D variant=$$(cat $(SLICE_FINAL_FILE)) -j $(SLICE_JUDGE_THREADS) --record \
 	    > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
