@@ -53,6 +53,7 @@ record says otherwise. A dash means that the stage was not reached.
    r30   ite_slice  ECO on the routed r29        -1.145    -48.9      met        \-        \-     1350 x 1755
    r31   ite_slice  hold and antenna ECO, r29    -0.031    -0.036     +0.048     \-        0      1350 x 1755
    r32   ite_top    trials on r29's databases    \-        \-         \-         \-        \-     L, 5550 x 4061
+   r34   ite_top    global route (trials, r33)   -2.63     -5513      -0.055     0         \-     L, 5550 x 4061
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29, r30 and r31 give the sign-off figures (the top of r20 from
@@ -62,7 +63,8 @@ endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed data
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with
 propagated clocks. r27 gives the flow's figures at global route, where the top repairs
 nothing, and the hold slack that the tree's repair left; r32 holds trials on run r29's
-databases and no figures of its own stage. The overflow is global routing's,
+databases and no figures of its own stage, and r34 the flow's figures at global route of
+its routability trial on run r33's input. The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
 ``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top
