@@ -154,7 +154,8 @@ With the new order, views of the placed pins take 33 s, the top's synthesis and 
 (4.4 minutes in the trial) end before the slice's tree, and the top's placement starts
 after the tree-stage views, about 5.5 minutes earlier than in run r33. The steps that run
 by name also skip most of make's time between steps (3 s from ``3_1`` to ``3_2``, against
-27 s in run r33).
+27 s in run r33). Run so from the pin-view floorplan through global route, the branch gave
+the routability trial's global-route figures exactly and passed ``post_grt.tcl``.
 
 Iteration cap on the repair at global route. ``repair_timing -max_iterations 300`` was
 added there on run r33's tree database. The repair did not stop at 300 iterations. It went
