@@ -36,6 +36,16 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $
 export CORNERS = slow fast
 
 # ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+# The flow's metrics reports are left out at every stage. They took about
+# 5 minutes of run r33's top from floorplan to global route, and the tree
+# step's report reads the design before post_cts.tcl repairs it. Each
+# stage's own repair log and post_grt.tcl print the slack that is used.
+export SKIP_REPORT_METRICS ?= 1
+
+# ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
@@ -89,6 +99,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routability rounds end once the placer's weighted congestion estimate is
+# down to 1.15. Run r33's top ran all 28 rounds, each from the same
+# snapshot, and after round 17 (1.147) gained only down to 1.114. Stopped
+# there on the same input (run r34), global placement took 9.1 minutes at
+# four threads against 13.0 at seven, and global routing ended with no
+# overflow (run r33: 8) and 3% less wire.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.15
 
 # Clamp enables of slices 2 and 3 and the SRAM read registers are placed
 # first and held through global placement
@@ -175,7 +193,16 @@ export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
 # Decap cells break the kit's rule M1.b, so fill uses filler cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-export PRE_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_report.tcl
+export PRE_FINAL_REPORT_TCL  = $(ITE_FLOW)/ite_top/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(ITE_FLOW)/ite_top/final_timing.tcl
+
+# The final report extracts the parasitics that the own checks and the
+# hand-off read. Its drop analysis of VDD and VSS is left out, since
+# sign-off's ir check and the current-density script analyse every rail,
+# VDD_SW included. On run r33's tree database the two nets took 78 s at
+# four threads.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # The unturned SRAM stack of run r10 left global routing with 21,423
 # overflows after five rounds, and the turned pairs 2,993 (run r13) and
