@@ -1,0 +1,111 @@
+.. ---------------------------------------------------------------------------
+.. r33_whole_run.rst : make signoff on the closure batch of RTL and flow changes
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+Run r33: make signoff with the closure changes
+=====================================================================
+
+1. Result
+=========
+
+``make signoff`` was started at 12:57 on a clean clone of commit 873bf7f with an empty build
+folder. The commit holds the RTL batch of W-8, W-10, W-21, W-26 and W-27, the locked limits
+with the slice outline of 1344.3 x 1747.6 um, the slice's capture registers beside the SRAM
+pins, the incremental slice ECO stage, the top's antenna diodes at the slice pins and the
+clock tree that balances the slices last at both corners. No commit was pulled into the
+clone before the top's global route stopped.
+
+The slice reached GDS in 63 minutes, its ECO stage was accepted, and the sign-off command
+judged it in every mode at every corner in 21 minutes. Its verdict was FAIL: setup -0.331 ns
+on 10 endpoints, two slew and one capacitance miss on the same nets, and the stale pending
+rows of antenna and clock-pin slew, which both pass now. Hold, DRC, LVS, routing, antenna,
+clocks, size, the command-gap goal, gate-level simulation, coverage and mutants pass.
+
+The top's global route stopped at 14:13 on GRT-0267 in ``post_grt.tcl``, after the removal
+of 15 rebuffer cells. The fix (commit 96b3e44: the changed nets are routed again before
+repair) was pulled into the clone at 14:42, and the rest of the recipe was run in its order
+from the top's global route, with the top's DRC part started at the GDS merge as the
+Makefile now does (commit 20b37fc).
+
+2. Stages
+=========
+
+Table 2-1 gives the end of each step (from the logs' dates) and its length.
+
+.. table:: Table 2-1. Steps and times
+
+   =======================================  ===========  ============  =========
+   Step                                     End          Minutes       Threads
+   =======================================  ===========  ============  =========
+   slice synthesis to the tree              13:09        12            15
+   slice global route with repair           13:20        10            8
+   slice detailed route, antennas, final    14:00        40            8
+   slice ECO stage and its check            14:16        17            8
+   slice sign-off                           14:39        21            8
+   top synthesis                            13:12        2             7
+   top floorplan and placement              13:33        21            7
+   top tree and its repair                  13:42        8             7
+   top global route (stopped)               14:13        31            7
+   =======================================  ===========  ============  =========
+
+The machine ran these steps in a third to a half of run r29's times (Table 2-1 of that
+record), at the same thread counts.
+
+3. Slice
+========
+
+The slice's placement moved 463 read registers and scan mux gates beside the output pins of
+its two SRAMs, and the tree split 168 wide leaves and took 12 delay buffers from the SRAM
+clocks. Global routing left 696 overflows (run r29: 9), mostly on Metal4 and Metal2 in a
+band at y = 1000 to 1100 um from x = 600 um to the sense SRAM's top edge, and its repair
+read -0.309 ns. Detailed routing still ended with no violation, the three antenna rounds
+found 248, 16 and 2 nets, and the flow's final report read +0.13 ns. The ECO stage added
+hold buffers in scan shift and in the flow mode (fast hold from +0.017 to +0.061 ns), 12
+cells in all with 23 nets rerouted, and a diode at the last antenna net, and its check
+passed.
+
+Table 3-1 compares sign-off with run r29.
+
+.. table:: Table 3-1. Slice sign-off, runs r29 and r33
+
+   ====================  ===============================  ===============================
+   Figure                r29                              r33
+   ====================  ===============================  ===============================
+   setup, slow           -0.032 ns, 2 endpoints           -0.331 ns, 10 endpoints (frame
+                                                          builder of phy 0)
+   hold, fast            -0.023 ns, 3 endpoints           +0.061 ns
+   slew, capacitance     none                             2 pins at 2.538 ns (2.507),
+                                                          1 pin at 390.8 fF (300)
+   clock-pin slew, typ   243.5 ps on 3 pins               84.7 ps
+   antenna               3 nets (ratio up to 298.6)       none
+   DRC, LVS, routing     clean                            clean
+   IR drop               0.070%                           0.054% VDD, 0.061% VSS
+   power                 51.7 mW                          53.9 mW
+   cells                 68,728                           70,513 (planned 69,000, limit
+                                                          103,500)
+   die                   1350 x 1755 um                   1344.3 x 1747.6 um (goal passes)
+   command gap           1 cycle                          0 cycles (goal passes)
+   coverage              98.1%, 97.3%                     97.7%, 97.1%
+   mutants               28 of 30, 20 of 20               28 of 30, 20 of 20
+   gate-level sim        pass                             20 of 20
+   ====================  ===============================  ===============================
+
+The setup miss runs from ``slot_q[2]`` of the frame builder of phy 0 through three placement
+buffers, each driving 270 to 541 fF, to ``stage_data_q``; the slew and capacitance misses are
+on the same nets. The flow's final report and the ECO stage read that path at +0.131 ns on
+the flow's own extraction. Sign-off extracts with the same rules but sets the cut
+resistances itself and writes its slow corner with 1.12 times the capacitance (its SPEF's
+C_UNIT line), so the flow's reading of the slow corner is optimistic on long nets. The ECO
+stage repairs only hold and antennas, and saw the two slew and two capacitance misses in its
+own reading without repairing them.
+
+::
+
+   FAIL  electrical   16 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_tx/g_phy[0].u_frame/_7488_/A1 2.538 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tx/g_phy[0].u_frame/place31766/X 390.8 fF (at most 300)
+   OPEN  slack        58 of 60 items passed
+         fail setup/func/slow_1p08V_125C: -0.331 ns (at least 0), u_tx/g_phy[0].u_frame/slot_q[2]$_DFFE_PN0P_/Q
+              to u_tx/g_phy[0].u_frame/stage_data_q[27]$_DFFE_PN0P_/D; 10 of 7581 endpoints miss, by 1.554 ns in all
+   SIGNOFF FAIL ite_slice (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack
