@@ -1,5 +1,27 @@
 # ---------------------------------------------------------------------------
-# eco_check.tcl : worst slack of one mode on extracted parasitics
+# eco_check.tcl : extraction and timing of one ECO side
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# The technology LEF gives only the contact a resistance, so Via1 to TopVia2
+# are set to the kit's cut values before extraction, as sign-off sets them.
+# The nominal SPEF is written here and scaled per corner by eco.mk.
+if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
+    read_db $::env(ECO_EXTRACT_ODB)
+    foreach {layer ohms} $::env(ECO_CUT_RESISTANCE) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_EXTRACT_SPEF)
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Timing of one mode
 # ---------------------------------------------------------------------------
 
 set ::SIGNOFF_MODE $::env(ECO_CHECK_MODE)
@@ -17,16 +39,39 @@ set ::clock_tree_built 1
 read_sdc $::env(ITE_SDC)
 set_propagated_clock [all_clocks]
 
-# One extraction by the flow's rules serves both corners, for the source
-# and the result alike
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_CHECK_SPEF)
+    read_spef -corner $corner $::env(ECO_CHECK_SPEF_[string toupper $corner])
+}
+
+# Pins over the slew and the capacitance limit at one corner
+proc electrical_counts {corner} {
+    set file [file rootname $::env(ECO_CHECK_TABLE)]_$corner.rpt
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 4 -no_line_splits > $file
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set counts [dict create slew 0 capacitance 0]
+    set section ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+            continue
+        }
+        if {[string match "*(VIOLATED)" $line]} {
+            if {$section eq ""} {
+                error "eco_check.tcl: violation outside a section in $file: $line"
+            }
+            dict incr counts $section
+        }
+    }
+    return $counts
 }
 
 set handle [open $::env(ECO_CHECK_TABLE) w]
 foreach corner $::env(CORNERS) {
-    set line [format "%-10s %-5s %9.3f %9.3f" $::SIGNOFF_MODE $corner \
-        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    set counts [electrical_counts $corner]
+    set line [format "%-10s %-5s %9.3f %9.3f %5d %5d" $::SIGNOFF_MODE $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+        [dict get $counts slew] [dict get $counts capacitance]]
     puts $line
     puts $handle $line
 }
