@@ -35,6 +35,53 @@ proc unlock_cells {cells} {
     }
 }
 
+# Pins within a fraction of their slew or capacitance limit, at any corner
+proc electrical_pins {margin} {
+    set file $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
+    report_check_types -max_slew -max_capacitance -max_count 400 -digits 4 -no_line_splits > $file
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins {}
+    foreach line $lines {
+        if {[llength $line] >= 4 && [string is double -strict [lindex $line 1]]
+                && [string is double -strict [lindex $line 2]]} {
+            lassign $line pin limit value
+            if {$value > (1.0 - $margin) * $limit} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Next drive strength of the same function (sg13g2_buf_2 to sg13g2_buf_4)
+proc next_size {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> size] && $size > $drive && $size < $best_drive
+                && ![dont_use $name]} {
+            set best $name
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
 # ---------------------------------------------------------------------------
 # Views, database and constraints
 # ---------------------------------------------------------------------------
@@ -70,14 +117,6 @@ report_step loaded
 remove_fillers
 global_route -start_incremental
 
-# Nets that repair creates or changes lose their extracted parasitics, so
-# they are estimated from placement, while every untouched net keeps its
-# extracted values (estimate_parasitics would replace them all). Without a
-# source, repair_timing cannot buffer at all (RSZ-0075). The global routes
-# cannot serve either: the antenna diodes added after detailed routing are
-# missing from them (RSZ-0074).
-est::set_parasitics_src placement
-
 # ---------------------------------------------------------------------------
 # Scan shift pass: antenna diodes, hold of the crossings
 # ---------------------------------------------------------------------------
@@ -85,7 +124,14 @@ est::set_parasitics_src placement
 set block    [ord::get_db_block]
 set snapshot $::env(RESULTS_DIR)/6_0_eco_before.tcl
 
+# New nets are estimated from placement, while every untouched net keeps
+# its extracted values (estimate_parasitics would replace them all). Without
+# a source, repair_timing cannot buffer at all (RSZ-0075). The global routes
+# cannot serve either: the antenna diodes added after detailed routing are
+# missing from them (RSZ-0074).
 if {$mode eq "scan_shift"} {
+    est::set_parasitics_src placement
+
     set before [dict create]
     foreach instance [$block getInsts] {
         dict set before [$instance getName] [list [[$instance getMaster] getName] \
@@ -118,19 +164,81 @@ if {$mode eq "scan_shift"} {
 }
 
 # ---------------------------------------------------------------------------
-# Flow pass: hold
+# Flow pass: slew and capacitance
 # ---------------------------------------------------------------------------
 
 set handle [open $snapshot]
 lassign [read $handle] before net_pins
 close $handle
 
-# Neither repair_design nor setup repair runs here. Run r30's repair_design
-# counted the antenna diodes as loads, found 68 nets over the fanout limit
-# of 8 that had eight loads or fewer, and put 95 fanout buffers on them,
-# mostly sg13g2_buf_1 sized on placement estimates. Extracted, one of them
-# drove 460 fF with a 2.9 ns slew in the matcher, and setup fell from
-# -0.032 to -1.145 ns.
+# repair_design does not run. Run r30's counted the antenna diodes as loads,
+# found 68 nets over the fanout limit of 8 that had eight loads or fewer,
+# and put 95 fanout buffers on them, mostly sg13g2_buf_1 sized on placement
+# estimates. Extracted, one of them drove 460 fF with a 2.9 ns slew in the
+# matcher, and setup fell from -0.032 to -1.145 ns. The driver of each net
+# near its slew or capacitance limit is upsized instead. A resized cell
+# keeps its nets' extracted parasitics while no estimate source is set.
+set electrical_margin $::env(ECO_ELECTRICAL_MARGIN)
+for {set round 1} {$round <= 6} {incr round} {
+    set drivers {}
+    foreach name [electrical_pins $electrical_margin] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    set resized 0
+    foreach cell_name [lsort -unique $drivers] {
+        set master [get_name [get_lib_cells -of_objects [get_cells $cell_name]]]
+        set bigger [next_size $master]
+        if {$bigger eq ""} {
+            puts "eco: $cell_name ($master) has no larger size"
+            continue
+        }
+        replace_cell $cell_name $bigger
+        puts "eco: $cell_name $master -> $bigger"
+        incr resized
+    }
+    if {$resized == 0} {
+        break
+    }
+}
+report_step electrical
+
+# ---------------------------------------------------------------------------
+# Flow pass: setup
+# ---------------------------------------------------------------------------
+
+# Sizing first, on the extracted wires. Buffers come only where sizing
+# leaves a path short, and their nets are then estimated from placement.
+# A sizing pass can stop short on one endpoint (RSZ-0062) that the next
+# pass still improves, so passes repeat while they gain.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set worst [sta::worst_slack_cmd max]
+for {set pass 1} {$pass <= 4 && $worst < $setup_margin * 1e-9} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_pin_swap -repair_tns 100 -verbose
+    report_step repair_setup_sizing
+    set previous $worst
+    set worst [sta::worst_slack_cmd max]
+    if {$worst <= $previous + 1e-12} {
+        break
+    }
+}
+
+est::set_parasitics_src placement
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-9} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+    report_step repair_setup_buffers
+}
+
+# ---------------------------------------------------------------------------
+# Flow pass: hold
+# ---------------------------------------------------------------------------
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_step repair_hold
 
