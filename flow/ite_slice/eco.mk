@@ -85,7 +85,7 @@ slice-eco:
 # ---------------------------------------------------------------------------
 
 # Source and result are each extracted as above and timed alike, one
-# session for each mode with both corners. A corner of a mode fails when
+# session for each mode and corner. A corner of a mode fails when
 # its worst setup or hold slack falls more than ECO_MARGIN below the
 # source's, or below ECO_GUARD where the source had more, or when more pins
 # break the slew or capacitance limit than in the source. A failed result
@@ -108,14 +108,16 @@ slice-eco-check:
 	$(MAKE) --no-print-directory slice-eco-extract ECO_EXTRACT_FROM=$(ECO_CHECK_RESULT)/6_final.odb ECO_EXTRACT_TO=$(ECO_PARASITICS)/eco
 	for side in source eco; do \
 	    if [ $$side = source ]; then folder=$(ECO_CHECK_SOURCE); else folder=$(ECO_CHECK_RESULT); fi; \
-	    for mode in $(ECO_MODES); do \
-	        $(ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_ODB=$$folder/6_final.odb \
-	            ECO_CHECK_SPEF_SLOW=$(ECO_PARASITICS)/$${side}_slow.spef ECO_CHECK_SPEF_FAST=$(ECO_PARASITICS)/$${side}_fast.spef \
-	            ECO_CHECK_TABLE=$(ECO_REPORTS)/$(ECO_CHECK_NAME)_$${side}_$$mode.txt \
-	            RUN_SCRIPT=$(ROOT)/flow/ite_slice/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_CHECK_NAME)_$${side}_$$mode \
-	            run > /dev/null & \
+	    for corner in slow fast; do \
+	        for mode in $(ECO_MODES); do \
+	            $(ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$$folder/6_final.odb \
+	                ECO_CHECK_SPEF=$(ECO_PARASITICS)/$${side}_$$corner.spef \
+	                ECO_CHECK_TABLE=$(ECO_REPORTS)/$(ECO_CHECK_NAME)_$${side}_$${mode}_$$corner.txt \
+	                RUN_SCRIPT=$(ROOT)/flow/ite_slice/eco_check.tcl \
+	                RUN_LOG_NAME_STEM=$(ECO_CHECK_NAME)_$${side}_$${mode}_$$corner run > /dev/null & \
+	        done; \
+	        wait; \
 	    done; \
-	    wait; \
 	done
 	awk -v margin=$(ECO_MARGIN) -v guard=$(ECO_GUARD) -v modes=$(words $(ECO_MODES)) ' \
 	    function floor(before) { return (before < guard ? before : guard) - margin } \

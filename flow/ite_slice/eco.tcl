@@ -106,12 +106,16 @@ read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. Read before the SPEF, it picked another
+# register than sign-off does, and a phy input path that sign-off read at
+# -0.035 ns read +0.031 here (run r35).
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
 set ::clock_tree_built 1
 read_sdc $::env(ITE_SDC)
 set_propagated_clock [all_clocks]
-
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_step loaded
 
 remove_fillers
