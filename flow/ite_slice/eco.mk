@@ -60,6 +60,8 @@ endef
 # report and the GDS merge then run on the stage's 6_1_fill.odb as on any
 # routed variant. The result is then timed against the source and kept
 # only if it passes.
+# Margins cover the reroute of the changed nets, which moved the worst
+# setup slack by -0.029 and +0.020 ns in two runs on one slice (run r35)
 ECO_SETUP_MARGIN      ?= 0.05
 ECO_ELECTRICAL_MARGIN ?= 0.05
 

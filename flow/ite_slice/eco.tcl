@@ -188,6 +188,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach name [electrical_pins $electrical_margin] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
+            puts "eco: $name is a port, left to the port buffer"
             continue
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
