@@ -53,10 +53,12 @@ record says otherwise. A dash means that the stage was not reached.
    r30   ite_slice  ECO on the routed r29        -1.145    -48.9      met        \-        \-     1350 x 1755
    r31   ite_slice  hold and antenna ECO, r29    -0.031    -0.036     +0.048     \-        0      1350 x 1755
    r32   ite_top    trials on r29's databases    \-        \-         \-         \-        \-     L, 5550 x 4061
-   r34   ite_top    global route (trials, r33)   -2.63     -5513      -0.055     0         \-     L, 5550 x 4061
+   r33   ite_slice  routed, GDS, sign-off run    -0.331    -1.554     +0.061     696       0      1344.3 x 1747.6
+   r34   ite_top    global route (trials, r33)   -2.63     -5513      -0.055     0         \-     L, 5527.2 x 4047
+   r35   ite_slice  ECO on the routed r33        +0.073    0.000      +0.061     \-        0      1344.3 x 1747.6
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29, r30 and r31 give the sign-off figures (the top of r20 from
+Runs r12, r16, r18, r20, r28, r29, r30, r31, r33 and r35 give the sign-off figures (the top of r20 from
 its run so far, the tops of r28 and r29 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
