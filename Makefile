@@ -278,17 +278,17 @@ top-judge:
 
 OWN = $(BUILD)/own
 
-.PHONY: own-checks own-checks-bad flat-timing current-density slice-utilization ir-sum clock-report
-.PHONY: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
+.PHONY: own-checks own-checks-bad flat-timing current-density slice-utilization ir-sum clock-report antenna-strict
+.PHONY: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad antenna-strict-bad
 
 own-checks:
 	status=0; \
-	for check in flat-timing current-density slice-utilization ir-sum clock-report; do \
+	for check in flat-timing current-density slice-utilization ir-sum clock-report antenna-strict; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
-own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad
+own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum-bad antenna-strict-bad
 
 # Flat timing reads netlists written again from the final databases with
 # the antenna diodes kept, since each level's SPEF routes nets through them
@@ -355,6 +355,16 @@ clock-report:
 	done; \
 	exit $$status
 
+# Stricter copy of the kit's antenna deck on each level's GDS, one thread
+# each. The top takes over half an hour.
+antenna-strict:
+	status=0; \
+	python3 scripts/antenna_strict.py --gds $(SLICE_FINAL)/6_final.gds --top ite_slice \
+	    --out $(OWN)/antenna_strict/ite_slice || status=1; \
+	python3 scripts/antenna_strict.py --gds $(TOP_RESULTS)/6_final.gds --top ite_top \
+	    --out $(OWN)/antenna_strict/ite_top || status=1; \
+	exit $$status
+
 # Both bad inputs are timed in func at the slow corner alone, side by side:
 # a slice SPEF without nets, and slice 2 left without its SPEF
 FLAT_LEFT_OUT = $(foreach slice,0 1 3,u_slice_$(slice) $(SLICE_FINAL)/6_final.spef)
@@ -385,6 +395,13 @@ ir-sum-bad:
 	! python3 scripts/ir_sum.py --top tests/cases/ir_sum_over_budget_top.json \
 	    --slice tests/cases/ir_sum_over_budget_slice.json --summary $(OWN)/cases/ir_sum_over_budget.txt
 	grep -q "^FAIL VDD " $(OWN)/cases/ir_sum_over_budget.txt
+
+antenna-strict-bad:
+	mkdir -p $(OWN)/cases
+	klayout -zz -r tests/cases/antenna_strict_long_wire.py -rd gds=$(OWN)/cases/antenna_strict_long_wire.gds
+	! python3 scripts/antenna_strict.py --gds $(OWN)/cases/antenna_strict_long_wire.gds --top antenna_long_wire \
+	    --out $(OWN)/cases/antenna_strict_long_wire
+	grep -q "^FAIL  *Ant.b_Metal2  *8[0-9][0-9]\.[0-9]*  antenna_long_wire" $(OWN)/cases/antenna_strict_long_wire/summary.txt
 
 # ---------------------------------------------------------------------------
 # Layout pictures for runs/
