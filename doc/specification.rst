@@ -619,4 +619,6 @@ out and their results are in the model-checking document.
 Each level has a sign-off configuration. Besides the sign-off command's checks, project
 scripts cover scan shift through every chain, a four-state reset simulation, a four-state
 power-off simulation of the netlist with slices 2 and 3 forced unknown, flat timing,
-utilization and current density. Sign-off status is recorded in the README.
+utilization, current density, and a stricter copy of the kit's antenna deck on each level's
+GDS, in which an antenna ratio up to 220 against the limit of 200 may stand. Sign-off status
+is recorded in the README.

@@ -110,6 +110,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make checks` | own four-state reset, scan shift and power-off simulations |
 | `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the thread count of each step is pinned in the Makefile |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
+| `make antenna-strict`, `make antenna-strict-bad` | a stricter copy of the kit's antenna deck, written at run time, on the routed slice's and the merged top's GDS, one thread each; unlike the kit's deck, it counts no diode that only a higher metal joins, so that it shows the nets across the slice's edge that `check_antennas` and sign-off can miss, and fails on a ratio above 220 (limit 200), on any other rule's marker, and when it can't run; its bad input is an inverter whose input is joined by 1000 um of Metal2 to nothing but a Metal3 stub; both are part of `make own-checks` and `make own-checks-bad` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, the resolved SDC of each mode, UPF, pin orders and the power summary of both levels, collected from one run's build into `build/handoff` with a manifest of sizes, checksums, run and commit (`make handoff HANDOFF_RUN=r29`; the run's build by `BUILD` or the results variables); it reruns no step of the flow and stops on a missing input |
 
 ## Layout of the repository
