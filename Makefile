@@ -356,7 +356,7 @@ clock-report:
 	exit $$status
 
 # Stricter copy of the kit's antenna deck on each level's GDS, one thread
-# each. The top takes over half an hour.
+# each. Run r33's routed slice took 19 minutes and 4.2 GB.
 antenna-strict:
 	status=0; \
 	python3 scripts/antenna_strict.py --gds $(SLICE_FINAL)/6_final.gds --top ite_slice \
