@@ -271,6 +271,12 @@ def main():
     if not markers:
         lines.append("(no markers)")
 
+    # Deep mode reports a marker of a placed cell once, in that cell
+    subcells = sorted({marker["cell"] for marker in markers} - {args.top})
+    if subcells:
+        lines += ["", f"Markers in {', '.join(subcells)} are given once, in that cell's coordinates, "
+                      "and stand for every placement of it."]
+
     lines += ["", "Markers, highest ratio first (FAIL: over 220, or a rule without an allowance):"]
     ordered = sorted(markers, key=lambda marker: -(marker["ratio"] if marker["ratio"] is not None else float("inf")))
     for marker in ordered:
