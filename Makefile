@@ -356,7 +356,9 @@ clock-report:
 	exit $$status
 
 # Stricter copy of the kit's antenna deck on each level's GDS, one thread
-# each. Run r33's routed slice took 19 minutes and 4.2 GB.
+# each. Run r33's routed slice took 19 minutes and 4.2 GB. The top's run on
+# r33 was stopped after 9 minutes at 5.8 GB, still growing, when the machine
+# ran short of memory beside the top's sign-off, so run it only after that.
 antenna-strict:
 	status=0; \
 	python3 scripts/antenna_strict.py --gds $(SLICE_FINAL)/6_final.gds --top ite_slice \
