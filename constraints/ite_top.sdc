@@ -190,13 +190,16 @@ if {$mode eq "flow"} {
     set_input_delay {*}$clk_outside 0.0 [get_ports scan_en]
 
     # Implementation mode only: scan_en moves only between shift and
-    # capture on the shift clock. Sign-off times it in scan_shift at 40 ns
-    # and holds it constant in every other mode, so its setup is not timed
-    # at the functional rate here, and its hold still is. At that rate the
-    # paths into the slices cannot be met, since the slice's view puts its
-    # own scan_en tree into a setup time of 4.6 ns, and the repair at run
-    # r33's global route spent its rounds on them at -2.76 ns.
-    set_false_path -setup -from [get_ports scan_en]
+    # capture on the shift clock, and sign-off times it in scan_shift at
+    # 40 ns. Its paths into the slices' scan_en pins cannot be met at the
+    # functional rate, since the slice's view puts its own scan_en tree into
+    # a setup time of 4.6 ns, and the repair at run r33's global route spent
+    # its rounds on them at -2.76 ns, so their setup is not timed here. The
+    # top's own scan_en tree stays timed at the functional rate: without
+    # that, repair left it a chain of 100 buf_1 stages behind fanout
+    # buffers, and scan shift missed setup by 16.3 ns at sign-off (run r33).
+    set_false_path -setup -from [get_ports scan_en] \
+        -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ite_slice"] -filter "lib_pin_name == scan_en"]
 }
 
 if {$mode eq "flow"} {
