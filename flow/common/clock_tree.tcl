@@ -735,3 +735,177 @@ if {[info exists ::ite_partition_clocks] && [llength $::ite_partition_clocks] > 
         clock_tree_report $main_port $main_pins $latencies $mean
     }
 }
+
+# ---------------------------------------------------------------------------
+# Early registers
+# ---------------------------------------------------------------------------
+
+# Registers listed in ITE_CLOCK_EARLY_SINKS (instance pattern, then the lead
+# over their clock's register mean at the slow and the fast corner) leave
+# their leaf for a branch of their own, tapped from the deepest buffer of
+# their clock path that can still reach them by the target. Delay buffers
+# ahead of the branch then bring it to the target at both corners. On run
+# r33's tree the switched slices' reset register u_power_ctrl/power[1] sat
+# at the end of ten tree levels that wander 1.6 mm across the west arm and
+# missed the slices' recovery time at rst_n by 1.01 ns, and the tree builder
+# clustered the phy clamp enables in the south strip with registers 1.8 mm
+# north of them, so that they were clocked 0.95 ns after the mean.
+
+# Clock buffers above the pin, nearest first, up to the port's root buffer.
+# A cell that is not a buffer ends the walk, since a branch must stay below
+# any clock gate.
+proc clock_tree_ancestors {iterm} {
+    set ancestors {}
+    while {1} {
+        set driver [clock_tree_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        lappend ancestors $driver
+        set iterm [$driver findITerm A]
+        set above [clock_tree_driver [$iterm getNet]]
+        if {$above eq ""} break
+    }
+    return $ancestors
+}
+
+# A clock buffer left without loads goes, and so does each one above it
+# that it leaves without loads
+proc clock_tree_prune {net} {
+    set block [ord::get_db_block]
+    while {1} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { incr loads }
+        }
+        set driver [clock_tree_driver $net]
+        if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" ||
+            ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return
+        }
+        set above [[$driver findITerm A] getNet]
+        puts "clock_tree.tcl: [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARLY_SINKS)] > 0} {
+    estimate_parasitics -placement
+
+    # Sinks by clock and lead
+    set early_sets {}
+    foreach {pattern lead_slow lead_fast} $::env(ITE_CLOCK_EARLY_SINKS) {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] == 0} {
+            error "clock_tree.tcl: early sink pattern $pattern matches no instance"
+        }
+        foreach cell $cells {
+            set inst [sta::sta_to_db_inst $cell]
+            set clock_pin ""
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                    set clock_pin $iterm
+                }
+            }
+            if {$clock_pin eq ""} {
+                error "clock_tree.tcl: early sink [$inst getName] has no connected clock pin"
+            }
+            set ancestors [clock_tree_ancestors $clock_pin]
+            set root_input [[lindex $ancestors end] findITerm A]
+            set port [[$root_input getNet] getName]
+            if {$port ni $::env(ITE_CLOCK_PORTS)} {
+                error "clock_tree.tcl: early sink [$inst getName] is not on a plain buffer path from a clock port"
+            }
+            lassign [$clock_pin getAvgXY] found sink_x sink_y
+            dict lappend early_sets [list $port $lead_slow $lead_fast] [list $clock_pin $sink_x $sink_y]
+        }
+    }
+
+    # Branches
+    set stage [expr {2 * [lindex $delay_steps 0]}]
+    set early_pins {}
+    set early_targets {}
+    set early_groups {}
+    set branch 0
+    dict for {key sinks} $early_sets {
+        lassign $key port lead_slow lead_fast
+        set port_mean [clock_tree_register_mean $port]
+        set target_slow [expr {[lindex $port_mean 0] - $lead_slow}]
+        set target_fast [expr {[lindex $port_mean 1] - $lead_fast}]
+        foreach group [clock_tree_cut $sinks $leaf_span] {
+            set pins [lmap sink $group {set pin "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
+            set late 0.0
+            foreach pin $pins {
+                set late [expr {max($late, [lindex [clock_tree_nominal $pin] 0])}]
+            }
+            if {$late <= $target_slow} {
+                puts [format "clock_tree.tcl: %s already at %.3f ns against %.3f (slow)" [join $pins] $late $target_slow]
+                continue
+            }
+
+            # Deepest tap whose estimate, a stage per leg, meets the target
+            # with one stage to spare
+            set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+            set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+            set ancestors [clock_tree_ancestors [lindex $group 0 0]]
+            set tap [lindex $ancestors end]
+            foreach ancestor $ancestors {
+                lassign [$ancestor getLocation] tap_x tap_y
+                set length [expr {abs($tap_x / double($dbu) - $center_x) + abs($tap_y / double($dbu) - $center_y)}]
+                set legs [expr {max(1, int(ceil($length / $trunk_leg)))}]
+                set estimate [expr {[lindex [clock_tree_nominal [$ancestor getName]/X] 0] + ($legs + 1) * $stage}]
+                if {$estimate <= $target_slow} {
+                    set tap $ancestor
+                    break
+                }
+            }
+
+            set old_nets [lsort -unique [lmap sink $group {[lindex $sink 0] getNet}]]
+            set name clkbuf_early_$branch
+            clock_tree_buffer [[$tap findITerm X] getNet] $tap $group $name
+            set repeaters [clock_tree_repeat [$block findInst $name] $trunk_leg $clock_buffer]
+            foreach net $old_nets {
+                clock_tree_prune $net
+            }
+            puts [format "clock_tree.tcl: %s from %s through %d repeaters, target %.3f / %.3f ns (slow / fast)" \
+                [join $pins] [$tap getName] $repeaters $target_slow $target_fast]
+            lappend early_pins $name/A
+            dict set early_groups $name/A $pins
+            dict set early_targets $name/A [list $target_slow $target_fast]
+            incr branch
+        }
+    }
+
+    # Delay ahead of each branch, against the branch input's share of the target
+    if {[llength $early_pins] > 0} {
+        estimate_parasitics -placement
+        set targets {}
+        dict for {pin target} $early_targets {
+            set input [clock_tree_nominal $pin]
+            set sink_slow 0.0
+            set sink_fast 0.0
+            foreach sink [dict get $early_groups $pin] {
+                lassign [clock_tree_nominal $sink] slow fast
+                set sink_slow [expr {max($sink_slow, $slow)}]
+                set sink_fast [expr {max($sink_fast, $fast)}]
+            }
+            dict set targets $pin [list [expr {[lindex $target 0] - $sink_slow + [lindex $input 0]}] \
+                                        [expr {[lindex $target 1] - $sink_fast + [lindex $input 1]}]]
+        }
+        clock_tree_settle $early_pins delaybuf_early_ $targets
+        dict for {pin sinks} $early_groups {
+            foreach sink $sinks {
+                lassign [clock_tree_nominal $sink] slow fast
+                lassign [dict get $early_targets $pin] target_slow target_fast
+                puts [format "clock_tree.tcl: %s at %.3f / %.3f ns, %+.3f / %+.3f ns from its target (slow / fast), %d delay buffers" \
+                    $sink $slow $fast [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] \
+                    [llength [clock_tree_chain $pin delaybuf_early_]]]
+            }
+        }
+    }
+    if {[info exists main_pins]} {
+        set mean [clock_tree_register_mean $main_port]
+        puts [format "clock_tree.tcl: %s registers at %.3f / %.3f ns (slow / fast) after the early branches" $main_port {*}$mean]
+        clock_tree_report $main_port $main_pins $latencies $mean
+    }
+}
