@@ -822,7 +822,7 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
     }
 
     # Branches
-    set stage [expr {2 * [lindex $delay_steps 0]}]
+    set stage [expr {1.25 * [lindex $delay_steps 0]}]
     set early_pins {}
     set early_targets {}
     set early_groups {}
@@ -844,7 +844,9 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
             }
 
             # Deepest tap whose estimate, a stage per leg, meets the target
-            # with one stage to spare
+            # with one stage to spare. A tap higher up than needed is made
+            # up with delay buffers, but leaves a longer clock path apart
+            # from the other registers.
             set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
             set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
             set ancestors [clock_tree_ancestors [lindex $group 0 0]]
@@ -863,6 +865,10 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
             set old_nets [lsort -unique [lmap sink $group {[lindex $sink 0] getNet}]]
             set name clkbuf_early_$branch
             clock_tree_buffer [[$tap findITerm X] getNet] $tap $group $name
+
+            # insert_buffer stops on EST-0104 after a bare odb edit of
+            # estimated nets, so the estimate is made again first
+            estimate_parasitics -placement
             set repeaters [clock_tree_repeat [$block findInst $name] $trunk_leg $clock_buffer]
             foreach net $old_nets {
                 clock_tree_prune $net
