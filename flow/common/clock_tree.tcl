@@ -843,8 +843,8 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
                 continue
             }
 
-            # Deepest tap whose estimate, a stage per leg, meets the target
-            # with one stage to spare. A tap higher up than needed is made
+            # Deepest tap whose estimate, a stage per leg and one for the
+            # buffer at the tap, meets the target with one stage to spare. A tap higher up than needed is made
             # up with delay buffers, but leaves a longer clock path apart
             # from the other registers.
             set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
@@ -855,7 +855,7 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
                 lassign [$ancestor getLocation] tap_x tap_y
                 set length [expr {abs($tap_x / double($dbu) - $center_x) + abs($tap_y / double($dbu) - $center_y)}]
                 set legs [expr {max(1, int(ceil($length / $trunk_leg)))}]
-                set estimate [expr {[lindex [clock_tree_nominal [$ancestor getName]/X] 0] + ($legs + 1) * $stage}]
+                set estimate [expr {[lindex [clock_tree_nominal [$ancestor getName]/X] 0] + ($legs + 2) * $stage}]
                 if {$estimate <= $target_slow} {
                     set tap $ancestor
                     break
@@ -870,6 +870,18 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
             # estimated nets, so the estimate is made again first
             estimate_parasitics -placement
             set repeaters [clock_tree_repeat [$block findInst $name] $trunk_leg $clock_buffer]
+
+            # A buffer at the tap keeps the first leg's wire off the tap's
+            # net. Without it the legs off the register tree's upper levels
+            # put the top's register mean 0.055 ns later at the slow corner.
+            set head [$block findInst $name]
+            while {[clock_tree_driver [[$head findITerm A] getNet]] ne $tap} {
+                set head [clock_tree_driver [[$head findITerm A] getNet]]
+            }
+            lassign [$tap getLocation] tap_x tap_y
+            insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell $clock_buffer \
+                -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+                -buffer_name clkbuf_early_tap -net_name clkbuf_early_leg
             foreach net $old_nets {
                 clock_tree_prune $net
             }
