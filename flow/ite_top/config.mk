@@ -154,14 +154,14 @@ export ITE_CLOCK_WIRE_LAYER     = Metal4
 # register mean at slow and fast. The switched slices' reset register must
 # launch early enough for the slice view's 2.66 ns recovery time at rst_n,
 # with the slices leading the mean as set above. The reset synchronizer's
-# output and the phy clamp enables only need to be on time, and the ring
-# bypass registers take their hold from slice 1's ring outputs.
+# output, which also reaches rst_n, and the phy clamp enables only need to
+# be on time. The ring bypass registers stay on the ring_clk tree 0.6 ns
+# after its mean: their paths have 7 ns of setup slack, and moved to the
+# mean they traded the hold from slice 1's ring outputs into them (-0.23 ns
+# at fast) for a miss of -0.27 ns into the top's ring output (run r36).
 export ITE_CLOCK_EARLY_SINKS = u_power_ctrl/power[1]*    1.20 0.53 \
                                u_rst_sync/stage2*        0.20 0.09 \
-                               u_power_ctrl/isolate_phy* 0.10 0.04 \
-                               u_power_ctrl/bypass*      0.00 0.00 \
-                               u_power_ctrl/beat*        0.00 0.00 \
-                               u_power_ctrl/in_flight*   0.00 0.00
+                               u_power_ctrl/isolate_phy* 0.10 0.04
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
