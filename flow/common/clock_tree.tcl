@@ -745,11 +745,11 @@ if {[info exists ::ite_partition_clocks] && [llength $::ite_partition_clocks] > 
 # their leaf for a branch of their own, tapped from the deepest buffer of
 # their clock path that can still reach them by the target. Delay buffers
 # ahead of the branch then bring it to the target at both corners. On run
-# r33's tree the switched slices' reset register u_power_ctrl/power[1] sat
-# at the end of ten tree levels that wander 1.6 mm across the west arm and
-# missed the slices' recovery time at rst_n by 1.01 ns, and the tree builder
-# clustered the phy clamp enables in the south strip with registers 1.8 mm
-# north of them, so that they were clocked 0.95 ns after the mean.
+# r33's tree the switched slices' reset register u_power_ctrl/power[1],
+# clocked at the mean, missed the slices' recovery time at rst_n by 1.01 ns,
+# since the slices' registers lead the mean. The tree builder clustered the
+# phy clamp enables in the south strip with registers 1.8 mm north of them,
+# so that they were clocked 0.95 ns after the mean.
 
 # Clock buffers above the pin, nearest first, up to the port's root buffer.
 # A cell that is not a buffer ends the walk, since a branch must stay below
@@ -833,7 +833,7 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
         set target_slow [expr {[lindex $port_mean 0] - $lead_slow}]
         set target_fast [expr {[lindex $port_mean 1] - $lead_fast}]
         foreach group [clock_tree_cut $sinks $leaf_span] {
-            set pins [lmap sink $group {set pin "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
+            set pins [lmap sink $group {format %s/%s [[[lindex $sink 0] getInst] getName] [[[lindex $sink 0] getMTerm] getName]}]
             set late 0.0
             foreach pin $pins {
                 set late [expr {max($late, [lindex [clock_tree_nominal $pin] 0])}]
@@ -844,9 +844,9 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
             }
 
             # Deepest tap whose estimate, a stage per leg and one for the
-            # buffer at the tap, meets the target with one stage to spare. A tap higher up than needed is made
-            # up with delay buffers, but leaves a longer clock path apart
-            # from the other registers.
+            # buffer at the tap, meets the target with one stage to spare.
+            # A tap higher up than needed is made up with delay buffers, but
+            # leaves a longer clock path apart from the other registers.
             set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
             set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
             set ancestors [clock_tree_ancestors [lindex $group 0 0]]
