@@ -14,7 +14,8 @@ from a copy of its ``3_place.odb``, on a copy of its tree-stage slice views, at 
 (variant ``clk_early``, commit 351fd98). ``clock_tree.tcl`` now gives the registers listed in
 ``ITE_CLOCK_EARLY_SINKS`` a branch of their own. The slices' reset pins and the phy outputs
 behind the clamps of slices 2 and 3 now meet setup at the tree stage, and the slices' clock pins
-are unchanged.
+are unchanged. The tree step run again from the record's own commit (variant ``clk_final``)
+wrote the same database, with an equal SHA-1.
 
 Both tree databases were timed the same way: one corner a session, placement parasitics with
 the wire values of ``layer_rc.tcl``, the top SDC read after the estimate with
@@ -78,14 +79,14 @@ without loads is removed. Table 3-1 gives the entries and what the tree step bui
 
 .. table:: Table 3-1. Early branches on run r36's tree
 
-   ================================  ==========  ======================  =========  ======
-   Register                          Lead (ns)   Tap                     Repeaters  Delay
-   ================================  ==========  ======================  =========  ======
-   ``u_power_ctrl/power[1]``         1.20 0.53   ``delaybuf_77_clk``     5          1
-   ``u_rst_sync/stage2``             0.20 0.09   ``clkbuf_3_5_1``        1          1
-   ``u_power_ctrl/isolate_phy[0]``   0.10 0.04   ``clkbuf_1_1_1``        7          2
-   ``u_power_ctrl/isolate_phy[1]``   0.10 0.04   ``clkbuf_1_1_0``        9          0
-   ================================  ==========  ======================  =========  ======
+   ===============================  =========  =========================  =========  =====
+   Register                         Lead (ns)  Tap                        Repeaters  Delay
+   ===============================  =========  =========================  =========  =====
+   ``u_power_ctrl/power[1]``        1.20 0.53  ``delaybuf_77_clk``        5          1
+   ``u_rst_sync/stage2``            0.20 0.09  ``clkbuf_3_5_1_clk_regs``  1          1
+   ``u_power_ctrl/isolate_phy[0]``  0.10 0.04  ``clkbuf_1_1_1_clk_regs``  7          2
+   ``u_power_ctrl/isolate_phy[1]``  0.10 0.04  ``clkbuf_1_1_0_clk_regs``  9          0
+   ===============================  =========  =========================  =========  =====
 
 Two trials on the way were kept out. Without the buffer at the tap, the first leg's wire loaded
 the register tree's upper levels and put the top's mean 0.055 ns later (4.423 against 4.368 ns in
