@@ -1,0 +1,420 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : repair of the routed top on extracted parasitics
+# ---------------------------------------------------------------------------
+
+set started [clock seconds]
+
+proc report_step {step} {
+    puts [format "eco: %-20s %6d s  setup %7.3f ns  TNS %9.3f ns  hold %7.3f ns  slew %4d  cap %4d" \
+        $step [expr {[clock seconds] - $::started}] \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc pin_names {net} {
+    lsort [lmap term [$net getITerms] {
+        list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]
+}
+
+proc lock_placed_cells {} {
+    set locked {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[$instance getPlacementStatus] eq "PLACED"} {
+            $instance setPlacementStatus LOCKED
+            lappend locked $instance
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {cells} {
+    foreach instance $cells {
+        $instance setPlacementStatus PLACED
+    }
+}
+
+# Nets that differ from the snapshot: new, or with other pins
+proc changed_nets {block net_pins} {
+    set changed [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pin_names $net])} {
+            dict set changed $name $net
+        }
+    }
+    return $changed
+}
+
+# repair_timing switches a routed design's parasitics to detailed routing,
+# under which every net that it changes loses its wire and is timed as a
+# bare pin load. It is made to take the design as unrouted, so that those
+# nets are estimated from placement instead.
+proc repair_timing_placed {args} {
+    rename ::design_is_routed ::ite_design_is_routed
+    proc ::design_is_routed {args} {
+        return 0
+    }
+    set status [catch {repair_timing {*}$args} result]
+    rename ::design_is_routed {}
+    rename ::ite_design_is_routed ::design_is_routed
+    if {$status} {
+        error $result
+    }
+    return $result
+}
+
+# Isolation stays as the power intent has it. The clamps keep their size,
+# since the SDC finds them by cell and name, and no buffer may stand
+# between a switched slice's output and its clamp in the always-on domain.
+# The hold is set only around repair: a diode on such a net is allowed.
+proc hold_isolation {held} {
+    set count 0
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {![string match *_clamp* [$instance getName]]} {
+            continue
+        }
+        $instance setDoNotTouch $held
+        incr count
+        foreach term [$instance getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal]} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+                    $net setDoNotTouch $held
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Endpoints whose slack of one kind (min or max) lies below a limit
+proc endpoints_below {kind limit} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay $kind -slack_max $limit \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$path_end pin]
+    }
+    return $pins
+}
+
+# ---------------------------------------------------------------------------
+# Views, database and constraints
+# ---------------------------------------------------------------------------
+
+# The stage runs twice on the source, first in scan_shift, then in func.
+# Only scan_shift times hold across the clk and ring_clk crossings and along
+# the chains, and one session cannot hold two modes, since the port budgets
+# of the first SDC cannot be replaced. mbist has the func constraints, and
+# func_sw_off only removes paths, so the func pass serves both. The flow
+# mode is not used: it times the free scan_en at the functional rate and
+# adds hold uncertainty at the slices' clock pins for their early views.
+set mode $::env(ECO_MODE)
+set ::SIGNOFF_MODE $mode
+
+# The slice is timed on the routed slice's views, as sign-off times it;
+# the flow's own lists name the early views that placement and routing used
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        if {[string match ite_slice_*.lib [file tail $library]]} {
+            set library [file join $::env(ECO_VIEWS) [file tail $library]]
+        }
+        read_liberty -corner $corner $library
+    }
+}
+
+# Fillers go before any parasitics exist: removed later, they leave the
+# estimator in a state that stops single-net repair (EST-0104)
+read_db $::env(ECO_ODB)
+remove_fillers
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(ITE_SDC)
+set_propagated_clock [all_clocks]
+
+# A placement estimate of every net comes first, since estimating a single
+# net later crashes the estimator when it has never run (signal 11 in
+# computeAverageCutResistance). The SPEF then replaces it on every net that
+# it holds.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+est::set_parasitics_src placement
+
+set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+
+# ---------------------------------------------------------------------------
+# Scan shift pass: hold of the chains and crossings
+# ---------------------------------------------------------------------------
+
+set snapshot $::env(RESULTS_DIR)/6_0_eco_before.tcl
+
+if {$mode eq "scan_shift"} {
+    report_step loaded
+
+    set before [dict create]
+    foreach instance [$block getInsts] {
+        dict set before [$instance getName] [list [[$instance getMaster] getName] \
+            [$instance getLocation] [$instance getOrient]]
+    }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set net_pins [$net getName] [pin_names $net]
+        }
+    }
+    set handle [open $snapshot w]
+    puts $handle [list $before $net_pins]
+    close $handle
+
+    # New buffers are legalized and routed by the func pass
+    puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
+    repair_timing_placed -hold -hold_margin $hold_margin -verbose
+    hold_isolation 0
+    report_step repair_hold_shift
+
+    write_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Func pass: parasitics of the shift pass's nets
+# ---------------------------------------------------------------------------
+
+set handle [open $snapshot]
+lassign [read $handle] before net_pins
+close $handle
+
+# The source's SPEF gives a net that the shift pass split its old wire,
+# without a node at the new buffer's pin, and a new net nothing at all.
+# Those nets are estimated from placement, every other net keeps its
+# extraction, as in repair below.
+set shift_nets [changed_nets $block $net_pins]
+foreach net [dict values $shift_nets] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+puts "eco: [dict size $shift_nets] nets of the shift pass estimated"
+report_step loaded
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Antenna diodes
+# ---------------------------------------------------------------------------
+
+# Diodes on the nets that the source left over the antenna ratio. Every
+# placed cell is locked, so that only the diodes are legalized, and jumpers
+# are not used, since they would reroute the net's other layers.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_source.log]
+puts "eco: $antenna_nets nets over the antenna ratio in the source"
+if {$antenna_nets > 0} {
+    set locked [lock_placed_cells]
+    repair_antennas -diode_only
+    unlock_cells $locked
+}
+report_step antenna_diodes
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+
+# Only the nets that miss a limit are repaired. repair_design would work on
+# the whole top and count the antenna diodes as loads against the fanout
+# limit of 8, which sign-off sets aside; on the slice that put 95 needless
+# buffers into the matcher. The margins cover the placement estimate that
+# the repaired nets then carry until they are routed.
+puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
+
+set slew_margin 20
+set cap_margin  20
+set violators $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+}
+
+set electrical [dict create]
+set handle [open $violators]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -of_objects $pin]
+    } else {
+        set net [sta::find_net [[[$block findBTerm $name] getNet] getName]]
+    }
+    dict set electrical [[sta::sta_to_db_net $net] getName] $net
+}
+close $handle
+
+# Clock nets belong to the tree and stay as they are
+set repaired 0
+foreach name [dict keys $electrical] {
+    if {[dict exists $clock_nets $name]} {
+        puts "eco: clock net $name over a limit, left to the tree"
+        continue
+    }
+    rsz::repair_net_cmd [dict get $electrical $name] 0 $slew_margin $cap_margin
+    incr repaired
+}
+puts "eco: $repaired nets repaired for slew or capacitance"
+report_step repair_electrical
+
+# ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+
+# Sizing and buffering alone, so that no other cell has to move: no gate
+# cloning, pin swaps or buffer removal, and no last-gasp pass
+repair_timing_placed -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,buffer,split" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
+report_step repair_setup
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+
+repair_timing_placed -hold -hold_margin $hold_margin -verbose
+report_step repair_hold
+
+# repair_timing can leave a few endpoints short of the margin (RSZ-0064),
+# mostly slice and SRAM inputs fed straight from a port or a register. Each
+# gets a delay cell at its pin where its setup keeps a nanosecond, which is
+# more than the cell costs at the slow corner.
+set hold_cell sg13g2_dlygate4sd1_1
+set dbu       [$block getDbUnitsPerMicron]
+set padded    0
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach pin [endpoints_below min $hold_margin] {
+        if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+            continue
+        }
+        lappend short $pin
+    }
+    if {[llength $short] == 0} {
+        break
+    }
+    foreach pin $short {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_hold -net_name eco_hold_net
+        incr padded
+    }
+}
+puts "eco: $padded delay cells at endpoints under the hold margin"
+hold_isolation 0
+report_step hold_cells
+
+# ---------------------------------------------------------------------------
+# Legalization of new cells
+# ---------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $before $name] && [$instance getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Wires of changed nets
+# ---------------------------------------------------------------------------
+
+# A net is rerouted when its pins changed, or when one of its cells is new,
+# resized or moved. Every other net keeps its wires. The shift pass's nets
+# changed in another session, so the global router is told of them.
+set changed_cells {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    set now  [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed_cells $instance
+    }
+}
+
+set rerouted [changed_nets $block $net_pins]
+foreach instance $changed_cells {
+    foreach term [$instance getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+
+foreach net [dict values $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    grt::add_net_to_route $net
+}
+puts "eco: [llength $changed_cells] cells new, resized or moved, [dict size $rerouted] nets rerouted"
+
+global_route -end_incremental
+report_step global_route
+
+# ---------------------------------------------------------------------------
+# Detailed routing and antennas
+# ---------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
+detailed_route {*}$route_args
+report_step detailed_route
+
+# A rerouted net can break the antenna rule again. Any net over the ratio
+# gets diodes, with the cells locked as before, and each round reruns the
+# whole detailed route.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_routed.log]
+puts "eco: $antenna_nets nets over the antenna ratio after routing"
+
+if {$antenna_nets > 0} {
+    set locked [lock_placed_cells]
+    repair_antennas -diode_only
+    unlock_cells $locked
+    detailed_route {*}$route_args
+    report_step antenna_repair
+}
+
+# ---------------------------------------------------------------------------
+# Fill and results
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+report_step written
