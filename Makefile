@@ -132,6 +132,9 @@ top-floorplan-check-bad:
 # ECO stage on the routed slice (not part of the whole run)
 include flow/ite_slice/eco.mk
 
+# ECO stage on the routed top (not part of the whole run yet)
+include flow/ite_top/eco.mk
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------

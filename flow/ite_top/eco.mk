@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# eco.mk : repair stage on the routed top database
+# ---------------------------------------------------------------------------
+
+# The stage reads a routed variant of the top and writes variant eco beside
+# it. The parasitics default to the flow's own extraction of the source,
+# and a run can point TOP_ECO_SPEF_SLOW and TOP_ECO_SPEF_FAST at sign-off's
+# per corner. Placement and routing used the slice's early views, which
+# the final report and the GDS merge keep, while repair and the check time
+# the slice on its routed views (SLICE_VIEWS), as sign-off does.
+TOP_ECO_WORK        ?= $(BUILD)/flow_top
+TOP_ECO_SOURCE      ?= $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
+TOP_ECO_SPEF_SLOW   ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_SPEF_FAST   ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_HOLD_MARGIN ?= 0.06
+TOP_ECO_RESULTS      = $(TOP_ECO_WORK)/results/ihp-sg13g2/ite_top/eco
+TOP_ECO_LOGS         = $(TOP_ECO_WORK)/logs/ihp-sg13g2/ite_top/eco
+TOP_ECO_REPORTS      = $(TOP_ECO_WORK)/reports/ihp-sg13g2/ite_top/eco
+TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ite_top/config.mk \
+                       FLOW_VARIANT=eco WORK_HOME=$(TOP_ECO_WORK) SLICE_VIEWS=$(TOP_VIEWS) \
+                       SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds ECO_VIEWS=$(SLICE_VIEWS) \
+                       NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
+TOP_ECO_PASS         = ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
+                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl
+
+.PHONY: top-eco top-eco-final top-eco-check top-eco-check-bad
+
+# The stage runs twice on one snapshot of the source (see eco.tcl): the
+# scan_shift pass adds hold buffers, the func pass adds antenna diodes,
+# repairs slew, capacitance, setup and hold, and reroutes the nets that
+# changed. The netlist of synthesis and the flow's SDC come with the
+# source, so that the variant is whole for sign-off, and the final report
+# and the GDS merge then run on the stage's 6_1_fill.odb as on any routed
+# variant. The result is then timed against the source and kept only if
+# it passes.
+top-eco:
+	test -f $(SLICE_VIEWS)/ite_slice_slow.lib -a -f $(SLICE_VIEWS)/ite_slice_fast.lib
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_PASS) \
+	    RUN_LOG_NAME_STEM=6_0_eco_shift run
+	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb $(TOP_ECO_PASS) \
+	    RUN_LOG_NAME_STEM=6_0_eco_func run
+	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report
+	$(TOP_ECO_FLOW) do-gds
+	$(MAKE) top-eco-check
+
+# For the whole run: the variant that sign-off, the views and the own
+# checks should read goes to $(BUILD)/top_variant, eco where the stage
+# passed its check, else the flow's
+top-eco-final:
+	mkdir -p $(BUILD)/logs
+	if $(MAKE) top-eco > $(BUILD)/logs/top_eco.log 2>&1; then echo eco; else echo $(TOP_VARIANT); fi > $(BUILD)/top_variant
+	tail -14 $(BUILD)/logs/top_eco.log
+
+# ---------------------------------------------------------------------------
+# Check of the result against the source
+# ---------------------------------------------------------------------------
+
+# Source and result are timed alike in every sign-off mode, each on its
+# flow extraction (the final report's 6_final.spef), one session for each
+# mode with both corners, four sessions at a time. A corner of a mode fails
+# when its worst setup or hold slack falls more than TOP_ECO_MARGIN below
+# the source's, or below TOP_ECO_GUARD where the source had more. A failed
+# result is renamed, so that no later step takes it.
+TOP_ECO_MODES        = func func_sw_off scan_shift mbist
+TOP_ECO_MARGIN      ?= 0.010
+TOP_ECO_GUARD       ?= 0.100
+TOP_ECO_CHECK_SOURCE ?= $(TOP_ECO_SOURCE)
+TOP_ECO_CHECK_RESULT ?= $(TOP_ECO_RESULTS)
+TOP_ECO_CHECK_OUT    ?= $(TOP_ECO_REPORTS)
+TOP_ECO_TABLE         = $(TOP_ECO_CHECK_OUT)/6_eco_check.txt
+
+top-eco-check:
+	mkdir -p $(TOP_ECO_CHECK_OUT)
+	rm -f $(TOP_ECO_CHECK_OUT)/6_eco_check_*.txt $(TOP_ECO_TABLE)
+	for side in source eco; do \
+	    if [ $$side = source ]; then folder=$(TOP_ECO_CHECK_SOURCE); else folder=$(TOP_ECO_CHECK_RESULT); fi; \
+	    for mode in $(TOP_ECO_MODES); do \
+	        $(TOP_ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_ODB=$$folder/6_final.odb \
+	            ECO_CHECK_SPEF=$$folder/6_final.spef ECO_CHECK_TABLE=$(TOP_ECO_CHECK_OUT)/6_eco_check_$${side}_$$mode.txt \
+	            RUN_SCRIPT=$(ROOT)/flow/ite_top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$${side}_$$mode \
+	            run > /dev/null & \
+	    done; \
+	    wait; \
+	done
+	awk -v margin=$(TOP_ECO_MARGIN) -v guard=$(TOP_ECO_GUARD) -v modes=$(words $(TOP_ECO_MODES)) ' \
+	    function floor(before) { return (before < guard ? before : guard) - margin } \
+	    FNR == 1 { side = FILENAME ~ /_source_/ ? "source" : "eco" } \
+	    NF == 4 { key = $$1 " " $$2; if (!(key in seen)) order[++count] = key; seen[key] = 1; \
+	              setup[side, key] = $$3; hold[side, key] = $$4 } \
+	    END { \
+	        status = 0; \
+	        printf "%-18s %10s %10s %10s %10s  %s\n", "mode corner", "setup", "eco", "hold", "eco", "verdict"; \
+	        for (i = 1; i <= count; i++) { \
+	            key = order[i]; verdict = "pass"; \
+	            if (!(("source", key) in setup) || !(("eco", key) in setup)) verdict = "FAIL (missing)"; \
+	            else if (setup["eco", key] < floor(setup["source", key])) verdict = "FAIL (setup)"; \
+	            else if (hold["eco", key] < floor(hold["source", key])) verdict = "FAIL (hold)"; \
+	            if (verdict != "pass") status = 1; \
+	            printf "%-18s %10.3f %10.3f %10.3f %10.3f  %s\n", key, setup["source", key], setup["eco", key], \
+	                hold["source", key], hold["eco", key], verdict; \
+	        } \
+	        if (count != 2 * modes) { print "FAIL: " count " of " 2 * modes " mode and corner tables"; status = 1 } \
+	        exit status \
+	    }' $(TOP_ECO_CHECK_OUT)/6_eco_check_*.txt | tee $(TOP_ECO_TABLE); \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then \
+	    for file in $(TOP_ECO_CHECK_RESULT)/6_final.*; do mv $$file $$file.rejected; done; \
+	    echo "top-eco-check: result rejected, see $(TOP_ECO_TABLE)"; \
+	fi; \
+	exit $$status
+
+# Bad input: a copy of the stage's result with a delay cell in front of
+# its worst func setup endpoint at the slow corner, timed on the result's
+# own extraction. The check must reject it on setup.
+TOP_ECO_BAD = $(TOP_ECO_WORK)/results/ihp-sg13g2/ite_top/eco_weakened
+
+top-eco-check-bad:
+	rm -rf $(TOP_ECO_BAD)
+	mkdir -p $(TOP_ECO_BAD)
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_BAD)/
+	$(TOP_ECO_FLOW) NUM_CORES=1 CASE_ODB=$(TOP_ECO_RESULTS)/6_final.odb CASE_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	    CASE_OUT=$(TOP_ECO_BAD)/6_final.odb RUN_SCRIPT=$(ROOT)/tests/cases/top_eco_weakened.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_weakened run
+	! $(MAKE) top-eco-check TOP_ECO_CHECK_RESULT=$(TOP_ECO_BAD) TOP_ECO_CHECK_OUT=$(TOP_ECO_BAD)/check
+	grep -q "^func *slow .*FAIL (setup)" $(TOP_ECO_BAD)/check/6_eco_check.txt
+	test -f $(TOP_ECO_BAD)/6_final.odb.rejected
