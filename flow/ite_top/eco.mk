@@ -26,9 +26,9 @@ TOP_ECO_PASS         = ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_EC
 .PHONY: top-eco top-eco-final top-eco-check top-eco-check-bad
 
 # The stage runs twice on one snapshot of the source (see eco.tcl): the
-# scan_shift pass adds hold buffers, the func pass adds antenna diodes,
-# repairs slew, capacitance, setup and hold, and reroutes the nets that
-# changed. The netlist of synthesis and the flow's SDC come with the
+# func pass adds antenna diodes and repairs slew, capacitance, setup and
+# hold, the scan_shift pass repairs the hold that only shift times, then
+# legalizes the new cells and reroutes the nets that changed. The netlist of synthesis and the flow's SDC come with the
 # source, so that the variant is whole for sign-off, and the final report
 # and the GDS merge then run on the stage's 6_1_fill.odb as on any routed
 # variant. The result is then timed against the source and kept only if
@@ -38,10 +38,10 @@ top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_PASS) \
-	    RUN_LOG_NAME_STEM=6_0_eco_shift run
-	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb $(TOP_ECO_PASS) \
+	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_PASS) \
 	    RUN_LOG_NAME_STEM=6_0_eco_func run
+	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb $(TOP_ECO_PASS) \
+	    RUN_LOG_NAME_STEM=6_0_eco_shift run
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report

@@ -66,9 +66,10 @@ proc repair_timing_placed {args} {
 }
 
 # Isolation stays as the power intent has it. The clamps keep their size,
-# since the SDC finds them by cell and name, and no buffer may stand
-# between a switched slice's output and its clamp in the always-on domain.
-# The hold is set only around repair: a diode on such a net is allowed.
+# since the SDC finds them by cell and name, and no buffer is added between
+# a switched slice's output and its clamp in the always-on domain, on the
+# slice's net or behind the buffers that the flow already put there. The
+# hold is set only around repair: a diode on such a net is allowed.
 proc hold_isolation {held} {
     set count 0
     foreach instance [[ord::get_db_block] getInsts] {
@@ -78,15 +79,33 @@ proc hold_isolation {held} {
         $instance setDoNotTouch $held
         incr count
         foreach term [$instance getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || ![$term isInputSignal]} {
+            if {![$term isInputSignal]} {
                 continue
             }
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
-                    $net setDoNotTouch $held
-                    incr count
+            set net  [$term getNet]
+            set nets {}
+            while {$net ne "NULL"} {
+                lappend nets $net
+                set driver NULL
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set driver [$pin getInst]
+                    }
                 }
+                if {$driver eq "NULL"} {
+                    break
+                }
+                if {[[$driver getMaster] isBlock]} {
+                    foreach net $nets {
+                        $net setDoNotTouch $held
+                        incr count
+                    }
+                    break
+                }
+                if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
             }
         }
     }
@@ -107,13 +126,16 @@ proc endpoints_below {kind limit} {
 # Views, database and constraints
 # ---------------------------------------------------------------------------
 
-# The stage runs twice on the source, first in scan_shift, then in func.
-# Only scan_shift times hold across the clk and ring_clk crossings and along
-# the chains, and one session cannot hold two modes, since the port budgets
-# of the first SDC cannot be replaced. mbist has the func constraints, and
-# func_sw_off only removes paths, so the func pass serves both. The flow
-# mode is not used: it times the free scan_en at the functional rate and
-# adds hold uncertainty at the slices' clock pins for their early views.
+# The stage runs twice, in func and then in scan_shift, since one session
+# cannot hold two modes: the port budgets of the first SDC cannot be
+# replaced. mbist has the func constraints, and func_sw_off only removes
+# paths, so the func pass serves both. Only scan_shift times hold along the
+# chains and across the clk and ring_clk crossings, where the tester clocks
+# both in phase. It comes second, so that hold buffers on paths that func
+# also times are chosen against func setup, and only the paths of shift
+# are left to it. The flow mode is not used: it times the free scan_en at
+# the functional rate and adds hold uncertainty at the slices' clock pins
+# for their early views.
 set mode $::env(ECO_MODE)
 set ::SIGNOFF_MODE $mode
 
@@ -152,14 +174,21 @@ est::set_parasitics_src placement
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Hold is padded only where func setup keeps a nanosecond, which is more
+# than a delay cell costs at the slow corner
+set setup_reserve 1.0
+
 
 # ---------------------------------------------------------------------------
-# Scan shift pass: hold of the chains and crossings
+# Func pass: diodes, slew and capacitance, setup and hold
 # ---------------------------------------------------------------------------
 
+# The pass records every cell and every net's pins of the source, which the
+# scan_shift pass compares against to find what it must legalize and
+# reroute. New cells are left where repair put them until then.
 set snapshot $::env(RESULTS_DIR)/6_0_eco_before.tcl
 
-if {$mode eq "scan_shift"} {
+if {$mode eq "func"} {
     report_step loaded
 
     set before [dict create]
@@ -177,151 +206,163 @@ if {$mode eq "scan_shift"} {
     puts $handle [list $before $net_pins]
     close $handle
 
-    # New buffers are legalized and routed by the func pass
-    puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
-    repair_timing_placed -hold -hold_margin $hold_margin -verbose
-    hold_isolation 0
-    report_step repair_hold_shift
+    # Diodes on the nets that the source left over the antenna ratio, ahead
+    # of repair so that it sees their load. Every placed cell is locked, so
+    # that only the diodes are legalized, and jumpers are not used, since
+    # they would reroute the net's other layers.
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_source.log]
+    puts "eco: $antenna_nets nets over the antenna ratio in the source"
+    if {$antenna_nets > 0} {
+        set locked [lock_placed_cells]
+        repair_antennas -diode_only
+        unlock_cells $locked
+    }
+    report_step antenna_diodes
 
-    write_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
+    puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
+
+    # Only the nets that miss a limit are repaired. repair_design would work
+    # on the whole top and count the antenna diodes as loads against the
+    # fanout limit of 8, which sign-off sets aside; on the slice that put 95
+    # needless buffers into the matcher. The margins cover the placement
+    # estimate that the repaired nets then carry until they are routed.
+    set slew_margin 20
+    set cap_margin  20
+    set violators $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+
+    set electrical [dict create]
+    set handle [open $violators]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -of_objects $pin]
+        } else {
+            set net [sta::find_net [[[$block findBTerm $name] getNet] getName]]
+        }
+        dict set electrical [[sta::sta_to_db_net $net] getName] $net
+    }
+    close $handle
+
+    # Clock nets belong to the tree and stay as they are
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set repaired 0
+    foreach name [dict keys $electrical] {
+        if {[dict exists $clock_nets $name]} {
+            puts "eco: clock net $name over a limit, left to the tree"
+            continue
+        }
+        rsz::repair_net_cmd [dict get $electrical $name] 0 $slew_margin $cap_margin
+        incr repaired
+    }
+    puts "eco: $repaired nets repaired for slew or capacitance"
+    report_step repair_electrical
+
+    # Sizing and buffering alone, so that no other cell has to move: no gate
+    # cloning, pin swaps or buffer removal, and no last-gasp pass
+    repair_timing_placed -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,buffer,split" \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+        -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
+    report_step repair_setup
+
+    repair_timing_placed -hold -hold_margin $hold_margin -verbose
+    report_step repair_hold
+
+    # repair_timing can leave a few endpoints short of the margin (RSZ-0064),
+    # mostly slice and SRAM inputs fed straight from a port or a register.
+    # Each gets a delay cell at its pin where setup has the reserve.
+    set hold_cell sg13g2_dlygate4sd1_1
+    set dbu       [$block getDbUnitsPerMicron]
+    set padded    0
+    for {set round 0} {$round < 3} {incr round} {
+        set short {}
+        foreach pin [endpoints_below min $hold_margin] {
+            if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_reserve} {
+                continue
+            }
+            lappend short $pin
+        }
+        if {[llength $short] == 0} {
+            break
+        }
+        foreach pin $short {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_hold -net_name eco_hold_net
+            incr padded
+        }
+    }
+    puts "eco: $padded delay cells at endpoints under the hold margin"
+    hold_isolation 0
+    report_step hold_cells
+
+    # Endpoints whose func setup lacks the reserve, for the scan_shift pass
+    set tight {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_reserve \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend tight [get_full_name [$path_end pin]]
+    }
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_func_tight.tcl w]
+    puts $handle $tight
+    close $handle
+    puts "eco: [llength $tight] endpoints with func setup under $setup_reserve ns"
+
+    write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
     exit
 }
 
 # ---------------------------------------------------------------------------
-# Func pass: parasitics of the shift pass's nets
+# Scan shift pass: hold of the chains and crossings
 # ---------------------------------------------------------------------------
 
 set handle [open $snapshot]
 lassign [read $handle] before net_pins
 close $handle
 
-# The source's SPEF gives a net that the shift pass split its old wire,
-# without a node at the new buffer's pin, and a new net nothing at all.
+# The source's SPEF gives a net that the func pass split its old wire,
+# without a node at the new cell's pin, and a new net nothing at all.
 # Those nets are estimated from placement, every other net keeps its
-# extraction, as in repair below.
-set shift_nets [changed_nets $block $net_pins]
-foreach net [dict values $shift_nets] {
+# extraction, as in repair.
+set func_nets [changed_nets $block $net_pins]
+foreach net [dict values $func_nets] {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
-puts "eco: [dict size $shift_nets] nets of the shift pass estimated"
+puts "eco: [dict size $func_nets] nets of the func pass estimated"
 report_step loaded
+
+# The func pass left some endpoints under the hold margin where func setup
+# had no room, and scan_shift, which sees no func setup, would pad them
+# too. Every endpoint whose func setup lacks the reserve is left out of
+# this pass's hold repair, so that only the paths of shift are padded.
+set handle [open $::env(RESULTS_DIR)/6_0_eco_func_tight.tcl]
+set tight [dict create]
+foreach name [read $handle] {
+    dict set tight $name 1
+}
+close $handle
+set left_out 0
+foreach pin [endpoints_below min $hold_margin] {
+    if {[dict exists $tight [get_full_name $pin]]} {
+        set_false_path -hold -to $pin
+        incr left_out
+    }
+}
+puts "eco: $left_out scan_shift hold endpoints left out, their func setup under $setup_reserve ns"
+
+puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
+repair_timing_placed -hold -hold_margin $hold_margin -verbose
+hold_isolation 0
+report_step repair_hold_shift
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-# ---------------------------------------------------------------------------
-# Antenna diodes
-# ---------------------------------------------------------------------------
-
-# Diodes on the nets that the source left over the antenna ratio. Every
-# placed cell is locked, so that only the diodes are legalized, and jumpers
-# are not used, since they would reroute the net's other layers.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_source.log]
-puts "eco: $antenna_nets nets over the antenna ratio in the source"
-if {$antenna_nets > 0} {
-    set locked [lock_placed_cells]
-    repair_antennas -diode_only
-    unlock_cells $locked
-}
-report_step antenna_diodes
-
-# ---------------------------------------------------------------------------
-# Slew and capacitance
-# ---------------------------------------------------------------------------
-
-# Only the nets that miss a limit are repaired. repair_design would work on
-# the whole top and count the antenna diodes as loads against the fanout
-# limit of 8, which sign-off sets aside; on the slice that put 95 needless
-# buffers into the matcher. The margins cover the placement estimate that
-# the repaired nets then carry until they are routed.
-puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
-
-set slew_margin 20
-set cap_margin  20
-set violators $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
-
-set clock_nets [dict create]
-foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-}
-
-set electrical [dict create]
-set handle [open $violators]
-while {[gets $handle line] >= 0} {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set net [get_nets -of_objects $pin]
-    } else {
-        set net [sta::find_net [[[$block findBTerm $name] getNet] getName]]
-    }
-    dict set electrical [[sta::sta_to_db_net $net] getName] $net
-}
-close $handle
-
-# Clock nets belong to the tree and stay as they are
-set repaired 0
-foreach name [dict keys $electrical] {
-    if {[dict exists $clock_nets $name]} {
-        puts "eco: clock net $name over a limit, left to the tree"
-        continue
-    }
-    rsz::repair_net_cmd [dict get $electrical $name] 0 $slew_margin $cap_margin
-    incr repaired
-}
-puts "eco: $repaired nets repaired for slew or capacitance"
-report_step repair_electrical
-
-# ---------------------------------------------------------------------------
-# Setup
-# ---------------------------------------------------------------------------
-
-# Sizing and buffering alone, so that no other cell has to move: no gate
-# cloning, pin swaps or buffer removal, and no last-gasp pass
-repair_timing_placed -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,buffer,split" \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
-    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
-report_step repair_setup
-
-# ---------------------------------------------------------------------------
-# Hold
-# ---------------------------------------------------------------------------
-
-repair_timing_placed -hold -hold_margin $hold_margin -verbose
-report_step repair_hold
-
-# repair_timing can leave a few endpoints short of the margin (RSZ-0064),
-# mostly slice and SRAM inputs fed straight from a port or a register. Each
-# gets a delay cell at its pin where its setup keeps a nanosecond, which is
-# more than the cell costs at the slow corner.
-set hold_cell sg13g2_dlygate4sd1_1
-set dbu       [$block getDbUnitsPerMicron]
-set padded    0
-for {set round 0} {$round < 3} {incr round} {
-    set short {}
-    foreach pin [endpoints_below min $hold_margin] {
-        if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
-            continue
-        }
-        lappend short $pin
-    }
-    if {[llength $short] == 0} {
-        break
-    }
-    foreach pin $short {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -load_pins $pin -buffer_cell $hold_cell \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_hold -net_name eco_hold_net
-        incr padded
-    }
-}
-puts "eco: $padded delay cells at endpoints under the hold margin"
-hold_isolation 0
-report_step hold_cells
 
 # ---------------------------------------------------------------------------
 # Legalization of new cells
@@ -347,7 +388,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 # A net is rerouted when its pins changed, or when one of its cells is new,
-# resized or moved. Every other net keeps its wires. The shift pass's nets
+# resized or moved. Every other net keeps its wires. The func pass's nets
 # changed in another session, so the global router is told of them.
 set changed_cells {}
 foreach instance [$block getInsts] {
