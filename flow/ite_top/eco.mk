@@ -61,12 +61,13 @@ top-eco-final:
 # ---------------------------------------------------------------------------
 
 # Source and result are timed alike in every sign-off mode, each on its
-# flow extraction (the final report's 6_final.spef), one session for each
-# mode with both corners, four sessions at a time. A corner of a mode fails
-# when its worst setup or hold slack falls more than TOP_ECO_MARGIN below
-# the source's, or below TOP_ECO_GUARD where the source had more. A failed
-# result is renamed, so that no later step takes it.
+# flow extraction (the final report's 6_final.spef), one session of one
+# thread for each mode with both corners, TOP_ECO_CHECK_JOBS at a time. A
+# corner of a mode fails when its worst setup or hold slack falls more than
+# TOP_ECO_MARGIN below the source's, or below TOP_ECO_GUARD where the source
+# had more. A failed result is renamed, so that no later step takes it.
 TOP_ECO_MODES        = func func_sw_off scan_shift mbist
+TOP_ECO_CHECK_JOBS  ?= 4
 TOP_ECO_MARGIN      ?= 0.010
 TOP_ECO_GUARD       ?= 0.100
 TOP_ECO_CHECK_SOURCE ?= $(TOP_ECO_SOURCE)
@@ -84,6 +85,7 @@ top-eco-check:
 	            ECO_CHECK_SPEF=$$folder/6_final.spef ECO_CHECK_TABLE=$(TOP_ECO_CHECK_OUT)/6_eco_check_$${side}_$$mode.txt \
 	            RUN_SCRIPT=$(ROOT)/flow/ite_top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$${side}_$$mode \
 	            run > /dev/null & \
+	        if [ $$(jobs -r | wc -l) -ge $(TOP_ECO_CHECK_JOBS) ]; then wait -n; fi; \
 	    done; \
 	    wait; \
 	done
