@@ -151,46 +151,23 @@ foreach corner $::env(CORNERS) {
     }
 }
 
-# Fillers go before any parasitics exist: removed later, they leave the
-# estimator in a state that stops single-net repair (EST-0104)
+# Fillers go, and diodes come, before any parasitics exist: cells removed
+# or added later outside repair leave the estimator in a state that stops
+# repair (EST-0104)
 read_db $::env(ECO_ODB)
 remove_fillers
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
-
-set ::clock_tree_built 1
-read_sdc $::env(ITE_SDC)
-set_propagated_clock [all_clocks]
-
-# A placement estimate of every net comes first, since estimating a single
-# net later crashes the estimator when it has never run (signal 11 in
-# computeAverageCutResistance). The SPEF then replaces it on every net that
-# it holds.
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-est::set_parasitics_src placement
-
 set block [ord::get_db_block]
-set hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Hold is padded only where func setup keeps a nanosecond, which is more
-# than a delay cell costs at the slow corner
-set setup_reserve 1.0
-
 
 # ---------------------------------------------------------------------------
-# Func pass: diodes, slew and capacitance, setup and hold
+# Func pass: snapshot of the source and antenna diodes
 # ---------------------------------------------------------------------------
 
-# The pass records every cell and every net's pins of the source, which the
-# scan_shift pass compares against to find what it must legalize and
-# reroute. New cells are left where repair put them until then.
+# The func pass records every cell and every net's pins of the source, which
+# the scan_shift pass compares against to find what it must legalize and
+# reroute. New cells are left where they were put until then.
 set snapshot $::env(RESULTS_DIR)/6_0_eco_before.tcl
 
 if {$mode eq "func"} {
-    report_step loaded
-
     set before [dict create]
     foreach instance [$block getInsts] {
         dict set before [$instance getName] [list [[$instance getMaster] getName] \
@@ -209,7 +186,8 @@ if {$mode eq "func"} {
     # Diodes on the nets that the source left over the antenna ratio, ahead
     # of repair so that it sees their load. Every placed cell is locked, so
     # that only the diodes are legalized, and jumpers are not used, since
-    # they would reroute the net's other layers.
+    # they would reroute the net's other layers. The diode nets keep their
+    # extraction, short of the diode's pin capacitance.
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_source.log]
     puts "eco: $antenna_nets nets over the antenna ratio in the source"
     if {$antenna_nets > 0} {
@@ -217,7 +195,41 @@ if {$mode eq "func"} {
         repair_antennas -diode_only
         unlock_cells $locked
     }
-    report_step antenna_diodes
+}
+
+# ---------------------------------------------------------------------------
+# Constraints and parasitics
+# ---------------------------------------------------------------------------
+
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(ITE_SDC)
+set_propagated_clock [all_clocks]
+
+# A placement estimate of every net comes first, since estimating a single
+# net later crashes the estimator when it has never run (signal 11 in
+# computeAverageCutResistance). The SPEF then replaces it on every net that
+# it holds.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+est::set_parasitics_src placement
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A delay cell costs under a nanosecond at the slow corner, so hold on a
+# path that func also times is padded with one only where func setup keeps
+# that reserve
+set setup_reserve 1.0
+
+# ---------------------------------------------------------------------------
+# Func pass: slew and capacitance, setup and hold
+# ---------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    report_step loaded
 
     puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
 
@@ -275,31 +287,42 @@ if {$mode eq "func"} {
     report_step repair_hold
 
     # repair_timing can leave a few endpoints short of the margin (RSZ-0064),
-    # mostly slice and SRAM inputs fed straight from a port or a register.
-    # Each gets a delay cell at its pin where setup has the reserve.
-    set hold_cell sg13g2_dlygate4sd1_1
-    set dbu       [$block getDbUnitsPerMicron]
-    set padded    0
+    # mostly slice and SRAM inputs fed straight from a port or a register,
+    # where it undoes every buffer that it tries. Each gets a cell at its pin
+    # in up to three rounds: a delay cell where setup has the reserve, else a
+    # small buffer where setup keeps 0.3 ns, more than the buffer costs at
+    # the slow corner.
+    set hold_cells [list sg13g2_dlygate4sd1_1 $setup_reserve sg13g2_buf_1 0.3]
+    set dbu        [$block getDbUnitsPerMicron]
+    set padded     0
     for {set round 0} {$round < 3} {incr round} {
         set short {}
         foreach pin [endpoints_below min $hold_margin] {
-            if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_reserve} {
+            if {[get_property $pin is_port]} {
                 continue
             }
-            lappend short $pin
+            set setup [get_property $pin slack_max]
+            foreach {cell reserve} $hold_cells {
+                if {$setup >= $reserve} {
+                    lappend short $pin $cell
+                    break
+                }
+            }
         }
         if {[llength $short] == 0} {
             break
         }
-        foreach pin $short {
+        foreach {pin cell} $short {
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+            insert_buffer -load_pins $pin -buffer_cell $cell \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name eco_hold -net_name eco_hold_net
+            puts [format "eco: %s before %s, hold %.3f ns, setup %.3f ns" $cell [get_full_name $pin] \
+                [get_property $pin slack_min] [get_property $pin slack_max]]
             incr padded
         }
     }
-    puts "eco: $padded delay cells at endpoints under the hold margin"
+    puts "eco: $padded cells at endpoints under the hold margin"
     hold_isolation 0
     report_step hold_cells
 
@@ -328,13 +351,34 @@ close $handle
 
 # The source's SPEF gives a net that the func pass split its old wire,
 # without a node at the new cell's pin, and a new net nothing at all.
-# Those nets are estimated from placement, every other net keeps its
-# extraction, as in repair.
-set func_nets [changed_nets $block $net_pins]
-foreach net [dict values $func_nets] {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
+# Those nets are estimated from placement, as in repair. A net that only
+# gained diodes keeps its extraction, as in the func pass.
+set diodes [dict create]
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "sg13g2_antennanp"} {
+        dict set diodes [$instance getName] 1
+    }
 }
-puts "eco: [dict size $func_nets] nets of the func pass estimated"
+proc without_diodes {pins diodes} {
+    lmap pin $pins {
+        if {[dict exists $diodes [lindex $pin 0]]} {
+            continue
+        }
+        set pin
+    }
+}
+
+set estimated 0
+foreach net [dict values [changed_nets $block $net_pins]] {
+    set name [$net getName]
+    if {[dict exists $net_pins $name] && [without_diodes [pin_names $net] $diodes] eq
+            [without_diodes [dict get $net_pins $name] $diodes]} {
+        continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr estimated
+}
+puts "eco: $estimated nets of the func pass estimated"
 report_step loaded
 
 # The func pass left some endpoints under the hold margin where func setup
