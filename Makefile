@@ -64,6 +64,13 @@ SLICE_FINAL_FILE     = $(BUILD)/slice_variant
 SLICE_FINAL_VARIANT ?= $(shell cat $(SLICE_FINAL_FILE) 2>/dev/null || echo $(SLICE_VARIANT))
 SLICE_FINAL          = $(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$(SLICE_FINAL_VARIANT)
 TOP_RESULTS   = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
+
+# The routed top that sign-off, the simulation and own checks, the pictures
+# and the hand-off read: the ECO stage's variant where its check passed,
+# else the flow's
+TOP_FINAL_FILE     = $(BUILD)/top_variant
+TOP_FINAL_VARIANT ?= $(shell cat $(TOP_FINAL_FILE) 2>/dev/null || echo $(TOP_VARIANT))
+TOP_FINAL          = $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_FINAL_VARIANT)
 VIEW_SOURCE  ?= 4_cts
 
 .PHONY: slice-place slice-cts slice-views slice-view-files slice-early-views top-synth top-place top-route floorplan-check
@@ -261,10 +268,11 @@ signoff:
 	    > $(BUILD)/logs/signoff_ite_slice.log 2>&1 & slice_judge=$$!; \
 	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; wait $$slice_judge; exit 1; }; \
 	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
+	$(MAKE) top-eco-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_eco_final.log 2>&1 || status=1; \
 	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_EARLY)" TOP_JUDGE_REST= > $(BUILD)/logs/top_judge_early.log 2>&1 & early_judge=$$!; \
 	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
-	$(MAKE) checks CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$$(cat $(SLICE_FINAL_FILE))/6_final.v \
+	$(MAKE) checks CHECK_TOP_NETLIST=$(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$$(cat $(TOP_FINAL_FILE))/6_final.v CHECK_SLICE_NETLIST=$(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$$(cat $(SLICE_FINAL_FILE))/6_final.v \
 	    > $(BUILD)/logs/checks.log 2>&1 & checks_job=$$!; \
 	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_LATE)" || status=1; \
 	wait $$early_judge || status=1; \
@@ -300,14 +308,14 @@ top-judge:
 	    ( slot_status=0; \
 	      for part in $${slot//+/ }; do \
 	          checks=$${part%%:*}; threads=$${part##*:}; name=$${checks##*,}; \
-	          signoff run signoff/ite_top.toml --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
+	          signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
 	              > $(BUILD)/logs/signoff_ite_top_$$name.log 2>&1 || slot_status=1; \
 	          tail -3 $(BUILD)/logs/signoff_ite_top_$$name.log; \
 	      done; \
 	      exit $$slot_status ) & jobs="$$jobs $$!"; \
 	done; \
 	if [ -n "$(TOP_JUDGE_REST)" ]; then \
-	    signoff run signoff/ite_top.toml --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
+	    signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
 	        > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
 	    tail -3 $(BUILD)/logs/signoff_ite_top.log; \
 	fi; \
@@ -338,9 +346,9 @@ own-checks-bad: flat-timing-bad current-density-bad slice-utilization-bad ir-sum
 # the antenna diodes kept, since each level's SPEF routes nets through them
 FLAT_NETLISTS = $(OWN)/flat_netlists
 FLAT_INPUTS   = FLAT_TOP_NETLIST=$(FLAT_NETLISTS)/ite_top.v FLAT_SLICE_NETLIST=$(FLAT_NETLISTS)/ite_slice.v \
-                FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef
+                FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef
 
-$(FLAT_NETLISTS)/ite_top.v: $(TOP_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/ite_top.v: $(TOP_FINAL)/6_final.odb
 $(FLAT_NETLISTS)/ite_slice.v: $(SLICE_FINAL)/6_final.odb
 $(FLAT_NETLISTS)/%.v:
 	mkdir -p $(@D)
@@ -352,7 +360,7 @@ flat-timing: $(FLAT_NETLISTS)/ite_top.v $(FLAT_NETLISTS)/ite_slice.v
 
 # The slice runs first: the top's run reads the slice's power from its summary
 CD_SLICE = CD_LEVEL=ite_slice CD_ODB=$(SLICE_FINAL)/6_final.odb CD_SPEF=$(SLICE_FINAL)/6_final.spef
-CD_TOP   = CD_LEVEL=ite_top CD_ODB=$(TOP_RESULTS)/6_final.odb CD_SPEF=$(TOP_RESULTS)/6_final.spef
+CD_TOP   = CD_LEVEL=ite_top CD_ODB=$(TOP_FINAL)/6_final.odb CD_SPEF=$(TOP_FINAL)/6_final.spef
 
 current-density:
 	$(CD_SLICE) CD_WORKLOAD_REPORT=$(SIGNOFF_OUT)/ite_slice/report.json CD_OUT=$(OWN)/current_density/ite_slice \
@@ -391,7 +399,7 @@ clock-report:
 	    REPORT_PORT_GROUPS="$(SLICE_CLOCK_GROUPS)" \
 	    REPORT_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$cells.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$$srams.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_$$srams.lib" \
 	        openroad -no_init -threads 1 -exit scripts/clock_report.tcl || status=1; \
-	    REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    REPORT_ODB=$(TOP_FINAL)/6_final.odb REPORT_SPEF=$(TOP_FINAL)/6_final.spef \
 	    REPORT_SDC=$(ROOT)/constraints/ite_top.sdc REPORT_CORNER=$$corner REPORT_OUT=$(OWN)/clock_ite_top.$$corner.txt \
 	    REPORT_PORT_GROUPS="$(TOP_CLOCK_GROUPS)" REPORT_PARTITION_PINS="$(TOP_SLICE_PINS)" \
 	    REPORT_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$cells.lib $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$srams.lib $(SLICE_VIEWS)/ite_slice_$$corner.lib" \
@@ -407,7 +415,7 @@ antenna-strict:
 	status=0; \
 	python3 scripts/antenna_strict.py --gds $(SLICE_FINAL)/6_final.gds --top ite_slice \
 	    --out $(OWN)/antenna_strict/ite_slice || status=1; \
-	python3 scripts/antenna_strict.py --gds $(TOP_RESULTS)/6_final.gds --top ite_top \
+	python3 scripts/antenna_strict.py --gds $(TOP_FINAL)/6_final.gds --top ite_top \
 	    --out $(OWN)/antenna_strict/ite_top || status=1; \
 	exit $$status
 
@@ -458,7 +466,7 @@ antenna-strict-bad:
 pictures:
 	mkdir -p runs/pictures
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(SLICE_FINAL)/6_final.gds -rd png=runs/pictures/ite_slice_final.png
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=runs/pictures/ite_top_final.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_FINAL)/6_final.gds -rd png=runs/pictures/ite_top_final.png
 
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels, collected from one run's build
@@ -490,7 +498,7 @@ top_libs   = $(call cell_lib,$1) $(call sram_lib,$1,256x64) $(SLICE_VIEWS)/ite_s
 
 HANDOFF_INPUTS = $(SLICE_FINAL)/6_final.gds $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef \
                  $(SLICE_VIEWS)/ite_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/ite_slice_$(corner).lib) \
-                 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+                 $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
                  $(SIGNOFF_OUT)/ite_slice/report.json $(SIGNOFF_OUT)/ite_top/report.json $(TOP_IR_REPORT)
 
 .PHONY: handoff handoff-inputs handoff-view-check handoff-manifest
@@ -505,7 +513,7 @@ handoff-inputs:
 	git -C $(HANDOFF_REPO) rev-parse HEAD
 
 define top_view
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$1 VIEW_DIR=$(HANDOFF)/ite_top \
+	VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_CORNER=$1 VIEW_DIR=$(HANDOFF)/ite_top \
 	VIEW_SDC=$(ROOT)/constraints/ite_top.sdc VIEW_SPEF=$(HANDOFF)/ite_top/ite_top_$1.spef \
 	VIEW_LIBS="$(call top_libs,$1)" VIEW_ABSTRACT=$(if $(filter typ,$1),1,0) \
 	    openroad -no_init -threads 2 -exit flow/ite_top/views.tcl > $(HANDOFF_LOGS)/views_top_$1.log 2>&1
@@ -519,16 +527,16 @@ handoff: handoff-inputs
 
 # GDS, abstracts, the slice's timing views and the flow's netlists
 	cp $(SLICE_FINAL)/6_final.gds $(HANDOFF)/ite_slice/ite_slice.gds
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ite_top/ite_top.gds
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/ite_top/ite_top.gds
 	cp $(SLICE_VIEWS)/ite_slice.lef $(HANDOFF)/ite_slice/
 	for corner in $(CORNERS); do cp $(SLICE_VIEWS)/ite_slice_$$corner.lib $(HANDOFF)/ite_slice/; done
 	cp $(SLICE_FINAL)/6_final.v $(HANDOFF)/ite_slice/ite_slice.v
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ite_top/ite_top.v
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/ite_top/ite_top.v
 
 # Parasitics at each corner
 	for corner in $(foreach corner,$(CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
 	    scale=$${corner#*:}; \
-	    for level in slice:$(SLICE_FINAL) top:$(TOP_RESULTS); do \
+	    for level in slice:$(SLICE_FINAL) top:$(TOP_FINAL); do \
 	        name=ite_$${level%%:*}; spef=$(HANDOFF)/$$name/$${name}_$${corner%%:*}.spef; \
 	        sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $${level#*:}/6_final.spef > $$spef; \
 	        grep -m1 -qx "\*C_UNIT $$scale PF" $$spef || { echo "handoff: no C_UNIT line in $$spef"; exit 1; }; \
@@ -538,12 +546,12 @@ handoff: handoff-inputs
 # Netlists with supply pins, and pin orders
 	NETLIST_SUPPLIES=1 NETLIST_ODB=$(SLICE_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/ite_slice/ite_slice_supplies.v \
 	    openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(HANDOFF_LOGS)/netlist_slice.log 2>&1
-	NETLIST_SUPPLIES=1 NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF)/ite_top/ite_top_supplies.v \
+	NETLIST_SUPPLIES=1 NETLIST_ODB=$(TOP_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/ite_top/ite_top_supplies.v \
 	    openroad -no_init -threads 1 -exit scripts/flat_netlist.tcl > $(HANDOFF_LOGS)/netlist_top.log 2>&1
 	PINS_ODB=$(SLICE_FINAL)/6_final.odb PINS_LIBS="$(call slice_libs,typ)" PINS_SDC=$(ROOT)/constraints/ite_slice.sdc \
 	    PINS_OUT=$(HANDOFF)/ite_slice/ite_slice_pins.csv \
 	    openroad -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_LOGS)/pins_slice.log 2>&1
-	PINS_ODB=$(TOP_RESULTS)/6_final.odb PINS_LIBS="$(call top_libs,typ)" PINS_SDC=$(ROOT)/constraints/ite_top.sdc \
+	PINS_ODB=$(TOP_FINAL)/6_final.odb PINS_LIBS="$(call top_libs,typ)" PINS_SDC=$(ROOT)/constraints/ite_top.sdc \
 	    PINS_OUT=$(HANDOFF)/ite_top/ite_top_pins.csv \
 	    openroad -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_LOGS)/pins_top.log 2>&1
 
@@ -553,7 +561,7 @@ handoff: handoff-inputs
 # Each mode's constraints, resolved on the typical corner's parasitics
 	for level in slice top; do \
 	    case $$level in slice) odb=$(SLICE_FINAL)/6_final.odb; libs="$(call slice_libs,typ)"; modes="func scan_shift mbist";; \
-	                    top) odb=$(TOP_RESULTS)/6_final.odb; libs="$(call top_libs,typ)"; modes="func func_sw_off scan_shift mbist";; esac; \
+	                    top) odb=$(TOP_FINAL)/6_final.odb; libs="$(call top_libs,typ)"; modes="func func_sw_off scan_shift mbist";; esac; \
 	    for mode in $$modes; do \
 	        SDC_ODB=$$odb SDC_LIBS="$$libs" SDC_SPEF=$(HANDOFF)/ite_$$level/ite_$${level}_typ.spef \
 	        SDC_SOURCE=$(ROOT)/constraints/ite_$$level.sdc SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/ite_$$level/ite_$${level}_$$mode.sdc \
