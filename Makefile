@@ -287,7 +287,9 @@ signoff:
 # then LVS (13 GB, 70 min) in one slot so that LVS and the decks never meet
 # a third large job, power with the IR drop, and the rest. Together the
 # parts hold every check of the configuration; each part's verdict is
-# PARTIAL, and each records its checks' figures in runs/signoff.csv. The
+# PARTIAL, and each records its checks' figures in runs/signoff.csv, but
+# for LVS and DRC, which give none (the record check then stops the part
+# with an error, run r33). The
 # own checks read power and IR from the power part's report. The DRC part
 # is the longest and reads only the top's GDS, so the whole run starts it
 # as soon as the GDS is merged, while the slice is still being judged; the
@@ -308,7 +310,8 @@ top-judge:
 	    ( slot_status=0; \
 	      for part in $${slot//+/ }; do \
 	          checks=$${part%%:*}; threads=$${part##*:}; name=$${checks##*,}; \
-	          signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) --only $$checks -j $$threads --record --out $(SIGNOFF_OUT)/ite_top_$$name \
+	          record=--record; case $$checks in lvs|drc) record=;; esac; \
+	          signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) --only $$checks -j $$threads $$record --out $(SIGNOFF_OUT)/ite_top_$$name \
 	              > $(BUILD)/logs/signoff_ite_top_$$name.log 2>&1 || slot_status=1; \
 	          tail -3 $(BUILD)/logs/signoff_ite_top_$$name.log; \
 	      done; \

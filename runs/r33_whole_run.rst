@@ -109,3 +109,51 @@ own reading without repairing them.
          fail setup/func/slow_1p08V_125C: -0.331 ns (at least 0), u_tx/g_phy[0].u_frame/slot_q[2]$_DFFE_PN0P_/Q
               to u_tx/g_phy[0].u_frame/stage_data_q[27]$_DFFE_PN0P_/D; 10 of 7581 endpoints miss, by 1.554 ns in all
    SIGNOFF FAIL ite_slice (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack
+
+4. Top
+======
+
+The top's global route of the first attempt stopped at 14:13 in ``post_grt.tcl``:
+
+::
+
+   post_grt.tcl: 15 rebuffer cells in chains of three or more removed
+   [ERROR GRT-0267] Net net47438 has disconnected segments.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0267.
+
+Routing the changed nets again right after the removal (commit 96b3e44) stopped the same
+way, since the error comes from the removal's own parasitic update. The top now keeps its
+chains (commit cdc7f96; the slice still removes them). Pulling that commit at 15:17 also
+brought the implementation mode's new scan_en constraint: its repair had spent the global
+route's rounds at -2.76 ns on scan_en into the slices, whose view puts the slice's own
+scan_en tree into a setup time of 4.6 ns, and sign-off times scan_en only in scan shift at
+40 ns. Since the constraints changed, the flow rebuilt the top from synthesis. The top of
+this record is therefore the flow of commit cdc7f96 on run r33's slice, with the RTL of
+commit 873bf7f at both levels.
+
+.. table:: Table 4-1. Top steps of the rebuilt top, 7 threads
+
+   =======================================  ===========  ============
+   Step                                     End          Minutes
+   =======================================  ===========  ============
+   synthesis, floorplan and placement       15:45        28
+   tree and its repair                      15:56        11
+   global route with repair                 16:21        24
+   detailed route and two antenna rounds    16:59        36
+   final report and GDS merge               17:12        13
+   =======================================  ===========  ============
+
+The tree put the slices' registers 0.52 to 0.59 ns ahead of the top's mean at the slow
+corner and within 0.024 ns of it at the fast one, as the partition lead asks, with the top's
+clk registers at a mean of 3.410 ns (slow) behind 13 delay buffers that keep clk in phase
+with ring_clk at the slices. Global routing ended with no overflow (first attempt: 8).
+In the implementation mode, the repair after the tree and at global route stopped at
+-1.83 and -1.92 ns on ``u_slice_3/rst_n``: the power control's ``power[1]`` register is
+clocked 1.35 ns after the top's mean, the slice leads by 0.57 ns, and the slice view's
+recovery time at ``rst_n`` is 2.66 ns. Detailed routing ended with no violation, the two
+antenna rounds left 4 nets, and the flow's final report read -1.65 ns (TNS -1,700 ns).
+
+::
+
+   round        0       1      2      3   4   (antenna 1)   (antenna 2)
+   violations   27,145  3,828  2,639  30  0   8,850 ... 0   387 ... 0

@@ -18,28 +18,28 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
 models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. The last whole run, r29, was one `make signoff` from a clean clone with
-the changes that runs r25 to r28 called for: both levels reached GDS in 3 hours 46 minutes,
-the top's detailed routing ended with no violation, and the sign-off command judged the slice
-in every mode at every corner. At the slice, DRC (the kit's main rules), LVS, routing, grid,
-IR drop, power, structure, crossings, equivalence, RTL match, gate-level simulation,
-coverage, bench, mutants, the SDC checks and fanout pass. Setup (-0.032 ns on two endpoints)
-and hold (-0.023 ns on three) missed by tens of picoseconds, three nets stayed over the
-antenna ratio, and clock-pin slew (3 pins), size and the command-gap goal are open. The ECO
-stage on that routed slice (run r30) met hold and the antenna rule but broke setup in the
-matcher (-1.145 ns at sign-off), so its result is not used. At the top, routing, the power grid, the IR drop (0.93% on
-VDD and 0.88% on VSS against 1.1%, after the supply taps moved), power, slew, capacitance,
-fanout, clocks, the SDC checks, the macros' views (the slice's early and routed LEFs are now
-equal), bench, coverage, mutants, equivalence, RTL match, structure, crossings and placement
-pass in run r29. Setup misses by 0.217 ns on 3 endpoints (run r28: 5.883 ns on 594) and hold
-by 0.114 ns at port inputs of the slices at the fast corner; antennas (run r29 had no
-antenna repair at the top, which the flow has since gained but no whole run has used) and
-size are open, and the gate-level simulation fails on a slice assertion
-that fires before the first reset from a random start (W-26). The top's LVS
-passes in run r29. Its DRC comes from run r28, whose top sign-off ended in every check: 14
-DRC markers and 79 LVS shorts where its detailed routing left 358 violations. The DRC part
-of run r29's top was stopped at its start, since the decks (2 hours 43 minutes on run r28)
-would not have ended before the run was stopped, with the other parts running beside them. Every open item stands in `signoff/pending` with its figure and reason. Both levels are
+RTL at both levels. The RTL holds the closure changes for W-8, W-10, W-21, W-26 and W-27,
+each listed with its reason in `runs/README.rst`.
+
+The last whole run, r33, was `make signoff` from a clean clone of commit 873bf7f. The slice
+reached GDS in 63 minutes on the frozen outline of 1344.3 x 1747.6 um, and the sign-off
+command judged it in every mode at every corner. DRC (the kit's main rules), LVS, routing,
+antennas, grid, IR drop, power, clocks (clock-pin slew 84.7 ps), size (70,513 cells, planned
+69,000), the die-area and command-gap goals, structure, crossings, equivalence, RTL match,
+gate-level simulation, coverage, bench, mutants and the SDC checks pass, and hold is met
+(+0.061 ns after the ECO stage). Setup missed by 0.331 ns on 10 endpoints in the frame
+builder of phy 0, with two slew and one capacitance miss on the same nets, since the flow
+and its ECO stage read a lighter extraction than sign-off's. The ECO stage now extracts as
+sign-off does and repairs slew, capacitance and setup by sizing: on a copy of run r33's
+routed slice, sign-off then reads setup +0.073 ns with no slew, capacitance or antenna miss
+(run r35). No whole run has used it yet.
+
+The top's global route in run r33 stopped on a router error in the removal of repair-buffer
+chains, which the top now leaves out, and the top was built again from synthesis on commit
+cdc7f96, whose implementation mode also times scan_en's setup only at the shift rate. Its
+global route then ended with no overflow and its detailed route with no violation.
+TOP_SIGNOFF_STATUS
+Every open item stands in `signoff/pending` with its figure and reason. Both levels are
 far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
 variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
 the connection manager's ACK-queue write is spelled out per entry, the same logic, so that
@@ -51,20 +51,20 @@ run that made each figure (records in `runs/`).
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r29 |
-| command frames of one connection back to back | gap 0 cycles | 0 cycles at both levels; slice testbench command_gap passes (r29: 1 cycle) | commit 3aeecb8: bench check (workload), coverage check's runs (slice testbench) |
+| command frames of one connection back to back | gap 0 cycles | 0 cycles, the slice's goal passes at sign-off; slice testbench command_gap passes (r29: 1 cycle) | r33 |
 | testbench runs on the RTL | all pass | 10 of 10 at both levels, with the run's bench and with the current one | r29, bench check on the current bench |
-| coverage | 90% of lines and branches | slice 98.1% of lines, 97.3% of branches; top passes | r29 |
-| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r29 |
+| coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches (r33); top passes (r29) | r33, r29 |
+| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r33 |
 | mutants, top | 85% of all, 70% of control | passes on the run's bench; 27 of 30 (90%), control 19 of 20, with the current bench | r29, mutant check on the current bench |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r29 |
 | scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0, every chain as long as the RTL's | r29 |
 | power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r29 |
 | gate-level simulation (sign-off) | every run from every start | slice passes; top fails all 20 runs on a slice assertion before the first reset (W-26; r28 passed) | r29 |
-| slice size | about 16,000 cells | 68,728 cells (sign-off count, 10 slots) | r29 |
+| slice size | about 16,000 cells | 70,513 cells (sign-off count, 10 slots; the specification's corrected plan is 69,000, and the size check passes) | r33 |
 | top own size | about 13,000 cells | 76,006 cells in the routed top (sign-off count) | r29 |
 | slice utilization | 53% | 52.59% on the routed slice (1350 x 1755 um), own script and sign-off; 53% gives 1344.3 x 1747.6 um | r29 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.032 ns at sign-off (2 endpoints) | r29 |
+| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.331 ns at sign-off (10 endpoints); +0.073 ns at sign-off after the ECO stage on sign-off's parasitics, on a copy of the same routed slice | r33, r35 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -0.217 ns at sign-off (3 endpoints, TNS -0.44 ns); r28 -5.883 ns | r29 |
 | hold, slow and fast | slack at least 0 | slice -0.023 ns fast and in scan shift (3 endpoints); top -0.114 ns fast at the slices' scan inputs from the scan_in ports (16 endpoints), met at the slow corner | r29 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.070%; top 0.930% VDD, 0.884% VSS, 0.117% VDD_SW (sign-off); summed 1.250% at 1.25 x (own, pass) | r29 |
@@ -107,6 +107,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make slice-early-views` | the same views from the slice after its tree, which the top's flow reads |
 | `make top-place`, `make top-route` | the top through detailed placement, or through detailed routing, on the slice's early views |
 | `make slice-eco` | the ECO stage on the routed slice: hold buffers and antenna diodes on extracted parasitics, incremental routing, and a check that rejects a result whose setup or hold falls below the flow's; `make signoff` runs it after the slice's flow and uses its result where the check passes |
+| `make top-eco` | the ECO stage on the routed top: antenna diodes, slew and capacitance on failing nets, setup by sizing and buffering, hold in func and then in scan shift, incremental routing, and a check in the four sign-off modes that rejects a worse result; `make signoff` runs it after the top's GDS merge and uses its result where the check passes |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
 | `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the top's DRC part starts as soon as its GDS is merged, and its other parts once the slice is judged; the thread count of each step is pinned in the Makefile |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
