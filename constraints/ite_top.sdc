@@ -196,7 +196,7 @@ if {$mode eq "flow"} {
     # a setup time of 4.6 ns, and the repair at run r33's global route spent
     # its rounds on them at -2.76 ns, so their setup is not timed here. The
     # top's own scan_en tree stays timed at the functional rate: without
-    # that, repair left it a chain of 100 buf_1 stages behind fanout
+    # that, repair left it a chain of 93 buffers behind fanout
     # buffers, and scan shift missed setup by 16.3 ns at sign-off (run r33).
     set_false_path -setup -from [get_ports scan_en] \
         -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ite_slice"] -filter "lib_pin_name == scan_en"]

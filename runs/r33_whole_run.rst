@@ -157,3 +157,73 @@ antenna rounds left 4 nets, and the flow's final report read -1.65 ns (TNS -1,70
 
    round        0       1      2      3   4   (antenna 1)   (antenna 2)
    violations   27,145  3,828  2,639  30  0   8,850 ... 0   387 ... 0
+
+5. Top sign-off
+===============
+
+The top's sign-off parts started at 17:12 on the same build: the rest at 8 threads,
+routing with antenna and grid at 2 and then LVS at 1, power with the IR drop at 1, and DRC
+at 3 from the GDS merge on. LVS was held from 17:27 to 17:32 until 16 GB were free, since a
+trial beside the run had left 2 GB. Table 5-1 gives each check's verdict as far as the
+parts had reported when this record was written (18:05).
+
+.. table:: Table 5-1. Top sign-off of run r33 by part
+
+   ===========  ==========  =======  ==================================================================
+   Check        Part        Verdict  Figure
+   ===========  ==========  =======  ==================================================================
+   design       rest        pass     14 of 14
+   bench        rest        pass     14 of 14
+   coverage     rest        pass     3 of 3
+   mutants      rest        pass     2 of 2
+   gatesim      rest        pass     20 of 20 (W-26 fixed; run r29 failed all 20)
+   equiv, rtl   rest        pass     6 of 6 each
+   structure    rest        pass     6 of 6
+   crossings    rest        pass     24 of 24
+   placement    rest        pass     3 of 3
+   size         rest        pass     2 of 2 (run r29: open)
+   parasitics   rest        pass     3 of 3
+   corners      rest        pass     18 of 18
+   electrical   rest        pass     37 of 37, no slew, capacitance or fanout miss
+   slack        rest        open     func setup -0.447 ns at the slow corner, 35 of 12,111 endpoints
+                                     (TNS -7.79 ns), phy inputs into the slices; hold -0.099 ns fast
+                                     at ctx_a SRAM write data (5 endpoints); scan-shift setup
+                                     -16.3 ns (4,380 endpoints) from scan_en
+   routing      routing     pass     6 of 6, 0 of 100,746 nets open, no violation
+   grid         routing     pass     9 of 9
+   antenna      routing     open     4 nets (ratio up to 381.6 against 200); run r29: 1,190
+   lvs          lvs         pass     11 of 11 (32 minutes); the part then stopped with an error of
+                                     its record check, which found no figure to write
+   power        power, ir   pass     335.5 mW at the workload (run r29: 327.2 mW)
+   ir           power, ir   pass     VDD 0.915%, VSS 0.850%, VDD_SW 0.123% against 1.1%
+   drc          drc         \-       not ended when this record was written
+   ===========  ==========  =======  ==================================================================
+
+The scan-shift miss comes from the constraint change pulled into the run. With scan_en's
+setup untimed in the implementation mode, nothing but the placement's fanout repair built
+its network, a chain of 93 buffers, mostly buf_1, that takes 39.6 ns at the slow corner:
+
+::
+
+   fail setup/scan_shift/slow_1p08V_125C: -16.335 ns (at least 0), scan_en to
+        u_core/u_resp_match/rec_data[245]$_DFF_PN0_/D; 4380 of 12252 endpoints miss
+
+The exception is now limited to scan_en's paths into the slices' scan_en pins (commit
+6b8be50), which the slice view makes unreachable at the functional rate, so the top's own
+scan_en tree is timed and repaired as in run r29. The func setup miss is at the phy
+inputs into the slices, whose registers the tree now clocks ahead of the top's mean at the
+slow corner so that hold at those inputs holds at the fast one. The ECO stage of the top
+(``make top-eco``), written beside this run, read on a copy of the routed top, with the
+flow's extraction, func setup -0.427 to -0.356 ns, hold -0.066 to +0.060 ns at the fast
+corner and no antenna net left; a whole run now runs it after the GDS merge.
+
+6. Not run or not ended
+=======================
+
+- The top's DRC part had not ended when this record was written.
+- The top's rest part was still in its macros, clocks, SDC and project checks.
+- The own checks (flat timing, current density, slice utilization, summed IR drop, clock
+  report, the stricter antenna deck) and the routed-netlist simulations follow the top's
+  sign-off parts in the recipe and had not run.
+- The top's first global route and the commits pulled into the clone are described in
+  section 4; the slice's results belong to commit 873bf7f alone.

@@ -38,7 +38,18 @@ The top's global route in run r33 stopped on a router error in the removal of re
 chains, which the top now leaves out, and the top was built again from synthesis on commit
 cdc7f96, whose implementation mode also times scan_en's setup only at the shift rate. Its
 global route then ended with no overflow and its detailed route with no violation.
-TOP_SIGNOFF_STATUS
+At the top's sign-off, routing, grid, IR drop (0.915% on VDD, 0.850% on VSS, 0.123% on
+VDD_SW against 1.1%), power (335.5 mW), LVS, size, electrical, gate-level simulation (W-26
+fixed), bench, coverage, mutants, equivalence, RTL match, structure, crossings, placement,
+parasitics and corners pass. Four nets stay over the antenna ratio (run r29: 1,190). Setup
+misses by 0.447 ns at the slow corner on 35 phy inputs into the slices, which the tree now
+clocks ahead of the top's mean there so that hold at those inputs holds at the fast corner,
+hold by 0.099 ns at five SRAM write-data pins, and scan-shift setup by 16.3 ns, since the
+implementation mode had left all of scan_en's setup untimed; that exception is now limited
+to the slices' scan_en pins. The top's DRC had not ended when run r33 was recorded. The top
+now has its own ECO stage after the GDS merge (antenna diodes, slew, capacitance, setup by
+sizing, hold), and a tree that clocks the power control's registers early; both were tried
+on run r33's databases (runs r33 and r36) and no whole run has used them yet.
 Every open item stands in `signoff/pending` with its figure and reason. Both levels are
 far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
 variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
@@ -50,26 +61,26 @@ run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r29 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r33 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the slice's goal passes at sign-off; slice testbench command_gap passes (r29: 1 cycle) | r33 |
 | testbench runs on the RTL | all pass | 10 of 10 at both levels, with the run's bench and with the current one | r29, bench check on the current bench |
 | coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches (r33); top passes (r29) | r33, r29 |
 | mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r33 |
-| mutants, top | 85% of all, 70% of control | passes on the run's bench; 27 of 30 (90%), control 19 of 20, with the current bench | r29, mutant check on the current bench |
+| mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 | r33 (CI run of commit 873bf7f for the counts) |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r29 |
 | scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0, every chain as long as the RTL's | r29 |
 | power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r29 |
-| gate-level simulation (sign-off) | every run from every start | slice passes; top fails all 20 runs on a slice assertion before the first reset (W-26; r28 passed) | r29 |
+| gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r33 |
 | slice size | about 16,000 cells | 70,513 cells (sign-off count, 10 slots; the specification's corrected plan is 69,000, and the size check passes) | r33 |
-| top own size | about 13,000 cells | 76,006 cells in the routed top (sign-off count) | r29 |
+| top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 (run r29: 76,006 cells in the routed top) | r33 |
 | slice utilization | 53% | 52.59% on the routed slice (1350 x 1755 um), own script and sign-off; 53% gives 1344.3 x 1747.6 um | r29 |
 | slice setup, slow corner, 7.142 ns | slack at least 0 | -0.331 ns at sign-off (10 endpoints); +0.073 ns at sign-off after the ECO stage on sign-off's parasitics, on a copy of the same routed slice | r33, r35 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -0.217 ns at sign-off (3 endpoints, TNS -0.44 ns); r28 -5.883 ns | r29 |
-| hold, slow and fast | slack at least 0 | slice -0.023 ns fast and in scan shift (3 endpoints); top -0.114 ns fast at the slices' scan inputs from the scan_in ports (16 endpoints), met at the slow corner | r29 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.070%; top 0.930% VDD, 0.884% VSS, 0.117% VDD_SW (sign-off); summed 1.250% at 1.25 x (own, pass) | r29 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -0.447 ns at sign-off (35 phy inputs into the slices, TNS -7.79 ns); scan shift -16.3 ns from scan_en; r29 -0.217 ns | r33 |
+| hold, slow and fast | slack at least 0 | slice +0.061 ns; top -0.099 ns fast at five SRAM write-data pins, met at the slow corner | r33 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top 0.915% VDD, 0.850% VSS, 0.123% VDD_SW (sign-off, r33); summed 1.250% at 1.25 x (own, r29) | r33, r29 |
 | current density | under 70% of the limit | pass on run r28's routed levels read again (top 54.8%, slice 15.4% of the limit); not run on r29, stopped for memory beside the top's LVS | r28 |
-| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean (r29); top DRC not judged on r29, 14 markers on r28's GDS (before the SRAM row) | r29, r28 |
+| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean; top DRC not ended when run r33 was recorded, 14 markers on r28's GDS (before the SRAM row) | r33, r28 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
