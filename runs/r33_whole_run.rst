@@ -227,3 +227,7 @@ corner and no antenna net left; a whole run now runs it after the GDS merge.
   sign-off parts in the recipe and had not run.
 - The top's first global route and the commits pulled into the clone are described in
   section 4; the slice's results belong to commit 873bf7f alone.
+
+The pictures ``pictures/ite_slice_final.png`` (the slice's ECO variant) and
+``pictures/ite_top_final.png`` (the top's flow result) were drawn by
+``scripts/layout_picture.py`` from run r33's GDS files.
