@@ -71,15 +71,17 @@ if {$mode eq "scan_shift"} {
 # ---------------------------------------------------------------------------
 
 # The clamps of slices 2 and 3 are AND cells (clamp to 0) and OR cells (clamp
-# to 1), found by their instance names; their enable inputs are the B pins
+# to 1) of any drive strength, since repair may resize them (one and2_2 in
+# run r33's tree database), found by their instance names; their enable
+# inputs are the B pins
 set switched_slices {}
 foreach slice [get_cells -hierarchical -filter "ref_name == ite_slice"] {
     if {[regexp {([0-9])[^0-9]*$} [get_full_name $slice] -> index] && $index >= 2} {
         lappend switched_slices $slice
     }
 }
-set clamp_and [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *_clamp*]
-set clamp_or  [get_cells -hierarchical -filter "ref_name == sg13g2_or2_1"  *_clamp*]
+set clamp_and [get_cells -hierarchical -filter "ref_name =~ sg13g2_and2_*" *_clamp*]
+set clamp_or  [get_cells -hierarchical -filter "ref_name =~ sg13g2_or2_*"  *_clamp*]
 
 if {$mode eq "func_sw_off"} {
     # VDD_SW is off only with slices 2 and 3 isolated: every AND clamp's
