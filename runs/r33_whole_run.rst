@@ -165,7 +165,8 @@ The top's sign-off parts started at 17:12 on the same build: the rest at 8 threa
 routing with antenna and grid at 2 and then LVS at 1, power with the IR drop at 1, and DRC
 at 3 from the GDS merge on. LVS was held from 17:27 to 17:32 until 16 GB were free, since a
 trial beside the run had left 2 GB. Table 5-1 gives each check's verdict as far as the
-parts had reported when this record was written (18:05).
+parts had reported when this record was written (18:12). The rest part ended with FAIL
+on clocks, with slack and levels open.
 
 .. table:: Table 5-1. Top sign-off of run r33 by part
 
@@ -196,6 +197,14 @@ parts had reported when this record was written (18:05).
                                      its record check, which found no figure to write
    power        power, ir   pass     335.5 mW at the workload (run r29: 327.2 mW)
    ir           power, ir   pass     VDD 0.915%, VSS 0.850%, VDD_SW 0.123% against 1.1%
+   clocks       rest        fail     25 of 32: port skew 0.601 ns against 0.5 at the slow corner
+                                     (isolate_phy[1] 0.60 ns after the mean, 49 of 345 port
+                                     registers over; 0.527 ns in func_sw_off), clock-pin slew
+                                     184.2 ps at typical on one pin (req_bcast_flags[7])
+   sdc          rest        pass     39 of 39; constrained 33 of 33, exceptions 3 of 3
+   macros       rest        pass     11 of 11
+   goals        rest        pass     4 of 4: 4.00 cycles per I/O, command gap 0, die area
+   levels       rest        open     the slice's run of r33 ended FAIL
    drc          drc         \-       not ended when this record was written
    ===========  ==========  =======  ==================================================================
 
@@ -221,7 +230,6 @@ corner and no antenna net left; a whole run now runs it after the GDS merge.
 =======================
 
 - The top's DRC part had not ended when this record was written.
-- The top's rest part was still in its macros, clocks, SDC and project checks.
 - The own checks (flat timing, current density, slice utilization, summed IR drop, clock
   report, the stricter antenna deck) and the routed-netlist simulations follow the top's
   sign-off parts in the recipe and had not run.

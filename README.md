@@ -41,7 +41,10 @@ global route then ended with no overflow and its detailed route with no violatio
 At the top's sign-off, routing, grid, IR drop (0.915% on VDD, 0.850% on VSS, 0.123% on
 VDD_SW against 1.1%), power (335.5 mW), LVS, size, electrical, gate-level simulation (W-26
 fixed), bench, coverage, mutants, equivalence, RTL match, structure, crossings, placement,
-parasitics and corners pass. Four nets stay over the antenna ratio (run r29: 1,190). Setup
+parasitics, corners, the SDC checks, macros and the goals (4.00 cycles per I/O, command
+gap 0, die area) pass. Four nets stay over the antenna ratio (run r29: 1,190), and the
+clocks check fails on port skew (0.601 ns against 0.5, from the power control's isolation
+register) and one clock pin's slew (184.2 ps against 150). Setup
 misses by 0.447 ns at the slow corner on 35 phy inputs into the slices, which the tree now
 clocks ahead of the top's mean there so that hold at those inputs holds at the fast corner,
 hold by 0.099 ns at five SRAM write-data pins, and scan-shift setup by 16.3 ns, since the
