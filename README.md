@@ -36,7 +36,7 @@ routed slice, sign-off then reads setup +0.073 ns with no slew, capacitance or a
 
 The top's global route in run r33 stopped on a router error in the removal of repair-buffer
 chains, which the top now leaves out, and the top was built again from synthesis on commit
-cdc7f96, whose implementation mode also times scan_en's setup only at the shift rate. Its
+cdc7f96, whose implementation mode also left scan_en's setup untimed. Its
 global route then ended with no overflow and its detailed route with no violation.
 At the top's sign-off, routing, grid, IR drop (0.915% on VDD, 0.850% on VSS, 0.123% on
 VDD_SW against 1.1%), power (335.5 mW), LVS, size, electrical, gate-level simulation (W-26
@@ -44,8 +44,7 @@ fixed), bench, coverage, mutants, equivalence, RTL match, structure, crossings, 
 parasitics, corners, the SDC checks, macros and the goals (4.00 cycles per I/O, command
 gap 0, die area) pass. Four nets stay over the antenna ratio (run r29: 1,190), and the
 clocks check fails on port skew (0.601 ns against 0.5, from the power control's isolation
-register) and one clock pin's slew (184.2 ps against 150). Setup
-misses by 0.447 ns at the slow corner on 35 phy inputs into the slices, which the tree now
+register) and one clock pin's slew (184.2 ps against 150). Setup misses by 0.447 ns at the slow corner on 35 phy inputs into the slices, which the tree now
 clocks ahead of the top's mean there so that hold at those inputs holds at the fast corner,
 hold by 0.099 ns at five SRAM write-data pins, and scan-shift setup by 16.3 ns, since the
 implementation mode had left all of scan_en's setup untimed; that exception is now limited
@@ -53,6 +52,7 @@ to the slices' scan_en pins. The top's DRC had not ended when run r33 was record
 now has its own ECO stage after the GDS merge (antenna diodes, slew, capacitance, setup by
 sizing, hold), and a tree that clocks the power control's registers early; both were tried
 on run r33's databases (runs r33 and r36) and no whole run has used them yet.
+
 Every open item stands in `signoff/pending` with its figure and reason. Both levels are
 far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
 variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
