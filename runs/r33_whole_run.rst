@@ -205,7 +205,8 @@ on clocks, with slack and levels open.
    macros       rest        pass     11 of 11
    goals        rest        pass     4 of 4: 4.00 cycles per I/O, command gap 0, die area
    levels       rest        open     the slice's run of r33 ended FAIL
-   drc          drc         \-       not ended when this record was written
+   drc          drc         \-       no verdict: the part was stopped by the machine's memory
+                                     limit at about 17:35 (see below)
    ===========  ==========  =======  ==================================================================
 
 The scan-shift miss comes from the constraint change pulled into the run. With scan_en's
@@ -229,7 +230,12 @@ corner and no antenna net left; a whole run now runs it after the GDS merge.
 6. Not run or not ended
 =======================
 
-- The top's DRC part had not ended when this record was written.
+- The top's DRC part has no verdict. The kernel's out-of-memory killer stopped its
+  sign-off process (7.7 GB) at about 17:35, when LVS had been let go at 16 GB free and the
+  top ECO trial (8.5 GB) ran beside the parts. Its two decks already started ran on to
+  the end, the main rules in 19 minutes and the well rules in 47, and their reports hold no
+  marker; the third deck never started, and the command gave no verdict, so DRC stays open.
+  A closing run must keep the machine free of other jobs while the top is judged.
 - The own checks (flat timing, current density, slice utilization, summed IR drop, clock
   report, the stricter antenna deck) and the routed-netlist simulations follow the top's
   sign-off parts in the recipe and had not run.

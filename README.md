@@ -48,7 +48,7 @@ register) and one clock pin's slew (184.2 ps against 150). Setup misses by 0.447
 clocks ahead of the top's mean there so that hold at those inputs holds at the fast corner,
 hold by 0.099 ns at five SRAM write-data pins, and scan-shift setup by 16.3 ns, since the
 implementation mode had left all of scan_en's setup untimed; that exception is now limited
-to the slices' scan_en pins. The top's DRC had not ended when run r33 was recorded. The top
+to the slices' scan_en pins. The top's DRC part was stopped by the machine's memory limit and gave no verdict; the two decks it had started ended with no marker. The top
 now has its own ECO stage after the GDS merge (antenna diodes, slew, capacitance, setup by
 sizing, hold), and a tree that clocks the power control's registers early; both were tried
 on run r33's databases (runs r33 and r36) and no whole run has used them yet.
@@ -83,7 +83,7 @@ run that made each figure (records in `runs/`).
 | hold, slow and fast | slack at least 0 | slice +0.061 ns; top -0.099 ns fast at five SRAM write-data pins, met at the slow corner | r33 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top 0.915% VDD, 0.850% VSS, 0.123% VDD_SW (sign-off, r33); summed 1.250% at 1.25 x (own, r29) | r33, r29 |
 | current density | under 70% of the limit | pass on run r28's routed levels read again (top 54.8%, slice 15.4% of the limit); not run on r29, stopped for memory beside the top's LVS | r28 |
-| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean; top DRC not ended when run r33 was recorded, 14 markers on r28's GDS (before the SRAM row) | r33, r28 |
+| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean; top DRC without verdict on r33 (its part stopped for memory; two of its three decks ended with no marker), 14 markers on r28's GDS (before the SRAM row) | r33, r28 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
