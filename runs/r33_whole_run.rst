@@ -236,9 +236,13 @@ corner and no antenna net left; a whole run now runs it after the GDS merge.
   the end, the main rules in 19 minutes and the well rules in 47, and their reports hold no
   marker; the third deck never started, and the command gave no verdict, so DRC stays open.
   A closing run must keep the machine free of other jobs while the top is judged.
-- The own checks (flat timing, current density, slice utilization, summed IR drop, clock
-  report, the stricter antenna deck) and the routed-netlist simulations follow the top's
-  sign-off parts in the recipe and had not run.
+- Of the own checks, the routed-netlist simulations passed (four-state reset 25 of 25,
+  scan shift 32 of 32, power-off 14 of 14), flat timing failed (func setup -0.578 ns, hold
+  -0.034 ns slow and -0.066 ns fast, scan shift setup -14.68 ns from the scan_en chain and
+  hold -0.185 ns fast, every driver with full parasitics), and the slice's current density
+  passed (at most 13.1% of the limit, on Metal1). The top's current density, the slice
+  utilization, the summed IR drop, the clock report and the stricter antenna deck had not
+  ended when this record was written.
 - The top's first global route and the commits pulled into the clone are described in
   section 4; the slice's results belong to commit 873bf7f alone.
 

@@ -71,9 +71,9 @@ run that made each figure (records in `runs/`).
 | mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r33 |
 | mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 | r33 (CI run of commit 873bf7f for the counts) |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r29 |
-| scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0, every chain as long as the RTL's | r29 |
-| power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r29 |
+| four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r33 |
+| scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0, every chain as long as the RTL's | r33 |
+| power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r33 |
 | gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r33 |
 | slice size | about 16,000 cells | 70,513 cells (sign-off count, 10 slots; the specification's corrected plan is 69,000, and the size check passes) | r33 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 (run r29: 76,006 cells in the routed top) | r33 |
