@@ -33,10 +33,11 @@ export ECO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 To
 # Capacitance scale of each corner, written as the SPEF's C_UNIT
 ECO_CORNER_SCALES = slow 1.12 fast 0.88
 
-# Extraction of database $(1) into $(2)_slow.spef and $(2)_fast.spef
+# Extraction of database $(1) into $(2)_slow.spef and $(2)_fast.spef, in
+# the slice's flow or in the flow that $(3) names (the top's ECO stage)
 define eco_extract
 	rm -f $(2)_*.spef
-	$(ECO_FLOW) NUM_CORES=1 ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(2)_nominal.spef \
+	$(or $(3),$(ECO_FLOW)) NUM_CORES=1 ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(2)_nominal.spef \
 	    RUN_SCRIPT=$(ROOT)/flow/ite_slice/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_extract_$(notdir $(2)) run > /dev/null
 	grep -q '^\*C_UNIT 1 PF$$' $(2)_nominal.spef
 	set -- $(ECO_CORNER_SCALES); \

@@ -3,15 +3,18 @@
 # ---------------------------------------------------------------------------
 
 # The stage reads a routed variant of the top and writes variant eco beside
-# it. The parasitics default to the flow's own extraction of the source,
-# and a run can point TOP_ECO_SPEF_SLOW and TOP_ECO_SPEF_FAST at sign-off's
-# per corner. Placement and routing used the slice's early views, which
+# it. The parasitics are extracted as sign-off extracts them, with the kit's
+# cut resistances and the capacitance scaled per corner (see the slice's
+# eco.mk): the flow's own extraction reads 12% lighter at the slow corner,
+# which left the slice 0.33 ns short at sign-off after an ECO that passed
+# on it (run r33). Placement and routing used the slice's early views, which
 # the final report and the GDS merge keep, while repair and the check time
 # the slice on its routed views (SLICE_VIEWS), as sign-off does.
 TOP_ECO_WORK        ?= $(BUILD)/flow_top
 TOP_ECO_SOURCE      ?= $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
-TOP_ECO_SPEF_SLOW   ?= $(TOP_ECO_SOURCE)/6_final.spef
-TOP_ECO_SPEF_FAST   ?= $(TOP_ECO_SOURCE)/6_final.spef
+TOP_ECO_PARASITICS  ?= $(TOP_ECO_WORK)/parasitics/eco
+TOP_ECO_SPEF_SLOW   ?= $(TOP_ECO_PARASITICS)/source_slow.spef
+TOP_ECO_SPEF_FAST   ?= $(TOP_ECO_PARASITICS)/source_fast.spef
 TOP_ECO_HOLD_MARGIN ?= 0.06
 TOP_ECO_RESULTS      = $(TOP_ECO_WORK)/results/ihp-sg13g2/ite_top/eco
 TOP_ECO_LOGS         = $(TOP_ECO_WORK)/logs/ihp-sg13g2/ite_top/eco
@@ -35,9 +38,10 @@ TOP_ECO_PASS         = ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_EC
 # it passes.
 top-eco:
 	test -f $(SLICE_VIEWS)/ite_slice_slow.lib -a -f $(SLICE_VIEWS)/ite_slice_fast.lib
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_PARASITICS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	$(call eco_extract,$(TOP_ECO_SOURCE)/6_final.odb,$(TOP_ECO_PARASITICS)/source,$(TOP_ECO_FLOW))
 	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_PASS) \
 	    RUN_LOG_NAME_STEM=6_0_eco_func run
 	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb $(TOP_ECO_PASS) \
@@ -60,9 +64,9 @@ top-eco-final:
 # Check of the result against the source
 # ---------------------------------------------------------------------------
 
-# Source and result are timed alike in every sign-off mode, each on its
-# flow extraction (the final report's 6_final.spef), one session of one
-# thread for each mode with both corners, TOP_ECO_CHECK_JOBS at a time. A
+# Source and result are each extracted as above and timed alike in every
+# sign-off mode, one session of one thread for each mode and corner, as
+# sign-off times them, TOP_ECO_CHECK_JOBS at a time. A
 # corner of a mode fails when its worst setup or hold slack falls more than
 # TOP_ECO_MARGIN below the source's, or below TOP_ECO_GUARD where the source
 # had more. A failed result is renamed, so that no later step takes it.
@@ -73,22 +77,32 @@ TOP_ECO_GUARD       ?= 0.100
 TOP_ECO_CHECK_SOURCE ?= $(TOP_ECO_SOURCE)
 TOP_ECO_CHECK_RESULT ?= $(TOP_ECO_RESULTS)
 TOP_ECO_CHECK_OUT    ?= $(TOP_ECO_REPORTS)
+TOP_ECO_CHECK_PARASITICS ?= $(TOP_ECO_PARASITICS)
 TOP_ECO_TABLE         = $(TOP_ECO_CHECK_OUT)/6_eco_check.txt
 
 top-eco-check:
-	mkdir -p $(TOP_ECO_CHECK_OUT)
+	mkdir -p $(TOP_ECO_CHECK_OUT) $(TOP_ECO_CHECK_PARASITICS)
 	rm -f $(TOP_ECO_CHECK_OUT)/6_eco_check_*.txt $(TOP_ECO_TABLE)
+	if [ ! -s $(TOP_ECO_CHECK_PARASITICS)/source_slow.spef -o $(TOP_ECO_CHECK_PARASITICS)/source_slow.spef -ot $(TOP_ECO_CHECK_SOURCE)/6_final.odb ]; then \
+	    $(MAKE) --no-print-directory top-eco-extract TOP_ECO_EXTRACT_FROM=$(TOP_ECO_CHECK_SOURCE)/6_final.odb \
+	        TOP_ECO_EXTRACT_TO=$(TOP_ECO_CHECK_PARASITICS)/source || exit 1; \
+	fi
+	$(MAKE) --no-print-directory top-eco-extract TOP_ECO_EXTRACT_FROM=$(TOP_ECO_CHECK_RESULT)/6_final.odb \
+	    TOP_ECO_EXTRACT_TO=$(TOP_ECO_CHECK_PARASITICS)/eco
 	for side in source eco; do \
 	    if [ $$side = source ]; then folder=$(TOP_ECO_CHECK_SOURCE); else folder=$(TOP_ECO_CHECK_RESULT); fi; \
 	    for mode in $(TOP_ECO_MODES); do \
-	        $(TOP_ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_ODB=$$folder/6_final.odb \
-	            ECO_CHECK_SPEF=$$folder/6_final.spef ECO_CHECK_TABLE=$(TOP_ECO_CHECK_OUT)/6_eco_check_$${side}_$$mode.txt \
-	            RUN_SCRIPT=$(ROOT)/flow/ite_top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$${side}_$$mode \
-	            run > /dev/null & \
-	        if [ $$(jobs -r | wc -l) -ge $(TOP_ECO_CHECK_JOBS) ]; then wait -n; fi; \
+	        for corner in slow fast; do \
+	            $(TOP_ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$$folder/6_final.odb \
+	                ECO_CHECK_SPEF=$(TOP_ECO_CHECK_PARASITICS)/$${side}_$$corner.spef \
+	                ECO_CHECK_TABLE=$(TOP_ECO_CHECK_OUT)/6_eco_check_$${side}_$${mode}_$$corner.txt \
+	                RUN_SCRIPT=$(ROOT)/flow/ite_top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$${side}_$${mode}_$$corner \
+	                run > /dev/null & \
+	            if [ $$(jobs -r | wc -l) -ge $(TOP_ECO_CHECK_JOBS) ]; then wait -n; fi; \
+	        done; \
 	    done; \
-	    wait; \
-	done
+	done; \
+	wait
 	awk -v margin=$(TOP_ECO_MARGIN) -v guard=$(TOP_ECO_GUARD) -v modes=$(words $(TOP_ECO_MODES)) ' \
 	    function floor(before) { return (before < guard ? before : guard) - margin } \
 	    FNR == 1 { side = FILENAME ~ /_source_/ ? "source" : "eco" } \
@@ -116,6 +130,11 @@ top-eco-check:
 	fi; \
 	exit $$status
 
+.PHONY: top-eco-extract
+top-eco-extract:
+	mkdir -p $(dir $(TOP_ECO_EXTRACT_TO))
+	$(call eco_extract,$(TOP_ECO_EXTRACT_FROM),$(TOP_ECO_EXTRACT_TO),$(TOP_ECO_FLOW))
+
 # Bad input: a copy of the stage's result with a delay cell in front of
 # its worst func setup endpoint at the slow corner, timed on the result's
 # own extraction. The check must reject it on setup.
@@ -128,6 +147,7 @@ top-eco-check-bad:
 	$(TOP_ECO_FLOW) NUM_CORES=1 CASE_ODB=$(TOP_ECO_RESULTS)/6_final.odb CASE_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	    CASE_OUT=$(TOP_ECO_BAD)/6_final.odb RUN_SCRIPT=$(ROOT)/tests/cases/top_eco_weakened.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_weakened run
-	! $(MAKE) top-eco-check TOP_ECO_CHECK_RESULT=$(TOP_ECO_BAD) TOP_ECO_CHECK_OUT=$(TOP_ECO_BAD)/check
+	! $(MAKE) top-eco-check TOP_ECO_CHECK_RESULT=$(TOP_ECO_BAD) TOP_ECO_CHECK_OUT=$(TOP_ECO_BAD)/check \
+	    TOP_ECO_CHECK_PARASITICS=$(TOP_ECO_BAD)/parasitics
 	grep -q "^func *slow .*FAIL (setup)" $(TOP_ECO_BAD)/check/6_eco_check.txt
 	test -f $(TOP_ECO_BAD)/6_final.odb.rejected

@@ -204,10 +204,6 @@ if {$mode eq "func"} {
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-read_sdc $::env(ITE_SDC)
-set_propagated_clock [all_clocks]
-
 # A placement estimate of every net comes first, since estimating a single
 # net later crashes the estimator when it has never run (signal 11 in
 # computeAverageCutResistance). The SPEF then replaces it on every net that
@@ -216,6 +212,16 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 est::set_parasitics_src placement
+
+# The SDC comes after the parasitics, as sign-off reads it: the port
+# budgets' reference register is picked as the SDC is read, nearest the
+# mean arrival, which moves with the parasitics loaded. Read in this order
+# on run r33's routed top with sign-off's parasitics, the session gave
+# sign-off's worst func setup and hold (-0.449 and -0.099 ns) and its
+# figures at phy_rx_sof[4] (setup -0.45, hold +0.63 ns).
+set ::clock_tree_built 1
+read_sdc $::env(ITE_SDC)
+set_propagated_clock [all_clocks]
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -282,6 +288,79 @@ if {$mode eq "func"} {
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
         -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
     report_step repair_setup
+
+    # Hold cells that cost setup. The flow's hold repair pads the phy
+    # inputs into the slices against a hold uncertainty of 0.20 ns at the
+    # slices' clock pins (see the SDC), and sign-off then finds 0.63 ns of
+    # hold and -0.45 ns of setup on one of them (phy_rx_sof[4], run r33).
+    # A delay cell on a failing setup path is swapped for the next faster
+    # cell in the list while setup at its output gains and hold there keeps
+    # the margin and a guard of 0.1 ns for the cell's moved placement and
+    # rerouted nets. On run r33's routed top this swapped 18 delay cells for
+    # buffers and left no phy input under 0.16 ns of setup, with hold 0.24
+    # ns or more at those cells.
+    set faster {
+        sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+        sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+        sg13g2_dlygate4sd1_1 {sg13g2_buf_2}
+    }
+    set hold_guard [expr {$hold_margin + 0.1}]
+    set swapped 0
+    for {set round 0} {$round < 3} {incr round} {
+        set delay_cells {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set instance [$pin instance]
+                if {[dict exists $faster [get_property $instance ref_name]]} {
+                    lappend delay_cells [get_full_name $instance]
+                }
+            }
+        }
+        set delay_cells [lsort -unique $delay_cells]
+        if {[llength $delay_cells] == 0} {
+            break
+        }
+        set swapped_round 0
+        foreach name $delay_cells {
+            set instance [get_cells $name]
+            if {[[sta::sta_to_db_inst $instance] isDoNotTouch]} {
+                continue
+            }
+            set source_cell [get_property $instance ref_name]
+            set output [get_pins $name/X]
+            set setup_before [get_property $output slack_max]
+            set kept $source_cell
+            foreach cell [dict get $faster $source_cell] {
+                replace_cell $instance $cell
+                if {[get_property $output slack_min] < $hold_guard
+                        || [get_property $output slack_max] <= $setup_before} {
+                    break
+                }
+                set kept $cell
+            }
+            if {[get_property $instance ref_name] ne $kept} {
+                replace_cell $instance $kept
+            }
+            if {$kept ne $source_cell} {
+                puts [format "eco: %s %s -> %s, setup %.3f -> %.3f ns, hold %.3f ns" $name $source_cell $kept \
+                    $setup_before [get_property $output slack_max] [get_property $output slack_min]]
+                incr swapped
+                incr swapped_round
+            }
+        }
+        if {$swapped_round == 0} {
+            break
+        }
+    }
+    # The worst slack that this step reports can be stale after replace_cell
+    # (-8.277 ns on run r33's top, where a fresh session read -0.335 ns);
+    # the hold repair that follows times the design again
+    puts "eco: $swapped delay cells on failing setup paths swapped for faster cells"
+    report_step swap_delay_cells
 
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
     report_step repair_hold
