@@ -74,7 +74,15 @@ The stage's log shows a worst setup of -8.277 ns right after the swaps, which a 
 session on the swapped database did not read (-0.335 ns, 17 endpoints); the hold repair
 that follows times the design again and read -0.335 ns.
 
-4. Left open
+4. Check on a bad input
+=======================
+
+``make top-eco-check-bad`` on the same result, with the new extraction, puts a delay cell
+before the result's worst func endpoint that is a cell pin. The check read it at -0.871
+ns in func, func_sw_off and mbist at the slow corner, failed it on setup and renamed the
+weakened database, as it must (exit 0 of the target, 15 minutes at 2 sessions a time).
+
+5. Left open
 ============
 
 - Func setup stays at -0.324 ns on top-internal paths (the allocator's ``pend_q[192]``,
@@ -82,5 +90,3 @@ that follows times the design again and read -0.335 ns.
   does not close.
 - Scan-shift setup (-16.3 ns) is the scan_en buffer chain of run r33's top, which the
   SDC change of commit 6b8be50 addresses in the flow; the stage does not touch it.
-- The check's rejection of a weakened result with the new extraction: see the bad case
-  below.
