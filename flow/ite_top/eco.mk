@@ -151,3 +151,11 @@ top-eco-check-bad:
 	    TOP_ECO_CHECK_PARASITICS=$(TOP_ECO_BAD)/parasitics
 	grep -q "^func *slow .*FAIL (setup)" $(TOP_ECO_BAD)/check/6_eco_check.txt
 	test -f $(TOP_ECO_BAD)/6_final.odb.rejected
+
+# Signal nets without a wire in a routed database (UNROUTED_ODB); the ECO
+# stage runs the same check before it writes its result. Run r37's ECO
+# result fails it (29 nets) and the flow's routed top of that run passes.
+.PHONY: unrouted-check
+unrouted-check:
+	test -n "$(UNROUTED_ODB)"
+	UNROUTED_ODB=$(UNROUTED_ODB) openroad -no_init -threads 1 -exit flow/common/unrouted_nets.tcl

@@ -580,5 +580,15 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
+# No signal net may be left without a wire: the stage fails, and the whole
+# run keeps the flow's variant (run r37's stage left 29 open nets)
+set ::unrouted_nets_sourced 1
+source [file join [file dirname $::env(LAYER_PARASITICS_FILE)] unrouted_nets.tcl]
+set open [unrouted_nets $block]
+if {[llength $open] > 0} {
+    error "eco.tcl: [llength $open] signal nets without a wire after routing: [lrange $open 0 9]"
+}
+puts "eco: every signal net has a wire"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 report_step written
