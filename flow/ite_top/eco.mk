@@ -16,6 +16,9 @@ TOP_ECO_PARASITICS  ?= $(TOP_ECO_WORK)/parasitics/eco
 TOP_ECO_SPEF_SLOW   ?= $(TOP_ECO_PARASITICS)/source_slow.spef
 TOP_ECO_SPEF_FAST   ?= $(TOP_ECO_PARASITICS)/source_fast.spef
 TOP_ECO_HOLD_MARGIN ?= 0.06
+# Slew at the slow corner over which a driver on a failing setup path is
+# buffered (eco.tcl)
+TOP_ECO_DRIVE_SLEW  ?= 0.5
 TOP_ECO_RESULTS      = $(TOP_ECO_WORK)/results/ihp-sg13g2/ite_top/eco
 TOP_ECO_LOGS         = $(TOP_ECO_WORK)/logs/ihp-sg13g2/ite_top/eco
 TOP_ECO_REPORTS      = $(TOP_ECO_WORK)/reports/ihp-sg13g2/ite_top/eco
@@ -24,7 +27,7 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
                        SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds ECO_VIEWS=$(SLICE_VIEWS) \
                        NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
 TOP_ECO_PASS         = ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
-                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl
+                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DRIVE_SLEW=$(TOP_ECO_DRIVE_SLEW) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl
 
 .PHONY: top-eco top-eco-final top-eco-check top-eco-check-bad
 

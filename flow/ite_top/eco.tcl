@@ -362,6 +362,62 @@ if {$mode eq "func"} {
     puts "eco: $swapped delay cells on failing setup paths swapped for faster cells"
     report_step swap_delay_cells
 
+    # Weak drivers of long wires on failing setup paths. Some cells of the
+    # library come in one drive strength only (sg13g2_a22oi_1 among them),
+    # and the setup repair neither sizes them nor buffers a net with one
+    # load: on run r37's top two a22oi_1 drove 66 and 83 fF at 0.88 and
+    # 1.11 ns of slew on the worst path, 0.74 and 0.94 ns of delay. Each
+    # output on a failing path whose slew at the slow corner is over
+    # ECO_DRIVE_SLEW gets a buffer at the driver that takes all its loads,
+    # in up to three rounds. No buffer is taken back here; the stage's check
+    # rejects a result that is worse than its source.
+    set drive_slew   $::env(ECO_DRIVE_SLEW)
+    set drive_cell   sg13g2_buf_8
+    set buffered     0
+    set dbu          [$block getDbUnitsPerMicron]
+    for {set round 0} {$round < 3} {incr round} {
+        set weak [dict create]
+        foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                if {[get_property $pin slew_max] > $drive_slew} {
+                    dict set weak [get_full_name $pin] $pin
+                }
+            }
+        }
+        set buffered_round 0
+        dict for {name pin} $weak {
+            set instance [$pin instance]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [[sta::sta_to_db_inst $instance] isDoNotTouch]
+                    || [[sta::sta_to_db_net $net] isDoNotTouch]
+                    || [get_property $instance ref_name] eq $drive_cell} {
+                continue
+            }
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set slack_before [get_property $pin slack_max]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set buffer [insert_buffer -load_pins $loads -buffer_cell $drive_cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_drive -net_name eco_drive_net]
+            puts [format "eco: %s after %s (%s), slew %.3f ns, slack %.3f -> %.3f ns" $drive_cell $name \
+                [get_property $instance ref_name] [get_property $pin slew_max] $slack_before [get_property $pin slack_max]]
+            incr buffered
+            incr buffered_round
+        }
+        if {$buffered_round == 0} {
+            break
+        }
+    }
+    puts "eco: $buffered weak drivers on failing setup paths buffered"
+    report_step buffer_weak_drivers
+
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
     report_step repair_hold
 
@@ -531,6 +587,40 @@ foreach instance $changed_cells {
         }
     }
 }
+
+# Nets that the source did not have, created by repair before the global
+# router's incremental mode began, were left without a wire although they
+# were handed to it (29 nets in run r37, 54 in run r38). Each is built
+# again inside the incremental mode, with its name, type and pins, so that
+# the router takes it as a new net.
+set rebuilt 0
+foreach name [dict keys $rerouted] {
+    if {[dict exists $net_pins $name]} {
+        continue
+    }
+    set net   [dict get $rerouted $name]
+    set terms [$net getITerms]
+    set ports [$net getBTerms]
+    set type  [$net getSigType]
+    foreach term $terms {
+        $term disconnect
+    }
+    foreach port $ports {
+        $port disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach term $terms {
+        $term connect $net
+    }
+    foreach port $ports {
+        $port connect $net
+    }
+    dict set rerouted $name $net
+    incr rebuilt
+}
+puts "eco: $rebuilt new nets built again for the router"
 
 foreach net [dict values $rerouted] {
     set wire [$net getWire]

@@ -121,7 +121,7 @@ placed database and the top's synthesized netlist. The mutant checks make it tak
 | `make slice-early-views` | the same views from the slice after its tree, which the top's flow reads |
 | `make top-place`, `make top-route` | the top through detailed placement, or through detailed routing, on the slice's early views |
 | `make slice-eco` | the ECO stage on the routed slice: hold buffers and antenna diodes on extracted parasitics, incremental routing, and a check that rejects a result whose setup or hold falls below the flow's; `make signoff` runs it after the slice's flow and uses its result where the check passes |
-| `make top-eco` | the ECO stage on the routed top, on parasitics extracted as sign-off extracts them: antenna diodes, slew and capacitance on failing nets, setup by sizing and buffering, delay cells on failing setup paths swapped for faster cells where hold keeps its margin, hold in func and then in scan shift, incremental routing, and a check in the four sign-off modes, one corner a session, that rejects a worse result; `make signoff` runs it after the top's GDS merge and uses its result where the check passes |
+| `make top-eco` | the ECO stage on the routed top, on parasitics extracted as sign-off extracts them: antenna diodes, slew and capacitance on failing nets, setup by sizing and buffering, delay cells on failing setup paths swapped for faster cells where hold keeps its margin, a buffer after each driver on a failing setup path whose slew is over 0.5 ns, hold in func and then in scan shift, incremental routing with the nets that repair added built again for the router, a failure when any signal net is left without a wire (`make unrouted-check` runs that check alone), and a check in the four sign-off modes, one corner a session, that rejects a worse result; `make signoff` runs it after the top's GDS merge and uses its result where the check passes |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
 | `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the top's DRC part starts as soon as its GDS is merged, and its other parts once the slice is judged; the thread count of each step is pinned in the Makefile |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
