@@ -314,6 +314,10 @@ foreach corner $corners {
             if {[regexp {^mean (\S+) (\d+) (\S+) (\S+)$} $line -> clock count mean pin]} {
                 lappend notes "$corner: $clock mean arrival $mean ns at $count registers of the top; port budgets count from $pin"
                 incr means
+            } elseif {[regexp {^(unannotated|partial|floating|sdc_warnings) (\d+)$} $line -> kind count]} {
+                # The reference session writes the counts that every session
+                # writes; the mode sessions' counts are the ones judged below
+                lappend notes "$corner: reference session, $kind $count"
             } elseif {[regexp {^ERROR (.*)$} $line -> message]} {
                 lappend failed "reference $corner: $message"
             } else {
