@@ -58,11 +58,14 @@ record says otherwise. A dash means that the stage was not reached.
    r34   ite_top    global route (trials, r33)   -2.63     -5513      -0.055     0         \-     L, 5527.2 x 4047
    r35   ite_slice  ECO on the routed r33        +0.073    0.000      +0.061     \-        0      1344.3 x 1747.6
    r36   ite_top    clock tree (trial, r33)      -1.444    -117.85    -0.292     \-        \-     L, 5527.2 x 4047
+   r37   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
+   r37   ite_top    routed, GDS, sign-off parts  -0.579    -5.649     +0.026     0         0      L, 5527.2 x 4047
    r38   ite_top    ECO on the routed r33        -0.324    \-         +0.031     \-        0      L, 5527.2 x 4047
+   r39   ite_top    ECO on the routed r37        -0.297    \-         +0.027     \-        0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29, r30, r31, r33 and r35 give the sign-off figures (the top of r20 from
-its run so far, the tops of r28, r29 and r33 from their parts); r13
+Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35 and r37 give the sign-off figures (the top of r20 from
+its run so far, the tops of r28, r29, r33 and r37 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with
@@ -70,8 +73,9 @@ propagated clocks. r27 gives the flow's figures at global route, where the top r
 nothing, and the hold slack that the tree's repair left; r32 holds trials on run r29's
 databases and no figures of its own stage, r34 the flow's figures at global route of
 its routability trial on run r33's input, r36 OpenSTA's reading of its tree-stage
-trial in the sign-off func mode with placement parasitics, and r38 its ECO check's reading
-on parasitics extracted as sign-off extracts them, one corner a session. The overflow is global routing's,
+trial in the sign-off func mode with placement parasitics, and r38 and r39 their ECO checks'
+reading on parasitics extracted as sign-off extracts them, one corner a session. Run r37's
+slice passed sign-off (SIGNOFF PASS). The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
 ``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top

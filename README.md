@@ -16,48 +16,48 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 ## Status
 
-The design is **not signed off**. Both levels have RTL, testbench, reference model, Murphi
-models, constraints of every mode and the flow to GDS, and all ten testbench runs pass on the
-RTL at both levels. The RTL holds the closure changes for W-8, W-10, W-21, W-26 and W-27,
-each listed with its reason in `runs/README.rst`.
+Release 1.0 (runs/r40_release.rst). The slice `ite_slice` is **signed off**: SIGNOFF PASS in
+every mode at every corner in the closing run r37. The top `ite_top` is **not signed off**:
+its setup misses at the slow corner, its port skew is 10 ps over, VDD's IR drop is over its
+limit, and two clamp input pins are 3 ps over the slew limit (below). The hand-off views of
+release 1.0 are built from run r37's slice and from the top of run r39, which is run r37's
+routed top after the ECO stage of commit 2d316ba.
 
-The last whole run, r33, was `make signoff` from a clean clone of commit 873bf7f. The slice
-reached GDS in 63 minutes on the frozen outline of 1344.3 x 1747.6 um, and the sign-off
-command judged it in every mode at every corner. DRC (the kit's main rules), LVS, routing,
-antennas, grid, IR drop, power, clocks (clock-pin slew 84.7 ps), size (70,513 cells, planned
-69,000), the die-area and command-gap goals, structure, crossings, equivalence, RTL match,
-gate-level simulation, coverage, bench, mutants and the SDC checks pass, and hold is met
-(+0.061 ns after the ECO stage). Setup missed by 0.331 ns on 10 endpoints in the frame
-builder of phy 0, with two slew and one capacitance miss on the same nets, since the flow
-and its ECO stage read a lighter extraction than sign-off's. The ECO stage now extracts as
-sign-off does and repairs slew, capacitance and setup by sizing: on a copy of run r33's
-routed slice, sign-off then reads setup +0.073 ns with no slew, capacitance or antenna miss
-(run r35). No whole run has used it yet.
+Both levels have RTL, testbench, reference model, Murphi models, constraints of every mode
+and the flow to GDS, and all ten testbench runs pass on the RTL at both levels. The RTL holds
+the closure changes for W-8, W-10, W-21, W-26 and W-27, each listed with its reason in
+`runs/README.rst`.
 
-The top's global route in run r33 stopped on a router error in the removal of repair-buffer
-chains, which the top now leaves out, and the top was built again from synthesis on commit
-cdc7f96, whose implementation mode also left scan_en's setup untimed. Its
-global route then ended with no overflow and its detailed route with no violation.
-At the top's sign-off, routing, grid, IR drop (0.915% on VDD, 0.850% on VSS, 0.123% on
-VDD_SW against 1.1%), power (335.5 mW), LVS, size, electrical, gate-level simulation (W-26
-fixed), bench, coverage, mutants, equivalence, RTL match, structure, crossings, placement,
-parasitics, corners, the SDC checks, macros and the goals (4.00 cycles per I/O, command
-gap 0, die area) pass. Four nets stay over the antenna ratio (run r29: 1,190), and the
-clocks check fails on port skew (0.601 ns against 0.5, from the power control's isolation
-register) and one clock pin's slew (184.2 ps against 150). Setup misses by 0.447 ns at the slow corner on 35 phy inputs into the slices, which the tree now
-clocks ahead of the top's mean there so that hold at those inputs holds at the fast corner,
-hold by 0.099 ns at five SRAM write-data pins, and scan-shift setup by 16.3 ns, since the
-implementation mode had left all of scan_en's setup untimed; that exception is now limited
-to the slices' scan_en pins. The top's DRC part was stopped by the machine's memory limit and gave no verdict; the two decks it had started ended with no marker. The top
-now has its own ECO stage after the GDS merge (antenna diodes, slew, capacitance, setup by
-sizing, hold), and a tree that clocks the power control's registers early; both were tried
-on run r33's databases (runs r33 and r36) and no whole run has used them yet.
+The closing run, r37, was `make signoff` from a clean clone of commit d9bb812, with commit
+7386fce (the top ECO stage on sign-off's parasitics, run r38) pulled in before the top's ECO
+stage began. Both levels reached their ECO results in two hours. The slice passed sign-off
+with setup +0.073 ns, hold +0.061 ns, DRC, LVS, routing, antenna, clocks, IR drop, power,
+size, gate-level simulation, coverage (97.7% of lines, 97.1% of branches) and mutants (28 of
+30, control 20 of 20). At the top, DRC passed for the first time (590 rules of the kit's
+deck on the merged GDS), with hold (+0.026 ns at the fast corner), scan shift (+13.6 ns;
+run r33: -16.3 ns), clock-pin slew (144.9 ps), antenna, grid, power (334.8 mW), levels,
+goals (4.00 cycles per I/O, command gap 0, die area), gate-level simulation, bench,
+coverage, mutants, equivalence, crossings and the SDC checks. It missed on:
 
-Every open item stands in `signoff/pending` with its figure and reason. Both levels are
-far above the hand-off sheet's size estimates. The sign-off mutant check's simulator reads a
-variable part-select write, as the check rewrites the RTL, as zero beyond its first entry;
-the connection manager's ACK-queue write is spelled out per entry, the same logic, so that
-the check runs (run r09).
+- setup -0.579 ns on 29 top-internal endpoints at the slow corner (single-size cells
+  driving long wires, which the ECO stage's repair did not buffer);
+- 29 nets without a wire, left by the ECO stage, which fail routing, LVS and parasitics;
+- port skew 0.510 ns against 0.5 ns on 11 host output registers behind the output clock
+  gate;
+- VDD's static IR drop 1.294% against 1.1%, worst at a clock repeater at the die's bottom
+  edge (VSS 0.849%, VDD_SW 0.123%);
+- slew 2.51 ns against 2.507 ns at one clamp input of slice 3 and its diode, on a net that
+  is held from repair so that no always-on buffer joins a switched output (W-28).
+
+Run r39 ran the ECO stage of commit 2d316ba, which buffers weak drivers on failing setup
+paths and builds the nets that repair adds again inside the router's incremental mode, on
+run r37's routed top: setup -0.297 ns in the stage's check, no net without a wire, and
+sign-off's routing, antenna and grid checks pass; its LVS and timing by sign-off are in its
+record. Every open item stands in `signoff/pending` with its figure and reason. Both levels
+are far above the hand-off sheet's size estimates. The sign-off mutant check's simulator
+reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
+entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
+that the check runs (run r09).
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
