@@ -64,26 +64,26 @@ run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os) | r33 |
-| command frames of one connection back to back | gap 0 cycles | 0 cycles, the slice's goal passes at sign-off; slice testbench command_gap passes (r29: 1 cycle) | r33 |
-| testbench runs on the RTL | all pass | 10 of 10 at both levels, with the run's bench and with the current one | r29, bench check on the current bench |
-| coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches (r33); top passes (r29) | r33, r29 |
-| mutants, slice | 85% of all, 70% of control | 28 of 30 (93%), control 20 of 20 | r33 |
-| mutants, top | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 | r33 (CI run of commit 873bf7f for the counts) |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r37 |
+| command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r37 |
+| testbench runs on the RTL | all pass | 10 of 10 at both levels (sign-off bench check) | r37 |
+| coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches; top passes | r37 |
+| mutants, slice | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20 | r37 |
+| mutants, top | 85% of all, 70% of control | passes at sign-off (r33 counts: 27 of 30, control 19 of 20) | r37 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r33 |
-| scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0, every chain as long as the RTL's | r33 |
-| power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r33 |
-| gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r33 |
-| slice size | about 16,000 cells | 70,513 cells (sign-off count, 10 slots; the specification's corrected plan is 69,000, and the size check passes) | r33 |
-| top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 (run r29: 76,006 cells in the routed top) | r33 |
-| slice utilization | 53% | 52.59% on the routed slice (1350 x 1755 um), own script and sign-off; 53% gives 1344.3 x 1747.6 um | r29 |
-| slice setup, slow corner, 7.142 ns | slack at least 0 | -0.331 ns at sign-off (10 endpoints); +0.073 ns at sign-off after the ECO stage on sign-off's parasitics, on a copy of the same routed slice | r33, r35 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -0.447 ns at sign-off (35 phy inputs into the slices, TNS -7.79 ns); scan shift -16.3 ns from scan_en; r29 -0.217 ns | r33 |
-| hold, slow and fast | slack at least 0 | slice +0.061 ns; top -0.099 ns fast at five SRAM write-data pins, met at the slow corner | r33 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top 0.915% VDD, 0.850% VSS, 0.123% VDD_SW (sign-off, r33); summed 1.250% at 1.25 x (own, r29) | r33, r29 |
-| current density | under 70% of the limit | pass on run r28's routed levels read again (top 54.8%, slice 15.4% of the limit); not run on r29, stopped for memory beside the top's LVS | r28 |
-| DRC and LVS | clean | slice DRC (main rules), LVS and routing clean; top LVS and routing clean; top DRC without verdict on r33 (its part stopped for memory; two of its three decks ended with no marker), 14 markers on r28's GDS (before the SRAM row) | r33, r28 |
+| four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r37 |
+| scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0 | r37 |
+| power-off four-state simulation (own) | no unknown past the clamps | routed netlists 14/0 | r37 |
+| gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r37, r39 |
+| slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
+| top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
+| slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
+| slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO | r37, r39 |
+| top hold, fast corner | slack at least 0 | +0.026 ns (r37), +0.027 ns in the ECO check (r39); scan shift met | r37, r39 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass) | r37 |
+| current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3% | r37 |
+| DRC and LVS | clean | slice DRC and LVS clean; top DRC clean (590 rules, r37); top LVS clean on r39 (r37: 29 opens from its ECO stage) | r37, r39 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
