@@ -60,6 +60,16 @@ cells, and the DRC and IR figures of run r37 stand for it only as an estimate.
    routing     PASS: 6 of 6, no open and no short (run r37's ECO result: 29 opens)
    antenna     PASS
    grid        PASS: 9 of 9
+   lvs         PASS: 11 of 11 (run r37's ECO result: 29 opens)
+   parasitics  PASS at every corner (run r37's: 29 nets without parasitics)
+   slack       setup -0.297 ns in func, func_sw_off and mbist at the slow corner, 7 of
+               12,111 endpoints, TNS -0.487 ns, worst from rec_data[195] to check_awaited[3]
+               of the response matcher; hold and the other items pass
+   electrical  the two slew pins of run r37 (2.51 ns against 2.507 at slice 3's clamp
+               input g_bit[135] and its diode)
+   other       lock, design, size, structure, equivalence, RTL match, bench, coverage,
+               mutants, gate-level simulation 20 of 20, crossings, placement, corners pass;
+               clocks, SDC, macros, levels and goals: see the part's report
    ==========  ==========================================================================
 
 4. Left open
