@@ -10,7 +10,7 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![routed top level with its four slices (run r33)](runs/pictures/ite_top_final.png)
+![routed top level with its four slices (run r39: run r37's routed top after the ECO stage)](runs/pictures/ite_top_final.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
