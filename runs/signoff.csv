@@ -2,7 +2,7 @@ name,figure,value
 ite_slice,bench_command_gap_cycles,0
 ite_slice,bench_sustained_cycles,4000
 ite_slice,bench_sustained_ios,1000
-ite_slice,cell_area_um2,1.17269e+06
+ite_slice,cell_area_um2,1.17274e+06
 ite_slice,core_area_um2,2.32025e+06
 ite_slice,die_area_um2,2.3493e+06
 ite_slice,excepted_endpoints,6868
@@ -10,25 +10,25 @@ ite_slice,exceptions,10
 ite_slice,hold_slack_ns,0.060669
 ite_slice,max_delays_ns,67.142
 ite_slice,period_ns,7.142
-ite_slice,power_mw,53.8759
-ite_slice,setup_slack_ns,-0.331002
+ite_slice,power_mw,53.8718
+ite_slice,setup_slack_ns,0.072767
 ite_slice,synth_cells,79320
 ite_slice,timed_endpoints,32711
-ite_slice,wire_length_um,6.69913e+06
+ite_slice,wire_length_um,6.69832e+06
 ite_top,bench_command_gap_cycles,0
 ite_top,bench_sustained_cycles,4000
 ite_top,bench_sustained_ios,1000
-ite_top,cell_area_um2,1.44496e+06
+ite_top,cell_area_um2,1.44574e+06
 ite_top,core_area_um2,2.21489e+07
 ite_top,cycles_per_io,4
 ite_top,die_area_um2,2.23686e+07
-ite_top,excepted_endpoints,13314
+ite_top,excepted_endpoints,13310
 ite_top,exceptions,13
-ite_top,hold_slack_ns,-0.098828
+ite_top,hold_slack_ns,0.026374
 ite_top,max_delays_ns,67.142
 ite_top,period_ns,7.142
-ite_top,power_mw,335.481
-ite_top,setup_slack_ns,-16.3354
+ite_top,power_mw,334.789
+ite_top,setup_slack_ns,-0.579331
 ite_top,synth_cells,85564
-ite_top,timed_endpoints,72102
-ite_top,wire_length_um,1.11283e+07
+ite_top,timed_endpoints,72099
+ite_top,wire_length_um,1.08347e+07
