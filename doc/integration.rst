@@ -116,11 +116,8 @@ Each ``VSS`` tap has the x of its partner and lies 50 um south of it.
    SW-5   ``VDD_SW``  5235.92  933.34   883.34     over slice 3
    =====  ==========  =======  =======  =========  ==================================
 
-These coordinates were computed by running the top's floorplan, macro, row, grid and tap
-scripts on the frozen outline, with each slice reduced to its outline and its supply pins.
-No run has yet routed this outline. Run r29 was built on an earlier slice of 1350 x 1755 um
-and an L of 5550 x 4061 um, from the same formulas, so its taps lay a few micrometres from
-these.
+Run r37 routed the top on the frozen outline, and its final layout has every tap at the
+centre that Table 2-1 gives.
 
 2.3 Rail currents
 -----------------
@@ -303,7 +300,8 @@ orders. The register sequences, the abort and the release are specified in the p
 document, section 11.
 
 Both sequences were run through ring accesses alone, with every ring response checked, by
-the testbench's power_cycle run, which passed in the bench check of run r29. The four-state
+the testbench's power_cycle run, which passed in the bench check of run r37 at both levels
+(762 of 762 I/Os completed). The four-state
 power-off simulation of run r29's routed netlists, with every output of slices 2 and 3
 unknown while they are off, passed 14 of 14 with no unknown past the clamps.
 
@@ -355,6 +353,8 @@ first pin to that of its last.
    6    3      4343.52           4650.72
    7    3      5015.52           5322.72
    ===  =====  ================  ===============
+
+Every signal pin of run r37's routed top stands where Tables 4-1 and 4-2 place it.
 
 4.2 Port budgets
 ----------------
@@ -596,7 +596,7 @@ in reset, and is claimed from the 8th ``ring_clk`` cycle after ``rst_n`` is rele
 reloaded when a reset ends are in force for every frame that starts at least 32 ``ring_clk``
 cycles after the release at the top's port. The testbench's resets run, which applies each
 reset alone in mid-traffic with an access in the first cycle after it, passed in the bench
-check of run r29.
+check of run r37 at both levels.
 
 6. Test
 =======
@@ -614,26 +614,26 @@ clock domain of each level, and pass the units in placement order. Scan runs wit
 
 .. table:: Table 6-1. Scan chains of ite_top
 
-   ==========  =================  ============  ==============================  ==============  ====================
-   Chain       Ports              Clock         Registers                       Length          Last recorded length
-   ==========  =================  ============  ==============================  ==============  ====================
-   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   not measured    9,772 (run r25, RTL)
-                                                clk side, power control, MBIST  (closing run)
+   ==========  =================  ============  ==============================  ===================
+   Chain       Ports              Clock         Registers                       Length, run r37
+   ==========  =================  ============  ==============================  ===================
+   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   9,772
+                                                clk side, power control, MBIST
                                                 controller, core
-   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   not measured    432 (run r13)
-                                                power control's ring side       (closing run)
-   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  not measured    6,429 (run r26, RTL)
-                                                top's chain-end register        (closing run)
-   3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  not measured    436 (run r13)
-                                                a clamp for slices 2 and 3      (closing run)
-   ==========  =================  ============  ==============================  ==============  ====================
+   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   432
+                                                power control's ring side
+   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,776 each
+                                                top's chain-end register
+   3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  428 each
+                                                a clamp for slices 2 and 3
+   ==========  =================  ============  ==============================  ===================
 
-The scan check of run r29 shifted a random pattern through all ten chains of the routed
-netlists and found every chain as long as the RTL's (32 of 32), but its record gives no
-lengths. The last recorded lengths come from older RTL. The slices' clk chains are equal in
-length, as are their ring chains. Stage 2 of the reset synchronizers and the SRAM arrays are
-outside the chains, so a pattern generator must treat the former as non-scan cells, and
-MBIST covers the latter.
+The scan check of run r37 shifted a random pattern through all ten chains of the routed
+netlists of both levels, and every chain had the length of Table 6-1, which is the RTL's
+(32 of 32 checks passed). The testbench's scan_mbist run read the same lengths in that
+run's bench check. The slices' clk chains are equal in length, as are their ring chains.
+Stage 2 of the reset synchronizers and the SRAM arrays are outside the chains, so a pattern
+generator must treat the former as non-scan cells, and MBIST covers the latter.
 
 In run r29 scan-shift timing missed hold by 0.114 ns at the fast corner from ``scan_in[5]``
 into slice 1 at the top, and by 0.023 ns in the slice at three bits of its sense SRAM's
@@ -678,8 +678,10 @@ target's address and attributes afterwards. ``mbist_done`` and ``mbist_fail`` st
 ``mbist_start`` falls, and then clear. The MBIST register of node 0 (009h) shows the
 combined result and each slice's MBIST register (008h) its own. The run takes about 10,300
 ``clk`` cycles by the estimate of the ports document (four 256-word SRAMs at 10 operations a
-word). Its length is not measured (closing run). The testbench's scan_mbist run, which
-shifts every chain and runs MBIST to done and fail, passed in the bench check of run r29.
+word). The testbench's scan_mbist run measured 30,727 ``clk`` cycles from start to done with
+all slices taking part (run r37, on the RTL), about three times that estimate, so the
+chip's test program should allow for the measured figure. The same run, which shifts every
+chain and runs MBIST to done and fail, passed in the bench check of run r37.
 
 7. Floorplan
 ============
@@ -702,8 +704,8 @@ is an L whose size follows from the slice and from the wires that must pass the 
 
 The L's bounding box is 5527.2 x 4047 um and its area 18.34 mm\ :sup:`2`. The core lies 10
 um inside the die edge, rounded up to the 0.48 um site and the 3.78 um row, so it starts at
-(10.08, 11.34) um. Run r29 was built from the same formulas on a slice of 1350 x 1755 um,
-which gave an L of 5550 x 4061 um.
+(10.08, 11.34) um. Run r37 built both levels on these outlines, and sign-off measured its
+slice at 1344.3 x 1747.6 um and its top at the L given here.
 
 7.2 Regions and slices
 ----------------------
@@ -722,7 +724,8 @@ west end. Table 7-1 gives their positions on the frozen outline.
    ``u_slice_3``  ``VDD_SW``  6, 7  4162.98 to 5507.28  51.34 to 1798.94
    =============  ==========  ====  ==================  ================
 
-The channels between slices 0 and 1 and between slices 2 and 3 are 25 um wide, and the
+Run r37's routed top places the slices exactly there. The channels between slices 0 and 1
+and between slices 2 and 3 are 25 um wide, and the
 channel at the domain boundary, between slices 1 and 2, is 60 um wide. Table 7-2 gives the
 regions of the top around the slices.
 
@@ -749,7 +752,8 @@ north edge at y = 3912.30 um, with their pin edges facing south into the logic. 
 west they are context A at x = 41.28 um, context B at 857.28 um, target SAS addresses at
 1673.28 um and target attributes at 2489.28 um, with gaps of 31.66 um. Turned pairs across
 the arm left global routing with 9,768 overflows (run r28), and the row left 37 (run r27)
-and 49 in run r29.
+and 49 (run r29). In run r37 the SRAMs stand at these positions, and the top's global
+route ended with no overflow on any layer.
 
 7.3 Keep-outs and layers
 ------------------------
@@ -805,9 +809,8 @@ are in the ports document.
 ==============
 
 The hand-off sheet names four risks of the floorplan and the pipelines. Table 9-1 gives each
-with its design figure and the figures measured so far. Run r29 was built before the RTL
-changes that the table of runs lists after it (the completion's group pick, and the slice's
-stream pick, SAS address crossing and sense write buffer), which the closing run carries.
+with its design figure and what the closing run, run r37, measured. A figure of another run
+names that run.
 
 .. table:: Table 9-1. Known risks of the hand-off sheet
 
@@ -829,17 +832,21 @@ stream pick, SAS address crossing and sense write buffer), which the closing run
    tag return       Tags grantable within 10 cycles of the      The testbench's burst_return run, with all eight
                     last dword. An SSP ITT is grantable at      phys finishing in one cycle and a 32-bit SActive
                     cycle 6 and an STP ITT at cycle 9, one      mask, requires the first command of each slice at
-                    cycle later when the other phy of the same  its phy within 31 cycles of the last dword and
-                    slice finished in the same cycle            passed in run r29's bench check. The grant cycle
-                    (specification, Table 3-2).                 shows at no port, so it is not measured, and a
-                                                                budget exceeded by up to 5 cycles is not caught
-                                                                (W-21). NCQ tags have no such bound (W-1).
+                    cycle later when the other phy of the same  its phy within 31 cycles of the last dword. In run
+                    slice finished in the same cycle            r37's bench check the worst was 26 cycles, and the
+                    (specification, Table 3-2).                 worst from a freed tag to the OPEN that used it
+                                                                35. The grant cycle shows at no port, so it is
+                                                                not measured, and a budget exceeded by up to 5
+                                                                cycles is not caught (W-21). NCQ tags have no such
+                                                                bound (W-1).
    NCQ free mask    Read-modify-write under back-to-back        The testbench's ncq_frame run (back-to-back
                     dispatch to one target, in a 4-cycle frame  dispatches and frees to one SATA target, a full
-                    on the attribute SRAM. A free's write is    pending-free table) passed in run r29's bench check.
-                    built from the dispatch's result when the   The sustained workload ran at 4.00 cycles per I/O in
-                    targets match, and freed tags wait in a     run r29. The dispatch rate to one SATA target alone
-                    pending-free table of 8 entries.            is not measured (closing run).
+                    on the attribute SRAM. A free's write is    pending-free table) completed 192 of 192 I/Os and
+                    built from the dispatch's result when the   passed in run r37's bench check. The sustained
+                    targets match, and freed tags wait in a     workload ran at 4.00 cycles per I/O (4,000 cycles
+                    pending-free table of 8 entries.            for 1,000 I/Os). The dispatch rate to one SATA
+                                                                target alone is not measured, because no testbench
+                                                                run reports it.
    ===============  ==========================================  ====================================================
 
 The pipeline model of the protocol and pipeline models document checks the read-modify-write
@@ -887,7 +894,7 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
          unclaimed.                                            writes by 16 ``ring_clk`` cycles.
    W-12  The arbiter keeps one any-free flag per slice and     Nothing. A slice takes at most one grant in
          holds off the slice that it granted in the previous   two cycles, and the workload still ran at 4.00
-         cycle.                                                cycles per I/O (run r29).
+         cycle.                                                cycles per I/O (run r37).
    W-13  Stage 2 of each reset synchronizer is on no scan      The chip's test treats these cells as non-scan
          chain.                                                (section 6.1).
    W-15  The connection manager's held pick is right only      Nothing. It is a gap in verification.
@@ -910,10 +917,18 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
    W-21  Partly fixed. A tag budget exceeded by up to 5        Nothing. It is a gap in verification (section
          cycles is not caught by the sign-off runs.            9).
    W-22  Timing repair on global routes can string             Nothing. It concerns the flow alone.
-         single-fanout buffers on one net, which the flow now
-         removes after that repair.
+         single-fanout buffers on one net. The slice's flow
+         removes such chains after that repair, and the top's
+         keeps them.
    W-24  The top's mutant check leaves survivors that change   Nothing. It is a gap in verification.
          no port in functional operation.
+   W-28  Inputs of the clamps of slices 2 and 3 are reached    With ``VDD_SW`` off, the inputs of these
+         through buffers that placement put on the always-on   buffers float, which adds leakage in the
+         supply between a switched slice's output and its      always-on domain. The clamp outputs stay held,
+         clamp. Run r33's routed top had 84 such inputs. In    so function is not affected. The chip's leakage
+         run r37 the power-off check's netlist reading found   budget with ``VDD_SW`` off allows for it.
+         121 nets behind buffers or assignments on the
+         outputs of slice 3, and none on those of slice 2.
    ====  ====================================================  ==============================================
 
 11. Not covered
