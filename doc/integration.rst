@@ -123,23 +123,23 @@ centre that Table 2-1 gives.
 -----------------
 
 Sign-off measures power at the typical corner (1.20 V) on the testbench's sustained workload
-in func mode. Its figure for the top, 327.2 mW in run r29, counts each slice at the 51.7 mW
-of the slice's own sign-off. ``VDD`` therefore carries the top's own 120.2 mW and slices 0
-and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each rail's power and its
+in func mode. Its figure for the top, 334.8 mW in run r37, counts each slice at the 53.9 mW
+of the slice's own sign-off in the same run. ``VDD`` therefore carries the top's own
+119.3 mW and slices 0 and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each rail's power and its
 current, I = P / 1.20 V, at the workload and at 1.25 times it.
 
-.. table:: Table 2-2. Rail power and current at the workload, run r29
+.. table:: Table 2-2. Rail power and current at the workload, run r37
 
    ==========  ===================================  ==========  ============  ==============
    Rail        Feeds                                Power (mW)  Current (mA)  At 1.25 x (mA)
    ==========  ===================================  ==========  ============  ==============
-   ``VDD``     top cells and SRAMs, slices 0 and 1  223.7       186.4         233.0
-   ``VDD_SW``  slices 2 and 3                       103.5       86.2          107.8
-   ``VSS``     return of both rails                 327.2       272.7         340.8
+   ``VDD``     top cells and SRAMs, slices 0 and 1  227.0       189.2         236.5
+   ``VDD_SW``  slices 2 and 3                       107.7       89.8          112.2
+   ``VSS``     return of both rails                 334.8       279.0         348.7
    ==========  ===================================  ==========  ============  ==============
 
-How the current of a rail divides among its five taps is not reported by any run (not
-measured). Sign-off measures no workload power in the other modes, so neither the currents
+How the current of a rail divides among its five taps is not measured, because no check of
+run r37 reports it. Sign-off measures no workload power in the other modes, so neither the currents
 with ``VDD_SW`` off nor those of scan and MBIST are available (section 1).
 
 2.4 IR drop
@@ -149,24 +149,27 @@ Static IR drop must stay within 2% of the supply at 1.25 times the workload powe
 linear in current, so at the workload the two levels together must stay within 1.6%. The
 top's grid, from the taps to the slice pins and top cells, is given 1.1% (13.2 mV), and the
 slice's grid, from its TopMetal1 pins to its cells, 0.5% (6.0 mV). The chip grid above the
-taps is outside this budget. Table 2-3 gives the sign-off figures of run r29 at the
+taps is outside this budget. Table 2-3 gives the sign-off figures of run r37 at the
 workload, with the slice's worst drop added to each rail and the sum scaled to 1.25 times
 the workload.
 
-.. table:: Table 2-3. Static IR drop, run r29
+.. table:: Table 2-3. Static IR drop, run r37
 
    ==========  ================  ===============  =============  ================
    Rail        Top, workload     Slice, workload  Sum, workload  Sum at 1.25 x
    ==========  ================  ===============  =============  ================
-   ``VDD``     0.930% (11.2 mV)  0.070%           1.000%         1.250% (15.0 mV)
-   ``VDD_SW``  0.117% (1.4 mV)   0.070%           0.187%         0.234% (2.8 mV)
-   ``VSS``     0.884% (10.6 mV)  0.070%           0.954%         1.193% (14.3 mV)
+   ``VDD``     1.294% (15.5 mV)  0.0605%          1.354%         1.693% (20.3 mV)
+   ``VDD_SW``  0.123% (1.5 mV)   0.0605%          0.183%         0.229% (2.7 mV)
+   ``VSS``     0.849% (10.2 mV)  0.0605%          0.910%         1.137% (13.6 mV)
    ==========  ================  ===============  =============  ================
 
-The limit at 1.25 times the workload is 2% (24 mV) on every rail. The slice's figure is its
-worst drop in its own sign-off, taken for every rail because the slice's pins are ``VDD``
-and ``VSS`` whichever top rail feeds them. The project's summed check passed in run r29 with
-1.000% at the workload and 1.250% at 1.25 times it.
+The limit at 1.25 times the workload is 2% (24 mV) on every rail, and every sum of run r37
+is within it. The slice's figure is its worst drop in its own sign-off (0.0605% on ``VSS``,
+0.054% on ``VDD``), taken for every rail because the slice's pins are ``VDD`` and ``VSS``
+whichever top rail feeds them. The top's ``VDD`` drop exceeds the top's share of 1.1%, so
+sign-off's IR check of run r37 failed on it. Its worst point is a clock repeater
+(``clkbuf_stray_repeater47352``) at (4526.64, 22.17) um, in the south strip under slice 3,
+where the phy clamps of slices 2 and 3 stand on ``VDD``.
 
 2.5 Current density
 -------------------
@@ -704,8 +707,8 @@ is an L whose size follows from the slice and from the wires that must pass the 
 
 The L's bounding box is 5527.2 x 4047 um and its area 18.34 mm\ :sup:`2`. The core lies 10
 um inside the die edge, rounded up to the 0.48 um site and the 3.78 um row, so it starts at
-(10.08, 11.34) um. Run r37 built both levels on these outlines, and sign-off measured its
-slice at 1344.3 x 1747.6 um and its top at the L given here.
+(10.08, 11.34) um. Both levels of run r37 have exactly these outlines in their final
+layouts, and the slice's sign-off measured 1344.3 x 1747.6 um.
 
 7.2 Regions and slices
 ----------------------
