@@ -125,8 +125,8 @@ centre that Table 2-1 gives.
 Sign-off measures power at the typical corner (1.20 V) on the testbench's sustained workload
 in func mode. Its figure for the top, 334.8 mW in run r37, counts each slice at the 53.9 mW
 of the slice's own sign-off in the same run. ``VDD`` therefore carries the top's own
-119.3 mW and slices 0 and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each rail's power and its
-current, I = P / 1.20 V, at the workload and at 1.25 times it.
+119.3 mW and slices 0 and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each
+rail's power and its current, I = P / 1.20 V, at the workload and at 1.25 times it.
 
 .. table:: Table 2-2. Rail power and current at the workload, run r37
 
@@ -304,9 +304,11 @@ document, section 11.
 
 Both sequences were run through ring accesses alone, with every ring response checked, by
 the testbench's power_cycle run, which passed in the bench check of run r37 at both levels
-(762 of 762 I/Os completed). The four-state
-power-off simulation of run r29's routed netlists, with every output of slices 2 and 3
-unknown while they are off, passed 14 of 14 with no unknown past the clamps.
+(762 of 762 I/Os completed). The four-state power-off simulation of run r37's routed
+netlists, with every output of slices 2 and 3 unknown while they are off, passed 14 of 14.
+None of the 6,354 top signals that it judges turned unknown while the slices were off,
+phys 0 to 3 completed 12 of 12 I/Os, and after power-up all eight phys completed 16 of
+16.
 
 4. Pins and port timing
 =======================
@@ -467,42 +469,64 @@ together, a project script, covers the wire and clamp that the top adds at the p
 4.5 Port timing measured
 ------------------------
 
-Sign-off times the top with the slice's timing view. The project's flat timing times both
-levels' netlists together. In run r29 it counted the port budgets from the clock at the
-``clk`` port with no insertion delay (port ref.), where sign-off counts from the mean
-arrival at the top's registers. Timed again from the register that the top's sign-off chose
-as its reference (sign-off ref.), the same data give the second set of flat figures. Table
-4-6 gives the readings of run r29 that touch the ports.
+Sign-off times each level in every mode at the slow, typical and fast corners, the top
+with the slice's timing view. It counts the top's port budgets from its reference register,
+the one nearest the mean arrival of the port's clock at the top's registers (section 5.1).
+The figures below are the worst slack of run r37's sign-off at each group of endpoints in
+func mode, read from its list of timed endpoints, setup at the slow corner and hold at the
+fast corner.
 
-.. table:: Table 4-6. Port timing, run r29
+Table 4-6 gives the slice boundary from both sides. The slice's side is timed in the
+slice's own sign-off against its share of Table 4-5, and the top's side in the top's
+sign-off.
 
-   =====================================  ========================  ========================================
-   Reading                                Figure                    Where
-   =====================================  ========================  ========================================
-   top sign-off, setup, func              -0.217 ns, 3 endpoints,   inside the completion unit, on no port
-                                          TNS -0.44 ns              path
-   top sign-off, hold, fast               -0.114 ns, 16 endpoints   ``scan_in[5]`` into slice 1, eleven phy
-                                                                    inputs into the slices' first registers
-                                                                    (up to -0.088 ns), four top SRAM write
-                                                                    inputs
-   flat, setup, func, port ref.           -2.386 ns                 isolation register copies to
-                                                                    ``phy_tx_data`` and ``phy_rx_ready`` of
-                                                                    phys 4 to 7
-   flat, hold, func, port ref.            -2.842 ns slow, -1.424    ``phy_tx_ready`` and ``phy_ev_valid``
-                                          ns fast                   into the slices' first registers
-   flat, hold, scan_shift, port ref.      -2.998 ns                 not located in the record
-   flat, setup, func, sign-off ref.       +0.080 ns                 met
-   flat, hold, func, sign-off ref.        -0.067 ns slow, -0.103    phy inputs into the slices, 23 endpoints
-                                          ns fast                   fast
-   flat, hold, scan_shift, sign-off ref.  -1.131 ns                 the slices' ``clk`` to ``ring_clk``
-                                                                    synchronizer first stages (section 5.2)
-   =====================================  ========================  ========================================
+.. table:: Table 4-6. Slack at the slice boundary, run r37
 
-The hold misses at the phy inputs come from the slices' registers being clocked after the
-top's reference while the inputs have a minimum delay of 0 ns. The flow now gives the
-slices' clock pins more hold margin and leads the slices' registers ahead of the top's mean,
-so the closing run will read these paths again. Until it does, hold at the phy inputs at the
-fast corner is met in no record.
+   ====================================  ===========  ==========  ==============================================
+   Paths                                 Setup, slow  Hold, fast  Worst endpoint
+   ====================================  ===========  ==========  ==============================================
+   slice, ``req_*`` inputs               +0.526 ns    +0.102 ns   setup ``req_retire_slot[4]``, hold
+                                                                  ``req_bcast_target[13]``
+   slice, ``ret_*`` outputs              +0.512 ns    +0.113 ns   ``ret_freed_mask[42]`` and ``[33]``
+   top, ``req_*`` to slices 0 and 1      +1.291 ns    +0.314 ns   broadcast SActive and target registers
+   top, ``req_*`` to slices 2 and 3      +1.403 ns    +0.285 ns   broadcast SActive, retire slot of slice 2
+   top, ``ret_*`` from slices 0 and 1    +2.813 ns    +0.107 ns   the response matcher's record and freed-mask
+                                                                  registers
+   top, ``ret_*`` from slices 2 and 3,   +1.416 ns    +0.085 ns   setup from the clamps' isolation register copy
+   through the clamps                                             to ``rec_data[201]``, hold ``rec_data[189]``
+                                                                  from slice 2
+   ====================================  ===========  ==========  ==============================================
+
+Table 4-7 gives the top's own ports. The phy inputs and outputs are timed through the top's
+port buffers and clamps to the slices' registers.
+
+.. table:: Table 4-7. Slack at the ports of ite_top, run r37
+
+   ====================================  ===========  ==========  ==============================================
+   Ports                                 Setup, slow  Hold, fast  Worst endpoint
+   ====================================  ===========  ==========  ==============================================
+   ``host_desc_*`` inputs                +0.057 ns    +0.065 ns   setup ``host_desc_valid`` at a skid entry's
+                                                                  clock gate, hold ``host_desc_data[25]``
+   ``host_cpl_ready`` input              -0.102 ns    +0.211 ns   the clock gate of the completion output stage
+   ``host_cpl_*`` outputs                +1.976 ns    +0.146 ns   ``host_cpl_data``
+   ``phy_*`` inputs                      +0.153 ns    +0.044 ns   setup ``phy_rx_data[83]`` into slice 1, hold
+                                                                  ``phy_tx_ready[0]`` into slice 0
+   ``phy_*`` outputs of phys 0 to 3      +1.268 ns    +0.329 ns   the slices' last registers
+   ``phy_*`` outputs of phys 4 to 7      +0.987 ns    +0.317 ns   ``phy_rx_ready[4]`` and ``[5]`` from the clamps'
+                                                                  isolation register copies
+   ``ring_in_*`` inputs                  +2.809 ns    +0.032 ns   the ring node's address and output registers
+   ``ring_out_*`` outputs                +6.618 ns    +0.306 ns   the ring node's return register
+   ====================================  ===========  ==========  ==============================================
+
+Note that ``host_cpl_ready`` also reaches the enable of the clock gate in front of the
+completion output stage, and that path misses its 2.9 ns budget by 0.102 ns at the slow
+corner. Every other port budget is met in run r37, and hold at the phy inputs, which no
+earlier record met at the fast corner, holds with +0.044 ns. The top's other setup misses of
+run r37 lie inside the top (section 5.1 gives the clocks): 29 endpoints in all at the slow
+corner in func, func_sw_off and mbist, worst -0.579 ns and TNS -5.65 ns, at the host
+interface's completion output register, the completion unit's group flags, the request
+sender's context bits and the arbiter's hint register. Hold is met at every corner, worst
++0.026 ns at the fast corner.
 
 5. Clocks and resets
 ====================
@@ -820,18 +844,26 @@ names that run.
    ===============  ==========================================  ====================================================
    Risk             Design figure                               Measured
    ===============  ==========================================  ====================================================
-   return paths     Slices 2 and 3 to the allocator through     Met at sign-off in run r29, whose three failing
-                    the clamps. A ``ret_*`` register of the     endpoints (worst -0.217 ns) lie in the completion
-                    slice reaches the top's record register,    unit. The slack of these paths is not in the record:
-                    after the clamp, within one period. The     not measured (closing run). The power-off simulation
-                    top's share is 3.928 ns, and the ITT is     of run r29 passed 14 of 14 with no unknown past the
-                    freed in the next cycle.                    clamps.
-   one-cycle grant  The arbiter's request registers to its      Met at sign-off in run r29, with no grant register
-                    grant registers in one period, 7.142 ns     among the failing endpoints. The slack is not in the
-                    less 0.21 ns of uncertainty, over eight     record: not measured (closing run). Run r28 read
-                    phys and their wide-port masks.             -1.725 ns from the allocator's flag to the grant
-                                                                register, a path that was cut in the RTL before run
-                                                                r29.
+   return paths     Slices 2 and 3 to the allocator through     Met at run r37's sign-off. The top's 416 return
+                    the clamps. A ``ret_*`` register of the     registers of slices 2 and 3 have at least +1.416
+                    slice reaches the top's record register,    ns of setup slack (slow corner), with the worst
+                    after the clamp, within one period. The     path from the clamps' isolation register copy.
+                    top's share is 3.928 ns, and the ITT is     Where a slice pin starts the worst path, the slack
+                    freed in the next cycle.                    is +1.672 ns (``ret_freed_mask`` of slice 3). The
+                                                                arbiter's credit registers of those slices read
+                                                                +2.100 ns, and hold at the return registers +0.085
+                                                                ns (fast corner). The power-off simulation of run
+                                                                r37's routed netlists passed 14 of 14 with no
+                                                                unknown past the clamps.
+   one-cycle grant  The arbiter's request registers to its      Met at run r37's sign-off. The grant registers
+                    grant registers in one period, 7.142 ns     (``grant_valid``, ``grant_phy``, ``grant_index``,
+                    less 0.21 ns of uncertainty, over eight     ``grant_slices``, ``rr_mask``) have at least +0.756
+                    phys and their wide-port masks.             ns of setup slack at the slow corner. The per-phy
+                                                                open flags, which the grant updates in the same
+                                                                cycle from the allocator's free mask, read +0.106
+                                                                ns (``phy_open[7]``). The arbiter's hint register,
+                                                                on the request side, misses by 0.100 ns from the
+                                                                dispatch frame (section 4.5).
    tag return       Tags grantable within 10 cycles of the      The testbench's burst_return run, with all eight
                     last dword. An SSP ITT is grantable at      phys finishing in one cycle and a 32-bit SActive
                     cycle 6 and an STP ITT at cycle 9, one      mask, requires the first command of each slice at
