@@ -662,10 +662,12 @@ run's bench check. The slices' clk chains are equal in length, as are their ring
 Stage 2 of the reset synchronizers and the SRAM arrays are outside the chains, so a pattern
 generator must treat the former as non-scan cells, and MBIST covers the latter.
 
-In run r29 scan-shift timing missed hold by 0.114 ns at the fast corner from ``scan_in[5]``
-into slice 1 at the top, and by 0.023 ns in the slice at three bits of its sense SRAM's
-write data. The slice's hold and antenna ECO on run r29's slice (run r31) met hold at +0.048
-ns. The port budgets of the chains are given in Table 4-3.
+Scan shift met timing at both levels in run r37's sign-off. The slice read +10.915 ns of
+setup at the slow corner and +0.061 ns of hold at the fast corner. The top read +13.595 ns
+of setup, at ``scan_en`` into slice 3, and +0.026 ns of hold, at a top SRAM's write data.
+At the top's test ports the fast-corner hold is +0.153 ns at ``scan_in``, +0.083 ns at
+``scan_en`` and +0.307 ns at ``scan_out``. The port budgets of the chains are given in
+Table 4-3.
 
 6.2 Memory BIST
 ---------------
