@@ -55,6 +55,17 @@ files are resolved at the typical corner, and sign-off picks each mode's referen
 afresh at every corner.
 
 Sign-off status, including any target that is not yet met, is recorded in the README.
+In run r37, the closing run, the slice was signed off (SIGNOFF PASS) and the top was not.
+The top's ECO stage left 29 signal nets without routing, each driven by a cell that the
+stage added. One of them lies between the ``phy_ev_code[0]`` port and its port buffer, and
+the others lie inside the top, at the write data of the context B and SAS address SRAMs,
+in the dispatch, completion, attribute, tag allocator, arbiter and host interface logic, and
+in the ring node. The top's routing and LVS checks therefore failed on 29 opens, and its
+parasitics check on the same nets, which sign-off timed without full parasitics. Its IR
+check failed on ``VDD`` (section 2.4), its electrical check on a slew of 2.51 ns against
+2.507 ns at a return clamp input of slice 3 and the diode beside it, its clocks check on
+port skew (section 5.1), and its slack check on setup (section 4.5). The views of run r37's
+top are therefore not fit for release as they stand.
 
 2. Supplies and power intent
 ============================
@@ -545,31 +556,29 @@ the registers that they serve.
 The port budgets count from the mean arrival at the top's own registers, so the chip's clock
 tree must allow for it as the insertion delay at the ``clk`` and ``ring_clk`` pins and clock
 the link layers and the queue manager at the same time as those registers. Table 5-1 gives
-the arrivals of run r29, midway between early and late arrival, on the flow's extraction
-unless the row says otherwise.
+the arrivals of run r37 at its sign-off, on sign-off's extraction, midway between early and
+late arrival. The port skew is the largest distance of a port register's arrival from the
+mean of its level.
 
-.. table:: Table 5-1. Clock arrival in ns, run r29
+.. table:: Table 5-1. Clock arrival in ns, run r37
 
-   ============================================  ===============  ===============  ===============  ===============
-   Figure                                        clk, slow        clk, fast        ring_clk, slow   ring_clk, fast
-   ============================================  ===============  ===============  ===============  ===============
-   insertion delay, mean of the top's registers  2.923            1.390            3.543            1.658
-   the same, sign-off's extraction               3.008            1.345            not measured     not measured
-                                                                                   (closing run)    (closing run)
-   slices' registers after that mean             +0.45 to +0.64   +0.34 to +0.39   not measured     not measured
-                                                                                   (closing run)    (closing run)
-   top's register sinks, late arrival            1.294 to 3.492   not measured     1.294 to 3.975   not measured
-                                                                  (closing run)                     (closing run)
-   slice alone, register sinks, late arrival     1.899 to 2.770   not measured     1.157 to 1.685   not measured
-                                                                  (closing run)                     (closing run)
-   ============================================  ===============  ===============  ===============  ===============
+   ============================================  =========  =========  ==============  ==============
+   Figure                                        clk, slow  clk, fast  ring_clk, slow  ring_clk, fast
+   ============================================  =========  =========  ==============  ==============
+   insertion delay, mean of the top's registers  4.288      1.955      4.003           1.825
+   port skew of the top                          0.510      0.190      0.345           0.198
+   slice alone, mean of its registers            2.167      1.004      1.232           0.619
+   port skew of the slice alone                  0.217      0.116      0.376           0.230
+   ============================================  =========  =========  ==============  ==============
 
-The spreads of the last two rows take in every register sink of the level at the slow corner
-and are no launch-to-capture skew. Sign-off's clocks check, which judges the skew at the
-port registers, passed in run r29, and its figure is not in the run's record (not measured).
-The flow's tree has since been changed to balance the slice pins last, at both corners, and
-to bring ``ring_clk`` at each slice in phase with ``clk``, so every figure of Table 5-1 will
-change in the closing run.
+Sign-off's clocks check holds the port skew to 0.5 ns for ``clk`` and 0.6 ns for
+``ring_clk``, and to 1.2 ns in scan shift. In run r37 the slice passed at every corner. The
+top failed at the slow corner in func, func_sw_off and mbist, where 11 of its 345 ``clk``
+port registers lie more than 0.5 ns from the mean. The earliest is the completion output
+register behind ``host_cpl_data[46]``, at 3.778 ns, 0.510 ns ahead of the mean. The top
+passed at the typical and fast corners, and in scan shift it read 1.145 ns at the slow
+corner. The clock-pin slew at the typical corner is 144.9 ps at the top and 84.7 ps in the
+slice, against 150 ps.
 
 5.2 Scan-shift clocking
 -----------------------
