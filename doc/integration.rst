@@ -57,15 +57,16 @@ afresh at every corner.
 Sign-off status, including any target that is not yet met, is recorded in the README.
 In run r37, the closing run, the slice was signed off (SIGNOFF PASS) and the top was not.
 The top's ECO stage left 29 signal nets without routing, each driven by a cell that the
-stage added. Two of them lie just inside the ``phy_ev_code[0]`` and ``mbist_start``
-ports, after their delay cells, and the others inside the top, at the write data of the
-context B and SAS address SRAMs, in the dispatch, completion, attribute, tag allocator,
-arbiter and host interface logic, and in the ring node and the power control's ring side. The top's routing and LVS checks therefore failed on 29 opens, and its
-parasitics check on the same nets, which sign-off timed without full parasitics. Its IR
-check failed on ``VDD`` (section 2.4), its electrical check on a slew of 2.51 ns against
-2.507 ns at a return clamp input of slice 3 and the diode beside it, its clocks check on
-port skew (section 5.1), and its slack check on setup (section 4.5). The views of run r37's
-top are therefore not fit for release as they stand.
+stage added. Two of them lie just inside the ``phy_ev_code[0]`` and ``mbist_start`` ports,
+after their delay cells, and the others inside the top, at the write data of the context B
+and SAS address SRAMs, in the dispatch, completion, attribute, tag allocator, arbiter and
+host interface logic, and in the ring node and the power control's ring side. The top's
+routing and LVS checks therefore failed on 29 opens, and its parasitics check on the same
+nets, which sign-off timed without full parasitics. Its IR check failed on ``VDD`` (section
+2.4), its electrical check on a slew of 2.51 ns against 2.507 ns at a return clamp input of
+slice 3 and the diode beside it, its clocks check on port skew (section 5.1), and its slack
+check on setup (section 4.5). The views of run r37's top are therefore not fit for release
+as they stand.
 
 2. Supplies and power intent
 ============================
@@ -150,8 +151,8 @@ rail's power and its current, I = P / 1.20 V, at the workload and at 1.25 times 
    ==========  ===================================  ==========  ============  ==============
 
 How the current of a rail divides among its five taps is not measured, because no check of
-run r37 reports it. Sign-off measures no workload power in the other modes, so neither the currents
-with ``VDD_SW`` off nor those of scan and MBIST are available (section 1).
+run r37 reports it. Sign-off measures no workload power in the other modes, so neither the
+currents with ``VDD_SW`` off nor those of scan and MBIST are available (section 1).
 
 2.4 IR drop
 -----------
