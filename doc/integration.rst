@@ -371,7 +371,9 @@ first pin to that of its last.
    7    3      5015.52           5322.72
    ===  =====  ================  ===============
 
-Every signal pin of run r37's routed top stands where Tables 4-1 and 4-2 place it.
+Every signal pin of run r37's routed top stands where Tables 4-1 and 4-2 place it. In that
+layout the nets behind the delay cells of ``phy_ev_code[0]`` and ``mbist_start`` are open
+(section 1).
 
 4.2 Port budgets
 ----------------
