@@ -65,8 +65,10 @@ routing and LVS checks therefore failed on 29 opens, and its parasitics check on
 nets, which sign-off timed without full parasitics. Its IR check failed on ``VDD`` (section
 2.4), its electrical check on a slew of 2.51 ns against 2.507 ns at a return clamp input of
 slice 3 and the diode beside it, its clocks check on port skew (section 5.1), and its slack
-check on setup (section 4.5). The views of run r37's top are therefore not fit for release
-as they stand.
+check on setup (section 4.5). Its DRC check (590 rules of the kit's decks, without the
+extra rules and density), antenna, grid, placement, macro and power checks passed, as did
+its bench, coverage, mutant, gate-level simulation, equivalence and crossing checks. The views of run r37's top are therefore not fit for release as they
+stand.
 
 2. Supplies and power intent
 ============================
