@@ -536,13 +536,24 @@ port buffers and clamps to the slices' registers.
 
 Note that ``host_cpl_ready`` also reaches the enable of the clock gate in front of the
 completion output stage, and that path misses its 2.9 ns budget by 0.102 ns at the slow
-corner. Every other port budget is met in run r37, and hold at the phy inputs, which no
-earlier record met at the fast corner, holds with +0.044 ns. The top's other setup misses of
-run r37 lie inside the top (section 5.1 gives the clocks): 29 endpoints in all at the slow
-corner in func, func_sw_off and mbist, worst -0.579 ns and TNS -5.65 ns, at the host
-interface's completion output register, the completion unit's group flags, the request
-sender's context bits and the arbiter's hint register. Hold is met at every corner, worst
-+0.026 ns at the fast corner.
+corner. Every other port budget is met at run r37's sign-off, and hold at the phy inputs,
+which no earlier sign-off met at the fast corner, holds with +0.044 ns. The top's other
+setup misses of run r37 lie inside the top: 29 endpoints in all at the slow corner in func,
+func_sw_off and mbist, worst -0.579 ns and TNS -5.65 ns, at the host interface's completion
+output register, the completion unit's group flags, the request sender's context bits and
+the arbiter's hint register. Hold is met at every corner, worst +0.026 ns at the fast
+corner.
+
+The project's flat timing times both levels' netlists together on the flow's extraction,
+and counts the port budgets from the top register nearest the mean arrival, as sign-off
+does. On run r37's routed levels it failed. In func it read -0.171 ns of setup at the slow
+corner (6 endpoints, TNS -0.56 ns), on the same paths inside the top as sign-off, and
+-0.005 ns of hold at the fast corner at ``phy_tx_ready[0]`` into the frame builder of
+slice 0, where sign-off with the slice's timing view reads +0.044 ns. Hold at the phy inputs
+at the fast corner is therefore met by sign-off and missed by 5 ps in the flat reading. In
+scan shift it read -0.238 ns of hold at the fast corner (TNS -12.26 ns, section 5.2). The 29
+open nets of section 1 have no parasitics in the flat session, and the script also failed
+its reference sessions on four result lines that it does not parse.
 
 5. Clocks and resets
 ====================
@@ -561,9 +572,9 @@ the registers that they serve.
 The port budgets count from the mean arrival at the top's own registers, so the chip's clock
 tree must allow for it as the insertion delay at the ``clk`` and ``ring_clk`` pins and clock
 the link layers and the queue manager at the same time as those registers. Table 5-1 gives
-the arrivals of run r37 at its sign-off, on sign-off's extraction, midway between early and
-late arrival. The port skew is the largest distance of a port register's arrival from the
-mean of its level.
+the arrivals of run r37, midway between early and late arrival, on sign-off's extraction
+unless the row says otherwise. The port skew is the largest distance of a port register's
+arrival from the mean of its level.
 
 .. table:: Table 5-1. Clock arrival in ns, run r37
 
@@ -571,6 +582,7 @@ mean of its level.
    Figure                                        clk, slow  clk, fast  ring_clk, slow  ring_clk, fast
    ============================================  =========  =========  ==============  ==============
    insertion delay, mean of the top's registers  4.288      1.955      4.003           1.825
+   the same, flow's extraction (flat timing)     4.183      2.011      3.944           1.856
    port skew of the top                          0.510      0.190      0.345           0.198
    slice alone, mean of its registers            2.167      1.004      1.232           0.619
    port skew of the slice alone                  0.217      0.116      0.376           0.230
@@ -591,10 +603,15 @@ slice, against 150 ps.
 In scan shift both clocks run at 25 MHz (40 ns) from one tester source and reach the
 engine's pins in phase, so the two domains are timed as one and need no crossing exceptions.
 ``test_mode`` is high and static throughout, ``scan_en`` is timed like a chain input, and
-every clock gate is open while ``scan_en`` is high. In run r29 ``ring_clk`` reached the
-slices up to 1.4 ns after ``clk``, and flat timing read -1.131 ns of hold in scan shift at
-the slices' ``clk`` to ``ring_clk`` synchronizer first stages, which the closing run's tree
-addresses. Memory BIST runs at the core clock (``clk`` at 7.142 ns).
+every clock gate is open while ``scan_en`` is high. The two clocks do not reach every
+register of a slice at the same time, however. In run r37's flat timing, ``ring_clk``
+reached the ring registers of slice 0 0.83 ns before ``clk`` reached the synchronizer first
+stages and held words that they feed, at the fast corner. Hold in scan shift missed there
+by up to 0.238 ns at the fast corner (110 endpoints, most of them on the ``ring_clk`` to
+``clk`` paths of the slices' ring nodes) and 0.200 ns at the slow corner. The slice's own
+sign-off, which times both clocks from its own pins, met hold in scan shift (section
+6.1). Memory BIST runs at the
+core clock (``clk`` at 7.142 ns).
 
 5.3 Resets
 ----------
