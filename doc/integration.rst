@@ -189,25 +189,26 @@ where the phy clamps of slices 2 and 3 stand on ``VDD``.
 -------------------
 
 Supply current density is checked on both levels against 70% of the technology LEF's
-DCCURRENTDENSITY at 1.25 times the workload current. The check of run r29 was stopped for
-memory and gave no figure. Table 2-4 gives the worst segment of each level and net from run
-r28's routed levels, the last that were measured, beside the cells that the closing run will
-fill. Run r28 was built before three of the ``VDD`` taps moved to their present places.
+DCCURRENTDENSITY at 1.25 times the workload current, by a project script on the flow's
+extraction. Table 2-4 gives the worst segment of each level and net, and the run that
+measured it.
 
 .. table:: Table 2-4. Worst share of the current-density limit at 1.25 times the workload current
 
-   ===============  =======  ========================  ==========================
-   Level, net       Run r28  Worst segment             Run r29
-   ===============  =======  ========================  ==========================
-   top, ``VDD``     54.8%    Metal1 rail, 0.44 um      not measured (closing run)
-   top, ``VDD_SW``  11.0%    TopVia2, 5 cuts           not measured (closing run)
-   top, ``VSS``     33.2%    Metal1 rail, 0.44 um      not measured (closing run)
-   slice, ``VDD``   15.4%    Metal1 cell pin, 0.26 um  not measured (closing run)
-   slice, ``VSS``   14.8%    Metal1 rail, 0.44 um      not measured (closing run)
-   ===============  =======  ========================  ==========================
+   ===============  ======  ========================  =======
+   Level, net       Share   Worst segment             Run
+   ===============  ======  ========================  =======
+   top, ``VDD``     54.8%   Metal1 rail, 0.44 um      r28
+   top, ``VDD_SW``  11.0%   TopVia2, 5 cuts           r28
+   top, ``VSS``     33.2%   Metal1 rail, 0.44 um      r28
+   slice, ``VDD``   13.1%   Metal1 rail, 0.44 um      r37
+   slice, ``VSS``   16.4%   Metal1 cell pin, 0.26 um  r37
+   ===============  ======  ========================  =======
 
-The wider layers stay lower. In run r28 TopMetal2 read 20.2% and TopMetal1 16.2% of the
-limit at the top's ``VDD`` taps.
+The slice of run r37 passed, with every via at 3.1% of the limit or less. The top's rows
+come from run r28, which was built before three of the ``VDD`` taps moved to their present
+places. In run r28 TopMetal2 read 20.2% and TopMetal1 16.2% of the limit at the top's
+``VDD`` taps.
 
 3. Isolation and power sequences
 ================================
