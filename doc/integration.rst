@@ -183,32 +183,34 @@ is within it. The slice's figure is its worst drop in its own sign-off (0.0605% 
 whichever top rail feeds them. The top's ``VDD`` drop exceeds the top's share of 1.1%, so
 sign-off's IR check of run r37 failed on it. Its worst point is a clock repeater
 (``clkbuf_stray_repeater47352``) at (4526.64, 22.17) um, in the south strip under slice 3,
-where the phy clamps of slices 2 and 3 stand on ``VDD``.
+where the phy clamps of slices 2 and 3 stand on ``VDD``. The project's summed check of run
+r37 passed. Since neither level's report gives a drop for each net, it adds the two worst
+drops for every rail and read 1.354% at the workload and 1.693% at 1.25 times it.
 
 2.5 Current density
 -------------------
 
 Supply current density is checked on both levels against 70% of the technology LEF's
 DCCURRENTDENSITY at 1.25 times the workload current, by a project script on the flow's
-extraction. Table 2-4 gives the worst segment of each level and net, and the run that
-measured it.
+extraction. Table 2-4 gives the worst segment of each level and net in run r37.
 
-.. table:: Table 2-4. Worst share of the current-density limit at 1.25 times the workload current
+.. table:: Table 2-4. Worst share of the current-density limit at 1.25 times the workload current, run r37
 
-   ===============  ======  ========================  =======
-   Level, net       Share   Worst segment             Run
-   ===============  ======  ========================  =======
-   top, ``VDD``     54.8%   Metal1 rail, 0.44 um      r28
-   top, ``VDD_SW``  11.0%   TopVia2, 5 cuts           r28
-   top, ``VSS``     33.2%   Metal1 rail, 0.44 um      r28
-   slice, ``VDD``   13.1%   Metal1 rail, 0.44 um      r37
-   slice, ``VSS``   16.4%   Metal1 cell pin, 0.26 um  r37
-   ===============  ======  ========================  =======
+   ===============  ======  ============================  ========================
+   Level, net       Share   Worst segment                 Where (um)
+   ===============  ======  ============================  ========================
+   top, ``VDD``     92.8%   Metal1 rail, 0.44 um wide     (3288.26, 3900.96)
+   top, ``VDD_SW``  17.0%   TopMetal1 stripe, 2.6 um      (5243.78, 924.52)
+   top, ``VSS``     23.3%   TopMetal1 stripe, 2.6 um      (321.88, 883.30)
+   slice, ``VDD``   13.1%   Metal1 rail, 0.44 um wide     (586.23, 657.72)
+   slice, ``VSS``   16.4%   Metal1 cell pin, 0.26 um      (584.70, 662.00)
+   ===============  ======  ============================  ========================
 
-The slice of run r37 passed, with every via at 3.1% of the limit or less. The top's rows
-come from run r28, which was built before three of the ``VDD`` taps moved to their present
-places. In run r28 TopMetal2 read 20.2% and TopMetal1 16.2% of the limit at the top's
-``VDD`` taps.
+The slice passed. The top failed on ``VDD``, whose worst Metal1 rail lies at the east end of
+the west arm, just south of the target attribute SRAM and beside the notch edge. Every other
+layer of the top's ``VDD`` stays at 24.5% of the limit or less, with TopMetal2 at 22.1% and
+TopVia2 at 23.0% at tap VDD-1. Run r28, the last earlier reading of the top, had 54.8% on
+the same net, before three of the ``VDD`` taps moved to their present places.
 
 3. Isolation and power sequences
 ================================
@@ -766,7 +768,11 @@ is an L whose size follows from the slice and from the wires that must pass the 
 The L's bounding box is 5527.2 x 4047 um and its area 18.34 mm\ :sup:`2`. The core lies 10
 um inside the die edge, rounded up to the 0.48 um site and the 3.78 um row, so it starts at
 (10.08, 11.34) um. Both levels of run r37 have exactly these outlines in their final
-layouts, and the slice's sign-off measured 1344.3 x 1747.6 um.
+layouts, and the slice's sign-off measured 1344.3 x 1747.6 um. The utilization of run r37's
+routed slice, as the specification defines it, is 54.85% (standard cells 1,172,741 um2 and
+macros 99,978 um2 over a core of 2,320,255 um2, fill left out), so the project's check,
+which holds it to 52 to 54%, failed. At 53% the same cells would need a slice of
+1366.8 x 1776.9 um.
 
 7.2 Regions and slices
 ----------------------
