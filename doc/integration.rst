@@ -450,9 +450,11 @@ Table 4-4 gives where those registers sit.
    ================================  ========================================================  ======
 
 The registers that hold the ``phy_*`` ports are in the slices, so the phy budgets are met by
-the slices' registers against the top's reference, not against their own. In run r29 those
-registers were clocked 0.45 to 0.64 ns (slow) and 0.34 to 0.39 ns (fast) after that
-reference (section 5.1).
+the slices' registers against the top's reference, not against their own. In run r37 the
+mean of each slice's registers, as its timing view places them, lay -0.033 to +0.057 ns
+from the top's mean at the slow corner and +0.187 to +0.311 ns after it at the fast corner,
+on the flow's extraction (section 5.1). Hold at the phy inputs is therefore tightest at the
+fast corner (section 4.5).
 
 4.4 Slice boundary
 ------------------
@@ -581,15 +583,27 @@ arrival from the mean of its level.
 
 .. table:: Table 5-1. Clock arrival in ns, run r37
 
-   ============================================  =========  =========  ==============  ==============
-   Figure                                        clk, slow  clk, fast  ring_clk, slow  ring_clk, fast
-   ============================================  =========  =========  ==============  ==============
-   insertion delay, mean of the top's registers  4.288      1.955      4.003           1.825
-   the same, flow's extraction (flat timing)     4.183      2.011      3.944           1.856
-   port skew of the top                          0.510      0.190      0.345           0.198
-   slice alone, mean of its registers            2.167      1.004      1.232           0.619
-   port skew of the slice alone                  0.217      0.116      0.376           0.230
-   ============================================  =========  =========  ==============  ==============
+   ============================================  ==============  ==============  ==============  ==============
+   Figure                                        clk, slow       clk, fast       ring_clk, slow  ring_clk, fast
+   ============================================  ==============  ==============  ==============  ==============
+   insertion delay, mean of the top's registers  4.288           1.955           4.003           1.825
+   the same, flow's extraction                   4.183           2.011           3.944           1.856
+   port skew of the top                          0.510           0.190           0.345           0.198
+   slices' registers after the top's mean, flow  -0.033 to       +0.187 to       -0.779 to       -0.204 to
+                                                 +0.057          +0.311          -0.562          +0.045
+   top SRAM clock pins after that mean, flow     -1.003          -0.400
+   top's register sinks, flow                    3.078 to 4.437  1.468 to 2.134  3.763 to 4.350  1.763 to 2.067
+   slice alone, mean of its registers            2.167           1.004           1.232           0.619
+   port skew of the slice alone                  0.217           0.116           0.376           0.230
+   slice alone, register sinks, flow             1.875 to 2.817  0.932 to 1.623  1.128 to 1.524  0.604 to 0.904
+   ============================================  ==============  ==============  ==============  ==============
+
+The rows marked flow come from the project's clock report on the flow's extraction, which
+places each slice's registers by its timing view. The spreads of the sink rows take in every
+register of the level and are no launch-to-capture skew. At each slice's registers the
+mean of ``ring_clk`` lies 0.81 to 1.08 ns before that of ``clk`` at the slow corner and
+0.30 to 0.67 ns before it at the fast corner, the difference of the two rows above, and
+scan shift meets this distance (section 5.2).
 
 Sign-off's clocks check holds the port skew to 0.5 ns for ``clk`` and 0.6 ns for
 ``ring_clk``, and to 1.2 ns in scan shift. In run r37 the slice passed at every corner. The
