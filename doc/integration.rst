@@ -602,8 +602,8 @@ The rows marked flow come from the project's clock report on the flow's extracti
 places each slice's registers by its timing view. The spreads of the sink rows take in every
 register of the level and are no launch-to-capture skew. At each slice's registers the
 mean of ``ring_clk`` lies 0.81 to 1.08 ns before that of ``clk`` at the slow corner and
-0.30 to 0.67 ns before it at the fast corner, the difference of the two rows above, and
-scan shift meets this distance (section 5.2).
+0.30 to 0.67 ns before it at the fast corner, by the means that the clock report gives
+for each slice, and scan shift meets this distance (section 5.2).
 
 Sign-off's clocks check holds the port skew to 0.5 ns for ``clk`` and 0.6 ns for
 ``ring_clk``, and to 1.2 ns in scan shift. In run r37 the slice passed at every corner. The
