@@ -626,9 +626,8 @@ reached the ring registers of slice 0 0.83 ns before ``clk`` reached the synchro
 stages and held words that they feed, at the fast corner. Hold in scan shift missed there
 by up to 0.238 ns at the fast corner (110 endpoints, most of them on the ``ring_clk`` to
 ``clk`` paths of the slices' ring nodes) and 0.200 ns at the slow corner. The slice's own
-sign-off, which times both clocks from its own pins, met hold in scan shift (section
-6.1). Memory BIST runs at the
-core clock (``clk`` at 7.142 ns).
+sign-off, which times both clocks from its own pins, met hold in scan shift (section 6.1).
+Memory BIST runs at the core clock (``clk`` at 7.142 ns).
 
 5.3 Resets
 ----------
@@ -714,8 +713,9 @@ Scan shift met timing at both levels in run r37's sign-off. The slice read +10.9
 setup at the slow corner and +0.061 ns of hold at the fast corner. The top read +13.595 ns
 of setup, at ``scan_en`` into slice 3, and +0.026 ns of hold, at a top SRAM's write data.
 At the top's test ports the fast-corner hold is +0.153 ns at ``scan_in``, +0.083 ns at
-``scan_en`` and +0.307 ns at ``scan_out``. The port budgets of the chains are given in
-Table 4-3.
+``scan_en`` and +0.307 ns at ``scan_out``. The flat timing of both levels together missed
+hold in scan shift by 0.238 ns inside the slices (section 5.2). The port budgets of the
+chains are given in Table 4-3.
 
 6.2 Memory BIST
 ---------------
