@@ -906,9 +906,10 @@ names that run.
                     freed in the next cycle.                    is +1.672 ns (``ret_freed_mask`` of slice 3). The
                                                                 arbiter's credit registers of those slices read
                                                                 +2.100 ns, and hold at the return registers +0.085
-                                                                ns (fast corner). The power-off simulation of run
-                                                                r37's routed netlists passed 14 of 14 with no
-                                                                unknown past the clamps.
+                                                                ns (fast corner), +0.045 ns in the flat timing.
+                                                                The power-off simulation of run r37's routed
+                                                                netlists passed 14 of 14 with no unknown past the
+                                                                clamps.
    one-cycle grant  The arbiter's request registers to its      Met at run r37's sign-off. The grant registers
                     grant registers in one period, 7.142 ns     (``grant_valid``, ``grant_phy``, ``grant_index``,
                     less 0.21 ns of uncertainty, over eight     ``grant_slices``, ``rr_mask``) have at least +0.756
