@@ -67,8 +67,16 @@ nets, which sign-off timed without full parasitics. Its IR check failed on ``VDD
 slice 3 and the diode beside it, its clocks check on port skew (section 5.1), and its slack
 check on setup (section 4.5). Its DRC check (590 rules of the kit's decks, without the
 extra rules and density), antenna, grid, placement, macro and power checks passed, as did
-its bench, coverage, mutant, gate-level simulation, equivalence and crossing checks. The views of run r37's top are therefore not fit for release as they
-stand.
+its bench, coverage, mutant, gate-level simulation, equivalence and crossing checks.
+
+Of the project's own checks on run r37, the routed-netlist simulations passed (four-state
+reset 25 of 25, scan shift 32 of 32, power-off 14 of 14), as did the summed IR drop and the
+slice's current density. The top's current density failed on ``VDD`` (section 2.5), flat
+timing failed (section 4.5), and the slice's utilization of 54.85% lies outside its band
+(section 7.1). The stricter antenna deck passed on the slice, with 8 markers on 2 gates at
+a ratio of 200.65 and none over 220. Its run on the top had not ended when these notes were
+brought up to run r37, so the top is not measured by it. The views of run r37's top are
+therefore not fit for release as they stand.
 
 2. Supplies and power intent
 ============================
