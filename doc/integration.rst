@@ -629,9 +629,9 @@ In scan shift both clocks run at 25 MHz (40 ns) from one tester source and reach
 engine's pins in phase, so the two domains are timed as one and need no crossing exceptions.
 ``test_mode`` is high and static throughout, ``scan_en`` is timed like a chain input, and
 every clock gate is open while ``scan_en`` is high. The two clocks do not reach every
-register of a slice at the same time, however. In run r37's flat timing, ``ring_clk``
-reached the ring registers of slice 0 0.83 ns before ``clk`` reached the synchronizer first
-stages and held words that they feed, at the fast corner. Hold in scan shift missed there
+register of a slice at the same time, however. In run r37's flat timing at the fast
+corner, ``ring_clk`` reached a ring register of slice 0 at 1.481 ns and ``clk`` reached the
+synchronizer first stage that it feeds at 2.312 ns, 0.83 ns later. Hold in scan shift missed
 by up to 0.238 ns at the fast corner (110 endpoints, most of them on the ``ring_clk`` to
 ``clk`` paths of the slices' ring nodes) and 0.200 ns at the slow corner. The slice's own
 sign-off, which times both clocks from its own pins, met hold in scan shift (section 6.1).
@@ -814,9 +814,8 @@ west end. Table 7-1 gives their positions on the frozen outline.
    =============  ==========  ====  ==================  ================
 
 Run r37's routed top places the slices exactly there. The channels between slices 0 and 1
-and between slices 2 and 3 are 25 um wide, and the
-channel at the domain boundary, between slices 1 and 2, is 60 um wide. Table 7-2 gives the
-regions of the top around the slices.
+and between slices 2 and 3 are 25 um wide, and the channel at the domain boundary, between
+slices 1 and 2, is 60 um wide. Table 7-2 gives the regions of the top around the slices.
 
 .. table:: Table 7-2. Regions of ite_top
 
