@@ -549,8 +549,8 @@ port buffers and clamps to the slices' registers.
 
 Note that ``host_cpl_ready`` also reaches the enable of the clock gate in front of the
 completion output stage, and that path misses its 2.9 ns budget by 0.102 ns at the slow
-corner. Every other port budget is met at run r37's sign-off, and hold at the phy inputs,
-which no earlier sign-off met at the fast corner, holds with +0.044 ns. The top's other
+corner. Every other port budget is met at run r37's sign-off, and hold at the phy inputs
+holds with +0.044 ns at the fast corner. The top's other
 setup misses of run r37 lie inside the top: 29 endpoints in all at the slow corner in func,
 func_sw_off and mbist, worst -0.579 ns and TNS -5.65 ns, at the host interface's completion
 output register, the completion unit's group flags, the request sender's context bits and
