@@ -55,6 +55,28 @@ files are resolved at the typical corner, and sign-off picks each mode's referen
 afresh at every corner.
 
 Sign-off status, including any target that is not yet met, is recorded in the README.
+In run r37, the closing run, the slice was signed off (SIGNOFF PASS) and the top was not.
+The top's ECO stage left 29 signal nets without routing, each driven by a cell that the
+stage added. Two of them lie just inside the ``phy_ev_code[0]`` and ``mbist_start`` ports,
+after their delay cells, and the others inside the top, at the write data of the context B
+and SAS address SRAMs, in the dispatch, completion, attribute, tag allocator, arbiter and
+host interface logic, and in the ring node and the power control's ring side. The top's
+routing and LVS checks therefore failed on 29 opens, and its parasitics check on the same
+nets, which sign-off timed without full parasitics. Its IR check failed on ``VDD`` (section
+2.4), its electrical check on a slew of 2.51 ns against 2.507 ns at a return clamp input of
+slice 3 and the diode beside it, its clocks check on port skew (section 5.1), and its slack
+check on setup (section 4.5). Its DRC check (590 rules of the kit's decks, without the
+extra rules and density), antenna, grid, placement, macro and power checks passed, as did
+its bench, coverage, mutant, gate-level simulation, equivalence and crossing checks.
+
+Of the project's own checks on run r37, the routed-netlist simulations passed (four-state
+reset 25 of 25, scan shift 32 of 32, power-off 14 of 14), as did the summed IR drop and the
+slice's current density. The top's current density failed on ``VDD`` (section 2.5), flat
+timing failed (section 4.5), and the slice's utilization of 54.85% lies outside its band
+(section 7.1). The stricter antenna deck passed on the slice, with 8 markers on 2 gates at
+a ratio of 200.65 and none over 220. Its run on the top had not ended when these notes were
+brought up to run r37, so the top is not measured by it. The views of run r37's top are
+therefore not fit for release as they stand.
 
 2. Supplies and power intent
 ============================
@@ -116,34 +138,31 @@ Each ``VSS`` tap has the x of its partner and lies 50 um south of it.
    SW-5   ``VDD_SW``  5235.92  933.34   883.34     over slice 3
    =====  ==========  =======  =======  =========  ==================================
 
-These coordinates were computed by running the top's floorplan, macro, row, grid and tap
-scripts on the frozen outline, with each slice reduced to its outline and its supply pins.
-No run has yet routed this outline. Run r29 was built on an earlier slice of 1350 x 1755 um
-and an L of 5550 x 4061 um, from the same formulas, so its taps lay a few micrometres from
-these.
+Run r37 routed the top on the frozen outline, and its final layout has every tap at the
+centre that Table 2-1 gives.
 
 2.3 Rail currents
 -----------------
 
 Sign-off measures power at the typical corner (1.20 V) on the testbench's sustained workload
-in func mode. Its figure for the top, 327.2 mW in run r29, counts each slice at the 51.7 mW
-of the slice's own sign-off. ``VDD`` therefore carries the top's own 120.2 mW and slices 0
-and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each rail's power and its
-current, I = P / 1.20 V, at the workload and at 1.25 times it.
+in func mode. Its figure for the top, 334.8 mW in run r37, counts each slice at the 53.9 mW
+of the slice's own sign-off in the same run. ``VDD`` therefore carries the top's own
+119.3 mW and slices 0 and 1, and ``VDD_SW`` carries slices 2 and 3. Table 2-2 gives each
+rail's power and its current, I = P / 1.20 V, at the workload and at 1.25 times it.
 
-.. table:: Table 2-2. Rail power and current at the workload, run r29
+.. table:: Table 2-2. Rail power and current at the workload, run r37
 
    ==========  ===================================  ==========  ============  ==============
    Rail        Feeds                                Power (mW)  Current (mA)  At 1.25 x (mA)
    ==========  ===================================  ==========  ============  ==============
-   ``VDD``     top cells and SRAMs, slices 0 and 1  223.7       186.4         233.0
-   ``VDD_SW``  slices 2 and 3                       103.5       86.2          107.8
-   ``VSS``     return of both rails                 327.2       272.7         340.8
+   ``VDD``     top cells and SRAMs, slices 0 and 1  227.0       189.2         236.5
+   ``VDD_SW``  slices 2 and 3                       107.7       89.8          112.2
+   ``VSS``     return of both rails                 334.8       279.0         348.7
    ==========  ===================================  ==========  ============  ==============
 
-How the current of a rail divides among its five taps is not reported by any run (not
-measured). Sign-off measures no workload power in the other modes, so neither the currents
-with ``VDD_SW`` off nor those of scan and MBIST are available (section 1).
+How the current of a rail divides among its five taps is not measured, because no check of
+run r37 reports it. Sign-off measures no workload power in the other modes, so neither the
+currents with ``VDD_SW`` off nor those of scan and MBIST are available (section 1).
 
 2.4 IR drop
 -----------
@@ -152,48 +171,54 @@ Static IR drop must stay within 2% of the supply at 1.25 times the workload powe
 linear in current, so at the workload the two levels together must stay within 1.6%. The
 top's grid, from the taps to the slice pins and top cells, is given 1.1% (13.2 mV), and the
 slice's grid, from its TopMetal1 pins to its cells, 0.5% (6.0 mV). The chip grid above the
-taps is outside this budget. Table 2-3 gives the sign-off figures of run r29 at the
+taps is outside this budget. Table 2-3 gives the sign-off figures of run r37 at the
 workload, with the slice's worst drop added to each rail and the sum scaled to 1.25 times
 the workload.
 
-.. table:: Table 2-3. Static IR drop, run r29
+.. table:: Table 2-3. Static IR drop, run r37
 
    ==========  ================  ===============  =============  ================
    Rail        Top, workload     Slice, workload  Sum, workload  Sum at 1.25 x
    ==========  ================  ===============  =============  ================
-   ``VDD``     0.930% (11.2 mV)  0.070%           1.000%         1.250% (15.0 mV)
-   ``VDD_SW``  0.117% (1.4 mV)   0.070%           0.187%         0.234% (2.8 mV)
-   ``VSS``     0.884% (10.6 mV)  0.070%           0.954%         1.193% (14.3 mV)
+   ``VDD``     1.294% (15.5 mV)  0.0605%          1.354%         1.693% (20.3 mV)
+   ``VDD_SW``  0.123% (1.5 mV)   0.0605%          0.183%         0.229% (2.7 mV)
+   ``VSS``     0.849% (10.2 mV)  0.0605%          0.910%         1.137% (13.6 mV)
    ==========  ================  ===============  =============  ================
 
-The limit at 1.25 times the workload is 2% (24 mV) on every rail. The slice's figure is its
-worst drop in its own sign-off, taken for every rail because the slice's pins are ``VDD``
-and ``VSS`` whichever top rail feeds them. The project's summed check passed in run r29 with
-1.000% at the workload and 1.250% at 1.25 times it.
+The limit at 1.25 times the workload is 2% (24 mV) on every rail, and every sum of run r37
+is within it. The slice's figure is its worst drop in its own sign-off (0.0605% on ``VSS``,
+0.054% on ``VDD``), taken for every rail because the slice's pins are ``VDD`` and ``VSS``
+whichever top rail feeds them. The top's ``VDD`` drop exceeds the top's share of 1.1%, so
+sign-off's IR check of run r37 failed on it. Its worst point is a clock repeater
+(``clkbuf_stray_repeater47352``) at (4526.64, 22.17) um, in the south strip under slice 3,
+where the phy clamps of slices 2 and 3 stand on ``VDD``. The project's summed check of run
+r37 passed. Since neither level's report gives a drop for each net, it adds the two worst
+drops for every rail and read 1.354% at the workload and 1.693% at 1.25 times it.
 
 2.5 Current density
 -------------------
 
 Supply current density is checked on both levels against 70% of the technology LEF's
-DCCURRENTDENSITY at 1.25 times the workload current. The check of run r29 was stopped for
-memory and gave no figure. Table 2-4 gives the worst segment of each level and net from run
-r28's routed levels, the last that were measured, beside the cells that the closing run will
-fill. Run r28 was built before three of the ``VDD`` taps moved to their present places.
+DCCURRENTDENSITY at 1.25 times the workload current, by a project script on the flow's
+extraction. Table 2-4 gives the worst segment of each level and net in run r37.
 
-.. table:: Table 2-4. Worst share of the current-density limit at 1.25 times the workload current
+.. table:: Table 2-4. Worst share of the current-density limit at 1.25 times the workload current, run r37
 
-   ===============  =======  ========================  ==========================
-   Level, net       Run r28  Worst segment             Run r29
-   ===============  =======  ========================  ==========================
-   top, ``VDD``     54.8%    Metal1 rail, 0.44 um      not measured (closing run)
-   top, ``VDD_SW``  11.0%    TopVia2, 5 cuts           not measured (closing run)
-   top, ``VSS``     33.2%    Metal1 rail, 0.44 um      not measured (closing run)
-   slice, ``VDD``   15.4%    Metal1 cell pin, 0.26 um  not measured (closing run)
-   slice, ``VSS``   14.8%    Metal1 rail, 0.44 um      not measured (closing run)
-   ===============  =======  ========================  ==========================
+   ===============  ======  ============================  ========================
+   Level, net       Share   Worst segment                 Where (um)
+   ===============  ======  ============================  ========================
+   top, ``VDD``     92.8%   Metal1 rail, 0.44 um wide     (3288.26, 3900.96)
+   top, ``VDD_SW``  17.0%   TopMetal1 stripe, 2.6 um      (5243.78, 924.52)
+   top, ``VSS``     23.3%   TopMetal1 stripe, 2.6 um      (321.88, 883.30)
+   slice, ``VDD``   13.1%   Metal1 rail, 0.44 um wide     (586.23, 657.72)
+   slice, ``VSS``   16.4%   Metal1 cell pin, 0.26 um      (584.70, 662.00)
+   ===============  ======  ============================  ========================
 
-The wider layers stay lower. In run r28 TopMetal2 read 20.2% and TopMetal1 16.2% of the
-limit at the top's ``VDD`` taps.
+The slice passed. The top failed on ``VDD``, whose worst Metal1 rail lies at the east end of
+the west arm, just south of the target attribute SRAM and beside the notch edge. Every other
+layer of the top's ``VDD`` stays at 24.5% of the limit or less, with TopMetal2 at 22.1% and
+TopVia2 at 23.0% at tap VDD-1. Run r28, the last earlier reading of the top, had 54.8% on
+the same net, before three of the ``VDD`` taps moved to their present places.
 
 3. Isolation and power sequences
 ================================
@@ -303,9 +328,12 @@ orders. The register sequences, the abort and the release are specified in the p
 document, section 11.
 
 Both sequences were run through ring accesses alone, with every ring response checked, by
-the testbench's power_cycle run, which passed in the bench check of run r29. The four-state
-power-off simulation of run r29's routed netlists, with every output of slices 2 and 3
-unknown while they are off, passed 14 of 14 with no unknown past the clamps.
+the testbench's power_cycle run, which passed in the bench check of run r37 at both levels
+(762 of 762 I/Os completed). The four-state power-off simulation of run r37's routed
+netlists, with every output of slices 2 and 3 unknown while they are off, passed 14 of 14.
+None of the 6,354 top signals that it judges turned unknown while the slices were off,
+phys 0 to 3 completed 12 of 12 I/Os, and after power-up all eight phys completed 16 of
+16.
 
 4. Pins and port timing
 =======================
@@ -355,6 +383,10 @@ first pin to that of its last.
    6    3      4343.52           4650.72
    7    3      5015.52           5322.72
    ===  =====  ================  ===============
+
+Every signal pin of run r37's routed top stands where Tables 4-1 and 4-2 place it. In that
+layout the nets behind the delay cells of ``phy_ev_code[0]`` and ``mbist_start`` are open
+(section 1).
 
 4.2 Port budgets
 ----------------
@@ -426,9 +458,11 @@ Table 4-4 gives where those registers sit.
    ================================  ========================================================  ======
 
 The registers that hold the ``phy_*`` ports are in the slices, so the phy budgets are met by
-the slices' registers against the top's reference, not against their own. In run r29 those
-registers were clocked 0.45 to 0.64 ns (slow) and 0.34 to 0.39 ns (fast) after that
-reference (section 5.1).
+the slices' registers against the top's reference, not against their own. In run r37 the
+mean of each slice's registers, as its timing view places them, lay -0.033 to +0.057 ns
+from the top's mean at the slow corner and +0.187 to +0.311 ns after it at the fast corner,
+on the flow's extraction (section 5.1). Hold at the phy inputs is therefore tightest at the
+fast corner (section 4.5).
 
 4.4 Slice boundary
 ------------------
@@ -464,42 +498,75 @@ together, a project script, covers the wire and clamp that the top adds at the p
 4.5 Port timing measured
 ------------------------
 
-Sign-off times the top with the slice's timing view. The project's flat timing times both
-levels' netlists together. In run r29 it counted the port budgets from the clock at the
-``clk`` port with no insertion delay (port ref.), where sign-off counts from the mean
-arrival at the top's registers. Timed again from the register that the top's sign-off chose
-as its reference (sign-off ref.), the same data give the second set of flat figures. Table
-4-6 gives the readings of run r29 that touch the ports.
+Sign-off times each level in every mode at the slow, typical and fast corners, the top
+with the slice's timing view. It counts the top's port budgets from its reference register,
+the one nearest the mean arrival of the port's clock at the top's registers (section 5.1).
+The figures below are the worst slack of run r37's sign-off at each group of endpoints in
+func mode, read from its list of timed endpoints, setup at the slow corner and hold at the
+fast corner.
 
-.. table:: Table 4-6. Port timing, run r29
+Table 4-6 gives the slice boundary from both sides. The slice's side is timed in the
+slice's own sign-off against its share of Table 4-5, and the top's side in the top's
+sign-off.
 
-   =====================================  ========================  ========================================
-   Reading                                Figure                    Where
-   =====================================  ========================  ========================================
-   top sign-off, setup, func              -0.217 ns, 3 endpoints,   inside the completion unit, on no port
-                                          TNS -0.44 ns              path
-   top sign-off, hold, fast               -0.114 ns, 16 endpoints   ``scan_in[5]`` into slice 1, eleven phy
-                                                                    inputs into the slices' first registers
-                                                                    (up to -0.088 ns), four top SRAM write
-                                                                    inputs
-   flat, setup, func, port ref.           -2.386 ns                 isolation register copies to
-                                                                    ``phy_tx_data`` and ``phy_rx_ready`` of
-                                                                    phys 4 to 7
-   flat, hold, func, port ref.            -2.842 ns slow, -1.424    ``phy_tx_ready`` and ``phy_ev_valid``
-                                          ns fast                   into the slices' first registers
-   flat, hold, scan_shift, port ref.      -2.998 ns                 not located in the record
-   flat, setup, func, sign-off ref.       +0.080 ns                 met
-   flat, hold, func, sign-off ref.        -0.067 ns slow, -0.103    phy inputs into the slices, 23 endpoints
-                                          ns fast                   fast
-   flat, hold, scan_shift, sign-off ref.  -1.131 ns                 the slices' ``clk`` to ``ring_clk``
-                                                                    synchronizer first stages (section 5.2)
-   =====================================  ========================  ========================================
+.. table:: Table 4-6. Slack at the slice boundary, run r37
 
-The hold misses at the phy inputs come from the slices' registers being clocked after the
-top's reference while the inputs have a minimum delay of 0 ns. The flow now gives the
-slices' clock pins more hold margin and leads the slices' registers ahead of the top's mean,
-so the closing run will read these paths again. Until it does, hold at the phy inputs at the
-fast corner is met in no record.
+   ====================================  ===========  ==========  ==============================================
+   Paths                                 Setup, slow  Hold, fast  Worst endpoint
+   ====================================  ===========  ==========  ==============================================
+   slice, ``req_*`` inputs               +0.526 ns    +0.102 ns   setup ``req_retire_slot[4]``, hold
+                                                                  ``req_bcast_target[13]``
+   slice, ``ret_*`` outputs              +0.512 ns    +0.113 ns   ``ret_freed_mask[42]`` and ``[33]``
+   top, ``req_*`` to slices 0 and 1      +1.291 ns    +0.314 ns   broadcast SActive and target registers
+   top, ``req_*`` to slices 2 and 3      +1.403 ns    +0.285 ns   broadcast SActive, retire slot of slice 2
+   top, ``ret_*`` from slices 0 and 1    +2.813 ns    +0.107 ns   the response matcher's record and freed-mask
+                                                                  registers
+   top, ``ret_*`` from slices 2 and 3,   +1.416 ns    +0.085 ns   setup from the clamps' isolation register copy
+   through the clamps                                             to ``rec_data[201]``, hold ``rec_data[189]``
+                                                                  from slice 2
+   ====================================  ===========  ==========  ==============================================
+
+Table 4-7 gives the top's own ports. The phy inputs and outputs are timed through the top's
+port buffers and clamps to the slices' registers.
+
+.. table:: Table 4-7. Slack at the ports of ite_top, run r37
+
+   ====================================  ===========  ==========  ==============================================
+   Ports                                 Setup, slow  Hold, fast  Worst endpoint
+   ====================================  ===========  ==========  ==============================================
+   ``host_desc_*`` inputs                +0.057 ns    +0.065 ns   setup ``host_desc_valid`` at a skid entry's
+                                                                  clock gate, hold ``host_desc_data[25]``
+   ``host_cpl_ready`` input              -0.102 ns    +0.211 ns   the clock gate of the completion output stage
+   ``host_cpl_*`` outputs                +1.976 ns    +0.146 ns   ``host_cpl_data``
+   ``phy_*`` inputs                      +0.153 ns    +0.044 ns   setup ``phy_rx_data[83]`` into slice 1, hold
+                                                                  ``phy_tx_ready[0]`` into slice 0
+   ``phy_*`` outputs of phys 0 to 3      +1.268 ns    +0.329 ns   the slices' last registers
+   ``phy_*`` outputs of phys 4 to 7      +0.987 ns    +0.317 ns   ``phy_rx_ready[4]`` and ``[5]`` from the clamps'
+                                                                  isolation register copies
+   ``ring_in_*`` inputs                  +2.809 ns    +0.032 ns   the ring node's address and output registers
+   ``ring_out_*`` outputs                +6.618 ns    +0.306 ns   the ring node's return register
+   ====================================  ===========  ==========  ==============================================
+
+Note that ``host_cpl_ready`` also reaches the enable of the clock gate in front of the
+completion output stage, and that path misses its 2.9 ns budget by 0.102 ns at the slow
+corner. Every other port budget is met at run r37's sign-off, and hold at the phy inputs
+holds with +0.044 ns at the fast corner. The top's other
+setup misses of run r37 lie inside the top: 29 endpoints in all at the slow corner in func,
+func_sw_off and mbist, worst -0.579 ns and TNS -5.65 ns, at the host interface's completion
+output register, the completion unit's group flags, the request sender's context bits and
+the arbiter's hint register. Hold is met at every corner, worst +0.026 ns at the fast
+corner.
+
+The project's flat timing times both levels' netlists together on the flow's extraction,
+and counts the port budgets from the top register nearest the mean arrival, as sign-off
+does. On run r37's routed levels it failed. In func it read -0.171 ns of setup at the slow
+corner (6 endpoints, TNS -0.56 ns), on the same paths inside the top as sign-off, and
+-0.005 ns of hold at the fast corner at ``phy_tx_ready[0]`` into the frame builder of
+slice 0, where sign-off with the slice's timing view reads +0.044 ns. Hold at the phy inputs
+at the fast corner is therefore met by sign-off and missed by 5 ps in the flat reading. In
+scan shift it read -0.238 ns of hold at the fast corner (TNS -12.26 ns, section 5.2). The 29
+open nets of section 1 have no parasitics in the flat session, and the script also failed
+its reference sessions on four result lines that it does not parse.
 
 5. Clocks and resets
 ====================
@@ -518,31 +585,42 @@ the registers that they serve.
 The port budgets count from the mean arrival at the top's own registers, so the chip's clock
 tree must allow for it as the insertion delay at the ``clk`` and ``ring_clk`` pins and clock
 the link layers and the queue manager at the same time as those registers. Table 5-1 gives
-the arrivals of run r29, midway between early and late arrival, on the flow's extraction
-unless the row says otherwise.
+the arrivals of run r37, midway between early and late arrival, on sign-off's extraction
+unless the row says otherwise. The port skew is the largest distance of a port register's
+arrival from the mean of its level.
 
-.. table:: Table 5-1. Clock arrival in ns, run r29
+.. table:: Table 5-1. Clock arrival in ns, run r37
 
-   ============================================  ===============  ===============  ===============  ===============
-   Figure                                        clk, slow        clk, fast        ring_clk, slow   ring_clk, fast
-   ============================================  ===============  ===============  ===============  ===============
-   insertion delay, mean of the top's registers  2.923            1.390            3.543            1.658
-   the same, sign-off's extraction               3.008            1.345            not measured     not measured
-                                                                                   (closing run)    (closing run)
-   slices' registers after that mean             +0.45 to +0.64   +0.34 to +0.39   not measured     not measured
-                                                                                   (closing run)    (closing run)
-   top's register sinks, late arrival            1.294 to 3.492   not measured     1.294 to 3.975   not measured
-                                                                  (closing run)                     (closing run)
-   slice alone, register sinks, late arrival     1.899 to 2.770   not measured     1.157 to 1.685   not measured
-                                                                  (closing run)                     (closing run)
-   ============================================  ===============  ===============  ===============  ===============
+   ============================================  ==============  ==============  ==============  ==============
+   Figure                                        clk, slow       clk, fast       ring_clk, slow  ring_clk, fast
+   ============================================  ==============  ==============  ==============  ==============
+   insertion delay, mean of the top's registers  4.288           1.955           4.003           1.825
+   the same, flow's extraction                   4.183           2.011           3.944           1.856
+   port skew of the top                          0.510           0.190           0.345           0.198
+   slices' registers after the top's mean, flow  -0.033 to       +0.187 to       -0.779 to       -0.204 to
+                                                 +0.057          +0.311          -0.562          +0.045
+   top SRAM clock pins after that mean, flow     -1.003          -0.400
+   top's register sinks, flow                    3.078 to 4.437  1.468 to 2.134  3.763 to 4.350  1.763 to 2.067
+   slice alone, mean of its registers            2.167           1.004           1.232           0.619
+   port skew of the slice alone                  0.217           0.116           0.376           0.230
+   slice alone, register sinks, flow             1.875 to 2.817  0.932 to 1.623  1.128 to 1.524  0.604 to 0.904
+   ============================================  ==============  ==============  ==============  ==============
 
-The spreads of the last two rows take in every register sink of the level at the slow corner
-and are no launch-to-capture skew. Sign-off's clocks check, which judges the skew at the
-port registers, passed in run r29, and its figure is not in the run's record (not measured).
-The flow's tree has since been changed to balance the slice pins last, at both corners, and
-to bring ``ring_clk`` at each slice in phase with ``clk``, so every figure of Table 5-1 will
-change in the closing run.
+The rows marked flow come from the project's clock report on the flow's extraction, which
+places each slice's registers by its timing view. The spreads of the sink rows take in every
+register of the level and are no launch-to-capture skew. At each slice's registers the
+mean of ``ring_clk`` lies 0.81 to 1.08 ns before that of ``clk`` at the slow corner and
+0.30 to 0.67 ns before it at the fast corner, by the means that the clock report gives
+for each slice, and scan shift meets this distance (section 5.2).
+
+Sign-off's clocks check holds the port skew to 0.5 ns for ``clk`` and 0.6 ns for
+``ring_clk``, and to 1.2 ns in scan shift. In run r37 the slice passed at every corner. The
+top failed at the slow corner in func, func_sw_off and mbist, where 11 of its 345 ``clk``
+port registers lie more than 0.5 ns from the mean. The earliest is the completion output
+register behind ``host_cpl_data[46]``, at 3.778 ns, 0.510 ns ahead of the mean. The top
+passed at the typical and fast corners, and in scan shift it read 1.145 ns at the slow
+corner. The clock-pin slew at the typical corner is 144.9 ps at the top and 84.7 ps in the
+slice, against 150 ps.
 
 5.2 Scan-shift clocking
 -----------------------
@@ -550,10 +628,14 @@ change in the closing run.
 In scan shift both clocks run at 25 MHz (40 ns) from one tester source and reach the
 engine's pins in phase, so the two domains are timed as one and need no crossing exceptions.
 ``test_mode`` is high and static throughout, ``scan_en`` is timed like a chain input, and
-every clock gate is open while ``scan_en`` is high. In run r29 ``ring_clk`` reached the
-slices up to 1.4 ns after ``clk``, and flat timing read -1.131 ns of hold in scan shift at
-the slices' ``clk`` to ``ring_clk`` synchronizer first stages, which the closing run's tree
-addresses. Memory BIST runs at the core clock (``clk`` at 7.142 ns).
+every clock gate is open while ``scan_en`` is high. The two clocks do not reach every
+register of a slice at the same time, however. In run r37's flat timing at the fast
+corner, ``ring_clk`` reached a ring register of slice 0 at 1.481 ns and ``clk`` reached the
+synchronizer first stage that it feeds at 2.312 ns, 0.83 ns later. Hold in scan shift missed
+by up to 0.238 ns at the fast corner (110 endpoints, most of them on the ``ring_clk`` to
+``clk`` paths of the slices' ring nodes) and 0.200 ns at the slow corner. The slice's own
+sign-off, which times both clocks from its own pins, met hold in scan shift (section 6.1).
+Memory BIST runs at the core clock (``clk`` at 7.142 ns).
 
 5.3 Resets
 ----------
@@ -596,7 +678,7 @@ in reset, and is claimed from the 8th ``ring_clk`` cycle after ``rst_n`` is rele
 reloaded when a reset ends are in force for every frame that starts at least 32 ``ring_clk``
 cycles after the release at the top's port. The testbench's resets run, which applies each
 reset alone in mid-traffic with an access in the first cycle after it, passed in the bench
-check of run r29.
+check of run r37 at both levels.
 
 6. Test
 =======
@@ -614,31 +696,34 @@ clock domain of each level, and pass the units in placement order. Scan runs wit
 
 .. table:: Table 6-1. Scan chains of ite_top
 
-   ==========  =================  ============  ==============================  ==============  ====================
-   Chain       Ports              Clock         Registers                       Length          Last recorded length
-   ==========  =================  ============  ==============================  ==============  ====================
-   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   not measured    9,772 (run r25, RTL)
-                                                clk side, power control, MBIST  (closing run)
+   ==========  =================  ============  ==============================  ===================
+   Chain       Ports              Clock         Registers                       Length, run r37
+   ==========  =================  ============  ==============================  ===================
+   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   9,772
+                                                clk side, power control, MBIST
                                                 controller, core
-   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   not measured    432 (run r13)
-                                                power control's ring side       (closing run)
-   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  not measured    6,429 (run r26, RTL)
-                                                top's chain-end register        (closing run)
-   3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  not measured    436 (run r13)
-                                                a clamp for slices 2 and 3      (closing run)
-   ==========  =================  ============  ==============================  ==============  ====================
+   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   432
+                                                power control's ring side
+   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,776 each
+                                                top's chain-end register
+   3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  428 each
+                                                a clamp for slices 2 and 3
+   ==========  =================  ============  ==============================  ===================
 
-The scan check of run r29 shifted a random pattern through all ten chains of the routed
-netlists and found every chain as long as the RTL's (32 of 32), but its record gives no
-lengths. The last recorded lengths come from older RTL. The slices' clk chains are equal in
-length, as are their ring chains. Stage 2 of the reset synchronizers and the SRAM arrays are
-outside the chains, so a pattern generator must treat the former as non-scan cells, and
-MBIST covers the latter.
+The scan check of run r37 shifted a random pattern through all ten chains of the routed
+netlists of both levels, and every chain had the length of Table 6-1, which is the RTL's
+(32 of 32 checks passed). The testbench's scan_mbist run read the same lengths in that
+run's bench check. The slices' clk chains are equal in length, as are their ring chains.
+Stage 2 of the reset synchronizers and the SRAM arrays are outside the chains, so a pattern
+generator must treat the former as non-scan cells, and MBIST covers the latter.
 
-In run r29 scan-shift timing missed hold by 0.114 ns at the fast corner from ``scan_in[5]``
-into slice 1 at the top, and by 0.023 ns in the slice at three bits of its sense SRAM's
-write data. The slice's hold and antenna ECO on run r29's slice (run r31) met hold at +0.048
-ns. The port budgets of the chains are given in Table 4-3.
+Scan shift met timing at both levels in run r37's sign-off. The slice read +10.915 ns of
+setup at the slow corner and +0.061 ns of hold at the fast corner. The top read +13.595 ns
+of setup, at ``scan_en`` into slice 3, and +0.026 ns of hold, at a top SRAM's write data.
+At the top's test ports the fast-corner hold is +0.153 ns at ``scan_in``, +0.083 ns at
+``scan_en`` and +0.307 ns at ``scan_out``. The flat timing of both levels together missed
+hold in scan shift by 0.238 ns inside the slices (section 5.2). The port budgets of the
+chains are given in Table 4-3.
 
 6.2 Memory BIST
 ---------------
@@ -678,8 +763,10 @@ target's address and attributes afterwards. ``mbist_done`` and ``mbist_fail`` st
 ``mbist_start`` falls, and then clear. The MBIST register of node 0 (009h) shows the
 combined result and each slice's MBIST register (008h) its own. The run takes about 10,300
 ``clk`` cycles by the estimate of the ports document (four 256-word SRAMs at 10 operations a
-word). Its length is not measured (closing run). The testbench's scan_mbist run, which
-shifts every chain and runs MBIST to done and fail, passed in the bench check of run r29.
+word). The testbench's scan_mbist run measured 30,727 ``clk`` cycles from start to done with
+all slices taking part (run r37, on the RTL), about three times that estimate, so the
+chip's test program should allow for the measured figure. The same run, which shifts every
+chain and runs MBIST to done and fail, passed in the bench check of run r37.
 
 7. Floorplan
 ============
@@ -702,8 +789,12 @@ is an L whose size follows from the slice and from the wires that must pass the 
 
 The L's bounding box is 5527.2 x 4047 um and its area 18.34 mm\ :sup:`2`. The core lies 10
 um inside the die edge, rounded up to the 0.48 um site and the 3.78 um row, so it starts at
-(10.08, 11.34) um. Run r29 was built from the same formulas on a slice of 1350 x 1755 um,
-which gave an L of 5550 x 4061 um.
+(10.08, 11.34) um. Both levels of run r37 have exactly these outlines in their final
+layouts, and the slice's sign-off measured 1344.3 x 1747.6 um. The utilization of run r37's
+routed slice, as the specification defines it, is 54.85% (standard cells 1,172,741 um2 and
+macros 99,978 um2 over a core of 2,320,255 um2, fill left out), so the project's check,
+which holds it to 52 to 54%, failed. At 53% the same cells would need a slice of
+1366.8 x 1776.9 um.
 
 7.2 Regions and slices
 ----------------------
@@ -722,9 +813,9 @@ west end. Table 7-1 gives their positions on the frozen outline.
    ``u_slice_3``  ``VDD_SW``  6, 7  4162.98 to 5507.28  51.34 to 1798.94
    =============  ==========  ====  ==================  ================
 
-The channels between slices 0 and 1 and between slices 2 and 3 are 25 um wide, and the
-channel at the domain boundary, between slices 1 and 2, is 60 um wide. Table 7-2 gives the
-regions of the top around the slices.
+Run r37's routed top places the slices exactly there. The channels between slices 0 and 1
+and between slices 2 and 3 are 25 um wide, and the channel at the domain boundary, between
+slices 1 and 2, is 60 um wide. Table 7-2 gives the regions of the top around the slices.
 
 .. table:: Table 7-2. Regions of ite_top
 
@@ -749,7 +840,8 @@ north edge at y = 3912.30 um, with their pin edges facing south into the logic. 
 west they are context A at x = 41.28 um, context B at 857.28 um, target SAS addresses at
 1673.28 um and target attributes at 2489.28 um, with gaps of 31.66 um. Turned pairs across
 the arm left global routing with 9,768 overflows (run r28), and the row left 37 (run r27)
-and 49 in run r29.
+and 49 (run r29). In run r37 the SRAMs stand at these positions, and the top's global
+route ended with no overflow on any layer.
 
 7.3 Keep-outs and layers
 ------------------------
@@ -805,41 +897,53 @@ are in the ports document.
 ==============
 
 The hand-off sheet names four risks of the floorplan and the pipelines. Table 9-1 gives each
-with its design figure and the figures measured so far. Run r29 was built before the RTL
-changes that the table of runs lists after it (the completion's group pick, and the slice's
-stream pick, SAS address crossing and sense write buffer), which the closing run carries.
+with its design figure and what the closing run, run r37, measured. A figure of another run
+names that run.
 
 .. table:: Table 9-1. Known risks of the hand-off sheet
 
    ===============  ==========================================  ====================================================
    Risk             Design figure                               Measured
    ===============  ==========================================  ====================================================
-   return paths     Slices 2 and 3 to the allocator through     Met at sign-off in run r29, whose three failing
-                    the clamps. A ``ret_*`` register of the     endpoints (worst -0.217 ns) lie in the completion
-                    slice reaches the top's record register,    unit. The slack of these paths is not in the record:
-                    after the clamp, within one period. The     not measured (closing run). The power-off simulation
-                    top's share is 3.928 ns, and the ITT is     of run r29 passed 14 of 14 with no unknown past the
-                    freed in the next cycle.                    clamps.
-   one-cycle grant  The arbiter's request registers to its      Met at sign-off in run r29, with no grant register
-                    grant registers in one period, 7.142 ns     among the failing endpoints. The slack is not in the
-                    less 0.21 ns of uncertainty, over eight     record: not measured (closing run). Run r28 read
-                    phys and their wide-port masks.             -1.725 ns from the allocator's flag to the grant
-                                                                register, a path that was cut in the RTL before run
-                                                                r29.
+   return paths     Slices 2 and 3 to the allocator through     Met at run r37's sign-off. The top's 416 return
+                    the clamps. A ``ret_*`` register of the     registers of slices 2 and 3 have at least +1.416
+                    slice reaches the top's record register,    ns of setup slack (slow corner), with the worst
+                    after the clamp, within one period. The     path from the clamps' isolation register copy.
+                    top's share is 3.928 ns, and the ITT is     Where a slice pin starts the worst path, the slack
+                    freed in the next cycle.                    is +1.672 ns (``ret_freed_mask`` of slice 3). The
+                                                                arbiter's credit registers of those slices read
+                                                                +2.100 ns, and hold at the return registers +0.085
+                                                                ns (fast corner), +0.045 ns in the flat timing.
+                                                                The power-off simulation of run r37's routed
+                                                                netlists passed 14 of 14 with no unknown past the
+                                                                clamps.
+   one-cycle grant  The arbiter's request registers to its      Met at run r37's sign-off. The grant registers
+                    grant registers in one period, 7.142 ns     (``grant_valid``, ``grant_phy``, ``grant_index``,
+                    less 0.21 ns of uncertainty, over eight     ``grant_slices``, ``rr_mask``) have at least +0.756
+                    phys and their wide-port masks.             ns of setup slack at the slow corner. The per-phy
+                                                                open flags, which the grant updates in the same
+                                                                cycle from the allocator's free mask, read +0.106
+                                                                ns (``phy_open[7]``). The arbiter's hint register,
+                                                                on the request side, misses by 0.100 ns from the
+                                                                dispatch frame (section 4.5).
    tag return       Tags grantable within 10 cycles of the      The testbench's burst_return run, with all eight
                     last dword. An SSP ITT is grantable at      phys finishing in one cycle and a 32-bit SActive
                     cycle 6 and an STP ITT at cycle 9, one      mask, requires the first command of each slice at
-                    cycle later when the other phy of the same  its phy within 31 cycles of the last dword and
-                    slice finished in the same cycle            passed in run r29's bench check. The grant cycle
-                    (specification, Table 3-2).                 shows at no port, so it is not measured, and a
-                                                                budget exceeded by up to 5 cycles is not caught
-                                                                (W-21). NCQ tags have no such bound (W-1).
+                    cycle later when the other phy of the same  its phy within 31 cycles of the last dword. In run
+                    slice finished in the same cycle            r37's bench check the worst was 26 cycles, and the
+                    (specification, Table 3-2).                 worst from a freed tag to the OPEN that used it
+                                                                35. The grant cycle shows at no port, so it is
+                                                                not measured, and a budget exceeded by up to 5
+                                                                cycles is not caught (W-21). NCQ tags have no such
+                                                                bound (W-1).
    NCQ free mask    Read-modify-write under back-to-back        The testbench's ncq_frame run (back-to-back
                     dispatch to one target, in a 4-cycle frame  dispatches and frees to one SATA target, a full
-                    on the attribute SRAM. A free's write is    pending-free table) passed in run r29's bench check.
-                    built from the dispatch's result when the   The sustained workload ran at 4.00 cycles per I/O in
-                    targets match, and freed tags wait in a     run r29. The dispatch rate to one SATA target alone
-                    pending-free table of 8 entries.            is not measured (closing run).
+                    on the attribute SRAM. A free's write is    pending-free table) completed 192 of 192 I/Os and
+                    built from the dispatch's result when the   passed in run r37's bench check. The sustained
+                    targets match, and freed tags wait in a     workload ran at 4.00 cycles per I/O (4,000 cycles
+                    pending-free table of 8 entries.            for 1,000 I/Os). The dispatch rate to one SATA
+                                                                target alone is not measured, because no testbench
+                                                                run reports it.
    ===============  ==========================================  ====================================================
 
 The pipeline model of the protocol and pipeline models document checks the read-modify-write
@@ -887,7 +991,7 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
          unclaimed.                                            writes by 16 ``ring_clk`` cycles.
    W-12  The arbiter keeps one any-free flag per slice and     Nothing. A slice takes at most one grant in
          holds off the slice that it granted in the previous   two cycles, and the workload still ran at 4.00
-         cycle.                                                cycles per I/O (run r29).
+         cycle.                                                cycles per I/O (run r37).
    W-13  Stage 2 of each reset synchronizer is on no scan      The chip's test treats these cells as non-scan
          chain.                                                (section 6.1).
    W-15  The connection manager's held pick is right only      Nothing. It is a gap in verification.
@@ -910,10 +1014,18 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
    W-21  Partly fixed. A tag budget exceeded by up to 5        Nothing. It is a gap in verification (section
          cycles is not caught by the sign-off runs.            9).
    W-22  Timing repair on global routes can string             Nothing. It concerns the flow alone.
-         single-fanout buffers on one net, which the flow now
-         removes after that repair.
+         single-fanout buffers on one net. The slice's flow
+         removes such chains after that repair, and the top's
+         keeps them.
    W-24  The top's mutant check leaves survivors that change   Nothing. It is a gap in verification.
          no port in functional operation.
+   W-28  Inputs of the clamps of slices 2 and 3 are reached    With ``VDD_SW`` off, the inputs of these
+         through buffers that placement put on the always-on   buffers float, which adds leakage in the
+         supply between a switched slice's output and its      always-on domain. The clamp outputs stay held,
+         clamp. Run r33's routed top had 84 such inputs. In    so function is not affected. The chip's leakage
+         run r37 the power-off check's netlist reading found   budget with ``VDD_SW`` off allows for it.
+         121 nets behind buffers or assignments on the
+         outputs of slice 3, and none on those of slice 2.
    ====  ====================================================  ==============================================
 
 11. Not covered
