@@ -78,6 +78,15 @@ a ratio of 200.65 and none over 220. Its run on the top had not ended when these
 brought up to run r37, so the top is not measured by it. The views of run r37's top are
 therefore not fit for release as they stand.
 
+The hand-off of release 1.0 takes the top of run r39 instead: run r37's routed top after
+the ECO stage of commit 2d316ba, which buffers weak drivers on failing setup paths and
+builds the nets that repair adds again inside the router's incremental mode. Judged by
+parts in run r37's build, it has no open net: routing, antenna, grid, LVS (11 of 11) and
+parasitics pass. Its setup misses by 0.297 ns on 7 endpoints at the slow corner, and its
+electrical check keeps the clamp input's slew of run r37. DRC, power and IR were not run on
+it; the figures of this document for those are run r37's top, from which it differs in
+about 300 rerouted nets and 160 cells. The top is not signed off in release 1.0.
+
 2. Supplies and power intent
 ============================
 
