@@ -149,3 +149,46 @@ such net inside the incremental mode, and it fails when any signal net is left w
 wire (``make unrouted-check`` runs the same check: this run's ECO result fails it with 29
 nets, its flow result passes with none).
 
+6. Own checks
+=============
+
+The simulation checks ran on the routed netlists of the slice's and the top's ECO results;
+the other own checks read the same databases, the top's with its 29 open nets.
+
+.. table:: Table 6-1. Own checks of run r37
+
+   ================================  =======  =============================================
+   Check                             Verdict  Figure
+   ================================  =======  =============================================
+   four-state reset simulation       pass     25 of 25
+   scan shift through every chain    pass     32 of 32
+   power-off four-state simulation   pass     14 of 14; no top signal unknown while slices
+                                              2 and 3 were off
+   flat timing                       FAIL     func setup -0.171 ns slow; hold -0.005 ns fast
+                                              (func), -0.200 ns slow and -0.238 ns fast (scan
+                                              shift); 29 drivers without parasitics (the
+                                              open nets); the reference sessions' counts were
+                                              failed as unparsed lines (fixed since, commit
+                                              e543336)
+   current density, slice            pass     16.4% of the limit at most (VSS Metal1 pins)
+   current density, top              FAIL     VDD Metal1 rail at 92.8% of the limit (0.408 mA,
+                                              0.44 um, at 3288.3, 3901.0 um, beside the
+                                              notch); VDD_SW 17.0%, VSS 23.3%
+   summed IR drop                    pass     1.354% at the workload, 1.693% at 1.25 times it
+                                              (limits 1.6 and 2.0%)
+   slice utilization                 FAIL     54.85% against the band of 52 to 54%
+   clock report                      written  per group and corner (own/clock_*.txt)
+   stricter antenna deck, slice      pass     8 markers on 2 gates at 200.65, none over 220
+   stricter antenna deck, top        open     still running when this record was written
+   ================================  =======  =============================================
+
+7. What followed
+================
+
+- The ECO stage now fails when a signal net is left without a wire, and ``make
+  unrouted-check`` runs that check alone (commit 47ebb53): this run's ECO result fails it
+  with 29 nets, its flow result passes with none.
+- The ECO stage buffers weak drivers on failing setup paths and builds the nets that repair
+  added again inside the router's incremental mode (commit 2d316ba). Run r39 ran it on this
+  run's routed top: setup -0.297 ns on 7 endpoints, no open net, LVS clean. Release 1.0
+  takes that top (run r40).
