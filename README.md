@@ -23,6 +23,13 @@ limit, and two clamp input pins are 3 ps over the slew limit (below). The hand-o
 release 1.0 are built from run r37's slice and from the top of run r39, which is run r37's
 routed top after the ECO stage of commit 2d316ba.
 
+The hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply
+pins, SPEF at three corners, the SDC of every mode, UPF, pin orders and the power summary;
+32 files with a manifest of sizes and sha256 sums) are not committed. `make signoff` builds
+a run, and `make handoff HANDOFF_RUN=NAME` collects them from that run's build into
+`build/handoff`; release 1.0 was collected from run r37's build with the top of run r39
+(`TOP_FINAL_VARIANT=r39`), as its record says.
+
 Both levels have RTL, testbench, reference model, Murphi models, constraints of every mode
 and the flow to GDS, and all ten testbench runs pass on the RTL at both levels. The RTL holds
 the closure changes for W-8, W-10, W-21, W-26 and W-27, each listed with its reason in
