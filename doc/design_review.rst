@@ -264,9 +264,9 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          frame builder copies the low half in the cycle in which it builds the high
          half, so an OPEN carries the old or the new address whole. The interface
          states the rule, and the resets run passes again
-   W-28  84 inputs of the clamps of slices 2 and 3 are reached through buffers      the top ECO stage's trace
-         that placement's repair put on the always-on supply between a switched     of the clamp inputs on
-         slice's output and its clamp. With VDD_SW off, those buffers' inputs       run r33's routed top
+   W-28  84 inputs of the clamps of slices 2 and 3 are reached through buffers       the top ECO stage's trace
+         that placement's repair put on the always-on supply between a switched      of the clamp inputs on
+         slice's output and its clamp. With VDD_SW off, those buffers' inputs        run r33's routed top
          float, which costs leakage in the always-on domain, while the clamp's
          output stays held. The ECO stage adds no buffer there, but keeps the
          flow's. A fix (the nets held from placement on, or the clamps placed at
