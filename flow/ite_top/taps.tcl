@@ -2,8 +2,9 @@
 # taps.tcl : TopMetal2 supply taps of VDD, VDD_SW and VSS
 # ---------------------------------------------------------------------------
 
-# The bridges between the grids go first, so that every tap lands on a
-# joined net
+# The channel straps and the bridges between the grids go first, so that
+# every tap lands on a joined net
+source [file join [file dirname [info script]] spines.tcl]
 source [file join [file dirname [info script]] joins.tcl]
 
 set block [ord::get_db_block]
