@@ -927,3 +927,148 @@ if {[info exists ::env(ITE_CLOCK_EARLY_SINKS)] && [llength $::env(ITE_CLOCK_EARL
         clock_tree_report $main_port $main_pins $latencies $mean
     }
 }
+
+# ---------------------------------------------------------------------------
+# Port registers behind clock gates
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at all registers of the
+# clock, and sign-off holds every register on a port path to within 0.5 ns
+# of that mean. The tree builder balances a gated branch against the free
+# ones only coarsely, so the 64 host completion registers behind their
+# output clock gate arrived 0.49 ns before the mean at the slow corner,
+# and 11 of them missed the limit (run r37). Where the port registers below
+# a clock gate lead the register mean, delay buffers at the gate's output
+# bring their mean to it at both corners. The gate's own enable timing
+# stays as it was. The ports are those of ITE_CLOCK_GATE_PORTS, walked
+# through logic up to the first registers.
+
+# Registers that a set of port nets reaches through logic alone, forward
+# to loads or back to drivers
+proc clock_tree_port_registers {nets side} {
+    set found {}
+    set seen {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$side eq "from" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst isBlock]} continue
+            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+                    dict set found [$inst getName] $inst
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$side eq "from" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# The clock gate above a register, through clock buffers alone
+proc clock_tree_gate_above {inst} {
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [clock_tree_driver [$iterm getNet]]
+        if {$driver eq ""} break
+        if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+
+# Mean nominal arrival of a group of clock pins, slow and fast
+proc clock_tree_group_mean {pins} {
+    set slow 0.0
+    set fast 0.0
+    foreach pin $pins {
+        lassign [clock_tree_nominal $pin] pin_slow pin_fast
+        set slow [expr {$slow + $pin_slow / [llength $pins]}]
+        set fast [expr {$fast + $pin_fast / [llength $pins]}]
+    }
+    return [list $slow $fast]
+}
+
+if {[info exists ::env(ITE_CLOCK_GATE_PORTS)] && [llength $::env(ITE_CLOCK_GATE_PORTS)] > 0} {
+    set main_port [lindex $::env(ITE_CLOCK_PORTS) 0]
+    set inputs  {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set listed 0
+        foreach pattern $::env(ITE_CLOCK_GATE_PORTS) {
+            if {[string match $pattern [$bterm getName]]} { set listed 1 }
+        }
+        if {!$listed} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend inputs [$bterm getNet]
+        } else {
+            lappend outputs [$bterm getNet]
+        }
+    }
+    if {[llength $inputs] + [llength $outputs] == 0} {
+        error "clock_tree.tcl: ITE_CLOCK_GATE_PORTS matches no port"
+    }
+
+    # Port registers of the main clock, by gate
+    set main_registers {}
+    foreach cell [all_registers -clock $main_port -edge_triggered] {
+        dict set main_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    set gate_groups {}
+    foreach inst [concat [clock_tree_port_registers $inputs from] [clock_tree_port_registers $outputs to]] {
+        set gate [clock_tree_gate_above $inst]
+        if {$gate ne "" && [dict exists $main_registers [$inst getName]]} {
+            dict set gate_groups [$gate getName] [$inst getName] "[$inst getName]/CLK"
+        }
+    }
+
+    # Delay buffers at the output of each gate whose earliest port register
+    # leads the mean by more than ITE_CLOCK_GATE_LEAD at the slow corner,
+    # settled over a few rounds
+    set allowed_lead [expr {double($::env(ITE_CLOCK_GATE_LEAD))}]
+    estimate_parasitics -placement
+    dict for {gate_name members} $gate_groups {
+        set gate [$block findInst $gate_name]
+        set pins [dict values $members]
+        lassign [$gate getLocation] gate_x gate_y
+        set added 0
+        set mean [clock_tree_register_mean $main_port]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {lindex [clock_tree_nominal $pin] 0}]]
+        if {[lindex $mean 0] - $earliest <= $allowed_lead} {
+            set rounds 0
+        } else {
+            set rounds 4
+        }
+        for {set round 0} {$round < $rounds} {incr round} {
+            set mean [clock_tree_register_mean $main_port]
+            lassign [clock_tree_group_mean $pins] slow fast
+            set count [clock_tree_count [list [expr {[lindex $mean 0] - $slow}] [expr {[lindex $mean 1] - $fast}]] $delay_steps]
+            if {$count <= 0} break
+            set gated_net [[$gate findITerm GCLK] getNet]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -net [$gated_net getName] -buffer_cell $clock_buffer \
+                    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+                    -buffer_name delaybuf_gate -net_name delaynet_gate
+            }
+            incr added $count
+            estimate_parasitics -placement
+        }
+        set mean [clock_tree_register_mean $main_port]
+        lassign [clock_tree_group_mean $pins] slow fast
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {lindex [clock_tree_nominal $pin] 0}]]
+        puts [format "clock_tree.tcl: %s, %d port registers at %+.3f / %+.3f ns from the %s register mean (slow / fast), earliest %+.3f, %d delay buffers" \
+            $gate_name [llength $pins] [expr {$slow - [lindex $mean 0]}] [expr {$fast - [lindex $mean 1]}] $main_port \
+            [expr {$earliest - [lindex $mean 0]}] $added]
+    }
+}

@@ -163,6 +163,16 @@ export ITE_CLOCK_EARLY_SINKS = u_power_ctrl/power[1]*    1.20 0.53 \
                                u_rst_sync/stage2*        0.20 0.09 \
                                u_power_ctrl/isolate_phy* 0.10 0.04
 
+# A clock gate whose registers on these ports' paths lead the clock's
+# register mean by more than ITE_CLOCK_GATE_LEAD at the slow corner gets
+# delay buffers at its output up to the mean. Sign-off allows 0.5 ns. Run
+# r37's host completion registers led by 0.47 ns at the tree and 0.51 at
+# sign-off. The host descriptor registers, which led by up to 0.24 ns at
+# sign-off, are left alone, since their input hold had only 0.065 ns at
+# the fast corner there and a later clock would take it.
+export ITE_CLOCK_GATE_PORTS = host_* phy_* mbist_*
+export ITE_CLOCK_GATE_LEAD  = 0.30
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITE_FLOW)/common/post_cts.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITE_FLOW)/common/connect_supplies.tcl
