@@ -316,3 +316,65 @@ foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_
     }
     puts [format "preplace.tcl: %-24s %3d read cells beside %d pins on the %s edge" $name $count [llength $pins] $edge]
 }
+
+# ===========================================================================
+# Clamps at the switched slices' north edge
+# ===========================================================================
+# The net from a switched slice's output pin to its clamp takes no buffer
+# (an always-on buffer there floats with VDD_SW off), so the slice's own
+# output driver drives the whole wire. Left to the placer, the clamps of
+# slice 3 went up to 1.3 mm west toward their loads, placement repair
+# buffered 119 of those nets, and sign-off read 2.51 ns of slew at a clamp
+# input against 2.507 (run r37). Each clamp on a north-edge pin goes into
+# the rows beyond the keep-out, centred on its pin's x, in the first row
+# that has room within shift_limit of the pin, so that its output alone
+# carries the long wire. Every clamp is followed by twice its width free
+# for the diode that pre_grt.tcl puts beside its input and for pin access.
+# The phy clamps on the south edge stay with the placer, which kept them
+# within 350 um of their pins at 0.4 ns (run r37).
+
+set edge_clamps [dict create]
+foreach inst [$block getInsts] {
+    if {![string match *_clamp/g_bit* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+        set slice [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![$slice isBlock]} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] < [[$slice getBBox] yMax] - $keepout_y * $dbu} continue
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        dict lappend edge_clamps [$slice getName] [list $pin_x $inst]
+    }
+}
+
+foreach slice_name [lsort [dict keys $edge_clamps]] {
+    set north [expr {[[[$block findInst $slice_name] getBBox] yMax] / double($dbu)}]
+    set first [expr {ceil(($north + $keepout_y - $core_y0) / $row_h - 1e-6)}]
+    set next_free [dict create]
+    set deepest 0
+    set count 0
+    foreach clamp [lsort -real -index 0 [dict get $edge_clamps $slice_name]] {
+        lassign $clamp pin_x inst
+        set width [cone_width [list $inst]]
+        set left  [expr {floor(($pin_x - $width / 2.0) / $site_w) * $site_w}]
+
+        set placed 0
+        for {set depth 0} {$depth < 20 && !$placed} {incr depth} {
+            set row [expr {int($first + $depth)}]
+            if {$row >= $rows} break
+            set y [expr {$core_y0 + $row * $row_h}]
+            set x [expr {[dict exists $next_free $row] ? max($left, [dict get $next_free $row]) : $left}]
+            if {$x - $left > $shift_limit || ![in_row $row_spans $y $x [expr {$x + 3 * $width}]]} continue
+            place_run [list $inst] $x $y 1
+            dict set next_free $row [expr {$x + 3 * $width}]
+            set deepest [expr {max($deepest, $depth)}]
+            set placed 1
+        }
+        if {!$placed} {
+            error "preplace.tcl: no room beside the pin of [$inst getName]"
+        }
+        incr count
+    }
+    puts [format "preplace.tcl: %3d clamps at the north edge of %s, in %d rows" $count $slice_name [expr {$deepest + 1}]]
+}
