@@ -75,6 +75,33 @@ foreach partition [$block getInsts] {
 }
 puts "pre_grt.tcl: $::partition_diodes antenna diodes at the pins of $::env(ITE_DIODE_PARTITIONS)"
 
+# Switched slices' outputs held from repair
+# An always-on buffer between a switched slice's output and its clamp would
+# float with VDD_SW off, and repair at global route buffered 21 of slice 2's
+# clamp inputs although preplace.tcl puts each clamp beside its pin (W-28).
+# The nets are held from here on, after their diodes are connected; the
+# ECO stage holds them again around its own repair.
+set held 0
+foreach partition [$block getInsts] {
+    if {![$partition isBlock] || [[$partition getMaster] getName] ni $::env(ITE_DIODE_PARTITIONS)} {
+        continue
+    }
+    if {![regexp {([0-9])[^0-9]*$} [$partition getName] -> index] || $index < 2} {
+        continue
+    }
+    foreach term [$partition getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "pre_grt.tcl: $held output nets of the switched slices held from repair"
+if {$held == 0} {
+    error "pre_grt.tcl: no output net of a switched slice found"
+}
+
 global_connect
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
