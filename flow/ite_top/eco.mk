@@ -13,11 +13,9 @@
 TOP_ECO_WORK        ?= $(BUILD)/flow_top
 TOP_ECO_SOURCE      ?= $(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$(TOP_VARIANT)
 TOP_ECO_PARASITICS  ?= $(TOP_ECO_WORK)/parasitics/eco
-TOP_ECO_SPEF_SLOW   ?= $(TOP_ECO_PARASITICS)/source_slow.spef
-TOP_ECO_SPEF_FAST   ?= $(TOP_ECO_PARASITICS)/source_fast.spef
 TOP_ECO_HOLD_MARGIN ?= 0.06
-# Slew at the slow corner over which a driver on a failing setup path is
-# buffered (eco.tcl)
+# Slew at the slow corner over which a driver on a setup path under the
+# margin is buffered (eco.tcl)
 TOP_ECO_DRIVE_SLEW  ?= 0.5
 TOP_ECO_RESULTS      = $(TOP_ECO_WORK)/results/ihp-sg13g2/ite_top/eco
 TOP_ECO_LOGS         = $(TOP_ECO_WORK)/logs/ihp-sg13g2/ite_top/eco
@@ -26,29 +24,103 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
                        FLOW_VARIANT=eco WORK_HOME=$(TOP_ECO_WORK) SLICE_VIEWS=$(TOP_VIEWS) \
                        SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds ECO_VIEWS=$(SLICE_VIEWS) \
                        NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
-TOP_ECO_PASS         = ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
-                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DRIVE_SLEW=$(TOP_ECO_DRIVE_SLEW) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl
 
-.PHONY: top-eco top-eco-final top-eco-check top-eco-check-bad
+.PHONY: top-eco top-eco-round top-eco-final top-eco-check top-eco-check-bad
 
-# The stage runs twice on one snapshot of the source (see eco.tcl): the
-# func pass adds antenna diodes and repairs slew, capacitance, setup and
-# hold, the scan_shift pass repairs the hold that only shift times, then
-# legalizes the new cells and reroutes the nets that changed. The netlist of synthesis and the flow's SDC come with the
-# source, so that the variant is whole for sign-off, and the final report
-# and the GDS merge then run on the stage's 6_1_fill.odb as on any routed
-# variant. The result is then timed against the source and kept only if
-# it passes.
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+
+# Repair times every net that it changes on a placement estimate, and that
+# estimate was optimistic on the long nets of the worst paths: run r39's
+# func pass ended at +0.012 ns of setup where the extraction of its routed
+# result read -0.297 ns (rec_data[195] to check_awaited[3], a nand3_1 and a
+# nand2_2 on 88 and 236 fF). Setup is therefore repaired to
+# TOP_ECO_SETUP_MARGIN, and each later round repairs the routed result of
+# the round before on that result's own extraction, so that only the nets
+# that it changes itself are estimated. A round is kept when its worst setup
+# gains TOP_ECO_ROUND_GAIN or more on the kept round and its worst hold
+# stays at or above the lower of zero and the kept round's. The rounds stop
+# at the first round that is not kept or fails, once setup and hold are met
+# in every mode, or after TOP_ECO_ROUNDS.
+TOP_ECO_ROUNDS       ?= 3
+TOP_ECO_ROUND_GAIN   ?= 0.010
+TOP_ECO_SETUP_MARGIN ?= 0.3
+TOP_ECO_ROUND_TABLE   = $(TOP_ECO_REPORTS)/6_0_eco_rounds.txt
+TOP_ECO_PASS          = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+                        ECO_DRIVE_SLEW=$(TOP_ECO_DRIVE_SLEW) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl \
+                        ECO_SPEF_SLOW=$(TOP_ECO_ROUND_SPEF)_slow.spef ECO_SPEF_FAST=$(TOP_ECO_ROUND_SPEF)_fast.spef
+
+# The stage runs twice in a round on one snapshot of the round's input (see
+# eco.tcl): the func pass adds antenna diodes and repairs slew,
+# capacitance, setup and hold, the scan_shift pass repairs the hold that
+# only shift times, then legalizes the new cells and reroutes the nets that
+# changed. The round's result is extracted and timed in every mode and
+# corner, one session of one thread each, as the check times it.
+top-eco-round:
+	test -n "$(TOP_ECO_ROUND)" -a -f "$(TOP_ECO_ROUND_FROM)" -a -f "$(TOP_ECO_ROUND_SPEF)_slow.spef"
+	rm -f $(TOP_ECO_RESULTS)/6_0_eco_func.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_ROUND_FROM) $(TOP_ECO_PASS) \
+	    RUN_LOG_NAME_STEM=6_0_eco_func_round$(TOP_ECO_ROUND) run
+	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb $(TOP_ECO_PASS) \
+	    RUN_LOG_NAME_STEM=6_0_eco_shift_round$(TOP_ECO_ROUND) run
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_round$(TOP_ECO_ROUND).odb
+	$(call eco_extract,$(TOP_ECO_RESULTS)/6_0_eco_round$(TOP_ECO_ROUND).odb,$(TOP_ECO_PARASITICS)/round$(TOP_ECO_ROUND),$(TOP_ECO_FLOW))
+	rm -f $(TOP_ECO_REPORTS)/6_0_eco_round$(TOP_ECO_ROUND)_*.txt
+	for mode in $(TOP_ECO_MODES); do \
+	    for corner in slow fast; do \
+	        $(TOP_ECO_FLOW) NUM_CORES=1 ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner \
+	            ECO_CHECK_ODB=$(TOP_ECO_RESULTS)/6_0_eco_round$(TOP_ECO_ROUND).odb \
+	            ECO_CHECK_SPEF=$(TOP_ECO_PARASITICS)/round$(TOP_ECO_ROUND)_$$corner.spef \
+	            ECO_CHECK_TABLE=$(TOP_ECO_REPORTS)/6_0_eco_round$(TOP_ECO_ROUND)_$${mode}_$$corner.txt \
+	            RUN_SCRIPT=$(ROOT)/flow/ite_top/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_time_round$(TOP_ECO_ROUND)_$${mode}_$$corner \
+	            run > /dev/null & \
+	        if [ $$(jobs -r | wc -l) -ge $(TOP_ECO_CHECK_JOBS) ]; then wait -n; fi; \
+	    done; \
+	done; \
+	wait
+	test $$(cat $(TOP_ECO_REPORTS)/6_0_eco_round$(TOP_ECO_ROUND)_*.txt | wc -l) -eq $$(( 2 * $(words $(TOP_ECO_MODES)) ))
+	cat $(TOP_ECO_REPORTS)/6_0_eco_round$(TOP_ECO_ROUND)_*.txt
+
+# Worst setup and hold of round $(1) over every mode and corner
+top_eco_round_slack = awk 'NF == 4 { if (setup == "" || $$3 < setup) setup = $$3; if (hold == "" || $$4 < hold) hold = $$4 } \
+                      END { if (setup == "" || NR != 2 * $(words $(TOP_ECO_MODES))) exit 1; print setup, hold }' \
+                      $(TOP_ECO_REPORTS)/6_0_eco_round$(1)_*.txt
+
+# The netlist of synthesis and the flow's SDC come with the source, so
+# that the variant is whole for sign-off, and the final report and the GDS
+# merge then run on the kept round's database as 6_1_fill.odb, as on any
+# routed variant. The result is then timed against the source and kept only
+# if it passes.
 top-eco:
 	test -f $(SLICE_VIEWS)/ite_slice_slow.lib -a -f $(SLICE_VIEWS)/ite_slice_fast.lib
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_PARASITICS)
-	rm -f $(TOP_ECO_RESULTS)/6_*
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS) $(TOP_ECO_PARASITICS)
+	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_ECO_PARASITICS)/round* $(TOP_ECO_REPORTS)/6_0_eco_round*
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
 	$(call eco_extract,$(TOP_ECO_SOURCE)/6_final.odb,$(TOP_ECO_PARASITICS)/source,$(TOP_ECO_FLOW))
-	$(TOP_ECO_FLOW) ECO_MODE=func ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_PASS) \
-	    RUN_LOG_NAME_STEM=6_0_eco_func run
-	$(TOP_ECO_FLOW) ECO_MODE=scan_shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb $(TOP_ECO_PASS) \
-	    RUN_LOG_NAME_STEM=6_0_eco_shift run
+	printf "%-6s %9s %9s  %s\n" round setup hold verdict > $(TOP_ECO_ROUND_TABLE)
+	from=$(TOP_ECO_SOURCE)/6_final.odb; spef=$(TOP_ECO_PARASITICS)/source; kept=0; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	    if ! $(MAKE) --no-print-directory top-eco-round TOP_ECO_ROUND=$$round TOP_ECO_ROUND_FROM=$$from \
+	            TOP_ECO_ROUND_SPEF=$$spef; then \
+	        printf "%-6s %9s %9s  %s\n" $$round - - failed >> $(TOP_ECO_ROUND_TABLE); \
+	        break; \
+	    fi; \
+	    read setup hold < <($(call top_eco_round_slack,$${round})) || exit 1; \
+	    if [ $$kept -eq 0 ] || awk -v setup=$$setup -v hold=$$hold -v kept_setup=$$kept_setup -v kept_hold=$$kept_hold \
+	            -v gain=$(TOP_ECO_ROUND_GAIN) 'BEGIN { exit !(setup >= kept_setup + gain && hold >= (kept_hold < 0 ? kept_hold : 0)) }'; then \
+	        kept=$$round; kept_setup=$$setup; kept_hold=$$hold; verdict=kept; \
+	    else \
+	        verdict="not kept"; \
+	    fi; \
+	    printf "%-6s %9.3f %9.3f  %s\n" $$round $$setup $$hold "$$verdict" >> $(TOP_ECO_ROUND_TABLE); \
+	    if [ "$$verdict" != kept ] || awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then \
+	        break; \
+	    fi; \
+	    from=$(TOP_ECO_RESULTS)/6_0_eco_round$$round.odb; spef=$(TOP_ECO_PARASITICS)/round$$round; \
+	done; \
+	cat $(TOP_ECO_ROUND_TABLE); \
+	test $$kept -gt 0 && cp $(TOP_ECO_RESULTS)/6_0_eco_round$$kept.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report

@@ -225,6 +225,10 @@ set_propagated_clock [all_clocks]
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Setup is repaired to a margin, since every net that repair changes is
+# timed on a placement estimate until it is routed (see eco.mk)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
 # A delay cell costs under a nanosecond at the slow corner, so hold on a
 # path that func also times is padded with one only where func setup keeps
 # that reserve
@@ -284,7 +288,7 @@ if {$mode eq "func"} {
 
     # Sizing and buffering alone, so that no other cell has to move: no gate
     # cloning, pin swaps or buffer removal, and no last-gasp pass
-    repair_timing_placed -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,buffer,split" \
+    repair_timing_placed -setup -setup_margin $setup_margin -sequence "sizeup,buffer,split" \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
         -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
     report_step repair_setup
@@ -293,9 +297,9 @@ if {$mode eq "func"} {
     # inputs into the slices against a hold uncertainty of 0.20 ns at the
     # slices' clock pins (see the SDC), and sign-off then finds 0.63 ns of
     # hold and -0.45 ns of setup on one of them (phy_rx_sof[4], run r33).
-    # A delay cell on a failing setup path is swapped for the next faster
-    # cell in the list while setup at its output gains and hold there keeps
-    # the margin and a guard of 0.1 ns for the cell's moved placement and
+    # A delay cell on a path under the setup margin is swapped for the next
+    # faster cell in the list while setup at its output gains and hold there
+    # keeps the margin and a guard of 0.1 ns for the cell's moved placement and
     # rerouted nets. On run r33's routed top this swapped 18 delay cells for
     # buffers and left no phy input under 0.16 ns of setup, with hold 0.24
     # ns or more at those cells.
@@ -308,7 +312,7 @@ if {$mode eq "func"} {
     set swapped 0
     for {set round 0} {$round < 3} {incr round} {
         set delay_cells {}
-        foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
             foreach pin [[$path_end path] pins] {
                 if {[$pin is_top_level_port]} {
@@ -359,15 +363,15 @@ if {$mode eq "func"} {
     # The worst slack that this step reports can be stale after replace_cell
     # (-8.277 ns on run r33's top, where a fresh session read -0.335 ns);
     # the hold repair that follows times the design again
-    puts "eco: $swapped delay cells on failing setup paths swapped for faster cells"
+    puts "eco: $swapped delay cells on paths under the setup margin swapped for faster cells"
     report_step swap_delay_cells
 
-    # Weak drivers of long wires on failing setup paths. Some cells of the
-    # library come in one drive strength only (sg13g2_a22oi_1 among them),
-    # and the setup repair neither sizes them nor buffers a net with one
-    # load: on run r37's top two a22oi_1 drove 66 and 83 fF at 0.88 and
-    # 1.11 ns of slew on the worst path, 0.74 and 0.94 ns of delay. Each
-    # output on a failing path whose slew at the slow corner is over
+    # Weak drivers of long wires on setup paths. Some cells of the library
+    # come in one drive strength only (sg13g2_a22oi_1 among them), and the
+    # setup repair neither sizes them nor buffers a net with one load: on
+    # run r37's top two a22oi_1 drove 66 and 83 fF at 0.88 and 1.11 ns of
+    # slew on the worst path, 0.74 and 0.94 ns of delay. Each output on a
+    # path under the setup margin whose slew at the slow corner is over
     # ECO_DRIVE_SLEW gets a buffer at the driver that takes all its loads,
     # in up to three rounds. No buffer is taken back here; the stage's check
     # rejects a result that is worse than its source.
@@ -377,7 +381,7 @@ if {$mode eq "func"} {
     set dbu          [$block getDbUnitsPerMicron]
     for {set round 0} {$round < 3} {incr round} {
         set weak [dict create]
-        foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
             foreach pin [[$path_end path] pins] {
                 if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
@@ -415,7 +419,7 @@ if {$mode eq "func"} {
             break
         }
     }
-    puts "eco: $buffered weak drivers on failing setup paths buffered"
+    puts "eco: $buffered weak drivers on paths under the setup margin buffered"
     report_step buffer_weak_drivers
 
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
