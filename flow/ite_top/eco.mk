@@ -42,7 +42,10 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
 # gains TOP_ECO_ROUND_GAIN or more on the kept round and its worst hold
 # stays at or above the lower of zero and the kept round's. The rounds stop
 # at the first round that is not kept or fails, once setup and hold are met
-# in every mode, or after TOP_ECO_ROUNDS.
+# in every mode, or after TOP_ECO_ROUNDS. Run on run r39's routed result,
+# one round read +0.124 ns of setup at the end of its func pass and +0.121
+# ns once routed and extracted (from -0.297 ns), with 65 cells added and
+# hold unchanged at +0.027 ns.
 TOP_ECO_ROUNDS       ?= 3
 TOP_ECO_ROUND_GAIN   ?= 0.010
 TOP_ECO_SETUP_MARGIN ?= 0.3
