@@ -45,7 +45,10 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
 # in every mode, or after TOP_ECO_ROUNDS. Run on run r39's routed result,
 # one round read +0.124 ns of setup at the end of its func pass and +0.121
 # ns once routed and extracted (from -0.297 ns), with 65 cells added and
-# hold unchanged at +0.027 ns.
+# hold unchanged at +0.027 ns. From run r37's routed top the first round
+# read +0.118 ns at its func pass and -0.313 ns routed, so the margin did
+# not cover that round's estimate, and the second round read +0.132 and
+# +0.131 ns (hold +0.027 ns, 164 cells added in all).
 TOP_ECO_ROUNDS       ?= 3
 TOP_ECO_ROUND_GAIN   ?= 0.010
 TOP_ECO_SETUP_MARGIN ?= 0.3
