@@ -62,6 +62,8 @@ record says otherwise. A dash means that the stage was not reached.
    r37   ite_top    routed, GDS, sign-off parts  -0.579    -5.649     +0.026     0         0      L, 5527.2 x 4047
    r38   ite_top    ECO on the routed r33        -0.324    \-         +0.031     \-        0      L, 5527.2 x 4047
    r39   ite_top    ECO on the routed r37        -0.297    \-         +0.027     \-        0      L, 5527.2 x 4047
+   r41   ite_top    routed, GDS, grid parts      -0.134    \-         +0.015     0         \-     L, 5527.2 x 4047
+   r43   ite_top    ECO rounds on the routed r41 +0.005    \-         +0.015     \-        \-     L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35 and r37 give the sign-off figures (the top of r20 from
@@ -73,8 +75,11 @@ propagated clocks. r27 gives the flow's figures at global route, where the top r
 nothing, and the hold slack that the tree's repair left; r32 holds trials on run r29's
 databases and no figures of its own stage, r34 the flow's figures at global route of
 its routability trial on run r33's input, r36 OpenSTA's reading of its tree-stage
-trial in the sign-off func mode with placement parasitics, and r38 and r39 their ECO checks'
-reading on parasitics extracted as sign-off extracts them, one corner a session. Run r37's
+trial in the sign-off func mode with placement parasitics, and r38, r39, r41
+and r43 their ECO stages' reading on parasitics extracted as sign-off extracts them, one
+corner a session (r41's grid figures are in its record; run r42, a trial of the tree's
+clock-gate buffers and the clamp placement, was cut off by the machine's replacement in
+its global route and holds no figures). Run r37's
 slice passed sign-off (SIGNOFF PASS). The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
