@@ -204,6 +204,15 @@ where the phy clamps of slices 2 and 3 stand on ``VDD``. The project's summed ch
 r37 passed. Since neither level's report gives a drop for each net, it adds the two worst
 drops for every rail and read 1.354% at the workload and 1.693% at 1.25 times it.
 
+The cause of run r37's ``VDD`` drop was in the top's grid: the strip of rows south of the
+slices took ``VDD`` only through one Metal1 rail in the domain channel. The top's grid now
+adds a 4 um TopMetal1 strap of each net that a channel between slices was missing, from the
+south strip to the first TopMetal2 strap above the slices, and a ``VDD`` strap in the column
+east of the SRAM row joined to the 17 TopMetal2 straps that cross it. Run r41, a top built
+with these straps on run r37's slice, read 0.79% on ``VDD`` and 0.856% on its worst rail in
+sign-off's IR check, within the top's 1.1%. Run r41's build was lost before its figures of
+the other two rails were copied, and no closing run has read them yet.
+
 2.5 Current density
 -------------------
 
@@ -228,6 +237,10 @@ the west arm, just south of the target attribute SRAM and beside the notch edge.
 layer of the top's ``VDD`` stays at 24.5% of the limit or less, with TopMetal2 at 22.1% and
 TopVia2 at 23.0% at tap VDD-1. Run r28, the last earlier reading of the top, had 54.8% on
 the same net, before three of the ``VDD`` taps moved to their present places.
+
+The straps of section 2.4 also feed that rail's region from above. On run r41's top the
+project's check passed on every layer, with ``VDD`` at 26.8% on Metal1 (run r37: 92.8%)
+and ``VSS`` at 22.0%.
 
 3. Isolation and power sequences
 ================================

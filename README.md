@@ -66,6 +66,16 @@ reads a variable part-select write, as the check rewrites the RTL, as zero beyon
 entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
 that the check runs (run r09).
 
+Since release 1.0 the top's flow carries four changes, each tried on run r37's slice:
+TopMetal1 straps in the channels between slices and in the column east of the SRAM row
+(run r41: VDD's IR drop 1.294% -> 0.79%, VDD's Metal1 current density 92.8% -> 26.8%),
+delay buffers below a clock gate whose port registers lead the clock's register mean
+(port skew at the tree on run r37's placement 0.465 -> 0.184 ns), the switched slices'
+north-edge clamps placed beside their pins with their nets held from repair (W-28), and
+the ECO stage in rounds (run r43: one round on run r41's top read func setup +0.005 ns and
+hold +0.015 ns). No whole run of these changes has been judged yet; `runs/README.rst`
+lists the runs.
+
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
@@ -86,10 +96,10 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
 | slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO | r37, r39 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO; +0.005 ns in the check of one ECO round on a trial top, not yet judged by sign-off | r37, r39, r43 |
 | top hold, fast corner | slack at least 0 | +0.026 ns (r37), +0.027 ns in the ECO check (r39); scan shift met | r37, r39 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass) | r37 |
-| current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3% | r37 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top) | r37, r41 |
+| current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
 | DRC and LVS | clean | slice DRC and LVS clean; top DRC clean (590 rules, r37); top LVS clean on r39 (r37: 29 opens from its ECO stage) | r37, r39 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
