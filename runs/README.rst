@@ -64,9 +64,11 @@ record says otherwise. A dash means that the stage was not reached.
    r39   ite_top    ECO on the routed r37        -0.297    \-         +0.027     \-        0      L, 5527.2 x 4047
    r41   ite_top    routed, GDS, grid parts      -0.134    \-         +0.015     0         \-     L, 5527.2 x 4047
    r43   ite_top    ECO rounds on the routed r41 +0.005    \-         +0.015     \-        \-     L, 5527.2 x 4047
+   r44   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
+   r44   ite_top    routed, ECO round 1          +0.078    0.000      -0.063     27        0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35 and r37 give the sign-off figures (the top of r20 from
+Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37 and r44 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33 and r37 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
@@ -76,11 +78,11 @@ nothing, and the hold slack that the tree's repair left; r32 holds trials on run
 databases and no figures of its own stage, r34 the flow's figures at global route of
 its routability trial on run r33's input, r36 OpenSTA's reading of its tree-stage
 trial in the sign-off func mode with placement parasitics, and r38, r39, r41
-and r43 their ECO stages' reading on parasitics extracted as sign-off extracts them, one
-corner a session (r41's grid figures are in its record; run r42, a trial of the tree's
+r43 and r44 (top) their ECO stages' reading on parasitics extracted as sign-off extracts
+them, one corner a session (r41's grid figures are in its record; run r42, a trial of the tree's
 clock-gate buffers and the clamp placement, was cut off by the machine's replacement in
-its global route and holds no figures). Run r37's
-slice passed sign-off (SIGNOFF PASS). The overflow is global routing's,
+its global route and holds no figures). The slices of runs r37 and r44
+passed sign-off (SIGNOFF PASS). The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
 ``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top
