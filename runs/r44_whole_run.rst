@@ -20,11 +20,12 @@ run r43.
 
 - ``ite_slice``: **SIGNOFF PASS** (29 checks pass), the same figures as run r37 to the last
   digit (section 3).
-- ``ite_top``: routed with no detailed-routing violation; its ECO stage's first round, on
-  parasitics extracted as sign-off extracts them, took func setup at the slow corner from
-  -1.404 to +0.078 ns in func, func_sw_off and mbist, and left hold at -0.063 ns at the fast
-  corner (-0.121 ns before), at the write data of the context A SRAM. The top was not
-  judged by sign-off in this session (section 6).
+- ``ite_top``: routed with no detailed-routing violation; its ECO stage, on parasitics
+  extracted as sign-off extracts them, took func setup at the slow corner from -1.404 to
+  +0.078 ns in its first round and to +0.233 ns in its second, in func, func_sw_off and
+  mbist, and left hold at -0.063 ns at the fast corner (-0.121 ns before), at the write
+  data of the context A SRAM, where its hold repair had no effect (section 5). The top was
+  not judged by sign-off in this session (section 6).
 
 2. Stages
 =========
@@ -52,6 +53,7 @@ thread, took no longer; the slice's steps, whose inputs did not change, show it 
    top final report and GDS merge           07:17   9        11           7
    slice sign-off                           07:49   47       24           8
    top ECO round 1, routed and timed        08:08   51       \-           7
+   top ECO round 2, routed and timed        08:35   27       \-           7
    =======================================  ======  =======  ===========  =======
 
 3. Slice
@@ -148,7 +150,17 @@ stayed below zero, it began a second round at 08:08, whose func pass read setup 
 and hold +0.050 ns (2 hold buffers, at ``u_core/u_ctx_a/u_macro/A_DIN[50]``) before
 routing.
 
-The session ended during the second round; its routed result was not timed.
+Round 2 changed 14 cells and rerouted 25 nets; its routed result read func setup +0.233 ns
+at the slow corner and hold -0.063 ns at the fast corner, and was kept for its setup gain.
+A third round began at 08:35; the session ended before it, the stage's final report, GDS
+merge and check were done.
+
+The hold miss did not move in two rounds. Each round's func pass found the worst hold at
+``u_core/u_ctx_a/u_macro/A_DIN[50]``, the context A SRAM's write data, at -0.063 ns on the
+routed result of the round before, and repaired it on its estimate (round 2: 2 hold
+buffers, +0.050 ns; round 3: +0.060 ns), yet each routed result read -0.063 ns again, the
+same figure to the picosecond. Either the repair's cells do not reach the routed database
+at that pin or the estimate misses what the extraction sees there; it was not traced.
 
 6. Not reached
 ==============
@@ -160,7 +172,10 @@ record are the flow's and the ECO stage's, not sign-off's.
 Two sign-off parts were started at 07:59 on the flow's routed top (variant ``base``) with
 the cores that the slice's sign-off had freed, to read the clamp input slew, the port skew
 and the grid's IR drop of the new flow before its ECO stage: ``--only clocks,electrical -j 6``
-and ``--only power,ir -j 1``. Neither had ended when this record was written.
+and ``--only power,ir -j 1``. The power check passed (4 of 4, each slice counted with the
+53.87 mW of its own run); the IR check and the clocks and electrical part had not ended
+when the session ended, so the clamp slew, the port skew and the IR drop of this run are
+not known.
 
 Figure ``pictures/ite_top_r44.png`` is the flow's routed top of this run (variant
 ``base``), drawn by ``scripts/layout_picture.py`` from its GDS; the channel straps show as

@@ -75,8 +75,9 @@ north-edge clamps placed beside their pins with their nets held from repair (W-2
 the ECO stage in rounds (run r43: one round on run r41's top read func setup +0.005 ns and
 hold +0.015 ns). Run r44, a whole `make signoff` from a clean clone of commit 90abfff,
 passed the slice's sign-off again with run r37's figures to the last digit, and its top's
-ECO stage took func setup at the slow corner from -1.404 to +0.078 ns in one round, with
-hold at -0.063 ns at the fast corner at one SRAM write-data pin; the top's sign-off parts
+ECO stage took func setup at the slow corner from -1.404 to +0.233 ns in two rounds, with
+hold at -0.063 ns at the fast corner at one SRAM write-data pin that its hold repair did
+not move; the top's sign-off parts
 were not reached in that run, so the top is still judged by run r37's parts
 (`runs/r44_whole_run.rst`).
 
@@ -100,7 +101,7 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
 | slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37, r44 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO; +0.005 ns in the check of one ECO round on a trial top; +0.078 ns after one ECO round of the whole run r44 (its hold -0.063 ns); neither judged by sign-off | r37, r39, r43, r44 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO; +0.005 ns in the check of one ECO round on a trial top; +0.233 ns after two ECO rounds of the whole run r44 (its hold -0.063 ns); neither judged by sign-off | r37, r39, r43, r44 |
 | top hold, fast corner | slack at least 0 | +0.026 ns (r37), +0.027 ns in the ECO check (r39); scan shift met | r37, r39 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top) | r37, r41 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
