@@ -11,8 +11,9 @@ Run r44: make signoff on the top's new grid, tree, clamps and ECO rounds
 
 ``make signoff`` was started at 03:32 on a clean clone of commit 90abfff with an empty
 build folder, on a machine of the same kind as run r37's (15 cores, 47 GB), with nothing
-else on it but a continuous-integration run (at the lowest priority, 05:23 to 06:11) and
-one single-threaded timing query at 04:45. It carries the four top-flow changes made since
+else on it but a continuous-integration run (at the lowest priority, 05:23 to 06:11), one
+single-threaded timing query at 04:45, and from 07:59 two sign-off parts and a layout
+picture on the cores that the slice's sign-off had freed (section 6). It carries the four top-flow changes made since
 release 1.0: the grid straps of run r41, the delay buffers below clock gates whose port
 registers lead the register mean, the switched slices' north-edge clamps placed beside
 their pins with their output nets held from repair (W-28), and the ECO stage in rounds of
@@ -25,7 +26,7 @@ run r43.
   +0.078 ns in its first round and to +0.233 ns in its second, in func, func_sw_off and
   mbist, and left hold at -0.063 ns at the fast corner (-0.121 ns before), at the write
   data of the context A SRAM, where its hold repair had no effect (section 5). The top was
-  not judged by sign-off in this session (section 6).
+  not judged by sign-off before the run was stopped (section 6).
 
 2. Stages
 =========
@@ -152,8 +153,8 @@ routing.
 
 Round 2 changed 14 cells and rerouted 25 nets; its routed result read func setup +0.233 ns
 at the slow corner and hold -0.063 ns at the fast corner, and was kept for its setup gain.
-A third round began at 08:35; the session ended before it, the stage's final report, GDS
-merge and check were done.
+A third round began at 08:35; the run was stopped before it, the stage's final report,
+GDS merge and check were done.
 
 The hold miss did not move in two rounds. Each round's func pass found the worst hold at
 ``u_core/u_ctx_a/u_macro/A_DIN[50]``, the context A SRAM's write data, at -0.063 ns on the
@@ -165,7 +166,8 @@ at that pin or the estimate misses what the extraction sees there; it was not tr
 6. Not reached
 ==============
 
-The session ended before the top's ECO stage, its sign-off parts, the simulation checks on
+The run was stopped at about 09:00, on the machine's time limit, before the top's ECO stage
+ended and before its sign-off parts, the simulation checks on
 the final netlists and the own checks; the build is not kept. The top's figures in this
 record are the flow's and the ECO stage's, not sign-off's.
 
@@ -174,7 +176,7 @@ the cores that the slice's sign-off had freed, to read the clamp input slew, the
 and the grid's IR drop of the new flow before its ECO stage: ``--only clocks,electrical -j 6``
 and ``--only power,ir -j 1``. The power check passed (4 of 4, each slice counted with the
 53.87 mW of its own run); the IR check and the clocks and electrical part had not ended
-when the session ended, so the clamp slew, the port skew and the IR drop of this run are
+when the run was stopped, so the clamp slew, the port skew and the IR drop of this run are
 not known.
 
 Figure ``pictures/ite_top_r44.png`` is the flow's routed top of this run (variant
