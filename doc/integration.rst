@@ -210,8 +210,10 @@ adds a 4 um TopMetal1 strap of each net that a channel between slices was missin
 south strip to the first TopMetal2 strap above the slices, and a ``VDD`` strap in the column
 east of the SRAM row joined to the 17 TopMetal2 straps that cross it. Run r41, a top built
 with these straps on run r37's slice, read 0.79% on ``VDD`` and 0.856% on its worst rail in
-sign-off's IR check, within the top's 1.1%. Run r41's build was lost before its figures of
-the other two rails were copied, and no closing run has read them yet.
+sign-off's IR check, within the top's 1.1%. In the whole run r44, on its routed top before
+the ECO stage, sign-off's IR check passed with ``VDD`` at 0.7875% (9.45 mV), ``VSS`` at
+0.851% (10.2 mV) and ``VDD_SW`` at 0.123% (1.47 mV), the worst points at the context
+SRAMs in the north-west arm. The summed check of section 2.4 has not been run on it.
 
 2.5 Current density
 -------------------

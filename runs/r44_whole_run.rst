@@ -174,10 +174,21 @@ record are the flow's and the ECO stage's, not sign-off's.
 Two sign-off parts were started at 07:59 on the flow's routed top (variant ``base``) with
 the cores that the slice's sign-off had freed, to read the clamp input slew, the port skew
 and the grid's IR drop of the new flow before its ECO stage: ``--only clocks,electrical -j 6``
-and ``--only power,ir -j 1``. The power check passed (4 of 4, each slice counted with the
-53.87 mW of its own run); the IR check and the clocks and electrical part had not ended
-when the run was stopped, so the clamp slew, the port skew and the IR drop of this run are
-not known.
+and ``--only power,ir -j 1``. The power and IR part ended at 08:45 with both checks
+passing (power 334.41 mW, each slice counted with the 53.87 mW of its own run):
+
+::
+
+   PASS  ir           3 of 3 items passed, 2704 s
+   drop/VDD_SW  0.12275 % (at most 1.1), 1.47 mV at u_slice_2 (3456.48, 924.52)
+   drop/VDD     0.7875 % (at most 1.1), 9.45 mV at u_core/u_ctx_b/u_macro (1249.52, 3934.06)
+   drop/VSS     0.85075 % (at most 1.1), 10.2 mV at u_core/u_ctx_a/u_macro (433.52, 3971.69)
+
+The grid's IR drop of run r41 therefore holds in a whole run (run r37: ``VDD`` 1.294%); the
+worst points now sit at the context SRAMs in the top's north-west arm, not in the south
+strip. The IR figures are the flow's routed top before the ECO stage, which adds a few
+hundred cells. The clocks and electrical part had not ended when the run was stopped, so
+the clamp slew and the port skew of this run are not known.
 
 Figure ``pictures/ite_top_r44.png`` is the flow's routed top of this run (variant
 ``base``), drawn by ``scripts/layout_picture.py`` from its GDS; the channel straps show as

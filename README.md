@@ -103,7 +103,7 @@ run that made each figure (records in `runs/`).
 | slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37, r44 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO; +0.005 ns in the check of one ECO round on a trial top; +0.233 ns after two ECO rounds of the whole run r44 (its hold -0.063 ns); neither judged by sign-off | r37, r39, r43, r44 |
 | top hold, fast corner | slack at least 0 | +0.026 ns (r37), +0.027 ns in the ECO check (r39); scan shift met | r37, r39 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top) | r37, r41 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top), and in the whole run r44 VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (IR check passes, on the routed top before its ECO stage) | r37, r41, r44 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
 | DRC and LVS | clean | slice DRC and LVS clean; top DRC clean (590 rules, r37); top LVS clean on r39 (r37: 29 opens from its ECO stage) | r37, r39 |
 
