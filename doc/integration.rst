@@ -213,7 +213,7 @@ with these straps on run r37's slice, read 0.79% on ``VDD`` and 0.856% on its wo
 sign-off's IR check, within the top's 1.1%. In the whole run r44, on its routed top before
 the ECO stage, sign-off's IR check passed with ``VDD`` at 0.7875% (9.45 mV), ``VSS`` at
 0.851% (10.2 mV) and ``VDD_SW`` at 0.123% (1.47 mV), the worst points at the context
-SRAMs in the north-west arm. The summed check of section 2.4 has not been run on it.
+SRAMs in the north-west arm. The project's summed check has not been run on it.
 
 2.5 Current density
 -------------------
