@@ -187,8 +187,19 @@ passing (power 334.41 mW, each slice counted with the 53.87 mW of its own run):
 The grid's IR drop of run r41 therefore holds in a whole run (run r37: ``VDD`` 1.294%); the
 worst points now sit at the context SRAMs in the top's north-west arm, not in the south
 strip. The IR figures are the flow's routed top before the ECO stage, which adds a few
-hundred cells. The clocks and electrical part had not ended when the run was stopped, so
-the clamp slew and the port skew of this run are not known.
+hundred cells. The clocks and electrical part's electrical check ended OPEN at 09:05 (29
+of 37 items), on the same routed top before its ECO stage:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst partition_diode_2148/A 2.723 ns (at most 2.507), partition_diode_271/A 2.568 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place43245/X 300.4 fF (at most 300)
+
+and the same in func_sw_off, scan_shift and mbist. So the clamp placement of W-28 did not
+clear the slew at the switched slices' partition diodes: two pins read 2.723 and 2.568 ns
+against run r37's 2.51 ns after its ECO stage; which slice outputs they sit on was not
+traced. The capacitance miss is on a placement buffer that the ECO stage's repair reaches.
+Its clocks check (port skew) had not ended when the run was stopped.
 
 Figure ``pictures/ite_top_r44.png`` is the flow's routed top of this run (variant
 ``base``), drawn by ``scripts/layout_picture.py`` from its GDS; the channel straps show as
