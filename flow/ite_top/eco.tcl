@@ -112,6 +112,38 @@ proc hold_isolation {held} {
     return $count
 }
 
+proc without_diodes {pins diodes} {
+    lmap pin $pins {
+        if {[dict exists $diodes [lindex $pin 0]]} {
+            continue
+        }
+        set pin
+    }
+}
+
+# Nets whose pins differ from the snapshot, other than by diodes, are
+# estimated from placement; every other net keeps what the SPEF gave it.
+# Returns the count of nets estimated.
+proc estimate_changed_nets {block net_pins} {
+    set diodes [dict create]
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] getName] eq "sg13g2_antennanp"} {
+            dict set diodes [$instance getName] 1
+        }
+    }
+    set estimated 0
+    foreach net [dict values [changed_nets $block $net_pins]] {
+        set name [$net getName]
+        if {[dict exists $net_pins $name] && [without_diodes [pin_names $net] $diodes] eq
+                [without_diodes [dict get $net_pins $name] $diodes]} {
+            continue
+        }
+        est::estimate_parasitic_net [sta::find_net $name]
+        incr estimated
+    }
+    return $estimated
+}
+
 # Endpoints whose slack of one kind (min or max) lies below a limit
 proc endpoints_below {kind limit} {
     set pins {}
@@ -425,6 +457,20 @@ if {$mode eq "func"} {
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
     report_step repair_hold
 
+    # Repair estimates every net of the top from placement once it has run
+    # (repair_timing_placed), so that it, and the hold cells below, judged
+    # hold on estimates where the check reads the extraction. On run r44's
+    # top the SRAM input u_core/u_ctx_a/u_macro/A_DIN[50] read -0.063 ns of
+    # hold at the fast corner on the extraction and met on the estimate,
+    # so that rounds 1 and 2 each left it at -0.063 ns. The extraction is
+    # read again here, and only the nets that repair changed keep their
+    # estimate, as in the scan_shift pass, before the hold cells are placed.
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    est::set_parasitics_src placement
+    puts "eco: extraction read again, [estimate_changed_nets $block $net_pins] nets that repair changed estimated"
+    report_step extraction_again
+
     # repair_timing can leave a few endpoints short of the margin (RSZ-0064),
     # mostly slice and SRAM inputs fed straight from a port or a register,
     # where it undoes every buffer that it tries. Each gets a cell at its pin
@@ -456,6 +502,15 @@ if {$mode eq "func"} {
             insert_buffer -load_pins $pin -buffer_cell $cell \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name eco_hold -net_name eco_hold_net
+            # The new cell's two nets are estimated, since the extraction
+            # read again above holds the old net whole
+            set net [get_nets -of_objects $pin]
+            est::estimate_parasitic_net $net
+            foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+                    est::estimate_parasitic_net [get_nets -of_objects $input]
+                }
+            }
             puts [format "eco: %s before %s, hold %.3f ns, setup %.3f ns" $cell [get_full_name $pin] \
                 [get_property $pin slack_min] [get_property $pin slack_max]]
             incr padded
@@ -492,32 +547,7 @@ close $handle
 # without a node at the new cell's pin, and a new net nothing at all.
 # Those nets are estimated from placement, as in repair. A net that only
 # gained diodes keeps its extraction, as in the func pass.
-set diodes [dict create]
-foreach instance [$block getInsts] {
-    if {[[$instance getMaster] getName] eq "sg13g2_antennanp"} {
-        dict set diodes [$instance getName] 1
-    }
-}
-proc without_diodes {pins diodes} {
-    lmap pin $pins {
-        if {[dict exists $diodes [lindex $pin 0]]} {
-            continue
-        }
-        set pin
-    }
-}
-
-set estimated 0
-foreach net [dict values [changed_nets $block $net_pins]] {
-    set name [$net getName]
-    if {[dict exists $net_pins $name] && [without_diodes [pin_names $net] $diodes] eq
-            [without_diodes [dict get $net_pins $name] $diodes]} {
-        continue
-    }
-    est::estimate_parasitic_net [sta::find_net $name]
-    incr estimated
-}
-puts "eco: $estimated nets of the func pass estimated"
+puts "eco: [estimate_changed_nets $block $net_pins] nets of the func pass estimated"
 report_step loaded
 
 # The func pass left some endpoints under the hold margin where func setup
@@ -543,6 +573,15 @@ puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
 repair_timing_placed -hold -hold_margin $hold_margin -verbose
 hold_isolation 0
 report_step repair_hold_shift
+
+# As in the func pass, the figure after repair is an estimate of every net;
+# the extraction is read again so that the log gives hold as the check
+# will read it (this pass places no further cell)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+est::set_parasitics_src placement
+puts "eco: extraction read again, [estimate_changed_nets $block $net_pins] nets changed by either pass estimated"
+report_step extraction_again
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
