@@ -316,6 +316,43 @@ if {$mode eq "func"} {
         incr repaired
     }
     puts "eco: $repaired nets repaired for slew or capacitance"
+
+    # Sign-off's extraction read some nets into the slices over a limit
+    # that this session's read under it: on run r44's routed top 300.4 fF
+    # against 300 at place43245/X (an sg13g2_buf_1 into slice 3), and
+    # 2.723 and 2.568 ns against 2.507 at partition diodes on two
+    # broadcast nets. Every net from a top cell into a slice or SRAM input
+    # is therefore put to the margins above as well, which leaves a net
+    # that already has them as it is. Nets that a slice drives, and the
+    # held nets of the switched slices, are not touched.
+    set cells_before [llength [$block getInsts]]
+    set block_nets 0
+    foreach instance [$block getInsts] {
+        if {![[$instance getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$instance getITerms] {
+            set net [$term getNet]
+            if {![$term isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]
+                    || [dict exists $clock_nets [$net getName]] || [dict exists $electrical [$net getName]]} {
+                continue
+            }
+            set driver NULL
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+                continue
+            }
+            dict set electrical [$net getName] 1
+            rsz::repair_net_cmd [sta::find_net [$net getName]] 0 $slew_margin $cap_margin
+            incr block_nets
+        }
+    }
+    puts "eco: $block_nets nets into the slices and SRAMs put to the margins,\
+        [expr {[llength [$block getInsts]] - $cells_before}] cells added"
     report_step repair_electrical
 
     # Sizing and buffering alone, so that no other cell has to move: no gate
