@@ -25,7 +25,7 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
                        SLICE_GDS=$(SLICE_VIEWS)/ite_slice.gds ECO_VIEWS=$(SLICE_VIEWS) \
                        NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
 
-.PHONY: top-eco top-eco-round top-eco-final top-eco-check top-eco-check-bad
+.PHONY: top-eco top-eco-round top-eco-finish top-eco-final top-eco-check top-eco-check-bad
 
 # ---------------------------------------------------------------------------
 # Rounds
@@ -40,7 +40,10 @@ TOP_ECO_FLOW         = cd $(TOP_ECO_WORK) && $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/
 # the round before on that result's own extraction, so that only the nets
 # that it changes itself are estimated. A round is kept when its worst setup
 # gains TOP_ECO_ROUND_GAIN or more on the kept round and its worst hold
-# stays at or above the lower of zero and the kept round's. The rounds stop
+# stays at or above the lower of zero and the kept round's, or when it meets
+# setup and hold in every mode where the kept round did not (on run r44's
+# top, round 3 met hold at +0.031 ns from -0.063 ns and gave up 0.028 ns of
+# setup, at +0.205 ns). The rounds stop
 # at the first round that is not kept or fails, once setup and hold are met
 # in every mode, or after TOP_ECO_ROUNDS. Run on run r39's routed result,
 # one round read +0.124 ns of setup at the end of its func pass and +0.121
@@ -114,7 +117,8 @@ top-eco:
 	    fi; \
 	    read setup hold < <($(call top_eco_round_slack,$${round})) || exit 1; \
 	    if [ $$kept -eq 0 ] || awk -v setup=$$setup -v hold=$$hold -v kept_setup=$$kept_setup -v kept_hold=$$kept_hold \
-	            -v gain=$(TOP_ECO_ROUND_GAIN) 'BEGIN { exit !(setup >= kept_setup + gain && hold >= (kept_hold < 0 ? kept_hold : 0)) }'; then \
+	            -v gain=$(TOP_ECO_ROUND_GAIN) 'BEGIN { met = setup >= 0 && hold >= 0; kept_met = kept_setup >= 0 && kept_hold >= 0; \
+	                exit !((met && !kept_met) || (setup >= kept_setup + gain && hold >= (kept_hold < 0 ? kept_hold : 0))) }'; then \
 	        kept=$$round; kept_setup=$$setup; kept_hold=$$hold; verdict=kept; \
 	    else \
 	        verdict="not kept"; \
@@ -126,7 +130,14 @@ top-eco:
 	    from=$(TOP_ECO_RESULTS)/6_0_eco_round$$round.odb; spef=$(TOP_ECO_PARASITICS)/round$$round; \
 	done; \
 	cat $(TOP_ECO_ROUND_TABLE); \
-	test $$kept -gt 0 && cp $(TOP_ECO_RESULTS)/6_0_eco_round$$kept.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	test $$kept -gt 0 && $(MAKE) --no-print-directory top-eco-finish TOP_ECO_KEPT=$$kept
+
+# The kept round's database becomes the variant's routed result; also run
+# alone, with TOP_ECO_KEPT, to finish a stage whose rounds were run one by
+# one (top-eco-round)
+top-eco-finish:
+	test -f $(TOP_ECO_RESULTS)/6_0_eco_round$(TOP_ECO_KEPT).odb
+	cp $(TOP_ECO_RESULTS)/6_0_eco_round$(TOP_ECO_KEPT).odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report
