@@ -121,9 +121,7 @@ proc without_diodes {pins diodes} {
     }
 }
 
-# Nets whose pins differ from the snapshot, other than by diodes, are
-# estimated from placement; every other net keeps what the SPEF gave it.
-# Returns the count of nets estimated.
+# Estimate of the nets changed since the snapshot, diodes aside
 proc estimate_changed_nets {block net_pins} {
     set diodes [dict create]
     foreach instance [$block getInsts] {
@@ -317,14 +315,9 @@ if {$mode eq "func"} {
     }
     puts "eco: $repaired nets repaired for slew or capacitance"
 
-    # Sign-off's extraction read some nets into the slices over a limit
-    # that this session's read under it: on run r44's routed top 300.4 fF
-    # against 300 at place43245/X (an sg13g2_buf_1 into slice 3), and
-    # 2.723 and 2.568 ns against 2.507 at partition diodes on two
-    # broadcast nets. Every net from a top cell into a slice or SRAM input
-    # is therefore put to the margins above as well, which leaves a net
-    # that already has them as it is. Nets that a slice drives, and the
-    # held nets of the switched slices, are not touched.
+    # Nets into the slices and SRAMs are also put to the margins, since
+    # sign-off's extraction read three of them just over a limit that this
+    # session read under (run r44). Slice outputs and held nets stay as they are.
     set cells_before [llength [$block getInsts]]
     set block_nets 0
     foreach instance [$block getInsts] {
@@ -494,14 +487,10 @@ if {$mode eq "func"} {
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
     report_step repair_hold
 
-    # Repair estimates every net of the top from placement once it has run
-    # (repair_timing_placed), so that it, and the hold cells below, judged
-    # hold on estimates where the check reads the extraction. On run r44's
-    # top the SRAM input u_core/u_ctx_a/u_macro/A_DIN[50] read -0.063 ns of
-    # hold at the fast corner on the extraction and met on the estimate,
-    # so that rounds 1 and 2 each left it at -0.063 ns. The extraction is
-    # read again here, and only the nets that repair changed keep their
-    # estimate, as in the scan_shift pass, before the hold cells are placed.
+    # Repair leaves every net on a placement estimate, under which an SRAM
+    # write-data pin met hold that the extraction missed by 0.063 ns through
+    # two rounds (run r44). The extraction is read again before the hold
+    # cells, and only the nets that repair changed keep their estimate.
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     est::set_parasitics_src placement
@@ -539,8 +528,7 @@ if {$mode eq "func"} {
             insert_buffer -load_pins $pin -buffer_cell $cell \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name eco_hold -net_name eco_hold_net
-            # The new cell's two nets are estimated, since the extraction
-            # read again above holds the old net whole
+            # Extraction holds the old net whole
             set net [get_nets -of_objects $pin]
             est::estimate_parasitic_net $net
             foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -611,9 +599,7 @@ repair_timing_placed -hold -hold_margin $hold_margin -verbose
 hold_isolation 0
 report_step repair_hold_shift
 
-# As in the func pass, the figure after repair is an estimate of every net;
-# the extraction is read again so that the log gives hold as the check
-# will read it (this pass places no further cell)
+# Hold as the check will read it, for the log
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 est::set_parasitics_src placement
