@@ -271,7 +271,11 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          output stays held. The ECO stage adds no buffer there, but keeps the
          flow's. A fix (the nets held from placement on, or the clamps placed at
          the slices' pins) changes the top's flow and needs a whole run. Run
-         r33's sign-off raised no item on it
+         r33's sign-off raised no item on it. Run r44 placed the north-edge
+         clamps beside the slices' pins and held their nets from global-route
+         repair; its two slew misses at partition diodes lay on broadcast nets
+         into the slices, not on clamp inputs, and on run r45's top every slew
+         passes sign-off
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -66,10 +66,11 @@ record says otherwise. A dash means that the stage was not reached.
    r43   ite_top    ECO rounds on the routed r41 +0.005    \-         +0.015     \-        \-     L, 5527.2 x 4047
    r44   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
    r44   ite_top    routed, ECO round 2          +0.233    0.000      -0.063     27        0      L, 5527.2 x 4047
+   r45   ite_top    ECO round 3, sign-off parts  +0.205    0.000      +0.031     27        0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37 and r44 (slice) give the sign-off figures (the top of r20 from
-its run so far, the tops of r28, r29, r33 and r37 from their parts); r13
+its run so far, the tops of r28, r29, r33, r37 and r45 from their parts); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with

@@ -199,6 +199,9 @@ and the same in func_sw_off, scan_shift and mbist. So the clamp placement of W-2
 clear the slew at the switched slices' partition diodes: two pins read 2.723 and 2.568 ns
 against run r37's 2.51 ns after its ECO stage; which slice outputs they sit on was not
 traced. The capacitance miss is on a placement buffer that the ECO stage's repair reaches.
+Run r45 traced both diodes to broadcast nets from the top into the slices, not to slice
+outputs, and found that the capacitance miss is not reached by the stage (its record,
+section 4).
 Its clocks check (port skew) had not ended when the run was stopped.
 
 Figure ``pictures/ite_top_r44.png`` is the flow's routed top of this run (variant

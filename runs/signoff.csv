@@ -18,17 +18,17 @@ ite_slice,wire_length_um,6.69832e+06
 ite_top,bench_command_gap_cycles,0
 ite_top,bench_sustained_cycles,4000
 ite_top,bench_sustained_ios,1000
-ite_top,cell_area_um2,1.44574e+06
+ite_top,cell_area_um2,1.46924e+06
 ite_top,core_area_um2,2.21489e+07
 ite_top,cycles_per_io,4
 ite_top,die_area_um2,2.23686e+07
-ite_top,excepted_endpoints,13310
+ite_top,excepted_endpoints,13316
 ite_top,exceptions,13
-ite_top,hold_slack_ns,0.026374
+ite_top,hold_slack_ns,0.031037
 ite_top,max_delays_ns,67.142
 ite_top,period_ns,7.142
-ite_top,power_mw,334.789
-ite_top,setup_slack_ns,-0.579331
+ite_top,power_mw,334.445
+ite_top,setup_slack_ns,0.204627
 ite_top,synth_cells,85564
-ite_top,timed_endpoints,72099
-ite_top,wire_length_um,1.08347e+07
+ite_top,timed_endpoints,72102
+ite_top,wire_length_um,1.08453e+07

@@ -18,8 +18,11 @@ The specification is in `doc/` (start at `doc/specification.rst` and `doc/interf
 
 Release 1.0 (runs/r40_release.rst). The slice `ite_slice` is **signed off**: SIGNOFF PASS in
 every mode at every corner in the closing run r37. The top `ite_top` is **not signed off**:
-its setup misses at the slow corner, its port skew is 10 ps over, VDD's IR drop is over its
-limit, and two clamp input pins are 3 ps over the slew limit (below). The hand-off views of
+in run r37 its setup missed at the slow corner, its port skew was 10 ps over, VDD's IR drop
+was over its limit, and two clamp input pins were 3 ps over the slew limit (below). On the
+latest top, run r45, setup, hold, IR drop, DRC and LVS pass, while one pin is 0.4 fF over its
+capacitance limit and the port skew and clock-pin slew miss behind one host clock gate
+(section "Since release 1.0"). The hand-off views of
 release 1.0 are built from run r37's slice and from the top of run r39, which is run r37's
 routed top after the ECO stage of commit 2d316ba.
 
@@ -78,8 +81,13 @@ passed the slice's sign-off again with run r37's figures to the last digit, and 
 ECO stage took func setup at the slow corner from -1.404 to +0.233 ns in two rounds, with
 hold at -0.063 ns at the fast corner at one SRAM write-data pin that its hold repair did
 not move; the top's sign-off parts
-were not reached in that run, so the top is still judged by run r37's parts
-(`runs/r44_whole_run.rst`).
+were not reached in that run (`runs/r44_whole_run.rst`). Run r45 took that top up from its
+second round: with the stage now placing hold cells on the extraction read again after
+repair, a third round met setup (+0.205 ns) and hold (+0.031 ns), and sign-off's parts
+passed slack, power, IR, DRC, LVS and the layout and timing-constraint checks on it, with
+electrical (one pin at 300.4 fF against 300) and clocks (port skew 0.665 ns behind a
+stray-sink clock repeater) still open (`runs/r45_top_eco_hold_extraction.rst`). Run r45 is
+not a whole run, and the top has no closing run yet.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
@@ -101,11 +109,11 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
 | slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37, r44 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | -0.579 ns, 29 endpoints (closing run); -0.297 ns, 7 endpoints after the weak-driver ECO; +0.005 ns in the check of one ECO round on a trial top; +0.233 ns after two ECO rounds of the whole run r44 (its hold -0.063 ns); neither judged by sign-off | r37, r39, r43, r44 |
-| top hold, fast corner | slack at least 0 | +0.026 ns (r37), +0.027 ns in the ECO check (r39); scan shift met | r37, r39 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top), and in the whole run r44 VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (IR check passes, on the routed top before its ECO stage) | r37, r41, r44 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | +0.205 ns, sign-off's slack check passes on run r44's top after a third ECO round (r37's closing run: -0.579 ns) | r45 |
+| top hold, fast corner | slack at least 0 | +0.031 ns (scan_shift), +0.059 ns (func), sign-off | r45 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top), and in run r45's top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (IR check passes) | r37, r41, r45 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | slice DRC and LVS clean; top DRC clean (590 rules, r37); top LVS clean on r39 (r37: 29 opens from its ECO stage) | r37, r39 |
+| DRC and LVS | clean | slice DRC and LVS clean (r37, r44); top DRC and LVS clean, slices and SRAMs as black boxes | r37, r44, r45 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
