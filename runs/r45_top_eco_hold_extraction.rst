@@ -124,7 +124,14 @@ buffered them, and they read 0.69 and 0.75 ns now. The remaining miss, 300.4 fF 
 ``req_bcast_sactive[46]`` into slice 3), reads under 300 fF in the stage's session, so the
 stage never saw it. Commit 423cb08 puts every net from a top cell into a slice or SRAM
 input to the stage's 20% slew and capacitance margins. A round 4 with it on round 3's
-result added 21 cells on 1,958 such nets in its func pass; ROUND4_RESULT.
+result added 21 cells on 1,958 such nets in its func pass, among them an
+``sg13g2_buf_8`` (``wire49789``) that now takes ``place43245``'s load. The round ran in a
+work folder of its own at 6 threads (13:03 to 14:00, after a first start at 11:40 was
+stopped to free memory for the sign-off parts), and its extraction and timing were run by
+hand afterwards, since that folder lacked the stage's parasitics folder. Its routed result
+read func setup +0.204 ns and hold +0.057 ns, scan_shift hold +0.030 ns (round 3: +0.205,
++0.059 and +0.031 ns). It was not finished, checked against the source or judged by
+sign-off, so the capacitance item stays open.
 
 5. Clocks
 =========
