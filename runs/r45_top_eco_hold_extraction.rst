@@ -52,9 +52,11 @@ from 13:34. Their figures were written to ``runs/signoff.csv`` (top setup, hold,
 areas and wire length), which therefore holds this run's top.
 
 The slack check failed only on its pending row (``nothing fails under the pending row
-ite_top:slack: remove the row``), so the row is removed. The function and logic groups
-(bench, coverage, mutants, gatesim, size, equivalence, RTL match, structure, crossings,
-frozen) and the project group (levels, goals, faults, record) were not run on this top.
+ite_top:slack: remove the row``), so the row is removed. A further part, the function,
+logic and project groups at 3 threads from 14:44, passed lock, design, size, structure,
+equivalence, crossings, coverage, bench, RTL match and gate-level simulation (20 of 20, in
+46 minutes) on this top's netlists; it had not reached mutants, levels, goals and faults
+when the session ended, and it did not record its figures.
 
 2. Hold at the SRAM write data
 ==============================
@@ -187,7 +189,7 @@ Figure ``pictures/ite_top_r45.png`` is this run's top (variant ``eco``), drawn b
 ==========
 
 The strict antenna deck was started twice on this top's GDS and stopped both times to
-free memory for the sign-off parts; it has no figure for this run. The function, logic
-and project groups were not run (section 1). Run r45 is not a whole run: its top comes
+free memory for the sign-off parts; it has no figure for this run. Mutants, levels, goals and faults were
+not reached (section 1). Run r45 is not a whole run: its top comes
 from run r44's flow at commit 90abfff with one ECO round of a later commit, so its
 figures do not replace a closing run's.
