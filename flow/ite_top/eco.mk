@@ -56,8 +56,17 @@ TOP_ECO_ROUNDS       ?= 3
 TOP_ECO_ROUND_GAIN   ?= 0.010
 TOP_ECO_SETUP_MARGIN ?= 0.3
 TOP_ECO_ROUND_TABLE   = $(TOP_ECO_REPORTS)/6_0_eco_rounds.txt
+# Clock corrections (eco_clock.tcl), at the slow corner: a clock buffer's
+# input wire, slew at register clock pins (150 ps at typical reads about
+# 180 at slow), and a register's lead over its clock's register mean
+# (sign-off allows 1.2 ns in scan_shift)
+TOP_ECO_CLOCK_WIRE     ?= 0.25
+TOP_ECO_CLOCK_PIN_SLEW ?= 0.18
+TOP_ECO_CLOCK_EARLY    ?= 1.15
 TOP_ECO_PASS          = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
                         ECO_DRIVE_SLEW=$(TOP_ECO_DRIVE_SLEW) RUN_SCRIPT=$(ROOT)/flow/ite_top/eco.tcl \
+                        ECO_CLOCK_WIRE=$(TOP_ECO_CLOCK_WIRE) ECO_CLOCK_PIN_SLEW=$(TOP_ECO_CLOCK_PIN_SLEW) \
+                        ECO_CLOCK_EARLY=$(TOP_ECO_CLOCK_EARLY) \
                         ECO_SPEF_SLOW=$(TOP_ECO_ROUND_SPEF)_slow.spef ECO_SPEF_FAST=$(TOP_ECO_ROUND_SPEF)_fast.spef
 
 # The stage runs twice in a round on one snapshot of the round's input (see

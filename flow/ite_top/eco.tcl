@@ -273,6 +273,10 @@ if {$mode eq "func"} {
 
     puts "eco: [hold_isolation 1] clamp cells and switched-slice nets held"
 
+    # Clock corrections come first, so that repair times the clock that
+    # the result will have
+    source [file join [file dirname [info script]] eco_clock.tcl]
+
     # Only the nets that miss a limit are repaired. repair_design would work
     # on the whole top and count the antenna diodes as loads against the
     # fanout limit of 8, which sign-off sets aside; on the slice that put 95
@@ -613,12 +617,13 @@ global_route -start_incremental
 # Legalization of new cells
 # ---------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move
 set locked {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
     if {[dict exists $before $name] && [$instance getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
+            && [lrange [dict get $before $name] 0 1] eq [list [[$instance getMaster] getName] [$instance getLocation]]} {
         $instance setPlacementStatus LOCKED
         lappend locked $instance
     }
