@@ -67,6 +67,7 @@ record says otherwise. A dash means that the stage was not reached.
    r44   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
    r44   ite_top    routed, ECO round 2          +0.233    0.000      -0.063     27        0      L, 5527.2 x 4047
    r45   ite_top    ECO round 3, sign-off parts  +0.205    0.000      +0.031     27        0      L, 5527.2 x 4047
+   r46   ite_top    ECO round 5, sign-off parts  +0.179    \-         +0.030     \-        0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37 and r44 (slice) give the sign-off figures (the top of r20 from

@@ -86,8 +86,15 @@ second round: with the stage now placing hold cells on the extraction read again
 repair, a third round met setup (+0.205 ns) and hold (+0.031 ns), and sign-off's parts
 passed slack, power, IR, DRC, LVS and the layout and timing-constraint checks on it, with
 electrical (one pin at 300.4 fF against 300) and clocks (port skew 0.665 ns behind a
-stray-sink clock repeater) still open (`runs/r45_top_eco_hold_extraction.rst`). Run r45 is
-not a whole run, and the top has no closing run yet.
+stray-sink clock repeater) still open (`runs/r45_top_eco_hold_extraction.rst`). Run r46
+gave the ECO stage a clock step ahead of repair (a stray clock repeater moved up its tree
+with its arrival kept, leaf buffers moved to their registers, a late buffer for a register
+far ahead of its clock, and the slices' ring_clk pins brought to their clk pins) and ran it
+as a fifth round: setup +0.179 ns and hold +0.030 ns in the stage's check, and sign-off's
+electrical part then passed with no capacitance, slew or fanout miss, as did slack, power
+(334.56 mW) and IR (VDD 0.788%); its clocks, DRC and LVS parts had no verdict when the
+machine was replaced (`runs/r46_top_eco_clock.rst`). Runs r45 and r46 are not whole runs,
+and the top has no closing run yet.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
