@@ -276,6 +276,18 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          repair; its two slew misses at partition diodes lay on broadcast nets
          into the slices, not on clamp inputs, and on run r45's top every slew
          passes sign-off
+   W-29  the slice's sign-off times its clk and ring_clk crossings in scan_shift     flat timing on run r45's
+         with both pins at one instant, while the top brings the two pins from       top with run r44's slice
+         two ports over two trees. At run r45's top, slice 0's clk pin arrived up    (scan_shift hold -0.325
+         to 0.385 ns after its ring_clk pin at the fast corner, and the flat         ns fast, -0.313 ns slow)
+         session, with no common path and a 5% derate on each tree, read hold
+         -0.325 ns on the ring_clk to clk shift paths, against about +0.06 ns in
+         the slice alone. Run r46's ECO step brings each ring_clk pin to its clk
+         pin (slice 0: 0.065 ns left at the fast corner), but with the pins in
+         phase the derates alone still cost about 0.1 ns fast and 0.24 ns slow.
+         The slice's crossings need that much hold of their own in scan_shift: an
+         inter-clock hold uncertainty in the slice's constraints and a new slice
+         run, which adds hold cells to a slice already over its utilization band
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
