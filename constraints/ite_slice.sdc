@@ -191,3 +191,20 @@ if {$mode ne "scan_shift"} {
         set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     }
 }
+
+# The top brings clk and ring_clk to each slice from two ports over two
+# trees with no common path, and times them with a 5% derate on each, so a
+# crossing that passes here with the two pins at one instant loses hold at
+# the top: up to 0.1 ns at the fast corner and 0.24 ns at the slow corner
+# with the pins in phase, and the top's clock step leaves up to half a
+# buffer between them (the design review's W-29; flat timing on run r45's
+# top read -0.325 ns). In scan_shift, and in the implementation mode that
+# times these hold checks as scan_shift does, each crossing keeps that much
+# hold of its own. Run r47's slice after its tree, on placement estimates,
+# had 31 crossing endpoints below this margin at the fast corner (worst
+# -0.171 ns) and 4 at the slow corner, all from ring_clk to clk.
+if {$mode in {flow scan_shift}} {
+    set crossing_hold_uncertainty 0.30
+    set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk]
+}
