@@ -444,6 +444,7 @@ if {$mode eq "func"} {
     set drive_slew   $::env(ECO_DRIVE_SLEW)
     set drive_cell   sg13g2_buf_8
     set buffered     0
+    set refused      [dict create]
     set dbu          [$block getDbUnitsPerMicron]
     for {set round 0} {$round < 3} {incr round} {
         set weak [dict create]
@@ -471,11 +472,26 @@ if {$mode eq "func"} {
             if {[llength $loads] == 0} {
                 continue
             }
+            if {[dict exists $refused $name]} {
+                continue
+            }
             set slack_before [get_property $pin slack_max]
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set buffer [insert_buffer -load_pins $loads -buffer_cell $drive_cell \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_drive -net_name eco_drive_net]
+            # The resizer refuses some nets whose loads lie in another module
+            # of the hierarchy (RSZ-3017 on run r47's top, at a load in slice
+            # 3's return clamp). Such a driver keeps its net; a refusal that
+            # left a cell behind stops the pass.
+            set cells_before [llength [$block getInsts]]
+            if {[catch {insert_buffer -load_pins $loads -buffer_cell $drive_cell \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name eco_drive -net_name eco_drive_net} message]} {
+                if {[llength [$block getInsts]] != $cells_before} {
+                    error "eco.tcl: buffer after $name refused with a cell left behind: $message"
+                }
+                puts "eco: no buffer after $name ([get_property $instance ref_name]), refused: $message"
+                dict set refused $name 1
+                continue
+            }
             puts [format "eco: %s after %s (%s), slew %.3f ns, slack %.3f -> %.3f ns" $drive_cell $name \
                 [get_property $instance ref_name] [get_property $pin slew_max] $slack_before [get_property $pin slack_max]]
             incr buffered
@@ -485,7 +501,7 @@ if {$mode eq "func"} {
             break
         }
     }
-    puts "eco: $buffered weak drivers on paths under the setup margin buffered"
+    puts "eco: $buffered weak drivers on paths under the setup margin buffered, [dict size $refused] refused"
     report_step buffer_weak_drivers
 
     repair_timing_placed -hold -hold_margin $hold_margin -verbose
