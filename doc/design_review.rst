@@ -287,7 +287,12 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          phase the derates alone still cost about 0.1 ns fast and 0.24 ns slow.
          The slice's crossings need that much hold of their own in scan_shift: an
          inter-clock hold uncertainty in the slice's constraints and a new slice
-         run, which adds hold cells to a slice already over its utilization band
+         run, which adds hold cells to a slice already over its utilization band.
+         The slice's constraints now give the crossings 0.30 ns of hold
+         uncertainty in scan_shift and the implementation mode; run r48's slice
+         with it passes sign-off (setup +0.080 ns, hold +0.061 ns) for 103 hold
+         cells (utilization 54.92%, run r47: 54.85%). No top has been built on
+         that slice, so flat timing has not been run with it
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
