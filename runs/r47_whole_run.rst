@@ -110,7 +110,44 @@ flow's variant.
 6. Top sign-off on the flow's routed top
 ========================================
 
-SIGNOFF_TOP_TEXT
+Sign-off's parts ran on the flow's routed top as the whole run schedules them, DRC from
+00:13, the rest once the slice was judged:
+
+.. table:: Table 6-1. Sign-off parts on run r47's routed top (variant ``base``)
+
+   ============  =========  ================================================================
+   Check         Verdict    Figure
+   ============  =========  ================================================================
+   slack         fail       func setup -1.617 ns at the slow corner (rec_data[196] to
+                            check_awaited[3], 543 of 12,113 endpoints); hold -0.125 ns at
+                            the fast corner at the context A SRAM's write data (A_DIN[49]),
+                            34 endpoints in scan_shift; the ECO stage exists for these
+   clocks        open       no port skew miss in func, func_sw_off or mbist (run r45: 0.665
+                            ns behind a stray-sink repeater, which this tree does not have);
+                            clock-pin slew 157.98 ps against 150 at the typical corner on 4
+                            pins of ``g_skid[0].slot_data``, behind the leaf buffer that the
+                            ECO step's second rule moves; scan_shift port skew 1.208 ns
+                            against 1.2 at ``u_power_ctrl/power[1]`` (3.19 ns against a
+                            mean of 4.398 ns), which the ECO step's third rule delays
+   electrical    pass       37 of 37 items
+   antenna       fail       1 net (``u_core/u_resp_match/net40707``, ratio 365.41 on Metal3),
+                            which the ECO stage's diodes take
+   power, ir     pass       334.39 mW; worst rail 0.851%
+   routing,      pass
+   grid
+   levels,       pass       levels reads this run's slice (SIGNOFF PASS); goals 4.00 cycles
+   goals                    per I/O, command gap 0, die area
+   other         pass       lock, design, size, structure, equiv, bench, coverage,
+                            placement, rtl, crossings, gatesim (20 of 20), mutants, macros,
+                            parasitics, corners, constrained, exceptions, sdc
+   DRC_ROW
+   LVS_ROW
+   ============  =========  ================================================================
+
+The rest part ended **SIGNOFF FAIL ite_top (not signed off): 21 passed; failed: slack;
+open: clocks**. These parts judge a top without its ECO stage, so they stand for the flow
+and the checks that the stage does not touch (function, logic, grid, power), not for a
+closing result.
 
 7. Not run
 ==========

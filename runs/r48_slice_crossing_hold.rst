@@ -67,3 +67,6 @@ than the whole run's: placement and tree at 4 threads (22:40 to 23:05), global r
 views to 00:46), and ``signoff run signoff/ite_slice.toml -D variant=eco -j 8 --record``
 into its own folder from 00:46. Since the flow's result depends on the thread count, a
 whole run at the pinned counts will not give these figures to the digit.
+
+Figure ``pictures/ite_slice_r48.png`` is this run's routed slice (variant ``eco``), drawn by
+``scripts/layout_picture.py`` from its GDS.
