@@ -140,8 +140,10 @@ Sign-off's parts ran on the flow's routed top as the whole run schedules them, D
    other         pass       lock, design, size, structure, equiv, bench, coverage,
                             placement, rtl, crossings, gatesim (20 of 20), mutants, macros,
                             parasitics, corners, constrained, exceptions, sdc
-   DRC_ROW
-   LVS_ROW
+   drc, lvs     none       no verdict: the kernel's out-of-memory killer stopped both parts
+                            (the LVS part's sign-off process at about 00:29, the DRC deck
+                            at about 00:55), while run r48's sign-off, run r49's routing
+                            and the stricter antenna deck were loaded beside them
    ============  =========  ================================================================
 
 The rest part ended **SIGNOFF FAIL ite_top (not signed off): 21 passed; failed: slack;
@@ -152,4 +154,16 @@ closing result.
 7. Not run
 ==========
 
-NOT_RUN_TEXT
+The own checks ran on the flow's routed top with this run's slice: flat timing fails as
+run r45's did (func setup -1.088 ns, scan_shift hold -0.274 ns at the fast corner and
+-0.250 ns at the slow corner; W-29), summed IR drop passes (0.911% at workload power,
+1.139% at 1.25 times), current density passes at both levels (top worst 25.3% of the
+limit on TopMetal1, slice 13.1%), and slice utilization fails at 54.85%. The run was
+stopped at 02:06, in the stricter antenna deck on the slice, so that its top deck, which
+had been stopped once by the out-of-memory killer at about 00:35 on this top, would not
+meet run r49's sign-off parts; the stricter deck, the pictures and DRC and LVS of this top
+were therefore not run to the end. The top's ECO result of run r49 is a later stage on
+this run's database with a later commit, so this run is not a closing run.
+
+Figure ``pictures/ite_top_r47.png`` is this run's routed top before its ECO stage (variant
+``base``), drawn by ``scripts/layout_picture.py`` from its GDS.
