@@ -141,8 +141,8 @@ Sign-off's parts ran on the flow's routed top as the whole run schedules them, D
                             placement, rtl, crossings, gatesim (20 of 20), mutants, macros,
                             parasitics, corners, constrained, exceptions, sdc
    drc, lvs     none       no verdict: the kernel's out-of-memory killer stopped both parts
-                            (the LVS part's sign-off process at about 00:29, the DRC deck
-                            at about 00:55), while run r48's sign-off, run r49's routing
+                            (the DRC part's sign-off process at about 00:30, the LVS part's
+                            at about 00:56), while run r48's sign-off, run r49's routing
                             and the stricter antenna deck were loaded beside them
    ============  =========  ================================================================
 
