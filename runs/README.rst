@@ -63,7 +63,7 @@ record says otherwise. A dash means that the stage was not reached.
    r38   ite_top    ECO on the routed r33        -0.324    \-         +0.031     \-        0      L, 5527.2 x 4047
    r39   ite_top    ECO on the routed r37        -0.297    \-         +0.027     \-        0      L, 5527.2 x 4047
    r41   ite_top    routed, GDS, grid parts      -0.134    \-         +0.015     0         \-     L, 5527.2 x 4047
-   r43   ite_top    ECO rounds on the routed r41 +0.005    \-         +0.015     \-        \-     L, 5527.2 x 4047
+   r43   ite_top    ECO rounds on routed r41     +0.005    \-         +0.015     \-        \-     L, 5527.2 x 4047
    r44   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
    r44   ite_top    routed, ECO round 2          +0.233    0.000      -0.063     27        0      L, 5527.2 x 4047
    r45   ite_top    ECO round 3, sign-off parts  +0.205    0.000      +0.031     27        0      L, 5527.2 x 4047
@@ -71,7 +71,8 @@ record says otherwise. A dash means that the stage was not reached.
    r47   ite_slice  routed, GDS, sign-off run    +0.073    0.000      +0.061     696       0      1344.3 x 1747.6
    r47   ite_top    routed, GDS, sign-off parts  -1.617    -170.0     -0.125     25        0      L, 5527.2 x 4047
    r48   ite_slice  routed, GDS, sign-off run    +0.080    0.000      +0.061     717       0      1344.3 x 1747.6
-R49_ROW   ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
+   r49   ite_top    ECO rounds on routed r47     +0.225    \-         +0.020     \-        \-     L, 5527.2 x 4047
+   ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47 and r48 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46 and r47 from their parts, r47's before its ECO stage); r13

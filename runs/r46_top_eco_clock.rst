@@ -26,7 +26,8 @@ the round's work folder):
    electrical    pass       every capacitance, slew and fanout within its limit at every
                             corner and mode; the part failed only on its pending row, which
                             is removed (run r45: 300.4 fF at ``place43245/X``)
-   clocks        none       no verdict: the part had not ended when the machine was replaced
+   clocks        none       no verdict: the part had not ended when the machine was
+                            replaced
    power         pass       334.56 mW (each slice with the 53.87 mW of its own run)
    ir            pass       VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (limit 1.1%)
    parasitics,   pass
@@ -35,7 +36,8 @@ the round's work folder):
    constrained,
    exceptions
    placement,    pass       as in run r45
-   macros, grid,
+   macros,
+   grid,
    routing,
    antenna
    drc           none       no verdict, as for clocks

@@ -130,7 +130,7 @@ Sign-off's parts ran on the flow's routed top as the whole run schedules them, D
                             against 1.2 at ``u_power_ctrl/power[1]`` (3.19 ns against a
                             mean of 4.398 ns), which the ECO step's third rule delays
    electrical    pass       37 of 37 items
-   antenna       fail       1 net (``u_core/u_resp_match/net40707``, ratio 365.41 on Metal3),
+   antenna       fail       1 net (``u_core/u_resp_match/net40707``, ratio 365.41, Metal3),
                             which the ECO stage's diodes take
    power, ir     pass       334.39 mW; worst rail 0.851%
    routing,      pass

@@ -2,9 +2,9 @@
 .. r48_slice_crossing_hold.rst : slice with the crossings' hold uncertainty (W-29)
 .. ---------------------------------------------------------------------------
 
-=====================================================================
+========================================================================
 Run r48: the slice with an inter-clock hold uncertainty on its crossings
-=====================================================================
+========================================================================
 
 1. Result
 =========

@@ -93,8 +93,15 @@ far ahead of its clock, and the slices' ring_clk pins brought to their clk pins)
 as a fifth round: setup +0.179 ns and hold +0.030 ns in the stage's check, and sign-off's
 electrical part then passed with no capacitance, slew or fanout miss, as did slack, power
 (334.56 mW) and IR (VDD 0.788%); its clocks, DRC and LVS parts had no verdict when the
-machine was replaced (`runs/r46_top_eco_clock.rst`). Runs r45 and r46 are not whole runs,
-and the top has no closing run yet.
+machine was replaced (`runs/r46_top_eco_clock.rst`). Run r47, a whole `make signoff` from
+a clean clone of commit a5e0876 on a new machine, passed the slice's sign-off with run
+r37's figures again; its top's ECO stage stopped when the resizer refused one buffer
+(`runs/r47_whole_run.rst`). With that refusal handled (commit 7bff448), run r49 took the
+same routed top through three ECO rounds to setup +0.225 ns and hold +0.020 ns in the
+stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). R49_SIGNOFF The
+slice's clk and ring_clk crossings now keep 0.30 ns of hold for the top's two clock trees
+(W-29), and run r48's slice passes sign-off with it (`runs/r48_slice_crossing_hold.rst`).
+Runs r45, r46, r48 and r49 are not whole runs, and the top has no closing run yet.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
