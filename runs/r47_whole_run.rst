@@ -140,7 +140,7 @@ Sign-off's parts ran on the flow's routed top as the whole run schedules them, D
    other         pass       lock, design, size, structure, equiv, bench, coverage,
                             placement, rtl, crossings, gatesim (20 of 20), mutants, macros,
                             parasitics, corners, constrained, exceptions, sdc
-   drc, lvs     none       no verdict: the kernel's out-of-memory killer stopped both parts
+   drc, lvs      none       no verdict: the kernel's out-of-memory killer stopped both parts
                             (the DRC part's sign-off process at about 00:30, the LVS part's
                             at about 00:56), while run r48's sign-off, run r49's routing
                             and the stricter antenna deck were loaded beside them
