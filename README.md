@@ -98,7 +98,7 @@ a clean clone of commit a5e0876 on a new machine, passed the slice's sign-off wi
 r37's figures again; its top's ECO stage stopped when the resizer refused one buffer
 (`runs/r47_whole_run.rst`). With that refusal handled (commit 7bff448), run r49 took the
 same routed top through three ECO rounds to setup +0.225 ns and hold +0.020 ns in the
-stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). R49_SIGNOFF The
+stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). Sign-off's slack check passes on that result (81 of 81; setup +0.225 ns, hold +0.020 ns), as do parasitics, electrical, antenna, routing and grid; its clocks, DRC and LVS parts had not ended when this was written. The
 slice's clk and ring_clk crossings now keep 0.30 ns of hold for the top's two clock trees
 (W-29), and run r48's slice passes sign-off with it (`runs/r48_slice_crossing_hold.rst`).
 Runs r45, r46, r48 and r49 are not whole runs, and the top has no closing run yet.
@@ -123,8 +123,8 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
 | slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37, r44 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | +0.205 ns, sign-off's slack check passes on run r44's top after a third ECO round (r37's closing run: -0.579 ns) | r45 |
-| top hold, fast corner | slack at least 0 | +0.031 ns (scan_shift), +0.059 ns (func), sign-off | r45 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | +0.225 ns, sign-off's slack check passes on run r47's top after three ECO rounds (r45 on run r44's top: +0.205 ns; r37's closing run: -0.579 ns) | r49, r45 |
+| top hold, fast corner | slack at least 0 | +0.020 ns (scan_shift), +0.059 ns (func), sign-off (r45: +0.031 and +0.059 ns) | r49, r45 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top), and in run r45's top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (IR check passes) | r37, r41, r45 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
 | DRC and LVS | clean | slice DRC and LVS clean (r37, r44); top DRC and LVS clean, slices and SRAMs as black boxes | r37, r44, r45 |
