@@ -44,7 +44,7 @@ the stage's work folder), from 02:05, while the stage's check was still running:
   grid and routing pass.
 - ``--only lvs -j 1``: started at 02:18 and had not ended at 02:47.
 
-The sign-off parts were stopped when the session's work was handed in; DRC, power, IR and
+The sign-off parts were stopped at about 02:50, before clocks and LVS had ended; DRC, power, IR and
 the function and logic groups were not run on this result.
 
 Figure ``pictures/ite_top_r49.png`` is the stage's result, drawn by
