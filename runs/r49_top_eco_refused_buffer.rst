@@ -39,12 +39,16 @@ the stage's work folder), from 02:05, while the stage's check was still running:
   **slack (81 of 81)** and corners pass by 02:33. Its worst figures, read from the part's
   per-session tables, equal the stage's check: setup +0.225 ns (func and mbist, slow
   corner), +0.228 ns (func_sw_off), hold +0.059 ns (func, fast corner) and +0.020 ns
-  (scan_shift, fast corner). The clocks check had not ended at 02:47.
+  (scan_shift, fast corner). The clocks check ended at 02:49 with every port skew and
+  clock-pin slew within its limit in every mode and corner; it failed only on its pending
+  row ("nothing fails under the pending row ite_top:clocks: remove the row"), which is
+  removed (run r47's routed top before the stage: 4 pins at 157.98 ps, scan_shift port
+  skew 1.208 ns at ``power[1]``).
 - ``--only routing,antenna,grid -j 2``: antenna (no net over a ratio; run r47's top: one),
   grid and routing pass.
 - ``--only lvs -j 1``: started at 02:18 and had not ended at 02:47.
 
-The sign-off parts were stopped at about 02:50, before clocks and LVS had ended; DRC, power, IR and
+The sign-off parts were stopped at about 02:50, before LVS had ended; DRC, power, IR and
 the function and logic groups were not run on this result.
 
 Figure ``pictures/ite_top_r49.png`` is the stage's result, drawn by
@@ -90,6 +94,6 @@ own top read +0.078 ns; this top started 0.213 ns further behind (-1.617 against
 
 Run r49 is not a whole run: its source is run r47's routed top at commit a5e0876, its
 stage is that of commit 7bff448, and its sign-off parts are partial (section 1). The
-clocks, LVS and DRC verdicts, power and IR, the own checks (flat timing among them) and the
+LVS and DRC verdicts, power and IR, the own checks (flat timing among them) and the
 stricter antenna deck were not read on it. Its slice is run r47's, without the crossings'
 hold margin of run r48.

@@ -98,7 +98,7 @@ a clean clone of commit a5e0876 on a new machine, passed the slice's sign-off wi
 r37's figures again; its top's ECO stage stopped when the resizer refused one buffer
 (`runs/r47_whole_run.rst`). With that refusal handled (commit 7bff448), run r49 took the
 same routed top through three ECO rounds to setup +0.225 ns and hold +0.020 ns in the
-stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). Sign-off's slack check passes on that result (81 of 81; setup +0.225 ns, hold +0.020 ns), as do parasitics, electrical, antenna, routing and grid; its clocks, DRC and LVS parts had not ended when this was written. The
+stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). Sign-off's slack check passes on that result (81 of 81; setup +0.225 ns, hold +0.020 ns), as do clocks (no port skew or clock-pin slew miss in any mode), parasitics, electrical, antenna, routing and grid; its DRC and LVS were not run to the end. The
 slice's clk and ring_clk crossings now keep 0.30 ns of hold for the top's two clock trees
 (W-29), and run r48's slice passes sign-off with it (`runs/r48_slice_crossing_hold.rst`).
 Runs r45, r46, r48 and r49 are not whole runs, and the top has no closing run yet.
