@@ -170,7 +170,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          model). Before the fix it failed with a completion naming sense entry 0
          of slice 0 while that entry was still held; it passes at both levels
    W-11  a write to a clk-domain register of the top while its previous write is     RTL reading
-         still crossing returns unclaimed, which the interface does not state
+         still crossing returns unclaimed and is not performed, as the interface
+         states in section 8.1
    W-12  the arbiter keeps one any-free flag per slice and holds off the slice it    RTL reading
          granted in the previous cycle, where the plan counts free tags per slice
    W-13  stage 2 of each reset synchronizer is on no scan chain                      crossings run

@@ -170,8 +170,9 @@ which are the same in both directions.
 
 On transmit, a dword passes when ``phy_tx_valid`` and ``phy_tx_ready`` are both high.
 Once raised, ``phy_tx_valid`` stays high with data, ``sof``, ``eof`` and type unchanged
-until the dword passes, and it never depends on ``phy_tx_ready`` in the same cycle. The
-first dword carries ``phy_tx_sof``, the CRC dword carries ``phy_tx_eof``, and the type is
+until the dword passes, and it never depends on ``phy_tx_ready`` in the same cycle. After
+event 7 the slice may withdraw an offered dword and cut the frame under way, and the link
+layer drops a frame without EOF. The first dword carries ``phy_tx_sof``, the CRC dword carries ``phy_tx_eof``, and the type is
 the same on every dword of a frame. The link layer may hold ``phy_tx_ready`` low in any
 cycle. A slice sends the SSP command frames of one open connection back to back: when
 the last dword of one frame passes and another frame is queued for that connection, the
@@ -223,7 +224,8 @@ phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
 
 Inbound, the link layer delivers the target's OPEN address frame (type 0) and then the
 frames of that connection, until event 7. Inbound and outbound connections never overlap
-on one phy. The slice starts no OPEN on a phy while an inbound connection is open there;
+on one phy, although an inbound OPEN may start in the cycle of the outbound connection's
+event 7. The slice starts no OPEN on a phy while an inbound connection is open there;
 if its OPEN collides with an inbound OPEN, the link layer resolves the collision and
 reports event 2 for ours.
 
@@ -258,7 +260,9 @@ STP commands to a target are granted only on its home phy, the lowest-numbered e
 of its wide-port mask (section 5.4). That phy's connection manager sends one Register
 Host-to-Device FIS, waits for its R_OK, and holds further commands to the same target until
 a BSY clear for that target arrives on a broadcast lane (``req_bcast_flags`` bit 1, from
-any slice). An ERR lane does not clear the hold; only a D2H FIS with BSY = 0 does. The BSY
+any slice). A FIS answered by R_ERR, or left unanswered when the connection closes, was not
+taken by the drive, so the hold for it ends. An ERR lane does not clear the hold; only a D2H
+FIS with BSY = 0 does. The BSY
 clear and the R_OK may arrive in either order; a BSY clear counts when it reaches the slice
 after the last dword of the FIS was sent. SSP and STP traffic to different targets is
 independent.
@@ -316,7 +320,7 @@ gets exactly one completion, except I/O lost to ``rst_n`` (section 10).
           (code 2); zero for a good STP completion and for codes 3 to 6
    52     sense data held
    55:53  sense entry
-   57:56  slice that holds the sense data
+   57:56  slice that received the RESPONSE (SSP completions); zero otherwise
    61:58  retries used
    63:62  reserved
    =====  =====================================================================
@@ -346,7 +350,8 @@ and then releases the entry.
 Descriptors are dispatched in order of arrival, one every 4 cycles, and a retried I/O is
 dispatched ahead of any descriptor that waits. Dispatch reads the target attributes
 (Table 8-3). An I/O whose target is invalid, or whose wide-port mask holds no enabled phy,
-completes at once with code 4; an I/O to a halted target completes at once with code 6. An
+completes at once with code 4; an I/O to a halted target completes at once with code 6. A
+target that is halted and has no enabled phy in its mask gives code 4. An
 I/O to an STP target takes the lowest-numbered free NCQ tag below the target's depth; when
 none is free it waits in dispatch, and so do the descriptors behind it.
 
@@ -395,7 +400,10 @@ STP frames carry SATA FIS dwords in the layout of the Serial ATA specification, 
 each dword in bits 7:0. The link layer serializes the dwords on ``phy_tx_data`` as its
 protocol requires; the engine reorders nothing.
 
-Every frame ends with a CRC-32 dword. The CRC uses polynomial 04C11DB7h and seed FFFFFFFFh,
+Every frame ends with a CRC-32 dword. On STP connections the link layer sends each FIS with
+the Serial ATA CRC in place of this dword, and presents each inbound FIS with this CRC after
+checking its Serial ATA CRC. The Serial ATA CRC is seeded 52325032h and not inverted, so a
+link layer that forwards the dword as it stands fails every FIS. The CRC uses polynomial 04C11DB7h and seed FFFFFFFFh,
 and is computed over every dword before it, exactly as the dwords appear on
 ``phy_tx_data``. Each dword enters the CRC register bit 31 first, with no reflection, and
 the register's final value is inverted and sent as the last dword. This equals the
@@ -616,8 +624,12 @@ slice lowers ``phy_rx_ready``.
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
 and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
-per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. The top
-completes the I/O of that slice itself (section 11). When ``req_abort`` falls the slice
+per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. A frame under
+way when ``req_abort`` rises may be cut without its EOF, and the link layer then drops it
+and closes the connection. Sense entries stay held through the abort. An inbound
+connection open at the abort stays open at the link layer, and its frames after
+``req_abort`` falls are taken with its target. The top completes the I/O of that slice
+itself (section 11). When ``req_abort`` falls the slice
 announces its OPEN slots again (section 7.3).
 
 7.3 Credits, sent reports and records
@@ -723,8 +735,9 @@ A node performs a frame that arrives with ack = 0, names it, and has a readable 
 writable (op 2) register at the address; it then sets ack. A read replaces both data beats
 and a write passes them unchanged. Any other frame passes unchanged, so a frame that nobody
 claims returns with ack = 0: an unknown node or address, a write to a read-only register,
-a read of a write-only one, and a clk-domain register while that level's clk side is in
-reset (section 10).
+a read of a write-only one, a clk-domain register while that level's clk side is in
+reset (section 10), and a write of a clk-domain register of the top while its previous
+write is still crossing (it is not performed).
 
 A slice has no position input. The top hands slice 0 a frame for node 1 to 4 with the
 node field unchanged, and a frame for node 0 or 5 to 7 with the node field zero. Each slice
@@ -846,8 +859,10 @@ not held returns its stale contents. TAG_DATA_LO and TAG_DATA_HI return, with th
 of a SENSE_ADDR fetch, the per-tag state word {35'b0, local phy[28], stp[27], NCQ
 tag[26:22], target[21:14], retry[13:10], OPEN rejects[9:6], reject reason[5:3], state[2:0]}
 of the slot (state 0 delivered, 1 receiving, 2 queued, 3 opening, 4 sending, 5 sent, 6
-failed), which is zero after a retire, a failure record, a broadcast match and the slice's
-clk reset.
+failed). OPEN rejects are the retry-class rejects (event 2, lost arbitration included)
+counted against the limit. The word is zero after a retire, a failure record, a broadcast
+match and the slice's clk reset, and after ``req_abort`` it is stale until the slot's next
+request.
 
 9. Reading sense data
 =====================
