@@ -178,9 +178,9 @@ ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
 	signoff lock
-	signoff run signoff/ite_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/slice_bench \
+	signoff run signoff/ite_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_bench \
 	    > $(CI_OUT)/slice_bench.log 2>&1 & slice_job=$$!; \
-	signoff run signoff/ite_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_bench \
+	signoff run signoff/ite_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench \
 	    > $(CI_OUT)/top_bench.log 2>&1 & top_job=$$!; \
 	$(MAKE) ci-flow THREADS=6 > $(CI_OUT)/flow.log 2>&1; flow=$$?; \
 	wait $$slice_job; slice=$$?; wait $$top_job; top=$$?; \

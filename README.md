@@ -147,11 +147,12 @@ Verilog, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` needs the 
 ## Test command
 
 `.ci/run` installs what it needs, and calls `make ci`. For both levels it runs
-`signoff run --only lock,design,bench,mutants`, and beside them the flow of the slice
-through global placement, quick slice views from the placed slice, the top's synthesis,
-`scripts/check_floorplan.tcl` on the placed slice, and `signoff run --early` on the slice's
-placed database and the top's synthesized netlist. The mutant checks make it take about
-40 minutes on 15 cores.
+`signoff run --only lock,design,bench,coverage,mutants`, so that every landing meets the
+coverage bars (90% of lines and of branches) and the mutant bars, and beside them the flow
+of the slice through global placement, quick slice views from the placed slice, the top's
+synthesis, `scripts/check_floorplan.tcl` on the placed slice, and `signoff run --early` on
+the slice's placed database and the top's synthesized netlist. The mutant checks take most
+of its time.
 
 ## Make targets
 
