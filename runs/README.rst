@@ -72,10 +72,12 @@ record says otherwise. A dash means that the stage was not reached.
    r47   ite_top    routed, GDS, sign-off parts  -1.617    -170.0     -0.125     25        0      L, 5527.2 x 4047
    r48   ite_slice  routed, GDS, sign-off run    +0.080    0.000      +0.061     717       0      1344.3 x 1747.6
    r49   ite_top    ECO rounds on routed r47     +0.225    \-         +0.020     \-        \-     L, 5527.2 x 4047
+   r50   ite_slice  routed, GDS, sign-off run    +0.080    0.000      +0.061     717       0      1344.3 x 1747.6
+   r50   ite_top    ECO rounds, sign-off parts   +0.196    0.000      +0.023     \-        0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47 and r48 (slice) give the sign-off figures (the top of r20 from
-its run so far, the tops of r28, r29, r33, r37, r45, r46 and r47 from their parts, r47's before its ECO stage); r13
+Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
 the sign-off func mode with ideal clocks, and r24's top its reading after the tree with
@@ -87,8 +89,8 @@ trial in the sign-off func mode with placement parasitics, and r38, r39, r41
 r43 and r44 (top) their ECO stages' reading on parasitics extracted as sign-off extracts
 them, one corner a session (r41's grid figures are in its record; run r42, a trial of the tree's
 clock-gate buffers and the clamp placement, was cut off by the machine's replacement in
-its global route and holds no figures). The slices of runs r37, r44, r47 and r48
-passed sign-off (SIGNOFF PASS). The overflow is global routing's,
+its global route and holds no figures). The slices of runs r37, r44, r47, r48 and r50
+passed sign-off (SIGNOFF PASS), and every sign-off part of run r50's top passed. The overflow is global routing's,
 and the DRC column counts the detailed router's violations. The pictures of the routed
 levels, of the placed slice and of the routed trial slice are in ``pictures/``, written by
 ``scripts/layout_picture.py`` from each level's GDS or taken from the flow; the placed top

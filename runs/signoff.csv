@@ -2,33 +2,33 @@ name,figure,value
 ite_slice,bench_command_gap_cycles,0
 ite_slice,bench_sustained_cycles,4000
 ite_slice,bench_sustained_ios,1000
-ite_slice,cell_area_um2,1.17274e+06
+ite_slice,cell_area_um2,1.17433e+06
 ite_slice,core_area_um2,2.32025e+06
 ite_slice,die_area_um2,2.3493e+06
-ite_slice,excepted_endpoints,6868
+ite_slice,excepted_endpoints,6874
 ite_slice,exceptions,10
-ite_slice,hold_slack_ns,0.060669
+ite_slice,hold_slack_ns,0.061115
 ite_slice,max_delays_ns,67.142
 ite_slice,period_ns,7.142
-ite_slice,power_mw,53.8718
-ite_slice,setup_slack_ns,0.072767
+ite_slice,power_mw,53.8511
+ite_slice,setup_slack_ns,0.080492
 ite_slice,synth_cells,79320
-ite_slice,timed_endpoints,32711
-ite_slice,wire_length_um,6.69832e+06
+ite_slice,timed_endpoints,32714
+ite_slice,wire_length_um,6.70023e+06
 ite_top,bench_command_gap_cycles,0
 ite_top,bench_sustained_cycles,4000
 ite_top,bench_sustained_ios,1000
-ite_top,cell_area_um2,1.46924e+06
+ite_top,cell_area_um2,1.47202e+06
 ite_top,core_area_um2,2.21489e+07
 ite_top,cycles_per_io,4
 ite_top,die_area_um2,2.23686e+07
 ite_top,excepted_endpoints,13316
 ite_top,exceptions,13
-ite_top,hold_slack_ns,0.031037
+ite_top,hold_slack_ns,0.02295
 ite_top,max_delays_ns,67.142
 ite_top,period_ns,7.142
-ite_top,power_mw,334.445
-ite_top,setup_slack_ns,0.204627
+ite_top,power_mw,334.461
+ite_top,setup_slack_ns,0.196209
 ite_top,synth_cells,85564
 ite_top,timed_endpoints,72102
-ite_top,wire_length_um,1.08453e+07
+ite_top,wire_length_um,1.0841e+07
