@@ -10,106 +10,52 @@ STP status FISes. Slices 2 and 3 (phys 4 to 7) sit on the switchable supply VDD_
 clamps in the top. The design holds 12 SRAMs: four 256x64 in the top, and a 64x64 and a 256x32
 in each slice.
 
-![routed top level with its four slices (run r39: run r37's routed top after the ECO stage)](runs/pictures/ite_top_final.png)
+![routed top level with its four slices (run r50: the top after its ECO stage, RTL of commit b638c79)](runs/pictures/ite_top_r50.png)
 
 The specification is in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
 
 ## Status
 
-Release 1.0 (runs/r40_release.rst). The slice `ite_slice` is **signed off**: SIGNOFF PASS in
-every mode at every corner in the closing run r37. The top `ite_top` is **not signed off**:
-in run r37 its setup missed at the slow corner, its port skew was 10 ps over, VDD's IR drop
-was over its limit, and two clamp input pins were 3 ps over the slew limit (below). On the
-latest top, run r45, setup, hold, IR drop, DRC and LVS pass, while one pin is 0.4 fF over its
-capacitance limit and the port skew and clock-pin slew miss behind one host clock gate
-(section "Since release 1.0"). The hand-off views of
-release 1.0 are built from run r37's slice and from the top of run r39, which is run r37's
-routed top after the ECO stage of commit 2d316ba.
+Release 1.0 (runs/r40_release.rst) is built from run r37's slice and from the top of run
+r39. Its hand-off views (GDS, LEF, Liberty at three corners, netlists with and without
+supply pins, SPEF at three corners, the SDC of every mode, UPF, pin orders and the power
+summary; 32 files with a manifest of sizes and sha256 sums) are not committed. `make
+signoff` builds a run, and `make handoff HANDOFF_RUN=NAME` collects them from that run's
+build into `build/handoff`.
 
-The hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply
-pins, SPEF at three corners, the SDC of every mode, UPF, pin orders and the power summary;
-32 files with a manifest of sizes and sha256 sums) are not committed. `make signoff` builds
-a run, and `make handoff HANDOFF_RUN=NAME` collects them from that run's build into
-`build/handoff`; release 1.0 was collected from run r37's build with the top of run r39
-(`TOP_FINAL_VARIANT=r39`), as its record says.
+**The RTL at this commit has not been laid out.** After run r50 it took the mends of
+sixteen defects found at the ports of both levels: ERR lanes fail STP commands in every
+state of their OPEN slot, a slice opens and streams its requests oldest first, the BSY
+hold counts from the FIS's last dword at the port, `req_abort` clears the record queues
+and closes an OPEN under way, ring nodes perform only frames with ack clear, the slice
+refuses a command write that its crossing cannot take, the top discards ring beats for 8
+cycles after `ring_rst_n`, POWER[1] alone isolates slices 2 and 3 and their reset waits
+for the clamps, wide ports use their idle phy, retries wait at their ITT, no halt is lost,
+status records keep their port order through the record hold, each code 2 completion
+carries its own ATA status, freed ITTs are reused without waiting for the completion's
+context read, and the target tables' port registers have no asynchronous clear. The
+documents state the rules as they now are, and the testbench runs port_rules and
+port_bounds and the slice testbench `ite_slice_tb` check each at the ports (specification,
+Table 10-1). Every layout figure below is of earlier RTL, and sign-off of the current RTL
+at both levels is open until a whole run has built it (`signoff/pending`).
 
-Both levels have RTL, testbench, reference model, Murphi models, constraints of every mode
-and the flow to GDS, and all ten testbench runs pass on the RTL at both levels. The RTL holds
-the closure changes for W-8, W-10, W-21, W-26 and W-27, each listed with its reason in
-`runs/README.rst`.
-
-The closing run, r37, was `make signoff` from a clean clone of commit d9bb812, with commit
-7386fce (the top ECO stage on sign-off's parasitics, run r38) pulled in before the top's ECO
-stage began. Both levels reached their ECO results in two hours. The slice passed sign-off
-with setup +0.073 ns, hold +0.061 ns, DRC, LVS, routing, antenna, clocks, IR drop, power,
-size, gate-level simulation, coverage (97.7% of lines, 97.1% of branches) and mutants (28 of
-30, control 20 of 20). At the top, DRC passed for the first time (590 rules of the kit's
-deck on the merged GDS), with hold (+0.026 ns at the fast corner), scan shift (+13.6 ns;
-run r33: -16.3 ns), clock-pin slew (144.9 ps), antenna, grid, power (334.8 mW), levels,
-goals (4.00 cycles per I/O, command gap 0, die area), gate-level simulation, bench,
-coverage, mutants, equivalence, crossings and the SDC checks. It missed on:
-
-- setup -0.579 ns on 29 top-internal endpoints at the slow corner (single-size cells
-  driving long wires, which the ECO stage's repair did not buffer);
-- 29 nets without a wire, left by the ECO stage, which fail routing, LVS and parasitics;
-- port skew 0.510 ns against 0.5 ns on 11 host output registers behind the output clock
-  gate;
-- VDD's static IR drop 1.294% against 1.1%, worst at a clock repeater at the die's bottom
-  edge (VSS 0.849%, VDD_SW 0.123%);
-- slew 2.51 ns against 2.507 ns at one clamp input of slice 3 and its diode, on a net that
-  is held from repair so that no always-on buffer joins a switched output (W-28).
-
-Run r39 ran the ECO stage of commit 2d316ba, which buffers weak drivers on failing setup
-paths and builds the nets that repair adds again inside the router's incremental mode, on
-run r37's routed top: setup -0.297 ns in the stage's check, no net without a wire, and
-sign-off's routing, antenna and grid checks pass; its LVS and timing by sign-off are in its
-record. Every open item stands in `signoff/pending` with its figure and reason. Both levels
-are far above the hand-off sheet's size estimates. The sign-off mutant check's simulator
-reads a variable part-select write, as the check rewrites the RTL, as zero beyond its first
-entry; the connection manager's ACK-queue write is spelled out per entry, the same logic, so
-that the check runs (run r09).
-
-Since release 1.0 the top's flow carries four changes, each tried on run r37's slice:
-TopMetal1 straps in the channels between slices and in the column east of the SRAM row
-(run r41: VDD's IR drop 1.294% -> 0.79%, VDD's Metal1 current density 92.8% -> 26.8%),
-delay buffers below a clock gate whose port registers lead the clock's register mean
-(port skew at the tree on run r37's placement 0.465 -> 0.184 ns), the switched slices'
-north-edge clamps placed beside their pins with their nets held from repair (W-28), and
-the ECO stage in rounds (run r43: one round on run r41's top read func setup +0.005 ns and
-hold +0.015 ns). Run r44, a whole `make signoff` from a clean clone of commit 90abfff,
-passed the slice's sign-off again with run r37's figures to the last digit, and its top's
-ECO stage took func setup at the slow corner from -1.404 to +0.233 ns in two rounds, with
-hold at -0.063 ns at the fast corner at one SRAM write-data pin that its hold repair did
-not move; the top's sign-off parts
-were not reached in that run (`runs/r44_whole_run.rst`). Run r45 took that top up from its
-second round: with the stage now placing hold cells on the extraction read again after
-repair, a third round met setup (+0.205 ns) and hold (+0.031 ns), and sign-off's parts
-passed slack, power, IR, DRC, LVS and the layout and timing-constraint checks on it, with
-electrical (one pin at 300.4 fF against 300) and clocks (port skew 0.665 ns behind a
-stray-sink clock repeater) still open (`runs/r45_top_eco_hold_extraction.rst`). Run r46
-gave the ECO stage a clock step ahead of repair (a stray clock repeater moved up its tree
-with its arrival kept, leaf buffers moved to their registers, a late buffer for a register
-far ahead of its clock, and the slices' ring_clk pins brought to their clk pins) and ran it
-as a fifth round: setup +0.179 ns and hold +0.030 ns in the stage's check, and sign-off's
-electrical part then passed with no capacitance, slew or fanout miss, as did slack, power
-(334.56 mW) and IR (VDD 0.788%); its clocks, DRC and LVS parts had no verdict when the
-machine was replaced (`runs/r46_top_eco_clock.rst`). Run r47, a whole `make signoff` from
-a clean clone of commit a5e0876 on a new machine, passed the slice's sign-off with run
-r37's figures again; its top's ECO stage stopped when the resizer refused one buffer
-(`runs/r47_whole_run.rst`). With that refusal handled (commit 7bff448), run r49 took the
-same routed top through three ECO rounds to setup +0.225 ns and hold +0.020 ns in the
-stage's check, in every mode (`runs/r49_top_eco_refused_buffer.rst`). Sign-off's slack check passes on that result (81 of 81; setup +0.225 ns, hold +0.020 ns), as do clocks (no port skew or clock-pin slew miss in any mode), parasitics, electrical, antenna, routing and grid; its DRC and LVS were not run to the end. The
-slice's clk and ring_clk crossings now keep 0.30 ns of hold for the top's two clock trees
-(W-29), and run r48's slice passes sign-off with it (`runs/r48_slice_crossing_hold.rst`).
-Runs r45, r46, r48 and r49 are not whole runs, and the top has no closing run yet.
+Run r50, a whole `make signoff` from a clean clone of commit b638c79, is the latest
+layout (`runs/r50_whole_run.rst`). Its slice passed sign-off (SIGNOFF PASS: setup +0.080
+ns, hold +0.061 ns), and every sign-off part of its top passed after three ECO rounds
+(setup +0.196 ns, hold +0.023 ns, clocks, electrical, power 334.46 mW, IR drop, DRC, LVS,
+routing, antenna, grid, function and logic checks). The top is judged in five parts, so
+no single SIGNOFF PASS line covers it. Its flat timing passed in every mode (scan_shift
+hold +0.015 ns at the fast corner, where the slices' crossings now keep 0.30 ns of hold
+uncertainty, W-29). The slice's utilization of 54.92% is over its band of 52 to 54%.
+Earlier runs and their figures are in `runs/README.rst`.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
 | target (hand-off sheet) | goal | measured | run |
 |---|---|---|---|
-| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r37 |
-| command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r37 |
+| dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
+| command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
 | testbench runs on the RTL | all pass | 10 of 10 at both levels (sign-off bench check) | r37 |
 | coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches; top passes | r37 |
 | mutants, slice | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20 | r37 |
@@ -121,13 +67,13 @@ run that made each figure (records in `runs/`).
 | gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r37, r39 |
 | slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
-| slice utilization | 53% | 54.85% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r37 |
-| slice setup and hold, 7.142 ns | slack at least 0 | setup +0.073 ns, hold +0.061 ns (SIGNOFF PASS) | r37, r44 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | +0.225 ns, sign-off's slack check passes on run r47's top after three ECO rounds (r45 on run r44's top: +0.205 ns; r37's closing run: -0.579 ns) | r49, r45 |
-| top hold, fast corner | slack at least 0 | +0.020 ns (scan_shift), +0.059 ns (func), sign-off (r45: +0.031 and +0.059 ns) | r49, r45 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | slice 0.054% VDD, 0.061% VSS; top VDD 1.294% (FAIL), VSS 0.849%, VDD_SW 0.123% (sign-off); summed 1.693% at 1.25 x (own, pass); with the channel straps, top VDD 0.79%, worst rail 0.856% (sign-off's IR check on a trial top), and in run r45's top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (IR check passes) | r37, r41, r45 |
+| slice utilization | 53% | 54.92% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r50 |
+| slice setup and hold, 7.142 ns | slack at least 0 | setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r50 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | +0.196 ns after three ECO rounds (sign-off's slack check passes); flat timing +0.057 ns | r50 |
+| top hold, fast corner | slack at least 0 | +0.023 ns (sign-off); flat timing +0.020 ns func, +0.015 ns scan_shift | r50 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (sign-off's IR check passes); slice 0.054% VDD, 0.061% VSS (r37) | r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | slice DRC and LVS clean (r37, r44); top DRC and LVS clean, slices and SRAMs as black boxes | r37, r44, r45 |
+| DRC and LVS | clean | slice and top DRC and LVS clean (sign-off), slices and SRAMs as black boxes at the top | r50 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
