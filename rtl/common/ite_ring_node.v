@@ -57,7 +57,7 @@ module ite_ring_node #(
     wire        header      = ring_in_valid & ring_in_first;
     wire        upper_beat  = ring_in_valid & ~ring_in_first & (beat == 2'd1);
     wire        lower_beat  = ring_in_valid & ~ring_in_first & (beat == 2'd2);
-    wire        node_match  = header & (ring_in_data[13:11] == NODE);
+    wire        node_match  = header & ~ring_in_data[10] & (ring_in_data[13:11] == NODE);
     wire        read_match  = node_match & (op == OP_READ);
     wire        write_match = node_match & (op == OP_WRITE);
     wire        claimed     = (read_match | write_match) & reg_claim;
