@@ -723,8 +723,8 @@ A node performs a frame that arrives with ack = 0, names it, and has a readable 
 writable (op 2) register at the address; it then sets ack. A read replaces both data beats
 and a write passes them unchanged. Any other frame passes unchanged, so a frame that nobody
 claims returns with ack = 0: an unknown node or address, a write to a read-only register,
-a read of a write-only one, and a clk-domain register while that level's clk side is in
-reset (section 10).
+a read of a write-only one, a clk-domain register while that level's clk side is in
+reset (section 10), and a slice command that its crossing cannot take (section 8.2).
 
 A slice has no position input. The top hands slice 0 a frame for node 1 to 4 with the
 node field unchanged, and a frame for node 0 or 5 to 7 with the node field zero. Each slice
@@ -749,6 +749,13 @@ ring write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enter
 reset ends are in force for every frame and retry decision that starts at least 32 ring_clk
 cycles after the release at the top's port. A master that waits for each frame to return
 before it sends the next needs only to add that spacing after writes.
+
+A slice's SENSE_ADDR, SENSE_RELEASE and TAG_ADDR are commands. Each crosses one write at a
+time and keeps one more waiting behind it, and a write that arrives while one is waiting is
+not performed and returns with ack = 0. A write is taken when its header enters ``ring_in``
+at least 16 ring_clk cycles after the header of the last write taken by the same register
+and at least 32 after the release of ``ring_rst_n`` at the top's port, and so is a second
+write on the next frame.
 
 A slice's SAS_ADDR_HI and SAS_ADDR_LO cross as one 64-bit word. A write of either sends
 the whole address that the ring side then holds, and the reload when a reset ends brings

@@ -112,7 +112,16 @@ module ite_slice_ring (
     wire        clk_write  = (reg_addr == ADDR_SENSE_ADDR) | (reg_addr == ADDR_RELEASE) | (reg_addr == ADDR_TAG_ADDR);
     wire        clk_word   = op_read ? clk_read : clk_write;
 
-    assign reg_claim = ring_word | (clk_word & clk_alive);
+    // A command already waiting behind one in flight refuses a further
+    // write (ack 0), since a second load would overwrite the waiting word.
+    wire        fetch_pending;
+    wire        release_pending;
+    wire        tag_addr_pending;
+    wire        clk_busy   = ~op_read & (((reg_addr == ADDR_SENSE_ADDR) & fetch_pending) |
+                                         ((reg_addr == ADDR_RELEASE) & release_pending) |
+                                         ((reg_addr == ADDR_TAG_ADDR) & tag_addr_pending));
+
+    assign reg_claim = ring_word | (clk_word & clk_alive & ~clk_busy);
 
     wire        write_config  = reg_wr & (reg_addr == ADDR_CONFIG);
     wire        write_sas_lo  = reg_wr & (reg_addr == ADDR_SAS_LO);
@@ -181,11 +190,8 @@ module ite_slice_ring (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        config_pending;
     wire        sas_pending;
-    wire        fetch_pending;
-    wire        release_pending;
     wire [7:0]  fetch_word;
     wire [2:0]  release_word;
-    wire        tag_addr_pending;
     wire [5:0]  tag_addr_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
