@@ -90,14 +90,35 @@ module ite_top_ring (
 
     wire [15:0] node_beat;
 
+    // After the ring reset every beat is discarded up to the 8th full
+    // ring_clk cycle after the release at the port, 2 of which pass in the
+    // reset synchronizer. Beats then pass from the next header on, so the
+    // data beats of a frame whose header was discarded never pass alone.
+    reg  [3:0]  settle;
+
+    wire        settled   = (settle == 4'd7);
+    wire        in_step   = settle[3];
+    wire        beat_pass = in_step | (settled & ring_in_first);
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            settle <= 4'd0;
+        else if (scan_en)
+            settle <= {settle[2:0], ring_scan_in};
+        else if (~settled & ~in_step)
+            settle <= settle + 4'd1;
+        else if (settled & ring_in_valid & ring_in_first)
+            settle <= 4'd8;
+    end
+
     ite_ring_node #(
         .NODE (3'd0),
         .STEP (3'd0)
     ) u_node (
         .ring_clk       (ring_clk),
         .ring_rst_n     (ring_rst_n),
-        .ring_in_valid  (ring_in_valid),
-        .ring_in_first  (ring_in_first),
+        .ring_in_valid  (ring_in_valid & beat_pass),
+        .ring_in_first  (ring_in_first & beat_pass),
         .ring_in_data   (ring_in_data),
         .ring_out_valid (node_out_valid),
         .ring_out_first (node_out_first),
@@ -109,7 +130,7 @@ module ite_top_ring (
         .reg_rdata      (reg_rdata),
         .reg_claim      (reg_claim),
         .scan_en        (scan_en),
-        .ring_scan_in   (ring_scan_in),
+        .ring_scan_in   (settle[3]),
         .ring_scan_out  (ring_chain[0])
     );
 
