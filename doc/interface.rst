@@ -615,8 +615,9 @@ slice lowers ``phy_rx_ready``.
 
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
-and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
-per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. The top
+and broadcasts, sends no frame, closes any open connection, frees every OPEN slot, all
+per-tag state and every sense entry, drops every record not yet sent and every inbound
+frame under way, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. The top
 completes the I/O of that slice itself (section 11). When ``req_abort`` falls the slice
 announces its OPEN slots again (section 7.3).
 

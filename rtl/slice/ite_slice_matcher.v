@@ -136,7 +136,7 @@ module ite_slice_matcher (
         end else if (scan_en) begin
             {spare_valid, spare_slot, spare_target, spare_ncq} <= {spare_slot, spare_target, spare_ncq, lane_valid[3]};
         end else begin
-            spare_valid <= park | (spare_valid & sent0);
+            spare_valid <= ~abort & (park | (spare_valid & sent0));
             if (park) begin
                 spare_slot   <= sent_slot[11:6];
                 spare_target <= sent_target[15:8];
@@ -203,8 +203,9 @@ module ite_slice_matcher (
 
     // An entry stays until a lane completes or fails it; a retire or an
     // abort also drops it, since the slot is then returned by other means.
+    // The abort clears the whole table, with any entry filled while it is high.
     wire [63:0] retired = {64{retire_valid}} & (64'd1 << retire_slot);
-    wire [63:0] cleared = freed | failed | retired | {64{abort}};
+    wire [63:0] cleared = freed | failed | retired;
 
     reg         freed_valid;
     reg  [63:0] freed_mask;
@@ -219,7 +220,7 @@ module ite_slice_matcher (
         end else if (scan_en) begin
             {entry_valid, freed_valid, freed_mask, failed_mask} <= {entry_valid[62:0], freed_valid, freed_mask, failed_mask, table_chain[64]};
         end else begin
-            entry_valid <= (entry_valid & ~cleared) | filled;
+            entry_valid <= abort ? 64'd0 : (entry_valid & ~cleared) | filled;
             freed_valid <= |lane_live;
             freed_mask  <= freed;
             failed_mask <= failed | err_failed_mask;

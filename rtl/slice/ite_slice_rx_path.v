@@ -22,8 +22,9 @@ module ite_slice_rx_path (
     input  wire [2:0]  phy_ev_code,
     output wire        open_reject,
 
-    // SRAM under test
+    // Receive stop, and the abort level that clears the queues
     input  wire        block,
+    input  wire        abort,
 
     // Sense entry reservation
     input  wire        reserve_valid,
@@ -156,6 +157,11 @@ module ite_slice_rx_path (
     reg        event_valid;
     reg [2:0]  event_code;
 
+    // A frame under way during an abort is discarded to its end, and so
+    // are the dwords that follow it up to the next start of frame
+    reg        discard;
+
+    wire       cut                = abort | (discard & ~first);
     wire       ssp_body           = body & is_ssp;
     wire       stp_body           = body & is_stp;
     // Entry words 0 and 1 are the two length dwords, then up to 30 sense dwords
@@ -163,7 +169,7 @@ module ite_slice_rx_path (
     wire [5:0] sense_length_quads = {1'b0, in_data[6:2]} + {5'd0, |in_data[1:0]};
     wire [5:0] sense_length_words = sense_length_long ? 6'd32 : sense_length_quads + 6'd2;
     wire [5:0] sense_offset       = index - 6'd10;
-    wire       sense_push_want    = ssp_body & sense_frame & (index >= 6'd10) &
+    wire       sense_push_want    = ssp_body & sense_frame & ~cut & (index >= 6'd10) &
                                     ((index == 6'd10) | (sense_offset < sense_words));
     wire       sense_full;
 
@@ -173,7 +179,7 @@ module ite_slice_rx_path (
     wire       d2h_good    = is_stp & fis_d2h & (index >= 6'd5) & connection_valid;
     wire       open_good   = is_open & (index >= 6'd7);
     wire       record_full;
-    wire       record_push = last & crc_ok & (ssp_good | sdb_good | d2h_good) & ~record_full;
+    wire       record_push = last & crc_ok & (ssp_good | sdb_good | d2h_good) & ~record_full & ~cut;
     wire       sense_keep  = ssp_good & sense_frame & (sense_words != 6'd0) & ~overflow & reserve_valid;
 
     wire       field_scan_in = dword_count[5];
@@ -305,13 +311,15 @@ module ite_slice_rx_path (
             crc_error_pulse <= 1'b0;
             dropped_pulse   <= 1'b0;
             ready           <= 1'b0;
+            discard         <= 1'b0;
         end else if (scan_en) begin
-            {take_pulse, crc_error_pulse, dropped_pulse, ready} <= {crc_error_pulse, dropped_pulse, ready, field_scan_out};
+            {take_pulse, crc_error_pulse, dropped_pulse, ready, discard} <= {crc_error_pulse, dropped_pulse, ready, discard, field_scan_out};
         end else begin
             take_pulse      <= record_push & sense_keep;
             crc_error_pulse <= last & ~crc_ok;
-            dropped_pulse   <= last & crc_ok & ~record_push & ~(is_open & open_good);
+            dropped_pulse   <= last & crc_ok & ~record_push & ~(is_open & open_good) & ~cut;
             ready           <= ready_next;
+            discard         <= cut;
         end
     end
 
@@ -340,6 +348,10 @@ module ite_slice_rx_path (
             record_count <= 2'd0;
         end else if (scan_en) begin
             {record_write, record_read, record_count} <= {record_read, record_count, record_chain[2]};
+        end else if (abort) begin
+            record_write <= 1'b0;
+            record_read  <= 1'b0;
+            record_count <= 2'd0;
         end else begin
             if (record_push)
                 record_write <= ~record_write;
@@ -420,6 +432,10 @@ module ite_slice_rx_path (
         end else if (scan_en) begin
             {sense_write, sense_read, sense_count, frame_entry, drain_word} <=
             {sense_write[3:0], sense_read, sense_count, frame_entry, drain_word, record_write};
+        end else if (abort) begin
+            sense_write <= 5'd0;
+            sense_read  <= 5'd0;
+            sense_count <= 5'd0;
         end else begin
             if (sense_push)
                 sense_write <= (sense_write == SENSE_LAST) ? 5'd0 : sense_write + 5'd1;

@@ -15,6 +15,9 @@ module ite_slice_sense (
     input  wire [63:0] write_data,
     output wire [1:0]  write_pop,
 
+    // Abort level, which frees every entry
+    input  wire        abort,
+
     // Entry reservations of both receive paths
     output wire [1:0]  reserve_valid,
     output wire [5:0]  reserve_entry,
@@ -85,7 +88,7 @@ module ite_slice_sense (
         end else if (scan_en) begin
             {held, reserved, entry0, entry1} <= {held[6:0], reserved, entry0, entry1, scan_in};
         end else begin
-            held <= (held & ~released) | taken;
+            held <= abort ? 8'd0 : (held & ~released) | taken;
             if (reserve_take[0])
                 reserved[0] <= 1'b0;
             else if (refill0) begin
