@@ -49,6 +49,21 @@ top      = "ite_slice_gap_tb"
 files    = ["model/ite_ref_model.sv", "tb/ite_slice_gap_tb.sv"]
 plusargs = ["+test=command_gap"]
 
+# Testbench of the slice alone: port rules at phases and spacings that the
+# top's testbench cannot place
+[[extra_bench]]
+top      = "ite_slice_tb"
+files    = ["model/ite_ref_model.sv", "tb/ite_slice_tb.sv"]
+plusargs = [
+    "+test=err_lane",
+    "+test=bsy_clear",
+    "+test=open_wait",
+    "+test=abort_record",
+    "+test=abort_close",
+    "+test=sense_release",
+    "+test=ring_ack",
+]
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
