@@ -44,7 +44,18 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
+    // A run that checks items one after another sets fail_soft, so that a fault is
+    // kept for the item's verdict and the run goes on to the next item.
+    bit    fail_soft;
+    string soft_faults[$];
+
     function automatic void fail(input string reason);
+        if (fail_soft) begin
+            if (soft_faults.size() < 4)
+                $display("ite_tb: cycle %0d : %s", cycle, reason);
+            soft_faults.push_back(reason);
+            return;
+        end
         if (!finished) begin
             finished = 1;
             $display("BENCH FAIL test=%s cycle=%0d : %s", test_name, cycle, reason);
@@ -83,8 +94,10 @@ module ite_tb;
         ring_cycle <= ring_cycle + 1;
 
     always @(negedge clk)
-        if (cycle > watchdog_limit)
+        if (cycle > watchdog_limit) begin
+            fail_soft = 0;
             fail("watchdog: run did not finish");
+        end
 
     // =======================================================================
     // Design under test
@@ -277,6 +290,7 @@ module ite_tb;
     bit          io_hold[MAX_IO];
     bit          io_aborted[MAX_IO];
     bit          io_abort_or_no_path[MAX_IO];
+    bit          io_abort_allowed[MAX_IO];
     bit          io_ncq_error[MAX_IO];
     logic [7:0]  io_ncq_status[MAX_IO];
     int          io_frames[MAX_IO];
@@ -336,6 +350,7 @@ module ite_tb;
         io_hold[id]        = 0;
         io_aborted[id]     = 0;
         io_abort_or_no_path[id] = 0;
+        io_abort_allowed[id] = 0;
         io_ncq_error[id]   = 0;
         io_frames[id]      = 0;
         io_last_itt[id]    = -1;
@@ -501,8 +516,10 @@ module ite_tb;
         expected = predict(io_desc[id], io_target_snapshot[id], io_enabled_snapshot[id],
                            io_limit_snapshot[id], make_fate(id));
 
-        // a request caught by isolation is aborted if granted, else it has no path
-        if (io_abort_or_no_path[id]) begin
+        // a request caught by isolation is aborted if granted, else it has no path;
+        // one in flight at the isolation may also have completed before it
+        if (io_abort_or_no_path[id]
+            || (io_abort_allowed[id] && (got.code == 4'(CODE_ABORTED) || got.code == 4'(CODE_NO_PATH)))) begin
             expected        = '0;
             expected.handle = got.handle;
             expected.code   = (got.code == 4'(CODE_NO_PATH)) ? 4'(CODE_NO_PATH) : 4'(CODE_ABORTED);
@@ -631,6 +648,7 @@ module ite_tb;
     bit       rx_pause;
     int       rx_target[PHYS];
     bit       burst_release;
+    logic [7:0] burst_release_phys;
     int       burst_waiting;
     int       rx_gap_percent;
     longint   burst_last_cycle[PHYS];
@@ -1473,7 +1491,7 @@ module ite_tb;
             if (rx_queue[p].size() > 0) begin
                 rx_item_t item;
                 item = rx_queue[p][0];
-                if (item.burst && !burst_release)
+                if (item.burst && !burst_release && !burst_release_phys[p])
                     continue;
                 if (item.sof && !phy_rx_ready[p])
                     continue;
@@ -2046,6 +2064,8 @@ module ite_tb;
         ring_latency_normal   = -1;
         ring_latency_isolated = -1;
         burst_release      = 0;
+        burst_release_phys = 8'h00;
+        fail_soft          = 0;
         power_word         = TOP_POWER_RESET;
         power_word_old     = TOP_POWER_RESET;
         phy_disabled_cycle = '{default: -1};
@@ -2107,6 +2127,7 @@ module ite_tb;
     // =======================================================================
 
     `include "ite_tb_tests.svh"
+    `include "ite_tb_port_bounds.svh"
 
     initial begin
         init_bench();
@@ -2122,6 +2143,7 @@ module ite_tb;
             "stp_bsy":      test_stp_bsy();
             "errors":       test_errors();
             "scan_mbist":   test_scan_mbist();
+            "port_bounds":  test_port_bounds();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

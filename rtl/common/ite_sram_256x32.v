@@ -39,4 +39,33 @@ module ite_sram_256x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    // The macro's functional pins change only at a rising edge of clk. A pin that
+    // changes between edges, as under an asynchronous clear, can fall inside the
+    // macro's setup or hold window and write a row other than the addressed one.
+    // A change while clk is high is at the edge if the edge process has not run yet
+    // in that time step or has just run in it. The check starts at the first edge,
+    // so the pins' first values after power-up pass.
+`ifndef SYNTHESIS
+    wire [42:0] pins = {en, en & we, en & ~we, addr, wdata};
+    realtime   edge_time = 0.0;
+    reg        edge_seen = 1'b0;
+    reg        low_seen  = 1'b0;
+
+    always @(posedge clk) begin
+        edge_time = $realtime;
+        edge_seen = 1'b1;
+        low_seen  = 1'b0;
+    end
+
+    always @(negedge clk)
+        low_seen = 1'b1;
+
+    always @(pins)
+        assert (!edge_seen || (clk && (low_seen || $realtime == edge_time)));
+`endif
+
 endmodule

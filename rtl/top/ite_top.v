@@ -716,4 +716,29 @@ module ite_top (
         end
     endgenerate
 
+    // =======================================================================
+    // Checks
+    // =======================================================================
+
+    // A switched slice's reset clears its output registers asynchronously, and the
+    // top's return registers capture those outputs at every edge, on a path that no
+    // timing check covers. The slice may therefore be in reset only while every
+    // clamp group of its outputs is closed. Test mode opens the clamps and hands the
+    // resets to the port, so the check holds outside test mode only. It is judged
+    // once a reset has been seen at a clock edge, because in gate-level simulation
+    // every register starts from a random value.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && core_rst_n && !scan_en && !test_mode) begin
+            // A switched slice is reset only behind closed clamps
+            assert (slice_rst_n[2] || (clamp_phy[0] && clamp_ret[0] && clamp_test[0]));
+            assert (slice_rst_n[3] || (clamp_phy[1] && clamp_ret[1] && clamp_test[1]));
+        end
+    end
+`endif
+
 endmodule

@@ -1,0 +1,785 @@
+// ---------------------------------------------------------------------------
+// ite_tb_port_bounds.svh : port bounds, status fields and ring rules
+// ---------------------------------------------------------------------------
+
+    // =======================================================================
+    // Item bookkeeping
+    // =======================================================================
+
+    // Each item runs with fail_soft set, so that its faults are collected and
+    // the run goes on. An item whose clean-up cannot finish leaves the engine
+    // in an unknown state, and the items after it are not run.
+    int    item_only;
+    int    items_run;
+    string items_failed;
+    bit    item_state_lost;
+
+    function automatic bit item_selected(int item);
+        return item_only < 0 || item_only == item;
+    endfunction
+
+    task automatic item_begin();
+        soft_faults = {};
+        fail_soft   = 1;
+    endtask
+
+    task automatic item_end(input int item, input string rule, input string figures);
+        fail_soft = 0;
+        items_run++;
+        if (soft_faults.size() > 0) begin
+            $display("ite_tb: item %0d FAIL (%s): %s; %0d faults, first: %s", item, rule, figures,
+                     soft_faults.size(), soft_faults[0]);
+            items_failed = (items_failed == "") ? $sformatf("%0d", item)
+                         : $sformatf("%s, %0d", items_failed, item);
+        end
+        else begin
+            $display("ite_tb: item %0d pass (%s): %s", item, rule, figures);
+        end
+    endtask
+
+    function automatic bit item_skipped(int item, string rule);
+        if (!item_selected(item))
+            return 1;
+        if (item_state_lost) begin
+            $display("ite_tb: item %0d FAIL (%s): not run, an earlier item left I/O open", item, rule);
+            items_failed = (items_failed == "") ? $sformatf("%0d", item)
+                         : $sformatf("%s, %0d", items_failed, item);
+            items_run++;
+            return 1;
+        end
+        return 0;
+    endfunction
+
+    function automatic int completed_of(int ids[$]);
+        int count;
+        count = 0;
+        foreach (ids[i])
+            if (io_state[ids[i]] == IO_COMPLETED)
+                count++;
+        return count;
+    endfunction
+
+    // a wait that ends: the fault is kept and the item goes on
+    task automatic wait_completed(input int ids[$], input int limit, input string what);
+        longint start;
+        start = cycle;
+        while (completed_of(ids) < ids.size()) begin
+            if (cycle - start > limit) begin
+                fail($sformatf("%0d of %0d %s not completed in %0d cycles", ids.size() - completed_of(ids),
+                               ids.size(), what, limit));
+                item_state_lost = 1;
+                return;
+            end
+            wait_cycles(8);
+        end
+    endtask
+
+    task automatic wait_ring_idle();
+        while (ring_served != ring_tickets || ring_requests.size() > 0 || ring_cycle < last_write_start + 16)
+            @(negedge ring_clk);
+    endtask
+
+    // one frame driven at ring_in past the ring master's own checks
+    task automatic ring_frame_raw(input logic [15:0] header, input logic [31:0] data, output bit returned,
+                                  output ring_frame_t frame);
+        longint start;
+        wait_ring_idle();
+        ring_in_valid = 1'b1;
+        ring_in_first = 1'b1;
+        ring_in_data  = header;
+        @(negedge ring_clk);
+        ring_in_first = 1'b0;
+        ring_in_data  = data[31:16];
+        @(negedge ring_clk);
+        ring_in_data  = data[15:0];
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data  = 16'h0;
+        start = ring_cycle;
+        while (ring_returns.size() == 0 && ring_cycle - start < 24)
+            @(negedge ring_clk);
+        returned = ring_returns.size() > 0;
+        if (returned)
+            frame = ring_returns.pop_front();
+    endtask
+
+    // TGT_ATTR of a target again, which clears its halted bit and frees its NCQ tags
+    task automatic rewrite_attributes(input int index);
+        ring_write(0, TOP_TGT_INDEX, 32'(index));
+        ring_write(0, TOP_TGT_ATTR, attribute_word(targets[index], 1'b0));
+        targets[index].halted = 0;
+        target_ncq_out[index] = 0;
+        target_busy[index]    = 0;
+    endtask
+
+    // SSP target p and SATA drive 8 + p on phy p alone
+    bit narrow_targets_defined = 0;
+
+    task automatic define_narrow_targets();
+        if (narrow_targets_defined)
+            return;
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            define_target(p, 0, 8'(1 << p), 1);
+            define_target(8 + p, 1, 8'(1 << p), 8);
+        end
+        narrow_targets_defined = 1;
+    endtask
+
+    // =======================================================================
+    // OPEN log at phy_tx
+    // =======================================================================
+
+    // An OPEN counts in the cycle in which its first dword is first offered
+    bit         open_log_on = 0;
+    longint     open_log_cycle[$];
+    int         open_log_phy[$];
+    logic [7:0] open_offered = 8'h00;
+
+    always @(negedge clk) begin
+        if (rst_n && !test_mode) begin
+            /*verilator unroll_disable*/
+            for (int p = 0; p < phy_count; p++) begin
+                bit offered;
+                offered = phy_tx_valid[p] && phy_tx_sof[p] && phy_tx_type[p * 2 +: 2] == 2'(TYPE_OPEN);
+                if (offered && !open_offered[p] && open_log_on) begin
+                    open_log_cycle.push_back(cycle);
+                    open_log_phy.push_back(p);
+                end
+                open_offered[p] = offered;
+            end
+        end
+    end
+
+    // =======================================================================
+    // Item 13: frames that arrive with ack set pass unchanged
+    // =======================================================================
+
+    task automatic ack_set_frame(input int op, input int node, input int address, input logic [31:0] data,
+                                 input string what);
+        logic [15:0] header;
+        bit          returned;
+        ring_frame_t frame;
+        header = {2'(op), 3'(node), 1'b1, 10'(address)};
+        ring_frame_raw(header, data, returned, frame);
+        if (!returned)
+            fail($sformatf("%s with ack set did not return", what));
+        else if (frame.header !== header || frame.data !== data)
+            fail($sformatf("%s with ack set returned header %h data %h, sent %h data %h", what, frame.header,
+                           frame.data, header, data));
+    endtask
+
+    task automatic item_ring_ack_set();
+        logic [31:0] value;
+        string       rule;
+        rule = "8.1, a frame with ack set passes unchanged and is not performed";
+        if (item_skipped(13, rule))
+            return;
+        item_begin();
+
+        // CONFIG writes of the top node and of slices 0 and 3
+        ack_set_frame(2, 0, TOP_CONFIG, 32'h0000_000A, "top CONFIG write");
+        ack_set_frame(2, 1, SLICE_CONFIG, 32'h0000_0002, "slice 0 CONFIG write");
+        ack_set_frame(2, 4, SLICE_CONFIG, 32'h0000_000C, "slice 3 CONFIG write");
+
+        // ID reads of the top node and of slice 1
+        ack_set_frame(1, 0, TOP_ID_ADDR, 32'h1234_5678, "top ID read");
+        ack_set_frame(1, 2, SLICE_ID_ADDR, 32'h9ABC_DEF0, "slice 1 ID read");
+
+        // the held words keep their values
+        wait_ring(24);
+        ring_read(0, TOP_CONFIG, value);
+        if (value !== top_config_ring) begin
+            fail($sformatf("top CONFIG %h after a write with ack set, held %h", value, top_config_ring));
+            ring_write(0, TOP_CONFIG, top_config_ring);
+        end
+        ring_read(1, SLICE_CONFIG, value);
+        if (value !== slice_config_ring[0]) begin
+            fail($sformatf("slice 0 CONFIG %h after a write with ack set, held %h", value, slice_config_ring[0]));
+            ring_write(1, SLICE_CONFIG, slice_config_ring[0]);
+        end
+        ring_read(4, SLICE_CONFIG, value);
+        if (value !== slice_config_ring[3]) begin
+            fail($sformatf("slice 3 CONFIG %h after a write with ack set, held %h", value, slice_config_ring[3]));
+            ring_write(4, SLICE_CONFIG, slice_config_ring[3]);
+        end
+        item_end(13, rule, "3 writes and 2 reads with ack set at the top, slice 0, 1 and 3 nodes");
+    endtask
+
+    // =======================================================================
+    // Item 14: beats discarded for 8 ring cycles after ring_rst_n
+    // =======================================================================
+
+    // beats that leave ring_out
+    bit ring_log_on      = 0;
+    int ring_log_beats   = 0;
+    int ring_log_headers = 0;
+
+    always @(negedge ring_clk)
+        if (ring_log_on && ring_out_valid) begin
+            ring_log_beats++;
+            if (ring_out_first)
+                ring_log_headers++;
+        end
+
+    // The release falls between two ring_clk edges, and ring cycle k after it is
+    // the one that begins at the k-th rising edge. The header is driven in cycle k.
+    task automatic item_ring_reset_discard();
+        string  rule;
+        string  returns;
+        returns = "";
+        rule = "Table 10-2, beats at ring_in discarded for 8 ring cycles after ring_rst_n";
+        if (item_skipped(14, rule))
+            return;
+        item_begin();
+        /*verilator unroll_disable*/
+        for (int k = 1; k <= 8; k++) begin
+            wait_ring_idle();
+            ring_rst_n = 1'b0;
+            top_config_ring = TOP_CONFIG_RESET;
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 4; s++) begin
+                slice_address_previous[s] = slice_address[s];
+                slice_address[s]          = 64'h0;
+                slice_config_ring[s]      = SLICE_CONFIG_RESET;
+            end
+            wait_ring(3);
+            ring_rst_n = 1'b1;
+            wait_ring(k);
+            ring_log_beats   = 0;
+            ring_log_headers = 0;
+            ring_log_on      = 1;
+            ring_in_valid = 1'b1;
+            ring_in_first = 1'b1;
+            ring_in_data  = {2'd1, 3'd0, 1'b0, 10'(TOP_ID_ADDR)};
+            @(negedge ring_clk);
+            ring_in_first = 1'b0;
+            ring_in_data  = 16'h1234;
+            @(negedge ring_clk);
+            ring_in_data  = 16'h5678;
+            @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+            ring_in_data  = 16'h0;
+            wait_ring(24);
+            ring_log_on = 0;
+            ring_beat   = 0;
+            if (ring_returns.size() > 0) begin
+                ring_frame_t frame;
+                frame = ring_returns.pop_front();
+                fail($sformatf("read with its header in ring cycle %0d after the release returned: header %h data %h",
+                               k, frame.header, frame.data));
+                ring_returns = {};
+            end
+            if (ring_log_beats > 0 && ring_log_headers == 0)
+                fail($sformatf("%0d data beats without a header left ring_out for a header in ring cycle %0d after the release",
+                               ring_log_beats, k));
+            returns = $sformatf("%s%s %0d (%0d)", returns, (k == 1) ? "" : ",", ring_log_beats, ring_log_headers);
+        end
+
+        // the ring works again once the reloaded words are in force
+        wait_ring(40);
+        ring_read_expect(0, TOP_ID_ADDR, TOP_ID, 32'hFFFF_FFFF);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++)
+            write_slice_address(s, {8'h56, 8'(s), 16'($urandom), 32'($urandom)});
+        wait_ring(8);
+        address_settle_cycle = 0;
+        item_end(14, rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release:%s",
+                                     returns));
+    endtask
+
+    // =======================================================================
+    // Item 8: OPENs after SDBs of four slices end in one cycle
+    // =======================================================================
+
+    // Every ITT is in use: one STP command a phy, delivered and BSY cleared, and
+    // 31 SSP commands a phy awaiting their responses. Twelve SSP descriptors wait.
+    // The eight SDBs end in one cycle, cycle 0, which frees two ITTs in each slice.
+    // By section 7.4 each freed ITT is grantable by cycle 10 (9 for a status FIS,
+    // one more for the other phy of the slice), grants come one a cycle, and an OPEN
+    // follows within 20 cycles of its grant plus 5 for every request sent to the
+    // same slice ahead of it: OPEN i (from 0) by cycle 31 + i + 5 a.
+    localparam int FREED_OPENS = 8;
+
+    task automatic item_freed_itt_opens();
+        int          stp_ids[$];
+        int          ssp_ids[$];
+        int          waiting_ids[$];
+        int          all_ids[$];
+        int          ahead[4];
+        longint      start;
+        longint      cycle_zero;
+        string       rule;
+        string       figures;
+        rule = "7.4, OPEN i after the SDBs' last dwords by cycle 31 + i";
+        if (item_skipped(8, rule))
+            return;
+        item_begin();
+        define_narrow_targets();
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++) begin
+            target_hold[p]     = 1;
+            target_hold[8 + p] = 1;
+            stp_ids.push_back(issue(8 + p));
+        end
+        start = cycle;
+        while (outstanding_count() < 8 || target_busy[8] || target_busy[9] || target_busy[10] || target_busy[11]
+               || target_busy[12] || target_busy[13] || target_busy[14] || target_busy[15]) begin
+            if (cycle - start > 3000) begin
+                fail("STP commands not delivered with BSY cleared");
+                break;
+            end
+            wait_cycles(8);
+        end
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 31; k++)
+            for (int p = 0; p < phy_count; p++)
+                ssp_ids.push_back(issue(p));
+        start = cycle;
+        while (outstanding_count() < 256) begin
+            if (cycle - start > 8000) begin
+                fail($sformatf("only %0d of 256 commands outstanding", outstanding_count()));
+                break;
+            end
+            wait_cycles(16);
+        end
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 12; k++)
+            waiting_ids.push_back(issue(k % 8));
+        wait_cycles(300);
+        if (outstanding_count() != 256)
+            fail($sformatf("%0d commands outstanding before the SDBs, expected 256", outstanding_count()));
+
+        // the eight held SDBs, their last dwords released in one cycle
+        begin
+            InboundFrame keep[$];
+            foreach (held_frames[i]) begin
+                if (held_frames[i].kind == KIND_SDB) begin
+                    held_frames[i].burst = 1;
+                    held_frames[i].due   = cycle;
+                    pending_frames.push_back(held_frames[i]);
+                end
+                else begin
+                    keep.push_back(held_frames[i]);
+                end
+            end
+            held_frames = keep;
+        end
+        start = cycle;
+        while (burst_waiting < 8 && cycle - start <= 2000)
+            wait_cycles(1);
+        if (burst_waiting < 8)
+            fail($sformatf("only %0d SDBs ready at their last dword", burst_waiting));
+        open_log_cycle = {};
+        open_log_phy   = {};
+        open_log_on    = 1;
+        burst_phys     = 8'h00;
+        burst_release  = 1;
+        wait_cycles(2);
+        burst_release  = 0;
+        cycle_zero     = burst_last_cycle[burst_first_phy];
+        /*verilator unroll_disable*/
+        for (int p = 0; p < phy_count; p++)
+            if (!burst_phys[p] || burst_last_cycle[p] != cycle_zero)
+                fail($sformatf("SDB of phy %0d did not end in cycle 0", p));
+        wait_cycles(200);
+        open_log_on = 0;
+
+        figures = "OPENs at cycles";
+        ahead = '{default: 0};
+        foreach (open_log_cycle[i]) begin
+            longint delay;
+            int     slice;
+            int     bound;
+            delay   = open_log_cycle[i] - cycle_zero;
+            slice   = open_log_phy[i] / 2;
+            bound   = 31 + i + REQUEST_BEATS * ahead[slice];
+            figures = $sformatf("%s %0d (phy %0d, bound %0d)", figures, delay, open_log_phy[i], bound);
+            if (delay > bound)
+                fail($sformatf("OPEN %0d on phy %0d at cycle %0d after the SDBs, bound %0d", i, open_log_phy[i],
+                               delay, bound));
+            ahead[slice]++;
+        end
+        if (open_log_cycle.size() < FREED_OPENS)
+            fail($sformatf("%0d OPENs within 200 cycles of the SDBs, expected %0d", open_log_cycle.size(),
+                           FREED_OPENS));
+
+        // every held response goes out
+        /*verilator unroll_disable*/
+        for (int t = 0; t < 16; t++)
+            target_hold[t] = 0;
+        release_held(-1);
+        all_ids = {stp_ids, ssp_ids, waiting_ids};
+        wait_completed(all_ids, 8000, "I/Os of the ITT burst");
+        item_end(8, rule, figures);
+    endtask
+
+    // =======================================================================
+    // Item 9: both phys of a slice carry a wide port
+    // =======================================================================
+
+    localparam int WIDE_TARGET      = 16;
+    localparam int WIDE_HOLD_CYCLES = 2500;
+    localparam int FULL_TARGETS     = 8;
+    localparam int FULL_IOS         = 160;
+
+    task automatic item_wide_port_phys();
+        int          ids[$];
+        int          full_ids[$];
+        int          per_phy[8];
+        int          sent;
+        int          on_phy1;
+        longint      start;
+        longint      hold_start;
+        logic [31:0] words[$];
+        InboundFrame frame;
+        string       rule;
+        string       figures;
+        rule = "5.4 and the wide-port arbitration, a request uses the idle phy of its port";
+        if (item_skipped(9, rule))
+            return;
+        item_begin();
+        define_narrow_targets();
+        define_target(WIDE_TARGET, 0, 8'h03, 1);
+
+        // an inbound connection holds phy 0: its DATA frame waits at its last dword
+        words = {32'h0100_0000 | slice_address[0][23:0], 32'h0, 32'h0, 32'h0, 32'h0012_FFFF, 32'h0,
+                 32'hDEAD_BEEF};
+        words.push_back(frame_crc(words));
+        frame            = make_frame(0, KIND_OTHER, 0);
+        frame.words      = words;
+        frame.frame_type = TYPE_SSP;
+        frame.burst      = 1;
+        frame.due        = cycle;
+        pending_frames.push_back(frame);
+        start = cycle;
+        while (!(rx_active[0] && rx_queue[0].size() == 1 && rx_queue[0][0].burst) && cycle - start <= 1000)
+            wait_cycles(1);
+        if (!(rx_active[0] && rx_queue[0].size() == 1))
+            fail("no inbound connection held on phy 0");
+
+        // eight requests to the target on phys 0 and 1
+        hold_start = cycle;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++)
+            ids.push_back(issue(WIDE_TARGET));
+        do begin
+            wait_cycles(4);
+            sent    = 0;
+            on_phy1 = 0;
+            foreach (ids[i]) begin
+                if (io_frames[ids[i]] > 0)
+                    sent++;
+                if (io_frames[ids[i]] > 0 && io_last_phy[ids[i]] == 1)
+                    on_phy1++;
+            end
+        end while (sent < ids.size() && cycle - hold_start < WIDE_HOLD_CYCLES);
+        figures = $sformatf("%0d of 8 sent on phy 1 in %0d cycles with phy 0 held", on_phy1, cycle - hold_start);
+        if (sent < ids.size())
+            fail($sformatf("%0d of %0d commands to the target on phys 0 and 1 sent in %0d cycles while phy 0 was held",
+                           sent, ids.size(), WIDE_HOLD_CYCLES));
+        burst_release_phys[0] = 1;
+        start = cycle;
+        while (rx_queue[0].size() > 0 && cycle - start <= 100)
+            wait_cycles(1);
+        burst_release_phys[0] = 0;
+        wait_completed(ids, 4000, "I/Os to the target on phys 0 and 1");
+
+        // targets of mask FFh under full load: the odd phys carry commands too
+        /*verilator unroll_disable*/
+        for (int t = 0; t < FULL_TARGETS; t++) begin
+            define_target(24 + t, 0, 8'hFF, 1);
+            target_delay[24 + t] = 8;
+        end
+        start = cycle;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < FULL_IOS && cycle - start < 8000; i++) begin
+            while (in_flight() >= 64 && cycle - start < 8000)
+                wait_cycles(2);
+            full_ids.push_back(issue(24 + i % FULL_TARGETS));
+        end
+        wait_completed(full_ids, 8000, "I/Os to targets of mask FFh");
+        per_phy = '{default: 0};
+        foreach (full_ids[i])
+            if (io_last_phy[full_ids[i]] >= 0)
+                per_phy[io_last_phy[full_ids[i]]]++;
+        figures = $sformatf("%s; commands a phy for mask FFh: %0d %0d %0d %0d %0d %0d %0d %0d", figures,
+                            per_phy[0], per_phy[1], per_phy[2], per_phy[3], per_phy[4], per_phy[5], per_phy[6],
+                            per_phy[7]);
+        if (per_phy[1] == 0 || per_phy[3] == 0 || per_phy[5] == 0 || per_phy[7] == 0)
+            fail($sformatf("with %0d targets of mask FFh, phys 1, 3, 5 and 7 carried %0d, %0d, %0d and %0d of %0d commands",
+                           FULL_TARGETS, per_phy[1], per_phy[3], per_phy[5], per_phy[7], full_ids.size()));
+        item_end(9, rule, figures);
+    endtask
+
+    // =======================================================================
+    // Item 11: ATA status of each drive's own ERR record
+    // =======================================================================
+
+    // Drive A on phy 0 (slice 0) and drive B on phy 2 (slice 1) hold 4 commands
+    // each. Their D2H FISes with ERR end d cycles apart, in either order.
+    localparam int ERR_TRIALS = 6;
+
+    task automatic item_err_status();
+        int     drive[2];
+        int     phy[2];
+        logic [7:0] status[2];
+        int     offsets[ERR_TRIALS];
+        int     total;
+        string  rule;
+        string  figures;
+        rule = "Table 5-2, each code 2 completion carries the ATA status of its own drive's ERR record";
+        if (item_skipped(11, rule))
+            return;
+        item_begin();
+        define_narrow_targets();
+        drive   = '{8, 10};
+        phy     = '{0, 2};
+        status  = '{8'h41, 8'h51};
+        offsets = '{0, 2, 4, 6, 8, 10};
+        figures = "ERR ends apart by";
+        total   = 0;
+        /*verilator unroll_disable*/
+        for (int trial = 0; trial < ERR_TRIALS && !item_state_lost; trial++) begin
+            int          ids[$];
+            int          first;
+            longint      start;
+            InboundFrame frame;
+            first = trial % 2;
+            target_hold[drive[0]] = 1;
+            target_hold[drive[1]] = 1;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++) begin
+                ids.push_back(issue(drive[0]));
+                ids.push_back(issue(drive[1]));
+            end
+            start = cycle;
+            while (outstanding_count() < 8 || target_busy[drive[0]] || target_busy[drive[1]]) begin
+                if (cycle - start > 4000) begin
+                    fail("commands to the two drives not delivered with BSY cleared");
+                    break;
+                end
+                wait_cycles(8);
+            end
+            wait_cycles(40);
+            drop_held(drive[0]);
+            drop_held(drive[1]);
+            foreach (ids[i]) begin
+                io_ncq_error[ids[i]]  = 1;
+                io_ncq_status[ids[i]] = status[io_desc[ids[i]].target == drive[1]];
+            end
+            /*verilator unroll_disable*/
+            for (int d = 0; d < 2; d++) begin
+                frame        = make_frame(drive[d], KIND_D2H, phy[d]);
+                frame.status = status[d];
+                frame.error  = ATA_ERROR_ABORT;
+                d2h_fis(frame.words, status[d], ATA_ERROR_ABORT);
+                frame.burst  = 1;
+                frame.due    = cycle;
+                pending_frames.push_back(frame);
+            end
+            start = cycle;
+            while (!(rx_queue[phy[0]].size() == 1 && rx_queue[phy[0]][0].burst && rx_queue[phy[1]].size() == 1
+                     && rx_queue[phy[1]][0].burst) && cycle - start <= 1000)
+                wait_cycles(1);
+            burst_release_phys[phy[first]] = 1;
+            if (offsets[trial] > 0)
+                wait_cycles(offsets[trial]);
+            burst_release_phys[phy[1 - first]] = 1;
+            wait_cycles(2);
+            burst_release_phys = 8'h00;
+            figures = $sformatf("%s %0d", figures, burst_last_cycle[phy[1 - first]] - burst_last_cycle[phy[first]]);
+            wait_completed(ids, 4000, "commands failed by ERR");
+            total += ids.size();
+
+            // firmware: release the quarantine, then write both drives' attributes
+            ring_write(0, TOP_RELEASE, 32'h0);
+            rewrite_attributes(drive[0]);
+            rewrite_attributes(drive[1]);
+        end
+        target_hold[drive[0]] = 0;
+        target_hold[drive[1]] = 0;
+        figures = $sformatf("%s cycles, %0d completions", figures, total);
+        item_end(11, rule, figures);
+    endtask
+
+    // =======================================================================
+    // Item 15: POWER[0] and POWER[1] in one write under traffic
+    // =======================================================================
+
+    // The clamps and the switched slices' reset are judged by an assertion in the
+    // top, because the capture of a slice output during its clear shows only with
+    // delays. Traffic to phys 4 to 7 goes on until the write has landed, so sent
+    // reports, records and freed masks keep coming from slices 2 and 3. Each of
+    // these I/Os completes as predicted, or with code 3 or 4 once isolated.
+    bit isolate_traffic_on;
+    int isolate_ids[$];
+
+    task automatic isolate_traffic(input int list[$]);
+        while (isolate_traffic_on) begin
+            if (in_flight() < 24) begin
+                int id;
+                id = issue(list[$urandom_range(0, list.size() - 1)]);
+                io_abort_allowed[id] = 1;
+                isolate_ids.push_back(id);
+            end
+            wait_cycles(2);
+        end
+    endtask
+
+    task automatic item_isolate_with_reset();
+        int     list[$];
+        int     open_at_write;
+        longint start;
+        string  rule;
+        rule = "11.1 step 3, the slices are reset only behind closed clamps";
+        if (item_skipped(15, rule))
+            return;
+        item_begin();
+        define_narrow_targets();
+        list = '{4, 5, 6, 7, 12, 13, 14, 15};
+        foreach (list[i]) begin
+            target_delay[list[i]]     = 6;
+            target_bsy_delay[list[i]] = 2;
+        end
+        isolate_ids        = {};
+        isolate_traffic_on = 1;
+        fork
+            isolate_traffic(list);
+        join_none
+        start = cycle;
+        while (completed_of(isolate_ids) < 60 && cycle - start < 6000)
+            wait_cycles(4);
+        open_at_write = isolate_ids.size() - completed_of(isolate_ids);
+        write_power(32'h0000_FF03);
+        isolate_traffic_on = 0;
+        wait_cycles(4);
+        foreach (list[i]) begin
+            drop_held(list[i]);
+            target_busy[list[i]]    = 0;
+            target_ncq_out[list[i]] = 0;
+        end
+        wait_completed(isolate_ids, 4000, "I/Os of phys 4 to 7 at the isolation");
+        item_end(15, rule, $sformatf("POWER 0000_FF03h sent with %0d I/Os of phys 4 to 7 open, %0d I/Os in all",
+                                     open_at_write, isolate_ids.size()));
+    endtask
+
+    // =======================================================================
+    // Item 16: rst_n between clock edges while a kept table is written
+    // =======================================================================
+
+    // The SRAM wrappers assert that no macro pin changes between clock edges.
+    // rst_n falls in STP traffic, where the attribute SRAM is written about every
+    // other cycle, and at each clk cycle of a TGT_ADDR_HI commit.
+    localparam int COMMIT_OFFSETS = 32;
+
+    bit          commit_done;
+    logic [31:0] commit_value;
+
+    task automatic core_reset_at(input real phase_ns);
+        @(negedge clk);
+        #(phase_ns);
+        rst_n = 1'b0;
+        lose_in_flight();
+        power_word     = TOP_POWER_RESET;
+        power_word_old = TOP_POWER_RESET;
+        wait_cycles(4);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_cycles(10);
+    endtask
+
+    task automatic item_reset_table_write();
+        int     list[$];
+        real    phases[3];
+        int     resets;
+        string  rule;
+        rule = "8.3, the target tables keep their contents through rst_n";
+        if (item_skipped(16, rule))
+            return;
+        item_begin();
+        define_narrow_targets();
+        list   = '{8, 9, 10, 11, 0, 1, 2, 3};
+        phases = '{clk_half / 2.0, clk_half + 1.0, clk_half - 0.3};
+        resets = 0;
+
+        // STP traffic on phys 0 to 3
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 3; r++) begin
+            int     completed_before;
+            longint start;
+            completed_before = io_completed_count;
+            start  = cycle;
+            start_traffic(list, 200, 16);
+            while (io_completed_count < completed_before + 30 && cycle - start < 4000)
+                wait_cycles(4);
+            traffic_stop = 1;
+            core_reset_at(phases[r]);
+            resets++;
+            wait_traffic();
+            wait_ring(12);
+            /*verilator unroll_disable*/
+            for (int d = 8; d < 12; d++)
+                rewrite_attributes(d);
+        end
+
+        // a TGT_ADDR_HI commit, rst_n falling at each clk cycle after its header
+        ring_write(0, TOP_TGT_INDEX, 32'd200);
+        ring_write(0, TOP_TGT_ADDR_LO, 32'h2468_ACE0);
+        /*verilator unroll_disable*/
+        for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+            longint start;
+            commit_value = {16'h5000, 16'(offset)};
+            commit_done  = 0;
+            fork
+                begin
+                    bit          ack;
+                    logic [31:0] unused;
+                    ring_access(2, 0, TOP_TGT_ADDR_HI, commit_value, ack, unused);
+                    commit_done = 1;
+                end
+            join_none
+            start = cycle;
+            while (!(ring_in_valid && ring_in_first && ring_in_data[9:0] == 10'(TOP_TGT_ADDR_HI))
+                   && cycle - start < 400)
+                wait_cycles(1);
+            wait_cycles(offset);
+            core_reset_at(phases[offset % 3]);
+            resets++;
+            while (!commit_done)
+                wait_cycles(4);
+            wait_ring(10);
+        end
+        item_end(16, rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
+                                     resets, COMMIT_OFFSETS));
+    endtask
+
+    // =======================================================================
+    // port_bounds run
+    // =======================================================================
+
+    task automatic test_port_bounds();
+        watchdog_limit = 120000;
+        response_delay = 8;
+        if (!$value$plusargs("port_item=%d", item_only))
+            item_only = -1;
+        items_run       = 0;
+        items_failed    = "";
+        item_state_lost = 0;
+        basic_setup(1);
+
+        // The assertion items come last: a failed assertion ends the run.
+        item_ring_ack_set();
+        item_ring_reset_discard();
+        item_freed_itt_opens();
+        item_wide_port_phys();
+        item_err_status();
+        item_isolate_with_reset();
+        item_reset_table_write();
+
+        fail_soft = 0;
+        if (items_failed != "")
+            fail($sformatf("items %s of %0d failed", items_failed, items_run));
+        if (items_run == 0)
+            fail($sformatf("no item %0d in this run", item_only));
+    endtask
