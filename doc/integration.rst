@@ -914,8 +914,9 @@ the ack bit of the returned header tells whether the access was performed. Node 
 follow the position in the ring, so no slice needs strapping. A frame sent while a node is
 bypassed, in reset or lacking the register returns with ack = 0, and the master should
 treat that as an error. A write of a clk-domain register of the top that returns unclaimed
-while an earlier write is still crossing is repeated (section 3, W-11). The register maps
-are in the ports document.
+while an earlier write is still crossing is repeated (section 3, W-11), and so is a slice's
+SENSE_ADDR, SENSE_RELEASE or TAG_ADDR write that its crossing refused (*Heideite-ITE ports,
+formats and registers*, section 8.2). The register maps are in the ports document.
 
 9. Known risks
 ==============
