@@ -172,9 +172,9 @@ On transmit, a dword passes when ``phy_tx_valid`` and ``phy_tx_ready`` are both 
 Once raised, ``phy_tx_valid`` stays high with data, ``sof``, ``eof`` and type unchanged
 until the dword passes, and it never depends on ``phy_tx_ready`` in the same cycle. After
 event 7 the slice may withdraw an offered dword and cut the frame under way, and the link
-layer drops a frame without EOF. The first dword carries ``phy_tx_sof``, the CRC dword carries ``phy_tx_eof``, and the type is
-the same on every dword of a frame. The link layer may hold ``phy_tx_ready`` low in any
-cycle. A slice sends the SSP command frames of one open connection back to back: when
+layer drops a frame without EOF. The first dword carries ``phy_tx_sof``, the CRC dword
+carries ``phy_tx_eof``, and the type is the same on every dword of a frame. The link layer
+may hold ``phy_tx_ready`` low in any cycle. A slice sends the SSP command frames of one open connection back to back: when
 the last dword of one frame passes and another frame is queued for that connection, the
 first dword of the next frame is offered in the following cycle.
 
@@ -261,10 +261,9 @@ of its wide-port mask (section 5.4). That phy's connection manager sends one Reg
 Host-to-Device FIS, waits for its R_OK, and holds further commands to the same target until
 a BSY clear for that target arrives on a broadcast lane (``req_bcast_flags`` bit 1, from
 any slice). A FIS answered by R_ERR, or left unanswered when the connection closes, was not
-taken by the drive, so the hold for it ends. An ERR lane does not clear the hold; only a D2H
-FIS with BSY = 0 does. The BSY
-clear and the R_OK may arrive in either order; a BSY clear counts when it reaches the slice
-after the last dword of the FIS was sent. SSP and STP traffic to different targets is
+taken by the drive, so the hold for it ends. An ERR lane does not clear the hold; only a
+D2H FIS with BSY = 0 does. The BSY clear and the R_OK may arrive in either order; a BSY
+clear counts when it reaches the slice after the last dword of the FIS was sent. SSP and STP traffic to different targets is
 independent.
 
 5. Host interface
@@ -624,13 +623,13 @@ slice lowers ``phy_rx_ready``.
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
 and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
-per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. A frame under
-way when ``req_abort`` rises may be cut without its EOF, and the link layer then drops it
-and closes the connection. Sense entries stay held through the abort. An inbound
-connection open at the abort stays open at the link layer, and its frames after
-``req_abort`` falls are taken with its target. The top completes the I/O of that slice
-itself (section 11). When ``req_abort`` falls the slice
-announces its OPEN slots again (section 7.3).
+per-tag state, drops every record not yet sent and every inbound frame under way, holds
+``phy_rx_ready`` low and sends nothing on ``ret_*``. A frame under way when ``req_abort``
+rises may be cut without its EOF, and the link layer then drops it and closes the
+connection. Sense entries stay held through the abort. An inbound connection open at the
+abort stays open at the link layer, and its frames after ``req_abort`` falls are taken
+with its target. The top completes the I/O of that slice itself (section 11). When
+``req_abort`` falls the slice announces its OPEN slots again (section 7.3).
 
 7.3 Credits, sent reports and records
 -------------------------------------
@@ -736,8 +735,8 @@ writable (op 2) register at the address; it then sets ack. A read replaces both 
 and a write passes them unchanged. Any other frame passes unchanged, so a frame that nobody
 claims returns with ack = 0: an unknown node or address, a write to a read-only register,
 a read of a write-only one, a clk-domain register while that level's clk side is in
-reset (section 10), and a write of a clk-domain register of the top while its previous
-write is still crossing (it is not performed).
+reset (section 10), a write of a clk-domain register of the top while its previous write
+is still crossing, and a slice command that its crossing cannot take (section 8.2).
 
 A slice has no position input. The top hands slice 0 a frame for node 1 to 4 with the
 node field unchanged, and a frame for node 0 or 5 to 7 with the node field zero. Each slice
@@ -762,6 +761,13 @@ ring write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enter
 reset ends are in force for every frame and retry decision that starts at least 32 ring_clk
 cycles after the release at the top's port. A master that waits for each frame to return
 before it sends the next needs only to add that spacing after writes.
+
+A slice's SENSE_ADDR, SENSE_RELEASE and TAG_ADDR are commands. Each crosses one write at a
+time and keeps one more waiting behind it, and a write that arrives while one is waiting is
+not performed and returns with ack = 0. A write is taken when its header enters ``ring_in``
+at least 16 ring_clk cycles after the header of the last write taken by the same register
+and at least 32 after the release of ``ring_rst_n`` at the top's port, and so is a second
+write on the next frame.
 
 A slice's SAS_ADDR_HI and SAS_ADDR_LO cross as one 64-bit word. A write of either sends
 the whole address that the ring side then holds, and the reload when a reset ends brings

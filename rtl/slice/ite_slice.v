@@ -140,6 +140,7 @@ module ite_slice #(
                 .phy_ev_code   (phy_ev_code[3*p +: 3]),
                 .open_reject   (open_reject[p]),
                 .block         (rx_block),
+                .abort         (abort_level),
                 .reserve_valid (reserve_valid[p]),
                 .reserve_entry (reserve_entry[3*p +: 3]),
                 .reserve_take  (reserve_take[p]),
