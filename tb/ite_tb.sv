@@ -44,8 +44,8 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
-    // A run that checks items one after another sets fail_soft, so that a fault is
-    // kept for the item's verdict and the run goes on to the next item.
+    // A run of several checks sets fail_soft, so that a fault is kept for the
+    // verdict of its check and the run goes on to the next one.
     bit    fail_soft;
     string soft_faults[$];
 
@@ -1672,9 +1672,12 @@ module ite_tb;
                 /*verilator unroll_disable*/
                 for (int f = 0; f < frames; f++) begin
                     while (ring_returns.size() == 0) begin
-                        if (ring_cycle - start[f] > RING_TIMEOUT)
+                        // a lost frame stops every later access, so it ends the run
+                        if (ring_cycle - start[f] > RING_TIMEOUT) begin
+                            fail_soft = 0;
                             fail($sformatf("ring access node %0d address %h got no return", request.node,
                                            f == 0 ? request.address : request.address2));
+                        end
                         @(negedge ring_clk);
                     end
                     frame = ring_returns.pop_front();

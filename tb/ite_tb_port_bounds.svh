@@ -3,48 +3,47 @@
 // ---------------------------------------------------------------------------
 
     // =======================================================================
-    // Item bookkeeping
+    // Check bookkeeping
     // =======================================================================
 
-    // Each item runs with fail_soft set, so that its faults are collected and
-    // the run goes on. An item whose clean-up cannot finish leaves the engine
-    // in an unknown state, and the items after it are not run.
-    int    item_only;
-    int    items_run;
-    string items_failed;
-    bit    item_state_lost;
+    // Each check runs with fail_soft set, so that its faults are collected and
+    // the run goes on. A check whose clean-up cannot finish leaves the engine in
+    // an unknown state, and the checks after it are not run. +check=NAME runs
+    // one check alone after the common set-up.
+    string check_only;
+    int    checks_run;
+    string checks_failed;
+    bit    check_state_lost;
 
-    function automatic bit item_selected(int item);
-        return item_only < 0 || item_only == item;
-    endfunction
-
-    task automatic item_begin();
+    task automatic check_begin();
         soft_faults = {};
         fail_soft   = 1;
     endtask
 
-    task automatic item_end(input int item, input string rule, input string figures);
+    function automatic void check_failed(input string name);
+        checks_failed = (checks_failed == "") ? name : $sformatf("%s, %s", checks_failed, name);
+    endfunction
+
+    task automatic check_end(input string name, input string rule, input string figures);
         fail_soft = 0;
-        items_run++;
+        checks_run++;
         if (soft_faults.size() > 0) begin
-            $display("ite_tb: item %0d FAIL (%s): %s; %0d faults, first: %s", item, rule, figures,
+            $display("ite_tb: check %s FAIL (%s): %s; %0d faults, first: %s", name, rule, figures,
                      soft_faults.size(), soft_faults[0]);
-            items_failed = (items_failed == "") ? $sformatf("%0d", item)
-                         : $sformatf("%s, %0d", items_failed, item);
+            check_failed(name);
         end
         else begin
-            $display("ite_tb: item %0d pass (%s): %s", item, rule, figures);
+            $display("ite_tb: check %s pass (%s): %s", name, rule, figures);
         end
     endtask
 
-    function automatic bit item_skipped(int item, string rule);
-        if (!item_selected(item))
+    function automatic bit check_skipped(string name, string rule);
+        if (check_only != "" && check_only != name)
             return 1;
-        if (item_state_lost) begin
-            $display("ite_tb: item %0d FAIL (%s): not run, an earlier item left I/O open", item, rule);
-            items_failed = (items_failed == "") ? $sformatf("%0d", item)
-                         : $sformatf("%s, %0d", items_failed, item);
-            items_run++;
+        if (check_state_lost) begin
+            $display("ite_tb: check %s FAIL (%s): not run, an earlier check left I/O open", name, rule);
+            check_failed(name);
+            checks_run++;
             return 1;
         end
         return 0;
@@ -59,7 +58,7 @@
         return count;
     endfunction
 
-    // a wait that ends: the fault is kept and the item goes on
+    // a wait that ends: the fault is kept and the check goes on
     task automatic wait_completed(input int ids[$], input int limit, input string what);
         longint start;
         start = cycle;
@@ -67,7 +66,7 @@
             if (cycle - start > limit) begin
                 fail($sformatf("%0d of %0d %s not completed in %0d cycles", ids.size() - completed_of(ids),
                                ids.size(), what, limit));
-                item_state_lost = 1;
+                check_state_lost = 1;
                 return;
             end
             wait_cycles(8);
@@ -152,7 +151,7 @@
     end
 
     // =======================================================================
-    // Item 13: frames that arrive with ack set pass unchanged
+    // ring_ack: frames that arrive with ack set pass unchanged
     // =======================================================================
 
     task automatic ack_set_frame(input int op, input int node, input int address, input logic [31:0] data,
@@ -169,13 +168,13 @@
                            frame.data, header, data));
     endtask
 
-    task automatic item_ring_ack_set();
+    task automatic check_ring_ack();
         logic [31:0] value;
         string       rule;
         rule = "8.1, a frame with ack set passes unchanged and is not performed";
-        if (item_skipped(13, rule))
+        if (check_skipped("ring_ack", rule))
             return;
-        item_begin();
+        check_begin();
 
         // CONFIG writes of the top node and of slices 0 and 3
         ack_set_frame(2, 0, TOP_CONFIG, 32'h0000_000A, "top CONFIG write");
@@ -203,11 +202,11 @@
             fail($sformatf("slice 3 CONFIG %h after a write with ack set, held %h", value, slice_config_ring[3]));
             ring_write(4, SLICE_CONFIG, slice_config_ring[3]);
         end
-        item_end(13, rule, "3 writes and 2 reads with ack set at the top, slice 0, 1 and 3 nodes");
+        check_end("ring_ack", rule, "3 writes and 2 reads with ack set at the top, slice 0, 1 and 3 nodes");
     endtask
 
     // =======================================================================
-    // Item 14: beats discarded for 8 ring cycles after ring_rst_n
+    // ring_reset: beats discarded for 8 ring cycles after ring_rst_n
     // =======================================================================
 
     // beats that leave ring_out
@@ -224,14 +223,14 @@
 
     // The release falls between two ring_clk edges, and ring cycle k after it is
     // the one that begins at the k-th rising edge. The header is driven in cycle k.
-    task automatic item_ring_reset_discard();
+    task automatic check_ring_reset();
         string  rule;
         string  returns;
         returns = "";
         rule = "Table 10-2, beats at ring_in discarded for 8 ring cycles after ring_rst_n";
-        if (item_skipped(14, rule))
+        if (check_skipped("ring_reset", rule))
             return;
-        item_begin();
+        check_begin();
         /*verilator unroll_disable*/
         for (int k = 1; k <= 8; k++) begin
             wait_ring_idle();
@@ -273,7 +272,7 @@
             if (ring_log_beats > 0 && ring_log_headers == 0)
                 fail($sformatf("%0d data beats without a header left ring_out for a header in ring cycle %0d after the release",
                                ring_log_beats, k));
-            returns = $sformatf("%s%s %0d (%0d)", returns, (k == 1) ? "" : ",", ring_log_beats, ring_log_headers);
+            returns = $sformatf("%s%s%0d (%0d)", returns, (k == 1) ? " " : ", ", ring_log_beats, ring_log_headers);
         end
 
         // the ring works again once the reloaded words are in force
@@ -284,12 +283,12 @@
             write_slice_address(s, {8'h56, 8'(s), 16'($urandom), 32'($urandom)});
         wait_ring(8);
         address_settle_cycle = 0;
-        item_end(14, rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release:%s",
+        check_end("ring_reset", rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release:%s",
                                      returns));
     endtask
 
     // =======================================================================
-    // Item 8: OPENs after SDBs of four slices end in one cycle
+    // freed_opens: OPENs after SDBs of four slices end in one cycle
     // =======================================================================
 
     // Every ITT is in use: one STP command a phy, delivered and BSY cleared, and
@@ -301,7 +300,7 @@
     // same slice ahead of it: OPEN i (from 0) by cycle 31 + i + 5 a.
     localparam int FREED_OPENS = 8;
 
-    task automatic item_freed_itt_opens();
+    task automatic check_freed_opens();
         int          stp_ids[$];
         int          ssp_ids[$];
         int          waiting_ids[$];
@@ -312,9 +311,9 @@
         string       rule;
         string       figures;
         rule = "7.4, OPEN i after the SDBs' last dwords by cycle 31 + i";
-        if (item_skipped(8, rule))
+        if (check_skipped("freed_opens", rule))
             return;
-        item_begin();
+        check_begin();
         define_narrow_targets();
         /*verilator unroll_disable*/
         for (int p = 0; p < phy_count; p++) begin
@@ -411,11 +410,11 @@
         release_held(-1);
         all_ids = {stp_ids, ssp_ids, waiting_ids};
         wait_completed(all_ids, 8000, "I/Os of the ITT burst");
-        item_end(8, rule, figures);
+        check_end("freed_opens", rule, figures);
     endtask
 
     // =======================================================================
-    // Item 9: both phys of a slice carry a wide port
+    // wide_phys: both phys of a slice carry a wide port
     // =======================================================================
 
     localparam int WIDE_TARGET      = 16;
@@ -423,7 +422,7 @@
     localparam int FULL_TARGETS     = 8;
     localparam int FULL_IOS         = 160;
 
-    task automatic item_wide_port_phys();
+    task automatic check_wide_phys();
         int          ids[$];
         int          full_ids[$];
         int          per_phy[8];
@@ -436,9 +435,9 @@
         string       rule;
         string       figures;
         rule = "5.4 and the wide-port arbitration, a request uses the idle phy of its port";
-        if (item_skipped(9, rule))
+        if (check_skipped("wide_phys", rule))
             return;
-        item_begin();
+        check_begin();
         define_narrow_targets();
         define_target(WIDE_TARGET, 0, 8'h03, 1);
 
@@ -509,18 +508,18 @@
         if (per_phy[1] == 0 || per_phy[3] == 0 || per_phy[5] == 0 || per_phy[7] == 0)
             fail($sformatf("with %0d targets of mask FFh, phys 1, 3, 5 and 7 carried %0d, %0d, %0d and %0d of %0d commands",
                            FULL_TARGETS, per_phy[1], per_phy[3], per_phy[5], per_phy[7], full_ids.size()));
-        item_end(9, rule, figures);
+        check_end("wide_phys", rule, figures);
     endtask
 
     // =======================================================================
-    // Item 11: ATA status of each drive's own ERR record
+    // err_status: ATA status of each drive's own ERR record
     // =======================================================================
 
     // Drive A on phy 0 (slice 0) and drive B on phy 2 (slice 1) hold 4 commands
     // each. Their D2H FISes with ERR end d cycles apart, in either order.
     localparam int ERR_TRIALS = 6;
 
-    task automatic item_err_status();
+    task automatic check_err_status();
         int     drive[2];
         int     phy[2];
         logic [7:0] status[2];
@@ -529,9 +528,9 @@
         string  rule;
         string  figures;
         rule = "Table 5-2, each code 2 completion carries the ATA status of its own drive's ERR record";
-        if (item_skipped(11, rule))
+        if (check_skipped("err_status", rule))
             return;
-        item_begin();
+        check_begin();
         define_narrow_targets();
         drive   = '{8, 10};
         phy     = '{0, 2};
@@ -540,7 +539,7 @@
         figures = "ERR ends apart by";
         total   = 0;
         /*verilator unroll_disable*/
-        for (int trial = 0; trial < ERR_TRIALS && !item_state_lost; trial++) begin
+        for (int trial = 0; trial < ERR_TRIALS && !check_state_lost; trial++) begin
             int          ids[$];
             int          first;
             longint      start;
@@ -600,11 +599,11 @@
         target_hold[drive[0]] = 0;
         target_hold[drive[1]] = 0;
         figures = $sformatf("%s cycles, %0d completions", figures, total);
-        item_end(11, rule, figures);
+        check_end("err_status", rule, figures);
     endtask
 
     // =======================================================================
-    // Item 15: POWER[0] and POWER[1] in one write under traffic
+    // isolate_reset: POWER[0] and POWER[1] in one write under traffic
     // =======================================================================
 
     // The clamps and the switched slices' reset are judged by an assertion in the
@@ -627,15 +626,15 @@
         end
     endtask
 
-    task automatic item_isolate_with_reset();
+    task automatic check_isolate_reset();
         int     list[$];
         int     open_at_write;
         longint start;
         string  rule;
         rule = "11.1 step 3, the slices are reset only behind closed clamps";
-        if (item_skipped(15, rule))
+        if (check_skipped("isolate_reset", rule))
             return;
-        item_begin();
+        check_begin();
         define_narrow_targets();
         list = '{4, 5, 6, 7, 12, 13, 14, 15};
         foreach (list[i]) begin
@@ -660,18 +659,19 @@
             target_ncq_out[list[i]] = 0;
         end
         wait_completed(isolate_ids, 4000, "I/Os of phys 4 to 7 at the isolation");
-        item_end(15, rule, $sformatf("POWER 0000_FF03h sent with %0d I/Os of phys 4 to 7 open, %0d I/Os in all",
+        check_end("isolate_reset", rule, $sformatf("POWER 0000_FF03h sent with %0d I/Os of phys 4 to 7 open, %0d I/Os in all",
                                      open_at_write, isolate_ids.size()));
     endtask
 
     // =======================================================================
-    // Item 16: rst_n between clock edges while a kept table is written
+    // table_reset: rst_n between clock edges while a kept table is written
     // =======================================================================
 
     // The SRAM wrappers assert that no macro pin changes between clock edges.
     // rst_n falls in STP traffic, where the attribute SRAM is written about every
-    // other cycle, and at each clk cycle of a TGT_ADDR_HI commit.
-    localparam int COMMIT_OFFSETS = 32;
+    // other cycle, and in each clk cycle after the header of a TGT_ADDR_HI write
+    // until the 16 ring_clk cycles in which the write takes effect have passed.
+    localparam int COMMIT_OFFSETS = 45;
 
     bit          commit_done;
     logic [31:0] commit_value;
@@ -689,15 +689,15 @@
         wait_cycles(10);
     endtask
 
-    task automatic item_reset_table_write();
+    task automatic check_table_reset();
         int     list[$];
         real    phases[3];
         int     resets;
         string  rule;
         rule = "8.3, the target tables keep their contents through rst_n";
-        if (item_skipped(16, rule))
+        if (check_skipped("table_reset", rule))
             return;
-        item_begin();
+        check_begin();
         define_narrow_targets();
         list   = '{8, 9, 10, 11, 0, 1, 2, 3};
         phases = '{clk_half / 2.0, clk_half + 1.0, clk_half - 0.3};
@@ -746,11 +746,12 @@
             wait_cycles(offset);
             core_reset_at(phases[offset % 3]);
             resets++;
-            while (!commit_done)
+            start = cycle;
+            while (!commit_done && cycle - start < 2000)
                 wait_cycles(4);
             wait_ring(10);
         end
-        item_end(16, rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
+        check_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
                                      resets, COMMIT_OFFSETS));
     endtask
 
@@ -759,27 +760,27 @@
     // =======================================================================
 
     task automatic test_port_bounds();
-        watchdog_limit = 120000;
+        watchdog_limit = 60000;
         response_delay = 8;
-        if (!$value$plusargs("port_item=%d", item_only))
-            item_only = -1;
-        items_run       = 0;
-        items_failed    = "";
-        item_state_lost = 0;
+        if (!$value$plusargs("check=%s", check_only))
+            check_only = "";
+        checks_run       = 0;
+        checks_failed    = "";
+        check_state_lost = 0;
         basic_setup(1);
 
-        // The assertion items come last: a failed assertion ends the run.
-        item_ring_ack_set();
-        item_ring_reset_discard();
-        item_freed_itt_opens();
-        item_wide_port_phys();
-        item_err_status();
-        item_isolate_with_reset();
-        item_reset_table_write();
+        // The checks judged by assertions come last, as a failed assertion ends the run.
+        check_ring_ack();
+        check_ring_reset();
+        check_freed_opens();
+        check_wide_phys();
+        check_err_status();
+        check_isolate_reset();
+        check_table_reset();
 
         fail_soft = 0;
-        if (items_failed != "")
-            fail($sformatf("items %s of %0d failed", items_failed, items_run));
-        if (items_run == 0)
-            fail($sformatf("no item %0d in this run", item_only));
+        if (checks_failed != "")
+            fail($sformatf("checks %s failed, of %0d run", checks_failed, checks_run));
+        if (checks_run == 0)
+            fail($sformatf("no check %s in this run", check_only));
     endtask

@@ -43,29 +43,30 @@ module ite_sram_256x64 (
     // Checks
     // -----------------------------------------------------------------------
 
-    // The macro's functional pins change only at a rising edge of clk. A pin that
-    // changes between edges, as under an asynchronous clear, can fall inside the
-    // macro's setup or hold window and write a row other than the addressed one.
-    // A change while clk is high is at the edge if the edge process has not run yet
-    // in that time step or has just run in it. The check starts at the first edge,
-    // so the pins' first values after power-up pass.
+    // The macro's functional pins change only at a rising edge of clk, because a
+    // change between edges, as from an asynchronous clear, can fall inside its setup
+    // or hold window and write another row. A change with clk high is at the edge when
+    // it comes in the edge's time step, before or after the edge process has run there.
+    // The check starts at the eighth edge, so that a power-on reset that comes a few
+    // edges after the clock starts passes, while the macro's contents are undefined.
 `ifndef SYNTHESIS
     wire [74:0] pins = {en, en & we, en & ~we, addr, wdata};
-    realtime   edge_time = 0.0;
-    reg        edge_seen = 1'b0;
-    reg        low_seen  = 1'b0;
+    realtime   edge_time  = 0.0;
+    reg  [3:0] edge_count = 4'd0;
+    reg        low_seen   = 1'b0;
 
     always @(posedge clk) begin
         edge_time = $realtime;
-        edge_seen = 1'b1;
-        low_seen  = 1'b0;
+        if (edge_count != 4'd8)
+            edge_count = edge_count + 4'd1;
+        low_seen = 1'b0;
     end
 
     always @(negedge clk)
         low_seen = 1'b1;
 
     always @(pins)
-        assert (!edge_seen || (clk && (low_seen || $realtime == edge_time)));
+        assert (edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
 `endif
 
 endmodule

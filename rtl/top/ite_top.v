@@ -721,12 +721,12 @@ module ite_top (
     // =======================================================================
 
     // A switched slice's reset clears its output registers asynchronously, and the
-    // top's return registers capture those outputs at every edge, on a path that no
-    // timing check covers. The slice may therefore be in reset only while every
-    // clamp group of its outputs is closed. Test mode opens the clamps and hands the
-    // resets to the port, so the check holds outside test mode only. It is judged
-    // once a reset has been seen at a clock edge, because in gate-level simulation
-    // every register starts from a random value.
+    // top's registers capture those outputs at every edge on a path that no timing
+    // check covers. The slice may therefore be in reset only while every clamp group
+    // of its outputs is closed. Test mode opens the clamps, so the check holds outside
+    // test mode only. It is judged out of reset, and only once a reset has been seen
+    // at a clock edge, because in gate-level simulation every register starts from a
+    // random value, the reset synchronizer's too.
 `ifndef SYNTHESIS
     reg reset_seen = 1'b0;
 
