@@ -272,7 +272,8 @@
             if (ring_log_beats > 0 && ring_log_headers == 0)
                 fail($sformatf("%0d data beats without a header left ring_out for a header in ring cycle %0d after the release",
                                ring_log_beats, k));
-            returns = $sformatf("%s%s%0d (%0d)", returns, (k == 1) ? " " : ", ", ring_log_beats, ring_log_headers);
+            returns = (k == 1) ? $sformatf("%0d (%0d)", ring_log_beats, ring_log_headers)
+                    : $sformatf("%s, %0d (%0d)", returns, ring_log_beats, ring_log_headers);
         end
 
         // the ring works again once the reloaded words are in force
@@ -283,7 +284,7 @@
             write_slice_address(s, {8'h56, 8'(s), 16'($urandom), 32'($urandom)});
         wait_ring(8);
         address_settle_cycle = 0;
-        check_end("ring_reset", rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release:%s",
+        check_end("ring_reset", rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release: %s",
                                      returns));
     endtask
 
@@ -297,7 +298,8 @@
     // By section 7.4 each freed ITT is grantable by cycle 10 (9 for a status FIS,
     // one more for the other phy of the slice), grants come one a cycle, and an OPEN
     // follows within 20 cycles of its grant plus 5 for every request sent to the
-    // same slice ahead of it: OPEN i (from 0) by cycle 31 + i + 5 a.
+    // same slice ahead of it. OPEN i, counted from 0, is therefore due by cycle
+    // 31 + i, plus 5 for each earlier OPEN of its slice.
     localparam int FREED_OPENS = 8;
 
     task automatic check_freed_opens();
