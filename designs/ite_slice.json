@@ -89,7 +89,8 @@
    "+test=tags_full",
    "+test=stp_bsy",
    "+test=errors",
-   "+test=scan_mbist"
+   "+test=scan_mbist",
+   "+test=port_rules"
   ]
  },
  "spec": "doc/specification.rst",

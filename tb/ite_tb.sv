@@ -44,7 +44,17 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
+    // While a port-rule item runs, a failed check is noted for that item and
+    // the run goes on to the next item.
+    bit    item_running;
+    string item_fault;
+
     function automatic void fail(input string reason);
+        if (item_running) begin
+            if (item_fault == "")
+                item_fault = $sformatf("cycle %0d: %s", cycle, reason);
+            return;
+        end
         if (!finished) begin
             finished = 1;
             $display("BENCH FAIL test=%s cycle=%0d : %s", test_name, cycle, reason);
@@ -83,8 +93,10 @@ module ite_tb;
         ring_cycle <= ring_cycle + 1;
 
     always @(negedge clk)
-        if (cycle > watchdog_limit)
+        if (cycle > watchdog_limit) begin
+            item_running = 0;
             fail("watchdog: run did not finish");
+        end
 
     // =======================================================================
     // Design under test
@@ -177,6 +189,7 @@ module ite_tb;
     int          target_bsy_delay[TARGETS];
     int          target_answer_mode[TARGETS];
     bit          target_hold[TARGETS];
+    bit          target_d2h_hold[TARGETS];
     bit          target_busy[TARGETS];
     logic [31:0] target_ncq_out[TARGETS];
     int          target_ncq_io[TARGETS][32];
@@ -282,6 +295,9 @@ module ite_tb;
     int          io_frames[MAX_IO];
     int          io_last_itt[MAX_IO];
     int          io_cpl_itt[MAX_IO];
+    int          io_cpl_code[MAX_IO];
+    logic [7:0]  io_cpl_status[MAX_IO];
+    longint      io_cpl_cycle[MAX_IO];
     bit          io_itt_current[MAX_IO];
     int          io_last_phy[MAX_IO];
     int          io_answer_phy[MAX_IO];
@@ -554,8 +570,11 @@ module ite_tb;
             sense_checks.push_back('{slice: int'(expected.sense_slice),
                                      entry: int'(expected.sense_entry), io: id});
         end
-        io_state[id]   = IO_COMPLETED;
-        io_cpl_itt[id] = int'(got.itt);
+        io_state[id]      = IO_COMPLETED;
+        io_cpl_itt[id]    = int'(got.itt);
+        io_cpl_code[id]   = int'(got.code);
+        io_cpl_status[id] = got.status;
+        io_cpl_cycle[id]  = cycle;
         io_completed_count++;
         last_cpl_cycle = cycle;
     endtask
@@ -597,6 +616,7 @@ module ite_tb;
         bit          burst;
         logic [31:0] sactive;
         int          frame_type;
+        longint      delivered;
         logic [31:0] words[$];
     endclass
 
@@ -1266,7 +1286,10 @@ module ite_tb;
         frame.sactive     = 0;
         d2h_fis(frame.words, ATA_STATUS_GOOD, 8'h00);
         frame.due         = cycle + target_bsy_delay[target];
-        pending_frames.push_back(frame);
+        if (target_d2h_hold[target])
+            held_frames.push_back(frame);
+        else
+            pending_frames.push_back(frame);
 
         frame             = new();
         frame.target      = target;
@@ -1495,8 +1518,10 @@ module ite_tb;
                     burst_phys[p]       = 1'b1;
                     burst_first_phy     = p;
                 end
-                if (item.frame != null)
+                if (item.frame != null) begin
+                    item.frame.delivered = cycle;
                     inbound_delivered(item.frame, p);
+                end
             end
         end
         phy_rx_valid = rx_valid;
@@ -1791,6 +1816,7 @@ module ite_tb;
         target_bsy_delay[index]   = 4;
         target_answer_mode[index] = ANSWER_SAME;
         target_hold[index]        = 0;
+        target_d2h_hold[index]    = 0;
         write_target(index);
     endtask
 
@@ -2069,6 +2095,7 @@ module ite_tb;
                                       address: 64'h0, halted: 0};
             target_policy[t]      = POLICY_ACCEPT;
             target_hold[t]        = 0;
+            target_d2h_hold[t]    = 0;
             target_answer_mode[t] = ANSWER_SAME;
             target_delay[t]       = 24;
             target_bsy_delay[t]   = 4;
@@ -2107,6 +2134,7 @@ module ite_tb;
     // =======================================================================
 
     `include "ite_tb_tests.svh"
+    `include "ite_tb_port_rules.svh"
 
     initial begin
         init_bench();
@@ -2122,6 +2150,7 @@ module ite_tb;
             "stp_bsy":      test_stp_bsy();
             "errors":       test_errors();
             "scan_mbist":   test_scan_mbist();
+            "port_rules":   test_port_rules();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

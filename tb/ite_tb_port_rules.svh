@@ -1,0 +1,433 @@
+// ---------------------------------------------------------------------------
+// ite_tb_port_rules.svh : directed checks of completion and wait rules
+// ---------------------------------------------------------------------------
+
+    // =======================================================================
+    // Check control
+    // =======================================================================
+
+    int     check_count;
+    int     check_failures;
+    string  check_label;
+    string  check_verdict;
+    longint check_start;
+
+    task automatic check_begin(input string label);
+        check_label   = label;
+        check_verdict = "";
+        item_fault    = "";
+        check_start   = cycle;
+        item_running  = 1;
+    endtask
+
+    // A verdict of the check itself is printed ahead of a bench check that failed on the way
+    function automatic void check_fails(input string reason);
+        if (check_verdict == "")
+            check_verdict = $sformatf("cycle %0d: %s", cycle, reason);
+    endfunction
+
+    function automatic bit check_failed();
+        return check_verdict != "" || item_fault != "";
+    endfunction
+
+    task automatic check_end();
+        item_running = 0;
+        check_count++;
+        if (!check_failed()) begin
+            $display("CHECK %s cycles=%0d PASS", check_label, cycle - check_start);
+        end
+        else begin
+            check_failures++;
+            $display("CHECK %s cycles=%0d FAIL: %s", check_label, cycle - check_start,
+                     (check_verdict != "") ? check_verdict : item_fault);
+        end
+        restart_engine();
+    endtask
+
+    // Core reset alone, then all four slices powered: every check starts from an idle engine
+    task automatic restart_engine();
+        cpl_ready_percent = 100;
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        cpl_previous_stall = 0;
+        tx_previous_stall  = 8'h00;
+        lose_in_flight();
+        power_word        = TOP_POWER_RESET;
+        power_word_old    = TOP_POWER_RESET;
+        accept_delay      = 2;
+        ack_delay         = 2;
+        /*verilator unroll_disable*/
+        for (int t = 0; t < target_count; t++) begin
+            target_hold[t]     = 0;
+            target_d2h_hold[t] = 0;
+        end
+        wait_cycles(4);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_ring(40);
+        power_up_all();
+    endtask
+
+    // =======================================================================
+    // Helpers
+    // =======================================================================
+
+    function automatic int open_ios(int ids[$]);
+        int count;
+        count = 0;
+        foreach (ids[i])
+            if (io_state[ids[i]] != IO_COMPLETED)
+                count++;
+        return count;
+    endfunction
+
+    task automatic wait_ios(input int ids[$], input int limit, input string what);
+        longint start;
+        start = cycle;
+        while (open_ios(ids) > 0) begin
+            if (cycle - start > limit) begin
+                int first;
+                first = -1;
+                foreach (ids[i])
+                    if (first < 0 && io_state[ids[i]] != IO_COMPLETED)
+                        first = ids[i];
+                check_fails($sformatf("%0d of %0d I/O %s not completed in %0d cycles, first I/O %0d (target %0d, command frames %0d)",
+                                      open_ios(ids), ids.size(), what, limit, first, io_desc[first].target,
+                                      io_frames[first]));
+                return;
+            end
+            wait_cycles(8);
+        end
+    endtask
+
+    task automatic wait_delivered(input int ids[$], input int limit, input string what);
+        longint start;
+        int     waiting;
+        start = cycle;
+        do begin
+            waiting = 0;
+            foreach (ids[i])
+                if (!io_outstanding[ids[i]])
+                    waiting++;
+            if (waiting > 0 && cycle - start > limit) begin
+                check_fails($sformatf("%0d of %0d %s commands not delivered in %0d cycles", waiting,
+                                      ids.size(), what, limit));
+                return;
+            end
+            if (waiting > 0)
+                wait_cycles(8);
+        end while (waiting > 0);
+    endtask
+
+    // held frames of one kind of a target back to the link
+    task automatic release_kind(input int target, input int kind);
+        InboundFrame keep[$];
+        foreach (held_frames[i]) begin
+            if (held_frames[i].target == target && held_frames[i].kind == kind) begin
+                held_frames[i].due = cycle;
+                pending_frames.push_back(held_frames[i]);
+            end
+            else begin
+                keep.push_back(held_frames[i]);
+            end
+        end
+        held_frames = keep;
+    endtask
+
+    // One frame of a target on a chosen phy, in an inbound connection of its own, once
+    // the phy is idle. Its last dword passes 8 + frame length - 1 cycles after it starts.
+    task automatic send_inbound(input int phy, input InboundFrame frame);
+        logic [31:0] words[$];
+        longint      start;
+        start = cycle;
+        while (rx_active[phy] || conn_state[phy] != CONN_IDLE || tx_in_frame[phy] || events[phy].size() > 0) begin
+            if (cycle - start > 2000) begin
+                check_fails($sformatf("phy %0d not idle for an inbound frame of target %0d", phy, frame.target));
+                return;
+            end
+            wait_cycles(1);
+        end
+        frame.delivered = -1;
+        open_frame(words, 1'b0, targets[frame.target].stp, 8'(frame.target), slice_address[phy / 2],
+                   targets[frame.target].address);
+        push_words(phy, words, TYPE_OPEN, 1'b0, null);
+        push_words(phy, frame.words, targets[frame.target].stp ? TYPE_STP : TYPE_SSP, 1'b0, frame);
+        rx_active[phy]   = 1;
+        rx_closing[phy]  = 0;
+        rx_open_end[phy] = -1;
+        rx_target[phy]   = frame.target;
+    endtask
+
+    task automatic wait_frame_delivered(input InboundFrame frame, input int limit);
+        longint start;
+        start = cycle;
+        while (frame.delivered < 0) begin
+            if (cycle - start > limit) begin
+                check_fails($sformatf("inbound frame of target %0d not taken in %0d cycles", frame.target, limit));
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    function automatic InboundFrame error_sdb(int target);
+        InboundFrame frame;
+        frame         = make_frame(target, KIND_SDB, -1);
+        frame.status  = ATA_STATUS_ERROR;
+        frame.error   = ATA_ERROR_ABORT;
+        frame.sactive = 32'h0;
+        sdb_fis(frame.words, frame.status, frame.error, frame.sactive);
+        return frame;
+    endfunction
+
+    // =======================================================================
+    // POWER[1] alone, twice, then traffic on phy 4
+    // =======================================================================
+
+    localparam int POWER_TARGET = 60;
+
+    task automatic check_power_hold_credit();
+        int ids[$];
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2; i++) begin
+            write_power(32'h0000_FF02);
+            wait_cycles(200);
+            write_power(32'h0000_FF00);
+            wait_cycles(200);
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 30; i++)
+            ids.push_back(issue(POWER_TARGET));
+        wait_ios(ids, 3000, "to the target on phy 4 after two POWER[1] pulses");
+    endtask
+
+    // =======================================================================
+    // Retries while the request registers and record lanes are full
+    // =======================================================================
+
+    localparam int WIDE_SSP_TARGET = 61;
+    localparam int PHY0_SSP_TARGET = 62;
+
+    // An SSP target on phys 0 and 1 answers 6 commands with BUSY while a drive homed on
+    // phy 0 holds its first BSY clear, so its other commands fill the OPEN slots of
+    // slice 0 and the request registers.
+    task automatic check_busy_retry_stp();
+        int ssp_ids[$];
+        int stp_ids[$];
+        int all_ids[$];
+        int drive;
+        drive = 63;
+        define_target(drive, 1, 8'h01, 32);
+        target_hold[WIDE_SSP_TARGET] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) begin
+            int id;
+            id = new_io(WIDE_SSP_TARGET, $urandom_range(0, 255));
+            io_busy_left[id] = 1;
+            submit(id);
+            ssp_ids.push_back(id);
+        end
+        wait_delivered(ssp_ids, 2000, "SSP");
+        if (check_verdict != "")
+            return;
+
+        target_hold[drive]     = 1;
+        target_d2h_hold[drive] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 30; i++)
+            stp_ids.push_back(issue(drive));
+        wait_cycles(600);
+        if (outstanding_count() != 7)
+            check_fails($sformatf("%0d commands delivered before the BUSY answers, expected 7", outstanding_count()));
+
+        target_hold[WIDE_SSP_TARGET] = 0;
+        release_held(WIDE_SSP_TARGET);
+        wait_cycles(300);
+        target_d2h_hold[drive] = 0;
+        release_kind(drive, KIND_D2H);
+        wait_cycles(300);
+        target_hold[drive] = 0;
+        release_held(drive);
+        all_ids = ssp_ids;
+        foreach (stp_ids[i])
+            all_ids.push_back(stp_ids[i]);
+        wait_ios(all_ids, 6000, "after the BUSY answers and the BSY clear");
+    endtask
+
+    // 76 descriptors to one SSP target on phy 0: all 64 ITTs of slice 0 await their
+    // responses and more requests for the slice wait. The first 14 answers are BUSY.
+    task automatic check_busy_retry_tags();
+        int ids[$];
+        int busy;
+        target_hold[PHY0_SSP_TARGET] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 76; i++)
+            ids.push_back(issue(PHY0_SSP_TARGET));
+        begin
+            longint start;
+            start = cycle;
+            while (outstanding_count() < 64) begin
+                if (cycle - start > 4000) begin
+                    check_fails($sformatf("only %0d commands delivered, expected 64", outstanding_count()));
+                    return;
+                end
+                wait_cycles(8);
+            end
+        end
+        wait_cycles(200);
+
+        // answers leave in the order held, so the first 14 are made BUSY
+        busy = 0;
+        foreach (held_frames[i])
+            if (held_frames[i].kind == KIND_RESPONSE && busy < 14) begin
+                held_frames[i].busy = 1;
+                io_busy_planned[held_frames[i].io] = 1;
+                busy++;
+            end
+        target_hold[PHY0_SSP_TARGET] = 0;
+        release_held(PHY0_SSP_TARGET);
+        wait_ios(ids, 6000, "after 14 BUSY answers with every ITT of slice 0 in use");
+    endtask
+
+    // =======================================================================
+    // SDB of one command before the ERR of the next, records held back
+    // =======================================================================
+
+    localparam int HOLD_SSP_FIRST = 64;
+
+    task automatic check_sdb_before_err();
+        int          drive;
+        int          first;
+        int          second;
+        int          fillers[$];
+        InboundFrame sdb;
+        InboundFrame d2h;
+        longint      start;
+        drive = 68;
+        define_target(drive, 1, 8'h82, 8);
+        target_hold[drive] = 1;
+        first = issue(drive);
+        start = cycle;
+        while (!io_outstanding[first] || target_busy[drive]) begin
+            if (cycle - start > 2000) begin
+                check_fails("first command not delivered with its BSY clear");
+                return;
+            end
+            wait_cycles(4);
+        end
+        target_d2h_hold[drive] = 1;
+        second = issue(drive);
+        start = cycle;
+        while (!io_outstanding[second]) begin
+            if (cycle - start > 2000) begin
+                check_fails("second command not delivered");
+                return;
+            end
+            wait_cycles(4);
+        end
+
+        // the first command's SDB is kept, the drive's other answers are replaced
+        sdb = null;
+        foreach (held_frames[i])
+            if (held_frames[i].kind == KIND_SDB && held_frames[i].io == first)
+                sdb = held_frames[i];
+        if (sdb == null) begin
+            check_fails("no held SDB of the first command");
+            return;
+        end
+        drop_held(drive);
+        sdb_fis(sdb.words, sdb.status, sdb.error, sdb.sactive);
+        io_ncq_error[second]  = 1;
+        io_ncq_status[second] = ATA_STATUS_ERROR;
+
+        // 40 SSP answers on slices 1 and 2 that the host does not take: the top holds
+        // back the records of every slice
+        cpl_ready_percent = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 40; i++)
+            fillers.push_back(issue(HOLD_SSP_FIRST + i % 2));
+        begin
+            int answered;
+            int previous;
+            int still;
+            previous = -1;
+            still    = 0;
+            while (still < 200) begin
+                answered = 0;
+                foreach (fillers[i])
+                    if (io_answered[fillers[i]])
+                        answered++;
+                still    = (answered == previous && answered > 0) ? still + 8 : 0;
+                previous = answered;
+                wait_cycles(8);
+            end
+            if (answered < 20)
+                check_fails($sformatf("only %0d of 40 SSP commands answered", answered));
+        end
+
+        // SDB ends at phy 7, the ERR D2H 43 cycles later at phy 1
+        send_inbound(7, sdb);
+        wait_frame_delivered(sdb, 500);
+        if (check_verdict != "")
+            return;
+        d2h = make_frame(drive, KIND_D2H, -1);
+        d2h.status = ATA_STATUS_ERROR;
+        d2h.error  = ATA_ERROR_ABORT;
+        d2h_fis(d2h.words, d2h.status, d2h.error);
+        while (cycle < sdb.delivered + 43 - 13)
+            wait_cycles(1);
+        send_inbound(1, d2h);
+        wait_frame_delivered(d2h, 500);
+        if (check_verdict != "")
+            return;
+        wait_cycles(100);
+        cpl_ready_percent = 100;
+        fillers.push_back(first);
+        fillers.push_back(second);
+        wait_ios(fillers, 3000, "with the SDB and the ERR D2H");
+        if (open_ios(fillers) > 0)
+            return;
+        if (io_cpl_code[first] != CODE_GOOD)
+            check_fails($sformatf("command completed by the SDB %0d cycles before the ERR: code %0d status %h, expected code 0",
+                                  d2h.delivered - sdb.delivered, io_cpl_code[first], io_cpl_status[first]));
+        if (io_cpl_code[second] != CODE_ATA || io_cpl_status[second] != ATA_STATUS_ERROR)
+            check_fails($sformatf("command failed by the ERR: code %0d status %h, expected code 2 status 41h",
+                                  io_cpl_code[second], io_cpl_status[second]));
+    endtask
+
+    // =======================================================================
+    // Initial setup and order of the checks
+    // =======================================================================
+
+    task automatic test_port_rules();
+        watchdog_limit = 60000;
+        response_delay = 12;
+        basic_setup(1);
+        define_target(POWER_TARGET, 0, 8'h10, 1);
+        define_target(WIDE_SSP_TARGET, 0, 8'h03, 1);
+        define_target(PHY0_SSP_TARGET, 0, 8'h01, 1);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2; i++)
+            define_target(HOLD_SSP_FIRST + i, 0, 8'(1 << (2 + 2 * i)), 1);
+
+        check_begin("power_hold_credit");
+        check_power_hold_credit();
+        check_end();
+
+        check_begin("busy_retry case=stp_hold");
+        check_busy_retry_stp();
+        check_end();
+
+        check_begin("busy_retry case=all_tags");
+        check_busy_retry_tags();
+        check_end();
+
+        check_begin("sdb_before_err");
+        check_sdb_before_err();
+        check_end();
+
+        $display("ite_tb: %0d of %0d checks passed", check_count - check_failures, check_count);
+        if (check_failures > 0)
+            fail($sformatf("%0d of %0d checks failed", check_failures, check_count));
+    endtask
