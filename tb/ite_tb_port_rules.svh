@@ -397,6 +397,187 @@
     endtask
 
     // =======================================================================
+    // Bounded waits for the OPEN of one phy
+    // =======================================================================
+
+    // Most cycles from a descriptor's acceptance to its command frame: 32 to its
+    // request at the slice (5.4), 20 from the grant to the OPEN (7.4), and for each
+    // request sent to the slice ahead of it 5 cycles (7.4) and that request's exchange
+    // at the link. At most OPEN_SLOTS_MAX - 1 requests are ahead in the slice. One
+    // exchange with this link model takes under 100 cycles: OPEN, frame, answer and
+    // close, the drive's D2H and SDB connections, the 9-cycle STP record path (7.4)
+    // and the next 20-cycle OPEN budget.
+    localparam int EXCHANGE_CYCLES = 100;
+    localparam int WAIT_BOUND      = QUEUE_LATENCY + GRANT_TO_OPEN
+                                   + (OPEN_SLOTS_MAX - 1) * (REQUEST_BEATS + EXCHANGE_CYCLES);
+
+    function automatic void check_wait_bound(int ids[$]);
+        foreach (ids[i]) begin
+            int id;
+            id = ids[i];
+            if (io_state[id] != IO_QUEUED && io_frames[id] == 0 && cycle - io_accept_cycle[id] > WAIT_BOUND) begin
+                int later;
+                later = 0;
+                foreach (ids[j])
+                    if (ids[j] > id && io_frames[ids[j]] > 0)
+                        later++;
+                check_fails($sformatf("I/O %0d to target %0d accepted at cycle %0d not sent after %0d cycles while %0d later I/O were sent, bound %0d",
+                                      id, io_desc[id].target, io_accept_cycle[id], cycle - io_accept_cycle[id],
+                                      later, WAIT_BOUND));
+                return;
+            end
+        end
+    endfunction
+
+    task automatic wait_bounded(input int ids[$], input int limit, input string what);
+        longint start;
+        start = cycle;
+        while (open_ios(ids) > 0 && check_verdict == "") begin
+            check_wait_bound(ids);
+            if (cycle - start > limit)
+                check_fails($sformatf("%0d of %0d I/O %s not completed in %0d cycles", open_ios(ids), ids.size(),
+                                      what, limit));
+            wait_cycles(4);
+        end
+    endtask
+
+    // One drive homed on phy 0, depth 32, answering each FIS at once with its D2H and
+    // SDB, and a window of I/O kept outstanding
+    task automatic check_open_wait_drive(input int window, input int total);
+        int drive;
+        int ids[$];
+        drive = 69;
+        define_target(drive, 1, 8'h01, 32);
+        target_bsy_delay[drive] = 1;
+        target_delay[drive]     = 2;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < total && check_verdict == ""; i++) begin
+            while (in_flight() >= window && check_verdict == "") begin
+                check_wait_bound(ids);
+                wait_cycles(2);
+            end
+            if (check_verdict == "")
+                ids.push_back(issue(drive));
+        end
+        wait_bounded(ids, 4000, "to the drive");
+    endtask
+
+    // One I/O to a second target of phy 0 while an SSP target there keeps a window
+    // of I/O outstanding and answers at once
+    task automatic check_open_wait_second(input int window);
+        int busy_target;
+        int other;
+        int ids[$];
+        int probe;
+        busy_target = PHY0_SSP_TARGET;
+        other       = 70;
+        define_target(other, 0, 8'h01, 1);
+        target_delay[busy_target] = 1;
+        probe = -1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 400 && check_verdict == ""; i++) begin
+            while (in_flight() >= window && check_verdict == "") begin
+                check_wait_bound(ids);
+                wait_cycles(2);
+            end
+            if (check_verdict != "")
+                break;
+            ids.push_back(issue(busy_target));
+            if (i == 20) begin
+                probe = issue(other);
+                ids.push_back(probe);
+            end
+            if (probe >= 0 && io_state[probe] == IO_COMPLETED)
+                break;
+        end
+        wait_bounded(ids, 4000, "of the two targets");
+        target_delay[busy_target] = response_delay;
+    endtask
+
+    // =======================================================================
+    // ERR records of three drives held back and released together
+    // =======================================================================
+
+    localparam int FILL_SSP_FIRST = 73;
+
+    // Drives 0 and 1 are reachable only through phy 2, drive 2 only through phy 0. Their
+    // ERR FISes arrive while the host takes no completion and the top holds back the
+    // records, so slices 0 and 1 send them in the same cycle once the host takes
+    // completions again, and slice 1 sends its second one a cycle later.
+    task automatic check_err_halts(input int commands);
+        int          drives[3];
+        int          phys[3];
+        int          ids[$];
+        int          fillers[$];
+        int          probes[$];
+        InboundFrame errors[3];
+        longint      start;
+        drives = '{71, 72, 76};
+        phys   = '{2, 2, 0};
+        foreach (drives[d]) begin
+            define_target(drives[d], 1, 8'(1 << phys[d]), 32);
+            target_hold[drives[d]] = 1;
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3 * commands; i++)
+            ids.push_back(issue(drives[i % 3]));
+        wait_delivered(ids, 4000, "STP");
+        start = cycle;
+        while (target_busy[drives[0]] || target_busy[drives[1]] || target_busy[drives[2]]) begin
+            if (cycle - start > 1000) begin
+                check_fails("drives still busy after their last command");
+                break;
+            end
+            wait_cycles(4);
+        end
+        if (check_verdict != "")
+            return;
+
+        // SSP answers on slices 2 and 3 fill the completion FIFO and the record lanes
+        cpl_ready_percent = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 40; i++)
+            fillers.push_back(issue(FILL_SSP_FIRST + i % 2));
+        wait_cycles(600);
+
+        // the drives' ERR FISes, while the records are held
+        foreach (drives[d]) begin
+            drop_held(drives[d]);
+            target_ncq_out[drives[d]] = 0;
+            target_busy[drives[d]]    = 0;
+        end
+        foreach (ids[i]) begin
+            io_ncq_error[ids[i]]  = 1;
+            io_ncq_status[ids[i]] = ATA_STATUS_ERROR;
+        end
+        foreach (drives[d]) begin
+            errors[d] = error_sdb(drives[d]);
+            send_inbound(phys[d], errors[d]);
+            wait_frame_delivered(errors[d], 1000);
+        end
+        if (check_verdict != "")
+            return;
+        wait_cycles(100);
+        cpl_ready_percent = 100;
+        foreach (fillers[i])
+            ids.push_back(fillers[i]);
+        wait_ios(ids, 4000, "after the ERR FISes");
+        if (open_ios(ids) > 0)
+            return;
+
+        // every drive halted: a new I/O to each completes in dispatch with code 6
+        foreach (drives[d]) begin
+            targets[drives[d]].halted = 1;
+            probes.push_back(issue(drives[d]));
+        end
+        wait_ios(probes, 2000, "to the halted drives");
+        foreach (drives[d])
+            if (io_state[probes[d]] == IO_COMPLETED && io_cpl_code[probes[d]] != CODE_HALTED)
+                check_fails($sformatf("target %0d not halted: new I/O completed with code %0d after %0d command frames",
+                                      drives[d], io_cpl_code[probes[d]], io_frames[probes[d]]));
+    endtask
+
+    // =======================================================================
     // Initial setup and order of the checks
     // =======================================================================
 
@@ -408,8 +589,10 @@
         define_target(WIDE_SSP_TARGET, 0, 8'h03, 1);
         define_target(PHY0_SSP_TARGET, 0, 8'h01, 1);
         /*verilator unroll_disable*/
-        for (int i = 0; i < 2; i++)
+        for (int i = 0; i < 2; i++) begin
             define_target(HOLD_SSP_FIRST + i, 0, 8'(1 << (2 + 2 * i)), 1);
+            define_target(FILL_SSP_FIRST + i, 0, 8'(1 << (4 + 2 * i)), 1);
+        end
 
         check_begin("power_hold_credit");
         check_power_hold_credit();
@@ -427,7 +610,21 @@
         check_sdb_before_err();
         check_end();
 
+        check_begin("open_wait case=drive");
+        check_open_wait_drive(4, 60);
+        check_end();
+
+        check_begin("open_wait case=second_target");
+        check_open_wait_second(6);
+        check_end();
+
+        // An RTL assertion that stops the run may fire here, so this check comes last
+        check_begin("err_halts");
+        check_err_halts(6);
+        check_end();
+
         $display("ite_tb: %0d of %0d checks passed", check_count - check_failures, check_count);
         if (check_failures > 0)
             fail($sformatf("%0d of %0d checks failed", check_failures, check_count));
     endtask
+
