@@ -46,13 +46,13 @@ module ite_tb;
 
     // While a port-rule item runs, a failed check is noted for that item and
     // the run goes on to the next item.
-    bit    item_running;
-    string item_fault;
+    bit    check_running;
+    string bench_fault;
 
     function automatic void fail(input string reason);
-        if (item_running) begin
-            if (item_fault == "")
-                item_fault = $sformatf("cycle %0d: %s", cycle, reason);
+        if (check_running) begin
+            if (bench_fault == "")
+                bench_fault = $sformatf("cycle %0d: %s", cycle, reason);
             return;
         end
         if (!finished) begin
@@ -94,7 +94,7 @@ module ite_tb;
 
     always @(negedge clk)
         if (cycle > watchdog_limit) begin
-            item_running = 0;
+            check_running = 0;
             fail("watchdog: run did not finish");
         end
 
