@@ -604,6 +604,13 @@ with the runs and in the README, not here.
                  all four slices unloaded alike after both resets, the slices' clk chains
                  unloaded 64 idle cycles after both resets and compared in pairs (slice 0
                  with 1, 2 with 3), and MBIST with done and fail
+   port_rules    checks that each start from an idle engine after a core reset and print a
+                 ``CHECK`` line: POWER[1] set and cleared twice, then 30 I/O on phy 4; BUSY
+                 answers while a drive holds its BSY clear and while all 64 ITTs of slice 0
+                 are in use; an SDB at phy 7 43 cycles ahead of an ERR D2H at phy 1 with the
+                 records held back; the wait of each command on a busy phy, from acceptance
+                 to its frame, within 1207 cycles; ERR records of three drives held back and
+                 released together, after which every drive is halted
    command_gap   slice testbench: one SSP connection with ``phy_tx_ready`` high and six
                  command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
                  cycles before the cycle of the previous frame's CRC dword, and the next SOF
