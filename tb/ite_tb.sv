@@ -44,8 +44,8 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
-    // While a port-rule item runs, a failed check is noted for that item and
-    // the run goes on to the next item.
+    // While a check of the port_rules run is under way, a failed bench check is
+    // noted for it and the run goes on to the next check.
     bit    check_running;
     string bench_fault;
 

@@ -44,7 +44,7 @@
         restart_engine();
     endtask
 
-    // Core reset alone, then all four slices powered: every check starts from an idle engine
+    // Every check starts from an idle engine after a core reset alone, with all four slices powered
     task automatic restart_engine();
         cpl_ready_percent = 100;
         @(posedge clk);
@@ -563,14 +563,16 @@
         if (open_ios(ids) > 0)
             return;
 
-        // every drive halted: a new I/O to each completes in dispatch with code 6
+        // every drive halted, so a later I/O to each completes in dispatch with code 6
+        wait_cycles(100);
         foreach (drives[d]) begin
             targets[drives[d]].halted = 1;
             probes.push_back(issue(drives[d]));
         end
         wait_ios(probes, 2000, "to the halted drives");
         foreach (drives[d])
-            if (io_state[probes[d]] == IO_COMPLETED && io_cpl_code[probes[d]] != CODE_HALTED)
+            if (io_state[probes[d]] == IO_COMPLETED
+                && (io_cpl_code[probes[d]] != CODE_HALTED || io_frames[probes[d]] > 0))
                 check_fails($sformatf("target %0d not halted: new I/O completed with code %0d after %0d command frames",
                                       drives[d], io_cpl_code[probes[d]], io_frames[probes[d]]));
     endtask
