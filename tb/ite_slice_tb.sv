@@ -1288,7 +1288,7 @@ module ite_slice_tb;
         if (r.open_offer < 0 && open_offer_last[0] > r.first_beat && open_target_last[0] == r.target)
             r.open_offer = open_offer_last[0];
         if (r.open_offer < 0 || when < r.open_offer)
-            return "B queued";
+            return "B's OPEN not yet offered";
         if (r.accepted < 0 || when < r.accepted)
             return "B's OPEN under way";
         if (r.frame_pass < 0 || when <= r.frame_pass)
@@ -1645,7 +1645,7 @@ module ite_slice_tb;
                     tick();
                 repeat (20) tick();
                 if (records.size() != first_after + 1 || records[$].data[9:2] != 8'h53)
-                    protocol_error($sformatf("%0d records for one status FIS after the abort", records.size() - first_after));
+                    protocol_error($sformatf("%0d records for one status FIS after the abort (last %h)", records.size() - first_after, records[$].data));
                 check($sformatf("req_abort for %0d cycles, req_rec_hold falling in its cycle %0d",
                                           length, hold_fall), ok, detail);
             end
