@@ -564,53 +564,85 @@ sized from the synthesized areas, not from the first estimates of section 7.
 The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
 The top-level testbench is written from the specification, not from the RTL, and checks
 every completion against the reference model. A slice is tested where it stands in the
-top's testbench. The slice's own testbench (``ite_slice_gap_tb``) adds the command gap at
-request phases that the top cannot place to the cycle. It is an extra bench of the slice's
-sign-off configuration, so the sign-off coverage and mutant checks run it and the bench
-check does not. Table 10-1 lists the runs of both testbenches. Their results are recorded
-with the runs and in the README, not here.
+top's testbench. The slice has two testbenches of its own, for cases that the top cannot
+place to the cycle. ``ite_slice_gap_tb`` adds the command gap at each request phase, and
+``ite_slice_tb`` checks port rules of the slice alone: ERR and BSY clear lanes against a
+command under way, waits under load, ``req_abort``, and ring frames. Both are extra benches
+of the slice's sign-off configuration, so the sign-off coverage and mutant checks run them
+and the bench check does not. Table 10-1 lists the runs of all three testbenches. Their
+results are recorded with the runs and in the README, not here.
 
 .. table:: Table 10-1. Testbench runs
 
-   ============  =============================================================================
-   Run           Covers
-   ============  =============================================================================
-   workload      all eight phys at full command and response rate; prints
-                 ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
-                 ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
-   wide_port     wide-port targets answering on another phy or slice, SSP and STP; under
-                 steady load to one wide-port target, no I/O is sent while one accepted
-                 more than 32 I/Os before it still waits
-   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask; the first
-                 command of each slice within 31 cycles of the last dword (10-cycle budget,
-                 second phy, 20 cycles from grant to OPEN) and every reused ITT within its
-                 bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
-   ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
-   resets        each reset alone in mid-traffic, after odd and even write counts, with an
-                 access in the first cycle after each reset ends; repeated ring resets at
-                 different phases, each followed by a sense-data read of reloaded words
-   power_cycle   power-down with drain and with a forced abort, release, power-up and resume,
-                 through ring accesses alone with every ring response checked
-   tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries; the
-                 last free ITT of slice 2 taken by a waiting request while its completion is
-                 still owed
-   stp_bsy       queued commands to one STP target with the link model enforcing BSY
-   errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
-                 held and released, dropped records; a reject in the last OPEN slot of a
-                 full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
-                 slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
-                 data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
-   scan_mbist    scan shift of a random pattern through every chain, the ring chains of
-                 all four slices unloaded alike after both resets, the slices' clk chains
-                 unloaded 64 idle cycles after both resets and compared in pairs (slice 0
-                 with 1, 2 with 3), and MBIST with done and fail
-   command_gap   slice testbench: one SSP connection with ``phy_tx_ready`` high and six
-                 command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
-                 cycles before the cycle of the previous frame's CRC dword, and the next SOF
-                 must come in the cycle after that dword, or one cycle later in the last
-                 case. OPEN and command frames are compared dword by dword with the
-                 reference model, with the sent reports and credits
-   ============  =============================================================================
+   =============  =============================================================================
+   Run            Covers
+   =============  =============================================================================
+   workload       all eight phys at full command and response rate; prints
+                  ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
+                  ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
+   wide_port      wide-port targets answering on another phy or slice, SSP and STP; under
+                  steady load to one wide-port target, no I/O is sent while one accepted
+                  more than 32 I/Os before it still waits
+   burst_return   all eight phys finishing in one cycle, a 32-bit SActive mask; the first
+                  command of each slice within 31 cycles of the last dword (10-cycle budget,
+                  second phy, 20 cycles from grant to OPEN) and every reused ITT within its
+                  bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
+   ncq_frame      back-to-back dispatches and frees to one SATA target; pending-free table full
+   resets         each reset alone in mid-traffic, after odd and even write counts, with an
+                  access in the first cycle after each reset ends; repeated ring resets at
+                  different phases, each followed by a sense-data read of reloaded words
+   power_cycle    power-down with drain and with a forced abort, release, power-up and resume,
+                  through ring accesses alone with every ring response checked
+   tags_full      all 256 ITTs in use, one free ITT per slice, ITT reuse with retries; the
+                  last free ITT of slice 2 taken by a waiting request while its completion is
+                  still owed
+   stp_bsy        queued commands to one STP target with the link model enforcing BSY
+   errors         OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
+                  held and released, dropped records; a reject in the last OPEN slot of a
+                  full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
+                  slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
+                  data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
+   scan_mbist     scan shift of a random pattern through every chain, the ring chains of
+                  all four slices unloaded alike after both resets, the slices' clk chains
+                  unloaded 64 idle cycles after both resets and compared in pairs (slice 0
+                  with 1, 2 with 3), and MBIST with done and fail
+   command_gap    slice testbench: one SSP connection with ``phy_tx_ready`` high and six
+                  command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
+                  cycles before the cycle of the previous frame's CRC dword, and the next SOF
+                  must come in the cycle after that dword, or one cycle later in the last
+                  case. OPEN and command frames are compared dword by dword with the
+                  reference model, with the sent reports and credits
+   err_lane       slice testbench: an ERR lane for an STP target in each cycle from the BSY
+                  clear that releases command B to 6 cycles after B's sent report, on each
+                  lane, with and without BSY clear. B and the delivered command A must be in
+                  ``ret_failed_mask`` two cycles after the lane, and every OPEN-slot credit
+                  must come back
+   bsy_clear      slice testbench: a further BSY clear from 8 cycles before to 1 cycle after
+                  the cycle in which the last dword of command B's FIS passes, with
+                  ``phy_tx_ready`` high and with the CRC dword held. Command C may be opened
+                  only after a BSY clear that came after that cycle
+   open_wait      slice testbench: a SATA drive with 4, 8 and 12 commands outstanding, and an
+                  SSP target with 3 to 12 outstanding beside one I/O to a second SSP or SATA
+                  target on the same phy. Each request's OPEN, or its frame in an open
+                  connection, must come within 20 cycles of its first beat plus, for each
+                  request ahead in the slice, 5 cycles, its time on the link, a 16-cycle idle
+                  connection and 20 cycles
+   abort_record   slice testbench: ``req_abort`` for 2 to 30 cycles while ``req_rec_hold``
+                  holds back the records of two status FISes, the hold falling in the first or
+                  the last cycle of the abort. No record may appear, and a status FIS after the
+                  abort gives its record
+   abort_close    slice testbench: ``req_abort`` rising from 3 cycles before to 2 cycles after
+                  the cycle in which the last dword of a held OPEN passes, with event 1 from 1
+                  to 6 cycles after that cycle. An accepted connection must be closed while
+                  ``req_abort`` is high, and no frame may be sent
+   sense_release  slice testbench: all eight sense entries held, then SENSE_RELEASE writes of
+                  entries 0 to 2 and of all eight, their headers 3, 4, 5, 6, 8 and 16 ring
+                  cycles apart. Exactly the entries whose writes returned with ack set must be
+                  freed
+   ring_ack       slice testbench: CONFIG, SAS_ADDR_HI and SENSE_RELEASE writes and ID and
+                  CONFIG reads that reach the slice node with ack set must pass unchanged, and
+                  writes with ack clear must be performed
+   =============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message
 level, and the dispatch and return pipeline cycle by cycle. Their sizes, what they leave
