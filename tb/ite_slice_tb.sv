@@ -589,6 +589,17 @@ module ite_slice_tb;
         // an offered dword stays until it passes
         if (tx_waiting[phy] && (!valid || now !== tx_held[phy]) && !abort_window())
             protocol_error($sformatf("phy %0d dword withdrawn or changed before it passed", phy));
+
+        // A frame cut by the abort is dropped, and the link layer closes
+        if (abort_window() && !valid && (tx_in_frame[phy] || tx_waiting[phy])) begin
+            tx_in_frame[phy]    = 0;
+            tx_offer[phy]       = -1;
+            tx_eof_offered[phy] = 0;
+            if (conn_state[phy] != CONN_CLOSING)
+                void'(post_event(phy, EV_CLOSED, cycle + close_delay[phy]));
+            if (conn_state[phy] != CONN_IDLE)
+                conn_state[phy] = CONN_CLOSING;
+        end
         tx_waiting[phy] = valid && !ready;
         tx_held[phy]    = now;
 
