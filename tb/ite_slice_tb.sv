@@ -229,7 +229,6 @@ module ite_slice_tb;
     int       beat_slot;
     int       beat_index;
     int       credits;
-    int       requests_in;
 
     function automatic logic [63:0] destination(input logic [7:0] target);
         return 64'h5000C500_12340000 | {56'h0, target};
@@ -319,7 +318,6 @@ module ite_slice_tb;
         requests[slot].first_beat = cycle;
         requests[slot].ahead      = ahead;
         requests[slot].allowed    = allowed;
-        requests_in++;
     endfunction
 
     // =======================================================================
@@ -1041,7 +1039,6 @@ module ite_slice_tb;
         beat_index    = 0;
         credits       = 0;
         credit_total  = 0;
-        requests_in   = 0;
         records       = {};
         freed_log     = {};
         abort_seen    = 0;
