@@ -229,7 +229,6 @@ module ite_slice_tb;
     int       beat_slot;
     int       beat_index;
     int       credits;
-    int       requests_in;
 
     function automatic logic [63:0] destination(input logic [7:0] target);
         return 64'h5000C500_12340000 | {56'h0, target};
@@ -319,7 +318,6 @@ module ite_slice_tb;
         requests[slot].first_beat = cycle;
         requests[slot].ahead      = ahead;
         requests[slot].allowed    = allowed;
-        requests_in++;
     endfunction
 
     // =======================================================================
@@ -589,6 +587,17 @@ module ite_slice_tb;
         // an offered dword stays until it passes
         if (tx_waiting[phy] && (!valid || now !== tx_held[phy]) && !abort_window())
             protocol_error($sformatf("phy %0d dword withdrawn or changed before it passed", phy));
+
+        // A frame cut by the abort is dropped, and the link layer closes
+        if (abort_window() && !valid && (tx_in_frame[phy] || tx_waiting[phy])) begin
+            tx_in_frame[phy]    = 0;
+            tx_offer[phy]       = -1;
+            tx_eof_offered[phy] = 0;
+            if (conn_state[phy] != CONN_CLOSING)
+                void'(post_event(phy, EV_CLOSED, cycle + close_delay[phy]));
+            if (conn_state[phy] != CONN_IDLE)
+                conn_state[phy] = CONN_CLOSING;
+        end
         tx_waiting[phy] = valid && !ready;
         tx_held[phy]    = now;
 
@@ -1030,7 +1039,6 @@ module ite_slice_tb;
         beat_index    = 0;
         credits       = 0;
         credit_total  = 0;
-        requests_in   = 0;
         records       = {};
         freed_log     = {};
         abort_seen    = 0;
@@ -1288,7 +1296,7 @@ module ite_slice_tb;
         if (r.open_offer < 0 && open_offer_last[0] > r.first_beat && open_target_last[0] == r.target)
             r.open_offer = open_offer_last[0];
         if (r.open_offer < 0 || when < r.open_offer)
-            return "B queued";
+            return "B's OPEN not yet offered";
         if (r.accepted < 0 || when < r.accepted)
             return "B's OPEN under way";
         if (r.frame_pass < 0 || when <= r.frame_pass)
@@ -1645,7 +1653,7 @@ module ite_slice_tb;
                     tick();
                 repeat (20) tick();
                 if (records.size() != first_after + 1 || records[$].data[9:2] != 8'h53)
-                    protocol_error($sformatf("%0d records for one status FIS after the abort", records.size() - first_after));
+                    protocol_error($sformatf("%0d records for one status FIS after the abort (last %h)", records.size() - first_after, records[$].data));
                 check($sformatf("req_abort for %0d cycles, req_rec_hold falling in its cycle %0d",
                                           length, hold_fall), ok, detail);
             end
