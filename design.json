@@ -89,7 +89,8 @@
    "+test=stp_bsy",
    "+test=errors",
    "+test=scan_mbist",
-   "+test=port_bounds"
+   "+test=port_bounds",
+   "+test=port_rules"
   ]
  },
  "spec": "doc/specification.rst",
