@@ -15,22 +15,22 @@
     string checks_failed;
     bit    check_state_lost;
 
-    task automatic check_begin();
+    task automatic bound_begin();
         soft_faults = {};
         fail_soft   = 1;
     endtask
 
-    function automatic void check_failed(input string name);
+    function automatic void bound_failed(input string name);
         checks_failed = (checks_failed == "") ? name : $sformatf("%s, %s", checks_failed, name);
     endfunction
 
-    task automatic check_end(input string name, input string rule, input string figures);
+    task automatic bound_end(input string name, input string rule, input string figures);
         fail_soft = 0;
         checks_run++;
         if (soft_faults.size() > 0) begin
             $display("ite_tb: check %s FAIL (%s): %s; %0d faults, first: %s", name, rule, figures,
                      soft_faults.size(), soft_faults[0]);
-            check_failed(name);
+            bound_failed(name);
         end
         else begin
             $display("ite_tb: check %s pass (%s): %s", name, rule, figures);
@@ -42,7 +42,7 @@
             return 1;
         if (check_state_lost) begin
             $display("ite_tb: check %s FAIL (%s): not run, an earlier check left I/O open", name, rule);
-            check_failed(name);
+            bound_failed(name);
             checks_run++;
             return 1;
         end
@@ -174,7 +174,7 @@
         rule = "8.1, a frame with ack set passes unchanged and is not performed";
         if (check_skipped("ring_ack", rule))
             return;
-        check_begin();
+        bound_begin();
 
         // CONFIG writes of the top node and of slices 0 and 3
         ack_set_frame(2, 0, TOP_CONFIG, 32'h0000_000A, "top CONFIG write");
@@ -202,7 +202,7 @@
             fail($sformatf("slice 3 CONFIG %h after a write with ack set, held %h", value, slice_config_ring[3]));
             ring_write(4, SLICE_CONFIG, slice_config_ring[3]);
         end
-        check_end("ring_ack", rule, "3 writes and 2 reads with ack set at the top, slice 0, 1 and 3 nodes");
+        bound_end("ring_ack", rule, "3 writes and 2 reads with ack set at the top, slice 0, 1 and 3 nodes");
     endtask
 
     // =======================================================================
@@ -230,7 +230,7 @@
         rule = "Table 10-2, beats at ring_in discarded for 8 ring cycles after ring_rst_n";
         if (check_skipped("ring_reset", rule))
             return;
-        check_begin();
+        bound_begin();
         /*verilator unroll_disable*/
         for (int k = 1; k <= 8; k++) begin
             wait_ring_idle();
@@ -284,7 +284,7 @@
             write_slice_address(s, {8'h56, 8'(s), 16'($urandom), 32'($urandom)});
         wait_ring(8);
         address_settle_cycle = 0;
-        check_end("ring_reset", rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release: %s",
+        bound_end("ring_reset", rule, $sformatf("beats out (headers) for a header in ring cycle 1 to 8 after the release: %s",
                                      returns));
     endtask
 
@@ -315,7 +315,7 @@
         rule = "7.4, OPEN i after the SDBs' last dwords by cycle 31 + i";
         if (check_skipped("freed_opens", rule))
             return;
-        check_begin();
+        bound_begin();
         define_narrow_targets();
         /*verilator unroll_disable*/
         for (int p = 0; p < phy_count; p++) begin
@@ -412,7 +412,7 @@
         release_held(-1);
         all_ids = {stp_ids, ssp_ids, waiting_ids};
         wait_completed(all_ids, 8000, "I/Os of the ITT burst");
-        check_end("freed_opens", rule, figures);
+        bound_end("freed_opens", rule, figures);
     endtask
 
     // =======================================================================
@@ -439,7 +439,7 @@
         rule = "5.4 and the wide-port arbitration, a request uses the idle phy of its port";
         if (check_skipped("wide_phys", rule))
             return;
-        check_begin();
+        bound_begin();
         define_narrow_targets();
         define_target(WIDE_TARGET, 0, 8'h03, 1);
 
@@ -510,7 +510,7 @@
         if (per_phy[1] == 0 || per_phy[3] == 0 || per_phy[5] == 0 || per_phy[7] == 0)
             fail($sformatf("with %0d targets of mask FFh, phys 1, 3, 5 and 7 carried %0d, %0d, %0d and %0d of %0d commands",
                            FULL_TARGETS, per_phy[1], per_phy[3], per_phy[5], per_phy[7], full_ids.size()));
-        check_end("wide_phys", rule, figures);
+        bound_end("wide_phys", rule, figures);
     endtask
 
     // =======================================================================
@@ -532,7 +532,7 @@
         rule = "Table 5-2, each code 2 completion carries the ATA status of its own drive's ERR record";
         if (check_skipped("err_status", rule))
             return;
-        check_begin();
+        bound_begin();
         define_narrow_targets();
         drive   = '{8, 10};
         phy     = '{0, 2};
@@ -601,7 +601,7 @@
         target_hold[drive[0]] = 0;
         target_hold[drive[1]] = 0;
         figures = $sformatf("%s cycles, %0d completions", figures, total);
-        check_end("err_status", rule, figures);
+        bound_end("err_status", rule, figures);
     endtask
 
     // =======================================================================
@@ -636,7 +636,7 @@
         rule = "11.1 step 3, the slices are reset only behind closed clamps";
         if (check_skipped("isolate_reset", rule))
             return;
-        check_begin();
+        bound_begin();
         define_narrow_targets();
         list = '{4, 5, 6, 7, 12, 13, 14, 15};
         foreach (list[i]) begin
@@ -661,7 +661,7 @@
             target_ncq_out[list[i]] = 0;
         end
         wait_completed(isolate_ids, 4000, "I/Os of phys 4 to 7 at the isolation");
-        check_end("isolate_reset", rule, $sformatf("POWER 0000_FF03h sent with %0d I/Os of phys 4 to 7 open, %0d I/Os in all",
+        bound_end("isolate_reset", rule, $sformatf("POWER 0000_FF03h sent with %0d I/Os of phys 4 to 7 open, %0d I/Os in all",
                                      open_at_write, isolate_ids.size()));
     endtask
 
@@ -699,7 +699,7 @@
         rule = "8.3, the target tables keep their contents through rst_n";
         if (check_skipped("table_reset", rule))
             return;
-        check_begin();
+        bound_begin();
         define_narrow_targets();
         list   = '{8, 9, 10, 11, 0, 1, 2, 3};
         phases = '{clk_half / 2.0, clk_half + 1.0, clk_half - 0.3};
@@ -753,7 +753,7 @@
                 wait_cycles(4);
             wait_ring(10);
         end
-        check_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
+        bound_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
                                      resets, COMMIT_OFFSETS));
     endtask
 
