@@ -256,6 +256,9 @@ module ite_slice_tx #(
     // Target loads of the slots, for the connection managers' same-target flags
     wire [N-1:0] slot_target_load = fill_slot & {N{req_beat[0]}};
 
+    // Last dwords passing phy_tx
+    wire [1:0] frame_passed = phy_tx_valid & phy_tx_ready & phy_tx_eof;
+
     // Slots returned by an ACK, one a phy at most
     assign ack_freed[0] = |(slot_freed_by_ack & ack[0]);
     assign ack_freed[1] = |(slot_freed_by_ack & ack[1]);
@@ -364,6 +367,7 @@ module ite_slice_tx #(
                 .frame_busy       (frame_busy),
                 .frame_last       (frame_last),
                 .frame_drained    (frame_drained),
+                .frame_passed     (frame_passed[p]),
                 .open_start       (open_start[p]),
                 .open_retry       (open_retry[p]),
                 .open_noretry     (open_noretry[p]),

@@ -52,6 +52,7 @@ module ite_slice_tx_conn #(
     input  wire                    frame_busy,
     input  wire                    frame_last,
     input  wire                    frame_drained,
+    input  wire                    frame_passed,
 
     // Slot events
     output reg  [OPEN_SLOTS-1:0]   open_start,
@@ -113,6 +114,7 @@ module ite_slice_tx_conn #(
     reg                    rx_open_q;
     reg                    inbound_q;
     reg                    close_q;
+    reg                    cut_q;
     reg                    sent_valid_q;
     reg [5:0]              sent_slot_q;
     reg                    sent_stp_q;
@@ -303,10 +305,11 @@ module ite_slice_tx_conn #(
             end
 
             OPEN_WAIT: begin
-                // An OPEN cut short by the abort gets no answer from the link
+                // An OPEN cut short by the abort gets no answer from the link,
+                // but its last dword may still pass at this edge
                 if (abort_all & ~frame_drained) begin
                     frame_flush = 1'b1;
-                    state_next  = IDLE;
+                    state_next  = ABORT_OPEN;
                 end else if (abort_all) begin
                     state_next = ev_accept ? CLOSING : ev_refused ? IDLE : ABORT_OPEN;
                 end else if (ev_accept) begin
@@ -328,7 +331,7 @@ module ite_slice_tx_conn #(
             ABORT_OPEN: begin
                 if (ev_accept)
                     state_next = CLOSING;
-                else if (ev_refused | ev_closed)
+                else if (ev_refused | ev_closed | cut_q)
                     state_next = IDLE;
             end
 
@@ -445,9 +448,10 @@ module ite_slice_tx_conn #(
             rx_open_q     <= 1'b0;
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
+            cut_q         <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
@@ -458,6 +462,7 @@ module ite_slice_tx_conn #(
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
             close_q       <= close_next;
+            cut_q         <= frame_flush & ~frame_passed;
             same_target_q <= same_target_next;
 
             // Inbound and outbound connections never overlap, so a close
