@@ -258,6 +258,7 @@ module ite_slice_tx #(
 
     // Last dwords passing phy_tx
     wire [1:0] frame_passed = phy_tx_valid & phy_tx_ready & phy_tx_eof;
+    wire [1:0] fis_passed   = frame_passed & {phy_tx_type[3], phy_tx_type[1]};
 
     // Slots returned by an ACK, one a phy at most
     assign ack_freed[0] = |(slot_freed_by_ack & ack[0]);
@@ -287,6 +288,7 @@ module ite_slice_tx #(
         .alloc_target    (busy_target),
         .has_free        (busy_free),
         .alloc_entry     (busy_alloc_entry),
+        .fis_passed      (fis_passed),
         .clear_valid     (bsy_clear_valid),
         .err_valid       (err_valid),
         .lane_target     (bsy_clear_target),

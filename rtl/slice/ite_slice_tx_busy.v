@@ -19,6 +19,9 @@ module ite_slice_tx_busy #(
     output wire [1:0]              has_free,
     output wire [3:0]              alloc_entry,
 
+    // Last dword of an STP frame passing phy_tx, per phy
+    input  wire [1:0]              fis_passed,
+
     // Broadcast lanes
     input  wire [3:0]              clear_valid,
     input  wire [3:0]              err_valid,
@@ -43,6 +46,8 @@ module ite_slice_tx_busy #(
     reg [31:0] target_q;
     reg [3:0]  cleared_q;
     reg [1:0]  last_q;
+    reg [1:0]  passed_q;
+    reg [1:0]  unsent_q;
 
     integer entry;
     integer lane;
@@ -63,6 +68,13 @@ module ite_slice_tx_busy #(
             end
         end
     end
+
+    // A BSY clear counts when it reaches the slice after the FIS's last dword
+    // has passed phy_tx. A lane meets the table a cycle after the port, so the
+    // entry last taken for a phy ignores clears up to the cycle after the pass.
+    wire [3:0] unsent = {unsent_q[1] & last_q[1], unsent_q[1] & ~last_q[1],
+                         unsent_q[0] & last_q[0], unsent_q[0] & ~last_q[0]};
+    wire [3:0] clear_live = clear_hit & ~unsent;
 
     // Allocation and retract
     wire [3:0] take;
@@ -104,14 +116,20 @@ module ite_slice_tx_busy #(
             target_q  <= 32'd0;
             cleared_q <= 4'd0;
             last_q    <= 2'd0;
+            passed_q  <= 2'd0;
+            unsent_q  <= 2'd0;
         end else if (scan_en) begin
-            {valid_q, target_q, cleared_q, last_q} <= {valid_q[2:0], target_q, cleared_q, last_q, scan_in};
+            {valid_q, target_q, cleared_q, last_q, passed_q, unsent_q} <= {valid_q[2:0], target_q, cleared_q, last_q, passed_q, unsent_q, scan_in};
         end else if (abort_all) begin
             valid_q   <= 4'd0;
             cleared_q <= 4'd0;
+            passed_q  <= 2'd0;
+            unsent_q  <= 2'd0;
         end else begin
-            valid_q   <= (valid_q & ~clear_hit & ~drop) | take;
-            cleared_q <= valid_q & (clear_hit | drop);
+            valid_q   <= (valid_q & ~clear_live & ~drop) | take;
+            cleared_q <= valid_q & (clear_live | drop);
+            passed_q  <= fis_passed;
+            unsent_q  <= alloc | (unsent_q & ~passed_q);
 
             if (alloc[0])
                 last_q[0] <= valid_q[0];
