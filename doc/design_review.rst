@@ -180,12 +180,20 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          time 0, where a clock set from its power-up value gave an edge (seed 3,
          ones); assertions now hold only out of reset, and the bench's clocks and
          resets start at their idle values
-   W-15  the connection manager's held pick is right only while a slot becomes       RTL reading
-         queued only by arriving during a connection; no assertion checks it
-   W-16  a slice always streams its lowest queued OPEN slot first; under steady      bench probe
-         load to one wide-port target, 14 I/Os waited about 1,040 cycles while 153
-         later ones were sent, and the specification bounds waiting only in the
-         arbiter
+   W-15  fixed after run r49: the connection manager's held stream pick goes ahead   RTL reading
+         of an arriving request and is a candidate while it stays queued, so the
+         pick no longer rests on how a slot becomes queued during a connection
+   W-16  fixed after run r49: each OPEN of a slice went to its lowest-numbered       bench probe
+         queued OPEN slot, and so did each further frame of a connection, while a
+         new request takes the lowest free slot. A request in a higher slot could
+         wait without bound. In a probe of the slice alone, an STP command behind
+         one other command of its drive was passed over by all 400 that followed,
+         and with five SSP targets on one phy one request waited through 556 OPENs.
+         Both picks now go round-robin, from the slot of the phy's previous OPEN
+         and from that of the connection's previous frame, and a connection that
+         has carried OPEN_SLOTS frames takes no further frame while a request that
+         it cannot carry waits for its phy. *Heideite-ITE ports, formats and
+         registers*, section 4.3, states the bound
    W-17  the arbiter prefers a phy whose last granted target matches and never       RTL reading
          clears that flag, where the plan prefers a phy that holds an open
          connection

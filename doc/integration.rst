@@ -1018,12 +1018,6 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
          cycle.                                                cycles per I/O (run r37).
    W-13  Stage 2 of each reset synchronizer is on no scan      The chip's test treats these cells as non-scan
          chain.                                                (section 6.1).
-   W-15  The connection manager's held pick is right only      Nothing. It is a gap in verification.
-         while a slot becomes queued only by arriving during
-         a connection, and no assertion checks it.
-   W-16  A slice always streams its lowest queued OPEN slot    Host time-outs allow for an I/O that waits in
-         first, and the specification bounds waiting only in   a slice behind steady traffic to one wide-port
-         the arbiter.                                          target.
    W-17  The arbiter prefers a phy whose last granted target   Nothing. It affects only which phy is chosen.
          matches and never clears that flag.
    W-18  The record hold to the slices is one signal, so one   Nothing beyond taking completions promptly, as

@@ -96,6 +96,7 @@ module ite_slice_tx_conn #(
     localparam [2:0] EV_CLOSED   = 3'd7;
 
     localparam [3:0] LAST_ENTRY = OPEN_SLOTS[3:0] - 4'd1;
+    localparam [3:0] SLOT_COUNT = OPEN_SLOTS[3:0];
 
     reg [2:0]              state_q;
     reg [OPEN_SLOTS-1:0]   current_q;
@@ -105,6 +106,9 @@ module ite_slice_tx_conn #(
     reg [OPEN_SLOTS-1:0]   open_pick_q;
     reg [OPEN_SLOTS-1:0]   stream_pick_q;
     reg [OPEN_SLOTS-1:0]   started_q;
+    reg [3:0]              open_last_q;
+    reg [3:0]              frames_q;
+    reg                    stream_stop_q;
     reg [4*OPEN_SLOTS-1:0] fifo_q;
     reg [3:0]              write_ptr_q;
     reg [3:0]              read_ptr_q;
@@ -164,35 +168,50 @@ module ite_slice_tx_conn #(
     // A slot is arriving in the cycle before its last beat is stored and in
     // that cycle, and one started in the first of them is not picked again
     // in the second. The flags are registers, so the late pick gains no gate.
-    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & same_target_q & ~started_q;
+    wire [OPEN_SLOTS-1:0] stream_joins      = ~slot_stp & same_target_q;
+    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & stream_joins & ~started_q;
     wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
 
-    // The stream pick is made a cycle ahead, and an arriving request joins
-    // it in its own cycle, so a command whose last beat reaches the slice
-    // before the previous frame's CRC dword passes still follows without a
-    // gap. Within a connection a slot becomes queued only by arriving, so
-    // the held pick, while it stays queued, is still the lowest candidate.
-    wire [OPEN_SLOTS-1:0] stream_held    = stream_pick_q & slot_queued;
-    wire [OPEN_SLOTS-1:0] stream_new     = slot_arriving & stream_eligible;
-    wire [OPEN_SLOTS-1:0] stream_pending = stream_held | stream_new;
+    // Requests that the open connection cannot carry
+    wire                  others_wait       = |(open_candidates & ~stream_joins);
 
+    // Each pick takes the first candidate above the slot of the phy's previous
+    // OPEN, or of the connection's previous frame, and wraps round, so a
+    // candidate waits for at most OPEN_SLOTS - 1 picks of others.
+    reg [OPEN_SLOTS-1:0] open_above;
     reg [OPEN_SLOTS-1:0] open_lowest;
+    reg [OPEN_SLOTS-1:0] stream_above;
     reg [OPEN_SLOTS-1:0] stream_lowest;
-    reg [OPEN_SLOTS-1:0] stream_select;
+    reg [3:0]            current_index;
 
     always @* begin
+        open_above    = {OPEN_SLOTS{1'b0}};
         open_lowest   = {OPEN_SLOTS{1'b0}};
+        stream_above  = {OPEN_SLOTS{1'b0}};
         stream_lowest = {OPEN_SLOTS{1'b0}};
-        stream_select = {OPEN_SLOTS{1'b0}};
         for (i = OPEN_SLOTS - 1; i >= 0; i = i - 1) begin
+            if (open_candidates[i] & (i[3:0] > open_last_q))
+                open_above = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
             if (open_candidates[i])
                 open_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
+            if (stream_candidates[i] & (i[3:0] > current_index))
+                stream_above = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
             if (stream_candidates[i])
                 stream_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (stream_pending[i])
-                stream_select = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
         end
     end
+
+    wire [OPEN_SLOTS-1:0] open_next   = (|open_above) ? open_above : open_lowest;
+    wire [OPEN_SLOTS-1:0] stream_next = (|stream_above) ? stream_above : stream_lowest;
+
+    // The stream pick is made a cycle ahead, and an arriving request joins
+    // it in its own cycle when no pick is held, so a command whose last beat
+    // reaches the slice before the previous frame's CRC dword passes still
+    // follows without a gap. A held pick is still a candidate while it stays
+    // queued, and it goes ahead of an arriving one, which the next pick ranks.
+    wire [OPEN_SLOTS-1:0] stream_held   = stream_pick_q & slot_queued;
+    wire [OPEN_SLOTS-1:0] stream_new    = slot_arriving & stream_eligible;
+    wire [OPEN_SLOTS-1:0] stream_select = (|stream_held) ? stream_held : stream_new;
 
     // The OPEN pick is one cycle old, so it is checked against the slot state again
     wire [OPEN_SLOTS-1:0] open_select   = open_pick_q & slot_queued;
@@ -209,7 +228,6 @@ module ite_slice_tx_conn #(
     assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
 
     reg [7:0] open_target;
-    reg [3:0] current_index;
 
     always @* begin
         open_target   = 8'd0;
@@ -351,8 +369,10 @@ module ite_slice_tx_conn #(
                         push       = 1'b1;
                     end
 
-                    // Next frame of the connection starts on the last dword of this one
-                    if ((frame_last | ~frame_busy) & stream_any) begin
+                    // Next frame of the connection starts on the last dword of this
+                    // one, unless the connection has carried its share while
+                    // requests that it cannot carry wait
+                    if ((frame_last | ~frame_busy) & stream_any & ~stream_stop_q) begin
                         frame_start   = 1'b1;
                         frame_slot    = stream_select;
                         frame_started = stream_select;
@@ -443,6 +463,9 @@ module ite_slice_tx_conn #(
             open_pick_q   <= {OPEN_SLOTS{1'b0}};
             stream_pick_q <= {OPEN_SLOTS{1'b0}};
             started_q     <= {OPEN_SLOTS{1'b0}};
+            open_last_q   <= 4'd0;
+            frames_q      <= 4'd0;
+            stream_stop_q <= 1'b0;
             ev_valid_q    <= 1'b0;
             ev_code_q     <= 3'd0;
             rx_open_q     <= 1'b0;
@@ -450,14 +473,15 @@ module ite_slice_tx_conn #(
             close_q       <= 1'b0;
             cut_q         <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, open_last_q, frames_q, stream_stop_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, open_last_q, frames_q, stream_stop_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
-            open_pick_q   <= open_lowest;
-            stream_pick_q <= stream_lowest;
+            open_pick_q   <= open_next;
+            stream_pick_q <= stream_next;
             started_q     <= frame_started;
+            stream_stop_q <= (frames_q == SLOT_COUNT) & others_wait;
             ev_valid_q    <= phy_ev_valid;
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
@@ -476,6 +500,15 @@ module ite_slice_tx_conn #(
                 conn_target_q <= open_target;
                 conn_stp_q    <= |(open_select & slot_stp);
             end
+
+            if (state_q == OPEN_WAIT)
+                open_last_q <= current_index;
+
+            // Frames of the connection, up to one for each OPEN slot
+            if (target_load)
+                frames_q <= 4'd0;
+            else if (|frame_started & (frames_q != SLOT_COUNT))
+                frames_q <= frames_q + 4'd1;
         end
     end
 
