@@ -609,13 +609,18 @@ Table 7-2 gives the flags.
 
 Each slice matches every valid lane against its STP commands (target, NCQ tag). On a lane
 without ERR, a command whose FIS was answered by R_OK and whose NCQ tag bit is set in
-SActive is freed. On a lane with ERR, every STP command of the lane's target that the slice
-holds fails, whether sent or still in an OPEN slot; the OPEN slots of unsent ones are freed
-and returned as credits. A command that reached the drive after the drive had entered its
-error state, and that the drive dropped, fails in the same way. The slice ORs the results
-of all lanes into ``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). When any
-bit of ``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is
-high in cycle c+2 with the masks, which may be zero. It is low in every other cycle.
+SActive is freed. On a lane with ERR, every STP command of the lane's target that the
+slice holds fails, whether queued in an OPEN slot, with its OPEN or FIS under way, waiting
+for its R_OK, or reported sent. A command that reached the drive after the drive had
+entered its error state, and that the drive dropped, fails in the same way. The OPEN slot
+of a failed command is freed and returned as a credit, and a command that has started its
+OPEN keeps its slot until the link layer has answered that OPEN or its FIS. After event 1
+for the OPEN of a failed command the slice sends no FIS and closes the connection, a FIS
+already started is sent whole, and the event 5 of a failed command's FIS gives no
+``ret_sent``. The slice ORs the results of all lanes into ``ret_freed_mask`` and
+``ret_failed_mask`` (bit n is slot n). When any bit of ``req_bcast_valid`` is high at the
+slice port in cycle c, ``ret_freed_valid`` is high in cycle c+2 with the masks, which may
+be zero. It is low in every other cycle.
 
 ``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the cycle
 in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise

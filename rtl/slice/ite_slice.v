@@ -242,6 +242,7 @@ module ite_slice #(
     wire [31:0] bsy_clear_target;
     wire [63:0] err_failed_mask;
     wire [63:0] tag_clear_mask;
+    wire        sent_parked;
 
     ite_slice_matcher u_matcher (
         .clk               (clk),
@@ -267,6 +268,7 @@ module ite_slice #(
         .bsy_clear_target  (bsy_clear_target),
         .err_failed_mask   (err_failed_mask),
         .tag_clear_mask    (tag_clear_mask),
+        .sent_parked       (sent_parked),
         .ret_freed_valid   (ret_freed_valid),
         .ret_freed_mask    (ret_freed_mask),
         .ret_failed_mask   (ret_failed_mask),
@@ -335,6 +337,7 @@ module ite_slice #(
         .bsy_clear_target       (bsy_clear_target),
         .err_failed_mask        (err_failed_mask),
         .tag_clear_mask         (tag_clear_mask),
+        .sent_parked            (sent_parked),
         .cfg_reject_retry_limit (reject_retry_limit),
         .cfg_sas_addr           (sas_addr),
         .cfg_loaded             (config_loaded),

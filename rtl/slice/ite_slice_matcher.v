@@ -34,6 +34,7 @@ module ite_slice_matcher (
     output wire [31:0]  bsy_clear_target,
     input  wire [63:0]  err_failed_mask,
     output wire [63:0]  tag_clear_mask,
+    output wire         sent_parked,
 
     // Freed and failed slots to the top
     output wire         ret_freed_valid,
@@ -219,7 +220,9 @@ module ite_slice_matcher (
         end else if (scan_en) begin
             {entry_valid, freed_valid, freed_mask, failed_mask} <= {entry_valid[62:0], freed_valid, freed_mask, failed_mask, table_chain[64]};
         end else begin
-            entry_valid <= (entry_valid & ~cleared) | filled;
+            // The transmit side fails a report on its way in, and the report
+            // is then not entered, also when it waited in the spare
+            entry_valid <= (entry_valid & ~cleared) | (filled & ~err_failed_mask & ~failed_mask);
             freed_valid <= |lane_live;
             freed_mask  <= freed;
             failed_mask <= failed | err_failed_mask;
@@ -230,6 +233,7 @@ module ite_slice_matcher (
     assign ret_freed_mask  = freed_mask;
     assign ret_failed_mask = failed_mask;
     assign tag_clear_mask  = freed_mask | failed_mask;
+    assign sent_parked     = spare_valid;
     assign abort_level     = abort;
     assign scan_out        = entry_valid[63];
 

@@ -61,6 +61,7 @@ module ite_slice_tx #(
     input  wire [31:0]  bsy_clear_target,
     output wire [63:0]  err_failed_mask,
     input  wire [63:0]  tag_clear_mask,
+    input  wire         sent_parked,
     input  wire [3:0]   cfg_reject_retry_limit,
     input  wire [63:0]  cfg_sas_addr,
     input  wire         cfg_loaded,
@@ -157,6 +158,8 @@ module ite_slice_tx #(
     wire [8*N-1:0]  slot_opcode;
     wire [16*N-1:0] slot_length;
     wire [N-1:0]    slot_queued;
+    wire [N-1:0]    slot_undelivered;
+    wire [N-1:0]    slot_cleared;
     wire [N-1:0]    slot_failed;
     wire [N-1:0]    slot_held;
     wire [N-1:0]    slot_dirty;
@@ -240,6 +243,8 @@ module ite_slice_tx #(
                 .length          (slot_length[s*16 +: 16]),
                 .free            (slot_free[s]),
                 .queued          (slot_queued[s]),
+                .undelivered     (slot_undelivered[s]),
+                .dropped         (slot_cleared[s]),
                 .failed          (slot_failed[s]),
                 .held            (slot_held[s]),
                 .dirty           (slot_dirty[s]),
@@ -255,6 +260,23 @@ module ite_slice_tx #(
 
     // Target loads of the slots, for the connection managers' same-target flags
     wire [N-1:0] slot_target_load = fill_slot & {N{req_beat[0]}};
+
+    // Commands failed by an ERR lane, this cycle or before
+    wire [N-1:0] slot_dropped = slot_cleared | err_drop;
+
+    // Slots whose sent report is on its way into the matcher's table: in the
+    // report's cycle, and for phy 1 also while the matcher parks it. A freed
+    // slot keeps its fields for two cycles, since a new request loads them
+    // from the cycle after its slot is seen free.
+    wire [7:0]   sent_index;
+    reg  [N-1:0] slot_reported;
+    integer      k;
+
+    always @* begin
+        for (k = 0; k < N; k = k + 1)
+            slot_reported[k] = (sent_valid[0] & (sent_index[3:0] == k[3:0])) |
+                               ((sent_valid[1] | sent_parked) & (sent_index[7:4] == k[3:0]));
+    end
 
     // Last dwords passing phy_tx
     wire [1:0] frame_passed = phy_tx_valid & phy_tx_ready & phy_tx_eof;
@@ -277,31 +299,32 @@ module ite_slice_tx #(
     ite_slice_tx_busy #(
         .OPEN_SLOTS (N)
     ) u_busy (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (scan_en),
-        .scan_in         (slot_scan[N]),
-        .scan_out        (busy_scan_out),
-        .abort_all       (abort_all),
-        .alloc           (busy_alloc),
-        .retract         (busy_retract),
-        .alloc_target    (busy_target),
-        .has_free        (busy_free),
-        .alloc_entry     (busy_alloc_entry),
-        .fis_passed      (fis_passed),
-        .clear_valid     (bsy_clear_valid),
-        .err_valid       (err_valid),
-        .lane_target     (bsy_clear_target),
-        .cleared         (busy_cleared),
-        .lookup_target   (fill_target),
-        .lookup_hit      (busy_hit),
-        .lookup_entry    (busy_entry),
-        .slot_queued     (slot_queued),
-        .slot_stp        (slot_stp),
-        .slot_target     (slot_target),
-        .slot_itt        (slot_itt),
-        .err_drop        (err_drop),
-        .err_failed_mask (err_failed_mask)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .scan_in          (slot_scan[N]),
+        .scan_out         (busy_scan_out),
+        .abort_all        (abort_all),
+        .alloc            (busy_alloc),
+        .retract          (busy_retract),
+        .alloc_target     (busy_target),
+        .has_free         (busy_free),
+        .alloc_entry      (busy_alloc_entry),
+        .fis_passed       (fis_passed),
+        .clear_valid      (bsy_clear_valid),
+        .err_valid        (err_valid),
+        .lane_target      (bsy_clear_target),
+        .cleared          (busy_cleared),
+        .lookup_target    (fill_target),
+        .lookup_hit       (busy_hit),
+        .lookup_entry     (busy_entry),
+        .slot_undelivered (slot_undelivered),
+        .slot_reported    (slot_reported),
+        .slot_stp         (slot_stp),
+        .slot_target      (slot_target),
+        .slot_itt         (slot_itt),
+        .err_drop         (err_drop),
+        .err_failed_mask  (err_failed_mask)
     );
 
     // -----------------------------------------------------------------------
@@ -354,6 +377,7 @@ module ite_slice_tx #(
                 .slot_target_new  (req_data_q[15:8]),
                 .slot_itt         (slot_itt),
                 .slot_ncq         (slot_ncq),
+                .slot_dropped     (slot_dropped),
                 .busy_free        (busy_free[p]),
                 .lane_err         (|err_valid),
                 .busy_alloc       (busy_alloc[p]),
@@ -385,7 +409,8 @@ module ite_slice_tx #(
                 .sent_slot        (sent_slot[p*6 +: 6]),
                 .sent_stp         (sent_stp[p]),
                 .sent_target      (sent_target[p*8 +: 8]),
-                .sent_ncq         (sent_ncq[p*5 +: 5])
+                .sent_ncq         (sent_ncq[p*5 +: 5]),
+                .sent_index       (sent_index[p*4 +: 4])
             );
 
             ite_slice_tx_frame #(
@@ -514,8 +539,8 @@ module ite_slice_tx #(
             assert (recv_arriving == {N{1'b0}} || fill_dest == arriving_dest);
             // A request arriving a cycle early has its last beat at the port
             assert (recv_arriving == {N{1'b0}} || recv_done != {N{1'b0}} || (req_valid && !req_first) || req_abort);
-            // An ACK meets no other event of its slot
-            assert (((ack[0] | ack[1]) & (recv_start | recv_done | err_drop |
+            // An ACK meets no other event of its slot but an ERR lane's failure
+            assert (((ack[0] | ack[1]) & (recv_start | recv_done |
                                            open_start[0] | open_start[1] | open_retry[0] | open_retry[1] |
                                            open_noretry[0] | open_noretry[1] | open_timeout[0] | open_timeout[1] |
                                            frame_started[0] | frame_started[1] | frame_flushed[0] | frame_flushed[1] |

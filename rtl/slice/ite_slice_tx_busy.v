@@ -33,8 +33,9 @@ module ite_slice_tx_busy #(
     output wire                    lookup_hit,
     output wire [1:0]              lookup_entry,
 
-    // Queued STP commands failed by an ERR lane
-    input  wire [OPEN_SLOTS-1:0]   slot_queued,
+    // STP commands failed by an ERR lane
+    input  wire [OPEN_SLOTS-1:0]   slot_undelivered,
+    input  wire [OPEN_SLOTS-1:0]   slot_reported,
     input  wire [OPEN_SLOTS-1:0]   slot_stp,
     input  wire [8*OPEN_SLOTS-1:0] slot_target,
     input  wire [8*OPEN_SLOTS-1:0] slot_itt,
@@ -151,7 +152,7 @@ module ite_slice_tx_busy #(
     assign cleared  = cleared_q;
 
     // -----------------------------------------------------------------------
-    // ERR lanes against queued STP commands
+    // ERR lanes against the STP commands that the slice holds
     // -----------------------------------------------------------------------
 
     reg [OPEN_SLOTS-1:0] err_hit;
@@ -166,12 +167,16 @@ module ite_slice_tx_busy #(
         end
     end
 
-    assign err_drop = err_hit & slot_queued & slot_stp;
+    // A command whose sent report has left is failed in the mask alone, since
+    // its slot may already take a new request
+    assign err_drop = err_hit & slot_undelivered & slot_stp;
+
+    wire [OPEN_SLOTS-1:0] err_reported = err_hit & slot_reported & slot_stp;
 
     always @* begin
         err_failed_mask = 64'd0;
         for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
-            if (err_drop[i])
+            if (err_drop[i] | err_reported[i])
                 err_failed_mask = err_failed_mask | (64'd1 << slot_itt[i*8 +: 6]);
         end
     end

@@ -33,6 +33,7 @@ module ite_slice_tx_conn #(
     input  wire [7:0]              slot_target_new,
     input  wire [8*OPEN_SLOTS-1:0] slot_itt,
     input  wire [5*OPEN_SLOTS-1:0] slot_ncq,
+    input  wire [OPEN_SLOTS-1:0]   slot_dropped,
 
     // BSY hold table and ERR lanes
     input  wire                    busy_free,
@@ -72,7 +73,8 @@ module ite_slice_tx_conn #(
     output wire [5:0]              sent_slot,
     output wire                    sent_stp,
     output wire [7:0]              sent_target,
-    output wire [4:0]              sent_ncq
+    output wire [4:0]              sent_ncq,
+    output wire [3:0]              sent_index
 );
 
     localparam [2:0] IDLE       = 3'd0;
@@ -124,6 +126,7 @@ module ite_slice_tx_conn #(
     reg                    sent_stp_q;
     reg [7:0]              sent_target_q;
     reg [4:0]              sent_ncq_q;
+    reg [3:0]              sent_index_q;
 
     // -----------------------------------------------------------------------
     // Events
@@ -254,6 +257,10 @@ module ite_slice_tx_conn #(
     // Every frame is answered once the last one pops
     wire answered = (count_q == 4'd0) | ((count_q == 4'd1) & pop);
 
+    // Commands that an ERR lane has failed send no FIS and give no sent report
+    wire current_dropped = |(current_q & slot_dropped);
+    wire head_dropped    = |(head & slot_dropped);
+
     assign ack = head & {OPEN_SLOTS{pop & ev_ack}};
     assign nak = head & {OPEN_SLOTS{pop & ev_nak}};
 
@@ -330,6 +337,9 @@ module ite_slice_tx_conn #(
                     state_next  = ABORT_OPEN;
                 end else if (abort_all) begin
                     state_next = ev_accept ? CLOSING : ev_refused ? IDLE : ABORT_OPEN;
+                end else if (ev_accept & current_dropped) begin
+                    frame_flushed = current_q;
+                    state_next    = CLOSING;
                 end else if (ev_accept) begin
                     frame_start   = 1'b1;
                     frame_started = current_q;
@@ -560,16 +570,18 @@ module ite_slice_tx_conn #(
             sent_stp_q    <= 1'b0;
             sent_target_q <= 8'd0;
             sent_ncq_q    <= 5'd0;
+            sent_index_q  <= 4'd0;
         end else if (scan_en) begin
-            {sent_valid_q, sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q} <=
-                {sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, fifo_q[4*OPEN_SLOTS-1]};
+            {sent_valid_q, sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, sent_index_q} <=
+                {sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, sent_index_q, fifo_q[4*OPEN_SLOTS-1]};
         end else begin
-            sent_valid_q <= pop & ev_ack;
+            sent_valid_q <= pop & ev_ack & ~head_dropped;
             if (pop & ev_ack) begin
                 sent_slot_q   <= head_slot;
                 sent_stp_q    <= head_stp;
                 sent_target_q <= head_target;
                 sent_ncq_q    <= head_ncq;
+                sent_index_q  <= head_index;
             end
         end
     end
@@ -585,6 +597,7 @@ module ite_slice_tx_conn #(
     assign sent_stp       = sent_stp_q;
     assign sent_target    = sent_target_q;
     assign sent_ncq       = sent_ncq_q;
+    assign sent_index     = sent_index_q;
 
     // -----------------------------------------------------------------------
     // Checks

@@ -57,6 +57,8 @@ module ite_slice_tx_slot (
     // Status
     output wire         free,
     output wire         queued,
+    output wire         undelivered,
+    output wire         dropped,
     output wire         failed,
     output wire         held,
     output wire         dirty,
@@ -208,10 +210,6 @@ module ite_slice_tx_slot (
         end else if (open_start) begin
             state_next = OPENING;
             dirty_next = 1'b1;
-        end else if (err_drop) begin
-            state_next = DONE;
-            clear_next = 1'b1;
-            dirty_next = 1'b1;
         end else if (open_retry) begin
             dirty_next = 1'b1;
             if (exhausted) begin
@@ -254,6 +252,17 @@ module ite_slice_tx_slot (
             state_next = FREE;
             dirty_next = 1'b0;
         end
+
+        // An ERR lane fails the command at once. One whose OPEN or FIS is under
+        // way stays with its connection until the link answers, and then ends
+        // in DONE where it would be queued again or give a failure record.
+        if (err_drop) begin
+            clear_next = 1'b1;
+            dirty_next = 1'b1;
+        end
+
+        if (clear_next & ((state_next == QUEUED) | (state_next == FAILED)))
+            state_next = DONE;
 
         // A new request clears a stale hold, a new hold beats an old clear
         if (recv_start) begin
@@ -308,6 +317,8 @@ module ite_slice_tx_slot (
 
     assign free            = state_q == FREE;
     assign queued          = state_q == QUEUED;
+    assign undelivered     = ((state_q == QUEUED) | (state_q == OPENING) | (state_q == SENDING) | (state_q == SENT)) & ~clear_q;
+    assign dropped         = clear_q;
     assign failed          = state_q == FAILED;
     assign held            = held_q;
     assign dirty           = dirty_q;
