@@ -180,20 +180,20 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          time 0, where a clock set from its power-up value gave an edge (seed 3,
          ones); assertions now hold only out of reset, and the bench's clocks and
          resets start at their idle values
-   W-15  fixed after run r49: the connection manager's held stream pick goes ahead   RTL reading
-         of an arriving request and is a candidate while it stays queued, so the
-         pick no longer rests on how a slot becomes queued during a connection
-   W-16  fixed after run r49: each OPEN of a slice went to its lowest-numbered       bench probe
-         queued OPEN slot, and so did each further frame of a connection, while a
-         new request takes the lowest free slot. A request in a higher slot could
-         wait without bound. In a probe of the slice alone, an STP command behind
+   W-15  fixed after run r49: the held stream pick is the oldest candidate of the    RTL reading
+         previous cycle, checked against the slot state, and an arriving request
+         joins only when no pick is held and nothing older waits, so the pick no
+         longer rests on how a slot becomes queued during a connection
+   W-16  fixed after run r49: each OPEN of a slice went to its lowest-numbered       bench probe; slice
+         queued OPEN slot, and so did each further frame of a connection, while a    testbench run open_wait;
+         new request takes the lowest free slot. A request in a higher slot could    the open_wait checks of
+         wait without bound. In a probe of the slice alone, an STP command behind    port_rules
          one other command of its drive was passed over by all 400 that followed,
          and with five SSP targets on one phy one request waited through 556 OPENs.
-         Both picks now go round-robin, from the slot of the phy's previous OPEN
-         and from that of the connection's previous frame, and a connection that
-         has carried OPEN_SLOTS frames takes no further frame while a request that
-         it cannot carry waits for its phy. *Heideite-ITE ports, formats and
-         registers*, section 4.3, states the bound
+         Both picks now take the oldest request by an arrival order of the OPEN
+         slots, and a connection takes no request of its target younger than a
+         waiting request that it cannot carry. *Heideite-ITE ports, formats and
+         registers*, section 4.3, states the order
    W-17  the arbiter prefers a phy whose last granted target matches and never       RTL reading
          clears that flag, where the plan prefers a phy that holds an open
          connection

@@ -215,24 +215,21 @@ A phy holds at most one connection at a time. To open one, the slice sends an OP
 address frame and then waits for event 1, 2, 3 or 4. After event 1 it may send frames.
 It asserts ``phy_close`` for one cycle to end an SSP connection when every frame of the
 connection has been answered by event 5 or 6 and the connection takes no further frame,
-because no request for the same target is waiting on that phy or because it has carried
-its share (below). It may keep such an idle connection open for up to 16 cycles for a
-further request to that target. An STP connection carries one FIS and is closed after
-its event 5 or 6, so that the drive can open its own connection for the status FIS.
-After ``phy_close`` the slice waits for event 7 before it sends the next OPEN on that
-phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
+because no request for the same target is waiting on that phy or because an older request
+that it cannot carry is waiting (below). It may keep such an idle connection open for up
+to 16 cycles for a further request to that target. An STP connection carries one FIS and
+is closed after its event 5 or 6, so that the drive can open its own connection for the
+status FIS. After ``phy_close`` the slice waits for event 7 before it sends the next OPEN
+on that phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
 
-The slice serves the requests waiting for a phy in turn, round-robin over its OPEN slots.
-A request can start an OPEN while it is queued and, for STP, not held for a BSY clear.
-Each OPEN goes to the first such request after the one that had the phy's previous OPEN,
-and each further frame of an SSP connection to the first waiting request for the
-connection's target after the previous frame's. While a request can start an OPEN, fewer
-than ``OPEN_SLOTS`` OPENs of other requests start on its phy before its own. While it
-waits for an open connection to its target, fewer than ``OPEN_SLOTS`` other frames of that
-connection start before its own. An SSP connection that has carried ``OPEN_SLOTS`` frames
-has carried its share, and takes no further frame while a request that it cannot carry
-(for another target, or an STP command) can start an OPEN on that phy. Every request in
-the slice is therefore sent after a bounded number of OPENs and frames on its phy.
+The slice serves the requests of each phy oldest first, by the cycle of their first
+request beat. A request can start an OPEN while it is queued and, for STP, not held for a
+BSY clear. Each OPEN goes to the oldest request that can start one on its phy. An open SSP
+connection takes a further frame for the oldest waiting request of its target, and only
+while no older request that it cannot carry (for another target, or an STP command) can
+start an OPEN on that phy. From the cycle after a request can start an OPEN, or can join
+the open connection to its target, no request whose first beat reached the slice after its
+own is sent on its phy before it, so a request waits only for the requests ahead of it.
 
 Inbound, the link layer delivers the target's OPEN address frame (type 0) and then the
 frames of that connection, until event 7. Inbound and outbound connections never overlap

@@ -87,18 +87,19 @@ module ite_slice_tx #(
     // Request receiver
     // -----------------------------------------------------------------------
 
-    wire [31:0]  req_data_q;
-    wire [4:0]   req_beat;
-    wire [N-1:0] fill_slot;
-    wire [N-1:0] recv_start;
-    wire [N-1:0] recv_done;
-    wire [N-1:0] recv_arriving;
-    wire [7:0]   fill_target;
-    wire [23:0]  fill_dest;
-    wire         retire_valid;
-    wire [5:0]   retire_slot;
-    wire         abort_all;
-    wire         abort_rise;
+    wire [31:0]    req_data_q;
+    wire [4:0]     req_beat;
+    wire [N-1:0]   fill_slot;
+    wire [N-1:0]   recv_start;
+    wire [N-1:0]   recv_done;
+    wire [N-1:0]   recv_arriving;
+    wire [N*N-1:0] slot_before;
+    wire [7:0]     fill_target;
+    wire [23:0]    fill_dest;
+    wire           retire_valid;
+    wire [5:0]     retire_slot;
+    wire           abort_all;
+    wire           abort_rise;
 
     wire [N-1:0] slot_free;
     wire [N-1:0] slot_freed_by_write;
@@ -130,6 +131,7 @@ module ite_slice_tx #(
         .recv_start       (recv_start),
         .recv_done        (recv_done),
         .recv_arriving    (recv_arriving),
+        .slot_before      (slot_before),
         .fill_target      (fill_target),
         .fill_dest        (fill_dest),
         .retire_valid     (retire_valid),
@@ -377,6 +379,7 @@ module ite_slice_tx #(
                 .slot_target_new  (req_data_q[15:8]),
                 .slot_itt         (slot_itt),
                 .slot_ncq         (slot_ncq),
+                .slot_before      (slot_before),
                 .slot_dropped     (slot_dropped),
                 .busy_free        (busy_free[p]),
                 .lane_err         (|err_valid),

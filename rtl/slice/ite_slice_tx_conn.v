@@ -6,75 +6,76 @@ module ite_slice_tx_conn #(
     parameter OPEN_SLOTS = 8,
     parameter PHY        = 0
 ) (
-    input  wire                    clk,
-    input  wire                    rst_n,
-    input  wire                    test_mode,
-    input  wire                    scan_en,
-    input  wire                    scan_in,
-    output wire                    scan_out,
-    input  wire                    abort_all,
+    input  wire                             clk,
+    input  wire                             rst_n,
+    input  wire                             test_mode,
+    input  wire                             scan_en,
+    input  wire                             scan_in,
+    output wire                             scan_out,
+    input  wire                             abort_all,
 
     // Link events, inbound connections and close
-    input  wire                    phy_ev_valid,
-    input  wire [2:0]              phy_ev_code,
-    input  wire                    phy_rx_valid,
-    input  wire                    phy_rx_sof,
-    input  wire [1:0]              phy_rx_type,
-    output wire                    phy_close,
+    input  wire                             phy_ev_valid,
+    input  wire [2:0]                       phy_ev_code,
+    input  wire                             phy_rx_valid,
+    input  wire                             phy_rx_sof,
+    input  wire [1:0]                       phy_rx_type,
+    output wire                             phy_close,
 
     // Slot status and fields
-    input  wire [OPEN_SLOTS-1:0]   slot_queued,
-    input  wire [OPEN_SLOTS-1:0]   slot_arriving,
-    input  wire [OPEN_SLOTS-1:0]   slot_phy,
-    input  wire [OPEN_SLOTS-1:0]   slot_stp,
-    input  wire [OPEN_SLOTS-1:0]   slot_held,
-    input  wire [8*OPEN_SLOTS-1:0] slot_target,
-    input  wire [OPEN_SLOTS-1:0]   slot_target_load,
-    input  wire [7:0]              slot_target_new,
-    input  wire [8*OPEN_SLOTS-1:0] slot_itt,
-    input  wire [5*OPEN_SLOTS-1:0] slot_ncq,
-    input  wire [OPEN_SLOTS-1:0]   slot_dropped,
+    input  wire [OPEN_SLOTS-1:0]            slot_queued,
+    input  wire [OPEN_SLOTS-1:0]            slot_arriving,
+    input  wire [OPEN_SLOTS-1:0]            slot_phy,
+    input  wire [OPEN_SLOTS-1:0]            slot_stp,
+    input  wire [OPEN_SLOTS-1:0]            slot_held,
+    input  wire [8*OPEN_SLOTS-1:0]          slot_target,
+    input  wire [OPEN_SLOTS-1:0]            slot_target_load,
+    input  wire [7:0]                       slot_target_new,
+    input  wire [8*OPEN_SLOTS-1:0]          slot_itt,
+    input  wire [5*OPEN_SLOTS-1:0]          slot_ncq,
+    input  wire [OPEN_SLOTS*OPEN_SLOTS-1:0] slot_before,
+    input  wire [OPEN_SLOTS-1:0]            slot_dropped,
 
     // BSY hold table and ERR lanes
-    input  wire                    busy_free,
-    input  wire                    lane_err,
-    output reg                     busy_alloc,
-    output reg                     busy_retract,
-    output wire [7:0]              busy_target,
+    input  wire                             busy_free,
+    input  wire                             lane_err,
+    output reg                              busy_alloc,
+    output reg                              busy_retract,
+    output wire [7:0]                       busy_target,
 
     // Frame builder
-    output reg                     frame_start,
-    output reg  [1:0]              frame_type,
-    output reg  [OPEN_SLOTS-1:0]   frame_slot,
-    output wire [OPEN_SLOTS-1:0]   frame_first_slot,
-    output wire                    frame_first_new,
-    output wire                    frame_open_stp,
-    output reg                     frame_flush,
-    input  wire                    frame_busy,
-    input  wire                    frame_last,
-    input  wire                    frame_drained,
-    input  wire                    frame_passed,
+    output reg                              frame_start,
+    output reg  [1:0]                       frame_type,
+    output reg  [OPEN_SLOTS-1:0]            frame_slot,
+    output wire [OPEN_SLOTS-1:0]            frame_first_slot,
+    output wire                             frame_first_new,
+    output wire                             frame_open_stp,
+    output reg                              frame_flush,
+    input  wire                             frame_busy,
+    input  wire                             frame_last,
+    input  wire                             frame_drained,
+    input  wire                             frame_passed,
 
     // Slot events
-    output reg  [OPEN_SLOTS-1:0]   open_start,
-    output reg  [OPEN_SLOTS-1:0]   open_retry,
-    output reg  [OPEN_SLOTS-1:0]   open_noretry,
-    output reg  [OPEN_SLOTS-1:0]   open_timeout,
-    output reg  [OPEN_SLOTS-1:0]   frame_started,
-    output reg  [OPEN_SLOTS-1:0]   frame_flushed,
-    output reg  [OPEN_SLOTS-1:0]   frame_done,
-    output wire [OPEN_SLOTS-1:0]   ack,
-    output wire [OPEN_SLOTS-1:0]   nak,
-    output reg                     close_fail,
-    output reg  [OPEN_SLOTS-1:0]   hold_set,
+    output reg  [OPEN_SLOTS-1:0]            open_start,
+    output reg  [OPEN_SLOTS-1:0]            open_retry,
+    output reg  [OPEN_SLOTS-1:0]            open_noretry,
+    output reg  [OPEN_SLOTS-1:0]            open_timeout,
+    output reg  [OPEN_SLOTS-1:0]            frame_started,
+    output reg  [OPEN_SLOTS-1:0]            frame_flushed,
+    output reg  [OPEN_SLOTS-1:0]            frame_done,
+    output wire [OPEN_SLOTS-1:0]            ack,
+    output wire [OPEN_SLOTS-1:0]            nak,
+    output reg                              close_fail,
+    output reg  [OPEN_SLOTS-1:0]            hold_set,
 
     // Delivered command
-    output wire                    sent_valid,
-    output wire [5:0]              sent_slot,
-    output wire                    sent_stp,
-    output wire [7:0]              sent_target,
-    output wire [4:0]              sent_ncq,
-    output wire [3:0]              sent_index
+    output wire                             sent_valid,
+    output wire [5:0]                       sent_slot,
+    output wire                             sent_stp,
+    output wire [7:0]                       sent_target,
+    output wire [4:0]                       sent_ncq,
+    output wire [3:0]                       sent_index
 );
 
     localparam [2:0] IDLE       = 3'd0;
@@ -98,19 +99,14 @@ module ite_slice_tx_conn #(
     localparam [2:0] EV_CLOSED   = 3'd7;
 
     localparam [3:0] LAST_ENTRY = OPEN_SLOTS[3:0] - 4'd1;
-    localparam [3:0] SLOT_COUNT = OPEN_SLOTS[3:0];
 
     reg [2:0]              state_q;
     reg [OPEN_SLOTS-1:0]   current_q;
     reg [7:0]              conn_target_q;
     reg [OPEN_SLOTS-1:0]   same_target_q;
     reg                    conn_stp_q;
-    reg [OPEN_SLOTS-1:0]   open_pick_q;
-    reg [OPEN_SLOTS-1:0]   stream_pick_q;
+    reg [OPEN_SLOTS-1:0]   pick_q;
     reg [OPEN_SLOTS-1:0]   started_q;
-    reg [3:0]              open_last_q;
-    reg [3:0]              frames_q;
-    reg                    stream_stop_q;
     reg [4*OPEN_SLOTS-1:0] fifo_q;
     reg [3:0]              write_ptr_q;
     reg [3:0]              read_ptr_q;
@@ -176,61 +172,48 @@ module ite_slice_tx_conn #(
     wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
 
     // Requests that the open connection cannot carry
-    wire                  others_wait       = |(open_candidates & ~stream_joins);
+    wire [OPEN_SLOTS-1:0] others            = open_candidates & ~stream_joins;
+    wire                  others_wait       = |others;
 
-    // Each pick takes the first candidate above the slot of the phy's previous
-    // OPEN, or of the connection's previous frame, and wraps round, so a
-    // candidate waits for at most OPEN_SLOTS - 1 picks of others.
-    reg [OPEN_SLOTS-1:0] open_above;
-    reg [OPEN_SLOTS-1:0] open_lowest;
-    reg [OPEN_SLOTS-1:0] stream_above;
-    reg [OPEN_SLOTS-1:0] stream_lowest;
-    reg [3:0]            current_index;
+    // Requests are taken oldest first. In a connection the pick also ranks the
+    // requests that it cannot carry, and the connection takes no request
+    // younger than one of them. The pick is one cycle old, so it is checked
+    // against the slot state again.
+    wire [OPEN_SLOTS-1:0] pick_candidates = (state_q == STREAM) ? (stream_candidates | others) : open_candidates;
+    reg  [OPEN_SLOTS-1:0] pick_oldest;
 
     always @* begin
-        open_above    = {OPEN_SLOTS{1'b0}};
-        open_lowest   = {OPEN_SLOTS{1'b0}};
-        stream_above  = {OPEN_SLOTS{1'b0}};
-        stream_lowest = {OPEN_SLOTS{1'b0}};
-        for (i = OPEN_SLOTS - 1; i >= 0; i = i - 1) begin
-            if (open_candidates[i] & (i[3:0] > open_last_q))
-                open_above = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (open_candidates[i])
-                open_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (stream_candidates[i] & (i[3:0] > current_index))
-                stream_above = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (stream_candidates[i])
-                stream_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-        end
+        for (i = 0; i < OPEN_SLOTS; i = i + 1)
+            pick_oldest[i] = pick_candidates[i] & ~|(pick_candidates & slot_before[i*OPEN_SLOTS +: OPEN_SLOTS]);
     end
 
-    wire [OPEN_SLOTS-1:0] open_next   = (|open_above) ? open_above : open_lowest;
-    wire [OPEN_SLOTS-1:0] stream_next = (|stream_above) ? stream_above : stream_lowest;
-
-    // The stream pick is made a cycle ahead, and an arriving request joins
-    // it in its own cycle when no pick is held, so a command whose last beat
-    // reaches the slice before the previous frame's CRC dword passes still
-    // follows without a gap. A held pick is still a candidate while it stays
-    // queued, and it goes ahead of an arriving one, which the next pick ranks.
-    wire [OPEN_SLOTS-1:0] stream_held   = stream_pick_q & slot_queued;
-    wire [OPEN_SLOTS-1:0] stream_new    = slot_arriving & stream_eligible;
+    // The stream pick is made a cycle ahead, and an arriving request, the
+    // youngest, joins it in its own cycle when nothing older waits, so a
+    // command whose last beat reaches the slice before the previous frame's
+    // CRC dword passes still follows without a gap.
+    wire [OPEN_SLOTS-1:0] stream_held   = pick_q & slot_queued & stream_eligible;
+    wire [OPEN_SLOTS-1:0] stream_new    = slot_arriving & stream_eligible & {OPEN_SLOTS{~others_wait}};
     wire [OPEN_SLOTS-1:0] stream_select = (|stream_held) ? stream_held : stream_new;
 
-    // The OPEN pick is one cycle old, so it is checked against the slot state again
-    wire [OPEN_SLOTS-1:0] open_select   = open_pick_q & slot_queued;
+    wire [OPEN_SLOTS-1:0] open_select   = pick_q & slot_queued;
     wire                  open_any      = |open_select;
     wire                  stream_any    = |stream_select;
+
+    // A connection ends when no request of its target waits, or when an older
+    // one that it cannot carry does. A joinable request that a stale pick
+    // missed keeps it open for the next pick.
+    wire                  stream_done   = others_wait | ~|stream_candidates;
 
     // The frame builder takes the first dword's fields from registered picks
     // and is told only whether an arriving request won the stream pick, which
     // keeps the late pick off its wide field multiplexer. The frame type and
     // the OPEN's protocol follow the state alone for the same reason, since
     // the builder reads them only with frame_start.
-    assign frame_first_slot = (state_q == IDLE)   ? open_pick_q :
-                              (state_q == STREAM) ? stream_pick_q : current_q;
+    assign frame_first_slot = ((state_q == IDLE) | (state_q == STREAM)) ? pick_q : current_q;
     assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
 
     reg [7:0] open_target;
+    reg [3:0] current_index;
 
     always @* begin
         open_target   = 8'd0;
@@ -379,15 +362,13 @@ module ite_slice_tx_conn #(
                         push       = 1'b1;
                     end
 
-                    // Next frame of the connection starts on the last dword of this
-                    // one, unless the connection has carried its share while
-                    // requests that it cannot carry wait
-                    if ((frame_last | ~frame_busy) & stream_any & ~stream_stop_q) begin
+                    // Next frame of the connection starts on the last dword of this one
+                    if ((frame_last | ~frame_busy) & stream_any) begin
                         frame_start   = 1'b1;
                         frame_slot    = stream_select;
                         frame_started = stream_select;
                         current_next  = stream_select;
-                    end else if (~frame_busy & frame_drained & answered) begin
+                    end else if (~frame_busy & frame_drained & answered & stream_done) begin
                         close_next = 1'b1;
                         state_next = CLOSE_WAIT;
                     end
@@ -470,12 +451,8 @@ module ite_slice_tx_conn #(
             conn_target_q <= 8'd0;
             same_target_q <= {OPEN_SLOTS{1'b0}};
             conn_stp_q    <= 1'b0;
-            open_pick_q   <= {OPEN_SLOTS{1'b0}};
-            stream_pick_q <= {OPEN_SLOTS{1'b0}};
+            pick_q        <= {OPEN_SLOTS{1'b0}};
             started_q     <= {OPEN_SLOTS{1'b0}};
-            open_last_q   <= 4'd0;
-            frames_q      <= 4'd0;
-            stream_stop_q <= 1'b0;
             ev_valid_q    <= 1'b0;
             ev_code_q     <= 3'd0;
             rx_open_q     <= 1'b0;
@@ -483,15 +460,13 @@ module ite_slice_tx_conn #(
             close_q       <= 1'b0;
             cut_q         <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, open_last_q, frames_q, stream_stop_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, open_last_q, frames_q, stream_stop_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
-            open_pick_q   <= open_next;
-            stream_pick_q <= stream_next;
+            pick_q        <= pick_oldest;
             started_q     <= frame_started;
-            stream_stop_q <= (frames_q == SLOT_COUNT) & others_wait;
             ev_valid_q    <= phy_ev_valid;
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
@@ -510,15 +485,6 @@ module ite_slice_tx_conn #(
                 conn_target_q <= open_target;
                 conn_stp_q    <= |(open_select & slot_stp);
             end
-
-            if (state_q == OPEN_WAIT)
-                open_last_q <= current_index;
-
-            // Frames of the connection, up to one for each OPEN slot
-            if (target_load)
-                frames_q <= 4'd0;
-            else if (|frame_started & (frames_q != SLOT_COUNT))
-                frames_q <= frames_q + 4'd1;
         end
     end
 
@@ -590,7 +556,7 @@ module ite_slice_tx_conn #(
 
     assign phy_close      = close_q;
     assign busy_target    = conn_target_q;
-    assign frame_open_stp = (state_q == IDLE) ? |(open_pick_q & slot_stp) : conn_stp_q;
+    assign frame_open_stp = (state_q == IDLE) ? |(pick_q & slot_stp) : conn_stp_q;
 
     assign sent_valid     = sent_valid_q;
     assign sent_slot      = sent_slot_q;

@@ -5,41 +5,42 @@
 module ite_slice_tx_request #(
     parameter OPEN_SLOTS = 8
 ) (
-    input  wire                  clk,
-    input  wire                  rst_n,
-    input  wire                  scan_en,
-    input  wire                  scan_in,
-    output wire                  scan_out,
+    input  wire                             clk,
+    input  wire                             rst_n,
+    input  wire                             scan_en,
+    input  wire                             scan_in,
+    output wire                             scan_out,
 
     // Slice ports
-    input  wire                  req_valid,
-    input  wire                  req_first,
-    input  wire [31:0]           req_data,
-    input  wire                  req_retire_valid,
-    input  wire [5:0]            req_retire_slot,
-    input  wire                  req_abort,
-    input  wire                  cfg_loaded,
-    output wire [1:0]            ret_credit,
+    input  wire                             req_valid,
+    input  wire                             req_first,
+    input  wire [31:0]                      req_data,
+    input  wire                             req_retire_valid,
+    input  wire [5:0]                       req_retire_slot,
+    input  wire                             req_abort,
+    input  wire                             cfg_loaded,
+    output wire [1:0]                       ret_credit,
 
     // Registered request
-    output wire [31:0]           data,
-    output wire [4:0]            beat,
-    output wire [OPEN_SLOTS-1:0] fill_slot,
-    output wire [OPEN_SLOTS-1:0] recv_start,
-    output wire [OPEN_SLOTS-1:0] recv_done,
-    output wire [OPEN_SLOTS-1:0] recv_arriving,
-    output wire [7:0]            fill_target,
-    output wire [23:0]           fill_dest,
-    output wire                  retire_valid,
-    output wire [5:0]            retire_slot,
-    output wire                  abort_all,
-    output wire                  abort_rise,
+    output wire [31:0]                      data,
+    output wire [4:0]                       beat,
+    output wire [OPEN_SLOTS-1:0]            fill_slot,
+    output wire [OPEN_SLOTS-1:0]            recv_start,
+    output wire [OPEN_SLOTS-1:0]            recv_done,
+    output wire [OPEN_SLOTS-1:0]            recv_arriving,
+    output wire [OPEN_SLOTS*OPEN_SLOTS-1:0] slot_before,
+    output wire [7:0]                       fill_target,
+    output wire [23:0]                      fill_dest,
+    output wire                             retire_valid,
+    output wire [5:0]                       retire_slot,
+    output wire                             abort_all,
+    output wire                             abort_rise,
 
     // Slot status
-    input  wire [OPEN_SLOTS-1:0] slot_free,
-    input  wire                  freed_by_write,
-    input  wire                  freed_by_retire,
-    input  wire [1:0]            freed_by_ack
+    input  wire [OPEN_SLOTS-1:0]            slot_free,
+    input  wire                             freed_by_write,
+    input  wire                             freed_by_retire,
+    input  wire [1:0]                       freed_by_ack
 );
 
     // -----------------------------------------------------------------------
@@ -197,7 +198,42 @@ module ite_slice_tx_request #(
         end
     end
 
-    assign scan_out     = active_q;
+    // -----------------------------------------------------------------------
+    // Arrival order
+    // -----------------------------------------------------------------------
+
+    // One bit for each pair of slots i < j, set while slot i's request came
+    // first. A request goes behind every other from its first beat on.
+    localparam PAIRS = OPEN_SLOTS * (OPEN_SLOTS - 1) / 2;
+
+    reg  [PAIRS-1:0] order_q;
+    wire [PAIRS-1:0] order_next;
+
+    genvar a;
+    genvar b;
+    generate
+        for (a = 0; a < OPEN_SLOTS; a = a + 1) begin : g_first
+            assign slot_before[a*OPEN_SLOTS + a] = 1'b0;
+            for (b = a + 1; b < OPEN_SLOTS; b = b + 1) begin : g_second
+                localparam PAIR = a * OPEN_SLOTS - a * (a + 1) / 2 + b - a - 1;
+
+                assign order_next[PAIR]              = recv_start[b] | (order_q[PAIR] & ~recv_start[a]);
+                assign slot_before[a*OPEN_SLOTS + b] = ~order_q[PAIR];
+                assign slot_before[b*OPEN_SLOTS + a] = order_q[PAIR];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            order_q <= {PAIRS{1'b0}};
+        else if (scan_en)
+            order_q <= {order_q[PAIRS-2:0], active_q};
+        else
+            order_q <= order_next;
+    end
+
+    assign scan_out     = order_q[PAIRS-1];
 
     assign data         = data_q;
     assign fill_slot    = first_beat ? next_free_q : fill_q;
