@@ -79,11 +79,12 @@ Table 2-2 lists the slice's units.
    ======================  ==================================================================
    Unit                    Function
    ======================  ==================================================================
-   request receiver        stores a request in a free OPEN slot and returns its credit
+   request receiver        stores a request in a free OPEN slot and returns its credit; arrival
+                           order of the slots
    OPEN slots              ``OPEN_SLOTS`` requests (default 10, range 4 to 12): destination
                            address, protocol, ITT, NCQ tag, command fields, retry counts
-   connection manager (2)  OPEN, accept, reject and retry, time-out; SSP frames back to back;
-                           one STP FIS at a time with the BSY wait
+   connection manager (2)  OPEN, accept, reject and retry, time-out; oldest request first; SSP
+                           frames back to back; one STP FIS at a time with the BSY wait
    frame builder (2)       OPEN address frame, SSP COMMAND frame, Register H2D FIS; CRC-32 at
                            32 bits a cycle
    receive path (2)        inbound OPEN and frames of either phy, CRC check, field capture,
