@@ -215,12 +215,22 @@ reports at most one event a cycle.
 A phy holds at most one connection at a time. To open one, the slice sends an OPEN
 address frame and then waits for event 1, 2, 3 or 4. After event 1 it may send frames.
 It asserts ``phy_close`` for one cycle to end an SSP connection when every frame of the
-connection has been answered by event 5 or 6 and no request for the same target is
-waiting on that phy; it may keep such an idle connection open for up to 16 cycles for a
-further request to that target. An STP connection carries one FIS and is closed after
-its event 5 or 6, so that the drive can open its own connection for the status FIS.
-After ``phy_close`` the slice waits for event 7 before it sends the next OPEN on that
-phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
+connection has been answered by event 5 or 6 and the connection takes no further frame,
+because no request for the same target is waiting on that phy or because an older request
+that it cannot carry is waiting (below). It may keep such an idle connection open for up
+to 16 cycles for a further request to that target. An STP connection carries one FIS and
+is closed after its event 5 or 6, so that the drive can open its own connection for the
+status FIS. After ``phy_close`` the slice waits for event 7 before it sends the next OPEN
+on that phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
+
+The slice serves the requests of each phy oldest first, by the cycle of their first
+request beat. A request can start an OPEN while it is queued and, for STP, not held for a
+BSY clear. Each OPEN goes to the oldest request that can start one on its phy. An open SSP
+connection takes a further frame for the oldest waiting request of its target, and only
+while no older request that it cannot carry (for another target, or an STP command) can
+start an OPEN on that phy. From the cycle after a request can start an OPEN, or can join
+the open connection to its target, no request whose first beat reached the slice after its
+own is sent on its phy before it, so a request waits only for the requests ahead of it.
 
 Inbound, the link layer delivers the target's OPEN address frame (type 0) and then the
 frames of that connection, until event 7. Inbound and outbound connections never overlap
@@ -603,13 +613,18 @@ Table 7-2 gives the flags.
 
 Each slice matches every valid lane against its STP commands (target, NCQ tag). On a lane
 without ERR, a command whose FIS was answered by R_OK and whose NCQ tag bit is set in
-SActive is freed. On a lane with ERR, every STP command of the lane's target that the slice
-holds fails, whether sent or still in an OPEN slot; the OPEN slots of unsent ones are freed
-and returned as credits. A command that reached the drive after the drive had entered its
-error state, and that the drive dropped, fails in the same way. The slice ORs the results
-of all lanes into ``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). When any
-bit of ``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is
-high in cycle c+2 with the masks, which may be zero. It is low in every other cycle.
+SActive is freed. On a lane with ERR, every STP command of the lane's target that the
+slice holds fails, whether queued in an OPEN slot, with its OPEN or FIS under way, waiting
+for its R_OK, or reported sent. A command that reached the drive after the drive had
+entered its error state, and that the drive dropped, fails in the same way. The OPEN slot
+of a failed command is freed and returned as a credit, and a command that has started its
+OPEN keeps its slot until the link layer has answered that OPEN or its FIS. After event 1
+for the OPEN of a failed command the slice sends no FIS and closes the connection, a FIS
+already started is sent whole, and the event 5 of a failed command's FIS gives no
+``ret_sent``. The slice ORs the results of all lanes into ``ret_freed_mask`` and
+``ret_failed_mask`` (bit n is slot n). When any bit of ``req_bcast_valid`` is high at the
+slice port in cycle c, ``ret_freed_valid`` is high in cycle c+2 with the masks, which may
+be zero. It is low in every other cycle.
 
 ``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the cycle
 in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise
