@@ -252,10 +252,11 @@ one isolate bit, POWER[0] at ring node 0, address 002h. POWER[1] holds slices 2 
 reset, and POWER[15:8] enables phys. After ``rst_n`` the register reads 0000_0F03h, with
 slices 2 and 3 isolated and held in reset and phys 0 to 3 enabled. A 4-phy part therefore
 needs no setup of the power control, and ``VDD_SW`` may stay off. In the clk domain each
-clamp group takes the isolate bit through its own register copy, so the clamps and
-``req_abort`` of slices 2 and 3 switch one cycle after the write of POWER[0] lands. In the
-ring domain the bypass and the clamps of the ring outputs switch together, and only while no
-ring frame is in slices 2 and 3.
+clamp group takes the OR of POWER[0] and POWER[1] through its own register copy, so the
+clamps and ``req_abort`` of slices 2 and 3 switch one cycle after the write lands, and the
+slices enter reset one cycle after their clamps close. In the ring domain the bypass and the
+clamps of the ring outputs follow POWER[0] alone, and switch together only while no ring
+frame is in slices 2 and 3.
 
 Every ring access of these sequences follows the access rules of the ports document
 (*Heideite-ITE ports, formats and registers*), section 8.2. A write of POWER is in force for
@@ -289,9 +290,8 @@ Table 3-1 gives the power-down of slices 2 and 3, done over the ring.
    3     Set POWER[0] (isolate), and POWER[1] in the   The clamps close, the ring bypasses slices
          same write or the next.                       2 and 3, and I/O still outstanding in them
                                                        is aborted. With both bits in one write
-                                                       the slices enter reset one cycle before
-                                                       their clamps close and hold their reset
-                                                       values in that cycle.
+                                                       the slices enter reset one cycle after
+                                                       their clamps close.
    4     Read POWER back, at least 16 ``ring_clk``     Both bits are in force in the clk domain.
          cycles after the write, with bits 1:0 set
          and bits 15:12 clear.
@@ -689,8 +689,10 @@ alone and what firmware must do after it (ports document, section 10).
                    reload the held words, so the retry limits return to 3
                    and 7 and the slices' SAS addresses to zero.
    POWER[1]        Resets the clk side of slices 2 and 3 as ``rst_n`` does.  Only as part of the sequences of
-                   Their ring side is untouched, and their clk side reloads  section 3.
-                   the held words when the bit clears.
+                   Their ring side is untouched, and their clk side reloads  section 3. Set alone, it aborts the
+                   the held words when the bit clears.                       I/O of slices 2 and 3 as isolation
+                                                                             does (ports document, section
+                                                                             11.3).
    ==============  ========================================================  ====================================
 
 No port takes a transfer while the logic behind it is in reset. ``host_desc_ready`` stays

@@ -613,12 +613,12 @@ queue holds 4 or more records (counting every record of that slice that has reac
 and is not yet in the queue). Records wait in the slice and, when its buffers fill, the
 slice lowers ``phy_rx_ready``.
 
-``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
-holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
-and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
-per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. The top
-completes the I/O of that slice itself (section 11). When ``req_abort`` falls the slice
-announces its OPEN slots again (section 7.3).
+``req_abort`` is a level. The top drives it high to slices 2 and 3 while POWER[0] or
+POWER[1] is set (section 11) and holds it low to slices 0 and 1. While it is high the
+slice ignores request beats, retires and broadcasts, sends no frame, closes any open
+connection, frees every OPEN slot and all per-tag state, holds ``phy_rx_ready`` low and
+sends nothing on ``ret_*``. The top completes the I/O of that slice itself (section 11).
+When ``req_abort`` falls the slice announces its OPEN slots again (section 7.3).
 
 7.3 Credits, sent reports and records
 -------------------------------------
@@ -864,9 +864,9 @@ every entry that no unreleased completion names.
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage
 synchronizer in each level; in ``test_mode`` the port reset drives the flops directly. The
 top drives each slice's ``rst_n`` from its own synchronized core reset, and for slices 2
-and 3 also from POWER[1] (the slice is in reset while the bit is set). Each slice's
-``ring_rst_n`` comes from the top's synchronized ring reset. Table 10-1 gives what each
-reset does alone.
+and 3 also from POWER[1] (the slice is in reset while the bit is set, from one cycle after
+its clamps have closed, section 11). Each slice's ``ring_rst_n`` comes from the top's
+synchronized ring reset. Table 10-1 gives what each reset does alone.
 
 .. table:: Table 10-1. Effect of each reset alone
 
@@ -888,8 +888,9 @@ reset does alone.
                           return to 3 and 7 and the slices' SAS addresses to zero until
                           firmware writes them again.
    POWER[1], slices 2, 3  Resets the clk side of slices 2 and 3 as ``rst_n`` does; their ring
-                          side is untouched. When released, their clk side reloads the held
-                          words.
+                          side is untouched. The top treats both slices as isolated while
+                          the bit is set, and aborts their I/O (section 11.3). When released,
+                          their clk side reloads the held words.
    =====================  ===================================================================
 
 No port takes a transfer while the logic behind it is in reset. Table 10-2 gives the port
@@ -924,15 +925,20 @@ top's port.
 
 Slices 2 and 3 (phys 4 to 7) are on VDD_SW; the top and slices 0 and 1 are on VDD. Every
 output of slices 2 and 3 passes a clamp cell in the top: an OR to 1 for ``mbist_done`` and
-an AND to 0 for every other output. The isolate bit POWER[0] is copied into a register
-beside each clk-domain clamp group (phy, return and test outputs of each slice) and into
-the core. All copies load on the clk edge after the write of POWER[0], so the clk-domain
-clamps, ``req_abort`` of slices 2 and 3, and the removal of their phys from the enabled set
-switch together one cycle after POWER[0]. In the ring domain POWER[0] drives the clamps of the
-slices' ring outputs, the bypass multiplexer and a gate that holds slice 2's
-``ring_in_valid`` low; these switch together, and only while no ring frame is in slices 2
-and 3. An isolated slice counts as MBIST done and not failed. ``test_mode`` holds every
-clamp open.
+an AND to 0 for every other output. The OR of POWER[0] (isolate) and POWER[1] (hold in
+reset) is copied into a register beside each clk-domain clamp group (phy, return and test
+outputs of each slice) and into the core. All copies load on the clk edge after the write,
+so the clk-domain clamps, ``req_abort`` of slices 2 and 3, the top's zero credit count of
+both slices and the removal of their phys from the enabled set switch together, one cycle
+after either bit is set and one cycle after both are clear. A slice's clear reaches its
+outputs on untimed paths, so POWER[1] puts slices 2 and 3 into reset one cycle after all
+their clk-domain clamps have closed, and no top register takes an output of a slice while
+it clears. When POWER[1] clears, the slices leave reset at the next clk edge, and their
+outputs keep their reset values until their own reset synchronizers release. In the ring
+domain POWER[0] drives the clamps of the slices' ring outputs, the bypass multiplexer and
+a gate that holds slice 2's ``ring_in_valid`` low; these switch together, and only while
+no ring frame is in slices 2 and 3. A slice behind closed clamps counts as MBIST done and
+not failed. ``test_mode`` holds every clamp open.
 
 11.1 Power-down
 ---------------
@@ -944,8 +950,7 @@ The power-down of slices 2 and 3 is done over the ring in this order:
 2. Read STATUS until bits [8:0] read zero, or until firmware's drain time runs out.
    Responses may arrive on any phy of a wide port.
 3. Set POWER[0] (isolate). POWER[1] may be set in the same write. The slices then enter
-   reset one cycle before their clamps close, and in that cycle their clk-side outputs
-   hold their reset values.
+   reset one cycle after their clamps close.
 4. Set POWER[1] (hold in reset).
 5. Have the board regulator turn VDD_SW off.
 
@@ -980,6 +985,21 @@ sense entry of slices 2 and 3 that a completion names.
 
 Steps 2 and 3 may be one write. Sense entries held in slices 2 and 3 at power-down are
 lost.
+
+11.3 Hold in reset without isolation
+------------------------------------
+
+POWER[1] set while POWER[0] is clear closes the clk-domain clamps of slices 2 and 3, puts
+them into reset and aborts their I/O as the isolation of step 3 of section 11.1 does, with
+the same completions, quarantine, STATUS bits and RELEASE. I/O outstanding in slices 2 and
+3 is therefore completed with code 3, and a response for an I/O of slices 0 and 1 that is
+still in slices 2 and 3 is lost. To avoid the abort, firmware drains slices 2 and 3 first,
+as in steps 1 and 2 of section 11.1. After an abort it writes RELEASE once the affected
+targets' task sets are cleared. The ring clamps and the ring bypass follow POWER[0] alone,
+so the slices' ring nodes stay in the ring, and their clk-domain registers are not claimed
+while their clk side is in reset (Table 10-2). When POWER[1] clears, the slices reload
+their held words and announce their OPEN slots, and phys 4 to 7 are enabled again by their
+bits in POWER[15:8].
 
 12. Test
 ========

@@ -348,10 +348,11 @@ switch. Every output of slices 2 and 3, the phy, ``ret_*``, ring, scan and MBIST
 included, passes an AND cell (clamp to 0) or, for ``mbist_done``, an OR cell (clamp to 1),
 instantiated in the top next to the slice's pins. One isolate bit drives the clamps and the
 ring bypass, and the ring node applies it only while no ring frame is in the switched
-segment. In the clk domain each clamp group takes the bit through its own register copy
-placed beside it, so the clamps switch one cycle after the bit. The power-down and
-power-up sequences, and the isolation abort with its quarantine, are given in the ports
-document.
+segment. In the clk domain each clamp group takes the bit, ORed with the hold-in-reset bit,
+through its own register copy placed beside it, so the clamps switch one cycle after the
+bits, and the switched slices enter reset only once their clamps have closed. The
+power-down and power-up sequences, and the isolation abort with its quarantine, are given
+in the ports document.
 
 6.2 IR drop and current density
 -------------------------------

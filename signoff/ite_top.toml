@@ -199,9 +199,9 @@ reason = "core reset of every slice, released inside each slice through its own 
 [[crossing]]
 scheme = "other"
 modes  = ["func", "func_sw_off", "mbist"]
-from   = ["u_power_ctrl.power[1]"]
+from   = ["u_power_ctrl.reset_hold"]
 to     = ["u_slice_2.rst_n", "u_slice_3.rst_n"]
-reason = "POWER hold-in-reset bit, gated into the core reset of slices 2 and 3 and released inside each slice through its own reset synchronizer"
+reason = "hold-in-reset register of slices 2 and 3, loaded from POWER[1] once their clamps are closed, gated into their core reset and released inside each slice through its own reset synchronizer"
 
 # Isolate bit, core-alive, and the request, acknowledge and reload levels of
 # the held words

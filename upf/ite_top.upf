@@ -59,9 +59,9 @@ add_pst_state sw_off   -pst ite_top_pst -state {ON OFF GND}
 # strategy sits on the parent side, in PD_AON, supplied by VDD and VSS.
 
 # clk-domain outputs clamp to 0, and mbist_done to 1, while the clamp group's
-# own copy of the isolate bit is high (clamp_phy, clamp_ret and clamp_test from
-# u_power_ctrl, bit 0 for slice 2 and bit 1 for slice 3; each is low in test
-# mode)
+# own copy of the isolate or hold-in-reset bit is high (clamp_phy, clamp_ret and
+# clamp_test from u_power_ctrl, bit 0 for slice 2 and bit 1 for slice 3; each is
+# low in test mode)
 set_isolation iso_sw2_phy -domain PD_SW \
     -elements {u_slice_2/phy_tx_valid u_slice_2/phy_tx_data u_slice_2/phy_tx_sof u_slice_2/phy_tx_eof
                u_slice_2/phy_tx_type u_slice_2/phy_close u_slice_2/phy_rx_ready} \

@@ -162,7 +162,7 @@ export ITE_CLOCK_WIRE_LAYER     = Metal4
 # after its mean: their paths have 7 ns of setup slack, and moved to the
 # mean they traded the hold from slice 1's ring outputs into them (-0.23 ns
 # at fast) for a miss of -0.27 ns into the top's ring output (run r36).
-export ITE_CLOCK_EARLY_SINKS = u_power_ctrl/power[1]*    1.10 0.49 \
+export ITE_CLOCK_EARLY_SINKS = u_power_ctrl/reset_hold*  1.10 0.49 \
                                u_rst_sync/stage2*        0.20 0.09 \
                                u_power_ctrl/isolate_phy* 0.10 0.04
 

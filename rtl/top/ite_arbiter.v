@@ -304,7 +304,7 @@ module ite_arbiter (
             credit_next[c*4 +: 4] = credit[c*4 +: 4]
                                   - {3'd0, grant_valid & (grant_slice == c[1:0])}
                                   + {2'd0, credit_in[c*2 +: 2]};
-            if (credit_reset && c >= 2) begin
+            if ((credit_reset || isolate) && c >= 2) begin
                 credit_next[c*4 +: 4] = 4'd0;
             end
             slice_ready_next[c] = (credit_next[c*4 +: 4] != 4'd0) & ~hold & ~(isolate & (c >= 2));

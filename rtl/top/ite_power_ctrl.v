@@ -14,6 +14,7 @@ module ite_power_ctrl (
     input  wire [9:0]  power_wr_data,
     output wire [9:0]  power_state,
     output wire        isolate,
+    output wire        hold,
     output wire [7:0]  phy_enable,
     output wire [3:0]  slice_rst_n,
 
@@ -58,11 +59,8 @@ module ite_power_ctrl (
 
     assign power_state = power;
     assign isolate     = power[0];
+    assign hold        = power[1];
     assign phy_enable  = power[9:2];
-
-    // Test mode hands the reset of slices 2 and 3 back to the port
-    assign slice_rst_n[1:0] = {2{rst_n}};
-    assign slice_rst_n[3:2] = {2{rst_n & (test_mode | ~power[1])}};
 
     // =======================================================================
     // Clamp enables
@@ -70,7 +68,7 @@ module ite_power_ctrl (
 
     // One copy of the isolate bit per clamp group, placed beside its clamps, so that the
     // enable tree starts there. The copies load at the edge of the core's copy, one cycle
-    // after POWER[0]. Their separate scan inputs keep synthesis from merging them.
+    // after POWER[0] or POWER[1]. Their separate scan inputs keep synthesis from merging them.
     reg  [1:0] isolate_phy;
     reg  [1:0] isolate_ret;
     reg  [1:0] isolate_test;
@@ -83,9 +81,9 @@ module ite_power_ctrl (
         end else if (scan_en) begin
             {isolate_test, isolate_ret, isolate_phy} <= {isolate_test[0], isolate_ret, isolate_phy, power[9]};
         end else begin
-            isolate_phy  <= {2{power[0]}};
-            isolate_ret  <= {2{power[0]}};
-            isolate_test <= {2{power[0]}};
+            isolate_phy  <= {2{power[0] | power[1]}};
+            isolate_ret  <= {2{power[0] | power[1]}};
+            isolate_test <= {2{power[0] | power[1]}};
         end
     end
 
@@ -93,7 +91,30 @@ module ite_power_ctrl (
     assign clamp_phy  = isolate_phy & ~{2{test_mode}};
     assign clamp_ret  = isolate_ret & ~{2{test_mode}};
     assign clamp_test = isolate_test & ~{2{test_mode}};
-    assign scan_out   = isolate_test[1];
+
+    // =======================================================================
+    // Slice resets
+    // =======================================================================
+
+    // The clear of a slice reaches its outputs on untimed paths, so slices 2 and 3 enter
+    // reset one cycle after all their clk-domain clamps have closed, and no top register
+    // takes an output of theirs while it clears. The release needs no such order, because
+    // their outputs hold their reset values until their own reset synchronizers release.
+    reg  [1:0] reset_hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_hold <= 2'b11;
+        else if (scan_en)
+            reset_hold <= {reset_hold[0], isolate_test[1]};
+        else
+            reset_hold <= {2{power[1]}} & isolate_phy & isolate_ret & isolate_test;
+    end
+
+    // Test mode hands the reset of slices 2 and 3 back to the port
+    assign slice_rst_n[1:0] = {2{rst_n}};
+    assign slice_rst_n[3:2] = {2{rst_n}} & (~reset_hold | {2{test_mode}});
+    assign scan_out         = reset_hold[1];
 
     // =======================================================================
     // Ring bypass

@@ -94,6 +94,7 @@ module ite_top (
     wire [9:0]   power_wr_data;
     wire [9:0]   power_state;
     wire         isolate;
+    wire         hold;
     wire [7:0]   phy_enable;
     wire [3:0]   slice_rst_n;
     wire [1:0]   clamp_phy;
@@ -115,6 +116,7 @@ module ite_top (
         .power_wr_data  (power_wr_data),
         .power_state    (power_state),
         .isolate        (isolate),
+        .hold           (hold),
         .phy_enable     (phy_enable),
         .slice_rst_n    (slice_rst_n),
         .clamp_phy      (clamp_phy),
@@ -304,6 +306,7 @@ module ite_top (
         .ret_failed_mask      (ret_failed_mask),
         .cfg_retry_limit      (cfg_retry_limit),
         .pwr_isolate          (isolate),
+        .pwr_hold             (hold),
         .pwr_phy_enable       (phy_enable),
         .tbl_wr_valid         (tbl_wr_valid),
         .tbl_wr_ready         (tbl_wr_ready),

@@ -47,6 +47,7 @@ module ite_top_core (
     // Configuration from the shell
     input  wire [3:0]   cfg_retry_limit,
     input  wire         pwr_isolate,
+    input  wire         pwr_hold,
     input  wire [7:0]   pwr_phy_enable,
     input  wire         tbl_wr_valid,
     output wire         tbl_wr_ready,
@@ -122,11 +123,12 @@ module ite_top_core (
             hold_sender     <= mbist_active;
             hold_read       <= mbist_active;
             hold_completion <= mbist_active;
-            isolate         <= pwr_isolate;
-            // Phys of isolated slices count as disabled
-            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
+            // Slices 2 and 3 held in reset count as isolated: their phys are disabled, their
+            // credits are zero and their I/O is aborted
+            isolate         <= pwr_isolate | pwr_hold;
+            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate | pwr_hold}}, 4'hf};
             rec_hold        <= table_high | rec_fifo_high;
-            abort_sw        <= {2{pwr_isolate}};
+            abort_sw        <= {2{pwr_isolate | pwr_hold}};
         end
     end
 
