@@ -1026,8 +1026,6 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
    W-16  A slice always streams its lowest queued OPEN slot    Host time-outs allow for an I/O that waits in
          first, and the specification bounds waiting only in   a slice behind steady traffic to one wide-port
          the arbiter.                                          target.
-   W-17  The arbiter prefers a phy whose last granted target   Nothing. It affects only which phy is chosen.
-         matches and never clears that flag.
    W-18  The record hold to the slices is one signal, so one   Nothing beyond taking completions promptly, as
          slice's full record queue holds back the records of   for W-1.
          all four.

@@ -356,12 +356,27 @@ at most one request a cycle, to a phy that satisfies every one of these rules:
 
 * the phy is enabled and in the request's wide-port mask (for STP, it is the home phy);
 * the phy's slice has an OPEN-slot credit and a free slice tag;
-* a phy that holds an open connection to the request's target is preferred;
 * no request waits without bound while an eligible phy exists.
 
-Which of several eligible requests and phys is chosen is otherwise free. A request whose
-mask loses its last enabled phy (phy enable change or isolation) is completed with code 4,
-and its NCQ tag is returned. A request that is already in the request registers when its
+Which of several eligible requests is chosen is otherwise free. The arbiter tracks two
+states of each phy from its ports. An inbound connection starts with the first dword of
+an inbound OPEN address frame and ends with event 7. A connection of ours starts with a
+grant to the phy or the first dword of our OPEN address frame, and ends with event 2, 3 or
+4, or with event 7 while no inbound connection is open. A state change at the ports applies
+to grants from the second cycle after it. Of the granted request's eligible phys, the arbiter takes
+the first class that holds one:
+
+1. a phy with a connection of ours whose last grant was for the same target, and with no
+   inbound connection;
+2. a phy with neither connection;
+3. a phy with no inbound connection;
+4. any eligible phy.
+
+Within classes 2 and 3, of the two phys of one slice the one that the slice was not
+granted last is taken; otherwise the lowest-numbered phy of the class is taken.
+
+A request whose mask loses its last enabled phy (phy enable change or isolation) is
+completed with code 4, and its NCQ tag is returned. A request that is already in the request registers when its
 target becomes halted is granted and sent like any other (Table 13-1). The ITT of a granted
 request is {slice[1:0], slot[5:0]} where slot is the lowest-numbered free slice tag of the
 granted phy's slice. While no request waits for an OPEN-slot credit or a slice tag, the
@@ -1060,6 +1075,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    sent report and response record together     the record is validated
    credit and grant for one slice together      both are applied to the count
    phy enable change and a grant together       the grant may use the old mask
+   inbound OPEN and a grant to that phy         the grant may use the phy; the request's OPEN waits until the
+                                                inbound connection ends
    our OPEN and an inbound OPEN on one phy      resolved by the link layer; ours gets event 2
    BSY clear and R_OK of one STP command        either order; the next command waits for both
    SENSE_RELEASE and a new sense frame          the entry is free once the release takes effect; until then a phy

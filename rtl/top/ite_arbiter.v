@@ -25,6 +25,12 @@ module ite_arbiter (
     input  wire         credit_reset,
     input  wire         hold,
 
+    // Connection starts and ends at the phy ports
+    input  wire [7:0]   link_inbound,
+    input  wire [7:0]   link_open,
+    input  wire [7:0]   link_closed,
+    input  wire [7:0]   link_refused,
+
     // Grant registers
     output reg          grant_valid,
     output reg  [2:0]   grant_phy,
@@ -86,10 +92,36 @@ module ite_arbiter (
     reg  [7:0] phy_granted;
     wire [7:0] phy_ok = phy_open & ~phy_granted;
 
+    // Phy classes from each phy's connection state: a connection of ours open, being
+    // opened or granted and no inbound one (join), neither (idle), no inbound one (free)
+    reg  [7:0] inbound;
+    reg  [7:0] connected;
+    reg  [3:0] local_last;
+    wire [7:0] phy_join = connected & ~inbound;
+    wire [7:0] phy_idle = ~connected & ~inbound;
+    wire [7:0] phy_free = ~inbound;
+
+    // Of two phys of one slice in a class, the one that the slice was granted last drops out
+    function [7:0] alternate;
+        input [7:0] phys;
+        input [3:0] last;
+        integer     k;
+        begin
+            for (k = 0; k < 4; k = k + 1) begin
+                alternate[2*k]   = phys[2*k] & ~(phys[2*k+1] & ~last[k]);
+                alternate[2*k+1] = phys[2*k+1] & ~(phys[2*k] & last[k]);
+            end
+        end
+    endfunction
+
     wire [63:0] candidate;
     wire [63:0] preferred;
+    wire [63:0] idle;
+    wire [63:0] free;
     wire [7:0]  has_candidate;
     wire [7:0]  has_preferred;
+    wire [7:0]  has_idle;
+    wire [7:0]  has_free;
     wire [63:0] request_phy;
     wire [23:0] request_phy_index;
 
@@ -98,16 +130,23 @@ module ite_arbiter (
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_request
             assign candidate[i*8 +: 8] = req_eligible[i*8 +: 8] & phy_ok & {8{req_valid[i]}};
-            assign preferred[i*8 +: 8] = candidate[i*8 +: 8] & hint[i*8 +: 8];
+            assign preferred[i*8 +: 8] = candidate[i*8 +: 8] & hint[i*8 +: 8] & phy_join;
+            assign idle[i*8 +: 8]      = alternate(candidate[i*8 +: 8] & phy_idle, local_last);
+            assign free[i*8 +: 8]      = alternate(candidate[i*8 +: 8] & phy_free, local_last);
             assign has_candidate[i]    = |candidate[i*8 +: 8];
             assign has_preferred[i]    = |preferred[i*8 +: 8];
+            assign has_idle[i]         = |idle[i*8 +: 8];
+            assign has_free[i]         = |free[i*8 +: 8];
 
-            // Each request's phy is chosen in parallel with the request itself
+            // Each request's phy is chosen in parallel with the request itself: a phy whose
+            // connection is to the request's target, else an idle phy, else a free one
             ite_first_set #(
                 .WIDTH       (8),
                 .INDEX_WIDTH (3)
             ) u_pick_phy (
-                .vector (has_preferred[i] ? preferred[i*8 +: 8] : candidate[i*8 +: 8]),
+                .vector (has_preferred[i] ? preferred[i*8 +: 8]
+                       : (has_idle[i] ? idle[i*8 +: 8]
+                       : (has_free[i] ? free[i*8 +: 8] : candidate[i*8 +: 8]))),
                 .onehot (request_phy[i*8 +: 8]),
                 .index  (request_phy_index[i*3 +: 3]),
                 .any    ()
@@ -295,6 +334,21 @@ module ite_arbiter (
 
     wire [7:0] grant_phy_onehot = {7'd0, grant_valid} << grant_phy;
 
+    // A close event ends the inbound connection if one is open, else ours, since the
+    // two never overlap on a phy. A grant counts as ours from the grant registers on,
+    // and an isolated slice has no connection of ours.
+    reg  [7:0] inbound_start;
+    reg  [7:0] open_start;
+    reg  [7:0] closed;
+    reg  [7:0] refused;
+
+    wire [7:0] inbound_next    = inbound_start | (inbound & ~closed);
+    wire [7:0] connected_next  = (grant_phy_onehot | open_start | (connected & ~refused & ~(closed & ~inbound)))
+                               & {~{4{isolate}}, 4'hf};
+    wire [3:0] granted_local   = {3'd0, grant_phy[0]} << grant_slice;
+    wire [3:0] granted_slice   = 4'd1 << grant_slice;
+    wire [3:0] local_last_next = grant_valid ? ((local_last & ~granted_slice) | granted_local) : local_last;
+
     reg [15:0] credit_next;
     reg [3:0]  slice_ready_next;
     integer c;
@@ -314,12 +368,13 @@ module ite_arbiter (
     wire [3:0] slice_open_next    = slice_ready_next & tag_any_next & ~lane_busy_next;
     wire [3:0] slice_granted_next = {|phy_onehot[7:6], |phy_onehot[5:4], |phy_onehot[3:2], |phy_onehot[1:0]};
 
-    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 8 + 8 + 4 + 2;
+    localparam CTRL = 8 + 64 + 64 + 64 + 8 + 64 + 8 + 3 + 16 + 8 + 1 + 3 + 4 + 8 + 8 + 4 + 2 + 52;
 
     wire [CTRL-1:0] ctrl_chain = {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
                                   rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
                                   grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index,
-                                  room_one, room_two};
+                                  room_one, room_two, inbound_start, open_start, closed, refused,
+                                  inbound, connected, local_last};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -342,11 +397,19 @@ module ite_arbiter (
             drain_pick_index <= 3'd0;
             room_one      <= 1'b1;
             room_two      <= 1'b1;
+            inbound_start <= 8'd0;
+            open_start    <= 8'd0;
+            closed        <= 8'd0;
+            refused       <= 8'd0;
+            inbound       <= 8'd0;
+            connected     <= 8'd0;
+            local_last    <= 4'd0;
         end else if (scan_en) begin
             {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
              rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
              grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index,
-             room_one, room_two} <= {ctrl_chain[CTRL-2:0], scan_in};
+             room_one, room_two, inbound_start, open_start, closed, refused,
+             inbound, connected, local_last} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             req_valid     <= (req_valid & ~grant_clear & ~drain_clear) | push_set;
             req_wide      <= wide_next;
@@ -367,6 +430,13 @@ module ite_arbiter (
             drain_pick_index <= drain_pick_index_next;
             room_one      <= room_one_next;
             room_two      <= room_two_next;
+            inbound_start <= link_inbound;
+            open_start    <= link_open;
+            closed        <= link_closed;
+            refused       <= link_refused;
+            inbound       <= inbound_next;
+            connected     <= connected_next;
+            local_last    <= local_last_next;
             if (pick_any) begin
                 rr_mask     <= rr_mask_next;
                 grant_index <= pick_index;
@@ -438,6 +508,8 @@ module ite_arbiter (
             assert ((phy_granted[7:1] & 7'h55) == (phy_granted[6:0] & 7'h55));
             assert ({phy_granted[6], phy_granted[4], phy_granted[2], phy_granted[0]} == grant_slices);
             assert (!push_valid || free_any);
+            // A phy with an inbound connection is taken only when no eligible phy is free of one
+            assert (!pick_any || !inbound[phy_index] || !has_free[pick_index]);
         end
     end
 `endif

@@ -272,6 +272,26 @@ module ite_top (
     wire [255:0] ret_freed_mask;
     wire [255:0] ret_failed_mask;
 
+    // Connection starts and ends at the phy ports, for the arbiter's choice of phy:
+    // an inbound OPEN address frame, our OPEN address frame, the close event and the
+    // OPEN rejects and time-out
+    wire [7:0]   link_inbound;
+    wire [7:0]   link_open;
+    wire [7:0]   link_closed;
+    wire [7:0]   link_refused;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_link
+            wire [2:0] code = phy_ev_code[3*p +: 3];
+
+            assign link_inbound[p] = phy_rx_valid[p] & phy_rx_sof[p] & (phy_rx_type[2*p +: 2] == 2'd0);
+            assign link_open[p]    = phy_tx_valid[p] & phy_tx_sof[p] & (phy_tx_type[2*p +: 2] == 2'd0);
+            assign link_closed[p]  = phy_ev_valid[p] & (code == 3'd7);
+            assign link_refused[p] = phy_ev_valid[p] & ((code == 3'd2) | (code == 3'd3) | (code == 3'd4));
+        end
+    endgenerate
+
     ite_top_core u_core (
         .clk                  (clk),
         .rst_n                (core_rst_n),
@@ -304,6 +324,10 @@ module ite_top (
         .ret_freed_valid      (ret_freed_valid),
         .ret_freed_mask       (ret_freed_mask),
         .ret_failed_mask      (ret_failed_mask),
+        .link_inbound         (link_inbound),
+        .link_open            (link_open),
+        .link_closed          (link_closed),
+        .link_refused         (link_refused),
         .cfg_retry_limit      (cfg_retry_limit),
         .pwr_isolate          (isolate),
         .pwr_hold             (hold),

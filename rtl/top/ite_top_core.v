@@ -44,6 +44,12 @@ module ite_top_core (
     input  wire [255:0] ret_freed_mask,
     input  wire [255:0] ret_failed_mask,
 
+    // Connection starts and ends at the phy ports
+    input  wire [7:0]   link_inbound,
+    input  wire [7:0]   link_open,
+    input  wire [7:0]   link_closed,
+    input  wire [7:0]   link_refused,
+
     // Configuration from the shell
     input  wire [3:0]   cfg_retry_limit,
     input  wire         pwr_isolate,
@@ -337,6 +343,10 @@ module ite_top_core (
         .isolate        (isolate),
         .credit_reset   (credit_reset),
         .hold           (hold_arbiter),
+        .link_inbound   (link_inbound),
+        .link_open      (link_open),
+        .link_closed    (link_closed),
+        .link_refused   (link_refused),
         .grant_valid    (grant_valid),
         .grant_phy      (grant_phy),
         .grant_slice    (grant_slice),
