@@ -186,8 +186,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          load to one wide-port target, 14 I/Os waited about 1,040 cycles while 153
          later ones were sent, and the specification bounds waiting only in the
          arbiter
-   W-17  fixed: the arbiter's preference for a phy whose last grant was for the      bench probe
-         same target holds only while a connection of ours is open, being opened
+   W-17  fixed: the arbiter's preference for a phy whose last grant was for the      port_bounds, check
+         same target holds only while a connection of ours is open, being opened    wide_phys
          or granted on that phy and no inbound one is; otherwise an idle phy of
          the wide port goes first (ports document, section 5.4)
    W-18  the record hold to the slices is one signal, so one slice's full record     bench probe
