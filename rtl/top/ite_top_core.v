@@ -44,9 +44,16 @@ module ite_top_core (
     input  wire [255:0] ret_freed_mask,
     input  wire [255:0] ret_failed_mask,
 
+    // Connection starts and ends at the phy ports
+    input  wire [7:0]   link_inbound,
+    input  wire [7:0]   link_open,
+    input  wire [7:0]   link_closed,
+    input  wire [7:0]   link_refused,
+
     // Configuration from the shell
     input  wire [3:0]   cfg_retry_limit,
     input  wire         pwr_isolate,
+    input  wire         pwr_hold,
     input  wire [7:0]   pwr_phy_enable,
     input  wire         tbl_wr_valid,
     output wire         tbl_wr_ready,
@@ -122,11 +129,12 @@ module ite_top_core (
             hold_sender     <= mbist_active;
             hold_read       <= mbist_active;
             hold_completion <= mbist_active;
-            isolate         <= pwr_isolate;
-            // Phys of isolated slices count as disabled
-            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
+            // Slices 2 and 3 held in reset count as isolated: their phys are disabled, their
+            // credits are zero and their I/O is aborted
+            isolate         <= pwr_isolate | pwr_hold;
+            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate | pwr_hold}}, 4'hf};
             rec_hold        <= table_high | rec_fifo_high;
-            abort_sw        <= {2{pwr_isolate}};
+            abort_sw        <= {2{pwr_isolate | pwr_hold}};
         end
     end
 
@@ -335,6 +343,10 @@ module ite_top_core (
         .isolate        (isolate),
         .credit_reset   (credit_reset),
         .hold           (hold_arbiter),
+        .link_inbound   (link_inbound),
+        .link_open      (link_open),
+        .link_closed    (link_closed),
+        .link_refused   (link_refused),
         .grant_valid    (grant_valid),
         .grant_phy      (grant_phy),
         .grant_slice    (grant_slice),
