@@ -67,8 +67,9 @@ module ite_power_ctrl (
     // =======================================================================
 
     // One copy of the isolate bit per clamp group, placed beside its clamps, so that the
-    // enable tree starts there. The copies load at the edge of the core's copy, one cycle
-    // after POWER[0] or POWER[1]. Their separate scan inputs keep synthesis from merging them.
+    // enable tree starts there. A slice held in reset is clamped as well. The copies load
+    // at the edge of the core's copy, one cycle after POWER[0] or POWER[1]. Their separate
+    // scan inputs keep synthesis from merging them.
     reg  [1:0] isolate_phy;
     reg  [1:0] isolate_ret;
     reg  [1:0] isolate_test;
