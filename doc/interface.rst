@@ -182,9 +182,9 @@ a frame: the link layer raises ``phy_rx_sof`` only in a cycle in which ``phy_rx_
 is high, and once a frame has started the slice takes every dword that the link layer
 marks valid until ``phy_rx_eof``. Gaps with ``phy_rx_valid`` low are allowed inside a
 frame. ``phy_rx_ready`` of a phy is low while the slice's clk side is in reset or aborted,
-while no sense entry is claimed for that phy (section 6.5), and while the phy's write
-buffer to the response buffer still holds sense words of an earlier frame. It is high at
-the latest 8 cycles after none of these holds.
+while ``req_rec_hold`` is high (section 7.2), while no sense entry is claimed for that phy
+(section 6.5), and while the phy's write buffer to the response buffer still holds sense
+words of an earlier frame. It is high at the latest 8 cycles after none of these holds.
 
 4.2 Link events
 ---------------
@@ -533,9 +533,10 @@ counted. An SSP RESPONSE whose TAG has a non-zero upper byte is dropped and coun
 FISes take their target index from the OPEN address frame of their connection; after an
 inbound OPEN with a bad CRC, the STP FISes of that connection are dropped and counted.
 
-Each good RESPONSE or status FIS gives one record to the top (Table 7-3). When two phys of
-a slice finish frames in the same cycle, local phy 0's record is sent first and local phy
-1's in the next cycle.
+Each good RESPONSE or status FIS gives one record to the top (Table 7-3). A status FIS
+record is sent ahead of RESPONSE records. When the two phys of a slice finish frames of one
+kind in the same cycle, local phy 0's record is sent first and local phy 1's in the next
+cycle.
 
 A RESPONSE frame with DATAPRES 10b is stored in a sense entry. Each receive path claims a
 free entry before a frame may start on its phy (``phy_rx_ready``) and fills it from dword
@@ -604,14 +605,22 @@ of all lanes into ``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). 
 bit of ``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is
 high in cycle c+2 with the masks, which may be zero. It is low in every other cycle.
 
-``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the cycle
-in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise
-no record appears until ``req_rec_hold`` has been low for one cycle. The top keeps a record
+Status FIS records take effect in the order in which the last dwords of their frames
+reached the phy ports, whichever slices received them and whatever the hold. When lanes of
+one cycle meet on a command, a lane without ERR that frees it takes effect first, and an
+ERR lane of that cycle does not fail it. Two status FISes of one target whose last dwords
+reach the ports in the same cycle or in consecutive cycles may take effect in either order.
+
+``req_rec_hold`` stops RESPONSE records and delivery failures. Such a record may still
+appear on ``ret_rec_valid`` in the cycle in which ``req_rec_hold`` rises and in the next
+one; from the second cycle after the rise none appears until ``req_rec_hold`` has been low
+for one cycle. From the second cycle after the rise ``phy_rx_ready`` is low on both phys,
+so no frame starts while the hold is high. A status FIS record is never held: it leaves the
+slice as it would with the hold low, which keeps the order above. The top keeps a record
 queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
 entries are in use (a free in the table's entry register counts as one), or when a slice's
 queue holds 4 or more records (counting every record of that slice that has reached the top
-and is not yet in the queue). Records wait in the slice and, when its buffers fill, the
-slice lowers ``phy_rx_ready``.
+and is not yet in the queue).
 
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
@@ -1022,7 +1031,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    records of several slices in one cycle       all taken in that cycle; the order of their completions is free
    two records with one ITT in one cycle        the lower-numbered slice's record is validated, the other dropped
                                                 and counted
-   two phys of one slice finish together        local phy 0's record first, local phy 1's one cycle later
+   two phys of one slice finish together        a status FIS record first; for two of one kind local phy 0's
+                                                record first, local phy 1's one cycle later
    phys of different slices finish together     as records of several slices; the 10-cycle budget holds
    STP records of four slices in one cycle      four broadcast lanes in one cycle; no freed tag is dropped
    NCQ free and dispatch in one frame           the free's cycle 3 write is built from the dispatch's cycle 2

@@ -104,7 +104,8 @@ module ite_slice #(
 
     wire         mbist_active;
     wire         abort_level;
-    wire         rx_block = mbist_active | abort_level;
+    wire         hold_level;
+    wire         rx_block = mbist_active | abort_level | hold_level;
     wire [1:0]   reserve_valid;
     wire [5:0]   reserve_entry;
     wire [1:0]   reserve_take;
@@ -115,6 +116,9 @@ module ite_slice #(
     wire [1:0]   record_valid;
     wire [127:0] record_data;
     wire [1:0]   record_pop;
+    wire [1:0]   second_valid;
+    wire [127:0] second_data;
+    wire [1:0]   second_pop;
     wire [1:0]   crc_error;
     wire [1:0]   frame_dropped;
     wire [1:0]   open_reject;
@@ -150,6 +154,9 @@ module ite_slice #(
                 .record_valid  (record_valid[p]),
                 .record_data   (record_data[64*p +: 64]),
                 .record_pop    (record_pop[p]),
+                .second_valid  (second_valid[p]),
+                .second_data   (second_data[64*p +: 64]),
+                .second_pop    (second_pop[p]),
                 .crc_error     (crc_error[p]),
                 .frame_dropped (frame_dropped[p])
             );
@@ -220,12 +227,16 @@ module ite_slice #(
         .path_valid    (record_valid),
         .path_data     (record_data),
         .path_pop      (record_pop),
+        .second_valid  (second_valid),
+        .second_data   (second_data),
+        .second_pop    (second_pop),
         .fail_valid    (fail_valid),
         .fail_slot     (fail_slot),
         .fail_reason   (fail_reason),
         .fail_ready    (fail_ready),
         .ret_rec_valid (ret_rec_valid),
-        .ret_rec_data  (ret_rec_data)
+        .ret_rec_data  (ret_rec_data),
+        .hold_level    (hold_level)
     );
 
     // =======================================================================

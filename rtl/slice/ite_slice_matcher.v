@@ -194,8 +194,10 @@ module ite_slice_matcher (
             assign tag_hit[2]    = lane_sactive[{2'd2, ncq}];
             assign tag_hit[3]    = lane_sactive[{2'd3, ncq}];
 
-            assign failed[e]        = entry_valid[e] & |(lane_error & target_hit);
-            assign freed[e]         = entry_valid[e] & |(lane_good & target_hit & tag_hit) & ~failed[e];
+            // Lanes of one cycle come from frames that ended at most a cycle apart, and
+            // an SDB FIS then completes its commands ahead of an ERR lane of the target
+            assign freed[e]         = entry_valid[e] & |(lane_good & target_hit & tag_hit);
+            assign failed[e]        = entry_valid[e] & |(lane_error & target_hit) & ~freed[e];
             assign filled[e]        = fill;
             assign table_chain[e+1] = target[7];
         end

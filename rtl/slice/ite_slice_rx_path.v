@@ -22,7 +22,7 @@ module ite_slice_rx_path (
     input  wire [2:0]  phy_ev_code,
     output wire        open_reject,
 
-    // SRAM under test
+    // SRAM under test, abort or record hold
     input  wire        block,
 
     // Sense entry reservation
@@ -36,10 +36,13 @@ module ite_slice_rx_path (
     output wire [31:0] sense_data,
     input  wire        sense_pop,
 
-    // Record queue head
+    // Record queue head, and the record behind it
     output wire        record_valid,
     output wire [63:0] record_data,
     input  wire        record_pop,
+    output wire        second_valid,
+    output wire [63:0] second_data,
+    input  wire        second_pop,
 
     // Counter events
     output wire        crc_error,
@@ -330,6 +333,11 @@ module ite_slice_rx_path (
     wire [2:0]   record_chain;
     wire         record_pull = record_pop & (record_count != 2'd0);
 
+    // A status FIS record may leave ahead of a held RESPONSE record. Taking the
+    // second entry frees the place behind the head, so the write pointer steps
+    // back onto it.
+    wire         record_skip = second_pop & (record_count == 2'd2);
+
     assign record_full     = (record_count == 2'd2);
     assign record_chain[0] = take_pulse;
 
@@ -341,13 +349,13 @@ module ite_slice_rx_path (
         end else if (scan_en) begin
             {record_write, record_read, record_count} <= {record_read, record_count, record_chain[2]};
         end else begin
-            if (record_push)
+            if (record_push | record_skip)
                 record_write <= ~record_write;
             if (record_pull)
                 record_read <= ~record_read;
             if (record_push & ~record_pull)
                 record_count <= record_count + 2'd1;
-            else if (~record_push & record_pull)
+            else if (~record_push & (record_pull | record_skip))
                 record_count <= record_count - 2'd1;
         end
     end
@@ -380,6 +388,8 @@ module ite_slice_rx_path (
 
     assign record_valid = (record_count != 2'd0);
     assign record_data  = record_read ? record_bank[127:64] : record_bank[63:0];
+    assign second_valid = (record_count == 2'd2);
+    assign second_data  = record_read ? record_bank[63:0] : record_bank[127:64];
 
     // -----------------------------------------------------------------------
     // Sense write buffer
