@@ -60,6 +60,7 @@
    "rtl/top/ite_completion.v",
    "rtl/top/ite_decoder.v",
    "rtl/top/ite_dispatch.v",
+   "rtl/top/ite_error_status.v",
    "rtl/top/ite_first_set.v",
    "rtl/top/ite_host_if.v",
    "rtl/top/ite_power_ctrl.v",

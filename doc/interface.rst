@@ -313,7 +313,7 @@ gets exactly one completion, except I/O lost to ``rst_n`` (section 10).
           in dispatch (codes 4 and 6)
    43:40  code (Table 5-3)
    51:44  SCSI STATUS of the RESPONSE (SSP), ATA status of the ERR record
-          (code 2); zero for a good STP completion and for codes 3 to 6
+          (code 2, section 7.4); zero for a good STP completion and for codes 3 to 6
    52     sense data held
    55:53  sense entry
    57:56  slice that holds the sense data
@@ -618,9 +618,10 @@ for one cycle. From the second cycle after the rise ``phy_rx_ready`` is low on b
 so no frame starts while the hold is high. A status FIS record is never held: it leaves the
 slice as it would with the hold low, which keeps the order above. The top keeps a record
 queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
-entries are in use (a free in the table's entry register counts as one), or when a slice's
+entries are in use (a free in the table's entry register counts as one), when a slice's
 queue holds 4 or more records (counting every record of that slice that has reached the top
-and is not yet in the queue).
+and is not yet in the queue), or while it keeps the ATA status of an ERR record (section
+7.4).
 
 ``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
 holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
@@ -683,7 +684,12 @@ this order always holds.
 
 An STP record is broadcast (section 7.2). With ERR, the slots in the failed masks are
 completed with code 2, their ITTs and NCQ tags are quarantined, and the target's halted bit
-is set. Without ERR, the ITTs of the slots in the freed masks are freed in the cycle the
+is set. Each such completion carries the ATA status of the last ERR record of the I/O's
+target that the top has taken. The top keeps the target and status of every ERR record from
+its check cycle until no code 2 completion is owed or being built and 7 cycles have passed
+without a new ERR record, and holds ``req_rec_hold`` high while it keeps one. When an ERR
+record of a target arrives while code 2 completions from an earlier one of that target are
+still owed, those completions carry the later record's status. Without ERR, the ITTs of the slots in the freed masks are freed in the cycle the
 masks arrive, and their I/Os are owed a good completion. The NCQ tags are not taken from
 the record's SActive bits: the completion unit returns each I/O's NCQ tag to the
 pending-free table when it reads the I/O's context A, one I/O a cycle while the completion

@@ -63,7 +63,8 @@ Table 2-1 lists the top level's units in data-flow order.
    request sender    writes the I/O context and sends the 5-beat request on ``req_*``
    response matcher  256-bit awaiting-response mask; validates SSP records and frees their
                      ITTs at once; broadcasts STP records on four lanes and frees the slots
-                     and NCQ tags that the slices return
+                     and NCQ tags that the slices return; keeps the target and ATA status of
+                     ERR records for their code 2 completions
    completion        builds each completion from context A and the record; returns the I/O's
                      NCQ tag; re-dispatches a retryable failure; quarantine of ITTs and NCQ tags
    power control     POWER register in the clk domain, reset by ``rst_n`` only; isolation abort

@@ -21,7 +21,9 @@ module ite_completion (
     input  wire [87:0]  rec_entry,
     input  wire [3:0]   halt_push,
     input  wire [31:0]  halt_target,
-    input  wire [7:0]   fail_status,
+    input  wire [7:0]   error_status,
+    output wire [7:0]   error_target,
+    output wire         error_pending,
     input  wire [255:0] owed_good_set,
     input  wire [255:0] owed_fail_set,
 
@@ -394,8 +396,7 @@ module ite_completion (
                         lane_head[3], lane_head[2:0], lane_pick, 1'b0, 1'b1, lane_retryable, 1'b0,
                         lane_head[21]};
         end else begin
-            new_item = {cand_kind, cand_itt, (cand_kind == KIND_ERROR) ? fail_status : 8'd0, 1'b0, 3'd0,
-                        2'd0, cand_quar, 1'b1, 1'b0, 2'd0};
+            new_item = {cand_kind, cand_itt, 8'd0, 1'b0, 3'd0, 2'd0, cand_quar, 1'b1, 1'b0, 2'd0};
         end
     end
 
@@ -442,7 +443,7 @@ module ite_completion (
 
     wire [2:0] kind            = p3_item[29:27];
     wire [7:0] itt             = p3_item[26:19];
-    wire [7:0] status          = p3_item[18:11];
+    wire [7:0] status          = (kind == KIND_ERROR) ? error_status : p3_item[18:11];
     wire       quarantined     = p3_item[4];
     wire       response_failed = p3_item[0];
 
@@ -452,6 +453,15 @@ module ite_completion (
     wire [3:0]  ctx_retry  = ctx_a_q[48:45];
     wire        ctx_write  = ctx_a_q[49];
     wire        ctx_stp    = ctx_a_q[50];
+
+    // The status of an ATA error is looked up by the I/O's target
+    assign error_target = ctx_target;
+
+    // Code 2 completions owed, or taken and not yet built
+    wire error_staged = (rq_valid & (rq_item[29:27] == KIND_ERROR)) | (p1_valid & (p1_item[29:27] == KIND_ERROR))
+                      | (p2_valid & (p2_item[29:27] == KIND_ERROR)) | (p3_valid & (p3_item[29:27] == KIND_ERROR));
+
+    assign error_pending = (|(owed & quarantine_mask)) | error_staged;
 
     wire retry_allowed = (ctx_retry < cfg_retry_limit);
     wire retry_now     = p3_valid & p3_item[2] & retry_allowed;

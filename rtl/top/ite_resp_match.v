@@ -41,7 +41,12 @@ module ite_resp_match (
     output wire [87:0]  rec_entry,
     output wire [3:0]   halt_push,
     output wire [31:0]  halt_target,
-    output reg  [7:0]   fail_status,
+
+    // ATA status of the ERR records behind the code 2 completions owed
+    input  wire         error_pending,
+    input  wire [7:0]   error_target,
+    output wire [7:0]   error_status,
+    output wire         error_high,
 
     // Broadcasts to the slices
     output reg  [3:0]   req_bcast_valid,
@@ -243,18 +248,6 @@ module ite_resp_match (
     wire [2:0] drop_count = {2'd0, dropped_q[0]} + {2'd0, dropped_q[1]} + {2'd0, dropped_q[2]} + {2'd0, dropped_q[3]};
     wire [8:0] drop_sum   = {1'b0, stat_dropped} + {6'd0, drop_count};
 
-    reg [7:0] fail_status_next;
-    integer f;
-
-    always @* begin
-        fail_status_next = fail_status;
-        for (f = 3; f >= 0; f = f - 1) begin
-            if (error_lane[f]) begin
-                fail_status_next = rec_data[f*64+10 +: 8];
-            end
-        end
-    end
-
     // -----------------------------------------------------------------------
     // Registers
     // -----------------------------------------------------------------------
@@ -288,11 +281,11 @@ module ite_resp_match (
         end
     end
 
-    localparam STATE = 256 + 20 + 32 + 88 + 4 + 32 + 4 + 8 + 4 + 32 + 128 + 8 + 8;
+    localparam STATE = 256 + 20 + 32 + 88 + 4 + 32 + 4 + 4 + 32 + 128 + 8 + 8;
 
     wire [STATE-1:0] state_chain = {awaiting_q, check_ssp, check_awaited, check_clash, check_failure,
                                     check_droppable, free_itt, push_entry, push_halt, push_target,
-                                    dropped_q, fail_status, req_bcast_valid, req_bcast_target,
+                                    dropped_q, req_bcast_valid, req_bcast_target,
                                     req_bcast_sactive, req_bcast_flags, stat_dropped};
 
     always @(posedge clk or negedge rst_n) begin
@@ -308,7 +301,6 @@ module ite_resp_match (
             push_halt         <= 4'd0;
             push_target       <= 32'd0;
             dropped_q         <= 4'd0;
-            fail_status       <= 8'd0;
             req_bcast_valid   <= 4'd0;
             req_bcast_target  <= 32'd0;
             req_bcast_sactive <= 128'd0;
@@ -317,7 +309,7 @@ module ite_resp_match (
         end else if (scan_en) begin
             {awaiting_q, check_ssp, check_awaited, check_clash, check_failure,
              check_droppable, free_itt, push_entry, push_halt, push_target,
-             dropped_q, fail_status, req_bcast_valid, req_bcast_target,
+             dropped_q, req_bcast_valid, req_bcast_target,
              req_bcast_sactive, req_bcast_flags, stat_dropped} <= {state_chain[STATE-2:0], input_chain[INPUTS-1]};
         end else begin
             awaiting_q       <= awaiting_next;
@@ -331,7 +323,6 @@ module ite_resp_match (
             push_halt        <= error_lane;
             push_target      <= targets;
             dropped_q        <= check_droppable & ~ssp_ok_now;
-            fail_status      <= fail_status_next;
             req_bcast_valid  <= stp_record;
             stat_dropped     <= drop_sum[8] ? 8'hff : drop_sum[7:0];
             req_bcast_target  <= bcast_target_next;
@@ -340,7 +331,34 @@ module ite_resp_match (
         end
     end
 
-    assign scan_out = state_chain[STATE-1];
+    // -----------------------------------------------------------------------
+    // ATA status of ERR records
+    // -----------------------------------------------------------------------
+
+    // Targets and ATA status bits 7:1 of the records, from the push registers
+    reg [27:0] push_status;
+    integer    f;
+
+    always @* begin
+        for (f = 0; f < 4; f = f + 1) begin
+            push_status[f*7 +: 7] = push_entry[f*22+5 +: 7];
+        end
+    end
+
+    ite_error_status u_error_status (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .scan_in       (state_chain[STATE-1]),
+        .scan_out      (scan_out),
+        .err_check     (error_lane),
+        .err_target    (push_target),
+        .err_status    (push_status),
+        .error_pending (error_pending),
+        .lookup_target (error_target),
+        .lookup_status (error_status),
+        .table_high    (error_high)
+    );
 
     // -----------------------------------------------------------------------
     // Checks

@@ -92,6 +92,7 @@ module ite_top_core (
 
     wire table_high;
     wire rec_fifo_high;
+    wire error_high;
     wire chain_core;
 
     assign req_rec_hold = rec_hold;
@@ -125,7 +126,7 @@ module ite_top_core (
             isolate         <= pwr_isolate;
             // Phys of isolated slices count as disabled
             phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
-            rec_hold        <= table_high | rec_fifo_high;
+            rec_hold        <= table_high | rec_fifo_high | error_high;
             abort_sw        <= {2{pwr_isolate}};
         end
     end
@@ -224,7 +225,9 @@ module ite_top_core (
     wire [87:0]  rec_entry;
     wire [3:0]   halt_push;
     wire [31:0]  halt_target;
-    wire [7:0]   fail_status;
+    wire         error_pending;
+    wire [7:0]   error_target;
+    wire [7:0]   error_status;
 
     wire         ctx_read_request;
     wire [7:0]   ctx_read_itt;
@@ -442,7 +445,10 @@ module ite_top_core (
         .rec_entry         (rec_entry),
         .halt_push         (halt_push),
         .halt_target       (halt_target),
-        .fail_status       (fail_status),
+        .error_pending     (error_pending),
+        .error_target      (error_target),
+        .error_status      (error_status),
+        .error_high        (error_high),
         .req_bcast_valid   (req_bcast_valid),
         .req_bcast_target  (req_bcast_target),
         .req_bcast_sactive (req_bcast_sactive),
@@ -466,7 +472,9 @@ module ite_top_core (
         .rec_entry           (rec_entry),
         .halt_push           (halt_push),
         .halt_target         (halt_target),
-        .fail_status         (fail_status),
+        .error_status        (error_status),
+        .error_target        (error_target),
+        .error_pending       (error_pending),
         .owed_good_set       (owed_good_set),
         .owed_fail_set       (owed_fail_set),
         .dsp_valid           (dsp_valid),

@@ -1,0 +1,187 @@
+// ---------------------------------------------------------------------------
+// ite_error_status.v : ATA status of the ERR records behind code 2
+// ---------------------------------------------------------------------------
+
+module ite_error_status (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        scan_in,
+    output wire        scan_out,
+
+    // ERR records of the four record lanes in their check cycle, and their
+    // targets and ATA status bits 7:1 registered from that cycle
+    input  wire [3:0]  err_check,
+    input  wire [31:0] err_target,
+    input  wire [27:0] err_status,
+
+    // Code 2 completions owed or in the completion pipeline
+    input  wire        error_pending,
+
+    // Status for the target of the completion being built
+    input  wire [7:0]  lookup_target,
+    output wire [7:0]  lookup_status,
+
+    // Hold request for the record ports
+    output wire        table_high
+);
+
+    // The hold rises in the check cycle of the first record kept and stays until the
+    // table empties. Status FIS records pass the hold, but no frame starts once
+    // phy_rx_ready falls, 3 cycles after the check, so a lane brings at most 7
+    // records in that time: 3 frames of local phy 0 and 4 of local phy 1, whose
+    // record waits a cycle behind phy 0's.
+    localparam       ENTRIES = 28;
+    localparam [4:0] LIMIT   = 5'd28;
+
+    // The failed masks of a broadcast reach the owed and quarantine masks 3 cycles
+    // after its records are written here. The table empties only once that time has
+    // passed with no new record and no code 2 completion owed or being built.
+    localparam [2:0] QUIET = 3'd7;
+
+    // Entry fields: target 14:7, ATA status bits 7:1 in 6:0. Bit 0, ERR, is set in
+    // every record kept.
+    localparam WIDTH = 15;
+
+    reg  [3:0] lane_valid;
+    reg  [4:0] count;
+    reg  [2:0] quiet;
+
+    wire appending = |lane_valid;
+    wire settled   = (quiet == 3'd0) & ~appending & ~error_pending;
+
+    assign table_high = (|err_check) | appending | (count != 5'd0);
+
+    // -----------------------------------------------------------------------
+    // Append
+    // -----------------------------------------------------------------------
+
+    // Records are appended in lane order after the last entry, so a later ERR
+    // record of a target lies above its earlier ones
+    reg [23:0] place;
+    reg [5:0]  added;
+    integer    j;
+
+    always @* begin
+        added = 6'd0;
+        for (j = 0; j < 4; j = j + 1) begin
+            place[j*6 +: 6] = {1'b0, count} + added;
+            added           = added + {5'd0, lane_valid[j]};
+        end
+    end
+
+    wire [5:0] count_sum  = {1'b0, count} + added;
+    wire       full       = (count_sum > ENTRIES);
+    wire [4:0] count_next = settled ? 5'd0 : (full ? LIMIT : count_sum[4:0]);
+
+    // -----------------------------------------------------------------------
+    // Entries
+    // -----------------------------------------------------------------------
+
+    wire [ENTRIES*WIDTH-1:0] bank;
+    wire [ENTRIES:0]         chain;
+    wire [ENTRIES-1:0]       match;
+
+    genvar e;
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+            wire [3:0]       hit;
+            wire             gated_clk;
+            reg  [WIDTH-1:0] entry;
+
+            assign hit[0] = lane_valid[0] & (place[0*6 +: 6] == e);
+            assign hit[1] = lane_valid[1] & (place[1*6 +: 6] == e);
+            assign hit[2] = lane_valid[2] & (place[2*6 +: 6] == e);
+            assign hit[3] = lane_valid[3] & (place[3*6 +: 6] == e);
+
+            ite_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (|hit),
+                .scan_en   (scan_en),
+                .gated_clk (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                if (scan_en) begin
+                    entry <= {entry[WIDTH-2:0], chain[e]};
+                end else begin
+                    entry <= ({WIDTH{hit[0]}} & {err_target[7:0],   err_status[6:0]})
+                           | ({WIDTH{hit[1]}} & {err_target[15:8],  err_status[13:7]})
+                           | ({WIDTH{hit[2]}} & {err_target[23:16], err_status[20:14]})
+                           | ({WIDTH{hit[3]}} & {err_target[31:24], err_status[27:21]});
+                end
+            end
+
+            assign bank[e*WIDTH +: WIDTH] = entry;
+            assign chain[e+1]             = entry[WIDTH-1];
+            assign match[e]               = (count > e) & (entry[14:7] == lookup_target);
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Lookup
+    // -----------------------------------------------------------------------
+
+    // The newest entry of the target is taken
+    reg [ENTRIES-1:0] above;
+    reg [6:0]         found;
+    integer           k;
+
+    always @* begin
+        above[ENTRIES-1] = 1'b0;
+        for (k = ENTRIES - 2; k >= 0; k = k - 1) begin
+            above[k] = above[k+1] | match[k+1];
+        end
+        found = 7'd0;
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            found = found | (bank[k*WIDTH +: 7] & {7{match[k] & ~above[k]}});
+        end
+    end
+
+    assign lookup_status = {found, |match};
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_valid <= 4'd0;
+            count      <= 5'd0;
+            quiet      <= 3'd0;
+        end else if (scan_en) begin
+            {lane_valid, count, quiet} <= {lane_valid[2:0], count, quiet, chain[ENTRIES]};
+        end else begin
+            lane_valid <= err_check;
+            count      <= count_next;
+            if (appending)
+                quiet <= QUIET;
+            else if (quiet != 3'd0)
+                quiet <= quiet - 3'd1;
+        end
+    end
+
+    assign chain[0] = scan_in;
+    assign scan_out = lane_valid[3];
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    // Scan-loaded state breaks this, so it holds outside scan shift only. It is
+    // judged once a reset has been seen at a clock edge, because in gate-level
+    // simulation every register starts from a random value.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && rst_n && !scan_en) begin
+            // The table never overflows
+            assert (!full);
+        end
+    end
+`endif
+
+endmodule
