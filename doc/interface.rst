@@ -808,7 +808,9 @@ RELEASE and by ``rst_n``. The counter STATUS[23:16] is cleared by ``rst_n``.
 The target tables are SRAMs addressed by target index. Table 8-3 gives the attribute word.
 A TGT_ATTR write sets ``ncq_free`` to ones in bits 0 to ``ncq_depth_minus1`` and zeros
 above, and clears ``halted`` unless bit 17 of the written value is set. The tables keep
-their contents through both resets and are undefined after power-up and after MBIST, so
+their contents through both resets: the assertion of ``rst_n`` writes no row, and only a
+table write in the cycle of the assertion may be lost or leave its own row undefined. They
+are undefined after power-up and after MBIST, so
 firmware writes every target's attributes (``valid`` = 0 for an unused index) before the
 first descriptor, and again for every STP target after ``rst_n``, whose NCQ tags in use at
 the reset would stay allocated otherwise. Firmware writes the attributes of a target only

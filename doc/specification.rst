@@ -136,6 +136,14 @@ period. Every ``A_DOUT`` bit is therefore captured by a register placed at the m
 edge with no logic in front of it, and address and control come straight from registers.
 A read costs two cycles.
 
+The two target tables keep their words through ``rst_n``. Their address, write-enable and
+write-data registers therefore have no reset, and their enables pass an AND with the core
+reset at the macro, so the reset's assertion closes the enables while the address and
+write enable stay as they were until the next clock edge. Reset skew can thus not present
+a partly cleared address to an open enable. The other SRAMs are rewritten before they are
+read after a reset (contexts at dispatch, per-tag state by its clearing sweep, sense
+entries by their frames), so their port registers keep their reset.
+
 3.2 Dispatch frame
 ------------------
 

@@ -405,12 +405,12 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4;
+    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 10;
 
     wire [CTRL-1:0] ctrl_chain = {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_stp, verdict_wide, hist_valid,
                                   hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
-                                  attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
+                                  free_op_valid, free_op_halt,
                                   free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
                                   alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
                                   pf_in_halt};
@@ -434,9 +434,6 @@ module ite_dispatch (
             pf_halts       <= 8'd0;
             pf_room        <= 1'b0;
             table_high     <= 1'b0;
-            attr_en        <= 1'b0;
-            attr_addr      <= 8'd0;
-            attr_we        <= 1'b0;
             free_op_valid  <= 1'b0;
             free_op_halt   <= 1'b0;
             free_op_target <= 8'd0;
@@ -455,10 +452,10 @@ module ite_dispatch (
             {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_stp, verdict_wide, hist_valid,
              hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
-             attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
+             free_op_valid, free_op_halt,
              free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
-             pf_in_halt} <= {ctrl_chain[CTRL-2:0], scan_in};
+             pf_in_halt} <= {ctrl_chain[CTRL-2:0], attr_en};
         end else begin
             phase        <= phase + 2'd1;
             phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
@@ -524,7 +521,16 @@ module ite_dispatch (
             // Five completions can be in flight towards the entry register, and the count is a cycle old
             pf_room    <= (pf_used <= 4'd2);
             table_high <= (pf_used >= 4'd5);
+        end
+    end
 
+    // Attribute SRAM port registers have no reset, so that the assertion of rst_n
+    // never moves the address or the write enable of an access. The core reset
+    // closes the macro's enables at the macro.
+    always @(posedge clk) begin
+        if (scan_en) begin
+            {attr_en, attr_addr, attr_we} <= {attr_addr, attr_we, scan_in};
+        end else begin
             // Attribute SRAM slots: dispatch read, free read, dispatch write, free write.
             // Read data arrives registered, so each result is written in the next frame's
             // slot, and the three newest unwritten results are forwarded to every modify.

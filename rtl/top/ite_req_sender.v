@@ -198,11 +198,10 @@ module ite_req_sender (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 12 + 4 + 32 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8;
+    localparam CTRL = 12 + 4 + 32 + 4 + 1 + 1 + 8 + 1 + 2 + 8;
 
     wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending,
-                                  ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
-                                  check_itt};
+                                  ctx_en, ctx_we, ctx_addr, check_valid, check_lane, check_itt};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,16 +212,12 @@ module ite_req_sender (
             ctx_en       <= 1'b0;
             ctx_we       <= 1'b0;
             ctx_addr     <= 8'd0;
-            sas_en       <= 1'b0;
-            sas_we       <= 1'b0;
-            sas_addr     <= 8'd0;
             check_valid  <= 1'b0;
             check_lane   <= 2'd0;
             check_itt    <= 8'd0;
         end else if (scan_en) begin
             {lane_state, lane_phy, lane_itt, lane_pending,
-             ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
-             check_itt} <= {ctrl_chain[CTRL-2:0], scan_in};
+             ctx_en, ctx_we, ctx_addr, check_valid, check_lane, check_itt} <= {ctrl_chain[CTRL-2:0], sas_en};
         end else begin
             lane_state   <= lane_state_next;
             lane_pending <= lane_pending_next;
@@ -237,8 +232,16 @@ module ite_req_sender (
             ctx_en   <= write_any | ctx_read_ack;
             ctx_we   <= write_any;
             ctx_addr <= write_any ? write_itt : ctx_read_itt;
+        end
+    end
 
-            // SAS address port: lane read first, then a table write
+    // SAS address port: lane read first, then a table write. These registers have no
+    // reset, so that the assertion of rst_n never moves the address or the write
+    // enable of an access. The core reset closes the macro's enables at the macro.
+    always @(posedge clk) begin
+        if (scan_en) begin
+            {sas_en, sas_we, sas_addr} <= {sas_we, sas_addr, scan_in};
+        end else begin
             sas_en   <= write_any | (sas_wr_valid & ~hold);
             sas_we   <= ~write_any;
             sas_addr <= write_any ? write_io[103:96] : sas_wr_index;

@@ -555,9 +555,15 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
+    // The target tables keep their words through rst_n. Their address, write-enable
+    // and data registers have no reset, and the core reset closes their enables as it
+    // asserts, so the assertion never writes a row of either table.
+    wire sas_enable  = sas_en & rst_n;
+    wire attr_enable = attr_en & rst_n;
+
     ite_sram_256x64 u_sas (
         .clk        (clk),
-        .en         (sas_en),
+        .en         (sas_enable),
         .we         (sas_we),
         .addr       (sas_addr),
         .wdata      (sas_wdata),
@@ -572,7 +578,7 @@ module ite_top_core (
 
     ite_sram_256x64 u_attr (
         .clk        (clk),
-        .en         (attr_en),
+        .en         (attr_enable),
         .we         (attr_we),
         .addr       (attr_addr),
         .wdata      (attr_wdata),
