@@ -44,12 +44,21 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
-    // While a check of the port_rules run is under way, a failed bench check is
-    // noted for it and the run goes on to the next check.
+    // A run of several checks sets fail_soft (port_bounds) or check_running
+    // (port_rules), so that a fault is kept for the verdict of its check and
+    // the run goes on to the next one.
+    bit    fail_soft;
+    string soft_faults[$];
     bit    check_running;
     string bench_fault;
 
     function automatic void fail(input string reason);
+        if (fail_soft) begin
+            if (soft_faults.size() < 4)
+                $display("ite_tb: cycle %0d : %s", cycle, reason);
+            soft_faults.push_back(reason);
+            return;
+        end
         if (check_running) begin
             if (bench_fault == "")
                 bench_fault = $sformatf("cycle %0d: %s", cycle, reason);
@@ -94,6 +103,7 @@ module ite_tb;
 
     always @(negedge clk)
         if (cycle > watchdog_limit) begin
+            fail_soft     = 0;
             check_running = 0;
             fail("watchdog: run did not finish");
         end
@@ -290,6 +300,7 @@ module ite_tb;
     bit          io_hold[MAX_IO];
     bit          io_aborted[MAX_IO];
     bit          io_abort_or_no_path[MAX_IO];
+    bit          io_abort_allowed[MAX_IO];
     bit          io_ncq_error[MAX_IO];
     logic [7:0]  io_ncq_status[MAX_IO];
     int          io_frames[MAX_IO];
@@ -352,6 +363,7 @@ module ite_tb;
         io_hold[id]        = 0;
         io_aborted[id]     = 0;
         io_abort_or_no_path[id] = 0;
+        io_abort_allowed[id] = 0;
         io_ncq_error[id]   = 0;
         io_frames[id]      = 0;
         io_last_itt[id]    = -1;
@@ -517,8 +529,10 @@ module ite_tb;
         expected = predict(io_desc[id], io_target_snapshot[id], io_enabled_snapshot[id],
                            io_limit_snapshot[id], make_fate(id));
 
-        // a request caught by isolation is aborted if granted, else it has no path
-        if (io_abort_or_no_path[id]) begin
+        // a request caught by isolation is aborted if granted, else it has no path;
+        // one in flight at the isolation may also have completed before it
+        if (io_abort_or_no_path[id]
+            || (io_abort_allowed[id] && (got.code == 4'(CODE_ABORTED) || got.code == 4'(CODE_NO_PATH)))) begin
             expected        = '0;
             expected.handle = got.handle;
             expected.code   = (got.code == 4'(CODE_NO_PATH)) ? 4'(CODE_NO_PATH) : 4'(CODE_ABORTED);
@@ -651,6 +665,7 @@ module ite_tb;
     bit       rx_pause;
     int       rx_target[PHYS];
     bit       burst_release;
+    logic [7:0] burst_release_phys;
     int       burst_waiting;
     int       rx_gap_percent;
     longint   burst_last_cycle[PHYS];
@@ -1496,7 +1511,7 @@ module ite_tb;
             if (rx_queue[p].size() > 0) begin
                 rx_item_t item;
                 item = rx_queue[p][0];
-                if (item.burst && !burst_release)
+                if (item.burst && !burst_release && !burst_release_phys[p])
                     continue;
                 if (item.sof && !phy_rx_ready[p])
                     continue;
@@ -1679,9 +1694,12 @@ module ite_tb;
                 /*verilator unroll_disable*/
                 for (int f = 0; f < frames; f++) begin
                     while (ring_returns.size() == 0) begin
-                        if (ring_cycle - start[f] > RING_TIMEOUT)
+                        // a lost frame stops every later access, so it ends the run
+                        if (ring_cycle - start[f] > RING_TIMEOUT) begin
+                            fail_soft = 0;
                             fail($sformatf("ring access node %0d address %h got no return", request.node,
                                            f == 0 ? request.address : request.address2));
+                        end
                         @(negedge ring_clk);
                     end
                     frame = ring_returns.pop_front();
@@ -2072,6 +2090,8 @@ module ite_tb;
         ring_latency_normal   = -1;
         ring_latency_isolated = -1;
         burst_release      = 0;
+        burst_release_phys = 8'h00;
+        fail_soft          = 0;
         power_word         = TOP_POWER_RESET;
         power_word_old     = TOP_POWER_RESET;
         phy_disabled_cycle = '{default: -1};
@@ -2134,6 +2154,7 @@ module ite_tb;
     // =======================================================================
 
     `include "ite_tb_tests.svh"
+    `include "ite_tb_port_bounds.svh"
     `include "ite_tb_port_rules.svh"
 
     initial begin
@@ -2150,6 +2171,7 @@ module ite_tb;
             "stp_bsy":      test_stp_bsy();
             "errors":       test_errors();
             "scan_mbist":   test_scan_mbist();
+            "port_bounds":  test_port_bounds();
             "port_rules":   test_port_rules();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
