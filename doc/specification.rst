@@ -63,7 +63,8 @@ Table 2-1 lists the top level's units in data-flow order.
    request sender    writes the I/O context and sends the 5-beat request on ``req_*``
    response matcher  256-bit awaiting-response mask; validates SSP records and frees their
                      ITTs at once; broadcasts STP records on four lanes and frees the slots
-                     and NCQ tags that the slices return
+                     and NCQ tags that the slices return; keeps the target and ATA status of
+                     ERR records for their code 2 completions
    completion        builds each completion from context A and the record; returns the I/O's
                      NCQ tag; re-dispatches a retryable failure; quarantine of ITTs and NCQ tags
    power control     POWER register in the clk domain, reset by ``rst_n`` only; isolation abort
@@ -135,6 +136,14 @@ The macros' clock-to-output is 5.15 to 5.3 ns at the slow corner against a 7.142
 period. Every ``A_DOUT`` bit is therefore captured by a register placed at the macro's pin
 edge with no logic in front of it, and address and control come straight from registers.
 A read costs two cycles.
+
+The two target tables keep their words through ``rst_n``. Their address, write-enable and
+write-data registers therefore have no reset, and their enables pass an AND with the core
+reset at the macro, so the reset's assertion closes the enables while the address and
+write enable stay as they were until the next clock edge. Reset skew can thus not present
+a partly cleared address to an open enable. The other SRAMs are rewritten before they are
+read after a reset (contexts at dispatch, per-tag state by its clearing sweep, sense
+entries by their frames), so their port registers keep their reset.
 
 3.2 Dispatch frame
 ------------------

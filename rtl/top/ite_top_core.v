@@ -99,6 +99,7 @@ module ite_top_core (
 
     wire table_high;
     wire rec_fifo_high;
+    wire error_high;
     wire chain_core;
 
     assign req_rec_hold = rec_hold;
@@ -133,7 +134,7 @@ module ite_top_core (
             // credits are zero and their I/O is aborted
             isolate         <= pwr_isolate | pwr_hold;
             phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate | pwr_hold}}, 4'hf};
-            rec_hold        <= table_high | rec_fifo_high;
+            rec_hold        <= table_high | rec_fifo_high | error_high;
             abort_sw        <= {2{pwr_isolate | pwr_hold}};
         end
     end
@@ -232,7 +233,9 @@ module ite_top_core (
     wire [87:0]  rec_entry;
     wire [3:0]   halt_push;
     wire [31:0]  halt_target;
-    wire [7:0]   fail_status;
+    wire         error_pending;
+    wire [7:0]   error_target;
+    wire [7:0]   error_status;
 
     wire         ctx_read_request;
     wire [7:0]   ctx_read_itt;
@@ -454,7 +457,10 @@ module ite_top_core (
         .rec_entry         (rec_entry),
         .halt_push         (halt_push),
         .halt_target       (halt_target),
-        .fail_status       (fail_status),
+        .error_pending     (error_pending),
+        .error_target      (error_target),
+        .error_status      (error_status),
+        .error_high        (error_high),
         .req_bcast_valid   (req_bcast_valid),
         .req_bcast_target  (req_bcast_target),
         .req_bcast_sactive (req_bcast_sactive),
@@ -478,7 +484,9 @@ module ite_top_core (
         .rec_entry           (rec_entry),
         .halt_push           (halt_push),
         .halt_target         (halt_target),
-        .fail_status         (fail_status),
+        .error_status        (error_status),
+        .error_target        (error_target),
+        .error_pending       (error_pending),
         .owed_good_set       (owed_good_set),
         .owed_fail_set       (owed_fail_set),
         .dsp_valid           (dsp_valid),
@@ -559,9 +567,15 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
+    // The target tables keep their words through rst_n. Their address, write-enable
+    // and data registers have no reset, and the core reset closes their enables as it
+    // asserts, so the assertion never writes a row of either table.
+    wire sas_enable  = sas_en & rst_n;
+    wire attr_enable = attr_en & rst_n;
+
     ite_sram_256x64 u_sas (
         .clk        (clk),
-        .en         (sas_en),
+        .en         (sas_enable),
         .we         (sas_we),
         .addr       (sas_addr),
         .wdata      (sas_wdata),
@@ -576,7 +590,7 @@ module ite_top_core (
 
     ite_sram_256x64 u_attr (
         .clk        (clk),
-        .en         (attr_en),
+        .en         (attr_enable),
         .we         (attr_we),
         .addr       (attr_addr),
         .wdata      (attr_wdata),
