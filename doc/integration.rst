@@ -688,9 +688,9 @@ alone and what firmware must do after it (ports document, section 10).
                    and all traffic continue. On release the clk sides        carry a zero source address.
                    reload the held words, so the retry limits return to 3
                    and 7 and the slices' SAS addresses to zero.
-   POWER[1]        Resets the clk side of slices 2 and 3 as ``rst_n`` does.  Only as part of the sequences of
-                   Their ring side is untouched, and their clk side reloads  section 3. Set alone, it aborts the
-                   the held words when the bit clears.                       I/O of slices 2 and 3 as isolation
+   POWER[1]        Resets the clk side of slices 2 and 3 as ``rst_n`` does.  Drain slices 2 and 3 first, as for a
+                   Their ring side is untouched, and their clk side reloads  power-down (section 3). Set alone,
+                   the held words when the bit clears.                       it aborts their I/O as isolation
                                                                              does (ports document, section
                                                                              11.3).
    ==============  ========================================================  ====================================
