@@ -129,8 +129,7 @@ module ite_completion (
     reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
-    reg [3:0]   halt_valid;
-    reg [31:0]  halt_targets;
+    reg [31:0]  entry_valid;
     reg [1:0]   lane_pointer;
     reg [11:0]  fifo_write_ptr;
     reg [31:0]  fifo_read_sel;
@@ -145,7 +144,18 @@ module ite_completion (
 
     wire [87:0] fifo_head;
     wire [3:0]  fifo_nonempty;
+    wire [3:0]  head_live;
+    wire [3:0]  head_halt;
     wire [3:0]  head_retryable;
+    wire [31:0] halt_entry;
+    wire [3:0]  lane_halt;
+    wire [31:0] lane_halt_target;
+
+    // A halt takes an entry of its lane's FIFO, marked by both kind bits, so that the
+    // lanes' hold level bounds halts as it bounds records. Halts are taken from any
+    // entry ahead of the records, and the entry then stays as a gap until it reaches
+    // the head.
+    wire [3:0] lane_push = rec_push | halt_push;
 
     genvar l;
     genvar e;
@@ -154,27 +164,57 @@ module ite_completion (
         for (l = 0; l < 4; l = l + 1) begin : g_fifo
             wire [183:0] lane_data = fifo_data[l*184 +: 184];
             wire [7:0]   read_sel  = fifo_read_sel[l*8 +: 8];
+            wire [7:0]   live      = entry_valid[l*8 +: 8];
             reg  [22:0]  head;
+            reg  [7:0]   halt_here;
             integer      slot;
 
             // The read pointer is one-hot, so the head is an AND-OR of the entries
             always @* begin
                 head = 23'd0;
                 for (slot = 0; slot < 8; slot = slot + 1) begin
-                    head = head | (lane_data[slot*23 +: 23] & {23{read_sel[slot]}});
+                    head            = head | (lane_data[slot*23 +: 23] & {23{read_sel[slot]}});
+                    halt_here[slot] = live[slot] & lane_data[slot*23+21] & lane_data[slot*23+20];
                 end
             end
 
             assign fifo_head[l*22 +: 22] = head[21:0];
             assign fifo_nonempty[l]      = (fifo_count[l*4 +: 4] != 4'd0);
+            assign head_live[l]          = |(live & read_sel);
+            assign head_halt[l]          = head[21] & head[20];
+            assign head_retryable[l]     = head[22];
+
+            // First halt of the lane
+            wire [7:0] halt_onehot_lane;
+
+            ite_first_set #(
+                .WIDTH       (8),
+                .INDEX_WIDTH (3)
+            ) u_halt_entry (
+                .vector (halt_here),
+                .onehot (halt_onehot_lane),
+                .index  (),
+                .any    (lane_halt[l])
+            );
+
+            reg [7:0] target;
+            integer   t;
+
+            always @* begin
+                target = 8'd0;
+                for (t = 0; t < 8; t = t + 1) begin
+                    target = target | (lane_data[t*23+12 +: 8] & {8{halt_onehot_lane[t]}});
+                end
+            end
+
+            assign halt_entry[l*8 +: 8]       = halt_onehot_lane;
+            assign lane_halt_target[l*8 +: 8] = target;
 
             // Delivery failures with reason 2 to 4, and BUSY or TASK SET FULL, may be retried
             // decided as the record is written, to keep the compare off the read path
-            wire [21:0] written   = rec_entry[l*22 +: 22];
+            wire [21:0] written   = halt_push[l] ? {2'b11, halt_target[l*8 +: 8], 12'd0} : rec_entry[l*22 +: 22];
             wire        retryable = written[20] ? ((written[11:4] >= 8'd2) & (written[11:4] <= 8'd4))
                                                 : ((written[11:4] == 8'h08) | (written[11:4] == 8'h28));
-
-            assign head_retryable[l] = head[22];
 
             for (e = 0; e < 8; e = e + 1) begin : g_entry
                 wire       entry_clk;
@@ -189,7 +229,7 @@ module ite_completion (
 
                 ite_clock_gate u_entry_gate (
                     .clk       (clk),
-                    .enable    (rec_push[l] & (fifo_write_ptr[l*3 +: 3] == e)),
+                    .enable    (lane_push[l] & (fifo_write_ptr[l*3 +: 3] == e)),
                     .scan_en   (scan_en),
                     .gated_clk (entry_clk)
                 );
@@ -223,7 +263,7 @@ module ite_completion (
                         | (p2_valid & p2_item[2]) | (p3_valid & p3_item[2]);
     wire retry_free     = ~retry_held & ~retry_inflight;
 
-    // Halts
+    // Halts, the lowest lane first
     wire [3:0] halt_onehot;
     wire [1:0] halt_lane;
     wire       halt_any;
@@ -232,16 +272,27 @@ module ite_completion (
         .WIDTH       (4),
         .INDEX_WIDTH (2)
     ) u_halt (
-        .vector (halt_valid),
+        .vector (lane_halt),
         .onehot (halt_onehot),
         .index  (halt_lane),
         .any    (halt_any)
     );
 
+    reg [7:0] halt_pick_target;
+    integer   ht;
+
+    always @* begin
+        halt_pick_target = 8'd0;
+        for (ht = 0; ht < 4; ht = ht + 1) begin
+            halt_pick_target = halt_pick_target | (lane_halt_target[ht*8 +: 8] & {8{halt_onehot[ht]}});
+        end
+    end
+
     // Record lanes in turn from the pointer. A lane is picked one-hot when it is eligible and
     // no eligible lane lies between the pointer and it, so the head is an AND-OR of the lanes
     // and no index is added to the pointer on the way to it.
-    wire [3:0] lane_eligible = fifo_nonempty & (~head_retryable | {4{retry_free}});
+    // Halts and the gaps that they leave are not records
+    wire [3:0] lane_eligible = fifo_nonempty & head_live & ~head_halt & (~head_retryable | {4{retry_free}});
 
     reg [15:0] lane_ahead;
     reg [3:0]  lane_onehot;
@@ -387,7 +438,7 @@ module ite_completion (
 
     always @* begin
         if (halt_any) begin
-            new_item = {KIND_HALT, halt_targets[halt_lane*8 +: 8], 8'd0, 1'b0, 3'd0, halt_lane, 1'b0,
+            new_item = {KIND_HALT, halt_pick_target, 8'd0, 1'b0, 3'd0, halt_lane, 1'b0,
                         1'b0, 1'b0, 2'd0};
         end else if (lane_any) begin
             new_item = {lane_head[20] ? KIND_FAILURE : KIND_SSP, lane_head[19:12], lane_head[11:4],
@@ -399,8 +450,10 @@ module ite_completion (
         end
     end
 
+    // A halt leaves a gap in its lane, and a gap at the head is dropped
     wire [3:0]   halt_clear   = halt_onehot & {4{take_halt}};
-    wire [3:0]   fifo_pop     = lane_onehot & {4{take_record}};
+    wire [3:0]   gap_pop      = fifo_nonempty & ~head_live;
+    wire [3:0]   fifo_pop     = (lane_onehot & {4{take_record}}) | gap_pop;
     wire [255:0] owed_clear;
 
     ite_decoder #(
@@ -594,35 +647,40 @@ module ite_completion (
     always @* begin
         fifo_high_next = 1'b0;
         for (c = 0; c < 4; c = c + 1) begin
-            fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} - {3'd0, fifo_pop[c]};
+            fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, lane_push[c]} - {3'd0, fifo_pop[c]};
             // Four more records can arrive on a lane after the hold is seen. A record still in
             // the matcher's checks counts as pushed and pops are left out, so the hold may rise
             // early but never late.
-            if (fifo_count[c*4 +: 4] + {3'd0, rec_push[c]} + {3'd0, rec_arriving[c]} >= 4'd4) begin
+            if (fifo_count[c*4 +: 4] + {3'd0, lane_push[c]} + {3'd0, rec_arriving[c]} >= 4'd4) begin
                 fifo_high_next = 1'b1;
             end
         end
     end
 
-    reg [3:0]  halt_valid_next;
-    reg [31:0] halt_targets_next;
+    // Live FIFO entries: set by a push, cleared by a pop or by the take of a halt
+    reg [31:0] entry_valid_next;
     integer    h;
+    integer    v;
 
     always @* begin
         for (h = 0; h < 4; h = h + 1) begin
-            halt_valid_next[h]          = (halt_valid[h] & ~halt_clear[h]) | halt_push[h];
-            halt_targets_next[h*8 +: 8] = halt_push[h] ? halt_target[h*8 +: 8] : halt_targets[h*8 +: 8];
+            for (v = 0; v < 8; v = v + 1) begin
+                entry_valid_next[h*8+v] = (entry_valid[h*8+v]
+                                           & ~(fifo_pop[h] & fifo_read_sel[h*8+v])
+                                           & ~(halt_clear[h] & halt_entry[h*8+v]))
+                                        | (lane_push[h] & (fifo_write_ptr[h*3 +: 3] == v[2:0]));
+            end
         end
     end
 
-    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1 + 4 + 32
-                    + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1
+                    + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
                                   word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
-                                  release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+                                  release_set, isolate_q, abort_wait, entry_valid, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
                                   rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held};
 
@@ -632,7 +690,7 @@ module ite_completion (
 
     always @* begin
         for (w = 0; w < 4; w = w + 1) begin
-            write_ptr_next[w*3 +: 3] = fifo_write_ptr[w*3 +: 3] + {2'd0, rec_push[w]};
+            write_ptr_next[w*3 +: 3] = fifo_write_ptr[w*3 +: 3] + {2'd0, lane_push[w]};
             read_sel_next[w*8 +: 8]  = fifo_pop[w] ? {fifo_read_sel[w*8 +: 7], fifo_read_sel[w*8+7]}
                                                    : fifo_read_sel[w*8 +: 8];
         end
@@ -671,8 +729,7 @@ module ite_completion (
             release_set      <= 256'd0;
             isolate_q        <= 1'b0;
             abort_wait       <= 1'b0;
-            halt_valid       <= 4'd0;
-            halt_targets     <= 32'd0;
+            entry_valid      <= 32'd0;
             lane_pointer     <= 2'd0;
             fifo_write_ptr   <= 12'd0;
             fifo_read_sel    <= {4{8'd1}};
@@ -688,7 +745,7 @@ module ite_completion (
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
-             release_set, isolate_q, abort_wait, halt_valid, halt_targets, lane_pointer,
+             release_set, isolate_q, abort_wait, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
              rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
@@ -748,9 +805,8 @@ module ite_completion (
                 stat_abort_seen <= 1'b0;
             end
 
-            // Halts and record lanes
-            halt_valid     <= halt_valid_next;
-            halt_targets   <= halt_targets_next;
+            // Record lanes
+            entry_valid    <= entry_valid_next;
             if (take_record) begin
                 lane_pointer <= lane_pick + 2'd1;
             end
@@ -796,10 +852,15 @@ module ite_completion (
         if (!rst_n)
             reset_seen <= 1'b1;
         if (reset_seen && rst_n && !scan_en && !test_mode) begin
-            // Record lanes never overflow, and no halt is lost
+            // Record lanes never overflow, and no halt is lost: a push never lands on a
+            // live entry, and a lane never gets a record and a halt in one cycle
             assert ((fifo_count[3:0] <= 4'd8) && (fifo_count[7:4] <= 4'd8)
                     && (fifo_count[11:8] <= 4'd8) && (fifo_count[15:12] <= 4'd8));
-            assert ((halt_push & halt_valid & ~halt_clear) == 4'd0);
+            assert ((lane_push & {|(entry_valid[31:24] & (8'd1 << fifo_write_ptr[11:9])),
+                                  |(entry_valid[23:16] & (8'd1 << fifo_write_ptr[8:6])),
+                                  |(entry_valid[15:8] & (8'd1 << fifo_write_ptr[5:3])),
+                                  |(entry_valid[7:0] & (8'd1 << fifo_write_ptr[2:0]))}) == 4'd0);
+            assert ((rec_push & halt_push) == 4'd0);
             assert (!(retry_push && retry_busy));
             // The late view of the retry register never misses it
             assert (!retry_busy || retry_held);
