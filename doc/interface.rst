@@ -374,12 +374,19 @@ after the descriptor is taken.
 A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08h) or TASK
 SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the top. A
 retry re-enters dispatch with the I/O's own context fields and the count plus one. The
-failed attempt's ITT is freed when its record arrives, and its NCQ tag when the completion
-has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. Dispatch
-holds one retry at a time, so a record that may be retried waits in the completion unit
-while another retry is on its way to dispatch or waits there, and for one cycle after
-dispatch takes it. A retry that is not allowed completes with code 5 for a delivery failure
-and code 1 for a SCSI status.
+failed attempt's ITT is freed when its record arrives, and the retry draws a new ITT. An
+STP retry keeps the failed attempt's NCQ tag, which the drive never received, until the
+retry's own completion, or returns it when it completes in dispatch (codes 4 and 6). A retry
+that is not allowed completes with code 5 for a delivery failure and code 1 for a SCSI
+status, and an STP I/O's NCQ tag is then freed when the completion has read its context A.
+
+Dispatch holds one retry at a time, and a record that may be retried never holds back the
+records behind it. Its retry goes to dispatch at once only while dispatch holds no retry, no
+other retry waits and no new request waits for the context of a freed ITT. Otherwise the
+retry waits at the failed attempt's ITT, which stays pending with its contexts unchanged.
+Waiting retries go to dispatch one at a time: first one whose ITT a new request waits for,
+and the others only while no new request waits. While a new request waits for a pending
+ITT, dispatch takes no new descriptor.
 Reject without retry (reason 1) is never retried. The engine has no time-out of its own for
 an I/O whose response never arrives.
 

@@ -150,9 +150,10 @@ with no dispatch.
 Freed NCQ tags wait in a pending-free table of 8 entries, merged by target: a free to a
 target that already has an entry ORs its tag into that entry. The completion unit enters
 one tag for each I/O that gives its NCQ tag back, once it has read the I/O's context A:
-a good STP completion, an STP delivery failure (retried or not), the abort of a request
+a good STP completion, an STP delivery failure that is not retried, the abort of a request
 that was never sent, and the release of a quarantined tag. The arbiter's completion of a
-request that has lost its path enters that request's tag, and an ERR record enters its
+request that has lost its path enters that request's tag, and so does dispatch's completion
+of an STP retry, which keeps its tag (ports document, section 5.5). An ERR record enters its
 target with an empty mask and a halt mark, so that the halted bit is also set through the
 table. One entry drains a frame through the cycle 1 and 3 slots.
 
@@ -160,11 +161,12 @@ A dispatch searches its target's free mask ORed with the target's table entry as
 in cycle 1. The allocated tag is cleared from the written word and, when it came from the
 entry, from the entry, which stays until it drains. A dispatch that finds no free tag
 writes nothing and is tried again in the next frame; a retry that waits behind it is taken
-first, because the completions that free the tag may be queued behind that retry. A free
-enters the table one cycle after the completion unit presents it, through an entry
-register that is searched and checked for a halt like a table entry and counts as an entry
-in use. The completion unit takes a new item only while at most 2 entries are in use, and
-the top raises ``req_rec_hold`` when 5 or more are in use, so no free is ever dropped.
+first, because the requests that hold the tag may wait for a retry that can reach dispatch
+only after this one. A free enters the table one cycle after the completion unit presents
+it, through an entry register that is searched and checked for a halt like a table entry
+and counts as an entry in use. The completion unit takes a new item only while at most 2
+entries are in use, and the top raises ``req_rec_hold`` when 5 or more are in use, so no
+free is ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 
@@ -239,8 +241,10 @@ A freed ITT whose completion has not yet read context A, and context B for a rec
 may be retried, is marked pending, and a new dispatch's context write to it waits for those
 reads. A retried I/O is therefore always sent with its own LUN, length and command.
 The free-tag counts include pending ITTs, so the allocator may pick one, and the request
-sender's context write to it then waits. The request sender's context writes take priority
-over the completion's context reads, which read contexts A and B together.
+sender's context write to it then waits. The completion unit reads such an ITT's contexts
+ahead of the other owed ITTs, and its pending bit clears in the cycle in which the read is
+granted. The request sender's context writes take priority over the completion's context
+reads, which read contexts A and B together.
 
 3.5 Frame rate and line rate
 ----------------------------

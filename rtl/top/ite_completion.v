@@ -44,6 +44,11 @@ module ite_completion (
     output wire         retry_push,
     output wire [114:0] retry_io,
 
+    // Request-sender lanes waiting for a pending ITT
+    input  wire [3:0]   lane_wait,
+    input  wire [31:0]  lane_itt,
+    input  wire         request_wait,
+
     // Pending-free table
     input  wire         pf_room,
     output wire         pf_push,
@@ -92,9 +97,11 @@ module ite_completion (
     localparam KIND_ABORT   = 3'd4;
     localparam KIND_RELEASE = 3'd5;
     localparam KIND_HALT    = 3'd6;
+    localparam KIND_RETRY   = 3'd7;
 
     // Item fields are kind 29:27, tag or target 26:19, status 18:11, sense held 10,
-    // sense entry 9:7, lane 6:5, quarantined 4, context read 3, may retry 2 and spare 1:0
+    // sense entry 9:7, lane 6:5, quarantined 4, context read 3, may retry 2, pending
+    // cleared late 1 and response failed 0
     localparam ITEM = 30;
 
     reg [ITEM-1:0] rq_item;
@@ -122,6 +129,7 @@ module ite_completion (
     reg [15:0]  word_abort;
     reg [15:0]  word_quar;
     reg [15:0]  word_release;
+    reg [15:0]  word_parked;
     reg         taken_valid;
     reg [7:0]   taken_itt;
     reg         taken_release;
@@ -129,6 +137,7 @@ module ite_completion (
     reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
+    reg [255:0] parked;
     reg [31:0]  entry_valid;
     reg [1:0]   lane_pointer;
     reg [11:0]  fifo_write_ptr;
@@ -256,12 +265,18 @@ module ite_completion (
     wire can_take = rq_free & ~hold & cpl_room & pf_room;
 
     // Dispatch's retry register is read a cycle late through retry_held, which a push
-    // here also sets, so it is high whenever that register is. A retryable head therefore
-    // waits one cycle more after dispatch takes a retry, and the long wire from dispatch
+    // here also sets, so it is high whenever that register is. A retry is therefore passed
+    // one cycle after dispatch takes the previous one, and the long wire from dispatch
     // ends at a register.
     wire retry_inflight = (rq_valid & rq_item[2]) | (p1_valid & p1_item[2])
                         | (p2_valid & p2_item[2]) | (p3_valid & p3_item[2]);
     wire retry_free     = ~retry_held & ~retry_inflight;
+
+    // Retries waiting at their ITTs that no request waits for are passed only while no
+    // request waits, so that every request register freed by a grant onto a pending ITT
+    // is left for the retry that the granted request may wait for
+    wire parked_free = retry_free & ~request_wait;
+    wire parked_any  = |parked;
 
     // Halts, the lowest lane first
     wire [3:0] halt_onehot;
@@ -291,8 +306,9 @@ module ite_completion (
     // Record lanes in turn from the pointer. A lane is picked one-hot when it is eligible and
     // no eligible lane lies between the pointer and it, so the head is an AND-OR of the lanes
     // and no index is added to the pointer on the way to it.
-    // Halts and the gaps that they leave are not records
-    wire [3:0] lane_eligible = fifo_nonempty & head_live & ~head_halt & (~head_retryable | {4{retry_free}});
+    // A record never waits for the retry path: its retry waits at its ITT when dispatch is
+    // busy. Halts and the gaps that they leave are not records.
+    wire [3:0] lane_eligible = fifo_nonempty & head_live & ~head_halt;
 
     reg [15:0] lane_ahead;
     reg [3:0]  lane_onehot;
@@ -342,7 +358,8 @@ module ite_completion (
 
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
-            group_any_next[g] = (|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait);
+            group_any_next[g] = (|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait)
+                              | ((|parked[g*16 +: 16]) & parked_free);
         end
     end
 
@@ -372,6 +389,7 @@ module ite_completion (
     reg [15:0] abort_word_next;
     reg [15:0] quar_word_next;
     reg [15:0] release_word_next;
+    reg [15:0] parked_word_next;
     integer    u;
 
     always @* begin
@@ -379,11 +397,13 @@ module ite_completion (
         abort_word_next   = 16'd0;
         quar_word_next    = 16'd0;
         release_word_next = 16'd0;
+        parked_word_next  = 16'd0;
         for (u = 0; u < 16; u = u + 1) begin
             owed_word_next    = owed_word_next | (owed[u*16 +: 16] & {16{group_onehot[u]}});
             abort_word_next   = abort_word_next | (owed_abort_all[u*16 +: 16] & {16{group_onehot[u]}});
             quar_word_next    = quar_word_next | (quarantine_mask[u*16 +: 16] & {16{group_onehot[u]}});
             release_word_next = release_word_next | (release_candidates[u*16 +: 16] & {16{group_onehot[u]}});
+            parked_word_next  = parked_word_next | (parked[u*16 +: 16] & {16{group_onehot[u]}});
         end
     end
 
@@ -394,7 +414,8 @@ module ite_completion (
     reg  [7:0]  cand_itt;
     reg  [2:0]  cand_kind;
     reg         cand_quar;
-    wire [15:0] group_bits = (word_owed | word_abort | word_release) & ~word_skip;
+    reg         cand_wanted;
+    wire [15:0] group_bits = (word_owed | word_abort | word_release | word_parked) & ~word_skip;
 
     wire [15:0] bit_onehot;
     wire [3:0]  bit_index;
@@ -415,21 +436,74 @@ module ite_completion (
     wire       is_owed    = |(word_owed & bit_onehot);
     wire       is_abort   = |(word_abort & bit_onehot);
     wire       is_quar    = |(word_quar & bit_onehot);
+    wire       is_parked  = |(word_parked & bit_onehot);
 
-    wire [2:0] owed_kind = is_abort ? KIND_ABORT : (is_owed ? (is_quar ? KIND_ERROR : KIND_GOOD) : KIND_RELEASE);
+    wire [2:0] owed_kind = is_abort ? KIND_ABORT
+                         : (is_owed ? (is_quar ? KIND_ERROR : KIND_GOOD) : (is_parked ? KIND_RETRY : KIND_RELEASE));
 
-    // Priority: halts, records, owed tags
-    wire cand_ready  = cand_valid & ~((cand_kind == KIND_RELEASE) & abort_wait);
+    // An ITT that a request-sender lane waits for is taken ahead of the search, so that
+    // the new request's context write follows the grant by the read alone. Its kind is
+    // looked up in the masks, which the search's registers would give a few cycles later.
+    // Lanes whose ITT is the candidate or is read in rq or p1 are left out, since its bits
+    // clear two cycles after the take and its pending bit may clear as late as p3. A
+    // waiting lane's ITT is never quarantined, because a quarantined tag is not free.
+    reg [3:0] wanted_lanes;
+    integer   wl;
+
+    always @* begin
+        for (wl = 0; wl < 4; wl = wl + 1) begin
+            wanted_lanes[wl] = lane_wait[wl]
+                             & ~(cand_valid & (lane_itt[wl*8 +: 8] == cand_itt))
+                             & ~(rq_valid & rq_item[3] & (lane_itt[wl*8 +: 8] == rq_item[26:19]))
+                             & ~(p1_valid & p1_item[3] & (lane_itt[wl*8 +: 8] == p1_item[26:19]));
+        end
+    end
+
+    wire [3:0] wanted_onehot;
+    wire       wanted_any;
+
+    ite_first_set #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_wanted (
+        .vector (wanted_lanes),
+        .onehot (wanted_onehot),
+        .index  (),
+        .any    (wanted_any)
+    );
+
+    reg [7:0] wanted_itt;
+    integer   wi;
+
+    always @* begin
+        wanted_itt = 8'd0;
+        for (wi = 0; wi < 4; wi = wi + 1) begin
+            wanted_itt = wanted_itt | (lane_itt[wi*8 +: 8] & {8{wanted_onehot[wi]}});
+        end
+    end
+
+    wire       wanted_owed   = owed[wanted_itt];
+    wire       wanted_abort  = wanted_itt[7] & owed_abort[wanted_itt[6:0]];
+    wire       wanted_parked = parked[wanted_itt];
+    wire [2:0] wanted_kind   = wanted_abort ? KIND_ABORT : (wanted_owed ? KIND_GOOD : KIND_RETRY);
+    wire       wanted_load   = wanted_any & (wanted_abort | wanted_owed | (wanted_parked & retry_free));
+
+    // Priority: halts, records, owed tags. A candidate that cannot be taken is replaced,
+    // and its tag stays in its mask for a later search.
+    wire cand_ready  = cand_valid & ~((cand_kind == KIND_RELEASE) & abort_wait)
+                     & ~((cand_kind == KIND_RETRY) & ~(retry_free & (cand_wanted | ~request_wait)));
     // A halt owes no completion, so host back-pressure does not hold it
     wire take_halt   = rq_free & ~hold & pf_room & halt_any;
     wire take_record = can_take & ~halt_any & lane_any;
     wire take_owed   = can_take & ~halt_any & ~lane_any & cand_ready;
     wire take_any    = take_halt | take_record | take_owed;
-    wire cand_load   = ~cand_valid | take_owed;
+    wire cand_load   = ~cand_ready | take_owed;
 
     // Skip mask for the next cycle's words: the tag loaded into the candidate register, the
     // present candidate (taken now or kept) and the tag taken last cycle
-    wire [15:0] skip_loaded = bit_onehot & {16{cand_load & owed_found & (group_index == group_next)}};
+    wire [15:0] skip_search = bit_onehot & {16{cand_load & ~wanted_load & owed_found & (group_index == group_next)}};
+    wire [15:0] skip_wanted = {15'd0, cand_load & wanted_load & (wanted_itt[7:4] == group_next)} << wanted_itt[3:0];
+    wire [15:0] skip_loaded = skip_search | skip_wanted;
     wire [15:0] skip_cand   = {15'd0, cand_valid & (cand_itt[7:4] == group_next)} << cand_itt[3:0];
     wire [15:0] skip_taken  = {15'd0, taken_valid & (taken_itt[7:4] == group_next)} << taken_itt[3:0];
     wire [15:0] skip_next   = skip_loaded | skip_cand | skip_taken;
@@ -446,7 +520,7 @@ module ite_completion (
                         lane_head[21]};
         end else begin
             new_item = {cand_kind, cand_itt, (cand_kind == KIND_ERROR) ? fail_status : 8'd0, 1'b0, 3'd0,
-                        2'd0, cand_quar, 1'b1, 1'b0, 2'd0};
+                        2'd0, cand_quar, 1'b1, cand_kind == KIND_RETRY, 2'd0};
         end
     end
 
@@ -506,8 +580,14 @@ module ite_completion (
     wire        ctx_write  = ctx_a_q[49];
     wire        ctx_stp    = ctx_a_q[50];
 
-    wire retry_allowed = (ctx_retry < cfg_retry_limit);
-    wire retry_now     = p3_valid & p3_item[2] & retry_allowed;
+    // A record's retry goes to dispatch only while no retry waits at its ITT and no request
+    // waits for a pending ITT, and otherwise waits at its ITT, which stays pending. A retry
+    // taken back from its ITT was allowed when it was first decided.
+    wire retry_allowed = (kind == KIND_RETRY) | (ctx_retry < cfg_retry_limit);
+    wire retry_taken   = p3_item[2] & retry_allowed;
+    wire retry_path    = ~retry_held & ((kind == KIND_RETRY) | (~parked_any & ~request_wait));
+    wire retry_now     = p3_valid & retry_taken & retry_path;
+    wire park_now      = p3_valid & retry_taken & ~retry_path;
 
     reg [3:0] code;
     reg       completes;
@@ -523,7 +603,7 @@ module ite_completion (
             end
             KIND_FAILURE: begin
                 code      = (status == 8'd5) ? 4'd3 : 4'd5;
-                frees_ncq = 1'b1;
+                frees_ncq = ~retry_taken;
             end
             KIND_GOOD: begin
                 code      = 4'd0;
@@ -544,7 +624,7 @@ module ite_completion (
                 completes = 1'b0;
             end
         endcase
-        if (retry_now) begin
+        if (retry_taken) begin
             completes = 1'b0;
         end
     end
@@ -559,8 +639,9 @@ module ite_completion (
     wire p3_pf_ncq  = p3_valid & frees_ncq & ctx_stp;
     wire p3_pf_halt = p3_valid & (kind == KIND_HALT);
 
-    // Completions without a tag go when p3 is empty
-    assign dsp_ready   = ~p3_valid & cpl_room & ~hold;
+    // Completions without a tag go when p3 is empty. An STP retry that completes in
+    // dispatch returns the NCQ tag that it kept.
+    assign dsp_ready   = ~p3_valid & cpl_room & ~hold & (pf_room | ~dsp_io[114]);
     assign drain_ready = ~p3_valid & cpl_room & pf_room & ~hold & ~dsp_valid;
 
     wire dsp_take   = dsp_valid & dsp_ready;
@@ -576,19 +657,43 @@ module ite_completion (
     assign cpl_push = (p3_valid & completes) | dsp_take | drain_take;
     assign cpl_data = p3_valid ? p3_cpl : direct_cpl;
 
+    // An STP retry keeps its NCQ tag, which never reached the drive, so that a retry never
+    // waits in dispatch for a tag
     assign retry_push = retry_now;
-    assign retry_io   = {1'b0, 5'd0, ctx_retry + 4'd1, ctx_write, ctx_target, ctx_b_q[63:56],
+    assign retry_io   = {ctx_stp, ctx_ncq, ctx_retry + 4'd1, ctx_write, ctx_target, ctx_b_q[63:56],
                          ctx_b_q[55:48], ctx_b_q[47:32], ctx_b_q[31:0], ctx_handle};
 
+    wire dsp_ncq   = dsp_take & dsp_io[114];
     wire drain_ncq = drain_take & drain_io[114];
 
-    assign pf_push   = p3_pf_ncq | p3_pf_halt | drain_ncq;
-    assign pf_target = p3_valid ? (p3_pf_halt ? itt : ctx_target) : drain_io[103:96];
-    assign pf_mask   = p3_valid ? (p3_pf_halt ? 32'd0 : (32'd1 << ctx_ncq)) : (32'd1 << drain_io[113:109]);
+    wire [114:0] direct_io = dsp_valid ? dsp_io : drain_io;
+
+    assign pf_push   = p3_pf_ncq | p3_pf_halt | dsp_ncq | drain_ncq;
+    assign pf_target = p3_valid ? (p3_pf_halt ? itt : ctx_target) : direct_io[103:96];
+    assign pf_mask   = p3_valid ? (p3_pf_halt ? 32'd0 : (32'd1 << ctx_ncq)) : (32'd1 << direct_io[113:109]);
     assign pf_halt   = p3_pf_halt;
 
-    assign pending_clear_valid = p1_valid & p1_item[3];
-    assign pending_clear_itt   = p1_item[26:19];
+    // A pending bit clears in the cycle in which its context read is granted, since the
+    // earliest write that the clear lets through reaches the SRAM a cycle after the read.
+    // That of a record that may be retried clears at p3, once it is known whether the
+    // retry waits at its ITT, and a clear that meets a p3 clear moves to its own p3.
+    wire p3_clear = p3_valid & p3_item[3] & (p3_item[2] ? ~park_now : p3_item[1]);
+    wire rq_clear = rq_valid & rq_item[3] & ~rq_item[2] & ctx_read_ack;
+    wire rq_late  = rq_clear & p3_clear;
+
+    assign pending_clear_valid = p3_clear | rq_clear;
+    assign pending_clear_itt   = p3_clear ? itt : rq_item[26:19];
+
+    // Retries waiting at their ITTs
+    wire [255:0] park_set;
+
+    ite_decoder #(
+        .INDEX_WIDTH (8)
+    ) u_park (
+        .enable (park_now),
+        .index  (itt),
+        .onehot (park_set)
+    );
 
     // -----------------------------------------------------------------------
     // Isolation abort of slices 2 and 3
@@ -673,14 +778,14 @@ module ite_completion (
         end
     end
 
-    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 64 + 10 + 16 + 13 + 1 + 1 + 1
-                    + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
+    localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 80 + 10 + 16 + 14 + 1 + 1 + 1
+                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
-                                  word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
-                                  taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
-                                  release_set, isolate_q, abort_wait, entry_valid, lane_pointer,
+                                  word_owed, word_abort, word_quar, word_release, word_parked, taken_valid, taken_itt,
+                                  taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
+                                  release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
                                   rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held};
 
@@ -718,6 +823,7 @@ module ite_completion (
             word_abort       <= 16'd0;
             word_quar        <= 16'd0;
             word_release     <= 16'd0;
+            word_parked      <= 16'd0;
             taken_valid      <= 1'b0;
             taken_itt        <= 8'd0;
             taken_release    <= 1'b0;
@@ -726,9 +832,11 @@ module ite_completion (
             cand_itt         <= 8'd0;
             cand_kind        <= 3'd0;
             cand_quar        <= 1'b0;
+            cand_wanted      <= 1'b0;
             release_set      <= 256'd0;
             isolate_q        <= 1'b0;
             abort_wait       <= 1'b0;
+            parked           <= 256'd0;
             entry_valid      <= 32'd0;
             lane_pointer     <= 2'd0;
             fifo_write_ptr   <= 12'd0;
@@ -743,9 +851,9 @@ module ite_completion (
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
-             word_owed, word_abort, word_quar, word_release, taken_valid, taken_itt,
-             taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar,
-             release_set, isolate_q, abort_wait, entry_valid, lane_pointer,
+             word_owed, word_abort, word_quar, word_release, word_parked, taken_valid, taken_itt,
+             taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
+             release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
              rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
@@ -760,7 +868,7 @@ module ite_completion (
                 ctx_read_request <= take_any & new_item[3];
             end
             p1_valid <= rq_move;
-            p1_item  <= rq_item;
+            p1_item  <= {rq_item[ITEM-1:2], rq_late, rq_item[0]};
             p2_valid <= p1_valid;
             p2_item  <= p1_item;
             p3_valid <= p2_valid;
@@ -777,16 +885,19 @@ module ite_completion (
             word_abort       <= abort_word_next;
             word_quar        <= quar_word_next;
             word_release     <= release_word_next & {16{~abort_wait}};
+            word_parked      <= parked_word_next & {16{parked_free}};
             taken_valid      <= take_owed;
             taken_itt        <= cand_itt;
             taken_release    <= cand_kind == KIND_RELEASE;
             word_skip        <= skip_next;
             if (cand_load) begin
-                cand_valid <= owed_found;
-                cand_itt   <= owed_itt;
-                cand_kind  <= owed_kind;
-                cand_quar  <= is_quar;
+                cand_valid  <= wanted_load | owed_found;
+                cand_itt    <= wanted_load ? wanted_itt : owed_itt;
+                cand_kind   <= wanted_load ? wanted_kind : owed_kind;
+                cand_quar   <= ~wanted_load & is_quar;
+                cand_wanted <= wanted_load;
             end
+            parked <= (parked | park_set) & ~owed_clear;
 
             // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
             release_set     <= release_set_next;
@@ -861,6 +972,10 @@ module ite_completion (
                                   |(entry_valid[15:8] & (8'd1 << fifo_write_ptr[5:3])),
                                   |(entry_valid[7:0] & (8'd1 << fifo_write_ptr[2:0]))}) == 4'd0);
             assert ((rec_push & halt_push) == 4'd0);
+            // A retry waiting at its ITT keeps the ITT pending, and a waiting lane's owed
+            // ITT is not quarantined
+            assert ((parked & ~pending_mask) == 256'd0);
+            assert (!(wanted_any && (wanted_owed || wanted_abort) && quarantine_mask[wanted_itt]));
             assert (!(retry_push && retry_busy));
             // The late view of the retry register never misses it
             assert (!retry_busy || retry_held);

@@ -33,6 +33,7 @@ module ite_dispatch (
 
     input  wire [7:0]   phy_enable,
     input  wire         hold,
+    input  wire         request_wait,
 
     // Target attribute SRAM
     output reg          attr_en,
@@ -212,6 +213,8 @@ module ite_dispatch (
     wire        ncq_any    = forward_hit ? ncq_forward_any : ncq_read_any;
 
     wire op_stp     = op_word[1];
+    // An STP retry brings the NCQ tag of its failed attempt
+    wire op_tagged  = op_io[114];
     wire op_no_path = ~op_word[0] | ((op_word[9:2] & phy_enable) == 8'd0);
     // A halt still waiting in the table, its entry register or the free operation counts already
     wire op_halted  = op_word[17]
@@ -226,14 +229,14 @@ module ite_dispatch (
             verdict_next = VERDICT_NONE;
         end else if (op_no_path || op_halted) begin
             verdict_next = VERDICT_COMPLETE;
-        end else if (op_stp && !ncq_any) begin
+        end else if (op_stp && !op_tagged && !ncq_any) begin
             verdict_next = VERDICT_WAIT;
         end else begin
             verdict_next = VERDICT_GO;
         end
     end
 
-    wire ncq_taken = (verdict_next == VERDICT_GO) & op_stp;
+    wire ncq_taken = (verdict_next == VERDICT_GO) & op_stp & ~op_tagged;
 
     // A table write replaces the word: NCQ tags below the depth all free
     wire [32:0] depth_ones = (33'd2 << op_io[16:12]) - 33'd1;
@@ -264,11 +267,14 @@ module ite_dispatch (
                     | ((verdict == VERDICT_COMPLETE) & dcpl_ready);
 
     // A retry waiting behind an STP I/O that has no NCQ tag trades places with it, because
-    // the completions that free the tag may be queued behind that retry
+    // the requests that hold the tag may wait for a retry that can reach dispatch only after
+    // this one. No descriptor is taken while a request waits for a pending ITT, so that the
+    // request register freed by its grant goes to a retry that it may wait for.
     wire take_swap  = phase_select & ~op_release & (verdict == VERDICT_WAIT) & ~hold & retry_valid;
     wire take_retry = phase_select & op_release & ~hold & retry_valid & room;
     wire take_table = phase_select & op_release & ~hold & ~take_retry & table_valid & table_sel;
-    wire take_desc  = phase_select & op_release & ~hold & ~take_retry & ~take_table & desc_valid & room;
+    wire take_desc  = phase_select & op_release & ~hold & ~take_retry & ~take_table & desc_valid & room
+                    & ~request_wait;
     wire op_load    = take_swap | take_retry | take_table | take_desc;
 
     wire [114:0] desc_io = {1'b0, 5'd0, 4'd0, desc_data[24], desc_data[7:0], desc_data[15:8],
@@ -296,7 +302,7 @@ module ite_dispatch (
     end
 
     assign push_valid = phase_select & op_valid & (verdict == VERDICT_GO);
-    assign push_io    = {verdict_stp, verdict_ncq, op_io[108:0]};
+    assign push_io    = {verdict_stp, op_tagged ? op_io[113:109] : verdict_ncq, op_io[108:0]};
     assign push_wide  = verdict_wide;
 
     assign dcpl_valid = phase_select & op_valid & (verdict == VERDICT_COMPLETE);

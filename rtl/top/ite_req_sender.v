@@ -15,9 +15,15 @@ module ite_req_sender (
     input  wire [2:0]   grant_phy,
     input  wire [114:0] grant_io,
     input  wire [7:0]   alloc_itt,
+    input  wire         alloc_pending,
     input  wire [255:0] pending_mask,
     output reg  [3:0]   lane_busy_next,
     output wire [3:0]   lane_idle,
+
+    // Lanes waiting for a pending ITT
+    output wire [3:0]   lane_wait,
+    output reg  [31:0]  lane_itt,
+    output reg          request_wait,
 
     // Context interlock
     input  wire         pending_clear_valid,
@@ -71,7 +77,7 @@ module ite_req_sender (
     reg          check_valid;
     reg  [1:0]   check_lane;
     reg  [7:0]   check_itt;
-    reg  [31:0]  lane_itt;
+    reg          check_wait;
     reg  [3:0]   lane_pending;
     wire [459:0] lane_io;
     reg  [63:0]  sas_q;
@@ -99,6 +105,12 @@ module ite_req_sender (
             assign lane_idle[s]    = (lane_state[s*3 +: 3] == STATE_IDLE);
             assign lane_waiting[s] = (lane_state[s*3 +: 3] == STATE_WAIT) & ~lane_pending[s];
             assign lane_ready[s]   = lane_waiting[s] & ~hold;
+            // In its check cycle a lane's pending bit is not yet looked up, and the
+            // allocator's view of its pick stands in
+            wire [1:0] lane_number = s;
+
+            assign lane_wait[s]    = (lane_state[s*3 +: 3] == STATE_WAIT) & lane_pending[s]
+                                   & ~(check_valid & (check_lane == lane_number) & ~check_wait);
         end
     endgenerate
 
@@ -198,11 +210,24 @@ module ite_req_sender (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 12 + 4 + 32 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8;
+    // A request waits for a pending ITT from the cycle after its grant, known then from
+    // the allocator's pick, until its pending bit clears
+    reg [3:0] still_waiting;
+    integer   k;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            still_waiting[k] = (lane_state[k*3 +: 3] == STATE_WAIT) & lane_pending_next[k];
+        end
+    end
+
+    wire request_wait_next = (grant_valid & alloc_pending) | (|still_waiting);
+
+    localparam CTRL = 12 + 4 + 32 + 4 + 1 + 1 + 8 + 1 + 1 + 8 + 1 + 2 + 8 + 1 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {lane_state, lane_phy, lane_itt, lane_pending,
                                   ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
-                                  check_itt};
+                                  check_itt, check_wait, request_wait};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -219,10 +244,12 @@ module ite_req_sender (
             check_valid  <= 1'b0;
             check_lane   <= 2'd0;
             check_itt    <= 8'd0;
+            check_wait   <= 1'b0;
+            request_wait <= 1'b0;
         end else if (scan_en) begin
             {lane_state, lane_phy, lane_itt, lane_pending,
              ctx_en, ctx_we, ctx_addr, sas_en, sas_we, sas_addr, check_valid, check_lane,
-             check_itt} <= {ctrl_chain[CTRL-2:0], scan_in};
+             check_itt, check_wait, request_wait} <= {ctrl_chain[CTRL-2:0], scan_in};
         end else begin
             lane_state   <= lane_state_next;
             lane_pending <= lane_pending_next;
@@ -232,6 +259,8 @@ module ite_req_sender (
             check_lane   <= grant_slice;
             // The tag that lane check_lane takes with the grant, kept off the lane mux
             check_itt    <= alloc_itt;
+            check_wait   <= alloc_pending;
+            request_wait <= request_wait_next;
 
             // Context port: lane write first, then a completion read
             ctx_en   <= write_any | ctx_read_ack;

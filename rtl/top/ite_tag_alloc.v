@@ -15,8 +15,9 @@ module ite_tag_alloc (
     input  wire [1:0]   grant_slice,
     input  wire [3:0]   grant_slices,
 
-    // Allocation in the cycle after the grant
+    // Allocation in the cycle after the grant; pending when no other tag of the slice is free
     output wire [7:0]   alloc_itt,
+    output wire         alloc_pending,
 
     // Mask updates; a record's ITT comes as its index and is decoded here
     input  wire [3:0]   record_free_valid,
@@ -56,10 +57,12 @@ module ite_tag_alloc (
     // reaches a grant register no earlier than one cycle after the free. The slot number is
     // encoded only for the granted slice, in the allocation cycle.
     reg  [255:0] pick_onehot_q;
+    reg  [3:0]   pick_pending_q;
 
     wire [255:0] alloc_vec;
     wire [255:0] pick_onehot_next;
     wire [3:0]   pick_any;
+    wire [3:0]   pick_pending_next;
 
     genvar a;
 
@@ -106,6 +109,7 @@ module ite_tag_alloc (
 
             assign pick_onehot_next[a*64 +: 64] = allocating ? moved_pick : kept_pick;
             assign pick_any[a]                  = allocating ? moved_any : kept_any;
+            assign pick_pending_next[a]         = allocating ? ~|(ready & ~own_pick) : ~|ready;
         end
     endgenerate
 
@@ -155,7 +159,8 @@ module ite_tag_alloc (
         .onehot (quar_clear_vec)
     );
 
-    assign alloc_itt = {grant_slice, pick_slot};
+    assign alloc_itt     = {grant_slice, pick_slot};
+    assign alloc_pending = pick_pending_q[grant_slice];
 
     // Records' ITTs, decoded beside the masks from the matcher's registered checks, so that
     // 36 wires and not two 256-bit vectors cross from the matcher. The matcher decodes
@@ -256,9 +261,9 @@ module ite_tag_alloc (
     // Registers
     // -----------------------------------------------------------------------
 
-    localparam CHAIN = 256 * 3 + 256 + 4 + 9 + 64 + 24;
+    localparam CHAIN = 256 * 3 + 256 + 4 + 4 + 9 + 64 + 24;
 
-    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
+    wire [CHAIN-1:0] chain = {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, pick_pending_q, outstanding_sw,
                               group_count, quarter_count};
 
     always @(posedge clk or negedge rst_n) begin
@@ -268,11 +273,12 @@ module ite_tag_alloc (
             pend_q          <= 256'd0;
             pick_onehot_q   <= {4{64'd1}};
             pick_valid      <= 4'hf;
+            pick_pending_q  <= 4'h0;
             outstanding_sw  <= 9'd0;
             group_count     <= 64'd0;
             quarter_count   <= 24'd0;
         end else if (scan_en) begin
-            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, outstanding_sw,
+            {free_q, quar_q, pend_q, pick_onehot_q, pick_valid, pick_pending_q, outstanding_sw,
              group_count, quarter_count} <= {chain[CHAIN-2:0], scan_in};
         end else begin
             free_q          <= free_next;
@@ -280,6 +286,7 @@ module ite_tag_alloc (
             pend_q          <= pending_next;
             pick_onehot_q   <= pick_onehot_next;
             pick_valid      <= pick_any;
+            pick_pending_q  <= pick_pending_next;
             outstanding_sw  <= outstanding_next;
             group_count     <= group_count_next;
             quarter_count   <= quarter_count_next;

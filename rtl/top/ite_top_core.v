@@ -196,6 +196,10 @@ module ite_top_core (
     wire         drain_ready;
 
     wire [7:0]   alloc_itt;
+    wire         alloc_pending;
+    wire [3:0]   lane_wait;
+    wire [31:0]  lane_itt;
+    wire         request_wait;
 
     wire [3:0]   record_free_valid;
     wire [31:0]  record_free_itt;
@@ -296,6 +300,7 @@ module ite_top_core (
         .sas_wr_ready (sas_wr_ready),
         .phy_enable   (phy_enable),
         .hold         (hold_dispatch),
+        .request_wait (request_wait),
         .attr_en      (attr_en),
         .attr_we      (attr_we),
         .attr_addr    (attr_addr),
@@ -356,6 +361,7 @@ module ite_top_core (
         .grant_slice         (grant_slice),
         .grant_slices        (grant_slices),
         .alloc_itt           (alloc_itt),
+        .alloc_pending       (alloc_pending),
         .record_free_valid   (record_free_valid),
         .record_free_itt     (record_free_itt),
         .free_set            (match_free_set | cpl_free_set),
@@ -384,9 +390,13 @@ module ite_top_core (
         .grant_phy           (grant_phy),
         .grant_io            (grant_io),
         .alloc_itt           (alloc_itt),
+        .alloc_pending       (alloc_pending),
         .pending_mask        (pending_mask),
         .lane_busy_next      (lane_busy_next),
         .lane_idle           (lane_idle),
+        .lane_wait           (lane_wait),
+        .lane_itt            (lane_itt),
+        .request_wait        (request_wait),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),
         .ctx_read_request    (ctx_read_request),
@@ -482,6 +492,9 @@ module ite_top_core (
         .retry_busy          (retry_busy),
         .retry_push          (retry_push),
         .retry_io            (retry_io),
+        .lane_wait           (lane_wait),
+        .lane_itt            (lane_itt),
+        .request_wait        (request_wait),
         .pf_room             (pf_room),
         .pf_push             (pf_push),
         .pf_target           (pf_target),
