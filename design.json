@@ -89,6 +89,7 @@
    "+test=stp_bsy",
    "+test=errors",
    "+test=scan_mbist",
+   "+test=port_bounds",
    "+test=port_rules"
   ]
  },
