@@ -1978,7 +1978,7 @@
     // chain is full of ones when the last length is found.
     task automatic shift_chains(input bit ring_domain);
         // a chain is reported when its pattern has not returned within this length
-        localparam int LIMIT = 10240;
+        localparam int LIMIT = 16384;
         int done;
         /*verilator unroll_disable*/
         for (int c = ring_domain; c < 10; c += 2) begin

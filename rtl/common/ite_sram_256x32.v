@@ -2,7 +2,9 @@
 // ite_sram_256x32.v : single-port 256x32 SRAM with BIST port
 // ---------------------------------------------------------------------------
 
-module ite_sram_256x32 (
+module ite_sram_256x32 #(
+    parameter KEPT = 0
+) (
     input  wire          clk,
     input  wire          en,
     input  wire          we,
@@ -49,6 +51,8 @@ module ite_sram_256x32 (
     // it comes in the edge's time step, before or after the edge process has run there.
     // The check starts at the eighth edge, so that a power-on reset that comes a few
     // edges after the clock starts passes, while the macro's contents are undefined.
+    // Only a table whose contents are kept through the core reset (KEPT) is checked,
+    // since every other macro's contents are void once rst_n is asserted.
 `ifndef SYNTHESIS
     wire [42:0] pins = {en, en & we, en & ~we, addr, wdata};
     realtime   edge_time  = 0.0;
@@ -66,7 +70,7 @@ module ite_sram_256x32 (
         low_seen = 1'b1;
 
     always @(pins)
-        assert (edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
+        assert (!KEPT || edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
 `endif
 
 endmodule

@@ -531,8 +531,8 @@ module ite_dispatch (
     end
 
     // Attribute SRAM port registers have no reset, so that the assertion of rst_n
-    // never moves the address or the write enable of an access. The core reset
-    // closes the macro's enables at the macro.
+    // never moves the address or the write enable of an access, and the enable
+    // falls at the first edge in reset.
     always @(posedge clk) begin
         if (scan_en) begin
             {attr_en, attr_addr, attr_we} <= {attr_addr, attr_we, scan_in};

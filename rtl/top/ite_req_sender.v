@@ -268,7 +268,7 @@ module ite_req_sender (
 
     // SAS address port: lane read first, then a table write. These registers have no
     // reset, so that the assertion of rst_n never moves the address or the write
-    // enable of an access. The core reset closes the macro's enables at the macro.
+    // enable of an access, and the enable falls at the first edge in reset.
     always @(posedge clk) begin
         if (scan_en) begin
             {sas_en, sas_we, sas_addr} <= {sas_we, sas_addr, scan_in};

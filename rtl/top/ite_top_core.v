@@ -580,13 +580,15 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
-    // The target tables keep their words through rst_n. Their address, write-enable
-    // and data registers have no reset, and the core reset closes their enables as it
-    // asserts, so the assertion never writes a row of either table.
-    wire sas_enable  = sas_en & rst_n;
-    wire attr_enable = attr_en & rst_n;
+    // The target tables keep their words through rst_n. Their port registers have no
+    // reset, so no pin moves between clock edges when rst_n asserts, and each enable
+    // falls at the first edge in reset, since its sources are reset.
+    wire sas_enable  = sas_en;
+    wire attr_enable = attr_en;
 
-    ite_sram_256x64 u_sas (
+    ite_sram_256x64 #(
+        .KEPT (1)
+    ) u_sas (
         .clk        (clk),
         .en         (sas_enable),
         .we         (sas_we),
@@ -601,7 +603,9 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
-    ite_sram_256x64 u_attr (
+    ite_sram_256x64 #(
+        .KEPT (1)
+    ) u_attr (
         .clk        (clk),
         .en         (attr_enable),
         .we         (attr_we),
