@@ -123,6 +123,15 @@ latency that DR-2 found (the review estimated about 47 cycles for the 32nd tag o
 FIS), and longer while the host holds completions back. No run or model checks a bound on
 it, and this is a listed weakness.
 
+The mends of defects found at the ports after release 1.0 changed the design in ways that
+have not been reviewed again and that the two Murphi models do not describe. A slice now
+opens and streams its requests oldest first. The arbiter prefers an idle phy of a wide
+port. POWER[1] alone isolates slices 2 and 3 as POWER[0] does, and their reset waits for
+their clamps. Status FIS records pass the record hold in their port order, the top keeps
+the ATA status of each ERR record by target, and a retry that cannot go to dispatch waits
+at its ITT instead of at the head of its record lane. The testbench runs port_rules,
+port_bounds and the slice testbench's runs check each at the ports.
+
 3. Known weaknesses
 ===================
 
@@ -303,6 +312,28 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          with it passes sign-off (setup +0.080 ns, hold +0.061 ns) for 103 hold
          cells (utilization 54.92%, run r47: 54.85%). No top has been built on
          that slice, so flat timing has not been run with it
+   W-30  the ret_* port registers of a slice can still carry a sent report or a      RTL reading
+         record in the first cycle after req_abort rises, while the interface says
+         that the slice sends nothing on ret_* while req_abort is high; no run
+         checks that cycle
+   W-31  the loss of a halt is checked with ERR records of three drives released     port_rules, err_halts
+         together; two drives behind one phy with held completions and code 4
+         descriptors, as first seen, lost no halt in 24 trials of a probe on the
+         earlier RTL, so that input is not in the bench
+   W-32  with the arbiter's phy choice for wide ports, the wide_port run's order     wide_port
+         measure (accepted I/O passed by a waiting one) rose from 10 to 21 at seed
+         1, and ranged from 10 to 28 over seeds 1 to 40 in a probe, against its
+         bound of 32
+   W-33  POWER[1] set alone while I/O of slices 2 and 3 is outstanding is checked    probe only
+         by a probe, not by a bench run; port_rules sets it with nothing
+         outstanding
+   W-34  the check that SRAM pins move only at clock edges covers the two kept       port_bounds, check
+         target tables from the eighth clock edge on; the other macros, whose        table_reset
+         contents are void once rst_n asserts, keep port registers that rst_n
+         clears asynchronously
+   W-35  the slice's OPEN pick is registered, so a request that becomes eligible     slice testbench run
+         in the cycle of a pick can be passed over once, and the bound of the        open_wait
+         ports document, section 4.3, counts from the cycle after
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
