@@ -183,9 +183,10 @@ a frame: the link layer raises ``phy_rx_sof`` only in a cycle in which ``phy_rx_
 is high, and once a frame has started the slice takes every dword that the link layer
 marks valid until ``phy_rx_eof``. Gaps with ``phy_rx_valid`` low are allowed inside a
 frame. ``phy_rx_ready`` of a phy is low while the slice's clk side is in reset or aborted,
-while ``req_rec_hold`` is high (section 7.2), while no sense entry is claimed for that phy
-(section 6.5), and while the phy's write buffer to the response buffer still holds sense
-words of an earlier frame. It is high at the latest 8 cycles after none of these holds.
+while the phy's record queue of two entries is full, a frame under way counting as one
+(section 7.2), while no sense entry is claimed for that phy (section 6.5), and while the
+phy's write buffer to the response buffer still holds sense words of an earlier frame. It
+is high at the latest 8 cycles after none of these holds.
 
 4.2 Link events
 ---------------
@@ -658,8 +659,8 @@ reach the ports in the same cycle or in consecutive cycles may take effect in ei
 ``req_rec_hold`` stops RESPONSE records and delivery failures. Such a record may still
 appear on ``ret_rec_valid`` in the cycle in which ``req_rec_hold`` rises and in the next
 one; from the second cycle after the rise none appears until ``req_rec_hold`` has been low
-for one cycle. From the second cycle after the rise ``phy_rx_ready`` is low on both phys,
-so no frame starts while the hold is high. A status FIS record is never held: it leaves the
+for one cycle. A held record waits in its phy's record queue, and a phy whose queue is
+full takes no new frame (section 4.1). A status FIS record is never held: it leaves the
 slice as it would with the hold low, which keeps the order above. The top keeps a record
 queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
 entries are in use (a free in the table's entry register counts as one), when a slice's

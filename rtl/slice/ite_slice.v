@@ -104,8 +104,7 @@ module ite_slice #(
 
     wire         mbist_active;
     wire         abort_level;
-    wire         hold_level;
-    wire         rx_block = mbist_active | abort_level | hold_level;
+    wire         rx_block = mbist_active | abort_level;
     wire [1:0]   reserve_valid;
     wire [5:0]   reserve_entry;
     wire [1:0]   reserve_take;
@@ -236,8 +235,7 @@ module ite_slice #(
         .fail_reason   (fail_reason),
         .fail_ready    (fail_ready),
         .ret_rec_valid (ret_rec_valid),
-        .ret_rec_data  (ret_rec_data),
-        .hold_level    (hold_level)
+        .ret_rec_data  (ret_rec_data)
     );
 
     // =======================================================================

@@ -29,10 +29,7 @@ module ite_slice_records (
 
     // Record port
     output wire        ret_rec_valid,
-    output wire [63:0] ret_rec_data,
-
-    // Hold level for the receive credits
-    output wire        hold_level
+    output wire [63:0] ret_rec_data
 );
 
     localparam [1:0] KIND_STATUS  = 2'd1;
@@ -92,7 +89,6 @@ module ite_slice_records (
     assign fail_ready    = failure_slot;
     assign ret_rec_valid = record_valid;
     assign ret_rec_data  = record_data;
-    assign hold_level    = hold;
     assign scan_out      = hold;
 
 endmodule

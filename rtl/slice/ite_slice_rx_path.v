@@ -22,7 +22,7 @@ module ite_slice_rx_path (
     input  wire [2:0]  phy_ev_code,
     output wire        open_reject,
 
-    // Receive stop (SRAM under test, abort or record hold), and the abort
+    // Receive stop (SRAM under test or abort), and the abort
     // level that clears the queues
     input  wire        block,
     input  wire        abort,

@@ -27,10 +27,9 @@ module ite_error_status (
 );
 
     // The hold rises in the check cycle of the first record kept and stays until the
-    // table empties. Status FIS records pass the hold, but no frame starts once
-    // phy_rx_ready falls, 3 cycles after the check, so a lane brings at most 7
-    // records in that time: 3 frames of local phy 0 and 4 of local phy 1, whose
-    // record waits a cycle behind phy 0's.
+    // table empties. Status FIS records pass the hold and the phys keep taking frames,
+    // so nothing at the ports bounds the ERR records kept at one time. The table holds
+    // 28, and the check below fires if it fills.
     localparam       ENTRIES = 28;
     localparam [4:0] LIMIT   = 5'd28;
 
