@@ -123,6 +123,15 @@ latency that DR-2 found (the review estimated about 47 cycles for the 32nd tag o
 FIS), and longer while the host holds completions back. No run or model checks a bound on
 it, and this is a listed weakness.
 
+The mends of defects found at the ports after release 1.0 changed the design in ways that
+have not been reviewed again and that the two Murphi models do not describe. A slice now
+opens and streams its requests oldest first. The arbiter prefers an idle phy of a wide
+port. POWER[1] alone isolates slices 2 and 3 as POWER[0] does, and their reset waits for
+their clamps. Status FIS records pass the record hold in their port order, the top keeps
+the ATA status of each ERR record by target, and a retry that cannot go to dispatch waits
+at its ITT instead of at the head of its record lane. The testbench runs port_rules,
+port_bounds and the slice testbench's runs check each at the ports.
+
 3. Known weaknesses
 ===================
 
@@ -181,15 +190,24 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          time 0, where a clock set from its power-up value gave an edge (seed 3,
          ones); assertions now hold only out of reset, and the bench's clocks and
          resets start at their idle values
-   W-15  the connection manager's held pick is right only while a slot becomes       RTL reading
-         queued only by arriving during a connection; no assertion checks it
-   W-16  a slice always streams its lowest queued OPEN slot first; under steady      bench probe
-         load to one wide-port target, 14 I/Os waited about 1,040 cycles while 153
-         later ones were sent, and the specification bounds waiting only in the
-         arbiter
-   W-17  the arbiter prefers a phy whose last granted target matches and never       RTL reading
-         clears that flag, where the plan prefers a phy that holds an open
-         connection
+   W-15  fixed after run r49: the held stream pick is the oldest candidate of the    RTL reading
+         previous cycle, checked against the slot state, and an arriving request
+         joins only when no pick is held and nothing older waits, so the pick no
+         longer rests on how a slot becomes queued during a connection
+   W-16  fixed after run r49: each OPEN of a slice went to its lowest-numbered       bench probe; slice
+         queued OPEN slot, and so did each further frame of a connection, while a    testbench run open_wait;
+         new request takes the lowest free slot. A request in a higher slot could    the open_wait checks of
+         wait without bound. In a probe of the slice alone, an STP command behind    port_rules
+         one other command of its drive was passed over by all 400 that followed,
+         and with five SSP targets on one phy one request waited through 556 OPENs.
+         Both picks now take the oldest request by an arrival order of the OPEN
+         slots, and a connection takes no request of its target younger than a
+         waiting request that it cannot carry. *Heideite-ITE ports, formats and
+         registers*, section 4.3, states the order
+   W-17  fixed: the arbiter's preference for a phy whose last grant was for the      port_bounds, check
+         same target holds only while a connection of ours is open, being            wide_phys
+         opened or granted on that phy and no inbound one is; otherwise an idle
+         phy of the wide port goes first (ports document, section 5.4)
    W-18  the record hold to the slices is one signal, so one slice's full record     bench probe
          queue holds back the records of all four slices; the interface's record
          section does not state it
@@ -294,6 +312,28 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          with it passes sign-off (setup +0.080 ns, hold +0.061 ns) for 103 hold
          cells (utilization 54.92%, run r47: 54.85%). No top has been built on
          that slice, so flat timing has not been run with it
+   W-30  the ret_* port registers of a slice can still carry a sent report or a      RTL reading
+         record in the first cycle after req_abort rises, while the interface says
+         that the slice sends nothing on ret_* while req_abort is high; no run
+         checks that cycle
+   W-31  the loss of a halt is checked with ERR records of three drives released     port_rules, err_halts
+         together; two drives behind one phy with held completions and code 4
+         descriptors, as first seen, lost no halt in 24 trials of a probe on the
+         earlier RTL, so that input is not in the bench
+   W-32  with the arbiter's phy choice for wide ports, the wide_port run's order     wide_port
+         measure (accepted I/O passed by a waiting one) rose from 10 to 21 at seed
+         1, and ranged from 10 to 28 over seeds 1 to 40 in a probe, against its
+         bound of 32
+   W-33  POWER[1] set alone while I/O of slices 2 and 3 is outstanding is checked    probe only
+         by a probe, not by a bench run; port_rules sets it with nothing
+         outstanding
+   W-34  the check that SRAM pins move only at clock edges covers the two kept       port_bounds, check
+         target tables from the eighth clock edge on; the other macros, whose        table_reset
+         contents are void once rst_n asserts, keep port registers that rst_n
+         clears asynchronously
+   W-35  the slice's OPEN pick is registered, so a request that becomes eligible     slice testbench run
+         in the cycle of a pick can be passed over once, and the bound of the        open_wait
+         ports document, section 4.3, counts from the cycle after
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -172,9 +172,9 @@ On transmit, a dword passes when ``phy_tx_valid`` and ``phy_tx_ready`` are both 
 Once raised, ``phy_tx_valid`` stays high with data, ``sof``, ``eof`` and type unchanged
 until the dword passes, and it never depends on ``phy_tx_ready`` in the same cycle. After
 event 7 the slice may withdraw an offered dword and cut the frame under way, and the link
-layer drops a frame without EOF. The first dword carries ``phy_tx_sof``, the CRC dword carries ``phy_tx_eof``, and the type is
-the same on every dword of a frame. The link layer may hold ``phy_tx_ready`` low in any
-cycle. A slice sends the SSP command frames of one open connection back to back: when
+layer drops a frame without EOF. The first dword carries ``phy_tx_sof``, the CRC dword
+carries ``phy_tx_eof``, and the type is the same on every dword of a frame. The link layer
+may hold ``phy_tx_ready`` low in any cycle. A slice sends the SSP command frames of one open connection back to back: when
 the last dword of one frame passes and another frame is queued for that connection, the
 first dword of the next frame is offered in the following cycle.
 
@@ -183,9 +183,10 @@ a frame: the link layer raises ``phy_rx_sof`` only in a cycle in which ``phy_rx_
 is high, and once a frame has started the slice takes every dword that the link layer
 marks valid until ``phy_rx_eof``. Gaps with ``phy_rx_valid`` low are allowed inside a
 frame. ``phy_rx_ready`` of a phy is low while the slice's clk side is in reset or aborted,
-while no sense entry is claimed for that phy (section 6.5), and while the phy's write
-buffer to the response buffer still holds sense words of an earlier frame. It is high at
-the latest 8 cycles after none of these holds.
+while the phy's record queue of two entries is full, a frame under way counting as one
+(section 7.2), while no sense entry is claimed for that phy (section 6.5), and while the
+phy's write buffer to the response buffer still holds sense words of an earlier frame. It
+is high at the latest 8 cycles after none of these holds.
 
 4.2 Link events
 ---------------
@@ -215,12 +216,22 @@ reports at most one event a cycle.
 A phy holds at most one connection at a time. To open one, the slice sends an OPEN
 address frame and then waits for event 1, 2, 3 or 4. After event 1 it may send frames.
 It asserts ``phy_close`` for one cycle to end an SSP connection when every frame of the
-connection has been answered by event 5 or 6 and no request for the same target is
-waiting on that phy; it may keep such an idle connection open for up to 16 cycles for a
-further request to that target. An STP connection carries one FIS and is closed after
-its event 5 or 6, so that the drive can open its own connection for the status FIS.
-After ``phy_close`` the slice waits for event 7 before it sends the next OPEN on that
-phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
+connection has been answered by event 5 or 6 and the connection takes no further frame,
+because no request for the same target is waiting on that phy or because an older request
+that it cannot carry is waiting (below). It may keep such an idle connection open for up
+to 16 cycles for a further request to that target. An STP connection carries one FIS and
+is closed after its event 5 or 6, so that the drive can open its own connection for the
+status FIS. After ``phy_close`` the slice waits for event 7 before it sends the next OPEN
+on that phy. Event 7 may also arrive without ``phy_close`` when the other side closes.
+
+The slice serves the requests of each phy oldest first, by the cycle of their first
+request beat. A request can start an OPEN while it is queued and, for STP, not held for a
+BSY clear. Each OPEN goes to the oldest request that can start one on its phy. An open SSP
+connection takes a further frame for the oldest waiting request of its target, and only
+while no older request that it cannot carry (for another target, or an STP command) can
+start an OPEN on that phy. From the cycle after a request can start an OPEN, or can join
+the open connection to its target, no request whose first beat reached the slice after its
+own is sent on its phy before it, so a request waits only for the requests ahead of it.
 
 Inbound, the link layer delivers the target's OPEN address frame (type 0) and then the
 frames of that connection, until event 7. Inbound and outbound connections never overlap
@@ -261,10 +272,9 @@ of its wide-port mask (section 5.4). That phy's connection manager sends one Reg
 Host-to-Device FIS, waits for its R_OK, and holds further commands to the same target until
 a BSY clear for that target arrives on a broadcast lane (``req_bcast_flags`` bit 1, from
 any slice). A FIS answered by R_ERR, or left unanswered when the connection closes, was not
-taken by the drive, so the hold for it ends. An ERR lane does not clear the hold; only a D2H
-FIS with BSY = 0 does. The BSY
-clear and the R_OK may arrive in either order; a BSY clear counts when it reaches the slice
-after the last dword of the FIS was sent. SSP and STP traffic to different targets is
+taken by the drive, so the hold for it ends. An ERR lane does not clear the hold; only a
+D2H FIS with BSY = 0 does. The BSY clear and the R_OK may arrive in either order; a BSY
+clear counts when it reaches the slice after the last dword of the FIS was sent. SSP and STP traffic to different targets is
 independent.
 
 5. Host interface
@@ -317,7 +327,7 @@ gets exactly one completion, except I/O lost to ``rst_n`` (section 10).
           in dispatch (codes 4 and 6)
    43:40  code (Table 5-3)
    51:44  SCSI STATUS of the RESPONSE (SSP), ATA status of the ERR record
-          (code 2); zero for a good STP completion and for codes 3 to 6
+          (code 2, section 7.4); zero for a good STP completion and for codes 3 to 6
    52     sense data held
    55:53  sense entry
    57:56  slice that received the RESPONSE (SSP completions); zero otherwise
@@ -361,12 +371,27 @@ at most one request a cycle, to a phy that satisfies every one of these rules:
 
 * the phy is enabled and in the request's wide-port mask (for STP, it is the home phy);
 * the phy's slice has an OPEN-slot credit and a free slice tag;
-* a phy that holds an open connection to the request's target is preferred;
 * no request waits without bound while an eligible phy exists.
 
-Which of several eligible requests and phys is chosen is otherwise free. A request whose
-mask loses its last enabled phy (phy enable change or isolation) is completed with code 4,
-and its NCQ tag is returned. A request that is already in the request registers when its
+Which of several eligible requests is chosen is otherwise free. The arbiter tracks two
+states of each phy from its ports. An inbound connection starts with the first dword of
+an inbound OPEN address frame and ends with event 7. A connection of ours starts with a
+grant to the phy or the first dword of our OPEN address frame, and ends with event 2, 3 or
+4, or with event 7 while no inbound connection is open. A state change at the ports applies
+to grants from the second cycle after it. Of the granted request's eligible phys, the arbiter takes
+the first class that holds one:
+
+1. a phy with a connection of ours whose last grant was for the same target, and with no
+   inbound connection;
+2. a phy with neither connection;
+3. a phy with no inbound connection;
+4. any eligible phy.
+
+Within classes 2 and 3, of the two phys of one slice the one that the slice was not
+granted last is taken; otherwise the lowest-numbered phy of the class is taken.
+
+A request whose mask loses its last enabled phy (phy enable change or isolation) is
+completed with code 4, and its NCQ tag is returned. A request that is already in the request registers when its
 target becomes halted is granted and sent like any other (Table 13-1). The ITT of a granted
 request is {slice[1:0], slot[5:0]} where slot is the lowest-numbered free slice tag of the
 granted phy's slice. While no request waits for an OPEN-slot credit or a slice tag, the
@@ -379,12 +404,19 @@ after the descriptor is taken.
 A delivery failure (record kind 2, reasons 2 to 4) and an SSP STATUS of BUSY (08h) or TASK
 SET FULL (28h) are retried while the I/O's retry count is below CONFIG[3:0] of the top. A
 retry re-enters dispatch with the I/O's own context fields and the count plus one. The
-failed attempt's ITT is freed when its record arrives, and its NCQ tag when the completion
-has read its context A. The retry draws a new ITT and, for STP, a new NCQ tag. Dispatch
-holds one retry at a time, so a record that may be retried waits in the completion unit
-while another retry is on its way to dispatch or waits there, and for one cycle after
-dispatch takes it. A retry that is not allowed completes with code 5 for a delivery failure
-and code 1 for a SCSI status.
+failed attempt's ITT is freed when its record arrives, and the retry draws a new ITT. An
+STP retry keeps the failed attempt's NCQ tag, which the drive never received, until the
+retry's own completion, or returns it when it completes in dispatch (codes 4 and 6). A retry
+that is not allowed completes with code 5 for a delivery failure and code 1 for a SCSI
+status, and an STP I/O's NCQ tag is then freed when the completion has read its context A.
+
+Dispatch holds one retry at a time, and a record that may be retried never holds back the
+records behind it. Its retry goes to dispatch at once only while dispatch holds no retry, no
+other retry waits and no new request waits for the context of a freed ITT. Otherwise the
+retry waits at the failed attempt's ITT, which stays pending with its contexts unchanged.
+Waiting retries go to dispatch one at a time: first one whose ITT a new request waits for,
+and the others only while no new request waits. While a new request waits for a pending
+ITT, dispatch takes no new descriptor.
 Reject without retry (reason 1) is never retried. The engine has no time-out of its own for
 an I/O whose response never arrives.
 
@@ -541,9 +573,10 @@ counted. An SSP RESPONSE whose TAG has a non-zero upper byte is dropped and coun
 FISes take their target index from the OPEN address frame of their connection; after an
 inbound OPEN with a bad CRC, the STP FISes of that connection are dropped and counted.
 
-Each good RESPONSE or status FIS gives one record to the top (Table 7-3). When two phys of
-a slice finish frames in the same cycle, local phy 0's record is sent first and local phy
-1's in the next cycle.
+Each good RESPONSE or status FIS gives one record to the top (Table 7-3). A status FIS
+record is sent ahead of RESPONSE records. When the two phys of a slice finish frames of one
+kind in the same cycle, local phy 0's record is sent first and local phy 1's in the next
+cycle.
 
 A RESPONSE frame with DATAPRES 10b is stored in a sense entry. Each receive path claims a
 free entry before a frame may start on its phy (``phy_rx_ready``) and fills it from dword
@@ -604,33 +637,47 @@ Table 7-2 gives the flags.
 
 Each slice matches every valid lane against its STP commands (target, NCQ tag). On a lane
 without ERR, a command whose FIS was answered by R_OK and whose NCQ tag bit is set in
-SActive is freed. On a lane with ERR, every STP command of the lane's target that the slice
-holds fails, whether sent or still in an OPEN slot; the OPEN slots of unsent ones are freed
-and returned as credits. A command that reached the drive after the drive had entered its
-error state, and that the drive dropped, fails in the same way. The slice ORs the results
-of all lanes into ``ret_freed_mask`` and ``ret_failed_mask`` (bit n is slot n). When any
-bit of ``req_bcast_valid`` is high at the slice port in cycle c, ``ret_freed_valid`` is
-high in cycle c+2 with the masks, which may be zero. It is low in every other cycle.
+SActive is freed. On a lane with ERR, every STP command of the lane's target that the
+slice holds fails, whether queued in an OPEN slot, with its OPEN or FIS under way, waiting
+for its R_OK, or reported sent. A command that reached the drive after the drive had
+entered its error state, and that the drive dropped, fails in the same way. The OPEN slot
+of a failed command is freed and returned as a credit, and a command that has started its
+OPEN keeps its slot until the link layer has answered that OPEN or its FIS. After event 1
+for the OPEN of a failed command the slice sends no FIS and closes the connection, a FIS
+already started is sent whole, and the event 5 of a failed command's FIS gives no
+``ret_sent``. The slice ORs the results of all lanes into ``ret_freed_mask`` and
+``ret_failed_mask`` (bit n is slot n). When any bit of ``req_bcast_valid`` is high at the
+slice port in cycle c, ``ret_freed_valid`` is high in cycle c+2 with the masks, which may
+be zero. It is low in every other cycle.
 
-``req_rec_hold`` stops records. A record may still appear on ``ret_rec_valid`` in the cycle
-in which ``req_rec_hold`` rises and in the next one; from the second cycle after the rise
-no record appears until ``req_rec_hold`` has been low for one cycle. The top keeps a record
+Status FIS records take effect in the order in which the last dwords of their frames
+reached the phy ports, whichever slices received them and whatever the hold. When lanes of
+one cycle meet on a command, a lane without ERR that frees it takes effect first, and an
+ERR lane of that cycle does not fail it. Two status FISes of one target whose last dwords
+reach the ports in the same cycle or in consecutive cycles may take effect in either order.
+
+``req_rec_hold`` stops RESPONSE records and delivery failures. Such a record may still
+appear on ``ret_rec_valid`` in the cycle in which ``req_rec_hold`` rises and in the next
+one; from the second cycle after the rise none appears until ``req_rec_hold`` has been low
+for one cycle. A held record waits in its phy's record queue, and a phy whose queue is
+full takes no new frame (section 4.1). A status FIS record is never held: it leaves the
+slice as it would with the hold low, which keeps the order above. The top keeps a record
 queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
-entries are in use (a free in the table's entry register counts as one), or when a slice's
+entries are in use (a free in the table's entry register counts as one), when a slice's
 queue holds 4 or more records (counting every record of that slice that has reached the top
-and is not yet in the queue). Records wait in the slice and, when its buffers fill, the
-slice lowers ``phy_rx_ready``.
+and is not yet in the queue), or while it keeps the ATA status of an ERR record (section
+7.4).
 
-``req_abort`` is a level. The top drives it with the isolate bit to slices 2 and 3 and
-holds it low to slices 0 and 1. While it is high the slice ignores request beats, retires
-and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
-per-tag state, holds ``phy_rx_ready`` low and sends nothing on ``ret_*``. A frame under
-way when ``req_abort`` rises may be cut without its EOF, and the link layer then drops it
-and closes the connection. Sense entries stay held through the abort. An inbound
-connection open at the abort stays open at the link layer, and its frames after
-``req_abort`` falls are taken with its target. The top completes the I/O of that slice
-itself (section 11). When ``req_abort`` falls the slice
-announces its OPEN slots again (section 7.3).
+``req_abort`` is a level. The top drives it high to slices 2 and 3 while POWER[0] or
+POWER[1] is set (section 11) and holds it low to slices 0 and 1. While it is high the
+slice ignores request beats, retires and broadcasts, sends no frame, closes any open connection, frees every OPEN slot and all
+per-tag state, drops every record not yet sent and every inbound frame under way, holds
+``phy_rx_ready`` low and sends nothing on ``ret_*``. A frame under way when ``req_abort``
+rises may be cut without its EOF, and the link layer then drops it and closes the
+connection. Sense entries stay held through the abort. An inbound connection open at the
+abort stays open at the link layer, and its frames after ``req_abort`` falls are taken
+with its target. The top completes the I/O of that slice itself (section 11). When
+``req_abort`` falls the slice announces its OPEN slots again (section 7.3).
 
 7.3 Credits, sent reports and records
 -------------------------------------
@@ -686,7 +733,12 @@ this order always holds.
 
 An STP record is broadcast (section 7.2). With ERR, the slots in the failed masks are
 completed with code 2, their ITTs and NCQ tags are quarantined, and the target's halted bit
-is set. Without ERR, the ITTs of the slots in the freed masks are freed in the cycle the
+is set. Each such completion carries the ATA status of the last ERR record of the I/O's
+target that the top has taken. The top keeps the target and status of every ERR record from
+its check cycle until no code 2 completion is owed or being built and 7 cycles have passed
+without a new ERR record, and holds ``req_rec_hold`` high while it keeps one. When an ERR
+record of a target arrives while code 2 completions from an earlier one of that target are
+still owed, those completions carry the later record's status. Without ERR, the ITTs of the slots in the freed masks are freed in the cycle the
 masks arrive, and their I/Os are owed a good completion. The NCQ tags are not taken from
 the record's SActive bits: the completion unit returns each I/O's NCQ tag to the
 pending-free table when it reads the I/O's context A, one I/O a cycle while the completion
@@ -736,8 +788,8 @@ writable (op 2) register at the address; it then sets ack. A read replaces both 
 and a write passes them unchanged. Any other frame passes unchanged, so a frame that nobody
 claims returns with ack = 0: an unknown node or address, a write to a read-only register,
 a read of a write-only one, a clk-domain register while that level's clk side is in
-reset (section 10), and a write of a clk-domain register of the top while its previous
-write is still crossing (it is not performed).
+reset (section 10), a write of a clk-domain register of the top while its previous write
+is still crossing, and a slice command that its crossing cannot take (section 8.2).
 
 A slice has no position input. The top hands slice 0 a frame for node 1 to 4 with the
 node field unchanged, and a frame for node 0 or 5 to 7 with the node field zero. Each slice
@@ -762,6 +814,13 @@ ring write caused (STATUS, COUNTERS, MBIST) shows in any read whose header enter
 reset ends are in force for every frame and retry decision that starts at least 32 ring_clk
 cycles after the release at the top's port. A master that waits for each frame to return
 before it sends the next needs only to add that spacing after writes.
+
+A slice's SENSE_ADDR, SENSE_RELEASE and TAG_ADDR are commands. Each crosses one write at a
+time and keeps one more waiting behind it, and a write that arrives while one is waiting is
+not performed and returns with ack = 0. A write is taken when its header enters ``ring_in``
+at least 16 ring_clk cycles after the header of the last write taken by the same register
+and at least 32 after the release of ``ring_rst_n`` at the top's port, and so is a second
+write on the next frame.
 
 A slice's SAS_ADDR_HI and SAS_ADDR_LO cross as one 64-bit word. A write of either sends
 the whole address that the ring side then holds, and the reload when a reset ends brings
@@ -806,7 +865,9 @@ RELEASE and by ``rst_n``. The counter STATUS[23:16] is cleared by ``rst_n``.
 The target tables are SRAMs addressed by target index. Table 8-3 gives the attribute word.
 A TGT_ATTR write sets ``ncq_free`` to ones in bits 0 to ``ncq_depth_minus1`` and zeros
 above, and clears ``halted`` unless bit 17 of the written value is set. The tables keep
-their contents through both resets and are undefined after power-up and after MBIST, so
+their contents through both resets: the assertion of ``rst_n`` writes no row, and only a
+table write in the cycle of the assertion may be lost or leave its own row undefined. They
+are undefined after power-up and after MBIST, so
 firmware writes every target's attributes (``valid`` = 0 for an unused index) before the
 first descriptor, and again for every STP target after ``rst_n``, whose NCQ tags in use at
 the reset would stay allocated otherwise. Firmware writes the attributes of a target only
@@ -879,9 +940,9 @@ every entry that no unreleased completion names.
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage
 synchronizer in each level; in ``test_mode`` the port reset drives the flops directly. The
 top drives each slice's ``rst_n`` from its own synchronized core reset, and for slices 2
-and 3 also from POWER[1] (the slice is in reset while the bit is set). Each slice's
-``ring_rst_n`` comes from the top's synchronized ring reset. Table 10-1 gives what each
-reset does alone.
+and 3 also from POWER[1] (the slice is in reset while the bit is set, from one cycle after
+its clamps have closed, section 11). Each slice's ``ring_rst_n`` comes from the top's
+synchronized ring reset. Table 10-1 gives what each reset does alone.
 
 .. table:: Table 10-1. Effect of each reset alone
 
@@ -903,8 +964,9 @@ reset does alone.
                           return to 3 and 7 and the slices' SAS addresses to zero until
                           firmware writes them again.
    POWER[1], slices 2, 3  Resets the clk side of slices 2 and 3 as ``rst_n`` does; their ring
-                          side is untouched. When released, their clk side reloads the held
-                          words.
+                          side is untouched. The top treats both slices as isolated while
+                          the bit is set, and aborts their I/O (section 11.3). When released,
+                          their clk side reloads the held words.
    =====================  ===================================================================
 
 No port takes a transfer while the logic behind it is in reset. Table 10-2 gives the port
@@ -939,15 +1001,20 @@ top's port.
 
 Slices 2 and 3 (phys 4 to 7) are on VDD_SW; the top and slices 0 and 1 are on VDD. Every
 output of slices 2 and 3 passes a clamp cell in the top: an OR to 1 for ``mbist_done`` and
-an AND to 0 for every other output. The isolate bit POWER[0] is copied into a register
-beside each clk-domain clamp group (phy, return and test outputs of each slice) and into
-the core. All copies load on the clk edge after the write of POWER[0], so the clk-domain
-clamps, ``req_abort`` of slices 2 and 3, and the removal of their phys from the enabled set
-switch together one cycle after POWER[0]. In the ring domain POWER[0] drives the clamps of the
-slices' ring outputs, the bypass multiplexer and a gate that holds slice 2's
-``ring_in_valid`` low; these switch together, and only while no ring frame is in slices 2
-and 3. An isolated slice counts as MBIST done and not failed. ``test_mode`` holds every
-clamp open.
+an AND to 0 for every other output. The OR of POWER[0] (isolate) and POWER[1] (hold in
+reset) is copied into a register beside each clk-domain clamp group (phy, return and test
+outputs of each slice) and into the core. All copies load on the clk edge after the write,
+so the clk-domain clamps, ``req_abort`` of slices 2 and 3, the top's zero credit count of
+both slices and the removal of their phys from the enabled set switch together, one cycle
+after either bit is set and one cycle after both are clear. A slice's clear reaches its
+outputs on untimed paths, so POWER[1] puts slices 2 and 3 into reset one cycle after all
+their clk-domain clamps have closed, and no top register takes an output of a slice while
+it clears. When POWER[1] clears, the slices leave reset at the next clk edge, and their
+outputs keep their reset values until their own reset synchronizers release. In the ring
+domain POWER[0] drives the clamps of the slices' ring outputs, the bypass multiplexer and
+a gate that holds slice 2's ``ring_in_valid`` low; these switch together, and only while
+no ring frame is in slices 2 and 3. A slice behind closed clamps counts as MBIST done and
+not failed. ``test_mode`` holds every clamp open.
 
 11.1 Power-down
 ---------------
@@ -959,8 +1026,7 @@ The power-down of slices 2 and 3 is done over the ring in this order:
 2. Read STATUS until bits [8:0] read zero, or until firmware's drain time runs out.
    Responses may arrive on any phy of a wide port.
 3. Set POWER[0] (isolate). POWER[1] may be set in the same write. The slices then enter
-   reset one cycle before their clamps close, and in that cycle their clk-side outputs
-   hold their reset values.
+   reset one cycle after their clamps close.
 4. Set POWER[1] (hold in reset).
 5. Have the board regulator turn VDD_SW off.
 
@@ -995,6 +1061,21 @@ sense entry of slices 2 and 3 that a completion names.
 
 Steps 2 and 3 may be one write. Sense entries held in slices 2 and 3 at power-down are
 lost.
+
+11.3 Hold in reset without isolation
+------------------------------------
+
+POWER[1] set while POWER[0] is clear closes the clk-domain clamps of slices 2 and 3, puts
+them into reset and aborts their I/O as the isolation of step 3 of section 11.1 does, with
+the same completions, quarantine, STATUS bits and RELEASE. I/O outstanding in slices 2 and
+3 is therefore completed with code 3, and a response for an I/O of slices 0 and 1 that is
+still in slices 2 and 3 is lost. To avoid the abort, firmware drains slices 2 and 3 first,
+as in steps 1 and 2 of section 11.1. After an abort it writes RELEASE once the affected
+targets' task sets are cleared. The ring clamps and the ring bypass follow POWER[0] alone,
+so the slices' ring nodes stay in the ring, and their clk-domain registers are not claimed
+while their clk side is in reset (Table 10-2). When POWER[1] clears, the slices reload
+their held words and announce their OPEN slots, and phys 4 to 7 are enabled again by their
+bits in POWER[15:8].
 
 12. Test
 ========
@@ -1037,7 +1118,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    records of several slices in one cycle       all taken in that cycle; the order of their completions is free
    two records with one ITT in one cycle        the lower-numbered slice's record is validated, the other dropped
                                                 and counted
-   two phys of one slice finish together        local phy 0's record first, local phy 1's one cycle later
+   two phys of one slice finish together        a status FIS record first; for two of one kind local phy 0's
+                                                record first, local phy 1's one cycle later
    phys of different slices finish together     as records of several slices; the 10-cycle budget holds
    STP records of four slices in one cycle      four broadcast lanes in one cycle; no freed tag is dropped
    NCQ free and dispatch in one frame           the free's cycle 3 write is built from the dispatch's cycle 2
@@ -1055,6 +1137,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    sent report and response record together     the record is validated
    credit and grant for one slice together      both are applied to the count
    phy enable change and a grant together       the grant may use the old mask
+   inbound OPEN and a grant to that phy         the grant may use the phy; the request's OPEN waits until the
+                                                inbound connection ends
    our OPEN and an inbound OPEN on one phy      resolved by the link layer; ours gets event 2
    BSY clear and R_OK of one STP command        either order; the next command waits for both
    SENSE_RELEASE and a new sense frame          the entry is free once the release takes effect; until then a phy

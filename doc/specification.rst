@@ -63,7 +63,8 @@ Table 2-1 lists the top level's units in data-flow order.
    request sender    writes the I/O context and sends the 5-beat request on ``req_*``
    response matcher  256-bit awaiting-response mask; validates SSP records and frees their
                      ITTs at once; broadcasts STP records on four lanes and frees the slots
-                     and NCQ tags that the slices return
+                     and NCQ tags that the slices return; keeps the target and ATA status of
+                     ERR records for their code 2 completions
    completion        builds each completion from context A and the record; returns the I/O's
                      NCQ tag; re-dispatches a retryable failure; quarantine of ITTs and NCQ tags
    power control     POWER register in the clk domain, reset by ``rst_n`` only; isolation abort
@@ -79,11 +80,12 @@ Table 2-2 lists the slice's units.
    ======================  ==================================================================
    Unit                    Function
    ======================  ==================================================================
-   request receiver        stores a request in a free OPEN slot and returns its credit
+   request receiver        stores a request in a free OPEN slot and returns its credit; arrival
+                           order of the slots
    OPEN slots              ``OPEN_SLOTS`` requests (default 10, range 4 to 12): destination
                            address, protocol, ITT, NCQ tag, command fields, retry counts
-   connection manager (2)  OPEN, accept, reject and retry, time-out; SSP frames back to back;
-                           one STP FIS at a time with the BSY wait
+   connection manager (2)  OPEN, accept, reject and retry, time-out; oldest request first; SSP
+                           frames back to back; one STP FIS at a time with the BSY wait
    frame builder (2)       OPEN address frame, SSP COMMAND frame, Register H2D FIS; CRC-32 at
                            32 bits a cycle
    receive path (2)        inbound OPEN and frames of either phy, CRC check, field capture,
@@ -135,6 +137,14 @@ period. Every ``A_DOUT`` bit is therefore captured by a register placed at the m
 edge with no logic in front of it, and address and control come straight from registers.
 A read costs two cycles.
 
+The two target tables keep their words through ``rst_n``. Their address, write-enable and
+write-data registers therefore have no reset, and their enables pass an AND with the core
+reset at the macro, so the reset's assertion closes the enables while the address and
+write enable stay as they were until the next clock edge. Reset skew can thus not present
+a partly cleared address to an open enable. The other SRAMs are rewritten before they are
+read after a reset (contexts at dispatch, per-tag state by its clearing sweep, sense
+entries by their frames), so their port registers keep their reset.
+
 3.2 Dispatch frame
 ------------------
 
@@ -150,9 +160,10 @@ with no dispatch.
 Freed NCQ tags wait in a pending-free table of 8 entries, merged by target: a free to a
 target that already has an entry ORs its tag into that entry. The completion unit enters
 one tag for each I/O that gives its NCQ tag back, once it has read the I/O's context A:
-a good STP completion, an STP delivery failure (retried or not), the abort of a request
+a good STP completion, an STP delivery failure that is not retried, the abort of a request
 that was never sent, and the release of a quarantined tag. The arbiter's completion of a
-request that has lost its path enters that request's tag, and an ERR record enters its
+request that has lost its path enters that request's tag, and so does dispatch's completion
+of an STP retry, which keeps its tag (ports document, section 5.5). An ERR record enters its
 target with an empty mask and a halt mark, so that the halted bit is also set through the
 table. One entry drains a frame through the cycle 1 and 3 slots.
 
@@ -160,11 +171,12 @@ A dispatch searches its target's free mask ORed with the target's table entry as
 in cycle 1. The allocated tag is cleared from the written word and, when it came from the
 entry, from the entry, which stays until it drains. A dispatch that finds no free tag
 writes nothing and is tried again in the next frame; a retry that waits behind it is taken
-first, because the completions that free the tag may be queued behind that retry. A free
-enters the table one cycle after the completion unit presents it, through an entry
-register that is searched and checked for a halt like a table entry and counts as an entry
-in use. The completion unit takes a new item only while at most 2 entries are in use, and
-the top raises ``req_rec_hold`` when 5 or more are in use, so no free is ever dropped.
+first, because the requests that hold the tag may wait for a retry that can reach dispatch
+only after this one. A free enters the table one cycle after the completion unit presents
+it, through an entry register that is searched and checked for a halt like a table entry
+and counts as an entry in use. The completion unit takes a new item only while at most 2
+entries are in use, and the top raises ``req_rec_hold`` when 5 or more are in use, so no
+free is ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 
@@ -239,8 +251,10 @@ A freed ITT whose completion has not yet read context A, and context B for a rec
 may be retried, is marked pending, and a new dispatch's context write to it waits for those
 reads. A retried I/O is therefore always sent with its own LUN, length and command.
 The free-tag counts include pending ITTs, so the allocator may pick one, and the request
-sender's context write to it then waits. The request sender's context writes take priority
-over the completion's context reads, which read contexts A and B together.
+sender's context write to it then waits. The completion unit reads such an ITT's contexts
+ahead of the other owed ITTs, and its pending bit clears in the cycle in which the read is
+granted. The request sender's context writes take priority over the completion's context
+reads, which read contexts A and B together.
 
 3.5 Frame rate and line rate
 ----------------------------
@@ -348,10 +362,11 @@ switch. Every output of slices 2 and 3, the phy, ``ret_*``, ring, scan and MBIST
 included, passes an AND cell (clamp to 0) or, for ``mbist_done``, an OR cell (clamp to 1),
 instantiated in the top next to the slice's pins. One isolate bit drives the clamps and the
 ring bypass, and the ring node applies it only while no ring frame is in the switched
-segment. In the clk domain each clamp group takes the bit through its own register copy
-placed beside it, so the clamps switch one cycle after the bit. The power-down and
-power-up sequences, and the isolation abort with its quarantine, are given in the ports
-document.
+segment. In the clk domain each clamp group takes the bit, ORed with the hold-in-reset bit,
+through its own register copy placed beside it, so the clamps switch one cycle after the
+bits, and the switched slices enter reset only once their clamps have closed. The
+power-down and power-up sequences, and the isolation abort with its quarantine, are given
+in the ports document.
 
 6.2 IR drop and current density
 -------------------------------
@@ -564,53 +579,101 @@ sized from the synthesized areas, not from the first estimates of section 7.
 The specification and a reference model (``model/ite_ref_model.sv``) come before the RTL.
 The top-level testbench is written from the specification, not from the RTL, and checks
 every completion against the reference model. A slice is tested where it stands in the
-top's testbench. The slice's own testbench (``ite_slice_gap_tb``) adds the command gap at
-request phases that the top cannot place to the cycle. It is an extra bench of the slice's
-sign-off configuration, so the sign-off coverage and mutant checks run it and the bench
-check does not. Table 10-1 lists the runs of both testbenches. Their results are recorded
-with the runs and in the README, not here.
+top's testbench. The slice has two testbenches of its own, for cases that the top cannot
+place to the cycle. ``ite_slice_gap_tb`` adds the command gap at each request phase, and
+``ite_slice_tb`` checks port rules of the slice alone: ERR and BSY clear lanes against a
+command under way, waits under load, ``req_abort``, and ring frames. Both are extra benches
+of the slice's sign-off configuration, so the sign-off coverage and mutant checks run them
+and the bench check does not. Table 10-1 lists the runs of all three testbenches. Their
+results are recorded with the runs and in the README, not here.
 
 .. table:: Table 10-1. Testbench runs
 
-   ============  =============================================================================
-   Run           Covers
-   ============  =============================================================================
-   workload      all eight phys at full command and response rate; prints
-                 ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
-                 ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
-   wide_port     wide-port targets answering on another phy or slice, SSP and STP; under
-                 steady load to one wide-port target, no I/O is sent while one accepted
-                 more than 32 I/Os before it still waits
-   burst_return  all eight phys finishing in one cycle, a 32-bit SActive mask; the first
-                 command of each slice within 31 cycles of the last dword (10-cycle budget,
-                 second phy, 20 cycles from grant to OPEN) and every reused ITT within its
-                 bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
-   ncq_frame     back-to-back dispatches and frees to one SATA target; pending-free table full
-   resets        each reset alone in mid-traffic, after odd and even write counts, with an
-                 access in the first cycle after each reset ends; repeated ring resets at
-                 different phases, each followed by a sense-data read of reloaded words
-   power_cycle   power-down with drain and with a forced abort, release, power-up and resume,
-                 through ring accesses alone with every ring response checked
-   tags_full     all 256 ITTs in use, one free ITT per slice, ITT reuse with retries; the
-                 last free ITT of slice 2 taken by a waiting request while its completion is
-                 still owed
-   stp_bsy       queued commands to one STP target with the link model enforcing BSY
-   errors        OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
-                 held and released, dropped records; a reject in the last OPEN slot of a
-                 full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
-                 slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
-                 data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
-   scan_mbist    scan shift of a random pattern through every chain, the ring chains of
-                 all four slices unloaded alike after both resets, the slices' clk chains
-                 unloaded 64 idle cycles after both resets and compared in pairs (slice 0
-                 with 1, 2 with 3), and MBIST with done and fail
-   command_gap   slice testbench: one SSP connection with ``phy_tx_ready`` high and six
-                 command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
-                 cycles before the cycle of the previous frame's CRC dword, and the next SOF
-                 must come in the cycle after that dword, or one cycle later in the last
-                 case. OPEN and command frames are compared dword by dword with the
-                 reference model, with the sent reports and credits
-   ============  =============================================================================
+   =============  =============================================================================
+   Run            Covers
+   =============  =============================================================================
+   workload       all eight phys at full command and response rate; prints
+                  ``FIGURE sustained_cycles``, ``FIGURE sustained_ios`` and
+                  ``FIGURE command_gap_cycles``; gives the activity for power and IR drop
+   wide_port      wide-port targets answering on another phy or slice, SSP and STP; under
+                  steady load to one wide-port target, no I/O is sent while one accepted
+                  more than 32 I/Os before it still waits
+   burst_return   all eight phys finishing in one cycle, a 32-bit SActive mask; the first
+                  command of each slice within 31 cycles of the last dword (10-cycle budget,
+                  second phy, 20 cycles from grant to OPEN) and every reused ITT within its
+                  bound; afterwards the drive of the SATA target holds all 32 NCQ tags again
+   ncq_frame      back-to-back dispatches and frees to one SATA target; pending-free table full
+   resets         each reset alone in mid-traffic, after odd and even write counts, with an
+                  access in the first cycle after each reset ends; repeated ring resets at
+                  different phases, each followed by a sense-data read of reloaded words
+   power_cycle    power-down with drain and with a forced abort, release, power-up and resume,
+                  through ring accesses alone with every ring response checked
+   tags_full      all 256 ITTs in use, one free ITT per slice, ITT reuse with retries; the
+                  last free ITT of slice 2 taken by a waiting request while its completion is
+                  still owed
+   stp_bsy        queued commands to one STP target with the link model enforcing BSY
+   errors         OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
+                  held and released, dropped records; a reject in the last OPEN slot of a
+                  full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
+                  slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
+                  data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
+   scan_mbist     scan shift of a random pattern through every chain, the ring chains of
+                  all four slices unloaded alike after both resets, the slices' clk chains
+                  unloaded 64 idle cycles after both resets and compared in pairs (slice 0
+                  with 1, 2 with 3), and MBIST with done and fail
+   port_bounds    checks that each start from an idle engine and print a ``CHECK`` line: the
+                  OPENs of ITTs freed by SDBs of all four slices in one cycle, the i-th by
+                  cycle 31 + i; a target on phys 0 and 1 served on phy 1 while phy 0 holds an
+                  inbound connection, and commands on every phy with masks of 0FFh; the ATA
+                  status of each drive's ERR record in its own code 2 completions; ring frames
+                  with ack set passed unchanged at the top's node and the slices' nodes; ring
+                  beats discarded for 8 ring cycles after ``ring_rst_n``; POWER[0] and
+                  POWER[1] in one write during traffic of slices 2 and 3; ``rst_n`` asserted
+                  between clock edges while the target tables are written
+   port_rules     checks that each start from an idle engine after a core reset and print a
+                  ``CHECK`` line: POWER[1] set and cleared twice, then 30 I/O on phy 4; BUSY
+                  answers while a drive holds its BSY clear and while all 64 ITTs of slice 0
+                  are in use; an SDB at phy 7 43 cycles ahead of an ERR D2H at phy 1 with the
+                  records held back; the wait of each command on a busy phy, from acceptance
+                  to its frame, within 1207 cycles; ERR records of three drives held back and
+                  released together, after which every drive is halted
+   command_gap    slice testbench: one SSP connection with ``phy_tx_ready`` high and six
+                  command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
+                  cycles before the cycle of the previous frame's CRC dword, and the next SOF
+                  must come in the cycle after that dword, or one cycle later in the last
+                  case. OPEN and command frames are compared dword by dword with the
+                  reference model, with the sent reports and credits
+   err_lane       slice testbench: an ERR lane for an STP target in each cycle from the BSY
+                  clear that releases command B to 6 cycles after B's sent report, on each
+                  lane, with and without BSY clear. B and the delivered command A must be in
+                  ``ret_failed_mask`` two cycles after the lane, and every OPEN-slot credit
+                  must come back
+   bsy_clear      slice testbench: a further BSY clear from 8 cycles before to 1 cycle after
+                  the cycle in which the last dword of command B's FIS passes, with
+                  ``phy_tx_ready`` high and with the CRC dword held. Command C may be opened
+                  only after a BSY clear that came after that cycle
+   open_wait      slice testbench: a SATA drive with 4, 8 and 12 commands outstanding, and an
+                  SSP target with 3 to 12 outstanding beside one I/O to a second SSP or SATA
+                  target on the same phy. Each request's OPEN, or its frame in an open
+                  connection, must come within 20 cycles of its first beat plus, for each
+                  request ahead in the slice, 5 cycles, its time on the link, a 16-cycle idle
+                  connection and 20 cycles
+   abort_record   slice testbench: ``req_abort`` for 2 to 30 cycles while ``req_rec_hold``
+                  holds back the records of two status FISes, the hold falling in the first or
+                  the last cycle of the abort. No record may appear, and a status FIS after the
+                  abort gives its record
+   abort_close    slice testbench: ``req_abort`` rising from 3 cycles before to 2 cycles after
+                  the cycle in which the last dword of a held OPEN passes, with event 1 from 1
+                  to 6 cycles after that cycle. An accepted connection must be closed while
+                  ``req_abort`` is high, and no frame may be sent
+   sense_release  slice testbench: all eight sense entries held, then SENSE_RELEASE writes of
+                  entries 0 to 2 and of all eight, their headers 3, 4, 5, 6, 8 and 16 ring
+                  cycles apart. Exactly the entries whose writes returned with ack set must be
+                  freed
+   ring_ack       slice testbench: CONFIG, SAS_ADDR_HI and SENSE_RELEASE writes and ID and
+                  CONFIG reads that reach the slice node with ack set must pass unchanged, and
+                  writes with ack clear must be performed
+   =============  =============================================================================
 
 Two Murphi models are run by ``make model``: the connection and tag protocol at message
 level, and the dispatch and return pipeline cycle by cycle. Their sizes, what they leave

@@ -44,7 +44,26 @@ module ite_tb;
         watchdog_limit = 400000;
     end
 
+    // A run of several checks sets fail_soft (port_bounds) or check_running
+    // (port_rules), so that a fault is kept for the verdict of its check and
+    // the run goes on to the next one.
+    bit    fail_soft;
+    string soft_faults[$];
+    bit    check_running;
+    string bench_fault;
+
     function automatic void fail(input string reason);
+        if (fail_soft) begin
+            if (soft_faults.size() < 4)
+                $display("ite_tb: cycle %0d : %s", cycle, reason);
+            soft_faults.push_back(reason);
+            return;
+        end
+        if (check_running) begin
+            if (bench_fault == "")
+                bench_fault = $sformatf("cycle %0d: %s", cycle, reason);
+            return;
+        end
         if (!finished) begin
             finished = 1;
             $display("BENCH FAIL test=%s cycle=%0d : %s", test_name, cycle, reason);
@@ -83,8 +102,11 @@ module ite_tb;
         ring_cycle <= ring_cycle + 1;
 
     always @(negedge clk)
-        if (cycle > watchdog_limit)
+        if (cycle > watchdog_limit) begin
+            fail_soft     = 0;
+            check_running = 0;
             fail("watchdog: run did not finish");
+        end
 
     // =======================================================================
     // Design under test
@@ -177,6 +199,7 @@ module ite_tb;
     int          target_bsy_delay[TARGETS];
     int          target_answer_mode[TARGETS];
     bit          target_hold[TARGETS];
+    bit          target_d2h_hold[TARGETS];
     bit          target_busy[TARGETS];
     logic [31:0] target_ncq_out[TARGETS];
     int          target_ncq_io[TARGETS][32];
@@ -277,11 +300,15 @@ module ite_tb;
     bit          io_hold[MAX_IO];
     bit          io_aborted[MAX_IO];
     bit          io_abort_or_no_path[MAX_IO];
+    bit          io_abort_allowed[MAX_IO];
     bit          io_ncq_error[MAX_IO];
     logic [7:0]  io_ncq_status[MAX_IO];
     int          io_frames[MAX_IO];
     int          io_last_itt[MAX_IO];
     int          io_cpl_itt[MAX_IO];
+    int          io_cpl_code[MAX_IO];
+    logic [7:0]  io_cpl_status[MAX_IO];
+    longint      io_cpl_cycle[MAX_IO];
     bit          io_itt_current[MAX_IO];
     int          io_last_phy[MAX_IO];
     int          io_answer_phy[MAX_IO];
@@ -336,6 +363,7 @@ module ite_tb;
         io_hold[id]        = 0;
         io_aborted[id]     = 0;
         io_abort_or_no_path[id] = 0;
+        io_abort_allowed[id] = 0;
         io_ncq_error[id]   = 0;
         io_frames[id]      = 0;
         io_last_itt[id]    = -1;
@@ -501,8 +529,10 @@ module ite_tb;
         expected = predict(io_desc[id], io_target_snapshot[id], io_enabled_snapshot[id],
                            io_limit_snapshot[id], make_fate(id));
 
-        // a request caught by isolation is aborted if granted, else it has no path
-        if (io_abort_or_no_path[id]) begin
+        // a request caught by isolation is aborted if granted, else it has no path;
+        // one in flight at the isolation may also have completed before it
+        if (io_abort_or_no_path[id]
+            || (io_abort_allowed[id] && (got.code == 4'(CODE_ABORTED) || got.code == 4'(CODE_NO_PATH)))) begin
             expected        = '0;
             expected.handle = got.handle;
             expected.code   = (got.code == 4'(CODE_NO_PATH)) ? 4'(CODE_NO_PATH) : 4'(CODE_ABORTED);
@@ -554,8 +584,11 @@ module ite_tb;
             sense_checks.push_back('{slice: int'(expected.sense_slice),
                                      entry: int'(expected.sense_entry), io: id});
         end
-        io_state[id]   = IO_COMPLETED;
-        io_cpl_itt[id] = int'(got.itt);
+        io_state[id]      = IO_COMPLETED;
+        io_cpl_itt[id]    = int'(got.itt);
+        io_cpl_code[id]   = int'(got.code);
+        io_cpl_status[id] = got.status;
+        io_cpl_cycle[id]  = cycle;
         io_completed_count++;
         last_cpl_cycle = cycle;
     endtask
@@ -597,6 +630,7 @@ module ite_tb;
         bit          burst;
         logic [31:0] sactive;
         int          frame_type;
+        longint      delivered;
         logic [31:0] words[$];
     endclass
 
@@ -631,6 +665,7 @@ module ite_tb;
     bit       rx_pause;
     int       rx_target[PHYS];
     bit       burst_release;
+    logic [7:0] burst_release_phys;
     int       burst_waiting;
     int       rx_gap_percent;
     longint   burst_last_cycle[PHYS];
@@ -1266,7 +1301,10 @@ module ite_tb;
         frame.sactive     = 0;
         d2h_fis(frame.words, ATA_STATUS_GOOD, 8'h00);
         frame.due         = cycle + target_bsy_delay[target];
-        pending_frames.push_back(frame);
+        if (target_d2h_hold[target])
+            held_frames.push_back(frame);
+        else
+            pending_frames.push_back(frame);
 
         frame             = new();
         frame.target      = target;
@@ -1473,7 +1511,7 @@ module ite_tb;
             if (rx_queue[p].size() > 0) begin
                 rx_item_t item;
                 item = rx_queue[p][0];
-                if (item.burst && !burst_release)
+                if (item.burst && !burst_release && !burst_release_phys[p])
                     continue;
                 if (item.sof && !phy_rx_ready[p])
                     continue;
@@ -1495,8 +1533,10 @@ module ite_tb;
                     burst_phys[p]       = 1'b1;
                     burst_first_phy     = p;
                 end
-                if (item.frame != null)
+                if (item.frame != null) begin
+                    item.frame.delivered = cycle;
                     inbound_delivered(item.frame, p);
+                end
             end
         end
         phy_rx_valid = rx_valid;
@@ -1654,9 +1694,12 @@ module ite_tb;
                 /*verilator unroll_disable*/
                 for (int f = 0; f < frames; f++) begin
                     while (ring_returns.size() == 0) begin
-                        if (ring_cycle - start[f] > RING_TIMEOUT)
+                        // a lost frame stops every later access, so it ends the run
+                        if (ring_cycle - start[f] > RING_TIMEOUT) begin
+                            fail_soft = 0;
                             fail($sformatf("ring access node %0d address %h got no return", request.node,
                                            f == 0 ? request.address : request.address2));
+                        end
                         @(negedge ring_clk);
                     end
                     frame = ring_returns.pop_front();
@@ -1791,6 +1834,7 @@ module ite_tb;
         target_bsy_delay[index]   = 4;
         target_answer_mode[index] = ANSWER_SAME;
         target_hold[index]        = 0;
+        target_d2h_hold[index]    = 0;
         write_target(index);
     endtask
 
@@ -2046,6 +2090,8 @@ module ite_tb;
         ring_latency_normal   = -1;
         ring_latency_isolated = -1;
         burst_release      = 0;
+        burst_release_phys = 8'h00;
+        fail_soft          = 0;
         power_word         = TOP_POWER_RESET;
         power_word_old     = TOP_POWER_RESET;
         phy_disabled_cycle = '{default: -1};
@@ -2069,6 +2115,7 @@ module ite_tb;
                                       address: 64'h0, halted: 0};
             target_policy[t]      = POLICY_ACCEPT;
             target_hold[t]        = 0;
+            target_d2h_hold[t]    = 0;
             target_answer_mode[t] = ANSWER_SAME;
             target_delay[t]       = 24;
             target_bsy_delay[t]   = 4;
@@ -2107,6 +2154,8 @@ module ite_tb;
     // =======================================================================
 
     `include "ite_tb_tests.svh"
+    `include "ite_tb_port_bounds.svh"
+    `include "ite_tb_port_rules.svh"
 
     initial begin
         init_bench();
@@ -2122,6 +2171,8 @@ module ite_tb;
             "stp_bsy":      test_stp_bsy();
             "errors":       test_errors();
             "scan_mbist":   test_scan_mbist();
+            "port_bounds":  test_port_bounds();
+            "port_rules":   test_port_rules();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

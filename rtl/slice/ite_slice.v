@@ -115,6 +115,9 @@ module ite_slice #(
     wire [1:0]   record_valid;
     wire [127:0] record_data;
     wire [1:0]   record_pop;
+    wire [1:0]   second_valid;
+    wire [127:0] second_data;
+    wire [1:0]   second_pop;
     wire [1:0]   crc_error;
     wire [1:0]   frame_dropped;
     wire [1:0]   open_reject;
@@ -140,6 +143,7 @@ module ite_slice #(
                 .phy_ev_code   (phy_ev_code[3*p +: 3]),
                 .open_reject   (open_reject[p]),
                 .block         (rx_block),
+                .abort         (abort_level),
                 .reserve_valid (reserve_valid[p]),
                 .reserve_entry (reserve_entry[3*p +: 3]),
                 .reserve_take  (reserve_take[p]),
@@ -150,6 +154,9 @@ module ite_slice #(
                 .record_valid  (record_valid[p]),
                 .record_data   (record_data[64*p +: 64]),
                 .record_pop    (record_pop[p]),
+                .second_valid  (second_valid[p]),
+                .second_data   (second_data[64*p +: 64]),
+                .second_pop    (second_pop[p]),
                 .crc_error     (crc_error[p]),
                 .frame_dropped (frame_dropped[p])
             );
@@ -220,6 +227,9 @@ module ite_slice #(
         .path_valid    (record_valid),
         .path_data     (record_data),
         .path_pop      (record_pop),
+        .second_valid  (second_valid),
+        .second_data   (second_data),
+        .second_pop    (second_pop),
         .fail_valid    (fail_valid),
         .fail_slot     (fail_slot),
         .fail_reason   (fail_reason),
@@ -242,6 +252,7 @@ module ite_slice #(
     wire [31:0] bsy_clear_target;
     wire [63:0] err_failed_mask;
     wire [63:0] tag_clear_mask;
+    wire        sent_parked;
 
     ite_slice_matcher u_matcher (
         .clk               (clk),
@@ -267,6 +278,7 @@ module ite_slice #(
         .bsy_clear_target  (bsy_clear_target),
         .err_failed_mask   (err_failed_mask),
         .tag_clear_mask    (tag_clear_mask),
+        .sent_parked       (sent_parked),
         .ret_freed_valid   (ret_freed_valid),
         .ret_freed_mask    (ret_freed_mask),
         .ret_failed_mask   (ret_failed_mask),
@@ -335,6 +347,7 @@ module ite_slice #(
         .bsy_clear_target       (bsy_clear_target),
         .err_failed_mask        (err_failed_mask),
         .tag_clear_mask         (tag_clear_mask),
+        .sent_parked            (sent_parked),
         .cfg_reject_retry_limit (reject_retry_limit),
         .cfg_sas_addr           (sas_addr),
         .cfg_loaded             (config_loaded),

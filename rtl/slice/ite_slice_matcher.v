@@ -34,6 +34,7 @@ module ite_slice_matcher (
     output wire [31:0]  bsy_clear_target,
     input  wire [63:0]  err_failed_mask,
     output wire [63:0]  tag_clear_mask,
+    output wire         sent_parked,
 
     // Freed and failed slots to the top
     output wire         ret_freed_valid,
@@ -136,7 +137,7 @@ module ite_slice_matcher (
         end else if (scan_en) begin
             {spare_valid, spare_slot, spare_target, spare_ncq} <= {spare_slot, spare_target, spare_ncq, lane_valid[3]};
         end else begin
-            spare_valid <= park | (spare_valid & sent0);
+            spare_valid <= ~abort & (park | (spare_valid & sent0));
             if (park) begin
                 spare_slot   <= sent_slot[11:6];
                 spare_target <= sent_target[15:8];
@@ -194,8 +195,10 @@ module ite_slice_matcher (
             assign tag_hit[2]    = lane_sactive[{2'd2, ncq}];
             assign tag_hit[3]    = lane_sactive[{2'd3, ncq}];
 
-            assign failed[e]        = entry_valid[e] & |(lane_error & target_hit);
-            assign freed[e]         = entry_valid[e] & |(lane_good & target_hit & tag_hit) & ~failed[e];
+            // Lanes of one cycle come from frames that ended at most a cycle apart, and
+            // an SDB FIS then completes its commands ahead of an ERR lane of the target
+            assign freed[e]         = entry_valid[e] & |(lane_good & target_hit & tag_hit);
+            assign failed[e]        = entry_valid[e] & |(lane_error & target_hit) & ~freed[e];
             assign filled[e]        = fill;
             assign table_chain[e+1] = target[7];
         end
@@ -203,8 +206,9 @@ module ite_slice_matcher (
 
     // An entry stays until a lane completes or fails it; a retire or an
     // abort also drops it, since the slot is then returned by other means.
+    // The abort clears the whole table, with any entry filled while it is high.
     wire [63:0] retired = {64{retire_valid}} & (64'd1 << retire_slot);
-    wire [63:0] cleared = freed | failed | retired | {64{abort}};
+    wire [63:0] cleared = freed | failed | retired;
 
     reg         freed_valid;
     reg  [63:0] freed_mask;
@@ -219,7 +223,10 @@ module ite_slice_matcher (
         end else if (scan_en) begin
             {entry_valid, freed_valid, freed_mask, failed_mask} <= {entry_valid[62:0], freed_valid, freed_mask, failed_mask, table_chain[64]};
         end else begin
-            entry_valid <= (entry_valid & ~cleared) | filled;
+            // The transmit side fails a report on its way in, and the report
+            // is then not entered, also when it waited in the spare
+            entry_valid <= abort ? 64'd0
+                                 : (entry_valid & ~cleared) | (filled & ~err_failed_mask & ~failed_mask);
             freed_valid <= |lane_live;
             freed_mask  <= freed;
             failed_mask <= failed | err_failed_mask;
@@ -230,6 +237,7 @@ module ite_slice_matcher (
     assign ret_freed_mask  = freed_mask;
     assign ret_failed_mask = failed_mask;
     assign tag_clear_mask  = freed_mask | failed_mask;
+    assign sent_parked     = spare_valid;
     assign abort_level     = abort;
     assign scan_out        = entry_valid[63];
 

@@ -19,6 +19,9 @@ module ite_slice_tx_busy #(
     output wire [1:0]              has_free,
     output wire [3:0]              alloc_entry,
 
+    // Last dword of an STP frame passing phy_tx, per phy
+    input  wire [1:0]              fis_passed,
+
     // Broadcast lanes
     input  wire [3:0]              clear_valid,
     input  wire [3:0]              err_valid,
@@ -30,8 +33,9 @@ module ite_slice_tx_busy #(
     output wire                    lookup_hit,
     output wire [1:0]              lookup_entry,
 
-    // Queued STP commands failed by an ERR lane
-    input  wire [OPEN_SLOTS-1:0]   slot_queued,
+    // STP commands failed by an ERR lane
+    input  wire [OPEN_SLOTS-1:0]   slot_undelivered,
+    input  wire [OPEN_SLOTS-1:0]   slot_reported,
     input  wire [OPEN_SLOTS-1:0]   slot_stp,
     input  wire [8*OPEN_SLOTS-1:0] slot_target,
     input  wire [8*OPEN_SLOTS-1:0] slot_itt,
@@ -43,6 +47,8 @@ module ite_slice_tx_busy #(
     reg [31:0] target_q;
     reg [3:0]  cleared_q;
     reg [1:0]  last_q;
+    reg [1:0]  passed_q;
+    reg [1:0]  unsent_q;
 
     integer entry;
     integer lane;
@@ -63,6 +69,13 @@ module ite_slice_tx_busy #(
             end
         end
     end
+
+    // A BSY clear counts when it reaches the slice after the FIS's last dword
+    // has passed phy_tx. A lane meets the table a cycle after the port, so the
+    // entry last taken for a phy ignores clears up to the cycle after the pass.
+    wire [3:0] unsent = {unsent_q[1] & last_q[1], unsent_q[1] & ~last_q[1],
+                         unsent_q[0] & last_q[0], unsent_q[0] & ~last_q[0]};
+    wire [3:0] clear_live = clear_hit & ~unsent;
 
     // Allocation and retract
     wire [3:0] take;
@@ -104,14 +117,20 @@ module ite_slice_tx_busy #(
             target_q  <= 32'd0;
             cleared_q <= 4'd0;
             last_q    <= 2'd0;
+            passed_q  <= 2'd0;
+            unsent_q  <= 2'd0;
         end else if (scan_en) begin
-            {valid_q, target_q, cleared_q, last_q} <= {valid_q[2:0], target_q, cleared_q, last_q, scan_in};
+            {valid_q, target_q, cleared_q, last_q, passed_q, unsent_q} <= {valid_q[2:0], target_q, cleared_q, last_q, passed_q, unsent_q, scan_in};
         end else if (abort_all) begin
             valid_q   <= 4'd0;
             cleared_q <= 4'd0;
+            passed_q  <= 2'd0;
+            unsent_q  <= 2'd0;
         end else begin
-            valid_q   <= (valid_q & ~clear_hit & ~drop) | take;
-            cleared_q <= valid_q & (clear_hit | drop);
+            valid_q   <= (valid_q & ~clear_live & ~drop) | take;
+            cleared_q <= valid_q & (clear_live | drop);
+            passed_q  <= fis_passed;
+            unsent_q  <= alloc | (unsent_q & ~passed_q);
 
             if (alloc[0])
                 last_q[0] <= valid_q[0];
@@ -133,7 +152,7 @@ module ite_slice_tx_busy #(
     assign cleared  = cleared_q;
 
     // -----------------------------------------------------------------------
-    // ERR lanes against queued STP commands
+    // ERR lanes against the STP commands that the slice holds
     // -----------------------------------------------------------------------
 
     reg [OPEN_SLOTS-1:0] err_hit;
@@ -148,12 +167,16 @@ module ite_slice_tx_busy #(
         end
     end
 
-    assign err_drop = err_hit & slot_queued & slot_stp;
+    // A command whose sent report has left is failed in the mask alone, since
+    // its slot may already take a new request
+    assign err_drop = err_hit & slot_undelivered & slot_stp;
+
+    wire [OPEN_SLOTS-1:0] err_reported = err_hit & slot_reported & slot_stp;
 
     always @* begin
         err_failed_mask = 64'd0;
         for (i = 0; i < OPEN_SLOTS; i = i + 1) begin
-            if (err_drop[i])
+            if (err_drop[i] | err_reported[i])
                 err_failed_mask = err_failed_mask | (64'd1 << slot_itt[i*8 +: 6]);
         end
     end

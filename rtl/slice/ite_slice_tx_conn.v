@@ -6,72 +6,76 @@ module ite_slice_tx_conn #(
     parameter OPEN_SLOTS = 8,
     parameter PHY        = 0
 ) (
-    input  wire                    clk,
-    input  wire                    rst_n,
-    input  wire                    test_mode,
-    input  wire                    scan_en,
-    input  wire                    scan_in,
-    output wire                    scan_out,
-    input  wire                    abort_all,
+    input  wire                             clk,
+    input  wire                             rst_n,
+    input  wire                             test_mode,
+    input  wire                             scan_en,
+    input  wire                             scan_in,
+    output wire                             scan_out,
+    input  wire                             abort_all,
 
     // Link events, inbound connections and close
-    input  wire                    phy_ev_valid,
-    input  wire [2:0]              phy_ev_code,
-    input  wire                    phy_rx_valid,
-    input  wire                    phy_rx_sof,
-    input  wire [1:0]              phy_rx_type,
-    output wire                    phy_close,
+    input  wire                             phy_ev_valid,
+    input  wire [2:0]                       phy_ev_code,
+    input  wire                             phy_rx_valid,
+    input  wire                             phy_rx_sof,
+    input  wire [1:0]                       phy_rx_type,
+    output wire                             phy_close,
 
     // Slot status and fields
-    input  wire [OPEN_SLOTS-1:0]   slot_queued,
-    input  wire [OPEN_SLOTS-1:0]   slot_arriving,
-    input  wire [OPEN_SLOTS-1:0]   slot_phy,
-    input  wire [OPEN_SLOTS-1:0]   slot_stp,
-    input  wire [OPEN_SLOTS-1:0]   slot_held,
-    input  wire [8*OPEN_SLOTS-1:0] slot_target,
-    input  wire [OPEN_SLOTS-1:0]   slot_target_load,
-    input  wire [7:0]              slot_target_new,
-    input  wire [8*OPEN_SLOTS-1:0] slot_itt,
-    input  wire [5*OPEN_SLOTS-1:0] slot_ncq,
+    input  wire [OPEN_SLOTS-1:0]            slot_queued,
+    input  wire [OPEN_SLOTS-1:0]            slot_arriving,
+    input  wire [OPEN_SLOTS-1:0]            slot_phy,
+    input  wire [OPEN_SLOTS-1:0]            slot_stp,
+    input  wire [OPEN_SLOTS-1:0]            slot_held,
+    input  wire [8*OPEN_SLOTS-1:0]          slot_target,
+    input  wire [OPEN_SLOTS-1:0]            slot_target_load,
+    input  wire [7:0]                       slot_target_new,
+    input  wire [8*OPEN_SLOTS-1:0]          slot_itt,
+    input  wire [5*OPEN_SLOTS-1:0]          slot_ncq,
+    input  wire [OPEN_SLOTS*OPEN_SLOTS-1:0] slot_before,
+    input  wire [OPEN_SLOTS-1:0]            slot_dropped,
 
     // BSY hold table and ERR lanes
-    input  wire                    busy_free,
-    input  wire                    lane_err,
-    output reg                     busy_alloc,
-    output reg                     busy_retract,
-    output wire [7:0]              busy_target,
+    input  wire                             busy_free,
+    input  wire                             lane_err,
+    output reg                              busy_alloc,
+    output reg                              busy_retract,
+    output wire [7:0]                       busy_target,
 
     // Frame builder
-    output reg                     frame_start,
-    output reg  [1:0]              frame_type,
-    output reg  [OPEN_SLOTS-1:0]   frame_slot,
-    output wire [OPEN_SLOTS-1:0]   frame_first_slot,
-    output wire                    frame_first_new,
-    output wire                    frame_open_stp,
-    output reg                     frame_flush,
-    input  wire                    frame_busy,
-    input  wire                    frame_last,
-    input  wire                    frame_drained,
+    output reg                              frame_start,
+    output reg  [1:0]                       frame_type,
+    output reg  [OPEN_SLOTS-1:0]            frame_slot,
+    output wire [OPEN_SLOTS-1:0]            frame_first_slot,
+    output wire                             frame_first_new,
+    output wire                             frame_open_stp,
+    output reg                              frame_flush,
+    input  wire                             frame_busy,
+    input  wire                             frame_last,
+    input  wire                             frame_drained,
+    input  wire                             frame_passed,
 
     // Slot events
-    output reg  [OPEN_SLOTS-1:0]   open_start,
-    output reg  [OPEN_SLOTS-1:0]   open_retry,
-    output reg  [OPEN_SLOTS-1:0]   open_noretry,
-    output reg  [OPEN_SLOTS-1:0]   open_timeout,
-    output reg  [OPEN_SLOTS-1:0]   frame_started,
-    output reg  [OPEN_SLOTS-1:0]   frame_flushed,
-    output reg  [OPEN_SLOTS-1:0]   frame_done,
-    output wire [OPEN_SLOTS-1:0]   ack,
-    output wire [OPEN_SLOTS-1:0]   nak,
-    output reg                     close_fail,
-    output reg  [OPEN_SLOTS-1:0]   hold_set,
+    output reg  [OPEN_SLOTS-1:0]            open_start,
+    output reg  [OPEN_SLOTS-1:0]            open_retry,
+    output reg  [OPEN_SLOTS-1:0]            open_noretry,
+    output reg  [OPEN_SLOTS-1:0]            open_timeout,
+    output reg  [OPEN_SLOTS-1:0]            frame_started,
+    output reg  [OPEN_SLOTS-1:0]            frame_flushed,
+    output reg  [OPEN_SLOTS-1:0]            frame_done,
+    output wire [OPEN_SLOTS-1:0]            ack,
+    output wire [OPEN_SLOTS-1:0]            nak,
+    output reg                              close_fail,
+    output reg  [OPEN_SLOTS-1:0]            hold_set,
 
     // Delivered command
-    output wire                    sent_valid,
-    output wire [5:0]              sent_slot,
-    output wire                    sent_stp,
-    output wire [7:0]              sent_target,
-    output wire [4:0]              sent_ncq
+    output wire                             sent_valid,
+    output wire [5:0]                       sent_slot,
+    output wire                             sent_stp,
+    output wire [7:0]                       sent_target,
+    output wire [4:0]                       sent_ncq,
+    output wire [3:0]                       sent_index
 );
 
     localparam [2:0] IDLE       = 3'd0;
@@ -101,8 +105,7 @@ module ite_slice_tx_conn #(
     reg [7:0]              conn_target_q;
     reg [OPEN_SLOTS-1:0]   same_target_q;
     reg                    conn_stp_q;
-    reg [OPEN_SLOTS-1:0]   open_pick_q;
-    reg [OPEN_SLOTS-1:0]   stream_pick_q;
+    reg [OPEN_SLOTS-1:0]   pick_q;
     reg [OPEN_SLOTS-1:0]   started_q;
     reg [4*OPEN_SLOTS-1:0] fifo_q;
     reg [3:0]              write_ptr_q;
@@ -113,11 +116,13 @@ module ite_slice_tx_conn #(
     reg                    rx_open_q;
     reg                    inbound_q;
     reg                    close_q;
+    reg                    cut_q;
     reg                    sent_valid_q;
     reg [5:0]              sent_slot_q;
     reg                    sent_stp_q;
     reg [7:0]              sent_target_q;
     reg [4:0]              sent_ncq_q;
+    reg [3:0]              sent_index_q;
 
     // -----------------------------------------------------------------------
     // Events
@@ -162,48 +167,49 @@ module ite_slice_tx_conn #(
     // A slot is arriving in the cycle before its last beat is stored and in
     // that cycle, and one started in the first of them is not picked again
     // in the second. The flags are registers, so the late pick gains no gate.
-    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & ~slot_stp & same_target_q & ~started_q;
+    wire [OPEN_SLOTS-1:0] stream_joins      = ~slot_stp & same_target_q;
+    wire [OPEN_SLOTS-1:0] stream_eligible   = mine & stream_joins & ~started_q;
     wire [OPEN_SLOTS-1:0] stream_candidates = (slot_queued | slot_arriving) & stream_eligible;
 
-    // The stream pick is made a cycle ahead, and an arriving request joins
-    // it in its own cycle, so a command whose last beat reaches the slice
-    // before the previous frame's CRC dword passes still follows without a
-    // gap. Within a connection a slot becomes queued only by arriving, so
-    // the held pick, while it stays queued, is still the lowest candidate.
-    wire [OPEN_SLOTS-1:0] stream_held    = stream_pick_q & slot_queued;
-    wire [OPEN_SLOTS-1:0] stream_new     = slot_arriving & stream_eligible;
-    wire [OPEN_SLOTS-1:0] stream_pending = stream_held | stream_new;
+    // Requests that the open connection cannot carry
+    wire [OPEN_SLOTS-1:0] others            = open_candidates & ~stream_joins;
+    wire                  others_wait       = |others;
 
-    reg [OPEN_SLOTS-1:0] open_lowest;
-    reg [OPEN_SLOTS-1:0] stream_lowest;
-    reg [OPEN_SLOTS-1:0] stream_select;
+    // Requests are taken oldest first. In a connection the pick also ranks the
+    // requests that it cannot carry, and the connection takes no request
+    // younger than one of them. The pick is one cycle old, so it is checked
+    // against the slot state again.
+    wire [OPEN_SLOTS-1:0] pick_candidates = (state_q == STREAM) ? (stream_candidates | others) : open_candidates;
+    reg  [OPEN_SLOTS-1:0] pick_oldest;
 
     always @* begin
-        open_lowest   = {OPEN_SLOTS{1'b0}};
-        stream_lowest = {OPEN_SLOTS{1'b0}};
-        stream_select = {OPEN_SLOTS{1'b0}};
-        for (i = OPEN_SLOTS - 1; i >= 0; i = i - 1) begin
-            if (open_candidates[i])
-                open_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (stream_candidates[i])
-                stream_lowest = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-            if (stream_pending[i])
-                stream_select = {{(OPEN_SLOTS-1){1'b0}}, 1'b1} << i;
-        end
+        for (i = 0; i < OPEN_SLOTS; i = i + 1)
+            pick_oldest[i] = pick_candidates[i] & ~|(pick_candidates & slot_before[i*OPEN_SLOTS +: OPEN_SLOTS]);
     end
 
-    // The OPEN pick is one cycle old, so it is checked against the slot state again
-    wire [OPEN_SLOTS-1:0] open_select   = open_pick_q & slot_queued;
+    // The stream pick is made a cycle ahead, and an arriving request, the
+    // youngest, joins it in its own cycle when nothing older waits, so a
+    // command whose last beat reaches the slice before the previous frame's
+    // CRC dword passes still follows without a gap.
+    wire [OPEN_SLOTS-1:0] stream_held   = pick_q & slot_queued & stream_eligible;
+    wire [OPEN_SLOTS-1:0] stream_new    = slot_arriving & stream_eligible & {OPEN_SLOTS{~others_wait}};
+    wire [OPEN_SLOTS-1:0] stream_select = (|stream_held) ? stream_held : stream_new;
+
+    wire [OPEN_SLOTS-1:0] open_select   = pick_q & slot_queued;
     wire                  open_any      = |open_select;
     wire                  stream_any    = |stream_select;
+
+    // A connection ends when no request of its target waits, or when an older
+    // one that it cannot carry does. A joinable request that a stale pick
+    // missed keeps it open for the next pick.
+    wire                  stream_done   = others_wait | ~|stream_candidates;
 
     // The frame builder takes the first dword's fields from registered picks
     // and is told only whether an arriving request won the stream pick, which
     // keeps the late pick off its wide field multiplexer. The frame type and
     // the OPEN's protocol follow the state alone for the same reason, since
     // the builder reads them only with frame_start.
-    assign frame_first_slot = (state_q == IDLE)   ? open_pick_q :
-                              (state_q == STREAM) ? stream_pick_q : current_q;
+    assign frame_first_slot = ((state_q == IDLE) | (state_q == STREAM)) ? pick_q : current_q;
     assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
 
     reg [7:0] open_target;
@@ -233,6 +239,10 @@ module ite_slice_tx_conn #(
 
     // Every frame is answered once the last one pops
     wire answered = (count_q == 4'd0) | ((count_q == 4'd1) & pop);
+
+    // Commands that an ERR lane has failed send no FIS and give no sent report
+    wire current_dropped = |(current_q & slot_dropped);
+    wire head_dropped    = |(head & slot_dropped);
 
     assign ack = head & {OPEN_SLOTS{pop & ev_ack}};
     assign nak = head & {OPEN_SLOTS{pop & ev_nak}};
@@ -303,12 +313,16 @@ module ite_slice_tx_conn #(
             end
 
             OPEN_WAIT: begin
-                // An OPEN cut short by the abort gets no answer from the link
+                // An OPEN cut short by the abort gets no answer from the link,
+                // but its last dword may still pass at this edge
                 if (abort_all & ~frame_drained) begin
                     frame_flush = 1'b1;
-                    state_next  = IDLE;
+                    state_next  = ABORT_OPEN;
                 end else if (abort_all) begin
                     state_next = ev_accept ? CLOSING : ev_refused ? IDLE : ABORT_OPEN;
+                end else if (ev_accept & current_dropped) begin
+                    frame_flushed = current_q;
+                    state_next    = CLOSING;
                 end else if (ev_accept) begin
                     frame_start   = 1'b1;
                     frame_started = current_q;
@@ -328,7 +342,7 @@ module ite_slice_tx_conn #(
             ABORT_OPEN: begin
                 if (ev_accept)
                     state_next = CLOSING;
-                else if (ev_refused | ev_closed)
+                else if (ev_refused | ev_closed | cut_q)
                     state_next = IDLE;
             end
 
@@ -354,7 +368,7 @@ module ite_slice_tx_conn #(
                         frame_slot    = stream_select;
                         frame_started = stream_select;
                         current_next  = stream_select;
-                    end else if (~frame_busy & frame_drained & answered) begin
+                    end else if (~frame_busy & frame_drained & answered & stream_done) begin
                         close_next = 1'b1;
                         state_next = CLOSE_WAIT;
                     end
@@ -437,27 +451,27 @@ module ite_slice_tx_conn #(
             conn_target_q <= 8'd0;
             same_target_q <= {OPEN_SLOTS{1'b0}};
             conn_stp_q    <= 1'b0;
-            open_pick_q   <= {OPEN_SLOTS{1'b0}};
-            stream_pick_q <= {OPEN_SLOTS{1'b0}};
+            pick_q        <= {OPEN_SLOTS{1'b0}};
             started_q     <= {OPEN_SLOTS{1'b0}};
             ev_valid_q    <= 1'b0;
             ev_code_q     <= 3'd0;
             rx_open_q     <= 1'b0;
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
+            cut_q         <= 1'b0;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, open_pick_q, stream_pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, scan_in};
         end else begin
             state_q       <= state_next;
             current_q     <= current_next;
-            open_pick_q   <= open_lowest;
-            stream_pick_q <= stream_lowest;
+            pick_q        <= pick_oldest;
             started_q     <= frame_started;
             ev_valid_q    <= phy_ev_valid;
             ev_code_q     <= phy_ev_code;
             rx_open_q     <= phy_rx_valid & phy_rx_sof & (phy_rx_type == TYPE_OPEN);
             close_q       <= close_next;
+            cut_q         <= frame_flush & ~frame_passed;
             same_target_q <= same_target_next;
 
             // Inbound and outbound connections never overlap, so a close
@@ -522,16 +536,18 @@ module ite_slice_tx_conn #(
             sent_stp_q    <= 1'b0;
             sent_target_q <= 8'd0;
             sent_ncq_q    <= 5'd0;
+            sent_index_q  <= 4'd0;
         end else if (scan_en) begin
-            {sent_valid_q, sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q} <=
-                {sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, fifo_q[4*OPEN_SLOTS-1]};
+            {sent_valid_q, sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, sent_index_q} <=
+                {sent_slot_q, sent_stp_q, sent_target_q, sent_ncq_q, sent_index_q, fifo_q[4*OPEN_SLOTS-1]};
         end else begin
-            sent_valid_q <= pop & ev_ack;
+            sent_valid_q <= pop & ev_ack & ~head_dropped;
             if (pop & ev_ack) begin
                 sent_slot_q   <= head_slot;
                 sent_stp_q    <= head_stp;
                 sent_target_q <= head_target;
                 sent_ncq_q    <= head_ncq;
+                sent_index_q  <= head_index;
             end
         end
     end
@@ -540,13 +556,14 @@ module ite_slice_tx_conn #(
 
     assign phy_close      = close_q;
     assign busy_target    = conn_target_q;
-    assign frame_open_stp = (state_q == IDLE) ? |(open_pick_q & slot_stp) : conn_stp_q;
+    assign frame_open_stp = (state_q == IDLE) ? |(pick_q & slot_stp) : conn_stp_q;
 
     assign sent_valid     = sent_valid_q;
     assign sent_slot      = sent_slot_q;
     assign sent_stp       = sent_stp_q;
     assign sent_target    = sent_target_q;
     assign sent_ncq       = sent_ncq_q;
+    assign sent_index     = sent_index_q;
 
     // -----------------------------------------------------------------------
     // Checks

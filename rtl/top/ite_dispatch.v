@@ -33,6 +33,7 @@ module ite_dispatch (
 
     input  wire [7:0]   phy_enable,
     input  wire         hold,
+    input  wire         request_wait,
 
     // Target attribute SRAM
     output reg          attr_en,
@@ -212,6 +213,8 @@ module ite_dispatch (
     wire        ncq_any    = forward_hit ? ncq_forward_any : ncq_read_any;
 
     wire op_stp     = op_word[1];
+    // An STP retry brings the NCQ tag of its failed attempt
+    wire op_tagged  = op_io[114];
     wire op_no_path = ~op_word[0] | ((op_word[9:2] & phy_enable) == 8'd0);
     // A halt still waiting in the table, its entry register or the free operation counts already
     wire op_halted  = op_word[17]
@@ -226,14 +229,14 @@ module ite_dispatch (
             verdict_next = VERDICT_NONE;
         end else if (op_no_path || op_halted) begin
             verdict_next = VERDICT_COMPLETE;
-        end else if (op_stp && !ncq_any) begin
+        end else if (op_stp && !op_tagged && !ncq_any) begin
             verdict_next = VERDICT_WAIT;
         end else begin
             verdict_next = VERDICT_GO;
         end
     end
 
-    wire ncq_taken = (verdict_next == VERDICT_GO) & op_stp;
+    wire ncq_taken = (verdict_next == VERDICT_GO) & op_stp & ~op_tagged;
 
     // A table write replaces the word: NCQ tags below the depth all free
     wire [32:0] depth_ones = (33'd2 << op_io[16:12]) - 33'd1;
@@ -264,11 +267,14 @@ module ite_dispatch (
                     | ((verdict == VERDICT_COMPLETE) & dcpl_ready);
 
     // A retry waiting behind an STP I/O that has no NCQ tag trades places with it, because
-    // the completions that free the tag may be queued behind that retry
+    // the requests that hold the tag may wait for a retry that can reach dispatch only after
+    // this one. No descriptor is taken while a request waits for a pending ITT, so that the
+    // request register freed by its grant goes to a retry that it may wait for.
     wire take_swap  = phase_select & ~op_release & (verdict == VERDICT_WAIT) & ~hold & retry_valid;
     wire take_retry = phase_select & op_release & ~hold & retry_valid & room;
     wire take_table = phase_select & op_release & ~hold & ~take_retry & table_valid & table_sel;
-    wire take_desc  = phase_select & op_release & ~hold & ~take_retry & ~take_table & desc_valid & room;
+    wire take_desc  = phase_select & op_release & ~hold & ~take_retry & ~take_table & desc_valid & room
+                    & ~request_wait;
     wire op_load    = take_swap | take_retry | take_table | take_desc;
 
     wire [114:0] desc_io = {1'b0, 5'd0, 4'd0, desc_data[24], desc_data[7:0], desc_data[15:8],
@@ -296,7 +302,7 @@ module ite_dispatch (
     end
 
     assign push_valid = phase_select & op_valid & (verdict == VERDICT_GO);
-    assign push_io    = {verdict_stp, verdict_ncq, op_io[108:0]};
+    assign push_io    = {verdict_stp, op_tagged ? op_io[113:109] : verdict_ncq, op_io[108:0]};
     assign push_wide  = verdict_wide;
 
     assign dcpl_valid = phase_select & op_valid & (verdict == VERDICT_COMPLETE);
@@ -405,12 +411,12 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4;
+    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 10;
 
     wire [CTRL-1:0] ctrl_chain = {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_stp, verdict_wide, hist_valid,
                                   hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
-                                  attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
+                                  free_op_valid, free_op_halt,
                                   free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
                                   alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
                                   pf_in_halt};
@@ -434,9 +440,6 @@ module ite_dispatch (
             pf_halts       <= 8'd0;
             pf_room        <= 1'b0;
             table_high     <= 1'b0;
-            attr_en        <= 1'b0;
-            attr_addr      <= 8'd0;
-            attr_we        <= 1'b0;
             free_op_valid  <= 1'b0;
             free_op_halt   <= 1'b0;
             free_op_target <= 8'd0;
@@ -455,10 +458,10 @@ module ite_dispatch (
             {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_stp, verdict_wide, hist_valid,
              hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
-             attr_en, attr_addr, attr_we, free_op_valid, free_op_halt,
+             free_op_valid, free_op_halt,
              free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
-             pf_in_halt} <= {ctrl_chain[CTRL-2:0], scan_in};
+             pf_in_halt} <= {ctrl_chain[CTRL-2:0], attr_en};
         end else begin
             phase        <= phase + 2'd1;
             phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
@@ -524,7 +527,16 @@ module ite_dispatch (
             // Five completions can be in flight towards the entry register, and the count is a cycle old
             pf_room    <= (pf_used <= 4'd2);
             table_high <= (pf_used >= 4'd5);
+        end
+    end
 
+    // Attribute SRAM port registers have no reset, so that the assertion of rst_n
+    // never moves the address or the write enable of an access, and the enable
+    // falls at the first edge in reset.
+    always @(posedge clk) begin
+        if (scan_en) begin
+            {attr_en, attr_addr, attr_we} <= {attr_addr, attr_we, scan_in};
+        end else begin
             // Attribute SRAM slots: dispatch read, free read, dispatch write, free write.
             // Read data arrives registered, so each result is written in the next frame's
             // slot, and the three newest unwritten results are forwarded to every modify.

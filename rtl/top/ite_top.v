@@ -94,6 +94,7 @@ module ite_top (
     wire [9:0]   power_wr_data;
     wire [9:0]   power_state;
     wire         isolate;
+    wire         hold;
     wire [7:0]   phy_enable;
     wire [3:0]   slice_rst_n;
     wire [1:0]   clamp_phy;
@@ -115,6 +116,7 @@ module ite_top (
         .power_wr_data  (power_wr_data),
         .power_state    (power_state),
         .isolate        (isolate),
+        .hold           (hold),
         .phy_enable     (phy_enable),
         .slice_rst_n    (slice_rst_n),
         .clamp_phy      (clamp_phy),
@@ -270,6 +272,26 @@ module ite_top (
     wire [255:0] ret_freed_mask;
     wire [255:0] ret_failed_mask;
 
+    // Connection starts and ends at the phy ports, for the arbiter's choice of phy:
+    // an inbound OPEN address frame, our OPEN address frame, the close event and the
+    // OPEN rejects and time-out
+    wire [7:0]   link_inbound;
+    wire [7:0]   link_open;
+    wire [7:0]   link_closed;
+    wire [7:0]   link_refused;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_link
+            wire [2:0] code = phy_ev_code[3*p +: 3];
+
+            assign link_inbound[p] = phy_rx_valid[p] & phy_rx_sof[p] & (phy_rx_type[2*p +: 2] == 2'd0);
+            assign link_open[p]    = phy_tx_valid[p] & phy_tx_sof[p] & (phy_tx_type[2*p +: 2] == 2'd0);
+            assign link_closed[p]  = phy_ev_valid[p] & (code == 3'd7);
+            assign link_refused[p] = phy_ev_valid[p] & ((code == 3'd2) | (code == 3'd3) | (code == 3'd4));
+        end
+    endgenerate
+
     ite_top_core u_core (
         .clk                  (clk),
         .rst_n                (core_rst_n),
@@ -302,8 +324,13 @@ module ite_top (
         .ret_freed_valid      (ret_freed_valid),
         .ret_freed_mask       (ret_freed_mask),
         .ret_failed_mask      (ret_failed_mask),
+        .link_inbound         (link_inbound),
+        .link_open            (link_open),
+        .link_closed          (link_closed),
+        .link_refused         (link_refused),
         .cfg_retry_limit      (cfg_retry_limit),
         .pwr_isolate          (isolate),
+        .pwr_hold             (hold),
         .pwr_phy_enable       (phy_enable),
         .tbl_wr_valid         (tbl_wr_valid),
         .tbl_wr_ready         (tbl_wr_ready),
@@ -715,5 +742,30 @@ module ite_top (
             end
         end
     endgenerate
+
+    // =======================================================================
+    // Checks
+    // =======================================================================
+
+    // A switched slice's reset clears its output registers asynchronously, and the
+    // top's registers capture those outputs at every edge on a path that no timing
+    // check covers. The slice may therefore be in reset only while every clamp group
+    // of its outputs is closed. Test mode opens the clamps, so the check holds outside
+    // test mode only. It is judged out of reset, and only once a reset has been seen
+    // at a clock edge, because in gate-level simulation every register starts from a
+    // random value, the reset synchronizer's too.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+        if (reset_seen && core_rst_n && !scan_en && !test_mode) begin
+            // A switched slice is reset only behind closed clamps
+            assert (slice_rst_n[2] || (clamp_phy[0] && clamp_ret[0] && clamp_test[0]));
+            assert (slice_rst_n[3] || (clamp_phy[1] && clamp_ret[1] && clamp_test[1]));
+        end
+    end
+`endif
 
 endmodule

@@ -44,9 +44,16 @@ module ite_top_core (
     input  wire [255:0] ret_freed_mask,
     input  wire [255:0] ret_failed_mask,
 
+    // Connection starts and ends at the phy ports
+    input  wire [7:0]   link_inbound,
+    input  wire [7:0]   link_open,
+    input  wire [7:0]   link_closed,
+    input  wire [7:0]   link_refused,
+
     // Configuration from the shell
     input  wire [3:0]   cfg_retry_limit,
     input  wire         pwr_isolate,
+    input  wire         pwr_hold,
     input  wire [7:0]   pwr_phy_enable,
     input  wire         tbl_wr_valid,
     output wire         tbl_wr_ready,
@@ -92,6 +99,7 @@ module ite_top_core (
 
     wire table_high;
     wire rec_fifo_high;
+    wire error_high;
     wire chain_core;
 
     assign req_rec_hold = rec_hold;
@@ -122,11 +130,12 @@ module ite_top_core (
             hold_sender     <= mbist_active;
             hold_read       <= mbist_active;
             hold_completion <= mbist_active;
-            isolate         <= pwr_isolate;
-            // Phys of isolated slices count as disabled
-            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate}}, 4'hf};
-            rec_hold        <= table_high | rec_fifo_high;
-            abort_sw        <= {2{pwr_isolate}};
+            // Slices 2 and 3 held in reset count as isolated: their phys are disabled, their
+            // credits are zero and their I/O is aborted
+            isolate         <= pwr_isolate | pwr_hold;
+            phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate | pwr_hold}}, 4'hf};
+            rec_hold        <= table_high | rec_fifo_high | error_high;
+            abort_sw        <= {2{pwr_isolate | pwr_hold}};
         end
     end
 
@@ -196,6 +205,10 @@ module ite_top_core (
     wire         drain_ready;
 
     wire [7:0]   alloc_itt;
+    wire         alloc_pending;
+    wire [3:0]   lane_wait;
+    wire [31:0]  lane_itt;
+    wire         request_wait;
 
     wire [3:0]   record_free_valid;
     wire [31:0]  record_free_itt;
@@ -224,7 +237,9 @@ module ite_top_core (
     wire [87:0]  rec_entry;
     wire [3:0]   halt_push;
     wire [31:0]  halt_target;
-    wire [7:0]   fail_status;
+    wire         error_pending;
+    wire [7:0]   error_target;
+    wire [7:0]   error_status;
 
     wire         ctx_read_request;
     wire [7:0]   ctx_read_itt;
@@ -296,6 +311,7 @@ module ite_top_core (
         .sas_wr_ready (sas_wr_ready),
         .phy_enable   (phy_enable),
         .hold         (hold_dispatch),
+        .request_wait (request_wait),
         .attr_en      (attr_en),
         .attr_we      (attr_we),
         .attr_addr    (attr_addr),
@@ -335,6 +351,10 @@ module ite_top_core (
         .isolate        (isolate),
         .credit_reset   (credit_reset),
         .hold           (hold_arbiter),
+        .link_inbound   (link_inbound),
+        .link_open      (link_open),
+        .link_closed    (link_closed),
+        .link_refused   (link_refused),
         .grant_valid    (grant_valid),
         .grant_phy      (grant_phy),
         .grant_slice    (grant_slice),
@@ -356,6 +376,7 @@ module ite_top_core (
         .grant_slice         (grant_slice),
         .grant_slices        (grant_slices),
         .alloc_itt           (alloc_itt),
+        .alloc_pending       (alloc_pending),
         .record_free_valid   (record_free_valid),
         .record_free_itt     (record_free_itt),
         .free_set            (match_free_set | cpl_free_set),
@@ -384,9 +405,13 @@ module ite_top_core (
         .grant_phy           (grant_phy),
         .grant_io            (grant_io),
         .alloc_itt           (alloc_itt),
+        .alloc_pending       (alloc_pending),
         .pending_mask        (pending_mask),
         .lane_busy_next      (lane_busy_next),
         .lane_idle           (lane_idle),
+        .lane_wait           (lane_wait),
+        .lane_itt            (lane_itt),
+        .request_wait        (request_wait),
         .pending_clear_valid (pending_clear_valid),
         .pending_clear_itt   (pending_clear_itt),
         .ctx_read_request    (ctx_read_request),
@@ -442,7 +467,10 @@ module ite_top_core (
         .rec_entry         (rec_entry),
         .halt_push         (halt_push),
         .halt_target       (halt_target),
-        .fail_status       (fail_status),
+        .error_pending     (error_pending),
+        .error_target      (error_target),
+        .error_status      (error_status),
+        .error_high        (error_high),
         .req_bcast_valid   (req_bcast_valid),
         .req_bcast_target  (req_bcast_target),
         .req_bcast_sactive (req_bcast_sactive),
@@ -466,7 +494,9 @@ module ite_top_core (
         .rec_entry           (rec_entry),
         .halt_push           (halt_push),
         .halt_target         (halt_target),
-        .fail_status         (fail_status),
+        .error_status        (error_status),
+        .error_target        (error_target),
+        .error_pending       (error_pending),
         .owed_good_set       (owed_good_set),
         .owed_fail_set       (owed_fail_set),
         .dsp_valid           (dsp_valid),
@@ -482,6 +512,9 @@ module ite_top_core (
         .retry_busy          (retry_busy),
         .retry_push          (retry_push),
         .retry_io            (retry_io),
+        .lane_wait           (lane_wait),
+        .lane_itt            (lane_itt),
+        .request_wait        (request_wait),
         .pf_room             (pf_room),
         .pf_push             (pf_push),
         .pf_target           (pf_target),
@@ -547,9 +580,17 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
-    ite_sram_256x64 u_sas (
+    // The target tables keep their words through rst_n. Their port registers have no
+    // reset, so no pin moves between clock edges when rst_n asserts, and each enable
+    // falls at the first edge in reset, since its sources are reset.
+    wire sas_enable  = sas_en;
+    wire attr_enable = attr_en;
+
+    ite_sram_256x64 #(
+        .KEPT (1)
+    ) u_sas (
         .clk        (clk),
-        .en         (sas_en),
+        .en         (sas_enable),
         .we         (sas_we),
         .addr       (sas_addr),
         .wdata      (sas_wdata),
@@ -562,9 +603,11 @@ module ite_top_core (
         .bist_wdata (mbist_wdata)
     );
 
-    ite_sram_256x64 u_attr (
+    ite_sram_256x64 #(
+        .KEPT (1)
+    ) u_attr (
         .clk        (clk),
-        .en         (attr_en),
+        .en         (attr_enable),
         .we         (attr_we),
         .addr       (attr_addr),
         .wdata      (attr_wdata),
