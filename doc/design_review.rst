@@ -334,6 +334,17 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-35  the slice's OPEN pick is registered, so a request that becomes eligible     slice testbench run
          in the cycle of a pick can be passed over once, and the bound of the        open_wait
          ports document, section 4.3, counts from the cycle after
+   W-36  the record hold no longer lowers phy_rx_ready, so that status FISes         RTL reading
+         reach the slices while the host holds completions back; nothing at the
+         ports then bounds the ERR records that arrive while code 2 completions
+         are owed, and a flood of them could fill the top's 28-entry ATA status
+         table (whose assertion would fire) or a record lane through its halts
+   W-37  ITTs freed by SDBs of all four slices in one cycle are reused late on       port_bounds, check
+         the second phys of slices 2 and 3: OPENs at cycles 46 and 48 against        freed_opens (fails)
+         the bounds 42 and 43 of the interface's section 7.4
+   W-38  a record held at req_abort leaves on ret_rec_valid 7 cycles after the       slice testbench run
+         abort falls; it was seen after status records began to pass the record      abort_record (fails)
+         hold in port order, and its cause has not been traced
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

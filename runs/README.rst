@@ -142,4 +142,26 @@ review or failing test that called for it.
                                                                              of each address
    46854cc   slice sense write buffer of 20 places in each receive path, as  W-10, lost sense data
              the specification now sizes it                                  in a bench probe
+   04cc4c5   ring nodes perform only frames with ack clear; a slice command  port defects:
+             write that its crossing cannot take returns with ack 0; the     ring_ack,
+             top discards ring beats for 8 cycles after ring_rst_n;          sense_release,
+             req_abort clears the receive paths' record queues               ring_reset,
+                                                                             abort_record
+   36ee1bd   ERR lanes fail STP commands in every slot state; oldest-first   port defects:
+             OPEN and stream picks; the BSY hold counts from the FIS's last  err_lane, open_wait,
+             dword at the port; an abort during an OPEN's last dword closes  bsy_clear, abort_close
+             the connection
+   9c411c6   POWER[1] alone isolates slices 2 and 3 and their reset waits    port defects:
+             for their clamps; the arbiter prefers an idle phy of a wide     power_hold_credit,
+             port                                                            isolate_reset,
+                                                                             wide_phys
+   d037271   status FIS records pass the record hold in port order; a table  port defects:
+             of ERR statuses by target; the target tables' port registers    sdb_before_err,
+             have no asynchronous clear                                      err_status,
+                                                                             table_reset
+   eedfe28   retries wait at their ITT; no halt is lost; a waiting           port defects:
+             request's ITT is read first                                     busy_retry, err_halts,
+                                                                             freed_opens (fails)
+   9cd8440   the record hold no longer lowers phy_rx_ready; a held record    port_rules hung with
+             holds back only its own phy                                     records held (W-36)
    ========  ==============================================================  ======================

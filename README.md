@@ -49,6 +49,13 @@ hold +0.015 ns at the fast corner, where the slices' crossings now keep 0.30 ns 
 uncertainty, W-29). The slice's utilization of 54.92% is over its band of 52 to 54%.
 Earlier runs and their figures are in `runs/README.rst`.
 
+On the current RTL, 11 of the top testbench's 12 runs pass at both levels, and so do the
+slice testbenches' runs but one. Two checks still fail and stand in `signoff/pending`: the
+reuse of ITTs freed by SDBs of four slices in one cycle is late on the second phys of slices
+2 and 3 (port_bounds, OPENs at cycles 46 and 48 against 42 and 43), and a record held at
+`req_abort` leaves after the abort in the slice testbench's run abort_record. Coverage and
+mutants therefore have no verdict on the current RTL (CI runs them on every landing).
+
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
 
@@ -56,8 +63,8 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
-| testbench runs on the RTL | all pass | 10 of 10 at both levels (sign-off bench check) | r37 |
-| coverage | 90% of lines and branches | slice 97.7% of lines, 97.1% of branches; top passes | r37 |
+| testbench runs on the RTL | all pass | current RTL: 11 of 12 at both levels, port_bounds fails (sign-off bench check, CI at this commit); run r50's RTL: 10 of 10 | CI, r50 |
+| coverage | 90% of lines and branches | current RTL: no figure (a run fails); run r50's RTL: both levels pass, top 98.7% of lines, 97.9% of branches | CI, r50 |
 | mutants, slice | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20 | r37 |
 | mutants, top | 85% of all, 70% of control | passes at sign-off (r33 counts: 27 of 30, control 19 of 20) | r37 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
