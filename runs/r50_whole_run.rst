@@ -83,9 +83,11 @@ Table 2 compares the run with run r47, the whole run before it.
 and corner: func setup +0.0565 ns at the slow corner, hold +0.0200 ns at the fast corner,
 and scan_shift hold +0.0148 ns fast and +0.1295 ns slow, with no driver lacking
 parasitics. The slices' crossings now keep their hold in the flat session, which W-29
-expected of the hold uncertainty. Current density passed. Slice utilization failed at
-54.92% against its band of 52 to 54%. The summed IR drop, the clock report and the strict
-antenna deck had not ended when the run was stopped at the session's end, and have no
+expected of the hold uncertainty. Current density passed at both levels (top worst 32.6%
+of the limit, on VSS's Metal1). Slice utilization failed at 54.92% against its band of 52 to
+54%. The summed IR drop passed (top 0.851% plus slice 0.083%: 0.934% at workload power,
+1.168% at 1.25 times it, limits 1.6 and 2.0%), and the clock report was written. The strict
+antenna deck had not ended when the run was stopped at the session's end, and has no
 verdict here. A second flat-timing run, started by hand while the own checks' run was
 under way and writing the same folder, failed on result files that the other run had
 deleted; it is not counted.
