@@ -174,9 +174,11 @@ writes nothing and is tried again in the next frame; a retry that waits behind i
 first, because the requests that hold the tag may wait for a retry that can reach dispatch
 only after this one. A free enters the table one cycle after the completion unit presents
 it, through an entry register that is searched and checked for a halt like a table entry
-and counts as an entry in use. The completion unit takes a new item only while at most 2
-entries are in use, and the top raises ``req_rec_hold`` when 5 or more are in use, so no
-free is ever dropped.
+and counts as an entry in use. The completion unit takes a new item, or a completion from
+dispatch or the arbiter that returns an NCQ tag, only while the table can hold every free
+that may still reach it: the entries in use in the previous cycle, the free pushed in that
+cycle, one from each of its four pipeline stages and two more. The top raises
+``req_rec_hold`` when 5 or more entries are in use. No free is therefore ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 

@@ -52,7 +52,7 @@ module ite_completion (
     input  wire         request_wait,
 
     // Pending-free table
-    input  wire         pf_room,
+    input  wire [3:0]   pf_level,
     output wire         pf_push,
     output wire [7:0]   pf_target,
     output wire [31:0]  pf_mask,
@@ -136,6 +136,11 @@ module ite_completion (
     reg [7:0]   taken_itt;
     reg         taken_release;
     reg [15:0]  word_skip;
+    reg         cand_valid;
+    reg [7:0]   cand_itt;
+    reg [2:0]   cand_kind;
+    reg         cand_quar;
+    reg         cand_wanted;
     reg [255:0] release_set;
     reg         isolate_q;
     reg         abort_wait;
@@ -146,6 +151,7 @@ module ite_completion (
     reg [31:0]  fifo_read_sel;
     reg [15:0]  fifo_count;
     reg         retry_held;
+    reg         pf_push_q;
 
     wire [735:0] fifo_data;
 
@@ -264,6 +270,13 @@ module ite_completion (
 
     wire rq_move  = rq_valid & (~rq_item[3] | ctx_read_ack);
     wire rq_free  = ~rq_valid | rq_move;
+    // Frees that may still reach the pending-free table: the entries in use a cycle ago, the
+    // free pushed then, one from each pipeline stage, and a take and a direct completion in
+    // this cycle. All of them fit in its 8 entries, so no free is dropped.
+    wire [3:0] pf_coming = pf_level + {3'd0, pf_push_q} + {3'd0, rq_valid} + {3'd0, p1_valid}
+                         + {3'd0, p2_valid} + {3'd0, p3_valid};
+    wire       pf_room   = (pf_coming <= 4'd6);
+
     wire can_take = rq_free & ~hold & cpl_room & pf_room;
 
     // Dispatch's retry register is read a cycle late through retry_held, which a push
@@ -355,13 +368,22 @@ module ite_completion (
     // cycles may still show in the words, since its owed or quarantine bit clears one cycle
     // after the take, so those tags and the one in the candidate register are left out
     // through a skip mask registered with the words.
+
+    // The candidate and the tag taken last cycle are left out of the group summaries, so
+    // that the search moves on to the next group while they are taken and their bits clear
+    wire [15:0] cand_bit  = {15'd0, cand_valid} << cand_itt[3:0];
+    wire [15:0] taken_bit = {15'd0, taken_valid} << taken_itt[3:0];
+
     reg [15:0] group_any_next;
+    reg [15:0] group_gone;
     integer    g;
 
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
-            group_any_next[g] = (|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait)
-                              | ((|parked[g*16 +: 16]) & parked_free);
+            group_gone        = (cand_bit & {16{cand_itt[7:4] == g[3:0]}}) | (taken_bit & {16{taken_itt[7:4] == g[3:0]}});
+            group_any_next[g] = (|(owed_due[g*16 +: 16] & ~group_gone))
+                              | ((|(release_candidates[g*16 +: 16] & ~group_gone)) & ~abort_wait)
+                              | ((|(parked[g*16 +: 16] & ~group_gone)) & parked_free);
         end
     end
 
@@ -412,11 +434,6 @@ module ite_completion (
     wire [3:0] group_index = group_pick;
     wire       group_found = group_pick_valid;
 
-    reg         cand_valid;
-    reg  [7:0]  cand_itt;
-    reg  [2:0]  cand_kind;
-    reg         cand_quar;
-    reg         cand_wanted;
     wire [15:0] group_bits = (word_owed | word_abort | word_release | word_parked) & ~word_skip;
 
     wire [15:0] bit_onehot;
@@ -790,7 +807,7 @@ module ite_completion (
     end
 
     localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 80 + 10 + 16 + 14 + 1 + 1 + 1
-                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1;
+                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
@@ -798,7 +815,7 @@ module ite_completion (
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
                                   release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-                                  rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held};
+                                  rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q};
 
     reg [11:0] write_ptr_next;
     reg [31:0] read_sel_next;
@@ -859,6 +876,7 @@ module ite_completion (
             stat_abort_seen  <= 1'b0;
             stat_quarantine  <= 1'b0;
             retry_held       <= 1'b0;
+            pf_push_q        <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
@@ -866,7 +884,7 @@ module ite_completion (
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
              release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -941,6 +959,7 @@ module ite_completion (
             req_retire_slot  <= retire_slot_next;
 
             retry_held <= retry_busy | retry_now;
+            pf_push_q  <= pf_push;
         end
     end
 

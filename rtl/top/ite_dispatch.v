@@ -59,7 +59,7 @@ module ite_dispatch (
     input  wire [7:0]   pf_target,
     input  wire [31:0]  pf_mask,
     input  wire         pf_halt,
-    output reg          pf_room,
+    output reg  [3:0]   pf_level,
     output reg          table_high
 );
 
@@ -411,11 +411,11 @@ module ite_dispatch (
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 180 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 10;
+    localparam CTRL = 183 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 10;
 
     wire [CTRL-1:0] ctrl_chain = {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_stp, verdict_wide, hist_valid,
-                                  hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
+                                  hist_target, pf_valid, pf_targets, pf_halts, pf_level, table_high,
                                   free_op_valid, free_op_halt,
                                   free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
                                   alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
@@ -438,7 +438,7 @@ module ite_dispatch (
             pf_valid       <= 8'd0;
             pf_targets     <= 64'd0;
             pf_halts       <= 8'd0;
-            pf_room        <= 1'b0;
+            pf_level       <= 4'd0;
             table_high     <= 1'b0;
             free_op_valid  <= 1'b0;
             free_op_halt   <= 1'b0;
@@ -457,7 +457,7 @@ module ite_dispatch (
         end else if (scan_en) begin
             {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_stp, verdict_wide, hist_valid,
-             hist_target, pf_valid, pf_targets, pf_halts, pf_room, table_high,
+             hist_target, pf_valid, pf_targets, pf_halts, pf_level, table_high,
              free_op_valid, free_op_halt,
              free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
@@ -524,8 +524,8 @@ module ite_dispatch (
             pf_valid   <= pf_valid_next;
             pf_targets <= pf_targets_next;
             pf_halts   <= pf_halts_next;
-            // Five completions can be in flight towards the entry register, and the count is a cycle old
-            pf_room    <= (pf_used <= 4'd2);
+            // The completion unit adds the frees on their way to the entry register
+            pf_level   <= pf_used;
             table_high <= (pf_used >= 4'd5);
         end
     end

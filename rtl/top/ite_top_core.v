@@ -187,7 +187,7 @@ module ite_top_core (
     wire [7:0]   pf_target;
     wire [31:0]  pf_mask;
     wire         pf_halt;
-    wire         pf_room;
+    wire [3:0]   pf_level;
 
     wire [3:0]   tag_any_next;
     wire [3:0]   lane_busy_next;
@@ -329,7 +329,7 @@ module ite_top_core (
         .pf_target    (pf_target),
         .pf_mask      (pf_mask),
         .pf_halt      (pf_halt),
-        .pf_room      (pf_room),
+        .pf_level     (pf_level),
         .table_high   (table_high)
     );
 
@@ -515,7 +515,7 @@ module ite_top_core (
         .lane_wait           (lane_wait),
         .lane_itt            (lane_itt),
         .request_wait        (request_wait),
-        .pf_room             (pf_room),
+        .pf_level            (pf_level),
         .pf_push             (pf_push),
         .pf_target           (pf_target),
         .pf_mask             (pf_mask),
