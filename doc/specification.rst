@@ -251,12 +251,14 @@ ITT, by the completion pipeline's latency and one cycle for every I/O ahead of i
 
 A freed ITT whose completion has not yet read context A, and context B for a record that
 may be retried, is marked pending, and a new dispatch's context write to it waits for those
-reads. A retried I/O is therefore always sent with its own LUN, length and command.
-The free-tag counts include pending ITTs, so the allocator may pick one, and the request
-sender's context write to it then waits. The completion unit reads such an ITT's contexts
-ahead of the other owed ITTs, and its pending bit clears in the cycle in which the read is
-granted. The request sender's context writes take priority over the completion's context
-reads, which read contexts A and B together.
+reads. A retried I/O is therefore always sent with its own LUN, length and command. The
+free-tag counts include pending ITTs, so the allocator may pick one, and the request
+sender's context write to it then waits. When such an ITT is owed a good completion or
+holds a waiting retry, the completion unit reads its contexts ahead of the other owed ITTs.
+A pending bit clears in the cycle in which the read is granted, and that of a record that
+may be retried once its retry has gone to dispatch or its completion is built. The request
+sender's context writes take priority over the completion's context reads, which read
+contexts A and B together.
 
 3.5 Frame rate and line rate
 ----------------------------

@@ -369,21 +369,21 @@ module ite_completion (
     // after the take, so those tags and the one in the candidate register are left out
     // through a skip mask registered with the words.
 
-    // The candidate and the tag taken last cycle are left out of the group summaries, so
-    // that the search moves on to the next group while they are taken and their bits clear
-    wire [15:0] cand_bit  = {15'd0, cand_valid} << cand_itt[3:0];
-    wire [15:0] taken_bit = {15'd0, taken_valid} << taken_itt[3:0];
+    // A group whose registered words hold no more than the tag found in them is left out of
+    // the summaries, since the tags taken from it clear two cycles after their take. The
+    // search then moves on to the next group. A tag found and not taken in this cycle is
+    // seen again once the words hold another group.
+    wire [15:0] words_group;
+    wire        words_spent;
 
     reg [15:0] group_any_next;
-    reg [15:0] group_gone;
     integer    g;
 
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
-            group_gone        = (cand_bit & {16{cand_itt[7:4] == g[3:0]}}) | (taken_bit & {16{taken_itt[7:4] == g[3:0]}});
-            group_any_next[g] = (|(owed_due[g*16 +: 16] & ~group_gone))
-                              | ((|(release_candidates[g*16 +: 16] & ~group_gone)) & ~abort_wait)
-                              | ((|(parked[g*16 +: 16] & ~group_gone)) & parked_free);
+            group_any_next[g] = ((|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait)
+                                 | ((|parked[g*16 +: 16]) & parked_free))
+                              & ~(words_spent & words_group[g]);
         end
     end
 
@@ -450,6 +450,16 @@ module ite_completion (
         .any    (bit_found)
     );
 
+    assign words_spent = group_found & ~|(group_bits & ~bit_onehot);
+
+    ite_decoder #(
+        .INDEX_WIDTH (4)
+    ) u_words_group (
+        .enable (1'b1),
+        .index  (group_index),
+        .onehot (words_group)
+    );
+
     wire [7:0] owed_itt   = {group_index, bit_index};
     wire       owed_found = group_found & bit_found;
     wire       is_owed    = |(word_owed & bit_onehot);
@@ -465,7 +475,8 @@ module ite_completion (
     // looked up in the masks, which the search's registers would give a few cycles later.
     // Lanes whose ITT is the candidate or is read in rq or p1 are left out, since its bits
     // clear two cycles after the take and its pending bit may clear as late as p3. A
-    // waiting lane's ITT is never quarantined, because a quarantined tag is not free.
+    // waiting lane's ITT is never quarantined, because a quarantined tag is not free, and
+    // one freed by an isolation abort is left to the search.
     reg [3:0] wanted_lanes;
     integer   wl;
 
@@ -502,10 +513,9 @@ module ite_completion (
     end
 
     wire       wanted_owed   = owed[wanted_itt];
-    wire       wanted_abort  = wanted_itt[7] & owed_abort[wanted_itt[6:0]];
     wire       wanted_parked = parked[wanted_itt];
-    wire [2:0] wanted_kind   = wanted_abort ? KIND_ABORT : (wanted_owed ? KIND_GOOD : KIND_RETRY);
-    wire       wanted_load   = wanted_any & (wanted_abort | wanted_owed | (wanted_parked & retry_free));
+    wire [2:0] wanted_kind   = wanted_owed ? KIND_GOOD : KIND_RETRY;
+    wire       wanted_load   = wanted_any & (wanted_owed | (wanted_parked & retry_free));
 
     // Priority: halts, records, owed tags. A candidate that cannot be taken is replaced,
     // and its tag stays in its mask for a later search.
@@ -1005,7 +1015,7 @@ module ite_completion (
             // A retry waiting at its ITT keeps the ITT pending, and a waiting lane's owed
             // ITT is not quarantined
             assert ((parked & ~pending_mask) == 256'd0);
-            assert (!(wanted_any && (wanted_owed || wanted_abort) && quarantine_mask[wanted_itt]));
+            assert (!(wanted_any && wanted_owed && quarantine_mask[wanted_itt]));
             assert (!(retry_push && retry_busy));
             // The late view of the retry register never misses it
             assert (!retry_busy || retry_held);
