@@ -1582,7 +1582,7 @@ module ite_slice_tb;
     endtask
 
     // =======================================================================
-    // Record waiting under the hold when req_abort rises
+    // Records under the hold when req_abort rises
     // =======================================================================
 
     function automatic void queue_status_connection(input int phy, input logic [7:0] target, input bit sdb,
@@ -1597,6 +1597,19 @@ module ite_slice_tb;
         queue_inbound_close(phy);
     endfunction
 
+    function automatic void queue_response_connection(input int phy, input logic [7:0] target, input logic [7:0] tag);
+        logic [31:0] sense[$];
+        logic [31:0] words[$];
+        response_frame(words, tag, SCSI_GOOD, sense, 8'h00, SOURCE, destination(target));
+        queue_inbound_open(phy, target, 1'b0);
+        queue_inbound(phy, TYPE_SSP, words);
+        queue_inbound_close(phy);
+    endfunction
+
+    // Status FIS records pass req_rec_hold (ports document, section 7.2), so
+    // those of the first kind leave before the abort; RESPONSE records wait
+    // under the hold, and the abort must drop them. In both kinds no record
+    // may leave from the cycle req_abort rises to 60 cycles after it falls.
     task automatic run_abort_record();
         longint hold_rise;
         longint abort_at;
@@ -1606,7 +1619,9 @@ module ite_slice_tb;
         bit     ok;
         string  detail;
         int     first_after;
+        string  kind_name;
 
+        for (int kind = 0; kind < 2; kind++)
         for (int length_pick = 2; length_pick <= 30; length_pick++) begin
             for (int fall_pick = 0; fall_pick < 2; fall_pick++) begin
                 length    = length_pick;
@@ -1614,13 +1629,19 @@ module ite_slice_tb;
                 if (fall_pick == 1 && hold_fall == 1)
                     continue;
                 reset_slice();
+                kind_name = (kind == 0) ? "SDB and D2H FIS" : "RESPONSE frames";
 
-                // status FISes on both phys, their records held back
+                // inbound frames on both phys under the hold
                 tick();
                 req_rec_hold = 1'b1;
                 hold_rise    = cycle;
-                queue_status_connection(0, 8'h51, 1'b1, 32'h0000_0004);
-                queue_status_connection(1, 8'h52, 1'b0, 32'h0);
+                if (kind == 0) begin
+                    queue_status_connection(0, 8'h51, 1'b1, 32'h0000_0004);
+                    queue_status_connection(1, 8'h52, 1'b0, 32'h0);
+                end else begin
+                    queue_response_connection(0, 8'h31, 8'h05);
+                    queue_response_connection(1, 8'h32, 8'h06);
+                end
                 for (int i = 0; i < 200 && (inbound_busy(0) || inbound_busy(1)); i++)
                     tick();
                 repeat (8) tick();
@@ -1639,12 +1660,18 @@ module ite_slice_tb;
 
                 ok     = 1;
                 detail = "";
-                foreach (records[r])
-                    if (ok && records[r].when >= hold_rise + 2 && records[r].when <= window_end) begin
+                foreach (records[r]) begin
+                    if (ok && kind == 1 && records[r].when >= hold_rise + 2 && records[r].when < abort_at) begin
+                        ok     = 0;
+                        detail = $sformatf("RESPONSE record %h left under req_rec_hold in cycle %0d",
+                                           records[r].data, records[r].when);
+                    end
+                    if (ok && records[r].when >= abort_at && records[r].when <= window_end) begin
                         ok     = 0;
                         detail = $sformatf("record %h on ret_rec_valid in cycle %0d, %0d cycles after req_abort fell",
                                            records[r].data, records[r].when, records[r].when - (abort_at + length));
                     end
+                end
 
                 // the record path still works after the abort
                 first_after = records.size();
@@ -1654,8 +1681,8 @@ module ite_slice_tb;
                 repeat (20) tick();
                 if (records.size() != first_after + 1 || records[$].data[9:2] != 8'h53)
                     protocol_error($sformatf("%0d records for one status FIS after the abort (last %h)", records.size() - first_after, records[$].data));
-                check($sformatf("req_abort for %0d cycles, req_rec_hold falling in its cycle %0d",
-                                          length, hold_fall), ok, detail);
+                check($sformatf("%s, req_abort for %0d cycles, req_rec_hold falling in its cycle %0d",
+                                kind_name, length, hold_fall), ok, detail);
             end
         end
     endtask
