@@ -339,12 +339,25 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          ports then bounds the ERR records that arrive while code 2 completions
          are owed, and a flood of them could fill the top's 28-entry ATA status
          table (whose assertion would fire) or a record lane through its halts
-   W-37  ITTs freed by SDBs of all four slices in one cycle are reused late on       port_bounds, check
-         the second phys of slices 2 and 3: OPENs at cycles 46 and 48 against        freed_opens (fails)
-         the bounds 42 and 43 of the interface's section 7.4
-   W-38  a record held at req_abort leaves on ret_rec_valid 7 cycles after the       slice testbench run
-         abort falls; it was seen after status records began to pass the record      abort_record (fails)
-         hold in port order, and its cause has not been traced
+   W-37  fixed: ITTs freed by SDBs of all four slices in one cycle were reused late  port_bounds, check
+         on the second phys of slices 2 and 3 (OPENs at cycles 46 and 48 against     freed_opens
+         the bounds 42 and 43 of the interface's section 7.4). The completion unit
+         now takes an item while the pending-free table's registered count, the
+         free pushed in the last cycle, one free for each of its four stages and
+         two more fit in its 8 entries, and its owed-tag search leaves the tag
+         taken last cycle out of its group summaries; the OPENs come at cycles 26
+         to 42, one cycle inside the last two bounds
+   W-38  fixed: the slice testbench's run abort_record counted every record from     slice testbench run
+         the rise of req_rec_hold, so it failed on the records of its status FISes,  abort_record
+         which pass the hold (interface, section 7.2) and left 12 cycles before the
+         abort. It now counts records from the rise of req_abort, and also holds
+         RESPONSE records, which wait under the hold and which the abort must drop;
+         both kinds fail on the RTL before the mends and pass now
+   W-39  the scan_mbist run compares the idle outputs of slices 0 and 1 after        scan_mbist; probe only
+         MBIST; the comparison depends on the phase of ring_clk to clk when the run
+         starts: a probe that started it 6 clk cycles later failed at the current
+         chain lengths (5 cycles later on the RTL before the mends), so the run
+         passes at its fixed start but does not show that any start passes
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -161,7 +161,10 @@ review or failing test that called for it.
                                                                              table_reset
    eedfe28   retries wait at their ITT; no halt is lost; a waiting           port defects:
              request's ITT is read first                                     busy_retry, err_halts,
-                                                                             freed_opens (fails)
+                                                                             freed_opens
    9cd8440   the record hold no longer lowers phy_rx_ready; a held record    port_rules hung with
              holds back only its own phy                                     records held (W-36)
+   1ab2590   the completion unit takes an item while the pending-free        port defects:
+             table's exact count leaves room; its owed-tag search skips the  freed_opens (W-37)
+             group of a tag just taken (bdf0cfd: cheaper skip and look-up)
    ========  ==============================================================  ======================
