@@ -269,41 +269,44 @@ signoff:
 	wait $$top_job || { tail -40 $(BUILD)/logs/top_route.log; wait $$slice_judge; exit 1; }; \
 	$(MAKE) top-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_final.log 2>&1 || { status=1; tail -40 $(BUILD)/logs/top_final.log; }; \
 	$(MAKE) top-eco-final THREADS=$(TOP_ROUTE_THREADS) > $(BUILD)/logs/top_eco_final.log 2>&1 || status=1; \
-	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_EARLY)" TOP_JUDGE_REST= > $(BUILD)/logs/top_judge_early.log 2>&1 & early_judge=$$!; \
 	wait $$slice_judge || status=1; \
 	tail -3 $(BUILD)/logs/signoff_ite_slice.log; \
 	$(MAKE) checks CHECK_TOP_NETLIST=$(BUILD)/flow_top/results/ihp-sg13g2/ite_top/$$(cat $(TOP_FINAL_FILE))/6_final.v CHECK_SLICE_NETLIST=$(BUILD)/flow_slice/results/ihp-sg13g2/ite_slice/$$(cat $(SLICE_FINAL_FILE))/6_final.v \
 	    > $(BUILD)/logs/checks.log 2>&1 & checks_job=$$!; \
-	$(MAKE) top-judge TOP_JUDGE_SLOTS="$(TOP_JUDGE_LATE)" || status=1; \
-	wait $$early_judge || status=1; \
+	$(MAKE) top-judge || status=1; \
 	wait $$checks_job || { status=1; tail -20 $(BUILD)/logs/checks.log; }; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pictures || status=1; \
 	exit $$status
 
-# The top's sign-off in five parts on one build, each with a folder of its
-# own, in four slots side by side: the DRC decks (2 h 43 min on one thread
-# at the top, run r28, and up to 20 GB), the routing and grid checks and
-# then LVS (13 GB, 70 min) in one slot so that LVS and the decks never meet
-# a third large job, power with the IR drop, and the rest. Together the
-# parts hold every check of the configuration; each part's verdict is
-# PARTIAL, and each records its checks' figures in runs/signoff.csv, but
-# for LVS and DRC, which give none (the record check then stops the part
-# with an error, run r33). The
-# own checks read power and IR from the power part's report. The DRC part
-# is the longest and reads only the top's GDS, so the whole run starts it
-# as soon as the GDS is merged, while the slice is still being judged; the
-# other parts wait for the slice's run, which the levels check reads.
-TOP_JUDGE_REST    = function,logic,placement,macros,timing,project
-TOP_JUDGE_EARLY   = drc:3
-TOP_JUDGE_LATE    = routing,antenna,grid:2+lvs:1 power,ir:1
-TOP_JUDGE_SLOTS   = $(TOP_JUDGE_EARLY) $(TOP_JUDGE_LATE)
-TOP_JUDGE_REST_THREADS = 8
-TOP_IR_REPORT     = $(SIGNOFF_OUT)/ite_top_ir/report.json
+# The top's sign-off is one whole run of the command, so that its last line
+# is the verdict of every check (only SIGNOFF PASS signs the top off). It
+# runs once the slice's run has ended, since its levels check reads that
+# run, beside the simulation checks on one thread. Its DRC decks (2 h 43 min
+# on one thread at the top, run r28, and up to 20 GB) and LVS (13 GB) may
+# meet, within the machine's 47 GB.
+#
+# top-judge-parts judges the top in parts while working, each part with a
+# folder of its own (TOP_JUDGE_SLOTS: slots side by side, parts of a slot
+# one after another, each part as checks:threads). A part's verdict is
+# PARTIAL and signs nothing off. LVS and DRC record no figures, so those
+# parts run without --record (the record check stops them otherwise, run
+# r33).
+TOP_JUDGE_THREADS = 14
+TOP_JUDGE_SLOTS   = drc:3 routing,antenna,grid:2+lvs:1 power,ir:1 function,logic,placement,macros,timing,project:8
+TOP_IR_PART      ?= ite_top
+TOP_IR_REPORT     = $(SIGNOFF_OUT)/$(TOP_IR_PART)/report.json
 
-.PHONY: top-judge
+.PHONY: top-judge top-judge-parts
 
 top-judge:
+	mkdir -p $(BUILD)/logs
+	signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) -j $(TOP_JUDGE_THREADS) --record --out $(SIGNOFF_OUT)/ite_top \
+	    > $(BUILD)/logs/signoff_ite_top.log 2>&1; status=$$?; \
+	tail -3 $(BUILD)/logs/signoff_ite_top.log; \
+	exit $$status
+
+top-judge-parts:
 	mkdir -p $(BUILD)/logs
 	status=0; jobs=""; \
 	for slot in $(TOP_JUDGE_SLOTS); do \
@@ -317,11 +320,6 @@ top-judge:
 	      done; \
 	      exit $$slot_status ) & jobs="$$jobs $$!"; \
 	done; \
-	if [ -n "$(TOP_JUDGE_REST)" ]; then \
-	    signoff run signoff/ite_top.toml -D variant=$(TOP_FINAL_VARIANT) --only $(TOP_JUDGE_REST) -j $(TOP_JUDGE_REST_THREADS) --record \
-	        > $(BUILD)/logs/signoff_ite_top.log 2>&1 || status=1; \
-	    tail -3 $(BUILD)/logs/signoff_ite_top.log; \
-	fi; \
 	for job in $$jobs; do \
 	    wait $$job || status=1; \
 	done; \
@@ -572,7 +570,7 @@ handoff: handoff-inputs
 	    done; \
 	done
 
-	python3 scripts/power_summary.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/power.csv
+	python3 scripts/power_summary.py --signoff $(SIGNOFF_OUT) --top-ir $(TOP_IR_PART) --out $(HANDOFF)/power.csv
 	cp doc/handoff_readme.txt $(HANDOFF)/README.txt
 	$(MAKE) --no-print-directory handoff-manifest
 

@@ -45,10 +45,12 @@ def rail_power_mw(log):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
+parser.add_argument("--top-ir", default="ite_top",
+                    help="folder of the top's run that judged power and ir (a part's, when judged in parts)")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-top_ir_path = os.path.join(arguments.signoff, "ite_top_ir", "report.json")
+top_ir_path = os.path.join(arguments.signoff, arguments.top_ir, "report.json")
 top_path = os.path.join(arguments.signoff, "ite_top", "report.json")
 slice_path = os.path.join(arguments.signoff, "ite_slice", "report.json")
 top_ir = read_report(top_ir_path)
@@ -73,18 +75,18 @@ top_mw = power_figure(top_ir, top_ir_path, "power_mw")
 top_leakage_mw = power_figure(top_ir, top_ir_path, "leakage_power_mw")
 top_own_mw = top_mw - 4 * slice_mw
 
-ir_folder = os.path.join(arguments.signoff, "ite_top_ir", "ir")
+ir_folder = os.path.join(arguments.signoff, arguments.top_ir, "ir")
 vdd_log_mw = rail_power_mw(os.path.join(ir_folder, "VDD.log"))
 vdd_sw_log_mw = rail_power_mw(os.path.join(ir_folder, "VDD_SW.log"))
 
-top_source = "signoff/ite_top_ir/report.json checks.power"
+top_source = f"signoff/{arguments.top_ir}/report.json checks.power"
 slice_source = "signoff/ite_slice/report.json checks.power"
 rows = [
     ("ite_top", "func", "VDD", "workload", f"{top_own_mw + 2 * slice_mw:.2f}",
      f"{top_source} power_mw less slices 2 and 3 at {slice_source} power_mw; "
-     f"signoff/ite_top_ir/ir/VDD.log total {vdd_log_mw:.0f}"),
+     f"signoff/{arguments.top_ir}/ir/VDD.log total {vdd_log_mw:.0f}"),
     ("ite_top", "func", "VDD_SW", "workload", f"{2 * slice_mw:.2f}",
-     f"2 x {slice_source} power_mw; signoff/ite_top_ir/ir/VDD_SW.log total {vdd_sw_log_mw:.0f}"),
+     f"2 x {slice_source} power_mw; signoff/{arguments.top_ir}/ir/VDD_SW.log total {vdd_sw_log_mw:.0f}"),
     ("ite_top", "func", "all", "workload", f"{top_mw:.2f}", f"{top_source} power_mw"),
     ("ite_top", "func", "VDD", "top's own cells and SRAMs", f"{top_own_mw:.2f}",
      f"{top_source} power_mw less 4 x {slice_source} power_mw"),
@@ -120,8 +122,9 @@ for level, report, path in (("ite_top", top_ir, top_ir_path), ("ite_slice", slic
 with open(arguments.out, "w") as out:
     out.write("# workload power and leakage of ite_top and ite_slice, written by scripts/power_summary.py\n")
     out.write(f"# from {arguments.signoff}; power in mW at the typical corner on the run test=workload\n")
-    out.write(f"# signoff/ite_top/report.json: power and ir are judged in the ite_top_ir part "
-              f"(not run here: {', '.join(c for c in ('power', 'ir') if c in top.get('not_run', []))})\n")
+    if arguments.top_ir != "ite_top":
+        out.write(f"# signoff/ite_top/report.json: power and ir are judged in the {arguments.top_ir} part "
+                  f"(not run here: {', '.join(c for c in ('power', 'ir') if c in top.get('not_run', []))})\n")
     out.write("level,mode,rail,quantity,value,source\n")
     for row in rows:
         out.write(",".join(f'"{field}"' if "," in field else field for field in row) + "\n")
