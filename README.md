@@ -121,7 +121,8 @@ of its time.
 | `make slice-eco` | the ECO stage on the routed slice: hold buffers and antenna diodes on extracted parasitics, incremental routing, and a check that rejects a result whose setup or hold falls below the flow's; `make signoff` runs it after the slice's flow and uses its result where the check passes |
 | `make top-eco` | the ECO stage on the routed top, on parasitics extracted as sign-off extracts them: antenna diodes, slew and capacitance on failing nets, setup by sizing and buffering, delay cells on failing setup paths swapped for faster cells where hold keeps its margin, a buffer after each driver on a failing setup path whose slew is over 0.5 ns, hold in func and then in scan shift, incremental routing with the nets that repair added built again for the router, a failure when any signal net is left without a wire (`make unrouted-check` runs that check alone), and a check in the four sign-off modes, one corner a session, that rejects a worse result; `make signoff` runs it after the top's GDS merge and uses its result where the check passes |
 | `make checks` | own four-state reset, scan shift and power-off simulations |
-| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the top's DRC part starts as soon as its GDS is merged, and its other parts once the slice is judged; the thread count of each step is pinned in the Makefile |
+| `make signoff` | both levels to GDS, the sign-off command on each, the simulation checks on the final netlists, the own layout and timing checks, and the layout pictures; after the slice's tree the top is placed and routed while the slice routes and is judged, and only the top's GDS merge waits for the routed slice; the top is judged by one whole sign-off run once the slice's run has ended; the thread count of each step is pinned in the Makefile |
+| `make top-judge`, `make top-judge-parts` | the top's sign-off on a run's build: one whole run of the command (its verdict signs the top off), or, while working, the checks in parts side by side (`TOP_JUDGE_SLOTS`), whose PARTIAL verdicts sign nothing off |
 | `make own-checks`, `make own-checks-bad` | flat timing, current density, slice utilization, summed IR drop and clock report, and their bad inputs |
 | `make antenna-strict`, `make antenna-strict-bad` | a stricter copy of the kit's antenna deck, written at run time, on the routed slice's and the merged top's GDS, one thread each; unlike the kit's deck, it counts no diode that only a higher metal joins, so that it shows the nets across the slice's edge that `check_antennas` and sign-off can miss, and fails on a ratio above 220 (limit 200), on any other rule's marker, and when it can't run; its bad input is an inverter whose input is joined by 1000 um of Metal2 to nothing but a Metal3 stub; both are part of `make own-checks` and `make own-checks-bad` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, the resolved SDC of each mode, UPF, pin orders and the power summary of both levels, collected from one run's build into `build/handoff` with a manifest of sizes, checksums, run and commit (`make handoff HANDOFF_RUN=r29`; the run's build by `BUILD` or the results variables); it reruns no step of the flow and stops on a missing input |
