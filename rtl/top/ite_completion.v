@@ -145,6 +145,7 @@ module ite_completion (
     reg         isolate_q;
     reg         abort_wait;
     reg [255:0] parked;
+    reg         parked_any;
     reg [31:0]  entry_valid;
     reg [1:0]   lane_pointer;
     reg [11:0]  fifo_write_ptr;
@@ -291,7 +292,6 @@ module ite_completion (
     // request waits, so that every request register freed by a grant onto a pending ITT
     // is left for the retry that the granted request may wait for
     wire parked_free = retry_free & ~request_wait;
-    wire parked_any  = |parked;
 
     // Halts, the lowest lane first
     wire [3:0] halt_onehot;
@@ -512,8 +512,21 @@ module ite_completion (
         end
     end
 
-    wire       wanted_owed   = owed[wanted_itt];
-    wire       wanted_parked = parked[wanted_itt];
+    // Each lane's ITT is looked up in the masks beside the lane pick, so that the
+    // 256-way selects start at registers
+    reg [3:0] lane_owed;
+    reg [3:0] lane_parked;
+    integer   lo;
+
+    always @* begin
+        for (lo = 0; lo < 4; lo = lo + 1) begin
+            lane_owed[lo]   = owed[lane_itt[lo*8 +: 8]];
+            lane_parked[lo] = parked[lane_itt[lo*8 +: 8]];
+        end
+    end
+
+    wire       wanted_owed   = |(lane_owed & wanted_onehot);
+    wire       wanted_parked = |(lane_parked & wanted_onehot);
     wire [2:0] wanted_kind   = wanted_owed ? KIND_GOOD : KIND_RETRY;
     wire       wanted_load   = wanted_any & (wanted_owed | (wanted_parked & retry_free));
 
@@ -598,7 +611,8 @@ module ite_completion (
 
     wire [2:0] kind            = p3_item[29:27];
     wire [7:0] itt             = p3_item[26:19];
-    wire [7:0] status          = (kind == KIND_ERROR) ? error_status : p3_item[18:11];
+    wire [7:0] item_status     = p3_item[18:11];
+    wire [7:0] status          = (kind == KIND_ERROR) ? error_status : item_status;
     wire       quarantined     = p3_item[4];
     wire       response_failed = p3_item[0];
 
@@ -636,11 +650,13 @@ module ite_completion (
         completes = 1'b1;
         frees_ncq = 1'b0;
         case (kind)
+            // The codes are decided from the item's own status, so that the ATA status
+            // lookup reaches only the completion's status field
             KIND_SSP: begin
-                code = ((status == 8'd0) & ~response_failed) ? 4'd0 : 4'd1;
+                code = ((item_status == 8'd0) & ~response_failed) ? 4'd0 : 4'd1;
             end
             KIND_FAILURE: begin
-                code      = (status == 8'd5) ? 4'd3 : 4'd5;
+                code      = (item_status == 8'd5) ? 4'd3 : 4'd5;
                 frees_ncq = ~retry_taken;
             end
             KIND_GOOD: begin
@@ -817,13 +833,13 @@ module ite_completion (
     end
 
     localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 80 + 10 + 16 + 14 + 1 + 1 + 1
-                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1 + 1;
+                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1 + 1 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
                                   word_owed, word_abort, word_quar, word_release, word_parked, taken_valid, taken_itt,
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
-                                  release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
+                                  release_set, isolate_q, abort_wait, parked, parked_any, entry_valid, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
                                   rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q};
 
@@ -875,6 +891,7 @@ module ite_completion (
             isolate_q        <= 1'b0;
             abort_wait       <= 1'b0;
             parked           <= 256'd0;
+            parked_any       <= 1'b0;
             entry_valid      <= 32'd0;
             lane_pointer     <= 2'd0;
             fifo_write_ptr   <= 12'd0;
@@ -892,7 +909,7 @@ module ite_completion (
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, word_parked, taken_valid, taken_itt,
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
-             release_set, isolate_q, abort_wait, parked, entry_valid, lane_pointer,
+             release_set, isolate_q, abort_wait, parked, parked_any, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
              rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
         end else begin
@@ -937,6 +954,9 @@ module ite_completion (
                 cand_wanted <= wanted_load;
             end
             parked <= (parked | park_set) & ~owed_clear;
+
+            // Registered from the mask's next value, so it equals |parked in every cycle
+            parked_any <= |((parked | park_set) & ~owed_clear);
 
             // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
             release_set     <= release_set_next;
@@ -1015,6 +1035,7 @@ module ite_completion (
             // A retry waiting at its ITT keeps the ITT pending, and a waiting lane's owed
             // ITT is not quarantined
             assert ((parked & ~pending_mask) == 256'd0);
+            assert (parked_any == |parked);
             assert (!(wanted_any && wanted_owed && quarantine_mask[wanted_itt]));
             assert (!(retry_push && retry_busy));
             // The late view of the retry register never misses it

@@ -121,23 +121,37 @@ module ite_error_status (
     // Lookup
     // -----------------------------------------------------------------------
 
-    // The newest entry of the target is taken
-    reg [ENTRIES-1:0] above;
-    reg [6:0]         found;
-    integer           k;
+    // The newest entry of the target is taken, by a tree of 32 leaves in which the
+    // upper half wins wherever it matches. A priority chain over the 28 entries put
+    // about 20 gates between the context register and the completion FIFO (run r51's
+    // placed top, -5.0 ns at the slow corner).
+    localparam LEAVES = 32;
 
-    always @* begin
-        above[ENTRIES-1] = 1'b0;
-        for (k = ENTRIES - 2; k >= 0; k = k - 1) begin
-            above[k] = above[k+1] | match[k+1];
-        end
-        found = 7'd0;
-        for (k = 0; k < ENTRIES; k = k + 1) begin
-            found = found | (bank[k*WIDTH +: 7] & {7{match[k] & ~above[k]}});
-        end
-    end
+    wire [2*LEAVES-1:0]   node_any;
+    wire [2*LEAVES*7-1:0] node_status;
 
-    assign lookup_status = {found, |match};
+    genvar n;
+    generate
+        for (n = 0; n < LEAVES; n = n + 1) begin : g_leaf
+            if (n < ENTRIES) begin : g_entry_leaf
+                assign node_any[LEAVES+n]             = match[n];
+                assign node_status[(LEAVES+n)*7 +: 7] = bank[n*WIDTH +: 7] & {7{match[n]}};
+            end else begin : g_empty_leaf
+                assign node_any[LEAVES+n]             = 1'b0;
+                assign node_status[(LEAVES+n)*7 +: 7] = 7'd0;
+            end
+        end
+
+        for (n = 1; n < LEAVES; n = n + 1) begin : g_node
+            assign node_any[n]           = node_any[2*n] | node_any[2*n+1];
+            assign node_status[n*7 +: 7] = node_any[2*n+1] ? node_status[(2*n+1)*7 +: 7] : node_status[(2*n)*7 +: 7];
+        end
+    endgenerate
+
+    assign node_any[0]      = 1'b0;
+    assign node_status[6:0] = 7'd0;
+
+    assign lookup_status = {node_status[7 +: 7], node_any[1]};
 
     // -----------------------------------------------------------------------
     // Registers
