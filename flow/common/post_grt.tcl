@@ -121,12 +121,6 @@ if {[llength $chained] > 0 && [info exists ::env(ITE_KEEP_REBUFFER_CHAINS)]} {
     puts "post_grt.tcl: chains kept, as the level sets ITE_KEEP_REBUFFER_CHAINS"
 } elseif {[llength $chained] > 0} {
     remove_buffers {*}$chained
-
-    # The removal joins each chain's nets, and the estimate below found a
-    # joined net with a route to only one of its two pins (RSZ-0074, run
-    # r51's slice), so the changed nets are routed before repair reads them
-    global_route -end_incremental
-    global_route -start_incremental
 }
 
 # The incremental route after timing repair reroutes every net whose cells

@@ -136,6 +136,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/post_grt.tcl
 
+# The removal of rebuffer chains in post_grt.tcl stopped the slice's global
+# route: after the removal joined a chain's nets, repair met the joined net
+# u_tx/net30577 with a route to one of its two pins (RSZ-0074, run r51, also
+# with the incremental route closed and opened again after the removal).
+# The slice now keeps its chains, as the top does (20 cells in chains of
+# three or more on run r51's global route).
+export ITE_KEEP_REBUFFER_CHAINS = 1
+
 # ---------------------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------------------
