@@ -955,8 +955,9 @@ module ite_completion (
             end
             parked <= (parked | park_set) & ~owed_clear;
 
-            // Registered from the mask's next value, so it equals |parked in every cycle
-            parked_any <= |((parked | park_set) & ~owed_clear);
+            // Registered from the mask's next value, so it equals |parked in every cycle.
+            // The park is one-hot, so it is ORed in after the 256-input reduction.
+            parked_any <= (|(parked & ~owed_clear)) | (park_now & ~(taken_valid & (taken_itt == itt)));
 
             // A RELEASE frees the tags quarantined before it, and STATUS shows it at once
             release_set     <= release_set_next;
