@@ -205,8 +205,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          waiting request that it cannot carry. *Heideite-ITE ports, formats and
          registers*, section 4.3, states the order
    W-17  fixed: the arbiter's preference for a phy whose last grant was for the      port_bounds, check
-         same target holds only while a connection of ours is open, being            wide_phys
-         opened or granted on that phy and no inbound one is; otherwise an idle
+         same target holds only while a connection of ours is open, being            wide_phys and
+         opened or granted on that phy and no inbound one is; otherwise an idle      check wide_join
          phy of the wide port goes first (ports document, section 5.4)
    W-18  the record hold to the slices is one signal, so one slice's full record     bench probe
          queue holds back the records of all four slices; the interface's record

@@ -628,12 +628,15 @@ results are recorded with the runs and in the README, not here.
    port_bounds    checks that each start from an idle engine and print a ``CHECK`` line: the
                   OPENs of ITTs freed by SDBs of all four slices in one cycle, the i-th by
                   cycle 31 + i; a target on phys 0 and 1 served on phy 1 while phy 0 holds an
-                  inbound connection, and commands on every phy with masks of 0FFh; the ATA
-                  status of each drive's ERR record in its own code 2 completions; ring frames
-                  with ack set passed unchanged at the top's node and the slices' nodes; ring
-                  beats discarded for 8 ring cycles after ``ring_rst_n``; POWER[0] and
-                  POWER[1] in one write during traffic of slices 2 and 3; ``rst_n`` asserted
-                  between clock edges while the target tables are written
+                  inbound connection, and commands on every phy with masks of 0FFh; a command
+                  to a target on phys 2 and 3 taken while a connection of ours to it waits for
+                  an ACK and requests of slice 2 wait for credits, sent in that connection,
+                  once on each phy; the ATA status of each drive's ERR record in its own code 2
+                  completions; ring frames with ack set passed unchanged at the top's node and
+                  the slices' nodes; ring beats discarded for 8 ring cycles after
+                  ``ring_rst_n``; POWER[0] and POWER[1] in one write during traffic of slices 2
+                  and 3; ``rst_n`` asserted between clock edges while the target tables are
+                  written
    port_rules     checks that each start from an idle engine after a core reset and print a
                   ``CHECK`` line: POWER[1] set and cleared twice, then 30 I/O on phy 4; BUSY
                   answers while a drive holds its BSY clear and while all 64 ITTs of slice 0

@@ -514,6 +514,101 @@
     endtask
 
     // =======================================================================
+    // wide_join: a request joins the connection to its target
+    // =======================================================================
+
+    // Ten commands to the SSP target on phy 4 take every OPEN-slot credit of slice
+    // 2 while their ACKs are held back, and five more wait in the arbiter, so that
+    // A and B take a request register above the lowest ones. The target on phys 2
+    // and 3 has its responses held. Its command A keeps its connection open while
+    // its ACK is held back, and command B's descriptor is taken only once A's frame
+    // has been sent. B's grant therefore finds a connection of ours to its target on
+    // A's phy, the first class of section 5.4, and the other phy idle. The slice
+    // alternates between its phys, so A is sent on phy 2 in one trial and on phy 3
+    // in the other.
+    localparam int JOIN_TARGET    = 17;
+    localparam int JOIN_TRIALS    = 2;
+    localparam int JOIN_CREDITS   = 10;
+    localparam int JOIN_WAITING   = 5;
+    localparam int JOIN_ACK_DELAY = 300;
+
+    task automatic check_wide_join();
+        int     ack_delay_kept;
+        string  rule;
+        string  figures;
+        rule = "5.4, a request to a target with a connection of ours on a phy of its port is granted that phy";
+        if (check_skipped("wide_join", rule))
+            return;
+        bound_begin();
+        define_narrow_targets();
+        define_target(JOIN_TARGET, 0, 8'h0C, 1);
+        target_hold[JOIN_TARGET] = 1;
+        ack_delay_kept = ack_delay;
+        figures = "A and B sent on phys";
+        /*verilator unroll_disable*/
+        for (int trial = 0; trial < JOIN_TRIALS && !check_state_lost; trial++) begin
+            int     blocking_ids[$];
+            int     waiting_ids[$];
+            int     ids[$];
+            int     phy_a;
+            int     opens_before;
+            longint start;
+
+            // slice 2 out of credits, with requests waiting
+            ack_delay = JOIN_ACK_DELAY;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < JOIN_CREDITS; i++)
+                blocking_ids.push_back(issue(4));
+            start = cycle;
+            while (blocking_ids.size() > 0 && io_frames[blocking_ids[$]] == 0 && cycle - start <= 600)
+                wait_cycles(2);
+            /*verilator unroll_disable*/
+            for (int i = 0; i < JOIN_WAITING; i++)
+                waiting_ids.push_back(issue(4));
+
+            // command A, its connection held open by the missing ACK
+            ids.push_back(issue(JOIN_TARGET));
+            start = cycle;
+            while (io_frames[ids[0]] == 0 && cycle - start <= 300)
+                wait_cycles(1);
+            phy_a        = io_last_phy[ids[0]];
+            opens_before = opens_to[JOIN_TARGET];
+
+            // command B while A's connection is open
+            ids.push_back(issue(JOIN_TARGET));
+            start = cycle;
+            while (io_frames[ids[1]] == 0 && cycle - start <= 300)
+                wait_cycles(1);
+            ack_delay = ack_delay_kept;
+            figures = $sformatf("%s %0d %0d", figures, phy_a, io_last_phy[ids[1]]);
+            if (io_frames[ids[0]] == 0 || io_frames[ids[1]] == 0)
+                fail("commands A and B not both sent");
+            else if (io_last_phy[ids[1]] != phy_a)
+                fail($sformatf("command B sent on phy %0d while a connection of ours to its target was open on phy %0d",
+                               io_last_phy[ids[1]], phy_a));
+            else if (opens_to[JOIN_TARGET] != opens_before)
+                fail($sformatf("%0d OPENs to the target while its connection on phy %0d was open",
+                               opens_to[JOIN_TARGET] - opens_before, phy_a));
+            if (phy_a >= 0 && conn_state[phy_a] != CONN_OPEN)
+                fail($sformatf("connection on phy %0d closed before its ACK", phy_a));
+            foreach (waiting_ids[i])
+                if (io_frames[waiting_ids[i]] > 0)
+                    fail("a request of slice 2 sent before B, so the request registers were not held");
+
+            // a response reaches the ports only after the ACK of its command
+            start = cycle;
+            while ((conn_unanswered[2] > 0 || conn_unanswered[3] > 0) && cycle - start <= 2 * JOIN_ACK_DELAY)
+                wait_cycles(2);
+            release_held(JOIN_TARGET);
+            ids = {ids, blocking_ids, waiting_ids};
+            wait_completed(ids, 3000, "I/Os of the wide_join trial");
+        end
+        target_hold[JOIN_TARGET] = 0;
+        ack_delay = ack_delay_kept;
+        bound_end("wide_join", rule, figures);
+    endtask
+
+    // =======================================================================
     // err_status: ATA status of each drive's own ERR record
     // =======================================================================
 
@@ -776,6 +871,7 @@
         check_ring_reset();
         check_freed_opens();
         check_wide_phys();
+        check_wide_join();
         check_err_status();
         check_isolate_reset();
         check_table_reset();
