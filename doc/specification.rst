@@ -635,7 +635,9 @@ results are recorded with the runs and in the README, not here.
                   POWER[1] in one write during traffic of slices 2 and 3; ``rst_n`` asserted
                   between clock edges while the target tables are written
    port_rules     checks that each start from an idle engine after a core reset and print a
-                  ``CHECK`` line: POWER[1] set and cleared twice, then 30 I/O on phy 4; BUSY
+                  ``CHECK`` line: the slices' clk chains, filled with ones and unloaded right
+                  after ``rst_n`` alone in test mode, holding the same bits in all four
+                  slices; POWER[1] set and cleared twice, then 30 I/O on phy 4; BUSY
                   answers while a drive holds its BSY clear and while all 64 ITTs of slice 0
                   are in use; an SDB at phy 7 43 cycles ahead of an ERR D2H at phy 1 with the
                   records held back; the wait of each command on a busy phy, from acceptance

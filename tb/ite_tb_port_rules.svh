@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// ite_tb_port_rules.svh : directed checks of completion and wait rules
+// ite_tb_port_rules.svh : directed checks of completion, wait and reset rules
 // ---------------------------------------------------------------------------
 
     // =======================================================================
@@ -30,7 +30,7 @@
         return check_verdict != "" || bench_fault != "";
     endfunction
 
-    task automatic check_end();
+    task automatic check_report();
         check_running = 0;
         check_count++;
         if (!check_failed()) begin
@@ -41,6 +41,10 @@
             $display("CHECK %s cycles=%0d FAIL: %s", check_label, cycle - check_start,
                      (check_verdict != "") ? check_verdict : bench_fault);
         end
+    endtask
+
+    task automatic check_end();
+        check_report();
         restart_engine();
     endtask
 
@@ -180,6 +184,97 @@
         sdb_fis(frame.words, frame.status, frame.error, frame.sactive);
         return frame;
     endfunction
+
+    // =======================================================================
+    // Slice clk chains after rst_n alone in test mode
+    // =======================================================================
+
+    // The four slices are one design, and in test mode rst_n reaches their flops
+    // directly, so rst_n alone leaves their clk chains holding the same bits. The chains
+    // are filled with ones first, so a register that rst_n misses in one slice unloads a
+    // one there. The pulse falls between two clk edges, since a missed register would
+    // otherwise shift in its neighbour's reset value. The check runs before the setup,
+    // because the shift also scrambles the ring domain and may write the target tables,
+    // and it ends with both resets as at power-up.
+    task automatic check_clk_chain_reset();
+        localparam int MOST   = 8192;
+        localparam int MARKER = 64;
+        logic [MARKER-1:0] marker;
+        logic [MARKER-1:0] window[4];
+        logic [MOST-1:0]   unload[4];
+        int                length[4];
+        int                found;
+
+        // scan shift at 25 MHz, the ring clock slow
+        @(negedge clk);
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        clk_half  = 20.0;
+        ring_half = 200.0;
+
+        // A marker and then ones go in, and a chain's length is found when the marker
+        // comes out. A few more ones then fill the chain.
+        marker = {1'b1, 31'($urandom), 32'($urandom)};
+        found  = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+            length[k] = -1;
+            window[k] = '0;
+        end
+        /*verilator unroll_disable*/
+        for (int t = 0; t < MOST + MARKER && found < 4; t++) begin
+            @(negedge clk);
+            /*verilator unroll_disable*/
+            for (int k = 0; k < 4; k++) begin
+                window[k] = {window[k][MARKER-2:0], scan_out[2 + 2 * k]};
+                if (length[k] < 0 && t >= MARKER - 1 && window[k] == marker) begin
+                    length[k] = t - (MARKER - 1);
+                    found++;
+                end
+                scan_in[2 + 2 * k] = (t < MARKER) ? marker[MARKER - 1 - t] : 1'b1;
+            end
+        end
+        if (found < 4 || length[1] != length[0] || length[2] != length[0] || length[3] != length[0])
+            check_fails($sformatf("slice clk chain lengths %0d, %0d, %0d and %0d", length[0], length[1],
+                                  length[2], length[3]));
+        wait_cycles(8);
+
+        // rst_n alone, then the unload
+        if (check_verdict == "") begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            #(clk_half / 2.0);
+            rst_n = 1'b1;
+            /*verilator unroll_disable*/
+            for (int t = 0; t < length[0]; t++) begin
+                /*verilator unroll_disable*/
+                for (int k = 0; k < 4; k++)
+                    unload[k][t] = scan_out[2 + 2 * k];
+                @(negedge clk);
+            end
+            /*verilator unroll_disable*/
+            for (int t = 0; t < length[0]; t++)
+                if (unload[1][t] !== unload[0][t] || unload[2][t] !== unload[0][t] || unload[3][t] !== unload[0][t]) begin
+                    check_fails($sformatf("slice clk chains right after rst_n: bit %0d from the output reads %b, %b, %b and %b in slices 0 to 3",
+                                          t, unload[0][t], unload[1][t], unload[2][t], unload[3][t]));
+                    break;
+                end
+        end
+
+        // both resets end the test mode
+        @(negedge clk);
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        wait_cycles(2);
+        test_mode          = 1'b0;
+        scan_en            = 1'b0;
+        scan_in            = 10'h0;
+        clk_half           = period_ns / 2.0;
+        ring_half          = 10.0;
+        cpl_previous_stall = 0;
+        tx_previous_stall  = 8'h00;
+        apply_power_on_reset();
+    endtask
 
     // =======================================================================
     // POWER[1] alone, twice, then traffic on phy 4
@@ -584,6 +679,11 @@
     task automatic test_port_rules();
         watchdog_limit = 60000;
         response_delay = 12;
+
+        check_begin("clk_chain_reset");
+        check_clk_chain_reset();
+        check_report();
+
         basic_setup(1);
         define_target(POWER_TARGET, 0, 8'h10, 1);
         define_target(WIDE_SSP_TARGET, 0, 8'h03, 1);
