@@ -619,8 +619,11 @@ results are recorded with the runs and in the README, not here.
    errors         OPEN rejects and time-outs, NAK, CRC errors, NCQ error and halt, sense data
                   held and released, dropped records; a reject in the last OPEN slot of a
                   full slice; an NCQ error on the upper slice tags of slice 3; every OPEN
-                  slot of slice 2 rejected, with the OPEN count checked; last, 120-byte sense
-                  data on both phys of slice 0 at a dword a cycle during SENSE_ADDR fetches
+                  slot of slice 2 rejected, with the OPEN count checked; while records are
+                  held, an SDB behind a held RESPONSE on phy 4 and an SDB on phy 3 that frees
+                  its command ahead of a later ERR SDB of its drive on phy 2; last, 120-byte
+                  sense data on both phys of slice 0 at a dword a cycle during SENSE_ADDR
+                  fetches
    scan_mbist     scan shift of a random pattern through every chain, the ring chains of
                   all four slices unloaded alike after both resets, the slices' clk chains
                   unloaded 64 idle cycles after both resets and compared in pairs (slice 0

@@ -1890,6 +1890,112 @@
         cpl_ready_percent = 100;
         wait_all_done(20000);
 
+        // Status FIS records pass the record hold and take effect in the order of their
+        // frames at the ports (Heideite-ITE ports, formats and registers, section 7.2).
+        // The host takes no completion, so answers on phys 0 and 1 fill the top's queue
+        // of slice 0 until the top holds records back and both phys stay not ready. An
+        // SDB on phy 4 then arrives behind a held RESPONSE of that phy, and an SDB on
+        // phy 3 frees its command 40 cycles ahead of an ERR SDB of the same drive on
+        // phy 2. That command completes good, the other one with code 2, and every I/O
+        // gets its completion (section 5.3).
+        begin
+            int          stp_ids[$];
+            int          held_ids[$];
+            int          good_tag;
+            int          quiet;
+            longint      start;
+            InboundFrame frame;
+            define_target(22, 1, 8'h0C, 4);
+            define_target(23, 0, 8'h10, 1);
+            define_target(24, 1, 8'h10, 4);
+            target_hold[22] = 1;
+            target_hold[23] = 1;
+            target_hold[24] = 1;
+            stp_ids.push_back(issue(22));
+            stp_ids.push_back(issue(22));
+            held_ids.push_back(issue(23));
+            held_ids.push_back(issue(24));
+            foreach (stp_ids[i])
+                while (!io_outstanding[stp_ids[i]])
+                    wait_cycles(8);
+            foreach (held_ids[i])
+                while (!io_outstanding[held_ids[i]])
+                    wait_cycles(8);
+            wait_cycles(40);
+            drop_held(22);
+            good_tag = -1;
+            /*verilator unroll_disable*/
+            for (int tag = 0; tag < 4; tag++)
+                if (target_ncq_io[22][tag] == stp_ids[0])
+                    good_tag = tag;
+            if (good_tag < 0)
+                fail("no NCQ tag held by the first command of target 22");
+
+            cpl_ready_percent = 0;
+            list = '{0, 1};
+            run_traffic(list, 40, 48);
+            start = cycle;
+            quiet = 0;
+            while (quiet < 32) begin
+                if (cycle - start > 2000)
+                    fail("answers on phys 0 and 1 not held back while the host takes no completion");
+                quiet = (phy_rx_ready[1:0] == 2'b00) ? quiet + 1 : 0;
+                wait_cycles(1);
+            end
+
+            // RESPONSE held at phy 4, then an SDB behind it
+            start = cycle;
+            release_held(23);
+            while (!io_answered[held_ids[0]]) begin
+                if (cycle - start > 400)
+                    fail("held RESPONSE not delivered on phy 4");
+                wait_cycles(1);
+            end
+            wait_cycles(20);
+            release_held(24);
+            while (!io_answered[held_ids[1]]) begin
+                if (cycle - start > 800)
+                    fail("SDB not delivered on phy 4");
+                wait_cycles(1);
+            end
+
+            // SDB on phy 3, then the drive's ERR on phy 2
+            frame         = make_frame(22, KIND_SDB, 3);
+            frame.sactive = 32'h1 << good_tag;
+            frame.due     = cycle;
+            pending_frames.push_back(frame);
+            while (!io_answered[stp_ids[0]]) begin
+                if (cycle - start > 1200)
+                    fail("SDB not delivered on phy 3");
+                wait_cycles(1);
+            end
+            wait_cycles(40);
+            io_ncq_error[stp_ids[1]]  = 1;
+            io_ncq_status[stp_ids[1]] = ATA_STATUS_ERROR;
+            frame           = make_frame(22, KIND_SDB, 2);
+            frame.status    = ATA_STATUS_ERROR;
+            frame.error     = ATA_ERROR_ABORT;
+            frame.sactive   = 32'h0;
+            frame.due       = cycle;
+            frame.delivered = -1;
+            pending_frames.push_back(frame);
+            while (frame.delivered < 0) begin
+                if (cycle - start > 1600)
+                    fail("ERR SDB not delivered on phy 2");
+                wait_cycles(1);
+            end
+            wait_cycles(100);
+            cpl_ready_percent = 100;
+            wait_all_done(20000);
+            target_hold[22]    = 0;
+            target_hold[23]    = 0;
+            target_hold[24]    = 0;
+            targets[22].halted = 1;
+            target_ncq_out[22] = 0;
+            target_busy[22]    = 0;
+            ring_write(0, TOP_RELEASE, 32'h0);
+        end
+
         // counters
         /*verilator unroll_disable*/
         for (int s = 0; s < 4; s++)
