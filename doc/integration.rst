@@ -723,25 +723,26 @@ clock domain of each level, and pass the units in placement order. Scan runs wit
 .. table:: Table 6-1. Scan chains of ite_top
 
    ==========  =================  ============  ==============================  ===================
-   Chain       Ports              Clock         Registers                       Length, run r37
+   Chain       Ports              Clock         Registers                       Length
    ==========  =================  ============  ==============================  ===================
-   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   9,772
+   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   10,530
                                                 clk side, power control, MBIST
                                                 controller, core
-   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   432
+   1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   436
                                                 power control's ring side
-   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,776 each
+   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,817 each
                                                 top's chain-end register
    3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  428 each
                                                 a clamp for slices 2 and 3
    ==========  =================  ============  ==============================  ===================
 
-The scan check of run r37 shifted a random pattern through all ten chains of the routed
-netlists of both levels, and every chain had the length of Table 6-1, which is the RTL's
-(32 of 32 checks passed). The testbench's scan_mbist run read the same lengths in that
-run's bench check. The slices' clk chains are equal in length, as are their ring chains.
-Stage 2 of the reset synchronizers and the SRAM arrays are outside the chains, so a pattern
-generator must treat the former as non-scan cells, and MBIST covers the latter.
+The lengths are those of the RTL, as the testbench's scan_mbist run reads them by shifting
+a pattern through each chain. The scan check of run r37 shifted a random pattern through all
+ten chains of that run's routed netlists, whose lengths were then 9,772, 432, 6,776 and 428;
+no routed netlist of the current RTL has been checked. The slices' clk chains are equal in
+length, as are their ring chains. Stage 2 of the reset synchronizers and the SRAM arrays
+are outside the chains, so a pattern generator must treat the former as non-scan cells, and
+MBIST covers the latter.
 
 Scan shift met timing at both levels in run r37's sign-off. The slice read +10.915 ns of
 setup at the slow corner and +0.061 ns of hold at the fast corner. The top read +13.595 ns
