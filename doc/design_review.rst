@@ -358,6 +358,16 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts: a probe that started it 6 clk cycles later failed at the current
          chain lengths (5 cycles later on the RTL before the mends), so the run
          passes at its fixed start but does not show that any start passes
+   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53 (OpenSTA
+         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     after the tree)
+         the RTL before them (run r50), whose ECO stage then closed the routed top.
+         The ATA status lookup, the completion codes, the waiting lanes' look-ups
+         and the parked-retry flag were restructured with no cycle moved, which
+         brought the top to -2.58 ns at the same stage (run r53); the remaining
+         groups are the ITT pending bits behind the retry park, the arbiter's
+         inbound inputs, the host FIFO behind the status lookup and the skid
+         register behind the pending-free room check. The current RTL has not been
+         routed at the top
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -167,4 +167,9 @@ review or failing test that called for it.
    1ab2590   the completion unit takes an item while the pending-free        port defects:
              table's exact count leaves room; its owed-tag search skips the  freed_opens (W-37)
              group of a tag just taken (bdf0cfd: cheaper skip and look-up)
+   aefce12   ATA status lookup as a tree; completion codes from the item's   top setup after the
+             status; waiting lanes' ITTs looked up beside the lane pick;     tree, -5.28 ns (run
+             parked-retry flag registered; no cycle moves                    r51)
+   8664016   parked-retry flag takes the park after its 256-input OR         run r52's placed top,
+                                                                             -5.19 ns
    ========  ==============================================================  ======================
