@@ -34,8 +34,8 @@ parasitics): the ITT pending bits behind the retry park and the pending clear (-
 the host completion FIFO behind the ATA status lookup (-2.20 ns, 154 endpoints), the host
 skid register behind the pending-free room check (-1.92 ns), and the owed-tag search
 (-1.42 ns). On run r50 the worst group after the tree was -2.24 ns, and its ECO stage
-closed the routed top at +0.196 ns; whether the current RTL closes the same way is open
-until a whole run routes it.
+closed the routed top at +0.196 ns; at global route run r53 matched run r50 (section 3),
+but whether the current RTL closes the same way is open until a whole run routes it.
 
 2. What was changed between the trials
 ======================================
@@ -56,9 +56,11 @@ Each change keeps the cycle behaviour: the top bench passes all its runs on each
 with the same OPEN cycles in freed_opens (26 to 42), and an assertion holds the register
 equal to the OR of the mask in every run.
 
-3. What was not done
-====================
+3. Global route of run r53
+==========================
 
-Neither trial was routed or judged by sign-off; the trials used the tree-stage views of a
-slice whose routing had not ended. Run r53's flow went on into global routing and was
-stopped when the session ended.
+Run r53's flow went on through global routing with its repair (46 minutes): the flow's
+report there read setup -2.119 ns and hold -0.037 ns, against -2.160 ns and -0.067 ns on
+run r50's top at the same stage, whose ECO stage then closed it. Its detailed routing was
+stopped unfinished. Neither trial was judged by sign-off, and both used the tree-stage
+views of run r51's slice, taken before that slice was routed.
