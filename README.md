@@ -23,38 +23,44 @@ summary; 32 files with a manifest of sizes and sha256 sums) are not committed. `
 signoff` builds a run, and `make handoff HANDOFF_RUN=NAME` collects them from that run's
 build into `build/handoff`.
 
-**The RTL at this commit has not been laid out.** After run r50 it took the mends of
-sixteen defects found at the ports of both levels: ERR lanes fail STP commands in every
-state of their OPEN slot, a slice opens and streams its requests oldest first, the BSY
-hold counts from the FIS's last dword at the port, `req_abort` clears the record queues
+**Neither level of the RTL at this commit is signed off.** After run r50 the RTL took the
+mends of sixteen defects found at the ports of both levels: ERR lanes fail STP commands in
+every state of their OPEN slot, a slice opens and streams its requests oldest first, the
+BSY hold counts from the FIS's last dword at the port, `req_abort` clears the record queues
 and closes an OPEN under way, ring nodes perform only frames with ack clear, the slice
 refuses a command write that its crossing cannot take, the top discards ring beats for 8
-cycles after `ring_rst_n`, POWER[1] alone isolates slices 2 and 3 and their reset waits
-for the clamps, wide ports use their idle phy, retries wait at their ITT, no halt is lost,
+cycles after `ring_rst_n`, POWER[1] alone isolates slices 2 and 3 and their reset waits for
+the clamps, wide ports use their idle phy, retries wait at their ITT, no halt is lost,
 status records keep their port order through the record hold, each code 2 completion
 carries its own ATA status, freed ITTs are reused without waiting for the completion's
 context read, and the target tables' port registers have no asynchronous clear. The
 documents state the rules as they now are, and the testbench runs port_rules and
 port_bounds and the slice testbench `ite_slice_tb` check each at the ports (specification,
-Table 10-1). Every layout figure below is of earlier RTL, and sign-off of the current RTL
-at both levels is open until a whole run has built it (`signoff/pending`).
+Table 10-1). Every testbench run of both levels passes on this RTL, and so do coverage and
+the mutant checks (below).
+
+The mends lengthened paths at both levels. Run r51, a whole `make signoff` of commit
+ec01100, routed the slice: SLICE_RESULT. Its top read -5.28 ns of setup after the tree
+(run r50: -2.24 ns) and was stopped there. The top's RTL was then restructured with no
+cycle moved (the ATA status lookup, the completion codes, the waiting lanes' look-ups and
+the parked-retry flag; design review, W-40), and the top-only trial r53 on run r51's slice
+views read -2.58 ns after the tree and -2.119 ns at global route, where run r50's top read
+-2.160 ns before its ECO stage closed it at +0.196 ns. Run r53 was not routed further, so
+the top of the current RTL has no layout and no sign-off (`runs/r51_whole_run.rst`,
+`runs/r52_r53_top_trials.rst`, `signoff/pending`).
+
+`make signoff` now judges the top in one whole run of the sign-off command, so that one
+verdict covers every check of the top; no run of this commit has reached it.
 
 Run r50, a whole `make signoff` from a clean clone of commit b638c79, is the latest
-layout (`runs/r50_whole_run.rst`). Its slice passed sign-off (SIGNOFF PASS: setup +0.080
-ns, hold +0.061 ns), and every sign-off part of its top passed after three ECO rounds
-(setup +0.196 ns, hold +0.023 ns, clocks, electrical, power 334.46 mW, IR drop, DRC, LVS,
-routing, antenna, grid, function and logic checks). The top is judged in five parts, so
-no single SIGNOFF PASS line covers it. Its flat timing passed in every mode (scan_shift
-hold +0.015 ns at the fast corner, where the slices' crossings now keep 0.30 ns of hold
-uncertainty, W-29). The slice's utilization of 54.92% is over its band of 52 to 54%.
-Earlier runs and their figures are in `runs/README.rst`.
-
-On the current RTL, 11 of the top testbench's 12 runs pass at both levels, and so do the
-slice testbenches' runs but one. Two checks still fail and stand in `signoff/pending`: the
-reuse of ITTs freed by SDBs of four slices in one cycle is late on the second phys of slices
-2 and 3 (port_bounds, OPENs at cycles 46 and 48 against 42 and 43), and a record held at
-`req_abort` leaves after the abort in the slice testbench's run abort_record. Coverage and
-mutants therefore have no verdict on the current RTL (CI runs them on every landing).
+layout of both levels and of the RTL before the mends (`runs/r50_whole_run.rst`). Its
+slice passed sign-off (SIGNOFF PASS: setup +0.080 ns, hold +0.061 ns), and every sign-off
+part of its top passed after three ECO rounds (setup +0.196 ns, hold +0.023 ns, clocks,
+electrical, power 334.46 mW, IR drop, DRC, LVS, routing, antenna, grid, function and logic
+checks), judged in five parts, so no single SIGNOFF PASS line covers it. Its flat timing
+passed in every mode (scan_shift hold +0.015 ns at the fast corner, W-29). The slice's
+utilization of 54.92% is over its band of 52 to 54%. Earlier runs and their figures are in
+`runs/README.rst`.
 
 Table 1 compares the hand-off sheet's targets with the figures measured so far, and names the
 run that made each figure (records in `runs/`).
