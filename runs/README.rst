@@ -74,9 +74,15 @@ record says otherwise. A dash means that the stage was not reached.
    r49   ite_top    ECO rounds on routed r47     +0.225    \-         +0.020     \-        \-     L, 5527.2 x 4047
    r50   ite_slice  routed, GDS, sign-off run    +0.080    0.000      +0.061     717       0      1344.3 x 1747.6
    r50   ite_top    ECO rounds, sign-off parts   +0.196    0.000      +0.023     \-        0      L, 5527.2 x 4047
+   r51   ite_slice  routed, GDS, sign-off run    -1.096    \-         +0.050     \-        0      1344.3 x 1747.6
+   r51   ite_top    clock tree                   -5.284    \-         \-         \-        \-     L, 5527.2 x 4047
+   r52   ite_top    clock tree (trial)           -5.190    \-         \-         \-        \-     L, 5527.2 x 4047
+   r53   ite_top    global route (trial)         -2.119    \-         -0.037     \-        \-     L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
-Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
+(its sign-off run is in its record); r51 and r52 (top) give the flow's figures after the
+tree, and r53 the flow's figures at global route. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in

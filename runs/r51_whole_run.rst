@@ -17,9 +17,13 @@ that it was stopped there and the top's RTL was restructured (runs r52 and r53).
 - The slice's global route stopped twice with RSZ-0074 and ran a third time with its
   rebuffer chains kept (section 2). The routed slice has no detailed-routing violation,
   and the flow's final report read setup -0.58 ns (TNS -17.87 ns), worst from the
-  connection manager's state register of phy 0 to the frame stage's data registers. The
-  ECO stage's setup passes brought it to -0.629 ns on sign-off's extraction (TNS -55.9
-  ns), with hold +0.061 ns. SLICE_SIGNOFF
+  connection manager's state register of phy 0 to the frame stage's data registers.
+  The ECO stage's own check, one corner a session on sign-off's extraction, read the
+  flow's slice at setup -1.096 ns in func and mbist at the slow corner (hold +0.050 ns
+  fast, 16 slew and 3 capacitance misses slow) and its own result at -1.793 ns, so it
+  rejected the result and the flow's slice (variant base) went to sign-off. Its
+  utilization is 56.90% (own check, band 52 to 54%: FAIL), against 54.92% on run r50.
+  SLICE_SIGNOFF
 - The top, re-placed on the slice's tree-stage views, read -5.28 ns after
   the tree's repair, against -2.24 ns on run r50's, and its repair at global route stalled
   near -5.6 ns, at the host completion FIFO behind the ATA status lookup, the owed-tag

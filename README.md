@@ -69,10 +69,10 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
-| testbench runs on the RTL | all pass | current RTL: 11 of 12 at both levels, port_bounds fails (sign-off bench check, CI at this commit); run r50's RTL: 10 of 10 | CI, r50 |
-| coverage | 90% of lines and branches | current RTL: no figure (a run fails); run r50's RTL: both levels pass, top 98.7% of lines, 97.9% of branches | CI, r50 |
-| mutants, slice | 85% of all, 70% of control | 28 of 30 (93.3%), control 20 of 20 | r37 |
-| mutants, top | 85% of all, 70% of control | passes at sign-off (r33 counts: 27 of 30, control 19 of 20) | r37 |
+| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every slice testbench run pass at both levels (sign-off's bench checks at commit f86bfae); run r50's RTL: 10 of 10 | f86bfae, r50 |
+| coverage | 90% of lines and branches | current RTL: top 98.75% of lines, 98.07% of branches; slice 97.8% and 97.2% by the top bench alone (sign-off's coverage checks at commit f86bfae) | f86bfae |
+| mutants, slice | 85% of all, 70% of control | current RTL: SLICE_MUTANTS | f86bfae |
+| mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (sign-off's mutant check at commit f86bfae) | f86bfae |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r37 |
 | scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0 | r37 |
@@ -80,10 +80,10 @@ run that made each figure (records in `runs/`).
 | gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r37, r39 |
 | slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
-| slice utilization | 53% | 54.92% on the routed slice (own check, band 52 to 54%: FAIL); outline 1344.3 x 1747.6 um from 53% | r50 |
-| slice setup and hold, 7.142 ns | slack at least 0 | setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r50 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | +0.196 ns after three ECO rounds (sign-off's slack check passes); flat timing +0.057 ns | r50 |
-| top hold, fast corner | slack at least 0 | +0.023 ns (sign-off); flat timing +0.020 ns func, +0.015 ns scan_shift | r50 |
+| slice utilization | 53% | current RTL: 56.90% on run r51's routed slice (own check, band 52 to 54%: FAIL); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r51, r50 |
+| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup -1.096 ns, hold +0.050 ns on sign-off's extraction (run r51, FAIL); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r51, r50 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: not routed; -2.119 ns at global route (trial r53, run r50's RTL: -2.160 ns there); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r53, r50 |
+| top hold, fast corner | slack at least 0 | current RTL: not routed (-0.037 ns at global route, trial r53); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r53, r50 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (sign-off's IR check passes); slice 0.054% VDD, 0.061% VSS (r37) | r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
 | DRC and LVS | clean | slice and top DRC and LVS clean (sign-off), slices and SRAMs as black boxes at the top | r50 |
