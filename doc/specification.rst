@@ -670,12 +670,15 @@ results are recorded with the runs and in the README, not here.
                   connection, must come within 20 cycles of its first beat plus, for each
                   request ahead in the slice, 5 cycles, its time on the link, a 16-cycle idle
                   connection and 20 cycles
-   abort_record   slice testbench: ``req_abort`` for 2 to 30 cycles, the hold falling in the
-                  first or the last cycle of the abort, once after two status FISes, whose
-                  records pass ``req_rec_hold``, and once after two RESPONSE frames, whose
-                  records it holds back and which must still be held when the abort rises. No
-                  record may appear from the rise of ``req_abort`` to 60 cycles after it falls,
-                  and a status FIS after the abort gives its record
+   abort_record   slice testbench: first an SDB FIS whose record is taken from behind a
+                  RESPONSE record that ``req_rec_hold`` holds on the same phy must leave with
+                  every field of Table 7-3 of the interface, and the RESPONSE record must
+                  follow once the hold falls. Then ``req_abort`` for 2 to 30 cycles, the hold
+                  falling in the first or the last cycle of the abort, once after two status
+                  FISes, whose records pass ``req_rec_hold``, and once after two RESPONSE
+                  frames, whose records it holds back and which must still be held when the
+                  abort rises. No record may appear from the rise of ``req_abort`` to 60 cycles
+                  after it falls, and a status FIS after the abort gives its record
    abort_close    slice testbench: ``req_abort`` rising from 3 cycles before to 2 cycles after
                   the cycle in which the last dword of a held OPEN passes, with event 1 from 1
                   to 6 cycles after that cycle. An accepted connection must be closed while

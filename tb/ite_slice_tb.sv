@@ -1606,6 +1606,56 @@ module ite_slice_tb;
         queue_inbound_close(phy);
     endfunction
 
+    // A status FIS record taken from behind a held RESPONSE record of its phy keeps
+    // every field of Table 7-3 (ports document), and the RESPONSE record follows it
+    // once the hold falls
+    task automatic check_status_behind_response();
+        logic [31:0] words[$];
+        int          first;
+        bit          ok;
+        string       detail;
+
+        reset_slice();
+        tick();
+        req_rec_hold = 1'b1;
+        queue_response_connection(0, 8'h31, 8'h05);
+        for (int i = 0; i < 200 && inbound_busy(0); i++)
+            tick();
+        repeat (8) tick();
+
+        first = records.size();
+        sdb_fis(words, 8'h51, 8'hA6, 32'h0000_0100);
+        queue_inbound_open(0, 8'h54, 1'b1);
+        queue_inbound(0, TYPE_STP, words);
+        queue_inbound_close(0);
+        for (int i = 0; i < 200 && inbound_busy(0); i++)
+            tick();
+        repeat (20) tick();
+
+        ok     = 1;
+        detail = "";
+        if (records.size() != first + 1) begin
+            ok     = 0;
+            detail = $sformatf("%0d records under the hold, 1 expected", records.size() - first);
+        end else if (records[first].data[1:0] != 2'd1 || records[first].data[9:2] != 8'h54
+                     || records[first].data[17:10] != 8'h51 || records[first].data[25:18] != 8'hA6
+                     || records[first].data[31] != 1'b1 || records[first].data[63:32] != 32'h0000_0100) begin
+            ok     = 0;
+            detail = $sformatf("status record %h, expected target 54h, status 51h, error A6h, ERR, SActive 00000100h",
+                               records[first].data);
+        end
+
+        req_rec_hold = 1'b0;
+        repeat (20) tick();
+        if (ok && (records.size() != first + 2 || records[first+1].data[1:0] != 2'd0
+                   || records[first+1].data[9:2] != 8'h05)) begin
+            ok     = 0;
+            detail = $sformatf("%0d records in all after the hold fell, the RESPONSE of ITT 05h expected last",
+                               records.size() - first);
+        end
+        check("status record from behind a held RESPONSE record", ok, detail);
+    endtask
+
     // Status FIS records pass req_rec_hold (ports document, section 7.2), so
     // those of the first kind leave before the abort; RESPONSE records wait
     // under the hold, and the abort must drop them. In both kinds no record
@@ -1620,6 +1670,8 @@ module ite_slice_tb;
         string  detail;
         int     first_after;
         string  kind_name;
+
+        check_status_behind_response();
 
         for (int kind = 0; kind < 2; kind++)
         for (int length_pick = 2; length_pick <= 30; length_pick++) begin
