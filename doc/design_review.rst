@@ -368,6 +368,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          inbound inputs, the host FIFO behind the status lookup and the skid
          register behind the pending-free room check. The current RTL has not been
          routed at the top
+   W-41  the slice of the current RTL misses setup: run r51's routed slice read      run r51
+         -1.096 ns at the slow corner on sign-off's extraction (run r50's RTL:
+         +0.080 ns), worst from the connection manager's state register through the
+         frame stage's data select, behind the ERR lane's fail of slots in every
+         state and the oldest-first picks; its global route needed the rebuffer
+         chains kept (RSZ-0074 on their removal), its ECO stage made setup worse
+         (-1.793 ns) and was rejected, and its utilization rose to 56.90%
+   W-42  mutants that change nothing at the ports survive the mutant checks: at the  mutant checks of both
+         top, the forwarded rate bit of the attribute word (written back, never      levels
+         read by the engine), slice 3's two-level free-ITT summary in the cycle of
+         its own grant, an OPEN slot's reject count with a retry and a last beat in
+         one cycle, and a code 4 completion's spare pending-free entry; at the
+         slice, the sense SRAM's read enable during functional writes (seen only in
+         scan contents). Each was traced by reading and a probe. Three more slice
+         survivors, the tag-state SRAM's read turn held, the ERR lane's unsent test
+         of a slot's last beat and OPEN slot 5's retire state, have not been traced
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
