@@ -663,7 +663,8 @@ results are recorded with the runs and in the README, not here.
    bsy_clear      slice testbench: a further BSY clear from 8 cycles before to 1 cycle after
                   the cycle in which the last dword of command B's FIS passes, with
                   ``phy_tx_ready`` high and with the CRC dword held. Command C may be opened
-                  only after a BSY clear that came after that cycle
+                  only after a BSY clear that came after that cycle. The cases with
+                  ``phy_tx_ready`` high are repeated on local phy 1
    open_wait      slice testbench: a SATA drive with 4, 8 and 12 commands outstanding, and an
                   SSP target with 3 to 12 outstanding beside one I/O to a second SSP or SATA
                   target on the same phy. Each request's OPEN, or its frame in an open

@@ -1409,51 +1409,56 @@ module ite_slice_tb;
         longint last_pass;
         longint closed_at;
         int     lane_offset;
+        int     phy;
 
-        for (int family = 0; family < 2; family++) begin
-            for (int lead = -1; lead <= ((family == 0) ? 4 : 8); lead++) begin
-                mode = pick(family == 0, "phy_tx_ready high", "CRC dword held by phy_tx_ready");
+        // Family 2 repeats family 0 on local phy 1, whose BSY holds are table
+        // entries of their own
+        for (int family = 0; family < 3; family++) begin
+            for (int lead = -1; lead <= ((family == 1) ? 8 : 4); lead++) begin
+                phy  = (family == 2) ? 1 : 0;
+                mode = pick(family == 1, "CRC dword held by phy_tx_ready",
+                            pick(family == 2, "phy 1, phy_tx_ready high", "phy_tx_ready high"));
                 reset_slice();
 
                 // A delivered, B and C queued behind its hold
-                new_request(SLOT_A, TARGET, 1'b1, 0, 1'b0);
-                new_request(SLOT_B, TARGET, 1'b1, 1, 1'b0);
-                new_request(SLOT_C, TARGET, 1'b1, 2, 1'b0);
+                new_request(SLOT_A, TARGET, 1'b1, 0, 1'(phy));
+                new_request(SLOT_B, TARGET, 1'b1, 1, 1'(phy));
+                new_request(SLOT_C, TARGET, 1'b1, 2, 1'(phy));
                 request_queue = '{SLOT_A, SLOT_B, SLOT_C};
-                for (int i = 0; i < 300 && !(requests[SLOT_A].answered >= 0 && conn_state[0] == CONN_IDLE); i++)
+                for (int i = 0; i < 300 && !(requests[SLOT_A].answered >= 0 && conn_state[phy] == CONN_IDLE); i++)
                     tick();
                 if (requests[SLOT_A].answered < 0)
                     fail("item 10 setup: command A was not delivered");
 
                 // A's BSY clear opens B
                 if (family == 1) begin
-                    stall_kind[0]    = 2;
-                    stall_release[0] = WATCHDOG;
+                    stall_kind[phy]    = 2;
+                    stall_release[phy] = WATCHDOG;
                 end
                 void'(post_lane(cycle + 2, TARGET, 32'h0, FLAG_BSY));
-                for (int i = 0; i < 200 && (fis_offer_last[0] < 0 || fis_offer_last[0] <= requests[SLOT_A].frame_pass);
+                for (int i = 0; i < 200 && (fis_offer_last[phy] < 0 || fis_offer_last[phy] <= requests[SLOT_A].frame_pass);
                      i++)
                     tick();
-                if (fis_offer_last[0] <= requests[SLOT_A].frame_pass)
+                if (fis_offer_last[phy] <= requests[SLOT_A].frame_pass)
                     fail("item 10 setup: B's FIS was not sent after A's BSY clear");
 
                 // further BSY clear placed against the cycle in which B's last dword passes
-                if (family == 0) begin
-                    lane_cycle = fis_offer_last[0] + 5 - lead;
+                if (family != 1) begin
+                    lane_cycle = fis_offer_last[phy] + 5 - lead;
                     post_lane_at(lane_cycle, 1, TARGET, 32'h0, FLAG_BSY);
                 end
                 else begin
-                    while (eof_offer_last[0] <= fis_offer_last[0])
+                    while (eof_offer_last[phy] <= fis_offer_last[phy])
                         tick();
-                    lane_cycle       = eof_offer_last[0] + 3;
-                    stall_release[0] = lane_cycle + lead;
+                    lane_cycle         = eof_offer_last[phy] + 3;
+                    stall_release[phy] = lane_cycle + lead;
                     post_lane_at(lane_cycle, 1, TARGET, 32'h0, FLAG_BSY);
                 end
-                for (int i = 0; i < 200 && !(requests[SLOT_B].answered >= 0 && conn_state[0] == CONN_IDLE); i++)
+                for (int i = 0; i < 200 && !(requests[SLOT_B].answered >= 0 && conn_state[phy] == CONN_IDLE); i++)
                     tick();
-                stall_kind[0] = 0;
-                last_pass     = requests[SLOT_B].frame_pass;
-                closed_at     = conn_closed[0];
+                stall_kind[phy] = 0;
+                last_pass       = requests[SLOT_B].frame_pass;
+                closed_at       = conn_closed[phy];
                 if (last_pass < 0 || closed_at < last_pass)
                     fail("item 10 setup: B's connection did not close");
                 lane_offset = int'(lane_cycle - last_pass);
@@ -1461,12 +1466,12 @@ module ite_slice_tb;
 
                 // C's OPEN only after a BSY clear that followed B's FIS
                 wait_cycle(closed_at + 60);
-                opened = open_offer_last[0] > last_pass;
+                opened = open_offer_last[phy] > last_pass;
                 ok     = opened == counts;
                 detail = "";
                 if (opened && !counts)
                     detail = $sformatf("C's OPEN offered in cycle %0d, %0d cycles after B's close, with no BSY clear after B's last dword passed in cycle %0d",
-                                       open_offer_last[0], open_offer_last[0] - closed_at, last_pass);
+                                       open_offer_last[phy], open_offer_last[phy] - closed_at, last_pass);
                 if (!opened && counts)
                     detail = $sformatf("C's OPEN not offered within 60 cycles of B's close after a BSY clear in cycle %0d, after B's last dword in cycle %0d",
                                        lane_cycle, last_pass);
@@ -1474,9 +1479,9 @@ module ite_slice_tb;
                 // a BSY clear after B's FIS lets C go
                 if (!opened) begin
                     void'(post_lane(cycle + 1, TARGET, 32'h0, FLAG_BSY));
-                    for (int i = 0; i < 60 && open_offer_last[0] <= last_pass; i++)
+                    for (int i = 0; i < 60 && open_offer_last[phy] <= last_pass; i++)
                         tick();
-                    if (open_offer_last[0] <= last_pass)
+                    if (open_offer_last[phy] <= last_pass)
                         protocol_error("C's OPEN not offered after a BSY clear that followed B's FIS");
                 end
                 wait_quiet(300);
