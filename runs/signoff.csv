@@ -2,19 +2,19 @@ name,figure,value
 ite_slice,bench_command_gap_cycles,0
 ite_slice,bench_sustained_cycles,4000
 ite_slice,bench_sustained_ios,1000
-ite_slice,cell_area_um2,1.17433e+06
+ite_slice,cell_area_um2,1.22035e+06
 ite_slice,core_area_um2,2.32025e+06
 ite_slice,die_area_um2,2.3493e+06
-ite_slice,excepted_endpoints,6874
+ite_slice,excepted_endpoints,6948
 ite_slice,exceptions,10
-ite_slice,hold_slack_ns,0.061115
+ite_slice,hold_slack_ns,0.042107
 ite_slice,max_delays_ns,67.142
 ite_slice,period_ns,7.142
-ite_slice,power_mw,53.8511
-ite_slice,setup_slack_ns,0.080492
-ite_slice,synth_cells,79320
-ite_slice,timed_endpoints,32714
-ite_slice,wire_length_um,6.70023e+06
+ite_slice,power_mw,53.3154
+ite_slice,setup_slack_ns,-1.09617
+ite_slice,synth_cells,80727
+ite_slice,timed_endpoints,32956
+ite_slice,wire_length_um,7.51985e+06
 ite_top,bench_command_gap_cycles,0
 ite_top,bench_sustained_cycles,4000
 ite_top,bench_sustained_ios,1000

@@ -36,18 +36,24 @@ carries its own ATA status, freed ITTs are reused without waiting for the comple
 context read, and the target tables' port registers have no asynchronous clear. The
 documents state the rules as they now are, and the testbench runs port_rules and
 port_bounds and the slice testbench `ite_slice_tb` check each at the ports (specification,
-Table 10-1). Every testbench run of both levels passes on this RTL, and so do coverage and
-the mutant checks (below).
+Table 10-1). Every testbench run of both levels passes on this RTL, and so does coverage;
+the mutant checks are in Table 1.
 
 The mends lengthened paths at both levels. Run r51, a whole `make signoff` of commit
-ec01100, routed the slice: SLICE_RESULT. Its top read -5.28 ns of setup after the tree
-(run r50: -2.24 ns) and was stopped there. The top's RTL was then restructured with no
-cycle moved (the ATA status lookup, the completion codes, the waiting lanes' look-ups and
-the parked-retry flag; design review, W-40), and the top-only trial r53 on run r51's slice
-views read -2.58 ns after the tree and -2.119 ns at global route, where run r50's top read
--2.160 ns before its ECO stage closed it at +0.196 ns. Run r53 was not routed further, so
-the top of the current RTL has no layout and no sign-off (`runs/r51_whole_run.rst`,
-`runs/r52_r53_top_trials.rst`, `signoff/pending`).
+ec01100, routed the slice with no detailed-routing violation, but the slice misses setup
+by 1.096 ns at the slow corner (254 endpoints, worst from the connection manager's state to
+the frame stage's data select), and its ECO stage made setup worse and was rejected, so 16
+slew and up to 4 capacitance misses stay; its utilization is 56.90% (design review,
+W-41). Its sign-off run fails those two checks (slack, electrical) and the clock slew at 8
+clock pins (clocks), and its mutant check ran on an earlier testbench (25 of 30); the other
+25 checks pass (SIGNOFF FAIL, `runs/r51_whole_run.rst`). The top of run
+r51 read -5.28 ns of setup after the tree (run r50: -2.24 ns) and was stopped there. The
+top's RTL was then restructured with no cycle moved (the ATA status lookup, the completion
+codes, the waiting lanes' look-ups and the parked-retry flag; W-40), and the top-only
+trial r53 on run r51's slice views read -2.58 ns after the tree and -2.119 ns at global
+route, where run r50's top read -2.160 ns before its ECO stage closed it at +0.196 ns.
+Run r53 was not routed further, so the top of the current RTL has no layout and no
+sign-off (`runs/r52_r53_top_trials.rst`, `signoff/pending`).
 
 `make signoff` now judges the top in one whole run of the sign-off command, so that one
 verdict covers every check of the top; no run of this commit has reached it.
@@ -71,7 +77,7 @@ run that made each figure (records in `runs/`).
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
 | testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every slice testbench run pass at both levels (sign-off's bench checks at commit f86bfae); run r50's RTL: 10 of 10 | f86bfae, r50 |
 | coverage | 90% of lines and branches | current RTL: top 98.75% of lines, 98.07% of branches; slice 97.8% and 97.2% by the top bench alone (sign-off's coverage checks at commit f86bfae) | f86bfae |
-| mutants, slice | 85% of all, 70% of control | current RTL: SLICE_MUTANTS | f86bfae |
+| mutants, slice | 85% of all, 70% of control | current RTL: 26 of 30 (86.7%), control 20 of 20, with either check added after commit f86bfae (abort_record in c22b964, bsy_clear in abc63af), each measured alone by sign-off's mutant check; both together not measured; 25 of 30 at f86bfae | c22b964, abc63af |
 | mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (sign-off's mutant check at commit f86bfae) | f86bfae |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r37 |
