@@ -87,7 +87,7 @@ run that made each figure (records in `runs/`).
 | slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | current RTL: 56.90% on run r51's routed slice (own check, band 52 to 54%: FAIL); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r51, r50 |
-| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup -1.096 ns, hold +0.050 ns on sign-off's extraction (run r51, FAIL); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r51, r50 |
+| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup -1.096 ns, hold +0.042 ns (run r51 sign-off: slack FAIL); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r51, r50 |
 | top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: not routed; -2.119 ns at global route (trial r53, run r50's RTL: -2.160 ns there); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r53, r50 |
 | top hold, fast corner | slack at least 0 | current RTL: not routed (-0.037 ns at global route, trial r53); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r53, r50 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (sign-off's IR check passes); slice 0.054% VDD, 0.061% VSS (r37) | r50, r37 |
