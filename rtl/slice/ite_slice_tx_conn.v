@@ -117,6 +117,7 @@ module ite_slice_tx_conn #(
     reg                    inbound_q;
     reg                    close_q;
     reg                    cut_q;
+    reg                    first_pick_q;
     reg                    sent_valid_q;
     reg [5:0]              sent_slot_q;
     reg                    sent_stp_q;
@@ -208,8 +209,10 @@ module ite_slice_tx_conn #(
     // and is told only whether an arriving request won the stream pick, which
     // keeps the late pick off its wide field multiplexer. The frame type and
     // the OPEN's protocol follow the state alone for the same reason, since
-    // the builder reads them only with frame_start.
-    assign frame_first_slot = ((state_q == IDLE) | (state_q == STREAM)) ? pick_q : current_q;
+    // the builder reads them only with frame_start. The pick-or-current
+    // choice of the first dword is a register of its own, a copy of the
+    // state decode, since the choice fans out to every slot's fields.
+    assign frame_first_slot = first_pick_q ? pick_q : current_q;
     assign frame_first_new  = (state_q == STREAM) & |(stream_select & stream_new);
 
     reg [7:0] open_target;
@@ -459,11 +462,13 @@ module ite_slice_tx_conn #(
             inbound_q     <= 1'b0;
             close_q       <= 1'b0;
             cut_q         <= 1'b0;
+            first_pick_q  <= 1'b1;
         end else if (scan_en) begin
-            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q} <=
-                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, scan_in};
+            {state_q, current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, first_pick_q} <=
+                {state_q[1:0], current_q, conn_target_q, same_target_q, conn_stp_q, pick_q, started_q, ev_valid_q, ev_code_q, rx_open_q, inbound_q, close_q, cut_q, first_pick_q, scan_in};
         end else begin
             state_q       <= state_next;
+            first_pick_q  <= (state_next == IDLE) | (state_next == STREAM);
             current_q     <= current_next;
             pick_q        <= pick_oldest;
             started_q     <= frame_started;
@@ -587,6 +592,8 @@ module ite_slice_tx_conn #(
             for (check = 0; check < OPEN_SLOTS; check = check + 1)
                 if (state_q != IDLE && ^slot_target[check*8 +: 8] !== 1'bx)
                     assert (same_target_q[check] == (slot_target[check*8 +: 8] == conn_target_q));
+            // The first dword's choice register follows the state
+            assert (first_pick_q == ((state_q == IDLE) | (state_q == STREAM)));
             // A started frame's first dword is taken from the picked slot
             assert (!frame_start || (frame_first_new ? (frame_slot & slot_arriving) == frame_slot
                                                      : frame_slot == frame_first_slot));
