@@ -37,3 +37,11 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
     set ::env(SLEW_MARGIN) 20
     set ::env(CAP_MARGIN)  20
 }
+
+# A level may route with its own layer adjustments, while the placer keeps
+# fastroute.tcl's for its routability estimate
+if {[info exists ::env(ITE_GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ITE_GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

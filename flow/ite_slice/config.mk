@@ -122,6 +122,14 @@ export ITE_MACRO_HOLD_MARGIN = 0.20
 # same SRAM read path (run r29), so setup is repaired to a margin
 export SETUP_SLACK_MARGIN = 0.10
 
+# Global routing read the slice 2.6 ns worse than the tree stage's
+# placement estimate (run r51: -0.13 ns after the tree, -2.78 ns before
+# repair at global route), on long nets that routing made up to three
+# times their estimate. The tree stage's repair therefore works to a slew of
+# 40% of the limit and a setup margin of 0.6 ns (post_cts.tcl).
+export ITE_CTS_SLEW_MARGIN  = 60
+export ITE_CTS_SETUP_MARGIN = 0.6
+
 # Repair at global route stays on: without it the routed trial slice kept
 # 5 ns slews on long nets and read -7.4 ns at sign-off (run r10)
 export SKIP_INCREMENTAL_REPAIR = 0
@@ -134,6 +142,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # capacitance are repaired again after the last incremental route, which
 # can detour a net that timing repair has already passed.
 export LAYER_PARASITICS_FILE = $(ITE_FLOW)/common/layer_rc.tcl
+
+# The slice's data runs north to south, so its vertical layers fill first.
+# With fastroute.tcl's adjustments of 0.65 on Metal2 and 0.15 on Metal4,
+# global routing of the current RTL overflowed 10,270 times, mostly on those
+# two layers in the band south of the response matcher, and detoured long
+# nets to three times their placement estimate (run r51: -2.78 ns before
+# repair, -1.17 ns after). Routed with 0.45 and 0.05 there, the same
+# placement overflowed nowhere and repair met setup (run r55).
+export ITE_GRT_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.50 Metal4 0.05 Metal5 0.15
 export POST_GLOBAL_ROUTE_TCL = $(ITE_FLOW)/common/post_grt.tcl
 
 # The removal of rebuffer chains in post_grt.tcl stopped the slice's global
