@@ -1153,6 +1153,8 @@ Table 13-1 gives the outcome wherever two requests can meet on one address or re
    isolation with a ring frame in slices 2, 3   the bypass waits until the frame has left slice 3; the frame is
                                                 performed and returned normally
    isolation during request beats to slice 2/3  the request is aborted and completed with code 3
+   isolation abort and a record of an I/O of    exactly one completion: the record's, or code 3 with the record
+   slice 2/3                                    dropped and counted; order free
    ERR broadcast and a request on its way       a request of that target in the request registers or already
                                                 granted is still sent; the drive's answer completes it
    CONFIG written while a retry is decided      the decision uses the limit in force in its cycle; order free

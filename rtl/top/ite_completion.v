@@ -70,6 +70,7 @@ module ite_completion (
     input  wire [255:0] quarantine_mask,
     input  wire [255:0] pending_mask,
     input  wire [127:0] awaiting_sw,
+    input  wire [127:0] record_free_sw,
     input  wire         lanes_sw_idle,
 
     // Tag updates
@@ -757,9 +758,13 @@ module ite_completion (
     wire release_inflight = |release_stage;
     wire abort_now = abort_wait & ~release_inflight & lanes_sw_idle;
 
-    // The tags that an abort would take are found without abort_now, which comes late
+    // The tags that an abort would take are found without abort_now, which comes late. A
+    // tag that a record frees in the abort's cycle is left to that record. The record sets
+    // its pending bit as well, so the pending set keeps the tag, which keeps the record
+    // decode off the path to the pending mask.
     wire [127:0] abort_held = ~free_mask_sw & ~quarantine_mask[255:128] & ~pending_mask[255:128];
-    wire [127:0] abort_set  = abort_held & {128{abort_now}};
+    wire [127:0] abort_owed = abort_held & ~record_free_sw;
+    wire [127:0] abort_set  = abort_owed & {128{abort_now}};
     wire [127:0] abort_quar = abort_set & awaiting_sw;
     wire [127:0] abort_free = abort_set & ~awaiting_sw;
 
@@ -792,7 +797,7 @@ module ite_completion (
     wire quarantine_left = (~quarantine_release & (|(quarantine_mask & ~release_set)))
                          | (release_now & quarantine_mask[itt]);
     assign quar_set    = {abort_quar, 128'd0};
-    assign pending_set = {abort_set, 128'd0};
+    assign pending_set = {abort_held & {128{abort_now}}, 128'd0};
     assign abort_clear = abort_now;
 
     // -----------------------------------------------------------------------
@@ -970,7 +975,7 @@ module ite_completion (
             end else if (abort_now) begin
                 abort_wait <= 1'b0;
             end
-            if (abort_now && (abort_held != 128'd0)) begin
+            if (abort_now && (abort_owed != 128'd0)) begin
                 stat_abort_seen <= 1'b1;
             end else if (quarantine_release) begin
                 stat_abort_seen <= 1'b0;
@@ -1043,6 +1048,10 @@ module ite_completion (
             assert (!retry_busy || retry_held);
             // Tags owed a completion are owed once
             assert (((owed_good_set | owed_fail_set) & (owed | owed_abort_all)) == 256'd0);
+            // No record or answer frees an ITT that the abort takes in its cycle or that is
+            // owed an abort completion, so no I/O gets both completions
+            assert (((owed_abort | abort_set) & (record_free_sw | owed_good_set[255:128] | owed_fail_set[255:128]))
+                    == 128'd0);
             // The release flags follow the items in the stages
             assert (release_stage == {p3_valid & (p3_item[29:27] == KIND_RELEASE),
                                       p2_valid & (p2_item[29:27] == KIND_RELEASE),

@@ -22,6 +22,7 @@ module ite_resp_match (
     // Isolation abort of slices 2 and 3
     input  wire         abort_clear,
     output wire [3:0]   rec_arriving,
+    output wire [127:0] record_free_sw,
 
     // Tag updates. Records free their ITTs through record_free_valid and record_free_itt,
     // which the allocator decodes beside its masks; free_set and pending_set carry the
@@ -109,7 +110,10 @@ module ite_resp_match (
                 record_itt[j*8 +: 8] = rec_data[j*64+2 +: 8];
             end
             ssp_record[j] = rec_valid[j] & (rec_data[j*64 +: 2] == 2'd0);
-            awaited[j]    = awaiting_q[rec_data[j*64+2 +: 8]];
+            // A check in the cycle of the isolation abort reads the awaiting bits of slices 2
+            // and 3 as the abort leaves them, so a RESPONSE to an ITT that the abort takes is
+            // dropped
+            awaited[j]    = awaiting_q[rec_data[j*64+2 +: 8]] & ~(abort_clear & rec_data[j*64+9]);
             clash[j]      = 1'b0;
             // A second record of one tag in the same cycle is dropped
             for (q = 0; q < j; q = q + 1) begin
@@ -154,6 +158,8 @@ module ite_resp_match (
     endgenerate
 
     wire [255:0] record_free = record_vec[255:0] | record_vec[511:256] | record_vec[767:512] | record_vec[1023:768];
+
+    assign record_free_sw = record_free[255:128];
 
     // Records reach the completion unit a cycle after the checks, pushed by the AND of the
     // registered check parts, so that its entry clock gates and FIFO counts see no record

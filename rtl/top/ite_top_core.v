@@ -229,6 +229,7 @@ module ite_top_core (
     wire [255:0] quarantine_mask;
     wire [255:0] pending_mask;
     wire [127:0] awaiting_sw;
+    wire [127:0] record_free_sw;
     wire [255:0] owed_good_set;
     wire [255:0] owed_fail_set;
 
@@ -463,6 +464,7 @@ module ite_top_core (
         .owed_good_set     (owed_good_set),
         .owed_fail_set     (owed_fail_set),
         .awaiting_sw       (awaiting_sw),
+        .record_free_sw    (record_free_sw),
         .rec_push          (rec_push),
         .rec_entry         (rec_entry),
         .halt_push         (halt_push),
@@ -529,6 +531,7 @@ module ite_top_core (
         .quarantine_mask     (quarantine_mask),
         .pending_mask        (pending_mask),
         .awaiting_sw         (awaiting_sw),
+        .record_free_sw      (record_free_sw),
         .lanes_sw_idle       (lanes_sw_idle),
         .free_set            (cpl_free_set),
         .free_any            (cpl_free_any),
