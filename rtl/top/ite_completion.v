@@ -88,6 +88,7 @@ module ite_completion (
     output reg  [23:0]  req_retire_slot,
 
     output reg          rec_fifo_high,
+    output reg  [3:0]   lane_high,
     output reg          stat_abort_seen,
     output reg          stat_quarantine
 );
@@ -170,9 +171,8 @@ module ite_completion (
     wire [31:0] lane_halt_target;
 
     // A halt takes an entry of its lane's FIFO, marked by both kind bits, so that the
-    // lanes' hold level bounds halts as it bounds records. Halts are taken from any
-    // entry ahead of the records, and the entry then stays as a gap until it reaches
-    // the head.
+    // lane level counts halts as it counts records. Halts are taken from any entry ahead
+    // of the records, and the entry then stays as a gap until it reaches the head.
     wire [3:0] lane_push = rec_push | halt_push;
 
     genvar l;
@@ -799,22 +799,27 @@ module ite_completion (
     // Registers
     // -----------------------------------------------------------------------
 
+    // A lane at 2 raises the record hold and stops inbound frames on its slice's phys. At
+    // most 6 more entries can then arrive: the record in the slice's port register, three
+    // records chosen before the slice sees the hold, and the status FIS records of frames
+    // started before the stop. A delivery failure is chosen only while both phys' record
+    // queues are empty, and a phy's queue and frame under way give at most 2 records, so
+    // the three choices and the status records after them number at most 5. A record still
+    // in the matcher's checks counts as pushed and pops are left out, so the level rises by
+    // at most one a cycle and is never seen late.
+    localparam [3:0] LANE_LEVEL = 4'd2;
+
     reg [15:0] fifo_count_next;
-    reg        fifo_high_next;
     integer    c;
 
     always @* begin
-        fifo_high_next = 1'b0;
         for (c = 0; c < 4; c = c + 1) begin
             fifo_count_next[c*4 +: 4] = fifo_count[c*4 +: 4] + {3'd0, lane_push[c]} - {3'd0, fifo_pop[c]};
-            // Four more records can arrive on a lane after the hold is seen. A record still in
-            // the matcher's checks counts as pushed and pops are left out, so the hold may rise
-            // early but never late.
-            if (fifo_count[c*4 +: 4] + {3'd0, lane_push[c]} + {3'd0, rec_arriving[c]} >= 4'd4) begin
-                fifo_high_next = 1'b1;
-            end
+            lane_high[c] = (fifo_count[c*4 +: 4] + {3'd0, lane_push[c]} + {3'd0, rec_arriving[c]} >= LANE_LEVEL);
         end
     end
+
+    wire fifo_high_next = |lane_high;
 
     // Live FIFO entries: set by a push, cleared by a pop or by the take of a halt
     reg [31:0] entry_valid_next;
@@ -1050,6 +1055,37 @@ module ite_completion (
                                       rq_valid & (rq_item[29:27] == KIND_RELEASE)});
         end
     end
+
+    // Lane level bounds: a lane reaches its level at no more than LANE_LEVEL, and while it
+    // stays there, at most 6 entries arrive from records that it did not count. Those
+    // records are pushed from the second cycle after the level is reached.
+    genvar b;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_lane_check
+            wire [3:0] level = fifo_count[b*4 +: 4] + {3'd0, lane_push[b]} + {3'd0, rec_arriving[b]};
+            reg        high_before = 1'b0;
+            reg  [1:0] age         = 2'd0;
+            reg  [3:0] late        = 4'd0;
+
+            always @(posedge clk) begin
+                high_before <= lane_high[b];
+                if (lane_high[b] && !high_before) begin
+                    age  <= 2'd1;
+                    late <= 4'd0;
+                end else if (lane_high[b]) begin
+                    if (age == 2'd1)
+                        age <= 2'd2;
+                    if (age == 2'd2 && lane_push[b])
+                        late <= late + 4'd1;
+                end
+                if (reset_seen && rst_n && !scan_en && !test_mode) begin
+                    assert (!(lane_high[b] && !high_before) || (level == LANE_LEVEL));
+                    assert (late <= 4'd6);
+                end
+            end
+        end
+    endgenerate
 `endif
 
 endmodule

@@ -22,16 +22,21 @@ module ite_error_status (
     input  wire [7:0]  lookup_target,
     output wire [7:0]  lookup_status,
 
-    // Hold request for the record ports
-    output wire        table_high
+    // Hold request for the record ports, and stop request for inbound frames
+    output wire        table_high,
+    output wire        table_stop
 );
 
     // The hold rises in the check cycle of the first record kept and stays until the
-    // table empties. Status FIS records pass the hold and the phys keep taking frames,
-    // so nothing at the ports bounds the ERR records kept at one time. The table holds
-    // 28, and the check below fires if it fills.
-    localparam       ENTRIES = 28;
-    localparam [4:0] LIMIT   = 5'd28;
+    // table empties. Status FIS records pass the hold, so the table is bounded by
+    // stopping inbound frames at the phy ports instead, from the cycle after 5 or more
+    // ERR records are kept, being appended or in their check cycle. Up to 20 more can
+    // then arrive: one in each slice's port register and two for each phy in its record
+    // queue or under way. The sum rises by at most 4 a cycle, so it is at most 8 when
+    // the stop is asked for, and 8 + 20 fills the 28 entries.
+    localparam       ENTRIES    = 28;
+    localparam [4:0] LIMIT      = 5'd28;
+    localparam [5:0] STOP_LEVEL = 6'd5;
 
     // The failed masks of a broadcast reach the owed and quarantine masks 3 cycles
     // after its records are written here. The table empties only once that time has
@@ -50,6 +55,14 @@ module ite_error_status (
     wire settled   = (quiet == 3'd0) & ~appending & ~error_pending;
 
     assign table_high = (|err_check) | appending | (count != 5'd0);
+
+    wire [2:0] appending_count = {2'd0, lane_valid[0]} + {2'd0, lane_valid[1]}
+                               + {2'd0, lane_valid[2]} + {2'd0, lane_valid[3]};
+    wire [2:0] checking_count  = {2'd0, err_check[0]} + {2'd0, err_check[1]}
+                               + {2'd0, err_check[2]} + {2'd0, err_check[3]};
+    wire [5:0] kept            = {1'b0, count} + {3'd0, appending_count} + {3'd0, checking_count};
+
+    assign table_stop = (kept >= STOP_LEVEL);
 
     // -----------------------------------------------------------------------
     // Append
@@ -193,6 +206,23 @@ module ite_error_status (
         if (reset_seen && rst_n && !scan_en) begin
             // The table never overflows
             assert (!full);
+        end
+    end
+
+    // Stop bounds: the sum is at most 8 when the stop is asked for, and while it is asked
+    // for, at most 20 ERR records reach their check cycle that the sum did not count
+    reg       stop_before = 1'b0;
+    reg [5:0] late        = 6'd0;
+
+    always @(posedge clk) begin
+        stop_before <= table_stop;
+        if (table_stop && !stop_before)
+            late <= 6'd0;
+        else if (table_stop)
+            late <= late + {3'd0, checking_count};
+        if (reset_seen && rst_n && !scan_en) begin
+            assert (!(table_stop && !stop_before) || (kept <= STOP_LEVEL + 6'd3));
+            assert (late <= 6'd20);
         end
     end
 `endif

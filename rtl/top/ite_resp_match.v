@@ -47,6 +47,7 @@ module ite_resp_match (
     input  wire [7:0]   error_target,
     output wire [7:0]   error_status,
     output wire         error_high,
+    output wire         error_stop,
 
     // Broadcasts to the slices
     output reg  [3:0]   req_bcast_valid,
@@ -357,7 +358,8 @@ module ite_resp_match (
         .error_pending (error_pending),
         .lookup_target (error_target),
         .lookup_status (error_status),
-        .table_high    (error_high)
+        .table_high    (error_high),
+        .table_stop    (error_stop)
     );
 
     // -----------------------------------------------------------------------

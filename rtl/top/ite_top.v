@@ -262,6 +262,7 @@ module ite_top (
     wire [7:0]   req_bcast_flags;
     wire         req_rec_hold;
     wire [3:0]   req_abort;
+    wire [3:0]   inbound_stop;
 
     wire [7:0]   ret_credit;
     wire [7:0]   ret_sent_valid;
@@ -316,6 +317,7 @@ module ite_top (
         .req_bcast_flags      (req_bcast_flags),
         .req_rec_hold         (req_rec_hold),
         .req_abort            (req_abort),
+        .inbound_stop         (inbound_stop),
         .ret_credit           (ret_credit),
         .ret_sent_valid       (ret_sent_valid),
         .ret_sent_slot        (ret_sent_slot),
@@ -690,7 +692,8 @@ module ite_top (
             assign phy_tx_type[4*i +: 4]       = phy_out[71:68];
             assign phy_tx_data[64*i +: 64]     = phy_out[67:4];
             assign phy_close[2*i +: 2]         = phy_out[3:2];
-            assign phy_rx_ready[2*i +: 2]      = phy_out[1:0];
+            // Inbound stop of the top, outside the slice
+            assign phy_rx_ready[2*i +: 2]      = phy_out[1:0] & ~{2{inbound_stop[i]}};
 
             assign ret_credit[2*i +: 2]        = ret_out[209:208];
             assign ret_sent_valid[2*i +: 2]    = ret_out[207:206];
@@ -764,6 +767,9 @@ module ite_top (
             // A switched slice is reset only behind closed clamps
             assert (slice_rst_n[2] || (clamp_phy[0] && clamp_ret[0] && clamp_test[0]));
             assert (slice_rst_n[3] || (clamp_phy[1] && clamp_ret[1] && clamp_test[1]));
+            // A frame starts only against the receive credit, which the bounds of the
+            // record lanes and the ATA status table rely on
+            assert ((phy_rx_valid & phy_rx_sof & ~phy_rx_ready) == 8'd0);
         end
     end
 `endif

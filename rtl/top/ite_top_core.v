@@ -34,6 +34,9 @@ module ite_top_core (
     output wire         req_rec_hold,
     output wire [3:0]   req_abort,
 
+    // Inbound frame stop of each slice's phys
+    output wire [3:0]   inbound_stop,
+
     // Credits, records and freed slots from the slices (after the clamps)
     input  wire [7:0]   ret_credit,
     input  wire [7:0]   ret_sent_valid,
@@ -96,17 +99,21 @@ module ite_top_core (
     reg [7:0] phy_enable;
     reg       rec_hold;
     reg [1:0] abort_sw;
+    reg [3:0] rx_stop;
 
-    wire table_high;
-    wire rec_fifo_high;
-    wire error_high;
-    wire chain_core;
+    wire       table_high;
+    wire       rec_fifo_high;
+    wire [3:0] lane_high;
+    wire       error_high;
+    wire       error_stop;
+    wire       chain_core;
 
     assign req_rec_hold = rec_hold;
     assign req_abort    = {abort_sw, 2'b00};
+    assign inbound_stop = rx_stop;
 
-    wire [17:0] core_chain = {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
-                              isolate, phy_enable, rec_hold, abort_sw};
+    wire [21:0] core_chain = {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
+                              isolate, phy_enable, rec_hold, abort_sw, rx_stop};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -120,9 +127,10 @@ module ite_top_core (
             phy_enable      <= 8'd0;
             rec_hold        <= 1'b0;
             abort_sw        <= 2'b00;
+            rx_stop         <= 4'd0;
         end else if (scan_en) begin
             {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
-             isolate, phy_enable, rec_hold, abort_sw} <= {core_chain[16:0], chain_core};
+             isolate, phy_enable, rec_hold, abort_sw, rx_stop} <= {core_chain[20:0], chain_core};
         end else begin
             hold_host       <= mbist_active;
             hold_dispatch   <= mbist_active;
@@ -136,10 +144,13 @@ module ite_top_core (
             phy_enable      <= pwr_phy_enable & {~{4{pwr_isolate | pwr_hold}}, 4'hf};
             rec_hold        <= table_high | rec_fifo_high | error_high;
             abort_sw        <= {2{pwr_isolate | pwr_hold}};
+            // A slice's phys take no new frame while its record lane or the ATA status
+            // table has no room for the records that are still on their way
+            rx_stop         <= lane_high | {4{error_stop}};
         end
     end
 
-    assign scan_out = core_chain[17];
+    assign scan_out = core_chain[21];
 
     // -----------------------------------------------------------------------
     // Interconnect
@@ -471,6 +482,7 @@ module ite_top_core (
         .error_target      (error_target),
         .error_status      (error_status),
         .error_high        (error_high),
+        .error_stop        (error_stop),
         .req_bcast_valid   (req_bcast_valid),
         .req_bcast_target  (req_bcast_target),
         .req_bcast_sactive (req_bcast_sactive),
@@ -542,6 +554,7 @@ module ite_top_core (
         .req_retire_valid    (req_retire_valid),
         .req_retire_slot     (req_retire_slot),
         .rec_fifo_high       (rec_fifo_high),
+        .lane_high           (lane_high),
         .stat_abort_seen     (stat_abort_seen),
         .stat_quarantine     (stat_quarantine_busy)
     );
