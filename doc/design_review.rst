@@ -337,11 +337,20 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-35  the slice's OPEN pick is registered, so a request that becomes eligible     slice testbench run
          in the cycle of a pick can be passed over once, and the bound of the        open_wait
          ports document, section 4.3, counts from the cycle after
-   W-36  the record hold no longer lowers phy_rx_ready, so that status FISes         RTL reading
-         reach the slices while the host holds completions back; nothing at the
-         ports then bounds the ERR records that arrive while code 2 completions
-         are owed, and a flood of them could fill the top's 28-entry ATA status
-         table (whose assertion would fire) or a record lane through its halts
+   W-36  fixed: the record hold no longer lowers phy_rx_ready, so that status FISes  probes: ERR SDBs of 36
+         reach the slices while the host holds completions back, and ERR records of  drives while the host
+         many drives then overflowed a slice's record queue through their halts      holds completions, with
+         (its assertion fired at 72 SDBs of 36 drives with 30 answered SSP I/O       and without SSP I/O
+         held) and the 28-entry ATA status table (its assertion fired at 36 SDBs
+         alone). The top now lowers phy_rx_ready of a slice's phys while its record
+         queue holds 2 or more entries, and of all eight phys while 5 or more ERR
+         records are kept or being stored. Each level leaves room for every record
+         still on its way (interface, section 4.1), and the record hold rises at 2
+         entries in place of 4, since delivery failures can take every place that
+         the hold lets through ahead of the status records of frames under way. The
+         queues and the table drain with the host taking completions and no new
+         inbound frame, and every I/O of both probes completes with its code and
+         status
    W-37  fixed: ITTs freed by SDBs of all four slices in one cycle were reused late  port_bounds, check
          on the second phys of slices 2 and 3 (OPENs at cycles 46 and 48 against     freed_opens
          the bounds 42 and 43 of the interface's section 7.4). The completion unit

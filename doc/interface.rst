@@ -184,9 +184,22 @@ is high, and once a frame has started the slice takes every dword that the link 
 marks valid until ``phy_rx_eof``. Gaps with ``phy_rx_valid`` low are allowed inside a
 frame. ``phy_rx_ready`` of a phy is low while the slice's clk side is in reset or aborted,
 while the phy's record queue of two entries is full, a frame under way counting as one
-(section 7.2), while no sense entry is claimed for that phy (section 6.5), and while the
-phy's write buffer to the response buffer still holds sense words of an earlier frame. It
-is high at the latest 8 cycles after none of these holds.
+(section 7.2), while no sense entry is claimed for that phy (section 6.5), while the
+phy's write buffer to the response buffer still holds sense words of an earlier frame, and
+while the top stops inbound frames to the phy (below). It is high at the latest 8 cycles
+after none of these holds.
+
+The top stops inbound frames so that its record queues (section 7.2) and the ATA status
+that it keeps for code 2 completions (section 7.4) never overflow, however long the host
+holds completions back and however many ERR records arrive. It holds ``phy_rx_ready`` low
+at its ports, on both phys of a slice from the cycle after that slice's record queue holds
+2 or more entries, and on all eight phys from the cycle after 5 or more ERR records are
+kept or being stored. Both counts include the records in the top's input register of
+``ret_rec_*``, and the stop ends in the cycle after its count is below the level. After the stop starts, at most 6 more entries reach a slice's
+queue of 8: the record in the slice's port register, three records sent before the slice
+sees ``req_rec_hold``, and the status FIS records of frames already started. At most 20
+more ERR records reach the store of 28: one in each slice's port register and two for
+each phy, in its record queue or under way. These records keep their order (section 7.2).
 
 4.2 Link events
 ---------------
@@ -659,12 +672,14 @@ reach the ports in the same cycle or in consecutive cycles may take effect in ei
 ``req_rec_hold`` stops RESPONSE records and delivery failures. Such a record may still
 appear on ``ret_rec_valid`` in the cycle in which ``req_rec_hold`` rises and in the next
 one; from the second cycle after the rise none appears until ``req_rec_hold`` has been low
-for one cycle. A held record waits in its phy's record queue, and a phy whose queue is
-full takes no new frame (section 4.1). A status FIS record is never held: it leaves the
-slice as it would with the hold low, which keeps the order above. The top keeps a record
-queue of 8 entries for each slice and raises the hold when 5 or more of its 8 pending-free
+for one cycle. A held record waits in its phy's record queue, and a phy whose queue is full
+takes no new frame (section 4.1). A status FIS record is never held: it leaves the slice as
+it would with the hold low, which keeps the order above. The top keeps a record queue of 8
+entries for each slice, in which each RESPONSE record that it validates, each delivery
+failure and each ERR record of the slice takes one entry, which an ERR record frees once
+the records ahead of it have left. It raises the hold when 5 or more of its 8 pending-free
 entries are in use (a free in the table's entry register counts as one), when a slice's
-queue holds 4 or more records (counting every record of that slice that has reached the top
+queue holds 2 or more entries (counting every record of that slice that has reached the top
 and is not yet in the queue), or while it keeps the ATA status of an ERR record (section
 7.4).
 
