@@ -730,7 +730,7 @@ clock domain of each level, and pass the units in placement order. Scan runs wit
                                                 controller, core
    1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   436
                                                 power control's ring side
-   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,817 each
+   2, 4, 6, 8  ``scan_*[2+2i]``   ``clk``       slice i's clk domain, then the  6,819 each
                                                 top's chain-end register
    3, 5, 7, 9  ``scan_*[3+2i]``   ``ring_clk``  slice i's ring domain, through  428 each
                                                 a clamp for slices 2 and 3
