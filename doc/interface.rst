@@ -195,11 +195,12 @@ holds completions back and however many ERR records arrive. It holds ``phy_rx_re
 at its ports, on both phys of a slice from the cycle after that slice's record queue holds
 2 or more entries, and on all eight phys from the cycle after 5 or more ERR records are
 kept or being stored. Both counts include the records in the top's input register of
-``ret_rec_*``, and the stop ends in the cycle after its count is below the level. After the stop starts, at most 6 more entries reach a slice's
-queue of 8: the record in the slice's port register, three records sent before the slice
-sees ``req_rec_hold``, and the status FIS records of frames already started. At most 20
-more ERR records reach the store of 28: one in each slice's port register and two for
-each phy, in its record queue or under way. These records keep their order (section 7.2).
+``ret_rec_*``, and the stop ends in the cycle after its count is below the level. After
+the stop starts, at most 6 more entries reach a slice's queue of 8: the record in the
+slice's port register, three records sent before the slice sees ``req_rec_hold``, and the
+status FIS records of frames already started. At most 20 more ERR records reach the store
+of 28: one in each slice's port register and two for each phy, in its record queue or
+under way. These records keep their order (section 7.2).
 
 4.2 Link events
 ---------------
