@@ -1860,6 +1860,22 @@ module ite_tb;
     endfunction
 
     // isolation drops the link state of phys 4 to 7: their outputs are clamped
+    task automatic drop_switched_links();
+        /*verilator unroll_disable*/
+        for (int p = 4; p < phy_count; p++) begin
+            events[p]          = {};
+            rx_queue[p]        = {};
+            rx_active[p]       = 0;
+            rx_closing[p]      = 0;
+            conn_state[p]      = CONN_IDLE;
+            conn_accepted[p]   = 0;
+            conn_unanswered[p] = 0;
+            tx_words[p]        = {};
+            tx_in_frame[p]     = 0;
+            gap_armed[p]       = 0;
+        end
+    endtask
+
     task automatic write_power(input logic [31:0] value);
         logic [7:0] disabled;
         disabled       = enabled_in(power_word) & ~enabled_in(value);
@@ -1867,21 +1883,8 @@ module ite_tb;
         if ((enabled_in(value) & ~enabled_in(power_word)) != 0)
             power_word = value;
         ring_write(0, TOP_POWER, value);
-        if ((value[0] || value[1]) && !(power_word[0] || power_word[1])) begin
-            /*verilator unroll_disable*/
-            for (int p = 4; p < phy_count; p++) begin
-                events[p]          = {};
-                rx_queue[p]        = {};
-                rx_active[p]       = 0;
-                rx_closing[p]      = 0;
-                conn_state[p]      = CONN_IDLE;
-                conn_accepted[p]   = 0;
-                conn_unanswered[p] = 0;
-                tx_words[p]        = {};
-                tx_in_frame[p]     = 0;
-                gap_armed[p]       = 0;
-            end
-        end
+        if ((value[0] || value[1]) && !(power_word[0] || power_word[1]))
+            drop_switched_links();
         power_word = value;
         wait_ring(16);
         power_word_old = value;

@@ -700,6 +700,364 @@
     endtask
 
     // =======================================================================
+    // POWER write timed against the traffic
+    // =======================================================================
+
+    // The write's header is sent at a ring_clk falling edge a few ring cycles after the
+    // call, so its clk cycle, the header cycle, is known ahead. One step of the trial is
+    // taken at header cycle + step_offset, before or after the header: the held last
+    // dword of step_phy is let go (STEP_RELEASE), or the host starts to offer its
+    // descriptors (STEP_HOST). The clamps of slices 2 and 3 close one cycle after the
+    // write lands (section 11), and phy_rx_ready of phys 4 to 7 stays low from then
+    // on, so the landing is taken as the cycle after the last one in which any of
+    // them was high.
+    //
+    // The header is sent only at a falling edge that lies within a fifth of a clk
+    // period after HEADER_PHASE, so that the write crosses into the clk domain in the
+    // same number of cycles every time. Its header-to-landing delay in the last trial
+    // then places the step on the intended cycle of the next.
+    localparam int  STEP_RELEASE = 0;
+    localparam int  STEP_HOST    = 1;
+    localparam real HEADER_PHASE = 0.1;
+
+    longint landing_estimate = 10;
+    real    clk_rise_time    = 0.0;
+
+    always @(posedge clk)
+        clk_rise_time = $realtime;
+
+    task automatic power_write_timed(input logic [31:0] value, input int step, input int step_phy,
+                                     input int step_offset, output longint header, output longint landing);
+        int     lead;
+        real    header_time;
+        real    phase;
+        longint last_high;
+        bit     write_done;
+        bit     header_seen;
+        lead = 2;
+        while (lead * 2.0 * ring_half < (4 - step_offset) * 2.0 * clk_half)
+            lead++;
+        wait_ring_idle();
+        do begin
+            @(negedge ring_clk);
+            header_time = $realtime + (lead + 1) * 2.0 * ring_half;
+            phase       = (header_time - clk_rise_time) / (2.0 * clk_half);
+            phase       = phase - $floor(phase);
+        end while (phase < HEADER_PHASE || phase >= HEADER_PHASE + 0.2);
+        write_done  = 0;
+        fork
+            begin
+                repeat (lead) @(negedge ring_clk);
+                #1;
+                ring_write(0, TOP_POWER, value);
+                write_done = 1;
+            end
+        join_none
+        @(negedge clk);
+        header         = cycle + longint'($ceil((header_time - $realtime) / (2.0 * clk_half)));
+        header_seen    = 0;
+        last_high      = -1;
+        power_word_old = power_word;
+        while (!write_done || cycle <= header + step_offset + 2 || cycle < last_high + 8) begin
+            if (cycle >= header + step_offset) begin
+                if (step == STEP_RELEASE)
+                    burst_release_phys[step_phy] = 1'b1;
+                else
+                    host_pause = 0;
+            end
+            if (!header_seen && ring_in_valid && ring_in_first
+                && ring_in_data == {2'd2, 3'd0, 1'b0, 10'(TOP_POWER)}) begin
+                header_seen = 1;
+                if (cycle != header)
+                    fail($sformatf("POWER write header in cycle %0d, expected in cycle %0d", cycle, header));
+            end
+            if (phy_rx_ready[7:4] != 4'h0)
+                last_high = cycle;
+            wait_cycles(1);
+        end
+        burst_release_phys = 8'h00;
+        host_pause         = 0;
+        drop_switched_links();
+        power_word = value;
+        landing    = last_high + 1;
+        if (last_high < header || phy_rx_ready[7:4] != 4'h0)
+            fail($sformatf("POWER %h: phy_rx_ready of phys 4 to 7 did not fall and stay low after the header",
+                           value));
+        else
+            landing_estimate = landing - header;
+        wait_ring(16);
+        power_word_old = value;
+    endtask
+
+    // bench state of I/Os that the abort completed, once the quarantine is released
+    task automatic forget_aborted(input int ids[$]);
+        foreach (ids[i]) begin
+            int id;
+            id = ids[i];
+            if (io_last_itt[id] >= 0 && itt_owner[io_last_itt[id]] == id)
+                itt_owner[io_last_itt[id]] = -1;
+            io_outstanding[id] = 0;
+        end
+    endtask
+
+    // =======================================================================
+    // isolate_race: an answer at the top when the abort is taken
+    // =======================================================================
+
+    // Target 40 (SSP) and drive 41 (STP) have phys 3 and 4. While phy 3 is disabled
+    // their commands go out on phy 4, in slice 2, and the answer comes back on phy 3,
+    // in slice 1, which the abort leaves running. Target 6 is answered on its own
+    // phy 6, in slice 3. The answer's last dword passes d cycles from the landing of a
+    // POWER write that aborts the I/O of slices 2 and 3, d over a range that spans the
+    // record's way through the top (7.4). The I/O completes once, with code 0 when
+    // its record was taken, or with code 3 and its ITT quarantined (5.3, 11.1). A
+    // RESPONSE record through slice 1 is then dropped and counted in STATUS[23:16].
+    localparam int RACE_TARGET = 40;
+    localparam int RACE_DRIVE  = 41;
+    localparam int RACE_SPAN   = 24;
+
+    int race_dropped;
+
+    task automatic race_trial(input int target, input int answer_phy, input logic [31:0] power, input int offset,
+                              output int seen, output int code);
+        int          id;
+        int          counted;
+        bit          stp;
+        longint      start;
+        longint      header;
+        longint      landing;
+        logic [31:0] words[$];
+        logic [31:0] status;
+        int          done_ids[$];
+        InboundFrame frame;
+        seen = RACE_SPAN;
+        code = -1;
+        stp  = targets[target].stp;
+        write_power(32'h0000_F700);
+        target_hold[target]     = 1;
+        target_d2h_hold[target] = 1;
+        id = issue(target);
+        io_abort_allowed[id] = 1;
+        start = cycle;
+        while (!io_outstanding[id] || rx_active[answer_phy] || conn_state[answer_phy] != CONN_IDLE
+               || events[answer_phy].size() > 0) begin
+            if (cycle - start > 2000) begin
+                fail($sformatf("I/O %0d to target %0d not delivered with phy %0d idle", id, target, answer_phy));
+                check_state_lost = 1;
+                return;
+            end
+            wait_cycles(1);
+        end
+        drop_held(target);
+
+        // the answer in a connection of its own, its last dword held
+        frame    = make_frame(target, stp ? KIND_SDB : KIND_RESPONSE, io_last_phy[id]);
+        frame.io = id;
+        if (stp) begin
+            /*verilator unroll_disable*/
+            for (int k = 0; k < 32; k++)
+                if (target_ncq_io[target][k] == id)
+                    frame.sactive = 32'h1 << k;
+            sdb_fis(frame.words, ATA_STATUS_GOOD, 8'h00, frame.sactive);
+        end
+        else begin
+            frame.itt = io_last_itt[id];
+            build_response(frame, answer_phy);
+        end
+        frame.delivered = -1;
+        open_frame(words, 1'b0, stp, 8'(target), slice_address[answer_phy / 2], targets[target].address);
+        push_words(answer_phy, words, TYPE_OPEN, 1'b0, null);
+        push_words(answer_phy, frame.words, stp ? TYPE_STP : TYPE_SSP, 1'b1, frame);
+        rx_active[answer_phy]   = 1;
+        rx_closing[answer_phy]  = 0;
+        rx_open_end[answer_phy] = -1;
+        rx_target[answer_phy]   = target;
+        start = cycle;
+        while (!(rx_queue[answer_phy].size() == 1 && rx_queue[answer_phy][0].burst) && cycle - start < 200)
+            wait_cycles(1);
+
+        // the write, and the last dword d cycles from its landing
+        power_write_timed(power, STEP_RELEASE, answer_phy, int'(landing_estimate) + offset, header, landing);
+        drop_held(target);
+        if (frame.delivered < 0) begin
+            fail($sformatf("answer of I/O %0d not delivered at phy %0d", id, answer_phy));
+            check_state_lost = 1;
+            return;
+        end
+        seen = int'(frame.delivered - landing);
+
+        // exactly one completion, and STATUS as the outcome says
+        start = cycle;
+        while (io_state[id] != IO_COMPLETED && cycle - start < 1000)
+            wait_cycles(4);
+        wait_cycles(16);
+        ring_read(0, TOP_STATUS, status);
+        counted      = int'(status[23:16]) - race_dropped;
+        race_dropped = int'(status[23:16]);
+        if (io_state[id] != IO_COMPLETED) begin
+            fail($sformatf("I/O %0d to target %0d not completed after its answer at d = %0d", id, target, seen));
+            check_state_lost = 1;
+            return;
+        end
+        code = io_cpl_code[id];
+        if (code != CODE_GOOD && code != CODE_ABORTED)
+            fail($sformatf("I/O %0d to target %0d, answer at d = %0d: code %0d, expected 0 or 3", id, target, seen,
+                           code));
+        if (status[25:24] != ((code == CODE_ABORTED) ? 2'b11 : 2'b00))
+            fail($sformatf("I/O %0d to target %0d, answer at d = %0d, code %0d: STATUS %h", id, target, seen, code,
+                           status));
+        if (counted < 0 || counted > 1 || (code == CODE_GOOD && counted != 0)
+            || (code == CODE_ABORTED && !stp && answer_phy < 4 && counted != 1))
+            fail($sformatf("I/O %0d to target %0d, answer at d = %0d, code %0d: %0d records counted as dropped",
+                           id, target, seen, code, counted));
+        if (status[25:24] != 2'b00)
+            ring_write(0, TOP_RELEASE, 32'h0);
+        done_ids.push_back(id);
+        forget_aborted(done_ids);
+        target_hold[target]     = 0;
+        target_d2h_hold[target] = 0;
+        target_busy[target]     = 0;
+        target_ncq_out[target]  = 0;
+    endtask
+
+    // every d from first to last, each tried up to three times
+    task automatic race_sweep(input string name, input int target, input int answer_phy, input logic [31:0] power,
+                              input int first, input int last, inout string figures);
+        int    codes[RACE_SPAN];
+        string outcome;
+        codes   = '{default: -1};
+        outcome = "";
+        /*verilator unroll_disable*/
+        for (int d = first; d <= last && !check_state_lost; d++) begin
+            /*verilator unroll_disable*/
+            for (int attempt = 0; attempt < 3 && codes[d - first] < 0 && !check_state_lost; attempt++) begin
+                int seen;
+                int code;
+                race_trial(target, answer_phy, power, d, seen, code);
+                if (seen >= first && seen <= last)
+                    codes[seen - first] = code;
+            end
+        end
+        /*verilator unroll_disable*/
+        for (int d = first; d <= last; d++) begin
+            if (codes[d - first] < 0 && !check_state_lost)
+                fail($sformatf("%s: no trial with the last dword at d = %0d", name, d));
+            outcome = $sformatf("%s%0s", outcome, (codes[d - first] < 0) ? "-" : $sformatf("%0d", codes[d - first]));
+        end
+        figures = $sformatf("%s; %s, d = %0d to %0d: %s", figures, name, first, last, outcome);
+    endtask
+
+    task automatic check_isolate_race();
+        logic [31:0] status;
+        string       rule;
+        string       figures;
+        rule = "5.3 and 11.1, one completion for an I/O whose answer meets the isolation abort";
+        if (check_skipped("isolate_race", rule))
+            return;
+        bound_begin();
+        define_narrow_targets();
+        define_target(RACE_TARGET, 0, 8'h18, 1);
+        define_target(RACE_DRIVE, 1, 8'h18, 8);
+        ring_read(0, TOP_STATUS, status);
+        race_dropped = int'(status[23:16]);
+        figures = "codes by d, the last dword's cycle less the landing's";
+        race_sweep("RESPONSE through slice 1, POWER 0000_0F03h", RACE_TARGET, 3, 32'h0000_0F03, -8, 1, figures);
+        race_sweep("RESPONSE through slice 3, POWER 0000_0F03h", 6, 6, 32'h0000_0F03, -8, 1, figures);
+        race_sweep("SDB through slice 1, POWER 0000_0F03h", RACE_DRIVE, 3, 32'h0000_0F03, -12, 1, figures);
+        race_sweep("RESPONSE through slice 1, POWER 0000_FF02h", RACE_TARGET, 3, 32'h0000_FF02, -8, 1, figures);
+        if (!check_state_lost)
+            write_power(32'h0000_FF00);
+        bound_end("isolate_race", rule, figures);
+    endtask
+
+    // =======================================================================
+    // isolate_grant: the isolation lands on a grant to slice 2 or 3
+    // =======================================================================
+
+    // Sixteen descriptors to targets 4 to 7, one phy each, are offered back to back,
+    // taken one every 4 cycles and granted to slices 2 and 3 as their requests come.
+    // A POWER write of 0000_FF02h or 0000_0F03h lands d cycles after the first is
+    // taken, d from 30 to 37, so that it meets the grants of the stream at every phase
+    // of the 4-cycle dispatch. Every I/O completes once, and one whose command frame
+    // went out with code 0 or 3 (11.1, Table 13-1).
+    localparam int GRANT_FIRST   = 30;
+    localparam int GRANT_OFFSETS = 8;
+
+    task automatic grant_trial(input logic [31:0] power, input int offset, output int seen);
+        int     ids[$];
+        longint header;
+        longint landing;
+        seen = -1;
+        if (power_word != 32'h0000_FF00)
+            write_power(32'h0000_FF00);
+        wait_cycles(20);
+        host_pause = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 16; i++) begin
+            int id;
+            id = issue(4 + i % 4);
+            io_abort_allowed[id] = 1;
+            ids.push_back(id);
+        end
+        power_write_timed(power, STEP_HOST, 0, int'(landing_estimate) - offset, header, landing);
+        if (io_state[ids[0]] == IO_ACCEPTED || io_state[ids[0]] == IO_COMPLETED)
+            seen = int'(landing - io_accept_cycle[ids[0]]);
+        /*verilator unroll_disable*/
+        for (int t = 4; t < 8; t++)
+            drop_held(t);
+        wait_completed(ids, 2000, $sformatf("I/Os to phys 4 to 7 at POWER %h", power));
+        foreach (ids[i])
+            if (io_state[ids[i]] == IO_COMPLETED && io_frames[ids[i]] > 0 && io_cpl_code[ids[i]] != CODE_GOOD
+                && io_cpl_code[ids[i]] != CODE_ABORTED)
+                fail($sformatf("I/O %0d sent on phy %0d completed with code %0d at POWER %h, expected 0 or 3",
+                               ids[i], io_last_phy[ids[i]], io_cpl_code[ids[i]], power));
+        ring_write(0, TOP_RELEASE, 32'h0);
+        forget_aborted(ids);
+    endtask
+
+    task automatic check_isolate_grant();
+        logic [31:0] values[2];
+        string       rule;
+        string       figures;
+        rule = "11.1 and Table 13-1, isolation during a grant to slice 2 or 3 aborts the request";
+        if (check_skipped("isolate_grant", rule))
+            return;
+        bound_begin();
+        define_narrow_targets();
+        /*verilator unroll_disable*/
+        for (int t = 4; t < 8; t++)
+            target_delay[t] = 6;
+        values  = '{32'h0000_FF02, 32'h0000_0F03};
+        figures = "POWER write landing d cycles after the first descriptor:";
+        foreach (values[v]) begin
+            bit covered[GRANT_OFFSETS];
+            covered = '{default: 0};
+            figures = $sformatf("%s %h at", figures, values[v]);
+            /*verilator unroll_disable*/
+            for (int k = 0; k < GRANT_OFFSETS && !check_state_lost; k++) begin
+                /*verilator unroll_disable*/
+                for (int attempt = 0; attempt < 3 && !covered[k] && !check_state_lost; attempt++) begin
+                    int seen;
+                    grant_trial(values[v], GRANT_FIRST + k, seen);
+                    figures = $sformatf("%s %0d", figures, seen);
+                    if (seen >= GRANT_FIRST && seen < GRANT_FIRST + GRANT_OFFSETS)
+                        covered[seen - GRANT_FIRST] = 1;
+                end
+            end
+            /*verilator unroll_disable*/
+            for (int k = 0; k < GRANT_OFFSETS; k++)
+                if (!covered[k] && !check_state_lost)
+                    fail($sformatf("POWER %h: no trial landing at d = %0d", values[v], GRANT_FIRST + k));
+        end
+        /*verilator unroll_disable*/
+        for (int t = 4; t < 8; t++)
+            target_delay[t] = response_delay;
+        if (!check_state_lost)
+            write_power(32'h0000_FF00);
+        bound_end("isolate_grant", rule, figures);
+    endtask
+
+    // =======================================================================
     // isolate_reset: POWER[0] and POWER[1] in one write under traffic
     // =======================================================================
 
@@ -873,6 +1231,8 @@
         check_wide_phys();
         check_wide_join();
         check_err_status();
+        check_isolate_race();
+        check_isolate_grant();
         check_isolate_reset();
         check_table_reset();
 

@@ -673,6 +673,135 @@
     endtask
 
     // =======================================================================
+    // ERR records of 36 drives while the host takes no completion
+    // =======================================================================
+
+    // Drives 80h to A3h, drive i on phy i mod 8 alone, each hold one command answered
+    // by R_OK and a BSY clear. The host then takes no completion, 24 SSP I/O to target
+    // A4h (wide port FFh) are answered, and 800 cycles after they start each drive
+    // sends an SDB with ERR and a status of its own, one every 1 to 12 cycles. With 24
+    // SSP answers held, the phys that carry them still take the drives' SDBs, so the
+    // top takes all 36 ERR records while completions are held. The host takes
+    // completions again 1500 cycles after the SDBs start. No completion may be lost
+    // (5.1), and each code 2 completion carries its own drive's status (7.4).
+    localparam int FLOOD_DRIVES  = 36;
+    localparam int FLOOD_FIRST   = 8'h80;
+    localparam int FLOOD_SSP     = 8'hA4;
+    localparam int FLOOD_SSP_IOS = 24;
+
+    // The drives share the low address word, so each takes three table writes
+    task automatic define_flood_drives();
+        logic [31:0] low;
+        low = $urandom;
+        ring_write(0, TOP_TGT_ADDR_LO, low);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < FLOOD_DRIVES; i++) begin
+            int index;
+            index = FLOOD_FIRST + i;
+            targets[index] = '{valid: 1, stp: 1, wide_mask: 8'(1 << (i % 8)), rate: 2'($urandom_range(0, 3)),
+                               ncq_depth: 8, address: {8'h50, 8'(index), 16'($urandom), low}, halted: 0};
+            target_policy[index]      = POLICY_ACCEPT;
+            target_reject_left[index] = 0;
+            target_delay[index]       = response_delay;
+            target_bsy_delay[index]   = 4;
+            target_answer_mode[index] = ANSWER_SAME;
+            target_hold[index]        = 1;
+            target_d2h_hold[index]    = 0;
+            ring_write(0, TOP_TGT_INDEX, 32'(index));
+            ring_write(0, TOP_TGT_ADDR_HI, targets[index].address[63:32]);
+            ring_write(0, TOP_TGT_ATTR, attribute_word(targets[index], 1'b0));
+        end
+    endtask
+
+    task automatic check_err_flood();
+        int          drive_ids[$];
+        int          ssp_ids[$];
+        int          all_ids[$];
+        InboundFrame errors[$];
+        longint      start;
+        longint      due;
+        define_flood_drives();
+        define_target(FLOOD_SSP, 0, 8'hFF, 1);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < FLOOD_DRIVES; i++)
+            drive_ids.push_back(issue(FLOOD_FIRST + i));
+        wait_delivered(drive_ids, 4000, "STP");
+        start = cycle;
+        while (check_verdict == "") begin
+            int busy;
+            busy = 0;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < FLOOD_DRIVES; i++)
+                busy += target_busy[FLOOD_FIRST + i];
+            if (busy == 0)
+                break;
+            if (cycle - start > 2000)
+                check_fails($sformatf("%0d drives still busy after their command", busy));
+            wait_cycles(8);
+        end
+        if (check_verdict != "")
+            return;
+
+        // completions held, SSP answers taken
+        cpl_ready_percent = 0;
+        start = cycle;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < FLOOD_SSP_IOS; i++)
+            ssp_ids.push_back(issue(FLOOD_SSP));
+        while (check_verdict == "") begin
+            int answered;
+            answered = 0;
+            foreach (ssp_ids[i])
+                answered += io_answered[ssp_ids[i]];
+            if (answered == ssp_ids.size())
+                break;
+            if (cycle - start > 3000)
+                check_fails($sformatf("%0d of %0d SSP I/O answered", answered, ssp_ids.size()));
+            wait_cycles(8);
+        end
+        if (check_verdict != "")
+            return;
+        while (cycle < start + 800)
+            wait_cycles(8);
+
+        // one SDB with ERR a drive, statuses 7Fh down to 39h
+        foreach (drive_ids[i]) begin
+            int drive;
+            drive = FLOOD_FIRST + i;
+            drop_held(drive);
+            target_ncq_out[drive]       = 0;
+            target_busy[drive]          = 0;
+            io_ncq_error[drive_ids[i]]  = 1;
+            io_ncq_status[drive_ids[i]] = 8'h7F - 8'(2 * i);
+        end
+        due = cycle;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < FLOOD_DRIVES; i++) begin
+            InboundFrame frame;
+            due += $urandom_range(1, 12);
+            frame           = make_frame(FLOOD_FIRST + i, KIND_SDB, i % 8);
+            frame.status    = 8'h7F - 8'(2 * i);
+            frame.error     = ATA_ERROR_ABORT;
+            frame.due       = due;
+            frame.delivered = -1;
+            sdb_fis(frame.words, frame.status, frame.error, frame.sactive);
+            pending_frames.push_back(frame);
+            errors.push_back(frame);
+        end
+        wait_cycles(1500);
+        begin
+            int taken;
+            taken = 0;
+            foreach (errors[i])
+                taken += (errors[i].delivered >= 0);
+            $display("ite_tb: err_flood: %0d of %0d SDBs taken while completions were held", taken, errors.size());
+        end
+        cpl_ready_percent = 100;
+        all_ids = {drive_ids, ssp_ids};
+        wait_ios(all_ids, 4000, "after the ERR flood");
+    endtask
+
+    // =======================================================================
     // Initial setup and order of the checks
     // =======================================================================
 
@@ -718,9 +847,13 @@
         check_open_wait_second(6);
         check_end();
 
-        // An RTL assertion that stops the run may fire here, so this check comes last
+        // An RTL assertion that stops the run may fire in these, so they come last
         check_begin("err_halts");
         check_err_halts(6);
+        check_end();
+
+        check_begin("err_flood");
+        check_err_flood();
         check_end();
 
         $display("ite_tb: %0d of %0d checks passed", check_count - check_failures, check_count);
