@@ -337,20 +337,23 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-35  the slice's OPEN pick is registered, so a request that becomes eligible     slice testbench run
          in the cycle of a pick can be passed over once, and the bound of the        open_wait
          ports document, section 4.3, counts from the cycle after
-   W-36  fixed: the record hold no longer lowers phy_rx_ready, so that status FISes  probes: ERR SDBs of 36
-         reach the slices while the host holds completions back, and ERR records of  drives while the host
-         many drives then overflowed a slice's record queue through their halts      holds completions, with
-         (its assertion fired at 72 SDBs of 36 drives with 30 answered SSP I/O       and without SSP I/O
+   W-36  fixed: the record hold no longer lowers phy_rx_ready, so that status FISes  port_rules, check
+         reach the slices while the host holds completions back, and ERR records of  err_flood; probes
+         many drives then overflowed a slice's record queue through their halts
+         (its assertion fired with 36 drives' ERR SDBs and 24 answered SSP I/O
          held) and the 28-entry ATA status table (its assertion fired at 36 SDBs
-         alone). The top now lowers phy_rx_ready of a slice's phys while its record
-         queue holds 2 or more entries, and of all eight phys while 5 or more ERR
-         records are kept or being stored. Each level leaves room for every record
-         still on its way (interface, section 4.1), and the record hold rises at 2
-         entries in place of 4, since delivery failures can take every place that
-         the hold lets through ahead of the status records of frames under way. The
-         queues and the table drain with the host taking completions and no new
-         inbound frame, and every I/O of both probes completes with its code and
-         status
+         alone, in a probe). The top now lowers phy_rx_ready of a slice's phys
+         while its record queue holds 2 or more entries, and of all eight phys
+         while 5 or more ERR records are kept or being stored. Each level leaves
+         room for every record still on its way (interface, section 4.1), and the
+         record hold rises at 2 entries in place of 4, since delivery failures can
+         take every place that the hold lets through ahead of the status records of
+         frames under way. The queues and the table drain with the host taking
+         completions and no new inbound frame, and every I/O completes with its
+         code and its drive's status. With 30 answered SSP I/O the bench's held
+         records already stop phys 0, 2 and 4, and only 22 of the 36 SDBs enter,
+         so err_flood uses 24; it does not require every SDB to enter while
+         completions are held
    W-37  fixed: ITTs freed by SDBs of all four slices in one cycle were reused late  port_bounds, check
          on the second phys of slices 2 and 3 (OPENs at cycles 46 and 48 against     freed_opens
          the bounds 42 and 43 of the interface's section 7.4). The completion unit
@@ -370,23 +373,31 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts: a probe that started it 6 clk cycles later failed at the current
          chain lengths (5 cycles later on the RTL before the mends), so the run
          passes at its fixed start but does not show that any start passes
-   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53 (OpenSTA
-         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     after the tree)
-         the RTL before them (run r50), whose ECO stage then closed the routed top.
+   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53 and r57
+         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     (OpenSTA after the
+         the RTL before them (run r50), whose ECO stage then closed the routed top.  tree, flow at global
+                                                                                     route)
          The ATA status lookup, the completion codes, the waiting lanes' look-ups
          and the parked-retry flag were restructured with no cycle moved, which
          brought the top to -2.58 ns at the same stage (run r53); the remaining
          groups are the ITT pending bits behind the retry park, the arbiter's
          inbound inputs, the host FIFO behind the status lookup and the skid
-         register behind the pending-free room check. The current RTL has not been
-         routed at the top
-   W-41  the slice of the current RTL misses setup: run r51's routed slice read      run r51
-         -1.096 ns at the slow corner on sign-off's extraction (run r50's RTL:
-         +0.080 ns), worst from the connection manager's state register through the
-         frame stage's data select, behind the ERR lane's fail of slots in every
-         state and the oldest-first picks; its global route needed the rebuffer
-         chains kept (RSZ-0074 on their removal), its ECO stage made setup worse
-         (-1.793 ns) and was rejected, and its utilization rose to 56.90%
+         register behind the pending-free room check. With the mends of the
+         isolation abort's record race and the inbound stop, the top read -2.53 ns
+         after the tree and -2.368 ns at global route (run r57, worst on the abort
+         status flag behind the record decode), against -2.160 ns on run r50's top
+         there. The current RTL has not been routed at the top
+   W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
+         read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
+         stage made it worse. Its global route had overflowed 10,270 times on the
+         vertical layers, Metal2 and Metal4, south of the response matcher, and
+         detoured long nets to about three times their placement estimate. The
+         slice now routes globally with Metal2 and Metal4 adjustments of 0.45 and
+         0.05, and the connection manager keeps its first-dword choice in a
+         register of its own. Run r55 overflowed nowhere, and its slice after the
+         ECO stage passes sign-off's timing (setup +0.061 ns, hold +0.061 ns),
+         layout, deck and logic checks; its utilization of 55.75% stays over the
+         band of 52 to 54% (own check)
    W-42  mutants that change nothing at the ports survive the mutant checks: at the  mutant checks of both
          top, the forwarded rate bit of the attribute word (written back, never      levels
          read by the engine), slice 3's two-level free-ITT summary in the cycle of
@@ -396,6 +407,21 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          scan contents). Each was traced by reading and a probe. Three more slice
          survivors, the tag-state SRAM's read turn held, the ERR lane's unsent test
          of a slot's last beat and OPEN slot 5's retire state, have not been traced
+   W-43  fixed: a record checked or freed in the cycle of the isolation abort        port_bounds, check
+         completed its I/O twice, code 0 and then code 3, since the abort's set was  isolate_race
+         formed from masks that the record changed only a cycle later. A check in
+         that cycle now reads the awaiting bits of slices 2 and 3 as the abort
+         leaves them, so the record is dropped and counted, and an ITT that a
+         record frees in that cycle is left to the record. The RESPONSE cases of
+         isolate_race failed before the mend; its SDB case did not, and no case
+         sends a delivery failure into the race
+   W-44  fixed: the arbiter's credit assertion fired on a grant to slice 2 or 3      port_bounds, check
+         picked in the cycle in which isolate rises, whose credit isolate had        isolate_grant
+         cleared; the request is aborted and completed with code 3 as Table 13-1
+         of the interface states. The assertion now allows that grant. The check
+         cannot see the grant's cycle at the ports and relies on the dispatch
+         timing of the current RTL to meet it (it did, 32 cycles after the first
+         descriptor)
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -639,7 +639,11 @@ results are recorded with the runs and in the README, not here.
                   the slices' nodes; ring beats discarded for 8 ring cycles after
                   ``ring_rst_n``; POWER[0] and POWER[1] in one write during traffic of slices 2
                   and 3; ``rst_n`` asserted between clock edges while the target tables are
-                  written
+                  written; isolation landing from 8 cycles before to 1 after the last dword of
+                  an answer to an I/O of slice 2 or 3 (RESPONSEs through slices 1 and 3 with
+                  POWER 0000_0F03h and 0000_FF02h, an SDB from 12 cycles before), each I/O
+                  completed once with code 0 or 3 and a dropped RESPONSE counted; isolation
+                  with both POWER values in the cycles around a grant to slice 3
    port_rules     checks that each start from an idle engine after a core reset and print a
                   ``CHECK`` line: the slices' clk chains, filled with ones and unloaded right
                   after ``rst_n`` alone in test mode, holding the same bits in all four
@@ -648,7 +652,10 @@ results are recorded with the runs and in the README, not here.
                   are in use; an SDB at phy 7 43 cycles ahead of an ERR D2H at phy 1 with the
                   records held back; the wait of each command on a busy phy, from acceptance
                   to its frame, within 1207 cycles; ERR records of three drives held back and
-                  released together, after which every drive is halted
+                  released together, after which every drive is halted; with completions
+                  held, 24 SSP I/O answered as far as the top takes them and then ERR SDBs of
+                  36 drives 1 to 12 cycles apart, after which every I/O completes, each
+                  code 2 completion with its own drive's status
    command_gap    slice testbench: one SSP connection with ``phy_tx_ready`` high and six
                   command frames. The last beat of each next request comes 4, 3, 2, 1 and 0
                   cycles before the cycle of the previous frame's CRC dword, and the next SOF

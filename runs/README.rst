@@ -78,11 +78,18 @@ record says otherwise. A dash means that the stage was not reached.
    r51   ite_top    clock tree                   -5.284    \-         \-         \-        \-     L, 5527.2 x 4047
    r52   ite_top    clock tree (trial)           -5.190    \-         \-         \-        \-     L, 5527.2 x 4047
    r53   ite_top    global route (trial)         -2.119    \-         -0.037     \-        \-     L, 5527.2 x 4047
+   r54   ite_slice  global route (trial)         -0.698    \-         +0.060     5,367     \-     1344.3 x 1747.6
+   r55   ite_slice  routed, ECO, sign-off parts  +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
+   r56   ite_slice  global route (trial)         +0.008    \-         +0.061     0         \-     1344.3 x 1747.6
+   r57   ite_top    global route (trial)         -2.368    \-         -0.083     2,963     \-     L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
 (its sign-off run is in its record); r51 and r52 (top) give the flow's figures after the
-tree, and r53 the flow's figures at global route. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+tree, and r53 the flow's figures at global route. Runs r54, r56 and r57 give the flow's
+figures at global route, and r55 sign-off's figures of its slice after the ECO stage
+(logic, layout, decks, timing and gatesim; the function checks ran on the landing
+commit). Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
@@ -178,4 +185,14 @@ review or failing test that called for it.
              parked-retry flag registered; no cycle moves                    r51)
    8664016   parked-retry flag takes the park after its 256-input OR         run r52's placed top,
                                                                              -5.19 ns
+   8af3e7a   slice connection manager's first-dword choice in a register     run r51's slice,
+             of its own, a copy of the state decode; no cycle moves          -1.096 ns at sign-off
+   c80868f   an ITT that a record frees in the isolation abort's cycle is    port_bounds
+             left to the record, and a check in that cycle reads slices 2    isolate_race
+             and 3 as aborted
+   b53e872   the arbiter's credit assertion allows the grant picked as       port_bounds
+             isolate rises; no logic changes                                 isolate_grant
+   d7bfc30   the top stops inbound frames while a record queue or the ATA    port_rules err_flood
+             status store has no room left; the record hold rises at 2       (W-36)
+             entries
    ========  ==============================================================  ======================

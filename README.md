@@ -39,24 +39,29 @@ port_bounds and the slice testbench `ite_slice_tb` check each at the ports (spec
 Table 10-1). Every testbench run of both levels passes on this RTL, and so does coverage;
 the mutant checks are in Table 1.
 
-The mends lengthened paths at both levels. Run r51, a whole `make signoff` of commit
-ec01100, routed the slice with no detailed-routing violation, but the slice misses setup
-by 1.096 ns at the slow corner (254 endpoints, worst from the connection manager's state to
-the frame stage's data select), and its ECO stage made setup worse and was rejected, so 16
-slew and up to 4 capacitance misses stay; its utilization is 56.90% (design review,
-W-41). Its sign-off run fails those two checks (slack, electrical) and the clock slew at 8
-clock pins (clocks), and its mutant check ran on an earlier testbench (25 of 30); the other
-25 checks pass (SIGNOFF FAIL, `runs/r51_whole_run.rst`). The top of run
-r51 read -5.28 ns of setup after the tree (run r50: -2.24 ns) and was stopped there. The
-top's RTL was then restructured with no cycle moved (the ATA status lookup, the completion
-codes, the waiting lanes' look-ups and the parked-retry flag; W-40), and the top-only
-trial r53 on run r51's slice views read -2.58 ns after the tree and -2.119 ns at global
-route, where run r50's top read -2.160 ns before its ECO stage closed it at +0.196 ns.
-Run r53 was not routed further, so the top of the current RTL has no layout and no
-sign-off (`runs/r52_r53_top_trials.rst`, `signoff/pending`).
+The same RTL also takes the mends of three defects seen at the top's ports: a record
+checked or freed in the cycle of the isolation abort no longer completes its I/O twice, the
+top stops inbound frames at `phy_rx_ready` while a record queue or the store of ERR
+statuses has no room left (the record hold now rises at 2 entries), and the arbiter's
+credit assertion allows a grant picked as isolation begins. The testbench runs port_bounds
+(isolate_race, isolate_grant) and port_rules (err_flood) check them; each failed before
+its mend (design review, W-36, W-43, W-44).
 
-`make signoff` now judges the top in one whole run of the sign-off command, so that one
-verdict covers every check of the top; no run of this commit has reached it.
+The mends lengthened paths at both levels. Run r51's slice missed setup by 1.096 ns: its
+global route overflowed 10,270 times on the vertical layers and detoured long nets. The
+slice now routes globally with more of Metal2 and Metal4, and the connection manager keeps
+its first-dword choice in a register. The slice-only trial r55 overflowed nowhere, and
+after its ECO stage its slice passes every check of sign-off's logic, layout, decks and
+timing groups and gatesim (setup +0.061 ns, hold +0.061 ns, DRC and LVS clean, power
+54.64 mW); its utilization of 55.75% is over the band of 52 to 54% (own check), and no
+whole run has built it (`runs/r54_r56_slice_vertical_layers.rst`, design review W-41). The
+top of this RTL has no layout: the top-only trial r57 on run r55's slice views read
+-2.53 ns after the tree and -2.368 ns at global route, where run r50's top read
+-2.160 ns before its ECO stage closed it at +0.196 ns (`runs/r57_top_trial.rst`,
+`signoff/pending`).
+
+`make signoff` judges the top in one whole run of the sign-off command, so that one verdict
+covers every check of the top; no run of this commit has reached it.
 
 Run r50, a whole `make signoff` from a clean clone of commit b638c79, is the latest
 layout of both levels and of the RTL before the mends (`runs/r50_whole_run.rst`). Its
@@ -86,10 +91,10 @@ run that made each figure (records in `runs/`).
 | gate-level simulation (sign-off) | every run from every start | 20 of 20 at both levels | r37, r39 |
 | slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
-| slice utilization | 53% | current RTL: 56.90% on run r51's routed slice (own check, band 52 to 54%: FAIL); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r51, r50 |
-| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup -1.096 ns, hold +0.042 ns (run r51 sign-off: slack FAIL); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r51, r50 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: not routed; -2.119 ns at global route (trial r53, run r50's RTL: -2.160 ns there); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r53, r50 |
-| top hold, fast corner | slack at least 0 | current RTL: not routed (-0.037 ns at global route, trial r53); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r53, r50 |
+| slice utilization | 53% | current RTL: 55.75% on run r55's routed slice after its ECO stage (own check, band 52 to 54%: FAIL; run r51: 56.90%); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r55, r50 |
+| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup +0.061 ns, hold +0.061 ns (slice-only trial r55 after its ECO stage, sign-off's timing groups pass; run r51: setup -1.096 ns); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r55, r50 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: not routed; -2.368 ns at global route (trial r57; run r50's RTL: -2.160 ns there); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r57, r50 |
+| top hold, fast corner | slack at least 0 | current RTL: not routed (-0.083 ns at global route, trial r57); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r57, r50 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | top VDD 0.788%, VSS 0.851%, VDD_SW 0.123% (sign-off's IR check passes); slice 0.054% VDD, 0.061% VSS (r37) | r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
 | DRC and LVS | clean | slice and top DRC and LVS clean (sign-off), slices and SRAMs as black boxes at the top | r50 |
