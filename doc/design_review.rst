@@ -235,9 +235,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          cycles (SSP grantable at cycle 11) passed. The grant cycle shows at no
          port and the bench may not reach inside the design, so a budget
          exceeded by up to 5 cycles is still not caught by the sign-off runs
-   W-22  timing repair on the global routes can string dozens of single-fanout       run r28
-         buffers on one net (33 on the slice's worst path, about 4 ns); the flow
-         now removes chains of three or more after that repair, not yet routed
+   W-22  timing repair on the global routes can string dozens of single-fanout       runs r28, r51
+         buffers on one net (33 on the slice's worst path, about 4 ns). The
+         removal of chains of three or more after that repair stopped the slice's
+         global route on a joined net (RSZ-0074, run r51), so both levels keep them
    W-23  fixed after run r28: the own flat-timing script counted 6,459 drivers       flat timing on run r28
          without full parasitics and could not pass on clean timing. Of
          them, 4,008 were the tree's load cells, whose outputs drive no net,

@@ -1034,9 +1034,9 @@ each asks of firmware or of the chip. The rows marked fixed there are left out.
    W-21  Partly fixed. A tag budget exceeded by up to 5        Nothing. It is a gap in verification (section
          cycles is not caught by the sign-off runs.            9).
    W-22  Timing repair on global routes can string             Nothing. It concerns the flow alone.
-         single-fanout buffers on one net. The slice's flow
-         removes such chains after that repair, and the top's
-         keeps them.
+         single-fanout buffers on one net. Both levels' flows
+         keep such chains, since their removal on the slice
+         stopped its global route (run r51).
    W-24  The top's mutant check leaves survivors that change   Nothing. It is a gap in verification.
          no port in functional operation.
    W-28  Inputs of the clamps of slices 2 and 3 are reached    With ``VDD_SW`` off, the inputs of these
