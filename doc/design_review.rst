@@ -414,9 +414,17 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          formed from masks that the record changed only a cycle later. A check in
          that cycle now reads the awaiting bits of slices 2 and 3 as the abort
          leaves them, so the record is dropped and counted, and an ITT that a
-         record frees in that cycle is left to the record. The RESPONSE cases of
-         isolate_race failed before the mend; its SDB case did not, and no case
-         sends a delivery failure into the race
+         record frees in that cycle is left to the record. The check sends RESPONSE
+         records through slices 1 and 3, an SDB through slice 1 and two delivery
+         failures into the abort: an OPEN rejected without retry in slice 2, and a
+         NAK in slice 3 with the retry limit at zero. Each is swept from 8 cycles
+         before the POWER write lands to 1 after (12 before for the SDB). Every I/O
+         must complete once, with its record's code or with code 3, and a delivery
+         failure must leave its ITT free with no record counted as dropped. A
+         delivery failure leaves from the slice that sent the command, so it cannot
+         reach the top through slices 0 and 1. The RESPONSE and delivery failure
+         cases failed before the mend, the latter on the allocator's check against
+         a tag freed twice in one cycle, and the SDB case did not
    W-44  fixed: the arbiter's credit assertion fired on a grant to slice 2 or 3      port_bounds, check
          picked in the cycle in which isolate rises, whose credit isolate had        isolate_grant
          cleared; the request is aborted and completed with code 3 as Table 13-1

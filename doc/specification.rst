@@ -642,8 +642,11 @@ results are recorded with the runs and in the README, not here.
                   written; isolation landing from 8 cycles before to 1 after the last dword of
                   an answer to an I/O of slice 2 or 3 (RESPONSEs through slices 1 and 3 with
                   POWER 0000_0F03h and 0000_FF02h, an SDB from 12 cycles before), each I/O
-                  completed once with code 0 or 3 and a dropped RESPONSE counted; isolation
-                  with both POWER values in the cycles around a grant to slice 3
+                  completed once with code 0 or 3 and a dropped RESPONSE counted; the same span
+                  around the failing event of a delivery failure in slice 2 (OPEN rejected
+                  without retry) and in slice 3 (NAK with a retry limit of zero), each I/O
+                  completed once with code 5 or 3 and its ITT freed; isolation with both POWER
+                  values in the cycles around a grant to slice 3
    port_rules     checks that each start from an idle engine after a core reset and print a
                   ``CHECK`` line: the slices' clk chains, filled with ones and unloaded right
                   after ``rst_n`` alone in test mode, holding the same bits in all four

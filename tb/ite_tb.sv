@@ -604,6 +604,12 @@ module ite_tb;
 
     link_event_t events[PHYS][$];
 
+    // An event whose code a check holds on its phy waits at the head of the queue
+    // until the check lets it go, and the cycle in which it is driven is kept.
+    int          event_held_code[PHYS];
+    logic [7:0]  event_release_phys;
+    longint      event_release_cycle[PHYS];
+
     task automatic post_event(input int phy, input int code, input int delay);
         longint due;
         due = cycle + delay;
@@ -1435,9 +1441,12 @@ module ite_tb;
                 end
 
                 // link event
-                if (events[p].size() > 0 && events[p][0].due <= cycle) begin
+                if (events[p].size() > 0 && events[p][0].due <= cycle
+                    && (events[p][0].code != event_held_code[p] || event_release_phys[p])) begin
                     link_event_t ev;
                     ev = events[p].pop_front();
+                    if (ev.code == event_held_code[p])
+                        event_release_cycle[p] = cycle;
                     ev_valid[p]         = 1'b1;
                     ev_code[p * 3 +: 3] = 3'(ev.code);
                     if (trace_link)
@@ -2094,6 +2103,8 @@ module ite_tb;
         ring_latency_isolated = -1;
         burst_release      = 0;
         burst_release_phys = 8'h00;
+        event_held_code    = '{default: -1};
+        event_release_phys = 8'h00;
         fail_soft          = 0;
         power_word         = TOP_POWER_RESET;
         power_word_old     = TOP_POWER_RESET;

@@ -706,8 +706,9 @@
     // The write's header is sent at a ring_clk falling edge a few ring cycles after the
     // call, so its clk cycle, the header cycle, is known ahead. One step of the trial is
     // taken at header cycle + step_offset, before or after the header: the held last
-    // dword of step_phy is let go (STEP_RELEASE), or the host starts to offer its
-    // descriptors (STEP_HOST). The clamps of slices 2 and 3 close one cycle after the
+    // dword of step_phy is let go (STEP_RELEASE), the host starts to offer its
+    // descriptors (STEP_HOST), or the held link event of step_phy is let go
+    // (STEP_EVENT). The clamps of slices 2 and 3 close one cycle after the
     // write lands (section 11), and phy_rx_ready of phys 4 to 7 stays low from then
     // on, so the landing is taken as the cycle after the last one in which any of
     // them was high.
@@ -718,6 +719,7 @@
     // then places the step on the intended cycle of the next.
     localparam int  STEP_RELEASE = 0;
     localparam int  STEP_HOST    = 1;
+    localparam int  STEP_EVENT   = 2;
     localparam real HEADER_PHASE = 0.1;
 
     longint landing_estimate = 10;
@@ -762,6 +764,8 @@
             if (cycle >= header + step_offset) begin
                 if (step == STEP_RELEASE)
                     burst_release_phys[step_phy] = 1'b1;
+                else if (step == STEP_EVENT)
+                    event_release_phys[step_phy] = 1'b1;
                 else
                     host_pause = 0;
             end
@@ -776,6 +780,7 @@
             wait_cycles(1);
         end
         burst_release_phys = 8'h00;
+        event_release_phys = 8'h00;
         host_pause         = 0;
         drop_switched_links();
         power_word = value;
@@ -814,7 +819,13 @@
     // RESPONSE record through slice 1 is then dropped and counted in STATUS[23:16].
     localparam int RACE_TARGET = 40;
     localparam int RACE_DRIVE  = 41;
+    localparam int RACE_REJECT = 42;
     localparam int RACE_SPAN   = 24;
+
+    // what meets the abort
+    localparam int CAUSE_ANSWER = 0;
+    localparam int CAUSE_REJECT = 1;
+    localparam int CAUSE_NAK    = 2;
 
     int race_dropped;
 
@@ -920,9 +931,92 @@
         target_ncq_out[target]  = 0;
     endtask
 
+    // Target 42 (SSP, phy 4 alone, in slice 2) rejects every OPEN without retry
+    // (event 3), and a command to target 6 (phy 6, in slice 3) is answered by NAK
+    // (event 6) with the retry limit at zero. Either event is held at the phy and let
+    // go d cycles from the landing, so that the delivery failure record (Table 4-3)
+    // meets the abort. The I/O completes once, with code 5 when its record was taken
+    // or with code 3, and its ITT is freed either way, since the command was never
+    // reported sent (11.1). The slice drops a record that the abort finds in it, so
+    // none is counted in STATUS[23:16]. A delivery failure leaves from the slice that
+    // sent the command, so unlike an answer it cannot come through slices 0 and 1.
+    task automatic failure_trial(input int cause, input int target, input int phy, input logic [31:0] power,
+                                 input int offset, output int seen, output int code);
+        int          id;
+        int          failure;
+        int          counted;
+        longint      start;
+        longint      header;
+        longint      landing;
+        logic [31:0] status;
+        int          done_ids[$];
+        seen    = RACE_SPAN;
+        code    = -1;
+        failure = (cause == CAUSE_REJECT) ? EV_REJECT_NORETRY : EV_NAK;
+        write_power(32'h0000_F700);
+        event_held_code[phy] = failure;
+        id = new_io(target, $urandom_range(0, 255));
+        if (cause == CAUSE_NAK)
+            io_naks_left[id] = 1;
+        submit(id);
+        io_abort_allowed[id] = 1;
+
+        // the failing event due and held
+        start = cycle;
+        while (!(events[phy].size() > 0 && events[phy][0].code == failure && events[phy][0].due <= cycle)) begin
+            if (cycle - start > 2000) begin
+                fail($sformatf("I/O %0d to target %0d: no event %0d due at phy %0d", id, target, failure, phy));
+                event_held_code[phy] = -1;
+                check_state_lost     = 1;
+                return;
+            end
+            wait_cycles(1);
+        end
+
+        // the write, and the event d cycles from its landing
+        event_release_cycle[phy] = -1;
+        power_write_timed(power, STEP_EVENT, phy, int'(landing_estimate) + offset, header, landing);
+        event_held_code[phy] = -1;
+        if (event_release_cycle[phy] < 0) begin
+            fail($sformatf("event %0d of I/O %0d not driven at phy %0d", failure, id, phy));
+            check_state_lost = 1;
+            return;
+        end
+        seen = int'(event_release_cycle[phy] - landing);
+
+        // exactly one completion, the ITT freed, and no record dropped
+        start = cycle;
+        while (io_state[id] != IO_COMPLETED && cycle - start < 1000)
+            wait_cycles(4);
+        wait_cycles(16);
+        ring_read(0, TOP_STATUS, status);
+        counted      = int'(status[23:16]) - race_dropped;
+        race_dropped = int'(status[23:16]);
+        if (io_state[id] != IO_COMPLETED) begin
+            fail($sformatf("I/O %0d to target %0d not completed after event %0d at d = %0d", id, target, failure,
+                           seen));
+            check_state_lost = 1;
+            return;
+        end
+        code = io_cpl_code[id];
+        if (code != CODE_DELIVERY && code != CODE_ABORTED)
+            fail($sformatf("I/O %0d to target %0d, event %0d at d = %0d: code %0d, expected 5 or 3", id, target,
+                           failure, seen, code));
+        if (status[25:24] != ((code == CODE_ABORTED) ? 2'b01 : 2'b00) || status[8:0] != 9'd0)
+            fail($sformatf("I/O %0d to target %0d, event %0d at d = %0d, code %0d: STATUS %h", id, target, failure,
+                           seen, code, status));
+        if (counted != 0)
+            fail($sformatf("I/O %0d to target %0d, event %0d at d = %0d, code %0d: %0d records counted as dropped",
+                           id, target, failure, seen, code, counted));
+        if (status[25:24] != 2'b00)
+            ring_write(0, TOP_RELEASE, 32'h0);
+        done_ids.push_back(id);
+        forget_aborted(done_ids);
+    endtask
+
     // every d from first to last, each tried up to three times
-    task automatic race_sweep(input string name, input int target, input int answer_phy, input logic [31:0] power,
-                              input int first, input int last, inout string figures);
+    task automatic race_sweep(input string name, input int cause, input int target, input int phy,
+                              input logic [31:0] power, input int first, input int last, inout string figures);
         int    codes[RACE_SPAN];
         string outcome;
         codes   = '{default: -1};
@@ -933,7 +1027,10 @@
             for (int attempt = 0; attempt < 3 && codes[d - first] < 0 && !check_state_lost; attempt++) begin
                 int seen;
                 int code;
-                race_trial(target, answer_phy, power, d, seen, code);
+                if (cause == CAUSE_ANSWER)
+                    race_trial(target, phy, power, d, seen, code);
+                else
+                    failure_trial(cause, target, phy, power, d, seen, code);
                 if (seen >= first && seen <= last)
                     codes[seen - first] = code;
             end
@@ -951,20 +1048,36 @@
         logic [31:0] status;
         string       rule;
         string       figures;
-        rule = "5.3 and 11.1, one completion for an I/O whose answer meets the isolation abort";
+        logic [31:0] config_kept;
+        rule = "5.3 and 11.1, one completion for an I/O whose answer or delivery failure meets the isolation abort";
         if (check_skipped("isolate_race", rule))
             return;
         bound_begin();
         define_narrow_targets();
         define_target(RACE_TARGET, 0, 8'h18, 1);
         define_target(RACE_DRIVE, 1, 8'h18, 8);
+        define_target(RACE_REJECT, 0, 8'h10, 1);
+        target_policy[RACE_REJECT] = POLICY_REJECT_ABSENT;
         ring_read(0, TOP_STATUS, status);
         race_dropped = int'(status[23:16]);
-        figures = "codes by d, the last dword's cycle less the landing's";
-        race_sweep("RESPONSE through slice 1, POWER 0000_0F03h", RACE_TARGET, 3, 32'h0000_0F03, -8, 1, figures);
-        race_sweep("RESPONSE through slice 3, POWER 0000_0F03h", 6, 6, 32'h0000_0F03, -8, 1, figures);
-        race_sweep("SDB through slice 1, POWER 0000_0F03h", RACE_DRIVE, 3, 32'h0000_0F03, -12, 1, figures);
-        race_sweep("RESPONSE through slice 1, POWER 0000_FF02h", RACE_TARGET, 3, 32'h0000_FF02, -8, 1, figures);
+        figures = "codes by d, the cycle of the answer's last dword or of the failing event less the landing's";
+        race_sweep("RESPONSE through slice 1, POWER 0000_0F03h", CAUSE_ANSWER, RACE_TARGET, 3, 32'h0000_0F03, -8, 1,
+                   figures);
+        race_sweep("RESPONSE through slice 3, POWER 0000_0F03h", CAUSE_ANSWER, 6, 6, 32'h0000_0F03, -8, 1, figures);
+        race_sweep("SDB through slice 1, POWER 0000_0F03h", CAUSE_ANSWER, RACE_DRIVE, 3, 32'h0000_0F03, -12, 1,
+                   figures);
+        race_sweep("RESPONSE through slice 1, POWER 0000_FF02h", CAUSE_ANSWER, RACE_TARGET, 3, 32'h0000_FF02, -8, 1,
+                   figures);
+        race_sweep("OPEN reject in slice 2, POWER 0000_0F03h", CAUSE_REJECT, RACE_REJECT, 4, 32'h0000_0F03, -8, 1,
+                   figures);
+
+        // NAK without retry
+        config_kept = top_config_ring;
+        ring_write(0, TOP_CONFIG, 32'h0);
+        top_config_ring = 32'h0;
+        race_sweep("NAK in slice 3, POWER 0000_0F03h", CAUSE_NAK, 6, 6, 32'h0000_0F03, -8, 1, figures);
+        ring_write(0, TOP_CONFIG, config_kept);
+        top_config_ring = config_kept;
         if (!check_state_lost)
             write_power(32'h0000_FF00);
         bound_end("isolate_race", rule, figures);
