@@ -203,23 +203,6 @@ from   = ["u_power_ctrl.reset_hold"]
 to     = ["u_slice_2.rst_n", "u_slice_3.rst_n"]
 reason = "hold-in-reset register of slices 2 and 3, loaded from POWER[1] once their clamps are closed, gated into their core reset and released inside each slice through its own reset synchronizer"
 
-# The target tables keep their words through rst_n, so their address, write-enable
-# and data registers have no reset, and the core reset closes the enables at the
-# macros. The slices' SRAMs are rewritten after a reset and have no such path.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "func_sw_off", "mbist"]
-from   = ["u_rst_sync.stage2"]
-to     = [
-    "u_core.u_attr.u_macro.A_MEN",
-    "u_core.u_attr.u_macro.A_WEN",
-    "u_core.u_attr.u_macro.A_REN",
-    "u_core.u_sas.u_macro.A_MEN",
-    "u_core.u_sas.u_macro.A_WEN",
-    "u_core.u_sas.u_macro.A_REN",
-]
-reason = "core reset into the enables of the target attribute and SAS address SRAMs, which keep their contents through rst_n. Its assertion closes the enables while the port registers, which have no reset, hold the address and write enable until the next edge, so no row is written. Its release is timed as a clk path, and by then the port registers hold the idle values of the logic in reset."
-
 # Isolate bit, core-alive, and the request, acknowledge and reload levels of
 # the held words
 [[crossing]]
