@@ -374,20 +374,24 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts: a probe that started it 6 clk cycles later failed at the current
          chain lengths (5 cycles later on the RTL before the mends), so the run
          passes at its fixed start but does not show that any start passes
-   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53 and r57
-         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     (OpenSTA after the
-         the RTL before them (run r50), whose ECO stage then closed the routed top.  tree, flow at global
-                                                                                     route)
-         The ATA status lookup, the completion codes, the waiting lanes' look-ups
-         and the parked-retry flag were restructured with no cycle moved, which
-         brought the top to -2.58 ns at the same stage (run r53); the remaining
-         groups are the ITT pending bits behind the retry park, the arbiter's
-         inbound inputs, the host FIFO behind the status lookup and the skid
-         register behind the pending-free room check. With the mends of the
-         isolation abort's record race and the inbound stop, the top read -2.53 ns
-         after the tree and -2.368 ns at global route (run r57, worst on the abort
-         status flag behind the record decode), against -2.160 ns on run r50's top
-         there. The current RTL has not been routed at the top
+   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53, r57
+         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     and r58 (OpenSTA after
+         the RTL before them (run r50), whose ECO stage then closed the routed top.  the tree, flow at
+                                                                                     global route, sign-off's
+         The ATA status lookup, the completion codes, the waiting lanes' look-ups    extraction of the
+         and the parked-retry flag were restructured with no cycle moved, which      routed top)
+         brought the top to -2.58 ns at the same stage (run r53). Run r58 routed
+         the top of the current RTL. On sign-off's extraction it reads -2.286 ns
+         with 825 endpoints under zero (run r50: -1.617 ns), and the ECO
+         stage's first round brought it to -1.060 ns. The groups are the abort
+         status flag behind the matcher's record decode, the pending-free level
+         through the completion unit's take condition into the descriptor skid
+         buffer and dispatch's operation registers, the completion unit's context
+         through the ATA status lookup into the completion FIFO, and the request
+         sender's lane ITT into the completion unit's word-skip registers, each
+         30 to 45 cells deep. At the gains of its first rounds the ECO stage does
+         not close them, so the top needs shorter logic on these paths and a new
+         layout
    W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
          read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
          stage made it worse. Its global route had overflowed 10,270 times on the

@@ -82,6 +82,8 @@ record says otherwise. A dash means that the stage was not reached.
    r55   ite_slice  routed, ECO, sign-off parts  +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
    r56   ite_slice  global route (trial)         +0.008    \-         +0.061     0         \-     1344.3 x 1747.6
    r57   ite_top    global route (trial)         -2.368    \-         -0.083     2,963     \-     L, 5527.2 x 4047
+   r58   ite_slice  routed, ECO, sign-off run    +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
+   r58   ite_top    routed, sign-off parts       -2.286    -547       -0.065     2,963     4,972  L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
@@ -89,7 +91,9 @@ Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's 
 tree, and r53 the flow's figures at global route. Runs r54, r56 and r57 give the flow's
 figures at global route, and r55 sign-off's figures of its slice after the ECO stage
 (logic, layout, decks, timing and gatesim; the function checks ran on the landing
-commit). Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+commit). Run r58 gives sign-off's figures of its slice after the ECO stage, and for its top
+the ECO stage's reading of the flow's routed top on sign-off's extraction, with the
+detailed router's violation count in the DRC column. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
