@@ -314,12 +314,14 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          cells (utilization 54.92%, run r47: 54.85%). No top has been built on
          that slice, so flat timing has not been run with it
    W-30  fixed in the interface: a ret_* port register of a slice that is loaded at   RTL reading
-         the edge at which req_abort rises still drives in that cycle (seen with
-         ret_freed_valid); from the next cycle nothing comes. The top switches the
-         clamps of slices 2 and 3 and their req_abort from one register copy, so it
-         never takes that cycle, and slices 0 and 1 never get req_abort. The
-         interface's section 7.2 now says that the slice sends nothing on ret_*
-         from the cycle after req_abort rises; no run checks that cycle
+         the first edge that samples req_abort high still drives in the cycle
+         after the rise (seen with ret_freed_valid for a lane of the cycle before
+         the rise, and with ret_credit for an OPEN slot's credit); from the second
+         cycle after the rise nothing comes. The top switches the clamps of slices
+         2 and 3 and their req_abort from one register copy, so it never takes
+         these cycles, and slices 0 and 1 never get req_abort. The interface's
+         section 7.2 says that the slice sends nothing on ret_* from the second
+         cycle after req_abort rises; no run checks these cycles
    W-31  the loss of a halt is checked with ERR records of three drives released     port_rules, err_halts
          together; two drives behind one phy with held completions and code 4
          descriptors, as first seen, lost no halt in 24 trials of a probe on the

@@ -689,7 +689,7 @@ POWER[1] is set (section 11) and holds it low to slices 0 and 1. While it is hig
 slice ignores request beats, retires and broadcasts, sends no frame, closes any open
 connection, frees every OPEN slot and all per-tag state, drops every record not yet sent
 and every inbound frame under way, holds ``phy_rx_ready`` low and sends nothing on
-``ret_*`` from the cycle after ``req_abort`` rises. A frame under way when ``req_abort``
+``ret_*`` from the second cycle after ``req_abort`` rises. A frame under way when ``req_abort``
 rises may be cut without its EOF, and the link layer then drops it and closes the
 connection. Sense entries stay held through the abort. An inbound connection open at the
 abort stays open at the link layer, and its frames after ``req_abort`` falls are taken
