@@ -155,6 +155,12 @@ module ite_completion (
     reg [15:0]  fifo_count;
     reg         retry_held;
     reg         pf_push_q;
+    reg [7:0]   abort_seen_group;
+    reg [15:0]  release_group;
+    reg [3:0]   lane_wait_q;
+    reg [3:0]   wanted_excluded;
+    reg [3:0]   lane_owed;
+    reg [3:0]   lane_parked;
 
     wire [735:0] fifo_data;
 
@@ -272,12 +278,14 @@ module ite_completion (
 
     wire rq_move  = rq_valid & (~rq_item[3] | ctx_read_ack);
     wire rq_free  = ~rq_valid | rq_move;
-    // Frees that may still reach the pending-free table: the entries in use a cycle ago, the
-    // free pushed then, one from each pipeline stage, and a take and a direct completion in
-    // this cycle. All of them fit in its 8 entries, so no free is dropped.
-    wire [3:0] pf_coming = pf_level + {3'd0, pf_push_q} + {3'd0, rq_valid} + {3'd0, p1_valid}
-                         + {3'd0, p2_valid} + {3'd0, p3_valid};
-    wire       pf_room   = (pf_coming <= 4'd6);
+    // Frees that may still need a pending-free entry in the next cycle. They are the entries
+    // in use now (pf_level counts a free in the table's entry register), a free push and a
+    // take in this cycle, one from each of rq, p1 and p2, and a take and a direct completion
+    // in the next cycle. p3's item leaves as this cycle's push. All of them fit in the 8
+    // entries, so no free is dropped. The room is registered from this bound, which keeps
+    // the adder off the takes here and in dispatch.
+    wire [3:0] pf_coming_next = pf_level + {3'd0, rq_valid} + {3'd0, p1_valid} + {3'd0, p2_valid} + 4'd2;
+    reg        pf_room;
 
     wire can_take = rq_free & ~hold & cpl_room & pf_room;
 
@@ -377,12 +385,17 @@ module ite_completion (
     wire [15:0] words_group;
     wire        words_spent;
 
+    // The groups with release candidates are registered, so that the allocator's masks end
+    // at registers. The words are read from the live candidates, so a group seen a cycle
+    // late costs at most one search cycle.
+    reg [15:0] release_group_next;
     reg [15:0] group_any_next;
     integer    g;
 
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
-            group_any_next[g] = ((|owed_due[g*16 +: 16]) | ((|release_candidates[g*16 +: 16]) & ~abort_wait)
+            release_group_next[g] = |release_candidates[g*16 +: 16];
+            group_any_next[g] = ((|owed_due[g*16 +: 16]) | (release_group[g] & ~abort_wait)
                                  | ((|parked[g*16 +: 16]) & parked_free))
                               & ~(words_spent & words_group[g]);
         end
@@ -477,16 +490,15 @@ module ite_completion (
     // Lanes whose ITT is the candidate or is read in rq or p1 are left out, since its bits
     // clear two cycles after the take and its pending bit may clear as late as p3. A
     // waiting lane's ITT is never quarantined, because a quarantined tag is not free, and
-    // one freed by an isolation abort is left to the search.
+    // one freed by an isolation abort is left to the search. The lanes left out are found
+    // a cycle ahead, so that the long wires from the request sender end at registers. A
+    // lane's ITT holds while it waits, and a lane counts from its second cycle of waiting.
     reg [3:0] wanted_lanes;
     integer   wl;
 
     always @* begin
         for (wl = 0; wl < 4; wl = wl + 1) begin
-            wanted_lanes[wl] = lane_wait[wl]
-                             & ~(cand_valid & (lane_itt[wl*8 +: 8] == cand_itt))
-                             & ~(rq_valid & rq_item[3] & (lane_itt[wl*8 +: 8] == rq_item[26:19]))
-                             & ~(p1_valid & p1_item[3] & (lane_itt[wl*8 +: 8] == p1_item[26:19]));
+            wanted_lanes[wl] = lane_wait[wl] & lane_wait_q[wl] & ~wanted_excluded[wl];
         end
     end
 
@@ -513,16 +525,16 @@ module ite_completion (
         end
     end
 
-    // Each lane's ITT is looked up in the masks beside the lane pick, so that the
-    // 256-way selects start at registers
-    reg [3:0] lane_owed;
-    reg [3:0] lane_parked;
+    // Each lane's ITT is looked up in the masks a cycle ahead. A tag owed or parked in
+    // that cycle is seen one cycle later, and one cleared then is in rq or p1 and left out.
+    reg [3:0] lane_owed_next;
+    reg [3:0] lane_parked_next;
     integer   lo;
 
     always @* begin
         for (lo = 0; lo < 4; lo = lo + 1) begin
-            lane_owed[lo]   = owed[lane_itt[lo*8 +: 8]];
-            lane_parked[lo] = parked[lane_itt[lo*8 +: 8]];
+            lane_owed_next[lo]   = owed[lane_itt[lo*8 +: 8]];
+            lane_parked_next[lo] = parked[lane_itt[lo*8 +: 8]];
         end
     end
 
@@ -550,6 +562,31 @@ module ite_completion (
     wire [15:0] skip_cand   = {15'd0, cand_valid & (cand_itt[7:4] == group_next)} << cand_itt[3:0];
     wire [15:0] skip_taken  = {15'd0, taken_valid & (taken_itt[7:4] == group_next)} << taken_itt[3:0];
     wire [15:0] skip_next   = skip_loaded | skip_cand | skip_taken;
+
+    // Lanes left out in the next cycle: those whose ITT is the next candidate, or the item
+    // that rq or p1 will hold. An item in rq now is in rq or p1 then. The compares are made
+    // before the selects, so the late take and load signals only pick among their results.
+    reg [3:0] wanted_excluded_next;
+    integer   wx;
+    integer   wy;
+
+    always @* begin : p_wanted_excluded
+        reg [3:0] same_itt;
+        reg [3:0] head_match;
+
+        for (wx = 0; wx < 4; wx = wx + 1) begin
+            for (wy = 0; wy < 4; wy = wy + 1) begin
+                same_itt[wy]   = (lane_itt[wy*8 +: 8] == lane_itt[wx*8 +: 8]);
+                head_match[wy] = (fifo_head[wy*22+12 +: 8] == lane_itt[wx*8 +: 8]);
+            end
+            wanted_excluded_next[wx] = (cand_valid & (lane_itt[wx*8 +: 8] == cand_itt) & (~cand_load | take_owed))
+                                     | (cand_load & wanted_load & |(wanted_onehot & same_itt))
+                                     | (cand_load & ~wanted_load & owed_found & (lane_itt[wx*8+4 +: 4] == group_index)
+                                        & bit_onehot[lane_itt[wx*8 +: 4]])
+                                     | (rq_valid & rq_item[3] & (lane_itt[wx*8 +: 8] == rq_item[26:19]))
+                                     | (take_record & |(lane_onehot & head_match));
+        end
+    end
 
     reg [ITEM-1:0] new_item;
 
@@ -594,12 +631,15 @@ module ite_completion (
         end
     endgenerate
 
+    // A slot follows the head record of its slice whether or not the record is taken,
+    // which keeps the take off the slot registers. A slice reads the slot only with its
+    // valid.
     reg [23:0] retire_slot_next;
     integer    r;
 
     always @* begin
         for (r = 0; r < 4; r = r + 1) begin
-            retire_slot_next[r*6 +: 6] = retire_next[r] ? lane_head[17:12] : req_retire_slot[r*6 +: 6];
+            retire_slot_next[r*6 +: 6] = (lane_head[19:18] == r) ? lane_head[17:12] : req_retire_slot[r*6 +: 6];
         end
     end
 
@@ -613,7 +653,6 @@ module ite_completion (
     wire [2:0] kind            = p3_item[29:27];
     wire [7:0] itt             = p3_item[26:19];
     wire [7:0] item_status     = p3_item[18:11];
-    wire [7:0] status          = (kind == KIND_ERROR) ? error_status : item_status;
     wire       quarantined     = p3_item[4];
     wire       response_failed = p3_item[0];
 
@@ -624,7 +663,8 @@ module ite_completion (
     wire        ctx_write  = ctx_a_q[49];
     wire        ctx_stp    = ctx_a_q[50];
 
-    // The status of an ATA error is looked up by the I/O's target
+    // The status of an ATA error is looked up by the I/O's target, and the lookup's
+    // register gives it with the completion word in the next cycle
     assign error_target = ctx_target;
 
     // Code 2 completions owed, or taken and not yet built
@@ -685,7 +725,8 @@ module ite_completion (
     end
 
     wire sense_fields = (kind == KIND_SSP);
-    wire [7:0] cpl_status = (code >= 4'd3) ? 8'd0 : status;
+    // An owed item carries a zero status, so a code 2 word leaves the field to the lookup
+    wire [7:0] cpl_status = (code >= 4'd3) ? 8'd0 : item_status;
 
     wire [63:0] p3_cpl = {2'd0, ctx_retry, sense_fields ? p3_item[6:5] : 2'd0,
                           sense_fields ? p3_item[9:7] : 3'd0, sense_fields & p3_item[10],
@@ -709,8 +750,34 @@ module ite_completion (
 
     wire [63:0] direct_cpl = {2'd0, direct_retry, 2'd0, 3'd0, 1'b0, 8'd0, direct_code, 8'd0, direct_handle};
 
-    assign cpl_push = (p3_valid & completes) | dsp_take | drain_take;
-    assign cpl_data = p3_valid ? p3_cpl : direct_cpl;
+    wire        word_valid = (p3_valid & completes) | dsp_take | drain_take;
+    wire        word_error = p3_valid & (kind == KIND_ERROR);
+    wire [63:0] word_data  = p3_valid ? p3_cpl : direct_cpl;
+
+    // Completion register. Every completion passes it in the order built, and a code 2
+    // word takes its ATA status from the lookup's register here.
+    reg        cpl_valid_q;
+    reg        cpl_error_q;
+    reg [63:0] cpl_word_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cpl_valid_q <= 1'b0;
+            cpl_error_q <= 1'b0;
+            cpl_word_q  <= 64'd0;
+        end else if (scan_en) begin
+            {cpl_valid_q, cpl_error_q, cpl_word_q} <= {cpl_error_q, cpl_word_q, ctx_a_q[50]};
+        end else begin
+            cpl_valid_q <= word_valid;
+            if (word_valid) begin
+                cpl_error_q <= word_error;
+                cpl_word_q  <= word_data;
+            end
+        end
+    end
+
+    assign cpl_push = cpl_valid_q;
+    assign cpl_data = {cpl_word_q[63:52], cpl_word_q[51:44] | (error_status & {8{cpl_error_q}}), cpl_word_q[43:0]};
 
     // An STP retry keeps its NCQ tag, which never reached the drive, so that a retry never
     // waits in dispatch for a tag
@@ -767,6 +834,17 @@ module ite_completion (
     wire [127:0] abort_set  = abort_owed & {128{abort_now}};
     wire [127:0] abort_quar = abort_set & awaiting_sw;
     wire [127:0] abort_free = abort_set & ~awaiting_sw;
+
+    // STATUS[24] is set a cycle after the abort from these group ORs, which keeps the
+    // record decode and the 128-input reduction in different cycles
+    reg [7:0] abort_seen_group_next;
+    integer   ag;
+
+    always @* begin
+        for (ag = 0; ag < 8; ag = ag + 1) begin
+            abort_seen_group_next[ag] = abort_now & (|abort_owed[ag*16 +: 16]);
+        end
+    end
 
     wire [255:0] release_free;
 
@@ -843,7 +921,7 @@ module ite_completion (
     end
 
     localparam CTRL = 1 + ITEM + 1 + ITEM + 1 + ITEM + 1 + ITEM + 4 + 1 + 8 + 256 + 128 + 16 + 5 + 80 + 10 + 16 + 14 + 1 + 1 + 1
-                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1 + 1 + 1;
+                    + 256 + 32 + 2 + 12 + 32 + 16 + 4 + 24 + 1 + 1 + 256 + 1 + 1 + 1 + 1;
 
     wire [CTRL-1:0] ctrl_chain = {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
                                   release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
@@ -851,7 +929,7 @@ module ite_completion (
                                   taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
                                   release_set, isolate_q, abort_wait, parked, parked_any, entry_valid, lane_pointer,
                                   fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-                                  rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q};
+                                  rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q, pf_room};
 
     reg [11:0] write_ptr_next;
     reg [31:0] read_sel_next;
@@ -914,6 +992,7 @@ module ite_completion (
             stat_quarantine  <= 1'b0;
             retry_held       <= 1'b0;
             pf_push_q        <= 1'b0;
+            pf_room          <= 1'b0;
         end else if (scan_en) begin
             {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
@@ -921,7 +1000,7 @@ module ite_completion (
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
              release_set, isolate_q, abort_wait, parked, parked_any, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q} <= {ctrl_chain[CTRL-2:0], fifo_data[735]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q, pf_room} <= {ctrl_chain[CTRL-2:0], abort_seen_group[7]};
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -980,10 +1059,12 @@ module ite_completion (
             end else if (abort_now) begin
                 abort_wait <= 1'b0;
             end
-            if (abort_now && (abort_owed != 128'd0)) begin
-                stat_abort_seen <= 1'b1;
-            end else if (quarantine_release) begin
+            // A RELEASE in the cycle after the abort still clears the flag, as it did
+            // when the flag was set in the abort's own cycle
+            if (quarantine_release) begin
                 stat_abort_seen <= 1'b0;
+            end else if (abort_seen_group != 8'd0) begin
+                stat_abort_seen <= 1'b1;
             end
 
             // Record lanes
@@ -1001,6 +1082,30 @@ module ite_completion (
 
             retry_held <= retry_busy | retry_now;
             pf_push_q  <= pf_push;
+            pf_room    <= (pf_coming_next <= 4'd6);
+        end
+    end
+
+    // Look-ahead registers of the abort flag, the search and the wanted lanes
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_seen_group <= 8'd0;
+            release_group    <= 16'd0;
+            lane_wait_q      <= 4'd0;
+            wanted_excluded  <= 4'd0;
+            lane_owed        <= 4'd0;
+            lane_parked      <= 4'd0;
+        end else if (scan_en) begin
+            {abort_seen_group, release_group, lane_wait_q, wanted_excluded, lane_owed, lane_parked}
+                <= {abort_seen_group[6:0], release_group, lane_wait_q, wanted_excluded, lane_owed, lane_parked,
+                    fifo_data[735]};
+        end else begin
+            abort_seen_group <= abort_seen_group_next;
+            release_group    <= release_group_next;
+            lane_wait_q      <= lane_wait;
+            wanted_excluded  <= wanted_excluded_next;
+            lane_owed        <= lane_owed_next;
+            lane_parked      <= lane_parked_next;
         end
     end
 
@@ -1017,7 +1122,7 @@ module ite_completion (
         end
     end
 
-    assign scan_out = ctx_a_q[50];
+    assign scan_out = cpl_valid_q;
 
     // -----------------------------------------------------------------------
     // Checks
@@ -1028,11 +1133,44 @@ module ite_completion (
     // edge, because in gate-level simulation every register starts from a random
     // value, the reset synchronizer's too.
 `ifndef SYNTHESIS
-    reg reset_seen = 1'b0;
+    reg       reset_seen     = 1'b0;
+    reg [3:0] pf_used_before = 4'd0;
+
+    // Flag as set in the abort's own cycle, and the check windows, which open a cycle
+    // after a reset or a scan load since the look-ahead registers then hold their cycle
+    reg     abort_seen_now  = 1'b0;
+    reg     abort_seen_late = 1'b0;
+    reg     abort_owed_late = 1'b0;
+    reg     abort_check     = 1'b0;
+    reg     lane_check      = 1'b0;
+    integer wc;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_seen_now  <= 1'b0;
+            abort_seen_late <= 1'b0;
+            abort_owed_late <= 1'b0;
+            abort_check     <= 1'b1;
+            lane_check      <= 1'b0;
+        end else begin
+            if (abort_now && (abort_owed != 128'd0)) begin
+                abort_seen_now <= 1'b1;
+            end else if (quarantine_release) begin
+                abort_seen_now <= 1'b0;
+            end
+            abort_seen_late <= abort_seen_now & ~quarantine_release;
+            abort_owed_late <= abort_now && (abort_owed != 128'd0);
+            if (scan_en || test_mode) begin
+                abort_check <= 1'b0;
+            end
+            lane_check <= !scan_en && !test_mode;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n)
             reset_seen <= 1'b1;
+        pf_used_before <= pf_level;
         if (reset_seen && rst_n && !scan_en && !test_mode) begin
             // Record lanes never overflow, and no halt is lost: a push never lands on a
             // live entry, and a lane never gets a record and a halt in one cycle
@@ -1051,12 +1189,41 @@ module ite_completion (
             assert (!(retry_push && retry_busy));
             // The late view of the retry register never misses it
             assert (!retry_busy || retry_held);
+            // The registered room never admits more frees than the table holds. The entries
+            // in use a cycle ago, the free pushed then and one free for each stage leave two
+            // entries for a take and a direct completion.
+            assert (!pf_room || (pf_used_before + {3'd0, pf_push_q} + {3'd0, rq_valid} + {3'd0, p1_valid}
+                                 + {3'd0, p2_valid} + {3'd0, p3_valid} <= 4'd6));
             // Tags owed a completion are owed once
             assert (((owed_good_set | owed_fail_set) & (owed | owed_abort_all)) == 256'd0);
             // No record or answer frees an ITT that the abort takes in its cycle or that is
             // owed an abort completion, so no I/O gets both completions
             assert (((owed_abort | abort_set) & (record_free_sw | owed_good_set[255:128] | owed_fail_set[255:128]))
                     == 128'd0);
+            // STATUS[24] is the flag of the abort's own cycle, a cycle late, except that a
+            // RELEASE clears it at once
+            assert (!abort_check || (stat_abort_seen == abort_seen_late));
+            assert (!abort_check || ((abort_seen_group != 8'd0) == abort_owed_late));
+            // The look-ahead of a waiting lane leaves out what the live compares would, and
+            // its owed and parked bits are set only for tags still owed or parked
+            for (wc = 0; wc < 4; wc = wc + 1) begin
+                if (lane_wait[wc] && lane_wait_q[wc] && lane_check) begin
+                    assert (wanted_excluded[wc]
+                            == ((cand_valid && (lane_itt[wc*8 +: 8] == cand_itt))
+                                || (rq_valid && rq_item[3] && (lane_itt[wc*8 +: 8] == rq_item[26:19]))
+                                || (p1_valid && p1_item[3] && (lane_itt[wc*8 +: 8] == p1_item[26:19]))));
+                    assert (wanted_excluded[wc] || !lane_owed[wc] || owed[lane_itt[wc*8 +: 8]]);
+                    assert (wanted_excluded[wc] || !lane_parked[wc] || parked[lane_itt[wc*8 +: 8]]);
+                end
+            end
+            // The group summary may be a cycle old, but a RELEASE is taken only for a tag
+            // still quarantined and released, and a retire names the slot of its record
+            assert (!(take_owed && (cand_kind == KIND_RELEASE))
+                    || (quarantine_mask[cand_itt] && release_set[cand_itt]));
+            for (wc = 0; wc < 4; wc = wc + 1) begin
+                assert (!req_retire_valid[wc]
+                        || (rq_valid && (rq_item[26:19] == {wc[1:0], req_retire_slot[wc*6 +: 6]})));
+            end
             // The release flags follow the items in the stages
             assert (release_stage == {p3_valid & (p3_item[29:27] == KIND_RELEASE),
                                       p2_valid & (p2_item[29:27] == KIND_RELEASE),
@@ -1095,6 +1262,15 @@ module ite_completion (
             end
         end
     endgenerate
+
+    // Completion register: a code 2 item carries no status of its own, and the registered
+    // lookup of its target found an ERR record of that target
+    always @(posedge clk) begin
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
+            assert (!(p3_valid && kind == KIND_ERROR) || (item_status == 8'd0));
+            assert (!(cpl_valid_q && cpl_error_q) || error_status[0]);
+        end
+    end
 `endif
 
 endmodule

@@ -13,7 +13,7 @@ module ite_dispatch (
     // Host descriptor head
     input  wire         desc_valid,
     input  wire [127:0] desc_data,
-    output wire         desc_take,
+    output reg          desc_take,
 
     // Re-dispatch of retried I/O
     input  wire         retry_push,
@@ -59,7 +59,7 @@ module ite_dispatch (
     input  wire [7:0]   pf_target,
     input  wire [31:0]  pf_mask,
     input  wire         pf_halt,
-    output reg  [3:0]   pf_level,
+    output wire [3:0]   pf_level,
     output reg          table_high
 );
 
@@ -108,6 +108,7 @@ module ite_dispatch (
     reg  [31:0]  pf_hits_q;
     reg  [7:0]   alloc_clear_q;
     reg  [31:0]  alloc_onehot_q;
+    reg          push_due;
 
     // Frame cycles from a one-hot copy of the phase, which spares the decode on the paths
     // that every cycle's enables start
@@ -287,8 +288,6 @@ module ite_dispatch (
     wire op_read_next  = op_valid_next & ~(op_load ? take_table : op_table);
     wire [7:0] op_target_next = op_load ? op_io_next[103:96] : op_target;
 
-    assign desc_take = take_desc;
-
     // Outputs of the verdict (phase 3). The NCQ tag number is encoded here from the registered
     // one-hot search result, which keeps the encoder off the search in phase 2.
     reg [4:0] verdict_ncq;
@@ -301,7 +300,9 @@ module ite_dispatch (
         end
     end
 
-    assign push_valid = phase_select & op_valid & (verdict == VERDICT_GO);
+    // The push is registered from the verdict's next value, so the arbiter's entry logic
+    // starts at one register
+    assign push_valid = push_due;
     assign push_io    = {verdict_stp, op_tagged ? op_io[113:109] : verdict_ncq, op_io[108:0]};
     assign push_wide  = verdict_wide;
 
@@ -407,19 +408,22 @@ module ite_dispatch (
         end
     end
 
+    // The completion unit registers its room from the count in use now
+    assign pf_level = pf_used;
+
     // -----------------------------------------------------------------------
     // Control registers
     // -----------------------------------------------------------------------
 
-    localparam CTRL = 183 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 10;
+    localparam CTRL = 183 + 1 + 50 + 32 + 8 + 32 + 42 + 4 - 12;
 
     wire [CTRL-1:0] ctrl_chain = {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
                                   verdict_halted, verdict_stp, verdict_wide, hist_valid,
-                                  hist_target, pf_valid, pf_targets, pf_halts, pf_level, table_high,
+                                  hist_target, pf_valid, pf_targets, pf_halts, table_high,
                                   free_op_valid, free_op_halt,
                                   free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
                                   alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
-                                  pf_in_halt};
+                                  pf_in_halt, desc_take, push_due};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -438,7 +442,6 @@ module ite_dispatch (
             pf_valid       <= 8'd0;
             pf_targets     <= 64'd0;
             pf_halts       <= 8'd0;
-            pf_level       <= 4'd0;
             table_high     <= 1'b0;
             free_op_valid  <= 1'b0;
             free_op_halt   <= 1'b0;
@@ -454,14 +457,16 @@ module ite_dispatch (
             pf_in_target   <= 8'd0;
             pf_in_mask     <= 32'd0;
             pf_in_halt     <= 1'b0;
+            desc_take      <= 1'b0;
+            push_due       <= 1'b0;
         end else if (scan_en) begin
             {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
              verdict_halted, verdict_stp, verdict_wide, hist_valid,
-             hist_target, pf_valid, pf_targets, pf_halts, pf_level, table_high,
+             hist_target, pf_valid, pf_targets, pf_halts, table_high,
              free_op_valid, free_op_halt,
              free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
-             pf_in_halt} <= {ctrl_chain[CTRL-2:0], attr_en};
+             pf_in_halt, desc_take, push_due} <= {ctrl_chain[CTRL-2:0], attr_en};
         end else begin
             phase        <= phase + 2'd1;
             phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
@@ -480,6 +485,10 @@ module ite_dispatch (
             if (op_load) begin
                 op_table <= take_table;
             end
+
+            // The skid buffer pops a taken descriptor a cycle late, from this register. The
+            // frame's I/O has been loaded from it by then, and the next take is a frame later.
+            desc_take <= take_desc;
 
             if (retry_push) begin
                 retry_valid <= 1'b1;
@@ -506,6 +515,7 @@ module ite_dispatch (
                 hist_valid     <= {hist_valid[1:0], free_op_valid};
                 hist_target    <= {hist_target[15:0], free_op_target};
             end
+            push_due <= phase_modify & (verdict_next == VERDICT_GO);
 
             // Free operation taken from the table
             if (phase_drain) begin
@@ -524,8 +534,6 @@ module ite_dispatch (
             pf_valid   <= pf_valid_next;
             pf_targets <= pf_targets_next;
             pf_halts   <= pf_halts_next;
-            // The completion unit adds the frees on their way to the entry register
-            pf_level   <= pf_used;
             table_high <= (pf_used >= 4'd5);
         end
     end
@@ -713,6 +721,10 @@ module ite_dispatch (
             assert (!(phase_modify && ncq_taken) || ((op_word[49:18] & pf_hits_q) == 32'd0));
             // The one-hot phase agrees with the phase count
             assert (phase_onehot == (4'd1 << phase));
+            // A descriptor take never meets the late pop of the one before it
+            assert (!(take_desc && desc_take));
+            // The registered push follows the verdict of the frame's select cycle
+            assert (push_due == (phase_select & op_valid & (verdict == VERDICT_GO)));
         end
     end
 `endif

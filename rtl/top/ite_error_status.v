@@ -18,7 +18,8 @@ module ite_error_status (
     // Code 2 completions owed or in the completion pipeline
     input  wire        error_pending,
 
-    // Status for the target of the completion being built
+    // Status for the target of the completion being built, registered, so it
+    // answers the target of the previous cycle
     input  wire [7:0]  lookup_target,
     output wire [7:0]  lookup_status,
 
@@ -50,6 +51,7 @@ module ite_error_status (
     reg  [3:0] lane_valid;
     reg  [4:0] count;
     reg  [2:0] quiet;
+    reg  [7:0] lookup_q;
 
     wire appending = |lane_valid;
     wire settled   = (quiet == 3'd0) & ~appending & ~error_pending;
@@ -137,7 +139,9 @@ module ite_error_status (
     // The newest entry of the target is taken, by a tree of 32 leaves in which the
     // upper half wins wherever it matches. A priority chain over the 28 entries put
     // about 20 gates between the context register and the completion FIFO (run r51's
-    // placed top, -5.0 ns at the slow corner).
+    // placed top, -5.0 ns at the slow corner). The result is registered here, and the
+    // completion unit puts it into the completion word in the next cycle, so that the
+    // tree and the word's path into the completion FIFO fall in different cycles.
     localparam LEAVES = 32;
 
     wire [2*LEAVES-1:0]   node_any;
@@ -164,7 +168,9 @@ module ite_error_status (
     assign node_any[0]      = 1'b0;
     assign node_status[6:0] = 7'd0;
 
-    assign lookup_status = {node_status[7 +: 7], node_any[1]};
+    wire [7:0] lookup_next = {node_status[7 +: 7], node_any[1]};
+
+    assign lookup_status = lookup_q;
 
     // -----------------------------------------------------------------------
     // Registers
@@ -175,11 +181,13 @@ module ite_error_status (
             lane_valid <= 4'd0;
             count      <= 5'd0;
             quiet      <= 3'd0;
+            lookup_q   <= 8'd0;
         end else if (scan_en) begin
-            {lane_valid, count, quiet} <= {lane_valid[2:0], count, quiet, chain[ENTRIES]};
+            {lane_valid, count, quiet, lookup_q} <= {lane_valid[2:0], count, quiet, lookup_q, chain[ENTRIES]};
         end else begin
             lane_valid <= err_check;
             count      <= count_next;
+            lookup_q   <= lookup_next;
             if (appending)
                 quiet <= QUIET;
             else if (quiet != 3'd0)

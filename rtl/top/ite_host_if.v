@@ -43,8 +43,8 @@ module ite_host_if (
     wire [255:0] skid_data;
 
     // Two entries in turn: a descriptor is written into the entry under the write pointer
-    // and read from the one under the read pointer. desc_take comes late from dispatch
-    // through the completion unit, so it moves only the read pointer and the count, and
+    // and read from the one under the read pointer. desc_take comes from a register in
+    // dispatch a cycle after the take, and it moves only the read pointer and the count, so
     // no entry clock gate or data select waits for it.
     wire desc_accept = host_desc_valid & skid_ready;
     wire desc_pop    = desc_take & (skid_count != 2'd0);
@@ -111,6 +111,8 @@ module ite_host_if (
     // Completion FIFO
     // -----------------------------------------------------------------------
 
+    localparam [4:0] ROOM_LEVEL = 5'd10;
+
     wire [1023:0] fifo_data;
     reg  [3:0]    fifo_write_ptr;
     reg  [3:0]    fifo_read_ptr;
@@ -147,14 +149,17 @@ module ite_host_if (
             {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_data[255]};
         end else begin
             fifo_write_ptr <= fifo_write_ptr + {3'd0, cpl_push};
-            // Room for the five completions that can be in flight behind it
+            // Room for the six completions that can be in flight behind it: one in the
+            // completion register, one in each of the four completion pipeline stages
+            // (a direct completion takes the place of an empty last stage), and the item
+            // taken while the room is seen
             if (out_load) begin
                 fifo_read_ptr <= fifo_read_ptr + 4'd1;
                 fifo_count    <= count_popped;
-                fifo_room     <= (count_popped <= 5'd11);
+                fifo_room     <= (count_popped <= ROOM_LEVEL);
             end else begin
                 fifo_count    <= count_held;
-                fifo_room     <= (count_held <= 5'd11);
+                fifo_room     <= (count_held <= ROOM_LEVEL);
             end
             if (out_free) begin
                 out_valid <= out_avail;
@@ -238,6 +243,25 @@ module ite_host_if (
             // The skid pointers differ exactly when one descriptor is held
             assert ((skid_write ^ skid_read) == (skid_count == 2'd1));
             assert (skid_count != 2'd3);
+            // The late pop always finds its descriptor, and a full skid takes none
+            assert (!desc_take || (skid_count != 2'd0));
+            assert (!(desc_accept && !desc_pop && (skid_count == 2'd2)));
+        end
+    end
+
+    // Room bound: counted from the last cycle in which the room was seen, at most 6
+    // completions arrive, pops left out. The count restarts in reset and scan shift,
+    // which leave it meaningless.
+    reg [4:0] late = 5'd0;
+
+    always @(posedge clk) begin
+        if (fifo_room || !rst_n || scan_en)
+            late <= {4'd0, cpl_push};
+        else
+            late <= late + {4'd0, cpl_push};
+        if (reset_seen && rst_n && !scan_en && !test_mode) begin
+            assert (!fifo_room || (fifo_count <= ROOM_LEVEL));
+            assert (late + {4'd0, cpl_push} <= 5'd6);
         end
     end
 `endif
