@@ -383,17 +383,22 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          The ATA status lookup, the completion codes, the waiting lanes' look-ups    extraction of the
          and the parked-retry flag were restructured with no cycle moved, which      routed top)
          brought the top to -2.58 ns at the same stage (run r53). Run r58 routed
-         the top of the current RTL. On sign-off's extraction it reads -2.286 ns
-         with 825 endpoints under zero (run r50: -1.617 ns), and the ECO
-         stage's first round brought it to -1.060 ns. The groups are the abort
-         status flag behind the matcher's record decode, the pending-free level
-         through the completion unit's take condition into the descriptor skid
-         buffer and dispatch's operation registers, the completion unit's context
-         through the ATA status lookup into the completion FIFO, and the request
-         sender's lane ITT into the completion unit's word-skip registers, each
-         30 to 45 cells deep. At the gains of its first rounds the ECO stage does
-         not close them, so the top needs shorter logic on these paths and a new
-         layout
+         the top of commit 1eb39e6. On sign-off's extraction it reads -2.286 ns
+         with 825 endpoints under zero (run r50: -1.617 ns), and the ECO stage's
+         first round brought it to -1.060 ns. The groups are the abort status flag
+         behind the matcher's record decode, the pending-free level through the
+         completion unit's take condition into the descriptor skid buffer and
+         dispatch's operation registers, the completion unit's context through the
+         ATA status lookup into the completion FIFO, and the request sender's lane
+         ITT into the completion unit's word-skip registers, each 30 to 45 cells
+         deep. At the gains of its first rounds the ECO stage does not close them.
+         The present RTL ends each group at a register. STATUS[24] is set from
+         group flags registered in the abort's cycle, the pending-free room and the
+         descriptor pop are registered, and the waiting lanes' exclusions and
+         look-ups are registered a cycle ahead. Every completion passes a register
+         on its way to the completion FIFO, and the ATA status of a code 2
+         completion comes from a registered lookup in the same cycle. No layout of
+         the present RTL has been run, so the row stays open
    W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
          read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
          stage made it worse. Its global route had overflowed 10,270 times on the

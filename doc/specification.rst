@@ -176,9 +176,12 @@ only after this one. A free enters the table one cycle after the completion unit
 it, through an entry register that is searched and checked for a halt like a table entry
 and counts as an entry in use. The completion unit takes a new item, or a completion from
 dispatch or the arbiter that returns an NCQ tag, only while the table can hold every free
-that may still reach it: the entries in use in the previous cycle, the free pushed in that
-cycle, one from each of its four pipeline stages and two more. The top raises
-``req_rec_hold`` when 5 or more entries are in use. No free is therefore ever dropped.
+that may still reach it. Its room flag is a register, set for the next cycle while the
+entries in use, one free for each item in the first three of its four pipeline stages, and
+four more fit in the 8 entries. The four are the free pushed in the present cycle, an item
+taken in it, and an item and a completion from dispatch or the arbiter taken in the next
+cycle. The top raises ``req_rec_hold`` when 5 or more entries are in use. No free is
+therefore ever dropped.
 
 .. table:: Table 3-1. Dispatch frame on the target attribute SRAM
 

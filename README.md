@@ -48,10 +48,11 @@ credit assertion allows a grant picked as isolation begins. The testbench runs p
 its mend (design review, W-36, W-43, W-44).
 
 Run r58, a whole `make signoff` from a clean clone of commit 1eb39e6, laid out both levels
-of the current RTL; later commits change only the testbench, documents and the top's
-sign-off configuration (`runs/r58_whole_run.rst`). Its slice passed sign-off (SIGNOFF PASS,
-28 checks: setup +0.061 ns, hold +0.061 ns, power 54.65 mW, DRC and LVS clean); its
-utilization of 55.75% is over the band of 52 to 54% (own check). Its top did not close.
+(`runs/r58_whole_run.rst`). The slice's RTL is the same at this commit. The top's RTL
+ends the deepest paths of that run at registers (design review, W-40), and no layout of it
+exists. Run r58's slice passed sign-off (SIGNOFF PASS, 28 checks: setup +0.061 ns, hold
++0.061 ns, power 54.65 mW, DRC and LVS clean); its utilization of 55.75% is over the band
+of 52 to 54% (own check). Its top did not close.
 The top's global route overflowed 2,963 times next to the inner corner of the L, and the
 detailed router left 4,972 violations there. Sign-off's extraction of the routed top read
 setup -2.286 ns with 825 endpoints under zero, 30 to 45 cells deep across the core's units
@@ -61,8 +62,8 @@ rejected the first round on scan_shift hold, and the top was judged on the flow'
 result. Its whole sign-off run was stopped by the machine's out-of-memory killer, and its
 parts failed slack, clocks, routing, antenna, DRC and LVS, all but slack and antenna at
 that corner, and passed crossings, electrical, power (346.41 mW), IR drop, the function and
-logic checks and gatesim (`signoff/pending`). The top needs shorter logic on those paths
-and relief at the corner, and then a new layout.
+logic checks and gatesim (`signoff/pending`). The top needs relief at the corner and a new
+layout.
 
 The ECO stages of both levels are part of the flow (`make slice-eco`, `make top-eco`) and
 run in `make signoff` on each new layout. No metal-only change or patch of an earlier
@@ -86,9 +87,9 @@ run that made each figure (records in `runs/`).
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
 | testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every slice testbench run pass at both levels (sign-off's bench checks in the rehearsal of the CI checks on commit 762312a; the top's runs took 31.8 s in all, under the 40 s that keeps gatesim and mutants quick); run r50's RTL: 10 of 10 | 762312a, r50 |
-| coverage | 90% of lines and branches | current RTL: top 98.77% of lines, 98.09% of branches; slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off's coverage checks, rehearsal of the CI checks on commit 762312a) | 762312a |
-| mutants, slice | 85% of all, 70% of control | current RTL: 27 of 30 (90.0%, one more proved equivalent), control 19 of 20 (95.0%); by the design's own bench alone 83.3% and 95.0%, which is what binds at a release (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
-| mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (90.0%) (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
+| coverage | 90% of lines and branches | commit 762312a: top 98.77% of lines, 98.09% of branches; slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off's coverage checks, rehearsal of the CI checks on commit 762312a) | 762312a |
+| mutants, slice | 85% of all, 70% of control | commit 762312a: 27 of 30 (90.0%, one more proved equivalent), control 19 of 20 (95.0%); by the design's own bench alone 83.3% and 95.0%, which is what binds at a release (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
+| mutants, top | 85% of all, 70% of control | commit 762312a: 28 of 30 (93.3%), control 18 of 20 (90.0%) (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r58, r37 |
 | scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0 | r58, r37 |
@@ -98,11 +99,11 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | current RTL: 55.75% on run r58's routed slice after its ECO stage (own check, band 52 to 54%: FAIL; run r51: 56.90%); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r58, r50 |
 | slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup +0.061 ns, hold +0.061 ns (SIGNOFF PASS, run r58; run r51: setup -1.096 ns); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r58, r50 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: -2.286 ns on the routed top, 825 endpoints (sign-off, FAIL), -1.060 ns after one ECO round, which its check rejected; run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r58, r50 |
-| top hold, fast corner | slack at least 0 | current RTL: -0.065 ns on the routed top (sign-off, FAIL, 9 endpoints); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r58, r50 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | current RTL: top VDD 0.855%, VSS 0.881%, VDD_SW 0.125%, slice 0.052% (sign-off's IR checks pass, run r58); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r58, r50, r37 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | run r58's RTL: -2.286 ns on the routed top, 825 endpoints (sign-off, FAIL), -1.060 ns after one ECO round, which its check rejected; run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r58, r50 |
+| top hold, fast corner | slack at least 0 | run r58's RTL: -0.065 ns on the routed top (sign-off, FAIL, 9 endpoints); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r58, r50 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | run r58's RTL: top VDD 0.855%, VSS 0.881%, VDD_SW 0.125%, slice 0.052% (sign-off's IR checks pass, run r58); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r58, r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | current RTL: slice DRC and LVS clean (sign-off, run r58); top DRC 144 spacing markers and LVS 15 shorts, beside the notch of the L (sign-off, FAIL, run r58); run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r50 |
+| DRC and LVS | clean | run r58's RTL: slice DRC and LVS clean (sign-off, run r58); top DRC 144 spacing markers and LVS 15 shorts, beside the notch of the L (sign-off, FAIL, run r58); run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r50 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
