@@ -360,11 +360,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-37  fixed: ITTs freed by SDBs of all four slices in one cycle were reused late  port_bounds, check
          on the second phys of slices 2 and 3 (OPENs at cycles 46 and 48 against     freed_opens
          the bounds 42 and 43 of the interface's section 7.4). The completion unit
-         now takes an item while the pending-free table's registered count, the
-         free pushed in the last cycle, one free for each of its four stages and
-         two more fit in its 8 entries, and its owed-tag search leaves the tag
-         taken last cycle out of its group summaries; the OPENs come at cycles 26
-         to 42, one cycle inside the last two bounds
+         now takes an item only while the pending-free table can hold every free
+         still on its way (specification, section 3.2), and its owed-tag search
+         leaves the tag taken last cycle out of its group summaries. The OPENs come
+         at cycles 26 to 42, the last two at 40 and 42 against the bounds 42 and 43
    W-38  fixed: the slice testbench's run abort_record counted every record from     slice testbench run
          the rise of req_rec_hold, so it failed on the records of its status FISes,  abort_record
          which pass the hold (interface, section 7.2) and left 12 cycles before the
@@ -456,7 +455,7 @@ bench run reads it there except by comparing the four slices, which are one desi
    ======  ============================================  ================================================================
    Mutant  Change                                        Outcome
    ======  ============================================  ================================================================
-   13      ite_dispatch.v, line 165: bit 11 of the       equivalent in function. Bit 11 is the upper rate bit, which the
+   13      ite_dispatch.v, line 166: bit 11 of the       equivalent in function. Bit 11 is the upper rate bit, which the
            forwarded attribute word inverted where the   engine records for firmware and never uses, and TGT_ATTR is
            frame's I/O takes it (op_word)                write-only. The bit goes only into the result word that is
                                                          written back to the attribute SRAM and forwarded to later

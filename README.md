@@ -36,8 +36,9 @@ carries its own ATA status, freed ITTs are reused without waiting for the comple
 context read, and the target tables' port registers have no asynchronous clear. The
 documents state the rules as they now are, and the testbench runs port_rules and
 port_bounds and the slice testbench `ite_slice_tb` check each at the ports (specification,
-Table 10-1). Every testbench run of both levels passes on this RTL, and so do coverage and
-the mutant checks (Table 1).
+Table 10-1). The top's testbench runs pass on this RTL. The slice level's testbench runs,
+coverage and the mutant checks passed on commit 762312a, whose slice RTL is the present
+one, and have not been run on the top's present RTL (Table 1).
 
 The same RTL also takes the mends of three defects seen at the top's ports: a record
 checked or freed in the cycle of the isolation abort no longer completes its I/O twice, the
@@ -86,7 +87,7 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
-| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every slice testbench run pass at both levels (sign-off's bench checks in the rehearsal of the CI checks on commit 762312a; the top's runs took 31.8 s in all, under the 40 s that keeps gatesim and mutants quick); run r50's RTL: 10 of 10 | 762312a, r50 |
+| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs pass (sign-off's bench check on the RTL and testbench of commit e892c6e; the runs took 31.1 s in all, under the 40 s that keeps gatesim and mutants quick); every run of the slice level passes on commit 762312a, whose slice RTL is the present one (sign-off's bench check in the rehearsal of the CI checks); run r50's RTL: 10 of 10 | e892c6e, 762312a, r50 |
 | coverage | 90% of lines and branches | commit 762312a: top 98.77% of lines, 98.09% of branches; slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off's coverage checks, rehearsal of the CI checks on commit 762312a) | 762312a |
 | mutants, slice | 85% of all, 70% of control | commit 762312a: 27 of 30 (90.0%, one more proved equivalent), control 19 of 20 (95.0%); by the design's own bench alone 83.3% and 95.0%, which is what binds at a release (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
 | mutants, top | 85% of all, 70% of control | commit 762312a: 28 of 30 (93.3%), control 18 of 20 (90.0%) (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
