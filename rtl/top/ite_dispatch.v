@@ -538,6 +538,38 @@ module ite_dispatch (
         end
     end
 
+    // Attribute SRAM slots: dispatch read, free read, dispatch write, free write.
+    // Read data arrives registered, so each result is written in the next frame's
+    // slot, and the three newest unwritten results are forwarded to every modify.
+    reg       attr_en_next;
+    reg       attr_we_next;
+    reg [7:0] attr_addr_next;
+
+    always @* begin
+        case (phase)
+            2'd3: begin
+                attr_en_next   = op_read_next & ~hold;
+                attr_we_next   = 1'b0;
+                attr_addr_next = op_target_next;
+            end
+            2'd0: begin
+                attr_en_next   = drain_now;
+                attr_we_next   = 1'b0;
+                attr_addr_next = pf_targets[drain_index*8 +: 8];
+            end
+            2'd1: begin
+                attr_en_next   = hist_valid[1];
+                attr_we_next   = 1'b1;
+                attr_addr_next = hist_target[15:8];
+            end
+            default: begin
+                attr_en_next   = hist_valid[0];
+                attr_we_next   = 1'b1;
+                attr_addr_next = hist_target[7:0];
+            end
+        endcase
+    end
+
     // Attribute SRAM port registers have no reset, so that the assertion of rst_n
     // never moves the address or the write enable of an access, and the enable
     // falls at the first edge in reset.
@@ -545,31 +577,9 @@ module ite_dispatch (
         if (scan_en) begin
             {attr_en, attr_addr, attr_we} <= {attr_addr, attr_we, scan_in};
         end else begin
-            // Attribute SRAM slots: dispatch read, free read, dispatch write, free write.
-            // Read data arrives registered, so each result is written in the next frame's
-            // slot, and the three newest unwritten results are forwarded to every modify.
-            case (phase)
-                2'd3: begin
-                    attr_en   <= op_read_next & ~hold;
-                    attr_we   <= 1'b0;
-                    attr_addr <= op_target_next;
-                end
-                2'd0: begin
-                    attr_en   <= drain_now;
-                    attr_we   <= 1'b0;
-                    attr_addr <= pf_targets[drain_index*8 +: 8];
-                end
-                2'd1: begin
-                    attr_en   <= hist_valid[1];
-                    attr_we   <= 1'b1;
-                    attr_addr <= hist_target[15:8];
-                end
-                default: begin
-                    attr_en   <= hist_valid[0];
-                    attr_we   <= 1'b1;
-                    attr_addr <= hist_target[7:0];
-                end
-            endcase
+            attr_en   <= attr_en_next;
+            attr_we   <= attr_we_next;
+            attr_addr <= attr_addr_next;
         end
     end
 
@@ -727,6 +737,30 @@ module ite_dispatch (
             assert (push_due == (phase_select & op_valid & (verdict == VERDICT_GO)));
         end
     end
+
+    // The next values of the attribute SRAM's port registers change only at a rising
+    // edge of clk, as the macro pins do in its wrapper. A change between edges, as from
+    // an asynchronous clear in their fan-in, can fall inside the registers' setup window
+    // and take part of an access into a table that is kept through rst_n. The check
+    // starts at the eighth edge, and holds outside test mode, where the port resets
+    // drive the flops and scan and MBIST void the table.
+    wire [60:0] port_next  = {attr_en_next, attr_we_next, attr_addr_next, write_word, write_load};
+    realtime    edge_time  = 0.0;
+    reg  [3:0]  edge_count = 4'd0;
+    reg         low_seen   = 1'b0;
+
+    always @(posedge clk) begin
+        edge_time = $realtime;
+        if (edge_count != 4'd8)
+            edge_count = edge_count + 4'd1;
+        low_seen = 1'b0;
+    end
+
+    always @(negedge clk)
+        low_seen = 1'b1;
+
+    always @(port_next)
+        assert (test_mode || edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
 `endif
 
 endmodule

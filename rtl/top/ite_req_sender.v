@@ -266,16 +266,21 @@ module ite_req_sender (
         end
     end
 
-    // SAS address port: lane read first, then a table write. These registers have no
-    // reset, so that the assertion of rst_n never moves the address or the write
-    // enable of an access, and the enable falls at the first edge in reset.
+    // SAS address port: lane read first, then a table write
+    wire       sas_en_next   = write_any | (sas_wr_valid & ~hold);
+    wire       sas_we_next   = ~write_any;
+    wire [7:0] sas_addr_next = write_any ? write_io[103:96] : sas_wr_index;
+
+    // The port registers have no reset, so that the assertion of rst_n never moves
+    // the address or the write enable of an access, and the enable falls at the first
+    // edge in reset.
     always @(posedge clk) begin
         if (scan_en) begin
             {sas_en, sas_we, sas_addr} <= {sas_we, sas_addr, scan_in};
         end else begin
-            sas_en   <= write_any | (sas_wr_valid & ~hold);
-            sas_we   <= ~write_any;
-            sas_addr <= write_any ? write_io[103:96] : sas_wr_index;
+            sas_en   <= sas_en_next;
+            sas_we   <= sas_we_next;
+            sas_addr <= sas_addr_next;
         end
     end
 
@@ -304,10 +309,11 @@ module ite_req_sender (
     end
 
     wire sas_clk;
+    wire sas_load = sas_wr_valid & sas_wr_ready;
 
     ite_clock_gate u_sas_gate (
         .clk       (clk),
-        .enable    (sas_wr_valid & sas_wr_ready),
+        .enable    (sas_load),
         .scan_en   (scan_en),
         .gated_clk (sas_clk)
     );
@@ -454,6 +460,30 @@ module ite_req_sender (
             assert (hold_read == hold);
         end
     end
+
+    // The next values of the SAS address SRAM's port registers change only at a rising
+    // edge of clk, as the macro pins do in its wrapper. A change between edges, as from
+    // an asynchronous clear in their fan-in, can fall inside the registers' setup window
+    // and take part of an access into a table that is kept through rst_n. The check
+    // starts at the eighth edge, and holds outside test mode, where the port resets
+    // drive the flops and scan and MBIST void the table.
+    wire [74:0] port_next  = {sas_en_next, sas_we_next, sas_addr_next, sas_wr_data, sas_load};
+    realtime    edge_time  = 0.0;
+    reg  [3:0]  edge_count = 4'd0;
+    reg         low_seen   = 1'b0;
+
+    always @(posedge clk) begin
+        edge_time = $realtime;
+        if (edge_count != 4'd8)
+            edge_count = edge_count + 4'd1;
+        low_seen = 1'b0;
+    end
+
+    always @(negedge clk)
+        low_seen = 1'b1;
+
+    always @(port_next)
+        assert (test_mode || edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
 `endif
 
 endmodule
