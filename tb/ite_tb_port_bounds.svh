@@ -1235,10 +1235,14 @@
     // table_reset: rst_n between clock edges while a kept table is written
     // =======================================================================
 
-    // The SRAM wrappers assert that no macro pin changes between clock edges.
-    // rst_n falls in STP traffic, where the attribute SRAM is written about every
-    // other cycle, and in each clk cycle after the header of a TGT_ADDR_HI write
-    // until the 16 ring_clk cycles in which the write takes effect have passed.
+    // The SRAM wrappers assert that no macro pin changes between clock edges, and
+    // the dispatch and request units that the next values of the port registers
+    // change only at edges. rst_n falls in each clk cycle after an idle engine takes
+    // one SSP descriptor, until its lane has read the SAS address SRAM, in STP
+    // traffic, where the attribute SRAM is written about every other cycle, and in
+    // each clk cycle after the header of a TGT_ADDR_HI write until the 16 ring_clk
+    // cycles in which the write takes effect have passed.
+    localparam int LOOKUP_OFFSETS = 32;
     localparam int COMMIT_OFFSETS = 45;
 
     bit          commit_done;
@@ -1270,6 +1274,23 @@
         list   = '{8, 9, 10, 11, 0, 1, 2, 3};
         phases = '{clk_half / 2.0, clk_half + 1.0, clk_half - 0.3};
         resets = 0;
+
+        // one SSP I/O through the attribute and SAS address lookups
+        /*verilator unroll_disable*/
+        for (int offset = 0; offset < LOOKUP_OFFSETS; offset++) begin
+            int     probe;
+            longint start;
+            probe = new_io(offset % 4, 2);
+            submit(probe);
+            start = cycle;
+            while (io_state[probe] == IO_QUEUED && cycle - start < 400)
+                wait_cycles(1);
+            if (io_state[probe] == IO_QUEUED)
+                fail($sformatf("descriptor of the lookup at offset %0d not taken", offset));
+            wait_cycles(offset);
+            core_reset_at(phases[offset % 3]);
+            resets++;
+        end
 
         // STP traffic on phys 0 to 3
         /*verilator unroll_disable*/
@@ -1319,8 +1340,8 @@
                 wait_cycles(4);
             wait_ring(10);
         end
-        bound_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across a TGT_ADDR_HI commit",
-                                     resets, COMMIT_OFFSETS));
+        bound_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across one I/O's lookups and %0d across a TGT_ADDR_HI commit",
+                                     resets, LOOKUP_OFFSETS, COMMIT_OFFSETS));
     endtask
 
     // =======================================================================
