@@ -29,6 +29,7 @@
   "rtl/top/ite_arbiter.v",
   "rtl/top/ite_clamp.v",
   "rtl/top/ite_completion.v",
+  "rtl/top/ite_core_reset_sync.v",
   "rtl/top/ite_decoder.v",
   "rtl/top/ite_dispatch.v",
   "rtl/top/ite_error_status.v",

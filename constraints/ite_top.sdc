@@ -238,8 +238,9 @@ set_input_delay {*}$clk_outside      0.0 [get_ports rst_n]
 set_input_delay {*}$ring_clk_outside 0.0 [get_ports ring_rst_n]
 
 # Reset assertion is asynchronous and release passes the reset synchronizers,
-# so the port needs only a bound of one period. In scan_shift the raw port
-# drives the flops, still within one shift period.
+# so the port needs only a bound of one period. The clocked output of the core
+# reset synchronizer samples the port at its first stage, under the same bound.
+# In scan_shift the raw port drives the flops, still within one shift period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
 # Ring reset: asynchronous assertion, synchronized release, as rst_n

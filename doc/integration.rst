@@ -665,8 +665,10 @@ Memory BIST runs at the core clock (``clk`` at 7.142 ns).
 ----------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted asynchronously and
-released through a two-stage synchronizer in each level. In ``test_mode`` the port resets
-drive the flops directly. The top drives each slice's ``rst_n`` from its own synchronized
+released through a two-stage synchronizer in each level. The registers in front of the
+target tables' SRAM ports take a second output of the top's core reset synchronizer, which
+is asserted and released at ``clk`` edges and released with the core reset (ports
+document, section 10). In ``test_mode`` the port resets drive the flops directly. The top drives each slice's ``rst_n`` from its own synchronized
 core reset, and for slices 2 and 3 also from POWER[1]. Table 5-2 gives what each reset does
 alone and what firmware must do after it (ports document, section 10).
 

@@ -882,14 +882,15 @@ RELEASE and by ``rst_n``. The counter STATUS[23:16] is cleared by ``rst_n``.
 The target tables are SRAMs addressed by target index. Table 8-3 gives the attribute word.
 A TGT_ATTR write sets ``ncq_free`` to ones in bits 0 to ``ncq_depth_minus1`` and zeros
 above, and clears ``halted`` unless bit 17 of the written value is set. The tables keep
-their contents through both resets: the assertion of ``rst_n`` writes no row, and only a
-table write in the cycle of the assertion may be lost or leave its own row undefined. They
-are undefined after power-up and after MBIST, so
-firmware writes every target's attributes (``valid`` = 0 for an unused index) before the
-first descriptor, and again for every STP target after ``rst_n``, whose NCQ tags in use at
-the reset would stay allocated otherwise. Firmware writes the attributes of a target only
-while it has no I/O outstanding, and after an NCQ error writes RELEASE before TGT_ATTR,
-because the reload makes every tag below the depth free, quarantined tags included.
+their contents through both resets. Their accesses stop at a ``clk`` edge after
+``rst_n`` asserts (section 10), so no row is written with another row's word, and a table
+write under way at the assertion is either completed or lost. The tables are undefined
+after power-up and after MBIST, so firmware writes every target's attributes (``valid`` = 0
+for an unused index) before the first descriptor, and again for every STP target after
+``rst_n``, whose NCQ tags in use at the reset would stay allocated otherwise. Firmware
+writes the attributes of a target only while it has no I/O outstanding, and after an NCQ
+error writes RELEASE before TGT_ATTR, because the reload makes every tag below the depth
+free, quarantined tags included.
 
 .. table:: Table 8-3. Target attribute word
 
@@ -959,7 +960,16 @@ synchronizer in each level; in ``test_mode`` the port reset drives the flops dir
 top drives each slice's ``rst_n`` from its own synchronized core reset, and for slices 2
 and 3 also from POWER[1] (the slice is in reset while the bit is set, from one cycle after
 its clamps have closed, section 11). Each slice's ``ring_rst_n`` comes from the top's
-synchronized ring reset. Table 10-1 gives what each reset does alone.
+synchronized ring reset.
+
+The logic that drives the ports of the target tables' SRAMs takes a second output of the
+top's core reset synchronizer, which is asserted and released only at ``clk`` edges, so
+the assertion of ``rst_n`` never moves an SRAM port register's input between edges. It
+asserts at the second rising edge after ``rst_n`` falls and clears that logic at the
+third, so the table accesses go on for three edges and stop at the fourth. It is
+released at the same edge as the core reset. After a pulse of ``rst_n`` that covers no
+rising edge of ``clk``, both are released one cycle later than after a longer pulse.
+Table 10-1 gives what each reset does alone.
 
 .. table:: Table 10-1. Effect of each reset alone
 

@@ -137,11 +137,12 @@ period. Every ``A_DOUT`` bit is therefore captured by a register placed at the m
 edge with no logic in front of it, and address and control come straight from registers.
 A read costs two cycles.
 
-The two target tables keep their words through ``rst_n``. Their address, write-enable and
-write-data registers therefore have no reset, and their enables pass an AND with the core
-reset at the macro, so the reset's assertion closes the enables while the address and
-write enable stay as they were until the next clock edge. Reset skew can thus not present
-a partly cleared address to an open enable. The other SRAMs are rewritten before they are
+The two target tables keep their words through ``rst_n``. Their enable, address,
+write-enable and write-data registers therefore have no reset, and every register in front
+of them takes the clocked output of the core reset synchronizer, which changes only at
+clock edges. The assertion of ``rst_n`` thus never moves a port register's input between
+edges, where reset skew could capture a partly cleared address or a read turned into a
+write. The other SRAMs are rewritten before they are
 read after a reset (contexts at dispatch, per-tag state by its clearing sweep, sense
 entries by their frames), so their port registers keep their reset.
 
@@ -330,7 +331,9 @@ Configuration crosses from ``ring_clk`` to ``clk`` as held data qualified by a
 synchronized toggle (``ite_cdc_word``), and status crosses back the same way; single
 control bits use the two-stage ``ite_sync``. The isolate bit is synchronized into the ring
 domain for the ring clamps and bypass. Both resets are asserted asynchronously and released
-through ``ite_reset_sync`` in each level. When either reset ends, the clk side reloads
+through a two-stage synchronizer in each level, ``ite_core_reset_sync`` for the top's core
+and ``ite_reset_sync`` for the others. The former also has a clocked output, asserted and
+released at clock edges, for the registers in front of the target tables' SRAM ports. When either reset ends, the clk side reloads
 every held configuration word. The power-control register is in the clk domain and reset
 by ``rst_n`` only; its reset value isolates slices 2 and 3 and holds them in reset, so a
 4-phy part needs no setup. The effect of each reset alone and the port behaviour around a
@@ -642,7 +645,7 @@ results are recorded with the runs and in the README, not here.
                   the slices' nodes; ring beats discarded for 8 ring cycles after
                   ``ring_rst_n``; POWER[0] and POWER[1] in one write during traffic of slices 2
                   and 3; ``rst_n`` asserted between clock edges while the target tables are
-                  written; isolation landing from 8 cycles before to 1 after the last dword of
+                  read and written; isolation landing from 8 cycles before to 1 after the last dword of
                   an answer to an I/O of slice 2 or 3 (RESPONSEs through slices 1 and 3 with
                   POWER 0000_0F03h and 0000_FF02h, an SDB from 12 cycles before), each I/O
                   completed once with code 0 or 3 and a dropped RESPONSE counted; the same span

@@ -168,6 +168,16 @@ from   = ["rst_n"]
 to     = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
 reason = "core reset, asserted at once and released through its own two-stage synchronizer"
 
+# The clocked core reset of the registers in front of the target tables' SRAM
+# ports. Its first stage also takes stage1, which holds a pulse of rst_n until
+# the next edge, and stage2 waits for it, so both outputs release together.
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_sw_off", "mbist"]
+from   = ["rst_n"]
+to     = ["u_rst_sync.edge_stage1", "u_rst_sync.edge_stage2"]
+reason = "clocked core reset, sampled by its own two-stage synchronizer, so it is asserted and released only at clk edges and the target tables' port registers never see rst_n between edges"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_sw_off", "mbist"]

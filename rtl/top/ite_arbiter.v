@@ -5,6 +5,8 @@
 module ite_arbiter (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -395,8 +397,6 @@ module ite_arbiter (
             phy_granted   <= 8'd0;
             drain_pick_valid <= 1'b0;
             drain_pick_index <= 3'd0;
-            room_one      <= 1'b1;
-            room_two      <= 1'b1;
             inbound_start <= 8'd0;
             open_start    <= 8'd0;
             closed        <= 8'd0;
@@ -407,9 +407,9 @@ module ite_arbiter (
         end else if (scan_en) begin
             {req_valid, req_wide, req_eligible, hint, last_valid, last_target,
              rr_mask, grant_index, credit, credit_in, grant_valid, grant_phy,
-             grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index,
-             room_one, room_two, inbound_start, open_start, closed, refused,
-             inbound, connected, local_last} <= {ctrl_chain[CTRL-2:0], scan_in};
+             grant_slices, phy_open, phy_granted, drain_pick_valid, drain_pick_index} <= ctrl_chain[CTRL-2:53];
+            {inbound_start, open_start, closed, refused,
+             inbound, connected, local_last} <= {ctrl_chain[50:0], scan_in};
         end else begin
             req_valid     <= (req_valid & ~grant_clear & ~drain_clear) | push_set;
             req_wide      <= wide_next;
@@ -428,8 +428,6 @@ module ite_arbiter (
             grant_slices  <= slice_granted_next;
             drain_pick_valid <= drain_pick_valid_next;
             drain_pick_index <= drain_pick_index_next;
-            room_one      <= room_one_next;
-            room_two      <= room_two_next;
             inbound_start <= link_inbound;
             open_start    <= link_open;
             closed        <= link_closed;
@@ -442,6 +440,23 @@ module ite_arbiter (
                 grant_index <= pick_index;
                 grant_phy   <= phy_index;
             end
+        end
+    end
+
+    // The room flags reach the attribute SRAM's port registers through dispatch, so
+    // they take the clocked core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            room_one <= 1'b1;
+            room_two <= 1'b1;
+        end else if (!edge_rst_n) begin
+            room_one <= 1'b1;
+            room_two <= 1'b1;
+        end else if (scan_en) begin
+            {room_one, room_two} <= {room_two, inbound_start[7]};
+        end else begin
+            room_one <= room_one_next;
+            room_two <= room_two_next;
         end
     end
 

@@ -5,6 +5,8 @@
 module ite_completion (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -951,7 +953,6 @@ module ite_completion (
             p1_item          <= {ITEM{1'b0}};
             p2_valid         <= 1'b0;
             p2_item          <= {ITEM{1'b0}};
-            p3_valid         <= 1'b0;
             p3_item          <= {ITEM{1'b0}};
             release_stage    <= 4'd0;
             ctx_read_request <= 1'b0;
@@ -992,15 +993,15 @@ module ite_completion (
             stat_quarantine  <= 1'b0;
             retry_held       <= 1'b0;
             pf_push_q        <= 1'b0;
-            pf_room          <= 1'b0;
         end else if (scan_en) begin
-            {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid, p3_item,
+            {rq_valid, rq_item, p1_valid, p1_item, p2_valid, p2_item} <= {rq_item, p1_valid, p1_item, p2_valid, p2_item, p3_valid};
+            {p3_item,
              release_stage, ctx_read_request, ctx_read_itt, owed, owed_abort, group_first, group_pick, group_pick_valid,
              word_owed, word_abort, word_quar, word_release, word_parked, taken_valid, taken_itt,
              taken_release, word_skip, cand_valid, cand_itt, cand_kind, cand_quar, cand_wanted,
              release_set, isolate_q, abort_wait, parked, parked_any, entry_valid, lane_pointer,
              fifo_write_ptr, fifo_read_sel, fifo_count, req_retire_valid, req_retire_slot,
-             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q, pf_room} <= {ctrl_chain[CTRL-2:0], abort_seen_group[7]};
+             rec_fifo_high, stat_abort_seen, stat_quarantine, retry_held, pf_push_q} <= ctrl_chain[CTRL-3*ITEM-6:0];
         end else begin
             // Pipeline
             if (rq_free) begin
@@ -1016,7 +1017,6 @@ module ite_completion (
             p1_item  <= {rq_item[ITEM-1:2], rq_late, rq_item[0]};
             p2_valid <= p1_valid;
             p2_item  <= p1_item;
-            p3_valid <= p2_valid;
             p3_item  <= p2_item;
             release_stage[3:1] <= {release_stage[2:1], rq_move & release_stage[0]};
 
@@ -1082,7 +1082,24 @@ module ite_completion (
 
             retry_held <= retry_busy | retry_now;
             pf_push_q  <= pf_push;
-            pf_room    <= (pf_coming_next <= 4'd6);
+        end
+    end
+
+    // The last stage's valid and the pending-free room reach the attribute SRAM's port
+    // registers through dispatch, so they take the clocked core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            p3_valid <= 1'b0;
+            pf_room  <= 1'b0;
+        end else if (!edge_rst_n) begin
+            p3_valid <= 1'b0;
+            pf_room  <= 1'b0;
+        end else if (scan_en) begin
+            p3_valid <= p3_item[ITEM-1];
+            pf_room  <= abort_seen_group[7];
+        end else begin
+            p3_valid <= p2_valid;
+            pf_room  <= (pf_coming_next <= 4'd6);
         end
     end
 

@@ -5,6 +5,8 @@
 module ite_dispatch (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -427,26 +429,14 @@ module ite_dispatch (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase          <= 2'd0;
-            phase_onehot   <= 4'b0001;
-            op_valid       <= 1'b0;
-            op_table       <= 1'b0;
-            retry_valid    <= 1'b0;
-            table_valid    <= 1'b0;
-            verdict        <= VERDICT_NONE;
             verdict_halted <= 1'b0;
             verdict_stp    <= 1'b0;
             verdict_wide   <= 8'd0;
-            hist_valid     <= 3'd0;
-            hist_target    <= 24'd0;
-            pf_valid       <= 8'd0;
-            pf_targets     <= 64'd0;
             pf_halts       <= 8'd0;
             table_high     <= 1'b0;
             free_op_valid  <= 1'b0;
             free_op_halt   <= 1'b0;
             free_op_target <= 8'd0;
-            table_sel      <= 1'b0;
             free_op_mask   <= 32'd0;
             forward_hit    <= 1'b0;
             forward_word   <= 50'd0;
@@ -458,19 +448,16 @@ module ite_dispatch (
             pf_in_mask     <= 32'd0;
             pf_in_halt     <= 1'b0;
             desc_take      <= 1'b0;
-            push_due       <= 1'b0;
         end else if (scan_en) begin
-            {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict,
-             verdict_halted, verdict_stp, verdict_wide, hist_valid,
-             hist_target, pf_valid, pf_targets, pf_halts, table_high,
-             free_op_valid, free_op_halt,
-             free_op_target, table_sel, free_op_mask, forward_hit, forward_word, pf_hits_q,
+            {verdict_halted, verdict_stp, verdict_wide} <= {verdict_stp, verdict_wide, hist_valid[2]};
+            {pf_halts, table_high, free_op_valid, free_op_halt,
+             free_op_target} <= {pf_halts[6:0], table_high, free_op_valid, free_op_halt, free_op_target, table_sel};
+            {free_op_mask, forward_hit, forward_word, pf_hits_q,
              alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
-             pf_in_halt, desc_take, push_due} <= {ctrl_chain[CTRL-2:0], attr_en};
+             pf_in_halt, desc_take} <= {free_op_mask[30:0], forward_hit, forward_word, pf_hits_q,
+                                        alloc_clear_q, alloc_onehot_q, pf_in_valid, pf_in_target, pf_in_mask,
+                                        pf_in_halt, desc_take, push_due};
         end else begin
-            phase        <= phase + 2'd1;
-            phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
-
             // Modify inputs settled in phase 1, table clear of the allocated tag
             if (phase_dwrite) begin
                 forward_hit  <= |history_hit;
@@ -480,15 +467,82 @@ module ite_dispatch (
             alloc_clear_q  <= alloc_clear;
             alloc_onehot_q <= ncq_onehot;
 
+            // The skid buffer pops a taken descriptor a cycle late, from this register. The
+            // frame's I/O has been loaded from it by then, and the next take is a frame later.
+            desc_take <= take_desc;
+
+            // Verdict flags
+            if (phase_modify) begin
+                verdict_halted <= ~op_no_path;
+                verdict_stp    <= op_stp;
+                verdict_wide   <= op_word[9:2];
+            end
+
+            // Free operation taken from the table
+            if (phase_drain) begin
+                free_op_valid  <= drain_now;
+                free_op_target <= pf_targets[drain_index*8 +: 8];
+                free_op_mask   <= pf_masks[drain_index*32 +: 32];
+                free_op_halt   <= pf_halts[drain_index];
+            end
+
+            // Frees enter the table a cycle after the completion unit presents them
+            pf_in_valid  <= pf_push;
+            pf_in_target <= pf_target;
+            pf_in_mask   <= pf_mask;
+            pf_in_halt   <= pf_halt;
+
+            pf_halts   <= pf_halts_next;
+            table_high <= (pf_used >= 4'd5);
+        end
+    end
+
+    // The frame phase, the operation, the result history and the pending-free targets
+    // reach the attribute SRAM's port registers, so they take the clocked core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            phase        <= 2'd0;
+            phase_onehot <= 4'b0001;
+            op_valid     <= 1'b0;
+            op_table     <= 1'b0;
+            retry_valid  <= 1'b0;
+            table_valid  <= 1'b0;
+            verdict      <= VERDICT_NONE;
+            hist_valid   <= 3'd0;
+            hist_target  <= 24'd0;
+            pf_valid     <= 8'd0;
+            pf_targets   <= 64'd0;
+            table_sel    <= 1'b0;
+            push_due     <= 1'b0;
+        end else if (!edge_rst_n) begin
+            phase        <= 2'd0;
+            phase_onehot <= 4'b0001;
+            op_valid     <= 1'b0;
+            op_table     <= 1'b0;
+            retry_valid  <= 1'b0;
+            table_valid  <= 1'b0;
+            verdict      <= VERDICT_NONE;
+            hist_valid   <= 3'd0;
+            hist_target  <= 24'd0;
+            pf_valid     <= 8'd0;
+            pf_targets   <= 64'd0;
+            table_sel    <= 1'b0;
+            push_due     <= 1'b0;
+        end else if (scan_en) begin
+            {phase, phase_onehot, op_valid, op_table, retry_valid, table_valid,
+             verdict} <= {phase[0], phase_onehot, op_valid, op_table, retry_valid, table_valid, verdict, verdict_halted};
+            {hist_valid, hist_target, pf_valid, pf_targets} <= {hist_valid[1:0], hist_target, pf_valid, pf_targets, pf_halts[7]};
+            table_sel <= free_op_mask[31];
+            push_due  <= attr_en;
+        end else begin
+            phase        <= phase + 2'd1;
+            phase_onehot <= {phase_onehot[2:0], phase_onehot[3]};
+
             // Frame operation
             op_valid <= op_valid_next;
             if (op_load) begin
                 op_table <= take_table;
             end
-
-            // The skid buffer pops a taken descriptor a cycle late, from this register. The
-            // frame's I/O has been loaded from it by then, and the next take is a frame later.
-            desc_take <= take_desc;
 
             if (retry_push) begin
                 retry_valid <= 1'b1;
@@ -505,36 +559,17 @@ module ite_dispatch (
 
             // Verdict and result history
             if (phase_modify) begin
-                verdict        <= verdict_next;
-                verdict_halted <= ~op_no_path;
-                verdict_stp    <= op_stp;
-                verdict_wide   <= op_word[9:2];
-                hist_valid     <= {hist_valid[1:0], dispatch_result_valid};
-                hist_target    <= {hist_target[15:0], op_target};
+                verdict     <= verdict_next;
+                hist_valid  <= {hist_valid[1:0], dispatch_result_valid};
+                hist_target <= {hist_target[15:0], op_target};
             end else if (phase_free) begin
-                hist_valid     <= {hist_valid[1:0], free_op_valid};
-                hist_target    <= {hist_target[15:0], free_op_target};
+                hist_valid  <= {hist_valid[1:0], free_op_valid};
+                hist_target <= {hist_target[15:0], free_op_target};
             end
             push_due <= phase_modify & (verdict_next == VERDICT_GO);
 
-            // Free operation taken from the table
-            if (phase_drain) begin
-                free_op_valid  <= drain_now;
-                free_op_target <= pf_targets[drain_index*8 +: 8];
-                free_op_mask   <= pf_masks[drain_index*32 +: 32];
-                free_op_halt   <= pf_halts[drain_index];
-            end
-
-            // Frees enter the table a cycle after the completion unit presents them
-            pf_in_valid  <= pf_push;
-            pf_in_target <= pf_target;
-            pf_in_mask   <= pf_mask;
-            pf_in_halt   <= pf_halt;
-
             pf_valid   <= pf_valid_next;
             pf_targets <= pf_targets_next;
-            pf_halts   <= pf_halts_next;
-            table_high <= (pf_used >= 4'd5);
         end
     end
 
@@ -570,9 +605,10 @@ module ite_dispatch (
         endcase
     end
 
-    // Attribute SRAM port registers have no reset, so that the assertion of rst_n
-    // never moves the address or the write enable of an access, and the enable
-    // falls at the first edge in reset.
+    // Attribute SRAM port registers have no reset, and their inputs come from registers
+    // on the clocked core reset, so that the assertion of rst_n never moves the address
+    // or the write enable of an access between clk edges. The enable falls at the fourth
+    // edge after the assertion.
     always @(posedge clk) begin
         if (scan_en) begin
             {attr_en, attr_addr, attr_we} <= {attr_addr, attr_we, scan_in};

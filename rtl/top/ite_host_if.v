@@ -5,6 +5,8 @@
 module ite_host_if (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -59,16 +61,30 @@ module ite_host_if (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_count <= 2'd0;
             skid_ready <= 1'b0;
             skid_write <= 1'b0;
-            skid_read  <= 1'b0;
         end else if (scan_en) begin
-            {skid_count, skid_ready, skid_write, skid_read} <= {skid_chain[3:0], scan_in};
+            {skid_ready, skid_write} <= {skid_write, skid_read};
         end else begin
-            skid_count <= skid_count_next;
             skid_ready <= (skid_count_next != 2'd2) & ~hold;
             skid_write <= skid_write ^ desc_accept;
+        end
+    end
+
+    // The count and read pointer reach the attribute SRAM's port registers through
+    // dispatch, so they take the clocked core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            skid_count <= 2'd0;
+            skid_read  <= 1'b0;
+        end else if (!edge_rst_n) begin
+            skid_count <= 2'd0;
+            skid_read  <= 1'b0;
+        end else if (scan_en) begin
+            skid_count <= {skid_count[0], skid_ready};
+            skid_read  <= scan_in;
+        end else begin
+            skid_count <= skid_count_next;
             skid_read  <= skid_read ^ desc_pop;
         end
     end
@@ -143,27 +159,40 @@ module ite_host_if (
             fifo_write_ptr <= 4'd0;
             fifo_read_ptr  <= 4'd0;
             fifo_count     <= 5'd0;
-            fifo_room      <= 1'b0;
             out_valid      <= 1'b0;
         end else if (scan_en) begin
-            {fifo_write_ptr, fifo_read_ptr, fifo_count, fifo_room, out_valid} <= {cpl_chain[13:0], skid_data[255]};
+            {fifo_write_ptr, fifo_read_ptr, fifo_count} <= cpl_chain[13:1];
+            out_valid <= skid_data[255];
         end else begin
             fifo_write_ptr <= fifo_write_ptr + {3'd0, cpl_push};
-            // Room for the six completions that can be in flight behind it: one in the
-            // completion register, one in each of the four completion pipeline stages
-            // (a direct completion takes the place of an empty last stage), and the item
-            // taken while the room is seen
             if (out_load) begin
                 fifo_read_ptr <= fifo_read_ptr + 4'd1;
                 fifo_count    <= count_popped;
-                fifo_room     <= (count_popped <= ROOM_LEVEL);
             end else begin
                 fifo_count    <= count_held;
-                fifo_room     <= (count_held <= ROOM_LEVEL);
             end
             if (out_free) begin
                 out_valid <= out_avail;
             end
+        end
+    end
+
+    // Room for the six completions that can be in flight behind it: one in the
+    // completion register, one in each of the four completion pipeline stages (a direct
+    // completion takes the place of an empty last stage), and the item taken while the
+    // room is seen. The flag reaches the attribute SRAM's port registers through
+    // dispatch, so it takes the clocked core reset.
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            fifo_room <= 1'b0;
+        end else if (!edge_rst_n) begin
+            fifo_room <= 1'b0;
+        end else if (scan_en) begin
+            fifo_room <= out_valid;
+        end else if (out_load) begin
+            fifo_room <= (count_popped <= ROOM_LEVEL);
+        end else begin
+            fifo_room <= (count_held <= ROOM_LEVEL);
         end
     end
 

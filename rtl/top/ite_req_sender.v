@@ -5,6 +5,8 @@
 module ite_req_sender (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -231,10 +233,8 @@ module ite_req_sender (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_state   <= 12'd0;
             lane_phy     <= 4'd0;
             lane_itt     <= 32'd0;
-            lane_pending <= 4'd0;
             ctx_en       <= 1'b0;
             ctx_we       <= 1'b0;
             ctx_addr     <= 8'd0;
@@ -242,14 +242,11 @@ module ite_req_sender (
             check_lane   <= 2'd0;
             check_itt    <= 8'd0;
             check_wait   <= 1'b0;
-            request_wait <= 1'b0;
         end else if (scan_en) begin
-            {lane_state, lane_phy, lane_itt, lane_pending,
-             ctx_en, ctx_we, ctx_addr, check_valid, check_lane, check_itt,
-             check_wait, request_wait} <= {ctrl_chain[CTRL-2:0], sas_en};
+            {lane_phy, lane_itt} <= {lane_phy[2:0], lane_itt, lane_pending[3]};
+            {ctx_en, ctx_we, ctx_addr, check_valid, check_lane, check_itt,
+             check_wait} <= {ctx_we, ctx_addr, check_valid, check_lane, check_itt, check_wait, request_wait};
         end else begin
-            lane_state   <= lane_state_next;
-            lane_pending <= lane_pending_next;
             lane_phy     <= lane_phy_next;
             lane_itt     <= lane_itt_next;
             check_valid  <= grant_valid;
@@ -257,7 +254,6 @@ module ite_req_sender (
             // The tag that lane check_lane takes with the grant, kept off the lane mux
             check_itt    <= alloc_itt;
             check_wait   <= alloc_pending;
-            request_wait <= request_wait_next;
 
             // Context port: lane write first, then a completion read
             ctx_en   <= write_any | ctx_read_ack;
@@ -266,14 +262,38 @@ module ite_req_sender (
         end
     end
 
+    // The lane states, pending bits and request wait reach the SAS address SRAM's port
+    // registers, and through dispatch the attribute SRAM's, so they take the clocked
+    // core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            lane_state   <= 12'd0;
+            lane_pending <= 4'd0;
+            request_wait <= 1'b0;
+        end else if (!edge_rst_n) begin
+            lane_state   <= 12'd0;
+            lane_pending <= 4'd0;
+            request_wait <= 1'b0;
+        end else if (scan_en) begin
+            lane_state   <= {lane_state[10:0], lane_phy[3]};
+            lane_pending <= {lane_pending[2:0], ctx_en};
+            request_wait <= sas_en;
+        end else begin
+            lane_state   <= lane_state_next;
+            lane_pending <= lane_pending_next;
+            request_wait <= request_wait_next;
+        end
+    end
+
     // SAS address port: lane read first, then a table write
     wire       sas_en_next   = write_any | (sas_wr_valid & ~hold);
     wire       sas_we_next   = ~write_any;
     wire [7:0] sas_addr_next = write_any ? write_io[103:96] : sas_wr_index;
 
-    // The port registers have no reset, so that the assertion of rst_n never moves
-    // the address or the write enable of an access, and the enable falls at the first
-    // edge in reset.
+    // The port registers have no reset, and their inputs come from registers on the
+    // clocked core reset, so that the assertion of rst_n never moves the address or the
+    // write enable of an access between clk edges. The enable falls at the fourth edge
+    // after the assertion.
     always @(posedge clk) begin
         if (scan_en) begin
             {sas_en, sas_we, sas_addr} <= {sas_we, sas_addr, scan_in};

@@ -63,13 +63,21 @@ module ite_top (
     // =======================================================================
 
     wire         core_rst_n;
+    wire         core_edge_rst_n;
+    wire         core_test_rst_n;
     wire         ring_sync_rst_n;
 
-    ite_reset_sync u_rst_sync (
+    // The registers in front of the target tables' SRAM ports take the clocked output
+    // as a synchronous reset, because those tables keep their words through rst_n and an
+    // asynchronous clear there could move a port register's input into its setup window.
+    // Both outputs release at the same edge.
+    ite_core_reset_sync u_rst_sync (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .sync_rst_n (core_rst_n)
+        .sync_rst_n (core_rst_n),
+        .edge_rst_n (core_edge_rst_n),
+        .test_rst_n (core_test_rst_n)
     );
 
     ite_reset_sync u_ring_rst_sync (
@@ -296,6 +304,8 @@ module ite_top (
     ite_top_core u_core (
         .clk                  (clk),
         .rst_n                (core_rst_n),
+        .edge_rst_n           (core_edge_rst_n),
+        .test_rst_n           (core_test_rst_n),
         .test_mode            (test_mode),
         .scan_en              (scan_en),
         .scan_in              (clk_chain[2]),

@@ -6,6 +6,8 @@ module ite_top_core (
     // Clock, reset and test
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
     input  wire         scan_in,
@@ -118,26 +120,21 @@ module ite_top_core (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_host       <= 1'b0;
-            hold_dispatch   <= 1'b0;
             hold_arbiter    <= 1'b0;
-            hold_sender     <= 1'b0;
             hold_read       <= 1'b0;
-            hold_completion <= 1'b0;
             isolate         <= 1'b0;
             phy_enable      <= 8'd0;
             rec_hold        <= 1'b0;
             abort_sw        <= 2'b00;
             rx_stop         <= 4'd0;
         end else if (scan_en) begin
-            {hold_host, hold_dispatch, hold_arbiter, hold_sender, hold_read, hold_completion,
-             isolate, phy_enable, rec_hold, abort_sw, rx_stop} <= {core_chain[20:0], chain_core};
+            hold_host <= hold_dispatch;
+            {hold_arbiter, hold_read} <= {hold_sender, hold_completion};
+            {isolate, phy_enable, rec_hold, abort_sw, rx_stop} <= {core_chain[14:0], chain_core};
         end else begin
             hold_host       <= mbist_active;
-            hold_dispatch   <= mbist_active;
             hold_arbiter    <= mbist_active;
-            hold_sender     <= mbist_active;
             hold_read       <= mbist_active;
-            hold_completion <= mbist_active;
             // Slices 2 and 3 held in reset count as isolated: their phys are disabled, their
             // credits are zero and their I/O is aborted
             isolate         <= pwr_isolate | pwr_hold;
@@ -147,6 +144,25 @@ module ite_top_core (
             // A slice's phys take no new frame while its record lane or the ATA status
             // table has no room for the records that are still on their way
             rx_stop         <= lane_high | {4{error_stop}};
+        end
+    end
+
+    // The holds that reach the target tables' SRAM ports take the clocked core reset
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            hold_dispatch   <= 1'b0;
+            hold_sender     <= 1'b0;
+            hold_completion <= 1'b0;
+        end else if (!edge_rst_n) begin
+            hold_dispatch   <= 1'b0;
+            hold_sender     <= 1'b0;
+            hold_completion <= 1'b0;
+        end else if (scan_en) begin
+            {hold_dispatch, hold_sender, hold_completion} <= {hold_arbiter, hold_read, isolate};
+        end else begin
+            hold_dispatch   <= mbist_active;
+            hold_sender     <= mbist_active;
+            hold_completion <= mbist_active;
         end
     end
 
@@ -280,6 +296,8 @@ module ite_top_core (
     ite_host_if u_host_if (
         .clk             (clk),
         .rst_n           (rst_n),
+        .edge_rst_n      (edge_rst_n),
+        .test_rst_n      (test_rst_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in),
@@ -302,6 +320,8 @@ module ite_top_core (
     ite_dispatch u_dispatch (
         .clk          (clk),
         .rst_n        (rst_n),
+        .edge_rst_n   (edge_rst_n),
+        .test_rst_n   (test_rst_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (chain_host),
@@ -348,6 +368,8 @@ module ite_top_core (
     ite_arbiter u_arbiter (
         .clk            (clk),
         .rst_n          (rst_n),
+        .edge_rst_n     (edge_rst_n),
+        .test_rst_n     (test_rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .scan_in        (chain_dispatch),
@@ -409,6 +431,8 @@ module ite_top_core (
     ite_req_sender u_req_sender (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .edge_rst_n          (edge_rst_n),
+        .test_rst_n          (test_rst_n),
         .test_mode           (test_mode),
         .scan_en             (scan_en),
         .scan_in             (chain_tags),
@@ -495,6 +519,8 @@ module ite_top_core (
     ite_completion u_completion (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .edge_rst_n          (edge_rst_n),
+        .test_rst_n          (test_rst_n),
         .test_mode           (test_mode),
         .scan_en             (scan_en),
         .scan_in             (chain_match),
@@ -597,8 +623,9 @@ module ite_top_core (
     );
 
     // The target tables keep their words through rst_n. Their port registers have no
-    // reset, so no pin moves between clock edges when rst_n asserts, and each enable
-    // falls at the first edge in reset, since its sources are reset.
+    // reset and are fed from registers on the clocked core reset, so no pin moves
+    // between clock edges when rst_n asserts, and each enable falls at the fourth edge
+    // after the assertion, since its sources are reset at the third.
     wire sas_enable  = sas_en;
     wire attr_enable = attr_en;
 
