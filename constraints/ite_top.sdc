@@ -20,9 +20,10 @@ if {$mode ni {flow func func_sw_off scan_shift mbist}} {
 # Clocks
 # ---------------------------------------------------------------------------
 
+set shift_period 40.0
 if {$mode eq "scan_shift"} {
-    set clk_period      40.0
-    set ring_clk_period 40.0
+    set clk_period      $shift_period
+    set ring_clk_period $shift_period
 } else {
     set clk_period      7.142
     set ring_clk_period 20.0
@@ -202,6 +203,12 @@ if {$mode eq "flow"} {
     # buffers, and scan shift missed setup by 16.3 ns at sign-off (run r33).
     set_false_path -setup -from [get_ports scan_en] \
         -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ite_slice"] -filter "lib_pin_name == scan_en"]
+
+    # Implementation mode only: scan_en's paths into ring_clk registers took
+    # the crossing bound of one clk period, and 426 of them missed by up to
+    # 2.4 ns (run r60's tree). scan_shift, the one mode in which scan_en
+    # moves, times both clocks as one at the shift period, which they get here.
+    set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 if {$mode eq "flow"} {
@@ -241,7 +248,18 @@ set_input_delay {*}$ring_clk_outside 0.0 [get_ports ring_rst_n]
 # so the port needs only a bound of one period. The clocked output of the core
 # reset synchronizer samples the port at its first stage, under the same bound.
 # In scan_shift the raw port drives the flops, still within one shift period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+#
+# The implementation mode leaves test_mode free, so it also sees the raw
+# port reach every register through the synchronizers' test-mode bypass, a
+# path that exists only in scan_shift. At the functional period its 7,000
+# reset pins missed by up to 2.2 ns and took the worst fifth of each repair
+# (run r60's tree), so it gets the shift period here. The reset tree stays
+# timed at the functional rate from the synchronizer's output.
+if {$mode eq "flow"} {
+    set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]
+} else {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+}
 
 # Ring reset: asynchronous assertion, synchronized release, as rst_n
 set_max_delay -ignore_clock_latency $ring_clk_period -from [get_ports ring_rst_n]

@@ -331,7 +331,7 @@ if {$level eq "ite_top"} {
     # One unturned row along the west arm's north edge, pin edges facing
     # south, tables in order from the west, with equal gaps at both ends of
     # the arm and between the macros
-    set row_order {ctx_a ctx_b sas attr}
+    set row_order {ctx_b sas ctx_a attr}
     set srams {}
     foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
         if {![regexp {u_(ctx_a|ctx_b|sas|attr)/} [get_full_name $cell] -> table]} {

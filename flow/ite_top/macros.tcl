@@ -59,15 +59,18 @@ foreach slice $slices {
 
 # One row along the north edge of the west arm, unturned (R0), so that the
 # pin edge faces south into the logic and no macro wall stands across the
-# arm. From the west: context A and B, SAS addresses, then attributes
-# nearest to the central logic. Turned pairs standing 784 um tall across
+# arm. From the west: context B, SAS addresses, context A, then attributes
+# nearest to the central logic. Context A's read registers start the
+# completion unit's frees into the allocator; from the row's west end they
+# began 235 of the 269 failing paths at global route (run r60), while paths
+# from the SAS and context B registers kept 3.3 ns or more. Turned pairs standing 784 um tall across
 # the arm's upper band left global routing with 9,768 overflows, 3,165 of
 # the overflowing cells without a free track, since horizontal wires could
 # pass them only on Metal5, which the SRAM grid also takes (run r27).
 # Stacked unturned in the middle of the arm, they split the arm's logic
 # (run r10). The arm's width less the four macros is shared out as five equal gaps, at
 # both ends and between the macros.
-set sram_order {ctx_a ctx_b sas attr}
+set sram_order {ctx_b sas ctx_a attr}
 set site_w     0.48
 set row_h      3.78
 

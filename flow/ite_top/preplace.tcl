@@ -378,3 +378,35 @@ foreach slice_name [lsort [dict keys $edge_clamps]] {
     }
     puts [format "preplace.tcl: %3d clamps at the north edge of %s, in %d rows" $count $slice_name [expr {$deepest + 1}]]
 }
+
+# ===========================================================================
+# Bus strip east of the notch corner
+# ===========================================================================
+# The strip above slices 2 and 3 is the only way from them and from the
+# host ports into the west arm, and its height holds the 1192 wires that
+# must cross x = 0.6 W. Left to the placer, the allocator's and matcher's
+# record decoders and the host interface's skid entries settled in the
+# strip east of the corner, 1587 nets crossed there, and global routing
+# overflowed 2963 times beside the corner (run r58). A placement blockage
+# keeps the core's logic out of the strip during global placement only;
+# release.tcl removes it, so that repair can still buffer the long wires
+# there. With it 1049 nets crossed, and global routing ended with no
+# overflow (run r60).
+set strip_lx [expr {round(0.6 * [[$block getDieArea] xMax])}]
+set strip_ly 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_slice_* [$inst getName]]} {
+        set strip_ly [expr {max($strip_ly, [[$inst getBBox] yMax])}]
+    }
+}
+set strip_uy 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $strip_lx} {
+        set strip_uy [expr {max($strip_uy, [$box yMax])}]
+    }
+}
+set ::strip_blockage [odb::dbBlockage_create $block $strip_lx $strip_ly [$core xMax] $strip_uy]
+puts [format "preplace.tcl: bus strip blockage (%.2f %.2f) to (%.2f %.2f)" \
+    [expr {$strip_lx / double($dbu)}] [expr {$strip_ly / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {$strip_uy / double($dbu)}]]

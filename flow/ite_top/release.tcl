@@ -11,3 +11,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "release.tcl: $released cells freed"
+
+# Bus strip open again for repair buffers
+if {[info exists ::strip_blockage]} {
+    odb::dbBlockage_destroy $::strip_blockage
+    unset ::strip_blockage
+    puts "release.tcl: bus strip blockage removed"
+} else {
+    error "release.tcl: no bus strip blockage from preplace.tcl"
+}
