@@ -857,7 +857,8 @@ slices 1 and 2, is 60 um wide. Table 7-2 gives the regions of the top around the
    slice row    y = 51.34 to 1798.94 um       four slices and three channels
    bus strip    y = 1798.94 um to the notch   host wires and the north-edge buses of slices 2 and
                 edge at 2225.85 um            3 westward past x = 0.6 W, their return and test
-                                              clamps, ``VDD`` taps 3 and 5
+                                              clamps, ``VDD`` taps 3 and 5; east of x = 0.6 W
+                                              no other cell during global placement
    west arm     x up to 3316.32 um, y from    the rest of the top's logic, placed by the flow, and
                 2225.85 um                    the SRAM row along its north edge
    notch        x from 3316.32 um, y from     free on every layer for the PCIe controller
@@ -866,8 +867,10 @@ slices 1 and 2, is 60 um wide. Table 7-2 gives the regions of the top around the
 
 The four top SRAMs (784.48 x 118.78 um each) stand unturned in one row along the west arm's
 north edge at y = 3912.30 um, with their pin edges facing south into the logic. From the
-west they are context A at x = 41.28 um, context B at 857.28 um, target SAS addresses at
-1673.28 um and target attributes at 2489.28 um, with gaps of 31.66 um. Turned pairs across
+west they are context B at x = 41.28 um, target SAS addresses at 857.28 um, context A at
+1673.28 um and target attributes at 2489.28 um, with gaps of 31.66 um. Context A's read
+registers start the completion unit's paths into the allocator, which began 235 of the 269
+endpoints under zero at global route with context A at the west end (run r60). Turned pairs across
 the arm left global routing with 9,768 overflows (run r28), and the row left 37 (run r27)
 and 49 (run r29). In run r37 the SRAMs stand at these positions, and the top's global
 route ended with no overflow on any layer.

@@ -473,7 +473,7 @@ slices 0 (near x = 160 um) and 3 (near x = 2630 um). The longest slice-to-arbite
 those of slices 0 and 3, are then about equal at 1.5 mm (1240 um across and about 300 um
 up). Host ports and ``clk``
 are at the west end of the notch's south edge, next to that logic. The four top SRAMs stand
-unturned in one row along the west arm's north edge (context A, context B, SAS addresses,
+unturned in one row along the west arm's north edge (context B, SAS addresses, context A,
 attributes from west to east, with gaps of about 34 um), their pin edges facing south into
 the logic, so that no macro stands across the arm and no wire has to cross one. Turned
 pairs with a shared pin channel, 784 um tall, blocked every east-west track over them but
@@ -488,7 +488,7 @@ always-on area and VDD_SW through five over slices 2 and 3, each with a VSS tap 
 .. code-block:: text
 
    y=H   +--------------------------------+
-         | [ctx A] [ctx B] [SAS] [attr]    |     notch (PCIe controller)
+         | [ctx B] [SAS] [ctx A] [attr]    |     notch (PCIe controller)
          | ring/test          central     |
          | ports              logic       |
    0.55H +-----------------------------[host, clk]----------------------+
