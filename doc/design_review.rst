@@ -396,8 +396,14 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          descriptor pop are registered, and the waiting lanes' exclusions and
          look-ups are registered a cycle ahead. Every completion passes a register
          on its way to the completion FIFO, and the ATA status of a code 2
-         completion comes from a registered lookup in the same cycle. No layout of
-         the present RTL has been run, so the row stays open
+         completion comes from a registered lookup in the same cycle. Top-only
+         trials of that RTL on run r58's slice (runs r59 to r63) read -2.274 ns
+         after the tree (run r59), and with the floorplan of W-46 and flow-mode
+         bounds on the raw reset and scan_en paths -1.166 ns (run r63). Run r60's
+         routed top read -1.303 ns on sign-off's extraction and -0.167 ns after
+         the ECO stage's three rounds; run r63's read -0.392 ns before its ECO
+         stage. The trials do not carry the reset mend of W-45, so the present
+         RTL has no layout, and the row stays open
    W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
          read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
          stage made it worse. Its global route had overflowed 10,270 times on the
@@ -442,6 +448,23 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          cannot see the grant's cycle at the ports and relies on the dispatch
          timing of the current RTL to meet it (it did, 32 cycles after the first
          descriptor)
+   W-45  fixed: the assertion of rst_n cleared the registers in front of the kept    port_bounds (check
+         target tables' SRAM port registers asynchronously, so their D inputs moved  table_reset), resets,
+         between clk edges, and an assertion inside the setup window could write a   port_rules
+         row with another row's word or turn a SAS address read into a write. Those
+         registers now take a second output of the core reset synchronizer,
+         asserted and released at clk edges, as a synchronous reset. A check beside
+         the port registers fails when their next values change outside the time
+         step of a rising clk edge, and table_reset lets rst_n fall in each cycle
+         of one I/O's attribute and SAS address lookups. The check failed in
+         resets, port_bounds and port_rules before the mend
+   W-46  fixed in the floorplan: logic placed in the bus strip east of the notch's   runs r58 to r63 (global
+         corner made 1,587 nets cross x = 0.6 W, against the strip's 1,192, and run  route, router violations)
+         r58's global route overflowed 2,963 times there, with 4,972 router
+         violations and shorts to the supplies. A placement blockage over the strip
+         east of the corner, held through global placement only, brought the
+         crossing nets to 1,049. Runs r60 to r63 routed with no overflow, and run
+         r63's router ended with no violation
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
