@@ -418,13 +418,15 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
    W-42  mutants that change nothing at the ports survive the mutant checks: at the  mutant checks of both
          top, the forwarded rate bit of the attribute word (written back, never      levels
          read by the engine), slice 3's two-level free-ITT summary in the cycle of
-         its own grant, an OPEN slot's reject count with a retry and a last beat in
-         one cycle, and a code 4 completion's spare pending-free entry; at the
-         slice, the sense SRAM's read enable during functional writes (seen only in
-         scan contents). Each was traced by reading and a probe. Three more slice
-         survivors, the tag-state SRAM's read turn held, OPEN slot 5's retire state
-         and the record unit's stop term in its second path's take (a control
-         mutant of the check at commit dbca1c5), have not been traced
+         its own grant and an OPEN slot's reject count with a retry and a last beat
+         in one cycle; at the slice, the sense SRAM's read enable during functional
+         writes (seen only in scan contents). Each was traced by reading and a
+         probe. A fourth top survivor, the spare pending-free entry of a code 4
+         completion, changes only the timing at the ports, within the stated
+         bounds (Table 3-2). Three more slice survivors, the tag-state SRAM's read
+         turn held, OPEN slot 5's retire state and the record unit's stop term in
+         its second path's take (a control mutant of the check at commit dbca1c5),
+         have not been traced
    W-43  fixed: a record checked or freed in the cycle of the isolation abort        port_bounds, check
          completed its I/O twice, code 0 and then code 3, since the abort's set was  isolate_race
          formed from masks that the record changed only a cycle later. A check in
@@ -478,37 +480,35 @@ bench run reads it there except by comparing the four slices, which are one desi
    ======  ============================================  ================================================================
    Mutant  Change                                        Outcome
    ======  ============================================  ================================================================
-   13      ite_dispatch.v, line 166: bit 11 of the       equivalent in function. Bit 11 is the upper rate bit, which the
+   13      ite_dispatch.v, line 169: bit 11 of the       equivalent in function. Bit 11 is the upper rate bit, which the
            forwarded attribute word inverted where the   engine records for firmware and never uses, and TGT_ATTR is
            frame's I/O takes it (op_word)                write-only. The bit goes only into the result word that is
                                                          written back to the attribute SRAM and forwarded to later
                                                          frames; no verdict, NCQ search, wide mask or request field reads
                                                          it
-   14      ite_slice_tx_conn.v, line 429: the event      equivalent in function. Every event decode ANDs the code with
-           code register (ev_code_q) of slice 0, phy 0   the event valid register, which is reset and loads with the code
-           left without reset                            in every cycle. It shows only in a scan unload right after rst_n
-                                                         with no functional cycle between. A comparison of the slices'
-                                                         clk chains there catches it (seen on a hand-mutated copy of the
-                                                         RTL), but that second unload of 6,430 cycles costs about 1.5 s
-                                                         of CPU, which the bench budget of W-19 does not have, so it is
-                                                         not in the bench
-   21      ite_tag_alloc.v, line 207: slice 3's          equivalent in function. The two-free result is read only in the
+   22      ite_tag_alloc.v, line 212: slice 3's          equivalent in function. The two-free result is read only in the
            any_level[42] stuck at 0 in the pair term of  cycle in which the allocator's copy of the grant names slice 3.
            the two-free search (two_level)               In that cycle the request sender loads slice 3's lane from the
                                                          same grant registers and reports it busy, so the arbiter's open
                                                          flag for slice 3 is low whatever the free flag says. Only a scan
                                                          load of a grant copy without a grant, which no functional
                                                          sequence reaches, shows it
-   22      ite_slice_sense.v, line 75: the take of       caught by scan_mbist, seen to fail on a hand-mutated copy of the
-           slice 2's receive path 0 inverted in the      RTL. The entry that path 0 claims reads as held from the claim
-           entry hold (taken)                            on, not from the record, so 64 cycles after both resets slice
-                                                         2's clk chain differs from slice 3's. In function it would free
-                                                         a sense entry that holds data only if a SENSE_RELEASE of that
-                                                         entry landed in the record's own cycle
-   104     ite_slice_tx_slot.v, line 201: receive-done   equivalent in function. The count can differ only if the slot's
+   98      ite_slice_tx_slot.v, line 203: receive-done   equivalent in function. The count can differ only if the slot's
            of slice 3, slot 2 stuck at 0 in the          last request beat is stored in the cycle of an OPEN reject for
            priority chain of the OPEN reject count       the same slot. A request is stored only in a slot that was free
            (reject_next); control draw                   when it began, and a reject comes only for the slot that the
                                                          connection manager opened, which is in the opening state, so the
                                                          two never meet
+   108     ite_completion.v, line 791: the stp bit of    not caught, and not equivalent in function. The entry sets bit 0
+           a request that lost its path stuck at 1       of an SSP target's NCQ free mask, which TGT_ATTR sets and
+           where the completion unit enters its NCQ      nothing clears, so no table word changes, but it takes room in
+           tag (drain_ncq); control draw                 the pending-free table, and five entries in use raise
+                                                         req_rec_hold. In a probe on a hand-mutated copy of the RTL,
+                                                         seven SSP requests to seven targets lost their path beside a
+                                                         held RESPONSE in slice 0, and the request waiting for that
+                                                         response's ITT sent its OPEN up to 5 cycles later, 26 cycles
+                                                         after the last dword against 21. That is inside the 30 cycles
+                                                         that the ports document, section 7.4, allows, 10 to grantable
+                                                         and 20 from the grant to the OPEN. No other stated bound covers
+                                                         these cycles, so no bench run catches it
    ======  ============================================  ================================================================
