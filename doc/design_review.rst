@@ -422,11 +422,10 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          in one cycle; at the slice, the sense SRAM's read enable during functional
          writes (seen only in scan contents). Each was traced by reading and a
          probe. A fourth top survivor, the spare pending-free entry of a code 4
-         completion, changes only the timing at the ports, within the stated
-         bounds (Table 3-2). Three more slice survivors, the tag-state SRAM's read
-         turn held, OPEN slot 5's retire state and the record unit's stop term in
-         its second path's take (a control mutant of the check at commit dbca1c5),
-         have not been traced
+         completion, changes only the timing at the ports, within the stated bounds
+         (Table 3-2). Two more slice survivors, OPEN slot 5's retire state and the
+         record unit's stop term in its second path's take (a control mutant), have
+         not been traced
    W-43  fixed: a record checked or freed in the cycle of the isolation abort        port_bounds, check
          completed its I/O twice, code 0 and then code 3, since the abort's set was  isolate_race
          formed from masks that the record changed only a cycle later. A check in

@@ -727,7 +727,7 @@ clock domain of each level, and pass the units in placement order. Scan runs wit
    ==========  =================  ============  ==============================  ===================
    Chain       Ports              Clock         Registers                       Length
    ==========  =================  ============  ==============================  ===================
-   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   10,534
+   0           ``scan_*[0]``      ``clk``       top's clk domain: ring node's   10,647
                                                 clk side, power control, MBIST
                                                 controller, core
    1           ``scan_*[1]``      ``ring_clk``  top's ring domain: ring node,   436

@@ -554,17 +554,20 @@ includes buffers.
 
 .. table:: Table 9-1. Synthesized size
 
-   ====================  ======  ==========  ===========================================
-   Block                 Cells   Flip-flops  Source
-   ====================  ======  ==========  ===========================================
-   slice, 10 slots       43,504  6,784       unit synthesis of the present RTL
-   slice, 8 slots        70,398  6,164       flow synthesis with buffers, run r01
-   top core, pipelined   47,144  8,749       unit synthesis of the present RTL
-   top shell             4,788               unit synthesis, run r01 (602 clamp cells)
-   top own logic         51,932              top core and top shell
-   ====================  ======  ==========  ===========================================
+   ====================  =======  ==========  ===========================================
+   Block                 Cells    Flip-flops  Source
+   ====================  =======  ==========  ===========================================
+   slice, 10 slots       43,504   6,784       unit synthesis of the RTL of commit 7d64e30
+   slice, 8 slots        70,398   6,164       flow synthesis with buffers, run r01
+   top core, pipelined   47,144   8,749       unit synthesis of the RTL of commit 7d64e30
+   top shell             4,788                unit synthesis, run r01 (602 clamp cells)
+   top own logic         51,932               top core and top shell
+   top own logic         101,641  11,109      flow synthesis with buffers of the RTL of
+                                              commit 3020502, SRAMs and slices left out
+   ====================  =======  ==========  ===========================================
 
-The two unit counts of the present RTL are not yet in a run record.
+The unit counts are of an earlier RTL, and the mends of the port defects have added logic
+since. No unit count of the present RTL has been made.
 
 The estimates do not hold because the architecture needs wide parallel logic that they did
 not allow for. Each slice's matcher compares its 64 (target, NCQ tag) entries against four
