@@ -84,6 +84,11 @@ record says otherwise. A dash means that the stage was not reached.
    r57   ite_top    global route (trial)         -2.368    \-         -0.083     2,963     \-     L, 5527.2 x 4047
    r58   ite_slice  routed, ECO, sign-off run    +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
    r58   ite_top    routed, sign-off parts       -2.286    -547       -0.065     2,963     4,972  L, 5527.2 x 4047
+   r59   ite_top    global route (trial)         -2.274    -480       \-         yes       \-     L, 5527.2 x 4047
+   r60   ite_top    ECO rounds, sign-off parts   -0.167    -1.8       +0.060     0         2      L, 5527.2 x 4047
+   r61   ite_top    global route (trial)         -2.163    -581       \-         0         \-     L, 5527.2 x 4047
+   r62   ite_top    detailed route (trial)       -2.891    -214       \-         0         \-     L, 5527.2 x 4047
+   r63   ite_top    ECO rounds (trial)           R63SETUP  R63TNS     R63HOLD    0         0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
@@ -93,7 +98,11 @@ figures at global route, and r55 sign-off's figures of its slice after the ECO s
 (logic, layout, decks, timing and gatesim; the function checks ran on the landing
 commit). Run r58 gives sign-off's figures of its slice after the ECO stage, and for its top
 the ECO stage's reading of the flow's routed top on sign-off's extraction, with the
-detailed router's violation count in the DRC column. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+detailed router's violation count in the DRC column. Runs r59, r61 and r62 give func setup
+after the tree on placement parasitics (OpenSTA, sign-off constraints), and runs r60 and
+r63 the ECO stage's reading of its last round on sign-off's extraction; each top trial's
+global-route overflow and detailed router's violations are its own
+(record r59_r63_top_trials.rst). Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
@@ -199,4 +208,10 @@ review or failing test that called for it.
    d7bfc30   the top stops inbound frames while a record queue or the ATA    port_rules err_flood
              status store has no room left; the record hold rises at 2       (W-36)
              entries
+   f3299c4   STATUS[24] from registered group flags, a registered ATA        routed top of run
+             status lookup and completion output register (completions a     r58, -2.286 ns at
+             cycle later), a pending-free room register, a registered        sign-off (W-40)
+             descriptor take, look-ahead for waiting lanes
+   3020502   the registers in front of the kept target tables' SRAM ports    port_bounds
+             take a reset asserted and released at clk edges                 table_reset (W-45)
    ========  ==============================================================  ======================

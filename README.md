@@ -24,7 +24,7 @@ signoff` builds a run, and `make handoff HANDOFF_RUN=NAME` collects them from th
 build into `build/handoff`.
 
 **Neither level of the RTL at this commit is signed off.** After run r50 the RTL took the
-mends of sixteen defects found at the ports of both levels: ERR lanes fail STP commands in
+mends of the defects found at the ports of both levels: ERR lanes fail STP commands in
 every state of their OPEN slot, a slice opens and streams its requests oldest first, the
 BSY hold counts from the FIS's last dword at the port, `req_abort` clears the record queues
 and closes an OPEN under way, ring nodes perform only frames with ack clear, the slice
@@ -33,38 +33,38 @@ cycles after `ring_rst_n`, POWER[1] alone isolates slices 2 and 3 and their rese
 the clamps, wide ports use their idle phy, retries wait at their ITT, no halt is lost,
 status records keep their port order through the record hold, each code 2 completion
 carries its own ATA status, freed ITTs are reused without waiting for the completion's
-context read, and the target tables' port registers have no asynchronous clear. The
-documents state the rules as they now are, and the testbench runs port_rules and
-port_bounds and the slice testbench `ite_slice_tb` check each at the ports (specification,
-Table 10-1). The top's testbench runs pass on this RTL. The slice level's testbench runs,
-coverage and the mutant checks passed on commit 762312a, whose slice RTL is the present
-one, and have not been run on the top's present RTL (Table 1).
+context read, a record checked or freed in the cycle of the isolation abort completes its
+I/O once, the top stops inbound frames at `phy_rx_ready` while a record queue or the store
+of ERR statuses has no room left, and the registers in front of the kept target tables'
+SRAM ports take a reset that asserts and releases only at `clk` edges. The documents state
+the rules as they now are, and the testbench runs port_rules and port_bounds and the slice
+testbench `ite_slice_tb` check each at the ports (specification, Table 10-1; design
+review, W-36 and W-43 to W-45). The top's RTL also ends the deepest paths of run r58 at
+registers, so that every completion reaches the completion FIFO a cycle later (design
+review, W-40). At this RTL the top's testbench runs, coverage and mutant checks pass, and
+so do the slice level's (Table 1).
 
-The same RTL also takes the mends of three defects seen at the top's ports: a record
-checked or freed in the cycle of the isolation abort no longer completes its I/O twice, the
-top stops inbound frames at `phy_rx_ready` while a record queue or the store of ERR
-statuses has no room left (the record hold now rises at 2 entries), and the arbiter's
-credit assertion allows a grant picked as isolation begins. The testbench runs port_bounds
-(isolate_race, isolate_grant) and port_rules (err_flood) check them; each failed before
-its mend (design review, W-36, W-43, W-44).
+Run r58, a whole `make signoff` of commit 1eb39e6 (`runs/r58_whole_run.rst`), is the last
+layout of both levels. Its slice, whose RTL is the present one, passed sign-off (SIGNOFF
+PASS, 28 checks: setup +0.061 ns, hold +0.061 ns, power 54.65 mW, DRC and LVS clean); its
+utilization of 55.75% is over the band of 52 to 54% (own check). Its top did not close:
+global routing overflowed 2,963 times at the inner corner of the L, where logic placed in
+the bus strip made 1,587 nets cross x = 0.6 W against the strip's 1,192 (design review, W-46), and
+sign-off's extraction read setup -2.286 ns.
 
-Run r58, a whole `make signoff` from a clean clone of commit 1eb39e6, laid out both levels
-(`runs/r58_whole_run.rst`). The slice's RTL is the same at this commit. The top's RTL
-ends the deepest paths of that run at registers (design review, W-40), and no layout of it
-exists. Run r58's slice passed sign-off (SIGNOFF PASS, 28 checks: setup +0.061 ns, hold
-+0.061 ns, power 54.65 mW, DRC and LVS clean); its utilization of 55.75% is over the band
-of 52 to 54% (own check). Its top did not close.
-The top's global route overflowed 2,963 times next to the inner corner of the L, and the
-detailed router left 4,972 violations there. Sign-off's extraction of the routed top read
-setup -2.286 ns with 825 endpoints under zero, 30 to 45 cells deep across the core's units
-(design review, W-40), and the first round of the ECO stage brought it to -1.060 ns. The
-run was stopped in the second round to leave time for sign-off, the stage's check then
-rejected the first round on scan_shift hold, and the top was judged on the flow's routed
-result. Its whole sign-off run was stopped by the machine's out-of-memory killer, and its
-parts failed slack, clocks, routing, antenna, DRC and LVS, all but slack and antenna at
-that corner, and passed crossings, electrical, power (346.41 mW), IR drop, the function and
-logic checks and gatesim (`signoff/pending`). The top needs relief at the corner and a new
-layout.
+Top-only trials on run r58's slice views (`runs/r59_r63_top_trials.rst`) took the
+registered RTL without the tables' reset mend. A placement blockage over the bus strip
+east of the corner during global placement brought the crossing nets to 1,049 and global
+routing to no overflow (run r60). Flow-mode bounds on the raw reset and scan_en paths,
+which only scan_shift has, let repair work on the functional paths, and context A's SRAM
+moved next to the central logic (run r63). Run r60's routed top read setup -1.303 ns on
+sign-off's extraction and -0.167 ns after the ECO stage's three rounds; its sign-off parts
+fail only setup, on 32 endpoints, and pass routing, antenna, grid, placement, electrical,
+power, IR drop and crossings, while its DRC run was stopped by the kernel and its LVS and
+clock checks had not ended. Run r63's router ended with no violation, and its routed top
+read setup -0.392 ns (hold -0.051 ns) before the ECO stage and -0.046 ns on 2 endpoints
+(hold +0.060 ns) after it. No layout of the present RTL
+exists, so the top is open (`signoff/pending`).
 
 The ECO stages of both levels are part of the flow (`make slice-eco`, `make top-eco`) and
 run in `make signoff` on each new layout. No metal-only change or patch of an earlier
@@ -87,10 +87,10 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
-| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs pass (sign-off's bench check on the RTL and testbench of commit e892c6e; the runs took 31.1 s in all, under the 40 s that keeps gatesim and mutants quick); every run of the slice level passes on commit 762312a, whose slice RTL is the present one (sign-off's bench check in the rehearsal of the CI checks); run r50's RTL: 10 of 10 | e892c6e, 762312a, r50 |
-| coverage | 90% of lines and branches | commit 762312a: top 98.77% of lines, 98.09% of branches; slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off's coverage checks, rehearsal of the CI checks on commit 762312a) | 762312a |
-| mutants, slice | 85% of all, 70% of control | commit 762312a: 27 of 30 (90.0%, one more proved equivalent), control 19 of 20 (95.0%); by the design's own bench alone 83.3% and 95.0%, which is what binds at a release (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
-| mutants, top | 85% of all, 70% of control | commit 762312a: 28 of 30 (93.3%), control 18 of 20 (90.0%) (sign-off's mutant check, rehearsal of the CI checks on commit 762312a) | 762312a |
+| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every run of the slice level pass (sign-off's bench checks on the RTL and testbench of commit 3020502; the top's runs took 38.5 s and the slice level's 47 s on a loaded machine, over the 40 s that keeps gatesim and mutants quick; the top's took 31.8 s at commit 762312a on an idle one); run r50's RTL: 10 of 10 | 3020502, r50 |
+| coverage | 90% of lines and branches | current RTL: top 98.86% of lines, 98.19% of branches; slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off's coverage checks on the RTL and testbench of commit 3020502) | 3020502 |
+| mutants, slice | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%, one more proved equivalent), control 19 of 20 (95.0%); by the design's own bench alone 86.7% and 95.0%, which is what binds at a release (sign-off's mutant check on the RTL and testbench of commit 3020502) | 3020502 |
+| mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (90.0%); survivors in the design review, Table 3-2 (sign-off's mutant check on the RTL and testbench of commit 3020502) | 3020502 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
 | four-state reset simulation (own) | no control output unknown | routed netlists 25/0 | r58, r37 |
 | scan shift through every chain (own) | pattern out unchanged | routed netlists 32/0 | r58, r37 |
@@ -100,11 +100,11 @@ run that made each figure (records in `runs/`).
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
 | slice utilization | 53% | current RTL: 55.75% on run r58's routed slice after its ECO stage (own check, band 52 to 54%: FAIL; run r51: 56.90%); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r58, r50 |
 | slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup +0.061 ns, hold +0.061 ns (SIGNOFF PASS, run r58; run r51: setup -1.096 ns); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r58, r50 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | run r58's RTL: -2.286 ns on the routed top, 825 endpoints (sign-off, FAIL), -1.060 ns after one ECO round, which its check rejected; run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r58, r50 |
-| top hold, fast corner | slack at least 0 | run r58's RTL: -0.065 ns on the routed top (sign-off, FAIL, 9 endpoints); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r58, r50 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: no layout; trials of the registered RTL without the tables' reset mend: -0.167 ns after the ECO stage, 32 endpoints (sign-off, FAIL, run r60), -0.046 ns on 2 endpoints after the ECO stage (its own extraction, run r63); run r58's RTL: -2.286 ns on the routed top (sign-off, FAIL); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r60, r63, r58, r50 |
+| top hold, fast corner | slack at least 0 | current RTL: no layout; trial r60: +0.060 ns (sign-off), trial r63: +0.060 ns (ECO stage); run r58's RTL: -0.065 ns (sign-off, FAIL); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r60, r63, r58, r50 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | run r58's RTL: top VDD 0.855%, VSS 0.881%, VDD_SW 0.125%, slice 0.052% (sign-off's IR checks pass, run r58); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r58, r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | run r58's RTL: slice DRC and LVS clean (sign-off, run r58); top DRC 144 spacing markers and LVS 15 shorts, beside the notch of the L (sign-off, FAIL, run r58); run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r50 |
+| DRC and LVS | clean | slice of the current RTL: DRC and LVS clean (sign-off, run r58); top: no layout of the current RTL; run r58's top DRC 144 spacing markers and LVS 15 shorts beside the notch of the L (sign-off, FAIL); trial r60's top: 0 router violations, DRC and LVS not ended; run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r60, r50 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
