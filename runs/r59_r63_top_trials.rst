@@ -120,8 +120,10 @@ the verdicts.
    ir, crossings
    clocks, sdc, constrained,           not      started after the other parts and not ended when
    exceptions                          ended    this record was written
-   lvs                                 not      started after the other parts and not ended when
-                                       ended    this record was written
+   lvs                                 ERROR    11 of 12 items pass: 0 shorts, 0 opens, 1,900,411
+                                                instances and 124,052 nets compared; the slice's
+                                                item needs the slice's own sign-off run, which the
+                                                trial's build does not hold
    drc                                 not run  the kernel stopped the deck runner (exit -9) after
                                                 90 minutes, while LVS and the ECO stage of run r63
                                                 ran beside it

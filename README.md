@@ -60,8 +60,9 @@ which only scan_shift has, let repair work on the functional paths, and context 
 moved next to the central logic (run r63). Run r60's routed top read setup -1.303 ns on
 sign-off's extraction and -0.167 ns after the ECO stage's three rounds; its sign-off parts
 fail only setup, on 32 endpoints, and pass routing, antenna, grid, placement, electrical,
-power, IR drop and crossings, while its DRC run was stopped by the kernel and its LVS and
-clock checks had not ended. Run r63's router ended with no violation, and its routed top
+power, IR drop and crossings, and its LVS finds no short or open (the slice's item needs
+the slice's own sign-off run, which the trial does not hold), while its DRC run was stopped
+by the kernel and its clock checks had not ended. Run r63's router ended with no violation, and its routed top
 read setup -0.392 ns (hold -0.051 ns) before the ECO stage and -0.046 ns on 2 endpoints
 (hold +0.060 ns) after it. No layout of the present RTL
 exists, so the top is open (`signoff/pending`).
@@ -104,7 +105,7 @@ run that made each figure (records in `runs/`).
 | top hold, fast corner | slack at least 0 | current RTL: no layout; trial r60: +0.060 ns (sign-off), trial r63: +0.060 ns (ECO stage); run r58's RTL: -0.065 ns (sign-off, FAIL); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r60, r63, r58, r50 |
 | static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | run r58's RTL: top VDD 0.855%, VSS 0.881%, VDD_SW 0.125%, slice 0.052% (sign-off's IR checks pass, run r58); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r58, r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | slice of the current RTL: DRC and LVS clean (sign-off, run r58); top: no layout of the current RTL; run r58's top DRC 144 spacing markers and LVS 15 shorts beside the notch of the L (sign-off, FAIL); trial r60's top: 0 router violations, DRC and LVS not ended; run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r60, r50 |
+| DRC and LVS | clean | slice of the current RTL: DRC and LVS clean (sign-off, run r58); top: no layout of the current RTL; run r58's top DRC 144 spacing markers and LVS 15 shorts beside the notch of the L (sign-off, FAIL); trial r60's top: 0 router violations, LVS 0 shorts and 0 opens, DRC not ended; run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r58, r60, r50 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
