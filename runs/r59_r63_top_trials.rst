@@ -118,8 +118,8 @@ the verdicts.
    placement, macros, power,           PASS     IR drop 0.908% at worst; clock slew 85.8 ps
    parasitics, electrical, corners,
    ir, crossings
-   clocks, sdc, constrained,           not      started after the other parts and not ended when
-   exceptions                          ended    this record was written
+   clocks, sdc, constrained,           PASS     clock slew 85.8 ps, port skew 1.027 ns; the clocks
+   exceptions                                   row of run r58 matched nothing
    lvs                                 ERROR    11 of 12 items pass: 0 shorts, 0 opens, 1,900,411
                                                 instances and 124,052 nets compared; the slice's
                                                 item needs the slice's own sign-off run, which the

@@ -60,9 +60,9 @@ which only scan_shift has, let repair work on the functional paths, and context 
 moved next to the central logic (run r63). Run r60's routed top read setup -1.303 ns on
 sign-off's extraction and -0.167 ns after the ECO stage's three rounds; its sign-off parts
 fail only setup, on 32 endpoints, and pass routing, antenna, grid, placement, electrical,
-power, IR drop and crossings, and its LVS finds no short or open (the slice's item needs
-the slice's own sign-off run, which the trial does not hold), while its DRC run was stopped
-by the kernel and its clock checks had not ended. Run r63's router ended with no violation, and its routed top
+power, IR drop, clocks and crossings, and its LVS finds no short or open (the slice's item
+needs the slice's own sign-off run, which the trial does not hold), while its DRC run was
+stopped by the kernel. Run r63's router ended with no violation, and its routed top
 read setup -0.392 ns (hold -0.051 ns) before the ECO stage and -0.046 ns on 2 endpoints
 (hold +0.060 ns) after it. No layout of the present RTL
 exists, so the top is open (`signoff/pending`).
