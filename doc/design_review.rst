@@ -454,7 +454,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          between clk edges, and an assertion inside the setup window could write a   port_rules
          row with another row's word or turn a SAS address read into a write. Those
          registers now take a second output of the core reset synchronizer,
-         asserted and released at clk edges, as a synchronous reset. A check beside
+         two stages that sample its synchronized reset, asserted and released at
+         clk edges, as a synchronous reset. A check beside
          the port registers fails when their next values change outside the time
          step of a rising clk edge, and table_reset lets rst_n fall in each cycle
          of one I/O's attribute and SAS address lookups. The check failed in

@@ -966,9 +966,10 @@ The logic that drives the ports of the target tables' SRAMs takes a second outpu
 top's core reset synchronizer, which is asserted and released only at ``clk`` edges, so
 the assertion of ``rst_n`` never moves an SRAM port register's input between edges. It
 asserts at the second rising edge after ``rst_n`` falls and clears that logic at the
-third, so the table accesses go on for three edges and stop at the fourth. It is
-released at the same edge as the core reset. After a pulse of ``rst_n`` that covers no
-rising edge of ``clk``, both are released one cycle later than after a longer pulse.
+third, so the table accesses go on for three edges and stop at the fourth. It is two
+further stages behind the core reset's synchronizer, whose release waits for it, so both
+are released at the fourth rising edge of ``clk`` after ``rst_n`` rises, after a pulse
+of any length.
 Table 10-1 gives what each reset does alone.
 
 .. table:: Table 10-1. Effect of each reset alone

@@ -332,8 +332,10 @@ synchronized toggle (``ite_cdc_word``), and status crosses back the same way; si
 control bits use the two-stage ``ite_sync``. The isolate bit is synchronized into the ring
 domain for the ring clamps and bypass. Both resets are asserted asynchronously and released
 through a two-stage synchronizer in each level, ``ite_core_reset_sync`` for the top's core
-and ``ite_reset_sync`` for the others. The former also has a clocked output, asserted and
-released at clock edges, for the registers in front of the target tables' SRAM ports. When either reset ends, the clk side reloads
+and ``ite_reset_sync`` for the others. The former also has a clocked output, two more
+stages sampling its synchronized reset, asserted and released at clock edges, for the
+registers in front of the target tables' SRAM ports; the core reset's release waits for
+it, so both are released at the fourth clock edge after ``rst_n`` rises. When either reset ends, the clk side reloads
 every held configuration word. The power-control register is in the clk domain and reset
 by ``rst_n`` only; its reset value isolates slices 2 and 3 and holds them in reset, so a
 4-phy part needs no setup. The effect of each reset alone and the port behaviour around a

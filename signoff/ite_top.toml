@@ -168,16 +168,6 @@ from   = ["rst_n"]
 to     = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
 reason = "core reset, asserted at once and released through its own two-stage synchronizer"
 
-# The clocked core reset of the registers in front of the target tables' SRAM
-# ports. Its first stage also takes stage1, which holds a pulse of rst_n until
-# the next edge, and stage2 waits for it, so both outputs release together.
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "func_sw_off", "mbist"]
-from   = ["rst_n"]
-to     = ["u_rst_sync.edge_stage1", "u_rst_sync.edge_stage2"]
-reason = "clocked core reset, sampled by its own two-stage synchronizer, so it is asserted and released only at clk edges and the target tables' port registers never see rst_n between edges"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_sw_off", "mbist"]
@@ -185,13 +175,14 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
 reason = "ring reset, asserted at once and released through its own two-stage synchronizer"
 
-# The core reset also clears the ring-side core-alive synchronizer. It is
-# released while core_up is still low, so the chain only sees its own reset
-# value at that edge.
+# The core reset (asserted by stage2, released by edge_stage2, which samples
+# stage2 through edge_stage1) also clears the ring-side core-alive
+# synchronizer. It is released while core_up is still low, so the chain only
+# sees its own reset value at that edge.
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_sw_off", "mbist"]
-from   = ["u_rst_sync.stage2"]
+from   = ["u_rst_sync.stage2", "u_rst_sync.edge_stage2"]
 to     = ["u_top_ring.u_core_alive.stage1", "u_top_ring.u_core_alive.stage2"]
 reason = "core reset into the core-alive synchronizer, so that no clk register is claimed by the ring once the core reset asserts"
 
@@ -202,7 +193,7 @@ reason = "core reset into the core-alive synchronizer, so that no clk register i
 [[crossing]]
 scheme = "other"
 modes  = ["func", "func_sw_off", "mbist"]
-from   = ["u_rst_sync.stage2"]
+from   = ["u_rst_sync.stage2", "u_rst_sync.edge_stage2"]
 to     = ["u_slice_*.rst_n"]
 reason = "core reset of every slice, released inside each slice through its own reset synchronizer"
 
