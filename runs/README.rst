@@ -88,7 +88,7 @@ record says otherwise. A dash means that the stage was not reached.
    r60   ite_top    ECO rounds, sign-off parts   -0.167    -1.8       +0.060     0         2      L, 5527.2 x 4047
    r61   ite_top    global route (trial)         -2.163    -581       \-         0         \-     L, 5527.2 x 4047
    r62   ite_top    detailed route (trial)       -2.891    -214       \-         0         \-     L, 5527.2 x 4047
-   r63   ite_top    ECO rounds (trial)           R63SETUP  R63TNS     R63HOLD    0         0      L, 5527.2 x 4047
+   r63   ite_top    ECO rounds (trial)           -0.046    -0.1       +0.060     0         0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
