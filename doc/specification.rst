@@ -564,8 +564,9 @@ includes buffers.
    top core, pipelined   47,144   8,749       unit synthesis of the RTL of commit 7d64e30
    top shell             4,788                unit synthesis, run r01 (602 clamp cells)
    top own logic         51,932               top core and top shell
-   top own logic         101,641  11,109      flow synthesis with buffers of the RTL of
-                                              commit 3020502, SRAMs and slices left out
+   top own logic         101,791  11,109      flow synthesis with buffers of the RTL of
+                                              commit cbfb30e (run r64), SRAMs and slices
+                                              left out
    ====================  =======  ==========  ===========================================
 
 The unit counts are of an earlier RTL, and the mends of the port defects have added logic
