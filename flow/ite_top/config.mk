@@ -158,13 +158,15 @@ export ITE_CLOCK_WIRE_LAYER     = Metal4
 # port register: a lead of 1.20 ns read 1.258 ns at sign-off (run r45),
 # while the slices' rst_n kept 2.76 ns of slack or more in the ECO stage's
 # timing of that top. The reset synchronizer's outputs (stage2 asserts the
-# core reset and edge_stage2 releases it), which also reach rst_n, and the phy clamp enables only need to be on time. The ring bypass registers stay on the ring_clk tree 0.6 ns
+# core reset and edge_stage2 releases it; edge_stage2 is named in full, since
+# the buffers that placement adds on its net take its name), which also reach
+# rst_n, and the phy clamp enables only need to be on time. The ring bypass registers stay on the ring_clk tree 0.6 ns
 # after its mean: their paths have 7 ns of setup slack, and moved to the
 # mean they traded the hold from slice 1's ring outputs into them (-0.23 ns
 # at fast) for a miss of -0.27 ns into the top's ring output (run r36).
 export ITE_CLOCK_EARLY_SINKS = u_power_ctrl/reset_hold*  1.10 0.49 \
                                u_rst_sync/stage2*        0.20 0.09 \
-                               u_rst_sync/edge_stage2*   0.20 0.09 \
+                               u_rst_sync/edge_stage2$$_DFF_P_ 0.20 0.09 \
                                u_power_ctrl/isolate_phy* 0.10 0.04
 
 # A clock gate whose registers on these ports' paths lead the clock's
