@@ -467,6 +467,21 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          east of the corner, held through global placement only, brought the
          crossing nets to 1,049. Runs r60 to r63 routed with no overflow, and run
          r63's router ended with no violation
+   W-47  fixed in the testbench: its scoreboard gave an I/O only the attempts that   run r64 (gatesim of both
+         its target's policy sets, and no attempt lost to the OPENs that the bench   netlists of the slice,
+         itself rejects as a collision while an inbound connection waits at a phy    test errors, seed 2,
+         that is not ready. The ports document (4.2, 4.3) counts a lost arbitration  FAIL); the RTL bench with
+         as a retry-class reject, so once a request has lost more OPENs than the     random initial values,
+         slice's CONFIG allows, its attempt fails (record kind 2, reason 2) and the  seeds 1 to 3 and all
+         top retries it. In test errors with random initial values, 12 OPENs to      ones, passes every run
+         target 1 on phy 1 were lost this way while answers were held back, and an   after the change
+         I/O completed good with one retry where the bench expected none: seed 2 on
+         the RTL of commit cbfb30e (I/O 377), seed 3 on that of commit ed0186e (I/O
+         378). The bench now records each collision reject with its target and
+         cycle, and accepts a completion that matches the prediction with up to as
+         many lost attempts as the rejects sent to that target while the I/O was
+         outstanding make up. The OPEN does not name its request, so any split is
+         allowed, and the check of the retry count is that much weaker for such I/O
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

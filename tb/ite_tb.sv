@@ -441,7 +441,9 @@ module ite_tb;
         end
     end
 
-    function automatic fate_t make_fate(int id);
+    // lost: attempts whose OPENs the bench rejected as collisions (lost arbitration,
+    // a retry-class reject in the ports document, 4.2 and 4.3), ahead of the planned ones
+    function automatic fate_t make_fate(int id, int lost = 0);
         fate_t fate;
         int    target;
         target = io_desc[id].target;
@@ -488,6 +490,11 @@ module ite_tb;
             default: ;
         endcase
         /*verilator unroll_disable*/
+        for (int i = 0; i < lost && fate.attempts < 15; i++) begin
+            fate.outcome[fate.attempts] = ATTEMPT_EXHAUSTED;
+            fate.attempts++;
+        end
+        /*verilator unroll_disable*/
         for (int i = 0; i < io_naks_planned[id] && fate.attempts < 15; i++) begin
             fate.outcome[fate.attempts] = ATTEMPT_NAK;
             fate.attempts++;
@@ -508,11 +515,64 @@ module ite_tb;
         return fate;
     endfunction
 
+    // Attempts of I/O id that the collision rejects sent to its target while it was
+    // outstanding can have used up: each takes the slice's OPEN limit plus one rejects.
+    // The bench cannot tell which request an OPEN serves, so any split is allowed.
+    function automatic int collision_losses(int id);
+        int target;
+        int rejects;
+        target  = io_desc[id].target;
+        rejects = 0;
+        foreach (collision_cycles[target][i])
+            if (collision_cycles[target][i] >= io_accept_cycle[id])
+                rejects++;
+        return rejects / (slice_open_limit(target) + 1);
+    endfunction
+
+    // Expected completion of I/O id, given got for the fields that the specification
+    // leaves open, with lost attempts lost to collisions
+    function automatic completion_t expected_completion(int id, completion_t got, int lost);
+        completion_t expected;
+        expected = predict(io_desc[id], io_target_snapshot[id], io_enabled_snapshot[id],
+                           io_limit_snapshot[id], make_fate(id, lost));
+
+        // a request caught by isolation is aborted if granted, else it has no path;
+        // one in flight at the isolation may also have completed before it
+        if (io_abort_or_no_path[id]
+            || (io_abort_allowed[id] && (got.code == 4'(CODE_ABORTED) || got.code == 4'(CODE_NO_PATH)))) begin
+            expected        = '0;
+            expected.handle = got.handle;
+            expected.code   = (got.code == 4'(CODE_NO_PATH)) ? 4'(CODE_NO_PATH) : 4'(CODE_ABORTED);
+        end
+
+        // ITT: the tag of the last command frame seen, else its slice must serve the target
+        if (expected.code == CODE_NO_PATH || expected.code == CODE_HALTED)
+            expected.itt = 8'h00;
+        else if (io_last_itt[id] >= 0 && !io_target_snapshot[id].stp && io_itt_current[id])
+            expected.itt = 8'(io_last_itt[id]);
+        else
+            expected.itt = got.itt;
+
+        // sense: entry and slice come from the slice that received the response;
+        // the specification leaves both fields open when no sense data is held
+        if (!got.sense_held) begin
+            expected.sense_slice = got.sense_slice;
+            expected.sense_entry = got.sense_entry;
+        end
+        if (expected.sense_held) begin
+            expected.sense_slice = 2'(io_answer_phy[id] / 2);
+            expected.sense_entry = got.sense_entry;
+        end
+        return expected;
+    endfunction
+
     task automatic check_completion(input logic [63:0] data);
         completion_t got;
         completion_t expected;
+        completion_t planned;
         int          id;
         int          slice_expected;
+        int          lost_max;
         got = completion_t'(data);
         if (trace_link)
             $display("ite_tb: %0d completion %h", cycle, data);
@@ -526,47 +586,29 @@ module ite_tb;
         if (io_state[id] != IO_ACCEPTED)
             fail($sformatf("completion for I/O %0d never accepted", id));
 
-        expected = predict(io_desc[id], io_target_snapshot[id], io_enabled_snapshot[id],
-                           io_limit_snapshot[id], make_fate(id));
+        // the planned attempts, else as many more lost to collisions as the bench's
+        // collision rejects to the target allow
+        planned  = expected_completion(id, got, 0);
+        expected = planned;
+        lost_max = (got !== planned) ? collision_losses(id) : 0;
+        /*verilator unroll_disable*/
+        for (int lost = 1; lost <= lost_max && got !== expected; lost++)
+            expected = expected_completion(id, got, lost);
+        if (got !== expected)
+            expected = planned;
+        if (got.code == 4'(CODE_ABORTED) && expected.code == 4'(CODE_ABORTED)
+            && (io_abort_or_no_path[id] || io_abort_allowed[id]))
+            aborted_count++;
 
-        // a request caught by isolation is aborted if granted, else it has no path;
-        // one in flight at the isolation may also have completed before it
-        if (io_abort_or_no_path[id]
-            || (io_abort_allowed[id] && (got.code == 4'(CODE_ABORTED) || got.code == 4'(CODE_NO_PATH)))) begin
-            expected        = '0;
-            expected.handle = got.handle;
-            expected.code   = (got.code == 4'(CODE_NO_PATH)) ? 4'(CODE_NO_PATH) : 4'(CODE_ABORTED);
-            if (got.code == 4'(CODE_ABORTED))
-                aborted_count++;
-        end
-
-        // ITT: the tag of the last command frame seen, else its slice must serve the target
-        if (expected.code == CODE_NO_PATH || expected.code == CODE_HALTED)
-            expected.itt = 8'h00;
-        else if (io_last_itt[id] >= 0 && !io_target_snapshot[id].stp && io_itt_current[id])
-            expected.itt = 8'(io_last_itt[id]);
-        else
-            expected.itt = got.itt;
         if (expected.code != CODE_NO_PATH && expected.code != CODE_HALTED) begin
             slice_expected = int'(got.itt[7:6]);
             if ((io_target_snapshot[id].wide_mask & (8'h03 << (2 * slice_expected))) == 0)
                 fail($sformatf("I/O %0d completed with ITT %h of a slice that serves no phy of target %0d",
                                id, got.itt, io_desc[id].target));
         end
-
-        // sense: entry and slice come from the slice that received the response;
-        // the specification leaves both fields open when no sense data is held
-        if (!got.sense_held) begin
-            expected.sense_slice = got.sense_slice;
-            expected.sense_entry = got.sense_entry;
-        end
-        if (expected.sense_held) begin
-            expected.sense_slice = 2'(io_answer_phy[id] / 2);
-            expected.sense_entry = got.sense_entry;
-            if (sense_entry_held[expected.sense_slice][got.sense_entry])
-                fail($sformatf("I/O %0d sense entry %0d of slice %0d already held", id,
-                               got.sense_entry, expected.sense_slice));
-        end
+        if (expected.sense_held && sense_entry_held[expected.sense_slice][got.sense_entry])
+            fail($sformatf("I/O %0d sense entry %0d of slice %0d already held", id,
+                           got.sense_entry, expected.sense_slice));
 
         if (got !== expected)
             fail($sformatf("completion mismatch I/O %0d: got %h (code %0d status %h itt %h retries %0d sense %0d/%0d/%0d) expected %h (code %0d status %h itt %h retries %0d sense %0d/%0d/%0d)",
@@ -652,6 +694,7 @@ module ite_tb;
     int          d2h_elsewhere;
     int          sdb_merged;
     int          opens_to[TARGETS];
+    longint      collision_cycles[TARGETS][$];
     InboundFrame held_frames[$];
 
     // inbound dword stream: {burst, action, type, sof, eof, data}
@@ -1071,6 +1114,7 @@ module ite_tb;
         if (rx_active[phy]) begin
             post_event(phy, EV_REJECT_RETRY, 1);
             open_rejects_sent[phy / 2]++;
+            collision_cycles[target].push_back(cycle);
             conn_state[phy] = CONN_OPENING;
             conn_target[phy] = -1;
             return;
@@ -2140,8 +2184,10 @@ module ite_tb;
             itt_freed_cycle[i] = 0;
         end
         /*verilator unroll_disable*/
-        for (int t = 0; t < target_count; t++)
+        for (int t = 0; t < target_count; t++) begin
             opens_to[t] = 0;
+            collision_cycles[t].delete();
+        end
         host_desc_valid = 1'b0;
         host_desc_data  = 128'h0;
         host_cpl_ready  = 1'b1;
