@@ -375,8 +375,8 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          starts: a probe that started it 6 clk cycles later failed at the current
          chain lengths (5 cycles later on the RTL before the mends), so the run
          passes at its fixed start but does not show that any start passes
-   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53, r57
-         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     and r58 (OpenSTA after
+   W-40  the port-defect mends lengthened the top's paths: after the tree's repair   runs r51 to r53, r57,
+         the top read -5.28 ns at the slow corner (run r51), against -2.24 ns on     r58 to r64 (OpenSTA after
          the RTL before them (run r50), whose ECO stage then closed the routed top.  the tree, flow at
                                                                                      global route, sign-off's
          The ATA status lookup, the completion codes, the waiting lanes' look-ups    extraction of the
@@ -402,8 +402,17 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          bounds on the raw reset and scan_en paths -1.166 ns (run r63). Run r60's
          routed top read -1.303 ns on sign-off's extraction and -0.167 ns after
          the ECO stage's three rounds; run r63's read -0.392 ns before its ECO
-         stage. The trials do not carry the reset mend of W-45, so the present
-         RTL has no layout, and the row stays open
+         stage and -0.046 ns after it. Run r64, the whole run of the present RTL,
+         read -1.919 ns after the tree and -1.325 ns at global route (flow), -1.170
+         ns on sign-off's extraction of the routed top and -0.915 ns after the ECO
+         stage, whose third round gained nothing. Its worst path after the stage is
+         the completion unit's release and abort words through its two first-set
+         searches into group_first, about 40 cells, which run r63 left at -0.034
+         ns; at global route the context A read registers into the allocator's
+         pending bits made up most of the endpoints. With the same floorplan and an
+         RTL that differs only in the reset mend, the top thus ends the ECO stage
+         between -0.05 and -0.92 ns from one placement to the next, and the row
+         stays open until those paths end at a register
    W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
          read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
          stage made it worse. Its global route had overflowed 10,270 times on the

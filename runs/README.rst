@@ -89,6 +89,8 @@ record says otherwise. A dash means that the stage was not reached.
    r61   ite_top    global route (trial)         -2.163    -581       \-         0         \-     L, 5527.2 x 4047
    r62   ite_top    detailed route (trial)       -2.891    -214       \-         0         \-     L, 5527.2 x 4047
    r63   ite_top    ECO rounds (trial)           -0.046    -0.1       +0.060     0         0      L, 5527.2 x 4047
+   r64   ite_slice  routed, ECO, sign-off run    +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
+   r64   ite_top    ECO rounds, sign-off parts   -0.915    -74.5      +0.060     0         0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
@@ -102,7 +104,9 @@ detailed router's violation count in the DRC column. Runs r59, r61 and r62 give 
 after the tree on placement parasitics (OpenSTA, sign-off constraints), and runs r60 and
 r63 the ECO stage's reading of its last round on sign-off's extraction; each top trial's
 global-route overflow and detailed router's violations are its own
-(record r59_r63_top_trials.rst). Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
+(record r59_r63_top_trials.rst). Run r64 gives sign-off's figures of its slice (its second
+run) and of its top after the ECO stage (the timing part), with the detailed router's
+violation count in the DRC column. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
 endpoints); r17, r19, r21, r25 and r26 give OpenSTA's reading of the placed database in
@@ -214,4 +218,7 @@ review or failing test that called for it.
              descriptor take, look-ahead for waiting lanes
    3020502   the registers in front of the kept target tables' SRAM ports    port_bounds
              take a reset asserted and released at clk edges                 table_reset (W-45)
+   cbfb30e   the clocked core reset samples the synchronized reset through   crossings on the
+             two stages, and the core reset releases with it, at the fourth  synthesized top of
+             edge after rst_n rises                                          ed0186e (W-45)
    ========  ==============================================================  ======================
