@@ -397,9 +397,8 @@ module ite_completion (
     always @* begin
         for (g = 0; g < 16; g = g + 1) begin
             release_group_next[g] = |release_candidates[g*16 +: 16];
-            group_any_next[g] = ((|owed_due[g*16 +: 16]) | (release_group[g] & ~abort_wait)
-                                 | ((|parked[g*16 +: 16]) & parked_free))
-                              & ~(words_spent & words_group[g]);
+            group_any_next[g] = (|owed_due[g*16 +: 16]) | (release_group[g] & ~abort_wait)
+                              | ((|parked[g*16 +: 16]) & parked_free);
         end
     end
 
@@ -407,14 +406,30 @@ module ite_completion (
     wire [3:0]  group_next;
     wire        group_found_next;
 
-    wire [15:0] group_first_next;
+    // The group search runs twice, with the registered words' group and without it, and
+    // words_spent picks one of the results. It is the first-set search of
+    // group_any_next & ~(words_spent & words_group), but the bit search behind
+    // words_spent meets only the final select and not a second search.
+    wire [15:0] group_first_kept;
+    wire [15:0] group_first_spent;
+    wire [15:0] group_first_next = words_spent ? group_first_spent : group_first_kept;
 
     ite_first_set #(
         .WIDTH       (16),
         .INDEX_WIDTH (4)
     ) u_group (
         .vector (group_any_next),
-        .onehot (group_first_next),
+        .onehot (group_first_kept),
+        .index  (),
+        .any    ()
+    );
+
+    ite_first_set #(
+        .WIDTH       (16),
+        .INDEX_WIDTH (4)
+    ) u_group_spent (
+        .vector (group_any_next & ~words_group),
+        .onehot (group_first_spent),
         .index  (),
         .any    ()
     );

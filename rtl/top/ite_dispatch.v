@@ -797,6 +797,15 @@ module ite_dispatch (
 
     always @(port_next)
         assert (test_mode || edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
+
+    // The same holds for the inputs of the registers that hand a ring commit towards the
+    // target tables: the set input of table_valid and the enable of their clock gate, and
+    // the inputs of table_sel, table_index and table_data. Their fan-in, from the ring's
+    // crossings on, takes the clocked core reset (ports document, 8.3).
+    wire [73:0] hand_next = {tbl_wr_valid & ~table_valid, tbl_wr_sel, tbl_wr_index, tbl_wr_data};
+
+    always @(hand_next)
+        assert (test_mode || edge_count != 4'd8 || (clk && (low_seen || $realtime == edge_time)));
 `endif
 
 endmodule

@@ -171,6 +171,8 @@ module ite_top (
     ite_top_ring u_top_ring (
         .clk                  (clk),
         .rst_n                (core_rst_n),
+        .edge_rst_n           (core_edge_rst_n),
+        .test_rst_n           (core_test_rst_n),
         .ring_clk             (ring_clk),
         .ring_rst_n           (ring_sync_rst_n),
         .ring_in_valid        (ring_in_valid),

@@ -5,6 +5,8 @@
 module ite_top_ring (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         edge_rst_n,
+    input  wire         test_rst_n,
     input  wire         ring_clk,
     input  wire         ring_rst_n,
 
@@ -366,7 +368,14 @@ module ite_top_ring (
         .dst_scan_out (clk_chain[2])
     );
 
-    // Target table commits hold their word until the core takes it
+    // Target table commits hold their word until the core takes it. The target tables
+    // keep their words through rst_n (ports document, 8.3), so every register on the way
+    // of a table write, from these crossings' destination side to the SRAM port
+    // registers, takes the clocked output of the core reset (edge_rst_n), which changes
+    // only at clk edges: a commit under way when rst_n asserts is then written whole or
+    // lost, and no input of those registers moves inside an edge's setup window. The
+    // crossings' destination registers take it on their asynchronous clear, which it
+    // reaches from a clk flip-flop, and the full flags as a synchronous reset.
     reg         address_full;
     reg         attribute_full;
     wire        address_update;
@@ -386,7 +395,7 @@ module ite_top_ring (
         .src_word     (address_held),
         .src_pending  (address_pending),
         .dst_clk      (clk),
-        .dst_rst_n    (rst_n),
+        .dst_rst_n    (edge_rst_n),
         .dst_reload   (1'b0),
         .dst_hold     (address_full),
         .dst_word     (address_word),
@@ -410,7 +419,7 @@ module ite_top_ring (
         .src_word     (attribute_held),
         .src_pending  (attribute_pending),
         .dst_clk      (clk),
-        .dst_rst_n    (rst_n),
+        .dst_rst_n    (edge_rst_n),
         .dst_reload   (1'b0),
         .dst_hold     (attribute_full),
         .dst_word     (attribute_word),
@@ -429,8 +438,10 @@ module ite_top_ring (
     wire        address_taken   = address_full & tbl_wr_ready;
     wire        attribute_taken = attribute_full & ~address_full & tbl_wr_ready;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n)
+            address_full <= 1'b0;
+        else if (!edge_rst_n)
             address_full <= 1'b0;
         else if (scan_en)
             address_full <= clk_chain[4];
@@ -440,8 +451,10 @@ module ite_top_ring (
             address_full <= 1'b0;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n)
+            attribute_full <= 1'b0;
+        else if (!edge_rst_n)
             attribute_full <= 1'b0;
         else if (scan_en)
             attribute_full <= address_full;
