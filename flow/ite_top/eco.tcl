@@ -352,10 +352,13 @@ if {$mode eq "func"} {
         [expr {[llength [$block getInsts]] - $cells_before}] cells added"
     report_step repair_electrical
 
-    # Sizing and buffering alone, so that no other cell has to move: no gate
-    # cloning, pin swaps or buffer removal, and no last-gasp pass
-    repair_timing_placed -setup -setup_margin $setup_margin -sequence "sizeup,buffer,split" \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    # Sizing, pin swaps, buffering and gate cloning, so that no other cell
+    # has to move: no buffer removal and no last-gasp pass. The worst paths
+    # of run r65's routed top are chains of single-drive nand3 and o21ai
+    # cells behind 256-to-1 selects, where a swap puts the late input on
+    # the fast pin and a clone splits the fanout of a late gate.
+    repair_timing_placed -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,clone,split" \
+        -skip_buffer_removal -skip_last_gasp \
         -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ITE_SETUP_ITERATIONS) -verbose
     report_step repair_setup
 
