@@ -1065,6 +1065,43 @@ module ite_tb;
         return 0;
     endfunction
 
+    // A target row whose commit a reset may have cut holds its previous word, kept in
+    // targets, or its committed one. The first OPEN to the row decides which, for the
+    // SAS address and the attribute word apart, and any other word fails.
+    target_t target_committed[TARGETS];
+    bit      address_in_doubt[TARGETS];
+    bit      attribute_in_doubt[TARGETS];
+
+    function automatic void settle_row(int target, int phy, logic [63:0] seen);
+        logic [63:0] address;
+        if (address_in_doubt[target]) begin
+            if (seen == target_committed[target].address)
+                targets[target].address = seen;
+            else if (seen != targets[target].address)
+                fail($sformatf("target row %0d holds SAS address %h, neither its committed %h nor its previous %h",
+                               target, seen, target_committed[target].address, targets[target].address));
+            address_in_doubt[target] = 0;
+        end
+        if (attribute_in_doubt[target]) begin
+            if (target_committed[target].wide_mask[phy] && !targets[target].wide_mask[phy]) begin
+                address         = targets[target].address;
+                targets[target] = target_committed[target];
+                targets[target].address = address;
+            end
+            else if (!targets[target].wide_mask[phy]) begin
+                fail($sformatf("target row %0d sent its OPEN on phy %0d, outside its committed mask %h and its previous mask %h",
+                               target, phy, target_committed[target].wide_mask, targets[target].wide_mask));
+            end
+            attribute_in_doubt[target] = 0;
+        end
+
+        // open I/O of the row take the word found
+        /*verilator unroll_disable*/
+        for (int i = 0; i < io_next; i++)
+            if (io_desc[i].target == target && (io_state[i] == IO_QUEUED || io_state[i] == IO_ACCEPTED))
+                io_target_snapshot[i] = targets[target];
+    endfunction
+
     task automatic compare_words(input string what, input int phy, input logic [31:0] got[$],
                                  input logic [31:0] expected[$]);
         if (got.size() != expected.size())
@@ -1090,6 +1127,8 @@ module ite_tb;
         if (!address_ok(phy / 2, source))
             fail($sformatf("phy %0d OPEN source address %h, slice holds %h", phy, source,
                            slice_address[phy / 2]));
+        if (address_in_doubt[target] || attribute_in_doubt[target])
+            settle_row(target, phy, {words[1], words[2]});
         open_frame(expected, 1'b1, targets[target].stp, 8'(target), targets[target].address, source);
         compare_words("OPEN", phy, words, expected);
         if (!targets[target].valid)

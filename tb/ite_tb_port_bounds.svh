@@ -1240,12 +1240,16 @@
     // change only at edges. rst_n falls in each clk cycle after an idle engine takes
     // one SSP descriptor, until its lane has read the SAS address SRAM, in STP
     // traffic, where the attribute SRAM is written about every other cycle, and in
-    // each clk cycle after the header of a TGT_ADDR_HI write until the 16 ring_clk
-    // cycles in which the write takes effect have passed.
+    // each clk cycle after the header of a TGT_ADDR_HI or a TGT_ATTR write until the
+    // 16 ring_clk cycles in which the write takes effect have passed. Each commit
+    // offset has its own row, and every row is read back through an OPEN at the end.
     localparam int LOOKUP_OFFSETS = 32;
     localparam int COMMIT_OFFSETS = 45;
+    localparam int ROW_FIRST      = 200;
 
     bit          commit_done;
+    bit          commit_claimed;
+    int          commit_address;
     logic [31:0] commit_value;
 
     task automatic core_reset_at(input real phase_ns);
@@ -1261,10 +1265,73 @@
         wait_cycles(10);
     endtask
 
+    // The row index and the word's age sit in both halves of the SAS address. The
+    // attribute words of a row use phys four apart, so those of rows up to three
+    // apart differ.
+    function automatic target_t row_word(int index, bit committed);
+        target_t word;
+        logic [7:0] age;
+        age  = committed ? 8'hC3 : 8'h3C;
+        word = '{valid: 1, stp: 0, wide_mask: 8'(1 << ((index + (committed ? 4 : 0)) % 8)),
+                 rate: committed ? 2'd1 : 2'd2, ncq_depth: 1,
+                 address: {8'h50, 8'(index), age, 8'($urandom), 8'(index), age, 16'($urandom)},
+                 halted: 0};
+        return word;
+    endfunction
+
+    task automatic define_row(input int index);
+        targets[index]            = row_word(index, 0);
+        target_committed[index]   = row_word(index, 1);
+        target_policy[index]      = POLICY_ACCEPT;
+        target_reject_left[index] = 0;
+        target_delay[index]       = response_delay;
+        target_bsy_delay[index]   = 4;
+        target_answer_mode[index] = ANSWER_SAME;
+        target_hold[index]        = 0;
+        target_d2h_hold[index]    = 0;
+        ring_write_pair(0, TOP_TGT_INDEX, 32'(index), TOP_TGT_ADDR_LO, targets[index].address[31:0]);
+        ring_write_pair(0, TOP_TGT_ADDR_HI, targets[index].address[63:32], TOP_TGT_ATTR,
+                        attribute_word(targets[index], 1'b0));
+    endtask
+
+    // A commit that the top does not claim is not performed, so its row keeps the
+    // previous word. A claimed one may be completed or lost.
+    task automatic commit_across_reset(input int address, input logic [31:0] value, input int offset,
+                                       input real phase_ns, output bit claimed);
+        longint start;
+        commit_address = address;
+        commit_value   = value;
+        commit_done    = 0;
+        fork
+            begin
+                logic [31:0] unused;
+                ring_access(2, 0, commit_address, commit_value, commit_claimed, unused);
+                commit_done = 1;
+            end
+        join_none
+        start = cycle;
+        while (!(ring_in_valid && ring_in_first && ring_in_data[9:0] == 10'(address)) && cycle - start < 400)
+            wait_cycles(1);
+        wait_cycles(offset);
+        core_reset_at(phase_ns);
+        start = cycle;
+        while (!commit_done && cycle - start < 2000)
+            wait_cycles(4);
+        if (!commit_done)
+            fail($sformatf("ring write of address %h at commit offset %0d did not return", address, offset));
+        claimed = commit_done && commit_claimed;
+        wait_ring(10);
+    endtask
+
     task automatic check_table_reset();
         int     list[$];
+        int     probes[$];
         real    phases[3];
         int     resets;
+        bit     address_claimed[COMMIT_OFFSETS];
+        bit     attribute_claimed[COMMIT_OFFSETS];
+        string  address_fates;
+        string  attribute_fates;
         string  rule;
         rule = "8.3, the target tables keep their contents through rst_n";
         if (check_skipped("table_reset", rule))
@@ -1312,36 +1379,58 @@
                 rewrite_attributes(d);
         end
 
-        // a TGT_ADDR_HI commit, rst_n falling at each clk cycle after its header
-        ring_write(0, TOP_TGT_INDEX, 32'd200);
-        ring_write(0, TOP_TGT_ADDR_LO, 32'h2468_ACE0);
+        // previous words of the commit rows and of one row on either side
+        /*verilator unroll_disable*/
+        for (int index = ROW_FIRST - 1; index <= ROW_FIRST + COMMIT_OFFSETS; index++)
+            define_row(index);
+
+        // a TGT_ADDR_HI and a TGT_ATTR commit of each row, rst_n falling at the row's
+        // offset after the commit's header
         /*verilator unroll_disable*/
         for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
-            longint start;
-            commit_value = {16'h5000, 16'(offset)};
-            commit_done  = 0;
-            fork
-                begin
-                    bit          ack;
-                    logic [31:0] unused;
-                    ring_access(2, 0, TOP_TGT_ADDR_HI, commit_value, ack, unused);
-                    commit_done = 1;
-                end
-            join_none
-            start = cycle;
-            while (!(ring_in_valid && ring_in_first && ring_in_data[9:0] == 10'(TOP_TGT_ADDR_HI))
-                   && cycle - start < 400)
-                wait_cycles(1);
-            wait_cycles(offset);
-            core_reset_at(phases[offset % 3]);
+            int index;
+            bit claimed;
+            index = ROW_FIRST + offset;
+            ring_write_pair(0, TOP_TGT_INDEX, 32'(index), TOP_TGT_ADDR_LO, target_committed[index].address[31:0]);
+            commit_across_reset(TOP_TGT_ADDR_HI, target_committed[index].address[63:32], offset,
+                                phases[offset % 3], claimed);
+            address_in_doubt[index]   = claimed;
+            address_claimed[offset]   = claimed;
             resets++;
-            start = cycle;
-            while (!commit_done && cycle - start < 2000)
-                wait_cycles(4);
-            wait_ring(10);
+            commit_across_reset(TOP_TGT_ATTR, attribute_word(target_committed[index], 1'b0), offset,
+                                phases[(offset + 1) % 3], claimed);
+            attribute_in_doubt[index] = claimed;
+            attribute_claimed[offset] = claimed;
+            resets++;
         end
-        bound_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across one I/O's lookups and %0d across a TGT_ADDR_HI commit",
-                                     resets, LOOKUP_OFFSETS, COMMIT_OFFSETS));
+
+        // read-back: one I/O to every row and to the narrow targets, whose OPENs show
+        // both words of each row
+        power_up_all();
+        probes = {};
+        /*verilator unroll_disable*/
+        for (int index = 0; index < 16; index++)
+            probes.push_back(issue(index));
+        /*verilator unroll_disable*/
+        for (int index = ROW_FIRST - 1; index <= ROW_FIRST + COMMIT_OFFSETS; index++)
+            probes.push_back(issue(index));
+        wait_completed(probes, 8000, "read-back I/Os of the target rows");
+        address_fates   = "";
+        attribute_fates = "";
+        /*verilator unroll_disable*/
+        for (int index = ROW_FIRST - 1; index <= ROW_FIRST + COMMIT_OFFSETS; index++) begin
+            if (address_in_doubt[index] || attribute_in_doubt[index])
+                fail($sformatf("target row %0d was not read back", index));
+            if (index >= ROW_FIRST && index < ROW_FIRST + COMMIT_OFFSETS) begin
+                address_fates = {address_fates, !address_claimed[index - ROW_FIRST] ? "u"
+                                 : (targets[index].address == target_committed[index].address) ? "w" : "l"};
+                attribute_fates = {attribute_fates, !attribute_claimed[index - ROW_FIRST] ? "u"
+                                   : (targets[index].wide_mask == target_committed[index].wide_mask) ? "w" : "l"};
+            end
+        end
+        bound_end("table_reset", rule, $sformatf("%0d resets between clock edges, %0d of them across one I/O's lookups and %0d each across TGT_ADDR_HI and TGT_ATTR commits; %0d rows read back; commits by offset (u unclaimed, l lost, w written) TGT_ADDR_HI %s TGT_ATTR %s",
+                                     resets, LOOKUP_OFFSETS, COMMIT_OFFSETS, probes.size(), address_fates,
+                                     attribute_fates));
     endtask
 
     // =======================================================================
@@ -1349,7 +1438,7 @@
     // =======================================================================
 
     task automatic test_port_bounds();
-        watchdog_limit = 60000;
+        watchdog_limit = 70000;
         response_delay = 8;
         if (!$value$plusargs("check=%s", check_only))
             check_only = "";
