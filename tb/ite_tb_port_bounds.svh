@@ -1269,7 +1269,7 @@
     // attribute words of a row use phys four apart, so those of rows up to three
     // apart differ.
     function automatic target_t row_word(int index, bit committed);
-        target_t word;
+        target_t    word;
         logic [7:0] age;
         age  = committed ? 8'hC3 : 8'h3C;
         word = '{valid: 1, stp: 0, wide_mask: 8'(1 << ((index + (committed ? 4 : 0)) % 8)),
