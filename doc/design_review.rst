@@ -491,6 +491,31 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          many lost attempts as the rejects sent to that target while the I/O was
          outstanding make up. The OPEN does not name its request, so any split is
          allowed, and the check of the retry count is that much weaker for such I/O
+   W-48  fixed: the assertion of rst_n still reached the hand-off of a ring commit   port_bounds (check
+         towards the kept target tables. The top ring node's full flags and the      table_reset)
+         destination registers of its two table-write crossings were cleared
+         asynchronously by the core reset, and they drive the inputs of dispatch's
+         hand-off registers (table_valid, table_sel, table_index, table_data and
+         the enable of their clock gate). Those inputs moved between clk edges at
+         the assertion, so one inside the setup window could set table_valid while
+         the index, the word or the table select took part of its new value, and
+         write a row with another row's word or part of one. The crossings'
+         destination side now takes the clocked core reset on its asynchronous
+         clear and the full flags take it as a synchronous reset. Dispatch's check
+         of its port registers' next values also covers the hand-off registers'
+         inputs, and table_reset lets rst_n fall between edges in each cycle across
+         a TGT_ADDR_HI and a TGT_ATTR commit of a row of its own (45 offsets each)
+         and then reads 63 rows back through OPENs. Each row must hold its own
+         previous or committed word. On the RTL before the mend the check stops
+         the run at its first reset; with the error limit lifted it fails 41
+         times, 38 of them in the new commit loop. In zero-delay simulation a
+         commit cut by the reset is lost whole, so only the check at the hand-off
+         sees the race, and the read-back was seen to fail on an RTL whose
+         clocked reset leaves table_valid set (an attribute write then lands in
+         the SAS address table). The read-back sees only part of an attribute
+         word (valid, STP, wide mask through the OPEN's phy and halted), the
+         attribute words repeat every 4 rows, and rows outside 0 to 15 and 199 to
+         245 are not read
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the

@@ -138,11 +138,14 @@ edge with no logic in front of it, and address and control come straight from re
 A read costs two cycles.
 
 The two target tables keep their words through ``rst_n``. Their enable, address,
-write-enable and write-data registers therefore have no reset, and every register in front
-of them takes the clocked output of the core reset synchronizer, which changes only at
-clock edges. The assertion of ``rst_n`` thus never moves a port register's input between
-edges, where reset skew could capture a partly cleared address or a read turned into a
-write. The other SRAMs are rewritten before they are
+write-enable and write-data registers therefore have no reset, and every register on the
+way of a table access takes the clocked output of the core reset synchronizer, which
+changes only at clock edges. For a ring commit that way starts at the destination side of
+the two table-write crossings of the top ring node, which take it on their asynchronous
+clear, and goes on through their full flags and dispatch's hand-off registers, which take
+it as a synchronous reset. The assertion of ``rst_n`` thus never moves a port register's
+input, or the input of a register that hands a commit towards one, between edges, where
+reset skew could capture a partly cleared address or a read turned into a write. The other SRAMs are rewritten before they are
 read after a reset (contexts at dispatch, per-tag state by its clearing sweep, sense
 entries by their frames), so their port registers keep their reset.
 
@@ -334,7 +337,7 @@ domain for the ring clamps and bypass. Both resets are asserted asynchronously a
 through a two-stage synchronizer in each level, ``ite_core_reset_sync`` for the top's core
 and ``ite_reset_sync`` for the others. The former also has a clocked output, two more
 stages sampling its synchronized reset, asserted and released at clock edges, for the
-registers in front of the target tables' SRAM ports; the core reset's release waits for
+registers on the way of a target table access (section 3.1); the core reset's release waits for
 it, so both are released at the fourth clock edge after ``rst_n`` rises. When either reset ends, the clk side reloads
 every held configuration word. The power-control register is in the clk domain and reset
 by ``rst_n`` only; its reset value isolates slices 2 and 3 and holds them in reset, so a
@@ -564,8 +567,8 @@ includes buffers.
    top core, pipelined   47,144   8,749       unit synthesis of the RTL of commit 7d64e30
    top shell             4,788                unit synthesis, run r01 (602 clamp cells)
    top own logic         51,932               top core and top shell
-   top own logic         101,791  11,109      flow synthesis with buffers of the RTL of
-                                              commit cbfb30e (run r64), SRAMs and slices
+   top own logic         101,942  11,109      flow synthesis with buffers of the RTL of
+                                              commit 083f92a (run r65), SRAMs and slices
                                               left out
    ====================  =======  ==========  ===========================================
 
