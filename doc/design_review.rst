@@ -411,8 +411,18 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          ns; at global route the context A read registers into the allocator's
          pending bits made up most of the endpoints. With the same floorplan and an
          RTL that differs only in the reset mend, the top thus ends the ECO stage
-         between -0.05 and -0.92 ns from one placement to the next, and the row
-         stays open until those paths end at a register
+         between -0.05 and -0.92 ns from one placement to the next. The completion
+         unit now runs its group search with and without the registered words'
+         group and lets words_spent pick the result, with no cycle moved. Run r65,
+         the whole run of that RTL, read -1.833 ns after the tree and -1.124 ns at
+         global route (flow), -0.658 ns on sign-off's extraction of the routed top
+         and -0.280 ns after the ECO stage, whose setup repair now also swaps pins
+         and clones gates; its second round gained nothing. No group_first path is
+         left under zero. The endpoints under zero are the arbiter's inbound_start
+         of phy 7, behind a top-level gate at the phy ports and 0.69 pF of
+         unrepeated wire to the arbiter, the request sender's lane_pending and
+         request_wait behind its 256-to-1 look-up of the pending mask, and four of
+         the allocator's pending bits, and the row stays open until they are met
    W-41  fixed: the slice of the current RTL missed setup. Run r51's routed slice    runs r51, r54 to r56
          read -1.096 ns at the slow corner on sign-off's extraction, and its ECO
          stage made it worse. Its global route had overflowed 10,270 times on the
@@ -516,6 +526,20 @@ in Table 3-1. Each is a listed open point of the design unless its row says it i
          word (valid, STP, wide mask through the OPEN's phy and halted), the
          attribute words repeat every 4 rows, and rows outside 0 to 15 and 199 to
          245 are not read
+   W-49  the top ring node's 18 output registers (out_valid, out_first, out_data)    clocks check (sign-off),
+         miss sign-off's ring_clk port skew limit of 0.6 ns at the slow corner.      clock report (run r65)
+         They capture the slices' ring outputs for the ring output port, and the
+         placer sets them mid-die beside those outputs, 2.9 mm from the ring_clk
+         tree's nearest level-4 buffer in the west of the core, where the top's
+         other ring_clk registers lie. Their leaf is fed through two wire repeaters
+         and reaches them up to 4.986 ns at the slow corner against the top's
+         ring_clk register mean of 4.159 ns (run r65, the routed top after its ECO
+         stage, on that stage's extraction). They stay on the tree by design, since
+         moved to the mean they traded hold from slice 1's ring outputs for a miss
+         into the ring output port (run r36), so the limit has no margin, and run
+         r60 passed it where runs r64 and r65 do not. A new layout must set their
+         arrival by the tree step, within the limit and with the hold that the ECO
+         stage can pad, or place them by the ring output port
    ====  ==========================================================================  =========================
 
 Table 3-2 gives the survivors of the top's mutant check on the current RTL, each with the
