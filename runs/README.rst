@@ -91,6 +91,8 @@ record says otherwise. A dash means that the stage was not reached.
    r63   ite_top    ECO rounds (trial)           -0.046    -0.1       +0.060     0         0      L, 5527.2 x 4047
    r64   ite_slice  routed, ECO, sign-off run    +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
    r64   ite_top    ECO rounds, sign-off parts   -0.915    -74.5      +0.060     0         0      L, 5527.2 x 4047
+   r65   ite_slice  routed, ECO, sign-off run    +0.061    0.000      +0.061     0         0      1344.3 x 1747.6
+   r65   ite_top    ECO rounds, sign-off run     -0.280    -0.7       +0.047     0         0      L, 5527.2 x 4047
    ====  =========  ===========================  ========  =========  =========  ========  =====  ==============
 
 Run r51's slice gives the ECO check's reading of the flow's slice on sign-off's extraction
@@ -106,6 +108,8 @@ r63 the ECO stage's reading of its last round on sign-off's extraction; each top
 global-route overflow and detailed router's violations are its own
 (record r59_r63_top_trials.rst). Run r64 gives sign-off's figures of its slice (its second
 run) and of its top after the ECO stage (the timing part), with the detailed router's
+violation count in the DRC column. Run r65 gives sign-off's figures of its slice and the
+ECO stage's check of its top on sign-off's extraction, with the detailed router's
 violation count in the DRC column. Runs r12, r16, r18, r20, r28, r29, r30, r31, r33, r35, r37, r44, r47, r48 and r50 (slice) give the sign-off figures (the top of r20 from
 its run so far, the tops of r28, r29, r33, r37, r45, r46, r47 and r50 from their parts, r47's before its ECO stage); r13
 and r16 (top) give the flow's figures after the tree (r13 as TNS of the worst fifth of the
@@ -221,4 +225,8 @@ review or failing test that called for it.
    cbfb30e   the clocked core reset samples the synchronized reset through   crossings on the
              two stages, and the core reset releases with it, at the fourth  synthesized top of
              edge after rst_n rises                                          ed0186e (W-45)
+   083f92a   the ring node's table-write crossings and full flags take the   port_bounds
+             clocked core reset; the completion unit's group search runs     table_reset (W-48);
+             with and without the words' group, and words_spent picks the    run r64's routed top,
+             result (no cycle moves)                                         -0.915 ns (W-40)
    ========  ==============================================================  ======================

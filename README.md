@@ -24,7 +24,7 @@ signoff` builds a run, and `make handoff HANDOFF_RUN=NAME` collects them from th
 build into `build/handoff`.
 
 **The top of the RTL at this commit is not signed off; its slice is (SIGNOFF PASS, run
-r64).** After run r50 the RTL took the mends of the defects found at the ports of both levels: ERR lanes fail STP commands in
+r65).** After run r50 the RTL took the mends of the defects found at the ports of both levels: ERR lanes fail STP commands in
 every state of their OPEN slot, a slice opens and streams its requests oldest first, the
 BSY hold counts from the FIS's last dword at the port, `req_abort` clears the record queues
 and closes an OPEN under way, ring nodes perform only frames with ack clear, the slice
@@ -35,33 +35,31 @@ status records keep their port order through the record hold, each code 2 comple
 carries its own ATA status, freed ITTs are reused without waiting for the completion's
 context read, a record checked or freed in the cycle of the isolation abort completes its
 I/O once, the top stops inbound frames at `phy_rx_ready` while a record queue or the store
-of ERR statuses has no room left, and the registers in front of the kept target tables'
-SRAM ports take a reset that asserts and releases only at `clk` edges. The documents state
-the rules as they now are, and the testbench runs port_rules and port_bounds and the slice
-testbench `ite_slice_tb` check each at the ports (specification, Table 10-1; design
-review, W-36 and W-43 to W-45). The top's RTL also ends the deepest paths of run r58 at
-registers, so that every completion reaches the completion FIFO a cycle later (design
-review, W-40). At this RTL the top's testbench runs, coverage and mutant checks pass, and
-so do the slice level's (Table 1).
+of ERR statuses has no room left, and every register on the way of a kept target table's
+write, from the ring node's crossings to the SRAM port registers, takes a reset that
+asserts and releases only at `clk` edges. The documents state the rules as they now are,
+and the testbench runs port_rules and port_bounds and the slice testbench `ite_slice_tb`
+check each at the ports (specification, Table 10-1; design review, W-36, W-43 to W-45 and
+W-48). The top's RTL also ends the deepest paths of run r58 at registers, so that every
+completion reaches the completion FIFO a cycle later, and its completion unit's group
+search no longer follows its word search (design review, W-40). At this RTL the top's
+testbench runs, coverage and mutant checks pass, and so do the slice level's (Table 1).
 
-Run r64, a whole `make signoff` of commit cbfb30e (`runs/r64_whole_run.rst`), is the layout
-of the present RTL. Its top's tree stage stopped on an early clock sink whose pattern also
-matched a tie cell; commit aaa57dd names the sink in full, and the top was taken on from
-its placed database with the steps and thread counts of `make signoff`. Its slice, whose
-RTL is run r58's, came out with run r58's figures. The slice's first sign-off run failed
-gatesim on a testbench fault: the scoreboard did not allow for attempts that a request
-loses to the bench's own collision rejects (design review, W-47). With the testbench of
-commit 2aa7b37 its second run passed (SIGNOFF PASS, 28 checks: setup +0.061 ns, hold
-+0.061 ns, power 54.65 mW, DRC and LVS clean, gatesim 24 of 24). Its utilization of 55.75%
-is over the band of 52 to 54% (own check). The top routed with no overflow and no router
-violation. Sign-off's extraction read setup -1.170 ns and the ECO stage ended at -0.915 ns
-(hold +0.060 ns), on the completion unit's first-set searches into its group flags (design
-review, W-40), so the top is not signed off (`signoff/pending`). Its sign-off parts pass
-crossings (with the core reset's new chain), equivalence, structure, electrical, corners,
-parasitics, constrained, exceptions, SDC, placement, macros, routing, antenna, grid, power
-and IR drop, and fail setup and the clocks check, whose ring_clk port skew reads 0.679 ns
-against 0.6 on 18 of the top ring node's output registers. Its LVS is clean (11 of 11).
-Its DRC, function checks on the routed netlist and whole sign-off run were not run.
+Run r65, a whole run of commit 083f92a with the steps of `make signoff`
+(`runs/r65_whole_run.rst`), is the layout of the present RTL. Its slice came out with run
+r64's figures and passed sign-off (SIGNOFF PASS, 28 checks: setup +0.061 ns, hold +0.061
+ns, power 54.65 mW, DRC and LVS clean, gatesim 24 of 24). Its utilization of 55.75% is
+over the band of 52 to 54% (own check). The top routed with no overflow and no router
+violation. Sign-off's extraction read setup -0.658 ns on the routed top and the ECO stage
+ended at -0.280 ns (hold +0.047 ns), on the arbiter's phy 7 input behind an unrepeated
+wire, the request sender's pending look-up and four of the allocator's pending bits
+(design review, W-40). The ring node's 18 output registers are clocked up to 0.83 ns
+after the top's ring_clk register mean, over the port skew limit of 0.6 ns (W-49). The top
+is therefore not signed off (`signoff/pending`). Its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, gatesim (24 of 24 on the routed netlist), crossings, power and IR drop, and setup and clocks stand open as listed.
+
+Run r64, a whole `make signoff` of commit cbfb30e (`runs/r64_whole_run.rst`), laid out the
+RTL before the table-write mend and the split group search. Its top ended the ECO stage at
+-0.915 ns on the completion unit's first-set searches.
 
 Run r58, a whole `make signoff` of commit 1eb39e6 (`runs/r58_whole_run.rst`), overflowed at
 the inner corner of the L (design review, W-46). Top-only trials on its slice views
@@ -91,24 +89,24 @@ run that made each figure (records in `runs/`).
 |---|---|---|---|
 | dispatch rate, sustained workload | at most 4.0 cycles per I/O | 4.00 (4000 cycles, 1000 I/Os), both levels | r50 |
 | command frames of one connection back to back | gap 0 cycles | 0 cycles, the goal passes at both levels | r50 |
-| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs and every run of the slice level pass (the slice's sign-off run r64 on the testbench of commit 2aa7b37, through the top's bench, whose runs took 42 s on a loaded machine, over the 40 s that keeps gatesim and mutants quick; the top's bench check on the RTL of commit cbfb30e, 30.0 s); all 12 runs also pass with all-ones and random initial values from seeds 1 to 3 (60 runs, commit 2aa7b37); run r50's RTL: 10 of 10 | r64, 2aa7b37, cbfb30e, r50 |
-| coverage | 90% of lines and branches | current RTL: top 98.86% of lines, 98.18% of branches (sign-off's coverage check on the RTL and testbench of commit cbfb30e); slice 98.74% and 98.24% with its own benches, 97.8% and 97.2% by the top bench alone (sign-off, run r64, testbench of commit 2aa7b37) | cbfb30e, r64 |
-| mutants, slice | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 19 of 20 (95.0%); by the design's own bench alone 86.7% and 95.0%, which is what binds at a release (sign-off, run r64, testbench of commit 2aa7b37) | r64 |
-| mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (90.0%); survivors in the design review, Table 3-2 (sign-off's mutant check on the RTL and testbench of commit cbfb30e) | cbfb30e |
+| testbench runs on the RTL | all pass | current RTL: 12 of 12 top runs (16 of 16 items) and every run of the slice level pass (sign-off's top run r65 on the testbench of commit 3786f66, whose runs took about 50 s on a loaded machine, over the 40 s that keeps gatesim and mutants quick; the slice's run r65 on the testbench of commit 2aa7b37); all 12 runs also pass with all-ones and random initial values from seeds 1 to 3 (60 runs, commit 2aa7b37); run r50's RTL: 10 of 10 | r65, 2aa7b37, r50 |
+| coverage | 90% of lines and branches | current RTL: top 98.86% of lines, 98.19% of branches (sign-off, run r65, testbench of commit 3786f66); slice 98.74% and 98.24% with its own benches (sign-off, run r65, testbench of commit 2aa7b37) | r65 |
+| mutants, slice | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 19 of 20 (95.0%); by the design's own bench alone 86.7% and 95.0%, which is what binds at a release (sign-off, run r65, testbench of commit 2aa7b37) | r65 |
+| mutants, top | 85% of all, 70% of control | current RTL: 28 of 30 (93.3%), control 18 of 20 (90.0%); survivors in the design review, Table 3-2 (sign-off, run r65, testbench of commit 3786f66) | r65 |
 | Murphi models | pass, each fix seen to fail when off | protocol 2.8 M states, pipeline 80 k states | doc |
-| four-state reset simulation (own) | no control output unknown | routed netlists of the current RTL 25/0 (run r64) | r64, r58, r37 |
-| scan shift through every chain (own) | pattern out unchanged | routed netlists of the current RTL 32/0 (run r64) | r64, r58, r37 |
-| power-off four-state simulation (own) | no unknown past the clamps | routed netlists of the current RTL 14/0 (run r64) | r64, r58, r37 |
-| gate-level simulation (sign-off) | every run from every start | slice of the current RTL: 24 of 24 (run r64, testbench of commit 2aa7b37; 22 of 24 with the testbench of commit cbfb30e, W-47); top of the current RTL: not run; runs r37, r39: 20 of 20 at both levels | r64, r37, r39 |
+| four-state reset simulation (own) | no control output unknown | routed netlists of the current RTL 25/0 (run r65) | r65, r64, r37 |
+| scan shift through every chain (own) | pattern out unchanged | routed netlists of the current RTL 32/0 (run r65) | r65, r64, r37 |
+| power-off four-state simulation (own) | no unknown past the clamps | routed netlists of the current RTL 14/0 (run r65) | r65, r64, r37 |
+| gate-level simulation (sign-off) | every run from every start | current RTL: top 24 of 24 (run r65, testbench of commit 3786f66), slice 24 of 24 (run r65, testbench of commit 2aa7b37); runs r37, r39: 20 of 20 at both levels | r65, r37, r39 |
 | slice size | about 16,000 cells | size check passes against the specification's corrected plan of 69,000 | r37 |
 | top own size | about 13,000 cells | size check passes against the specification's corrected plan of 77,000 | r37 |
-| slice utilization | 53% | current RTL: 55.75% on run r64's routed slice after its ECO stage, as on run r58's (own check, band 52 to 54%: FAIL; run r51: 56.90%); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r64, r58, r50 |
-| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup +0.061 ns, hold +0.061 ns (SIGNOFF PASS, run r64, as run r58; run r51: setup -1.096 ns); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r64, r58, r50 |
-| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: -0.915 ns after the ECO stage, 239 of 13,069 endpoints, -74.54 ns in all (sign-off's timing part, FAIL, run r64; -1.170 ns before the ECO stage); trial r63 of the RTL before the reset mend: -0.046 ns on 2 endpoints after the ECO stage (its own extraction); run r58's RTL: -2.286 ns on the routed top (sign-off, FAIL); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r64, r63, r58, r50 |
-| top hold, fast corner | slack at least 0 | current RTL: every hold item passes after the ECO stage (sign-off's timing part, run r64; the stage's check read +0.060 ns); run r58's RTL: -0.065 ns (sign-off, FAIL); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r64, r58, r50 |
-| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | current RTL: top VDD 0.889%, VSS 0.878%, VDD_SW 0.125% at 346.33 mW, slice 0.052% (sign-off's IR checks pass, run r64); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r64, r50, r37 |
+| slice utilization | 53% | current RTL: 55.75% on run r65's routed slice after its ECO stage, as on runs r64 and r58 (own check, band 52 to 54%: FAIL; run r51: 56.90%); run r50's RTL: 54.92%; outline 1344.3 x 1747.6 um from 53% | r65, r50 |
+| slice setup and hold, 7.142 ns | slack at least 0 | current RTL: setup +0.061 ns, hold +0.061 ns (SIGNOFF PASS, run r65, as runs r64 and r58; run r51: setup -1.096 ns); run r50's RTL: setup +0.080 ns, hold +0.061 ns (SIGNOFF PASS) | r65, r50 |
+| top setup, slow corner, 7.142 ns | slack at least 0 | current RTL: -0.280 ns after the ECO stage, 10 of 13,070 endpoints, -0.68 ns in all (sign-off, run r65, open; -0.658 ns before the ECO stage); flat timing -0.100 ns (own check, recovery of the early-clocked reset_hold[0]); run r64's RTL: -0.915 ns after the ECO stage (sign-off's timing part); run r50's RTL: +0.196 ns after three ECO rounds, flat timing +0.057 ns | r65, r64, r50 |
+| top hold, fast corner | slack at least 0 | current RTL: +0.047 ns after the ECO stage (sign-off, run r65); flat timing -0.101 ns (own check, removal at the reset synchronizers of slices 2 and 3); run r50's RTL: +0.023 ns (sign-off), flat timing +0.020 ns func, +0.015 ns scan_shift | r65, r50 |
+| static IR drop at 1.25 x workload power | 2% (top 1.1%, slice 0.5%) | current RTL: top 0.910% at 347.12 mW (sign-off's IR check passes, run r65), slice 0.052% (sign-off, run r65); run r50's RTL: top VDD 0.788%, VSS 0.851%, VDD_SW 0.123%; slice 0.054% VDD, 0.061% VSS (r37) | r65, r50, r37 |
 | current density | under 70% of the limit | slice 16.4% (pass); top VDD Metal1 rail 92.8% (FAIL), VDD_SW 17.0%, VSS 23.3%; with the channel straps, top VDD 26.8%, VSS 22.0%, every layer passes | r37, r41 |
-| DRC and LVS | clean | slice of the current RTL: DRC and LVS clean (sign-off, run r64); top of the current RTL: LVS clean (11 of 11), 0 router violations, DRC not run (sign-off parts, run r64); run r58's top DRC 144 spacing markers and LVS 15 shorts beside the notch of the L (sign-off, FAIL); run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r64, r58, r50 |
+| DRC and LVS | clean | slice of the current RTL: DRC and LVS clean (sign-off, run r65); top of the current RTL: DRC and LVS clean, 0 router violations (sign-off, run r65, slices and SRAMs as black boxes); run r50's RTL: both levels clean, slices and SRAMs as black boxes at the top | r65, r50 |
 
 RTL freeze: the RTL of run r16 (commit 51e3e08) was frozen. Every later change came with its
 reason from a report or a failing test: the top's assertions hold only out of reset (a
